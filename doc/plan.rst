@@ -1,0 +1,388 @@
+Polaris-JD design plan
+======================
+
+Polaris-JD is the uplink joint detector of one sector of a TD-SCDMA base station. It takes one
+carrier-timeslot at a time from the upstream sample buffer, estimates each user's channel and
+frequency offset from the midamble, and solves each data half for up to 16 codes over eight
+antennas. The block is one flat level, ``polaris_jd``, in IHP SG13G2 on a restricted cell list, with
+a 130 MHz core clock and 14 SRAM macros. This document is the specification: it fixes the
+arithmetic bit for bit, the units and their interfaces, the memories, the schedule, the clocks and
+the floorplan. The ports and registers are specified in the Polaris-JD interface specification.
+
+Algorithm
+---------
+
+A carrier-timeslot holds a midamble field of 144 chips and two data halves of 352 chips. A data
+half carries 22 symbols of every active code at spreading factor Q = 16. Up to K = 16 codes are
+active, and the midamble carries K_m channel windows (1 to 16) of W = min(16, floor(128 / K_m))
+taps each. Every code is assigned to one window, and codes that share a window share a channel and
+a frequency offset.
+
+Processing order for one carrier-timeslot:
+
+1. Midamble estimation: channel estimate per window and antenna, leakage-corrected half
+   estimates, frequency offset per window.
+2. Tail preparation: the 15 chips after data half 1 and the correction for the first 15 chips of
+   data half 2 are formed from the midamble field and the channel estimate.
+3. Response building for each sub-block: each active code's chips are convolved with its window's
+   channel and rotated by the window's phase ramp at the sub-block's reference symbol.
+4. Reference Gram, once per carrier-timeslot, from the responses of half 1, sub-block 0.
+5. Per sub-block: matched filter with per-symbol phase correction, Cholesky factorisation of the
+   phase-rotated block-tridiagonal Gram matrix, forward and back substitution, soft-symbol output.
+
+Sub-blocks
+~~~~~~~~~~
+
+Each data half is cut into three sub-blocks: symbols 0 to 7, 8 to 14 and 15 to 21. The reference
+symbol i_s of a sub-block is its first symbol (0, 8 or 15). Each sub-block is solved as its own
+block-tridiagonal system. Interference from symbols of the neighbouring sub-blocks is not
+subtracted. The reference model measures the loss against a solution of the whole half, and the
+result is given under Model results.
+
+Number formats and operators
+----------------------------
+
+All data are two's complement integers. A complex value has a real part I and an imaginary part
+Q of the same width. The following operators are used throughout, applied to I and Q separately.
+
+============== ==============================================================================
+operator       definition
+============== ==============================================================================
+rnd(v, n)      floor((v + 2^(n-1)) / 2^n) for n >= 1; v for n = 0
+sat16(v)       v limited to [-32768, 32767]
+sat8(v)        v limited to [-128, 127]
+shr(v, n)      rnd(v, n) for n >= 1; sat16(v * 2^(-n)) for n <= 0
+conj(z)        (I, -Q)
+============== ==============================================================================
+
+All sums of products are exact. Every product of two 16-bit values and every sum in this section
+fits a 40-bit accumulator, so the order of accumulation never changes a result. Rounding happens
+only where a formula applies rnd.
+
+Chip alphabets
+~~~~~~~~~~~~~~
+
+A complex chip takes one of the values 1, j, -1, -j, coded in two bits as 0, 1, 2, 3 (the value is
+j^code). Multiplying a sample by a chip or by its conjugate needs no multiplier.
+
+* Midamble: mc[n] = j^(n mod 4) * (1 - 2 * mb[n]) for n = 0 to 127, where mb[n] is bit n of the
+  carrier's MIDAMBLE registers (bit n mod 32 of word n / 32).
+* Spreading code of code k: c_k[q] = j^(q mod 4) * (1 - 2 * sc[q]) * (1 - 2 * parity(walsh_k AND q))
+  for q = 0 to 15, where sc[q] is bit q of the carrier's scrambling code and walsh_k is code k's
+  4-bit Walsh index (Hadamard row).
+
+Phase and rotation
+~~~~~~~~~~~~~~~~~~
+
+A phase is a 22-bit unsigned fraction of a turn (2^22 units a turn, wrapping). A frequency offset
+omega_w is a signed 16-bit phase step per chip in the same units, so that omega_w = 1 is
+2^-22 turn a chip (at 1.28 Mchip/s, 0.305 Hz). An offset of 1.5 kHz is 4,915 units.
+
+rot(z, phi) rotates a 16-bit complex value z by the 22-bit phase phi:
+
+1. idx = ((phi + 2^10) >> 11) mod 2048, an 11-bit angle.
+2. quadrant = idx >> 9, r = idx mod 512.
+3. With the table S[i] = min(32767, round(32768 * sin(2 * pi * i / 2048))) for i = 0 to 512:
+
+   ========= ============ ============
+   quadrant  sine s       cosine c
+   ========= ============ ============
+   0         S[r]         S[512 - r]
+   1         S[512 - r]   -S[r]
+   2         -S[r]        -S[512 - r]
+   3         -S[512 - r]  S[r]
+   ========= ============ ============
+
+4. I' = sat16(rnd(I * c - Q * s, 15)) and Q' = sat16(rnd(I * s + Q * c, 15)).
+
+Note that rot(z, 0) scales z by 32767 / 32768, which can change the last bit.
+
+Time axis
+~~~~~~~~~
+
+Chip times count from the first chip of half 1: half 1 occupies times 0 to 351, the midamble field
+352 to 495 and half 2 496 to 847. The centre of the midamble's periodic part is time 432, which is
+the reference for every phase. For half hf (0 or 1) and symbol i, P(hf, i) = 496 * hf + 16 * i is the
+time of the symbol's first chip.
+
+Midamble estimation
+~~~~~~~~~~~~~~~~~~~
+
+r[a][p] is the sample of antenna a (0 to 7) at midamble field chip 16 + p, for p = 0 to 127. The
+estimator works on positions s = 0 to N - 1 with N = K_m * W. Position s belongs to window
+w = s div W and tap t = s mod W.
+
+1. Half correlations: g_h[a][s] = sum over p = 64h to 64h + 63 of r[a][p] * conj(mc[(p - s) mod 128]),
+   for h = 0, 1.
+2. Channel estimate: hc[a][s] = sat16(rnd(g_0[a][s] + g_1[a][s], 7)).
+3. Reconstruction: e[a][p] = r[a][p] - sum over s < N of hc[a][s] * mc[(p - s) mod 128].
+4. Residual half correlations: d_h[a][s] = sum over p = 64h to 64h + 63 of e[a][p] * conj(mc[(p - s) mod 128]).
+5. Leakage-corrected half estimates: q_h[a][s] = sat16(rnd(64 * hc[a][s] + d_h[a][s], 6)).
+6. Offset sum per window: Z_w = sum over a and t < W of conj(q_0[a][wW + t]) * q_1[a][wW + t].
+7. Angle theta_w by the vectoring CORDIC below, and omega_w = theta_w (the halves are 64 chips
+   apart, so a 16-bit fraction of a turn between halves equals the step per chip in 2^-22 units).
+   Windows w >= K_m get omega_w = 0.
+
+Steps 3 to 5 remove from each half estimate the leakage of every other position, which the plain
+64-chip correlation g_h carries. Without them, with all windows in use, the leakage can cancel
+between the halves and leave the angle arbitrary.
+
+Vectoring CORDIC. The shift n >= 0 is the least for which both parts of Z_w >> n (arithmetic shift)
+lie in [-2^15, 2^15). X = Re(Z_w) >> n and Y = Im(Z_w) >> n, held in 18 bits. If X < 0, then X = -X,
+Y = -Y and theta = 2^15; otherwise theta = 0. Then for i = 0 to 13: if Y >= 0, X' = X + (Y >> i),
+Y' = Y - (X >> i) and theta = theta + A[i]; otherwise X' = X - (Y >> i), Y' = Y + (X >> i) and
+theta = theta - A[i], with A[i] = round(atan(2^-i) * 2^16 / (2 * pi)). theta is kept modulo 2^16 and
+read as a signed 16-bit value. Z_w = 0 gives theta = 0.
+
+Tail and head chips
+~~~~~~~~~~~~~~~~~~~
+
+The matched filter of the last symbol of a half reads 15 chips past the half. For half 1 these are
+the first 15 chips of the midamble field less the midamble's own contribution. For half 2 they are
+zero, because the guard period is not carried. The first 15 chips of half 2 contain the delayed end
+of the midamble, which is subtracted as they arrive. For f = 0 to 14:
+
+* tail[a][f] = sat16(x_mid[a][f] - sum over s < N with (s mod W) <= f of hc[a][s] * mc[(f - 16 - s) mod 128]),
+  where x_mid[a][f] is midamble field chip f.
+* head[a][f] = sum over s < N with (s mod W) > f of hc[a][s] * mc[(f - s) mod 128], held as sat16, and
+  half 2 chip f is stored as sat16(x[a][f] - head[a][f]).
+
+Responses
+~~~~~~~~~
+
+For code k in window w_k, antenna a and response tap n = 0 to W + 14:
+
+* conv[a][k][n] = sum over t = max(0, n - 15) to min(W - 1, n) of c_k[n - t] * hc[a][w_k * W + t]
+* b[a][k][n] = sat16(rnd(conv[a][k][n], 2))
+* For sub-block s of half hf with reference symbol i_s:
+  B[a][k][n] = rot(b[a][k][n], (omega_{w_k} * (P(hf, i_s) + n - 432)) mod 2^22)
+
+Taps n > W + 14 up to 30, and every tap of an inactive code, are zero.
+
+Matched filter
+~~~~~~~~~~~~~~
+
+x[a][c] is chip c of the half for c = 0 to 351, and tail[a][c - 352] (half 1) or 0 (half 2) for c = 352
+to 366. For symbol i of sub-block s and code k:
+
+* y0[k][i] = sum over a = 0 to 7 and n = 0 to 30 of conj(B[a][k][n]) * x[a][16i + n]
+* y1[k][i] = sat16(rnd(y0[k][i], mf_shift))
+* y[k][i] = rot(y1[k][i], (-16 * omega_{w_k} * (i - i_s)) mod 2^22)
+
+The rotation makes the matched filter use the same per-symbol phase as the Gram blocks below.
+
+Reference Gram
+~~~~~~~~~~~~~~
+
+From the responses of half 1, sub-block 0 (i_s = 0), for k <= l:
+
+* T0[k][l] = sat16(rnd(sum over a and n = 0 to 30 of conj(B[a][k][n]) * B[a][l][n], gram_shift))
+
+and for all k, l:
+
+* T1[k][l] = sat16(rnd(sum over a and n = 0 to 14 of conj(B[a][k][n + 16]) * B[a][l][n], gram_shift))
+
+T0[k][l] for k > l is conj(T0[l][k]). The imaginary part of T0[k][k] is zero.
+
+Sub-block matrix
+~~~~~~~~~~~~~~~~
+
+A sub-block of N_s symbols (8 or 7) has M = 16 N_s unknowns, indexed r = 16 (i - i_s) + k. Only the
+lower band is used: entries (r, c) with r >= c in the same symbol or in adjacent symbols. For
+row symbol I, column symbol J (I = J or I = J + 1), row code k and column code l:
+
+* G = T0[k][l] if I = J (for k >= l this is conj(T0[l][k])), or conj(T1[l][k]) if I = J + 1.
+* A[r][c] = rot(G, (omega_{w_l} * P(hf, J) - omega_{w_k} * P(hf, I)) mod 2^22)
+
+Cholesky factor
+~~~~~~~~~~~~~~~
+
+The factor L is stored as 16-bit values with L L^H = 2^14 A. It is lower block-bidiagonal. Columns
+are taken in order c = 0 to M - 1. For every row r >= c in the band:
+
+* v[r][c] = 2^14 * A[r][c] - sum over m < c of L[r][m] * conj(L[c][m]), the sum running over the m for
+  which both L[r][m] and L[c][m] lie in the band.
+
+The pivot is v[c][c], which is real. If it is not positive the column is singular: y_c = 0 and
+sh_c = 0, and every L[r][c] is zero. Otherwise:
+
+1. sh_c is the even integer (possibly negative) for which m = v[c][c] * 2^(-sh_c) lies in
+   [2^14, 2^16); m is taken with floor for sh_c > 0.
+2. Seed: y0 = SEED[(m >> 8) - 64] with SEED[j] = min(32767, round(2^22 / sqrt(256 * (j + 64) + 128)))
+   for j = 0 to 191.
+3. One Newton step: t = (y0 * y0) >> 14, u = m * t, w = max(0, 3 * 2^30 - u) >> 15,
+   y_c = min(32767, (y0 * w + 2^15) >> 16).
+
+y_c approximates 2^22 / sqrt(m). The off-diagonal entries are
+
+* L[r][c] = shr(sat16(rnd(v[r][c], 14)) * y_c, 8 + sh_c / 2), saturated to 16 bits, for r > c.
+
+The diagonal of L is not stored: the substitutions use (y_c, sh_c) in its place.
+
+Substitution and soft symbols
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Forward, for r = 0 to M - 1:
+
+* acc = 2^7 * y[r] - sum over m < r of L[r][m] * z[m]
+* z[r] = shr(sat16(rnd(acc, 7)) * y_r, 15 + sh_r / 2), saturated to 16 bits
+
+Back, for r = M - 1 down to 0:
+
+* acc = 2^7 * z[r] - sum over m > r of conj(L[m][r]) * d[m]
+* d[r] = shr(sat16(rnd(acc, 7)) * y_r, 15 + sh_r / 2), saturated to 16 bits
+
+Both sums run over the band. The soft symbol of code k and symbol i is
+sat8(rnd(d[r], out_shift)) for I and Q, with r = 16 (i - i_s) + k. Inactive codes give zero, since
+their responses, Gram rows and pivots are zero.
+
+With data symbols s of unit amplitude, d is close to 2^(gram_shift - mf_shift) * s, so out_shift is
+set to gram_shift - mf_shift - 6 to place QPSK symbols near plus or minus 64.
+
+Units
+-----
+
+================== ============================= ================================================
+unit               modules                       function
+================== ============================= ================================================
+input stage        jd_input_stage                sample stream slave, field decode, hold-off,
+                                                 sample bank writes, head subtraction
+midamble estimator jd_estimator                  correlation, reconstruction, residual
+                                                 correlation, CORDIC, tail and head words
+response builder   jd_builder                    code and channel convolution, phase ramp,
+                                                 response bank writes
+lane array         jd_solver, jd_lane_array,     matched filter, reference Gram, Gram rotation,
+                   jd_lane                       Cholesky updates, substitution
+sub-block Cholesky jd_pivot                      pivot normalisation, seed, Newton step
+output and control jd_output_stage, jd_slot_seq, soft-symbol stream, carrier-timeslot sequence,
+                   jd_regs, jd_ahb_slave,        AHB-Lite slave, bridge, registers, clocks and
+                   jd_bridge_core,               resets
+                   jd_clock_reset, polaris_jd
+================== ============================= ================================================
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+Every unit runs on the core clock and is reset by the synchronised core reset. Commands from the
+sequencer are one-cycle pulses, and each ends with a one-cycle done pulse.
+
+========================= ==================== ===================================================
+command, from jd_slot_seq  unit                 done when
+========================= ==================== ===================================================
+est_start                 jd_estimator         channel estimate, omega, tail and head words written
+build_start (hf, s)       jd_builder           every response word of the sub-block written
+gram_start                jd_solver            T0 and T1 written to the factor banks
+solve_start (hf, s)       jd_solver            three events: samples_done (last sample bank read),
+                                               responses_done (last response bank read), and
+                                               solve_done (solution of the sub-block written)
+send_start (hf, s)        jd_output_stage      last beat of the sub-block accepted by the sink
+========================= ==================== ===================================================
+
+The active register set of the carrier in process (midamble, K_m, W, scrambling code, code map and
+shifts) is presented by jd_regs to all units and stays constant from a midamble's acceptance to the
+end of the carrier-timeslot. The estimator holds omega_w for all 16 windows until the next
+est_start.
+
+Bank access
+~~~~~~~~~~~
+
+Each macro sits behind a wrapper with a registered read port: read data is valid two cycles after
+the cycle in which the read was presented, and it holds until the next read. Where a bank has more
+than one client, a fixed-priority arbiter (jd_bank_arbiter) grants one request a cycle; a client holds
+its request until it is granted. The sequencer keeps clients of a bank apart in time wherever the
+carrier-timeslot sequence allows, so the arbiter only settles the overlap between the input stage and
+the response builder in half 2.
+
+============== ========================================= ===========================================
+banks          clients, by priority                      use
+============== ========================================= ===========================================
+sample 0 to 3  input stage, estimator, builder, solver   samples, channel estimate, tail and head
+response 0 to 3 builder, solver                          rotated responses of one sub-block
+factor 0 to 3  solver                                    reference Gram, factor, pivots
+vector 0 and 1 solver, output stage                      matched filter and z (vector 0), solution d
+                                                         (vector 1)
+============== ========================================= ===========================================
+
+Memories
+--------
+
+=============== ===================================== =====================================================
+banks           macro                                 contents and layout
+=============== ===================================== =====================================================
+4 sample banks  RM_IHPSG13_1P_512x64_c2_bm_bist       bank b holds antennas 2b (bits 31:0) and 2b + 1 (bits
+                                                      63:32), each as {Q[15:0], I[15:0]}. Words 0 to 127:
+                                                      channel estimate hc at position s. Words 128 to 479:
+                                                      the data half, chip c at word 128 + c. Words 480 to
+                                                      494: the 15 chips after the half. Words 495 to 509:
+                                                      head[f] for half 2. Words 336 to 479 hold the
+                                                      midamble field (chip f at word 336 + f) until the
+                                                      estimation ends.
+4 response      RM_IHPSG13_1P_512x64_c2_bm_bist       bank b holds antennas 2b and 2b + 1 as above, word
+banks                                                 k * 31 + n for code k and tap n (496 words).
+4 factor banks  RM_IHPSG13_1P_512x64_c2_bm_bist       the reference T0 (136 entries) and T1 (256), the
+                                                      factor of one sub-block (at most 2,880 entries) and
+                                                      its pivots (y_c, sh_c), two entries a word.
+2 vector banks  RM_IHPSG13_1P_256x32_c2_bm_bist       one complex value a word. Vector 0: y and then z of
+                                                      two sub-blocks (slot s mod 2, 128 words each).
+                                                      Vector 1: d of two sub-blocks.
+=============== ===================================== =====================================================
+
+A_DLY is tied to 1 and the BIST inputs are tied inactive. The macro's clock-to-output is 6.56 ns at
+the slow corner, so each read port is captured by a register at the macro with no logic in front of
+it.
+
+Carrier-timeslot sequence
+-------------------------
+
+The sequencer accepts fields in the order midamble, half 1, half 2 of one carrier. The sample stream
+is held off (s_axis_tready low) so that a field never overwrites words that are still to be read:
+
+=================================== =========================================================
+after                               the next field is accepted once
+=================================== =========================================================
+the midamble's last beat            estimation has ended, the tail and head words are written,
+                                    and the first refill and the reference Gram have ended
+half 1's last beat                  the last sample read of half 1's last sub-block has ended
+half 2's last beat                  half 2's last sub-block has finished all its work on the
+                                    lanes (its back substitution has written every solution)
+=================================== =========================================================
+
+The third row also keeps the next midamble from replacing the offsets and the code set while the
+last sub-block's factorisation still uses them.
+
+The response banks are guarded in both directions: the builder writes the responses of sub-block
+s + 1 only after the solver's responses_done for sub-block s (and, for the first refill, after the
+reference Gram), and the solver starts sub-block s + 1 only after the builder's done.
+
+The vector banks hold two sub-blocks. The solver writes the solution of sub-block s only after the
+output stage has sent sub-block s - 2 from the same slot. A long stall of the soft-symbol stream
+therefore stops the lanes and, through the rows above, the sample stream, and no result is lost.
+
+Schedule
+--------
+
+Budgets at 12 lanes for one data half with 16 codes, 8 antennas and W = 16, as counted by the
+reference model. The figures are filled in under Model results.
+
+Clocks, resets and modes
+------------------------
+
+============== ============ ================================ ====================================
+clock          period       source                           domain
+============== ============ ================================ ====================================
+clk_core       7.692 ns     port                             everything but the fabric side of the
+                                                             bridge
+clk_fabric     10 ns        port, asynchronous to clk_core   AHB-Lite slave, its half of the
+                                                             bridge, irq
+scan_clk       40 ns        port                             every flop in shift mode, through a
+                                                             clock multiplexer at each root
+============== ============ ================================ ====================================
+
+In the functional mode ``func`` the ports test_mode and scan_en are held at 0. In the scan shift mode
+``shift`` both are held at 1, and every register is clocked by scan_clk. Clock gates are the kit's
+scan-enabled gate sg13g2_slgcp_1 behind jd_clock_gate, with the test enable on scan_en.
+
+rst_core_n is asserted asynchronously and released through a two-flop synchroniser in the core
+domain. hresetn is released synchronously to clk_fabric by the system and resets the AHB-Lite front
+end directly. Each reset is also brought into the other domain, and either reset clears the bridge
+on both sides. test_mode bypasses the synchronisers.
