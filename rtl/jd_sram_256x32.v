@@ -5,8 +5,10 @@ module jd_sram_256x32 (
     input  wire [7:0]  address,
     input  wire [31:0] write_data,
     input  wire [31:0] write_mask,
-    output wire [31:0] read_data
+    output reg  [31:0] read_data
 );
+
+    wire [31:0] macro_data;
 
     RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
@@ -16,7 +18,7 @@ module jd_sram_256x32 (
         .A_ADDR      (address),
         .A_DIN       (write_data),
         .A_DLY       (1'b1),
-        .A_DOUT      (read_data),
+        .A_DOUT      (macro_data),
         .A_BM        (write_mask),
         .A_BIST_CLK  (1'b0),
         .A_BIST_EN   (1'b0),
@@ -27,5 +29,10 @@ module jd_sram_256x32 (
         .A_BIST_DIN  (32'd0),
         .A_BIST_BM   (32'd0)
     );
+
+    // capture register at the macro pins, so read data is valid two cycles after the request
+    always @(posedge clk) begin
+        read_data <= macro_data;
+    end
 
 endmodule

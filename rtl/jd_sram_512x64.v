@@ -5,10 +5,11 @@ module jd_sram_512x64 (
     input  wire [8:0]  address,
     input  wire [63:0] write_data,
     input  wire [63:0] write_mask,
-    output wire [63:0] read_data
+    output reg  [63:0] read_data
 );
 
-    // read data appears one cycle after an enabled cycle without write and holds until the next read
+    wire [63:0] macro_data;
+
     RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
         .A_CLK       (clk),
         .A_MEN       (enable),
@@ -17,7 +18,7 @@ module jd_sram_512x64 (
         .A_ADDR      (address),
         .A_DIN       (write_data),
         .A_DLY       (1'b1),
-        .A_DOUT      (read_data),
+        .A_DOUT      (macro_data),
         .A_BM        (write_mask),
         .A_BIST_CLK  (1'b0),
         .A_BIST_EN   (1'b0),
@@ -28,5 +29,10 @@ module jd_sram_512x64 (
         .A_BIST_DIN  (64'd0),
         .A_BIST_BM   (64'd0)
     );
+
+    // capture register at the macro pins, so read data is valid two cycles after the request
+    always @(posedge clk) begin
+        read_data <= macro_data;
+    end
 
 endmodule

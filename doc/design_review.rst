@@ -1,0 +1,177 @@
+Polaris-JD design review
+========================
+
+The plan was reviewed against the requirements before design work, by working concrete cases through
+it and recomputing its budgets. A second review of the plan added cases R2-1 to R2-5. Each fault below
+was shown with a failing case. The fix is in the design plan or the interface specification, and the
+last column names the testbench run, assertion or layout run that would fail if the fault came back.
+Bench runs are named by their plusargs (see the testbench's run list in design.json).
+
+Faults
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - With the stream always ready, half 2 overwrote half 1's samples (words 128 to 270 by its beat
+       286) before the first sub-block's matched filter had read them, and the next midamble did the
+       same to half 2 and to the channel estimate.
+     - serious
+     - Sample stream held off at three points: after the midamble, after each half, before the next
+       midamble.
+     - run workload (source always valid, every soft symbol compared with the model)
+   * - DR-2
+     - Half 1's 28,000-cycle window also held estimation, the first refill and the reference Gram, at
+       least 27,500 cycles of full lane load.
+     - serious
+     - Stream held after the midamble until the reference Gram ends. Slot budget 288 + E + 128 + R +
+       7,808 + 2 x 28,000.
+     - run workload (FIGURE half_cycles and slot_cycles); model schedule count
+   * - DR-3
+     - Both operands of a reference Gram term come from one single-port bank, so outside the diagonal
+       groups only 8 multiply-accumulates a cycle are fed: 7,808 cycles, not 5,371.
+     - serious
+     - Budget of 7,808 cycles; the model counts reads per bank per cycle in every phase.
+     - model schedule count
+   * - DR-4
+     - The response-bank rule ordered only reads of sub-block s + 1 after reads of s. The builder could
+       overwrite code 0 while the matched filter of s still read it, and the lanes could read s + 1
+       before its refill.
+     - serious
+     - Per bank, both directions: writes for s + 1 after the last read for s, reads for s + 1 after the
+       last write.
+     - every bench run with more than one sub-block (soft symbols compared bit for bit)
+   * - DR-5
+     - The matched filter used one phase per sub-block where the Gram used one per symbol: up to 48
+       degrees of error at 1.5 kHz in a noise-free case, shared by a model written from the plan.
+     - serious
+     - Each matched-filter output is rotated by its code's phase step from the sub-block's reference
+       symbol.
+     - model measurement against a floating-point whole-half solution at plus and minus 1.5 kHz;
+       runs with cases offset_pos and offset_neg
+   * - DR-6
+     - With each bridge half reset only by its own domain, a core reset after an odd number of
+       accesses left the toggles out of step: a write was replayed, and an access during the reset was
+       acknowledged without being performed.
+     - serious
+     - Each reset is brought into the other domain, and either reset clears both sides of the bridge.
+     - bench reset run: each reset alone in each cycle of a register transfer, access in the first
+       cycle after each reset
+   * - DR-7
+     - Only the bridge words crossed, so irq could not rise with the bus idle, and a read during a long
+       core reset waited for ever.
+     - serious
+     - Listed crossings for the interrupt level and the core reset state; ERROR for new and waiting
+       accesses while the core is in reset.
+     - bench runs: interrupt on HALF_DONE with the bus idle; access during a held core reset
+   * - DR-8
+     - The address-phase register was released two edges after the fabric reset, so a write in the
+       first cycle after it was answered OKAY and lost.
+     - serious
+     - hresetn is released synchronously by the system and resets the AHB-Lite front end directly,
+       with recovery and removal timed.
+     - bench reset run: write and read back in the first cycle after hresetn rises
+   * - DR-9
+     - The lanes and the response builder in an 860 um lane region gave 84% local density, with the
+       channels near 26%.
+     - serious
+     - Region widths derived from placed area at about 70% at most; response builder and pivot
+       datapath in the corridor.
+     - first placement: density and congestion maps in runs/
+   * - DR-10
+     - Drain, transport, normalisation, seed, exponent fix and two Newton steps came to 11 cycles or
+       more.
+     - moderate
+     - One Newton step from a seed accurate to 8 bits or more, single-cycle multipliers in the pivot
+       unit, pivot datapath beside the lanes.
+     - assertion in jd_pivot on the cycles from a pivot's final update to its reciprocal square root
+   * - DR-11
+     - A macro clock 0.5 to 0.8 ns early left SRAM input hold at -0.34 to -0.06 ns at the slow corner.
+     - moderate
+     - Macro clock about 1.2 ns early at the slow corner, checked at both corners, hold repair for the
+       rest.
+     - hold slack at the macro pins after the clock tree, slow and fast corners
+   * - DR-12
+     - Back substitution reads block rows last to first while the next factorisation writes first to
+       last into the same words, which serialised them.
+     - moderate
+     - Successive sub-blocks store their block rows in alternating order.
+     - run workload with back-to-back sub-blocks
+   * - DR-13
+     - Gram rotation and substitution use each entry once, so they run at 8 operands a cycle: 4,312
+       cycles a half, not 2,156.
+     - moderate
+     - Counted in the budget; rotation applied as an entry enters its accumulator.
+     - model schedule count
+   * - DR-14
+     - A carrier's settings span several words. A midamble arriving mid-rewrite ran with a new
+       midamble and an old code map.
+     - moderate
+     - Shadow sets with a commit register per carrier and a pending bit; writes to a pending set end
+       with ERROR.
+     - run with case rewrite; register run (write to a pending set)
+   * - DR-15
+     - Chains stitched by location crossed between the core and fabric shift-mode trees many times,
+       each crossing about 1 ns of hold, and the cell list has no lockup latch.
+     - moderate
+     - Fabric-domain flops at one end of one chain; that link repaired for hold at both corners.
+     - shift-mode hold at both corners; scan shift simulation through every chain
+   * - DR-16
+     - Half 1's last symbol spans chips 336 to 366, but chips 352 to 366 were overwritten and read a
+       previous slot's words.
+     - moderate
+     - Words 480 to 494 hold the midamble's first 15 chips for half 1 and zeros for half 2.
+     - run with case tail
+   * - DR-17
+     - Scan outputs tied low in the RTL were said to fail equivalence once stitched.
+     - none
+     - No change: scan outputs are inserted ports, not compared.
+     - none needed
+   * - DR-18
+     - The cell list keeps latches only in the clock-gating cell, and the kit has two.
+     - note
+     - The library derivation keeps both; the wrapper uses the scan-enabled one.
+     - cell-list audit
+   * - R2-1
+     - With all 16 windows in use (W = 8), a 64-chip half correlation leaks about as much energy from
+       the other 127 positions as it holds from its own, and the leakage can cancel between the
+       halves, so the offset angle is arbitrary even without noise or offset.
+     - serious
+     - Each half estimate is corrected by the residual after reconstructing the midamble from the
+       128-chip estimate (plan, Midamble estimation, steps 3 to 5).
+     - model measurement with and without the correction; run with case codes16_km16
+   * - R2-2
+     - (a) hresetn falling alone cut a register write strobe in the middle of a core cycle. (b) After
+       a core reset the cleared acknowledge toggle read as an answer one cycle before the core reset
+       state arrived, so an access ended OKAY instead of ERROR.
+     - serious
+     - Both edges of the other domain's reset are synchronised, the held words have no reset, and a
+       toggle is acted on two cycles after it is seen, only if the other reset is still inactive.
+     - bench reset run sweeping each reset over every cycle of a transfer
+   * - R2-3
+     - The next midamble was accepted once the last sub-block had read its samples, and replaced the
+       offsets and the code set while that sub-block's factorisation still used them.
+     - serious
+     - The next midamble is accepted only when half 2's last sub-block has finished all its work.
+     - run workload with back-to-back carrier-timeslots on one carrier (case rewrite)
+   * - R2-4
+     - A long stall of the soft-symbol stream let sub-block 2's solution overwrite sub-block 0's unsent
+       one in the two-slot solution store.
+     - serious
+     - The solver writes a solution slot only after the output stage has sent its previous
+       sub-block, and that stall holds off the sample stream.
+     - back-pressure run with one stall of more than 20,000 cycles
+   * - R2-5
+     - The matched filter of the last symbol of half 1 and of the first symbols of half 2 read chips
+       that carry midamble energy, which nothing subtracted.
+     - serious
+     - The midamble's contribution, reconstructed from the channel estimate, is subtracted from the
+       tail words and from half 2's first 15 chips (plan, Tail and head chips).
+     - model measurement against transmitted symbols; run with case tail
