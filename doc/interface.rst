@@ -109,19 +109,22 @@ Registers
 The registers are 32 bits wide at word addresses. Only word transfers (hsize = 2, haddr[1:0] = 0)
 are accepted. IDLE and BUSY transfers get a zero-wait OKAY. A transfer to an address that is not in
 the table below, of another size, or unaligned, ends with an ERROR response and has no effect.
-Reserved bits read 0 and ignore writes. hburst and hprot are ignored.
+Reserved bits read 0 and ignore writes. A write to a read-only register has no effect and ends
+with OKAY. hburst and hprot are ignored.
 
 ======= ============= ====== ========== ==================================================
 offset  name          access reset      fields
 ======= ============= ====== ========== ==================================================
 0x000   ID            RO     0x4A440100 fixed identification, served in the fabric domain
 0x004   LANES         RO     LANES      number of lanes
-0x008   STATUS        RO     0          [0] busy: a carrier-timeslot in process; [3:1]
-                                        COMMIT_PENDING for carriers 0 to 2; [5:4] carrier in
-                                        process
+0x008   STATUS        RO     0          [0] busy: a carrier-timeslot is being received or
+                                        has soft symbols still to send; [3:1]
+                                        COMMIT_PENDING for carriers 0 to 2; [5:4] carrier of
+                                        the last midamble accepted
 0x00C   IRQ_STATUS    RW1C   0          [0] HALF_DONE: a half's last beat was sent; [1]
                                         FIELD_ERROR: a field was discarded; [2] SINGULAR: a
-                                        pivot was not positive
+                                        pivot of an active code was
+                                        not positive
 0x010   IRQ_ENABLE    RW     0          [2:0] enables for the IRQ_STATUS bits
 0x014   COMMIT        WO     0          [2:0] a 1 commits that carrier's shadow set; reads 0
 0x018   HALF_COUNT    RO     0          [15:0] data halves sent since reset, wrapping
@@ -140,7 +143,8 @@ offset   name          access reset      fields
 +0x0C    MIDAMBLE3     RW     0          bits 127 to 96
 +0x10    SLOT_CONFIG   RW     0x10       [4:0] K_m, the number of windows (1 to 16);
                                          [31:16] scrambling code
-+0x14    SCALE         RW     0          [4:0] mf_shift; [12:8] gram_shift; [19:16] out_shift
++0x14    SCALE         RW     0          [4:0] mf_shift; [12:8] gram_shift; [19:16] out_shift;
+                                         [27:24] sol_shift
 +0x18 +  CODE_MAP0 to  RW     0          code 2i in [15:0] and code 2i + 1 in [31:16], each as
 4i       CODE_MAP7                       [15] active, [11:8] window, [3:0] Walsh index
 ======== ============= ====== ========== ================================================
@@ -164,9 +168,10 @@ Access timing
 -------------
 
 ID and FABRIC_STATUS are served in the fabric domain with one wait state. Every other register lives
-in the core domain and is reached through a request and acknowledge handshake across the clocks. Such
-an access holds hreadyout low for between 6 and 12 clk_fabric cycles. Accesses are performed one at a
-time, in the order of their address phases.
+in the core domain and is reached through a request and acknowledge handshake across the clocks. At
+the nominal clock frequencies such an access holds hreadyout low for 9 to 12 clk_fabric cycles, and
+for 10 to 13 cycles when the core refuses it with ERROR. Accesses are performed one at a time, in the
+order of their address phases.
 
 Resets
 ------
@@ -185,7 +190,7 @@ rst_core_n low                   every core register, the sequencer and both str
 AHB-Lite access while the core   a new access, or one already waiting for the core, ends with
 is in reset                      ERROR (ID and FABRIC_STATUS excepted).
 rst_core_n rises                 the core leaves reset 2 clk_core cycles later and accepts a
-                                 sample beat from then on. CORE_READY rises within 4 clk_fabric
+                                 sample beat from then on. CORE_READY rises within 5 clk_fabric
                                  cycles. An access whose address phase comes before CORE_READY
                                  is seen high ends with ERROR.
 hresetn low                      the AHB-Lite front end and the fabric half of the bridge are

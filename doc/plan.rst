@@ -52,7 +52,7 @@ rnd(v, n)      floor((v + 2^(n-1)) / 2^n) for n >= 1; v for n = 0
 sat16(v)       v limited to [-32768, 32767]
 sat8(v)        v limited to [-128, 127]
 shr(v, n)      rnd(v, n) for n >= 1; sat16(v * 2^(-n)) for n <= 0
-conj(z)        (I, -Q)
+conj(z)        (I, sat16(-Q))
 ============== ==============================================================================
 
 All sums of products are exact. Every product of two 16-bit values and every sum in this section
@@ -115,17 +115,24 @@ w = s div W and tap t = s mod W.
 1. Half correlations: g_h[a][s] = sum over p = 64h to 64h + 63 of r[a][p] * conj(mc[(p - s) mod 128]),
    for h = 0, 1.
 2. Channel estimate: hc[a][s] = sat16(rnd(g_0[a][s] + g_1[a][s], 7)).
-3. Reconstruction: e[a][p] = r[a][p] - sum over s < N of hc[a][s] * mc[(p - s) mod 128].
-4. Residual half correlations: d_h[a][s] = sum over p = 64h to 64h + 63 of e[a][p] * conj(mc[(p - s) mod 128]).
-5. Leakage-corrected half estimates: q_h[a][s] = sat16(rnd(64 * hc[a][s] + d_h[a][s], 6)).
-6. Offset sum per window: Z_w = sum over a and t < W of conj(q_0[a][wW + t]) * q_1[a][wW + t].
+3. Strong positions: P[s] = sum over a of (I^2 + Q^2) of hc[a][s], exact. Position s is strong when
+   8 * P[s] >= Pmax_w and Pmax_w > 0, where Pmax_w is the largest P of the positions of its window w.
+4. Reconstruction from the strong positions:
+   e[a][p] = r[a][p] - sum over strong s of hc[a][s] * mc[(p - s) mod 128].
+5. Residual half correlations: d_h[a][s] = sum over p = 64h to 64h + 63 of e[a][p] * conj(mc[(p - s) mod 128]),
+   and leakage-corrected half estimates q_h[a][s] = sat16(rnd(64 * hc[a][s] + d_h[a][s], 6)).
+6. Offset sum per window over its strong positions:
+   Z_w = sum over a and strong s = wW + t of conj(q_0[a][s]) * q_1[a][s].
 7. Angle theta_w by the vectoring CORDIC below, and omega_w = theta_w (the halves are 64 chips
    apart, so a 16-bit fraction of a turn between halves equals the step per chip in 2^-22 units).
    Windows w >= K_m get omega_w = 0.
 
-Steps 3 to 5 remove from each half estimate the leakage of every other position, which the plain
-64-chip correlation g_h carries. Without them, with all windows in use, the leakage can cancel
-between the halves and leave the angle arbitrary.
+A 64-chip half correlation g_h alone carries the leakage of every other position, and with all
+windows in use that leakage can cancel between the halves and leave the angle arbitrary. Steps 4 and
+5 remove the leakage of the strong positions from each half estimate. They are restricted to strong
+positions because a half of 64 chips cannot resolve 128 unknowns: a reconstruction from every
+position also reproduces the phase change between the halves and removes the offset with the
+leakage. The reference model measures both effects (Model results).
 
 Vectoring CORDIC. The shift n >= 0 is the least for which both parts of Z_w >> n (arithmetic shift)
 lie in [-2^15, 2^15). X = Re(Z_w) >> n and Y = Im(Z_w) >> n, held in 18 bits. If X < 0, then X = -X,
@@ -222,9 +229,9 @@ The diagonal of L is not stored: the substitutions use (y_c, sh_c) in its place.
 Substitution and soft symbols
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Forward, for r = 0 to M - 1:
+Forward, for r = 0 to M - 1, with the solution gain sol_shift (0 to 15):
 
-* acc = 2^7 * y[r] - sum over m < r of L[r][m] * z[m]
+* acc = 2^(7 + sol_shift) * y[r] - sum over m < r of L[r][m] * z[m]
 * z[r] = shr(sat16(rnd(acc, 7)) * y_r, 15 + sh_r / 2), saturated to 16 bits
 
 Back, for r = M - 1 down to 0:
@@ -236,8 +243,9 @@ Both sums run over the band. The soft symbol of code k and symbol i is
 sat8(rnd(d[r], out_shift)) for I and Q, with r = 16 (i - i_s) + k. Inactive codes give zero, since
 their responses, Gram rows and pivots are zero.
 
-With data symbols s of unit amplitude, d is close to 2^(gram_shift - mf_shift) * s, so out_shift is
-set to gram_shift - mf_shift - 6 to place QPSK symbols near plus or minus 64.
+With data symbols s of unit amplitude, d is close to 2^(sol_shift + gram_shift - mf_shift) * s. The
+gain sol_shift lets y and the Gram blocks both use the 16-bit range (gram_shift near mf_shift) while
+the soft symbols of QPSK land near plus or minus 64 (sol_shift near 6 + out_shift).
 
 Units
 -----
