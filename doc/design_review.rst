@@ -145,7 +145,9 @@ Faults
        halves, so the offset angle is arbitrary even without noise or offset.
      - serious
      - Each half estimate is corrected by the residual after reconstructing the midamble from the
-       128-chip estimate (plan, Midamble estimation, steps 3 to 5).
+       strong positions of the 128-chip estimate, and the offset sum runs over the strong positions
+       (plan, Midamble estimation, steps 3 to 6). A reconstruction from every position, the first
+       fix tried, removed the offset together with the leakage in the reference model.
      - model measurement with and without the correction; run with case codes16_km16
    * - R2-2
      - (a) hresetn falling alone cut a register write strobe in the middle of a core cycle. (b) After

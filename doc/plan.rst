@@ -232,7 +232,10 @@ Substitution and soft symbols
 Forward, for r = 0 to M - 1, with the solution gain sol_shift (0 to 15):
 
 * acc = 2^(7 + sol_shift) * y[r] - sum over m < r of L[r][m] * z[m]
-* z[r] = shr(sat16(rnd(acc, 7)) * y_r, 15 + sh_r / 2), saturated to 16 bits
+* z[r] = shr(sat16(rnd(acc, 7 + sol_shift)) * y_r, 15 + sh_r / 2 - sol_shift), saturated to 16 bits
+
+The gain is applied after the rounded accumulator has been multiplied by y_r, so that the rounded
+value keeps the scale of y and never saturates where y does not.
 
 Back, for r = M - 1 down to 0:
 
