@@ -248,7 +248,9 @@ their responses, Gram rows and pivots are zero.
 
 With data symbols s of unit amplitude, d is close to 2^(sol_shift + gram_shift - mf_shift) * s. The
 gain sol_shift lets y and the Gram blocks both use the 16-bit range (gram_shift near mf_shift) while
-the soft symbols of QPSK land near plus or minus 64 (sol_shift near 6 + out_shift).
+the soft symbols of QPSK land near plus or minus 64 (sol_shift near 6 + out_shift). z is about
+sqrt(T0[k][k]) times d, so with the Gram diagonal near 2^14 an out_shift of 2 or more saturates z
+unless gram_shift is raised by about 2 (out_shift - 1).
 
 Units
 -----
@@ -374,6 +376,302 @@ Schedule
 
 Budgets at 12 lanes for one data half with 16 codes, 8 antennas and W = 16, as counted by the
 reference model. The figures are filled in under Model results.
+
+Model results
+-------------
+
+The reference model in ``model/`` follows the Algorithm section bit for bit in integer arithmetic
+(``model/jd_model.py``), including the strong positions of the midamble estimation, the solution gain
+sol_shift and the saturating conj. It also holds a floating-point zero-forcing solver that solves either
+a whole data half or each sub-block on its own, from the model's channel estimate or from the true
+channel. Scenarios (``model/channel.py``) carry random QPSK data of unit amplitude per part, Rayleigh
+or fixed-gain multipath per window and antenna, a frequency offset per window applied at the
+receiver, complex Gaussian noise and 16-bit rounding and saturation of the samples. The basic
+midamble is 0x8773917F, 0x245ADEC6, 0x2AEA7D0E, 0x020C28D3 (MIDAMBLE0 to MIDAMBLE3), an m-sequence
+of 127 chips with one chip added and improved by bit flips, with periodic sidelobes of at most 8.
+
+Error figures are the power of the difference between soft symbols and a reference, divided by the
+power of the reference, over the active codes. Floating-point solutions are scaled by
+2^(sol_shift + gram_shift - mf_shift - out_shift) into soft-symbol units. Every figure comes from
+``model/measure.py`` over 20 carrier-timeslots per point, except the table of test vectors, which
+``model/gen_cases.py`` prints. Each subsection names the option that reproduces it.
+
+Schedule
+~~~~~~~~
+
+``model/schedule.py`` counts one data half with 16 codes, 8 antennas and W = 16. The lanes form a
+grid of R rows and C columns with R + C <= 8, so that the row and column operands of one cycle come
+from the four banks of a kind at one read per bank per cycle. A lane runs one dot product at a time
+with one accumulator and a drain register.
+
+================== ======================================================= ==========================
+phase              mapping                                                 bank reads
+================== ======================================================= ==========================
+matched filter     codes on one side of the grid and symbols on the other  response banks: R words
+                   (3 codes by 4 symbols at 12 lanes). A lane accumulates  per bank in 8 cycles;
+                   one y0 over 248 terms, antenna innermost, so one word   sample banks: C words per
+                   serves two cycles.                                      bank in 8 cycles
+reference Gram     codes k on rows and l on columns. T0 takes only the     response banks: R + C
+                   tiles that touch k <= l (15 tiles of 248 cycles at 12   words per bank in 8 cycles
+                   lanes), T1 all 24 tiles of 120 cycles.
+Gram rotation      each T0 or T1 entry passes the rotator as the first     factor banks: 8 entries a
+                   term of its Cholesky tile.                              cycle
+Cholesky updates   column pairs (c, c + 1) on R rows by 2 columns (6 by 2  factor banks: R + 2
+                   at 12 lanes), R band rows at a time, terms m < c in     entries a cycle
+                   lockstep. The lane of (r, c + 1) leaves out m = c and
+                   the scaler adds L[r][c] conj(L[c + 1][c]) before it
+                   scales, so a tile never waits for its own pivot.
+pivot chain        accumulator to y_c in 10 cycles, then scaling 3,        none
+                   pair fix-up 3, store 1 and operand read 3 cycles
+substitution       one row per lane, z or d broadcast to every lane; the   factor banks: 8 entries a
+                   chain is accumulate 4, round and scale 4, forward 1     cycle; vector: 2 values
+                                                                           (read port, forwarding)
+================== ======================================================= ==========================
+
+Cycle counts for one data half (``model/measure.py --only 1``). The input column is the wait for the
+chips of sub-block 0, the output column the last sub-block's 28 beats. The carrier-timeslot adds the
+midamble's 288 beats, 6,000 cycles of estimation, 2,000 cycles of first refill, the reference Gram and
+two halves without overlap. The builder's later refills (about 2,000 cycles each) hide behind the
+Cholesky factor and substitution of the sub-block before.
+
+===== ====== ======= ======== ======== ======= ======= ====== ====== ============= ======= ========
+lanes input  matched Gram     Cholesky forward back    output half   half x L / 12 ref.    carrier-
+             filter  rotation                                                      Gram    timeslot
+===== ====== ======= ======== ======== ======= ======= ====== ====== ============= ======= ========
+6     289    17,877  1,392    16,884   4,033   4,033   31     44,539 22,270        12,463  109,829
+8     289    11,925  1,048    12,767   3,888   3,888   31     33,836 22,557        8,807   84,767
+10    289    11,925  1,607    11,018   3,533   3,533   31     31,936 26,613        8,311   80,471
+12    289    8,949   1,345    9,288    3,168   3,168   31     26,238 26,238        6,607   67,371
+16    289    5,973   1,345    9,288    3,168   3,168   31     23,262 31,016        4,407   59,219
+===== ====== ======= ======== ======== ======= ======= ====== ====== ============= ======= ========
+
+At 12 lanes a data half takes 26,238 cycles, within 28,000, and a carrier-timeslot 67,371 cycles,
+within 72,222. The Cholesky factor and the substitutions are bounded by the factor banks and by the
+pivot and substitution chains, so 16 lanes gain only in the matched filter and the reference Gram and
+miss the scaled figure (31,016). At 6 and 8 lanes a half meets the scaled figure but a
+carrier-timeslot exceeds 72,222 cycles. The strong positions change only the estimation, which the
+count takes as an allowance of 6,000 cycles, and sol_shift adds no cycles.
+
+Sub-block edge loss
+~~~~~~~~~~~~~~~~~~~
+
+Workload scenario: K_m = 8, 16 codes (two a window), three Rayleigh paths a window, 10 dB signal to
+noise per antenna, shifts by the rule under Test vectors (``model/measure.py --only 2``).
+
+=============================================== ======================= ==================
+comparison                                      offsets within 1.5 kHz  no offset
+=============================================== ======================= ==================
+float sub-blocks against float whole half       -22.2 dB                -22.3 dB
+same, edge symbols 0, 7, 8, 14, 15, 21 only     -16.8 dB                -16.8 dB
+bit-exact against float sub-blocks              -24.4 dB                -24.9 dB
+bit-exact against float whole half              -20.2 dB                -20.4 dB
+float whole half against sent symbols           -8.0 dB                 -8.4 dB
+bit-exact against sent symbols                  -7.8 dB                 -8.3 dB
+bit errors, bit-exact (of 28,160)               470                     258
+bit errors, float whole half                    425                     227
+=============================================== ======================= ==================
+
+The quantisation loss of the bit-exact solver (-24 to -25 dB) lies 2 dB below the edge loss (-22 dB),
+and both lie well below the error against the sent symbols, which the channel estimate sets. Offsets
+within 1.5 kHz cost about 0.5 dB against the sent symbols. The quantisation loss depends on the
+shifts and on where the forward substitution applies the gain (next subsection).
+
+Scaling
+~~~~~~~
+
+The forward substitution rounds its accumulator by 7 + sol_shift and saturates it to 16 bits before
+the multiplication by y_r, so the rounded value is the forward residual of y at the scale of y. Among
+the test vectors only case fullscale, where y is driven into saturation, saturates it, and the
+workload below never does. The gain is therefore free to bring d to the level of the soft symbols
+while y uses its range (mf_shift) and the largest T0 diagonal lies in [2^13, 2^14) (gram_shift). The
+alternative of rounding by 7 and shifting by 15 + sh_r / 2 after the multiplication puts the gain into
+the 16-bit value, which then holds about 2^sol_shift times the residual and saturates unless sol_shift
+is 0 or 1.
+
+The range that is left to watch is z. z is close to sqrt(T0[k][k]) times d, so with the largest T0
+diagonal in its top octave and d near 64 the peaks of z reach about 2^14. out_shift 1 doubles d and
+takes z to the edge of its range, and out_shift 2 saturates a quarter of z. gram_shift two above
+the rule (T0 two octaves lower) restores the full accuracy at out_shift 2.
+
+Workload scenario without offset, 20 carrier-timeslots (``model/measure.py --only 2``). Saturated
+values are given as a share of the 28,160 soft-symbol parts. The forward accumulator is the rounded
+value of the forward substitution, the back accumulator that of the back substitution.
+
+============================== ============== ====== ===== ====== ================== ========== ======
+forward placement and shifts   (mf, gram,     T0     rms d z peak saturated: forward bit-exact  bit
+                               sol, out),     peak         median accumulator, z,    against    errors
+                               most common    median              back accumulator   float sub-
+                                                                                     blocks
+============================== ============== ====== ===== ====== ================== ========== ======
+specified, rule of the test    10, 8, 7, 0    14,010 70.7  15,466 0, 0, 0 %          -24.9 dB   258
+vectors
+specified, out_shift 1         10, 8, 8, 1    14,010 141.3 30,933 0, 0.05, 0.01 %    -24.9 dB   258
+specified, out_shift 2         10, 8, 9, 2    14,010 257.8 32,768 0, 24.7, 11.7 %    -14.4 dB   253
+specified, out_shift 2,        10, 10, 7, 2   3,503  282.6 30,951 0, 0.05, 0.01 %    -24.9 dB   260
+gram_shift two above the rule
+gain before rounding, shifts   10, 8, 7, 0    14,010 4.3   371    98.7, 0, 0 %       -0.5 dB    670
+of the first row
+gain before rounding, largest  10, 14, 1, 0   208    70.8  1,782  0, 0, 0 %          -22.7 dB   257
+unsaturated sol_shift, then
+gram_shift for soft near 64
+sol_shift 0 (both placements), 10, 15, 0, 0   84     71.3  1,216  0, 0, 0 %          -19.6 dB   281
+gram_shift for soft near 64
+============================== ============== ====== ===== ====== ================== ========== ======
+
+The specified placement gains 2.2 dB over the best setting with the gain before rounding, which has
+to keep T0 near 2^8, and 5.3 dB over sol_shift 0. With the gain before rounding the shifts of the
+first row saturate almost every forward accumulator and lose the soft symbols' magnitude. A
+saturated z keeps its sign, so the bit errors hardly change at out_shift 2 while the error against
+the float solution grows by 10 dB.
+
+Frequency offset
+~~~~~~~~~~~~~~~~
+
+Every window at the same offset, K_m = 8, 16 codes, 15 dB, shifts by the rule under Test vectors
+(``model/measure.py --only 3 --bound -5``). The float reference solves the whole half from the true
+channel and offset, and reaches -23.2 dB against the sent symbols at every offset. For comparison the
+second row of each offset reconstructs the midamble from every position, with everything else as
+specified.
+
+========= ========================= ============= ============= ============== ==============
+offset    midamble reconstruction   bit-exact     bit-exact     bit errors     omega error
+                                    against float against sent  (of 28,160)    mean, rms
+========= ========================= ============= ============= ============== ==============
+0 Hz      strong positions          -10.9 dB      -10.8 dB      15             25, 400
+0 Hz      every position            -9.0 dB       -8.9 dB       335            80, 721
++1.5 kHz  strong positions          -8.2 dB       -8.1 dB       537            -608, 770
++1.5 kHz  every position            +1.8 dB       +1.8 dB       12,913         -3,893, 3,958
+-1.5 kHz  strong positions          -7.9 dB       -7.8 dB       600            654, 832
+-1.5 kHz  every position            +1.9 dB       +1.9 dB       13,333         4,017, 4,108
+========= ========================= ============= ============= ============== ==============
+
+With the strong positions an offset of 1.5 kHz (4,915 units) is recovered with a bias of 12 to 13 %
+towards zero and an rms error near 800 units, and detection holds. The bench cases offset_pos and
+offset_neg come to -7.0 dB (42 of 1,408 bits wrong) and -6.3 dB (64 of 1,408) against the sent
+symbols and meet a bound of -5 dB.
+
+Leakage correction
+~~~~~~~~~~~~~~~~~~
+
+K_m = 16 (W = 8), 16 single-path users of equal power and random phase per antenna, no noise, 10
+carrier-timeslots (``model/measure.py --only 4``). Mean estimate and largest error in units of 2^-22
+turn a chip.
+
+========= ====================== ====================== ==========================
+offset    strong positions       every position         no correction (g_h only)
+========= ====================== ====================== ==========================
+0         0, 567                 -6, 3,217              -672, 30,073
++4,915    4,489, 1,444           920, 7,692             3,772, 35,912
+-4,915    -4,495, 1,332          -967, 6,240            -4,018, 36,596
+========= ====================== ====================== ==========================
+
+Without a correction the estimate is arbitrary, as the Algorithm section expects. The reconstruction
+from every position removes the offset together with the leakage and pulls the estimate towards
+zero. The strong positions keep it. One single-path user a window at +4,915 units, no noise, mean
+estimate and largest error as K_m grows:
+
+================ ============= ============= ============= ============= =============
+K_m              1             2             4             8             16
+================ ============= ============= ============= ============= =============
+strong positions 4,915, 2      4,926, 62     4,856, 242    4,850, 566    4,489, 1,444
+every position   3,828, 1,088  3,726, 1,532  2,941, 2,878  1,098, 5,712  920, 7,692
+no correction    4,645, 272    4,824, 1,108  4,896, 2,854  5,296, 26,516 3,772, 35,912
+================ ============= ============= ============= ============= =============
+
+The accuracy of the specified estimator was measured with 16 codes spread over the windows, three
+Rayleigh paths a window (two when W < 8), 10 dB and an independent offset within 1.5 kHz per window,
+over 20 carrier-timeslots. Errors are in units of 2^-22 turn a chip.
+
+===== ======= ========== ========== ======== ========
+K_m   windows mean error rms error  rms in   largest
+                                    Hz       error
+===== ======= ========== ========== ======== ========
+1     20      0          227        69       506
+2     40      -18        301        92       675
+4     80      43         516        157      1,412
+8     160     53         706        215      1,670
+16    320     -96        1,452      443      4,116
+===== ======= ========== ========== ======== ========
+
+Midamble tail
+~~~~~~~~~~~~~
+
+First half, K_m = 8, 16 codes, two paths of equal power at delays 0 and 15 in every window, no noise,
+no offset, shifts by the rule under Test vectors, soft symbols against the sent ones
+(``model/measure.py --only 5``).
+
+===================================== ============== ============== ==============
+x past the half, and head             half 1         half 1         half 2
+                                      symbol 21      symbol 10      symbol 0
+===================================== ============== ============== ==============
+tail and head as specified            -14.8 dB       -14.1 dB       -14.5 dB
+zeros, no head subtraction            -5.0 dB        -14.1 dB       -13.3 dB
+raw midamble chips, no head           -13.4 dB       -14.1 dB       -13.3 dB
+===================================== ============== ============== ==============
+
+Symbol 21 is 10 dB worse without the 15 tail chips and 1.4 dB worse when the midamble is left in
+them. No sign was wrong in any of the three. Symbol 10 is shown as the level that the channel
+estimate allows without noise.
+
+Test vectors
+~~~~~~~~~~~~
+
+``model/gen_cases.py`` writes ``tests/cases/``, and ``model/gen_cases.py --check`` regenerates them in
+a temporary folder and fails on any difference. Two runs write identical files. Shifts follow one
+rule per carrier set, over the carrier-timeslots of the case that are solved:
+
+1. mf_shift is the least shift that keeps every part of y1 below 2^14 in magnitude.
+2. gram_shift is the least shift that keeps the largest T0 diagonal below 2^14, which puts it in
+   [2^13, 2^14).
+3. sol_shift, from 0 to 15, brings the rms part of d over the active codes nearest to
+   64 x 2^out_shift on a logarithmic scale.
+
+out_shift is 1 in codes1, codes16_km16 and the second set of rewrite, and 0 elsewhere. out_shift 2
+would saturate z with this rule (Scaling). Case fullscale takes mf_shift two below the rule to drive
+y1, y, the forward accumulator and the soft symbols into saturation. Case zero has fixed shifts. The
+table gives the shifts, the largest T0 diagonal and the saturated values of each solved
+carrier-timeslot, as ``model/gen_cases.py`` prints them.
+
+============= ====== ===== ======= =============== ====== ============== ======= ======================
+case          slots  K_m   codes   offsets         SNR    shifts (mf,    T0      saturated values
+                                                          gram, sol,     peak
+                                                          out)
+============= ====== ===== ======= =============== ====== ============== ======= ======================
+workload      2      8     16      within 1.5 kHz  10 dB  11, 8, 8, 0;   14,721, soft 11 and 3
+                                                          10, 8, 7, 0    15,506
+codes1        1      4     1       +600 Hz         15 dB  13, 10, 8, 1   15,740  none
+codes16_km16  1      16    16      within 1.5 kHz  10 dB  10, 7, 8, 1    14,818  none
+km2           1      2     16      within 1.5 kHz  10 dB  11, 10, 7, 0   12,281  soft 33
+offset_pos    1      8     16      +1.5 kHz        15 dB  10, 8, 7, 0    13,184  soft 28
+offset_neg    1      8     16      -1.5 kHz        15 dB  11, 8, 8, 0    14,702  soft 33
+fullscale     1      8     16      within 1.5 kHz  20 dB  14, 14, 7, 0   12,634  y1 243, y 90, forward
+                                                                                 accumulator 56, z 448,
+                                                                                 back accumulator 261,
+                                                                                 soft 1,373
+zero          1      8     16      none            none   10, 12, 6, 0   0       none
+tail          1      8     16      within 1.5 kHz  20 dB  11, 8, 8, 0    14,762  soft 4
+malformed     4      8     16      within 1.5 kHz  10 dB  11, 8, 8, 0    14,819, soft 7 and 4
+                                                                         13,943
+rewrite       2      8, 4  16, 10  within 1.5 kHz  10 dB  11, 8, 8, 0;   16,015, soft 6, none
+                                                          11, 9, 8, 1    11,063
+============= ====== ===== ======= =============== ====== ============== ======= ======================
+
+In every case but fullscale the forward accumulator, z and the back accumulator stay unsaturated.
+The final shift of the forward substitution, 15 + sh_r / 2 - sol_shift, is 13 or 14 wherever the
+pivot is positive, so no vector takes the left-shift branch of shr there.
+
+SINGULAR is set only in case zero, where every pivot is zero. Inactive codes (codes1, rewrite) have
+zero pivots but do not set it. No case holds a conj operand with an imaginary part of -32768, so the
+saturating conj is covered by ``model/selftest.py``.
+
+Case fullscale runs at an rms sample level of 16,000, so its peaks clip at the input. Case tail has
+paths at delays 0 (-6 dB) and 15 (0 dB) in every window. Case malformed sends, in this order, half 1
+with no carrier-timeslot in process, a midamble with s_axis_tlast on beat 100, a midamble of carrier 3,
+40 beats of field code 3, a midamble of carrier 1 without s_axis_tlast followed by 10 beats that end
+with it, a midamble followed by half 2, a midamble and half 1 followed by half 2 with s_axis_tlast on
+beat 300, and one good carrier-timeslot. Its expected output is half 1 of the seventh field group and
+both halves of the last. Case rewrite has ``regs2.memh`` with the second shadow set and COMMIT, with as
+many lines as ``regs.memh``, to be written after the first midamble is accepted.
 
 Clocks, resets and modes
 ------------------------

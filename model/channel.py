@@ -177,7 +177,7 @@ class Scenario:
     def scale_to_soft(self):
         """Factor from transmitted symbols to ideal soft symbols, per code."""
         config = self.config
-        factor = 2.0 ** (config.gram_shift - config.mf_shift - config.out_shift)
+        factor = 2.0 ** (config.sol_shift + config.gram_shift - config.mf_shift - config.out_shift)
         return {k: factor * 4 * self.gains[config.codes[k].window] for k in range(jd.CODES)
                 if config.active(k)}
 

@@ -86,10 +86,10 @@ class Saturation:
 # complex integers are pairs (re, im) of int64 arrays
 
 def cmul(a, b, conj_a=False):
+    if conj_a:
+        a = conj(a)
     a_re, a_im = a
     b_re, b_im = b
-    if conj_a:
-        a_im = -a_im
     return a_re * b_re - a_im * b_im, a_re * b_im + a_im * b_re
 
 
@@ -100,7 +100,8 @@ def cmatmul(a, b):
 
 
 def conj(z):
-    return z[0], -z[1]
+    """(I, sat16(-Q)): a 16-bit negation, so -32768 becomes 32767."""
+    return z[0], sat16(-np.asarray(z[1], dtype=np.int64))
 
 
 def chip_value(code):
@@ -144,6 +145,7 @@ class Config:
     mf_shift: int = 0
     gram_shift: int = 0
     out_shift: int = 0
+    sol_shift: int = 0
 
     @property
     def taps(self):
@@ -157,7 +159,7 @@ class Config:
         words = list(self.midamble)
         words.append((self.windows & 0x1F) | ((self.scramble & 0xFFFF) << 16))
         words.append((self.mf_shift & 0x1F) | ((self.gram_shift & 0x1F) << 8)
-                     | ((self.out_shift & 0xF) << 16))
+                     | ((self.out_shift & 0xF) << 16) | ((self.sol_shift & 0xF) << 24))
         for pair in range(8):
             word = 0
             for half in range(2):
@@ -206,8 +208,21 @@ def cordic_angle(z_re, z_im):
     return theta - (1 << 16) if theta >= (1 << 15) else theta
 
 
-def estimate(config, midamble_field, leakage=True, saturation=None):
-    """Channel estimate hc[a][s], half estimates q_h and offsets omega_w from the midamble field."""
+def strong_positions(config, hc):
+    """Positions whose power over the antennas is at least 1/8 of the largest in their window."""
+    width = config.taps
+    power = (hc[0] * hc[0] + hc[1] * hc[1]).sum(axis=0)
+    peak = np.repeat(power.reshape(config.windows, width).max(axis=1), width)
+    return (8 * power >= peak) & (peak > 0)
+
+
+def estimate(config, midamble_field, correction="strong", saturation=None):
+    """Channel estimate hc[a][s], half estimates q_h and offsets omega_w from the midamble field.
+
+    correction "strong" is the specified estimator. "every" reconstructs from every position and
+    sums every position, "none" takes q_h from the plain half correlations; both are kept for the
+    measurements only.
+    """
     limit = saturation or (lambda _stage, value: sat16(value))
     width = config.taps
     positions = config.windows * width
@@ -225,22 +240,29 @@ def estimate(config, midamble_field, leakage=True, saturation=None):
 
     g = [half_correlation(r, half) for half in range(2)]
     hc = (limit("hc", rnd(g[0][0] + g[1][0], 7)), limit("hc", rnd(g[0][1] + g[1][1], 7)))
+    strong = strong_positions(config, hc)
 
-    if leakage:
-        rebuilt = cmatmul(hc, (shifted[0].T, shifted[1].T))
+    if correction == "none":
+        used = np.ones(positions, dtype=bool)
+        q = [(limit("q", rnd(g[h][0], 6)), limit("q", rnd(g[h][1], 6))) for h in range(2)]
+    else:
+        used = strong if correction == "strong" else np.ones(positions, dtype=bool)
+        kept = (np.where(used, hc[0], 0), np.where(used, hc[1], 0))
+        rebuilt = cmatmul(kept, (shifted[0].T, shifted[1].T))
         e = (r[0] - rebuilt[0], r[1] - rebuilt[1])
         d = [half_correlation(e, half) for half in range(2)]
         q = [(limit("q", rnd(64 * hc[0] + d[h][0], 6)), limit("q", rnd(64 * hc[1] + d[h][1], 6)))
              for h in range(2)]
-    else:
-        q = [(limit("q", rnd(g[h][0], 6)), limit("q", rnd(g[h][1], 6))) for h in range(2)]
 
     omega = np.zeros(WINDOWS, dtype=np.int64)
+    sums = np.zeros((WINDOWS, 2), dtype=np.int64)
     for w in range(config.windows):
-        taps = slice(w * width, (w + 1) * width)
+        taps = np.arange(w * width, (w + 1) * width)
+        taps = taps[used[taps]]
         z = cmul((q[0][0][:, taps], q[0][1][:, taps]), (q[1][0][:, taps], q[1][1][:, taps]), conj_a=True)
-        omega[w] = cordic_angle(z[0].sum(), z[1].sum())
-    return {"hc": hc, "q": q, "omega": omega, "g": g}
+        sums[w] = z[0].sum(), z[1].sum()
+        omega[w] = cordic_angle(*sums[w])
+    return {"hc": hc, "q": q, "omega": omega, "g": g, "strong": strong, "z": sums}
 
 
 def tail_and_head(config, midamble_field, hc, saturation=None):
@@ -337,7 +359,11 @@ def reference_gram(config, big_b, saturation=None):
     raw1 = cmatmul(conj(late), (early[0].T, early[1].T))
     upper = np.triu(np.ones((CODES, CODES), dtype=bool))
     t0 = [limit("T", rnd(part, config.gram_shift)) for part in raw0]
-    t0 = (np.where(upper, t0[0], t0[0].T), np.where(upper, t0[1], -t0[1].T))
+    lower = conj((t0[0].T, t0[1].T))
+    t0 = (np.where(upper, t0[0], lower[0]), np.where(upper, t0[1], lower[1]))
+
+    # the diagonal is real by definition, even where a saturated conj of B would leave a remainder
+    np.fill_diagonal(t0[1], 0)
     t1 = (limit("T", rnd(raw1[0], config.gram_shift)), limit("T", rnd(raw1[1], config.gram_shift)))
     return t0, t1, raw0
 
@@ -358,7 +384,7 @@ def sub_block_matrix(config, t0, t1, omega, half, first, count, saturation=None)
             if block_row == block_col:
                 g = t0
             else:
-                g = (t1[0].T, -t1[1].T)
+                g = conj((t1[0].T, t1[1].T))
             time_row = symbol_time(half, first + block_row)
             time_col = symbol_time(half, first + block_col)
             phase = w[None, :] * time_col - w[:, None] * time_row
@@ -394,15 +420,16 @@ def cholesky(a, saturation=None):
     l_im = np.zeros((size, size), dtype=np.int64)
     scale = np.zeros(size, dtype=np.int64)
     shifts = np.zeros(size, dtype=np.int64)
-    singular = 0
+    singular = np.zeros(size, dtype=bool)
     for c in range(size):
         rows = np.array([r for r in range(c, size) if band(r, c)])
-        dot = cmatmul((l_re[rows, :c], l_im[rows, :c]), (l_re[c, :c], -l_im[c, :c]))
+        dot = cmatmul((l_re[rows, :c], l_im[rows, :c]), conj((l_re[c, :c], l_im[c, :c])))
         v_re = (a[0][rows, c] << 14) - dot[0]
         v_im = (a[1][rows, c] << 14) - dot[1]
-        assert v_im[0] == 0
+
+        # the pivot is the real part; a saturated conj can leave a small imaginary part
         if v_re[0] <= 0:
-            singular += 1
+            singular[c] = True
             continue
         scale[c], shifts[c] = pivot(v_re[0])
         below = rows[1:]
@@ -412,17 +439,26 @@ def cholesky(a, saturation=None):
     return (l_re, l_im), scale, shifts, singular
 
 
-def substitute(l, scale, shifts, y, saturation=None):
+def substitute(l, scale, shifts, y, sol_shift=0, saturation=None, gain_before_rounding=False):
+    """Forward and back substitution.
+
+    gain_before_rounding is not the specified arithmetic: it rounds the forward accumulator by 7
+    only and applies the whole shift 15 + sh_r / 2 after the multiplication, so the 16-bit value
+    carries the gain 2^sol_shift. It is kept for the measurements.
+    """
     limit = saturation or (lambda _stage, value: sat16(value))
     size = len(scale)
+    gain = 7 + sol_shift
+    deferred = 0 if gain_before_rounding else sol_shift
     z = (np.zeros(size, dtype=np.int64), np.zeros(size, dtype=np.int64))
     for r in range(size):
         dot = cmatmul((l[0][r, :r], l[1][r, :r]), (z[0][:r], z[1][:r]))
-        for part, acc in ((0, (y[0][r] << 7) - dot[0]), (1, (y[1][r] << 7) - dot[1])):
-            z[part][r] = limit("z", shr(limit("z acc", rnd(acc, 7)) * scale[r], 15 + shifts[r] // 2))
+        for part, acc in ((0, (y[0][r] << gain) - dot[0]), (1, (y[1][r] << gain) - dot[1])):
+            rounded = limit("z acc", rnd(acc, 7 + deferred))
+            z[part][r] = limit("z", shr(rounded * scale[r], 15 + shifts[r] // 2 - deferred))
     d = (np.zeros(size, dtype=np.int64), np.zeros(size, dtype=np.int64))
     for r in reversed(range(size)):
-        dot = cmatmul((l[0][r + 1:, r], -l[1][r + 1:, r]), (d[0][r + 1:], d[1][r + 1:]))
+        dot = cmatmul(conj((l[0][r + 1:, r], l[1][r + 1:, r])), (d[0][r + 1:], d[1][r + 1:]))
         for part, acc in ((0, (z[0][r] << 7) - dot[0]), (1, (z[1][r] << 7) - dot[1])):
             d[part][r] = limit("d", shr(limit("d acc", rnd(acc, 7)) * scale[r], 15 + shifts[r] // 2))
     return z, d
@@ -447,16 +483,23 @@ def half_chips(half, fields, tail, head, saturation=None):
     return x_re, x_im
 
 
-def run_slot(config, fields, leakage=True, tail_correction="plan", keep=False, omega=None):
+def negative_full_scale(*values):
+    """Imaginary parts of -32768 among conj operands, which the saturating conj changes."""
+    return sum(int(np.count_nonzero(np.asarray(value[1]) == -32768)) for value in values)
+
+
+def run_slot(config, fields, correction="strong", tail_correction="plan", keep=False, omega=None,
+             gain_before_rounding=False):
     """Soft symbols soft[half][symbol][code] (pairs of I and Q) for one carrier-timeslot.
 
     fields holds (re, im) int arrays of shape (8, 144), (8, 352), (8, 352) for the midamble
     field and the two halves. tail_correction "zero" reads zeros past half 1 and subtracts no
     head, "raw" reads the midamble field's first chips as they are. omega replaces the
-    estimated offsets, for experiments with other estimators.
+    estimated offsets. correction and gain_before_rounding select the variants of estimate and
+    substitute that the measurements compare.
     """
     saturation = Saturation()
-    est = estimate(config, fields[0], leakage, saturation)
+    est = estimate(config, fields[0], correction, saturation)
     hc = est["hc"]
     omega = est["omega"] if omega is None else np.asarray(omega, dtype=np.int64)
     tail, head = tail_and_head(config, fields[0], hc, saturation)
@@ -470,8 +513,15 @@ def run_slot(config, fields, leakage=True, tail_correction="plan", keep=False, o
     t0, t1, raw0 = reference_gram(config, reference, saturation)
     soft = np.zeros((2, SYMBOLS, CODES, 2), dtype=np.int64)
     d_all = np.zeros((2, SYMBOLS, CODES, 2), dtype=np.int64)
-    trace = {"shifts": (config.mf_shift, config.gram_shift, config.out_shift), "hc": hc, "omega": omega, "tail": tail, "head": head, "b": b, "t0": t0, "t1": t1,
-             "raw_t0": raw0, "y0": [], "y": [], "singular": 0, "x": [], "blocks": []}
+    active = np.array([config.active(k) for k in range(CODES)])
+    strong = est["strong"]
+    q0 = (est["q"][0][0][:, strong], est["q"][0][1][:, strong])
+    upper = np.triu(np.ones((CODES, CODES), dtype=bool), 1)
+    trace = {"shifts": (config.mf_shift, config.gram_shift, config.sol_shift, config.out_shift),
+             "hc": hc, "omega": omega, "strong": strong, "tail": tail, "head": head, "b": b,
+             "t0": t0, "t1": t1, "raw_t0": raw0, "y0": [], "y": [], "z": [], "singular": 0,
+             "singular_inactive": 0, "singular_blocks": [], "x": [], "blocks": [],
+             "conj": negative_full_scale(q0, reference, (t0[0][upper], t0[1][upper]), t1)}
     for half in range(2):
         x = half_chips(half, fields, tail, head, saturation)
         trace["x"].append(x)
@@ -481,13 +531,19 @@ def run_slot(config, fields, leakage=True, tail_correction="plan", keep=False, o
             a = sub_block_matrix(config, t0, t1, omega, half, first, count, saturation)
             l, scale, shifts, singular = cholesky(a, saturation)
             flat_y = (y[0].T.reshape(-1), y[1].T.reshape(-1))
-            z, d = substitute(l, scale, shifts, flat_y, saturation)
+            z, d = substitute(l, scale, shifts, flat_y, config.sol_shift, saturation, gain_before_rounding)
             d = np.stack([d[0].reshape(count, CODES), d[1].reshape(count, CODES)], axis=-1)
             d_all[half, first:first + count] = d
             soft[half, first:first + count] = saturation("soft", rnd(d, config.out_shift), 8)
             trace["y0"].append(y0)
             trace["y"].append(y)
-            trace["singular"] += singular
+            column_active = np.tile(active, count)
+            trace["singular"] += int(np.count_nonzero(singular & column_active))
+            if (singular & column_active).any():
+                trace["singular_blocks"].append((half, first))
+            trace["singular_inactive"] += int(np.count_nonzero(singular & ~column_active))
+            trace["conj"] += negative_full_scale(big_b, l)
+            trace["z"].append(z)
             if keep:
                 trace["blocks"].append({"half": half, "first": first, "B": big_b, "y": y, "A": a,
                                         "L": l, "scale": scale, "shifts": shifts, "z": z, "d": d})

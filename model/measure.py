@@ -33,17 +33,72 @@ def soft_complex(soft):
     return soft[..., 0] + 1j * soft[..., 1]
 
 
-def workload_scene(seed, offsets=None, snr_db=10.0, windows=8, paths=None):
+def workload_scene(seed, offsets=None, snr_db=10.0, windows=8, paths=None, rule="vectors", out_shift=0):
     config = cases.full_config(windows, 0x5A3C)
     scene = cases.scenario(config, 5000 + seed, offsets=offsets, paths=paths, snr_db=snr_db)
-    cases.choose_shifts(config, [scene.fields])
+    apply_rule(config, scene.fields, rule, out_shift)
     return config, scene
 
 
-def solutions(config, scene, true_channel=False, omega=None):
+def apply_rule(config, fields, rule, out_shift=0):
+    """Shifts by one of the scaling rules that the scaling measurement compares."""
+    if rule == "vectors":
+        cases.choose_shifts(config, [fields], out_shift)
+    elif rule == "no gain":
+        config.mf_shift, config.gram_shift = cases.range_shifts(config, [fields])
+        config.sol_shift, config.out_shift = 0, out_shift
+        gram_for_level(config, fields, config.gram_shift)
+    elif rule == "T0 two octaves lower":
+        config.mf_shift, config.gram_shift = cases.range_shifts(config, [fields])
+        config.gram_shift += 2
+        config.out_shift = out_shift
+        config.sol_shift = cases.solution_shift(config, [fields], cases.SOFT_TARGET * 2 ** out_shift)
+    elif rule == "largest unsaturated gain":
+        largest_unsaturated_gain(config, fields, out_shift)
+    return config
+
+
+def gram_for_level(config, fields, floor=0, **options):
+    """gram_shift, not below floor, that brings the rms part of d nearest to 64 * 2^out_shift."""
+    target = cases.SOFT_TARGET * 2 ** config.out_shift
+    for _ in range(6):
+        level = cases.soft_level(config, [jd.run_slot(config, fields, **options)[1]])
+        if level == 0:
+            break
+        gram_shift = min(31, max(floor, config.gram_shift + int(round(np.log2(target / level)))))
+        if gram_shift == config.gram_shift:
+            break
+        config.gram_shift = gram_shift
+    return config.gram_shift
+
+
+def forward_saturated(config, fields):
+    return jd.run_slot(config, fields, gain_before_rounding=True)[1]["saturation"].get("z acc", 0)
+
+
+def largest_unsaturated_gain(config, fields, out_shift):
+    """Shifts for the gain before rounding: the largest sol_shift that leaves the forward accumulator
+    unsaturated, then gram_shift for soft symbols near 64 * 2^out_shift."""
+    config.mf_shift, floor = cases.range_shifts(config, [fields])
+    config.gram_shift, config.out_shift = floor, out_shift
+    config.sol_shift = 0
+    trace = jd.run_slot(config, fields, gain_before_rounding=True)[1]
+    peak = cases.largest_part(trace["y"])
+    while config.sol_shift < cases.SOL_LIMIT and peak << (config.sol_shift + 1) < 1 << 15:
+        config.sol_shift += 1
+    while config.sol_shift > 0 and forward_saturated(config, fields):
+        config.sol_shift -= 1
+    gram_for_level(config, fields, floor, gain_before_rounding=True)
+    while config.sol_shift > 0 and forward_saturated(config, fields):
+        config.sol_shift -= 1
+        config.gram_shift = min(31, config.gram_shift + 1)
+    return config
+
+
+def solutions(config, scene, true_channel=False, omega=None, **options):
     """Bit-exact soft symbols and the floating-point solutions, all in soft-symbol units."""
-    soft, trace = jd.run_slot(config, scene.fields, omega=omega)
-    factor = 2.0 ** (config.gram_shift - config.mf_shift - config.out_shift)
+    soft, trace = jd.run_slot(config, scene.fields, omega=omega, **options)
+    factor = 2.0 ** (config.sol_shift + config.gram_shift - config.mf_shift - config.out_shift)
     active = [k for k in range(jd.CODES) if config.active(k)]
     if true_channel:
         responses = scene.true_responses()
@@ -89,7 +144,7 @@ def measure_schedule():
     return ok
 
 
-# 2. sub-block edge loss
+# 2. sub-block edge loss and scaling
 
 def measure_edge_loss():
     for label, offsets in (("offsets within 1.5 kHz", None), ("no offset", [0.0] * jd.WINDOWS)):
@@ -116,16 +171,47 @@ def measure_edge_loss():
             print(f"   {name:10s} against sent: {error_db(result[name], result['sent']):6.1f} dB,"
                   f" bit errors {wrong} of {total}")
 
-    print("   no offset, gram_shift 2 below the rule (T0 four times larger, soft symbols near 16):")
-    totals = {"bit-exact": [], "sub-block": []}
-    for seed in SEEDS:
-        config, scene = workload_scene(seed, offsets=[0.0] * jd.WINDOWS)
-        config.gram_shift -= 2
-        result, _ = solutions(config, scene)
-        for name in totals:
-            totals[name].append(result[name])
-    result = {name: np.concatenate(value) for name, value in totals.items()}
-    print(f"   bit-exact        against float sub-block : {error_db(result['bit-exact'], result['sub-block']):6.1f} dB")
+
+RULES = (
+    ("specified, shifts of the test vectors", "vectors", False, 0),
+    ("specified, same rule with out_shift 1", "vectors", False, 1),
+    ("specified, same rule with out_shift 2", "vectors", False, 2),
+    ("specified, out_shift 2, gram_shift 2 above the rule", "T0 two octaves lower", False, 2),
+    ("gain before rounding, shifts of the test vectors", "vectors", True, 0),
+    ("gain before rounding, largest unsaturated sol_shift", "largest unsaturated gain", True, 0),
+    ("sol_shift 0, gram_shift for soft near 64", "no gain", False, 0),
+)
+
+
+def measure_scaling():
+    print(f"2b. Scaling, workload scenario with no offset (K_m = 8, 16 codes, 10 dB), {len(SEEDS)}"
+          " carrier-timeslots; bit-exact against float sub-blocks from the same estimate")
+    for label, rule, variant, out_shift in RULES:
+        totals = {"bit-exact": [], "sub-block": [], "sent": []}
+        shifts, peaks, levels, z_peaks = [], [], [], []
+        saturated = {"z acc": 0, "z": 0, "d acc": 0}
+        values = 0
+        for seed in SEEDS:
+            config, scene = workload_scene(seed, offsets=[0.0] * jd.WINDOWS, rule=rule, out_shift=out_shift)
+            result, trace = solutions(config, scene, gain_before_rounding=variant)
+            for name in totals:
+                totals[name].append(result[name])
+            shifts.append(trace["shifts"])
+            peaks.append(int(np.max(np.diag(trace["t0"][0]))))
+            levels.append(cases.soft_level(config, [trace]))
+            z_peaks.append(cases.largest_part(trace["z"]))
+            for stage in saturated:
+                saturated[stage] += trace["saturation"].get(stage, 0)
+            values += 2 * jd.SYMBOLS * 2 * jd.CODES
+        result = {name: np.concatenate(value) for name, value in totals.items()}
+        wrong, total = symbol_errors(result["bit-exact"], result["sent"])
+        common = max(set(shifts), key=shifts.count)
+        share = ", ".join(f"{stage} {100 * count / values:.2f} %" for stage, count in saturated.items())
+        print(f"   {label}:")
+        print(f"     shifts (mf, gram, sol, out) mostly {common}, T0 peak median {int(np.median(peaks))},"
+              f" rms d {np.mean(levels):7.1f}, z peak median {int(np.median(z_peaks))}, saturated {share},"
+              f" bit-exact against float sub-blocks {error_db(result['bit-exact'], result['sub-block']):6.1f} dB,"
+              f" bit errors {wrong} of {total}")
 
 
 # 3. frequency offset
@@ -133,34 +219,25 @@ def measure_edge_loss():
 def measure_offsets():
     print("3. Offset on every window, K_m = 8, 16 codes, 15 dB; float whole half uses the true"
           " channel and offset")
-    figures = {}
     for hz in (0.0, 1500.0, -1500.0):
-        for estimator in ("plan", "strong taps only"):
+        for label, correction in (("strong positions", "strong"), ("every position", "every")):
             totals = {"bit-exact": [], "whole": [], "sent": []}
             omega_error = []
             for seed in SEEDS:
                 config, scene = workload_scene(seed, offsets=[hz] * jd.WINDOWS, snr_db=15.0)
-                omega = None
-                if estimator != "plan":
-                    hc = jd.estimate(config, scene.fields[0])["hc"]
-                    omega = np.zeros(jd.WINDOWS, dtype=np.int64)
-                    omega[:config.windows] = np.round(thresholded_offsets(config, scene.fields[0], hc))
-                result, trace = solutions(config, scene, true_channel=True, omega=omega)
+                result, trace = solutions(config, scene, true_channel=True, correction=correction)
                 for name in totals:
                     totals[name].append(result[name])
                 omega_error.append(trace["omega"][:config.windows] - ch.hz_to_omega(hz))
             result = {name: np.concatenate(value) for name, value in totals.items()}
             omega_error = np.concatenate(omega_error)
-            against_float = error_db(result["bit-exact"], result["whole"])
-            against_sent = error_db(result["bit-exact"], result["sent"])
-            float_sent = error_db(result["whole"], result["sent"])
             wrong, total = symbol_errors(result["bit-exact"], result["sent"])
-            figures[(hz, estimator)] = (against_float, against_sent)
-            print(f"   {hz:+7.0f} Hz, {estimator:16s}: bit-exact against float {against_float:6.1f} dB,"
-                  f" against sent {against_sent:6.1f} dB (float against sent {float_sent:6.1f} dB),"
+            print(f"   {hz:+7.0f} Hz, {label:16s}: bit-exact against float"
+                  f" {error_db(result['bit-exact'], result['whole']):6.1f} dB,"
+                  f" against sent {error_db(result['bit-exact'], result['sent']):6.1f} dB"
+                  f" (float against sent {error_db(result['whole'], result['sent']):6.1f} dB),"
                   f" bit errors {wrong} of {total}; omega error mean {omega_error.mean():6.0f},"
                   f" rms {np.sqrt(np.mean(omega_error ** 2)):5.0f}")
-    return figures
 
 
 def check_offset_cases(bound_db):
@@ -171,62 +248,58 @@ def check_offset_cases(bound_db):
         cases.choose_shifts(config, [scene.fields])
         result, _ = solutions(config, scene, true_channel=True)
         figure = error_db(result["bit-exact"], result["sent"])
+        wrong, total = symbol_errors(result["bit-exact"], result["sent"])
         met = figure <= bound_db
         ok &= met
-        print(f"   case {name}: bit-exact against sent {figure:6.1f} dB, bound {bound_db:.0f} dB:"
-              f" {'met' if met else 'NOT MET'}")
+        print(f"   case {name}: bit-exact against sent {figure:6.1f} dB, bit errors {wrong} of {total},"
+              f" bound {bound_db:.0f} dB: {'met' if met else 'NOT MET'}")
     return ok
 
 
-# 4. leakage correction
+# 4. leakage correction and offset accuracy
 
-def thresholded_offsets(config, field, hc, fraction=1 / 8):
-    """Float sketch: steps 3 to 6 over the positions holding at least 1/8 of the peak power only."""
-    width = config.taps
-    positions = config.windows * width
-    mc = jd.midamble_chips(config)
-    mc = mc[0] + 1j * mc[1]
-    r = field[0][:, 16:144] + 1j * field[1][:, 16:144]
-    estimate = hc[0] + 1j * hc[1]
-    shifted = mc[(np.arange(jd.PERIOD)[:, None] - np.arange(positions)[None, :]) % jd.PERIOD]
-    power = np.sum(np.abs(estimate) ** 2, axis=0)
-    keep = power >= fraction * power.max()
-    residual = r - (estimate * keep) @ shifted.T
-    halves = [64 * estimate * keep + residual[:, 64 * h:64 * h + 64] @ np.conj(shifted[64 * h:64 * h + 64])
-              for h in range(2)]
-    omega = []
-    for w in range(config.windows):
-        taps = np.arange(w * width, (w + 1) * width)
-        taps = taps[keep[taps]]
-        z = np.sum(np.conj(halves[0][:, taps]) * halves[1][:, taps])
-        omega.append(np.angle(z) / (2 * np.pi) * 2 ** 16)
-    return np.array(omega)
+CORRECTIONS = (("strong positions", "strong"), ("every position", "every"), ("none", "none"))
+
+
+def single_path_offsets(windows, hz, seed, correction):
+    config = ch.config_for(windows, [(w, w, w) for w in range(windows)], 0x5A3C)
+    scene = ch.Scenario(config, [hz] * jd.WINDOWS, [ch.Path(0, 0.0)], seed=seed, fading=False).build()
+    return jd.estimate(config, scene.fields[0], correction)["omega"][:windows].astype(float)
 
 
 def measure_leakage():
-    print("4. Offset estimate, K_m = 16 (W = 8), 16 equal single-path users, no noise")
-    config = ch.config_for(16, [(k, k, k) for k in range(jd.CODES)], 0x5A3C)
+    seeds = range(1, 11)
+    print(f"4. Offset estimate, K_m = 16 (W = 8), 16 equal single-path users, no noise, {len(seeds)} seeds")
     for hz in (0.0, 1500.0, -1500.0):
         truth = ch.hz_to_omega(hz)
         line = f"   {hz:+7.0f} Hz (omega {truth:6.0f}):"
-        for seed in (1,):
-            scene = ch.Scenario(config, [hz] * jd.WINDOWS, [ch.Path(0, 0.0)], seed=seed, fading=False).build()
-            for label, leakage in (("steps 3 to 5", True), ("without", False)):
-                omega = jd.estimate(config, scene.fields[0], leakage)["omega"].astype(float)
-                line += f" {label}: mean {omega.mean():7.0f}, max error {np.abs(omega - truth).max():6.0f};"
-            hc = jd.estimate(config, scene.fields[0])["hc"]
-            omega = thresholded_offsets(config, scene.fields[0], hc)
-            line += f" strong taps only: mean {omega.mean():7.0f}, max error {np.abs(omega - truth).max():6.0f}"
+        for label, correction in CORRECTIONS:
+            omega = np.concatenate([single_path_offsets(16, hz, seed, correction) for seed in seeds])
+            line += f" {label}: mean {omega.mean():7.0f}, largest error {np.abs(omega - truth).max():6.0f};"
         print(line)
-    print("   offset estimate with K_m from 1 to 16 at +1500 Hz, single path, no noise (mean over windows):")
+
+    truth = ch.hz_to_omega(1500.0)
+    print(f"   one single-path user a window at +1500 Hz (omega {truth:.0f}), no noise, mean and largest error:")
     for windows in (1, 2, 4, 8, 16):
-        cfg = ch.config_for(windows, [(w, w, w) for w in range(windows)], 0x5A3C)
-        scene = ch.Scenario(cfg, [1500.0] * jd.WINDOWS, [ch.Path(0, 0.0)], seed=1, fading=False).build()
-        plan = jd.estimate(cfg, scene.fields[0])["omega"][:windows].mean()
-        plain = jd.estimate(cfg, scene.fields[0], False)["omega"][:windows].mean()
-        sketch = thresholded_offsets(cfg, scene.fields[0], jd.estimate(cfg, scene.fields[0])["hc"]).mean()
-        print(f"     K_m = {windows:2d}: steps 3 to 5 {plan:6.0f}, without {plain:6.0f},"
-              f" strong taps only {sketch:6.0f} (true {ch.hz_to_omega(1500.0):.0f})")
+        line = f"     K_m = {windows:2d}:"
+        for label, correction in CORRECTIONS:
+            omega = np.concatenate([single_path_offsets(windows, 1500.0, seed, correction) for seed in seeds])
+            line += f" {label} {omega.mean():6.0f}, {np.abs(omega - truth).max():6.0f};"
+        print(line)
+
+    print(f"   strong positions, 16 codes, Rayleigh paths (3, or 2 when W < 8), 10 dB, offsets within 1.5 kHz,"
+          f" {len(SEEDS)} carrier-timeslots: error of omega")
+    for windows in (1, 2, 4, 8, 16):
+        errors = []
+        for seed in SEEDS:
+            config = cases.full_config(windows, 0x5A3C)
+            scene = cases.scenario(config, 7000 + seed)
+            omega = jd.estimate(config, scene.fields[0])["omega"][:windows]
+            errors.append(omega - np.array([scene.omega(w) for w in range(windows)]))
+        errors = np.concatenate(errors)
+        rms = np.sqrt(np.mean(errors ** 2))
+        print(f"     K_m = {windows:2d}: mean {errors.mean():6.0f}, rms {rms:6.0f} ({rms / ch.hz_to_omega(1.0):5.0f} Hz),"
+              f" largest {np.abs(errors).max():6.0f} units over {errors.size} windows")
 
 
 # 5. midamble tail
@@ -249,9 +322,6 @@ def measure_tail():
             for half, symbol in points:
                 totals[(mode, (half, symbol))][0].append(soft_complex(soft[half])[symbol, active])
                 totals[(mode, (half, symbol))][1].append(scene.symbols[half][symbol, active] * scale)
-        if seed == SEEDS[0]:
-            example = (soft_complex(jd.run_slot(config, scene.fields)[0][0])[21, active[:4]],
-                       scene.symbols[0][21, active[:4]] * scale[:4])
     for label, mode in modes:
         line = f"   {label:18s}:"
         for half, symbol in points:
@@ -259,10 +329,6 @@ def measure_tail():
             wrong, total = symbol_errors(got, sent)
             line += f" half {half + 1} symbol {symbol:2d} {error_db(got, sent):6.1f} dB ({wrong} of {total} wrong);"
         print(line)
-    print("   half 1 symbol 21, codes 0 to 3 of the first carrier-timeslot, sent and soft (with correction):")
-    for index in range(4):
-        got, sent = example[0][index], example[1][index]
-        print(f"     code {index}: sent {sent.real:+6.1f}{sent.imag:+6.1f}j, soft {got.real:+4.0f}{got.imag:+4.0f}j")
 
 
 def main():
@@ -276,6 +342,7 @@ def main():
         ok &= measure_schedule()
     if 2 in args.only:
         measure_edge_loss()
+        measure_scaling()
     if 3 in args.only:
         measure_offsets()
         if args.bound is not None:

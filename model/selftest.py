@@ -81,11 +81,85 @@ def diagonal_system():
     size = 16
     a = (100 * np.eye(size, dtype=np.int64), np.zeros((size, size), dtype=np.int64))
     l, scale, shifts, singular = jd.cholesky(a)
-    check("diagonal pivots", (scale[0], shifts[0], singular), (26214, 6, 0))
+    check("diagonal pivots", (scale[0], shifts[0], int(singular.sum())), (26214, 6, 0))
     y = (np.full(size, 6400, dtype=np.int64), np.full(size, -6400, dtype=np.int64))
     z, d = jd.substitute(l, scale, shifts, y)
     check("diagonal z", (z[0][3], z[1][3]), (640, -640))
     check("diagonal d", (d[0][3], d[1][3]), (64, -64))
+    return l, scale, shifts
+
+
+def solution_gain():
+    """sol_shift = 4 on A = 100 I: y = 400 gives the same z and d as y = 6400 without gain."""
+    l, scale, shifts = diagonal_system()
+    size = len(scale)
+    y = (np.full(size, 400, dtype=np.int64), np.full(size, -400, dtype=np.int64))
+    z, d = jd.substitute(l, scale, shifts, y, sol_shift=4)
+    check("gain z", (z[0][3], z[1][3]), (640, -640))
+    check("gain d", (d[0][3], d[1][3]), (64, -64))
+
+    # the accumulator is rounded by 7 + sol_shift, so 2^4 * 4000 does not saturate it
+    y = (np.full(size, 4000, dtype=np.int64), np.full(size, -4000, dtype=np.int64))
+    z, d = jd.substitute(l, scale, shifts, y, sol_shift=4)
+    check("gain after rounding z", (z[0][3], z[1][3]), (6400, -6400))
+    check("gain after rounding d", (d[0][3], d[1][3]), (640, -640))
+
+    config = jd.Config(mf_shift=10, gram_shift=12, out_shift=3, sol_shift=6)
+    check("SCALE word", hex(config.registers()[5]), hex(0x0603_0C0A))
+
+
+def forward_saturation():
+    """Two rows, y_c = 16384 and sh_c = 6, sol_shift = 3, L[1][0] = -1024.
+
+    Row 1 accumulates 2^10 * (y[1] + z[0]), which rounds to 40,000 and saturates.
+    """
+    lower = (np.array([[0, 0], [-1024, 0]], dtype=np.int64), np.zeros((2, 2), dtype=np.int64))
+    scale = np.array([16384, 16384], dtype=np.int64)
+    shifts = np.array([6, 6], dtype=np.int64)
+    y = (np.array([20000, 30000]), np.array([-20000, -30000]))
+    saturation = jd.Saturation()
+    z, _ = jd.substitute(lower, scale, shifts, y, sol_shift=3, saturation=saturation)
+    check("z with a saturated forward accumulator", (z[0].tolist(), z[1].tolist()),
+          ([10000, 16384], [-10000, -16384]))
+    check("saturated forward accumulators", saturation.counts.get("z acc"), 2)
+
+
+def saturating_conj():
+    check("conj(5 - 32768j)", jd.conj((5, -32768)), (5, 32767))
+    check("conj(5 + 32767j)", jd.conj((5, 32767)), (5, -32767))
+    check("conj(0 - 32768j) * 3", jd.cmul((0, -32768), (3, 0), conj_a=True), (0, 98301))
+
+    # T0[0][1] saturates to -32768j, so T0[1][0] is 32767j
+    big_b = (np.zeros((jd.ANTENNAS, jd.CODES, jd.TAPS), dtype=np.int64),
+             np.zeros((jd.ANTENNAS, jd.CODES, jd.TAPS), dtype=np.int64))
+    big_b[0][0, 0, 0] = 200
+    big_b[1][0, 1, 0] = -200
+    t0, t1, _ = jd.reference_gram(jd.Config(), big_b)
+    check("T0[0][1]", (t0[0][0, 1], t0[1][0, 1]), (0, -32768))
+    check("T0[1][0]", (t0[0][1, 0], t0[1][1, 0]), (0, 32767))
+
+    # back substitution takes conj(L[1][0]) with L[1][0] = -32768j
+    lower = (np.zeros((2, 2), dtype=np.int64), np.array([[0, 0], [-32768, 0]], dtype=np.int64))
+    scale = np.array([16384, 16384], dtype=np.int64)
+    shifts = np.array([-2, -2], dtype=np.int64)
+    z, d = jd.substitute(lower, scale, shifts, (np.array([0, 100]), np.array([0, 0])))
+    check("z with unit pivots", (z[0].tolist(), z[1].tolist()), ([0, 100], [0, 0]))
+    check("d[0] = -conj(L[1][0]) d[1] / 128", (d[0][0], d[1][0]), (0, -25599))
+
+
+def strong_positions():
+    """Power summed over antennas against 1/8 of the window's largest, exact at the boundary."""
+    config = jd.Config(windows=2)
+    hc = (np.zeros((jd.ANTENNAS, 32), dtype=np.int64), np.zeros((jd.ANTENNAS, 32), dtype=np.int64))
+    hc[0][0, 0] = 800
+    hc[1][0, 3] = 283
+    hc[0][0, 5] = 282
+    hc[0][1, 7] = 200
+    hc[1][2, 7] = 200
+    hc[0][3, 9] = -1
+    strong = jd.strong_positions(config, hc)
+    check("strong positions of window 0", np.flatnonzero(strong[:16]), [0, 3, 7])
+    check("strong positions of an empty window", np.flatnonzero(strong[16:]), [])
 
 
 def impulse_estimate():
@@ -97,6 +171,7 @@ def impulse_estimate():
              np.tile(1000 * mc[1][(f - 16) % jd.PERIOD], (jd.ANTENNAS, 1)))
     est = jd.estimate(config, field)
     check("hc[0][0]", (est["hc"][0][0, 0], est["hc"][1][0, 0]), (1000, 0))
+    check("strong positions of one path", np.flatnonzero(est["strong"]), [0])
     check_near("omega", int(est["omega"][0]), 0, 2)
 
     # tail and head against the formulas written out as plain loops
@@ -127,8 +202,20 @@ def formulas():
         config.codes[k] = jd.CodeMap(True, k % 4, (7 * k + 3) % 16)
     fields = tuple((generator.integers(-3000, 3000, (8, chips)), generator.integers(-3000, 3000, (8, chips)))
                    for chips in (144, 352, 352))
+
+    # two paths a window over the noise, so that some positions are weak
+    mc = jd.midamble_chips(config)
+    f = np.arange(jd.FIELD_CHIPS)
+    for w in range(config.windows):
+        for delay, gain in ((w, (9000, -4000)), (w + 6, (-3500, 2000))):
+            chips = (mc[0][(f - 16 - 16 * w - delay) % 128], mc[1][(f - 16 - 16 * w - delay) % 128])
+            path = jd.cmul(np.array(gain)[:, None, None] * np.ones((1, 8, 1), dtype=np.int64), chips)
+            fields[0][0][:] += path[0]
+            fields[0][1][:] += path[1]
+    config.sol_shift = 5
     soft, trace = jd.run_slot(config, fields, keep=True)
     omega, b, t0, t1 = trace["omega"], trace["b"], trace["t0"], trace["t1"]
+    estimation_loops(config, fields[0], trace)
     half, first = 1, 8
     block = [entry for entry in trace["blocks"] if entry["half"] == half and entry["first"] == first][0]
     big_b, x = block["B"], trace["x"][half]
@@ -183,6 +270,16 @@ def formulas():
     check("L[35][22]", (lower[0][row, col], lower[1][row, col]), expected)
 
     row = 16 * 3 + k
+    gain = 7 + config.sol_shift
+    acc = [int(block["y"][0][k, 3]) << gain, int(block["y"][1][k, 3]) << gain]
+    for m in range(row):
+        if jd.band(row, m):
+            product = jd.cmul((lower[0][row, m], lower[1][row, m]), (block["z"][0][m], block["z"][1][m]))
+            acc = [acc[0] - int(product[0]), acc[1] - int(product[1])]
+    expected = [jd.sat16(jd.shr(jd.sat16(jd.rnd(part, gain)) * int(scale[row]),
+                                15 + int(shifts[row]) // 2 - config.sol_shift)) for part in acc]
+    check("z[52]", (block["z"][0][row], block["z"][1][row]), expected)
+
     acc = [int(block["z"][0][row]) << 7, int(block["z"][1][row]) << 7]
     for m in range(row + 1, 16 * 7):
         if jd.band(m, row):
@@ -194,6 +291,45 @@ def formulas():
     check("d[52]", block["d"][3, k], expected)
     check("soft of symbol 11, code 4", soft[half, first + 3, k],
           [jd.sat8(jd.rnd(value, config.out_shift)) for value in expected])
+
+
+def estimation_loops(config, field, trace):
+    """Steps 3 to 6 of the midamble estimation for window 1, as plain loops over integers."""
+    mc = jd.midamble_chips(config)
+    hc = trace["hc"]
+    width = config.taps
+    positions = config.windows * width
+    power = [sum(int(hc[0][a, s]) ** 2 + int(hc[1][a, s]) ** 2 for a in range(8)) for s in range(positions)]
+    strong = []
+    for s in range(positions):
+        peak = max(power[(s // width) * width:(s // width + 1) * width])
+        strong.append(peak > 0 and 8 * power[s] >= peak)
+    check("strong positions", trace["strong"].tolist(), strong)
+
+    w = 1
+    z = [0, 0]
+    for a in range(8):
+        e = []
+        for p in range(128):
+            value = [int(field[0][a, 16 + p]), int(field[1][a, 16 + p])]
+            for s in range(positions):
+                if strong[s]:
+                    product = jd.cmul((hc[0][a, s], hc[1][a, s]), (mc[0][(p - s) % 128], mc[1][(p - s) % 128]))
+                    value = [value[0] - int(product[0]), value[1] - int(product[1])]
+            e.append(value)
+        for s in range(w * width, (w + 1) * width):
+            if not strong[s]:
+                continue
+            q = []
+            for h in range(2):
+                d = [0, 0]
+                for p in range(64 * h, 64 * h + 64):
+                    product = jd.cmul((mc[0][(p - s) % 128], mc[1][(p - s) % 128]), e[p], conj_a=True)
+                    d = [d[0] + int(product[0]), d[1] + int(product[1])]
+                q.append([int(jd.sat16(jd.rnd(64 * int(hc[part][a, s]) + d[part], 6))) for part in range(2)])
+            product = jd.cmul(q[0], q[1], conj_a=True)
+            z = [z[0] + int(product[0]), z[1] + int(product[1])]
+    check("omega of window 1", trace["omega"][w], jd.cordic_angle(*z))
 
 
 def vectors():
@@ -233,17 +369,33 @@ def inject(fault):
         jd.SINE[1] = 100
     elif fault == "seed":
         jd.SEED[0] = 32640
+    elif fault == "conj":
+        jd.conj = lambda z: (z[0], -np.asarray(z[1], dtype=np.int64))
+    elif fault == "strong":
+        def strict(config, hc):
+            power = (hc[0] * hc[0] + hc[1] * hc[1]).sum(axis=0)
+            peak = np.repeat(power.reshape(config.windows, config.taps).max(axis=1), config.taps)
+            return (8 * power > peak) & (peak > 0)
+        jd.strong_positions = strict
+    elif fault == "forward":
+        substitute = jd.substitute
+        jd.substitute = lambda l, scale, shifts, y, sol_shift=0, saturation=None, *rest: substitute(
+            l, scale, shifts, y, sol_shift, saturation, True)
+    elif fault == "sol":
+        substitute = jd.substitute
+        jd.substitute = lambda l, scale, shifts, y, sol_shift=0, *rest, **options: substitute(
+            l, scale, shifts, y, 0, *rest, **options)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--inject", choices=("rnd", "sine", "seed"),
+    parser.add_argument("--inject", choices=("rnd", "sine", "seed", "conj", "strong", "sol", "forward"),
                         help="break one operator first; the run must then fail")
     args = parser.parse_args()
     if args.inject:
         inject(args.inject)
-    checks = (operators, tables, rotation, cordic, pivots, diagonal_system, impulse_estimate, formulas,
-              vectors)
+    checks = (operators, tables, rotation, cordic, pivots, diagonal_system, solution_gain, forward_saturation,
+              saturating_conj, strong_positions, impulse_estimate, formulas, vectors)
     for step in checks:
         try:
             step()
