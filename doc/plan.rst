@@ -316,6 +316,184 @@ vector 0 and 1 solver, output stage                      matched filter and z (v
                                                          (vector 1)
 ============== ========================================= ===========================================
 
+Front end
+---------
+
+The front end receives the sample stream, estimates channel and offsets from the midamble field
+and builds the rotated responses of each sub-block. It consists of the input stage, the midamble
+estimator and the response builder, and it provides the rotator that the solver may share. All
+three units use the sample banks, which hold more than the data half while a carrier-timeslot is
+estimated.
+
+Sample bank layout
+~~~~~~~~~~~~~~~~~~
+
+The data half, the tail and the head words keep the layout given under Memories. The midamble
+field, the channel estimate and the estimator's scratch data are stored antenna by antenna, so
+that one read of the four banks returns eight consecutive chips of one antenna. Value x of
+antenna a lies in bank ((x div 2) + a) mod 4, in bits 31:0 for even x and 63:32 for odd x.
+
+=========== =============================== =================================================
+words       contents                        word of value x of antenna a
+=========== =============================== =================================================
+0 to 127    hc[a][s], zero from N up to the 16 a + s div 8
+            next multiple of 16
+128 to 255  e[a][p] mod 2^16 (estimation)   128 + 16 a + p div 8
+128 to 159  power sums P[s] (estimation)    128 + s div 4, bank s mod 4, bits 34:0
+256 to 319  high parts of e (estimation)    256 + 8 a + p div 16, see below
+336 to 479  midamble field chip f           336 + 18 a + f div 8
+480 to 494  tail[a][f]                      native, as chip 352 + f of half 1
+495 to 509  head[a][f]                      native
+=========== =============================== =================================================
+
+The high part of e is e_hi = (e + 2^15) >> 16 as 8-bit I and Q. Four chips share a 16-bit field
+each of one word, chip p in bits 16 (p mod 4) + 15 to 16 (p mod 4), in bank
+(F[(p div 4) mod 4] + a) mod 4 with F = (2, 0, 3, 1), which keeps the three writes of four e
+values in three different banks. The power sums are written after step 1 and overwritten by e in
+step 3.
+
+Input stage
+~~~~~~~~~~~
+
+jd_input_stage takes a beat whenever s_axis_tvalid and s_axis_tready are high. Between fields,
+s_axis_tready follows accept_enable one cycle late, and it is low in the cycle after field_ok or
+field_error, while accept_enable still shows the previous rule. The first beat decides whether the
+field is expected: with expect_midamble_any a midamble of carrier 0, 1 or 2, otherwise the field
+and carrier given by expect_field and expect_carrier. An expected field raises field_start in the
+cycle after its first beat.
+
+Each beat of an expected field is registered and written in the next cycle: a midamble beat as
+four half-word writes in the antenna-major layout, a data beat as two full words (banks 0 and 1
+for the even beat, 2 and 3 for the odd beat). A skid entry holds a beat whose write is refused,
+and s_axis_tready drops while it is occupied, so no beat is lost.
+
+============================== ===================================================================
+event                          outcome
+============================== ===================================================================
+last beat with s_axis_tlast    field_ok once the last write is done; for half 2 after the head
+                               subtraction
+s_axis_tlast before the last   field_error with that beat (with field_start for a first beat)
+last beat without s_axis_tlast further beats consumed through s_axis_tlast, then field_error
+unexpected field               consumed through s_axis_tlast, then field_error; nothing written
+============================== ===================================================================
+
+For half 2 the head subtraction follows the last beat. For f = 0 to 14 and two banks at a time it
+reads head[f] and chip f, writes sat16(chip - head) back and then writes zeros to word 480 + f of
+all four banks. Read data is captured two cycles after each granted read, so lower-priority
+readers of the same banks do not disturb it. The subtraction takes 195 cycles.
+
+Midamble estimator
+~~~~~~~~~~~~~~~~~~
+
+jd_estimator computes the correlations and convolutions of steps 1, 4, 5 and of the tail and head
+words with 16 accumulating lanes. Every sum has the form sum over chips of x times a midamble chip,
+and each midamble chip is a sign and a power of j. The estimator turns the power of j of each
+input into a sign and a choice of I or Q, takes four consecutive inputs as a block and builds two
+tables of their 15 signed partial sums (all sign patterns of the four inputs, and of their first
+one, two and three inputs). Each lane then adds one table entry per cycle to each of its I and Q
+accumulators, the entry chosen by four midamble bits and the lane's own power of j. One block a
+cycle thus gives 64 chip products a cycle.
+
+================ ==================================================================================
+stage            function
+================ ==================================================================================
+command          loops of the step, row reads of eight values on even cycles, pattern base
+row              read data of the four banks, rotated into chip order
+funnel           four values of the block, masked (strong positions, taps past W), into the tables
+tables           two tables of 15 entries of 18 bits (Re and Im parts), lane index and sign per lane
+lanes            16 lanes, 24-bit I and Q accumulators and a drain register each
+output unit      bias (r, hc or x_mid) from a second row read, rounding, saturation, bank writes
+offset sums      conj(q_0) q_1 on four 16 x 9 multiplier pairs, window sums, vectoring CORDIC
+================ ==================================================================================
+
+The lanes hold 16 positions (steps 1 and 5) or 16 output chips (step 4 and the tail and head
+passes). At the first block of a pass each lane moves its sum to the drain register and restarts.
+The output unit reads the 16 drains one a cycle, adds the bias row, rounds and saturates, and
+writes its results four at a time. It uses the odd cycles of the banks and the command stream the
+even ones.
+
+================ ========================= ====================================== ===============
+step             lanes over                blocks of the pass                     result
+================ ========================= ====================================== ===============
+1                positions 16 G to 16 G+15 r[a][0..127], 32 blocks                hc, power sums
+strong positions                           two sweeps of P over each window       strong bits
+4                chips 16 P to 16 P+15     hc[a][s] of strong s, N/4 blocks       e = r - conv
+tail and head    f = 0 to 14               window-aligned blocks of hc, prefixes  tail, head
+5                positions 16 G to 16 G+15 e[a][0..63] and e[a][64..127]          q_0, q_1
+================ ========================= ====================================== ===============
+
+Step 1 runs group by group over the eight antennas, so that the power sum P[s] of each position is
+complete after antenna 7 of its group. The multipliers of the offset sums square hc for P. A short
+pass then reads P twice per window, first for the window's largest value and then for the strong
+bits, one position a cycle.
+
+The tail and head words are the masked sums of the plan taken over window-aligned blocks: for tail
+word f only the taps t <= f count, for head word f only t > f. A block of four consecutive taps of
+one window then needs a prefix of its inputs (the head pass feeds the block in reverse order),
+which the three prefix kinds of the tables provide.
+
+Step 5 keeps q_0 of the 16 positions in a 16-word shift register until q_1 follows 16 cycles later.
+conj(q_0) negates Q with saturation, so a Q of -32768 enters the product as -32767. Four window sums
+of 40 bits are kept, by window mod 4. A window goes to the CORDIC once all antennas of the group
+holding its last position have been summed; omega is written as each window ends, windows K_m and
+above keep zero.
+
+e needs up to 24 bits. It is stored as e mod 2^16 and e_hi, and an antenna whose high parts are not
+all zero is correlated in two passes per half (high part first, shifted by 16 in the output unit).
+This happens only with samples near full scale, and it lengthens step 5 for that antenna.
+
+Cycle counts from est_start to est_done, measured in the unit's testbench with 16 lanes:
+
+============ ====== ====== ====== ======= ======== ====== ============
+K_m (W)      step 1 strong step 4 tail,   step 5   total  with e above
+                                  head                    16 bits
+============ ====== ====== ====== ======= ======== ====== ============
+8 (16)       2,048  292    2,048  668     2,094    7,205  up to 11,300
+16 (8)       2,048  292    2,048  668     2,094    7,231  up to 11,340
+4 (16)                                             4,490
+1 (16)       256    68     1,496  636     330      2,838
+============ ====== ====== ====== ======= ======== ====== ============
+
+The estimator is the only client of the sample banks while it runs: the hold-off keeps the input
+stage out, and the builder starts after est_done. Its pipeline therefore assumes every request
+granted, and a concurrent assertion checks it.
+
+Response builder
+~~~~~~~~~~~~~~~~
+
+jd_builder produces the two antennas of one response bank per cycle. It takes the banks in order
+and, within a bank, the active codes in order, and for each code the taps n = 0 to W + 14. A fetch
+unit reads hc of the two antennas, one word (two positions) per antenna and read, into a six-entry
+queue; it captures each word two cycles after its grant, so the input stage's priority in half 2
+only slows it down. Each antenna has a 16-tap line that shifts in hc[w_k W + n] (zero for n >= W),
+a 16-input sum of the taps with the code chips as signs and quarter turns (two stages), and the
+rounding b = sat16(rnd(conv, 2)). The line is empty again after the last tap of each code, since
+the taps past W are zero. The phase starts at 16 omega_w (31 hf + i_s - 27), which is
+omega_w (P(hf, i_s) - 432), and grows by omega_w a tap. One two-value rotator turns both antennas
+by the same phase, and the word goes to response word 31 k + n.
+
+A zero filler writes the words of inactive codes and the taps W + 15 to 30 into every bank that
+the computed responses do not use in that cycle. The builder has the highest priority on the
+response banks, so computed words are always taken (a concurrent assertion checks it); zero
+words wait for their grant.
+
+The build takes 4 (W + 15) C + 11 cycles for C active codes, at least 498 cycles (the zero fill of
+a bank): 1,995 cycles for 16 codes and W = 16, 1,675 for 16 codes and W = 11. The fetch may stall while the
+input stage writes half 2, by up to 2 % in the unit's testbench.
+
+Rotator and tables
+~~~~~~~~~~~~~~~~~~
+
+jd_rotator computes rot(z, phi) for COUNT values that share one phase. It looks up S[r] and
+S[512 - r] (two instances of jd_sine_table), and forms I' and Q' from three products a value,
+c (I + Q), I (s - c) and Q (s + c), which give I c - Q s = c (I + Q) - Q (s + c) and
+I s + Q c = c (I + Q) + I (s - c) exactly. Each table operand is split into its high 9 and low
+8 bits, so that each product takes two pipeline stages. The latency is three cycles from valid to
+out_valid; enable holds the pipeline.
+
+jd_sine_table (513 entries of the quarter-wave table, 16-bit output) and jd_seed_table (the 192
+SEED entries, 15 bits) are case statements written by scripts/gen_tables.py.
+
 Memories
 --------
 
@@ -323,13 +501,12 @@ Memories
 banks           macro                                 contents and layout
 =============== ===================================== =====================================================
 4 sample banks  RM_IHPSG13_1P_512x64_c2_bm_bist       bank b holds antennas 2b (bits 31:0) and 2b + 1 (bits
-                                                      63:32), each as {Q[15:0], I[15:0]}. Words 0 to 127:
-                                                      channel estimate hc at position s. Words 128 to 479:
+                                                      63:32), each as {Q[15:0], I[15:0]}. Words 128 to 479:
                                                       the data half, chip c at word 128 + c. Words 480 to
                                                       494: the 15 chips after the half. Words 495 to 509:
-                                                      head[f] for half 2. Words 336 to 479 hold the
-                                                      midamble field (chip f at word 336 + f) until the
-                                                      estimation ends.
+                                                      head[f] for half 2. Words 0 to 127 and 336 to 479
+                                                      hold the channel estimate and the midamble field
+                                                      antenna by antenna (Front end, Sample bank layout).
 4 response      RM_IHPSG13_1P_512x64_c2_bm_bist       bank b holds antennas 2b and 2b + 1 as above, word
 banks                                                 k * 31 + n for code k and tap n (496 words).
 4 factor banks  RM_IHPSG13_1P_512x64_c2_bm_bist       the reference T0 (136 entries) and T1 (256), the

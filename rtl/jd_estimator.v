@@ -1,0 +1,1726 @@
+module jd_estimator (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         est_start,
+    output reg          est_done,
+    input  wire [127:0] cfg_midamble,
+    input  wire [4:0]   cfg_windows,
+    input  wire [4:0]   cfg_taps,
+    output reg  [255:0] omega,
+    output wire [3:0]   smp_req,
+    output wire [3:0]   smp_write,
+    output wire [35:0]  smp_addr,
+    output wire [255:0] smp_wdata,
+    output wire [255:0] smp_wmask,
+    input  wire [3:0]   smp_gnt,
+    input  wire [255:0] smp_rdata
+);
+
+    localparam LANES = 16;
+
+    localparam ST_IDLE = 3'd0;
+    localparam ST_HC   = 3'd1;
+    localparam ST_CONV = 3'd2;
+    localparam ST_SPEC = 3'd3;
+    localparam ST_Q    = 3'd4;
+    localparam ST_END  = 3'd5;
+    localparam ST_POW  = 3'd6;
+
+    // output event kinds
+    localparam EV_HC   = 3'd0;
+    localparam EV_CONV = 3'd1;
+    localparam EV_TAIL = 3'd2;
+    localparam EV_HEAD = 3'd3;
+    localparam EV_Q    = 3'd4;
+    localparam EV_QHI  = 3'd5;
+
+    // pattern orders
+    localparam PM_CORR = 2'd0;
+    localparam PM_CONV = 2'd1;
+    localparam PM_HEAD = 2'd2;
+
+    // sample bank regions
+    localparam [8:0] HC_BASE   = 9'd0;
+    localparam [8:0] ELO_BASE  = 9'd128;
+    localparam [8:0] EHI_BASE  = 9'd256;
+    localparam [8:0] MID_BASE  = 9'd336;
+    localparam [8:0] POW_BASE  = 9'd128;
+    localparam [8:0] TAIL_BASE = 9'd480;
+    localparam [8:0] HEAD_BASE = 9'd495;
+
+    // bank of quad m of an e_hi row, before the antenna skew
+    function [1:0] hi_bank;
+        input [1:0] quad;
+        begin
+            case (quad)
+                2'd0:    hi_bank = 2'd2;
+                2'd1:    hi_bank = 2'd0;
+                2'd2:    hi_bank = 2'd3;
+                default: hi_bank = 2'd1;
+            endcase
+        end
+    endfunction
+
+    wire quiet;
+    wire pow_done;
+
+    // configuration
+    wire [4:0] windows = cfg_windows;
+    wire [4:0] taps    = cfg_taps;
+    wire [7:0] positions = windows * taps;
+    wire [3:0] groups    = positions[7:4] + {3'd0, |positions[3:0]};
+    wire [5:0] conv_blocks = {positions[7:3] + {4'd0, |positions[2:0]}, 1'b0};
+    // command generator
+
+    reg [2:0] step;
+    reg [2:0] ant;
+    reg [3:0] grp;
+    reg [5:0] blk;
+    reg       half;
+    reg       hisub;
+    reg       sub;
+    reg [4:0] win;
+    reg [4:0] tap0;
+    reg       row_valid;
+    reg [7:0] row_start;
+    reg       phase;
+    reg [5:0] since_event;
+    reg [5:0] gap_need;
+    reg [5:0] drain_hold;
+    reg       acc_lock;
+    reg       flush_due;
+    reg [7:0] hi_flag;
+    reg [4:0] q_win;
+    reg [4:0] q_tap;
+
+    reg       pend_valid;
+    reg [2:0] pend_kind;
+    reg [2:0] pend_ant;
+    reg [3:0] pend_grp;
+    reg       pend_half;
+    reg [4:0] pend_win;
+    reg [4:0] pend_tap;
+
+    // stage 0 command
+    reg        c_valid, c_first, c_read, c_hirow, c_rev, c_event;
+    reg [2:0]  c_off;
+    reg [3:0]  c_mask;
+    reg [1:0]  c_theta;
+    reg        c_dir;
+    reg [6:0]  c_base;
+    reg [1:0]  c_pmode;
+    reg [1:0]  c_lmode;
+    reg [4:0]  c_t0;
+    reg [2:0]  c_ev_kind;
+    reg [2:0]  c_ev_ant;
+    reg [3:0]  c_ev_grp;
+    reg        c_ev_half;
+    reg [4:0]  c_ev_win;
+    reg [4:0]  c_ev_tap;
+    reg [35:0] c_addr;
+    reg [7:0]  c_map;
+
+    // block description for the current state of the loops
+    reg        n_ok;
+    reg        n_read;
+    reg        n_first;
+    reg        n_event_prev;
+    reg        n_hirow;
+    reg [2:0]  n_off;
+    reg [3:0]  n_mask;
+    reg        n_rev;
+    reg [1:0]  n_theta;
+    reg        n_dir;
+    reg [6:0]  n_base;
+    reg [1:0]  n_pmode;
+    reg [1:0]  n_lmode;
+    reg [7:0]  n_row;
+    reg [8:0]  n_region;
+    reg [4:0]  n_stride;
+    reg [4:0]  n_hirow_index;
+    reg [2:0]  n_kind;
+
+    wire [6:0] spec_s     = win * taps + {2'd0, tap0};
+    wire [4:0] spec_left  = taps - tap0;
+    wire [2:0] spec_count = (spec_left > 5'd4) ? 3'd4 : spec_left[2:0];
+    wire [6:0] spec_end   = spec_s + {4'd0, spec_count} - 7'd1;
+    wire       spec_fits  = row_valid && ({1'b0, spec_s} >= row_start)
+                            && ({1'b0, spec_end} <= row_start + 8'd7);
+    wire [3:0] spec_mask_fwd = {tap0 + 5'd3 < taps, tap0 + 5'd2 < taps, tap0 + 5'd1 < taps, 1'b1};
+    wire [3:0] spec_mask_rev = {spec_mask_fwd[0], spec_mask_fwd[1], spec_mask_fwd[2], spec_mask_fwd[3]};
+    wire       spec_last_tap = (tap0 + 5'd4 >= taps);
+    wire       spec_last_win = (win == windows - 5'd1);
+
+    wire       q_hi = hi_flag[ant];
+    wire [5:0] q_tap_wrap2 = {1'b0, q_tap} + 6'd16 - {taps, 1'b0};
+
+    // strong positions, decided after step 2, before the reconstruction
+    reg [127:0] strong_pos;
+
+    always @(*) begin
+        n_ok         = 1'b0;
+        n_read       = 1'b0;
+        n_first      = 1'b0;
+        n_event_prev = 1'b0;
+        n_hirow      = 1'b0;
+        n_off        = 3'd0;
+        n_mask       = 4'hf;
+        n_rev        = 1'b0;
+        n_theta      = 2'd0;
+        n_dir        = 1'b0;
+        n_base       = 7'd0;
+        n_pmode      = PM_CORR;
+        n_lmode      = 2'd0;
+        n_row        = 8'd0;
+        n_region     = MID_BASE;
+        n_stride     = 5'd18;
+        n_hirow_index = 5'd0;
+        n_kind       = EV_HC;
+        case (step)
+            ST_HC: begin
+                n_ok         = 1'b1;
+                n_read       = ~blk[0];
+                n_first      = (blk == 6'd0);
+                n_event_prev = n_first;
+                n_off        = {blk[0], 2'b00};
+                n_base       = {blk[4:0], 2'b00} - {grp[2:0], 4'b0000} - 7'd15;
+                n_row        = 8'd16 + {1'b0, blk[4:1], 3'b000};
+                n_region     = MID_BASE;
+                n_stride     = 5'd18;
+                n_kind       = EV_HC;
+            end
+            ST_CONV: begin
+                n_ok         = 1'b1;
+                n_read       = ~blk[0];
+                n_first      = (blk == 6'd0);
+                n_event_prev = n_first;
+                n_off        = {blk[0], 2'b00};
+                n_pmode      = PM_CONV;
+                n_mask       = strong_pos[{blk[4:0], 2'b00} +: 4];
+                n_base       = {grp[2:0], 4'b0000} - {blk[4:0], 2'b00} - 7'd3;
+                n_row        = {1'b0, blk[4:1], 3'b000};
+                n_region     = HC_BASE;
+                n_stride     = 5'd16;
+                n_kind       = EV_CONV;
+            end
+            ST_SPEC: begin
+                n_ok         = 1'b1;
+                n_first      = (win == 5'd0) && (tap0 == 5'd0);
+                n_event_prev = n_first;
+                n_read       = n_first || !spec_fits;
+                n_row        = {1'b0, spec_s[6:1], 1'b0};
+                n_off        = n_read ? {2'b00, spec_s[0]} : spec_s[2:0] - row_start[2:0];
+                n_rev        = sub;
+                n_mask       = sub ? spec_mask_rev : spec_mask_fwd;
+                n_pmode      = sub ? PM_HEAD : PM_CONV;
+                n_base       = sub ? 7'd125 - spec_s : 7'd109 - spec_s;
+                n_theta      = sub ? spec_s[1:0] + 2'd3 : spec_s[1:0];
+                n_dir        = sub;
+                n_lmode      = sub ? 2'd2 : 2'd1;
+                n_region     = HC_BASE;
+                n_stride     = 5'd16;
+                n_kind       = sub ? EV_HEAD : EV_TAIL;
+            end
+            ST_Q: begin
+                n_ok         = 1'b1;
+                n_hirow      = q_hi && !hisub;
+                n_first      = (blk == 6'd0);
+                n_event_prev = (blk == 6'd0) && (!q_hi || !hisub);
+                n_read       = n_hirow ? (blk[1:0] == 2'b00) : ~blk[0];
+                n_off        = n_hirow ? {1'b0, blk[1:0]} : {blk[0], 2'b00};
+                n_base       = {half, blk[3:0], 2'b00} - {grp[2:0], 4'b0000} - 7'd15;
+                n_row        = {1'b0, half, blk[3:1], 3'b000};
+                n_hirow_index = {2'd0, half, 2'b00} + {3'd0, blk[3:2]};
+                n_region     = ELO_BASE;
+                n_stride     = 5'd16;
+                n_kind       = q_hi ? EV_QHI : EV_Q;
+            end
+            default: begin
+                n_ok = 1'b0;
+            end
+        endcase
+    end
+
+    // per-bank word addresses and slot map of the row read for the next command
+    reg [35:0] n_addr;
+    reg [7:0]  n_map;
+    integer    nb;
+
+    always @(*) begin
+        n_addr = 36'd0;
+        n_map  = 8'd0;
+        for (nb = 0; nb < 4; nb = nb + 1) begin
+            if (n_hirow) begin
+                n_addr[9*nb +: 9] = EHI_BASE + {3'd0, ant, 3'd0} + {4'd0, n_hirow_index};
+                n_map[2*nb +: 2]  = hi_bank(nb[1:0]) + ant[1:0];
+            end else begin
+                n_addr[9*nb +: 9] = n_region + ((n_stride == 5'd18) ? {2'd0, ant, 4'd0} + {5'd0, ant, 1'b0}
+                                                                  : {2'd0, ant, 4'd0})
+                                    + {2'd0, ({n_row[7:1]} + {5'd0, (nb[1:0] - n_row[2:1] - ant[1:0])}) >> 2};
+                n_map[2*nb +: 2]  = nb[1:0] + n_row[2:1] + ant[1:0];
+            end
+        end
+    end
+
+    // these decide the command of the next cycle, hence the one-cycle offsets
+    wire even = ~phase;
+    wire [6:0] since_next = {1'b0, since_event} + 7'd1;
+    wire may_event = even && (since_next >= {1'b0, gap_need});
+    wire may_block = !acc_lock || (since_event >= 6'd15);
+    wire may_first = (since_next >= {1'b0, drain_hold});
+
+    // issue of the next block, flush or bubble
+    reg        issue;
+    reg        issue_event;
+    reg        issue_flush;
+
+    always @(*) begin
+        issue         = 1'b0;
+        issue_event   = 1'b0;
+        issue_flush   = 1'b0;
+        if (flush_due) begin
+            if (!pend_valid)
+                issue_flush = 1'b0;
+            else if (may_event && may_block && may_first)
+                issue_flush = 1'b1;
+        end else if (n_ok && may_block) begin
+            if ((n_read || n_first) && !even)
+                issue = 1'b0;
+            else if (n_first && n_event_prev && pend_valid && !may_event)
+                issue = 1'b0;
+            else if (n_first && !may_first)
+                issue = 1'b0;
+            else begin
+                issue       = 1'b1;
+                issue_event = n_first && n_event_prev && pend_valid;
+            end
+        end
+    end
+
+    // end of the pass or half-pass with this block
+    wire hc_last   = (blk == 6'd31);
+    wire conv_last = (blk == conv_blocks - 6'd1);
+    wire spec_last = spec_last_tap && spec_last_win;
+    wire q_last    = (blk == 6'd15);
+
+    // virtual event of step 5 after a split half-pass
+    reg       virtual_due;
+    reg [2:0] virt_ant;
+    reg [3:0] virt_grp;
+    reg       virt_half;
+    reg [4:0] virt_win;
+    reg [4:0] virt_tap;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step        <= ST_IDLE;
+            ant         <= 3'd0;
+            grp         <= 4'd0;
+            blk         <= 6'd0;
+            half        <= 1'b0;
+            hisub       <= 1'b0;
+            sub         <= 1'b0;
+            win         <= 5'd0;
+            tap0        <= 5'd0;
+            row_valid   <= 1'b0;
+            row_start   <= 8'd0;
+            phase       <= 1'b0;
+            since_event <= 6'd63;
+            gap_need    <= 6'd0;
+            drain_hold  <= 6'd0;
+            acc_lock    <= 1'b0;
+            flush_due   <= 1'b0;
+            virtual_due <= 1'b0;
+            pend_valid  <= 1'b0;
+            pend_kind   <= 3'd0;
+            pend_ant    <= 3'd0;
+            pend_grp    <= 4'd0;
+            pend_half   <= 1'b0;
+            pend_win    <= 5'd0;
+            pend_tap    <= 5'd0;
+            q_win       <= 5'd0;
+            q_tap       <= 5'd0;
+            c_valid     <= 1'b0;
+            c_first     <= 1'b0;
+            c_read      <= 1'b0;
+            c_event     <= 1'b0;
+            est_done    <= 1'b0;
+        end else if (est_start) begin
+            est_done    <= 1'b0;
+            step        <= ST_HC;
+            ant         <= 3'd0;
+            grp         <= 4'd0;
+            blk         <= 6'd0;
+            half        <= 1'b0;
+            hisub       <= 1'b0;
+            sub         <= 1'b0;
+            win         <= 5'd0;
+            tap0        <= 5'd0;
+            row_valid   <= 1'b0;
+            phase       <= 1'b0;
+            since_event <= 6'd63;
+            gap_need    <= 6'd0;
+            drain_hold  <= 6'd0;
+            acc_lock    <= 1'b0;
+            flush_due   <= 1'b0;
+            virtual_due <= 1'b0;
+            pend_valid  <= 1'b0;
+            q_win       <= 5'd0;
+            q_tap       <= 5'd0;
+            c_valid     <= 1'b0;
+            c_first     <= 1'b0;
+            c_read      <= 1'b0;
+            c_event     <= 1'b0;
+        end else begin
+            est_done <= 1'b0;
+            phase <= ~phase;
+            if (since_event != 6'd63)
+                since_event <= since_event + 6'd1;
+
+            c_valid <= 1'b0;
+            c_first <= 1'b0;
+            c_read  <= 1'b0;
+            c_event <= 1'b0;
+
+            if (virtual_due) begin
+                // a split half-pass ends: the output unit reads its drain and accumulator
+                if (even) begin
+                    virtual_due <= 1'b0;
+                    c_event     <= 1'b1;
+                    since_event <= 6'd0;
+                    gap_need    <= 6'd16;
+                    drain_hold  <= 6'd16;
+                    acc_lock    <= 1'b1;
+                end
+            end else if (issue_flush) begin
+                c_valid     <= 1'b1;
+                c_first     <= 1'b1;
+                c_event     <= 1'b1;
+                pend_valid  <= 1'b0;
+                flush_due   <= 1'b0;
+                since_event <= 6'd0;
+                gap_need    <= (pend_kind == EV_TAIL || pend_kind == EV_HEAD) ? 6'd42 :
+                               (pend_kind == EV_Q || pend_kind == EV_QHI) ? 6'd16 : 6'd24;
+                drain_hold  <= (pend_kind == EV_TAIL || pend_kind == EV_HEAD) ? 6'd35 : 6'd16;
+                acc_lock    <= 1'b0;
+            end else if (flush_due && !pend_valid) begin
+                flush_due <= 1'b0;
+            end else if (issue) begin
+                c_valid <= 1'b1;
+                c_first <= n_first;
+                c_read  <= n_read;
+                c_event <= issue_event;
+                if (issue_event) begin
+                    since_event <= 6'd0;
+                    gap_need    <= (pend_kind == EV_TAIL || pend_kind == EV_HEAD) ? 6'd42 :
+                                   (pend_kind == EV_Q || pend_kind == EV_QHI) ? 6'd16 : 6'd24;
+                    drain_hold  <= (pend_kind == EV_TAIL || pend_kind == EV_HEAD) ? 6'd35 : 6'd16;
+                end
+                acc_lock <= 1'b0;
+                if (n_read) begin
+                    row_valid <= 1'b1;
+                    row_start <= n_row;
+                end
+                if (n_first) begin
+                    if (step == ST_Q && q_hi && hisub) begin
+                        // the drain now holds the half-pass's high part
+                        pend_valid <= pend_valid & ~issue_event;
+                    end else if (step == ST_Q && q_hi) begin
+                        pend_valid <= 1'b0;
+                    end else begin
+                        pend_valid <= 1'b1;
+                        pend_kind  <= n_kind;
+                        pend_ant   <= ant;
+                        pend_grp   <= grp;
+                        pend_half  <= half;
+                        pend_win   <= q_win;
+                        pend_tap   <= q_tap;
+                    end
+                end
+
+                case (step)
+                    ST_HC: begin
+                        blk <= blk + 6'd1;
+                        if (hc_last) begin
+                            blk <= 6'd0;
+                            ant <= ant + 3'd1;
+                            if (ant == 3'd7) begin
+                                grp <= grp + 4'd1;
+                                if (grp == groups - 4'd1) begin
+                                    grp       <= 4'd0;
+                                    step      <= ST_POW;
+                                    flush_due <= 1'b1;
+                                end
+                            end
+                        end
+                    end
+                    ST_CONV: begin
+                        blk <= blk + 6'd1;
+                        if (conv_last) begin
+                            blk <= 6'd0;
+                            grp <= grp + 4'd1;
+                            if (grp == 4'd7) begin
+                                grp <= 4'd0;
+                                ant <= ant + 3'd1;
+                                if (ant == 3'd7) begin
+                                    step      <= ST_SPEC;
+                                    flush_due <= 1'b1;
+                                end
+                            end
+                        end
+                    end
+                    ST_SPEC: begin
+                        if (spec_last_tap) begin
+                            tap0 <= 5'd0;
+                            win  <= win + 5'd1;
+                        end else begin
+                            tap0 <= tap0 + 5'd4;
+                        end
+                        if (spec_last) begin
+                            win <= 5'd0;
+                            sub <= ~sub;
+                            if (sub) begin
+                                ant <= ant + 3'd1;
+                                if (ant == 3'd7) begin
+                                    step      <= ST_Q;
+                                    flush_due <= 1'b1;
+                                end
+                            end
+                        end
+                    end
+                    ST_Q: begin
+                        blk <= blk + 6'd1;
+                        if (q_last) begin
+                            blk <= 6'd0;
+                            if (q_hi && !hisub) begin
+                                hisub <= 1'b1;
+                            end else begin
+                                hisub <= 1'b0;
+                                if (q_hi) begin
+                                    virtual_due <= 1'b1;
+                                    virt_ant    <= ant;
+                                    virt_grp    <= grp;
+                                    virt_half   <= half;
+                                    virt_win    <= q_win;
+                                    virt_tap    <= q_tap;
+                                end
+                                half <= ~half;
+                                if (half) begin
+                                    ant <= ant + 3'd1;
+                                    if (ant == 3'd7) begin
+                                        grp <= grp + 4'd1;
+                                        if ({1'b0, q_tap} + 6'd16 >= {taps, 1'b0}) begin
+                                            q_tap <= q_tap_wrap2[4:0];
+                                            q_win <= q_win + 5'd2;
+                                        end else if (q_tap + 5'd16 >= taps) begin
+                                            q_tap <= q_tap + 5'd16 - taps;
+                                            q_win <= q_win + 5'd1;
+                                        end else begin
+                                            q_tap <= q_tap + 5'd16;
+                                        end
+                                        if (grp == groups - 4'd1) begin
+                                            step      <= ST_END;
+                                            flush_due <= 1'b1;
+                                        end
+                                    end
+                                end
+                            end
+                        end
+                    end
+                    default: ;
+                endcase
+            end
+
+            if (step == ST_POW && !flush_due && pow_done)
+                step <= ST_CONV;
+
+            if (step == ST_END && !flush_due && quiet) begin
+                step     <= ST_IDLE;
+                est_done <= 1'b1;
+            end
+        end
+    end
+
+    // command payload
+    always @(posedge clk) begin
+        c_hirow   <= n_hirow;
+        c_off     <= n_off;
+        c_mask    <= issue_flush ? 4'h0 : n_mask;
+        c_rev     <= n_rev;
+        c_theta   <= n_theta;
+        c_dir     <= n_dir;
+        c_base    <= n_base;
+        c_pmode   <= n_pmode;
+        c_lmode   <= issue_flush ? 2'd0 : n_lmode;
+        c_t0      <= tap0;
+        c_addr    <= n_addr;
+        c_map     <= n_map;
+        if (virtual_due) begin
+            c_ev_kind <= EV_QHI;
+            c_ev_ant  <= virt_ant;
+            c_ev_grp  <= virt_grp;
+            c_ev_half <= virt_half;
+            c_ev_win  <= virt_win;
+            c_ev_tap  <= virt_tap;
+        end else begin
+            c_ev_kind <= pend_kind;
+            c_ev_ant  <= pend_ant;
+            c_ev_grp  <= pend_grp;
+            c_ev_half <= pend_half;
+            c_ev_win  <= pend_win;
+            c_ev_tap  <= pend_tap;
+        end
+    end
+    // bank access: the stream reads on even cycles, the output unit on odd ones
+
+    wire [3:0]   out_req;
+    wire [3:0]   out_write;
+    wire [35:0]  out_addr;
+    wire [255:0] out_wdata;
+    wire [255:0] out_wmask;
+
+    wire [3:0] stream_req = {4{c_read}};
+
+    wire [3:0]  pw_req;
+    wire [35:0] pw_addr;
+
+    assign smp_req   = stream_req | out_req | pw_req;
+    assign smp_write = out_write;
+    assign smp_addr  = c_read ? c_addr : (|pw_req) ? pw_addr : out_addr;
+    assign smp_wdata = out_wdata;
+    assign smp_wmask = out_wmask;
+
+    // read returns: stream rows and bias rows share the slot rotation
+    wire       bias_read;
+    wire [7:0] bias_map;
+
+    reg        rd1_stream, rd2_stream, rd1_bias, rd2_bias;
+    reg [7:0]  rd1_map, rd2_map;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rd1_stream <= 1'b0;
+            rd2_stream <= 1'b0;
+            rd1_bias   <= 1'b0;
+            rd2_bias   <= 1'b0;
+        end else begin
+            rd1_stream <= c_read;
+            rd2_stream <= rd1_stream;
+            rd1_bias   <= bias_read;
+            rd2_bias   <= rd1_bias;
+        end
+    end
+
+    always @(posedge clk) begin
+        rd1_map <= c_read ? c_map : bias_map;
+        rd2_map <= rd1_map;
+    end
+
+    reg [255:0] slots;
+    integer     sk;
+
+    always @(*) begin
+        for (sk = 0; sk < 4; sk = sk + 1)
+            slots[64*sk +: 64] = smp_rdata[64*rd2_map[2*sk +: 2] +: 64];
+    end
+    // stream pipeline: stage 1 and 2 carry the command, stage 2 loads the row
+
+    reg        s1_valid, s1_first, s1_hirow, s1_rev, s1_dir, s1_event;
+    reg [2:0]  s1_off;
+    reg [3:0]  s1_mask;
+    reg [1:0]  s1_theta, s1_pmode, s1_lmode;
+    reg [6:0]  s1_base;
+    reg [4:0]  s1_t0;
+
+    reg        s2_valid, s2_first, s2_hirow, s2_rev, s2_dir, s2_event;
+    reg [2:0]  s2_off;
+    reg [3:0]  s2_mask;
+    reg [1:0]  s2_theta, s2_pmode, s2_lmode;
+    reg [6:0]  s2_base;
+    reg [4:0]  s2_t0;
+
+    reg [2:0]  e1_kind, e2_kind;
+    reg [2:0]  e1_ant, e2_ant;
+    reg [3:0]  e1_grp, e2_grp;
+    reg        e1_half, e2_half;
+    reg [4:0]  e1_win, e2_win, e1_tap, e2_tap;
+
+    reg [255:0] row;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s1_valid <= 1'b0;
+            s2_valid <= 1'b0;
+            s1_event <= 1'b0;
+            s2_event <= 1'b0;
+        end else if (est_start) begin
+            s1_valid <= 1'b0;
+            s2_valid <= 1'b0;
+            s1_event <= 1'b0;
+            s2_event <= 1'b0;
+        end else begin
+            s1_valid <= c_valid;
+            s2_valid <= s1_valid;
+            s1_event <= c_event;
+            s2_event <= s1_event;
+        end
+    end
+
+    always @(posedge clk) begin
+        s1_first <= c_first;   s2_first <= s1_first;
+        s1_hirow <= c_hirow;   s2_hirow <= s1_hirow;
+        s1_rev   <= c_rev;     s2_rev   <= s1_rev;
+        s1_dir   <= c_dir;     s2_dir   <= s1_dir;
+        s1_off   <= c_off;     s2_off   <= s1_off;
+        s1_mask  <= c_mask;    s2_mask  <= s1_mask;
+        s1_theta <= c_theta;   s2_theta <= s1_theta;
+        s1_pmode <= c_pmode;   s2_pmode <= s1_pmode;
+        s1_lmode <= c_lmode;   s2_lmode <= s1_lmode;
+        s1_base  <= c_base;    s2_base  <= s1_base;
+        s1_t0    <= c_t0;      s2_t0    <= s1_t0;
+        e1_kind  <= c_ev_kind; e2_kind  <= e1_kind;
+        e1_ant   <= c_ev_ant;  e2_ant   <= e1_ant;
+        e1_grp   <= c_ev_grp;  e2_grp   <= e1_grp;
+        e1_half  <= c_ev_half; e2_half  <= e1_half;
+        e1_win   <= c_ev_win;  e2_win   <= e1_win;
+        e1_tap   <= c_ev_tap;  e2_tap   <= e1_tap;
+        if (rd2_stream)
+            row <= slots;
+    end
+
+    // funnel stage: the row register holds the block's row from here on
+    reg        f_valid, f_first, f_hirow, f_rev, f_dir;
+    reg [2:0]  f_off;
+    reg [3:0]  f_mask;
+    reg [1:0]  f_theta, f_pmode, f_lmode;
+    reg [6:0]  f_base;
+    reg [4:0]  f_t0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            f_valid <= 1'b0;
+        else if (est_start)
+            f_valid <= 1'b0;
+        else
+            f_valid <= s2_valid;
+    end
+
+    always @(posedge clk) begin
+        f_first <= s2_first;
+        f_hirow <= s2_hirow;
+        f_rev   <= s2_rev;
+        f_dir   <= s2_dir;
+        f_off   <= s2_off;
+        f_mask  <= s2_mask;
+        f_theta <= s2_theta;
+        f_pmode <= s2_pmode;
+        f_lmode <= s2_lmode;
+        f_base  <= s2_base;
+        f_t0    <= s2_t0;
+    end
+
+    // stage 3: block values out of the row, masked, into the table inputs
+    wire [255:0] line = row;
+
+    reg [15:0] v_re [0:3];
+    reg [15:0] v_im [0:3];
+    integer    vi;
+    reg [3:0]  vk;
+
+    always @(*) begin
+        for (vi = 0; vi < 4; vi = vi + 1) begin
+            if (f_hirow) begin
+                vk = {f_off[1:0], vi[1:0]};
+                v_re[vi] = {{8{line[16*vk + 7]}},  line[16*vk +: 8]};
+                v_im[vi] = {{8{line[16*vk + 15]}}, line[16*vk + 8 +: 8]};
+            end else begin
+                vk = {1'b0, f_rev ? f_off + 3'd3 - vi[2:0] : f_off + vi[2:0]};
+                v_re[vi] = line[32*vk[2:0] +: 16];
+                v_im[vi] = line[32*vk[2:0] + 16 +: 16];
+            end
+            if (!f_mask[vi]) begin
+                v_re[vi] = 16'd0;
+                v_im[vi] = 16'd0;
+            end
+        end
+    end
+
+    reg [15:0] tx0, tx1, tx2, tx3, ty0, ty1, ty2, ty3;
+    reg        s3_valid, s3_first;
+    reg [1:0]  s3_theta, s3_pmode, s3_lmode;
+    reg        s3_dir;
+    reg [4:0]  s3_t0;
+    reg [18:0] s3_window;
+
+
+    // pattern window: bit k is midamble bit (base + k) mod 128
+    wire [127:0] mb = cfg_midamble;
+    wire [81:0]  bar6 = f_base[6] ? {mb[17:0], mb[127:64]} : mb[81:0];
+    wire [49:0]  bar5 = f_base[5] ? bar6[81:32] : bar6[49:0];
+    wire [33:0]  bar4 = f_base[4] ? bar5[49:16] : bar5[33:0];
+    wire [25:0]  bar3 = f_base[3] ? bar4[33:8]  : bar4[25:0];
+    wire [21:0]  bar2 = f_base[2] ? bar3[25:4]  : bar3[21:0];
+    wire [19:0]  bar1 = f_base[1] ? bar2[21:2]  : bar2[19:0];
+    wire [18:0]  bar0 = f_base[0] ? bar1[19:1]  : bar1[18:0];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s3_valid <= 1'b0;
+        end else if (est_start) begin
+            s3_valid <= 1'b0;
+        end else begin
+            s3_valid <= f_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        // the Re table takes I of even angles and Q of odd ones
+        if (!f_theta[0]) begin
+            tx0 <= v_re[0]; tx1 <= v_im[1]; tx2 <= v_re[2]; tx3 <= v_im[3];
+            ty0 <= v_im[0]; ty1 <= v_re[1]; ty2 <= v_im[2]; ty3 <= v_re[3];
+        end else begin
+            tx0 <= v_im[0]; tx1 <= v_re[1]; tx2 <= v_im[2]; tx3 <= v_re[3];
+            ty0 <= v_re[0]; ty1 <= v_im[1]; ty2 <= v_re[2]; ty3 <= v_im[3];
+        end
+        s3_first  <= f_first;
+        s3_theta  <= f_theta;
+        s3_dir    <= f_dir;
+        s3_pmode  <= f_pmode;
+        s3_lmode  <= f_lmode;
+        s3_t0     <= f_t0;
+        s3_window <= bar0;
+    end
+
+    // stage 4: tables and lane controls
+    wire [269:0] table_x;
+    wire [269:0] table_y;
+
+    jd_est_table u_table_x (
+        .clk     (clk),
+        .a0      (tx0),
+        .a1      (tx1),
+        .a2      (tx2),
+        .a3      (tx3),
+        .entries (table_x)
+    );
+
+    jd_est_table u_table_y (
+        .clk     (clk),
+        .a0      (ty0),
+        .a1      (ty1),
+        .a2      (ty2),
+        .a3      (ty3),
+        .entries (table_y)
+    );
+
+    // angle of input i, and the signs it gives the Re and Im parts
+    reg [3:0] neg_re;
+    reg [3:0] neg_im;
+    reg [1:0] angle;
+    integer   ai;
+
+    always @(*) begin
+        for (ai = 0; ai < 4; ai = ai + 1) begin
+            angle      = s3_dir ? s3_theta - ai[1:0] : s3_theta + ai[1:0];
+            neg_re[ai] = angle[1];
+            neg_im[ai] = angle[1] ^ angle[0];
+        end
+    end
+
+    reg [3:0] ctl_re_index [0:LANES-1];
+    reg [3:0] ctl_im_index [0:LANES-1];
+    reg       ctl_re_neg   [0:LANES-1];
+    reg       ctl_im_neg   [0:LANES-1];
+    reg       s4_valid, s4_first;
+
+    function [4:0] lane_control;
+        input [3:0] pattern;
+        input [3:0] negs;
+        input       lane_negate;
+        input [2:0] length;
+        reg   [3:0] u;
+        reg   [2:0] e;
+        begin
+            u = pattern ^ negs;
+            e = u[3:1] ^ {3{u[0]}};
+            case (length)
+                3'd4:    lane_control = {1'b0, e, u[0] ^ lane_negate};
+                3'd3:    lane_control = {2'b10, e[1:0], u[0] ^ lane_negate};
+                3'd2:    lane_control = {3'b110, e[0], u[0] ^ lane_negate};
+                3'd1:    lane_control = {4'b1110, u[0] ^ lane_negate};
+                default: lane_control = {4'b1111, 1'b0};
+            endcase
+        end
+    endfunction
+
+    integer   lj;
+    reg [3:0] pat;
+    reg [2:0] len;
+    reg [5:0] span;
+    reg [4:0] ctl_re, ctl_im;
+    reg [3:0] next_re_index [0:LANES-1];
+    reg [3:0] next_im_index [0:LANES-1];
+    reg       next_re_neg   [0:LANES-1];
+    reg       next_im_neg   [0:LANES-1];
+
+    always @(*) begin
+        for (lj = 0; lj < LANES; lj = lj + 1) begin
+            case (s3_pmode)
+                PM_CORR: pat = {s3_window[18 - lj], s3_window[17 - lj], s3_window[16 - lj], s3_window[15 - lj]};
+                PM_CONV: pat = {s3_window[lj], s3_window[lj + 1], s3_window[lj + 2], s3_window[lj + 3]};
+                default: pat = {s3_window[lj + 3], s3_window[lj + 2], s3_window[lj + 1], s3_window[lj]};
+            endcase
+            len  = 3'd4;
+            span = 6'd0;
+            if (s3_lmode == 2'd1) begin
+                span = {2'd0, lj[3:0]} + 6'd1 - {1'b0, s3_t0};
+                len  = (lj == 15 || span[5]) ? 3'd0 : (span > 6'd4) ? 3'd4 : span[2:0];
+            end else if (s3_lmode == 2'd2) begin
+                span = {1'b0, s3_t0} + 6'd3 - {2'd0, lj[3:0]};
+                len  = (lj == 15 || span[5]) ? 3'd0 : (span > 6'd4) ? 3'd4 : span[2:0];
+            end
+            if (lj[0]) begin
+                ctl_re = lane_control(pat, neg_im, lj[1:0] == 2'd1, len);
+                ctl_im = lane_control(pat, neg_re, lj[1:0] == 2'd3, len);
+            end else begin
+                ctl_re = lane_control(pat, neg_re, lj[1:0] == 2'd2, len);
+                ctl_im = lane_control(pat, neg_im, lj[1:0] == 2'd2, len);
+            end
+            next_re_index[lj] = ctl_re[4:1];
+            next_re_neg[lj]   = ctl_re[0];
+            next_im_index[lj] = ctl_im[4:1];
+            next_im_neg[lj]   = ctl_im[0];
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s4_valid <= 1'b0;
+        end else if (est_start) begin
+            s4_valid <= 1'b0;
+        end else begin
+            s4_valid <= s3_valid;
+        end
+    end
+
+    // a bubble selects the zero entry and leaves the accumulators as they are
+    always @(posedge clk) begin
+        s4_first <= s3_first && s3_valid;
+        for (lj = 0; lj < LANES; lj = lj + 1) begin
+            ctl_re_index[lj] <= s3_valid ? next_re_index[lj] : 4'd15;
+            ctl_re_neg[lj]   <= s3_valid && next_re_neg[lj];
+            ctl_im_index[lj] <= s3_valid ? next_im_index[lj] : 4'd15;
+            ctl_im_neg[lj]   <= s3_valid && next_im_neg[lj];
+        end
+    end
+
+    // stage 5: lanes
+    wire [23:0] acc_re   [0:LANES-1];
+    wire [23:0] acc_im   [0:LANES-1];
+    wire [23:0] drain_re [0:LANES-1];
+    wire [23:0] drain_im [0:LANES-1];
+
+    genvar gl;
+    generate
+        for (gl = 0; gl < LANES; gl = gl + 1) begin : g_lane
+            jd_est_lane u_lane (
+                .clk       (clk),
+                .first     (s4_first),
+                .re_index  (ctl_re_index[gl]),
+                .re_negate (ctl_re_neg[gl]),
+                .im_index  (ctl_im_index[gl]),
+                .im_negate (ctl_im_neg[gl]),
+                .re_table  ((gl % 2 == 1) ? table_y : table_x),
+                .im_table  ((gl % 2 == 1) ? table_x : table_y),
+                .acc_re    (acc_re[gl]),
+                .acc_im    (acc_im[gl]),
+                .drain_re  (drain_re[gl]),
+                .drain_im  (drain_im[gl])
+            );
+        end
+    endgenerate
+    // output unit
+
+    // an event is seen at stage 2, three cycles before the lanes drain (tau = 0 there);
+    // a step 5 event may arrive while the previous one still reads its last lanes
+    reg       ev_busy;
+    reg [6:0] tau;
+    reg [2:0] ev_kind;
+    reg [2:0] ev_ant;
+    reg [3:0] ev_grp;
+    reg       ev_half;
+    reg [4:0] ev_win, ev_tap;
+
+    wire ev_spec = (ev_kind == EV_TAIL) || (ev_kind == EV_HEAD);
+    wire ev_isq  = (ev_kind == EV_Q) || (ev_kind == EV_QHI);
+    wire [6:0] ev_end = ev_spec ? 7'd38 : ev_isq ? 7'd16 : 7'd20;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ev_busy <= 1'b0;
+            tau     <= 7'd0;
+        end else if (est_start) begin
+            ev_busy <= 1'b0;
+            tau     <= 7'd0;
+        end else begin
+            if (s2_event) begin
+                ev_busy <= 1'b1;
+                tau     <= 7'h7e;
+            end else if (ev_busy) begin
+                tau <= tau + 7'd1;
+                if (tau == ev_end)
+                    ev_busy <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (s2_event) begin
+            ev_kind <= e2_kind;
+            ev_ant  <= e2_ant;
+            ev_grp  <= e2_grp;
+            ev_half <= e2_half;
+            ev_win  <= e2_win;
+            ev_tap  <= e2_tap;
+        end
+    end
+
+    // bias rows: row 0 is read at tau = -2, row 1 at tau = 6 (20 for the special passes)
+    function bias_kind;
+        input [2:0] kind;
+        begin
+            bias_kind = (kind == EV_CONV) || (kind == EV_TAIL) || (kind == EV_Q) || (kind == EV_QHI);
+        end
+    endfunction
+
+    wire bias_first  = s2_event && bias_kind(e2_kind);
+    wire bias_second = !s2_event && ev_busy && bias_kind(ev_kind) && (tau == (ev_spec ? 7'd19 : 7'd5));
+
+    wire [2:0] bias_kind_sel = bias_first ? e2_kind : ev_kind;
+    wire [2:0] bias_ant      = bias_first ? e2_ant  : ev_ant;
+    wire [3:0] bias_grp      = bias_first ? e2_grp  : ev_grp;
+
+    reg [7:0]  bias_row;
+    reg [8:0]  bias_region;
+    reg        bias_wide;
+    reg [35:0] bias_addr_n;
+    reg [7:0]  bias_map_n;
+    integer    bb;
+
+    always @(*) begin
+        case (bias_kind_sel)
+            EV_CONV: begin bias_region = MID_BASE; bias_wide = 1'b1; bias_row = 8'd16 + {1'b0, bias_grp[2:0], 4'b0000}; end
+            EV_TAIL: begin bias_region = MID_BASE; bias_wide = 1'b1; bias_row = 8'd0; end
+            default: begin bias_region = HC_BASE;  bias_wide = 1'b0; bias_row = {1'b0, bias_grp[2:0], 4'b0000}; end
+        endcase
+        if (!bias_first)
+            bias_row = bias_row + 8'd8;
+        for (bb = 0; bb < 4; bb = bb + 1) begin
+            bias_addr_n[9*bb +: 9] = bias_region + (bias_wide ? {2'd0, bias_ant, 4'd0} + {5'd0, bias_ant, 1'b0}
+                                                              : {2'd0, bias_ant, 4'd0})
+                                     + {2'd0, (bias_row[7:1] + {5'd0, (bb[1:0] - bias_row[2:1] - bias_ant[1:0])}) >> 2};
+            bias_map_n[2*bb +: 2]  = bb[1:0] + bias_row[2:1] + bias_ant[1:0];
+        end
+    end
+
+    reg        bias_req;
+    reg [35:0] bias_addr;
+    reg [7:0]  bias_map_r;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            bias_req <= 1'b0;
+        else if (est_start)
+            bias_req <= 1'b0;
+        else
+            bias_req <= bias_first || bias_second;
+    end
+
+    always @(posedge clk) begin
+        bias_addr  <= bias_addr_n;
+        bias_map_r <= bias_map_n;
+    end
+
+    assign bias_read = bias_req;
+    assign bias_map  = bias_map_r;
+
+    reg [255:0] bias;
+
+    always @(posedge clk) begin
+        if (rd2_bias)
+            bias <= slots;
+    end
+
+    // lane reads start at tau = 1: one lane a cycle, or for the special passes every other
+    // cycle with a pause for their second bias row
+    reg       rd_busy;
+    reg [5:0] rd_step;
+    reg [2:0] rd_kind;
+    reg [2:0] rd_ant;
+    reg       rd_half;
+    reg [6:0] rd_pos;
+    reg [4:0] rd_win, rd_tap;
+
+    wire rd_spec     = (rd_kind == EV_TAIL) || (rd_kind == EV_HEAD);
+    wire start_reads = ev_busy && (tau == 7'd0);
+    wire rd_last     = rd_spec ? (rd_step == 6'd35) : (rd_step == 6'd15);
+    wire [5:0] rd_late = rd_step - 6'd22;
+
+    reg       rd_lane_valid;
+    reg [3:0] rd_lane;
+
+    always @(*) begin
+        rd_lane_valid = 1'b0;
+        rd_lane       = 4'd0;
+        if (rd_busy) begin
+            if (!rd_spec) begin
+                rd_lane_valid = 1'b1;
+                rd_lane       = rd_step[3:0];
+            end else if (rd_step < 6'd16) begin
+                rd_lane_valid = ~rd_step[0];
+                rd_lane       = {1'b0, rd_step[3:1]};
+            end else if (rd_step >= 6'd22) begin
+                rd_lane_valid = ~rd_step[0];
+                rd_lane       = 4'd8 + {1'b0, rd_late[3:1]};
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rd_busy <= 1'b0;
+            rd_step <= 6'd0;
+        end else if (est_start) begin
+            rd_busy <= 1'b0;
+            rd_step <= 6'd0;
+        end else begin
+            if (start_reads) begin
+                rd_busy <= 1'b1;
+                rd_step <= 6'd0;
+            end else if (rd_busy) begin
+                rd_step <= rd_step + 6'd1;
+                if (rd_last)
+                    rd_busy <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start_reads) begin
+            rd_kind <= ev_kind;
+            rd_ant  <= ev_ant;
+            rd_half <= ev_half;
+            rd_pos  <= {ev_grp[2:0], 4'b0000};
+            rd_win  <= ev_win;
+            rd_tap  <= ev_tap;
+        end else if (rd_lane_valid) begin
+            rd_pos <= rd_pos + 7'd1;
+            if (rd_tap == taps - 5'd1) begin
+                rd_tap <= 5'd0;
+                rd_win <= rd_win + 5'd1;
+            end else begin
+                rd_tap <= rd_tap + 5'd1;
+            end
+        end
+    end
+
+    // O1: lane value plus bias
+    wire [23:0] sel_drain_re = drain_re[rd_lane];
+    wire [23:0] sel_drain_im = drain_im[rd_lane];
+    wire [23:0] sel_acc_re   = acc_re[rd_lane];
+    wire [23:0] sel_acc_im   = acc_im[rd_lane];
+    wire [15:0] sel_bias_re  = bias[32*rd_lane[2:0] +: 16];
+    wire [15:0] sel_bias_im  = bias[32*rd_lane[2:0] + 16 +: 16];
+
+    wire signed [31:0] d_re = {{8{sel_drain_re[23]}}, sel_drain_re};
+    wire signed [31:0] d_im = {{8{sel_drain_im[23]}}, sel_drain_im};
+    wire signed [31:0] a_re = {{8{sel_acc_re[23]}}, sel_acc_re};
+    wire signed [31:0] a_im = {{8{sel_acc_im[23]}}, sel_acc_im};
+    wire signed [31:0] b_re = {{16{sel_bias_re[15]}}, sel_bias_re};
+    wire signed [31:0] b_im = {{16{sel_bias_im[15]}}, sel_bias_im};
+
+    reg signed [31:0] o1_re_n, o1_im_n;
+
+    always @(*) begin
+        case (rd_kind)
+            EV_HC: begin
+                o1_re_n = d_re + 32'sd64;
+                o1_im_n = d_im + 32'sd64;
+            end
+            EV_CONV, EV_TAIL: begin
+                o1_re_n = b_re - d_re;
+                o1_im_n = b_im - d_im;
+            end
+            EV_HEAD: begin
+                o1_re_n = d_re;
+                o1_im_n = d_im;
+            end
+            EV_Q: begin
+                o1_re_n = d_re + (b_re <<< 6) + 32'sd32;
+                o1_im_n = d_im + (b_im <<< 6) + 32'sd32;
+            end
+            default: begin
+                // split half-pass: the drain holds the high part, the accumulator the low part
+                o1_re_n = (d_re <<< 16) + a_re + (b_re <<< 6) + 32'sd32;
+                o1_im_n = (d_im <<< 16) + a_im + (b_im <<< 6) + 32'sd32;
+            end
+        endcase
+    end
+
+    reg               o1_valid;
+    reg signed [31:0] o1_re, o1_im;
+    reg [2:0]         o1_kind;
+    reg [2:0]         o1_ant;
+    reg [3:0]         o1_lane;
+    reg [6:0]         o1_pos;
+    reg               o1_half;
+    reg [4:0]         o1_win;
+    reg               o1_group_end;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            o1_valid <= 1'b0;
+        else if (est_start)
+            o1_valid <= 1'b0;
+        else
+            o1_valid <= rd_lane_valid;
+    end
+
+    always @(posedge clk) begin
+        o1_re        <= o1_re_n;
+        o1_im        <= o1_im_n;
+        o1_kind      <= rd_kind;
+        o1_ant       <= rd_ant;
+        o1_lane      <= rd_lane;
+        o1_pos       <= rd_pos;
+        o1_half      <= rd_half;
+        o1_win       <= rd_win;
+        o1_group_end <= (rd_kind == EV_Q || rd_kind == EV_QHI) && rd_half && (rd_ant == 3'd7)
+                        && (rd_lane == 4'd15);
+    end
+
+    // O2: round, shift and saturate
+    function [15:0] limit16;
+        input signed [31:0] v;
+        begin
+            if (v > 32'sd32767)
+                limit16 = 16'h7fff;
+            else if (v < -32'sd32768)
+                limit16 = 16'h8000;
+            else
+                limit16 = v[15:0];
+        end
+    endfunction
+
+    wire signed [31:0] o1_re_s7 = o1_re >>> 7;
+    wire signed [31:0] o1_im_s7 = o1_im >>> 7;
+    wire signed [31:0] o1_re_s6 = o1_re >>> 6;
+    wire signed [31:0] o1_im_s6 = o1_im >>> 6;
+    wire signed [31:0] o1_re_hi = (o1_re + 32'sd32768) >>> 16;
+    wire signed [31:0] o1_im_hi = (o1_im + 32'sd32768) >>> 16;
+    wire               o1_inside = positions[7] || (o1_pos < positions[6:0]);
+
+    reg        o2_valid;
+    reg [15:0] o2_re, o2_im;
+    reg [7:0]  o2_re_hi, o2_im_hi;
+    reg [2:0]  o2_kind;
+    reg [2:0]  o2_ant;
+    reg [3:0]  o2_lane;
+    reg [6:0]  o2_pos;
+    reg        o2_half;
+    reg [4:0]  o2_win;
+    reg        o2_group_end;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            o2_valid <= 1'b0;
+        else if (est_start)
+            o2_valid <= 1'b0;
+        else
+            o2_valid <= o1_valid;
+    end
+
+    always @(posedge clk) begin
+        case (o1_kind)
+            EV_HC: begin
+                o2_re <= o1_inside ? limit16(o1_re_s7) : 16'd0;
+                o2_im <= o1_inside ? limit16(o1_im_s7) : 16'd0;
+            end
+            EV_CONV: begin
+                o2_re <= o1_re[15:0];
+                o2_im <= o1_im[15:0];
+            end
+            EV_TAIL, EV_HEAD: begin
+                o2_re <= limit16(o1_re);
+                o2_im <= limit16(o1_im);
+            end
+            default: begin
+                o2_re <= limit16(o1_re_s6);
+                o2_im <= limit16(o1_im_s6);
+            end
+        endcase
+        o2_re_hi     <= o1_re_hi[7:0];
+        o2_im_hi     <= o1_im_hi[7:0];
+        o2_kind      <= o1_kind;
+        o2_ant       <= o1_ant;
+        o2_lane      <= o1_lane;
+        o2_pos       <= o1_pos;
+        o2_half      <= o1_half;
+        o2_win       <= o1_win;
+        o2_group_end <= o1_group_end;
+    end
+
+    // a high part of e makes step 5 split that antenna's half-passes
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            hi_flag <= 8'd0;
+        else if (est_start)
+            hi_flag <= 8'd0;
+        else if (o2_valid && o2_kind == EV_CONV && (o2_re_hi != 8'd0 || o2_im_hi != 8'd0))
+            hi_flag[o2_ant] <= 1'b1;
+    end
+
+    // hc and e go out four lanes at a time; the quad is complete one cycle after its last
+    // lane, so the write lands on an odd cycle
+    reg [15:0] quad_re    [0:3];
+    reg [15:0] quad_im    [0:3];
+    reg [7:0]  quad_re_hi [0:3];
+    reg [7:0]  quad_im_hi [0:3];
+    reg        quad_ready;
+    reg [2:0]  quad_kind;
+    reg [2:0]  quad_ant;
+    reg [6:0]  quad_pos;
+    integer    qi;
+
+    wire quad_kind_ok = (o2_kind == EV_HC) || (o2_kind == EV_CONV);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            quad_ready <= 1'b0;
+        else if (est_start)
+            quad_ready <= 1'b0;
+        else
+            quad_ready <= o2_valid && quad_kind_ok && (o2_lane[1:0] == 2'd3);
+    end
+
+    always @(posedge clk) begin
+        if (o2_valid) begin
+            quad_re[0]    <= o2_re;
+            quad_im[0]    <= o2_im;
+            quad_re_hi[0] <= o2_re_hi;
+            quad_im_hi[0] <= o2_im_hi;
+            for (qi = 1; qi < 4; qi = qi + 1) begin
+                quad_re[qi]    <= quad_re[qi - 1];
+                quad_im[qi]    <= quad_im[qi - 1];
+                quad_re_hi[qi] <= quad_re_hi[qi - 1];
+                quad_im_hi[qi] <= quad_im_hi[qi - 1];
+            end
+            quad_kind <= o2_kind;
+            quad_ant  <= o2_ant;
+            quad_pos  <= {o2_pos[6:2], 2'b00};
+        end
+    end
+
+    wire spec_write = o2_valid && (o2_kind == EV_TAIL || o2_kind == EV_HEAD) && (o2_lane != 4'd15);
+
+    reg [3:0]   wb_banks;
+    reg [35:0]  wb_addr;
+    reg [255:0] wb_data;
+    reg [255:0] wb_mask;
+    reg [1:0]   bk0, bk1, bk2;
+    reg [8:0]   wd_lo, wd_hi;
+    integer     pb;
+
+    always @(*) begin
+        wb_banks = 4'd0;
+        wb_addr  = 36'd0;
+        wb_data  = 256'd0;
+        wb_mask  = 256'd0;
+        bk0      = quad_pos[2:1] + quad_ant[1:0];
+        bk1      = bk0 + 2'd1;
+        bk2      = hi_bank(quad_pos[3:2]) + quad_ant[1:0];
+        wd_lo    = ((quad_kind == EV_HC) ? HC_BASE : ELO_BASE) + {2'd0, quad_ant, 4'd0} + {5'd0, quad_pos[6:3]};
+        wd_hi    = EHI_BASE + {3'd0, quad_ant, 3'd0} + {6'd0, quad_pos[6:4]};
+        if (quad_ready) begin
+            wb_banks[bk0] = 1'b1;
+            wb_banks[bk1] = 1'b1;
+            wb_addr[9*bk0 +: 9]   = wd_lo;
+            wb_addr[9*bk1 +: 9]   = wd_lo;
+            wb_data[64*bk0 +: 64] = {quad_im[2], quad_re[2], quad_im[3], quad_re[3]};
+            wb_data[64*bk1 +: 64] = {quad_im[0], quad_re[0], quad_im[1], quad_re[1]};
+            wb_mask[64*bk0 +: 64] = {64{1'b1}};
+            wb_mask[64*bk1 +: 64] = {64{1'b1}};
+            if (quad_kind == EV_CONV) begin
+                wb_banks[bk2] = 1'b1;
+                wb_addr[9*bk2 +: 9]   = wd_hi;
+                wb_data[64*bk2 +: 64] = {quad_im_hi[0], quad_re_hi[0], quad_im_hi[1], quad_re_hi[1],
+                                         quad_im_hi[2], quad_re_hi[2], quad_im_hi[3], quad_re_hi[3]};
+                wb_mask[64*bk2 +: 64] = {64{1'b1}};
+            end
+        end else if (pq_ready) begin
+            wb_banks = 4'hf;
+            for (pb = 0; pb < 4; pb = pb + 1) begin
+                wb_addr[9*pb +: 9]   = POW_BASE + {4'd0, pq_pos[6:2]};
+                wb_data[64*pb +: 64] = {29'd0, power[{pq_pos[3:2], pb[1:0]}]};
+                wb_mask[64*pb +: 64] = {64{1'b1}};
+            end
+        end else if (spec_write) begin
+            wb_banks[o2_ant[2:1]] = 1'b1;
+            wb_addr[9*o2_ant[2:1] +: 9]   = ((o2_kind == EV_TAIL) ? TAIL_BASE : HEAD_BASE) + {5'd0, o2_lane};
+            wb_data[64*o2_ant[2:1] +: 64] = {o2_im, o2_re, o2_im, o2_re};
+            wb_mask[64*o2_ant[2:1] +: 64] = o2_ant[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+        end
+    end
+
+    reg         wr_req;
+    reg [3:0]   wr_banks;
+    reg [35:0]  wr_addr;
+    reg [255:0] wr_data;
+    reg [255:0] wr_mask;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            wr_req <= 1'b0;
+        else if (est_start)
+            wr_req <= 1'b0;
+        else
+            wr_req <= quad_ready || pq_ready || spec_write;
+    end
+
+    always @(posedge clk) begin
+        wr_banks <= wb_banks;
+        wr_addr  <= wb_addr;
+        wr_data  <= wb_data;
+        wr_mask  <= wb_mask;
+    end
+
+    assign out_req   = (bias_req ? 4'hf : 4'h0) | (wr_req ? wr_banks : 4'h0);
+    assign out_write = wr_req ? wr_banks : 4'h0;
+    assign out_addr  = bias_req ? bias_addr : wr_addr;
+    assign out_wdata = wr_data;
+    assign out_wmask = wr_mask;
+    // offset sums: conj(q0) q1 per window
+
+    reg [31:0] q0_fifo [0:15];
+    integer    qf;
+
+    wire q_value = o2_valid && (o2_kind == EV_Q || o2_kind == EV_QHI);
+    wire q_pop   = q_value && o2_half;
+
+    always @(posedge clk) begin
+        if (q_value) begin
+            q0_fifo[0] <= {o2_im, o2_re};
+            for (qf = 1; qf < 16; qf = qf + 1)
+                q0_fifo[qf] <= q0_fifo[qf - 1];
+        end
+    end
+
+    // conj(q0) negates Q with saturation, so a Q of -32768 counts as -32767; the power
+    // sums square hc through the same multipliers
+    wire               p_power = o2_valid && (o2_kind == EV_HC);
+    wire [15:0]        fifo_im = q0_fifo[15][31:16];
+    wire signed [15:0] q0_re   = p_power ? o2_re : q0_fifo[15][15:0];
+    wire signed [15:0] q0_im   = p_power ? o2_im : (fifo_im == 16'h8000) ? 16'h8001 : fifo_im;
+    wire signed [15:0] q1_re = o2_re;
+    wire signed [15:0] q1_im = o2_im;
+    wire signed [8:0]  q1_re_high = q1_re[15:7];
+    wire signed [8:0]  q1_im_high = q1_im[15:7];
+    wire signed [8:0]  q1_re_low  = {2'b00, q1_re[6:0]};
+    wire signed [8:0]  q1_im_low  = {2'b00, q1_im[6:0]};
+
+    reg               p1_valid;
+    reg               p1_end;
+    reg               p1_power;
+    reg [2:0]         p1_ant;
+    reg [3:0]         p1_lane;
+    reg [6:0]         p1_pos;
+    reg [4:0]         p1_win;
+    reg signed [25:0] p1_re_high, p1_re_low, p1_im_high, p1_im_low;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            p1_valid <= 1'b0;
+            p1_end   <= 1'b0;
+        end else if (est_start) begin
+            p1_valid <= 1'b0;
+            p1_end   <= 1'b0;
+        end else begin
+            p1_valid <= (q_pop && strong_pos[o2_pos]) || p_power;
+            p1_end   <= q_pop && o2_group_end;
+        end
+    end
+
+    always @(posedge clk) begin
+        p1_win     <= o2_win;
+        p1_power   <= p_power;
+        p1_ant     <= o2_ant;
+        p1_lane    <= o2_lane;
+        p1_pos     <= o2_pos;
+        p1_re_high <= q0_re * q1_re_high + q0_im * q1_im_high;
+        p1_re_low  <= q0_re * q1_re_low  + q0_im * q1_im_low;
+        p1_im_high <= q0_re * q1_im_high - q0_im * q1_re_high;
+        p1_im_low  <= q0_re * q1_im_low  - q0_im * q1_re_low;
+    end
+
+    reg               p2_valid;
+    reg               p2_end;
+    reg               p2_power;
+    reg [2:0]         p2_ant;
+    reg [3:0]         p2_lane;
+    reg [6:0]         p2_pos;
+    reg [4:0]         p2_win;
+    reg signed [39:0] p2_re, p2_im;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            p2_valid <= 1'b0;
+            p2_end   <= 1'b0;
+        end else if (est_start) begin
+            p2_valid <= 1'b0;
+            p2_end   <= 1'b0;
+        end else begin
+            p2_valid <= p1_valid;
+            p2_end   <= p1_end;
+        end
+    end
+
+    always @(posedge clk) begin
+        p2_win   <= p1_win;
+        p2_power <= p1_power;
+        p2_ant   <= p1_ant;
+        p2_lane  <= p1_lane;
+        p2_pos   <= p1_pos;
+        p2_re  <= ({{14{p1_re_high[25]}}, p1_re_high} <<< 7) + {{14{p1_re_low[25]}}, p1_re_low};
+        p2_im  <= ({{14{p1_im_high[25]}}, p1_im_high} <<< 7) + {{14{p1_im_low[25]}}, p1_im_low};
+    end
+
+    reg [34:0] power [0:15];
+    reg        pq_ready;
+    reg [6:0]  pq_pos;
+
+    always @(posedge clk) begin
+        if (p2_valid && p2_power)
+            power[p2_lane] <= ((p2_ant == 3'd0) ? 35'd0 : power[p2_lane]) + p2_re[34:0];
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            pq_ready <= 1'b0;
+        else if (est_start)
+            pq_ready <= 1'b0;
+        else
+            pq_ready <= p2_valid && p2_power && (p2_ant == 3'd7) && (p2_lane[1:0] == 2'd3);
+    end
+
+    always @(posedge clk) begin
+        pq_pos <= {p2_pos[6:2], 2'b00};
+    end
+
+    // four window sums in flight, by window mod 4; a window goes to the CORDIC once the
+    // group holding its last position has been summed over all antennas
+    reg signed [39:0] z_re [0:3];
+    reg signed [39:0] z_im [0:3];
+    reg [4:0]         emit_win;
+    reg [7:0]         emit_end;
+    reg [7:0]         done_pos;
+    reg               cordic_start;
+    reg [4:0]         cordic_win;
+    wire              cordic_busy;
+    wire              cordic_done;
+    wire [15:0]       cordic_theta;
+    integer           zs;
+
+    wire emit_ready = (emit_win < windows) && (emit_end <= done_pos) && !cordic_busy && !cordic_start;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (zs = 0; zs < 4; zs = zs + 1) begin
+                z_re[zs] <= 40'd0;
+                z_im[zs] <= 40'd0;
+            end
+            emit_win     <= 5'd0;
+            emit_end     <= 8'd0;
+            done_pos     <= 8'd0;
+            cordic_start <= 1'b0;
+            cordic_win   <= 5'd0;
+        end else if (est_start) begin
+            for (zs = 0; zs < 4; zs = zs + 1) begin
+                z_re[zs] <= 40'd0;
+                z_im[zs] <= 40'd0;
+            end
+            emit_win     <= 5'd0;
+            emit_end     <= {3'd0, taps};
+            done_pos     <= 8'd0;
+            cordic_start <= 1'b0;
+        end else begin
+            cordic_start <= 1'b0;
+            if (p2_valid && !p2_power) begin
+                z_re[p2_win[1:0]] <= z_re[p2_win[1:0]] + p2_re;
+                z_im[p2_win[1:0]] <= z_im[p2_win[1:0]] + p2_im;
+            end
+            if (p2_end)
+                done_pos <= done_pos + 8'd16;
+            if (emit_ready) begin
+                cordic_start <= 1'b1;
+                cordic_win   <= emit_win;
+                emit_win     <= emit_win + 5'd1;
+                emit_end     <= emit_end + {3'd0, taps};
+            end
+            if (cordic_start) begin
+                z_re[cordic_win[1:0]] <= 40'd0;
+                z_im[cordic_win[1:0]] <= 40'd0;
+            end
+        end
+    end
+
+    jd_cordic_vector u_cordic (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .start  (cordic_start),
+        .z_re   (z_re[cordic_win[1:0]]),
+        .z_im   (z_im[cordic_win[1:0]]),
+        .busy   (cordic_busy),
+        .done   (cordic_done),
+        .theta  (cordic_theta)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            omega <= 256'd0;
+        else if (est_start)
+            omega <= 256'd0;
+        else if (cordic_done)
+            omega[16*cordic_win +: 16] <= cordic_theta;
+    end
+    // strong positions: two sweeps over each window's power sums, one position a cycle
+
+    wire out_idle = !c_valid && !s1_valid && !s2_valid && !f_valid && !s3_valid && !s4_valid
+                    && !c_event && !s1_event && !s2_event && !ev_busy && !rd_busy && !o1_valid
+                    && !o2_valid && !quad_ready && !pq_ready && !wr_req && !bias_req && !p1_valid
+                    && !p2_valid;
+
+    reg        pw_run;
+    reg        pw_issued;
+    reg        pw_sweep;
+    reg [4:0]  pw_win;
+    reg [4:0]  pw_tap;
+    reg [6:0]  pw_start;
+    reg        pw_req_r;
+    reg [6:0]  pw_pos;
+    reg [2:0]  pw_wait;
+    reg        pw_done_r;
+
+    wire [6:0] pw_next = pw_start + {2'd0, pw_tap};
+    wire       pw_begin = (step == ST_POW) && !flush_due && out_idle && !pw_run && !pw_done_r;
+
+    reg        rt1_valid, rt2_valid, rt1_sweep, rt2_sweep, rt1_first, rt2_first;
+    reg [6:0]  rt1_pos, rt2_pos;
+    reg [34:0] peak;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pw_run    <= 1'b0;
+            pw_req_r  <= 1'b0;
+            pw_done_r <= 1'b0;
+            pw_wait   <= 3'd0;
+            rt1_valid <= 1'b0;
+            rt2_valid <= 1'b0;
+        end else if (est_start) begin
+            pw_run    <= 1'b0;
+            pw_req_r  <= 1'b0;
+            pw_done_r <= 1'b0;
+            pw_wait   <= 3'd0;
+            rt1_valid <= 1'b0;
+            rt2_valid <= 1'b0;
+        end else begin
+            rt1_valid <= pw_req_r;
+            rt2_valid <= rt1_valid;
+            pw_req_r  <= 1'b0;
+            if (pw_begin) begin
+                pw_run    <= 1'b1;
+                pw_issued <= 1'b0;
+                pw_sweep  <= 1'b0;
+                pw_win    <= 5'd0;
+                pw_tap    <= 5'd0;
+                pw_start  <= 7'd0;
+            end else if (pw_run && !pw_issued) begin
+                pw_req_r <= 1'b1;
+                pw_pos   <= pw_next;
+                if (pw_tap == taps - 5'd1) begin
+                    pw_tap   <= 5'd0;
+                    pw_sweep <= ~pw_sweep;
+                    if (pw_sweep) begin
+                        pw_win   <= pw_win + 5'd1;
+                        pw_start <= pw_start + {2'd0, taps};
+                        if (pw_win == windows - 5'd1)
+                            pw_issued <= 1'b1;
+                    end
+                end else begin
+                    pw_tap <= pw_tap + 5'd1;
+                end
+            end else if (pw_run) begin
+                pw_wait <= pw_wait + 3'd1;
+                if (pw_wait == 3'd4) begin
+                    pw_run    <= 1'b0;
+                    pw_done_r <= 1'b1;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        rt1_sweep <= rq_sweep;
+        rt1_first <= rq_first;
+        rt1_pos   <= rq_pos;
+        rt2_sweep <= rt1_sweep;
+        rt2_first <= rt1_first;
+        rt2_pos   <= rt1_pos;
+    end
+
+    // the request goes out one cycle after the position is chosen, so its tags lag by one
+    reg        rq_sweep, rq_first;
+    reg [6:0]  rq_pos;
+
+    always @(posedge clk) begin
+        rq_sweep <= pw_sweep;
+        rq_first <= (pw_tap == 5'd0);
+        rq_pos   <= pw_next;
+    end
+
+    assign pw_req  = pw_req_r ? (4'b0001 << pw_pos[1:0]) : 4'b0000;
+    assign pw_addr = {4{POW_BASE + {4'd0, pw_pos[6:2]}}};
+
+    wire [34:0] pw_value = smp_rdata[64*rt2_pos[1:0] +: 35];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            strong_pos <= 128'd0;
+        else if (est_start)
+            strong_pos <= 128'd0;
+        else if (rt2_valid && rt2_sweep)
+            strong_pos[rt2_pos] <= ({pw_value, 3'b000} >= {3'b000, peak}) && (peak != 35'd0);
+    end
+
+    always @(posedge clk) begin
+        if (rt2_valid && !rt2_sweep)
+            peak <= (rt2_first || pw_value > peak) ? pw_value : peak;
+    end
+
+    assign pow_done = pw_done_r;
+
+    // bits that only some of the uses need
+    wire unused_bits = ^{q_tap_wrap2[5], bias_grp[3], rd_late[5:4], rd_late[0], o1_re_hi[31:8], o1_im_hi[31:8],
+                         quad_pos[0], pq_pos[1:0], p2_pos[1:0], p2_win[4:2]};
+
+    // the estimator is alone on the sample banks while it runs: the hold-off keeps the input
+    // stage out and the sequencer starts the builder only after est_done
+    always @(posedge clk)
+        assert ((smp_req & ~smp_gnt) == 4'd0);
+
+    // completion
+    assign quiet = !c_valid && !s1_valid && !s2_valid && !s3_valid && !s4_valid && !c_event
+                   && !s1_event && !s2_event && !ev_busy && !rd_busy && !o1_valid && !o2_valid
+                   && !quad_ready && !wr_req && !bias_req && !p1_valid && !p2_valid
+                   && (emit_win == windows) && !cordic_start && !cordic_busy && !cordic_done;
+
+endmodule
