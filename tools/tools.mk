@@ -1,0 +1,27 @@
+# tools of the flow and their command lines
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+THREADS ?= 4
+
+# abc hangs where TMPDIR is long
+export TMPDIR := /tmp
+
+# synthesis: $(call synthesize,FILE_LIST,SDC,LIB_DIR,OUT_DIR)
+synthesize = $(SYNTH) tools/synth.tcl files=$(1) sdc=$(2) lib=$(3) out=$(4) threads=$(THREADS) lanes=$(LANES)
+
+# place and route: OpenROAD's command line, $(PNR_RUN) SCRIPT
+PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
+
+# simulation: $(SIM_RUN) -f FILE_LIST --top TOP
+SIM_RUN = $(SIM) sim
+
+# equivalence of a netlist with the RTL: $(call prove_equal,WORK_DIR,FILE_LIST,NETLIST,STAGES_DIR,LIBS)
+prove_equal = bash tools/equiv.sh $(1) $(2) $(3) $(4) $(LANES) $(5)
+
+# versions, for the content hashes of the stages
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
