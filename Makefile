@@ -1,0 +1,81 @@
+TOP := polaris_jd
+LANES ?= 12
+BUILD := build
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include tools/tools.mk
+
+# sources, as design.json lists them
+RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.v)))
+ifeq ($(strip $(RTL_FILES)),)
+$(error no RTL files: design.json lists none and rtl/ holds none)
+endif
+
+.PHONY: all lib synth equiv audit audit-place signoff FORCE
+.DELETE_ON_ERROR:
+
+all: synth audit
+
+# content stamps
+# $(call stamp,FILES,SETTINGS) writes the hash of the files' contents and the settings into $@,
+# and leaves $@ alone while the hash is unchanged, so a stage reruns only when its inputs change
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# library views
+LIB_DIR := $(BUILD)/lib
+LIB_FILES := $(foreach corner,$(CORNERS),$(LIB_DIR)/sg13g2_stdcell_$(corner).lib)
+LIB_OUTPUTS := $(LIB_FILES) $(LIB_DIR)/dont_use.txt $(LIB_DIR)/approved_cells.txt
+KIT_LIBS := $(foreach corner,$(CORNERS),$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib)
+
+lib: $(LIB_OUTPUTS)
+
+$(LIB_DIR)/inputs.sha: FORCE
+	$(call stamp,scripts/derive_lib.tcl $(KIT_LIBS),$(SRAM_MACROS))
+
+$(LIB_OUTPUTS) &: $(LIB_DIR)/inputs.sha
+	tclsh scripts/derive_lib.tcl $(LIB_DIR) $(SRAM_MACROS)
+
+# synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+FUNC_SDC := constraints/func.sdc
+SRAM_SLOW_LIBS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(LIB_DIR)/dont_use.txt $(SRAM_SLOW_LIBS),$(RTL_FILES) LANES=$(LANES) $(SYNTH_VERSION))
+
+$(SYNTH_DIR)/inputs.sha: | $(LIB_OUTPUTS)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(SYNTH_DIR)/files.f
+	$(call synthesize,$(SYNTH_DIR)/files.f,$(FUNC_SDC),$(LIB_DIR),$(SYNTH_DIR)) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/cell_counts.txt
+
+# netlist against the RTL
+equiv: $(SYNTH_NETLIST)
+	$(call prove_equal,$(BUILD)/equiv,$(SYNTH_DIR)/files.f,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS))
+
+# cell list audit
+audit: $(SYNTH_NETLIST) $(LIB_DIR)/approved_cells.txt
+	tclsh scripts/cell_audit.tcl $(LIB_DIR)/approved_cells.txt $(SYNTH_NETLIST)
+
+audit-place: $(BUILD)/place/$(TOP).def $(LIB_DIR)/approved_cells.txt
+	tclsh scripts/cell_audit.tcl $(LIB_DIR)/approved_cells.txt $(BUILD)/place/$(TOP).def
+
+# layout stages: floorplan, place
+-include flow/flow.mk
+
+signoff:
+	@echo "signoff: the layout is not routed yet, so there is nothing to sign off" >&2
+	@exit 1

@@ -1,0 +1,117 @@
+# design and inputs
+set design polaris_jd
+set flow_root [file normalize [file join [file dirname [info script]] ..]]
+set build_dir [file normalize [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$flow_root/build"}]]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/$design.v"}]
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$flow_root/constraints/func.sdc"}]
+set thread_count 4
+
+# kit
+set pdk_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $pdk_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $pdk_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set macro_lefs {}
+set macro_slow_libs {}
+foreach master $sram_masters {
+    lappend macro_lefs $pdk_dir/sg13g2_sram/lef/$master.lef
+    lappend macro_slow_libs $pdk_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# the cell views come from the derived library, which drops the cells that the cell list bars
+set lib_dir [expr {[info exists ::env(LIB_DIR)] ? $::env(LIB_DIR) : "$build_dir/lib"}]
+proc read_slow_libraries {} {
+    global lib_dir macro_slow_libs
+    set cell_libs [glob -nocomplain $lib_dir/*slow_1p08V_125C*.lib]
+    if {[llength $cell_libs] != 1} {
+        error "expected one slow-corner cell library in $lib_dir, found [llength $cell_libs]"
+    }
+    foreach lib [concat $cell_libs $macro_slow_libs] {
+        read_liberty $lib
+    }
+}
+
+# buf_16 and inv_16 are kept for the clock tree
+set dont_use_cells {sg13g2_buf_16 sg13g2_inv_16 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_*}
+
+# floorplan: outline, core and rows
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set die_area {0 0 2821.44 2256.66}
+set core_area {18.24 15.12 2803.20 2241.54}
+set outline_max_mm2 7.0
+set outline_ratio 1.25
+set utilization_target_pct 66.0
+set utilization_band_pct {60.0 70.0}
+set slice_density_max 0.72
+
+# tracks match the cells' pin grid, not the layer pitches of the technology file
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch {0.48 0.42}
+set supply_track {TopMetal1 3.28 1.64}
+
+# macro columns, west to east: the space before the column (name, width), north bank, south bank, pin edge
+set macro_columns {
+    {west_edge  0    sample0   sample1   east}
+    {sample_ch  200  sample2   sample3   west}
+    {back_s     20   response0 response1 east}
+    {lanes      1000 response2 response3 west}
+    {back_f     20   factor0   factor1   east}
+    {factor_ch  130  factor2   factor3   west}
+}
+# the vector banks stand against the east edge of the core, beside the corridor
+set vector_banks {
+    {vector0 north west}
+    {vector1 south west}
+}
+set pin_edge_orient {east R90 west R270}
+
+# keep-outs: pin edge, back edge, and the short ends towards the corridor
+set halo_pin 30.0
+set halo_back 20.0
+set halo_end 10.0
+# a strip at half density beyond each pin-edge halo leaves tracks for the pin escapes
+set pin_strip_width 20.0
+set pin_strip_density 50.0
+
+# pins: edge, the stretch of that edge (corridor or a space named above), ports
+set io_hor_layer Metal3
+set io_ver_layer Metal2
+set pin_groups {
+    {west  corridor    {s_axis_*}}
+    {east  corridor    {m_axis_*}}
+    {south lanes       {clk_core clk_fabric scan_clk rst_core_n test_mode scan_en scan_in* scan_out*}}
+    {south east_strip  {h* irq}}
+}
+set pin_region_margin 20.0
+
+# routing layers
+set signal_layers {Metal2 Metal5}
+set supply_pin_layer TopMetal1
+set banned_layers {TopMetal2}
+
+# power grid
+set rail_width 0.44
+set strap_tm1 {4.0 26.0 60.0}
+set strap_tm1_offset 12.0
+# Metal5 straps lie on the banks' supply bars, which the upright macros run east-west. Counted from
+# the bank's south end: the centre of the first power bar of the lower half, that of the first ground
+# bar of the upper half, and the bar pairs in each half; the bars between the halves are irregular.
+set bank_bars {
+    RM_IHPSG13_1P_512x64_c2_bm_bist {5.665 424.755 32}
+    RM_IHPSG13_1P_256x32_c2_bm_bist {5.665 236.755 16}
+}
+set bank_bar_width 2.81
+set bank_bar_pitch 11.24
+
+# scan
+set scan_enable_port scan_en
+set scan_flop_map {sg13g2_dfrbp_ sg13g2_sdfrbp_ sg13g2_dfrbpq_ sg13g2_sdfrbpq_}
+
+# placement
+set place_density 0.62
+set place_seed 1
+set slew_margin 10
+set cap_margin 10
