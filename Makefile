@@ -79,3 +79,8 @@ audit-place: $(BUILD)/place/$(TOP).def $(LIB_DIR)/approved_cells.txt
 signoff:
 	@echo "signoff: the layout is not routed yet, so there is nothing to sign off" >&2
 	@exit 1
+
+# landing checks, as .ci/run calls them
+.PHONY: ci
+ci:
+	bash scripts/ci_checks.sh

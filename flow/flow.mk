@@ -10,7 +10,7 @@ PDN_ODB := $(BUILD)/pdn/$(TOP).odb
 PLACE_ODB := $(BUILD)/place/$(TOP).odb
 PLACE_DEF := $(BUILD)/place/$(TOP).def
 
-.PHONY: floorplan place layout-pictures check-floorplan
+.PHONY: floorplan place layout-pictures check-floorplan place-checks
 
 floorplan: $(PDN_ODB)
 place: $(PLACE_DEF)
@@ -46,3 +46,6 @@ layout-pictures: $(PLACE_DEF)
 check-floorplan: $(PLACE_DEF)
 	$(LAYOUT_ENV) CHECK_DEF=$(abspath $(PLACE_DEF)) $(PNR_RUN) scripts/check_floorplan.tcl \
 		2>&1 | tee $(BUILD)/place/check_floorplan.log
+
+place-checks: $(PLACE_DEF)
+	$(LAYOUT_ENV) $(PNR_RUN) flow/place_checks.tcl 2>&1 | tee $(BUILD)/place/place_checks.log

@@ -1,0 +1,463 @@
+module jd_solver_back #(
+    parameter TERMS = 3
+) (
+    input  wire                clk,
+    input  wire                rst_n,
+
+    input  wire                start,
+    input  wire [3:0]          blocks,
+    input  wire                slot,
+    input  wire                solution_free,
+    output reg                 done,
+
+    // factor banks: L and pivots, reads only
+    output reg  [3:0]          fac_req,
+    output reg  [35:0]         fac_addr,
+    input  wire [3:0]          fac_gnt,
+    input  wire [255:0]        fac_rdata,
+
+    // vector bank 0 (z) and 1 (d)
+    output wire                z_req,
+    output wire [7:0]          z_addr,
+    input  wire                z_gnt,
+    input  wire [31:0]         z_rdata,
+    output wire                d_req,
+    output wire [7:0]          d_addr,
+    output wire [31:0]         d_wdata,
+    input  wire                d_gnt,
+
+    // diagonal lanes (t, t): conj(L[m][r]) d[m] for TERMS terms m a cycle
+    output reg                 lane_valid,
+    output reg                 lane_first,
+    output reg                 lane_last,
+    output reg  [95:0]         lane_row,
+    output reg  [95:0]         lane_column,
+    input  wire                drain_valid,
+    input  wire [119:0]        drain_re,
+    input  wire [119:0]        drain_im
+);
+
+    // Rows run from the last to the first. Row r takes the terms m > r of its band: the lanes sum
+    // all but m = r + 1, the post path adds that one when d[r + 1] is known and scales. A fetch
+    // ahead of the lanes reads each row's L[r + 1][r], pivot and z.
+    reg        running;
+    reg [7:0]  size;
+    reg        slot_r;
+
+    // d values: rows known_row and above are known
+    reg [31:0] d_window [0:31];
+    reg [7:0]  known_row;
+
+    function term_known;
+        input [6:0] term;
+        begin
+            term_known = ({1'b0, term} >= known_row);
+        end
+    endfunction
+
+    // ---------------------------------------------------------------- lane terms
+    reg        run_active;
+    reg [6:0]  run_row;
+    reg [6:0]  run_term;
+    reg        run_first;
+    reg [2:0]  partial_count;
+
+    wire [7:0] band_top   = {1'b0, run_row[6:4], 4'd0} + 8'd31;
+    wire [6:0] band_end   = (band_top < size) ? band_top[6:0] : size[6:0] - 7'd1;
+    wire       has_terms  = ({1'b0, band_end} >= {1'b0, run_row} + 8'd2);
+    wire       last_chunk = ({1'b0, run_term} < {1'b0, run_row} + 8'd2 + TERMS);
+    wire [7:0] chunk_low  = {1'b0, run_term} - (TERMS - 1);
+    wire [7:0] row_floor  = {1'b0, run_row} + 8'd2;
+    wire [6:0] chunk_floor = (chunk_low[7] || chunk_low < row_floor) ? row_floor[6:0] : chunk_low[6:0];
+
+    wire [1:0] chunk_bank [0:TERMS-1];
+    wire [8:0] chunk_address [0:TERMS-1];
+    genvar c;
+    generate
+        for (c = 0; c < TERMS; c = c + 1) begin : g_chunk
+            jd_solver_address u_chunk (
+                .row     (run_term - c),
+                .pair    ({1'b0, run_row[6:1]}),
+                .bank    (chunk_bank[c]),
+                .address (chunk_address[c])
+            );
+        end
+    endgenerate
+
+    reg [TERMS-1:0] chunk_use;
+    integer         i;
+    always @(*) begin
+        for (i = 0; i < TERMS; i = i + 1)
+            chunk_use[i] = ({1'b0, run_term} >= row_floor + i[7:0]);
+    end
+
+    // a row starts only with room for its partial sum, which the post path frees
+    wire row_room   = (partial_count != 3'd4);
+    wire chunk_go   = run_active && has_terms && row_room && term_known(chunk_floor);
+    wire empty_row  = run_active && !has_terms && row_room;
+
+    reg [3:0] chunk_banks;
+    always @(*) begin
+        chunk_banks = 4'd0;
+        for (i = 0; i < TERMS; i = i + 1)
+            if (chunk_use[i])
+                chunk_banks[chunk_bank[i]] = 1'b1;
+    end
+
+    // ---------------------------------------------------------------- row extras
+    reg        extra_active;
+    reg [6:0]  extra_row;
+    reg [1:0]  extra_have;
+    reg [2:0]  extra_count;
+    reg [1:0]  extra_fill;
+
+    wire       extra_next_row = ({1'b0, extra_row} + 8'd1 < size);
+    wire [1:0] next_bank;
+    wire [8:0] next_address;
+
+    jd_solver_address u_next (
+        .row     (extra_row + 7'd1),
+        .pair    ({1'b0, extra_row[6:1]}),
+        .bank    (next_bank),
+        .address (next_address)
+    );
+
+    wire [1:0] pivot_bank    = extra_row[2:1];
+    wire [8:0] pivot_address = 9'd56 + {5'd0, extra_row[6:3]};
+    wire       extra_room    = extra_active && (extra_count != 3'd4);
+    wire       want_next     = extra_room && extra_next_row && !extra_have[0];
+    wire       want_pivot    = extra_room && !extra_have[1];
+
+    // the lanes' reads go first, then L[r + 1][r], then the pivot with z
+    reg next_go, pivot_go;
+    always @(*) begin
+        fac_req  = 4'd0;
+        fac_addr = 36'd0;
+        next_go  = 1'b0;
+        pivot_go = 1'b0;
+        if (chunk_go)
+            for (i = 0; i < TERMS; i = i + 1)
+                if (chunk_use[i]) begin
+                    fac_req[chunk_bank[i]] = 1'b1;
+                    fac_addr[chunk_bank[i]*9 +: 9] = chunk_address[i];
+                end
+        if (want_next && !fac_req[next_bank]) begin
+            next_go = 1'b1;
+            fac_req[next_bank] = 1'b1;
+            fac_addr[next_bank*9 +: 9] = next_address;
+        end
+        if (want_pivot && !fac_req[pivot_bank]) begin
+            pivot_go = 1'b1;
+            fac_req[pivot_bank] = 1'b1;
+            fac_addr[pivot_bank*9 +: 9] = pivot_address;
+        end
+    end
+
+    assign z_req  = pivot_go;
+    assign z_addr = {slot_r, extra_row};
+
+    wire chunk_granted = chunk_go && ((chunk_banks & ~fac_gnt) == 4'd0);
+    wire next_granted  = next_go && fac_gnt[next_bank];
+    wire pivot_granted = pivot_go && fac_gnt[pivot_bank] && z_gnt;
+    wire extra_done    = (extra_have[0] || next_granted || !extra_next_row) &&
+                         (extra_have[1] || pivot_granted);
+
+    // ---------------------------------------------------------------- arrivals
+    reg [1:0]       chunk_arrive, next_arrive, pivot_arrive;
+    reg [TERMS-1:0] chunk_use_d [0:1];
+    reg [1:0]       chunk_bank_d [0:1][0:TERMS-1];
+    reg [6:0]       chunk_term_d [0:1];
+    reg [1:0]       first_d, last_d;
+    reg [1:0]       half_d, extra_half_d;
+    reg [1:0]       next_bank_d [0:1];
+    reg [1:0]       pivot_bank_d [0:1];
+    reg [1:0]       extra_fill_d [0:1];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chunk_arrive <= 2'd0;
+            next_arrive  <= 2'd0;
+            pivot_arrive <= 2'd0;
+        end else begin
+            chunk_arrive <= {chunk_arrive[0], chunk_granted};
+            next_arrive  <= {next_arrive[0], next_granted};
+            pivot_arrive <= {pivot_arrive[0], pivot_granted};
+        end
+    end
+
+    always @(posedge clk) begin
+        chunk_use_d[0]  <= chunk_use;
+        chunk_use_d[1]  <= chunk_use_d[0];
+        chunk_term_d[0] <= run_term;
+        chunk_term_d[1] <= chunk_term_d[0];
+        first_d         <= {first_d[0], run_first};
+        last_d          <= {last_d[0], last_chunk};
+        half_d          <= {half_d[0], run_row[0]};
+        extra_half_d    <= {extra_half_d[0], extra_row[0]};
+        next_bank_d[0]  <= next_bank;
+        next_bank_d[1]  <= next_bank_d[0];
+        pivot_bank_d[0] <= pivot_bank;
+        pivot_bank_d[1] <= pivot_bank_d[0];
+        extra_fill_d[0] <= extra_fill;
+        extra_fill_d[1] <= extra_fill_d[0];
+        for (i = 0; i < TERMS; i = i + 1) begin
+            chunk_bank_d[0][i] <= chunk_bank[i];
+            chunk_bank_d[1][i] <= chunk_bank_d[0][i];
+        end
+    end
+
+    // lanes
+    reg [63:0] chunk_word;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_valid <= 1'b0;
+            lane_first <= 1'b0;
+            lane_last  <= 1'b0;
+        end else begin
+            lane_valid <= chunk_arrive[1];
+            lane_first <= chunk_arrive[1] && first_d[1];
+            lane_last  <= chunk_arrive[1] && last_d[1];
+        end
+    end
+
+    always @(posedge clk) begin
+        lane_row    <= 96'd0;
+        lane_column <= 96'd0;
+        for (i = 0; i < TERMS; i = i + 1) begin
+            chunk_word = fac_rdata[chunk_bank_d[1][i]*64 +: 64];
+            if (chunk_use_d[1][i]) begin
+                lane_row[i*32 +: 32]    <= half_d[1] ? chunk_word[63:32] : chunk_word[31:0];
+                lane_column[i*32 +: 32] <= d_window[chunk_term_d[1][4:0] - i[4:0]];
+            end
+        end
+    end
+
+    // extras of four rows in run order
+    reg [31:0] row_next [0:3];
+    reg [31:0] row_pivot [0:3];
+    reg [31:0] row_z [0:3];
+    reg [3:0]  row_ready;
+
+    always @(posedge clk) begin
+        if (next_arrive[1])
+            row_next[extra_fill_d[1]] <= extra_half_d[1] ? fac_rdata[next_bank_d[1]*64 + 32 +: 32]
+                                                         : fac_rdata[next_bank_d[1]*64 +: 32];
+        if (pivot_arrive[1]) begin
+            row_pivot[extra_fill_d[1]] <= extra_half_d[1] ? fac_rdata[pivot_bank_d[1]*64 + 32 +: 32]
+                                                          : fac_rdata[pivot_bank_d[1]*64 +: 32];
+            row_z[extra_fill_d[1]]     <= z_rdata;
+        end
+    end
+
+    // partial sums of four rows in run order, zero for rows without lane terms
+    reg signed [39:0] partial_re [0:3];
+    reg signed [39:0] partial_im [0:3];
+    reg [3:0]         partial_ready;
+    reg [1:0]         partial_fill;
+
+    reg signed [39:0] lane_sum_re, lane_sum_im;
+    always @(*) begin
+        lane_sum_re = 40'sd0;
+        lane_sum_im = 40'sd0;
+        for (i = 0; i < TERMS; i = i + 1) begin
+            lane_sum_re = lane_sum_re + $signed(drain_re[i*40 +: 40]);
+            lane_sum_im = lane_sum_im + $signed(drain_im[i*40 +: 40]);
+        end
+    end
+
+    // ---------------------------------------------------------------- post path
+    reg [6:0]  post_row;
+    reg        post_active;
+    reg [3:0]  post_stage;
+    reg [1:0]  take;
+
+    wire               post_has_last = ({1'b0, post_row} + 8'd1 < size);
+    wire signed [32:0] last_re, last_im;
+
+    jd_solver_cmul u_last (
+        .clk        (clk),
+        .a          (row_next[take]),
+        .b          (d_window[post_row[4:0] + 5'd1]),
+        .conj_b     (1'b1),
+        .product_re (last_re),
+        .product_im (last_im)
+    );
+
+    wire signed [39:0] z_re = {{17{row_z[take][15]}}, row_z[take][15:0], 7'd0};
+    wire signed [39:0] z_im = {{17{row_z[take][31]}}, row_z[take][31:16], 7'd0};
+    reg  signed [39:0] acc_re, acc_im;
+    wire [31:0]        d_value;
+
+    jd_solver_scale u_scale (
+        .clk      (clk),
+        .value_re (acc_re),
+        .value_im (acc_im),
+        .scale    (row_pivot[take][14:0]),
+        .shift    (row_pivot[take][21:16]),
+        .solution (1'b1),
+        .result   (d_value)
+    );
+
+    // d writes wait for the solution slot
+    reg [31:0] write_data [0:1];
+    reg [6:0]  write_row [0:1];
+    reg [1:0]  write_count;
+    reg        write_head, write_tail;
+
+    assign d_req   = (write_count != 2'd0) && solution_free;
+    assign d_addr  = {slot_r, write_row[write_head]};
+    assign d_wdata = write_data[write_head];
+
+    wire post_go   = post_active && (post_stage == 4'd0) && partial_ready[take] && row_ready[take] &&
+                     (!post_has_last || term_known(post_row + 7'd1)) && (write_count != 2'd2);
+    wire post_end  = (post_stage == 4'd8);
+
+    // ---------------------------------------------------------------- control
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running       <= 1'b0;
+            size          <= 8'd0;
+            slot_r        <= 1'b0;
+            known_row     <= 8'd0;
+            run_active    <= 1'b0;
+            run_row       <= 7'd0;
+            run_term      <= 7'd0;
+            run_first     <= 1'b0;
+            partial_count <= 3'd0;
+            extra_active  <= 1'b0;
+            extra_row     <= 7'd0;
+            extra_have    <= 2'd0;
+            extra_count   <= 3'd0;
+            extra_fill    <= 2'd0;
+            row_ready     <= 4'd0;
+            partial_ready <= 4'd0;
+            partial_fill  <= 2'd0;
+            post_row      <= 7'd0;
+            post_active   <= 1'b0;
+            post_stage    <= 4'd0;
+            take          <= 2'd0;
+            write_count   <= 2'd0;
+            write_head    <= 1'b0;
+            write_tail    <= 1'b0;
+            done          <= 1'b0;
+        end else begin
+            done <= 1'b0;
+            if (start) begin
+                running       <= 1'b1;
+                size          <= {blocks, 4'd0};
+                slot_r        <= slot;
+                known_row     <= {blocks, 4'd0};
+                run_active    <= 1'b1;
+                run_row       <= {blocks[2:0], 4'd0} - 7'd1;
+                run_term      <= {blocks[2:0], 4'd0} - 7'd1;
+                run_first     <= 1'b1;
+                partial_count <= 3'd0;
+                extra_active  <= 1'b1;
+                extra_row     <= {blocks[2:0], 4'd0} - 7'd1;
+                extra_have    <= 2'd0;
+                extra_count   <= 3'd0;
+                extra_fill    <= 2'd0;
+                row_ready     <= 4'd0;
+                partial_ready <= 4'd0;
+                partial_fill  <= 2'd0;
+                post_row      <= {blocks[2:0], 4'd0} - 7'd1;
+                post_active   <= 1'b1;
+                post_stage    <= 4'd0;
+                take          <= 2'd0;
+            end else begin
+                // lane terms of each row, from the band end down to r + 2
+                if (chunk_granted) begin
+                    run_first <= 1'b0;
+                    run_term  <= run_term - TERMS;
+                end
+                if ((chunk_granted && last_chunk) || empty_row) begin
+                    run_first <= 1'b1;
+                    if (run_row == 7'd0) begin
+                        run_active <= 1'b0;
+                    end else begin
+                        run_row  <= run_row - 7'd1;
+                        run_term <= (({1'b0, run_row[6:4], 4'd0} + 8'd31 < size) ?
+                                     ({run_row[6:4], 4'd0} + 7'd31) : size[6:0] - 7'd1);
+                    end
+                end
+                // a row entering its first block row moves the band down
+                if (((chunk_granted && last_chunk) || empty_row) && run_row[3:0] == 4'd0 && run_row != 7'd0)
+                    run_term <= {run_row[6:4], 4'd0} + 7'd15;
+                partial_count <= partial_count + {2'd0, (chunk_granted && last_chunk) || empty_row}
+                                               - {2'd0, post_end};
+                if (empty_row || drain_valid) begin
+                    partial_fill <= partial_fill + 2'd1;
+                    partial_ready[partial_fill] <= 1'b1;
+                end
+
+                // extras
+                if (next_granted)
+                    extra_have[0] <= 1'b1;
+                if (pivot_granted)
+                    extra_have[1] <= 1'b1;
+                if (extra_room && extra_done) begin
+                    extra_have <= 2'd0;
+                    extra_fill <= extra_fill + 2'd1;
+                    if (extra_row == 7'd0)
+                        extra_active <= 1'b0;
+                    else
+                        extra_row <= extra_row - 7'd1;
+                end
+                if (pivot_arrive[1])
+                    row_ready[extra_fill_d[1]] <= 1'b1;
+                extra_count <= extra_count + {2'd0, extra_room && extra_done} - {2'd0, post_end};
+
+                // post: the newest term, then scale
+                if (post_go)
+                    post_stage <= 4'd1;
+                else if (post_stage != 4'd0)
+                    post_stage <= post_stage + 4'd1;
+                if (post_end) begin
+                    post_stage          <= 4'd0;
+                    partial_ready[take] <= 1'b0;
+                    row_ready[take]     <= 1'b0;
+                    take                <= take + 2'd1;
+                    known_row           <= {1'b0, post_row};
+                    if (post_row == 7'd0)
+                        post_active <= 1'b0;
+                    else
+                        post_row <= post_row - 7'd1;
+                end
+
+                // d writes
+                if (post_end)
+                    write_tail <= !write_tail;
+                if (d_req && d_gnt)
+                    write_head <= !write_head;
+                write_count <= write_count + {1'b0, post_end} - {1'b0, d_req && d_gnt};
+
+                if (running && !post_active && write_count == 2'd0) begin
+                    running <= 1'b0;
+                    done    <= 1'b1;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (drain_valid) begin
+            partial_re[partial_fill] <= lane_sum_re;
+            partial_im[partial_fill] <= lane_sum_im;
+        end
+        if (empty_row) begin
+            partial_re[partial_fill] <= 40'sd0;
+            partial_im[partial_fill] <= 40'sd0;
+        end
+        // 2^7 z - partial - conj(L[r + 1][r] conj(d[r + 1])), three cycles after the start
+        if (post_stage == 4'd3) begin
+            acc_re <= z_re - partial_re[take] - (post_has_last ? {{7{last_re[32]}}, last_re} : 40'sd0);
+            acc_im <= z_im - partial_im[take] + (post_has_last ? {{7{last_im[32]}}, last_im} : 40'sd0);
+        end
+        if (post_end) begin
+            d_window[post_row[4:0]] <= d_value;
+            write_data[write_tail]  <= d_value;
+            write_row[write_tail]   <= post_row;
+        end
+    end
+
+endmodule

@@ -1,0 +1,603 @@
+module jd_solver_chain (
+    input  wire                clk,
+    input  wire                rst_n,
+
+    input  wire                start,
+    input  wire [5:0]          groups,
+    output wire                idle,
+
+    // rows c0 .. c0 + 7 of the current group: partial sums of its four columns
+    input  wire                row_valid,
+    input  wire [5:0]          row_group,
+    input  wire [2:0]          row_local,
+    input  wire [159:0]        row_re,
+    input  wire [159:0]        row_im,
+    output wire                row_ready,
+
+    // reference Gram reads
+    output wire                read_req,
+    output wire [1:0]          read_bank,
+    output wire [8:0]          read_addr,
+    input  wire                read_gnt,
+    input  wire [255:0]        fac_rdata,
+
+    // rotations: G, conj, codes and blocks of column and row
+    output wire                rot_req,
+    output wire [31:0]         rot_value,
+    output wire                rot_conj,
+    output wire [3:0]          rot_column_code,
+    output wire [3:0]          rot_row_code,
+    output wire [2:0]          rot_column_block,
+    output wire [2:0]          rot_row_block,
+    output wire [4:0]          rot_tag,
+    output wire                rot_urgent,
+    input  wire                rot_gnt,
+    input  wire                rot_done,
+    input  wire [4:0]          rot_done_tag,
+    input  wire [31:0]         rot_result,
+
+    // writes of L and of the pivots
+    output reg                 write_req,
+    output reg  [1:0]          write_bank,
+    output reg  [8:0]          write_addr,
+    output reg  [63:0]         write_data,
+    output reg  [63:0]         write_mask,
+    input  wire                write_gnt,
+
+    // constants of the group for the row engine, one set per group parity
+    input  wire                publish_ok,
+    output wire [5:0]          publish_group,
+    output reg  [1:0]          set_valid,
+    output reg  [11:0]         set_group,
+    output reg  [383:0]        set_factor,
+    output reg  [119:0]        set_scale,
+    output reg  [47:0]         set_shift,
+
+    // rows written: the group's eight rows, the last four in the next block at a block's end
+    output reg                 done_group,
+    output reg  [5:0]          done_group_index,
+    output reg                 done_next,
+    output reg                 done_next_late,
+    output wire                singular
+);
+
+    // Entry e = 4 r + j is row c0 + r, column c0 + j. Rows 0 to 3 are the group's diagonal rows,
+    // whose entries j <= r exist (j = r is the pivot); rows 4 to 7 are the next group's
+    // diagonal rows, with all four columns. w holds 2^14 A - partial sum - updates.
+    reg signed [39:0] w_re [0:31];
+    reg signed [39:0] w_im [0:31];
+    reg [31:0]  a_loaded, s_loaded;
+    reg [31:0]  factor_ready;
+    reg [31:0]  final_issued;
+    reg [127:0] update_issued;
+    reg [127:0] update_finished;
+    reg [31:0]  factor [0:31];
+    reg [14:0]  scale [0:3];
+    reg [5:0]   shift [0:3];
+    reg [3:0]   scale_ready;
+
+    reg        active;
+    reg        starting;
+    reg [5:0]  group;
+    reg [5:0]  group_count;
+    wire [2:0] block      = group[4:2];
+    wire [1:0] quarter    = group[1:0];
+    wire [3:0] first_code = {quarter, 2'd0};
+    wire       has_next   = (group + 6'd1 < group_count);
+    wire       next_late  = (quarter == 2'd3);
+    reg        published;
+
+    function entry_valid;
+        input [2:0] r;
+        input [1:0] j;
+        input       next_in;
+        begin
+            entry_valid = (r < 3'd4) ? ({1'b0, j} <= r) : next_in;
+        end
+    endfunction
+
+    wire [31:0] loaded = a_loaded & s_loaded;
+
+    // ---------------------------------------------------------------- readiness
+    // update (r, j, j'): w[r][j] -= L[r][j'] conj(L[j][j']), for j' < j
+    reg [127:0] update_ready;
+    reg [31:0]  updates_done;
+    reg [31:0]  final_ready;
+    integer r, j, jp;
+
+    always @(*) begin
+        update_ready = 128'd0;
+        updates_done = 32'd0;
+        final_ready  = 32'd0;
+        for (r = 0; r < 8; r = r + 1)
+            for (j = 0; j < 4; j = j + 1)
+                if (entry_valid(r[2:0], j[1:0], has_next)) begin
+                    updates_done[r*4+j] = 1'b1;
+                    for (jp = 0; jp < j; jp = jp + 1) begin
+                        update_ready[r*16+j*4+jp] = active && loaded[r*4+j] &&
+                                                    factor_ready[r*4+jp] && factor_ready[j*4+jp] &&
+                                                    !update_issued[r*16+j*4+jp];
+                        if (!update_finished[r*16+j*4+jp])
+                            updates_done[r*4+j] = 1'b0;
+                    end
+                    final_ready[r*4+j] = active && loaded[r*4+j] && !final_issued[r*4+j] &&
+                                         ((r == j) || scale_ready[j]);
+                end
+        final_ready = final_ready & updates_done;
+    end
+
+    // issue: diagonal rows before the next group's rows, earlier entries first
+    reg        pivot_busy;
+    reg        pivot_go, scale_go, update_go;
+    reg [4:0]  pivot_entry, scale_entry, update_entry;
+    reg [1:0]  update_column;
+    integer    pr, pj, pp;
+
+    always @(*) begin
+        pivot_go      = 1'b0;
+        scale_go      = 1'b0;
+        update_go     = 1'b0;
+        pivot_entry   = 5'd0;
+        scale_entry   = 5'd0;
+        update_entry  = 5'd0;
+        update_column = 2'd0;
+        // rows 4 to 7 (the next group's) have the lowest priority, then by column and row
+        for (pr = 7; pr >= 0; pr = pr - 1)
+            for (pj = 3; pj >= 0; pj = pj - 1) begin
+                if (final_ready[pr*4+pj]) begin
+                    if (pr == pj) begin
+                        if (!pivot_busy) begin
+                            pivot_go    = 1'b1;
+                            pivot_entry = pr[2:0] * 3'd5;
+                        end
+                    end else begin
+                        scale_go    = 1'b1;
+                        scale_entry = {pr[2:0], pj[1:0]};
+                    end
+                end
+                for (pp = 2; pp >= 0; pp = pp - 1)
+                    if (pp < pj && update_ready[pr*16+pj*4+pp]) begin
+                        update_go     = 1'b1;
+                        update_entry  = {pr[2:0], pj[1:0]};
+                        update_column = pp[1:0];
+                    end
+            end
+    end
+
+    // ---------------------------------------------------------------- units
+    reg  [1:0]        pivot_column;
+    wire              pivot_done;
+    wire [14:0]       pivot_scale;
+    wire signed [5:0] pivot_shift;
+    wire              pivot_singular;
+
+    jd_pivot u_pivot (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .start    (pivot_go),
+        .pivot    (w_re[pivot_entry]),
+        .done     (pivot_done),
+        .scale    (pivot_scale),
+        .shift    (pivot_shift),
+        .singular (pivot_singular)
+    );
+
+    assign singular = pivot_done && pivot_singular;
+
+    wire [31:0] scale_result;
+
+    jd_solver_scale u_scale (
+        .clk      (clk),
+        .value_re (w_re[scale_entry]),
+        .value_im (w_im[scale_entry]),
+        .scale    (scale[scale_entry[1:0]]),
+        .shift    (shift[scale_entry[1:0]]),
+        .solution (1'b0),
+        .result   (scale_result)
+    );
+
+    wire signed [32:0] update_re, update_im;
+    wire [4:0] update_a = {update_entry[4:2], update_column};
+    wire [4:0] update_b = {1'b0, update_entry[1:0], update_column};
+
+    jd_solver_cmul u_update (
+        .clk        (clk),
+        .a          (factor[update_a]),
+        .b          (factor[update_b]),
+        .conj_b     (1'b1),
+        .product_re (update_re),
+        .product_im (update_im)
+    );
+
+    reg [3:0] scale_pipe_valid;
+    reg [4:0] scale_pipe_entry [0:3];
+    reg [2:0] update_pipe_valid;
+    reg [6:0] update_pipe_op [0:2];
+    integer   k;
+
+    always @(posedge clk) begin
+        scale_pipe_entry[0] <= scale_entry;
+        update_pipe_op[0]   <= {update_entry, update_column};
+        for (k = 1; k < 4; k = k + 1)
+            scale_pipe_entry[k] <= scale_pipe_entry[k-1];
+        for (k = 1; k < 3; k = k + 1)
+            update_pipe_op[k] <= update_pipe_op[k-1];
+    end
+
+    wire [4:0] update_done_entry = update_pipe_op[2][6:2];
+
+    // ---------------------------------------------------------------- reference Gram fetch
+    // fourteen words, two entries each: six for the diagonal rows, two for each next row
+    reg [3:0]  fetch_index;
+    reg [1:0]  fetch_flight;
+    reg [2:0]  queue_count;
+    reg [63:0] queue_data [0:3];
+    reg [3:0]  queue_word [0:3];
+    reg [1:0]  queue_head, queue_tail;
+    reg        queue_half;
+    reg [3:0]  flight_word [0:1];
+
+    function [2:0] next_row_of;
+        input [3:0] index;
+        begin
+            next_row_of = index[3:1] + 3'd1;
+        end
+    endfunction
+
+    // word w: row (local), pair offset, entries of its halves (bit 5 set: unused), next row
+    localparam [5:0] UNUSED = 6'd32;
+
+    function [16:0] word_info;
+        input [3:0] index;
+        begin
+            case (index)
+                4'd0:    word_info = {3'd0, 1'b0, 6'd0,  UNUSED, 1'b0};
+                4'd1:    word_info = {3'd1, 1'b0, 6'd4,  6'd5,   1'b0};
+                4'd2:    word_info = {3'd2, 1'b0, 6'd8,  6'd9,   1'b0};
+                4'd3:    word_info = {3'd2, 1'b1, 6'd10, UNUSED, 1'b0};
+                4'd4:    word_info = {3'd3, 1'b0, 6'd12, 6'd13,  1'b0};
+                4'd5:    word_info = {3'd3, 1'b1, 6'd14, 6'd15,  1'b0};
+                default: word_info = {next_row_of(index), index[0], 1'b0, next_row_of(index), index[0], 1'b0,
+                                      1'b0, next_row_of(index), index[0], 1'b1, 1'b1};
+            endcase
+        end
+    endfunction
+
+    wire [16:0] fetch_info  = word_info(fetch_index);
+    wire [2:0]  fetch_row   = fetch_info[16:14];
+    wire        fetch_pair  = fetch_info[13];
+    wire        fetch_next  = fetch_info[0];
+    wire        fetch_j1    = fetch_next && next_late;
+    wire [3:0]  fetch_k     = fetch_j1 ? {2'd0, fetch_row[1:0]} : first_code + {1'b0, fetch_row};
+    wire [2:0]  fetch_q     = {quarter, fetch_pair};
+    wire [3:0]  fetch_words = has_next ? 4'd14 : 4'd6;
+    wire        fetch_more  = active && (fetch_index < fetch_words);
+
+    assign read_req  = fetch_more && ({1'b0, queue_count} + {2'd0, fetch_flight[0]} + {2'd0, fetch_flight[1]} < 4'd3);
+    assign read_bank = fetch_k[1:0] + fetch_q[1:0];
+    assign read_addr = fetch_j1 ? (9'd24 + {4'd0, fetch_k, 1'b0} + {8'd0, fetch_q[2]})
+                                : (fetch_q[2] ? (9'd8 + {5'd0, fetch_k}) : {5'd0, fetch_k});
+
+    reg [1:0] read_bank_d [0:1];
+    always @(posedge clk) begin
+        read_bank_d[0] <= read_bank;
+        read_bank_d[1] <= read_bank_d[0];
+        flight_word[0] <= fetch_index;
+        flight_word[1] <= flight_word[0];
+    end
+
+    // rotation of the queue head's halves
+    wire [16:0] head_info  = word_info(queue_word[queue_head]);
+    wire [5:0]  head_slot  = queue_half ? head_info[6:1] : head_info[12:7];
+    wire [4:0]  head_entry = head_slot[4:0];
+    wire [63:0] head_data  = queue_data[queue_head];
+    wire        head_j1    = head_info[0] && next_late;
+
+    assign rot_req          = (queue_count != 3'd0) && !head_slot[5];
+    assign rot_value        = queue_half ? head_data[63:32] : head_data[31:0];
+    assign rot_conj         = (head_entry[4:2] != {1'b0, head_entry[1:0]});
+    assign rot_column_code  = first_code + {2'd0, head_entry[1:0]};
+    assign rot_row_code     = head_j1 ? {2'd0, head_entry[3:2]} : first_code + {1'b0, head_entry[4:2]};
+    assign rot_column_block = block;
+    assign rot_row_block    = block + {2'd0, head_j1};
+    assign rot_tag          = head_entry;
+    assign rot_urgent       = !head_info[0];
+
+    wire queue_step = (queue_count != 3'd0) && (rot_gnt || head_slot[5]);
+
+    // ---------------------------------------------------------------- writes
+    // diagonal rows, pivots 0 and 1, next rows' first words, pivots 2 and 3, next rows' second words
+    reg  [3:0] write_index;
+    wire [6:0] c0          = {block, quarter, 2'd0};
+    wire [6:0] pivot_word  = {1'b0, block, quarter, 1'b0};
+    reg  [6:0] write_row;
+    reg  [6:0] write_pair;
+    reg  [2:0] write_local;
+    wire [1:0] l_bank;
+    wire [8:0] l_address;
+
+    jd_solver_address u_address (
+        .row     (write_row),
+        .pair    (write_pair),
+        .bank    (l_bank),
+        .address (l_address)
+    );
+
+    function [31:0] pivot_word_entry;
+        input [14:0] value;
+        input [5:0]  amount;
+        begin
+            pivot_word_entry = {10'd0, amount, 1'b0, value};
+        end
+    endfunction
+
+    always @(*) begin
+        write_local = 3'd1;
+        write_pair  = {1'b0, c0[6:1]};
+        case (write_index)
+            4'd0: write_local = 3'd1;
+            4'd1: write_local = 3'd2;
+            4'd2: write_local = 3'd3;
+            4'd3: begin write_local = 3'd3; write_pair = {1'b0, c0[6:1]} + 7'd1; end
+            4'd5, 4'd6, 4'd7, 4'd8: write_local = write_index[2:0] - 3'd1;
+            default: begin
+                write_local = write_index[2:0] + 3'd2;
+                write_pair  = {1'b0, c0[6:1]} + 7'd1;
+            end
+        endcase
+        write_row = c0 + {4'd0, write_local};
+        // rows of the next block, at a block's end, sit one block lower
+        if (write_local[2] && next_late)
+            write_row = {block + 3'd1, 2'd0, write_local[1:0]};
+    end
+
+    always @(*) begin
+        write_req  = 1'b0;
+        write_bank = l_bank;
+        write_addr = l_address;
+        write_data = {factor[{write_local, write_pair[0], 1'b1}], factor[{write_local, write_pair[0], 1'b0}]};
+        write_mask = {64{1'b1}};
+        case (write_index)
+            4'd0: begin
+                write_req  = factor_ready[4];
+                write_mask = {32'd0, 32'hFFFFFFFF};
+            end
+            4'd1:    write_req = factor_ready[8] && factor_ready[9];
+            4'd2:    write_req = factor_ready[12] && factor_ready[13];
+            4'd3: begin
+                write_req  = factor_ready[14];
+                write_mask = {32'd0, 32'hFFFFFFFF};
+            end
+            4'd4, 4'd9: begin
+                write_req  = (write_index == 4'd4) ? (scale_ready[0] && scale_ready[1])
+                                                   : (scale_ready[2] && scale_ready[3]);
+                write_bank = pivot_word[1:0] + {1'b0, write_index == 4'd9};
+                write_addr = 9'd56 + {4'd0, pivot_word[6:2]};
+                write_data = (write_index == 4'd4) ?
+                             {pivot_word_entry(scale[1], shift[1]), pivot_word_entry(scale[0], shift[0])} :
+                             {pivot_word_entry(scale[3], shift[3]), pivot_word_entry(scale[2], shift[2])};
+            end
+            default: write_req = factor_ready[{write_local, write_pair[0], 1'b0}] &&
+                                 factor_ready[{write_local, write_pair[0], 1'b1}];
+        endcase
+        write_req = write_req && active && (write_index != 4'd14);
+    end
+
+    // the index runs 0 to 4 for a group without next rows, then skips to the end
+    wire [3:0] write_after = (write_index == 4'd4 && !has_next) ? 4'd9 :
+                             (write_index == 4'd9 && !has_next) ? 4'd14 : write_index + 4'd1;
+
+    // ---------------------------------------------------------------- group state
+    wire diagonal_done = (scale_ready == 4'hF) && factor_ready[4] && factor_ready[8] && factor_ready[9] &&
+                         factor_ready[12] && factor_ready[13] && factor_ready[14];
+    wire all_finished  = (final_issued == loaded_mask) && (scale_pipe_valid == 4'd0) &&
+                         (update_pipe_valid == 3'd0) && !pivot_busy && (write_index == 4'd14);
+
+    reg [31:0] loaded_mask;
+    always @(*) begin
+        loaded_mask = 32'd0;
+        for (r = 0; r < 8; r = r + 1)
+            for (j = 0; j < 4; j = j + 1)
+                if (entry_valid(r[2:0], j[1:0], has_next))
+                    loaded_mask[r*4+j] = 1'b1;
+    end
+
+    wire parity = group[0];
+    assign publish_group = group;
+    wire publish_now = active && !published && diagonal_done && publish_ok;
+
+    wire row_take = row_valid && active && (row_group == group);
+    assign row_ready = row_take;
+    assign idle = !active && !starting;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active            <= 1'b0;
+            starting          <= 1'b0;
+            published         <= 1'b0;
+            group             <= 6'd0;
+            group_count       <= 6'd0;
+            a_loaded          <= 32'd0;
+            s_loaded          <= 32'd0;
+            factor_ready      <= 32'd0;
+            final_issued      <= 32'd0;
+            update_issued     <= 128'd0;
+            update_finished   <= 128'd0;
+            scale_ready       <= 4'd0;
+            pivot_busy        <= 1'b0;
+            pivot_column      <= 2'd0;
+            scale_pipe_valid  <= 4'd0;
+            update_pipe_valid <= 3'd0;
+            fetch_index       <= 4'd0;
+            fetch_flight      <= 2'd0;
+            queue_count       <= 3'd0;
+            queue_head        <= 2'd0;
+            queue_tail        <= 2'd0;
+            queue_half        <= 1'b0;
+            write_index       <= 4'd0;
+            set_valid         <= 2'd0;
+            set_group         <= 12'd0;
+            done_group        <= 1'b0;
+            done_group_index  <= 6'd0;
+            done_next         <= 1'b0;
+            done_next_late    <= 1'b0;
+        end else begin
+            done_group <= 1'b0;
+
+            if (start) begin
+                group       <= 6'd0;
+                group_count <= groups;
+                starting    <= 1'b1;
+                set_valid   <= 2'd0;
+            end else if (starting) begin
+                starting        <= 1'b0;
+                active          <= 1'b1;
+                published       <= 1'b0;
+                a_loaded        <= 32'd0;
+                s_loaded        <= 32'd0;
+                factor_ready    <= 32'd0;
+                final_issued    <= 32'd0;
+                update_issued   <= 128'd0;
+                update_finished <= 128'd0;
+                scale_ready     <= 4'd0;
+                fetch_index     <= 4'd0;
+                queue_count     <= 3'd0;
+                queue_head      <= 2'd0;
+                queue_tail      <= 2'd0;
+                queue_half      <= 1'b0;
+                write_index     <= 4'd0;
+            end
+
+            // fetch
+            fetch_flight <= {fetch_flight[0], read_req && read_gnt};
+            if (read_req && read_gnt)
+                fetch_index <= fetch_index + 4'd1;
+            if (fetch_flight[1])
+                queue_tail <= queue_tail + 2'd1;
+            if (queue_step) begin
+                queue_half <= !queue_half;
+                if (queue_half)
+                    queue_head <= queue_head + 2'd1;
+            end
+            if (!starting)
+                queue_count <= queue_count + {2'd0, fetch_flight[1]} - {2'd0, queue_step && queue_half};
+
+            // issue
+            if (pivot_go) begin
+                final_issued[pivot_entry] <= 1'b1;
+                pivot_busy   <= 1'b1;
+                pivot_column <= pivot_entry[1:0];
+            end
+            if (scale_go)
+                final_issued[scale_entry] <= 1'b1;
+            if (update_go)
+                update_issued[{update_entry, update_column}] <= 1'b1;
+            scale_pipe_valid  <= {scale_pipe_valid[2:0], scale_go};
+            update_pipe_valid <= {update_pipe_valid[1:0], update_go};
+
+            // results
+            if (pivot_done) begin
+                pivot_busy                <= 1'b0;
+                scale_ready[pivot_column] <= 1'b1;
+            end
+            if (scale_pipe_valid[3])
+                factor_ready[scale_pipe_entry[3]] <= 1'b1;
+            if (update_pipe_valid[2])
+                update_finished[update_pipe_op[2]] <= 1'b1;
+
+            if (row_take)
+                for (j = 0; j < 4; j = j + 1)
+                    if (entry_valid(row_local, j[1:0], has_next))
+                        s_loaded[{row_local, j[1:0]}] <= 1'b1;
+            if (rot_done)
+                a_loaded[rot_done_tag] <= 1'b1;
+
+            if (write_req && write_gnt)
+                write_index <= write_after;
+
+            if (publish_now) begin
+                published                <= 1'b1;
+                set_valid[parity]        <= 1'b1;
+                set_group[parity*6 +: 6] <= group;
+            end
+
+            // group end: on with the next group
+            if (active && published && all_finished) begin
+                active           <= 1'b0;
+                done_group       <= 1'b1;
+                done_group_index <= group;
+                done_next        <= has_next;
+                done_next_late   <= next_late;
+                if (has_next) begin
+                    group    <= group + 6'd1;
+                    starting <= 1'b1;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (fetch_flight[1]) begin
+            queue_data[queue_tail] <= fac_rdata[read_bank_d[1]*64 +: 64];
+            queue_word[queue_tail] <= flight_word[1];
+        end
+        if (scale_pipe_valid[3])
+            factor[scale_pipe_entry[3]] <= scale_result;
+        if (pivot_done) begin
+            scale[pivot_column] <= pivot_scale;
+            shift[pivot_column] <= pivot_shift;
+        end
+    end
+
+    // w: 2^14 A from the rotator, partial sums from the lanes, updates from the factor
+    integer e;
+    always @(posedge clk) begin
+        for (e = 0; e < 32; e = e + 1) begin : w_update
+            reg signed [39:0] next_re, next_im;
+            next_re = w_re[e];
+            next_im = w_im[e];
+            if (starting) begin
+                next_re = 40'sd0;
+                next_im = 40'sd0;
+            end
+            if (rot_done && rot_done_tag == e[4:0]) begin
+                next_re = next_re + {{10{rot_result[15]}}, rot_result[15:0], 14'd0};
+                next_im = next_im + {{10{rot_result[31]}}, rot_result[31:16], 14'd0};
+            end
+            if (row_take && row_local == e[4:2]) begin
+                next_re = next_re - $signed(row_re[e[1:0]*40 +: 40]);
+                next_im = next_im - $signed(row_im[e[1:0]*40 +: 40]);
+            end
+            if (update_pipe_valid[2] && update_done_entry == e[4:0]) begin
+                next_re = next_re - {{7{update_re[32]}}, update_re};
+                next_im = next_im - {{7{update_im[32]}}, update_im};
+            end
+            w_re[e] <= next_re;
+            w_im[e] <= next_im;
+        end
+    end
+
+    // constants out: L10 L20 L30 L21 L31 L32 and the pivots, kept until the group two later
+    always @(posedge clk) begin
+        if (publish_now) begin
+            set_factor[parity*192 +   0 +: 32] <= factor[4];
+            set_factor[parity*192 +  32 +: 32] <= factor[8];
+            set_factor[parity*192 +  64 +: 32] <= factor[12];
+            set_factor[parity*192 +  96 +: 32] <= factor[9];
+            set_factor[parity*192 + 128 +: 32] <= factor[13];
+            set_factor[parity*192 + 160 +: 32] <= factor[14];
+            for (k = 0; k < 4; k = k + 1) begin
+                set_scale[parity*60 + k*15 +: 15] <= scale[k];
+                set_shift[parity*24 + k*6 +: 6]   <= shift[k];
+            end
+        end
+    end
+
+    // A pivot issues in the cycle after its last update, since its operation becomes ready then,
+    // and the pivot unit answers nine cycles later: the reciprocal square root is ready at most
+    // ten cycles after the pivot's final update.
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     (|(final_ready & 32'h8421)) && !pivot_busy |-> pivot_go);
+    assert property (@(posedge clk) disable iff (!rst_n) $past(pivot_go, 9) |-> pivot_done);
+
+endmodule

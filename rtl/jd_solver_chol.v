@@ -1,0 +1,707 @@
+module jd_solver_chol #(
+    parameter ROWS = 3
+) (
+    input  wire                   clk,
+    input  wire                   rst_n,
+
+    input  wire                   start,
+    input  wire                   half,
+    input  wire [1:0]             sub,
+    output reg                    done,
+    output wire                   singular,
+
+    input  wire [63:0]            cfg_code_window,
+    input  wire [255:0]           omega,
+
+    // factor banks
+    output reg  [3:0]             fac_req,
+    output reg  [3:0]             fac_write,
+    output reg  [35:0]            fac_addr,
+    output reg  [255:0]           fac_wdata,
+    output reg  [255:0]           fac_wmask,
+    input  wire [3:0]             fac_gnt,
+    input  wire [255:0]           fac_rdata,
+
+    // response banks, words 496 to 511
+    output wire [3:0]             rsp_req,
+    output wire                   rsp_write,
+    output wire [35:0]            rsp_addr,
+    output wire [255:0]           rsp_wdata,
+    input  wire [3:0]             rsp_gnt,
+    input  wire [255:0]           rsp_rdata,
+
+    // vector bank 0
+    output reg                    vec_req,
+    output reg                    vec_write,
+    output reg  [7:0]             vec_addr,
+    output reg  [31:0]            vec_wdata,
+    input  wire                   vec_gnt,
+    input  wire [31:0]            vec_rdata,
+
+    // lane array
+    output wire                   lane_valid,
+    output wire                   lane_first,
+    output wire                   lane_last,
+    output wire [ROWS-1:0]        lane_conj_column,
+    output wire [ROWS*32-1:0]     lane_row,
+    output wire [127:0]           lane_column,
+    input  wire                   drain_valid,
+    input  wire [ROWS*160-1:0]    drain_re,
+    input  wire [ROWS*160-1:0]    drain_im
+);
+
+    localparam [1:0] KIND_J    = 2'd0;
+    localparam [1:0] KIND_NEXT = 2'd1;
+    localparam [1:0] KIND_NONE = 2'd3;
+    localparam TILE_BITS = ROWS * 6 + 6;
+    // results of the lanes held for the dispatch; each frees the lanes for another tile's end
+    localparam HELD = 3;  // {virtual, rows, block, quarter}
+
+    // sub-block
+    reg        half_r;
+    reg [4:0]  first_symbol;
+    reg [3:0]  blocks;
+    reg        slot;
+    reg        running;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_r       <= 1'b0;
+            first_symbol <= 5'd0;
+            blocks       <= 4'd8;
+            slot         <= 1'b0;
+        end else if (start) begin
+            half_r       <= half;
+            first_symbol <= (sub == 2'd0) ? 5'd0 : (sub == 2'd1) ? 5'd8 : 5'd15;
+            blocks       <= (sub == 2'd0) ? 4'd8 : 4'd7;
+            slot         <= sub[0];
+        end
+    end
+
+    reg start_d;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            start_d <= 1'b0;
+        else
+            start_d <= start;
+    end
+
+    // ---------------------------------------------------------------- units
+    reg  [2:0]           held_count;
+    wire                 feed_issued;
+    wire                 tile_valid;
+    wire [TILE_BITS-1:0] tile_data;
+    wire                 tile_ready;
+    reg                  release_tile;
+    wire                 done_j_rows, done_b, done_z, chain_done, chain_next, chain_late;
+    wire [3:0]           done_row;
+    wire [5:0]           done_j_group_rows, done_b_group, done_z_group, chain_done_group;
+    wire                 beat_req;
+    wire                 beat_cached;
+    wire [3:0]           beat_fac_req;
+    wire [35:0]          beat_fac_addr;
+    wire                 beat_vec_req;
+    wire [7:0]           beat_vec_addr;
+    reg                  beat_gnt;
+
+    jd_solver_feed #(.ROWS(ROWS)) u_feed (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .start            (start_d),
+        .blocks           (blocks),
+        .slot             (slot),
+        .issued           (feed_issued),
+        .tile_valid       (tile_valid),
+        .tile_data        (tile_data),
+        .tile_ready       (tile_ready),
+        .release_tile     (release_tile),
+        .result_room      (HELD[2:0] - held_count),
+        .done_chain       (chain_done),
+        .done_chain_group (chain_done_group[4:0]),
+        .done_chain_next  (chain_next),
+        .done_chain_late  (chain_late),
+        .done_j           (done_j_rows),
+        .done_j_group     (done_j_group_rows[4:0]),
+        .done_j_row       (done_row),
+        .done_b           (done_b),
+        .done_b_group     (done_b_group[4:0]),
+        .done_b_row       (done_row),
+        .done_z           (done_z),
+        .done_z_group     (done_z_group[4:0]),
+        .beat_req         (beat_req),
+        .fac_req          (beat_fac_req),
+        .fac_addr         (beat_fac_addr),
+        .vec_req          (beat_vec_req),
+        .vec_addr         (beat_vec_addr),
+        .beat_gnt         (beat_gnt),
+        .fac_rdata        (fac_rdata),
+        .beat_cached      (beat_cached),
+        .rsp_req          (rsp_req),
+        .rsp_write        (rsp_write),
+        .rsp_addr         (rsp_addr),
+        .rsp_wdata        (rsp_wdata),
+        .rsp_gnt          (rsp_gnt),
+        .rsp_rdata        (rsp_rdata),
+        .vec_rdata        (vec_rdata),
+        .lane_valid       (lane_valid),
+        .lane_first       (lane_first),
+        .lane_last        (lane_last),
+        .lane_conj_column (lane_conj_column),
+        .lane_row         (lane_row),
+        .lane_column      (lane_column)
+    );
+
+    // ---------------------------------------------------------------- tiles
+    localparam DEPTH = 8;
+    reg [TILE_BITS-1:0] fifo [0:DEPTH-1];
+    reg [2:0]           fifo_head, fifo_tail;
+    reg [3:0]           fifo_count;
+
+    assign tile_ready = (fifo_count < DEPTH);
+
+    wire [TILE_BITS-1:0] head_tile    = fifo[fifo_head];
+    wire                 head_virtual = head_tile[TILE_BITS-1];
+    wire [5:0]           head_group   = {1'b0, head_tile[4:0]};
+    wire [1:0]           head_quarter = head_tile[1:0];
+
+    // dispatch: rows of the head tile in order, to the chain or to the row engine
+    reg  [2:0]  dispatch_row;
+    // two held copies of the lanes' results, filled in turn
+    reg  [1:0]  held_read, held_write;
+    reg         drain_pending;
+    reg [ROWS*160-1:0] held_re [0:HELD-1];
+    reg [ROWS*160-1:0] held_im [0:HELD-1];
+    wire        drain_full = (held_count != 3'd0);
+    wire        copy_now   = (drain_valid || drain_pending) && (held_count != HELD);
+    wire [5:0]  dispatch_code = head_tile[5 + dispatch_row*6 +: 6];
+    wire        dispatch_none = (dispatch_code[5:4] == KIND_NONE);
+    // rows c0 .. c0 + 7 of a group go to the chain: its own four, and the next group's four,
+    // which at a block's end are the first rows of the next block
+    function chain_row;
+        input [5:0] code;
+        input [1:0] quarter_in;
+        reg   [4:0] offset;
+        begin
+            offset = {1'b0, code[3:0]} - {1'b0, quarter_in, 2'd0};
+            if (code[5:4] == KIND_J)
+                chain_row = !offset[4] && (offset < 5'd8);
+            else if (code[5:4] == KIND_NEXT)
+                chain_row = (quarter_in == 2'd3) && (code[3:2] == 2'd0);
+            else
+                chain_row = 1'b0;
+        end
+    endfunction
+
+    function [2:0] chain_local;
+        input [5:0] code;
+        input [1:0] quarter_in;
+        begin
+            if (code[5:4] == KIND_NEXT)
+                chain_local = {1'b1, code[1:0]};
+            else
+                chain_local = code[2:0] - {quarter_in[0], 2'd0};
+        end
+    endfunction
+
+    wire        dispatch_diag = chain_row(dispatch_code, head_quarter);
+    wire        tile_ready_go = (fifo_count != 4'd0) && (head_virtual || drain_full);
+
+    reg  [159:0] dispatch_re, dispatch_im;
+    integer      c;
+    always @(*) begin
+        for (c = 0; c < 4; c = c + 1) begin
+            dispatch_re[c*40 +: 40] = head_virtual ? 40'd0 : held_re[held_read][(dispatch_row*4 + c)*40 +: 40];
+            dispatch_im[c*40 +: 40] = head_virtual ? 40'd0 : held_im[held_read][(dispatch_row*4 + c)*40 +: 40];
+        end
+    end
+
+    wire chain_row_ready, rows_row_ready;
+    wire chain_row_valid = tile_ready_go && !dispatch_none && dispatch_diag;
+    wire rows_row_valid  = tile_ready_go && !dispatch_none && !dispatch_diag;
+    wire row_taken = tile_ready_go && (dispatch_none || (dispatch_diag ? chain_row_ready : rows_row_ready));
+    wire tile_taken = row_taken && (dispatch_row == ROWS - 1);
+    wire tile_taken_held = tile_taken && !head_virtual;
+
+    // rows ahead of the dispatch, for the row engine's fetch
+    reg  [2:0]  ahead_tile;
+    reg  [2:0]  ahead_row;
+    wire [TILE_BITS-1:0] ahead_data = fifo[fifo_head + ahead_tile];
+    wire [5:0]  ahead_code  = ahead_data[5 + ahead_row*6 +: 6];
+    wire [5:0]  ahead_group = {1'b0, ahead_data[4:0]};
+    wire        ahead_skip  = (ahead_code[5:4] == KIND_NONE) || chain_row(ahead_code, ahead_data[1:0]);
+    wire        ahead_have  = ({1'b0, ahead_tile} < fifo_count);
+    wire        ahead_ready;
+    wire        ahead_valid = ahead_have && !ahead_skip;
+    wire        ahead_step  = ahead_have && (ahead_skip || ahead_ready);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fifo_head    <= 3'd0;
+            fifo_tail    <= 3'd0;
+            fifo_count   <= 4'd0;
+            dispatch_row <= 3'd0;
+            held_count    <= 3'd0;
+            held_read     <= 2'd0;
+            held_write    <= 2'd0;
+            drain_pending <= 1'b0;
+            release_tile  <= 1'b0;
+            ahead_tile    <= 3'd0;
+            ahead_row    <= 3'd0;
+        end else begin
+            release_tile <= 1'b0;
+            if (start) begin
+                fifo_head    <= 3'd0;
+                fifo_tail    <= 3'd0;
+                fifo_count   <= 4'd0;
+                dispatch_row  <= 3'd0;
+                held_count    <= 3'd0;
+                held_read     <= 2'd0;
+                held_write    <= 2'd0;
+                drain_pending <= 1'b0;
+                ahead_tile    <= 3'd0;
+                ahead_row    <= 3'd0;
+            end else begin
+                if (tile_valid && tile_ready)
+                    fifo_tail <= fifo_tail + 3'd1;
+                // the lanes' result moves to the held copy as soon as that is free, which
+                // releases the lanes for the next tile's last terms
+                if (copy_now) begin
+                    drain_pending <= 1'b0;
+                    release_tile  <= 1'b1;
+                    held_write    <= (held_write == HELD - 1) ? 2'd0 : held_write + 2'd1;
+                end else if (drain_valid) begin
+                    drain_pending <= 1'b1;
+                end
+                held_count <= held_count + {2'd0, copy_now} - {2'd0, tile_taken_held};
+                if (tile_taken_held)
+                    held_read <= (held_read == HELD - 1) ? 2'd0 : held_read + 2'd1;
+                if (row_taken)
+                    dispatch_row <= (dispatch_row == ROWS - 1) ? 3'd0 : dispatch_row + 3'd1;
+                if (tile_taken) begin
+                    fifo_head <= fifo_head + 3'd1;
+                end
+                fifo_count <= fifo_count + {3'd0, tile_valid && tile_ready} - {3'd0, tile_taken};
+                // the look-ahead position moves with the head
+                begin : ahead_move
+                    reg [2:0] next_tile;
+                    reg [2:0] next_row;
+                    next_tile = ahead_tile;
+                    next_row  = ahead_row;
+                    if (ahead_step) begin
+                        if (ahead_row == ROWS - 1) begin
+                            next_row  = 3'd0;
+                            next_tile = ahead_tile + 3'd1;
+                        end else begin
+                            next_row = ahead_row + 3'd1;
+                        end
+                    end
+                    if (tile_taken)
+                        next_tile = next_tile - 3'd1;
+                    ahead_tile <= next_tile;
+                    ahead_row  <= next_row;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (tile_valid && tile_ready)
+            fifo[fifo_tail] <= tile_data;
+        if (copy_now) begin
+            held_re[held_write] <= drain_re;
+            held_im[held_write] <= drain_im;
+        end
+    end
+
+    // ---------------------------------------------------------------- chain and row engine
+    wire        chain_idle, rows_idle;
+    wire        chain_read_req;
+    wire [1:0]  chain_read_bank;
+    wire [8:0]  chain_read_addr;
+    reg         chain_read_gnt;
+    wire [3:0]  rows_read_req;
+    wire [35:0] rows_read_addr;
+    reg  [3:0]  rows_read_gnt;
+    wire        chain_rot_req, rows_rot_req;
+    wire [31:0] chain_rot_value, rows_rot_value;
+    wire        chain_rot_conj;
+    wire [3:0]  chain_rot_column, chain_rot_row, rows_rot_column, rows_rot_row;
+    wire [2:0]  chain_rot_block, rows_rot_column_block, rows_rot_row_block;
+    wire [4:0]  chain_rot_tag;
+    wire [2:0]  chain_rot_row_block;
+    wire [4:0]  rows_rot_tag;
+    wire        chain_write_req, rows_write_req, rows_write_urgent;
+    wire [1:0]  chain_write_bank, rows_write_bank;
+    wire [8:0]  chain_write_addr, rows_write_addr;
+    wire [63:0] chain_write_data, chain_write_mask, rows_write_data, rows_write_mask;
+    reg         chain_write_gnt, rows_write_gnt;
+    wire        rows_vec_req, rows_vec_write;
+    wire [7:0]  rows_vec_addr;
+    wire [31:0] rows_vec_wdata;
+    reg         rows_vec_gnt;
+    wire        publish_ok;
+    wire [5:0]  publish_group;
+    wire [1:0]  set_valid;
+    wire [11:0] set_group;
+    wire [383:0] set_factor;
+    wire [119:0] set_scale;
+    wire [47:0] set_shift;
+    wire        rot_done;
+    wire [5:0]  rot_done_tag;
+    wire [31:0] rot_result;
+    // the chain's own rows go first, then the row engine, then the chain's next rows
+    wire        chain_rot_urgent;
+    wire        take_chain    = chain_rot_req && (chain_rot_urgent || !rows_rot_req);
+    wire        chain_rot_gnt = take_chain;
+    wire        rows_rot_gnt  = rows_rot_req && !take_chain;
+
+    jd_solver_chain u_chain (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .start            (start_d),
+        .groups           ({blocks, 2'd0}),
+        .idle             (chain_idle),
+        .row_valid        (chain_row_valid),
+        .row_group        (head_group),
+        .row_local        (chain_local(dispatch_code, head_quarter)),
+        .row_re           (dispatch_re),
+        .row_im           (dispatch_im),
+        .row_ready        (chain_row_ready),
+        .read_req         (chain_read_req),
+        .read_bank        (chain_read_bank),
+        .read_addr        (chain_read_addr),
+        .read_gnt         (chain_read_gnt),
+        .fac_rdata        (fac_rdata),
+        .rot_req          (chain_rot_req),
+        .rot_value        (chain_rot_value),
+        .rot_conj         (chain_rot_conj),
+        .rot_column_code  (chain_rot_column),
+        .rot_row_code     (chain_rot_row),
+        .rot_column_block (chain_rot_block),
+        .rot_row_block    (chain_rot_row_block),
+        .rot_tag          (chain_rot_tag),
+        .rot_urgent       (chain_rot_urgent),
+        .rot_gnt          (chain_rot_gnt),
+        .rot_done         (rot_done && !rot_done_tag[5]),
+        .rot_done_tag     (rot_done_tag[4:0]),
+        .rot_result       (rot_result),
+        .write_req        (chain_write_req),
+        .write_bank       (chain_write_bank),
+        .write_addr       (chain_write_addr),
+        .write_data       (chain_write_data),
+        .write_mask       (chain_write_mask),
+        .write_gnt        (chain_write_gnt),
+        .publish_ok       (publish_ok),
+        .publish_group    (publish_group),
+        .set_valid        (set_valid),
+        .set_group        (set_group),
+        .set_factor       (set_factor),
+        .set_scale        (set_scale),
+        .set_shift        (set_shift),
+        .done_group       (chain_done),
+        .done_group_index (chain_done_group),
+        .done_next        (chain_next),
+        .done_next_late   (chain_late),
+        .singular         (singular)
+    );
+
+    jd_solver_rows u_rows (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .start            (start_d),
+        .slot             (slot),
+        .idle             (rows_idle),
+        .ahead_valid      (ahead_valid),
+        .ahead_group      (ahead_group),
+        .ahead_row        (ahead_code),
+        .ahead_ready      (ahead_ready),
+        .read_req         (rows_read_req),
+        .read_addr        (rows_read_addr),
+        .read_gnt         (rows_read_gnt),
+        .fac_rdata        (fac_rdata),
+        .vec_req          (rows_vec_req),
+        .vec_write        (rows_vec_write),
+        .vec_addr         (rows_vec_addr),
+        .vec_wdata        (rows_vec_wdata),
+        .vec_gnt          (rows_vec_gnt),
+        .vec_rdata        (vec_rdata),
+        .rot_req          (rows_rot_req),
+        .rot_value        (rows_rot_value),
+        .rot_column_code  (rows_rot_column),
+        .rot_row_code     (rows_rot_row),
+        .rot_column_block (rows_rot_column_block),
+        .rot_row_block    (rows_rot_row_block),
+        .rot_tag          (rows_rot_tag),
+        .rot_gnt          (rows_rot_gnt),
+        .rot_done         (rot_done && rot_done_tag[5]),
+        .rot_done_tag     (rot_done_tag[4:0]),
+        .rot_result       (rot_result),
+        .row_valid        (rows_row_valid),
+        .row_re           (dispatch_re),
+        .row_im           (dispatch_im),
+        .row_ready        (rows_row_ready),
+        .set_valid        (set_valid),
+        .set_group        (set_group),
+        .set_factor       (set_factor),
+        .set_scale        (set_scale),
+        .set_shift        (set_shift),
+        .publish_group    (publish_group),
+        .publish_ok       (publish_ok),
+        .write_urgent     (rows_write_urgent),
+        .write_req        (rows_write_req),
+        .write_bank       (rows_write_bank),
+        .write_addr       (rows_write_addr),
+        .write_data       (rows_write_data),
+        .write_mask       (rows_write_mask),
+        .write_gnt        (rows_write_gnt),
+        .done_j           (done_j_rows),
+        .done_j_group     (done_j_group_rows),
+        .done_b           (done_b),
+        .done_b_group     (done_b_group),
+        .done_z           (done_z),
+        .done_z_group     (done_z_group),
+        .done_row         (done_row)
+    );
+
+    // ---------------------------------------------------------------- rotations
+    // phase = omega of the column's code at its symbol minus omega of the row's code at its symbol
+    reg         r0_valid;
+    reg [31:0]  r0_value;
+    reg         r0_conj;
+    reg [5:0]   r0_tag;
+    reg [15:0]  r0_omega_column, r0_omega_row;
+    reg [10:0]  r0_time_column, r0_time_row;
+
+    wire [3:0]  req_column = take_chain ? chain_rot_column : rows_rot_column;
+    wire [3:0]  req_row    = take_chain ? chain_rot_row : rows_rot_row;
+    wire [2:0]  req_column_block = take_chain ? chain_rot_block : rows_rot_column_block;
+    wire [2:0]  req_row_block    = take_chain ? chain_rot_row_block : rows_rot_row_block;
+    wire [3:0]  window_column = cfg_code_window[req_column*4 +: 4];
+    wire [3:0]  window_row    = cfg_code_window[req_row*4 +: 4];
+
+    function [10:0] symbol_time;
+        input       half_in;
+        input [4:0] symbol;
+        begin
+            symbol_time = (half_in ? 11'd496 : 11'd0) + {2'd0, symbol, 4'd0};
+        end
+    endfunction
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            r0_valid <= 1'b0;
+        else
+            r0_valid <= chain_rot_req || rows_rot_req;
+    end
+
+    always @(posedge clk) begin
+        r0_value        <= take_chain ? chain_rot_value : rows_rot_value;
+        r0_conj         <= take_chain ? chain_rot_conj : 1'b1;
+        r0_tag          <= take_chain ? {1'b0, chain_rot_tag} : {1'b1, rows_rot_tag};
+        r0_omega_column <= omega[window_column*16 +: 16];
+        r0_omega_row    <= omega[window_row*16 +: 16];
+        r0_time_column  <= symbol_time(half_r, first_symbol + {2'd0, req_column_block});
+        r0_time_row     <= symbol_time(half_r, first_symbol + {2'd0, req_row_block});
+    end
+
+    wire signed [27:0] phase_column, phase_row;
+
+    jd_solver_mul #(.A_WIDTH(16), .B_WIDTH(12)) u_phase_column (
+        .clk (clk), .a (r0_omega_column), .b ({1'b0, r0_time_column}), .product (phase_column));
+    jd_solver_mul #(.A_WIDTH(16), .B_WIDTH(12)) u_phase_row (
+        .clk (clk), .a (r0_omega_row), .b ({1'b0, r0_time_row}), .product (phase_row));
+
+    reg [2:0]  r_valid_d;
+    reg [31:0] r_value_d [0:1];
+    reg [1:0]  r_conj_d;
+    reg [5:0]  r_tag_d [0:5];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            r_valid_d <= 3'd0;
+        else
+            r_valid_d <= {r_valid_d[1:0], r0_valid};
+    end
+
+    integer t;
+    always @(posedge clk) begin
+        r_value_d[0] <= r0_value;
+        r_value_d[1] <= r_value_d[0];
+        r_conj_d     <= {r_conj_d[0], r0_conj};
+        r_tag_d[0]   <= r0_tag;
+        for (t = 1; t < 6; t = t + 1)
+            r_tag_d[t] <= r_tag_d[t-1];
+    end
+
+    wire [21:0] rotation_phase = phase_column[21:0] - phase_row[21:0];
+
+    jd_solver_rot u_rotate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .in_valid  (r_valid_d[1]),
+        .conj      (r_conj_d[1]),
+        .value     (r_value_d[1]),
+        .phase     (rotation_phase),
+        .out_valid (rot_done),
+        .rotated   (rot_result)
+    );
+
+    assign rot_done_tag = r_tag_d[5];
+
+    // ---------------------------------------------------------------- factor banks
+    // The beat of the lanes goes first unless the panel is urgent: the row engine's write queue
+    // fills, the chain has waited two cycles, or the dispatch waits for fetched values. Free banks
+    // then go to the chain, the row engine's writes and its reads, in that order. Requests do not
+    // depend on grants, and a beat counts only if all its banks are granted.
+    reg [1:0] chain_wait;
+    reg [3:0] fetch_wait;
+    wire      rows_starved  = rows_row_valid && !rows_row_ready && (fetch_wait >= 4'd3);
+    wire      panel_first   = rows_write_urgent || (chain_wait == 2'd3) || rows_starved;
+    reg [3:0] taken;
+    reg       beat_pick, chain_read_pick, chain_write_pick, rows_write_pick;
+    reg [3:0] rows_read_pick;
+    wire      beat_ok = beat_req;
+    integer   bk;
+
+    always @(*) begin
+        taken            = 4'd0;
+        beat_pick        = 1'b0;
+        chain_read_pick  = 1'b0;
+        chain_write_pick = 1'b0;
+        rows_write_pick  = 1'b0;
+        rows_read_pick   = 4'd0;
+        if (beat_ok && !panel_first) begin
+            taken     = beat_fac_req;
+            beat_pick = 1'b1;
+        end
+        if (chain_write_req && !taken[chain_write_bank]) begin
+            taken[chain_write_bank] = 1'b1;
+            chain_write_pick = 1'b1;
+        end
+        if (chain_read_req && !taken[chain_read_bank]) begin
+            taken[chain_read_bank] = 1'b1;
+            chain_read_pick = 1'b1;
+        end
+        if (rows_write_req && !taken[rows_write_bank]) begin
+            taken[rows_write_bank] = 1'b1;
+            rows_write_pick = 1'b1;
+        end
+        for (bk = 0; bk < 4; bk = bk + 1)
+            if (rows_read_req[bk] && !taken[bk]) begin
+                taken[bk] = 1'b1;
+                rows_read_pick[bk] = 1'b1;
+            end
+        if (beat_ok && panel_first && ((beat_fac_req & taken) == 4'd0)) begin
+            taken     = taken | beat_fac_req;
+            beat_pick = 1'b1;
+        end
+    end
+
+    always @(*) begin
+        fac_req   = 4'd0;
+        fac_write = 4'd0;
+        fac_addr  = 36'd0;
+        fac_wdata = 256'd0;
+        fac_wmask = 256'd0;
+        if (beat_pick) begin
+            fac_req  = beat_fac_req;
+            fac_addr = beat_fac_addr;
+        end
+        for (bk = 0; bk < 4; bk = bk + 1)
+            if (rows_read_pick[bk]) begin
+                fac_req[bk] = 1'b1;
+                fac_addr[bk*9 +: 9] = rows_read_addr[bk*9 +: 9];
+            end
+        if (rows_write_pick) begin
+            fac_req[rows_write_bank]   = 1'b1;
+            fac_write[rows_write_bank] = 1'b1;
+            fac_addr[rows_write_bank*9 +: 9]    = rows_write_addr;
+            fac_wdata[rows_write_bank*64 +: 64] = rows_write_data;
+            fac_wmask[rows_write_bank*64 +: 64] = rows_write_mask;
+        end
+        if (chain_write_pick) begin
+            fac_req[chain_write_bank]   = 1'b1;
+            fac_write[chain_write_bank] = 1'b1;
+            fac_addr[chain_write_bank*9 +: 9]    = chain_write_addr;
+            fac_wdata[chain_write_bank*64 +: 64] = chain_write_data;
+            fac_wmask[chain_write_bank*64 +: 64] = chain_write_mask;
+        end
+        if (chain_read_pick) begin
+            fac_req[chain_read_bank] = 1'b1;
+            fac_addr[chain_read_bank*9 +: 9] = chain_read_addr;
+        end
+    end
+
+    always @(*) begin
+        beat_gnt        = beat_pick && ((beat_fac_req & ~fac_gnt) == 4'd0) && (!beat_vec_req || vec_gnt) &&
+                          (!beat_cached || (rsp_gnt == 4'hF));
+        rows_write_gnt  = rows_write_pick && fac_gnt[rows_write_bank];
+        chain_write_gnt = chain_write_pick && fac_gnt[chain_write_bank];
+        chain_read_gnt  = chain_read_pick && fac_gnt[chain_read_bank];
+        rows_read_gnt   = rows_read_pick & fac_gnt;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chain_wait <= 2'd0;
+            fetch_wait <= 4'd0;
+        end else begin
+            if (!(chain_read_req || chain_write_req) || chain_read_gnt || chain_write_gnt)
+                chain_wait <= 2'd0;
+            else if (chain_wait != 2'd3)
+                chain_wait <= chain_wait + 2'd1;
+            if (!(rows_row_valid && !rows_row_ready))
+                fetch_wait <= 4'd0;
+            else if (fetch_wait != 4'd15)
+                fetch_wait <= fetch_wait + 4'd1;
+        end
+    end
+
+    // ---------------------------------------------------------------- vector bank 0
+    // z reads of a beat first, then the row engine's z writes and y reads
+    always @(*) begin
+        vec_req      = 1'b0;
+        vec_write    = 1'b0;
+        vec_addr     = 8'd0;
+        vec_wdata    = 32'd0;
+        rows_vec_gnt = 1'b0;
+        if (beat_pick && beat_vec_req) begin
+            vec_req  = 1'b1;
+            vec_addr = beat_vec_addr;
+        end else if (rows_vec_req) begin
+            vec_req      = 1'b1;
+            vec_write    = rows_vec_write;
+            vec_addr     = rows_vec_addr;
+            vec_wdata    = rows_vec_wdata;
+            rows_vec_gnt = vec_gnt;
+        end
+    end
+
+    // ---------------------------------------------------------------- end
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running <= 1'b0;
+            done    <= 1'b0;
+        end else begin
+            done <= 1'b0;
+            if (start)
+                running <= 1'b1;
+            else if (running && !start_d && feed_issued_seen && fifo_count == 4'd0 && chain_idle &&
+                     rows_idle && !done) begin
+                running <= 1'b0;
+                done    <= 1'b1;
+            end
+        end
+    end
+
+    reg feed_issued_seen;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            feed_issued_seen <= 1'b0;
+        else if (start)
+            feed_issued_seen <= 1'b0;
+        else if (feed_issued)
+            feed_issued_seen <= 1'b1;
+    end
+
+endmodule

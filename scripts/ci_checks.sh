@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# runs each landing check in turn and ends with a count of passed and failed checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+listed=0
+failed_names=""
+listed_names=""
+
+# a project row of signoff/pending (a key without a colon) names a known miss of one of these checks
+listed_miss() {
+    [ -f signoff/pending ] && grep -Eq "^$1[[:space:]]" signoff/pending
+}
+
+run_check() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    echo "=== $name: $*"
+    if "$@" >"$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name passed ($((SECONDS - started)) s)"
+    elif listed_miss "$name"; then
+        listed=$((listed + 1))
+        listed_names="$listed_names $name"
+        echo "--- $name failed, a miss listed in signoff/pending ($((SECONDS - started)) s); last lines:"
+        tail -n 15 "$log_dir/$name.log"
+    else
+        failed=$((failed + 1))
+        failed_names="$failed_names $name"
+        echo "--- $name FAILED ($((SECONDS - started)) s); last lines of $log_dir/$name.log:"
+        tail -n 40 "$log_dir/$name.log"
+    fi
+}
+
+# a verdict line other than PASS, PARTIAL or OPEN fails the check
+signoff_verdict() {
+    local out=$1
+    shift
+    rm -rf "$out"
+    signoff run signoff/polaris_jd.toml --out "$out" "$@" || return 1
+    python3 - "$out/report.json" <<'PY'
+import json, sys
+verdict = json.load(open(sys.argv[1]))["verdict"]
+print("verdict:", verdict)
+sys.exit(0 if verdict in ("PASS", "PARTIAL", "OPEN") else 1)
+PY
+}
+
+run_check model_selftest python3 model/selftest.py
+run_check vectors_current python3 model/gen_cases.py --check
+run_check function signoff_verdict "$log_dir/function" --only lock,design,bench
+run_check library make lib
+run_check synthesis make synth
+run_check cell_audit make audit
+run_check placement make place
+run_check placement_checks make place-checks
+run_check floorplan_targets make check-floorplan
+run_check early_synth signoff_verdict "$log_dir/early_synth" --early build/synth/polaris_jd.v
+run_check early_place signoff_verdict "$log_dir/early_place" --early build/place/polaris_jd.def
+
+echo "listed misses:${listed_names:- none}"
+echo "failed:${failed_names:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
