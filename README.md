@@ -17,7 +17,7 @@ place (see Status).
 | core clock | 130 MHz slow corner, 5% OCV | not measured on the full design | placement does not fit |
 | data half at 12 lanes | 28,000 cycles at most | 26,238 cycles (schedule count of the model) | model/schedule.py |
 | carrier-timeslot | 72,222 cycles | 67,371 cycles (model schedule count) | model/schedule.py |
-| standard cells | about 105,000 | 368,565 cells, 5.36 mm2 (first full synthesis) | run record runs/2026-12-24-first-synthesis.rst |
+| standard cells | about 105,000 | 373,827 cells, 5.45 mm2 (first full synthesis) | run record runs/2026-12-24-first-synthesis.rst |
 | outline | 7 mm2, 1.25:1, 66% | 2,821.44 x 2,256.66 um planned, 6.37 mm2 | flow/settings.tcl |
 | bench | every soft symbol equal to the model | fails: solver lacks the solution gain | signoff/pending |
 | sign-off | SIGNOFF PASS | not run beyond lock and design | |
@@ -29,7 +29,7 @@ unit at full size, self-checking testbench, library derivation and cell-list aud
 for both modes, synthesis, floorplan, power grid, scan swap and placement scripts.
 
 Open: the solver does not apply the solution gain of the plan's forward substitution, so the bench
-fails on data. The synthesized design is about 3.5 times the planned cell count (solver 278,000,
+fails on data. The synthesized design is about 3.5 times the planned cell count (373,827 cells) (solver 278,000,
 estimator 52,000, builder 28,000 cells) and does not fit the core, so placement, the placed timing
 and the floorplan checks stand as listed misses in signoff/pending.
 
