@@ -22,6 +22,7 @@ module jd_solver #(
     input  wire [63:0]  cfg_code_window,
     input  wire [4:0]   cfg_mf_shift,
     input  wire [4:0]   cfg_gram_shift,
+    input  wire [3:0]   cfg_sol_shift,
     input  wire [255:0] omega,
 
     output wire [3:0]   smp_req,
@@ -61,7 +62,7 @@ module jd_solver #(
     localparam ROWS  = (LANES >= 8) ? LANES / 4 : 1;
     localparam TERMS = (ROWS > 3) ? 3 : ROWS;
 
-    // ---------------------------------------------------------------- phases
+    // phases
     localparam [2:0] PHASE_IDLE   = 3'd0;
     localparam [2:0] PHASE_GRAM   = 3'd1;
     localparam [2:0] PHASE_FILTER = 3'd2;
@@ -158,7 +159,7 @@ module jd_solver #(
 
     wire [3:0] blocks = (sub == 2'd0) ? 4'd8 : 4'd7;
 
-    // ---------------------------------------------------------------- lane array
+    // lane array
     reg                   lane_valid, lane_first, lane_last;
     reg  [ROWS-1:0]       lane_conj_row, lane_conj_column;
     reg  [ROWS*32-1:0]    lane_row;
@@ -181,7 +182,7 @@ module jd_solver #(
         .drain_im       (drain_im)
     );
 
-    // ---------------------------------------------------------------- matched filter and Gram
+    // matched filter and Gram
     wire                 s_lane_valid, s_lane_first, s_lane_last;
     wire [ROWS*32-1:0]   s_lane_row;
     wire [127:0]         s_lane_column;
@@ -250,7 +251,7 @@ module jd_solver #(
     assign rsp_wdata = c_rsp_wdata;
     assign rsp_wmask = {256{1'b1}};
 
-    // ---------------------------------------------------------------- factorisation
+    // factorisation
     wire                 c_lane_valid, c_lane_first, c_lane_last;
     wire [ROWS-1:0]      c_lane_conj_column;
     wire [ROWS*32-1:0]   c_lane_row;
@@ -271,6 +272,7 @@ module jd_solver #(
         .done             (chol_done),
         .singular         (singular),
         .cfg_code_window  (cfg_code_window),
+        .cfg_sol_shift    (cfg_sol_shift),
         .omega            (omega),
         .fac_req          (c_fac_req),
         .fac_write        (c_fac_write),
@@ -302,7 +304,7 @@ module jd_solver #(
         .drain_im         (drain_im)
     );
 
-    // ---------------------------------------------------------------- back substitution
+    // back substitution
     wire                 b_lane_valid, b_lane_first, b_lane_last;
     wire [95:0]          b_lane_row, b_lane_column;
     wire [3:0]           b_fac_req;
@@ -352,7 +354,7 @@ module jd_solver #(
         .drain_im      (b_drain_im)
     );
 
-    // ---------------------------------------------------------------- sharing by phase
+    // sharing by phase
     always @(*) begin
         lane_valid       = 1'b0;
         lane_first       = 1'b0;

@@ -55,7 +55,7 @@ module jd_solver_back #(
         end
     endfunction
 
-    // ---------------------------------------------------------------- lane terms
+    // lane terms
     reg        run_active;
     reg [6:0]  run_row;
     reg [6:0]  run_term;
@@ -104,7 +104,7 @@ module jd_solver_back #(
                 chunk_banks[chunk_bank[i]] = 1'b1;
     end
 
-    // ---------------------------------------------------------------- row extras
+    // row extras
     reg        extra_active;
     reg [6:0]  extra_row;
     reg [1:0]  extra_have;
@@ -162,7 +162,7 @@ module jd_solver_back #(
     wire extra_done    = (extra_have[0] || next_granted || !extra_next_row) &&
                          (extra_have[1] || pivot_granted);
 
-    // ---------------------------------------------------------------- arrivals
+    // arrivals
     reg [1:0]       chunk_arrive, next_arrive, pivot_arrive;
     reg [TERMS-1:0] chunk_use_d [0:1];
     reg [1:0]       chunk_bank_d [0:1][0:TERMS-1];
@@ -265,7 +265,7 @@ module jd_solver_back #(
         end
     end
 
-    // ---------------------------------------------------------------- post path
+    // post path
     reg [6:0]  post_row;
     reg        post_active;
     reg [3:0]  post_stage;
@@ -274,10 +274,16 @@ module jd_solver_back #(
     wire               post_has_last = ({1'b0, post_row} + 8'd1 < size);
     wire signed [32:0] last_re, last_im;
 
+    // a row may start in the cycle its predecessor ends, with that row's d taken on the way
+    wire       post_end   = (post_stage == 4'd8);
+    wire [6:0] start_row  = post_end ? post_row - 7'd1 : post_row;
+    wire [1:0] start_take = post_end ? take + 2'd1 : take;
+    wire [31:0] start_d   = post_end ? d_value : d_window[start_row[4:0] + 5'd1];
+
     jd_solver_cmul u_last (
         .clk        (clk),
-        .a          (row_next[take]),
-        .b          (d_window[post_row[4:0] + 5'd1]),
+        .a          (row_next[start_take]),
+        .b          (start_d),
         .conj_b     (1'b1),
         .product_re (last_re),
         .product_im (last_im)
@@ -295,6 +301,7 @@ module jd_solver_back #(
         .scale    (row_pivot[take][14:0]),
         .shift    (row_pivot[take][21:16]),
         .solution (1'b1),
+        .gain     (4'd0),
         .result   (d_value)
     );
 
@@ -308,11 +315,12 @@ module jd_solver_back #(
     assign d_addr  = {slot_r, write_row[write_head]};
     assign d_wdata = write_data[write_head];
 
-    wire post_go   = post_active && (post_stage == 4'd0) && partial_ready[take] && row_ready[take] &&
-                     (!post_has_last || term_known(post_row + 7'd1)) && (write_count != 2'd2);
-    wire post_end  = (post_stage == 4'd8);
+    wire post_go   = post_active && (post_stage == 4'd0 || (post_end && post_row != 7'd0)) &&
+                     partial_ready[start_take] && row_ready[start_take] &&
+                     (post_end || !post_has_last || term_known(post_row + 7'd1)) &&
+                     (write_count == 2'd0 || (write_count == 2'd1 && !post_end));
 
-    // ---------------------------------------------------------------- control
+    // control
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             running       <= 1'b0;
@@ -408,9 +416,7 @@ module jd_solver_back #(
                 extra_count <= extra_count + {2'd0, extra_room && extra_done} - {2'd0, post_end};
 
                 // post: the newest term, then scale
-                if (post_go)
-                    post_stage <= 4'd1;
-                else if (post_stage != 4'd0)
+                if (post_stage != 4'd0)
                     post_stage <= post_stage + 4'd1;
                 if (post_end) begin
                     post_stage          <= 4'd0;
@@ -423,6 +429,8 @@ module jd_solver_back #(
                     else
                         post_row <= post_row - 7'd1;
                 end
+                if (post_go)
+                    post_stage <= 4'd1;
 
                 // d writes
                 if (post_end)

@@ -98,7 +98,7 @@ module jd_solver_chain (
 
     wire [31:0] loaded = a_loaded & s_loaded;
 
-    // ---------------------------------------------------------------- readiness
+    // readiness
     // update (r, j, j'): w[r][j] -= L[r][j'] conj(L[j][j']), for j' < j
     reg [127:0] update_ready;
     reg [31:0]  updates_done;
@@ -164,7 +164,7 @@ module jd_solver_chain (
             end
     end
 
-    // ---------------------------------------------------------------- units
+    // units
     reg  [1:0]        pivot_column;
     wire              pivot_done;
     wire [14:0]       pivot_scale;
@@ -193,6 +193,7 @@ module jd_solver_chain (
         .scale    (scale[scale_entry[1:0]]),
         .shift    (shift[scale_entry[1:0]]),
         .solution (1'b0),
+        .gain     (4'd0),
         .result   (scale_result)
     );
 
@@ -226,7 +227,7 @@ module jd_solver_chain (
 
     wire [4:0] update_done_entry = update_pipe_op[2][6:2];
 
-    // ---------------------------------------------------------------- reference Gram fetch
+    // reference Gram fetch
     // fourteen words, two entries each: six for the diagonal rows, two for each next row
     reg [3:0]  fetch_index;
     reg [1:0]  fetch_flight;
@@ -305,7 +306,7 @@ module jd_solver_chain (
 
     wire queue_step = (queue_count != 3'd0) && (rot_gnt || head_slot[5]);
 
-    // ---------------------------------------------------------------- writes
+    // writes
     // diagonal rows, pivots 0 and 1, next rows' first words, pivots 2 and 3, next rows' second words
     reg  [3:0] write_index;
     wire [6:0] c0          = {block, quarter, 2'd0};
@@ -387,7 +388,7 @@ module jd_solver_chain (
     wire [3:0] write_after = (write_index == 4'd4 && !has_next) ? 4'd9 :
                              (write_index == 4'd9 && !has_next) ? 4'd14 : write_index + 4'd1;
 
-    // ---------------------------------------------------------------- group state
+    // group state
     wire diagonal_done = (scale_ready == 4'hF) && factor_ready[4] && factor_ready[8] && factor_ready[9] &&
                          factor_ready[12] && factor_ready[13] && factor_ready[14];
     wire all_finished  = (final_issued == loaded_mask) && (scale_pipe_valid == 4'd0) &&

@@ -11,6 +11,7 @@ module jd_solver_chol #(
     output wire                   singular,
 
     input  wire [63:0]            cfg_code_window,
+    input  wire [3:0]             cfg_sol_shift,
     input  wire [255:0]           omega,
 
     // factor banks
@@ -86,7 +87,7 @@ module jd_solver_chol #(
             start_d <= start;
     end
 
-    // ---------------------------------------------------------------- units
+    // units
     reg  [2:0]           held_count;
     wire                 feed_issued;
     wire                 tile_valid;
@@ -151,7 +152,7 @@ module jd_solver_chol #(
         .lane_column      (lane_column)
     );
 
-    // ---------------------------------------------------------------- tiles
+    // tiles
     localparam DEPTH = 8;
     reg [TILE_BITS-1:0] fifo [0:DEPTH-1];
     reg [2:0]           fifo_head, fifo_tail;
@@ -313,7 +314,7 @@ module jd_solver_chol #(
         end
     end
 
-    // ---------------------------------------------------------------- chain and row engine
+    // chain and row engine
     wire        chain_idle, rows_idle;
     wire        chain_read_req;
     wire [1:0]  chain_read_bank;
@@ -410,6 +411,7 @@ module jd_solver_chol #(
         .rst_n            (rst_n),
         .start            (start_d),
         .slot             (slot),
+        .gain             (cfg_sol_shift),
         .idle             (rows_idle),
         .ahead_valid      (ahead_valid),
         .ahead_group      (ahead_group),
@@ -463,7 +465,7 @@ module jd_solver_chol #(
         .done_row         (done_row)
     );
 
-    // ---------------------------------------------------------------- rotations
+    // rotations
     // phase = omega of the column's code at its symbol minus omega of the row's code at its symbol
     reg         r0_valid;
     reg [31:0]  r0_value;
@@ -548,7 +550,7 @@ module jd_solver_chol #(
 
     assign rot_done_tag = r_tag_d[5];
 
-    // ---------------------------------------------------------------- factor banks
+    // factor banks
     // The beat of the lanes goes first unless the panel is urgent: the row engine's write queue
     // fills, the chain has waited two cycles, or the dispatch waits for fetched values. Free banks
     // then go to the chain, the row engine's writes and its reads, in that order. Requests do not
@@ -657,7 +659,7 @@ module jd_solver_chol #(
         end
     end
 
-    // ---------------------------------------------------------------- vector bank 0
+    // vector bank 0
     // z reads of a beat first, then the row engine's z writes and y reads
     always @(*) begin
         vec_req      = 1'b0;
@@ -677,7 +679,7 @@ module jd_solver_chol #(
         end
     end
 
-    // ---------------------------------------------------------------- end
+    // end
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             running <= 1'b0;

@@ -4,6 +4,7 @@ module jd_solver_rows (
 
     input  wire                start,
     input  wire                slot,
+    input  wire [3:0]          gain,
     output wire                idle,
 
     // rows ahead in dispatch order, for the reference Gram fetch and rotation
@@ -72,7 +73,7 @@ module jd_solver_rows (
     localparam [1:0] KIND_NEXT = 2'd1;
     localparam [1:0] KIND_Z    = 2'd2;
 
-    // ---------------------------------------------------------------- operand fetch
+    // operand fetch
     // Rows ahead take one of five slots. A slot holds four values for columns c0 .. c0 + 3:
     // reference Gram halves to rotate, then 2^14 A, or y for z rows. Entry states: 0 empty,
     // 1 read back, 2 final, 3 in the rotator.
@@ -228,7 +229,7 @@ module jd_solver_rows (
         rot_tag          = {r_slot, r_entry};
     end
 
-    // ---------------------------------------------------------------- triangle pipeline
+    // triangle pipeline
     // A row starts in phase 0 of a four-cycle grid and uses the scaler in cycles 0, 9, 18, 27,
     // update X in 4, 7, 13, 22 and update Y in 4, 13; each resource once a phase.
     reg [1:0] phase;
@@ -355,16 +356,16 @@ module jd_solver_rows (
         end
     endfunction
 
-    // w_j = 2^14 A_j - S_j, or 2^7 y_j - S_j for z
+    // w_j = 2^14 A_j - S_j, or 2^(7 + gain) y_j - S_j for z
     reg signed [39:0] start_w_re [0:3];
     reg signed [39:0] start_w_im [0:3];
     integer j;
     always @(*) begin
         for (j = 0; j < 4; j = j + 1) begin
             if (start_row[5:4] == KIND_Z) begin
-                start_w_re[j] = $signed({{17{value[head*4+j][15]}}, value[head*4+j][15:0], 7'd0})
+                start_w_re[j] = ($signed({{24{value[head*4+j][15]}}, value[head*4+j][15:0]}) <<< (5'd7 + {1'b0, gain}))
                                 - $signed(row_re[j*40 +: 40]);
-                start_w_im[j] = $signed({{17{value[head*4+j][31]}}, value[head*4+j][31:16], 7'd0})
+                start_w_im[j] = ($signed({{24{value[head*4+j][31]}}, value[head*4+j][31:16]}) <<< (5'd7 + {1'b0, gain}))
                                 - $signed(row_im[j*40 +: 40]);
             end else begin
                 start_w_re[j] = $signed({{10{value[head*4+j][15]}}, value[head*4+j][15:0], 14'd0})
@@ -416,6 +417,7 @@ module jd_solver_rows (
         .scale    (y_of(scale_group, scale_column)),
         .shift    (sh_of(scale_group, scale_column)),
         .solution (scale_z),
+        .gain     (gain),
         .result   (scale_out)
     );
 
@@ -495,7 +497,7 @@ module jd_solver_rows (
         end
     end
 
-    // ---------------------------------------------------------------- writes
+    // writes
     // L rows write two factor words, in 13 and 31; z rows write four vector words
     reg [63:0] fw_data [0:3];
     reg [1:0]  fw_bank [0:3];
@@ -544,7 +546,7 @@ module jd_solver_rows (
         vec_wdata = vw_data[vw_head];
     end
 
-    // ---------------------------------------------------------------- control
+    // control
     // done bits of a write: {last of row, kind, group}
     integer q;
     always @(posedge clk or negedge rst_n) begin

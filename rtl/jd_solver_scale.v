@@ -6,18 +6,20 @@ module jd_solver_scale (
     input  wire        [14:0] scale,
     input  wire signed [5:0]  shift,
     input  wire               solution,
+    input  wire        [3:0]  gain,
 
     output reg         [31:0] result
 );
 
-    // shr(sat16(rnd(v, 14)) y, 8 + sh / 2) for the factor, rnd 7 and 15 + sh / 2 for z and d
+    // shr(sat16(rnd(v, 14)) y, 8 + sh / 2) for the factor, rnd 7 + g and 15 + sh / 2 - g for z and d
     function [15:0] round_saturate;
         input signed [39:0] value;
         input               solution_mode;
+        input        [3:0]  gain_in;
         reg   signed [39:0] rounded;
         begin
             if (solution_mode)
-                rounded = (value + 40'sd64) >>> 7;
+                rounded = ((value >>> (5'd6 + {1'b0, gain_in})) + 40'sd1) >>> 1;
             else
                 rounded = (value + 40'sd8192) >>> 14;
             if (rounded > 40'sd32767)
@@ -33,10 +35,11 @@ module jd_solver_scale (
     reg        [14:0] scale_d;
     reg signed [5:0]  shift_d [0:2];
     reg               solution_d [0:2];
+    reg        [3:0]  gain_d [0:2];
 
     always @(posedge clk) begin
-        u_re          <= round_saturate(value_re, solution);
-        u_im          <= round_saturate(value_im, solution);
+        u_re          <= round_saturate(value_re, solution, gain);
+        u_im          <= round_saturate(value_im, solution, gain);
         scale_d       <= scale;
         shift_d[0]    <= shift;
         shift_d[1]    <= shift_d[0];
@@ -44,6 +47,9 @@ module jd_solver_scale (
         solution_d[0] <= solution;
         solution_d[1] <= solution_d[0];
         solution_d[2] <= solution_d[1];
+        gain_d[0]     <= solution ? gain : 4'd0;
+        gain_d[1]     <= gain_d[0];
+        gain_d[2]     <= gain_d[1];
     end
 
     wire signed [31:0] product_re, product_im;
@@ -53,20 +59,25 @@ module jd_solver_scale (
     jd_solver_mul #(.A_WIDTH(16), .B_WIDTH(16)) u_im_mul (
         .clk (clk), .a (u_im), .b ({1'b0, scale_d}), .product (product_im));
 
-    // the shift is 1 to 27, so the rounding is (p >> (n - 1) + 1) >> 1
-    wire [4:0] amount = (solution_d[2] ? 5'd14 : 5'd7) + shift_d[2][5:1];
+    // the shift n runs from -7 to 27: n - 1 for a right shift, -n for a left shift
+    wire signed [6:0] amount = (solution_d[2] ? 7'sd14 : 7'sd7) + {{2{shift_d[2][5]}}, shift_d[2][5:1]}
+                               - $signed({3'd0, gain_d[2]});
 
     function [15:0] shift_saturate;
         input signed [31:0] value;
-        input        [4:0]  amount_minus_one;
-        reg   signed [31:0] partial;
-        reg   signed [31:0] rounded;
+        input signed [6:0]  amount_minus_one;
+        reg   signed [39:0] partial;
+        reg   signed [39:0] rounded;
         begin
-            partial = value >>> amount_minus_one;
-            rounded = (partial + 32'sd1) >>> 1;
-            if (rounded > 32'sd32767)
+            if (amount_minus_one >= 0) begin
+                partial = $signed({{8{value[31]}}, value}) >>> amount_minus_one[4:0];
+                rounded = (partial + 40'sd1) >>> 1;
+            end else begin
+                rounded = $signed({{8{value[31]}}, value}) <<< (~amount_minus_one[2:0]);
+            end
+            if (rounded > 40'sd32767)
                 shift_saturate = 16'h7FFF;
-            else if (rounded < -32'sd32768)
+            else if (rounded < -40'sd32768)
                 shift_saturate = 16'h8000;
             else
                 shift_saturate = rounded[15:0];

@@ -385,6 +385,7 @@ module polaris_jd #(
         .cfg_code_window (cfg_code_window),
         .cfg_mf_shift    (cfg_mf_shift),
         .cfg_gram_shift  (cfg_gram_shift),
+        .cfg_sol_shift   (cfg_sol_shift),
         .omega           (omega),
         .smp_req         (sol_smp_req),
         .smp_write       (sol_smp_write),

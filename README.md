@@ -15,11 +15,11 @@ place (see Status).
 | target | specification | measured | where |
 |---|---|---|---|
 | core clock | 130 MHz slow corner, 5% OCV | not measured on the full design | placement does not fit |
-| data half at 12 lanes | 28,000 cycles at most | 26,238 cycles (schedule count of the model) | model/schedule.py |
-| carrier-timeslot | 72,222 cycles | 67,371 cycles (model schedule count) | model/schedule.py |
+| data half at 12 lanes | 28,000 cycles at most | 32,170 cycles (bench workload); 26,238 in the model's schedule count | bench run test=workload |
+| carrier-timeslot | 72,222 cycles | 69,023 cycles (bench workload) | bench run test=workload |
 | standard cells | about 105,000 | 373,827 cells, 5.45 mm2 (first full synthesis) | run record runs/2026-12-24-first-synthesis.rst |
 | outline | 7 mm2, 1.25:1, 66% | 2,821.44 x 2,256.66 um planned, 6.37 mm2 | flow/settings.tcl |
-| bench | every soft symbol equal to the model | fails: solver lacks the solution gain | signoff/pending |
+| bench | every run passes | 11 of 12 runs pass; every soft symbol of every case equals the model | signoff/pending (SINGULAR raised for inactive codes) |
 | sign-off | SIGNOFF PASS | not run beyond lock and design | |
 
 ## Status
@@ -28,8 +28,8 @@ Closed: specification, bit-exact reference model with its vectors and measuremen
 unit at full size, self-checking testbench, library derivation and cell-list audit, constraints
 for both modes, synthesis, floorplan, power grid, scan swap and placement scripts.
 
-Open: the solver does not apply the solution gain of the plan's forward substitution, so the bench
-fails on data. The synthesized design is about 3.5 times the planned cell count (373,827 cells) (solver 278,000,
+Open: the solver raises SINGULAR for the zero pivots of inactive codes, which fails one bench run on
+a register read, and a data half takes 32,170 cycles against 28,000. The synthesized design is about 3.5 times the planned cell count (373,827 cells) (solver 278,000,
 estimator 52,000, builder 28,000 cells) and does not fit the core, so placement, the placed timing
 and the floorplan checks stand as listed misses in signoff/pending.
 
