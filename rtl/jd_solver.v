@@ -271,6 +271,7 @@ module jd_solver #(
         .sub              (sub),
         .done             (chol_done),
         .singular         (singular),
+        .cfg_code_active  (cfg_code_active),
         .cfg_code_window  (cfg_code_window),
         .cfg_sol_shift    (cfg_sol_shift),
         .omega            (omega),
@@ -456,6 +457,6 @@ module jd_solver #(
     end
 
     // the configuration's window count, taps and active codes are implied by the responses
-    wire unused = scan_en ^ (^cfg_windows) ^ (^cfg_taps) ^ (^cfg_code_active);
+    wire unused = scan_en ^ (^cfg_windows) ^ (^cfg_taps);
 
 endmodule

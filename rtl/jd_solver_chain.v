@@ -4,6 +4,7 @@ module jd_solver_chain (
 
     input  wire                start,
     input  wire [5:0]          groups,
+    input  wire [15:0]         code_active,
     output wire                idle,
 
     // rows c0 .. c0 + 7 of the current group: partial sums of its four columns
@@ -182,7 +183,8 @@ module jd_solver_chain (
         .singular (pivot_singular)
     );
 
-    assign singular = pivot_done && pivot_singular;
+    // column 4 g + j carries code {g[1:0], j}; inactive codes have zero pivots by design
+    assign singular = pivot_done && pivot_singular && code_active[{group[1:0], pivot_column}];
 
     wire [31:0] scale_result;
 

@@ -10,6 +10,7 @@ module jd_solver_chol #(
     output reg                    done,
     output wire                   singular,
 
+    input  wire [15:0]            cfg_code_active,
     input  wire [63:0]            cfg_code_window,
     input  wire [3:0]             cfg_sol_shift,
     input  wire [255:0]           omega,
@@ -361,6 +362,7 @@ module jd_solver_chol #(
         .rst_n            (rst_n),
         .start            (start_d),
         .groups           ({blocks, 2'd0}),
+        .code_active      (cfg_code_active),
         .idle             (chain_idle),
         .row_valid        (chain_row_valid),
         .row_group        (head_group),
