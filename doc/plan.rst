@@ -494,6 +494,67 @@ out_valid; enable holds the pipeline.
 jd_sine_table (513 entries of the quarter-wave table, 16-bit output) and jd_seed_table (the 192
 SEED entries, 15 bits) are case statements written by scripts/gen_tables.py.
 
+Solver
+------
+
+The solver runs four phases on one lane array: the reference Gram once a carrier-timeslot, and for
+every sub-block the matched filter, the Cholesky factorisation with the forward substitution folded
+in, and the back substitution. The array has ROWS = LANES / 4 rows of four lanes (one row below 8
+lanes, the remaining lanes unused). A row operand is broadcast along a row and a column operand down
+a column from staging registers. A lane multiplies, adds and accumulates in 5 cycles from its
+operands to its drain register, so the next dot product starts without a gap.
+
+Lane mapping
+~~~~~~~~~~~~
+
+================ =============================== =============================== ==============================
+phase            row operand (one a lane row)    column operand (one a column)   reads a bank in 8 cycles
+================ =============================== =============================== ==============================
+matched filter   response B[a][k][n], code k     sample x[a], chip 16 i + n      ROWS response, 4 sample words
+reference Gram   response word of code k         response word of code l (conj)  at most 3 + 4 response words
+Cholesky         L[r][m], L[r][m+1] of row r     conj(L[c][m]) of column c       1 factor word a row and column
+back             conj(L[m][r]), diagonal lanes   d[m]                            2 factor words a cycle at most
+================ =============================== =============================== ==============================
+
+Each period of 8 cycles covers the 8 antennas of one tap, one antenna a cycle, since a bank word
+holds an antenna pair. A matched-filter tile is ROWS codes by 4 symbols and loops over the 31 taps.
+The reference Gram computes T0[k][l] for k <= l and T1 with at most three lane rows, because its
+row and column operands come from the same response banks. The phase correction is applied to each
+rounded matched-filter output in the post path (jd_rotator). The Gram rotation is applied as an
+entry enters its Cholesky accumulator, by a rotator that can conjugate its input.
+
+Factor-bank layout
+~~~~~~~~~~~~~~~~~~
+
+A 64-bit factor word holds two complex 16-bit entries.
+
+============== ========================================= ====================== =================
+entries        word                                      bank                   words a bank
+============== ========================================= ====================== =================
+T0[l][k], l<=k pair p = l / 2: k if p < 4, else 8 + k    (k + p) mod 4          0 to 23
+T1[l][k]       24 + 2 k + (p >= 4)                       (k + p) mod 4          24 to 55
+pivots         56 + c / 8                                (c / 2) mod 4          56 to 71
+L, block J     72 + 54 J + offset                        (row + pair) mod 4     54 a block
+============== ========================================= ====================== =================
+
+A pivot entry is {10'b0, sh_c[5:0], 1'b0, y_c[14:0]}, two columns to a word. Inside a block of 16
+rows the 22 words of the block's own rows come first (slot k - 1 if p < 4, else 6 + k), then the 32
+words of the next block's rows (22 + 2 k + (p >= 4)). y and z use vector bank 0 and d vector bank 1,
+at word 128 slot + 16 i + k, where slot is bit 0 of the sub-block index. During the factorisation
+the Cholesky sequencer keeps copies of the current group's column words in the response banks at
+words 496 to 511, which hold no response.
+
+Factorisation schedule
+~~~~~~~~~~~~~~~~~~~~~~
+
+Columns are taken in groups of four. The pivot chain handles the diagonal group's four rows and the
+next group's four. It updates them first, drains each pivot, computes (y_c, sh_c) in the pivot unit
+in 9 cycles (an assertion checks at most 10 cycles after the final update) and publishes the
+group's constants. The other rows of the band, and the z row of the forward substitution, are tiles
+of ROWS rows by 4 columns that run while the chain waits, and are scaled by a row engine with one
+shared scaling unit. The back substitution runs on the diagonal lanes with a post path of its own
+and writes d once the output stage has freed the solution slot.
+
 Memories
 --------
 
@@ -872,3 +933,67 @@ rst_core_n is asserted asynchronously and released through a two-flop synchronis
 domain. hresetn is released synchronously to clk_fabric by the system and resets the AHB-Lite front
 end directly. Each reset is also brought into the other domain, and either reset clears the bridge
 on both sides. test_mode bypasses the synchronisers.
+
+Clock tree
+~~~~~~~~~~
+
+Each root multiplexer (jd_clock_mux) passes clk_core or clk_fabric in func and scan_clk in shift,
+and the tree of each clock is built from the multiplexer's output. The tree keeps the library's
+fanout limit of 8 at every level. The 14 bank clock pins are taken off the register tree and driven
+from an upper level of it, so that the banks' clock arrives about 1.2 ns before the registers' at
+the slow corner. The bank read path, from the clock pin through the read data to a register, is the
+tightest path in the design, and the early clock gives it that time. The cost falls on the address
+and write data paths into the banks, which have about 5 ns to spare, and the early clock improves
+hold at the bank inputs. The offset is checked at the slow and the fast corner after the tree, and
+hold at the bank inputs is repaired for what remains.
+
+The fabric-domain registers form a branch of their own. In shift mode both branches run on
+scan_clk, and the one scan link between them is repaired for hold at both corners.
+
+Floorplan
+---------
+
+The die is 2,821.44 x 2,256.66 um (6.367 mm2, width to height 1.25) and the core 2,784.96 x
+2,226.42 um (6.200 mm2), inset 18.24 um in x and 15.12 um in y so that the core corner lies on the
+cells' 0.48 x 0.42 um grid. The 14 banks take 1.900 mm2, 30.6% of the core, so 66% utilization
+leaves 2.19 mm2 for standard cells.
+
+The twelve 512x64 banks stand upright in six columns, one bank flush with the north edge and one
+with the south edge, which leaves a corridor from y = 799.60 to 1,457.06 um across the core. A bank
+turned upright spans 191.34 um in x, so a Metal5 crossing of a bank is short, and its pins face a
+channel.
+
+============ ================= ========= ==========
+slice        x (um)            width     pin edge
+============ ================= ========= ==========
+S0/S1        18.24-209.58      191.34    east
+ch-S         209.58-409.44     199.86
+S2/S3        409.44-600.78     191.34    west
+back gap     600.78-620.64     19.86
+R0/R1        620.64-811.98     191.34    east
+lanes        811.98-1,812.00   1,000.02
+R2/R3        1,812.00-2,003.34 191.34    west
+back gap     2,003.34-2,023.20 19.86
+F0/F1        2,023.20-2,214.54 191.34    east
+ch-F         2,214.54-2,344.32 129.78
+F2/F3        2,344.32-2,535.66 191.34    west
+east strip   2,535.66-2,803.20 267.54
+============ ================= ========= ==========
+
+The vector banks (pins west) stand against the east core edge beside the corridor, vector 0 from
+y = 1,457.06 to 1,873.70 um and vector 1 from 382.96 to 799.60 um. Keep-outs are 30 um at pin edges,
+20 um at back edges and 10 um at the ends towards the corridor. A further 20 um strip beyond each
+pin-edge keep-out is held to half density during global placement, to leave tracks for the pin
+escapes. The sample stream enters on the west edge and the soft symbols leave on the east edge,
+both within the corridor. Clocks, resets and scan sit on the south edge under the lane region, and
+AHB-Lite and irq under the east strip. Signal pins are on Metal3 (west, east) and Metal2 (south).
+
+The power grid has Metal1 rails and TopMetal1 straps 4 um wide that alternate VDD and VSS every
+30 um and form the block's supply pins. Metal5 straps 2.81 um wide lie on every supply bar of the
+banks. Once a bank is upright its Metal4 bars run east and west, and each is split into a periphery
+piece at the pin edge (VDD!) and an array piece (VDDARRAY!). The Metal5 straps join both pieces to
+the TopMetal1 straps that cross them. Nothing is drawn on TopMetal2.
+
+The outline is sized from the placed cell area when the RTL is frozen: a rectangle of 1.25:1 at 66%
+utilization, where utilization is the standard-cell area without fill and tap cells plus the macro
+area, over the core area.
