@@ -16,8 +16,9 @@ synthesize = $(SYNTH) tools/synth.tcl files=$(1) sdc=$(2) lib=$(3) out=$(4) thre
 # place and route: OpenROAD's command line, $(PNR_RUN) SCRIPT
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 
-# simulation: $(SIM_RUN) -f FILE_LIST --top TOP
+# simulation: $(call simulate,FILE_LIST,CELL_MODELS,TOP,PLUSARGS), four-state, cell delays off
 SIM_RUN = $(SIM) sim
+simulate = $(SIM_RUN) -f $(1) $(foreach model,$(2),-v $(model)) -nospecify --top $(3) $(4)
 
 # equivalence of a netlist with the RTL: $(call prove_equal,WORK_DIR,FILE_LIST,NETLIST,STAGES_DIR,LIBS)
 prove_equal = bash tools/equiv.sh $(1) $(2) $(3) $(4) $(LANES) $(5)
