@@ -73,6 +73,20 @@ audit: $(SYNTH_NETLIST) $(LIB_DIR)/approved_cells.txt
 audit-place: $(BUILD)/place/$(TOP).def $(LIB_DIR)/approved_cells.txt
 	tclsh scripts/cell_audit.tcl $(LIB_DIR)/approved_cells.txt $(BUILD)/place/$(TOP).def
 
+# four-state check that no control output is unknown after reset
+SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+XCHECK_DIR := $(BUILD)/xcheck
+
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(abspath $(RTL_FILES)) tb/polaris_jd_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	$(call simulate,$(XCHECK_DIR)/files.f,$(SIM_MODELS),polaris_jd_xcheck_tb,$(XCHECK_ARGS)) \
+		2>&1 | tee $(XCHECK_DIR)/xcheck.log
+	@grep -qx 'XCHECK PASS' $(XCHECK_DIR)/xcheck.log && ! grep -q 'XCHECK FAIL\|ERROR' $(XCHECK_DIR)/xcheck.log
+
 # layout stages: floorplan, place
 -include flow/flow.mk
 

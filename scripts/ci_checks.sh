@@ -53,7 +53,8 @@ PY
 
 run_check model_selftest python3 model/selftest.py
 run_check vectors_current python3 model/gen_cases.py --check
-run_check function signoff_verdict "$log_dir/function" --only lock,design,bench
+run_check function signoff_verdict "$log_dir/function" --only lock,design,bench,coverage
+run_check reset_xcheck make xcheck
 run_check library make lib
 run_check synthesis make synth
 run_check cell_audit make audit
