@@ -76,7 +76,8 @@ after                       condition
 =========================== =========================================================
 midamble                    estimation, tail and head words, first response refill and
                             reference Gram have ended
-half 1                      the solver has read its last sample of half 1
+half 1                      the solver has read its last sample of half 1 and has
+                            started the back substitution of half 1's last sub-block
 half 2                      the solver has finished every sub-block of half 2
 =========================== =========================================================
 

@@ -25,6 +25,7 @@ module jd_slot_seq (
     input  wire       samples_done,
     input  wire       responses_done,
     input  wire       solve_done,
+    input  wire       solve_back,
     output wire       solution_free,
 
     output reg        send_start,
@@ -53,6 +54,7 @@ module jd_slot_seq (
     reg  [2:0] state;
     reg  [1:0] half_ok;
     reg        half1_read;
+    reg        half1_factored;
 
     // preparation
     reg        est_busy;
@@ -100,7 +102,7 @@ module jd_slot_seq (
         case (state)
             WAIT_MIDAMBLE: accept_enable = !work_left;
             WAIT_HALF1:    accept_enable = prepared;
-            WAIT_HALF2:    accept_enable = half1_read;
+            WAIT_HALF2:    accept_enable = half1_read && half1_factored;
             default:       accept_enable = 1'b0;
         endcase
         expect_midamble_any = (state == WAIT_MIDAMBLE);
@@ -180,6 +182,7 @@ module jd_slot_seq (
             solve_index <= 3'd0;
             solve_busy  <= 1'b0;
             half1_read  <= 1'b0;
+            half1_factored <= 1'b0;
         end else begin
             est_start   <= 1'b0;
             build_start <= 1'b0;
@@ -193,6 +196,7 @@ module jd_slot_seq (
                 consumed    <= 1'b0;
                 solve_index <= 3'd0;
                 half1_read  <= 1'b0;
+                half1_factored <= 1'b0;
             end
 
             // estimation, first refill and reference Gram
@@ -243,6 +247,11 @@ module jd_slot_seq (
             end
             if (samples_done && solve_index == 3'd2) begin
                 half1_read <= 1'b1;
+            end
+            // half 2 comes in while half 1's last back substitution runs, so that its first
+            // sub-block finds the lanes free and the half's time counts no wait for them
+            if (!take_set && ((solve_back && solve_index == 3'd2) || solve_index >= 3'd3)) begin
+                half1_factored <= 1'b1;
             end
             if (solve_done) begin
                 solve_busy  <= 1'b0;

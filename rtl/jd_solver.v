@@ -13,6 +13,7 @@ module jd_solver #(
     output reg          samples_done,
     output reg          responses_done,
     output reg          solve_done,
+    output wire         solve_back,
     input  wire         solution_free,
     output wire         singular,
 
@@ -156,6 +157,8 @@ module jd_solver #(
             endcase
         end
     end
+
+    assign solve_back = (phase == PHASE_BACK);
 
     wire [3:0] blocks = (sub == 2'd0) ? 4'd8 : 4'd7;
 

@@ -201,6 +201,7 @@ module polaris_jd #(
     wire       samples_done;
     wire       responses_done;
     wire       solve_done;
+    wire       solve_back;
     wire       solution_free;
     wire       send_start;
     wire       send_half;
@@ -234,6 +235,7 @@ module polaris_jd #(
         .samples_done        (samples_done),
         .responses_done      (responses_done),
         .solve_done          (solve_done),
+        .solve_back          (solve_back),
         .solution_free       (solution_free),
         .send_start          (send_start),
         .send_half           (send_half),
@@ -377,6 +379,7 @@ module polaris_jd #(
         .samples_done    (samples_done),
         .responses_done  (responses_done),
         .solve_done      (solve_done),
+        .solve_back      (solve_back),
         .solution_free   (solution_free),
         .singular        (singular),
         .cfg_windows     (cfg_windows),
