@@ -22,6 +22,7 @@
     "rtl/jd_reset_sync.v",
     "rtl/jd_rotator.v",
     "rtl/jd_seed_table.v",
+    "rtl/jd_sine_pair_table.v",
     "rtl/jd_sine_table.v",
     "rtl/jd_slot_seq.v",
     "rtl/jd_solver.v",

@@ -463,8 +463,8 @@ Response builder
 
 jd_builder produces the two antennas of one response bank per cycle. It takes the banks in order
 and, within a bank, the active codes in order, and for each code the taps n = 0 to W + 14. A fetch
-unit reads hc of the two antennas, one word (two positions) per antenna and read, into a six-entry
-queue; it captures each word two cycles after its grant, so the input stage's priority in half 2
+unit reads hc of the two antennas, one word (two positions) per antenna and read, into a queue of
+two reads; it captures each word two cycles after its grant, so the input stage's priority in half 2
 only slows it down. Each antenna has a 16-tap line that shifts in hc[w_k W + n] (zero for n >= W),
 a 16-input sum of the taps with the code chips as signs and quarter turns (two stages), and the
 rounding b = sat16(rnd(conv, 2)). The line is empty again after the last tap of each code, since
@@ -485,14 +485,14 @@ Rotator and tables
 ~~~~~~~~~~~~~~~~~~
 
 jd_rotator computes rot(z, phi) for COUNT values that share one phase. It looks up S[r] and
-S[512 - r] (two instances of jd_sine_table), and forms I' and Q' from three products a value,
-c (I + Q), I (s - c) and Q (s + c), which give I c - Q s = c (I + Q) - Q (s + c) and
-I s + Q c = c (I + Q) + I (s - c) exactly. Each table operand is split into its high 9 and low
-8 bits, so that each product takes two pipeline stages. The latency is three cycles from valid to
-out_valid; enable holds the pipeline.
+S[512 - r] together in jd_sine_pair_table, which holds the first octant (257 entries of both values),
+and swaps or negates the pair by octant and quadrant. It forms I' and Q' from three products a
+value, c (I + Q), I (s - c) and Q (s + c), which give I c - Q s = c (I + Q) - Q (s + c) and
+I s + Q c = c (I + Q) + I (s - c) exactly. The products and sums take the second pipeline stage, and
+the latency is three cycles from valid to out_valid; enable holds the pipeline.
 
-jd_sine_table (513 entries of the quarter-wave table, 16-bit output) and jd_seed_table (the 192
-SEED entries, 15 bits) are case statements written by scripts/gen_tables.py.
+jd_sine_table (513 entries of the quarter-wave table, 16-bit output), jd_sine_pair_table and
+jd_seed_table (the 192 SEED entries, 15 bits) are case statements written by scripts/gen_tables.py.
 
 Solver
 ------
@@ -593,13 +593,17 @@ after                               the next field is accepted once
 =================================== =========================================================
 the midamble's last beat            estimation has ended, the tail and head words are written,
                                     and the first refill and the reference Gram have ended
-half 1's last beat                  the last sample read of half 1's last sub-block has ended
+half 1's last beat                  the last sample read of half 1's last sub-block has ended,
+                                    and that sub-block's back substitution has started
 half 2's last beat                  half 2's last sub-block has finished all its work on the
                                     lanes (its back substitution has written every solution)
 =================================== =========================================================
 
-The third row also keeps the next midamble from replacing the offsets and the code set while the
-last sub-block's factorisation still uses them.
+The second row lets half 2 arrive while the lanes finish half 1's last sub-block, so that half 2's
+first sub-block starts on free lanes as soon as its samples are in, and a half's time from its first
+beat to its last soft symbol includes no wait for the lanes. The back substitution takes longer than
+the 704 beats of a half. The third row also keeps the next midamble from replacing the offsets and
+the code set while the last sub-block's factorisation still uses them.
 
 The response banks are guarded in both directions: the builder writes the responses of sub-block
 s + 1 only after the solver's responses_done for sub-block s (and, for the first refill, after the

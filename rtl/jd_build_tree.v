@@ -3,11 +3,14 @@ module jd_build_tree (
     input  wire [511:0] taps,
     input  wire [15:0]  re_negate,
     input  wire [15:0]  im_negate,
+    input  wire [4:0]   re_count,
+    input  wire [4:0]   im_count,
     output reg  [15:0]  b_re,
     output reg  [15:0]  b_im
 );
 
-    // tap q holds hc[n - q]; code chip q turns I into Re for even q and Q into Re for odd q
+    // tap q holds hc[n - q]; code chip q turns I into Re for even q and Q into Re for odd q.
+    // A negated term is inverted here, and the count of negated terms adds the missing ones.
     reg [20:0] re_term [0:15];
     reg [20:0] im_term [0:15];
     integer    q;
@@ -24,36 +27,20 @@ module jd_build_tree (
         end
     end
 
-    // two half sums, each carrying its own count of negated terms
-    function [20:0] count8;
-        input [7:0] bits;
-        integer i;
-        begin
-            count8 = 21'd0;
-            for (i = 0; i < 8; i = i + 1)
-                count8 = count8 + {20'd0, bits[i]};
-        end
-    endfunction
-
-    reg [20:0] re_low, re_high, im_low, im_high;
+    // conv + 2, the rounding constant of rnd(conv, 2)
+    reg [20:0] conv_re, conv_im;
 
     always @(posedge clk) begin
-        re_low  <= re_term[0] + re_term[1] + re_term[2] + re_term[3] + re_term[4] + re_term[5]
-                 + re_term[6] + re_term[7] + count8(re_negate[7:0]);
-        re_high <= re_term[8] + re_term[9] + re_term[10] + re_term[11] + re_term[12] + re_term[13]
-                 + re_term[14] + re_term[15] + count8(re_negate[15:8]);
-        im_low  <= im_term[0] + im_term[1] + im_term[2] + im_term[3] + im_term[4] + im_term[5]
-                 + im_term[6] + im_term[7] + count8(im_negate[7:0]);
-        im_high <= im_term[8] + im_term[9] + im_term[10] + im_term[11] + im_term[12] + im_term[13]
-                 + im_term[14] + im_term[15] + count8(im_negate[15:8]);
+        conv_re <= re_term[0] + re_term[1] + re_term[2] + re_term[3] + re_term[4] + re_term[5]
+                 + re_term[6] + re_term[7] + re_term[8] + re_term[9] + re_term[10] + re_term[11]
+                 + re_term[12] + re_term[13] + re_term[14] + re_term[15] + {16'd0, re_count} + 21'd2;
+        conv_im <= im_term[0] + im_term[1] + im_term[2] + im_term[3] + im_term[4] + im_term[5]
+                 + im_term[6] + im_term[7] + im_term[8] + im_term[9] + im_term[10] + im_term[11]
+                 + im_term[12] + im_term[13] + im_term[14] + im_term[15] + {16'd0, im_count} + 21'd2;
     end
 
     // b = sat16(rnd(conv, 2))
-    wire signed [20:0] conv_re = re_low + re_high + 21'sd2;
-    wire signed [20:0] conv_im = im_low + im_high + 21'sd2;
-    wire signed [18:0] round_re = conv_re[20:2];
-    wire signed [18:0] round_im = conv_im[20:2];
-    wire               unused_low = ^{conv_re[1:0], conv_im[1:0]};
+    wire unused_low = ^{conv_re[1:0], conv_im[1:0]};
 
     function [15:0] limit16;
         input signed [18:0] v;
@@ -68,8 +55,8 @@ module jd_build_tree (
     endfunction
 
     always @(posedge clk) begin
-        b_re <= limit16(round_re);
-        b_im <= limit16(round_im);
+        b_re <= limit16(conv_re[20:2]);
+        b_im <= limit16(conv_im[20:2]);
     end
 
 endmodule

@@ -51,7 +51,10 @@ module jd_builder (
         end
     endfunction
 
-    reg        busy;
+    wire [4:0] first_code = next_code(cfg_code_active, 5'd0);
+
+    reg busy;
+
     // tap fetch: hc of the pair's two antennas for each active code, a word (two
     // positions) of each antenna per read; reads may be refused by the input stage
 
@@ -72,13 +75,16 @@ module jd_builder (
     // positions this read delivers: the even half only if it is inside the window
     wire       f_take_low  = ~f_pos[0];
     wire       f_take_high = f_pos[0] || (f_tap + 5'd1 < taps);
-    wire [1:0] f_count     = {1'b0, f_take_low} + {1'b0, f_take_high};
+    wire [4:0] f_step      = {3'd0, f_take_low} + {3'd0, f_take_high};
 
-    reg [2:0]  fifo_count;
-    reg [2:0]  inflight;
-    wire       f_room  = ({1'b0, fifo_count} + {1'b0, inflight} + 4'd2) <= 4'd6;
-    wire       f_ask   = f_run && f_room;
-    wire       f_got   = f_ask && smp_gnt[f_bank_a] && smp_gnt[f_bank_b];
+    // the queue holds two reads; a read is asked for only when an entry will be free at its
+    // return, counting the entry whose last position is taken in this cycle as free
+    reg        r1_valid, r2_valid;
+    reg [1:0]  q_count;
+    wire       q_free;
+    wire [2:0] q_claimed = {1'b0, q_count} + {2'd0, r1_valid} + {2'd0, r2_valid} - {2'd0, q_free};
+    wire       f_ask     = f_run && (q_claimed < 3'd2);
+    wire       f_got     = f_ask && smp_gnt[f_bank_a] && smp_gnt[f_bank_b];
 
     assign smp_req   = f_ask ? ((4'b0001 << f_bank_a) | (4'b0001 << f_bank_b)) : 4'd0;
     assign smp_write = 4'd0;
@@ -93,10 +99,8 @@ module jd_builder (
     end
     assign smp_addr = f_addr;
 
-    wire [4:0] f_step     = {3'd0, f_count};
     wire       f_code_end = (f_tap + f_step >= taps);
     wire [4:0] f_code_nx  = next_code(cfg_code_active, f_code + 5'd1);
-    wire [4:0] f_first    = next_code(cfg_code_active, 5'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -105,9 +109,9 @@ module jd_builder (
             f_code <= 5'd0;
             f_tap  <= 5'd0;
         end else if (build_start) begin
-            f_run  <= (f_first != 5'd16);
+            f_run  <= (first_code != 5'd16);
             f_pair <= 2'd0;
-            f_code <= f_first;
+            f_code <= first_code;
             f_tap  <= 5'd0;
         end else if (f_got) begin
             f_tap <= f_tap + f_step;
@@ -116,7 +120,7 @@ module jd_builder (
                 if (f_code_nx != 5'd16) begin
                     f_code <= f_code_nx;
                 end else begin
-                    f_code <= f_first;
+                    f_code <= first_code;
                     f_pair <= f_pair + 2'd1;
                     if (f_pair == 2'd3)
                         f_run <= 1'b0;
@@ -126,7 +130,6 @@ module jd_builder (
     end
 
     // read returns, two cycles after the grant
-    reg        r1_valid, r2_valid;
     reg        r1_low, r2_low, r1_high, r2_high;
     reg [1:0]  r1_bank_a, r2_bank_a, r1_bank_b, r2_bank_b;
 
@@ -151,70 +154,189 @@ module jd_builder (
         r2_bank_b <= r1_bank_b;
     end
 
-    wire [63:0] word_a = smp_rdata[64*r2_bank_a +: 64];
-    wire [63:0] word_b = smp_rdata[64*r2_bank_b +: 64];
-
-    // six-entry queue of step taps {antenna 2b + 1, antenna 2b}
-    reg [63:0] fifo [0:5];
-    reg [2:0]  fifo_rd, fifo_wr;
-    wire       pop;
-    wire [1:0] push_count = r2_valid ? ({1'b0, r2_low} + {1'b0, r2_high}) : 2'd0;
+    // read queue: both antennas' words, with the positions each read delivers
+    reg [127:0] q_data [0:1];
+    reg [1:0]   q_low, q_high;
+    reg         q_rd, q_wr;
+    reg         q_low_taken;
+    wire        pop;
 
     always @(posedge clk) begin
-        if (r2_valid) begin
-            if (r2_low && r2_high) begin
-                fifo[fifo_wr] <= {word_b[31:0], word_a[31:0]};
-                fifo[(fifo_wr == 3'd5) ? 3'd0 : fifo_wr + 3'd1] <= {word_b[63:32], word_a[63:32]};
-            end else if (r2_low) begin
-                fifo[fifo_wr] <= {word_b[31:0], word_a[31:0]};
-            end else if (r2_high) begin
-                fifo[fifo_wr] <= {word_b[63:32], word_a[63:32]};
-            end
-        end
+        if (r2_valid)
+            q_data[q_wr] <= {smp_rdata[64*r2_bank_b +: 64], smp_rdata[64*r2_bank_a +: 64]};
     end
 
-    function [2:0] wrap6;
-        input [3:0] v;
-        begin
-            wrap6 = (v >= 4'd6) ? v[2:0] - 3'd6 : v[2:0];
-        end
-    endfunction
+    wire [127:0] q_head      = q_data[q_rd];
+    wire         q_head_low  = q_low[q_rd] && !q_low_taken;
+    wire         q_head_more = q_head_low && q_high[q_rd];
+    wire [63:0]  q_tap       = q_head_low ? {q_head[95:64], q_head[31:0]} : {q_head[127:96], q_head[63:32]};
+    assign       q_free      = pop && !q_head_more;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fifo_rd    <= 3'd0;
-            fifo_wr    <= 3'd0;
-            fifo_count <= 3'd0;
-            inflight   <= 3'd0;
+            q_rd        <= 1'b0;
+            q_wr        <= 1'b0;
+            q_count     <= 2'd0;
+            q_low_taken <= 1'b0;
+            q_low       <= 2'd0;
+            q_high      <= 2'd0;
         end else if (build_start) begin
-            fifo_rd    <= 3'd0;
-            fifo_wr    <= 3'd0;
-            fifo_count <= 3'd0;
-            inflight   <= 3'd0;
+            q_rd        <= 1'b0;
+            q_wr        <= 1'b0;
+            q_count     <= 2'd0;
+            q_low_taken <= 1'b0;
         end else begin
-            fifo_wr    <= wrap6({1'b0, fifo_wr} + {2'd0, push_count});
-            fifo_rd    <= pop ? wrap6({1'b0, fifo_rd} + 4'd1) : fifo_rd;
-            fifo_count <= fifo_count + {1'b0, push_count} - {2'd0, pop};
-            inflight   <= inflight + (f_got ? {1'b0, f_count} : 3'd0) - {1'b0, push_count};
+            if (r2_valid) begin
+                q_low[q_wr]  <= r2_low;
+                q_high[q_wr] <= r2_high;
+                q_wr         <= ~q_wr;
+            end
+            if (pop) begin
+                q_low_taken <= q_head_more;
+                if (!q_head_more)
+                    q_rd <= ~q_rd;
+            end
+            q_count <= q_count + {1'b0, r2_valid} - {1'b0, q_free};
         end
     end
-    // convolution, rounding and rotation
+
+    // convolution steps: taps n = 0 to W + 14 of each active code, pair by pair
 
     reg        c_run;
     reg [1:0]  c_pair;
     reg [4:0]  c_code;
     reg [4:0]  c_tap;
-    wire [3:0] c_window = cfg_code_window[4*c_code[3:0] +: 4];
-    wire [3:0] c_walsh  = cfg_code_walsh[4*c_code[3:0] +: 4];
-    wire [4:0] c_last   = taps + 5'd14;
-    wire       c_needs  = (c_tap < taps);
-    wire       c_step   = c_run && (!c_needs || fifo_count != 3'd0);
+    wire [4:0] c_last    = taps + 5'd14;
+    wire       c_needs   = (c_tap < taps);
+    wire       c_step    = c_run && (!c_needs || q_count != 2'd0);
     wire [4:0] c_code_nx = next_code(cfg_code_active, c_code + 5'd1);
-    wire [4:0] c_first   = next_code(cfg_code_active, 5'd0);
 
     assign pop = c_step && c_needs;
 
-    // reference time of the sub-block minus the midamble centre: 16 (31 hf + i_s - 27)
+    // chip signs of the code: sc[q] xor parity(walsh AND q), with the quarter-turn of chip q
+    wire [3:0] c_walsh = cfg_code_walsh[4*c_code[3:0] +: 4];
+    reg [15:0] code_re_neg, code_im_neg;
+    reg [4:0]  code_re_count, code_im_count;
+    integer    cq;
+    reg        sgn;
+
+    always @(*) begin
+        code_re_count = 5'd0;
+        code_im_count = 5'd0;
+        for (cq = 0; cq < 16; cq = cq + 1) begin
+            sgn = cfg_scramble[cq] ^ (^(c_walsh & cq[3:0]));
+            code_re_neg[cq] = sgn ^ (cq[1:0] == 2'd1 || cq[1:0] == 2'd2);
+            code_im_neg[cq] = sgn ^ (cq[1:0] == 2'd2 || cq[1:0] == 2'd3);
+            code_re_count = code_re_count + {4'd0, code_re_neg[cq]};
+            code_im_count = code_im_count + {4'd0, code_im_neg[cq]};
+        end
+    end
+
+    // tap lines of the two antennas, newest tap in slot 0; past W the taps are zero, so
+    // the lines are empty again after the last tap of each code
+    reg [511:0] line_a, line_b;
+    wire [63:0] tap_now = c_needs ? q_tap : 64'd0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            c_run  <= 1'b0;
+            c_pair <= 2'd0;
+            c_code <= 5'd0;
+            c_tap  <= 5'd0;
+            line_a <= 512'd0;
+            line_b <= 512'd0;
+        end else if (build_start) begin
+            c_run  <= (first_code != 5'd16);
+            c_pair <= 2'd0;
+            c_code <= first_code;
+            c_tap  <= 5'd0;
+        end else if (c_step) begin
+            line_a <= {line_a[479:0], tap_now[31:0]};
+            line_b <= {line_b[479:0], tap_now[63:32]};
+            c_tap  <= c_tap + 5'd1;
+            if (c_tap == c_last) begin
+                c_tap <= 5'd0;
+                if (c_code_nx != 5'd16) begin
+                    c_code <= c_code_nx;
+                end else begin
+                    c_code <= first_code;
+                    c_pair <= c_pair + 2'd1;
+                    if (c_pair == 2'd3)
+                        c_run <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // step pipeline: t holds the step of the line contents, u1 the step in the tree's second
+    // stage; the step's fields are only used while its valid bit is set
+    reg        t_valid, u1_valid, u2_valid;
+    reg [15:0] t_re_neg, t_im_neg;
+    reg [4:0]  t_re_count, t_im_count;
+    reg [8:0]  t_word, u1_word, u2_word;
+    reg [1:0]  t_pair, u1_pair, u2_pair;
+    reg        t_first, u1_first;
+    reg [3:0]  t_window, u1_window;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            t_valid  <= 1'b0;
+            u1_valid <= 1'b0;
+            u2_valid <= 1'b0;
+        end else if (build_start) begin
+            t_valid  <= 1'b0;
+            u1_valid <= 1'b0;
+            u2_valid <= 1'b0;
+        end else begin
+            t_valid  <= c_step;
+            u1_valid <= t_valid;
+            u2_valid <= u1_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        t_re_neg   <= code_re_neg;
+        t_im_neg   <= code_im_neg;
+        t_re_count <= code_re_count;
+        t_im_count <= code_im_count;
+        t_word     <= {c_code[3:0], 5'd0} - {5'd0, c_code[3:0]} + {4'd0, c_tap};
+        t_pair     <= c_pair;
+        t_first    <= (c_tap == 5'd0);
+        t_window   <= cfg_code_window[4*c_code[3:0] +: 4];
+        u1_word    <= t_word;
+        u1_pair    <= t_pair;
+        u1_first   <= t_first;
+        u1_window  <= t_window;
+        u2_word    <= u1_word;
+        u2_pair    <= u1_pair;
+    end
+
+    wire [15:0] b_re_a, b_im_a, b_re_b, b_im_b;
+
+    jd_build_tree u_tree_a (
+        .clk       (clk),
+        .taps      (line_a),
+        .re_negate (t_re_neg),
+        .im_negate (t_im_neg),
+        .re_count  (t_re_count),
+        .im_count  (t_im_count),
+        .b_re      (b_re_a),
+        .b_im      (b_im_a)
+    );
+
+    jd_build_tree u_tree_b (
+        .clk       (clk),
+        .taps      (line_b),
+        .re_negate (t_re_neg),
+        .im_negate (t_im_neg),
+        .re_count  (t_re_count),
+        .im_count  (t_im_count),
+        .b_re      (b_re_b),
+        .b_im      (b_im_b)
+    );
+
+    // phase ramp, level with the tree's output: it starts at 16 omega (31 hf + i_s - 27),
+    // which is omega (P(hf, i_s) - 432), and grows by omega a tap
     reg  [4:0]        ref_symbol;
     wire signed [6:0] ref_offset = (build_half ? 7'sd31 : 7'sd0) + {2'b00, ref_symbol} - 7'sd27;
     reg  signed [6:0] offset;
@@ -227,133 +349,22 @@ module jd_builder (
         endcase
     end
 
-    wire signed [15:0] c_omega  = omega[16*c_window +: 16];
-    wire signed [22:0] c_scaled = c_omega * offset;
-    wire [21:0]        c_phase0 = {c_scaled[17:0], 4'b0000};
-    wire               unused_scaled = ^c_scaled[22:18];
-
-    reg [21:0] phase;
-    reg [21:0] step_omega;
-
-    // chip signs of the code: sc[q] xor parity(walsh AND q), with the quarter-turn of chip q
-    reg [15:0] code_re_neg, code_im_neg;
-    integer    cq;
-    reg        sgn;
-
-    always @(*) begin
-        for (cq = 0; cq < 16; cq = cq + 1) begin
-            sgn = cfg_scramble[cq] ^ (^(c_walsh & cq[3:0]));
-            code_re_neg[cq] = sgn ^ (cq[1:0] == 2'd1 || cq[1:0] == 2'd2);
-            code_im_neg[cq] = sgn ^ (cq[1:0] == 2'd2 || cq[1:0] == 2'd3);
-        end
-    end
-
-    // tap lines of the two antennas, newest tap in slot 0
-    reg [511:0] line_a, line_b;
-    reg [15:0]  t_re_neg, t_im_neg;
-    reg         t_valid;
-    reg [8:0]   t_word;
-    reg [1:0]   t_pair;
-    reg [21:0]  t_phase;
-    wire [63:0] tap_now = c_needs ? fifo[fifo_rd] : 64'd0;
-
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            c_run      <= 1'b0;
-            c_pair     <= 2'd0;
-            c_code     <= 5'd0;
-            c_tap      <= 5'd0;
-            t_valid    <= 1'b0;
-            line_a     <= 512'd0;
-            line_b     <= 512'd0;
-            offset     <= 7'sd0;
-        end else if (build_start) begin
-            c_run   <= (c_first != 5'd16);
-            c_pair  <= 2'd0;
-            c_code  <= c_first;
-            c_tap   <= 5'd0;
-            t_valid <= 1'b0;
-            offset  <= ref_offset;
-        end else begin
-            t_valid <= c_step;
-            if (c_step) begin
-                line_a <= {line_a[479:0], tap_now[31:0]};
-                line_b <= {line_b[479:0], tap_now[63:32]};
-                c_tap  <= c_tap + 5'd1;
-                if (c_tap == c_last) begin
-                    c_tap <= 5'd0;
-                    if (c_code_nx != 5'd16) begin
-                        c_code <= c_code_nx;
-                    end else begin
-                        c_code <= c_first;
-                        c_pair <= c_pair + 2'd1;
-                        if (c_pair == 2'd3)
-                            c_run <= 1'b0;
-                    end
-                end
-            end
-        end
+        if (!rst_n)
+            offset <= 7'sd0;
+        else if (build_start)
+            offset <= ref_offset;
     end
+
+    wire signed [15:0] u1_omega  = omega[16*u1_window +: 16];
+    wire signed [22:0] u1_scaled = u1_omega * offset;
+    wire               unused_scaled = ^u1_scaled[22:18];
+    reg  [21:0]        phase;
 
     always @(posedge clk) begin
-        if (c_step) begin
-            t_re_neg <= code_re_neg;
-            t_im_neg <= code_im_neg;
-            t_word   <= {c_code[3:0], 5'd0} - {5'd0, c_code[3:0]} + {4'd0, c_tap};
-            t_pair   <= c_pair;
-            t_phase  <= (c_tap == 5'd0) ? c_phase0 : phase + step_omega;
-            if (c_tap == 5'd0) begin
-                phase      <= c_phase0;
-                step_omega <= {{6{c_omega[15]}}, c_omega};
-            end else begin
-                phase <= phase + step_omega;
-            end
-        end
-    end
-
-    wire [15:0] b_re_a, b_im_a, b_re_b, b_im_b;
-
-    jd_build_tree u_tree_a (
-        .clk       (clk),
-        .taps      (line_a),
-        .re_negate (t_re_neg),
-        .im_negate (t_im_neg),
-        .b_re      (b_re_a),
-        .b_im      (b_im_a)
-    );
-
-    jd_build_tree u_tree_b (
-        .clk       (clk),
-        .taps      (line_b),
-        .re_negate (t_re_neg),
-        .im_negate (t_im_neg),
-        .b_re      (b_re_b),
-        .b_im      (b_im_b)
-    );
-
-    // the tree takes two cycles; carry the step alongside
-    reg        u1_valid, u2_valid;
-    reg [8:0]  u1_word, u2_word;
-    reg [1:0]  u1_pair, u2_pair;
-    reg [21:0] u1_phase, u2_phase;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            u1_valid <= 1'b0;
-            u2_valid <= 1'b0;
-        end else if (build_start) begin
-            u1_valid <= 1'b0;
-            u2_valid <= 1'b0;
-        end else begin
-            u1_valid <= t_valid;
-            u2_valid <= u1_valid;
-        end
-    end
-
-    always @(posedge clk) begin
-        u1_word  <= t_word;   u2_word  <= u1_word;
-        u1_pair  <= t_pair;   u2_pair  <= u1_pair;
-        u1_phase <= t_phase;  u2_phase <= u1_phase;
+        if (u1_valid)
+            phase <= u1_first ? {u1_scaled[17:0], 4'b0000}
+                              : phase + {{6{u1_omega[15]}}, u1_omega};
     end
 
     wire        rot_valid;
@@ -368,18 +379,36 @@ module jd_builder (
         .valid     (u2_valid),
         .z_i       ({b_re_b, b_re_a}),
         .z_q       ({b_im_b, b_im_a}),
-        .phi       (u2_phase),
+        .phi       (phase),
         .out_valid (rot_valid),
         .out_i     (rot_i),
         .out_q     (rot_q)
     );
 
+    reg        v1_valid, v2_valid;
     reg [8:0]  v1_word, v2_word, v3_word;
     reg [1:0]  v1_pair, v2_pair, v3_pair;
 
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            v1_valid <= 1'b0;
+            v2_valid <= 1'b0;
+        end else if (build_start) begin
+            v1_valid <= 1'b0;
+            v2_valid <= 1'b0;
+        end else begin
+            v1_valid <= u2_valid;
+            v2_valid <= v1_valid;
+        end
+    end
+
     always @(posedge clk) begin
-        v1_word <= u2_word; v2_word <= v1_word; v3_word <= v2_word;
-        v1_pair <= u2_pair; v2_pair <= v1_pair; v3_pair <= v2_pair;
+        v1_word <= u2_word;
+        v2_word <= v1_word;
+        v3_word <= v2_word;
+        v1_pair <= u2_pair;
+        v2_pair <= v1_pair;
+        v3_pair <= v2_pair;
     end
 
     // computed responses go to the pair's bank; zeros go to every other bank meanwhile
@@ -463,20 +492,8 @@ module jd_builder (
         assert ((c_req & ~rsp_gnt) == 4'd0);
 
     // completion
-    wire idle = !c_run && !t_valid && !u1_valid && !u2_valid && !c_write && (z_done == 4'hf)
-                && !f_run && (fifo_count == 3'd0) && (inflight == 3'd0) && !rot_pipe;
-
-    reg [2:0] rot_count;
-    wire      rot_pipe = (rot_count != 3'd0);
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            rot_count <= 3'd0;
-        else if (build_start)
-            rot_count <= 3'd0;
-        else
-            rot_count <= rot_count + {2'd0, u2_valid} - {2'd0, rot_valid};
-    end
+    wire idle = !c_run && !t_valid && !u1_valid && !u2_valid && !v1_valid && !v2_valid && !c_write
+                && (z_done == 4'hf) && !f_run && (q_count == 2'd0) && !r1_valid && !r2_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -1,31 +1,54 @@
 module jd_est_lane (
-    input  wire        clk,
-    input  wire        first,
-    input  wire [3:0]  re_index,
-    input  wire        re_negate,
-    input  wire [3:0]  im_index,
-    input  wire        im_negate,
-    input  wire [269:0] re_table,
-    input  wire [269:0] im_table,
-    output reg  [23:0] acc_re,
-    output reg  [23:0] acc_im,
-    output reg  [23:0] drain_re,
-    output reg  [23:0] drain_im
+    input  wire         clk,
+    input  wire         first,
+    input  wire [3:0]   re_index,
+    input  wire         re_negate,
+    input  wire [3:0]   im_index,
+    input  wire         im_negate,
+    input  wire [101:0] re_table,
+    input  wire [101:0] im_table,
+    output reg  [23:0]  acc_re,
+    output reg  [23:0]  acc_im,
+    output reg  [23:0]  drain_re,
+    output reg  [23:0]  drain_im
 );
 
-    // index 15 selects zero
-    wire [17:0] re_entry = (re_index == 4'd15) ? 18'd0 : re_table[re_index * 18 +: 18];
-    wire [17:0] im_entry = (im_index == 4'd15) ? 18'd0 : im_table[im_index * 18 +: 18];
+    // the index names a signed sum of the block's first one to four inputs (15 is zero); it is
+    // formed as a first-pair part plus a second-pair part, each with its own sign
+    function [35:0] operands;
+        input [3:0]   index;
+        input         negate;
+        input [101:0] words;
+        reg   [16:0]  head;
+        reg   [16:0]  tail;
+        reg           tail_sign;
+        begin
+            head      = index[0] ? words[17 +: 17] : words[0 +: 17];
+            tail      = 17'd0;
+            tail_sign = index[1];
+            if (index[3] == 1'b0)
+                tail = (index[1] ^ index[2]) ? words[51 +: 17] : words[34 +: 17];
+            else if (index[2] == 1'b0)
+                tail = words[85 +: 17];
+            if (index[3:1] == 3'b111)
+                head = index[0] ? 17'd0 : words[68 +: 17];
+            operands = {head ^ {17{negate}}, negate, tail ^ {17{negate ^ tail_sign}}, negate ^ tail_sign};
+        end
+    endfunction
 
-    wire [23:0] re_term = {{6{re_entry[17]}}, re_entry} ^ {24{re_negate}};
-    wire [23:0] im_term = {{6{im_entry[17]}}, im_entry} ^ {24{im_negate}};
+    wire [35:0] re_ops = operands(re_index, re_negate, re_table);
+    wire [35:0] im_ops = operands(im_index, im_negate, im_table);
 
     wire [23:0] re_base = first ? 24'd0 : acc_re;
     wire [23:0] im_base = first ? 24'd0 : acc_im;
 
+    // a negated part is its complement plus one, so zero parts may carry any sign
+    wire [1:0] re_ones = {1'b0, re_ops[18]} + {1'b0, re_ops[0]};
+    wire [1:0] im_ones = {1'b0, im_ops[18]} + {1'b0, im_ops[0]};
+
     always @(posedge clk) begin
-        acc_re <= re_base + re_term + {23'd0, re_negate};
-        acc_im <= im_base + im_term + {23'd0, im_negate};
+        acc_re <= re_base + {{7{re_ops[35]}}, re_ops[35:19]} + {{7{re_ops[17]}}, re_ops[17:1]} + {22'd0, re_ones};
+        acc_im <= im_base + {{7{im_ops[35]}}, im_ops[35:19]} + {{7{im_ops[17]}}, im_ops[17:1]} + {22'd0, im_ones};
         if (first) begin
             drain_re <= acc_re;
             drain_im <= acc_im;

@@ -616,13 +616,8 @@ module jd_estimator (
         rd2_map <= rd1_map;
     end
 
-    reg [255:0] slots;
-    integer     sk;
-
-    always @(*) begin
-        for (sk = 0; sk < 4; sk = sk + 1)
-            slots[64*sk +: 64] = smp_rdata[64*rd2_map[2*sk +: 2] +: 64];
-    end
+    // rows are kept as the banks return them, with the bank of each slot beside them
+    wire [255:0] slots = smp_rdata;
     // stream pipeline: stage 1 and 2 carry the command, stage 2 loads the row
 
     reg        s1_valid, s1_first, s1_hirow, s1_rev, s1_dir, s1_event;
@@ -646,6 +641,7 @@ module jd_estimator (
     reg [4:0]  e1_win, e2_win, e1_tap, e2_tap;
 
     reg [255:0] row;
+    reg [7:0]   row_map;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -684,8 +680,10 @@ module jd_estimator (
         e1_half  <= c_ev_half; e2_half  <= e1_half;
         e1_win   <= c_ev_win;  e2_win   <= e1_win;
         e1_tap   <= c_ev_tap;  e2_tap   <= e1_tap;
-        if (rd2_stream)
-            row <= slots;
+        if (rd2_stream) begin
+            row     <= slots;
+            row_map <= rd2_map;
+        end
     end
 
     // funnel stage: the row register holds the block's row from here on
@@ -730,11 +728,12 @@ module jd_estimator (
     always @(*) begin
         for (vi = 0; vi < 4; vi = vi + 1) begin
             if (f_hirow) begin
-                vk = {f_off[1:0], vi[1:0]};
+                vk = {row_map[2*f_off[1:0] +: 2], vi[1:0]};
                 v_re[vi] = {{8{line[16*vk + 7]}},  line[16*vk +: 8]};
                 v_im[vi] = {{8{line[16*vk + 15]}}, line[16*vk + 8 +: 8]};
             end else begin
                 vk = {1'b0, f_rev ? f_off + 3'd3 - vi[2:0] : f_off + vi[2:0]};
+                vk = {1'b0, row_map[2*vk[2:1] +: 2], vk[0]};
                 v_re[vi] = line[32*vk[2:0] +: 16];
                 v_im[vi] = line[32*vk[2:0] + 16 +: 16];
             end
@@ -792,8 +791,8 @@ module jd_estimator (
     end
 
     // stage 4: tables and lane controls
-    wire [269:0] table_x;
-    wire [269:0] table_y;
+    wire [101:0] table_x;
+    wire [101:0] table_y;
 
     jd_est_table u_table_x (
         .clk     (clk),
@@ -831,7 +830,8 @@ module jd_estimator (
     reg [3:0] ctl_im_index [0:LANES-1];
     reg       ctl_re_neg   [0:LANES-1];
     reg       ctl_im_neg   [0:LANES-1];
-    reg       s4_valid, s4_first;
+    reg       s4_valid;
+    reg       lane_first [0:LANES-1];
 
     function [4:0] lane_control;
         input [3:0] pattern;
@@ -905,8 +905,8 @@ module jd_estimator (
 
     // a bubble selects the zero entry and leaves the accumulators as they are
     always @(posedge clk) begin
-        s4_first <= s3_first && s3_valid;
         for (lj = 0; lj < LANES; lj = lj + 1) begin
+            lane_first[lj]   <= s3_first && s3_valid;
             ctl_re_index[lj] <= s3_valid ? next_re_index[lj] : 4'd15;
             ctl_re_neg[lj]   <= s3_valid && next_re_neg[lj];
             ctl_im_index[lj] <= s3_valid ? next_im_index[lj] : 4'd15;
@@ -925,7 +925,7 @@ module jd_estimator (
         for (gl = 0; gl < LANES; gl = gl + 1) begin : g_lane
             jd_est_lane u_lane (
                 .clk       (clk),
-                .first     (s4_first),
+                .first     (lane_first[gl]),
                 .re_index  (ctl_re_index[gl]),
                 .re_negate (ctl_re_neg[gl]),
                 .im_index  (ctl_im_index[gl]),
@@ -1045,10 +1045,13 @@ module jd_estimator (
     assign bias_map  = bias_map_r;
 
     reg [255:0] bias;
+    reg [7:0]   bias_slots;
 
     always @(posedge clk) begin
-        if (rd2_bias)
-            bias <= slots;
+        if (rd2_bias) begin
+            bias       <= slots;
+            bias_slots <= rd2_map;
+        end
     end
 
     // lane reads start at tau = 1: one lane a cycle, or for the special passes every other
@@ -1129,8 +1132,9 @@ module jd_estimator (
     wire [23:0] sel_drain_im = drain_im[rd_lane];
     wire [23:0] sel_acc_re   = acc_re[rd_lane];
     wire [23:0] sel_acc_im   = acc_im[rd_lane];
-    wire [15:0] sel_bias_re  = bias[32*rd_lane[2:0] +: 16];
-    wire [15:0] sel_bias_im  = bias[32*rd_lane[2:0] + 16 +: 16];
+    wire [2:0]  bias_value   = {bias_slots[2*rd_lane[2:1] +: 2], rd_lane[0]};
+    wire [15:0] sel_bias_re  = bias[32*bias_value +: 16];
+    wire [15:0] sel_bias_im  = bias[32*bias_value + 16 +: 16];
 
     wire signed [31:0] d_re = {{8{sel_drain_re[23]}}, sel_drain_re};
     wire signed [31:0] d_im = {{8{sel_drain_im[23]}}, sel_drain_im};
@@ -1303,22 +1307,21 @@ module jd_estimator (
             quad_ready <= o2_valid && quad_kind_ok && (o2_lane[1:0] == 2'd3);
     end
 
+    // hc and e values leave the output unit on consecutive cycles, so the quad shifts freely
     always @(posedge clk) begin
-        if (o2_valid) begin
-            quad_re[0]    <= o2_re;
-            quad_im[0]    <= o2_im;
-            quad_re_hi[0] <= o2_re_hi;
-            quad_im_hi[0] <= o2_im_hi;
-            for (qi = 1; qi < 4; qi = qi + 1) begin
-                quad_re[qi]    <= quad_re[qi - 1];
-                quad_im[qi]    <= quad_im[qi - 1];
-                quad_re_hi[qi] <= quad_re_hi[qi - 1];
-                quad_im_hi[qi] <= quad_im_hi[qi - 1];
-            end
-            quad_kind <= o2_kind;
-            quad_ant  <= o2_ant;
-            quad_pos  <= {o2_pos[6:2], 2'b00};
+        quad_re[0]    <= o2_re;
+        quad_im[0]    <= o2_im;
+        quad_re_hi[0] <= o2_re_hi;
+        quad_im_hi[0] <= o2_im_hi;
+        for (qi = 1; qi < 4; qi = qi + 1) begin
+            quad_re[qi]    <= quad_re[qi - 1];
+            quad_im[qi]    <= quad_im[qi - 1];
+            quad_re_hi[qi] <= quad_re_hi[qi - 1];
+            quad_im_hi[qi] <= quad_im_hi[qi - 1];
         end
+        quad_kind <= o2_kind;
+        quad_ant  <= o2_ant;
+        quad_pos  <= {o2_pos[6:2], 2'b00};
     end
 
     wire spec_write = o2_valid && (o2_kind == EV_TAIL || o2_kind == EV_HEAD) && (o2_lane != 4'd15);
@@ -1326,7 +1329,7 @@ module jd_estimator (
     reg [3:0]   wb_banks;
     reg [35:0]  wb_addr;
     reg [255:0] wb_data;
-    reg [255:0] wb_mask;
+    reg [7:0]   wb_halves;
     reg [1:0]   bk0, bk1, bk2;
     reg [8:0]   wd_lo, wd_hi;
     integer     pb;
@@ -1335,7 +1338,7 @@ module jd_estimator (
         wb_banks = 4'd0;
         wb_addr  = 36'd0;
         wb_data  = 256'd0;
-        wb_mask  = 256'd0;
+        wb_halves = 8'd0;
         bk0      = quad_pos[2:1] + quad_ant[1:0];
         bk1      = bk0 + 2'd1;
         bk2      = hi_bank(quad_pos[3:2]) + quad_ant[1:0];
@@ -1348,27 +1351,27 @@ module jd_estimator (
             wb_addr[9*bk1 +: 9]   = wd_lo;
             wb_data[64*bk0 +: 64] = {quad_im[2], quad_re[2], quad_im[3], quad_re[3]};
             wb_data[64*bk1 +: 64] = {quad_im[0], quad_re[0], quad_im[1], quad_re[1]};
-            wb_mask[64*bk0 +: 64] = {64{1'b1}};
-            wb_mask[64*bk1 +: 64] = {64{1'b1}};
+            wb_halves[2*bk0 +: 2] = 2'b11;
+            wb_halves[2*bk1 +: 2] = 2'b11;
             if (quad_kind == EV_CONV) begin
                 wb_banks[bk2] = 1'b1;
                 wb_addr[9*bk2 +: 9]   = wd_hi;
                 wb_data[64*bk2 +: 64] = {quad_im_hi[0], quad_re_hi[0], quad_im_hi[1], quad_re_hi[1],
                                          quad_im_hi[2], quad_re_hi[2], quad_im_hi[3], quad_re_hi[3]};
-                wb_mask[64*bk2 +: 64] = {64{1'b1}};
+                wb_halves[2*bk2 +: 2] = 2'b11;
             end
         end else if (pq_ready) begin
             wb_banks = 4'hf;
             for (pb = 0; pb < 4; pb = pb + 1) begin
                 wb_addr[9*pb +: 9]   = POW_BASE + {4'd0, pq_pos[6:2]};
-                wb_data[64*pb +: 64] = {29'd0, power[{pq_pos[3:2], pb[1:0]}]};
-                wb_mask[64*pb +: 64] = {64{1'b1}};
+                wb_data[64*pb +: 64] = {29'd0, power[12 + pb]};
+                wb_halves[2*pb +: 2] = 2'b11;
             end
         end else if (spec_write) begin
             wb_banks[o2_ant[2:1]] = 1'b1;
             wb_addr[9*o2_ant[2:1] +: 9]   = ((o2_kind == EV_TAIL) ? TAIL_BASE : HEAD_BASE) + {5'd0, o2_lane};
             wb_data[64*o2_ant[2:1] +: 64] = {o2_im, o2_re, o2_im, o2_re};
-            wb_mask[64*o2_ant[2:1] +: 64] = o2_ant[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+            wb_halves[2*o2_ant[2:1] +: 2] = o2_ant[0] ? 2'b10 : 2'b01;
         end
     end
 
@@ -1376,7 +1379,7 @@ module jd_estimator (
     reg [3:0]   wr_banks;
     reg [35:0]  wr_addr;
     reg [255:0] wr_data;
-    reg [255:0] wr_mask;
+    reg [7:0]   wr_halves;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -1391,14 +1394,19 @@ module jd_estimator (
         wr_banks <= wb_banks;
         wr_addr  <= wb_addr;
         wr_data  <= wb_data;
-        wr_mask  <= wb_mask;
+        wr_halves <= wb_halves;
     end
 
     assign out_req   = (bias_req ? 4'hf : 4'h0) | (wr_req ? wr_banks : 4'h0);
     assign out_write = wr_req ? wr_banks : 4'h0;
     assign out_addr  = bias_req ? bias_addr : wr_addr;
     assign out_wdata = wr_data;
-    assign out_wmask = wr_mask;
+    genvar gm;
+    generate
+        for (gm = 0; gm < 4; gm = gm + 1) begin : g_mask
+            assign out_wmask[64*gm +: 64] = {{32{wr_halves[2*gm + 1]}}, {32{wr_halves[2*gm]}}};
+        end
+    endgenerate
     // offset sums: conj(q0) q1 per window
 
     reg [31:0] q0_fifo [0:15];
@@ -1498,9 +1506,16 @@ module jd_estimator (
     reg        pq_ready;
     reg [6:0]  pq_pos;
 
+    integer pr;
+
+    // the power values of a pass arrive in lane order, so the sums rotate through the
+    // register and the current lane's sum is always at the front
     always @(posedge clk) begin
-        if (p2_valid && p2_power)
-            power[p2_lane] <= ((p2_ant == 3'd0) ? 35'd0 : power[p2_lane]) + p2_re[34:0];
+        if (p2_valid && p2_power) begin
+            for (pr = 0; pr < 15; pr = pr + 1)
+                power[pr] <= power[pr + 1];
+            power[15] <= ((p2_ant == 3'd0) ? 35'd0 : power[0]) + p2_re[34:0];
+        end
     end
 
     always @(posedge clk or negedge rst_n) begin

@@ -15,155 +15,89 @@ module jd_lane (
     output reg  [39:0] drain_im
 );
 
-    // operand registers
-    reg               s0_valid, s0_first, s0_last, s0_conj_row, s0_conj_column;
-    reg signed [15:0] a_re, a_im, b_re, b_im;
+    // control pipeline
+    reg [3:0] clear_pipe, dump_pipe;
+    reg [2:0] valid_pipe, conj_a_pipe;
+    reg       conj_b_0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s0_valid       <= 1'b0;
-            s0_first       <= 1'b0;
-            s0_last        <= 1'b0;
-            s0_conj_row    <= 1'b0;
-            s0_conj_column <= 1'b0;
+            clear_pipe  <= 4'd0;
+            dump_pipe   <= 4'd0;
+            valid_pipe  <= 3'd0;
+            conj_a_pipe <= 3'd0;
+            conj_b_0    <= 1'b0;
+            drain_valid <= 1'b0;
         end else begin
-            s0_valid       <= in_valid;
-            s0_first       <= in_first;
-            s0_last        <= in_last;
-            s0_conj_row    <= conj_row;
-            s0_conj_column <= conj_column;
+            clear_pipe  <= {clear_pipe[2:0], in_valid & in_first};
+            dump_pipe   <= {dump_pipe[2:0], in_valid & in_last};
+            valid_pipe  <= {valid_pipe[1:0], in_valid};
+            conj_a_pipe <= {conj_a_pipe[1:0], conj_row};
+            conj_b_0    <= conj_column & ~conj_row;
+            drain_valid <= dump_pipe[3];
         end
     end
+
+    // operands
+    reg [15:0] a_re_0, a_im_0, b_re_0, b_im_0;
 
     always @(posedge clk) begin
-        if (in_valid) begin
-            a_re <= row_operand[15:0];
-            a_im <= row_operand[31:16];
-            b_re <= column_operand[15:0];
-            b_im <= column_operand[31:16];
-        end
+        a_re_0 <= row_operand[15:0];
+        a_im_0 <= row_operand[31:16];
+        b_re_0 <= column_operand[15:0];
+        b_im_0 <= column_operand[31:16];
     end
 
-    // multiplier stage 1: each 16 x 16 product as two 16 x 8 halves
-    reg               s1_valid, s1_first, s1_last, s1_conj_row, s1_conj_column;
-    reg signed [24:0] rr_low, ii_low, ri_low, ir_low;
-    reg signed [23:0] rr_high, ii_high, ri_high, ir_high;
+    // three products for one complex product. With a' = conj(a) under conj_row and
+    // b' = conj(b) under conj_column alone (a_im' = -a_im, b_im' = -b_im):
+    //   k1 = b_re (a_re + a_im'), k2 = a_re (b_re - b_im'), k3 = a_im (b_re + b_im')
+    //   re = k1 - k3 (k1 + k3 under conj_row), im = k1 - k2
+    // the signs stay in the final sums, so that every factor fits 17 bits
+    wire        conj_a = conj_a_pipe[0];
+    wire [15:0] a_im_x = a_im_0 ^ {16{conj_a}};
+    wire [15:0] b_im_x = b_im_0 ^ {16{conj_b_0}};
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            s1_valid       <= 1'b0;
-            s1_first       <= 1'b0;
-            s1_last        <= 1'b0;
-            s1_conj_row    <= 1'b0;
-            s1_conj_column <= 1'b0;
-        end else begin
-            s1_valid       <= s0_valid;
-            s1_first       <= s0_first;
-            s1_last        <= s0_last;
-            s1_conj_row    <= s0_conj_row;
-            s1_conj_column <= s0_conj_column;
-        end
-    end
+    reg  [15:0] a_re_1, a_im_1, b_re_1;
+    reg  [16:0] sum_a_1, sum_b_1, diff_b_1;
 
     always @(posedge clk) begin
-        if (s0_valid) begin
-            rr_low  <= a_re * $signed({1'b0, b_re[7:0]});
-            ii_low  <= a_im * $signed({1'b0, b_im[7:0]});
-            ri_low  <= a_re * $signed({1'b0, b_im[7:0]});
-            ir_low  <= a_im * $signed({1'b0, b_re[7:0]});
-            rr_high <= a_re * $signed(b_re[15:8]);
-            ii_high <= a_im * $signed(b_im[15:8]);
-            ri_high <= a_re * $signed(b_im[15:8]);
-            ir_high <= a_im * $signed(b_re[15:8]);
-        end
+        a_re_1   <= a_re_0;
+        a_im_1   <= a_im_0;
+        b_re_1   <= b_re_0;
+        sum_a_1  <= $signed(a_re_0) + $signed(a_im_x) + $signed({16'd0, conj_a});
+        sum_b_1  <= $signed(b_re_0) + $signed(b_im_x) + $signed({16'd0, conj_b_0});
+        diff_b_1 <= $signed(b_re_0) + $signed(~b_im_x) + $signed({16'd0, ~conj_b_0});
     end
 
-    // multiplier stage 2
-    reg               s2_valid, s2_first, s2_last, s2_conj_row, s2_conj_column;
-    reg signed [31:0] rr, ii, ri, ir;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            s2_valid       <= 1'b0;
-            s2_first       <= 1'b0;
-            s2_last        <= 1'b0;
-            s2_conj_row    <= 1'b0;
-            s2_conj_column <= 1'b0;
-        end else begin
-            s2_valid       <= s1_valid;
-            s2_first       <= s1_first;
-            s2_last        <= s1_last;
-            s2_conj_row    <= s1_conj_row;
-            s2_conj_column <= s1_conj_column;
-        end
-    end
+    // products
+    reg  [32:0] k1_2, k2_2, k3_2;
 
     always @(posedge clk) begin
-        if (s1_valid) begin
-            rr <= {rr_high, 8'd0} + {{7{rr_low[24]}}, rr_low};
-            ii <= {ii_high, 8'd0} + {{7{ii_low[24]}}, ii_low};
-            ri <= {ri_high, 8'd0} + {{7{ri_low[24]}}, ri_low};
-            ir <= {ir_high, 8'd0} + {{7{ir_low[24]}}, ir_low};
-        end
+        k1_2 <= $signed(b_re_1) * $signed(sum_a_1);
+        k2_2 <= $signed(a_re_1) * $signed(diff_b_1);
+        k3_2 <= $signed(a_im_1) * $signed(sum_b_1);
     end
 
-    // complex sum: conj_row gives conj(a) b, conj_column gives a conj(b)
-    reg               s3_valid, s3_first, s3_last;
-    reg signed [32:0] sum_re, sum_im;
-
-    wire signed [32:0] rr_x = {rr[31], rr};
-    wire signed [32:0] ii_x = {ii[31], ii};
-    wire signed [32:0] ri_x = {ri[31], ri};
-    wire signed [32:0] ir_x = {ir[31], ir};
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            s3_valid <= 1'b0;
-            s3_first <= 1'b0;
-            s3_last  <= 1'b0;
-        end else begin
-            s3_valid <= s2_valid;
-            s3_first <= s2_first;
-            s3_last  <= s2_last;
-        end
-    end
+    // complex sum; an idle cycle adds zero, so the accumulator needs no hold
+    reg  [32:0] sum_re, sum_im;
 
     always @(posedge clk) begin
-        if (s2_valid) begin
-            if (s2_conj_row || s2_conj_column)
-                sum_re <= rr_x + ii_x;
-            else
-                sum_re <= rr_x - ii_x;
-            if (s2_conj_row)
-                sum_im <= ri_x - ir_x;
-            else if (s2_conj_column)
-                sum_im <= ir_x - ri_x;
-            else
-                sum_im <= ri_x + ir_x;
-        end
+        sum_re <= valid_pipe[2] ? (conj_a_pipe[2] ? k1_2 + k3_2 : k1_2 - k3_2) : 33'd0;
+        sum_im <= valid_pipe[2] ? k1_2 - k2_2 : 33'd0;
     end
 
     // accumulator and drain
-    reg  signed [39:0] acc_re, acc_im;
-    wire signed [39:0] next_re = (s3_first ? 40'sd0 : acc_re) + {{7{sum_re[32]}}, sum_re};
-    wire signed [39:0] next_im = (s3_first ? 40'sd0 : acc_im) + {{7{sum_im[32]}}, sum_im};
+    reg  [39:0] acc_re, acc_im;
+    wire [39:0] next_re = (clear_pipe[3] ? 40'd0 : acc_re) + {{7{sum_re[32]}}, sum_re};
+    wire [39:0] next_im = (clear_pipe[3] ? 40'd0 : acc_im) + {{7{sum_im[32]}}, sum_im};
 
     always @(posedge clk) begin
-        if (s3_valid) begin
-            acc_re <= next_re;
-            acc_im <= next_im;
-        end
-        if (s3_valid && s3_last) begin
+        acc_re <= next_re;
+        acc_im <= next_im;
+        if (dump_pipe[3]) begin
             drain_re <= next_re;
             drain_im <= next_im;
         end
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            drain_valid <= 1'b0;
-        else
-            drain_valid <= s3_valid && s3_last;
     end
 
 endmodule

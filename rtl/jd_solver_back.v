@@ -60,7 +60,7 @@ module jd_solver_back #(
     reg [6:0]  run_row;
     reg [6:0]  run_term;
     reg        run_first;
-    reg [2:0]  partial_count;
+    reg [1:0]  partial_count;
 
     wire [7:0] band_top   = {1'b0, run_row[6:4], 4'd0} + 8'd31;
     wire [6:0] band_end   = (band_top < size) ? band_top[6:0] : size[6:0] - 7'd1;
@@ -92,7 +92,7 @@ module jd_solver_back #(
     end
 
     // a row starts only with room for its partial sum, which the post path frees
-    wire row_room   = (partial_count != 3'd4);
+    wire row_room   = (partial_count != 2'd3);
     wire chunk_go   = run_active && has_terms && row_room && term_known(chunk_floor);
     wire empty_row  = run_active && !has_terms && row_room;
 
@@ -104,12 +104,12 @@ module jd_solver_back #(
                 chunk_banks[chunk_bank[i]] = 1'b1;
     end
 
-    // row extras
+    // row extras, two rows ahead
     reg        extra_active;
     reg [6:0]  extra_row;
     reg [1:0]  extra_have;
-    reg [2:0]  extra_count;
-    reg [1:0]  extra_fill;
+    reg [1:0]  extra_count;
+    reg        extra_fill;
 
     wire       extra_next_row = ({1'b0, extra_row} + 8'd1 < size);
     wire [1:0] next_bank;
@@ -124,7 +124,7 @@ module jd_solver_back #(
 
     wire [1:0] pivot_bank    = extra_row[2:1];
     wire [8:0] pivot_address = 9'd56 + {5'd0, extra_row[6:3]};
-    wire       extra_room    = extra_active && (extra_count != 3'd4);
+    wire       extra_room    = extra_active && (extra_count != 2'd2);
     wire       want_next     = extra_room && extra_next_row && !extra_have[0];
     wire       want_pivot    = extra_room && !extra_have[1];
 
@@ -162,16 +162,42 @@ module jd_solver_back #(
     wire extra_done    = (extra_have[0] || next_granted || !extra_next_row) &&
                          (extra_have[1] || pivot_granted);
 
+    // lane t takes the term in bank t (t mod TERMS below three terms), and at three terms the
+    // lane whose bank the chunk leaves out takes the one in bank 3; the order of terms does not
+    // change the lanes' sum
+    wire [1:0]      spare_bank = chunk_bank[0] + 2'd1;
+    reg [TERMS-1:0] lane_use;
+    reg [1:0]       lane_bank [0:TERMS-1];
+    reg [1:0]       lane_of;
+
+    always @(*) begin
+        for (i = 0; i < TERMS; i = i + 1) begin
+            lane_use[i]  = 1'b0;
+            lane_bank[i] = 2'd0;
+        end
+        for (i = 0; i < TERMS; i = i + 1) begin
+            if (TERMS == 3)
+                lane_of = (chunk_bank[i] == 2'd3) ? spare_bank : chunk_bank[i];
+            else
+                lane_of = chunk_bank[i] % TERMS;
+            if (chunk_use[i]) begin
+                lane_use[lane_of]  = 1'b1;
+                lane_bank[lane_of] = chunk_bank[i];
+            end
+        end
+    end
+
     // arrivals
     reg [1:0]       chunk_arrive, next_arrive, pivot_arrive;
-    reg [TERMS-1:0] chunk_use_d [0:1];
-    reg [1:0]       chunk_bank_d [0:1][0:TERMS-1];
-    reg [6:0]       chunk_term_d [0:1];
+    reg [TERMS-1:0] lane_use_d [0:1];
+    reg [1:0]       lane_bank_d [0:1][0:TERMS-1];
+    reg [1:0]       pair_d [0:1];
+    reg [4:0]       chunk_term_d [0:1];
     reg [1:0]       first_d, last_d;
     reg [1:0]       half_d, extra_half_d;
     reg [1:0]       next_bank_d [0:1];
     reg [1:0]       pivot_bank_d [0:1];
-    reg [1:0]       extra_fill_d [0:1];
+    reg [1:0]       extra_fill_d;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -186,9 +212,11 @@ module jd_solver_back #(
     end
 
     always @(posedge clk) begin
-        chunk_use_d[0]  <= chunk_use;
-        chunk_use_d[1]  <= chunk_use_d[0];
-        chunk_term_d[0] <= run_term;
+        lane_use_d[0]   <= lane_use;
+        lane_use_d[1]   <= lane_use_d[0];
+        pair_d[0]       <= run_row[2:1];
+        pair_d[1]       <= pair_d[0];
+        chunk_term_d[0] <= run_term[4:0];
         chunk_term_d[1] <= chunk_term_d[0];
         first_d         <= {first_d[0], run_first};
         last_d          <= {last_d[0], last_chunk};
@@ -198,61 +226,75 @@ module jd_solver_back #(
         next_bank_d[1]  <= next_bank_d[0];
         pivot_bank_d[0] <= pivot_bank;
         pivot_bank_d[1] <= pivot_bank_d[0];
-        extra_fill_d[0] <= extra_fill;
-        extra_fill_d[1] <= extra_fill_d[0];
+        extra_fill_d    <= {extra_fill_d[0], extra_fill};
         for (i = 0; i < TERMS; i = i + 1) begin
-            chunk_bank_d[0][i] <= chunk_bank[i];
-            chunk_bank_d[1][i] <= chunk_bank_d[0][i];
+            lane_bank_d[0][i] <= lane_bank[i];
+            lane_bank_d[1][i] <= lane_bank_d[0][i];
         end
     end
 
-    // lanes
+    // d window in four interleaved parts (row mod 4), one read each: the terms of a chunk are
+    // consecutive rows, so no two of them fall into the same part
+    reg [31:0] d_part [0:3];
+    reg [4:0]  part_row;
+    integer    k;
+
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1) begin
+            part_row  = chunk_term_d[1] - {3'd0, chunk_term_d[1][1:0] - k[1:0]};
+            d_part[k] = d_window[{part_row[4:2], k[1:0]}];
+        end
+    end
+
+    // lanes, in the cycle the words arrive
     reg [63:0] chunk_word;
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            lane_valid <= 1'b0;
-            lane_first <= 1'b0;
-            lane_last  <= 1'b0;
-        end else begin
-            lane_valid <= chunk_arrive[1];
-            lane_first <= chunk_arrive[1] && first_d[1];
-            lane_last  <= chunk_arrive[1] && last_d[1];
-        end
-    end
+    reg [1:0]  word_bank;
 
-    always @(posedge clk) begin
-        lane_row    <= 96'd0;
-        lane_column <= 96'd0;
+    always @(*) begin
+        lane_valid  = chunk_arrive[1];
+        lane_first  = chunk_arrive[1] && first_d[1];
+        lane_last   = chunk_arrive[1] && last_d[1];
+        lane_row    = 96'd0;
+        lane_column = 96'd0;
         for (i = 0; i < TERMS; i = i + 1) begin
-            chunk_word = fac_rdata[chunk_bank_d[1][i]*64 +: 64];
-            if (chunk_use_d[1][i]) begin
-                lane_row[i*32 +: 32]    <= half_d[1] ? chunk_word[63:32] : chunk_word[31:0];
-                lane_column[i*32 +: 32] <= d_window[chunk_term_d[1][4:0] - i[4:0]];
+            if (TERMS == 3)
+                word_bank = (lane_bank_d[1][i] == 2'd3) ? 2'd3 : i[1:0];
+            else
+                word_bank = lane_bank_d[1][i];
+            chunk_word = fac_rdata[word_bank*64 +: 64];
+            if (lane_use_d[1][i]) begin
+                lane_row[i*32 +: 32]    = half_d[1] ? chunk_word[63:32] : chunk_word[31:0];
+                lane_column[i*32 +: 32] = d_part[lane_bank_d[1][i] - pair_d[1]];
             end
         end
     end
 
-    // extras of four rows in run order
-    reg [31:0] row_next [0:3];
-    reg [31:0] row_pivot [0:3];
-    reg [31:0] row_z [0:3];
-    reg [3:0]  row_ready;
+    // extras of two rows in run order
+    reg [31:0] row_next [0:1];
+    reg [20:0] row_pivot [0:1];
+    reg [31:0] row_z [0:1];
+    reg [1:0]  row_ready;
 
+    wire [63:0] next_word  = fac_rdata[next_bank_d[1]*64 +: 64];
+    wire [63:0] pivot_word = fac_rdata[pivot_bank_d[1]*64 +: 64];
+    wire [31:0] pivot_half = extra_half_d[1] ? pivot_word[63:32] : pivot_word[31:0];
+
+    // the last row has no L[r + 1][r]: its slot starts at zero
     always @(posedge clk) begin
+        if (start)
+            row_next[0] <= 32'd0;
         if (next_arrive[1])
-            row_next[extra_fill_d[1]] <= extra_half_d[1] ? fac_rdata[next_bank_d[1]*64 + 32 +: 32]
-                                                         : fac_rdata[next_bank_d[1]*64 +: 32];
+            row_next[extra_fill_d[1]] <= extra_half_d[1] ? next_word[63:32] : next_word[31:0];
         if (pivot_arrive[1]) begin
-            row_pivot[extra_fill_d[1]] <= extra_half_d[1] ? fac_rdata[pivot_bank_d[1]*64 + 32 +: 32]
-                                                          : fac_rdata[pivot_bank_d[1]*64 +: 32];
+            row_pivot[extra_fill_d[1]] <= {pivot_half[21:16], pivot_half[14:0]};
             row_z[extra_fill_d[1]]     <= z_rdata;
         end
     end
 
-    // partial sums of four rows in run order, zero for rows without lane terms
-    reg signed [39:0] partial_re [0:3];
-    reg signed [39:0] partial_im [0:3];
-    reg [3:0]         partial_ready;
+    // partial sums of three rows in run order, zero for rows without lane terms
+    reg signed [39:0] partial_re [0:2];
+    reg signed [39:0] partial_im [0:2];
+    reg [2:0]         partial_ready;
     reg [1:0]         partial_fill;
 
     reg signed [39:0] lane_sum_re, lane_sum_im;
@@ -270,53 +312,72 @@ module jd_solver_back #(
     reg        post_active;
     reg [3:0]  post_stage;
     reg [1:0]  take;
+    reg        take_extra;
 
-    wire               post_has_last = ({1'b0, post_row} + 8'd1 < size);
-    wire signed [32:0] last_re, last_im;
+    wire       post_has_last = ({1'b0, post_row} + 8'd1 < size);
 
     // a row may start in the cycle its predecessor ends, with that row's d taken on the way
-    wire       post_end   = (post_stage == 4'd8);
-    wire [6:0] start_row  = post_end ? post_row - 7'd1 : post_row;
-    wire [1:0] start_take = post_end ? take + 2'd1 : take;
-    wire [31:0] start_d   = post_end ? d_value : d_window[start_row[4:0] + 5'd1];
+    wire       post_end    = (post_stage == 4'd8);
+    wire [1:0] next_take   = (take == 2'd2) ? 2'd0 : take + 2'd1;
+    wire [1:0] start_take  = post_end ? next_take : take;
+    wire       start_extra = post_end ? !take_extra : take_extra;
 
-    jd_solver_cmul u_last (
-        .clk        (clk),
-        .a          (row_next[start_take]),
-        .b          (start_d),
-        .conj_b     (1'b1),
-        .product_re (last_re),
-        .product_im (last_im)
+    wire [31:0] d_value;
+    reg  [31:0] d_last, d_older;
+    wire [31:0] start_d = post_end ? d_value : d_last;
+
+    // second to fourth cycle of a row, kept apart from post_stage for timing
+    reg         second, third, fourth;
+
+    // L[r + 1][r] conj(d[r + 1]) on two multipliers over two cycles: real parts first
+    wire [31:0] next_l  = second ? row_next[take_extra] : row_next[start_extra];
+    wire [31:0] next_d  = second ? d_last : start_d;
+    wire signed [31:0] product_a, product_b;
+
+    jd_solver_mul #(.A_WIDTH(16), .B_WIDTH(16)) u_product_a (
+        .clk     (clk),
+        .a       (second ? next_l[31:16] : next_l[15:0]),
+        .b       (next_d[15:0]),
+        .product (product_a)
     );
 
-    wire signed [39:0] z_re = {{17{row_z[take][15]}}, row_z[take][15:0], 7'd0};
-    wire signed [39:0] z_im = {{17{row_z[take][31]}}, row_z[take][31:16], 7'd0};
+    jd_solver_mul #(.A_WIDTH(16), .B_WIDTH(16)) u_product_b (
+        .clk     (clk),
+        .a       (second ? next_l[15:0] : next_l[31:16]),
+        .b       (next_d[31:16]),
+        .product (product_b)
+    );
+
+    // 2^7 z - partial, then less the real part of the last term or plus its imaginary part
+    reg  signed [39:0] zp;
     reg  signed [39:0] acc_re, acc_im;
-    wire [31:0]        d_value;
+    wire signed [39:0] term_a    = {{8{product_a[31]}}, product_a};
+    wire signed [39:0] term_b    = {{8{product_b[31]}}, product_b};
+    wire signed [39:0] acc_value = zp + (fourth ? term_a : ~term_a) + ~term_b +
+                                   (fourth ? 40'sd1 : 40'sd2);
+    wire [15:0]        z_part    = third ? row_z[take_extra][31:16] : row_z[take_extra][15:0];
+    wire signed [39:0] z_scaled  = {{17{z_part[15]}}, z_part, 7'd0};
 
     jd_solver_scale u_scale (
         .clk      (clk),
         .value_re (acc_re),
         .value_im (acc_im),
-        .scale    (row_pivot[take][14:0]),
-        .shift    (row_pivot[take][21:16]),
+        .scale    (row_pivot[take_extra][14:0]),
+        .shift    (row_pivot[take_extra][20:15]),
         .solution (1'b1),
         .gain     (4'd0),
         .result   (d_value)
     );
 
-    // d writes wait for the solution slot
-    reg [31:0] write_data [0:1];
-    reg [6:0]  write_row [0:1];
-    reg [1:0]  write_count;
-    reg        write_head, write_tail;
+    // d writes wait for the solution slot; the newest one or two values are pending
+    reg [1:0] write_count;
 
     assign d_req   = (write_count != 2'd0) && solution_free;
-    assign d_addr  = {slot_r, write_row[write_head]};
-    assign d_wdata = write_data[write_head];
+    assign d_addr  = {slot_r, known_row[6:0] + {6'd0, write_count[1]}};
+    assign d_wdata = write_count[1] ? d_older : d_last;
 
     wire post_go   = post_active && (post_stage == 4'd0 || (post_end && post_row != 7'd0)) &&
-                     partial_ready[start_take] && row_ready[start_take] &&
+                     partial_ready[start_take] && row_ready[start_extra] &&
                      (post_end || !post_has_last || term_known(post_row + 7'd1)) &&
                      (write_count == 2'd0 || (write_count == 2'd1 && !post_end));
 
@@ -331,25 +392,30 @@ module jd_solver_back #(
             run_row       <= 7'd0;
             run_term      <= 7'd0;
             run_first     <= 1'b0;
-            partial_count <= 3'd0;
+            partial_count <= 2'd0;
             extra_active  <= 1'b0;
             extra_row     <= 7'd0;
             extra_have    <= 2'd0;
-            extra_count   <= 3'd0;
-            extra_fill    <= 2'd0;
-            row_ready     <= 4'd0;
-            partial_ready <= 4'd0;
+            extra_count   <= 2'd0;
+            extra_fill    <= 1'b0;
+            row_ready     <= 2'd0;
+            partial_ready <= 3'd0;
             partial_fill  <= 2'd0;
             post_row      <= 7'd0;
             post_active   <= 1'b0;
             post_stage    <= 4'd0;
             take          <= 2'd0;
+            take_extra    <= 1'b0;
             write_count   <= 2'd0;
-            write_head    <= 1'b0;
-            write_tail    <= 1'b0;
+            second        <= 1'b0;
+            third   <= 1'b0;
+            fourth     <= 1'b0;
             done          <= 1'b0;
         end else begin
-            done <= 1'b0;
+            done        <= 1'b0;
+            second      <= post_go && !start;
+            third <= second;
+            fourth   <= third;
             if (start) begin
                 running       <= 1'b1;
                 size          <= {blocks, 4'd0};
@@ -359,19 +425,20 @@ module jd_solver_back #(
                 run_row       <= {blocks[2:0], 4'd0} - 7'd1;
                 run_term      <= {blocks[2:0], 4'd0} - 7'd1;
                 run_first     <= 1'b1;
-                partial_count <= 3'd0;
+                partial_count <= 2'd0;
                 extra_active  <= 1'b1;
                 extra_row     <= {blocks[2:0], 4'd0} - 7'd1;
                 extra_have    <= 2'd0;
-                extra_count   <= 3'd0;
-                extra_fill    <= 2'd0;
-                row_ready     <= 4'd0;
-                partial_ready <= 4'd0;
+                extra_count   <= 2'd0;
+                extra_fill    <= 1'b0;
+                row_ready     <= 2'd0;
+                partial_ready <= 3'd0;
                 partial_fill  <= 2'd0;
                 post_row      <= {blocks[2:0], 4'd0} - 7'd1;
                 post_active   <= 1'b1;
                 post_stage    <= 4'd0;
                 take          <= 2'd0;
+                take_extra    <= 1'b0;
             end else begin
                 // lane terms of each row, from the band end down to r + 2
                 if (chunk_granted) begin
@@ -391,10 +458,10 @@ module jd_solver_back #(
                 // a row entering its first block row moves the band down
                 if (((chunk_granted && last_chunk) || empty_row) && run_row[3:0] == 4'd0 && run_row != 7'd0)
                     run_term <= {run_row[6:4], 4'd0} + 7'd15;
-                partial_count <= partial_count + {2'd0, (chunk_granted && last_chunk) || empty_row}
-                                               - {2'd0, post_end};
+                partial_count <= partial_count + {1'b0, (chunk_granted && last_chunk) || empty_row}
+                                               - {1'b0, post_end};
                 if (empty_row || drain_valid) begin
-                    partial_fill <= partial_fill + 2'd1;
+                    partial_fill <= (partial_fill == 2'd2) ? 2'd0 : partial_fill + 2'd1;
                     partial_ready[partial_fill] <= 1'b1;
                 end
 
@@ -405,7 +472,7 @@ module jd_solver_back #(
                     extra_have[1] <= 1'b1;
                 if (extra_room && extra_done) begin
                     extra_have <= 2'd0;
-                    extra_fill <= extra_fill + 2'd1;
+                    extra_fill <= !extra_fill;
                     if (extra_row == 7'd0)
                         extra_active <= 1'b0;
                     else
@@ -413,17 +480,18 @@ module jd_solver_back #(
                 end
                 if (pivot_arrive[1])
                     row_ready[extra_fill_d[1]] <= 1'b1;
-                extra_count <= extra_count + {2'd0, extra_room && extra_done} - {2'd0, post_end};
+                extra_count <= extra_count + {1'b0, extra_room && extra_done} - {1'b0, post_end};
 
                 // post: the newest term, then scale
                 if (post_stage != 4'd0)
                     post_stage <= post_stage + 4'd1;
                 if (post_end) begin
-                    post_stage          <= 4'd0;
-                    partial_ready[take] <= 1'b0;
-                    row_ready[take]     <= 1'b0;
-                    take                <= take + 2'd1;
-                    known_row           <= {1'b0, post_row};
+                    post_stage              <= 4'd0;
+                    partial_ready[take]     <= 1'b0;
+                    row_ready[take_extra]   <= 1'b0;
+                    take                    <= next_take;
+                    take_extra              <= !take_extra;
+                    known_row               <= {1'b0, post_row};
                     if (post_row == 7'd0)
                         post_active <= 1'b0;
                     else
@@ -433,10 +501,6 @@ module jd_solver_back #(
                     post_stage <= 4'd1;
 
                 // d writes
-                if (post_end)
-                    write_tail <= !write_tail;
-                if (d_req && d_gnt)
-                    write_head <= !write_head;
                 write_count <= write_count + {1'b0, post_end} - {1'b0, d_req && d_gnt};
 
                 if (running && !post_active && write_count == 2'd0) begin
@@ -456,15 +520,19 @@ module jd_solver_back #(
             partial_re[partial_fill] <= 40'sd0;
             partial_im[partial_fill] <= 40'sd0;
         end
-        // 2^7 z - partial - conj(L[r + 1][r] conj(d[r + 1])), three cycles after the start
-        if (post_stage == 4'd3) begin
-            acc_re <= z_re - partial_re[take] - (post_has_last ? {{7{last_re[32]}}, last_re} : 40'sd0);
-            acc_im <= z_im - partial_im[take] + (post_has_last ? {{7{last_im[32]}}, last_im} : 40'sd0);
+        if (start) begin
+            d_last <= 32'd0;
         end
+        if (second || third)
+            zp <= z_scaled - (third ? partial_im[take] : partial_re[take]);
+        if (third)
+            acc_re <= acc_value;
+        if (fourth)
+            acc_im <= acc_value;
         if (post_end) begin
             d_window[post_row[4:0]] <= d_value;
-            write_data[write_tail]  <= d_value;
-            write_row[write_tail]   <= post_row;
+            d_last                  <= d_value;
+            d_older                 <= d_last;
         end
     end
 

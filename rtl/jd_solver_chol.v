@@ -55,9 +55,14 @@ module jd_solver_chol #(
     localparam [1:0] KIND_J    = 2'd0;
     localparam [1:0] KIND_NEXT = 2'd1;
     localparam [1:0] KIND_NONE = 2'd3;
-    localparam TILE_BITS = ROWS * 6 + 6;
-    // results of the lanes held for the dispatch; each frees the lanes for another tile's end
-    localparam HELD = 3;  // {virtual, rows, block, quarter}
+    localparam TILE_BITS = ROWS * 6 + 6;  // {virtual, rows, block, quarter}
+    // Results waiting for the dispatch: two held copies and the lanes' own drain register, which
+    // keeps a result until the next tile ends. A result stays in the drain register while both
+    // copies are full; the feed lets at most RESULTS tiles end ahead of the dispatch.
+    localparam HELD    = 2;
+    localparam RESULTS = HELD + 1;
+    // a tile has at most 28 terms of magnitude 2^31, so its sums fit in 37 bits
+    localparam KEPT = 37;
 
     // sub-block
     reg        half_r;
@@ -89,7 +94,7 @@ module jd_solver_chol #(
     end
 
     // units
-    reg  [2:0]           held_count;
+    reg  [1:0]           held_count;
     wire                 feed_issued;
     wire                 tile_valid;
     wire [TILE_BITS-1:0] tile_data;
@@ -117,7 +122,7 @@ module jd_solver_chol #(
         .tile_data        (tile_data),
         .tile_ready       (tile_ready),
         .release_tile     (release_tile),
-        .result_room      (HELD[2:0] - held_count),
+        .result_room      (RESULTS[2:0] - {1'b0, held_count}),
         .done_chain       (chain_done),
         .done_chain_group (chain_done_group[4:0]),
         .done_chain_next  (chain_next),
@@ -154,10 +159,10 @@ module jd_solver_chol #(
     );
 
     // tiles
-    localparam DEPTH = 8;
+    localparam DEPTH = 6;
     reg [TILE_BITS-1:0] fifo [0:DEPTH-1];
     reg [2:0]           fifo_head, fifo_tail;
-    reg [3:0]           fifo_count;
+    reg [2:0]           fifo_count;
 
     assign tile_ready = (fifo_count < DEPTH);
 
@@ -168,12 +173,11 @@ module jd_solver_chol #(
 
     // dispatch: rows of the head tile in order, to the chain or to the row engine
     reg  [2:0]  dispatch_row;
-    // two held copies of the lanes' results, filled in turn
-    reg  [1:0]  held_read, held_write;
+    reg         held_read, held_write;
     reg         drain_pending;
-    reg [ROWS*160-1:0] held_re [0:HELD-1];
-    reg [ROWS*160-1:0] held_im [0:HELD-1];
-    wire        drain_full = (held_count != 3'd0);
+    reg [ROWS*4*KEPT-1:0] held_re [0:HELD-1];
+    reg [ROWS*4*KEPT-1:0] held_im [0:HELD-1];
+    wire        drain_full = (held_count != 2'd0);
     wire        copy_now   = (drain_valid || drain_pending) && (held_count != HELD);
     wire [5:0]  dispatch_code = head_tile[5 + dispatch_row*6 +: 6];
     wire        dispatch_none = (dispatch_code[5:4] == KIND_NONE);
@@ -206,14 +210,17 @@ module jd_solver_chol #(
     endfunction
 
     wire        dispatch_diag = chain_row(dispatch_code, head_quarter);
-    wire        tile_ready_go = (fifo_count != 4'd0) && (head_virtual || drain_full);
+    wire        tile_ready_go = (fifo_count != 3'd0) && (head_virtual || drain_full);
 
-    reg  [159:0] dispatch_re, dispatch_im;
-    integer      c;
+    reg  [159:0]         dispatch_re, dispatch_im;
+    reg  [4*KEPT-1:0]    held_row_re, held_row_im;
+    integer              c;
     always @(*) begin
+        held_row_re = held_re[held_read][dispatch_row*4*KEPT +: 4*KEPT];
+        held_row_im = held_im[held_read][dispatch_row*4*KEPT +: 4*KEPT];
         for (c = 0; c < 4; c = c + 1) begin
-            dispatch_re[c*40 +: 40] = head_virtual ? 40'd0 : held_re[held_read][(dispatch_row*4 + c)*40 +: 40];
-            dispatch_im[c*40 +: 40] = head_virtual ? 40'd0 : held_im[held_read][(dispatch_row*4 + c)*40 +: 40];
+            dispatch_re[c*40 +: 40] = head_virtual ? 40'd0 : {{(40-KEPT){held_row_re[c*KEPT+KEPT-1]}}, held_row_re[c*KEPT +: KEPT]};
+            dispatch_im[c*40 +: 40] = head_virtual ? 40'd0 : {{(40-KEPT){held_row_im[c*KEPT+KEPT-1]}}, held_row_im[c*KEPT +: KEPT]};
         end
     end
 
@@ -227,11 +234,13 @@ module jd_solver_chol #(
     // rows ahead of the dispatch, for the row engine's fetch
     reg  [2:0]  ahead_tile;
     reg  [2:0]  ahead_row;
-    wire [TILE_BITS-1:0] ahead_data = fifo[fifo_head + ahead_tile];
+    wire [3:0]  ahead_sum   = {1'b0, fifo_head} + {1'b0, ahead_tile};
+    wire [2:0]  ahead_index = (ahead_sum >= DEPTH) ? ahead_sum[2:0] - DEPTH[2:0] : ahead_sum[2:0];
+    wire [TILE_BITS-1:0] ahead_data = fifo[ahead_index];
     wire [5:0]  ahead_code  = ahead_data[5 + ahead_row*6 +: 6];
     wire [5:0]  ahead_group = {1'b0, ahead_data[4:0]};
     wire        ahead_skip  = (ahead_code[5:4] == KIND_NONE) || chain_row(ahead_code, ahead_data[1:0]);
-    wire        ahead_have  = ({1'b0, ahead_tile} < fifo_count);
+    wire        ahead_have  = (ahead_tile < fifo_count);
     wire        ahead_ready;
     wire        ahead_valid = ahead_have && !ahead_skip;
     wire        ahead_step  = ahead_have && (ahead_skip || ahead_ready);
@@ -240,11 +249,11 @@ module jd_solver_chol #(
         if (!rst_n) begin
             fifo_head    <= 3'd0;
             fifo_tail    <= 3'd0;
-            fifo_count   <= 4'd0;
+            fifo_count   <= 3'd0;
             dispatch_row <= 3'd0;
-            held_count    <= 3'd0;
-            held_read     <= 2'd0;
-            held_write    <= 2'd0;
+            held_count    <= 2'd0;
+            held_read     <= 1'b0;
+            held_write    <= 1'b0;
             drain_pending <= 1'b0;
             release_tile  <= 1'b0;
             ahead_tile    <= 3'd0;
@@ -254,35 +263,35 @@ module jd_solver_chol #(
             if (start) begin
                 fifo_head    <= 3'd0;
                 fifo_tail    <= 3'd0;
-                fifo_count   <= 4'd0;
+                fifo_count   <= 3'd0;
                 dispatch_row  <= 3'd0;
-                held_count    <= 3'd0;
-                held_read     <= 2'd0;
-                held_write    <= 2'd0;
+                held_count    <= 2'd0;
+                held_read     <= 1'b0;
+                held_write    <= 1'b0;
                 drain_pending <= 1'b0;
                 ahead_tile    <= 3'd0;
                 ahead_row    <= 3'd0;
             end else begin
                 if (tile_valid && tile_ready)
-                    fifo_tail <= fifo_tail + 3'd1;
+                    fifo_tail <= (fifo_tail == DEPTH - 1) ? 3'd0 : fifo_tail + 3'd1;
                 // the lanes' result moves to the held copy as soon as that is free, which
                 // releases the lanes for the next tile's last terms
                 if (copy_now) begin
                     drain_pending <= 1'b0;
                     release_tile  <= 1'b1;
-                    held_write    <= (held_write == HELD - 1) ? 2'd0 : held_write + 2'd1;
+                    held_write    <= !held_write;
                 end else if (drain_valid) begin
                     drain_pending <= 1'b1;
                 end
-                held_count <= held_count + {2'd0, copy_now} - {2'd0, tile_taken_held};
+                held_count <= held_count + {1'b0, copy_now} - {1'b0, tile_taken_held};
                 if (tile_taken_held)
-                    held_read <= (held_read == HELD - 1) ? 2'd0 : held_read + 2'd1;
+                    held_read <= !held_read;
                 if (row_taken)
                     dispatch_row <= (dispatch_row == ROWS - 1) ? 3'd0 : dispatch_row + 3'd1;
                 if (tile_taken) begin
-                    fifo_head <= fifo_head + 3'd1;
+                    fifo_head <= (fifo_head == DEPTH - 1) ? 3'd0 : fifo_head + 3'd1;
                 end
-                fifo_count <= fifo_count + {3'd0, tile_valid && tile_ready} - {3'd0, tile_taken};
+                fifo_count <= fifo_count + {2'd0, tile_valid && tile_ready} - {2'd0, tile_taken};
                 // the look-ahead position moves with the head
                 begin : ahead_move
                     reg [2:0] next_tile;
@@ -306,14 +315,27 @@ module jd_solver_chol #(
         end
     end
 
+    integer v;
     always @(posedge clk) begin
         if (tile_valid && tile_ready)
             fifo[fifo_tail] <= tile_data;
-        if (copy_now) begin
-            held_re[held_write] <= drain_re;
-            held_im[held_write] <= drain_im;
-        end
+        if (copy_now)
+            for (v = 0; v < ROWS * 4; v = v + 1) begin
+                held_re[held_write][v*KEPT +: KEPT] <= drain_re[v*40 +: KEPT];
+                held_im[held_write][v*KEPT +: KEPT] <= drain_im[v*40 +: KEPT];
+            end
     end
+
+    genvar n;
+    generate
+        for (n = 0; n < ROWS * 4; n = n + 1) begin : g_range
+            assert property (@(posedge clk) disable iff (!rst_n)
+                             drain_valid |-> ((drain_re[n*40+KEPT-1 +: 41-KEPT] == {(41-KEPT){1'b0}}) ||
+                                              (drain_re[n*40+KEPT-1 +: 41-KEPT] == {(41-KEPT){1'b1}})) &&
+                                             ((drain_im[n*40+KEPT-1 +: 41-KEPT] == {(41-KEPT){1'b0}}) ||
+                                              (drain_im[n*40+KEPT-1 +: 41-KEPT] == {(41-KEPT){1'b1}})));
+        end
+    endgenerate
 
     // chain and row engine
     wire        chain_idle, rows_idle;
@@ -473,23 +495,11 @@ module jd_solver_chol #(
     reg [31:0]  r0_value;
     reg         r0_conj;
     reg [5:0]   r0_tag;
-    reg [15:0]  r0_omega_column, r0_omega_row;
-    reg [10:0]  r0_time_column, r0_time_row;
+    reg [3:0]   r0_window_column, r0_window_row;
+    reg [2:0]   r0_block_column, r0_block_row;
 
     wire [3:0]  req_column = take_chain ? chain_rot_column : rows_rot_column;
     wire [3:0]  req_row    = take_chain ? chain_rot_row : rows_rot_row;
-    wire [2:0]  req_column_block = take_chain ? chain_rot_block : rows_rot_column_block;
-    wire [2:0]  req_row_block    = take_chain ? chain_rot_row_block : rows_rot_row_block;
-    wire [3:0]  window_column = cfg_code_window[req_column*4 +: 4];
-    wire [3:0]  window_row    = cfg_code_window[req_row*4 +: 4];
-
-    function [10:0] symbol_time;
-        input       half_in;
-        input [4:0] symbol;
-        begin
-            symbol_time = (half_in ? 11'd496 : 11'd0) + {2'd0, symbol, 4'd0};
-        end
-    endfunction
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -499,58 +509,46 @@ module jd_solver_chol #(
     end
 
     always @(posedge clk) begin
-        r0_value        <= take_chain ? chain_rot_value : rows_rot_value;
-        r0_conj         <= take_chain ? chain_rot_conj : 1'b1;
-        r0_tag          <= take_chain ? {1'b0, chain_rot_tag} : {1'b1, rows_rot_tag};
-        r0_omega_column <= omega[window_column*16 +: 16];
-        r0_omega_row    <= omega[window_row*16 +: 16];
-        r0_time_column  <= symbol_time(half_r, first_symbol + {2'd0, req_column_block});
-        r0_time_row     <= symbol_time(half_r, first_symbol + {2'd0, req_row_block});
+        r0_value         <= take_chain ? chain_rot_value : rows_rot_value;
+        r0_conj          <= take_chain ? chain_rot_conj : 1'b1;
+        r0_tag           <= take_chain ? {1'b0, chain_rot_tag} : {1'b1, rows_rot_tag};
+        r0_window_column <= cfg_code_window[req_column*4 +: 4];
+        r0_window_row    <= cfg_code_window[req_row*4 +: 4];
+        r0_block_column  <= take_chain ? chain_rot_block : rows_rot_column_block;
+        r0_block_row     <= take_chain ? chain_rot_row_block : rows_rot_row_block;
     end
 
-    wire signed [27:0] phase_column, phase_row;
+    // a symbol starts at 16 (31 half + symbol), so omega t mod 2^22 is 16 (omega u mod 2^18)
+    wire [4:0]         symbol_column = first_symbol + {2'd0, r0_block_column};
+    wire [4:0]         symbol_row    = first_symbol + {2'd0, r0_block_row};
+    wire [5:0]         unit_column   = {1'b0, symbol_column} + (half_r ? 6'd31 : 6'd0);
+    wire [5:0]         unit_row      = {1'b0, symbol_row} + (half_r ? 6'd31 : 6'd0);
+    wire signed [15:0] omega_column  = omega[r0_window_column*16 +: 16];
+    wire signed [15:0] omega_row     = omega[r0_window_row*16 +: 16];
+    wire signed [22:0] turn_column   = omega_column * $signed({1'b0, unit_column});
+    wire signed [22:0] turn_row      = omega_row * $signed({1'b0, unit_row});
+    wire [17:0]        turn          = turn_column[17:0] - turn_row[17:0];
 
-    jd_solver_mul #(.A_WIDTH(16), .B_WIDTH(12)) u_phase_column (
-        .clk (clk), .a (r0_omega_column), .b ({1'b0, r0_time_column}), .product (phase_column));
-    jd_solver_mul #(.A_WIDTH(16), .B_WIDTH(12)) u_phase_row (
-        .clk (clk), .a (r0_omega_row), .b ({1'b0, r0_time_row}), .product (phase_row));
-
-    reg [2:0]  r_valid_d;
-    reg [31:0] r_value_d [0:1];
-    reg [1:0]  r_conj_d;
-    reg [5:0]  r_tag_d [0:5];
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            r_valid_d <= 3'd0;
-        else
-            r_valid_d <= {r_valid_d[1:0], r0_valid};
-    end
-
-    integer t;
+    reg [5:0] r_tag_d [0:3];
+    integer   t;
     always @(posedge clk) begin
-        r_value_d[0] <= r0_value;
-        r_value_d[1] <= r_value_d[0];
-        r_conj_d     <= {r_conj_d[0], r0_conj};
-        r_tag_d[0]   <= r0_tag;
-        for (t = 1; t < 6; t = t + 1)
+        r_tag_d[0] <= r0_tag;
+        for (t = 1; t < 4; t = t + 1)
             r_tag_d[t] <= r_tag_d[t-1];
     end
-
-    wire [21:0] rotation_phase = phase_column[21:0] - phase_row[21:0];
 
     jd_solver_rot u_rotate (
         .clk       (clk),
         .rst_n     (rst_n),
-        .in_valid  (r_valid_d[1]),
-        .conj      (r_conj_d[1]),
-        .value     (r_value_d[1]),
-        .phase     (rotation_phase),
+        .in_valid  (r0_valid),
+        .conj      (r0_conj),
+        .value     (r0_value),
+        .phase     ({turn, 4'd0}),
         .out_valid (rot_done),
         .rotated   (rot_result)
     );
 
-    assign rot_done_tag = r_tag_d[5];
+    assign rot_done_tag = r_tag_d[3];
 
     // factor banks
     // The beat of the lanes goes first unless the panel is urgent: the row engine's write queue
@@ -605,7 +603,6 @@ module jd_solver_chol #(
         fac_req   = 4'd0;
         fac_write = 4'd0;
         fac_addr  = 36'd0;
-        fac_wdata = 256'd0;
         fac_wmask = 256'd0;
         if (beat_pick) begin
             fac_req  = beat_fac_req;
@@ -620,21 +617,35 @@ module jd_solver_chol #(
             fac_req[rows_write_bank]   = 1'b1;
             fac_write[rows_write_bank] = 1'b1;
             fac_addr[rows_write_bank*9 +: 9]    = rows_write_addr;
-            fac_wdata[rows_write_bank*64 +: 64] = rows_write_data;
-            fac_wmask[rows_write_bank*64 +: 64] = rows_write_mask;
+            fac_wmask[rows_write_bank*64 +: 64] = {{32{rows_write_mask[32]}}, {32{rows_write_mask[0]}}};
         end
         if (chain_write_pick) begin
             fac_req[chain_write_bank]   = 1'b1;
             fac_write[chain_write_bank] = 1'b1;
             fac_addr[chain_write_bank*9 +: 9]    = chain_write_addr;
-            fac_wdata[chain_write_bank*64 +: 64] = chain_write_data;
-            fac_wmask[chain_write_bank*64 +: 64] = chain_write_mask;
+            fac_wmask[chain_write_bank*64 +: 64] = {{32{chain_write_mask[32]}}, {32{chain_write_mask[0]}}};
         end
         if (chain_read_pick) begin
             fac_req[chain_read_bank] = 1'b1;
             fac_addr[chain_read_bank*9 +: 9] = chain_read_addr;
         end
     end
+
+    // write data: the chain's on its bank, the row engine's on the others
+    genvar wb;
+    generate
+        for (wb = 0; wb < 4; wb = wb + 1) begin : g_write_data
+            always @(*)
+                fac_wdata[wb*64 +: 64] = (chain_write_pick && chain_write_bank == wb) ? chain_write_data
+                                                                                     : rows_write_data;
+        end
+    endgenerate
+
+    // both writers mask whole halves of a word
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     chain_write_req |-> (chain_write_mask == {{32{chain_write_mask[32]}}, {32{chain_write_mask[0]}}}));
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     rows_write_req |-> (rows_write_mask == {{32{rows_write_mask[32]}}, {32{rows_write_mask[0]}}}));
 
     always @(*) begin
         beat_gnt        = beat_pick && ((beat_fac_req & ~fac_gnt) == 4'd0) && (!beat_vec_req || vec_gnt) &&
@@ -690,7 +701,7 @@ module jd_solver_chol #(
             done <= 1'b0;
             if (start)
                 running <= 1'b1;
-            else if (running && !start_d && feed_issued_seen && fifo_count == 4'd0 && chain_idle &&
+            else if (running && !start_d && feed_issued_seen && fifo_count == 3'd0 && chain_idle &&
                      rows_idle && !done) begin
                 running <= 1'b0;
                 done    <= 1'b1;

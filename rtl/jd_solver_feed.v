@@ -415,7 +415,7 @@ module jd_solver_feed #(
     reg [1:0] arrive_a, arrive_b;
     reg       arrive_last [0:1];
     reg       arrive_first [0:1];
-    reg [ROWS*6-1:0] arrive_rows [0:1];
+    reg [ROWS-1:0]   arrive_z [0:1];
     reg [ROWS-1:0]   arrive_zero [0:1];
     reg [ROWS-1:0]   arrive_shared [0:1];
     reg [ROWS*2-1:0] arrive_column [0:1];
@@ -445,14 +445,14 @@ module jd_solver_feed #(
     always @(posedge clk) begin
         arrive_first[0]  <= first_pair;
         arrive_last[0]   <= (pair == last_pair);
-        arrive_rows[0]   <= rows;
+        arrive_z[0]      <= row_z;
         arrive_zero[0]   <= row_zero;
         arrive_shared[0] <= row_shared;
         arrive_column[0] <= column_of_row;
         arrive_bank[0]   <= bank_of_row;
         arrive_first[1]  <= arrive_first[0];
         arrive_last[1]   <= arrive_last[0];
-        arrive_rows[1]   <= arrive_rows[0];
+        arrive_z[1]      <= arrive_z[0];
         arrive_zero[1]   <= arrive_zero[0];
         arrive_shared[1] <= arrive_shared[0];
         arrive_column[1] <= arrive_column[0];
@@ -510,70 +510,67 @@ module jd_solver_feed #(
         end
     end
 
-    // operands of the first term of the pair
-    reg [31:0] first_row [0:ROWS-1];
-    reg [63:0] shared_word;
+    // operands of the pair's two terms
+    // The first term goes to the lanes as the row words arrive and the second in the cycle after,
+    // while the column words are still staged. A shared row is one of the group's own columns,
+    // which only the chain tiles hold, at positions 0 to 3.
+    reg [31:0]     first_row [0:ROWS-1];
+    reg [31:0]     first_high [0:ROWS-1];
+    reg [63:0]     shared_word;
+    reg [ROWS-1:0] first_conj;
+    reg [ROWS-1:0] high_conj;
+    integer        p;
     always @(*) begin
         for (i = 0; i < ROWS; i = i + 1) begin
-            shared_word = column_stage[arrive_column[1][i*2 +: 2]];
-            if (arrive_zero[1][i])
-                first_row[i] = 32'd0;
-            else if (arrive_shared[1][i])
-                first_row[i] = shared_word[31:0];
-            else if (arrive_rows[1][i*6+4 +: 2] == KIND_Z)
-                first_row[i] = z_low;
-            else
-                first_row[i] = fac_rdata[arrive_bank[1][i*2 +: 2]*64 +: 32];
+            shared_word = 64'd0;
+            for (p = 0; p < 4; p = p + 1)
+                if (p % ROWS == i && arrive_column[1][i*2 +: 2] == p[1:0])
+                    shared_word = column_stage[p];
+            first_conj[i] = !arrive_z[1][i];
+            if (arrive_zero[1][i]) begin
+                first_row[i]  = 32'd0;
+                first_high[i] = 32'd0;
+            end else if (arrive_shared[1][i]) begin
+                first_row[i]  = shared_word[31:0];
+                first_high[i] = shared_word[63:32];
+            end else if (arrive_z[1][i]) begin
+                first_row[i]  = z_low;
+                first_high[i] = vec_rdata;
+            end else begin
+                first_row[i]  = fac_rdata[arrive_bank[1][i*2 +: 2]*64 +: 32];
+                first_high[i] = fac_rdata[arrive_bank[1][i*2 +: 2]*64 + 32 +: 32];
+            end
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            lane_valid   <= 1'b0;
-            lane_first   <= 1'b0;
-            lane_last    <= 1'b0;
             pending_high <= 1'b0;
             pending_last <= 1'b0;
         end else begin
-            lane_valid <= 1'b0;
-            lane_first <= 1'b0;
-            lane_last  <= 1'b0;
-            if (arrive_b[1]) begin
-                lane_valid   <= 1'b1;
-                lane_first   <= arrive_first[1];
-                pending_high <= 1'b1;
+            pending_high <= arrive_b[1];
+            if (arrive_b[1])
                 pending_last <= arrive_last[1];
-            end else if (pending_high) begin
-                lane_valid   <= 1'b1;
-                lane_last    <= pending_last;
-                pending_high <= 1'b0;
-            end
         end
     end
 
     always @(posedge clk) begin
         if (arrive_b[1]) begin
-            for (i = 0; i < ROWS; i = i + 1) begin
-                lane_row[i*32 +: 32] <= first_row[i];
-                lane_conj_column[i]  <= (arrive_rows[1][i*6+4 +: 2] != KIND_Z);
-                shared_word = column_stage[arrive_column[1][i*2 +: 2]];
-                if (arrive_zero[1][i])
-                    row_high[i] <= 32'd0;
-                else if (arrive_shared[1][i])
-                    row_high[i] <= shared_word[63:32];
-                else if (arrive_rows[1][i*6+4 +: 2] == KIND_Z)
-                    row_high[i] <= vec_rdata;
-                else
-                    row_high[i] <= fac_rdata[arrive_bank[1][i*2 +: 2]*64 + 32 +: 32];
-            end
-            for (i = 0; i < 4; i = i + 1)
-                lane_column[i*32 +: 32] <= column_stage[i][31:0];
-        end else if (pending_high) begin
             for (i = 0; i < ROWS; i = i + 1)
-                lane_row[i*32 +: 32] <= row_high[i];
-            for (i = 0; i < 4; i = i + 1)
-                lane_column[i*32 +: 32] <= column_stage[i][63:32];
+                row_high[i] <= first_high[i];
+            high_conj <= first_conj;
         end
+    end
+
+    always @(*) begin
+        lane_valid       = arrive_b[1] || pending_high;
+        lane_first       = arrive_b[1] && arrive_first[1];
+        lane_last        = pending_high && pending_last;
+        lane_conj_column = pending_high ? high_conj : first_conj;
+        for (i = 0; i < ROWS; i = i + 1)
+            lane_row[i*32 +: 32] = pending_high ? row_high[i] : first_row[i];
+        for (i = 0; i < 4; i = i + 1)
+            lane_column[i*32 +: 32] = pending_high ? column_stage[i][63:32] : column_stage[i][31:0];
     end
 
     // tiles and beats; the next tile is taken with the last beat of the one before

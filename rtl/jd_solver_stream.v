@@ -55,10 +55,11 @@ module jd_solver_stream #(
     // bank in a period of eight cycles, so it uses three lane rows at most
     localparam GRAM_ROWS = (ROWS > 3) ? 3 : ROWS;
 
+    wire unused_half = half;
+
     // job
     reg        gram;
-    reg        half_r;
-    reg [1:0]  sub_r;
+    reg        slot_r;
     reg [4:0]  first_symbol;
     reg [3:0]  symbols;
 
@@ -146,12 +147,13 @@ module jd_solver_stream #(
         end
     end
 
-    // reads: bank b reads slot x = count - 2b of the period it fills
+    // reads: bank b reads slot x = count - 2b of the period it fills, rows in slots 0 to 2 and
+    // columns in slots 3 to 6, so that each word reaches the bank's line in a cycle of its own
     reg  [3:0]  rd_smp, rd_rsp;
     reg  [35:0] addr_smp, addr_rsp;
-    reg  [11:0] rd_smp_slot, rd_rsp_slot;
     integer     bank;
     reg  [2:0]  slot;
+    reg  [1:0]  column_slot;
     reg         for_next;
     reg         desc_valid;
     reg  [4:0]  desc_row, desc_tap;
@@ -160,15 +162,14 @@ module jd_solver_stream #(
     reg  [9:0]  word;
 
     always @(*) begin
-        rd_smp      = 4'd0;
-        rd_rsp      = 4'd0;
-        addr_smp    = 36'd0;
-        addr_rsp    = 36'd0;
-        rd_smp_slot = 12'd0;
-        rd_rsp_slot = 12'd0;
+        rd_smp   = 4'd0;
+        rd_rsp   = 4'd0;
+        addr_smp = 36'd0;
+        addr_rsp = 36'd0;
         for (bank = 0; bank < 4; bank = bank + 1) begin
-            slot     = count - bank[2:0] * 3'd2;
-            for_next = (count >= bank[2:0] * 3'd2);
+            slot        = count - bank[2:0] * 3'd2;
+            column_slot = slot[1:0] - 2'd3;
+            for_next    = (count >= bank[2:0] * 3'd2);
             desc_valid  = for_next ? next_valid : cur_valid;
             desc_row    = for_next ? next_row : cur_row;
             desc_column = for_next ? next_column : cur_column;
@@ -176,35 +177,21 @@ module jd_solver_stream #(
             desc_tap    = for_next ? next_tap : cur_tap;
             word        = 10'd0;
             if (desc_valid && started) begin
-                if (gram) begin
-                    if (slot < GRAM_ROWS) begin
-                        if (desc_row + {2'd0, slot} < 5'd16) begin
-                            word = ({5'd0, desc_row} + {7'd0, slot}) * 10'd31 + {5'd0, desc_tap}
-                                   + (desc_late ? 10'd16 : 10'd0);
-                            rd_rsp[bank] = 1'b1;
-                            rd_rsp_slot[bank*3 +: 3] = slot;
-                            addr_rsp[bank*9 +: 9] = word[8:0];
-                        end
-                    end else if (slot < GRAM_ROWS + 4) begin
-                        word = ({6'd0, desc_column} + {7'd0, slot} - GRAM_ROWS) * 10'd31
-                               + {5'd0, desc_tap};
+                if (slot < row_step[2:0] && desc_row + {2'd0, slot} < 5'd16) begin
+                    word = ({5'd0, desc_row} + {7'd0, slot}) * 10'd31 + {5'd0, desc_tap}
+                           + ((gram && desc_late) ? 10'd16 : 10'd0);
+                    rd_rsp[bank] = 1'b1;
+                    addr_rsp[bank*9 +: 9] = word[8:0];
+                end else if (slot >= 3'd3 && slot < 3'd7) begin
+                    if (gram) begin
+                        word = ({6'd0, desc_column} + {8'd0, column_slot}) * 10'd31 + {5'd0, desc_tap};
                         rd_rsp[bank] = 1'b1;
-                        rd_rsp_slot[bank*3 +: 3] = slot;
                         addr_rsp[bank*9 +: 9] = word[8:0];
-                    end
-                end else begin
-                    if (slot < 3'd4) begin
-                        word = 10'd128 + {1'b0, first_symbol + {1'b0, desc_column} + {3'd0, slot[1:0]}, 4'd0}
+                    end else begin
+                        word = 10'd128 + {1'b0, first_symbol + {1'b0, desc_column} + {3'd0, column_slot}, 4'd0}
                                + {5'd0, desc_tap};
                         rd_smp[bank] = 1'b1;
-                        rd_smp_slot[bank*3 +: 3] = slot;
                         addr_smp[bank*9 +: 9] = word[8:0];
-                    end
-                    if (slot < ROWS && desc_row + {2'd0, slot} < 5'd16) begin
-                        word = ({5'd0, desc_row} + {7'd0, slot}) * 10'd31 + {5'd0, desc_tap};
-                        rd_rsp[bank] = 1'b1;
-                        rd_rsp_slot[bank*3 +: 3] = slot;
-                        addr_rsp[bank*9 +: 9] = word[8:0];
                     end
                 end
             end
@@ -231,50 +218,31 @@ module jd_solver_stream #(
         end
     end
 
-    // arrivals two cycles after a granted read
-    reg [3:0]  smp_arrive [0:1];
-    reg [3:0]  rsp_arrive [0:1];
-    reg [11:0] smp_arrive_slot [0:1];
-    reg [11:0] rsp_arrive_slot [0:1];
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            smp_arrive[0] <= 4'd0;
-            smp_arrive[1] <= 4'd0;
-            rsp_arrive[0] <= 4'd0;
-            rsp_arrive[1] <= 4'd0;
-        end else begin
-            smp_arrive[0] <= holding ? 4'd0 : (rd_smp & smp_gnt);
-            rsp_arrive[0] <= holding ? 4'd0 : (rd_rsp & rsp_gnt);
-            smp_arrive[1] <= smp_arrive[0];
-            rsp_arrive[1] <= rsp_arrive[0];
-        end
-    end
+    // a sample word arrives two cycles after its read
+    reg [3:0] smp_arrive [0:1];
 
     always @(posedge clk) begin
-        smp_arrive_slot[0] <= rd_smp_slot;
-        rsp_arrive_slot[0] <= rd_rsp_slot;
-        smp_arrive_slot[1] <= smp_arrive_slot[0];
-        rsp_arrive_slot[1] <= rsp_arrive_slot[0];
+        smp_arrive[0] <= rd_smp;
+        smp_arrive[1] <= smp_arrive[0];
     end
 
-    // staging: row words (codes) and column words (symbols, or codes of the Gram)
-    reg [63:0] row_stage    [0:ROWS*4-1];
-    reg [63:0] column_stage [0:15];
-    integer    b;
-    reg [2:0]  arrive_slot;
+    // each bank's words pass a line of seven registers; slot x is at place 6 - x when its low
+    // antenna is used and one place further for the high one. A word that was not read in its
+    // slot leaves the lanes running on a tile that is restarted, or on an entry left unused
+    reg  [63:0] line [0:3][1:7];
+    reg  [63:0] line_in [0:3];
+    integer     b, place;
+
+    always @(*) begin
+        for (b = 0; b < 4; b = b + 1)
+            line_in[b] = smp_arrive[1][b] ? smp_rdata[b*64 +: 64] : rsp_rdata[b*64 +: 64];
+    end
 
     always @(posedge clk) begin
         for (b = 0; b < 4; b = b + 1) begin
-            if (smp_arrive[1][b])
-                column_stage[smp_arrive_slot[1][b*3 +: 2] * 4 + b] <= smp_rdata[b*64 +: 64];
-            if (rsp_arrive[1][b]) begin
-                arrive_slot = rsp_arrive_slot[1][b*3 +: 3];
-                if (arrive_slot < row_step[2:0])
-                    row_stage[arrive_slot * 4 + b] <= rsp_rdata[b*64 +: 64];
-                else
-                    column_stage[(arrive_slot - row_step[2:0]) * 4 + b] <= rsp_rdata[b*64 +: 64];
-            end
+            line[b][1] <= line_in[b];
+            for (place = 2; place < 8; place = place + 1)
+                line[b][place] <= line[b][place-1];
         end
     end
 
@@ -283,16 +251,19 @@ module jd_solver_stream #(
     genvar g;
     generate
         for (g = 0; g < ROWS; g = g + 1) begin : g_row_operand
-            wire [63:0] pair = row_stage[g*4 + antenna_bank];
-            assign lane_row[g*32 +: 32] = count[0] ? pair[63:32] : pair[31:0];
+            wire [63:0] low  = line[antenna_bank][6-g];
+            wire [63:0] high = line[antenna_bank][7-g];
+            assign lane_row[g*32 +: 32] = count[0] ? high[63:32] : low[31:0];
         end
-        // the Gram's last column word of a bank arrives in the cycle of its first use
         for (g = 0; g < 4; g = g + 1) begin : g_column_operand
-            wire        forward = gram && rsp_arrive[1][antenna_bank] &&
-                                  (rsp_arrive_slot[1][antenna_bank*3 +: 3] == GRAM_ROWS + g);
-            wire [63:0] pair    = forward ? rsp_rdata[antenna_bank*64 +: 64]
-                                          : column_stage[g*4 + antenna_bank];
-            assign lane_column[g*32 +: 32] = count[0] ? pair[63:32] : pair[31:0];
+            wire [63:0] low;
+            wire [63:0] high = line[antenna_bank][4-g];
+            if (g == 3) begin : g_forward
+                assign low = line_in[antenna_bank];
+            end else begin : g_stored
+                assign low = line[antenna_bank][3-g];
+            end
+            assign lane_column[g*32 +: 32] = count[0] ? high[63:32] : low[31:0];
         end
     endgenerate
 
@@ -319,8 +290,7 @@ module jd_solver_stream #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             gram          <= 1'b0;
-            half_r        <= 1'b0;
-            sub_r         <= 2'd0;
+            slot_r        <= 1'b0;
             first_symbol  <= 5'd0;
             symbols       <= 4'd8;
             started       <= 1'b0;
@@ -345,8 +315,7 @@ module jd_solver_stream #(
             reads_done <= 1'b0;
             if (start_filter || start_gram) begin
                 gram         <= start_gram;
-                half_r       <= half;
-                sub_r        <= sub;
+                slot_r       <= sub[0];
                 first_symbol <= start_gram ? 5'd0 : sub_first;
                 symbols      <= start_gram ? 4'd8 : sub_symbols;
                 started      <= 1'b1;
@@ -394,8 +363,8 @@ module jd_solver_stream #(
                         if (!next_valid)
                             started <= 1'b0;
                     end
-                    // bank 3 makes the last reads of a job in the first two cycles of its last period
-                    if (!gram && cur_valid && !next_valid && count == 3'd2)
+                    // bank 3 makes the last reads of a job in the first five cycles of its last period
+                    if (!gram && cur_valid && !next_valid && count == 3'd5)
                         reads_done <= 1'b1;
                 end
             end
@@ -436,20 +405,16 @@ module jd_solver_stream #(
     reg        post_slot;
     reg [4:0]  post_shift;
 
-    // tile of the drain: the lanes report five cycles after the last term
-    reg [4:0]  drain_row_d [0:5];
-    reg [3:0]  drain_column_d [0:5];
-    reg        drain_late_d [0:5];
-    integer    d;
+    // tile of the drain, taken with its last term
+    reg [4:0]  drain_row;
+    reg [3:0]  drain_column;
+    reg        drain_late;
 
     always @(posedge clk) begin
-        drain_row_d[0]    <= cur_row;
-        drain_column_d[0] <= cur_column;
-        drain_late_d[0]   <= cur_late;
-        for (d = 1; d < 6; d = d + 1) begin
-            drain_row_d[d]    <= drain_row_d[d-1];
-            drain_column_d[d] <= drain_column_d[d-1];
-            drain_late_d[d]   <= drain_late_d[d-1];
+        if (lane_valid && lane_last) begin
+            drain_row    <= cur_row;
+            drain_column <= cur_column;
+            drain_late   <= cur_late;
         end
     end
 
@@ -461,8 +426,13 @@ module jd_solver_stream #(
                                (post_gram ? (post_late || entry_code <= entry_second)
                                           : (entry_second < {1'b0, symbols}));
 
-    wire [39:0] entry_re = drain_re[(entry_row*4 + entry_column)*40 +: 40];
-    wire [39:0] entry_im = drain_im[(entry_row*4 + entry_column)*40 +: 40];
+    reg  [31:0] write_data;
+    reg         fac_high;
+
+    // one rounding unit takes the real part, then the imaginary part
+    reg         take_im;
+    wire [39:0] entry_value = take_im ? drain_im[(entry_row*4 + entry_column)*40 +: 40]
+                                      : drain_re[(entry_row*4 + entry_column)*40 +: 40];
 
     function [15:0] round_saturate;
         input [39:0] value;
@@ -483,19 +453,7 @@ module jd_solver_stream #(
         end
     endfunction
 
-    // post stages: round, rotate, write
-    reg        r_valid;
-    reg [31:0] r_value;
-    reg [7:0]  r_vec_addr;
-    reg [1:0]  r_bank;
-    reg [8:0]  r_fac_addr;
-    reg        r_high;
-    reg [21:0] r_phase;
-    reg        write_pending;
-
-    wire [3:0]  code_window = cfg_code_window[entry_code[3:0]*4 +: 4];
-    wire [15:0] code_omega  = omega[code_window*16 +: 16];
-    wire [25:0] omega_step  = $signed(code_omega) * $signed({1'b0, entry_second[2:0], 4'd0});
+    wire [15:0] rounded = round_saturate(entry_value, post_shift);
 
     // factor layout of the reference Gram: T0[k][l] (k <= l) in column l, pair k / 2; T1 likewise
     wire [3:0] t_column = entry_second[3:0];
@@ -504,88 +462,187 @@ module jd_solver_stream #(
     wire [8:0] t0_addr  = t_pair[2] ? (9'd16 + {5'd0, t_column} - 9'd8) : {5'd0, t_column};
     wire [8:0] t1_addr  = 9'd24 + {4'd0, t_column, 1'b0} + {8'd0, t_pair[2]};
 
-    wire        rotate_out_valid;
-    wire [15:0] rotate_i, rotate_q;
-    wire [31:0] rotate_out = {rotate_q, rotate_i};
+    // phase of the matched filter: -16 omega i, as an 11-bit angle
+    wire [3:0]  code_window = cfg_code_window[entry_code[3:0]*4 +: 4];
+    wire [15:0] code_omega  = omega[code_window*16 +: 16];
+    wire [25:0] omega_step  = $signed(code_omega) * $signed({1'b0, entry_second[2:0], 4'd0});
+    wire [21:0] entry_phase = 22'd0 - omega_step[21:0] + 22'd1024;
 
-    jd_rotator #(.COUNT(1)) u_rotate (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .enable    (1'b1),
-        .valid     (r_valid && !post_gram),
-        .z_i       (r_value[15:0]),
-        .z_q       (r_value[31:16]),
-        .phi       (r_phase),
-        .out_valid (rotate_out_valid),
-        .out_i     (rotate_i),
-        .out_q     (rotate_q)
+    // rotation of a value on one table and one multiplier, a new value every four cycles: the
+    // start takes the angle, steps 0 and 1 round the two parts, steps 0 and 2 read the cosine and
+    // the sine, the products leave the multiplier in steps 3 to 6 and step 7 writes
+    reg  [8:0]  step;
+    wire        stall   = vec_req && !vec_gnt;
+    wire        front   = step[0] || step[1];
+    wire        mf_go   = post_busy && !post_gram && entry_used && !front && !step[2] &&
+                          !drain_valid && !stall;
+
+    reg  [10:0] angle;
+    reg  [7:0]  entry_address, middle_address, product_address;
+    reg  signed [15:0] part_i, part_q, factor_a, factor_b;
+
+    // cosine from S[512 - r] in even quadrants, negative in quadrants 1 and 2; sine from S[r],
+    // negative in quadrants 2 and 3
+    wire        want_sine  = step[2];
+    wire [1:0]  quadrant   = angle[10:9];
+    wire [8:0]  angle_low  = angle[8:0];
+    wire        from_high  = want_sine ? quadrant[0] : !quadrant[0];
+    wire        negative   = want_sine ? quadrant[1] : (quadrant[0] ^ quadrant[1]);
+    wire [15:0] table_value;
+
+    jd_sine_table u_sine (
+        .index (from_high ? (10'd512 - {1'b0, angle_low}) : {1'b0, angle_low}),
+        .value (table_value)
     );
+
+    // product pipeline, held with the rest while a write waits
+    reg signed [24:0] product_low;
+    reg signed [23:0] product_high;
+    reg signed [31:0] product;
+    reg signed [32:0] sum_i, sum_q;
+
+    always @(posedge clk) begin
+        if (!stall) begin
+            product_low  <= factor_a * $signed({1'b0, factor_b[7:0]});
+            product_high <= factor_a * $signed(factor_b[15:8]);
+            product      <= $signed({product_high, 8'd0}) + $signed({{7{product_low[24]}}, product_low});
+        end
+    end
+
+    function [15:0] round_rotated;
+        input signed [32:0] value;
+        reg   signed [33:0] biased;
+        reg   signed [18:0] shifted;
+        begin
+            biased  = {value[32], value} + 34'sd16384;
+            shifted = biased[33:15];
+            if (shifted > 19'sd32767)
+                round_rotated = 16'h7FFF;
+            else if (shifted < -19'sd32768)
+                round_rotated = 16'h8000;
+            else
+                round_rotated = shifted[15:0];
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        if (!stall) begin
+            if (mf_go) begin
+                angle         <= entry_phase[21:11];
+                entry_address <= {post_slot, entry_second[2:0], entry_code[3:0]};
+            end
+            if (step[0] || (post_gram && !take_im))
+                part_i <= rounded;
+            if (step[1])
+                part_q <= rounded;
+            if (step[0] || step[1])
+                factor_a <= rounded;
+            else if (step[2])
+                factor_a <= part_i;
+            else if (step[3])
+                factor_a <= part_q;
+            if (step[0] || step[2])
+                factor_b <= negative ? 16'd0 - table_value : table_value;
+            if (step[1])
+                middle_address <= entry_address;
+            if (step[5])
+                product_address <= middle_address;
+            // I c - Q s and I s + Q c
+            if (step[3])
+                sum_i <= {product[31], product};
+            if (step[4])
+                sum_q <= {product[31], product};
+            if (step[5])
+                sum_q <= sum_q + {product[31], product};
+            if (step[6])
+                sum_i <= sum_i - {product[31], product};
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            post_busy     <= 1'b0;
-            post_index    <= 5'd0;
-            post_row      <= 5'd0;
-            post_column   <= 4'd0;
-            post_late     <= 1'b0;
-            post_gram     <= 1'b0;
-            post_slot     <= 1'b0;
-            post_shift    <= 5'd0;
-            r_valid       <= 1'b0;
-            write_pending <= 1'b0;
-            vec_req       <= 1'b0;
-            fac_req       <= 1'b0;
-            done          <= 1'b0;
+            post_busy   <= 1'b0;
+            post_index  <= 5'd0;
+            post_row    <= 5'd0;
+            post_column <= 4'd0;
+            post_late   <= 1'b0;
+            post_gram   <= 1'b0;
+            post_slot   <= 1'b0;
+            post_shift  <= 5'd0;
+            take_im     <= 1'b0;
+            step        <= 9'd0;
+            vec_req     <= 1'b0;
+            vec_addr    <= 8'd0;
+            fac_req     <= 1'b0;
+            fac_bank    <= 2'd0;
+            fac_addr    <= 9'd0;
+            write_data  <= 32'd0;
+            fac_high    <= 1'b0;
+            done        <= 1'b0;
         end else begin
-            done    <= 1'b0;
-            r_valid <= 1'b0;
+            done <= 1'b0;
             if (vec_req && vec_gnt)
                 vec_req <= 1'b0;
             if (fac_req && fac_gnt)
                 fac_req <= 1'b0;
+            if (!stall)
+                step <= {step[7:0], mf_go};
+
             if (drain_valid) begin
                 post_busy   <= 1'b1;
                 post_index  <= 5'd0;
-                post_row    <= drain_row_d[4];
-                post_column <= drain_column_d[4];
-                post_late   <= drain_late_d[4];
+                post_row    <= drain_row;
+                post_column <= drain_column;
+                post_late   <= drain_late;
                 post_gram   <= gram;
-                post_slot   <= sub_r[0];
+                post_slot   <= slot_r;
                 post_shift  <= gram ? cfg_gram_shift : cfg_mf_shift;
-            end else if (post_busy && !write_pending) begin
-                if (entry_used) begin
-                    r_valid    <= 1'b1;
-                    r_value    <= {round_saturate(entry_im, post_shift), round_saturate(entry_re, post_shift)};
-                    r_vec_addr <= {post_slot, entry_second[2:0], entry_code[3:0]};
-                    r_phase    <= 22'd0 - omega_step[21:0];
-                    r_bank     <= t_bank;
-                    r_fac_addr <= post_late ? t1_addr : t0_addr;
-                    r_high     <= entry_code[0];
-                    write_pending <= 1'b1;
+                take_im     <= 1'b0;
+            end else if (post_busy && !stall) begin
+                // the matched filter keeps an entry for its first two steps, the Gram takes a
+                // cycle a part and waits for its write
+                if (post_gram) begin
+                    if (!entry_used || (take_im && (!fac_req || fac_gnt))) begin
+                        if (post_index == ENTRIES - 1)
+                            post_busy <= 1'b0;
+                        post_index <= post_index + 5'd1;
+                        take_im    <= 1'b0;
+                    end else begin
+                        take_im <= 1'b1;
+                    end
+                    if (entry_used && take_im && (!fac_req || fac_gnt)) begin
+                        fac_req   <= 1'b1;
+                        fac_bank  <= t_bank;
+                        fac_addr  <= post_late ? t1_addr : t0_addr;
+                        write_data <= {rounded, part_i};
+                        fac_high  <= entry_code[0];
+                    end
+                end else begin
+                    take_im <= step[0];
+                    if (step[1] || (!entry_used && !front)) begin
+                        if (post_index == ENTRIES - 1)
+                            post_busy <= 1'b0;
+                        post_index <= post_index + 5'd1;
+                    end
                 end
-                if (post_index == ENTRIES - 1)
-                    post_busy <= 1'b0;
-                post_index <= post_index + 5'd1;
             end
-            if (r_valid && post_gram) begin
-                fac_req   <= 1'b1;
-                fac_bank  <= r_bank;
-                fac_addr  <= r_fac_addr;
-                fac_wdata <= {r_value, r_value};
-                fac_wmask <= r_high ? {32'hFFFFFFFF, 32'd0} : {32'd0, 32'hFFFFFFFF};
-            end
-            if (rotate_out_valid) begin
+            if (step[7] && !stall) begin
                 vec_req   <= 1'b1;
-                vec_addr  <= r_vec_addr;
-                vec_wdata <= rotate_out;
+                vec_addr  <= product_address;
+                write_data <= {round_rotated(sum_q), round_rotated(sum_i)};
             end
-            if (write_pending && ((vec_req && vec_gnt) || (fac_req && fac_gnt)))
-                write_pending <= 1'b0;
             if (job_open && !done && !started && drains_owed == 2'd0 && !drain_valid && !post_busy &&
-                !write_pending) begin
+                step == 9'd0 && !vec_req && !fac_req) begin
                 done <= 1'b1;
             end
         end
+    end
+
+    // the Gram and the matched filter never write at once: one data register serves both
+    always @(*) begin
+        vec_wdata = write_data;
+        fac_wdata = {write_data, write_data};
+        fac_wmask = fac_high ? {32'hFFFFFFFF, 32'd0} : {32'd0, 32'hFFFFFFFF};
     end
 
 endmodule

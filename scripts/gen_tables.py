@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Writes the constant tables of the design as Verilog case statements.
 
-rtl/jd_sine_table.v   S[i] = min(32767, round(32768 sin(2 pi i / 2048))), i = 0 to 512
-rtl/jd_seed_table.v   SEED[j] = min(32767, round(2^22 / sqrt(256 (j + 64) + 128))), j = 0 to 191
+rtl/jd_sine_table.v        S[i] = min(32767, round(32768 sin(2 pi i / 2048))), i = 0 to 512
+rtl/jd_sine_pair_table.v   {S[512 - i], S[i]}, i = 0 to 256 (cosine and sine over the first octant)
+rtl/jd_seed_table.v        SEED[j] = min(32767, round(2^22 / sqrt(256 (j + 64) + 128))), j = 0 to 191
 
 Rounding is half up, as in the design plan. Run from anywhere; the files land in rtl/ beside
 this script's folder.
@@ -26,6 +27,10 @@ def sine_table():
 
 def seed_table():
     return [min(32767, round_half_up(2 ** 22 / math.sqrt(256 * (j + 64) + 128))) for j in range(192)]
+
+
+def pair_table(sine):
+    return [(sine[512 - i] << 16) | sine[i] for i in range(257)]
 
 
 def case_module(name, index_bits, value_bits, values):
@@ -59,6 +64,7 @@ def main():
         sys.exit("gen_tables: table check failed")
     outputs = {
         ROOT / "rtl" / "jd_sine_table.v": case_module("jd_sine_table", 10, 16, sine),
+        ROOT / "rtl" / "jd_sine_pair_table.v": case_module("jd_sine_pair_table", 9, 32, pair_table(sine)),
         ROOT / "rtl" / "jd_seed_table.v": case_module("jd_seed_table", 8, 15, seed),
     }
     for path, text in outputs.items():
