@@ -663,23 +663,40 @@ module jd_estimator (
     end
 
     always @(posedge clk) begin
-        s1_first <= c_first;   s2_first <= s1_first;
-        s1_hirow <= c_hirow;   s2_hirow <= s1_hirow;
-        s1_rev   <= c_rev;     s2_rev   <= s1_rev;
-        s1_dir   <= c_dir;     s2_dir   <= s1_dir;
-        s1_off   <= c_off;     s2_off   <= s1_off;
-        s1_mask  <= c_mask;    s2_mask  <= s1_mask;
-        s1_theta <= c_theta;   s2_theta <= s1_theta;
-        s1_pmode <= c_pmode;   s2_pmode <= s1_pmode;
-        s1_lmode <= c_lmode;   s2_lmode <= s1_lmode;
-        s1_base  <= c_base;    s2_base  <= s1_base;
-        s1_t0    <= c_t0;      s2_t0    <= s1_t0;
-        e1_kind  <= c_ev_kind; e2_kind  <= e1_kind;
-        e1_ant   <= c_ev_ant;  e2_ant   <= e1_ant;
-        e1_grp   <= c_ev_grp;  e2_grp   <= e1_grp;
-        e1_half  <= c_ev_half; e2_half  <= e1_half;
-        e1_win   <= c_ev_win;  e2_win   <= e1_win;
-        e1_tap   <= c_ev_tap;  e2_tap   <= e1_tap;
+        s1_first <= c_first;
+        s2_first <= s1_first;
+        s1_hirow <= c_hirow;
+        s2_hirow <= s1_hirow;
+        s1_rev   <= c_rev;
+        s2_rev   <= s1_rev;
+        s1_dir   <= c_dir;
+        s2_dir   <= s1_dir;
+        s1_off   <= c_off;
+        s2_off   <= s1_off;
+        s1_mask  <= c_mask;
+        s2_mask  <= s1_mask;
+        s1_theta <= c_theta;
+        s2_theta <= s1_theta;
+        s1_pmode <= c_pmode;
+        s2_pmode <= s1_pmode;
+        s1_lmode <= c_lmode;
+        s2_lmode <= s1_lmode;
+        s1_base  <= c_base;
+        s2_base  <= s1_base;
+        s1_t0    <= c_t0;
+        s2_t0    <= s1_t0;
+        e1_kind  <= c_ev_kind;
+        e2_kind  <= e1_kind;
+        e1_ant   <= c_ev_ant;
+        e2_ant   <= e1_ant;
+        e1_grp   <= c_ev_grp;
+        e2_grp   <= e1_grp;
+        e1_half  <= c_ev_half;
+        e2_half  <= e1_half;
+        e1_win   <= c_ev_win;
+        e2_win   <= e1_win;
+        e1_tap   <= c_ev_tap;
+        e2_tap   <= e1_tap;
         if (rd2_stream) begin
             row     <= slots;
             row_map <= rd2_map;
@@ -775,11 +792,23 @@ module jd_estimator (
     always @(posedge clk) begin
         // the Re table takes I of even angles and Q of odd ones
         if (!f_theta[0]) begin
-            tx0 <= v_re[0]; tx1 <= v_im[1]; tx2 <= v_re[2]; tx3 <= v_im[3];
-            ty0 <= v_im[0]; ty1 <= v_re[1]; ty2 <= v_im[2]; ty3 <= v_re[3];
+            tx0 <= v_re[0];
+            tx1 <= v_im[1];
+            tx2 <= v_re[2];
+            tx3 <= v_im[3];
+            ty0 <= v_im[0];
+            ty1 <= v_re[1];
+            ty2 <= v_im[2];
+            ty3 <= v_re[3];
         end else begin
-            tx0 <= v_im[0]; tx1 <= v_re[1]; tx2 <= v_im[2]; tx3 <= v_re[3];
-            ty0 <= v_re[0]; ty1 <= v_im[1]; ty2 <= v_re[2]; ty3 <= v_im[3];
+            tx0 <= v_im[0];
+            tx1 <= v_re[1];
+            tx2 <= v_im[2];
+            tx3 <= v_re[3];
+            ty0 <= v_re[0];
+            ty1 <= v_im[1];
+            ty2 <= v_re[2];
+            ty3 <= v_im[3];
         end
         s3_first  <= f_first;
         s3_theta  <= f_theta;
@@ -1009,9 +1038,21 @@ module jd_estimator (
 
     always @(*) begin
         case (bias_kind_sel)
-            EV_CONV: begin bias_region = MID_BASE; bias_wide = 1'b1; bias_row = 8'd16 + {1'b0, bias_grp[2:0], 4'b0000}; end
-            EV_TAIL: begin bias_region = MID_BASE; bias_wide = 1'b1; bias_row = 8'd0; end
-            default: begin bias_region = HC_BASE;  bias_wide = 1'b0; bias_row = {1'b0, bias_grp[2:0], 4'b0000}; end
+            EV_CONV: begin
+                bias_region = MID_BASE;
+                bias_wide = 1'b1;
+                bias_row = 8'd16 + {1'b0, bias_grp[2:0], 4'b0000};
+            end
+            EV_TAIL: begin
+                bias_region = MID_BASE;
+                bias_wide = 1'b1;
+                bias_row = 8'd0;
+            end
+            default: begin
+                bias_region = HC_BASE;
+                bias_wide = 1'b0;
+                bias_row = {1'b0, bias_grp[2:0], 4'b0000};
+            end
         endcase
         if (!bias_first)
             bias_row = bias_row + 8'd8;
@@ -1730,7 +1771,8 @@ module jd_estimator (
     // the estimator is alone on the sample banks while it runs: the hold-off keeps the input
     // stage out and the sequencer starts the builder only after est_done
     always @(posedge clk)
-        assert ((smp_req & ~smp_gnt) == 4'd0);
+        if (rst_n)
+            assert ((smp_req & ~smp_gnt) == 4'd0);
 
     // completion
     assign quiet = !c_valid && !s1_valid && !s2_valid && !s3_valid && !s4_valid && !c_event
