@@ -64,15 +64,10 @@ module jd_solver_chain (
 
     // Entry e = 4 r + j is row c0 + r, column c0 + j. Rows 0 to 3 are the group's diagonal rows,
     // whose entries j <= r exist (j = r is the pivot); rows 4 to 7 are the next group's
-    // diagonal rows, with all four columns. w holds 2^14 A - partial sum - updates.
-    reg signed [39:0] w_re [0:31];
-    reg signed [39:0] w_im [0:31];
+    // diagonal rows, with all four columns.
     reg [31:0]  a_loaded, s_loaded;
     reg [31:0]  factor_ready;
     reg [31:0]  final_issued;
-    reg [127:0] update_issued;
-    reg [127:0] update_finished;
-    reg [31:0]  factor [0:31];
     reg [14:0]  scale [0:3];
     reg [5:0]   shift [0:3];
     reg [3:0]   scale_ready;
@@ -100,27 +95,30 @@ module jd_solver_chain (
     wire [31:0] loaded = a_loaded & s_loaded;
 
     // readiness
-    // update (r, j, j'): w[r][j] -= L[r][j'] conj(L[j][j']), for j' < j
-    reg [127:0] update_ready;
-    reg [31:0]  updates_done;
-    reg [31:0]  final_ready;
-    integer r, j, jp;
+    // update (r, j, j'): w[r][j] -= L[r][j'] conj(L[j][j']), for j' < j. The updates of an entry
+    // become ready in the order of j' and the issue takes the lowest j' first, so a count of those
+    // issued and of those finished stands for the set.
+    localparam [31:0] UPDATED = 32'hEEEE_E620;
+
+    wire [1:0]  issued_count [0:31];
+    wire [1:0]  finished_count [0:31];
+    reg  [31:0] update_ready;
+    reg  [31:0] updates_done;
+    reg  [31:0] final_ready;
+    integer r, j;
 
     always @(*) begin
-        update_ready = 128'd0;
+        update_ready = 32'd0;
         updates_done = 32'd0;
         final_ready  = 32'd0;
         for (r = 0; r < 8; r = r + 1)
             for (j = 0; j < 4; j = j + 1)
                 if (entry_valid(r[2:0], j[1:0], has_next)) begin
-                    updates_done[r*4+j] = 1'b1;
-                    for (jp = 0; jp < j; jp = jp + 1) begin
-                        update_ready[r*16+j*4+jp] = active && loaded[r*4+j] &&
-                                                    factor_ready[r*4+jp] && factor_ready[j*4+jp] &&
-                                                    !update_issued[r*16+j*4+jp];
-                        if (!update_finished[r*16+j*4+jp])
-                            updates_done[r*4+j] = 1'b0;
-                    end
+                    updates_done[r*4+j] = (finished_count[r*4+j] == j[1:0]);
+                    if (j != 0)
+                        update_ready[r*4+j] = active && loaded[r*4+j] && (issued_count[r*4+j] != j[1:0]) &&
+                                              factor_ready[{r[2:0], issued_count[r*4+j]}] &&
+                                              factor_ready[{1'b0, j[1:0], issued_count[r*4+j]}];
                     final_ready[r*4+j] = active && loaded[r*4+j] && !final_issued[r*4+j] &&
                                          ((r == j) || scale_ready[j]);
                 end
@@ -132,7 +130,7 @@ module jd_solver_chain (
     reg        pivot_go, scale_go, update_go;
     reg [4:0]  pivot_entry, scale_entry, update_entry;
     reg [1:0]  update_column;
-    integer    pr, pj, pp;
+    integer    pr, pj;
 
     always @(*) begin
         pivot_go      = 1'b0;
@@ -156,16 +154,17 @@ module jd_solver_chain (
                         scale_entry = {pr[2:0], pj[1:0]};
                     end
                 end
-                for (pp = 2; pp >= 0; pp = pp - 1)
-                    if (pp < pj && update_ready[pr*16+pj*4+pp]) begin
-                        update_go     = 1'b1;
-                        update_entry  = {pr[2:0], pj[1:0]};
-                        update_column = pp[1:0];
-                    end
+                if (update_ready[pr*4+pj]) begin
+                    update_go     = 1'b1;
+                    update_entry  = {pr[2:0], pj[1:0]};
+                    update_column = issued_count[pr*4+pj];
+                end
             end
     end
 
     // units
+    wire signed [39:0] pivot_value;
+    wire signed [39:0] scale_value_re, scale_value_im;
     reg  [1:0]        pivot_column;
     wire              pivot_done;
     wire [14:0]       pivot_scale;
@@ -176,7 +175,7 @@ module jd_solver_chain (
         .clk      (clk),
         .rst_n    (rst_n),
         .start    (pivot_go),
-        .pivot    (w_re[pivot_entry]),
+        .pivot    (pivot_value),
         .done     (pivot_done),
         .scale    (pivot_scale),
         .shift    (pivot_shift),
@@ -190,8 +189,8 @@ module jd_solver_chain (
 
     jd_solver_scale u_scale (
         .clk      (clk),
-        .value_re (w_re[scale_entry]),
-        .value_im (w_im[scale_entry]),
+        .value_re (scale_value_re),
+        .value_im (scale_value_im),
         .scale    (scale[scale_entry[1:0]]),
         .shift    (shift[scale_entry[1:0]]),
         .solution (1'b0),
@@ -234,8 +233,8 @@ module jd_solver_chain (
     reg [3:0]  fetch_index;
     reg [1:0]  fetch_flight;
     reg [2:0]  queue_count;
-    reg [63:0] queue_data [0:3];
-    reg [3:0]  queue_word [0:3];
+    reg [63:0] queue_data [0:2];
+    reg [3:0]  queue_word [0:2];
     reg [1:0]  queue_head, queue_tail;
     reg        queue_half;
     reg [3:0]  flight_word [0:1];
@@ -307,6 +306,9 @@ module jd_solver_chain (
     assign rot_urgent       = !head_info[0];
 
     wire queue_step = (queue_count != 3'd0) && (rot_gnt || head_slot[5]);
+
+    // at most two words wait or fly when one is asked for, so three places hold them all
+    assert property (@(posedge clk) disable iff (!rst_n) queue_count <= 3'd3);
 
     // writes
     // diagonal rows, pivots 0 and 1, next rows' first words, pivots 2 and 3, next rows' second words
@@ -424,8 +426,6 @@ module jd_solver_chain (
             s_loaded          <= 32'd0;
             factor_ready      <= 32'd0;
             final_issued      <= 32'd0;
-            update_issued     <= 128'd0;
-            update_finished   <= 128'd0;
             scale_ready       <= 4'd0;
             pivot_busy        <= 1'b0;
             pivot_column      <= 2'd0;
@@ -460,8 +460,6 @@ module jd_solver_chain (
                 s_loaded        <= 32'd0;
                 factor_ready    <= 32'd0;
                 final_issued    <= 32'd0;
-                update_issued   <= 128'd0;
-                update_finished <= 128'd0;
                 scale_ready     <= 4'd0;
                 fetch_index     <= 4'd0;
                 queue_count     <= 3'd0;
@@ -476,11 +474,11 @@ module jd_solver_chain (
             if (read_req && read_gnt)
                 fetch_index <= fetch_index + 4'd1;
             if (fetch_flight[1])
-                queue_tail <= queue_tail + 2'd1;
+                queue_tail <= (queue_tail == 2'd2) ? 2'd0 : queue_tail + 2'd1;
             if (queue_step) begin
                 queue_half <= !queue_half;
                 if (queue_half)
-                    queue_head <= queue_head + 2'd1;
+                    queue_head <= (queue_head == 2'd2) ? 2'd0 : queue_head + 2'd1;
             end
             if (!starting)
                 queue_count <= queue_count + {2'd0, fetch_flight[1]} - {2'd0, queue_step && queue_half};
@@ -493,8 +491,6 @@ module jd_solver_chain (
             end
             if (scale_go)
                 final_issued[scale_entry] <= 1'b1;
-            if (update_go)
-                update_issued[{update_entry, update_column}] <= 1'b1;
             scale_pipe_valid  <= {scale_pipe_valid[2:0], scale_go};
             update_pipe_valid <= {update_pipe_valid[1:0], update_go};
 
@@ -505,8 +501,6 @@ module jd_solver_chain (
             end
             if (scale_pipe_valid[3])
                 factor_ready[scale_pipe_entry[3]] <= 1'b1;
-            if (update_pipe_valid[2])
-                update_finished[update_pipe_op[2]] <= 1'b1;
 
             if (row_take)
                 for (j = 0; j < 4; j = j + 1)
@@ -539,46 +533,197 @@ module jd_solver_chain (
         end
     end
 
+    genvar u;
+    generate
+        for (u = 0; u < 32; u = u + 1) begin : update_count
+            if (UPDATED[u]) begin : kept
+                reg [1:0] issued, finished;
+
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        issued   <= 2'd0;
+                        finished <= 2'd0;
+                    end else if (!start && starting) begin
+                        issued   <= 2'd0;
+                        finished <= 2'd0;
+                    end else begin
+                        if (update_go && update_entry == u)
+                            issued <= issued + 2'd1;
+                        if (update_pipe_valid[2] && update_pipe_op[2][6:2] == u)
+                            finished <= finished + 2'd1;
+                    end
+                end
+
+                assign issued_count[u]   = issued;
+                assign finished_count[u] = finished;
+            end else begin : unused
+                assign issued_count[u]   = 2'd0;
+                assign finished_count[u] = 2'd0;
+            end
+        end
+    endgenerate
+
     always @(posedge clk) begin
         if (fetch_flight[1]) begin
             queue_data[queue_tail] <= fac_rdata[read_bank_d[1]*64 +: 64];
             queue_word[queue_tail] <= flight_word[1];
         end
-        if (scale_pipe_valid[3])
-            factor[scale_pipe_entry[3]] <= scale_result;
         if (pivot_done) begin
             scale[pivot_column] <= pivot_scale;
             shift[pivot_column] <= pivot_shift;
         end
     end
 
-    // w: 2^14 A from the rotator, partial sums from the lanes, updates from the factor
-    integer e;
-    always @(posedge clk) begin
-        for (e = 0; e < 32; e = e + 1) begin : w_update
-            reg signed [39:0] next_re, next_im;
-            next_re = w_re[e];
-            next_im = w_im[e];
-            if (starting) begin
-                next_re = 40'sd0;
-                next_im = 40'sd0;
-            end
-            if (rot_done && rot_done_tag == e[4:0]) begin
-                next_re = next_re + {{10{rot_result[15]}}, rot_result[15:0], 14'd0};
-                next_im = next_im + {{10{rot_result[31]}}, rot_result[31:16], 14'd0};
-            end
-            if (row_take && row_local == e[4:2]) begin
-                next_re = next_re - $signed(row_re[e[1:0]*40 +: 40]);
-                next_im = next_im - $signed(row_im[e[1:0]*40 +: 40]);
-            end
-            if (update_pipe_valid[2] && update_done_entry == e[4:0]) begin
-                next_re = next_re - {{7{update_re[32]}}, update_re};
-                next_im = next_im - {{7{update_im[32]}}, update_im};
-            end
-            w_re[e] <= next_re;
-            w_im[e] <= next_im;
+    // entry storage
+    // A diagonal entry keeps the real part of 2^14 A - partial sum - updates, and every source adds
+    // into it. An off-diagonal entry keeps A, later its factor, in one word and the partial sum plus
+    // updates in another, so that neither the rotator nor the lanes need to read it; the two are
+    // combined when the entry is scaled.
+    localparam [31:0] OFF_DIAGONAL = 32'hFFFF_7310;
+
+    wire signed [39:0] diagonal [0:3];
+    wire        [31:0] factor [0:31];
+    wire signed [39:0] sum_re [0:31];
+    wire signed [39:0] sum_im [0:31];
+    wire        [1:0]  carry [0:31];
+
+    function signed [39:0] rotated_part;
+        input [15:0] value;
+        begin
+            rotated_part = {{10{value[15]}}, value, 14'd0};
         end
-    end
+    endfunction
+
+    // rounding of (2^14 A - sum) by 14 borrows one when the low part of the sum exceeds 2^13
+    function round_borrow;
+        input [13:0] low;
+        begin
+            round_borrow = low[13] && (low[12:0] != 13'd0);
+        end
+    endfunction
+
+    // diagonal: rotation, row and update adders
+    wire [3:0]  diagonal_touched = {touched_bit(15), touched_bit(10), touched_bit(5), touched_bit(0)};
+    wire        rot_diagonal     = rot_done && (rot_done_tag[4:2] == {1'b0, rot_done_tag[1:0]});
+    wire [1:0]  rot_index        = rot_done_tag[1:0];
+    wire        row_diagonal     = row_take && !row_local[2];
+    wire [1:0]  row_index        = row_local[1:0];
+    wire        update_back      = update_pipe_valid[2];
+    wire        update_diagonal  = update_back && (update_done_entry[4:2] == {1'b0, update_done_entry[1:0]});
+    wire [1:0]  update_index     = update_done_entry[1:0];
+
+    function touched_bit;
+        input [4:0] entry;
+        begin
+            touched_bit = a_loaded[entry] || s_loaded[entry];
+        end
+    endfunction
+
+    wire signed [39:0] rot_diagonal_old = diagonal_touched[rot_index] ? diagonal[rot_index] : 40'sd0;
+    wire signed [39:0] rot_diagonal_new = rot_diagonal_old + rotated_part(rot_result[15:0]);
+    wire signed [39:0] row_diagonal_old = (rot_diagonal && rot_index == row_index) ? rot_diagonal_new :
+                                          diagonal_touched[row_index] ? diagonal[row_index] : 40'sd0;
+    wire signed [39:0] row_diagonal_new = row_diagonal_old - $signed(row_re[row_index*40 +: 40]);
+    wire signed [39:0] update_diagonal_new = diagonal[update_index] - {{7{update_re[32]}}, update_re};
+
+    assign pivot_value = diagonal[pivot_entry[1:0]];
+
+    // off-diagonal: one update adder
+    wire signed [39:0] update_sum_re = sum_re[update_done_entry] + {{7{update_re[32]}}, update_re};
+    wire signed [39:0] update_sum_im = sum_im[update_done_entry] + {{7{update_im[32]}}, update_im};
+
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : diagonal_entry
+            reg signed [39:0] value;
+
+            always @(posedge clk) begin
+                if (row_diagonal && row_index == g)
+                    value <= row_diagonal_new;
+                else if (rot_diagonal && rot_index == g)
+                    value <= rot_diagonal_new;
+                else if (update_diagonal && update_index == g)
+                    value <= update_diagonal_new;
+            end
+
+            assign diagonal[g] = value;
+        end
+
+        for (g = 0; g < 32; g = g + 1) begin : entry
+            localparam [4:0] INDEX = g;
+
+            if (OFF_DIAGONAL[g]) begin : kept
+                wire       row_hit    = row_take && row_local == INDEX[4:2];
+                wire       update_hit = update_back && update_done_entry == INDEX;
+                reg [31:0] value_factor;
+                reg [1:0]  value_carry;
+
+                always @(posedge clk) begin
+                    if (rot_done && rot_done_tag == INDEX)
+                        value_factor <= rot_result;
+                    else if (scale_pipe_valid[3] && scale_pipe_entry[3] == INDEX)
+                        value_factor <= scale_result;
+                    if (row_hit)
+                        value_carry <= {round_borrow(row_im[(g % 4)*40 +: 14]),
+                                        round_borrow(row_re[(g % 4)*40 +: 14])};
+                    else if (update_hit)
+                        value_carry <= {round_borrow(update_sum_im[13:0]), round_borrow(update_sum_re[13:0])};
+                end
+
+                assign factor[g] = value_factor;
+                assign carry[g]  = value_carry;
+
+                // an entry without updates needs only the part above the rounding
+                if (UPDATED[g]) begin : full
+                    reg signed [39:0] value_re, value_im;
+
+                    always @(posedge clk) begin
+                        if (row_hit) begin
+                            value_re <= row_re[(g % 4)*40 +: 40];
+                            value_im <= row_im[(g % 4)*40 +: 40];
+                        end else if (update_hit) begin
+                            value_re <= update_sum_re;
+                            value_im <= update_sum_im;
+                        end
+                    end
+
+                    assign sum_re[g] = value_re;
+                    assign sum_im[g] = value_im;
+                end else begin : high
+                    reg [25:0] value_re, value_im;
+
+                    always @(posedge clk) begin
+                        if (row_hit) begin
+                            value_re <= row_re[(g % 4)*40 + 14 +: 26];
+                            value_im <= row_im[(g % 4)*40 + 14 +: 26];
+                        end
+                    end
+
+                    assign sum_re[g] = {value_re, 14'd0};
+                    assign sum_im[g] = {value_im, 14'd0};
+                end
+            end else begin : unused
+                assign factor[g] = 32'd0;
+                assign carry[g]  = 2'd0;
+                assign sum_re[g] = 40'sd0;
+                assign sum_im[g] = 40'sd0;
+            end
+        end
+    endgenerate
+
+    // scale input: rnd(2^14 A - sum, 14) = A - sum / 2^14 - borrow, in 26 bits as the full width
+    // would give, and handed on as a multiple of 2^14 so that the scaler's own rounding keeps it
+    wire [31:0] scale_a      = factor[scale_entry];
+    wire [25:0] scale_round_re = {{10{scale_a[15]}}, scale_a[15:0]} - sum_re[scale_entry][39:14] -
+                                 {25'd0, carry[scale_entry][0]};
+    wire [25:0] scale_round_im = {{10{scale_a[31]}}, scale_a[31:16]} - sum_im[scale_entry][39:14] -
+                                 {25'd0, carry[scale_entry][1]};
+    assign scale_value_re = {scale_round_re, 14'd0};
+    assign scale_value_im = {scale_round_im, 14'd0};
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     update_back |-> !(rot_done && rot_done_tag == update_done_entry) &&
+                                     !(row_take && row_local == update_done_entry[4:2]));
 
     // constants out: L10 L20 L30 L21 L31 L32 and the pivots, kept until the group two later
     always @(posedge clk) begin
