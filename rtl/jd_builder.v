@@ -1,6 +1,7 @@
 module jd_builder (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         build_start,
     input  wire         build_half,
     input  wire [1:0]   build_sub,
@@ -155,16 +156,31 @@ module jd_builder (
     end
 
     // read queue: both antennas' words, with the positions each read delivers
-    reg [127:0] q_data [0:1];
-    reg [1:0]   q_low, q_high;
-    reg         q_rd, q_wr;
-    reg         q_low_taken;
-    wire        pop;
+    wire [127:0] q_data [0:1];
+    reg  [1:0]   q_low, q_high;
+    reg          q_rd, q_wr;
+    reg          q_low_taken;
+    wire         pop;
 
-    always @(posedge clk) begin
-        if (r2_valid)
-            q_data[q_wr] <= {smp_rdata[64*r2_bank_b +: 64], smp_rdata[64*r2_bank_a +: 64]};
-    end
+    genvar qe;
+    generate
+        for (qe = 0; qe < 2; qe = qe + 1) begin : g_queue
+            wire        queue_clk;
+            reg [127:0] value;
+
+            jd_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (r2_valid && (q_wr == qe)),
+                .scan_en   (scan_en),
+                .gated_clk (queue_clk)
+            );
+
+            always @(posedge queue_clk)
+                value <= {smp_rdata[64*r2_bank_b +: 64], smp_rdata[64*r2_bank_a +: 64]};
+
+            assign q_data[qe] = value;
+        end
+    endgenerate
 
     wire [127:0] q_head      = q_data[q_rd];
     wire         q_head_low  = q_low[q_rd] && !q_low_taken;
@@ -236,6 +252,24 @@ module jd_builder (
     // the lines are empty again after the last tap of each code
     reg [511:0] line_a, line_b;
     wire [63:0] tap_now = c_needs ? q_tap : 64'd0;
+    wire        line_clk;
+
+    jd_clock_gate u_line_gate (
+        .clk       (clk),
+        .enable    (c_step && !build_start),
+        .scan_en   (scan_en),
+        .gated_clk (line_clk)
+    );
+
+    always @(posedge line_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_a <= 512'd0;
+            line_b <= 512'd0;
+        end else begin
+            line_a <= {line_a[479:0], tap_now[31:0]};
+            line_b <= {line_b[479:0], tap_now[63:32]};
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -243,16 +277,12 @@ module jd_builder (
             c_pair <= 2'd0;
             c_code <= 5'd0;
             c_tap  <= 5'd0;
-            line_a <= 512'd0;
-            line_b <= 512'd0;
         end else if (build_start) begin
             c_run  <= (first_code != 5'd16);
             c_pair <= 2'd0;
             c_code <= first_code;
             c_tap  <= 5'd0;
         end else if (c_step) begin
-            line_a <= {line_a[479:0], tap_now[31:0]};
-            line_b <= {line_b[479:0], tap_now[63:32]};
             c_tap  <= c_tap + 5'd1;
             if (c_tap == c_last) begin
                 c_tap <= 5'd0;

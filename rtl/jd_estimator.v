@@ -1,6 +1,7 @@
 module jd_estimator (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         est_start,
     output reg          est_done,
     input  wire [127:0] cfg_midamble,
@@ -697,10 +698,20 @@ module jd_estimator (
         e2_win   <= e1_win;
         e1_tap   <= c_ev_tap;
         e2_tap   <= e1_tap;
-        if (rd2_stream) begin
-            row     <= slots;
-            row_map <= rd2_map;
-        end
+    end
+
+    wire row_clk;
+
+    jd_clock_gate u_row_gate (
+        .clk       (clk),
+        .enable    (rd2_stream),
+        .scan_en   (scan_en),
+        .gated_clk (row_clk)
+    );
+
+    always @(posedge row_clk) begin
+        row     <= slots;
+        row_map <= rd2_map;
     end
 
     // funnel stage: the row register holds the block's row from here on
@@ -1087,12 +1098,18 @@ module jd_estimator (
 
     reg [255:0] bias;
     reg [7:0]   bias_slots;
+    wire        bias_clk;
 
-    always @(posedge clk) begin
-        if (rd2_bias) begin
-            bias       <= slots;
-            bias_slots <= rd2_map;
-        end
+    jd_clock_gate u_bias_gate (
+        .clk       (clk),
+        .enable    (rd2_bias),
+        .scan_en   (scan_en),
+        .gated_clk (bias_clk)
+    );
+
+    always @(posedge bias_clk) begin
+        bias       <= slots;
+        bias_slots <= rd2_map;
     end
 
     // lane reads start at tau = 1: one lane a cycle, or for the special passes every other
@@ -1456,12 +1473,19 @@ module jd_estimator (
     wire q_value = o2_valid && (o2_kind == EV_Q || o2_kind == EV_QHI);
     wire q_pop   = q_value && o2_half;
 
-    always @(posedge clk) begin
-        if (q_value) begin
-            q0_fifo[0] <= {o2_im, o2_re};
-            for (qf = 1; qf < 16; qf = qf + 1)
-                q0_fifo[qf] <= q0_fifo[qf - 1];
-        end
+    wire q_clk;
+
+    jd_clock_gate u_q_gate (
+        .clk       (clk),
+        .enable    (q_value),
+        .scan_en   (scan_en),
+        .gated_clk (q_clk)
+    );
+
+    always @(posedge q_clk) begin
+        q0_fifo[0] <= {o2_im, o2_re};
+        for (qf = 1; qf < 16; qf = qf + 1)
+            q0_fifo[qf] <= q0_fifo[qf - 1];
     end
 
     // conj(q0) negates Q with saturation, so a Q of -32768 counts as -32767; the power
@@ -1551,12 +1575,19 @@ module jd_estimator (
 
     // the power values of a pass arrive in lane order, so the sums rotate through the
     // register and the current lane's sum is always at the front
-    always @(posedge clk) begin
-        if (p2_valid && p2_power) begin
-            for (pr = 0; pr < 15; pr = pr + 1)
-                power[pr] <= power[pr + 1];
-            power[15] <= ((p2_ant == 3'd0) ? 35'd0 : power[0]) + p2_re[34:0];
-        end
+    wire power_clk;
+
+    jd_clock_gate u_power_gate (
+        .clk       (clk),
+        .enable    (p2_valid && p2_power),
+        .scan_en   (scan_en),
+        .gated_clk (power_clk)
+    );
+
+    always @(posedge power_clk) begin
+        for (pr = 0; pr < 15; pr = pr + 1)
+            power[pr] <= power[pr + 1];
+        power[15] <= ((p2_ant == 3'd0) ? 35'd0 : power[0]) + p2_re[34:0];
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -1574,8 +1605,8 @@ module jd_estimator (
 
     // four window sums in flight, by window mod 4; a window goes to the CORDIC once the
     // group holding its last position has been summed over all antennas
-    reg signed [39:0] z_re [0:3];
-    reg signed [39:0] z_im [0:3];
+    wire signed [39:0] z_re [0:3];
+    wire signed [39:0] z_im [0:3];
     reg [4:0]         emit_win;
     reg [7:0]         emit_end;
     reg [7:0]         done_pos;
@@ -1584,36 +1615,23 @@ module jd_estimator (
     wire              cordic_busy;
     wire              cordic_done;
     wire [15:0]       cordic_theta;
-    integer           zs;
 
     wire emit_ready = (emit_win < windows) && (emit_end <= done_pos) && !cordic_busy && !cordic_start;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (zs = 0; zs < 4; zs = zs + 1) begin
-                z_re[zs] <= 40'd0;
-                z_im[zs] <= 40'd0;
-            end
             emit_win     <= 5'd0;
             emit_end     <= 8'd0;
             done_pos     <= 8'd0;
             cordic_start <= 1'b0;
             cordic_win   <= 5'd0;
         end else if (est_start) begin
-            for (zs = 0; zs < 4; zs = zs + 1) begin
-                z_re[zs] <= 40'd0;
-                z_im[zs] <= 40'd0;
-            end
             emit_win     <= 5'd0;
             emit_end     <= {3'd0, taps};
             done_pos     <= 8'd0;
             cordic_start <= 1'b0;
         end else begin
             cordic_start <= 1'b0;
-            if (p2_valid && !p2_power) begin
-                z_re[p2_win[1:0]] <= z_re[p2_win[1:0]] + p2_re;
-                z_im[p2_win[1:0]] <= z_im[p2_win[1:0]] + p2_im;
-            end
             if (p2_end)
                 done_pos <= done_pos + 8'd16;
             if (emit_ready) begin
@@ -1622,12 +1640,42 @@ module jd_estimator (
                 emit_win     <= emit_win + 5'd1;
                 emit_end     <= emit_end + {3'd0, taps};
             end
-            if (cordic_start) begin
-                z_re[cordic_win[1:0]] <= 40'd0;
-                z_im[cordic_win[1:0]] <= 40'd0;
-            end
         end
     end
+
+    // window sums; a sum handed to the CORDIC starts again from zero
+    genvar zw;
+    generate
+        for (zw = 0; zw < 4; zw = zw + 1) begin : g_window_sum
+            wire              add_hit   = p2_valid && !p2_power && (p2_win[1:0] == zw);
+            wire              clear_hit = est_start || (cordic_start && (cordic_win[1:0] == zw));
+            wire              sum_clk;
+            reg signed [39:0] sum_re, sum_im;
+
+            jd_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (add_hit || clear_hit),
+                .scan_en   (scan_en),
+                .gated_clk (sum_clk)
+            );
+
+            always @(posedge sum_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    sum_re <= 40'd0;
+                    sum_im <= 40'd0;
+                end else if (clear_hit) begin
+                    sum_re <= 40'd0;
+                    sum_im <= 40'd0;
+                end else begin
+                    sum_re <= sum_re + p2_re;
+                    sum_im <= sum_im + p2_im;
+                end
+            end
+
+            assign z_re[zw] = sum_re;
+            assign z_im[zw] = sum_im;
+        end
+    endgenerate
 
     jd_cordic_vector u_cordic (
         .clk    (clk),

@@ -1,6 +1,7 @@
 module jd_lane (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        in_valid,
     input  wire        in_first,
@@ -94,10 +95,20 @@ module jd_lane (
     always @(posedge clk) begin
         acc_re <= next_re;
         acc_im <= next_im;
-        if (dump_pipe[3]) begin
-            drain_re <= next_re;
-            drain_im <= next_im;
-        end
+    end
+
+    wire drain_clk;
+
+    jd_clock_gate u_drain_gate (
+        .clk       (clk),
+        .enable    (dump_pipe[3]),
+        .scan_en   (scan_en),
+        .gated_clk (drain_clk)
+    );
+
+    always @(posedge drain_clk) begin
+        drain_re <= next_re;
+        drain_im <= next_im;
     end
 
 endmodule

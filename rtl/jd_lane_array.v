@@ -4,6 +4,7 @@ module jd_lane_array #(
 ) (
     input  wire                       clk,
     input  wire                       rst_n,
+    input  wire                       scan_en,
 
     input  wire                       in_valid,
     input  wire                       in_first,
@@ -28,6 +29,7 @@ module jd_lane_array #(
                 jd_lane u_lane (
                     .clk            (clk),
                     .rst_n          (rst_n),
+                    .scan_en        (scan_en),
                     .in_valid       (in_valid),
                     .in_first       (in_first),
                     .in_last        (in_last),

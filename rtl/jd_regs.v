@@ -3,6 +3,7 @@ module jd_regs #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire         reg_access,
     input  wire         reg_write,
@@ -97,18 +98,17 @@ module jd_regs #(
         for (c = 0; c < 3; c = c + 1) begin : g_carrier
             wire write_here = shadow_write && (addr_carrier == c);
 
-            reg [127:0] midamble;
-            reg [4:0]   windows;
-            reg [15:0]  scramble;
-            reg [4:0]   mf_shift;
-            reg [4:0]   gram_shift;
-            reg [3:0]   out_shift;
-            reg [3:0]   sol_shift;
+            wire [127:0] midamble;
+            reg  [4:0]   windows;
+            reg  [15:0]  scramble;
+            reg  [4:0]   mf_shift;
+            reg  [4:0]   gram_shift;
+            reg  [3:0]   out_shift;
+            reg  [3:0]   sol_shift;
             wire [143:0] code_map;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    midamble   <= 128'd0;
                     windows    <= 5'd16;
                     scramble   <= 16'd0;
                     mf_shift   <= 5'd0;
@@ -117,10 +117,6 @@ module jd_regs #(
                     sol_shift  <= 4'd0;
                 end else if (write_here) begin
                     case (addr_word)
-                        4'd0: midamble[31:0]   <= reg_wdata;
-                        4'd1: midamble[63:32]  <= reg_wdata;
-                        4'd2: midamble[95:64]  <= reg_wdata;
-                        4'd3: midamble[127:96] <= reg_wdata;
                         W_SLOT_CONFIG: begin
                             windows  <= reg_wdata[4:0];
                             scramble <= reg_wdata[31:16];
@@ -134,6 +130,28 @@ module jd_regs #(
                         default: ;
                     endcase
                 end
+            end
+
+            // midamble words
+            for (k = 0; k < 4; k = k + 1) begin : g_midamble_word
+                wire       word_clk;
+                reg [31:0] word;
+
+                jd_clock_gate u_gate (
+                    .clk       (clk),
+                    .enable    (write_here && addr_word == k),
+                    .scan_en   (scan_en),
+                    .gated_clk (word_clk)
+                );
+
+                always @(posedge word_clk or negedge rst_n) begin
+                    if (!rst_n)
+                        word <= 32'd0;
+                    else
+                        word <= reg_wdata;
+                end
+
+                assign midamble[32*k +: 32] = word;
             end
 
             // code 2k in the low nine bits of a pair, code 2k + 1 in the high nine
@@ -161,14 +179,21 @@ module jd_regs #(
             assign shadow_sol_shift[4*c +: 4]    = sol_shift;
             assign shadow_code_map[144*c +: 144] = code_map;
 
+            wire        active_clk;
             reg [310:0] active;
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
+            jd_clock_gate u_active_gate (
+                .clk       (clk),
+                .enable    (take[c]),
+                .scan_en   (scan_en),
+                .gated_clk (active_clk)
+            );
+
+            always @(posedge active_clk or negedge rst_n) begin
+                if (!rst_n)
                     active <= {4'd0, 144'd0, 4'd0, 5'd0, 5'd0, 16'd0, 5'd16, 128'd0};
-                end else if (take[c]) begin
+                else
                     active <= {sol_shift, code_map, out_shift, gram_shift, mf_shift, scramble, windows, midamble};
-                end
             end
 
             assign active_midamble[128*c +: 128] = active[127:0];

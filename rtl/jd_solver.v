@@ -173,6 +173,7 @@ module jd_solver #(
     jd_lane_array #(.ROWS(ROWS), .COLUMNS(4)) u_lanes (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .in_valid       (lane_valid),
         .in_first       (lane_first),
         .in_last        (lane_last),
@@ -269,6 +270,7 @@ module jd_solver #(
     jd_solver_chol #(.ROWS(ROWS)) u_chol (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .start            (start_chol),
         .half             (half),
         .sub              (sub),
@@ -331,6 +333,7 @@ module jd_solver #(
     jd_solver_back #(.TERMS(TERMS)) u_back (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .start         (start_back),
         .blocks        (blocks),
         .slot          (sub[0]),
@@ -460,6 +463,6 @@ module jd_solver #(
     end
 
     // the configuration's window count, taps and active codes are implied by the responses
-    wire unused = scan_en ^ (^cfg_windows) ^ (^cfg_taps);
+    wire unused = (^cfg_windows) ^ (^cfg_taps);
 
 endmodule

@@ -3,6 +3,7 @@ module jd_solver_back #(
 ) (
     input  wire                clk,
     input  wire                rst_n,
+    input  wire                scan_en,
 
     input  wire                start,
     input  wire [3:0]          blocks,
@@ -45,13 +46,14 @@ module jd_solver_back #(
     reg        slot_r;
 
     // d values: rows known_row and above are known
-    reg [31:0] d_window [0:31];
-    reg [7:0]  known_row;
+    wire [31:0] d_window [0:31];
+    reg  [7:0]  known_row;
 
     function term_known;
         input [6:0] term;
+        input [7:0] known;
         begin
-            term_known = ({1'b0, term} >= known_row);
+            term_known = ({1'b0, term} >= known);
         end
     endfunction
 
@@ -93,7 +95,7 @@ module jd_solver_back #(
 
     // a row starts only with room for its partial sum, which the post path frees
     wire row_room   = (partial_count != 2'd3);
-    wire chunk_go   = run_active && has_terms && row_room && term_known(chunk_floor);
+    wire chunk_go   = run_active && has_terms && row_room && term_known(chunk_floor, known_row);
     wire empty_row  = run_active && !has_terms && row_room;
 
     reg [3:0] chunk_banks;
@@ -270,32 +272,60 @@ module jd_solver_back #(
     end
 
     // extras of two rows in run order
-    reg [31:0] row_next [0:1];
-    reg [20:0] row_pivot [0:1];
-    reg [31:0] row_z [0:1];
-    reg [1:0]  row_ready;
+    wire [31:0] row_next [0:1];
+    wire [20:0] row_pivot [0:1];
+    wire [31:0] row_z [0:1];
+    reg  [1:0]  row_ready;
 
     wire [63:0] next_word  = fac_rdata[next_bank_d[1]*64 +: 64];
     wire [63:0] pivot_word = fac_rdata[pivot_bank_d[1]*64 +: 64];
     wire [31:0] pivot_half = extra_half_d[1] ? pivot_word[63:32] : pivot_word[31:0];
+    wire [31:0] next_half  = extra_half_d[1] ? next_word[63:32] : next_word[31:0];
 
     // the last row has no L[r + 1][r]: its slot starts at zero
-    always @(posedge clk) begin
-        if (start)
-            row_next[0] <= 32'd0;
-        if (next_arrive[1])
-            row_next[extra_fill_d[1]] <= extra_half_d[1] ? next_word[63:32] : next_word[31:0];
-        if (pivot_arrive[1]) begin
-            row_pivot[extra_fill_d[1]] <= {pivot_half[21:16], pivot_half[14:0]};
-            row_z[extra_fill_d[1]]     <= z_rdata;
+    genvar e;
+    generate
+        for (e = 0; e < 2; e = e + 1) begin : g_extra
+            wire        next_hit  = next_arrive[1] && (extra_fill_d[1] == e);
+            wire        pivot_hit = pivot_arrive[1] && (extra_fill_d[1] == e);
+            wire        next_clk, pivot_clk;
+            reg  [31:0] next_value;
+            reg  [20:0] pivot_value;
+            reg  [31:0] z_value;
+
+            jd_clock_gate u_next_gate (
+                .clk       (clk),
+                .enable    (next_hit || (e == 0 && start)),
+                .scan_en   (scan_en),
+                .gated_clk (next_clk)
+            );
+
+            jd_clock_gate u_pivot_gate (
+                .clk       (clk),
+                .enable    (pivot_hit),
+                .scan_en   (scan_en),
+                .gated_clk (pivot_clk)
+            );
+
+            always @(posedge next_clk)
+                next_value <= next_hit ? next_half : 32'd0;
+
+            always @(posedge pivot_clk) begin
+                pivot_value <= {pivot_half[21:16], pivot_half[14:0]};
+                z_value     <= z_rdata;
+            end
+
+            assign row_next[e]  = next_value;
+            assign row_pivot[e] = pivot_value;
+            assign row_z[e]     = z_value;
         end
-    end
+    endgenerate
 
     // partial sums of three rows in run order, zero for rows without lane terms
-    reg signed [39:0] partial_re [0:2];
-    reg signed [39:0] partial_im [0:2];
-    reg [2:0]         partial_ready;
-    reg [1:0]         partial_fill;
+    wire signed [39:0] partial_re [0:2];
+    wire signed [39:0] partial_im [0:2];
+    reg  [2:0]         partial_ready;
+    reg  [1:0]         partial_fill;
 
     reg signed [39:0] lane_sum_re, lane_sum_im;
     always @(*) begin
@@ -378,7 +408,7 @@ module jd_solver_back #(
 
     wire post_go   = post_active && (post_stage == 4'd0 || (post_end && post_row != 7'd0)) &&
                      partial_ready[start_take] && row_ready[start_extra] &&
-                     (post_end || !post_has_last || term_known(post_row + 7'd1)) &&
+                     (post_end || !post_has_last || term_known(post_row + 7'd1, known_row)) &&
                      (write_count == 2'd0 || (write_count == 2'd1 && !post_end));
 
     // control
@@ -511,29 +541,105 @@ module jd_solver_back #(
         end
     end
 
-    always @(posedge clk) begin
-        if (drain_valid) begin
-            partial_re[partial_fill] <= lane_sum_re;
-            partial_im[partial_fill] <= lane_sum_im;
+    // partial sums
+    genvar p;
+    generate
+        for (p = 0; p < 3; p = p + 1) begin : g_partial
+            wire              partial_clk;
+            reg signed [39:0] value_re, value_im;
+
+            jd_clock_gate u_gate (
+                .clk       (clk),
+                .enable    ((drain_valid || empty_row) && (partial_fill == p)),
+                .scan_en   (scan_en),
+                .gated_clk (partial_clk)
+            );
+
+            always @(posedge partial_clk) begin
+                value_re <= empty_row ? 40'sd0 : lane_sum_re;
+                value_im <= empty_row ? 40'sd0 : lane_sum_im;
+            end
+
+            assign partial_re[p] = value_re;
+            assign partial_im[p] = value_im;
         end
-        if (empty_row) begin
-            partial_re[partial_fill] <= 40'sd0;
-            partial_im[partial_fill] <= 40'sd0;
+    endgenerate
+
+    // post path registers
+    wire zp_clk, acc_re_clk, acc_im_clk;
+
+    jd_clock_gate u_zp_gate (
+        .clk       (clk),
+        .enable    (second || third),
+        .scan_en   (scan_en),
+        .gated_clk (zp_clk)
+    );
+
+    jd_clock_gate u_acc_re_gate (
+        .clk       (clk),
+        .enable    (third),
+        .scan_en   (scan_en),
+        .gated_clk (acc_re_clk)
+    );
+
+    jd_clock_gate u_acc_im_gate (
+        .clk       (clk),
+        .enable    (fourth),
+        .scan_en   (scan_en),
+        .gated_clk (acc_im_clk)
+    );
+
+    always @(posedge zp_clk)
+        zp <= z_scaled - (third ? partial_im[take] : partial_re[take]);
+
+    always @(posedge acc_re_clk)
+        acc_re <= acc_value;
+
+    always @(posedge acc_im_clk)
+        acc_im <= acc_value;
+
+    // newest d values
+    wire last_clk, older_clk;
+
+    jd_clock_gate u_last_gate (
+        .clk       (clk),
+        .enable    (start || post_end),
+        .scan_en   (scan_en),
+        .gated_clk (last_clk)
+    );
+
+    jd_clock_gate u_older_gate (
+        .clk       (clk),
+        .enable    (post_end),
+        .scan_en   (scan_en),
+        .gated_clk (older_clk)
+    );
+
+    always @(posedge last_clk)
+        d_last <= post_end ? d_value : 32'd0;
+
+    always @(posedge older_clk)
+        d_older <= d_last;
+
+    // d window, one gate a row
+    genvar w;
+    generate
+        for (w = 0; w < 32; w = w + 1) begin : g_window
+            wire       window_clk;
+            reg [31:0] value;
+
+            jd_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (post_end && (post_row[4:0] == w)),
+                .scan_en   (scan_en),
+                .gated_clk (window_clk)
+            );
+
+            always @(posedge window_clk)
+                value <= d_value;
+
+            assign d_window[w] = value;
         end
-        if (start) begin
-            d_last <= 32'd0;
-        end
-        if (second || third)
-            zp <= z_scaled - (third ? partial_im[take] : partial_re[take]);
-        if (third)
-            acc_re <= acc_value;
-        if (fourth)
-            acc_im <= acc_value;
-        if (post_end) begin
-            d_window[post_row[4:0]] <= d_value;
-            d_last                  <= d_value;
-            d_older                 <= d_last;
-        end
-    end
+    endgenerate
 
 endmodule

@@ -1,6 +1,7 @@
 module jd_solver_chain (
     input  wire                clk,
     input  wire                rst_n,
+    input  wire                scan_en,
 
     input  wire                start,
     input  wire [5:0]          groups,
@@ -50,9 +51,9 @@ module jd_solver_chain (
     output wire [5:0]          publish_group,
     output reg  [1:0]          set_valid,
     output reg  [11:0]         set_group,
-    output reg  [383:0]        set_factor,
-    output reg  [119:0]        set_scale,
-    output reg  [47:0]         set_shift,
+    output wire [383:0]        set_factor,
+    output wire [119:0]        set_scale,
+    output wire [47:0]         set_shift,
 
     // rows written: the group's eight rows, the last four in the next block at a block's end
     output reg                 done_group,
@@ -68,8 +69,8 @@ module jd_solver_chain (
     reg [31:0]  a_loaded, s_loaded;
     reg [31:0]  factor_ready;
     reg [31:0]  final_issued;
-    reg [14:0]  scale [0:3];
-    reg [5:0]   shift [0:3];
+    wire [14:0] scale [0:3];
+    wire [5:0]  shift [0:3];
     reg [3:0]   scale_ready;
 
     reg        active;
@@ -233,8 +234,8 @@ module jd_solver_chain (
     reg [3:0]  fetch_index;
     reg [1:0]  fetch_flight;
     reg [2:0]  queue_count;
-    reg [63:0] queue_data [0:2];
-    reg [3:0]  queue_word [0:2];
+    wire [63:0] queue_data [0:2];
+    wire [3:0]  queue_word [0:2];
     reg [1:0]  queue_head, queue_tail;
     reg        queue_half;
     reg [3:0]  flight_word [0:1];
@@ -563,16 +564,51 @@ module jd_solver_chain (
         end
     endgenerate
 
-    always @(posedge clk) begin
-        if (fetch_flight[1]) begin
-            queue_data[queue_tail] <= fac_rdata[read_bank_d[1]*64 +: 64];
-            queue_word[queue_tail] <= flight_word[1];
+    // queue places and pivot results
+    genvar q;
+    generate
+        for (q = 0; q < 3; q = q + 1) begin : g_queue
+            wire       queue_clk;
+            reg [63:0] data;
+            reg [3:0]  word;
+
+            jd_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (fetch_flight[1] && (queue_tail == q)),
+                .scan_en   (scan_en),
+                .gated_clk (queue_clk)
+            );
+
+            always @(posedge queue_clk) begin
+                data <= fac_rdata[read_bank_d[1]*64 +: 64];
+                word <= flight_word[1];
+            end
+
+            assign queue_data[q] = data;
+            assign queue_word[q] = word;
         end
-        if (pivot_done) begin
-            scale[pivot_column] <= pivot_scale;
-            shift[pivot_column] <= pivot_shift;
+
+        for (q = 0; q < 4; q = q + 1) begin : g_pivot
+            wire       pivot_clk;
+            reg [14:0] scale_value;
+            reg [5:0]  shift_value;
+
+            jd_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (pivot_done && (pivot_column == q)),
+                .scan_en   (scan_en),
+                .gated_clk (pivot_clk)
+            );
+
+            always @(posedge pivot_clk) begin
+                scale_value <= pivot_scale;
+                shift_value <= pivot_shift;
+            end
+
+            assign scale[q] = scale_value;
+            assign shift[q] = shift_value;
         end
-    end
+    endgenerate
 
     // entry storage
     // A diagonal entry keeps the real part of 2^14 A - partial sum - updates, and every source adds
@@ -603,7 +639,8 @@ module jd_solver_chain (
     endfunction
 
     // diagonal: rotation, row and update adders
-    wire [3:0]  diagonal_touched = {touched_bit(15), touched_bit(10), touched_bit(5), touched_bit(0)};
+    wire [31:0] touched          = a_loaded | s_loaded;
+    wire [3:0]  diagonal_touched = {touched[15], touched[10], touched[5], touched[0]};
     wire        rot_diagonal     = rot_done && (rot_done_tag[4:2] == {1'b0, rot_done_tag[1:0]});
     wire [1:0]  rot_index        = rot_done_tag[1:0];
     wire        row_diagonal     = row_take && !row_local[2];
@@ -611,13 +648,6 @@ module jd_solver_chain (
     wire        update_back      = update_pipe_valid[2];
     wire        update_diagonal  = update_back && (update_done_entry[4:2] == {1'b0, update_done_entry[1:0]});
     wire [1:0]  update_index     = update_done_entry[1:0];
-
-    function touched_bit;
-        input [4:0] entry;
-        begin
-            touched_bit = a_loaded[entry] || s_loaded[entry];
-        end
-    endfunction
 
     wire signed [39:0] rot_diagonal_old = diagonal_touched[rot_index] ? diagonal[rot_index] : 40'sd0;
     wire signed [39:0] rot_diagonal_new = rot_diagonal_old + rotated_part(rot_result[15:0]);
@@ -635,14 +665,24 @@ module jd_solver_chain (
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : diagonal_entry
+            wire              row_hit = row_diagonal && row_index == g;
+            wire              rot_hit = rot_diagonal && rot_index == g;
+            wire              diagonal_clk;
             reg signed [39:0] value;
 
-            always @(posedge clk) begin
-                if (row_diagonal && row_index == g)
+            jd_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (row_hit || rot_hit || (update_diagonal && update_index == g)),
+                .scan_en   (scan_en),
+                .gated_clk (diagonal_clk)
+            );
+
+            always @(posedge diagonal_clk) begin
+                if (row_hit)
                     value <= row_diagonal_new;
-                else if (rot_diagonal && rot_index == g)
+                else if (rot_hit)
                     value <= rot_diagonal_new;
-                else if (update_diagonal && update_index == g)
+                else
                     value <= update_diagonal_new;
             end
 
@@ -655,52 +695,79 @@ module jd_solver_chain (
             if (OFF_DIAGONAL[g]) begin : kept
                 wire       row_hit    = row_take && row_local == INDEX[4:2];
                 wire       update_hit = update_back && update_done_entry == INDEX;
+                wire       rot_hit    = rot_done && rot_done_tag == INDEX;
+                wire       factor_clk;
                 reg [31:0] value_factor;
-                reg [1:0]  value_carry;
 
-                always @(posedge clk) begin
-                    if (rot_done && rot_done_tag == INDEX)
-                        value_factor <= rot_result;
-                    else if (scale_pipe_valid[3] && scale_pipe_entry[3] == INDEX)
-                        value_factor <= scale_result;
-                    if (row_hit)
-                        value_carry <= {round_borrow(row_im[(g % 4)*40 +: 14]),
-                                        round_borrow(row_re[(g % 4)*40 +: 14])};
-                    else if (update_hit)
-                        value_carry <= {round_borrow(update_sum_im[13:0]), round_borrow(update_sum_re[13:0])};
-                end
+                jd_clock_gate u_factor_gate (
+                    .clk       (clk),
+                    .enable    (rot_hit || (scale_pipe_valid[3] && scale_pipe_entry[3] == INDEX)),
+                    .scan_en   (scan_en),
+                    .gated_clk (factor_clk)
+                );
+
+                always @(posedge factor_clk)
+                    value_factor <= rot_hit ? rot_result : scale_result;
 
                 assign factor[g] = value_factor;
-                assign carry[g]  = value_carry;
 
                 // an entry without updates needs only the part above the rounding
                 if (UPDATED[g]) begin : full
+                    wire              sum_clk;
                     reg signed [39:0] value_re, value_im;
+                    reg [1:0]         value_carry;
 
-                    always @(posedge clk) begin
+                    jd_clock_gate u_sum_gate (
+                        .clk       (clk),
+                        .enable    (row_hit || update_hit),
+                        .scan_en   (scan_en),
+                        .gated_clk (sum_clk)
+                    );
+
+                    always @(posedge sum_clk) begin
                         if (row_hit) begin
-                            value_re <= row_re[(g % 4)*40 +: 40];
-                            value_im <= row_im[(g % 4)*40 +: 40];
-                        end else if (update_hit) begin
-                            value_re <= update_sum_re;
-                            value_im <= update_sum_im;
+                            value_re    <= row_re[(g % 4)*40 +: 40];
+                            value_im    <= row_im[(g % 4)*40 +: 40];
+                            value_carry <= {round_borrow(row_im[(g % 4)*40 +: 14]),
+                                            round_borrow(row_re[(g % 4)*40 +: 14])};
+                        end else begin
+                            value_re    <= update_sum_re;
+                            value_im    <= update_sum_im;
+                            value_carry <= {round_borrow(update_sum_im[13:0]), round_borrow(update_sum_re[13:0])};
                         end
                     end
 
                     assign sum_re[g] = value_re;
                     assign sum_im[g] = value_im;
+                    assign carry[g]  = value_carry;
                 end else begin : high
+                    wire       sum_clk;
                     reg [25:0] value_re, value_im;
+                    reg [1:0]  value_carry;
+
+                    jd_clock_gate u_sum_gate (
+                        .clk       (clk),
+                        .enable    (row_hit),
+                        .scan_en   (scan_en),
+                        .gated_clk (sum_clk)
+                    );
+
+                    always @(posedge sum_clk) begin
+                        value_re <= row_re[(g % 4)*40 + 14 +: 26];
+                        value_im <= row_im[(g % 4)*40 + 14 +: 26];
+                    end
 
                     always @(posedge clk) begin
-                        if (row_hit) begin
-                            value_re <= row_re[(g % 4)*40 + 14 +: 26];
-                            value_im <= row_im[(g % 4)*40 + 14 +: 26];
-                        end
+                        if (row_hit)
+                            value_carry <= {round_borrow(row_im[(g % 4)*40 +: 14]),
+                                            round_borrow(row_re[(g % 4)*40 +: 14])};
+                        else if (update_hit)
+                            value_carry <= {round_borrow(update_sum_im[13:0]), round_borrow(update_sum_re[13:0])};
                     end
 
                     assign sum_re[g] = {value_re, 14'd0};
                     assign sum_im[g] = {value_im, 14'd0};
+                    assign carry[g]  = value_carry;
                 end
             end else begin : unused
                 assign factor[g] = 32'd0;
@@ -726,20 +793,31 @@ module jd_solver_chain (
                                      !(row_take && row_local == update_done_entry[4:2]));
 
     // constants out: L10 L20 L30 L21 L31 L32 and the pivots, kept until the group two later
-    always @(posedge clk) begin
-        if (publish_now) begin
-            set_factor[parity*192 +   0 +: 32] <= factor[4];
-            set_factor[parity*192 +  32 +: 32] <= factor[8];
-            set_factor[parity*192 +  64 +: 32] <= factor[12];
-            set_factor[parity*192 +  96 +: 32] <= factor[9];
-            set_factor[parity*192 + 128 +: 32] <= factor[13];
-            set_factor[parity*192 + 160 +: 32] <= factor[14];
-            for (k = 0; k < 4; k = k + 1) begin
-                set_scale[parity*60 + k*15 +: 15] <= scale[k];
-                set_shift[parity*24 + k*6 +: 6]   <= shift[k];
+    generate
+        for (q = 0; q < 2; q = q + 1) begin : g_set
+            wire        set_clk;
+            reg [191:0] factor_value;
+            reg [59:0]  scale_value;
+            reg [23:0]  shift_value;
+
+            jd_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (publish_now && (parity == q)),
+                .scan_en   (scan_en),
+                .gated_clk (set_clk)
+            );
+
+            always @(posedge set_clk) begin
+                factor_value <= {factor[14], factor[13], factor[9], factor[12], factor[8], factor[4]};
+                scale_value  <= {scale[3], scale[2], scale[1], scale[0]};
+                shift_value  <= {shift[3], shift[2], shift[1], shift[0]};
             end
+
+            assign set_factor[q*192 +: 192] = factor_value;
+            assign set_scale[q*60 +: 60]    = scale_value;
+            assign set_shift[q*24 +: 24]    = shift_value;
         end
-    end
+    endgenerate
 
     // A pivot issues in the cycle after its last update, since its operation becomes ready then,
     // and the pivot unit answers nine cycles later: the reciprocal square root is ready at most

@@ -3,6 +3,7 @@ module jd_solver_chol #(
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
+    input  wire                   scan_en,
 
     input  wire                   start,
     input  wire                   half,
@@ -114,6 +115,7 @@ module jd_solver_chol #(
     jd_solver_feed #(.ROWS(ROWS)) u_feed (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .start            (start_d),
         .blocks           (blocks),
         .slot             (slot),
@@ -175,8 +177,8 @@ module jd_solver_chol #(
     reg  [2:0]  dispatch_row;
     reg         held_read, held_write;
     reg         drain_pending;
-    reg [ROWS*4*KEPT-1:0] held_re [0:HELD-1];
-    reg [ROWS*4*KEPT-1:0] held_im [0:HELD-1];
+    wire [ROWS*4*KEPT-1:0] held_re [0:HELD-1];
+    wire [ROWS*4*KEPT-1:0] held_im [0:HELD-1];
     wire        drain_full = (held_count != 2'd0);
     wire        copy_now   = (drain_valid || drain_pending) && (held_count != HELD);
     wire [5:0]  dispatch_code = head_tile[5 + dispatch_row*6 +: 6];
@@ -315,16 +317,44 @@ module jd_solver_chol #(
         end
     end
 
-    integer v;
     always @(posedge clk) begin
         if (tile_valid && tile_ready)
             fifo[fifo_tail] <= tile_data;
-        if (copy_now)
-            for (v = 0; v < ROWS * 4; v = v + 1) begin
-                held_re[held_write][v*KEPT +: KEPT] <= drain_re[v*40 +: KEPT];
-                held_im[held_write][v*KEPT +: KEPT] <= drain_im[v*40 +: KEPT];
-            end
     end
+
+    // held copies
+    reg [ROWS*4*KEPT-1:0] drain_kept_re, drain_kept_im;
+    integer               v;
+
+    always @(*) begin
+        for (v = 0; v < ROWS * 4; v = v + 1) begin
+            drain_kept_re[v*KEPT +: KEPT] = drain_re[v*40 +: KEPT];
+            drain_kept_im[v*KEPT +: KEPT] = drain_im[v*40 +: KEPT];
+        end
+    end
+
+    genvar h;
+    generate
+        for (h = 0; h < HELD; h = h + 1) begin : g_held
+            wire                  held_clk;
+            reg [ROWS*4*KEPT-1:0] value_re, value_im;
+
+            jd_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (copy_now && (held_write == h)),
+                .scan_en   (scan_en),
+                .gated_clk (held_clk)
+            );
+
+            always @(posedge held_clk) begin
+                value_re <= drain_kept_re;
+                value_im <= drain_kept_im;
+            end
+
+            assign held_re[h] = value_re;
+            assign held_im[h] = value_im;
+        end
+    endgenerate
 
     genvar n;
     generate
@@ -382,6 +412,7 @@ module jd_solver_chol #(
     jd_solver_chain u_chain (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .start            (start_d),
         .groups           ({blocks, 2'd0}),
         .code_active      (cfg_code_active),

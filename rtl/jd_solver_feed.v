@@ -3,6 +3,7 @@ module jd_solver_feed #(
 ) (
     input  wire                clk,
     input  wire                rst_n,
+    input  wire                scan_en,
 
     input  wire                start,
     input  wire [3:0]          blocks,
@@ -242,18 +243,32 @@ module jd_solver_feed #(
     reg [15:0] done_next [0:7];
     reg [7:0]  count_z;
 
+    // the scoreboard goes to row_ready as arguments, so that a block that calls it is evaluated
+    // again whenever a bit changes
+    wire [127:0] rows_done_flat;
+    wire [127:0] next_done_flat;
+    genvar d;
+    generate
+        for (d = 0; d < 8; d = d + 1) begin : g_done
+            assign rows_done_flat[d*16 +: 16] = done_rows[d];
+            assign next_done_flat[d*16 +: 16] = done_next[d];
+        end
+    endgenerate
+
     function row_ready;
-        input [6:0] row;
-        input [6:0] pair;
-        reg   [5:0] group;
-        reg   [7:0] relative;
+        input [6:0]   row;
+        input [6:0]   pair;
+        input [127:0] rows_done;
+        input [127:0] next_done;
+        reg   [5:0]   group;
+        reg   [7:0]   relative;
         begin
             group    = pair[6:1];
             relative = {1'b0, row} - {group[5:2], 4'd0};
             if (relative < 8'd16)
-                row_ready = done_rows[group[2:0]][relative[3:0]];
+                row_ready = rows_done[{group[2:0], relative[3:0]}];
             else
-                row_ready = done_next[group[2:0]][relative[3:0]];
+                row_ready = next_done[{group[2:0], relative[3:0]}];
         end
     endfunction
 
@@ -319,10 +334,10 @@ module jd_solver_feed #(
         pair_ready = 1'b1;
         any_z = 1'b0;
         for (i = 0; i < 4; i = i + 1)
-            if (!row_ready(column_row0 + i[6:0], pair))
+            if (!row_ready(column_row0 + i[6:0], pair, rows_done_flat, next_done_flat))
                 pair_ready = 1'b0;
         for (i = 0; i < ROWS; i = i + 1) begin
-            if (row_read[i] && !row_ready(row_abs[i], pair))
+            if (row_read[i] && !row_ready(row_abs[i], pair, rows_done_flat, next_done_flat))
                 pair_ready = 1'b0;
             if (row_z[i])
                 any_z = 1'b1;
@@ -499,15 +514,22 @@ module jd_solver_feed #(
         fill_offset = offset_d[1];
     end
 
-    always @(posedge clk) begin
-        if (arrive_a[1]) begin
-            for (i = 0; i < 4; i = i + 1) begin
-                bank_index = i[1:0] + pair_low_d[1];
-                column_stage[i] <= arrive_cached[1] ? rsp_rdata[bank_index*64 +: 64]
-                                                    : fac_rdata[bank_index*64 +: 64];
-            end
-            z_low <= vec_rdata;
+    wire stage_clk;
+
+    jd_clock_gate u_stage_gate (
+        .clk       (clk),
+        .enable    (arrive_a[1]),
+        .scan_en   (scan_en),
+        .gated_clk (stage_clk)
+    );
+
+    always @(posedge stage_clk) begin
+        for (i = 0; i < 4; i = i + 1) begin
+            bank_index = i[1:0] + pair_low_d[1];
+            column_stage[i] <= arrive_cached[1] ? rsp_rdata[bank_index*64 +: 64]
+                                                : fac_rdata[bank_index*64 +: 64];
         end
+        z_low <= vec_rdata;
     end
 
     // operands of the pair's two terms
@@ -554,12 +576,19 @@ module jd_solver_feed #(
         end
     end
 
-    always @(posedge clk) begin
-        if (arrive_b[1]) begin
-            for (i = 0; i < ROWS; i = i + 1)
-                row_high[i] <= first_high[i];
-            high_conj <= first_conj;
-        end
+    wire high_clk;
+
+    jd_clock_gate u_high_gate (
+        .clk       (clk),
+        .enable    (arrive_b[1]),
+        .scan_en   (scan_en),
+        .gated_clk (high_clk)
+    );
+
+    always @(posedge high_clk) begin
+        for (i = 0; i < ROWS; i = i + 1)
+            row_high[i] <= first_high[i];
+        high_conj <= first_conj;
     end
 
     always @(*) begin

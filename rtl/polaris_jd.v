@@ -150,6 +150,7 @@ module polaris_jd #(
     ) u_regs (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .reg_access      (reg_access),
         .reg_write       (reg_write),
         .reg_addr        (reg_addr),
@@ -320,6 +321,7 @@ module polaris_jd #(
     jd_estimator u_estimator (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .est_start    (est_start),
         .est_done     (est_done),
         .cfg_midamble (cfg_midamble),
@@ -338,6 +340,7 @@ module polaris_jd #(
     jd_builder u_builder (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .build_start     (build_start),
         .build_half      (build_half),
         .build_sub       (build_sub),
