@@ -177,3 +177,40 @@ Faults
      - The midamble's contribution, reconstructed from the channel estimate, is subtracted from the
        tail words and from half 2's first 15 chips (plan, Tail and head chips).
      - model measurement against transmitted symbols; run with case tail
+
+Found in later work
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L-1
+     - Half 2 was accepted as soon as half 1's last samples were read, so its first beat came about
+       6,000 cycles before the lanes were free, and the bench measured 32,170 cycles a half at 12
+       lanes against 28,000.
+     - moderate
+     - Half 2 is accepted once half 1's last sub-block has started its back substitution (plan,
+       Carrier-timeslot sequence).
+     - run workload (FIGURE half_cycles, sign-off goal)
+   * - L-2
+     - The first synthesis gave 373,827 cells against about 105,000. The Cholesky sequencer kept
+       per-entry adders on 32 accumulators and several copies of wide lane results, and the lane
+       pipeline held split half-products.
+     - serious
+     - Shared datapaths, fewer copies and a three-multiplier lane; LANES chosen from the count. The
+       remaining excess stands in the pending list.
+     - synthesis cell count, sign-off size check
+   * - L-3
+     - In a four-state event simulator the workload hung after the first sub-block's matched filter.
+       Functions called from always @(*) blocks read module signals that were not their arguments,
+       so the blocks were not evaluated again when those signals changed. Verilator, which signoff
+       uses, evaluates the whole block and passed.
+     - serious
+     - Such functions take every signal they read as an argument.
+     - workload run in the four-state simulator

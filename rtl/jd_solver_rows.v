@@ -69,19 +69,20 @@ module jd_solver_rows (
     output reg  [5:0]          done_z_group
 );
 
-    localparam [1:0] KIND_J    = 2'd0;
     localparam [1:0] KIND_NEXT = 2'd1;
     localparam [1:0] KIND_Z    = 2'd2;
 
     // operand fetch
     // Rows ahead take one of five slots. A slot holds four values for columns c0 .. c0 + 3:
     // reference Gram halves to rotate, then 2^14 A, or y for z rows. Entry states: 0 empty,
-    // 1 read back, 2 final, 3 in the rotator.
+    // 1 read back, 2 final, 3 in the rotator. The two words of a slot come from banks of
+    // either parity, so a word is kept by the parity of its bank: value index 4 slot + 2 parity
+    // + half, and entry n of a slot lies at n ^ 2 when its word 0 comes from an odd bank.
     localparam SLOTS = 5;
 
     reg [31:0] value [0:SLOTS*4-1];
     reg [1:0]  state [0:SLOTS*4-1];
-    reg [5:0]  slot_group [0:SLOTS-1];
+    reg [4:0]  slot_group [0:SLOTS-1];
     reg [5:0]  slot_row [0:SLOTS-1];
     reg [SLOTS-1:0] slot_used;
     reg [1:0]  slot_issued [0:SLOTS-1];
@@ -90,6 +91,8 @@ module jd_solver_rows (
     reg [2:0]  used;
 
     assign ahead_ready = (used != SLOTS);
+
+    // word 0 of the slot comes from an odd bank
 
     function [2:0] slot_after;
         input [2:0] base;
@@ -101,50 +104,56 @@ module jd_solver_rows (
         end
     endfunction
 
-    // reads of T0 (J rows) or T1 (rows of the next block), column k, pairs 2q and 2q + 1
-    reg [3:0]  want;
-    reg [2:0]  want_slot [0:3];
-    reg        want_word [0:3];
-    reg [8:0]  want_addr [0:3];
-    integer    o, h;
-    reg [2:0]  scan;
-    reg [3:0]  k_col;
-    reg [2:0]  t_pair;
-    reg [1:0]  t_bank;
-    reg [8:0]  t_addr;
+    // the oldest of the slots marked in a set: first at or after the head, else first of all
+    function [2:0] oldest;
+        input [SLOTS-1:0] set;
+        input [2:0]       first;
+        reg   [SLOTS-1:0] late;
+        integer           b;
+        begin
+            oldest = 3'd0;
+            for (b = SLOTS - 1; b >= 0; b = b - 1)
+                if (set[b])
+                    oldest = b[2:0];
+            late = 0;
+            for (b = 0; b < SLOTS; b = b + 1)
+                late[b] = set[b] && (b >= first);
+            for (b = SLOTS - 1; b >= 0; b = b - 1)
+                if (late[b])
+                    oldest = b[2:0];
+        end
+    endfunction
+
+    // reads of T0 (J rows) or T1 (rows of the next block), column k, pairs 2q and 2q + 1; word 1
+    // lies in the bank after word 0
+    reg [3:0]       want;
+    reg [2:0]       want_slot [0:3];
+    reg             want_word [0:3];
+    reg [8:0]       want_addr [0:3];
+    reg [SLOTS-1:0] asks;
+    reg [1:0]       first_bank, second_bank;
+    reg [2:0]       t_pair;
+    integer         o, h;
 
     always @(*) begin
-        want   = 4'd0;
-        scan   = 3'd0;
-        k_col  = 4'd0;
-        t_pair = 3'd0;
-        t_bank = 2'd0;
-        t_addr = 9'd0;
         for (h = 0; h < 4; h = h + 1) begin
-            want_slot[h] = 3'd0;
-            want_word[h] = 1'b0;
-            want_addr[h] = 9'd0;
-        end
-        // oldest first: scan from the newest so that older slots win
-        for (o = SLOTS - 1; o >= 0; o = o - 1) begin
-            scan = slot_after(head, o[2:0]);
-            if (o < used && slot_row[scan][5:4] != KIND_Z) begin
-                for (h = 0; h < 2; h = h + 1) begin
-                    if (!slot_issued[scan][h]) begin
-                        k_col  = slot_row[scan][3:0];
-                        t_pair = {slot_group[scan][1:0], h[0]};
-                        t_bank = k_col[1:0] + t_pair[1:0];
-                        if (slot_row[scan][5:4] == KIND_NEXT)
-                            t_addr = 9'd24 + {4'd0, k_col, 1'b0} + {8'd0, t_pair[2]};
-                        else
-                            t_addr = t_pair[2] ? (9'd8 + {5'd0, k_col}) : {5'd0, k_col};
-                        want[t_bank]      = 1'b1;
-                        want_slot[t_bank] = scan;
-                        want_word[t_bank] = h[0];
-                        want_addr[t_bank] = t_addr;
-                    end
-                end
+            for (o = 0; o < SLOTS; o = o + 1) begin
+                first_bank  = slot_row[o][1:0] + {slot_group[o][0], 1'b0};
+                second_bank = first_bank + 2'd1;
+                asks[o] = slot_used[o] && slot_row[o][5:4] != KIND_Z &&
+                          ((first_bank == h[1:0] && !slot_issued[o][0]) ||
+                           (second_bank == h[1:0] && !slot_issued[o][1]));
             end
+            want[h]      = (asks != 0);
+            want_slot[h] = oldest(asks, head);
+            first_bank   = slot_row[want_slot[h]][1:0] + {slot_group[want_slot[h]][0], 1'b0};
+            want_word[h] = (first_bank != h[1:0]);
+            t_pair       = {slot_group[want_slot[h]][1:0], want_word[h]};
+            if (slot_row[want_slot[h]][5:4] == KIND_NEXT)
+                want_addr[h] = 9'd24 + {4'd0, slot_row[want_slot[h]][3:0], 1'b0} + {8'd0, t_pair[2]};
+            else
+                want_addr[h] = t_pair[2] ? (9'd8 + {5'd0, slot_row[want_slot[h]][3:0]})
+                                         : {5'd0, slot_row[want_slot[h]][3:0]};
         end
     end
 
@@ -159,36 +168,14 @@ module jd_solver_rows (
     reg       flight_word [0:1][0:3];
 
     // y reads of z rows: the oldest z slot with reads left
-    reg        y_want;
-    reg [2:0]  y_slot;
-    reg [1:0]  y_index;
-    always @(*) begin
-        y_want  = 1'b0;
-        y_slot  = 3'd0;
-        y_index = 2'd0;
-        for (o = SLOTS - 1; o >= 0; o = o - 1) begin
-            scan = slot_after(head, o[2:0]);
-            if (o < used && slot_row[scan][5:4] == KIND_Z && slot_y_left(scan)) begin
-                y_want  = 1'b1;
-                y_slot  = scan;
-                y_index = slot_y_next(scan);
-            end
-        end
-    end
+    reg [SLOTS-1:0] y_asks;
+    always @(*)
+        for (o = 0; o < SLOTS; o = o + 1)
+            y_asks[o] = slot_used[o] && slot_row[o][5:4] == KIND_Z && (y_count[o] != 3'd4);
 
-    function slot_y_left;
-        input [2:0] index;
-        begin
-            slot_y_left = (y_count[index] != 3'd4);
-        end
-    endfunction
-
-    function [1:0] slot_y_next;
-        input [2:0] index;
-        begin
-            slot_y_next = y_count[index][1:0];
-        end
-    endfunction
+    wire       y_want  = (y_asks != 0);
+    wire [2:0] y_slot  = oldest(y_asks, head);
+    wire [1:0] y_index = y_count[y_slot][1:0];
 
     // the vector bank also takes the z writes, which go first
     wire z_write_pending = (vw_count != 3'd0);
@@ -196,32 +183,32 @@ module jd_solver_rows (
     reg  [1:0] y_flight;
     reg  [2:0] y_flight_slot [0:1];
     reg  [1:0] y_flight_index [0:1];
-    wire [6:0] y_c0 = {slot_group[y_slot][4:0], 2'd0};
+    wire [6:0] y_c0 = {slot_group[y_slot], 2'd0};
 
     // rotations: the oldest entry read back
-    reg        r_want;
-    reg [2:0]  r_slot;
-    reg [1:0]  r_entry;
-    integer    n;
-    always @(*) begin
-        r_want  = 1'b0;
-        r_slot  = 3'd0;
-        r_entry = 2'd0;
-        for (o = SLOTS - 1; o >= 0; o = o - 1) begin
-            scan = slot_after(head, o[2:0]);
-            for (n = 3; n >= 0; n = n - 1) begin
-                if (o < used && state[scan*4 + n] == 2'd1) begin
-                    r_want  = 1'b1;
-                    r_slot  = scan;
-                    r_entry = n[1:0];
-                end
-            end
+    reg [SLOTS-1:0] r_asks;
+    integer         n;
+    always @(*)
+        for (o = 0; o < SLOTS; o = o + 1) begin
+            r_asks[o] = 1'b0;
+            for (n = 0; n < 4; n = n + 1)
+                if (slot_used[o] && state[o*4 + n] == 2'd1)
+                    r_asks[o] = 1'b1;
         end
+
+    wire       r_want = (r_asks != 0);
+    wire [2:0] r_slot = oldest(r_asks, head);
+    reg  [1:0] r_entry;
+    always @(*) begin
+        r_entry = 2'd0;
+        for (n = 3; n >= 0; n = n - 1)
+            if (state[r_slot*4 + n] == 2'd1)
+                r_entry = n[1:0];
     end
 
     always @(*) begin
         rot_req          = r_want;
-        rot_value        = value[r_slot*4 + r_entry];
+        rot_value        = value[r_slot*4 + {r_entry[1] ^ slot_row[r_slot][0], r_entry[0]}];
         rot_column_code  = {slot_group[r_slot][1:0], r_entry};
         rot_row_code     = slot_row[r_slot][3:0];
         rot_column_block = slot_group[r_slot][4:2];
@@ -230,58 +217,30 @@ module jd_solver_rows (
     end
 
     // triangle pipeline
-    // A row starts in phase 0 of a four-cycle grid and uses the scaler in cycles 0, 9, 18, 27,
-    // update X in 4, 7, 13, 22 and update Y in 4, 13; each resource once a phase.
+    // A row starts in phase 0 of a four-cycle grid and moves one stage on after every phase 3,
+    // so stage k holds the row started k slots ago. The scaler takes w0 in cycle 0, w1 in 9,
+    // w2 in 18 and w3 in 27; X takes L0 t10 in 4, L0 t30 in 7, L1 t21 in 13 and L2 t32 in 22;
+    // Y spends two cycles on each product, L0 t20 in 4 and 5, L1 t31 in 14 and 15.
     reg [1:0] phase;
-    reg [2:0] count8;
-    reg [1:0] count3;
-    reg [2:0] count5;
-    reg [2:0] count7;
+    // step copies phase for the scaler's operands, which keeps the large load of phase off that path
+    reg [1:0] step;
+    reg       running_now;
     reg [7:0] running;
 
-    // job state kept by slot number modulo 8, 3, 5 and 7
-    reg [5:0]         job_group [0:7];
+    reg [4:0]         job_group [0:7];
     reg [5:0]         job_row [0:7];
-    reg signed [34:0] w1_re [0:2];
-    reg signed [34:0] w1_im [0:2];
-    reg signed [34:0] w2_re [0:4];
-    reg signed [34:0] w2_im [0:4];
-    reg signed [34:0] w3_re [0:6];
-    reg signed [34:0] w3_im [0:6];
-    reg [31:0]        l0_keep [0:2];
-    reg [31:0]        l2_keep [0:2];
-
-    function [2:0] minus8;
-        input [2:0] value_in;
-        input [2:0] amount;
-        begin
-            minus8 = value_in - amount;
-        end
-    endfunction
-
-    function [1:0] minus3;
-        input [1:0] value_in;
-        input [1:0] amount;
-        begin
-            minus3 = (value_in >= amount) ? value_in - amount : value_in + 2'd3 - amount;
-        end
-    endfunction
-
-    function [2:0] minus5;
-        input [2:0] value_in;
-        input [2:0] amount;
-        begin
-            minus5 = (value_in >= amount) ? value_in - amount : value_in + 3'd5 - amount;
-        end
-    endfunction
-
-    function [2:0] minus7;
-        input [2:0] value_in;
-        input [2:0] amount;
-        begin
-            minus7 = (value_in >= amount) ? value_in - amount : value_in + 3'd7 - amount;
-        end
-    endfunction
+    reg [2:0]         job_slot;
+    reg               job_odd;
+    reg signed [39:0] w1_re_0, w1_im_0, w2_re_0, w2_im_0, w3_re_0, w3_im_0;
+    reg signed [34:0] w1_re [1:2];
+    reg signed [34:0] w1_im [1:2];
+    reg signed [34:0] w2_re [1:4];
+    reg signed [34:0] w2_im [1:4];
+    reg signed [34:0] w3_re [1:6];
+    reg signed [34:0] w3_im [1:6];
+    reg [31:0]        l0_keep [1:3];
+    reg [31:0]        l1_keep;
+    reg [31:0]        l2_keep [5:7];
 
     function signed [34:0] clamp;
         input signed [39:0] x;
@@ -295,117 +254,104 @@ module jd_solver_rows (
         end
     endfunction
 
-    // the job at event time s started s / 4 slots ago
-    wire [2:0] job4  = minus8(count8, 3'd1);
-    wire [2:0] job7  = minus8(count8, 3'd1);
-    wire [2:0] job9  = minus8(count8, 3'd2);
-    wire [2:0] job10 = minus8(count8, 3'd2);
-    wire [2:0] job13 = minus8(count8, 3'd3);
-    wire [2:0] job16 = minus8(count8, 3'd4);
-    wire [2:0] job18 = minus8(count8, 3'd4);
-    wire [2:0] job22 = minus8(count8, 3'd5);
-    wire [2:0] job25 = minus8(count8, 3'd6);
-    wire [2:0] job27 = minus8(count8, 3'd6);
-    wire [2:0] job31 = minus8(count8, 3'd7);
+    function is_z;
+        input [5:0] row_code;
+        begin
+            is_z = (row_code[5:4] == KIND_Z);
+        end
+    endfunction
 
-    // running[n] marks a row started n + 1 slots ago
-    wire e4  = (phase == 2'd0) && running[0];
-    wire e7  = (phase == 2'd3) && running[0];
-    wire e9  = (phase == 2'd1) && running[1];
-    wire e10 = (phase == 2'd2) && running[1];
+    // events of the rows in their stages
     wire e13 = (phase == 2'd1) && running[2];
-    wire e16 = (phase == 2'd0) && running[3];
-    wire e18 = (phase == 2'd2) && running[3];
-    wire e22 = (phase == 2'd2) && running[4];
-    wire e25 = (phase == 2'd1) && running[5];
-    wire e27 = (phase == 2'd3) && running[5];
     wire e31 = (phase == 2'd3) && running[6];
 
     // start of a row: its values fetched, its group's constants published, phase 0
-    wire [5:0] start_group  = slot_group[head];
+    wire [4:0] start_group  = slot_group[head];
     wire [5:0] start_row    = slot_row[head];
     wire       start_parity = start_group[0];
-    wire       constants_ok = set_valid[start_parity] && (set_group[start_parity*6 +: 6] == start_group);
+    wire       constants_ok = set_valid[start_parity] && (set_group[start_parity*6 +: 6] == {1'b0, start_group});
     wire       head_final   = (state[head*4] == 2'd2) && (state[head*4+1] == 2'd2) &&
                               (state[head*4+2] == 2'd2) && (state[head*4+3] == 2'd2);
     wire       start_go     = row_valid && (used != 3'd0) && head_final && constants_ok && (phase == 2'd0);
     assign row_ready = start_go;
 
-    // per-event values
-    function [31:0] t_of;
-        input [5:0] group_in;
-        input [2:0] index;
-        begin
-            t_of = set_factor[group_in[0]*192 + index*32 +: 32];
-        end
-    endfunction
+    // constants of the group's parity
 
-    function [14:0] y_of;
-        input [5:0] group_in;
-        input [1:0] column;
-        begin
-            y_of = set_scale[group_in[0]*60 + column*15 +: 15];
-        end
-    endfunction
+    // w_j = 2^14 A_j - S_j, or 2^(7 + gain) y_j - S_j for z, column j in phase j. Column 0 goes
+    // straight to the scaler; S of the others waits in stage 0. A_j of the started slot is read
+    // after the start: a slot taken again gets its first data four cycles later at the earliest.
 
-    function [5:0] sh_of;
-        input [5:0] group_in;
-        input [1:0] column;
-        begin
-            sh_of = set_shift[group_in[0]*24 + column*6 +: 6];
-        end
-    endfunction
-
-    // w_j = 2^14 A_j - S_j, or 2^(7 + gain) y_j - S_j for z
-    reg signed [39:0] start_w_re [0:3];
-    reg signed [39:0] start_w_im [0:3];
-    integer j;
-    always @(*) begin
-        for (j = 0; j < 4; j = j + 1) begin
-            if (start_row[5:4] == KIND_Z) begin
-                start_w_re[j] = ($signed({{24{value[head*4+j][15]}}, value[head*4+j][15:0]}) <<< (5'd7 + {1'b0, gain}))
-                                - $signed(row_re[j*40 +: 40]);
-                start_w_im[j] = ($signed({{24{value[head*4+j][31]}}, value[head*4+j][31:16]}) <<< (5'd7 + {1'b0, gain}))
-                                - $signed(row_im[j*40 +: 40]);
-            end else begin
-                start_w_re[j] = $signed({{10{value[head*4+j][15]}}, value[head*4+j][15:0], 14'd0})
-                                - $signed(row_re[j*40 +: 40]);
-                start_w_im[j] = $signed({{10{value[head*4+j][31]}}, value[head*4+j][31:16], 14'd0})
-                                - $signed(row_im[j*40 +: 40]);
-            end
-        end
+    // A_0 of the head slot is kept a cycle ahead, with the value that lands in that cycle
+    reg  [31:0] head_value;
+    always @(posedge clk) begin
+        if (rot_done && rot_done_tag == {head, 2'd0})
+            head_value <= rot_result;
+        else if (y_flight[1] && y_flight_slot[1] == head && y_flight_index[1] == 2'd0)
+            head_value <= vec_rdata;
+        else
+            head_value <= value[head*4 + {slot_row[head][0], 1'b0}];
     end
 
-    // scaler: value, column and job of the event
-    reg signed [39:0] scale_re, scale_im;
-    reg [5:0]         scale_group;
-    reg [1:0]         scale_column;
-    reg               scale_z;
+    wire [31:0] w_value  = (step == 2'd0) ? head_value : value[job_slot*4 + {step[1] ^ job_odd, step[0]}];
+    wire        w_z      = is_z((step == 2'd0) ? start_row : job_row[0]);
+    wire [3:0]  w_shift  = w_z ? gain : 4'd7;
+    reg signed [39:0] w_sum_re, w_sum_im;
     always @(*) begin
-        scale_re     = start_w_re[0];
-        scale_im     = start_w_im[0];
-        scale_group  = start_group;
-        scale_column = 2'd0;
-        scale_z      = (start_row[5:4] == KIND_Z);
-        if (e9) begin
-            scale_re     = {{5{w1_re[minus3(count3, 2'd2)][34]}}, w1_re[minus3(count3, 2'd2)]};
-            scale_im     = {{5{w1_im[minus3(count3, 2'd2)][34]}}, w1_im[minus3(count3, 2'd2)]};
-            scale_group  = job_group[job9];
-            scale_column = 2'd1;
-            scale_z      = (job_row[job9][5:4] == KIND_Z);
-        end else if (e18) begin
-            scale_re     = {{5{w2_re[minus5(count5, 3'd4)][34]}}, w2_re[minus5(count5, 3'd4)]};
-            scale_im     = {{5{w2_im[minus5(count5, 3'd4)][34]}}, w2_im[minus5(count5, 3'd4)]};
-            scale_group  = job_group[job18];
-            scale_column = 2'd2;
-            scale_z      = (job_row[job18][5:4] == KIND_Z);
-        end else if (e27) begin
-            scale_re     = {{5{w3_re[minus7(count7, 3'd6)][34]}}, w3_re[minus7(count7, 3'd6)]};
-            scale_im     = {{5{w3_im[minus7(count7, 3'd6)][34]}}, w3_im[minus7(count7, 3'd6)]};
-            scale_group  = job_group[job27];
-            scale_column = 2'd3;
-            scale_z      = (job_row[job27][5:4] == KIND_Z);
-        end
+        case (step)
+            2'd0: begin
+                w_sum_re = $signed(row_re[39:0]);
+                w_sum_im = $signed(row_im[39:0]);
+            end
+            2'd1: begin
+                w_sum_re = w1_re_0;
+                w_sum_im = w1_im_0;
+            end
+            2'd2: begin
+                w_sum_re = w2_re_0;
+                w_sum_im = w2_im_0;
+            end
+            default: begin
+                w_sum_re = w3_re_0;
+                w_sum_im = w3_im_0;
+            end
+        endcase
+    end
+    wire signed [39:0] w_new_re = ($signed({{17{w_value[15]}}, w_value[15:0], 7'd0}) <<< w_shift) - w_sum_re;
+    wire signed [39:0] w_new_im = ($signed({{17{w_value[31]}}, w_value[31:16], 7'd0}) <<< w_shift) - w_sum_im;
+    wire signed [34:0] w_clamp_re = clamp(w_new_re);
+    wire signed [34:0] w_clamp_im = clamp(w_new_im);
+
+    // scaler: column j in phase j, from stage 2j
+    reg signed [39:0] scale_re, scale_im;
+    reg [4:0]         scale_group;
+    reg [5:0]         scale_row;
+    always @(*) begin
+        case (step)
+            2'd0: begin
+                scale_re    = w_new_re;
+                scale_im    = w_new_im;
+                scale_group = start_group;
+                scale_row   = start_row;
+            end
+            2'd1: begin
+                scale_re    = {{5{w1_re[2][34]}}, w1_re[2]};
+                scale_im    = {{5{w1_im[2][34]}}, w1_im[2]};
+                scale_group = job_group[2];
+                scale_row   = job_row[2];
+            end
+            2'd2: begin
+                scale_re    = {{5{w2_re[4][34]}}, w2_re[4]};
+                scale_im    = {{5{w2_im[4][34]}}, w2_im[4]};
+                scale_group = job_group[4];
+                scale_row   = job_row[4];
+            end
+            default: begin
+                scale_re    = {{5{w3_re[6][34]}}, w3_re[6]};
+                scale_im    = {{5{w3_im[6][34]}}, w3_im[6]};
+                scale_group = job_group[6];
+                scale_row   = job_row[6];
+            end
+        endcase
     end
 
     wire [31:0] scale_out;
@@ -414,140 +360,274 @@ module jd_solver_rows (
         .clk      (clk),
         .value_re (scale_re),
         .value_im (scale_im),
-        .scale    (y_of(scale_group, scale_column)),
-        .shift    (sh_of(scale_group, scale_column)),
-        .solution (scale_z),
+        .scale    (set_scale[scale_group[0]*60 + phase*15 +: 15]),
+        .shift    (set_shift[scale_group[0]*24 + phase*6 +: 6]),
+        .solution (is_z(scale_row)),
         .gain     (gain),
         .result   (scale_out)
     );
 
-    // updates: X takes L0 t10 (4), L0 t30 (7), L1 t21 (13), L2 t32 (22); Y takes L0 t20, L1 t31
-    // t are L[c0 + j][c0 + j'] with j' < j: L10 L20 L30 L21 L31 L32 at 0 to 5
-    reg [31:0] x_a, x_b, y_a, y_b;
-    reg        x_conj, y_conj;
+    // X: one product a cycle, t are L[c0 + j][c0 + j'] with j' < j: L10 L20 L30 L21 L31 L32 at 0 to 5.
+    // The t of the next cycle are taken one cycle ahead, from the stage its row will be in.
+    reg [31:0] x_t_next;
+    reg [5:0]  x_row_next;
     always @(*) begin
-        x_a = scale_out;
-        x_b = t_of(job_group[job4], 3'd0);
-        x_conj = (job_row[job4][5:4] != KIND_Z);
-        y_a = scale_out;
-        y_b = t_of(job_group[job4], 3'd1);
-        y_conj = x_conj;
-        if (e7) begin
-            x_a = l0_keep[minus3(count3, 2'd1)];
-            x_b = t_of(job_group[job7], 3'd2);
-            x_conj = (job_row[job7][5:4] != KIND_Z);
-        end else if (e13) begin
-            x_b = t_of(job_group[job13], 3'd3);
-            y_b = t_of(job_group[job13], 3'd4);
-            x_conj = (job_row[job13][5:4] != KIND_Z);
-            y_conj = x_conj;
-        end else if (e22) begin
-            x_b = t_of(job_group[job22], 3'd5);
-            x_conj = (job_row[job22][5:4] != KIND_Z);
+        case (phase)
+            2'd3: begin
+                x_t_next   = set_factor[job_group[0][0]*192 + 3'd0*32 +: 32];
+                x_row_next = job_row[0];
+            end
+            2'd0: begin
+                x_t_next   = set_factor[job_group[3][0]*192 + 3'd3*32 +: 32];
+                x_row_next = job_row[3];
+            end
+            2'd1: begin
+                x_t_next   = set_factor[job_group[5][0]*192 + 3'd5*32 +: 32];
+                x_row_next = job_row[5];
+            end
+            default: begin
+                x_t_next   = set_factor[job_group[1][0]*192 + 3'd2*32 +: 32];
+                x_row_next = job_row[1];
+            end
+        endcase
+    end
+
+    // three products: (a + ib) conj(c + id) = c (a + b) - b (c - d) + i (c (a + b) - a (c + d)),
+    // and d changes sign for the plain product of z rows
+    wire signed [16:0] x_plus = $signed(x_t_next[15:0]) + $signed(x_t_next[31:16]);
+    wire signed [16:0] x_less = $signed(x_t_next[15:0]) - $signed(x_t_next[31:16]);
+    reg  signed [15:0] x_c;
+    reg  signed [16:0] x_for_re, x_for_im;
+    always @(posedge clk) begin
+        x_c      <= x_t_next[15:0];
+        x_for_im <= is_z(x_row_next) ? x_less : x_plus;
+        x_for_re <= is_z(x_row_next) ? x_plus : x_less;
+    end
+
+    wire [31:0]        x_a   = (phase == 2'd3) ? l0_keep[1] : scale_out;
+    wire signed [16:0] x_sum = $signed(x_a[15:0]) + $signed(x_a[31:16]);
+    wire signed [32:0] x_k1, x_k2, x_k3;
+
+    jd_solver_mul #(.A_WIDTH(17), .B_WIDTH(16)) u_x_k1 (
+        .clk (clk), .a (x_sum), .b (x_c), .product (x_k1));
+    jd_solver_mul #(.A_WIDTH(17), .B_WIDTH(16)) u_x_k2 (
+        .clk (clk), .a (x_for_im), .b (x_a[15:0]), .product (x_k2));
+    jd_solver_mul #(.A_WIDTH(17), .B_WIDTH(16)) u_x_k3 (
+        .clk (clk), .a (x_for_re), .b (x_a[31:16]), .product (x_k3));
+
+    reg signed [32:0] x_re, x_im;
+    always @(posedge clk) begin
+        x_re <= x_k1 - x_k3;
+        x_im <= x_k1 - x_k2;
+    end
+
+    // Y: the real part in the first cycle, the imaginary part in the second
+    reg [31:0] y_t;
+    reg        y_conj;
+    always @(posedge clk) begin
+        if (phase == 2'd3) begin
+            y_t    <= set_factor[job_group[0][0]*192 + 3'd1*32 +: 32];
+            y_conj <= !is_z(job_row[0]);
+        end
+        if (phase == 2'd1) begin
+            y_t    <= set_factor[job_group[3][0]*192 + 3'd4*32 +: 32];
+            y_conj <= !is_z(job_row[3]);
         end
     end
 
-    wire signed [32:0] x_re, x_im, y_re, y_im;
+    reg [31:0] y_a;
+    always @(*) begin
+        case (phase)
+            2'd0:    y_a = scale_out;
+            2'd1:    y_a = l0_keep[1];
+            default: y_a = l1_keep;
+        endcase
+    end
 
-    jd_solver_cmul u_x (.clk(clk), .a(x_a), .b(x_b), .conj_b(x_conj), .product_re(x_re), .product_im(x_im));
-    jd_solver_cmul u_y (.clk(clk), .a(y_a), .b(y_b), .conj_b(y_conj), .product_re(y_re), .product_im(y_im));
+    wire               y_real = !phase[0];
+    wire signed [31:0] y_first, y_second;
+    reg         [1:0]  y_real_d, y_conj_d;
+    reg  signed [32:0] y_out;
 
-    wire signed [34:0] x_re_w = {{2{x_re[32]}}, x_re};
-    wire signed [34:0] x_im_w = {{2{x_im[32]}}, x_im};
-    wire signed [34:0] y_re_w = {{2{y_re[32]}}, y_re};
-    wire signed [34:0] y_im_w = {{2{y_im[32]}}, y_im};
+    jd_solver_mul #(.A_WIDTH(16), .B_WIDTH(16)) u_y_first (
+        .clk (clk), .a (y_a[15:0]), .b (y_real ? y_t[15:0] : y_t[31:16]), .product (y_first));
+    jd_solver_mul #(.A_WIDTH(16), .B_WIDTH(16)) u_y_second (
+        .clk (clk), .a (y_a[31:16]), .b (y_real ? y_t[31:16] : y_t[15:0]), .product (y_second));
 
     always @(posedge clk) begin
-        // starts
+        y_real_d <= {y_real_d[0], y_real};
+        y_conj_d <= {y_conj_d[0], y_conj};
+        case ({y_real_d[1], y_conj_d[1]})
+            2'b11:   y_out <= {y_first[31], y_first} + {y_second[31], y_second};
+            2'b10:   y_out <= {y_first[31], y_first} - {y_second[31], y_second};
+            2'b01:   y_out <= {y_second[31], y_second} - {y_first[31], y_first};
+            default: y_out <= {y_first[31], y_first} + {y_second[31], y_second};
+        endcase
+    end
+
+    // updates: X results in 7 10 16 25 (phases 3 2 0 1), Y in 7 and 8 for w2, 17 and 18 for w3
+    reg signed [34:0] x_old_re, x_old_im, y_old;
+    always @(*) begin
+        case (phase)
+            2'd0: begin
+                x_old_re = w2_re[4];
+                x_old_im = w2_im[4];
+                y_old    = w2_im[2];
+            end
+            2'd1: begin
+                x_old_re = w3_re[6];
+                x_old_im = w3_im[6];
+                y_old    = w3_re[4];
+            end
+            2'd2: begin
+                x_old_re = w3_re[2];
+                x_old_im = w3_im[2];
+                y_old    = w3_im[4];
+            end
+            default: begin
+                x_old_re = w1_re[1];
+                x_old_im = w1_im[1];
+                y_old    = w2_re[1];
+            end
+        endcase
+    end
+
+    wire signed [34:0] x_new_re = x_old_re - {{2{x_re[32]}}, x_re};
+    wire signed [34:0] x_new_im = x_old_im - {{2{x_im[32]}}, x_im};
+    wire signed [34:0] y_new    = y_old - {{2{y_out[32]}}, y_out};
+
+    integer k;
+    always @(posedge clk) begin
         if (start_go) begin
-            job_group[count8] <= start_group;
-            job_row[count8]   <= start_row;
-            w1_re[count3] <= clamp(start_w_re[1]);
-            w1_im[count3] <= clamp(start_w_im[1]);
-            w2_re[count5] <= clamp(start_w_re[2]);
-            w2_im[count5] <= clamp(start_w_im[2]);
-            w3_re[count7] <= clamp(start_w_re[3]);
-            w3_im[count7] <= clamp(start_w_im[3]);
+            job_group[0] <= start_group;
+            job_row[0]   <= start_row;
+            job_slot     <= head;
+            job_odd      <= slot_row[head][0];
+            w1_re_0 <= $signed(row_re[79:40]);
+            w1_im_0 <= $signed(row_im[79:40]);
+            w2_re_0 <= $signed(row_re[119:80]);
+            w2_im_0 <= $signed(row_im[119:80]);
+            w3_re_0 <= $signed(row_re[159:120]);
+            w3_im_0 <= $signed(row_im[159:120]);
         end
-        // L0 out of the scaler in cycle 4, L2 in 22
-        if (e4)
-            l0_keep[minus3(count3, 2'd1)] <= scale_out;
-        if (e22)
-            l2_keep[minus3(count3, 2'd2)] <= scale_out;
-        // update results three cycles after issue: X in 7 10 16 25, Y in 7 16
-        if (e7) begin
-            w1_re[minus3(count3, 2'd1)] <= w1_re[minus3(count3, 2'd1)] - x_re_w;
-            w1_im[minus3(count3, 2'd1)] <= w1_im[minus3(count3, 2'd1)] - x_im_w;
-            w2_re[minus5(count5, 3'd1)] <= w2_re[minus5(count5, 3'd1)] - y_re_w;
-            w2_im[minus5(count5, 3'd1)] <= w2_im[minus5(count5, 3'd1)] - y_im_w;
-        end
-        if (e10) begin
-            w3_re[minus7(count7, 3'd2)] <= w3_re[minus7(count7, 3'd2)] - x_re_w;
-            w3_im[minus7(count7, 3'd2)] <= w3_im[minus7(count7, 3'd2)] - x_im_w;
-        end
-        if (e16) begin
-            w2_re[minus5(count5, 3'd4)] <= w2_re[minus5(count5, 3'd4)] - x_re_w;
-            w2_im[minus5(count5, 3'd4)] <= w2_im[minus5(count5, 3'd4)] - x_im_w;
-            w3_re[minus7(count7, 3'd4)] <= w3_re[minus7(count7, 3'd4)] - y_re_w;
-            w3_im[minus7(count7, 3'd4)] <= w3_im[minus7(count7, 3'd4)] - y_im_w;
-        end
-        if (e25) begin
-            w3_re[minus7(count7, 3'd6)] <= w3_re[minus7(count7, 3'd6)] - x_re_w;
-            w3_im[minus7(count7, 3'd6)] <= w3_im[minus7(count7, 3'd6)] - x_im_w;
-        end
+        case (phase)
+            2'd0: begin
+                l0_keep[1] <= scale_out;
+                w2_re[4]   <= x_new_re;
+                w2_im[4]   <= x_new_im;
+                w2_im[2]   <= y_new;
+            end
+            2'd1: begin
+                l1_keep  <= scale_out;
+                w1_re_0[34:0]  <= w_clamp_re;
+                w1_im_0[34:0]  <= w_clamp_im;
+                w3_re[6] <= x_new_re;
+                w3_im[6] <= x_new_im;
+                w3_re[4] <= y_new;
+            end
+            2'd2: begin
+                l2_keep[5] <= scale_out;
+                w2_re_0[34:0]    <= w_clamp_re;
+                w2_im_0[34:0]    <= w_clamp_im;
+                w3_re[2]   <= x_new_re;
+                w3_im[2]   <= x_new_im;
+                w3_im[4]   <= y_new;
+            end
+            default: begin
+                for (k = 1; k < 8; k = k + 1) begin
+                    job_group[k] <= job_group[k-1];
+                    job_row[k]   <= job_row[k-1];
+                end
+                l0_keep[2] <= l0_keep[1];
+                l0_keep[3] <= l0_keep[2];
+                l2_keep[6] <= l2_keep[5];
+                l2_keep[7] <= l2_keep[6];
+                w1_re[1] <= w1_re_0[34:0];
+                w1_im[1] <= w1_im_0[34:0];
+                w1_re[2] <= x_new_re;
+                w1_im[2] <= x_new_im;
+                w2_re[1] <= w2_re_0[34:0];
+                w2_im[1] <= w2_im_0[34:0];
+                w2_re[2] <= y_new;
+                w2_im[2] <= w2_im[1];
+                w2_re[3] <= w2_re[2];
+                w2_im[3] <= w2_im[2];
+                w2_re[4] <= w2_re[3];
+                w2_im[4] <= w2_im[3];
+                w3_re[1] <= w_clamp_re;
+                w3_im[1] <= w_clamp_im;
+                for (k = 2; k < 7; k = k + 1) begin
+                    w3_re[k] <= w3_re[k-1];
+                    w3_im[k] <= w3_im[k-1];
+                end
+            end
+        endcase
     end
 
     // writes
-    // L rows write two factor words, in 13 and 31; z rows write four vector words
+    // L rows write two factor words, in 13 and 31; z rows write four vector words. The queues
+    // keep the row and the pair; address and done bits follow at the head.
     reg [63:0] fw_data [0:3];
-    reg [1:0]  fw_bank [0:3];
-    reg [8:0]  fw_addr [0:3];
-    reg [63:0] fw_mask [0:3];
-    reg [11:0] fw_done [0:3];
+    reg [4:0]  fw_group [0:3];
+    reg [5:0]  fw_row [0:3];
+    reg        fw_last [0:3];
     reg [1:0]  fw_head, fw_tail;
     reg [2:0]  fw_count;
 
     reg [31:0] vw_data [0:3];
-    reg [7:0]  vw_addr [0:3];
-    reg [6:0]  vw_done [0:3];
+    reg [4:0]  vw_group [0:3];
+    reg [1:0]  vw_column [0:3];
     reg [1:0]  vw_head, vw_tail;
     reg [2:0]  vw_count;
 
-    wire [5:0] w_row_13  = job_row[job13];
-    wire [5:0] w_grp_13  = job_group[job13];
-    wire [5:0] w_row_31  = job_row[job31];
-    wire [5:0] w_grp_31  = job_group[job31];
-    wire [6:0] abs_13    = {w_grp_13[4:2] + {2'd0, w_row_13[5:4] == KIND_NEXT}, w_row_13[3:0]};
-    wire [6:0] abs_31    = {w_grp_31[4:2] + {2'd0, w_row_31[5:4] == KIND_NEXT}, w_row_31[3:0]};
-    wire [6:0] pair_13   = {1'b0, w_grp_13[4:0], 1'b0};
-    wire [6:0] pair_31   = {1'b0, w_grp_31[4:0], 1'b1};
-    wire [1:0] bank_13, bank_31;
-    wire [8:0] addr_13, addr_31;
+    wire [5:0] push_row   = e31 ? job_row[7] : job_row[3];
+    wire [4:0] push_group = e31 ? job_group[7] : job_group[3];
+    wire [31:0] push_low  = e31 ? l2_keep[7] : l0_keep[3];
+    wire       fw_push    = (e13 || e31) && !is_z(push_row);
+    wire       vw_push    = (e13 || e31) && is_z(push_row);
 
-    jd_solver_address u_address_13 (.row(abs_13), .pair(pair_13), .bank(bank_13), .address(addr_13));
-    jd_solver_address u_address_31 (.row(abs_31), .pair(pair_31), .bank(bank_31), .address(addr_31));
+    wire [5:0] head_row   = fw_row[fw_head];
+    wire [4:0] head_group = fw_group[fw_head];
+    wire       head_last  = fw_last[fw_head];
+    wire [6:0] head_abs   = {head_group[4:2] + {2'd0, head_row[5:4] == KIND_NEXT}, head_row[3:0]};
 
-    wire fw_push_13 = e13 && (w_row_13[5:4] != KIND_Z);
-    wire fw_push_31 = e31 && (w_row_31[5:4] != KIND_Z);
-    wire vw_push_13 = e13 && (w_row_13[5:4] == KIND_Z);
-    wire vw_push_31 = e31 && (w_row_31[5:4] == KIND_Z);
+    jd_solver_address u_address (
+        .row     (head_abs),
+        .pair    ({1'b0, head_group, head_last}),
+        .bank    (write_bank),
+        .address (write_addr)
+    );
 
     assign write_req    = (fw_count != 3'd0);
     assign write_urgent = (fw_count >= 3'd2) || (vw_count >= 3'd2);
-    assign write_bank = fw_bank[fw_head];
-    assign write_addr = fw_addr[fw_head];
-    assign write_data = fw_data[fw_head];
-    assign write_mask = fw_mask[fw_head];
+    assign write_data   = fw_data[fw_head];
+    assign write_mask   = {64{1'b1}};
 
     always @(*) begin
         vec_req   = z_write_pending || y_read;
         vec_write = z_write_pending;
-        vec_addr  = z_write_pending ? vw_addr[vw_head] : {slot, y_c0 + {5'd0, y_index}};
+        vec_addr  = z_write_pending ? {slot, vw_group[vw_head], vw_column[vw_head]} : {slot, y_c0 + {5'd0, y_index}};
         vec_wdata = vw_data[vw_head];
     end
 
+    always @(posedge clk) begin
+        if (fw_push) begin
+            fw_data[fw_tail]  <= {scale_out, push_low};
+            fw_group[fw_tail] <= push_group;
+            fw_row[fw_tail]   <= push_row;
+            fw_last[fw_tail]  <= e31;
+        end
+        if (vw_push) begin
+            vw_data[vw_tail]          <= push_low;
+            vw_group[vw_tail]         <= push_group;
+            vw_column[vw_tail]        <= {e31, 1'b0};
+            vw_data[vw_tail + 2'd1]   <= scale_out;
+            vw_group[vw_tail + 2'd1]  <= push_group;
+            vw_column[vw_tail + 2'd1] <= {e31, 1'b1};
+        end
+    end
+
     // control
-    // done bits of a write: {last of row, kind, group}
     integer q;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -559,10 +639,7 @@ module jd_solver_rows (
             flight[1]    <= 4'd0;
             y_flight     <= 2'd0;
             phase        <= 2'd0;
-            count8       <= 3'd0;
-            count3       <= 2'd0;
-            count5       <= 3'd0;
-            count7       <= 3'd0;
+            step         <= 2'd0;
             running      <= 8'd0;
             fw_head      <= 2'd0;
             fw_tail      <= 2'd0;
@@ -598,7 +675,7 @@ module jd_solver_rows (
             end else begin
                 // a row ahead takes the next slot
                 if (ahead_valid && ahead_ready) begin
-                    slot_group[fill]  <= ahead_group;
+                    slot_group[fill]  <= ahead_group[4:0];
                     slot_row[fill]    <= ahead_row;
                     slot_used[fill]   <= 1'b1;
                     slot_issued[fill] <= 2'd0;
@@ -637,49 +714,42 @@ module jd_solver_rows (
 
             // four-cycle grid
             phase <= phase + 2'd1;
-            if (phase == 2'd3) begin
-                count8  <= count8 + 3'd1;
-                count3  <= (count3 == 2'd2) ? 2'd0 : count3 + 2'd1;
-                count5  <= (count5 == 3'd4) ? 3'd0 : count5 + 3'd1;
-                count7  <= (count7 == 3'd6) ? 3'd0 : count7 + 3'd1;
+            step  <= step + 2'd1;
+            if (phase == 2'd3)
                 running <= {running[6:0], running_now};
-            end
 
             // write queues
-            if (fw_push_13 || fw_push_31) begin
+            if (fw_push)
                 fw_tail <= fw_tail + 2'd1;
-            end
             if (write_req && write_gnt) begin
-                fw_head <= fw_head + 2'd1;
-                done_row <= fw_done[fw_head][11:8];
-                if (fw_done[fw_head][7]) begin
-                    if (fw_done[fw_head][6]) begin
+                fw_head  <= fw_head + 2'd1;
+                done_row <= head_last ? head_row[3:0] : 4'd0;
+                if (head_last) begin
+                    if (head_row[5:4] == KIND_NEXT) begin
                         done_b       <= 1'b1;
-                        done_b_group <= fw_done[fw_head][5:0];
+                        done_b_group <= {1'b0, head_group};
                     end else begin
                         done_j       <= 1'b1;
-                        done_j_group <= fw_done[fw_head][5:0];
+                        done_j_group <= {1'b0, head_group};
                     end
                 end
             end
-            fw_count <= fw_count + {2'd0, fw_push_13 || fw_push_31} - {2'd0, write_req && write_gnt};
+            fw_count <= fw_count + {2'd0, fw_push} - {2'd0, write_req && write_gnt};
 
-            if (vw_push_13 || vw_push_31)
+            if (vw_push)
                 vw_tail <= vw_tail + 2'd2;
             if (z_write_pending && vec_gnt) begin
                 vw_head <= vw_head + 2'd1;
-                if (vw_done[vw_head][6]) begin
+                if (vw_column[vw_head] == 2'd3) begin
                     done_z       <= 1'b1;
-                    done_z_group <= vw_done[vw_head][5:0];
+                    done_z_group <= {1'b0, vw_group[vw_head]};
                 end
             end
-            vw_count <= vw_count + ((vw_push_13 || vw_push_31) ? 3'd2 : 3'd0)
-                        - {2'd0, z_write_pending && vec_gnt};
+            vw_count <= vw_count + (vw_push ? 3'd2 : 3'd0) - {2'd0, z_write_pending && vec_gnt};
         end
     end
 
     // a job started in this slot
-    reg running_now;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             running_now <= 1'b0;
@@ -689,72 +759,42 @@ module jd_solver_rows (
             running_now <= 1'b1;
     end
 
-    // data of the fetch and the write queues
+    // data of the fetch
     always @(posedge clk) begin
         for (o = 0; o < 4; o = o + 1) begin
             flight_slot[0][o] <= want_slot[o];
             flight_word[0][o] <= want_word[o];
             flight_slot[1][o] <= flight_slot[0][o];
             flight_word[1][o] <= flight_word[0][o];
-            if (flight[1][o]) begin
-                value[flight_slot[1][o]*4 + {flight_word[1][o], 1'b0}] <= fac_rdata[o*64 +: 32];
-                value[flight_slot[1][o]*4 + {flight_word[1][o], 1'b1}] <= fac_rdata[o*64 + 32 +: 32];
-            end
         end
         y_flight_slot[0]  <= y_slot;
         y_flight_index[0] <= y_index;
         y_flight_slot[1]  <= y_flight_slot[0];
         y_flight_index[1] <= y_flight_index[0];
-        if (y_flight[1])
-            value[y_flight_slot[1]*4 + y_flight_index[1]] <= vec_rdata;
-        if (rot_done)
-            value[rot_done_tag[4:2]*4 + rot_done_tag[1:0]] <= rot_result;
-
-        if (fw_push_13) begin
-            fw_data[fw_tail] <= {scale_out, l0_keep[minus3(count3, 2'd3)]};
-            fw_bank[fw_tail] <= bank_13;
-            fw_addr[fw_tail] <= addr_13;
-            fw_mask[fw_tail] <= {64{1'b1}};
-            fw_done[fw_tail] <= 12'd0;
-        end
-        if (fw_push_31) begin
-            fw_data[fw_tail] <= {scale_out, l2_keep[minus3(count3, 2'd1)]};
-            fw_bank[fw_tail] <= bank_31;
-            fw_addr[fw_tail] <= addr_31;
-            fw_mask[fw_tail] <= {64{1'b1}};
-            fw_done[fw_tail] <= {w_row_31[3:0], 1'b1, w_row_31[5:4] == KIND_NEXT, w_grp_31};
-        end
-        if (vw_push_13) begin
-            vw_data[vw_tail]        <= l0_keep[minus3(count3, 2'd3)];
-            vw_addr[vw_tail]        <= {slot, w_grp_13[4:0], 2'd0};
-            vw_done[vw_tail]        <= 7'd0;
-            vw_data[vw_tail + 2'd1] <= scale_out;
-            vw_addr[vw_tail + 2'd1] <= {slot, w_grp_13[4:0], 2'd1};
-            vw_done[vw_tail + 2'd1] <= 7'd0;
-        end
-        if (vw_push_31) begin
-            vw_data[vw_tail]        <= l2_keep[minus3(count3, 2'd1)];
-            vw_addr[vw_tail]        <= {slot, w_grp_31[4:0], 2'd2};
-            vw_done[vw_tail]        <= 7'd0;
-            vw_data[vw_tail + 2'd1] <= scale_out;
-            vw_addr[vw_tail + 2'd1] <= {slot, w_grp_31[4:0], 2'd3};
-            vw_done[vw_tail + 2'd1] <= {1'b1, w_grp_31};
+        for (o = 0; o < SLOTS*4; o = o + 1) begin
+            if (rot_done && rot_done_tag[4:2] == o / 4 && (rot_done_tag[1:0] ^ {slot_row[o / 4][0], 1'b0}) == o % 4)
+                value[o] <= rot_result;
+            else if (y_flight[1] && y_flight_slot[1] == o / 4 && (y_flight_index[1] ^ {slot_row[o / 4][0], 1'b0}) == o % 4)
+                value[o] <= vec_rdata;
+            else if (flight[1][(o / 2) % 2] && flight_slot[1][(o / 2) % 2] == o / 4)
+                value[o] <= fac_rdata[((o / 2) % 2)*64 + (o % 2)*32 +: 32];
+            else if (flight[1][(o / 2) % 2 + 2] && flight_slot[1][(o / 2) % 2 + 2] == o / 4)
+                value[o] <= fac_rdata[((o / 2) % 2 + 2)*64 + (o % 2)*32 +: 32];
         end
     end
 
     // the chain may publish group g when no row of group g - 2, which shares its constants, is
     // waiting or in the pipeline
-    reg publish_blocked;
-    integer p;
+    wire [5:0] blocked_group = publish_group - 6'd2;
+    reg        publish_blocked;
+    integer    p;
     always @(*) begin
-        publish_blocked = 1'b0;
-        if (running_now && job_group[count8] + 6'd2 == publish_group)
-            publish_blocked = 1'b1;
+        publish_blocked = running_now && ({1'b0, job_group[0]} == blocked_group);
         for (p = 0; p < 7; p = p + 1)
-            if (running[p] && job_group[minus8(count8, p[2:0] + 3'd1)] + 6'd2 == publish_group)
+            if (running[p] && {1'b0, job_group[p+1]} == blocked_group)
                 publish_blocked = 1'b1;
         for (p = 0; p < SLOTS; p = p + 1)
-            if (slot_used[p] && slot_group[p] + 6'd2 == publish_group)
+            if (slot_used[p] && {1'b0, slot_group[p]} == blocked_group)
                 publish_blocked = 1'b1;
     end
     assign publish_ok = !publish_blocked;
