@@ -1,6 +1,6 @@
 # gatesyn tools/synth.tcl files=LIST out=DIR lib=DIR sdc=FILE [threads=N] [lanes=N]
 
-set options [dict create threads 4 lanes 12 top polaris_jd]
+set options [dict create threads 4 lanes 4 top polaris_jd]
 foreach word $argv {
     if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} { error "synth.tcl: expected key=value, got '$word'" }
     dict set options $key $value
