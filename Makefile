@@ -1,5 +1,5 @@
 TOP := polaris_jd
-LANES ?= 12
+LANES ?= 4
 BUILD := build
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -86,6 +86,19 @@ xcheck:
 	$(call simulate,$(XCHECK_DIR)/files.f,$(SIM_MODELS),polaris_jd_xcheck_tb,$(XCHECK_ARGS)) \
 		2>&1 | tee $(XCHECK_DIR)/xcheck.log
 	@grep -qx 'XCHECK PASS' $(XCHECK_DIR)/xcheck.log && ! grep -q 'XCHECK FAIL\|ERROR' $(XCHECK_DIR)/xcheck.log
+
+# shift through every scan chain of the routed netlist, with the chain lengths of the stitch report
+SCAN_DIR := $(BUILD)/scan_shift
+SCAN_NETLIST ?= $(BUILD)/views/$(TOP).v
+SCAN_CHAINS ?= $(BUILD)/stitch/chains.txt
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	@mkdir -p $(SCAN_DIR)
+	printf '%s\n' $(abspath $(SCAN_NETLIST)) tb/polaris_jd_scan_tb.sv > $(SCAN_DIR)/files.f
+	$(call simulate,$(SCAN_DIR)/files.f,$(SIM_MODELS),polaris_jd_scan_tb,$$(awk '/^[0-9]+ +[0-9]+ /{printf "+length%d=%d ", $$1, $$2}' $(SCAN_CHAINS)) $(SCAN_ARGS)) \
+		2>&1 | tee $(SCAN_DIR)/scan_shift.log
+	@grep -qx 'SCAN PASS' $(SCAN_DIR)/scan_shift.log && ! grep -q 'SCAN FAIL\|ERROR' $(SCAN_DIR)/scan_shift.log
 
 # layout stages: floorplan, place
 -include flow/flow.mk

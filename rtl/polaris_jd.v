@@ -1,5 +1,5 @@
 module polaris_jd #(
-    parameter LANES = 12
+    parameter LANES = 4
 ) (
     input  wire         clk_core,
     input  wire         clk_fabric,
