@@ -59,6 +59,11 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 # no hold check on an asynchronous input
 set_false_path -hold -from [get_ports rst_core_n]
 
+# fabric reset into the core
+# hresetn carries the AHB-Lite budget at the port and reaches the core domain only at its reset
+# synchroniser, so its bound is that budget plus one core cycle
+set_max_delay [expr {5.0 + $core_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk_core]
+
 # bridge crossings
 # clk_core and clk_fabric are asynchronous: the request and acknowledge toggles pass two-flop
 # synchronisers and the held words are read only after their toggle has been seen, so these paths

@@ -49,3 +49,78 @@ check-floorplan: $(PLACE_DEF)
 
 place-checks: $(PLACE_DEF)
 	$(LAYOUT_ENV) $(PNR_RUN) flow/place_checks.tcl 2>&1 | tee $(BUILD)/place/place_checks.log
+
+# stages after placement: scan stitch, clock trees (the functional mode, then shift-mode hold),
+# routing, GDS and the hand-off views
+SHIFT_SDC := constraints/shift.sdc
+CORNER_LIBS := $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+STITCH_ODB := $(BUILD)/stitch/$(TOP).odb
+CTS_ODB := $(BUILD)/cts/$(TOP).odb
+SHIFT_ODB := $(BUILD)/shift/$(TOP).odb
+ROUTE_ODB := $(BUILD)/route/$(TOP).odb
+FINAL_DEF := $(BUILD)/final/$(TOP).def
+FINAL_GDS := $(BUILD)/final/$(TOP).gds
+VIEW_DIR := $(BUILD)/views
+VIEWS := $(addprefix $(VIEW_DIR)/$(TOP),.lef .v .sdc .spef _slow.lib _fast.lib)
+
+.PHONY: stitch cts route final views clock-report route-pictures
+
+stitch: $(STITCH_ODB)
+cts: $(SHIFT_ODB)
+route: $(FINAL_DEF)
+final: $(FINAL_GDS)
+views: $(VIEWS)
+
+$(BUILD)/stitch/inputs.sha: FORCE | $(PLACE_ODB)
+	$(call stamp,$(PLACE_ODB) $(FUNC_SDC) $(LAYOUT_LIB) flow/settings.tcl flow/stitch.tcl,$(PNR_VERSION))
+
+$(STITCH_ODB): $(BUILD)/stitch/inputs.sha
+	$(LAYOUT_ENV) $(PNR_RUN) flow/stitch.tcl 2>&1 | tee $(BUILD)/stitch/stitch.log
+
+$(BUILD)/cts/inputs.sha: FORCE | $(STITCH_ODB)
+	$(call stamp,$(STITCH_ODB) $(FUNC_SDC) $(CORNER_LIBS) flow/settings.tcl flow/cts.tcl,$(PNR_VERSION))
+
+$(CTS_ODB): $(BUILD)/cts/inputs.sha
+	$(LAYOUT_ENV) $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log
+
+$(BUILD)/shift/inputs.sha: FORCE | $(CTS_ODB)
+	$(call stamp,$(CTS_ODB) $(SHIFT_SDC) $(CORNER_LIBS) flow/settings.tcl flow/shift_hold.tcl,$(PNR_VERSION))
+
+$(SHIFT_ODB): $(BUILD)/shift/inputs.sha
+	$(LAYOUT_ENV) SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC)) $(PNR_RUN) flow/shift_hold.tcl 2>&1 \
+		| tee $(BUILD)/shift/shift_hold.log
+
+$(BUILD)/route/inputs.sha: FORCE | $(SHIFT_ODB)
+	$(call stamp,$(SHIFT_ODB) $(FUNC_SDC) $(CORNER_LIBS) flow/settings.tcl flow/route.tcl,$(PNR_VERSION))
+
+$(ROUTE_ODB) $(FINAL_DEF) &: $(BUILD)/route/inputs.sha
+	$(LAYOUT_ENV) $(PNR_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/route/route.log
+
+$(BUILD)/final/inputs.sha: FORCE | $(FINAL_DEF)
+	$(call stamp,$(FINAL_DEF) scripts/merge_gds.py,$(SRAM_MACROS))
+
+$(FINAL_GDS): $(BUILD)/final/inputs.sha
+	$(GDS_PYTHON) scripts/merge_gds.py --def $(FINAL_DEF) --out $@ --top $(TOP) --macros $(SRAM_MACROS) \
+		2>&1 | tee $(BUILD)/final/merge_gds.log
+
+# each corner's timing view comes from a session of its own
+$(VIEW_DIR)/inputs.sha: FORCE | $(ROUTE_ODB)
+	$(call stamp,$(ROUTE_ODB) $(FUNC_SDC) $(CORNER_LIBS) flow/settings.tcl flow/views.tcl,$(PNR_VERSION))
+
+$(VIEWS) &: $(VIEW_DIR)/inputs.sha
+	$(LAYOUT_ENV) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/views.log
+	$(LAYOUT_ENV) VIEW_CORNER=slow $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/views_slow.log
+	$(LAYOUT_ENV) VIEW_CORNER=fast $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/views_fast.log
+
+# skew, insertion delay and macro offset of the routed trees, one corner a session
+clock-report: $(ROUTE_ODB)
+	$(LAYOUT_ENV) CLOCK_DB=$(abspath $(ROUTE_ODB)) CLOCK_CORNER=slow $(PNR_RUN) scripts/clock_report.tcl \
+		2>&1 | tee $(BUILD)/route/clock_report_slow.log
+	$(LAYOUT_ENV) CLOCK_DB=$(abspath $(ROUTE_ODB)) CLOCK_CORNER=fast $(PNR_RUN) scripts/clock_report.tcl \
+		2>&1 | tee $(BUILD)/route/clock_report_fast.log
+
+route-pictures: $(FINAL_DEF)
+	$(LAYOUT_ENV) PICTURE_DEF=$(abspath $(FINAL_DEF)) PICTURE_DIR=$(abspath $(BUILD)/final/pictures) \
+		$(PICTURE_RUN) scripts/layout_picture.tcl 2>&1 | tee $(BUILD)/final/pictures.log

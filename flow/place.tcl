@@ -10,6 +10,9 @@ source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -]
 
+# a buffer at every port that switches, beside the pin, so that the outside sees one cell
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density \
     -random_seed $place_seed

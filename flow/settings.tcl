@@ -32,6 +32,33 @@ proc read_slow_libraries {} {
     }
 }
 
+# both corners of the clock tree and repair: setup binds at the slow one, hold at the fast one
+set corners {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+proc read_corner_libraries {{names {}}} {
+    global lib_dir pdk_dir sram_masters corners
+    if {$names eq {}} {
+        set names [dict keys $corners]
+    }
+    define_corners {*}$names
+    foreach corner $names {
+        lassign [dict get $corners $corner] cell_corner macro_corner
+        set cell_libs [glob -nocomplain $lib_dir/*${cell_corner}*.lib]
+        if {[llength $cell_libs] != 1} {
+            error "expected one $corner cell library in $lib_dir, found [llength $cell_libs]"
+        }
+        set libs $cell_libs
+        foreach master $sram_masters {
+            lappend libs $pdk_dir/sg13g2_sram/lib/${master}_${macro_corner}.lib
+        }
+        foreach lib $libs {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
 # buf_16 and inv_16 are kept for the clock tree
 set dont_use_cells {sg13g2_buf_16 sg13g2_inv_16 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_*}
 
@@ -39,8 +66,8 @@ set dont_use_cells {sg13g2_buf_16 sg13g2_inv_16 sg13g2_decap_* sg13g2_fill_* sg1
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
-set die_area {0 0 2821.44 2256.66}
-set core_area {18.24 15.12 2803.20 2241.54}
+set die_area {0 0 3300.48 2642.22}
+set core_area {18.24 15.12 3282.24 2627.10}
 set outline_max_mm2 7.0
 set outline_ratio 1.25
 set utilization_target_pct 66.0
@@ -57,7 +84,7 @@ set macro_columns {
     {west_edge  0    sample0   sample1   east}
     {sample_ch  200  sample2   sample3   west}
     {back_s     20   response0 response1 east}
-    {lanes      1000 response2 response3 west}
+    {lanes      1440 response2 response3 west}
     {back_f     20   factor0   factor1   east}
     {factor_ch  130  factor2   factor3   west}
 }
@@ -115,3 +142,59 @@ set place_density 0.62
 set place_seed 1
 set slew_margin 10
 set cap_margin 10
+
+# scan stitch
+set scan_chain_count 12
+set scan_chain_max 2500
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_port_buffer sg13g2_buf_2
+set clock_mux_pattern {*_clock_mux.*}
+set fabric_clock_port clk_fabric
+# first and second stages of the jd_sync and jd_reset_sync synchronisers
+set synchroniser_pattern {*_sync.stage[12]*}
+set scan_enable_fanout 8
+set scan_enable_cells {leaf sg13g2_buf_2 invert sg13g2_inv_2 branch sg13g2_buf_4}
+
+# worst slack of one corner over all path groups (max for setup, min for hold)
+proc worst_slack_at {path_delay corner} {
+    with_output_to_variable report {report_checks -path_delay $path_delay -scenes $corner -format slack_only -digits 3}
+    set slacks {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^\S.*\s(-?[0-9]+\.[0-9]+)\s*$} $line -> slack]} {
+            lappend slacks $slack
+        }
+    }
+    if {$slacks eq {}} {
+        error "no $path_delay slack at the $corner corner"
+    }
+    tcl::mathfunc::min {*}$slacks
+}
+
+# clock tree
+set clock_cells {sg13g2_buf_16 sg13g2_inv_16}
+set cts_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set core_clock_port clk_core
+set bank_clock_pin A_CLK
+# the banks' clock leads the register tree's mean by this much at the slow corner, within the
+# tolerance, and the other trees come within a gap of the core tree's mean
+set bank_lead 1.2
+set shift_tree_gap 1.0
+set tree_delay_tolerance 0.05
+set tree_delay_cell sg13g2_buf_8
+set tree_delay_cells_max 30
+
+# timing repair after the tree; hold into the banks needs 0.1 ns in hand on this kit
+set setup_margin 0.0
+set hold_margin 0.1
+set shift_sdc_file [expr {[info exists ::env(SHIFT_SDC_FILE)] ? $::env(SHIFT_SDC_FILE) : "$flow_root/constraints/shift.sdc"}]
+set shift_hold_margin 0.1
+
+# routing; a crowded Metal2 slows the detailed router most
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_ratio_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
