@@ -80,7 +80,9 @@ module jd_solver_chain (
     wire [2:0] block      = group[4:2];
     wire [1:0] quarter    = group[1:0];
     wire [3:0] first_code = {quarter, 2'd0};
-    wire       has_next   = (group + 6'd1 < group_count);
+    // has_next is (group + 1 < group_count), kept in a register that is written with the group, since
+    // the comparison otherwise leads every issue decision
+    reg        has_next;
     wire       next_late  = (quarter == 2'd3);
     reg        published;
 
@@ -423,6 +425,7 @@ module jd_solver_chain (
             published         <= 1'b0;
             group             <= 6'd0;
             group_count       <= 6'd0;
+            has_next          <= 1'b0;
             a_loaded          <= 32'd0;
             s_loaded          <= 32'd0;
             factor_ready      <= 32'd0;
@@ -451,6 +454,7 @@ module jd_solver_chain (
             if (start) begin
                 group       <= 6'd0;
                 group_count <= groups;
+                has_next    <= (6'd1 < groups);
                 starting    <= 1'b1;
                 set_valid   <= 2'd0;
             end else if (starting) begin
@@ -528,6 +532,7 @@ module jd_solver_chain (
                 done_next_late   <= next_late;
                 if (has_next) begin
                     group    <= group + 6'd1;
+                    has_next <= (group + 6'd2 < (start ? groups : group_count));
                     starting <= 1'b1;
                 end
             end
