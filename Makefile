@@ -16,7 +16,7 @@ ifeq ($(strip $(RTL_FILES)),)
 $(error no RTL files: design.json lists none and rtl/ holds none)
 endif
 
-.PHONY: all lib synth equiv audit audit-place signoff FORCE
+.PHONY: all lib synth equiv audit audit-place audit-final signoff FORCE
 .DELETE_ON_ERROR:
 
 all: synth audit
@@ -73,6 +73,16 @@ audit: $(SYNTH_NETLIST) $(LIB_DIR)/approved_cells.txt
 audit-place: $(BUILD)/place/$(TOP).def $(LIB_DIR)/approved_cells.txt
 	tclsh scripts/cell_audit.tcl $(LIB_DIR)/approved_cells.txt $(BUILD)/place/$(TOP).def
 
+# the routed netlist and the GDS
+audit-final: $(BUILD)/views/$(TOP).v $(BUILD)/final/$(TOP).gds $(LIB_DIR)/approved_cells.txt
+	tclsh scripts/cell_audit.tcl $(LIB_DIR)/approved_cells.txt $(BUILD)/views/$(TOP).v
+	tclsh scripts/cell_audit.tcl $(LIB_DIR)/approved_cells.txt $(BUILD)/final/$(TOP).gds
+
+# router and antenna violations and slack of the routed design
+.PHONY: route-check
+route-check: $(BUILD)/final/$(TOP).def
+	python3 scripts/route_check.py $(BUILD)/route/route.log
+
 # four-state check that no control output is unknown after reset
 SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
@@ -86,6 +96,18 @@ xcheck:
 	$(call simulate,$(XCHECK_DIR)/files.f,$(SIM_MODELS),polaris_jd_xcheck_tb,$(XCHECK_ARGS)) \
 		2>&1 | tee $(XCHECK_DIR)/xcheck.log
 	@grep -qx 'XCHECK PASS' $(XCHECK_DIR)/xcheck.log && ! grep -q 'XCHECK FAIL\|ERROR' $(XCHECK_DIR)/xcheck.log
+
+# the testbench's workload run in the four-state simulator
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+FOUR_STATE_DIR := $(BUILD)/four_state
+
+.PHONY: bench-four-state
+bench-four-state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	printf '%s\n' $(abspath $(RTL_FILES)) $(abspath $(BENCH_FILES)) > $(FOUR_STATE_DIR)/files.f
+	$(call simulate,$(FOUR_STATE_DIR)/files.f,$(SIM_MODELS),polaris_jd_tb,+test=workload +cases=workload +period_ns=7.692) \
+		2>&1 | tee $(FOUR_STATE_DIR)/workload.log
+	@grep -qx 'BENCH PASS' $(FOUR_STATE_DIR)/workload.log && ! grep -q 'BENCH FAIL\|ERROR' $(FOUR_STATE_DIR)/workload.log
 
 # shift through every scan chain of the routed netlist, with the chain lengths of the stitch report
 SCAN_DIR := $(BUILD)/scan_shift

@@ -55,6 +55,7 @@ run_check model_selftest python3 model/selftest.py
 run_check vectors_current python3 model/gen_cases.py --check
 run_check function signoff_verdict "$log_dir/function" --only lock,design,bench,coverage
 run_check reset_xcheck make xcheck
+run_check four_state_workload make bench-four-state
 run_check library make lib
 run_check synthesis make synth
 run_check cell_audit make audit
@@ -63,6 +64,11 @@ run_check placement_checks make place-checks
 run_check floorplan_targets make check-floorplan
 run_check early_synth signoff_verdict "$log_dir/early_synth" --early build/synth/polaris_jd.v
 run_check early_place signoff_verdict "$log_dir/early_place" --early build/place/polaris_jd.def
+run_check routing make route-check
+run_check gds make final
+run_check views make views
+run_check final_audit make audit-final
+run_check scan_shift make scan-shift
 
 echo "listed misses:${listed_names:- none}"
 echo "failed:${failed_names:- none}"
