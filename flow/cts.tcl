@@ -109,7 +109,7 @@ proc bank_mean {scene} {
 proc delay_tree {loads} {
     global tree_delay_cell
     set cell [insert_buffer -buffer_cell $tree_delay_cell -load_pins [get_pins $loads] \
-        -buffer_name register_clock_delay -net_name register_clock_delay]
+        -buffer_name register_clock_delay -net_name register_clock_delay_net]
     detailed_placement
     estimate_parasitics -placement
     list "[get_name $cell]/A"

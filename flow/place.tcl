@@ -13,6 +13,10 @@ set_routing_layers -signal [join $signal_layers -]
 # a buffer at every port that switches, beside the pin, so that the outside sees one cell
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 
+# one tie cell a load, beside it: a flop without a reset has its reset pin tied, and a tie shared
+# by hundreds of them switches nothing but breaks the slew limit
+repair_tie_fanout -separation 1.0
+
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density \
     -random_seed $place_seed

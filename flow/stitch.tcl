@@ -242,7 +242,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set box [$in_port getBBox]
     set buffer [insert_buffer -net [$in_net getName] -buffer_cell $scan_port_buffer \
         -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 5.0}]] \
-        -buffer_name scan_in_buf_$chain -net_name scan_in_buf_$chain]
+        -buffer_name scan_in_buf_$chain -net_name scan_in_buf_${chain}_net]
     set_dont_touch $buffer
 }
 if {$stitched != $flop_count} {
@@ -300,7 +300,8 @@ proc tree_level {pins level} {
             append name _n
         }
         set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
-        set net [odb::dbNet_create $block $name]
+        # a net may not share its driver's name, or the written netlist can't be read back
+        set net [odb::dbNet_create $block ${name}_net]
         [output_of $inst] connect $net
         set sum_x 0.0
         set sum_y 0.0

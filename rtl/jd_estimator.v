@@ -243,25 +243,21 @@ module jd_estimator (
     end
 
     // per-bank word addresses and slot map of the row read for the next command
-    reg [35:0] n_addr;
-    reg [7:0]  n_map;
-    integer    nb;
+    wire [35:0] n_addr;
+    wire [7:0]  n_map;
 
-    always @(*) begin
-        n_addr = 36'd0;
-        n_map  = 8'd0;
-        for (nb = 0; nb < 4; nb = nb + 1) begin
-            if (n_hirow) begin
-                n_addr[9*nb +: 9] = EHI_BASE + {3'd0, ant, 3'd0} + {4'd0, n_hirow_index};
-                n_map[2*nb +: 2]  = hi_bank(nb[1:0]) + ant[1:0];
-            end else begin
-                n_addr[9*nb +: 9] = n_region + ((n_stride == 5'd18) ? {2'd0, ant, 4'd0} + {5'd0, ant, 1'b0}
-                                                                  : {2'd0, ant, 4'd0})
-                                    + {2'd0, ({n_row[7:1]} + {5'd0, (nb[1:0] - n_row[2:1] - ant[1:0])}) >> 2};
-                n_map[2*nb +: 2]  = nb[1:0] + n_row[2:1] + ant[1:0];
-            end
+    genvar nb;
+    generate
+        for (nb = 0; nb < 4; nb = nb + 1) begin : g_next_bank
+            wire [1:0] bank = nb;
+            wire [8:0] row_address = n_region + ((n_stride == 5'd18) ? {2'd0, ant, 4'd0} + {5'd0, ant, 1'b0}
+                                                                   : {2'd0, ant, 4'd0})
+                                     + {2'd0, ({n_row[7:1]} + {5'd0, (bank - n_row[2:1] - ant[1:0])}) >> 2};
+            assign n_addr[9*nb +: 9] = n_hirow ? EHI_BASE + {3'd0, ant, 3'd0} + {4'd0, n_hirow_index}
+                                               : row_address;
+            assign n_map[2*nb +: 2]  = n_hirow ? hi_bank(bank) + ant[1:0] : bank + n_row[2:1] + ant[1:0];
         end
-    end
+    endgenerate
 
     // these decide the command of the next cycle, hence the one-cycle offsets
     wire even = ~phase;
