@@ -42,7 +42,7 @@ module jd_build_tree (
     // b = sat16(rnd(conv, 2))
     wire unused_low = ^{conv_re[1:0], conv_im[1:0]};
 
-    function [15:0] limit16;
+    function automatic [15:0] limit16;
         input signed [18:0] v;
         begin
             if (v > 19'sd32767)

@@ -35,7 +35,7 @@ module jd_builder (
     wire unused_inputs = ^{cfg_windows, rsp_rdata};
 
     // first code at or after code k that is active
-    function [4:0] next_code;
+    function automatic [4:0] next_code;
         input [15:0] active;
         input [4:0]  from;
         integer      i;

@@ -15,7 +15,7 @@ module jd_est_lane (
 
     // the index names a signed sum of the block's first one to four inputs (15 is zero); it is
     // formed as a first-pair part plus a second-pair part, each with its own sign
-    function [35:0] operands;
+    function automatic [35:0] operands;
         input [3:0]   index;
         input         negate;
         input [101:0] words;

@@ -50,7 +50,7 @@ module jd_estimator (
     localparam [8:0] HEAD_BASE = 9'd495;
 
     // bank of quad m of an e_hi row, before the antenna skew
-    function [1:0] hi_bank;
+    function automatic [1:0] hi_bank;
         input [1:0] quad;
         begin
             case (quad)
@@ -869,7 +869,7 @@ module jd_estimator (
     reg       s4_valid;
     reg       lane_first [0:LANES-1];
 
-    function [4:0] lane_control;
+    function automatic [4:0] lane_control;
         input [3:0] pattern;
         input [3:0] negs;
         input       lane_negate;
@@ -1022,7 +1022,7 @@ module jd_estimator (
     end
 
     // bias rows: row 0 is read at tau = -2, row 1 at tau = 6 (20 for the special passes)
-    function bias_kind;
+    function automatic bias_kind;
         input [2:0] kind;
         begin
             bias_kind = (kind == EV_CONV) || (kind == EV_TAIL) || (kind == EV_Q) || (kind == EV_QHI);
@@ -1258,7 +1258,7 @@ module jd_estimator (
     end
 
     // O2: round, shift and saturate
-    function [15:0] limit16;
+    function automatic [15:0] limit16;
         input signed [31:0] v;
         begin
             if (v > 32'sd32767)

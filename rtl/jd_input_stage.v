@@ -116,7 +116,7 @@ module jd_input_stage (
 
     wire [127:0] pair_data = h_pair ? smp_rdata[255:128] : smp_rdata[127:0];
 
-    function [15:0] minus16;
+    function automatic [15:0] minus16;
         input [15:0] a;
         input [15:0] b;
         reg signed [16:0] d;

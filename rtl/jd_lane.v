@@ -70,14 +70,21 @@ module jd_lane (
         diff_b_1 <= $signed(b_re_0) + $signed(~b_im_x) + $signed({16'd0, ~conj_b_0});
     end
 
-    // products
-    reg  [32:0] k1_2, k2_2, k3_2;
+    // products, as a high and a low partial product that the complex sum adds up
+    reg  [24:0] k1_high_2, k1_low_2, k2_high_2, k2_low_2, k3_high_2, k3_low_2;
 
     always @(posedge clk) begin
-        k1_2 <= $signed(b_re_1) * $signed(sum_a_1);
-        k2_2 <= $signed(a_re_1) * $signed(diff_b_1);
-        k3_2 <= $signed(a_im_1) * $signed(sum_b_1);
+        k1_high_2 <= $signed(b_re_1) * $signed(sum_a_1[16:8]);
+        k1_low_2  <= $signed(b_re_1) * $signed({1'b0, sum_a_1[7:0]});
+        k2_high_2 <= $signed(a_re_1) * $signed(diff_b_1[16:8]);
+        k2_low_2  <= $signed(a_re_1) * $signed({1'b0, diff_b_1[7:0]});
+        k3_high_2 <= $signed(a_im_1) * $signed(sum_b_1[16:8]);
+        k3_low_2  <= $signed(a_im_1) * $signed({1'b0, sum_b_1[7:0]});
     end
+
+    wire [32:0] k1_2 = {k1_high_2, 8'd0} + {{8{k1_low_2[24]}}, k1_low_2};
+    wire [32:0] k2_2 = {k2_high_2, 8'd0} + {{8{k2_low_2[24]}}, k2_low_2};
+    wire [32:0] k3_2 = {k3_high_2, 8'd0} + {{8{k3_low_2[24]}}, k3_low_2};
 
     // complex sum; an idle cycle adds zero, so the accumulator needs no hold
     reg  [32:0] sum_re, sum_im;

@@ -81,7 +81,7 @@ module jd_output_stage (
 
     // soft symbol sat8(rnd(v, out_shift)) for I and Q
     // rnd(v, n) is taken as (v >>> n) plus bit n - 1 of v, which needs no wide adder
-    function [7:0] quantise;
+    function automatic [7:0] quantise;
         input [15:0] value;
         input [3:0]  amount;
         reg   [15:0] shifted;

@@ -80,7 +80,7 @@ module jd_rotator #(
         end
     end
 
-    function [15:0] limit16;
+    function automatic [15:0] limit16;
         input signed [18:0] v;
         begin
             if (v > 19'sd32767)

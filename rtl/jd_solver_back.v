@@ -49,7 +49,7 @@ module jd_solver_back #(
     wire [31:0] d_window [0:31];
     reg  [7:0]  known_row;
 
-    function term_known;
+    function automatic term_known;
         input [6:0] term;
         input [7:0] known;
         begin

@@ -86,7 +86,7 @@ module jd_solver_chain (
     wire       next_late  = (quarter == 2'd3);
     reg        published;
 
-    function entry_valid;
+    function automatic entry_valid;
         input [2:0] r;
         input [1:0] j;
         input       next_in;
@@ -95,7 +95,11 @@ module jd_solver_chain (
         end
     endfunction
 
-    wire [31:0] loaded = a_loaded & s_loaded;
+    wire [31:0] loaded   = a_loaded & s_loaded;
+    wire [31:0] factor [0:31];
+    wire        row_take = row_valid && active && (row_group == group);
+    reg  [3:0]  scale_pipe_valid;
+    reg  [4:0]  scale_pipe_entry [0:3];
 
     // readiness
     // update (r, j, j'): w[r][j] -= L[r][j'] conj(L[j][j']), for j' < j. The updates of an entry
@@ -104,27 +108,53 @@ module jd_solver_chain (
     localparam [31:0] UPDATED = 32'hEEEE_E620;
 
     wire [1:0]  issued_count [0:31];
+    wire [1:0]  issued_next [0:31];
     wire [1:0]  finished_count [0:31];
     reg  [31:0] update_ready;
     reg  [31:0] updates_done;
     reg  [31:0] final_ready;
     integer r, j;
+    integer mask_row, mask_column, take_column;
+
+    // The update issue is decided a cycle ahead, from the state that the registers will hold, and
+    // kept in update_go_ahead, update_entry and update_column: the decision would otherwise lead
+    // the operand select of the multipliers. Only active is applied in the cycle of the issue.
+    wire        clear_group   = !start && starting;
+    wire        has_next_next = start ? (6'd1 < groups) : has_next;
+    reg  [31:0] a_loaded_next, s_loaded_next, factor_ready_next;
+    wire [31:0] loaded_next   = a_loaded_next & s_loaded_next;
+    integer     n;
+
+    always @(*) begin
+        a_loaded_next     = clear_group ? 32'd0 : a_loaded;
+        s_loaded_next     = clear_group ? 32'd0 : s_loaded;
+        factor_ready_next = clear_group ? 32'd0 : factor_ready;
+        if (rot_done)
+            a_loaded_next[rot_done_tag] = 1'b1;
+        if (row_take)
+            for (n = 0; n < 4; n = n + 1)
+                if (entry_valid(row_local, n[1:0], has_next))
+                    s_loaded_next[{row_local, n[1:0]}] = 1'b1;
+        if (scale_pipe_valid[3])
+            factor_ready_next[scale_pipe_entry[3]] = 1'b1;
+    end
 
     always @(*) begin
         update_ready = 32'd0;
         updates_done = 32'd0;
         final_ready  = 32'd0;
         for (r = 0; r < 8; r = r + 1)
-            for (j = 0; j < 4; j = j + 1)
+            for (j = 0; j < 4; j = j + 1) begin
                 if (entry_valid(r[2:0], j[1:0], has_next)) begin
                     updates_done[r*4+j] = (finished_count[r*4+j] == j[1:0]);
-                    if (j != 0)
-                        update_ready[r*4+j] = active && loaded[r*4+j] && (issued_count[r*4+j] != j[1:0]) &&
-                                              factor_ready[{r[2:0], issued_count[r*4+j]}] &&
-                                              factor_ready[{1'b0, j[1:0], issued_count[r*4+j]}];
                     final_ready[r*4+j] = active && loaded[r*4+j] && !final_issued[r*4+j] &&
                                          ((r == j) || scale_ready[j]);
                 end
+                if (entry_valid(r[2:0], j[1:0], has_next_next) && j != 0)
+                    update_ready[r*4+j] = loaded_next[r*4+j] && (issued_next[r*4+j] != j[1:0]) &&
+                                          factor_ready_next[{r[2:0], issued_next[r*4+j]}] &&
+                                          factor_ready_next[{1'b0, j[1:0], issued_next[r*4+j]}];
+            end
         final_ready = final_ready & updates_done;
     end
 
@@ -135,14 +165,19 @@ module jd_solver_chain (
     reg [1:0]  update_column;
     integer    pr, pj;
 
+    reg        update_go_ahead;
+    reg        update_go_next;
+    reg [4:0]  update_entry_next;
+    reg [1:0]  update_column_next;
+
     always @(*) begin
-        pivot_go      = 1'b0;
-        scale_go      = 1'b0;
-        update_go     = 1'b0;
-        pivot_entry   = 5'd0;
-        scale_entry   = 5'd0;
-        update_entry  = 5'd0;
-        update_column = 2'd0;
+        pivot_go           = 1'b0;
+        scale_go           = 1'b0;
+        pivot_entry        = 5'd0;
+        scale_entry        = 5'd0;
+        update_go_next     = 1'b0;
+        update_entry_next  = 5'd0;
+        update_column_next = 2'd0;
         // rows 4 to 7 (the next group's) have the lowest priority, then by column and row
         for (pr = 7; pr >= 0; pr = pr - 1)
             for (pj = 3; pj >= 0; pj = pj - 1) begin
@@ -158,12 +193,35 @@ module jd_solver_chain (
                     end
                 end
                 if (update_ready[pr*4+pj]) begin
-                    update_go     = 1'b1;
-                    update_entry  = {pr[2:0], pj[1:0]};
-                    update_column = issued_count[pr*4+pj];
+                    update_go_next     = 1'b1;
+                    update_entry_next  = {pr[2:0], pj[1:0]};
+                    update_column_next = issued_next[pr*4+pj];
                 end
             end
     end
+
+    // the operands are picked by one-hot selects, kept with the decision
+    reg [31:0] update_a_select;
+    reg [15:0] update_b_select;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_go_ahead <= 1'b0;
+            update_entry    <= 5'd0;
+            update_column   <= 2'd0;
+            update_a_select <= 32'd0;
+            update_b_select <= 16'd0;
+        end else begin
+            update_go_ahead <= update_go_next;
+            update_entry    <= update_entry_next;
+            update_column   <= update_column_next;
+            update_a_select <= 32'd1 << {update_entry_next[4:2], update_column_next};
+            update_b_select <= 16'd1 << {update_entry_next[1:0], update_column_next};
+        end
+    end
+
+    always @(*)
+        update_go = update_go_ahead && active;
 
     // units
     wire signed [39:0] pivot_value;
@@ -202,20 +260,29 @@ module jd_solver_chain (
     );
 
     wire signed [32:0] update_re, update_im;
-    wire [4:0] update_a = {update_entry[4:2], update_column};
-    wire [4:0] update_b = {1'b0, update_entry[1:0], update_column};
+    reg  [31:0]        update_a, update_b;
+    integer            operand;
+
+    always @(*) begin
+        update_a = 32'd0;
+        update_b = 32'd0;
+        for (operand = 0; operand < 32; operand = operand + 1)
+            if (update_a_select[operand])
+                update_a = update_a | factor[operand];
+        for (operand = 0; operand < 16; operand = operand + 1)
+            if (update_b_select[operand])
+                update_b = update_b | factor[operand];
+    end
 
     jd_solver_cmul u_update (
         .clk        (clk),
-        .a          (factor[update_a]),
-        .b          (factor[update_b]),
+        .a          (update_a),
+        .b          (update_b),
         .conj_b     (1'b1),
         .product_re (update_re),
         .product_im (update_im)
     );
 
-    reg [3:0] scale_pipe_valid;
-    reg [4:0] scale_pipe_entry [0:3];
     reg [2:0] update_pipe_valid;
     reg [6:0] update_pipe_op [0:2];
     integer   k;
@@ -242,7 +309,7 @@ module jd_solver_chain (
     reg        queue_half;
     reg [3:0]  flight_word [0:1];
 
-    function [2:0] next_row_of;
+    function automatic [2:0] next_row_of;
         input [3:0] index;
         begin
             next_row_of = index[3:1] + 3'd1;
@@ -252,7 +319,7 @@ module jd_solver_chain (
     // word w: row (local), pair offset, entries of its halves (bit 5 set: unused), next row
     localparam [5:0] UNUSED = 6'd32;
 
-    function [16:0] word_info;
+    function automatic [16:0] word_info;
         input [3:0] index;
         begin
             case (index)
@@ -331,7 +398,7 @@ module jd_solver_chain (
         .address (l_address)
     );
 
-    function [31:0] pivot_word_entry;
+    function automatic [31:0] pivot_word_entry;
         input [14:0] value;
         input [5:0]  amount;
         begin
@@ -346,7 +413,10 @@ module jd_solver_chain (
             4'd0: write_local = 3'd1;
             4'd1: write_local = 3'd2;
             4'd2: write_local = 3'd3;
-            4'd3: begin write_local = 3'd3; write_pair = {1'b0, c0[6:1]} + 7'd1; end
+            4'd3: begin
+                write_local = 3'd3;
+                write_pair = {1'b0, c0[6:1]} + 7'd1;
+            end
             4'd5, 4'd6, 4'd7, 4'd8: write_local = write_index[2:0] - 3'd1;
             default: begin
                 write_local = write_index[2:0] + 3'd2;
@@ -404,17 +474,16 @@ module jd_solver_chain (
     reg [31:0] loaded_mask;
     always @(*) begin
         loaded_mask = 32'd0;
-        for (r = 0; r < 8; r = r + 1)
-            for (j = 0; j < 4; j = j + 1)
-                if (entry_valid(r[2:0], j[1:0], has_next))
-                    loaded_mask[r*4+j] = 1'b1;
+        for (mask_row = 0; mask_row < 8; mask_row = mask_row + 1)
+            for (mask_column = 0; mask_column < 4; mask_column = mask_column + 1)
+                if (entry_valid(mask_row[2:0], mask_column[1:0], has_next))
+                    loaded_mask[mask_row*4+mask_column] = 1'b1;
     end
 
     wire parity = group[0];
     assign publish_group = group;
     wire publish_now = active && !published && diagonal_done && publish_ok;
 
-    wire row_take = row_valid && active && (row_group == group);
     assign row_ready = row_take;
     assign idle = !active && !starting;
 
@@ -508,9 +577,9 @@ module jd_solver_chain (
                 factor_ready[scale_pipe_entry[3]] <= 1'b1;
 
             if (row_take)
-                for (j = 0; j < 4; j = j + 1)
-                    if (entry_valid(row_local, j[1:0], has_next))
-                        s_loaded[{row_local, j[1:0]}] <= 1'b1;
+                for (take_column = 0; take_column < 4; take_column = take_column + 1)
+                    if (entry_valid(row_local, take_column[1:0], has_next))
+                        s_loaded[{row_local, take_column[1:0]}] <= 1'b1;
             if (rot_done)
                 a_loaded[rot_done_tag] <= 1'b1;
 
@@ -561,9 +630,11 @@ module jd_solver_chain (
                 end
 
                 assign issued_count[u]   = issued;
+                assign issued_next[u]    = clear_group ? 2'd0 : issued + {1'b0, update_go && update_entry == u};
                 assign finished_count[u] = finished;
             end else begin : unused
                 assign issued_count[u]   = 2'd0;
+                assign issued_next[u]    = 2'd0;
                 assign finished_count[u] = 2'd0;
             end
         end
@@ -623,12 +694,11 @@ module jd_solver_chain (
     localparam [31:0] OFF_DIAGONAL = 32'hFFFF_7310;
 
     wire signed [39:0] diagonal [0:3];
-    wire        [31:0] factor [0:31];
     wire signed [39:0] sum_re [0:31];
     wire signed [39:0] sum_im [0:31];
     wire        [1:0]  carry [0:31];
 
-    function signed [39:0] rotated_part;
+    function automatic signed [39:0] rotated_part;
         input [15:0] value;
         begin
             rotated_part = {{10{value[15]}}, value, 14'd0};
@@ -636,7 +706,7 @@ module jd_solver_chain (
     endfunction
 
     // rounding of (2^14 A - sum) by 14 borrows one when the low part of the sum exceeds 2^13
-    function round_borrow;
+    function automatic round_borrow;
         input [13:0] low;
         begin
             round_borrow = low[13] && (low[12:0] != 13'd0);
@@ -656,9 +726,11 @@ module jd_solver_chain (
 
     wire signed [39:0] rot_diagonal_old = diagonal_touched[rot_index] ? diagonal[rot_index] : 40'sd0;
     wire signed [39:0] rot_diagonal_new = rot_diagonal_old + rotated_part(rot_result[15:0]);
-    wire signed [39:0] row_diagonal_old = (rot_diagonal && rot_index == row_index) ? rot_diagonal_new :
-                                          diagonal_touched[row_index] ? diagonal[row_index] : 40'sd0;
-    wire signed [39:0] row_diagonal_new = row_diagonal_old - $signed(row_re[row_index*40 +: 40]);
+    // a rotation into the same entry in the same cycle enters as a third term of the row's sum
+    wire signed [39:0] row_diagonal_old = diagonal_touched[row_index] ? diagonal[row_index] : 40'sd0;
+    wire signed [39:0] row_rot_term     = (rot_diagonal && rot_index == row_index) ? rotated_part(rot_result[15:0]) :
+                                          40'sd0;
+    wire signed [39:0] row_diagonal_new = row_diagonal_old + row_rot_term - $signed(row_re[row_index*40 +: 40]);
     wire signed [39:0] update_diagonal_new = diagonal[update_index] - {{7{update_re[32]}}, update_re};
 
     assign pivot_value = diagonal[pivot_entry[1:0]];

@@ -168,10 +168,11 @@ module jd_solver_chol #(
 
     assign tile_ready = (fifo_count < DEPTH);
 
-    wire [TILE_BITS-1:0] head_tile    = fifo[fifo_head];
+    // the head tile and its dispatched row code are kept in registers, loaded with the values of
+    // the next cycle, so that the dispatch does not start with the queue's read mux
+    reg  [TILE_BITS-1:0] head_tile;
     wire                 head_virtual = head_tile[TILE_BITS-1];
     wire [5:0]           head_group   = {1'b0, head_tile[4:0]};
-    wire [1:0]           head_quarter = head_tile[1:0];
 
     // dispatch: rows of the head tile in order, to the chain or to the row engine
     reg  [2:0]  dispatch_row;
@@ -181,11 +182,11 @@ module jd_solver_chol #(
     wire [ROWS*4*KEPT-1:0] held_im [0:HELD-1];
     wire        drain_full = (held_count != 2'd0);
     wire        copy_now   = (drain_valid || drain_pending) && (held_count != HELD);
-    wire [5:0]  dispatch_code = head_tile[5 + dispatch_row*6 +: 6];
+    reg  [5:0]  dispatch_code;
     wire        dispatch_none = (dispatch_code[5:4] == KIND_NONE);
     // rows c0 .. c0 + 7 of a group go to the chain: its own four, and the next group's four,
     // which at a block's end are the first rows of the next block
-    function chain_row;
+    function automatic chain_row;
         input [5:0] code;
         input [1:0] quarter_in;
         reg   [4:0] offset;
@@ -200,7 +201,7 @@ module jd_solver_chol #(
         end
     endfunction
 
-    function [2:0] chain_local;
+    function automatic [2:0] chain_local;
         input [5:0] code;
         input [1:0] quarter_in;
         begin
@@ -211,7 +212,8 @@ module jd_solver_chol #(
         end
     endfunction
 
-    wire        dispatch_diag = chain_row(dispatch_code, head_quarter);
+    reg         dispatch_diag;
+    reg  [2:0]  dispatch_local;
     wire        tile_ready_go = (fifo_count != 3'd0) && (head_virtual || drain_full);
 
     reg  [159:0]         dispatch_re, dispatch_im;
@@ -322,6 +324,37 @@ module jd_solver_chol #(
             fifo[fifo_tail] <= tile_data;
     end
 
+    // head tile and dispatched row of the next cycle
+    reg [2:0]           head_next, dispatch_row_next;
+    reg [TILE_BITS-1:0] head_tile_next;
+    reg [5:0]           dispatch_code_next;
+
+    always @(*) begin
+        head_next         = fifo_head;
+        dispatch_row_next = dispatch_row;
+        if (start) begin
+            head_next         = 3'd0;
+            dispatch_row_next = 3'd0;
+        end else begin
+            if (tile_taken)
+                head_next = (fifo_head == DEPTH - 1) ? 3'd0 : fifo_head + 3'd1;
+            if (row_taken)
+                dispatch_row_next = (dispatch_row == ROWS - 1) ? 3'd0 : dispatch_row + 3'd1;
+        end
+        if (tile_valid && tile_ready && fifo_tail == head_next)
+            head_tile_next = tile_data;
+        else
+            head_tile_next = fifo[head_next];
+        dispatch_code_next = head_tile_next[5 + dispatch_row_next*6 +: 6];
+    end
+
+    always @(posedge clk) begin
+        head_tile      <= head_tile_next;
+        dispatch_code  <= dispatch_code_next;
+        dispatch_diag  <= chain_row(dispatch_code_next, head_tile_next[1:0]);
+        dispatch_local <= chain_local(dispatch_code_next, head_tile_next[1:0]);
+    end
+
     // held copies
     reg [ROWS*4*KEPT-1:0] drain_kept_re, drain_kept_im;
     integer               v;
@@ -419,7 +452,7 @@ module jd_solver_chol #(
         .idle             (chain_idle),
         .row_valid        (chain_row_valid),
         .row_group        (head_group),
-        .row_local        (chain_local(dispatch_code, head_quarter)),
+        .row_local        (dispatch_local),
         .row_re           (dispatch_re),
         .row_im           (dispatch_im),
         .row_ready        (chain_row_ready),

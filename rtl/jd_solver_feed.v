@@ -255,7 +255,7 @@ module jd_solver_feed #(
         end
     endgenerate
 
-    function row_ready;
+    function automatic row_ready;
         input [6:0]   row;
         input [6:0]   pair;
         input [127:0] rows_done;

@@ -120,7 +120,7 @@ module jd_solver_rot (
     wire signed [34:0] sum_re = ({{9{re_high[25]}}, re_high} <<< 8) + {{8{re_low[26]}}, re_low} + 35'sd16384;
     wire signed [34:0] sum_im = ({{9{im_high[25]}}, im_high} <<< 8) + {{8{im_low[26]}}, im_low} + 35'sd16384;
 
-    function [15:0] saturate;
+    function automatic [15:0] saturate;
         input signed [18:0] x;
         begin
             if (x > 19'sd32767)

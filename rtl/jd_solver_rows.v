@@ -94,7 +94,7 @@ module jd_solver_rows (
 
     // word 0 of the slot comes from an odd bank
 
-    function [2:0] slot_after;
+    function automatic [2:0] slot_after;
         input [2:0] base;
         input [2:0] offset;
         reg   [3:0] sum;
@@ -105,7 +105,7 @@ module jd_solver_rows (
     endfunction
 
     // the oldest of the slots marked in a set: first at or after the head, else first of all
-    function [2:0] oldest;
+    function automatic [2:0] oldest;
         input [SLOTS-1:0] set;
         input [2:0]       first;
         reg   [SLOTS-1:0] late;
@@ -242,7 +242,7 @@ module jd_solver_rows (
     reg [31:0]        l1_keep;
     reg [31:0]        l2_keep [5:7];
 
-    function signed [34:0] clamp;
+    function automatic signed [34:0] clamp;
         input signed [39:0] x;
         begin
             if (x > 40'sd17179869183)
@@ -254,7 +254,7 @@ module jd_solver_rows (
         end
     endfunction
 
-    function is_z;
+    function automatic is_z;
         input [5:0] row_code;
         begin
             is_z = (row_code[5:4] == KIND_Z);
@@ -281,27 +281,36 @@ module jd_solver_rows (
     // straight to the scaler; S of the others waits in stage 0. A_j of the started slot is read
     // after the start: a slot taken again gets its first data four cycles later at the earliest.
 
-    // A_0 of the head slot is kept a cycle ahead, with the value that lands in that cycle
+    // A_0 of the head slot is kept a cycle ahead, with the value that lands in that cycle, already
+    // scaled by 2^(7 + shift): the scaler takes column 0 in the cycle of the start
     reg  [31:0] head_value;
-    always @(posedge clk) begin
+    reg         head_z;
+    reg  signed [39:0] head_scaled_re, head_scaled_im;
+
+    always @(*) begin
         if (rot_done && rot_done_tag == {head, 2'd0})
-            head_value <= rot_result;
+            head_value = rot_result;
         else if (y_flight[1] && y_flight_slot[1] == head && y_flight_index[1] == 2'd0)
-            head_value <= vec_rdata;
+            head_value = vec_rdata;
         else
-            head_value <= value[head*4 + {slot_row[head][0], 1'b0}];
+            head_value = value[head*4 + {slot_row[head][0], 1'b0}];
+        if (!start && ahead_valid && ahead_ready && fill == head)
+            head_z = is_z(ahead_row);
+        else
+            head_z = is_z(slot_row[head]);
     end
 
-    wire [31:0] w_value  = (step == 2'd0) ? head_value : value[job_slot*4 + {step[1] ^ job_odd, step[0]}];
-    wire        w_z      = is_z((step == 2'd0) ? start_row : job_row[0]);
+    always @(posedge clk) begin
+        head_scaled_re <= $signed({{17{head_value[15]}}, head_value[15:0], 7'd0}) <<< (head_z ? gain : 4'd7);
+        head_scaled_im <= $signed({{17{head_value[31]}}, head_value[31:16], 7'd0}) <<< (head_z ? gain : 4'd7);
+    end
+
+    wire [31:0] w_value  = value[job_slot*4 + {step[1] ^ job_odd, step[0]}];
+    wire        w_z      = is_z(job_row[0]);
     wire [3:0]  w_shift  = w_z ? gain : 4'd7;
     reg signed [39:0] w_sum_re, w_sum_im;
     always @(*) begin
         case (step)
-            2'd0: begin
-                w_sum_re = $signed(row_re[39:0]);
-                w_sum_im = $signed(row_im[39:0]);
-            end
             2'd1: begin
                 w_sum_re = w1_re_0;
                 w_sum_im = w1_im_0;
@@ -320,39 +329,45 @@ module jd_solver_rows (
     wire signed [39:0] w_new_im = ($signed({{17{w_value[31]}}, w_value[31:16], 7'd0}) <<< w_shift) - w_sum_im;
     wire signed [34:0] w_clamp_re = clamp(w_new_re);
     wire signed [34:0] w_clamp_im = clamp(w_new_im);
+    wire signed [39:0] w0_new_re  = head_scaled_re - $signed(row_re[39:0]);
+    wire signed [39:0] w0_new_im  = head_scaled_im - $signed(row_im[39:0]);
 
-    // scaler: column j in phase j, from stage 2j
-    reg signed [39:0] scale_re, scale_im;
-    reg [4:0]         scale_group;
-    reg [5:0]         scale_row;
-    always @(*) begin
+    // scaler: column j in phase j, from stage 2j. The operands of columns 1 to 3 are final a cycle
+    // ahead and wait in scale_next, so that only column 0 is formed in the cycle it is scaled.
+    reg signed [34:0] scale_next_re, scale_next_im;
+    reg               scale_next_z;
+    reg               scale_next_parity;
+    always @(posedge clk) begin
         case (step)
             2'd0: begin
-                scale_re    = w_new_re;
-                scale_im    = w_new_im;
-                scale_group = start_group;
-                scale_row   = start_row;
+                scale_next_re     <= w1_re[2];
+                scale_next_im     <= w1_im[2];
+                scale_next_z      <= is_z(job_row[2]);
+                scale_next_parity <= job_group[2][0];
             end
             2'd1: begin
-                scale_re    = {{5{w1_re[2][34]}}, w1_re[2]};
-                scale_im    = {{5{w1_im[2][34]}}, w1_im[2]};
-                scale_group = job_group[2];
-                scale_row   = job_row[2];
+                scale_next_re     <= w2_re[4];
+                scale_next_im     <= w2_im[4];
+                scale_next_z      <= is_z(job_row[4]);
+                scale_next_parity <= job_group[4][0];
             end
             2'd2: begin
-                scale_re    = {{5{w2_re[4][34]}}, w2_re[4]};
-                scale_im    = {{5{w2_im[4][34]}}, w2_im[4]};
-                scale_group = job_group[4];
-                scale_row   = job_row[4];
+                scale_next_re     <= w3_re[6];
+                scale_next_im     <= w3_im[6];
+                scale_next_z      <= is_z(job_row[6]);
+                scale_next_parity <= job_group[6][0];
             end
             default: begin
-                scale_re    = {{5{w3_re[6][34]}}, w3_re[6]};
-                scale_im    = {{5{w3_im[6][34]}}, w3_im[6]};
-                scale_group = job_group[6];
-                scale_row   = job_row[6];
+                scale_next_z      <= head_z;
             end
         endcase
     end
+
+    // the select is kept in three copies to spread its load
+    reg  step_zero, step_zero_re, step_zero_im;
+    wire signed [39:0] scale_re     = step_zero_re ? w0_new_re : {{5{scale_next_re[34]}}, scale_next_re};
+    wire signed [39:0] scale_im     = step_zero_im ? w0_new_im : {{5{scale_next_im[34]}}, scale_next_im};
+    wire               scale_parity = step_zero ? start_group[0] : scale_next_parity;
 
     wire [31:0] scale_out;
 
@@ -360,9 +375,9 @@ module jd_solver_rows (
         .clk      (clk),
         .value_re (scale_re),
         .value_im (scale_im),
-        .scale    (set_scale[scale_group[0]*60 + phase*15 +: 15]),
-        .shift    (set_shift[scale_group[0]*24 + phase*6 +: 6]),
-        .solution (is_z(scale_row)),
+        .scale    (set_scale[scale_parity*60 + phase*15 +: 15]),
+        .shift    (set_shift[scale_parity*24 + phase*6 +: 6]),
+        .solution (scale_next_z),
         .gain     (gain),
         .result   (scale_out)
     );
@@ -640,6 +655,9 @@ module jd_solver_rows (
             y_flight     <= 2'd0;
             phase        <= 2'd0;
             step         <= 2'd0;
+            step_zero    <= 1'b1;
+            step_zero_re <= 1'b1;
+            step_zero_im <= 1'b1;
             running      <= 8'd0;
             fw_head      <= 2'd0;
             fw_tail      <= 2'd0;
@@ -715,6 +733,9 @@ module jd_solver_rows (
             // four-cycle grid
             phase <= phase + 2'd1;
             step  <= step + 2'd1;
+            step_zero    <= (step == 2'd3);
+            step_zero_re <= (step == 2'd3);
+            step_zero_im <= (step == 2'd3);
             if (phase == 2'd3)
                 running <= {running[6:0], running_now};
 

@@ -12,7 +12,7 @@ module jd_solver_scale (
 );
 
     // shr(sat16(rnd(v, 14)) y, 8 + sh / 2) for the factor, rnd 7 + g and 15 + sh / 2 - g for z and d
-    function [15:0] round_saturate;
+    function automatic [15:0] round_saturate;
         input signed [39:0] value;
         input               solution_mode;
         input        [3:0]  gain_in;
@@ -63,7 +63,7 @@ module jd_solver_scale (
     wire signed [6:0] amount = (solution_d[2] ? 7'sd14 : 7'sd7) + {{2{shift_d[2][5]}}, shift_d[2][5:1]}
                                - $signed({3'd0, gain_d[2]});
 
-    function [15:0] shift_saturate;
+    function automatic [15:0] shift_saturate;
         input signed [31:0] value;
         input signed [6:0]  amount_minus_one;
         reg   signed [39:0] partial;

@@ -84,7 +84,7 @@ module jd_solver_stream #(
     reg [4:0]  succ_tap;
 
     // T0 tiles touch k <= l
-    function tile_needed;
+    function automatic tile_needed;
         input        late;
         input [4:0]  row;
         input [3:0]  column;
@@ -278,9 +278,18 @@ module jd_solver_stream #(
 
     always @(*) begin
         case (sub)
-            2'd0:    begin sub_first = 5'd0;  sub_symbols = 4'd8; end
-            2'd1:    begin sub_first = 5'd8;  sub_symbols = 4'd7; end
-            default: begin sub_first = 5'd15; sub_symbols = 4'd7; end
+            2'd0: begin
+                sub_first = 5'd0;
+                sub_symbols = 4'd8;
+            end
+            2'd1: begin
+                sub_first = 5'd8;
+                sub_symbols = 4'd7;
+            end
+            default: begin
+                sub_first = 5'd15;
+                sub_symbols = 4'd7;
+            end
         endcase
     end
 
@@ -434,7 +443,7 @@ module jd_solver_stream #(
     wire [39:0] entry_value = take_im ? drain_im[(entry_row*4 + entry_column)*40 +: 40]
                                       : drain_re[(entry_row*4 + entry_column)*40 +: 40];
 
-    function [15:0] round_saturate;
+    function automatic [15:0] round_saturate;
         input [39:0] value;
         input [4:0]  shift;
         reg   [40:0] biased;
@@ -509,7 +518,7 @@ module jd_solver_stream #(
         end
     end
 
-    function [15:0] round_rotated;
+    function automatic [15:0] round_rotated;
         input signed [32:0] value;
         reg   signed [33:0] biased;
         reg   signed [18:0] shifted;
