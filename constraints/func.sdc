@@ -52,6 +52,20 @@ set_input_delay {*}$fabric_edge -min 0.0 $bus_in
 set_output_delay {*}$fabric_edge -max 5.0 $bus_out
 set_output_delay {*}$fabric_edge -min 0.0 $bus_out
 
+# scan ports
+# in func scan_in reaches only scan data pins that scan_en holds off, and scan_out follows the last
+# flop of each chain; both are timed like the streams, so no port stays unbudgeted. Chain 11 ends
+# on the fabric-domain flops, so its output counts from the fabric clock
+set scan_inputs [get_ports scan_in*]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set scan_fabric_output [get_ports {scan_out[11]}]
+set_input_delay {*}$core_edge -max 3.0 $scan_inputs
+set_input_delay {*}$core_edge -min 0.0 $scan_inputs
+set_output_delay {*}$core_edge -max 3.0 $scan_core_outputs
+set_output_delay {*}$core_edge -min 0.0 $scan_core_outputs
+set_output_delay {*}$fabric_edge -max 3.0 $scan_fabric_output
+set_output_delay {*}$fabric_edge -min 0.0 $scan_fabric_output
+
 # core reset
 # rst_core_n is asserted asynchronously and released through a two-flop synchroniser, so it has no
 # clock; the bound keeps its spread within one core cycle

@@ -91,11 +91,14 @@ def main():
     if missing:
         sys.exit(f"merge_gds: {len(missing)} cells have no layout: {' '.join(missing[:20])}")
 
+    # a pin shape must lie inside drawn metal of its layer, and the router's wire may cover only
+    # part of it, so each pin is drawn as well
     pins = 0
     for name, number in ROUTING_LAYERS.items():
         index = layout.find_layer(number, PIN)
         if index is not None:
             pins += top.shapes(index).size()
+            top.shapes(layout.layer(number, DRAWN)).insert(top.shapes(index))
     if pins == 0:
         sys.exit("merge_gds: no pin shapes on the top cell")
 
