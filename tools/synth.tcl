@@ -59,9 +59,6 @@ set placed [get_cells -hierarchical -filter "ref_name =~ sg13g2_*" *]
 if {[llength $placed]} { set_dont_touch $placed }
 puts "synth: [llength $placed] cells placed by hand are kept"
 
-# aim below the period: layout and the banks' early clock take back what synthesis leaves
-set_layout_estimate -figures {aim 0.94}
-
 file delete -force $out/stages
 synthesize -stages $out/stages
 
