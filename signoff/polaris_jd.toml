@@ -15,6 +15,50 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# inputs that AHB-Lite defines and this slave does not use
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "every transfer is taken alone: a burst arrives as separate transfers, a sequential transfer is served as a non-sequential one, protection carries no meaning here, and htrans[1] alone tells a transfer from IDLE and BUSY"
+
+# crossings between clk_core and clk_fabric, as the integration notes list them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.req_toggle", "u_bridge_core.ack_toggle", "u_regs.irq_level"]
+reason = "the bridge's request and acknowledge toggles and the interrupt level, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_clock_reset.u_fabric_ready_sync.stage1"]
+modes = ["func"]
+reason = "the fabric reset reaches the core domain only through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_clock_reset.u_core_reset_sync.stage1", "u_clock_reset.u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the core reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset reaches the fabric domain only through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.req_write", "u_ahb_slave.req_wdata", "u_ahb_slave.req_addr"]
+to = ["u_bridge_core.reg_write", "u_bridge_core.reg_wdata", "u_bridge_core.reg_addr"]
+reason = "held request words, taken in the core two cycles after the request toggle has passed its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_core.ack_error", "u_bridge_core.ack_rdata"]
+to = ["u_ahb_slave.hreadyout", "u_ahb_slave.hresp", "u_ahb_slave.state", "u_ahb_slave.hrdata"]
+reason = "held answer words, taken in the fabric domain two cycles after the acknowledge toggle has passed its synchroniser"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
