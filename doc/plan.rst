@@ -306,15 +306,15 @@ its request until it is granted. The sequencer keeps clients of a bank apart in 
 carrier-timeslot sequence allows, so the arbiter only settles the overlap between the input stage and
 the response builder in half 2.
 
-============== ========================================= ===========================================
-banks          clients, by priority                      use
-============== ========================================= ===========================================
-sample 0 to 3  input stage, estimator, builder, solver   samples, channel estimate, tail and head
-response 0 to 3 builder, solver                          rotated responses of one sub-block
-factor 0 to 3  solver                                    reference Gram, factor, pivots
-vector 0 and 1 solver, output stage                      matched filter and z (vector 0), solution d
-                                                         (vector 1)
-============== ========================================= ===========================================
+=============== ========================================= ===========================================
+banks           clients, by priority                      use
+=============== ========================================= ===========================================
+sample 0 to 3   input stage, estimator, builder, solver   samples, channel estimate, tail and head
+response 0 to 3 builder, solver                           rotated responses of one sub-block
+factor 0 to 3   solver                                    reference Gram, factor, pivots
+vector 0 and 1  solver, output stage                      matched filter and z (vector 0), solution d
+                                                          (vector 1)
+=============== ========================================= ===========================================
 
 Front end
 ---------

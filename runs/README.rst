@@ -1,12 +1,19 @@
 Runs
 ====
 
-=============================== ================= ===== ===== ===== ======== ===== ===========
-run                             stage reached     WNS   TNS   hold  overflow DRC   area
-=============================== ================= ===== ===== ===== ======== ===== ===========
-2026-12-24 first full synthesis synthesis, power  -2.53 -7,752 n/a  n/a      n/a   5.45 mm2
-                                grid; placement                                    cells, 1.90
-                                stops (GPL-0301)                                   mm2 macros
-=============================== ================= ===== ===== ===== ======== ===== ===========
+=============================== ================= ===== ====== ===== ======== ===== ===========
+run                             stage reached     WNS   TNS    hold  overflow DRC   area
+=============================== ================= ===== ====== ===== ======== ===== ===========
+2026-12-24 first full synthesis synthesis, power  -2.53 -7,752 n/a   n/a      n/a   5.45 mm2
+                                grid; placement                                     cells, 1.90
+                                stops (GPL-0301)                                    mm2 macros
+2026-12-24 area pass, 4 lanes   placement         -0.11 -3.55  n/a   n/a      n/a   3.69 mm2
+                                                                                    placed
+2026-12-24 first route          routed, GDS,      -0.23 -4.29  +0.03 0        0     3.85 mm2
+                                sign-off twice                                      placed
+=============================== ================= ===== ====== ===== ======== ===== ===========
 
-WNS and TNS (ns) are the synthesis tool's estimate at the slow corner with ideal clocks.
+The first row's WNS and TNS are the synthesis tool's; the second's the placement tool's at the slow
+corner; the last row's come from sign-off (setup at the slow corner, hold at the fast one, on
+extracted parasitics), with the router's violation count.
+All times are in ns.
