@@ -42,7 +42,7 @@ LANES
 -----
 
 With the committed RTL, the whole design synthesizes to 204,034 cells at LANES = 4 (make synth,
-tools/synth.tcl, gatesyn 0.19.0) and to 260,365 at LANES = 12 (the same script with the synthesis
+tools/synth.tcl and the synthesis tool of tools/README.rst) and to 260,365 at LANES = 12 (the same script with the synthesis
 aimed at 94% of the period, which gave 205,954 at 4 lanes). Both are above the
 150,000 cells that one sign-off run holds at 130 nm, so LANES goes below its range, to 4, the
 fewest the lane grid has (one row of four). The bench then measures:
