@@ -49,12 +49,28 @@ The second run, on the layout of the committed flow before the crossing entries 
             65 of 58351 endpoints miss, by 4.294 ns in all
     PASS  power        4 of 4 items passed
     PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      14 of 14 items passed
+    FAIL  sdc          20 of 22 items passed
+            fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 9 more: no
+            [[timing.port]] gives input_ns
+    FAIL  rtl          4 of 6 items passed
+            fail registers: 1595 of 27830 registers' next states differ from the RTL:
+            u_solver.u_chol.u_rows.flight_word[0][0], ... u_solver.u_back.chunk_arrive[0] and 1590 more
+
+Also passed in that run: lock, design, size, bench, coverage, placement, antenna, grid, corners,
+macros, exceptions, clocks and constrained.
 
 Hold is met at every corner and mode. The setup misses are the Cholesky sequencer's requests into
 the factor and vector banks, whose clock leads the registers' by about 1.1 ns, and a few paths of
 the chain's update multiplier. The crossings and the unread AHB-Lite inputs were then listed with
-their reasons, and `signoff run --only crossings,structure` passed crossings (8 of 8).
+their reasons, and `signoff run --only crossings,structure` passed crossings (8 of 8). The scan
+ports then got a port budget of their own in the sign-off configuration, which the early checks
+pass; the full sdc check was not run again.
 
-Not passed: mutants. The mutant check's own reading of the RTL hangs in the workload run after the
-first matched filter, with no mutant on, while the sign-off simulator on the RTL, the four-state
-simulator and the gate simulation of the synthesized netlist all pass. The cause is not found.
+Not passed: mutants and rtl. The reading of the RTL that these two checks share hangs in the
+workload run after the first matched filter, with no mutant on, and gives other next states for
+1,595 registers, while the sign-off simulator on the RTL, the four-state simulator, the gate
+simulation of both netlists and the equivalence of the routed and the synthesized netlist all pass.
+The cause is not found.

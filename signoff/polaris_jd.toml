@@ -15,6 +15,15 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# scan ports in func: timed like the streams, so that no port of the mode is left unbudgeted
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
 # inputs that AHB-Lite defines and this slave does not use
 [[allow]]
 what = "unread_input"
