@@ -66,8 +66,8 @@ Hold is met at every corner and mode. The setup misses are the Cholesky sequence
 the factor and vector banks, whose clock leads the registers' by about 1.1 ns, and a few paths of
 the chain's update multiplier. The crossings and the unread AHB-Lite inputs were then listed with
 their reasons, and `signoff run --only crossings,structure` passed crossings (8 of 8). The scan
-ports then got a port budget of their own in the sign-off configuration, which the early checks
-pass; the full sdc check was not run again.
+ports then got a port budget of their own in the sign-off configuration, and `signoff run --only
+sdc` on the same layout passed (22 of 22).
 
 Not passed: mutants and rtl. The reading of the RTL that these two checks share hangs in the
 workload run after the first matched filter, with no mutant on, and gives other next states for
