@@ -125,9 +125,15 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 # layout stages: floorplan, place
 -include flow/flow.mk
 
+# everything from a clean checkout: the landing checks build the layout to GDS and views and run
+# the project's own scripts, then the sign-off command judges the whole result
+SIGNOFF_JOBS ?= 6
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+
 signoff:
-	@echo "signoff: the layout is not routed yet, so there is nothing to sign off" >&2
-	@exit 1
+	bash scripts/ci_checks.sh
+	$(MAKE) clock-report
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # landing checks, as .ci/run calls them
 .PHONY: ci

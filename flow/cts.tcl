@@ -190,7 +190,8 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+set_opt_config -area_per_period $repair_area_per_period -close_reachable 1
+repair_timing -setup -skip_pin_swap -remap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -25,8 +25,9 @@ global_placement -timing_driven -routability_driven -density $place_density \
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 
-# setup repair at the slow corner, keeping the logic as synthesized
-repair_timing -setup -skip_pin_swap
+# setup repair at the slow corner; registers stay as synthesized
+set_opt_config -area_per_period $repair_area_per_period -close_reachable 1
+repair_timing -setup -skip_pin_swap -remap
 
 # legal placement; the legalizer takes a partial blockage for a full one, so the pin strips turn
 # soft (DEF allows no blockage that is both) and keep the cells that global placement left in them

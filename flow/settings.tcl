@@ -142,6 +142,9 @@ set place_density 0.62
 set place_seed 1
 set slew_margin 10
 set cap_margin 10
+# setup repair rebuilds cones of logic and may spend area on slack: the repair that only sized and
+# buffered was taken back whole at placement, as timed in full it ended worse than it began
+set repair_area_per_period 20
 
 # scan stitch
 set scan_chain_count 12
