@@ -11,6 +11,9 @@ run                             stage reached     WNS   TNS    hold  overflow DR
                                                                                     placed
 2026-12-24 first route          routed, GDS,      -0.23 -4.29  +0.03 0        0     3.85 mm2
                                 sign-off twice                                      placed
+2026-12-24 setup repair         routed, GDS,      +0.34 0      +0.08 0        0     3.84 mm2
+                                slack and                                           placed
+                                electrical
 =============================== ================= ===== ====== ===== ======== ===== ===========
 
 The first row's WNS and TNS are the synthesis tool's; the second's the placement tool's at the slow
