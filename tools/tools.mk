@@ -20,8 +20,13 @@ PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 SIM_RUN = $(SIM) sim
 simulate = $(SIM_RUN) -f $(1) $(foreach model,$(2),-v $(model)) -nospecify --top $(3) $(4)
 
-# equivalence of a netlist with the RTL: $(call prove_equal,WORK_DIR,FILE_LIST,NETLIST,STAGES_DIR,LIBS)
-prove_equal = bash tools/equiv.sh $(1) $(2) $(3) $(4) $(LANES) $(5)
+# equivalence of a netlist with the RTL: $(call prove_equal,WORK_DIR,FILE_LIST,NETLIST,STAGES_DIR,LIBS),
+# and of the layout's netlist through the synthesized one:
+# $(call prove_layout_equal,WORK_DIR,FILE_LIST,SYNTH_NETLIST,STAGES_DIR,LAYOUT_NETLIST,LIBS)
+EQUIV_BUDGET ?= 600
+EQUIV_RUN = THREADS=$(THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) bash tools/equiv.sh
+prove_equal = $(EQUIV_RUN) $(1) $(2) $(3) $(4) $(LANES) $(5)
+prove_layout_equal = $(EQUIV_RUN) --layout $(5) $(1) $(2) $(3) $(4) $(LANES) $(6)
 
 # versions, for the content hashes of the stages
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
