@@ -66,6 +66,11 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 equiv: $(SYNTH_NETLIST)
 	$(call prove_equal,$(BUILD)/equiv,$(SYNTH_DIR)/files.f,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS))
 
+# the routed netlist against the RTL, through the synthesized netlist
+.PHONY: equiv-final
+equiv-final: $(BUILD)/views/$(TOP).v $(SYNTH_NETLIST)
+	$(call prove_layout_equal,$(BUILD)/equiv_final,$(SYNTH_DIR)/files.f,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(BUILD)/views/$(TOP).v,$(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS))
+
 # cell list audit
 audit: $(SYNTH_NETLIST) $(LIB_DIR)/approved_cells.txt
 	tclsh scripts/cell_audit.tcl $(LIB_DIR)/approved_cells.txt $(SYNTH_NETLIST)

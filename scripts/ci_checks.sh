@@ -68,6 +68,7 @@ run_check routing make route-check
 run_check gds make final
 run_check views make views
 run_check final_audit make audit-final
+run_check equivalence make equiv-final
 run_check scan_shift make scan-shift
 
 echo "listed misses:${listed_names:- none}"
