@@ -403,7 +403,7 @@ funnel           four values of the block, masked (strong positions, taps past W
 tables           two tables of 15 entries of 18 bits (Re and Im parts), lane index and sign per lane
 lanes            16 lanes, 24-bit I and Q accumulators and a drain register each
 output unit      bias (r, hc or x_mid) from a second row read, rounding, saturation, bank writes
-offset sums      conj(q_0) q_1 on four 16 x 9 multiplier pairs, window sums, vectoring CORDIC
+offset sums      conj(q_0) q_1 on two 16 x 9 multiplier pairs, one window adder, vectoring CORDIC
 ================ ==================================================================================
 
 The lanes hold 16 positions (steps 1 and 5) or 16 output chips (step 4 and the tail and head
@@ -418,8 +418,8 @@ step             lanes over                blocks of the pass                   
 1                positions 16 G to 16 G+15 r[a][0..127], 32 blocks                hc, power sums
 strong positions                           two sweeps of P over each window       strong bits
 4                chips 16 P to 16 P+15     hc[a][s] of strong s, N/4 blocks       e = r - conv
-tail and head    f = 0 to 14               window-aligned blocks of hc, prefixes  tail, head
 5                positions 16 G to 16 G+15 e[a][0..63] and e[a][64..127]          q_0, q_1
+tail and head    f = 0 to 14               window-aligned blocks of hc, prefixes  tail, head
 ================ ========================= ====================================== ===============
 
 Step 1 runs group by group over the eight antennas, so that the power sum P[s] of each position is
@@ -432,27 +432,33 @@ word f only the taps t <= f count, for head word f only t > f. A block of four c
 one window then needs a prefix of its inputs (the head pass feeds the block in reverse order),
 which the three prefix kinds of the tables provide.
 
-Step 5 keeps q_0 of the 16 positions in a 16-word shift register until q_1 follows 16 cycles later.
-conj(q_0) negates Q with saturation, so a Q of -32768 enters the product as -32767. Four window sums
-of 40 bits are kept, by window mod 4. A window goes to the CORDIC once all antennas of the group
-holding its last position have been summed; omega is written as each window ends, windows K_m and
-above keep zero.
+Step 5 runs before the tail and head passes, so that its last shifts and the final CORDIC run are
+hidden behind them; est_done still follows the last tail and head write. q_0 of the 16 positions
+goes into a 32-word line, and each product is taken in two meetings: the real part of
+conj(q_0) q_1 when q_1 arrives, the imaginary part 16 values later. conj(q_0) negates Q with
+saturation, so a Q of -32768 enters the product as -32767. One adder keeps the window sums of 40
+bits, with a flag for an empty sum instead of a clear. A window goes to the CORDIC once all antennas
+of the group holding its last position have been summed; omega is written as each window ends,
+windows K_m and above keep zero. The power sums of step 1 rotate through the first 16 words of the
+q line, which step 1 leaves idle.
 
 e needs up to 24 bits. It is stored as e mod 2^16 and e_hi, and an antenna whose high parts are not
-all zero is correlated in two passes per half (high part first, shifted by 16 in the output unit).
-This happens only with samples near full scale, and it lengthens step 5 for that antenna.
+all zero is correlated in two passes per half. The high part is drained first, as an event of its
+own, and held in a 16-entry line clamped to plus or minus 96, which is exact because a larger value
+always saturates the result; the low pass then adds it shifted by 16. This happens only with samples
+near full scale, and it lengthens step 5 for that antenna.
 
 Cycle counts from est_start to est_done, measured in the unit's testbench with 16 lanes:
 
-============ ====== ====== ====== ======= ======== ====== ============
-K_m (W)      step 1 strong step 4 tail,   step 5   total  with e above
-                                  head                    16 bits
-============ ====== ====== ====== ======= ======== ====== ============
-8 (16)       2,048  292    2,048  668     2,094    7,205  up to 11,300
-16 (8)       2,048  292    2,048  668     2,094    7,231  up to 11,340
-4 (16)                                             4,490
-1 (16)       256    68     1,496  636     330      2,838
-============ ====== ====== ====== ======= ======== ====== ============
+============ ====== ====== ====== ============
+K_m (W)      step 1 strong total  with e above
+                                  16 bits
+============ ====== ====== ====== ============
+8 (16)       2,048  292    7,177  up to 9,225
+16 (8)       2,048  292    7,177  up to 9,225
+4 (16)                     4,465
+1 (16)       256    68     2,809
+============ ====== ====== ====== ============
 
 The estimator is the only client of the sample banks while it runs: the hold-off keeps the input
 stage out, and the builder starts after est_done. Its pipeline therefore assumes every request

@@ -1,5 +1,6 @@
 module jd_est_lane (
     input  wire         clk,
+    input  wire         drain_clk,
     input  wire         first,
     input  wire [3:0]   re_index,
     input  wire         re_negate,
@@ -7,8 +8,6 @@ module jd_est_lane (
     input  wire         im_negate,
     input  wire [101:0] re_table,
     input  wire [101:0] im_table,
-    output reg  [23:0]  acc_re,
-    output reg  [23:0]  acc_im,
     output reg  [23:0]  drain_re,
     output reg  [23:0]  drain_im
 );
@@ -36,6 +35,9 @@ module jd_est_lane (
         end
     endfunction
 
+    reg  [23:0] acc_re;
+    reg  [23:0] acc_im;
+
     wire [35:0] re_ops = operands(re_index, re_negate, re_table);
     wire [35:0] im_ops = operands(im_index, im_negate, im_table);
 
@@ -49,10 +51,12 @@ module jd_est_lane (
     always @(posedge clk) begin
         acc_re <= re_base + {{7{re_ops[35]}}, re_ops[35:19]} + {{7{re_ops[17]}}, re_ops[17:1]} + {22'd0, re_ones};
         acc_im <= im_base + {{7{im_ops[35]}}, im_ops[35:19]} + {{7{im_ops[17]}}, im_ops[17:1]} + {22'd0, im_ones};
-        if (first) begin
-            drain_re <= acc_re;
-            drain_im <= acc_im;
-        end
+    end
+
+    // drain_clk ticks only with first
+    always @(posedge drain_clk) begin
+        drain_re <= acc_re;
+        drain_im <= acc_im;
     end
 
 endmodule

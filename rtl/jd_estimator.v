@@ -7,7 +7,7 @@ module jd_estimator (
     input  wire [127:0] cfg_midamble,
     input  wire [4:0]   cfg_windows,
     input  wire [4:0]   cfg_taps,
-    output reg  [255:0] omega,
+    output wire [255:0] omega,
     output wire [3:0]   smp_req,
     output wire [3:0]   smp_write,
     output wire [35:0]  smp_addr,
@@ -34,6 +34,7 @@ module jd_estimator (
     localparam EV_HEAD = 3'd3;
     localparam EV_Q    = 3'd4;
     localparam EV_QHI  = 3'd5;
+    localparam EV_QHH  = 3'd6;
 
     // pattern orders
     localparam PM_CORR = 2'd0;
@@ -88,7 +89,6 @@ module jd_estimator (
     reg [5:0] since_event;
     reg [5:0] gap_need;
     reg [5:0] drain_hold;
-    reg       acc_lock;
     reg       flush_due;
     reg [7:0] hi_flag;
     reg [4:0] q_win;
@@ -141,7 +141,8 @@ module jd_estimator (
     reg [4:0]  n_hirow_index;
     reg [2:0]  n_kind;
 
-    wire [6:0] spec_s     = win * taps + {2'd0, tap0};
+    reg  [6:0] win_base;
+    wire [6:0] spec_s     = win_base + {2'd0, tap0};
     wire [4:0] spec_left  = taps - tap0;
     wire [2:0] spec_count = (spec_left > 5'd4) ? 3'd4 : spec_left[2:0];
     wire [6:0] spec_end   = spec_s + {4'd0, spec_count} - 7'd1;
@@ -226,7 +227,7 @@ module jd_estimator (
                 n_ok         = 1'b1;
                 n_hirow      = q_hi && !hisub;
                 n_first      = (blk == 6'd0);
-                n_event_prev = (blk == 6'd0) && (!q_hi || !hisub);
+                n_event_prev = (blk == 6'd0);
                 n_read       = n_hirow ? (blk[1:0] == 2'b00) : ~blk[0];
                 n_off        = n_hirow ? {1'b0, blk[1:0]} : {blk[0], 2'b00};
                 n_base       = {half, blk[3:0], 2'b00} - {grp[2:0], 4'b0000} - 7'd15;
@@ -234,7 +235,7 @@ module jd_estimator (
                 n_hirow_index = {2'd0, half, 2'b00} + {3'd0, blk[3:2]};
                 n_region     = ELO_BASE;
                 n_stride     = 5'd16;
-                n_kind       = q_hi ? EV_QHI : EV_Q;
+                n_kind       = !q_hi ? EV_Q : hisub ? EV_QHI : EV_QHH;
             end
             default: begin
                 n_ok = 1'b0;
@@ -263,8 +264,10 @@ module jd_estimator (
     wire even = ~phase;
     wire [6:0] since_next = {1'b0, since_event} + 7'd1;
     wire may_event = even && (since_next >= {1'b0, gap_need});
-    wire may_block = !acc_lock || (since_event >= 6'd15);
     wire may_first = (since_next >= {1'b0, drain_hold});
+
+    wire pend_spec = (pend_kind == EV_TAIL) || (pend_kind == EV_HEAD);
+    wire pend_q    = (pend_kind == EV_Q) || (pend_kind == EV_QHI) || (pend_kind == EV_QHH);
 
     // issue of the next block, flush or bubble
     reg        issue;
@@ -278,9 +281,9 @@ module jd_estimator (
         if (flush_due) begin
             if (!pend_valid)
                 issue_flush = 1'b0;
-            else if (may_event && may_block && may_first)
+            else if (may_event && may_first)
                 issue_flush = 1'b1;
-        end else if (n_ok && may_block) begin
+        end else if (n_ok) begin
             if ((n_read || n_first) && !even)
                 issue = 1'b0;
             else if (n_first && n_event_prev && pend_valid && !may_event)
@@ -300,14 +303,6 @@ module jd_estimator (
     wire spec_last = spec_last_tap && spec_last_win;
     wire q_last    = (blk == 6'd15);
 
-    // virtual event of step 5 after a split half-pass
-    reg       virtual_due;
-    reg [2:0] virt_ant;
-    reg [3:0] virt_grp;
-    reg       virt_half;
-    reg [4:0] virt_win;
-    reg [4:0] virt_tap;
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             step        <= ST_IDLE;
@@ -318,6 +313,7 @@ module jd_estimator (
             hisub       <= 1'b0;
             sub         <= 1'b0;
             win         <= 5'd0;
+            win_base    <= 7'd0;
             tap0        <= 5'd0;
             row_valid   <= 1'b0;
             row_start   <= 8'd0;
@@ -325,9 +321,7 @@ module jd_estimator (
             since_event <= 6'd63;
             gap_need    <= 6'd0;
             drain_hold  <= 6'd0;
-            acc_lock    <= 1'b0;
             flush_due   <= 1'b0;
-            virtual_due <= 1'b0;
             pend_valid  <= 1'b0;
             pend_kind   <= 3'd0;
             pend_ant    <= 3'd0;
@@ -352,15 +346,14 @@ module jd_estimator (
             hisub       <= 1'b0;
             sub         <= 1'b0;
             win         <= 5'd0;
+            win_base    <= 7'd0;
             tap0        <= 5'd0;
             row_valid   <= 1'b0;
             phase       <= 1'b0;
             since_event <= 6'd63;
             gap_need    <= 6'd0;
             drain_hold  <= 6'd0;
-            acc_lock    <= 1'b0;
             flush_due   <= 1'b0;
-            virtual_due <= 1'b0;
             pend_valid  <= 1'b0;
             q_win       <= 5'd0;
             q_tap       <= 5'd0;
@@ -379,27 +372,15 @@ module jd_estimator (
             c_read  <= 1'b0;
             c_event <= 1'b0;
 
-            if (virtual_due) begin
-                // a split half-pass ends: the output unit reads its drain and accumulator
-                if (even) begin
-                    virtual_due <= 1'b0;
-                    c_event     <= 1'b1;
-                    since_event <= 6'd0;
-                    gap_need    <= 6'd16;
-                    drain_hold  <= 6'd16;
-                    acc_lock    <= 1'b1;
-                end
-            end else if (issue_flush) begin
+            if (issue_flush) begin
                 c_valid     <= 1'b1;
                 c_first     <= 1'b1;
                 c_event     <= 1'b1;
                 pend_valid  <= 1'b0;
                 flush_due   <= 1'b0;
                 since_event <= 6'd0;
-                gap_need    <= (pend_kind == EV_TAIL || pend_kind == EV_HEAD) ? 6'd42 :
-                               (pend_kind == EV_Q || pend_kind == EV_QHI) ? 6'd16 : 6'd24;
-                drain_hold  <= (pend_kind == EV_TAIL || pend_kind == EV_HEAD) ? 6'd35 : 6'd16;
-                acc_lock    <= 1'b0;
+                gap_need    <= pend_spec ? 6'd42 : pend_q ? 6'd16 : 6'd24;
+                drain_hold  <= pend_spec ? 6'd35 : 6'd16;
             end else if (flush_due && !pend_valid) begin
                 flush_due <= 1'b0;
             end else if (issue) begin
@@ -409,30 +390,21 @@ module jd_estimator (
                 c_event <= issue_event;
                 if (issue_event) begin
                     since_event <= 6'd0;
-                    gap_need    <= (pend_kind == EV_TAIL || pend_kind == EV_HEAD) ? 6'd42 :
-                                   (pend_kind == EV_Q || pend_kind == EV_QHI) ? 6'd16 : 6'd24;
-                    drain_hold  <= (pend_kind == EV_TAIL || pend_kind == EV_HEAD) ? 6'd35 : 6'd16;
+                    gap_need    <= pend_spec ? 6'd42 : pend_q ? 6'd16 : 6'd24;
+                    drain_hold  <= pend_spec ? 6'd35 : 6'd16;
                 end
-                acc_lock <= 1'b0;
                 if (n_read) begin
                     row_valid <= 1'b1;
                     row_start <= n_row;
                 end
                 if (n_first) begin
-                    if (step == ST_Q && q_hi && hisub) begin
-                        // the drain now holds the half-pass's high part
-                        pend_valid <= pend_valid & ~issue_event;
-                    end else if (step == ST_Q && q_hi) begin
-                        pend_valid <= 1'b0;
-                    end else begin
-                        pend_valid <= 1'b1;
-                        pend_kind  <= n_kind;
-                        pend_ant   <= ant;
-                        pend_grp   <= grp;
-                        pend_half  <= half;
-                        pend_win   <= q_win;
-                        pend_tap   <= q_tap;
-                    end
+                    pend_valid <= 1'b1;
+                    pend_kind  <= n_kind;
+                    pend_ant   <= ant;
+                    pend_grp   <= grp;
+                    pend_half  <= half;
+                    pend_win   <= q_win;
+                    pend_tap   <= q_tap;
                 end
 
                 case (step)
@@ -460,7 +432,7 @@ module jd_estimator (
                                 grp <= 4'd0;
                                 ant <= ant + 3'd1;
                                 if (ant == 3'd7) begin
-                                    step      <= ST_SPEC;
+                                    step      <= ST_Q;
                                     flush_due <= 1'b1;
                                 end
                             end
@@ -468,18 +440,20 @@ module jd_estimator (
                     end
                     ST_SPEC: begin
                         if (spec_last_tap) begin
-                            tap0 <= 5'd0;
-                            win  <= win + 5'd1;
+                            tap0     <= 5'd0;
+                            win      <= win + 5'd1;
+                            win_base <= win_base + {2'd0, taps};
                         end else begin
                             tap0 <= tap0 + 5'd4;
                         end
                         if (spec_last) begin
-                            win <= 5'd0;
-                            sub <= ~sub;
+                            win      <= 5'd0;
+                            win_base <= 7'd0;
+                            sub      <= ~sub;
                             if (sub) begin
                                 ant <= ant + 3'd1;
                                 if (ant == 3'd7) begin
-                                    step      <= ST_Q;
+                                    step      <= ST_END;
                                     flush_due <= 1'b1;
                                 end
                             end
@@ -493,14 +467,6 @@ module jd_estimator (
                                 hisub <= 1'b1;
                             end else begin
                                 hisub <= 1'b0;
-                                if (q_hi) begin
-                                    virtual_due <= 1'b1;
-                                    virt_ant    <= ant;
-                                    virt_grp    <= grp;
-                                    virt_half   <= half;
-                                    virt_win    <= q_win;
-                                    virt_tap    <= q_tap;
-                                end
                                 half <= ~half;
                                 if (half) begin
                                     ant <= ant + 3'd1;
@@ -516,7 +482,7 @@ module jd_estimator (
                                             q_tap <= q_tap + 5'd16;
                                         end
                                         if (grp == groups - 4'd1) begin
-                                            step      <= ST_END;
+                                            step      <= ST_SPEC;
                                             flush_due <= 1'b1;
                                         end
                                     end
@@ -552,21 +518,12 @@ module jd_estimator (
         c_t0      <= tap0;
         c_addr    <= n_addr;
         c_map     <= n_map;
-        if (virtual_due) begin
-            c_ev_kind <= EV_QHI;
-            c_ev_ant  <= virt_ant;
-            c_ev_grp  <= virt_grp;
-            c_ev_half <= virt_half;
-            c_ev_win  <= virt_win;
-            c_ev_tap  <= virt_tap;
-        end else begin
-            c_ev_kind <= pend_kind;
-            c_ev_ant  <= pend_ant;
-            c_ev_grp  <= pend_grp;
-            c_ev_half <= pend_half;
-            c_ev_win  <= pend_win;
-            c_ev_tap  <= pend_tap;
-        end
+        c_ev_kind <= pend_kind;
+        c_ev_ant  <= pend_ant;
+        c_ev_grp  <= pend_grp;
+        c_ev_half <= pend_half;
+        c_ev_win  <= pend_win;
+        c_ev_tap  <= pend_tap;
     end
     // bank access: the stream reads on even cycles, the output unit on odd ones
 
@@ -940,27 +897,37 @@ module jd_estimator (
     end
 
     // a bubble selects the zero entry and leaves the accumulators as they are
+    integer lk;
+
     always @(posedge clk) begin
-        for (lj = 0; lj < LANES; lj = lj + 1) begin
-            lane_first[lj]   <= s3_first && s3_valid;
-            ctl_re_index[lj] <= s3_valid ? next_re_index[lj] : 4'd15;
-            ctl_re_neg[lj]   <= s3_valid && next_re_neg[lj];
-            ctl_im_index[lj] <= s3_valid ? next_im_index[lj] : 4'd15;
-            ctl_im_neg[lj]   <= s3_valid && next_im_neg[lj];
+        for (lk = 0; lk < LANES; lk = lk + 1) begin
+            lane_first[lk]   <= s3_first && s3_valid;
+            ctl_re_index[lk] <= s3_valid ? next_re_index[lk] : 4'd15;
+            ctl_re_neg[lk]   <= s3_valid && next_re_neg[lk];
+            ctl_im_index[lk] <= s3_valid ? next_im_index[lk] : 4'd15;
+            ctl_im_neg[lk]   <= s3_valid && next_im_neg[lk];
         end
     end
 
     // stage 5: lanes
-    wire [23:0] acc_re   [0:LANES-1];
-    wire [23:0] acc_im   [0:LANES-1];
     wire [23:0] drain_re [0:LANES-1];
     wire [23:0] drain_im [0:LANES-1];
+
+    wire drain_clk;
+
+    jd_clock_gate u_drain_gate (
+        .clk       (clk),
+        .enable    (lane_first[0]),
+        .scan_en   (scan_en),
+        .gated_clk (drain_clk)
+    );
 
     genvar gl;
     generate
         for (gl = 0; gl < LANES; gl = gl + 1) begin : g_lane
             jd_est_lane u_lane (
                 .clk       (clk),
+                .drain_clk (drain_clk),
                 .first     (lane_first[gl]),
                 .re_index  (ctl_re_index[gl]),
                 .re_negate (ctl_re_neg[gl]),
@@ -968,8 +935,6 @@ module jd_estimator (
                 .im_negate (ctl_im_neg[gl]),
                 .re_table  ((gl % 2 == 1) ? table_y : table_x),
                 .im_table  ((gl % 2 == 1) ? table_x : table_y),
-                .acc_re    (acc_re[gl]),
-                .acc_im    (acc_im[gl]),
                 .drain_re  (drain_re[gl]),
                 .drain_im  (drain_im[gl])
             );
@@ -988,7 +953,7 @@ module jd_estimator (
     reg [4:0] ev_win, ev_tap;
 
     wire ev_spec = (ev_kind == EV_TAIL) || (ev_kind == EV_HEAD);
-    wire ev_isq  = (ev_kind == EV_Q) || (ev_kind == EV_QHI);
+    wire ev_isq  = (ev_kind == EV_Q) || (ev_kind == EV_QHI) || (ev_kind == EV_QHH);
     wire [6:0] ev_end = ev_spec ? 7'd38 : ev_isq ? 7'd16 : 7'd20;
 
     always @(posedge clk or negedge rst_n) begin
@@ -1184,49 +1149,88 @@ module jd_estimator (
     // O1: lane value plus bias
     wire [23:0] sel_drain_re = drain_re[rd_lane];
     wire [23:0] sel_drain_im = drain_im[rd_lane];
-    wire [23:0] sel_acc_re   = acc_re[rd_lane];
-    wire [23:0] sel_acc_im   = acc_im[rd_lane];
     wire [2:0]  bias_value   = {bias_slots[2*rd_lane[2:1] +: 2], rd_lane[0]};
     wire [15:0] sel_bias_re  = bias[32*bias_value +: 16];
     wire [15:0] sel_bias_im  = bias[32*bias_value + 16 +: 16];
 
-    wire signed [31:0] d_re = {{8{sel_drain_re[23]}}, sel_drain_re};
-    wire signed [31:0] d_im = {{8{sel_drain_im[23]}}, sel_drain_im};
-    wire signed [31:0] a_re = {{8{sel_acc_re[23]}}, sel_acc_re};
-    wire signed [31:0] a_im = {{8{sel_acc_im[23]}}, sel_acc_im};
-    wire signed [31:0] b_re = {{16{sel_bias_re[15]}}, sel_bias_re};
-    wire signed [31:0] b_im = {{16{sel_bias_im[15]}}, sel_bias_im};
+    // a split half-pass drains its high part first; the high sums wait in this line, clamped
+    // to [-96, 96], until the low part's lanes are read in the same order (a larger high part
+    // saturates the result whatever the low part and hc)
+    wire high_step = rd_lane_valid && (rd_kind == EV_QHH || rd_kind == EV_QHI);
+    wire high_clk;
 
-    reg signed [31:0] o1_re_n, o1_im_n;
+    // the power values of a pass arrive in lane order, so the current lane's sum is always
+    // at entry 15 of the lines
+    wire        power_step;
+    wire [34:0] power_sum;
 
-    always @(*) begin
-        case (rd_kind)
-            EV_HC: begin
-                o1_re_n = d_re + 32'sd64;
-                o1_im_n = d_im + 32'sd64;
-            end
-            EV_CONV, EV_TAIL: begin
-                o1_re_n = b_re - d_re;
-                o1_im_n = b_im - d_im;
-            end
-            EV_HEAD: begin
-                o1_re_n = d_re;
-                o1_im_n = d_im;
-            end
-            EV_Q: begin
-                o1_re_n = d_re + (b_re <<< 6) + 32'sd32;
-                o1_im_n = d_im + (b_im <<< 6) + 32'sd32;
-            end
-            default: begin
-                // split half-pass: the drain holds the high part, the accumulator the low part
-                o1_re_n = (d_re <<< 16) + a_re + (b_re <<< 6) + 32'sd32;
-                o1_im_n = (d_im <<< 16) + a_im + (b_im <<< 6) + 32'sd32;
-            end
-        endcase
-    end
+    function automatic [7:0] clamp_high;
+        input [23:0] value;
+        begin
+            if (!value[23] && value[22:0] > 23'd96)
+                clamp_high = 8'd96;
+            else if (value[23] && value[22:0] < 23'h7fffa0)
+                clamp_high = 8'ha0;
+            else
+                clamp_high = value[7:0];
+        end
+    endfunction
+
+    jd_clock_gate u_high_gate (
+        .clk       (clk),
+        .enable    (high_step || power_step),
+        .scan_en   (scan_en),
+        .gated_clk (high_clk)
+    );
+
+    reg [255:0] high_line;
+
+    always @(posedge high_clk)
+        high_line <= {high_line[0 +: 240], power_step ? {13'd0, power_sum[34:32]}
+                                                      : {clamp_high(sel_drain_im), clamp_high(sel_drain_re)}};
+
+    wire [7:0] high_re = high_line[240 +: 8];
+    wire [7:0] high_im = high_line[248 +: 8];
+
+    // every kind as one three-input sum: hc d + 64, e and tail b - d, head d, q d + 64 b + 32,
+    // and the low part of a split half-pass 2^16 h + d + 64 b + 32
+    wire kind_split = (rd_kind == EV_QHI);
+    wire kind_minus = (rd_kind == EV_CONV) || (rd_kind == EV_TAIL);
+    wire kind_scale = (rd_kind == EV_Q) || kind_split;
+    wire kind_hc    = (rd_kind == EV_HC);
+
+    function automatic [31:0] out_sum;
+        input [23:0] drain;
+        input [7:0]  high;
+        input [15:0] base;
+        input        split;
+        input        minus;
+        input        scale;
+        input        round_hc;
+        reg   [31:0] lead, second, third;
+        begin
+            lead = {{8{drain[23]}}, drain} ^ {32{minus}};
+            if (split)
+                second = {{8{high[7]}}, high, 16'd0};
+            else
+                second = {31'd0, minus};
+            if (scale)
+                third = {{10{base[15]}}, base, 6'b100000};
+            else if (minus)
+                third = {{16{base[15]}}, base};
+            else
+                third = {25'd0, round_hc, 6'd0};
+            out_sum = lead + second + third;
+        end
+    endfunction
+
+    wire signed [31:0] o1_re_n = out_sum(sel_drain_re, high_re, sel_bias_re, kind_split, kind_minus,
+                                         kind_scale, kind_hc);
+    wire signed [31:0] o1_im_n = out_sum(sel_drain_im, high_im, sel_bias_im, kind_split, kind_minus,
+                                         kind_scale, kind_hc);
 
     reg               o1_valid;
-    reg signed [31:0] o1_re, o1_im;
+    reg signed [25:0] o1_re, o1_im;
     reg [2:0]         o1_kind;
     reg [2:0]         o1_ant;
     reg [3:0]         o1_lane;
@@ -1245,8 +1249,8 @@ module jd_estimator (
     end
 
     always @(posedge clk) begin
-        o1_re        <= o1_re_n;
-        o1_im        <= o1_im_n;
+        o1_re        <= o1_re_n[25:0];
+        o1_im        <= o1_im_n[25:0];
         o1_kind      <= rd_kind;
         o1_ant       <= rd_ant;
         o1_lane      <= rd_lane;
@@ -1270,12 +1274,14 @@ module jd_estimator (
         end
     endfunction
 
-    wire signed [31:0] o1_re_s7 = o1_re >>> 7;
-    wire signed [31:0] o1_im_s7 = o1_im >>> 7;
-    wire signed [31:0] o1_re_s6 = o1_re >>> 6;
-    wire signed [31:0] o1_im_s6 = o1_im >>> 6;
-    wire signed [31:0] o1_re_hi = (o1_re + 32'sd32768) >>> 16;
-    wire signed [31:0] o1_im_hi = (o1_im + 32'sd32768) >>> 16;
+    wire signed [31:0] o1_re_w  = {{6{o1_re[25]}}, o1_re};
+    wire signed [31:0] o1_im_w  = {{6{o1_im[25]}}, o1_im};
+    wire signed [31:0] o1_re_s7 = o1_re_w >>> 7;
+    wire signed [31:0] o1_im_s7 = o1_im_w >>> 7;
+    wire signed [31:0] o1_re_s6 = o1_re_w >>> 6;
+    wire signed [31:0] o1_im_s6 = o1_im_w >>> 6;
+    wire signed [31:0] o1_re_hi = (o1_re_w + 32'sd32768) >>> 16;
+    wire signed [31:0] o1_im_hi = (o1_im_w + 32'sd32768) >>> 16;
     wire               o1_inside = positions[7] || (o1_pos < positions[6:0]);
 
     reg        o2_valid;
@@ -1309,8 +1315,8 @@ module jd_estimator (
                 o2_im <= o1_im[15:0];
             end
             EV_TAIL, EV_HEAD: begin
-                o2_re <= limit16(o1_re);
-                o2_im <= limit16(o1_im);
+                o2_re <= limit16(o1_re_w);
+                o2_im <= limit16(o1_im_w);
             end
             default: begin
                 o2_re <= limit16(o1_re_s6);
@@ -1380,6 +1386,13 @@ module jd_estimator (
 
     wire spec_write = o2_valid && (o2_kind == EV_TAIL || o2_kind == EV_HEAD) && (o2_lane != 4'd15);
 
+    // the power sums of step 1 rotate through the first 16 entries of the q line, their top
+    // bits through the high-part line; both lines are idle until step 5, and entry 0 holds the
+    // newest sum
+    reg [1023:0] q_line;
+    reg         pq_ready;
+    reg [6:0]   pq_pos;
+
     reg [3:0]   wb_banks;
     reg [35:0]  wb_addr;
     reg [255:0] wb_data;
@@ -1418,7 +1431,8 @@ module jd_estimator (
             wb_banks = 4'hf;
             for (pb = 0; pb < 4; pb = pb + 1) begin
                 wb_addr[9*pb +: 9]   = POW_BASE + {4'd0, pq_pos[6:2]};
-                wb_data[64*pb +: 64] = {29'd0, power[12 + pb]};
+                wb_data[64*pb +: 64] = {29'd0, high_line[16*(3 - pb) +: 3],
+                                        q_line[32*(3 - pb) +: 32]};
                 wb_halves[2*pb +: 2] = 2'b11;
             end
         end else if (spec_write) begin
@@ -1463,48 +1477,87 @@ module jd_estimator (
     endgenerate
     // offset sums: conj(q0) q1 per window
 
-    reg [31:0] q0_fifo [0:15];
-    integer    qf;
-
+    // the q line holds the last 32 q values, and a pair meets there twice: q0 at entry 15 while
+    // q1 leaves the output unit, and 16 values later q1 at entry 15 with q0 at entry 31; the
+    // real part is taken at the first meeting and the imaginary part at the second, in the
+    // next half-0 burst or, after the last group, in 16 flush shifts
     wire q_value = o2_valid && (o2_kind == EV_Q || o2_kind == EV_QHI);
     wire q_pop   = q_value && o2_half;
+    wire q_final = q_pop && o2_group_end && ({1'b0, o2_pos[6:4]} == groups - 4'd1);
 
-    wire q_clk;
+    reg  [4:0] flush_left;
+    reg        q_armed;
+    wire       flushing = (flush_left != 5'd0);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flush_left <= 5'd0;
+            q_armed    <= 1'b0;
+        end else if (est_start) begin
+            flush_left <= 5'd0;
+            q_armed    <= 1'b0;
+        end else begin
+            if (q_final)
+                flush_left <= 5'd16;
+            else if (flushing)
+                flush_left <= flush_left - 5'd1;
+            if (q_pop)
+                q_armed <= 1'b1;
+        end
+    end
+
+    reg  [63:0]   q_tag;
+    wire          q_clk;
+
+    // conj(q0) negates Q with saturation, so a Q of -32768 counts as -32767; entry 31 keeps
+    // that negated Q
+    wire [15:0] line30_im = q_line[30*32 + 16 +: 16];
+    wire [15:0] line30_neg_im = (line30_im == 16'h8000) ? 16'h7fff : 16'd0 - line30_im;
 
     jd_clock_gate u_q_gate (
         .clk       (clk),
-        .enable    (q_value),
+        .enable    (q_value || flushing || power_step),
         .scan_en   (scan_en),
         .gated_clk (q_clk)
     );
 
+    // tag of a q1 entry: group end, strong, window mod 4
     always @(posedge q_clk) begin
-        q0_fifo[0] <= {o2_im, o2_re};
-        for (qf = 1; qf < 16; qf = qf + 1)
-            q0_fifo[qf] <= q0_fifo[qf - 1];
+        q_line <= {line30_neg_im, q_line[30*32 +: 16], q_line[0 +: 30*32],
+                   power_step ? power_sum[31:0] : {o2_im, o2_re}};
+        q_tag  <= {q_tag[0 +: 60], q_pop ? {o2_group_end, strong_pos[o2_pos], o2_win[1:0]} : 4'd0};
     end
 
-    // conj(q0) negates Q with saturation, so a Q of -32768 counts as -32767; the power
-    // sums square hc through the same multipliers
-    wire               p_power = o2_valid && (o2_kind == EV_HC);
-    wire [15:0]        fifo_im = q0_fifo[15][31:16];
-    wire signed [15:0] q0_re   = p_power ? o2_re : q0_fifo[15][15:0];
-    wire signed [15:0] q0_im   = p_power ? o2_im : (fifo_im == 16'h8000) ? 16'h8001 : fifo_im;
-    wire signed [15:0] q1_re = o2_re;
-    wire signed [15:0] q1_im = o2_im;
-    wire signed [8:0]  q1_re_high = q1_re[15:7];
-    wire signed [8:0]  q1_im_high = q1_im[15:7];
-    wire signed [8:0]  q1_re_low  = {2'b00, q1_re[6:0]};
-    wire signed [8:0]  q1_im_low  = {2'b00, q1_im[6:0]};
+    wire [15:0] line15_re = q_line[15*32 +: 16];
+    wire [15:0] line15_im = q_line[15*32 + 16 +: 16];
+    wire [15:0] line31_re = q_line[31*32 +: 16];
+    wire [15:0] line31_im = q_line[31*32 + 16 +: 16];
+    wire [3:0]  tag15     = q_tag[60 +: 4];
+
+    // operands: hc squared for the power sums, the real part, or the imaginary part
+    wire p_power   = o2_valid && (o2_kind == EV_HC);
+    wire p_imag    = (q_value && !o2_half) || flushing;
+    wire p_direct  = p_power || q_pop;
+
+    wire signed [15:0] x1 = p_power ? o2_re : q_pop ? line15_re : line31_re;
+    wire signed [15:0] x2 = p_power ? o2_im : q_pop ? ((line15_im == 16'h8000) ? 16'h8001 : line15_im)
+                                                    : line31_im;
+    wire signed [15:0] y1 = p_direct ? o2_re : line15_im;
+    wire signed [15:0] y2 = p_direct ? o2_im : line15_re;
+    wire signed [8:0]  y1_high = y1[15:7];
+    wire signed [8:0]  y2_high = y2[15:7];
+    wire signed [8:0]  y1_low  = {2'b00, y1[6:0]};
+    wire signed [8:0]  y2_low  = {2'b00, y2[6:0]};
 
     reg               p1_valid;
     reg               p1_end;
     reg               p1_power;
+    reg               p1_imag;
     reg [2:0]         p1_ant;
     reg [3:0]         p1_lane;
     reg [6:0]         p1_pos;
-    reg [4:0]         p1_win;
-    reg signed [25:0] p1_re_high, p1_re_low, p1_im_high, p1_im_low;
+    reg [1:0]         p1_win;
+    reg signed [25:0] p1_high, p1_low;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1514,31 +1567,31 @@ module jd_estimator (
             p1_valid <= 1'b0;
             p1_end   <= 1'b0;
         end else begin
-            p1_valid <= (q_pop && strong_pos[o2_pos]) || p_power;
-            p1_end   <= q_pop && o2_group_end;
+            p1_valid <= p_power || (q_pop && strong_pos[o2_pos]) || (p_imag && q_armed && tag15[2]);
+            p1_end   <= p_imag && q_armed && tag15[3];
         end
     end
 
     always @(posedge clk) begin
-        p1_win     <= o2_win;
-        p1_power   <= p_power;
-        p1_ant     <= o2_ant;
-        p1_lane    <= o2_lane;
-        p1_pos     <= o2_pos;
-        p1_re_high <= q0_re * q1_re_high + q0_im * q1_im_high;
-        p1_re_low  <= q0_re * q1_re_low  + q0_im * q1_im_low;
-        p1_im_high <= q0_re * q1_im_high - q0_im * q1_re_high;
-        p1_im_low  <= q0_re * q1_im_low  - q0_im * q1_re_low;
+        p1_win   <= q_pop ? o2_win[1:0] : tag15[1:0];
+        p1_power <= p_power;
+        p1_imag  <= p_imag;
+        p1_ant   <= o2_ant;
+        p1_lane  <= o2_lane;
+        p1_pos   <= o2_pos;
+        p1_high  <= x1 * y1_high + x2 * y2_high;
+        p1_low   <= x1 * y1_low  + x2 * y2_low;
     end
 
     reg               p2_valid;
     reg               p2_end;
     reg               p2_power;
+    reg               p2_imag;
     reg [2:0]         p2_ant;
     reg [3:0]         p2_lane;
     reg [6:0]         p2_pos;
-    reg [4:0]         p2_win;
-    reg signed [39:0] p2_re, p2_im;
+    reg [1:0]         p2_win;
+    reg signed [39:0] p2_value;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1556,35 +1609,17 @@ module jd_estimator (
     always @(posedge clk) begin
         p2_win   <= p1_win;
         p2_power <= p1_power;
+        p2_imag  <= p1_imag;
         p2_ant   <= p1_ant;
         p2_lane  <= p1_lane;
         p2_pos   <= p1_pos;
-        p2_re  <= ({{14{p1_re_high[25]}}, p1_re_high} <<< 7) + {{14{p1_re_low[25]}}, p1_re_low};
-        p2_im  <= ({{14{p1_im_high[25]}}, p1_im_high} <<< 7) + {{14{p1_im_low[25]}}, p1_im_low};
+        p2_value <= ({{14{p1_high[25]}}, p1_high} <<< 7) + {{14{p1_low[25]}}, p1_low};
     end
 
-    reg [34:0] power [0:15];
-    reg        pq_ready;
-    reg [6:0]  pq_pos;
+    assign power_step = p2_valid && p2_power;
+    assign power_sum  = ((p2_ant == 3'd0) ? 35'd0 : {high_line[240 +: 3], q_line[15*32 +: 32]})
+                        + p2_value[34:0];
 
-    integer pr;
-
-    // the power values of a pass arrive in lane order, so the sums rotate through the
-    // register and the current lane's sum is always at the front
-    wire power_clk;
-
-    jd_clock_gate u_power_gate (
-        .clk       (clk),
-        .enable    (p2_valid && p2_power),
-        .scan_en   (scan_en),
-        .gated_clk (power_clk)
-    );
-
-    always @(posedge power_clk) begin
-        for (pr = 0; pr < 15; pr = pr + 1)
-            power[pr] <= power[pr + 1];
-        power[15] <= ((p2_ant == 3'd0) ? 35'd0 : power[0]) + p2_re[34:0];
-    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -1639,59 +1674,104 @@ module jd_estimator (
         end
     end
 
-    // window sums; a sum handed to the CORDIC starts again from zero
+    // window sums on one shared adder; a sum handed to the CORDIC is marked empty, and the
+    // next product into it starts from zero
+    reg  [3:0]         empty_re, empty_im;
+    wire               add_valid = p2_valid && !p2_power;
+    wire signed [39:0] add_base  = p2_imag ? (empty_im[p2_win] ? 40'sd0 : z_im[p2_win])
+                                           : (empty_re[p2_win] ? 40'sd0 : z_re[p2_win]);
+    wire signed [39:0] add_sum   = add_base + p2_value;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            empty_re <= 4'hf;
+            empty_im <= 4'hf;
+        end else if (est_start) begin
+            empty_re <= 4'hf;
+            empty_im <= 4'hf;
+        end else begin
+            if (add_valid && !p2_imag)
+                empty_re[p2_win] <= 1'b0;
+            if (add_valid && p2_imag)
+                empty_im[p2_win] <= 1'b0;
+            if (cordic_start) begin
+                empty_re[cordic_win[1:0]] <= 1'b1;
+                empty_im[cordic_win[1:0]] <= 1'b1;
+            end
+        end
+    end
+
     genvar zw;
     generate
         for (zw = 0; zw < 4; zw = zw + 1) begin : g_window_sum
-            wire              add_hit   = p2_valid && !p2_power && (p2_win[1:0] == zw);
-            wire              clear_hit = est_start || (cordic_start && (cordic_win[1:0] == zw));
-            wire              sum_clk;
+            wire              re_clk, im_clk;
             reg signed [39:0] sum_re, sum_im;
 
-            jd_clock_gate u_gate (
+            jd_clock_gate u_re_gate (
                 .clk       (clk),
-                .enable    (add_hit || clear_hit),
+                .enable    (add_valid && !p2_imag && (p2_win == zw)),
                 .scan_en   (scan_en),
-                .gated_clk (sum_clk)
+                .gated_clk (re_clk)
             );
 
-            always @(posedge sum_clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    sum_re <= 40'd0;
-                    sum_im <= 40'd0;
-                end else if (clear_hit) begin
-                    sum_re <= 40'd0;
-                    sum_im <= 40'd0;
-                end else begin
-                    sum_re <= sum_re + p2_re;
-                    sum_im <= sum_im + p2_im;
-                end
-            end
+            jd_clock_gate u_im_gate (
+                .clk       (clk),
+                .enable    (add_valid && p2_imag && (p2_win == zw)),
+                .scan_en   (scan_en),
+                .gated_clk (im_clk)
+            );
+
+            always @(posedge re_clk)
+                sum_re <= add_sum;
+
+            always @(posedge im_clk)
+                sum_im <= add_sum;
 
             assign z_re[zw] = sum_re;
             assign z_im[zw] = sum_im;
         end
     endgenerate
 
+    wire signed [39:0] cordic_re = empty_re[cordic_win[1:0]] ? 40'sd0 : z_re[cordic_win[1:0]];
+    wire signed [39:0] cordic_im = empty_im[cordic_win[1:0]] ? 40'sd0 : z_im[cordic_win[1:0]];
+
     jd_cordic_vector u_cordic (
         .clk    (clk),
         .rst_n  (rst_n),
         .start  (cordic_start),
-        .z_re   (z_re[cordic_win[1:0]]),
-        .z_im   (z_im[cordic_win[1:0]]),
+        .z_re   (cordic_re),
+        .z_im   (cordic_im),
         .busy   (cordic_busy),
         .done   (cordic_done),
         .theta  (cordic_theta)
     );
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            omega <= 256'd0;
-        else if (est_start)
-            omega <= 256'd0;
-        else if (cordic_done)
-            omega[16*cordic_win +: 16] <= cordic_theta;
-    end
+    // one clock gate a window; every word takes the same data
+    wire [15:0] omega_next = est_start ? 16'd0 : cordic_theta;
+
+    genvar ow;
+    generate
+        for (ow = 0; ow < 16; ow = ow + 1) begin : g_omega
+            wire       omega_clk;
+            reg [15:0] word;
+
+            jd_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (est_start || (cordic_done && (cordic_win[3:0] == ow))),
+                .scan_en   (scan_en),
+                .gated_clk (omega_clk)
+            );
+
+            always @(posedge omega_clk or negedge rst_n) begin
+                if (!rst_n)
+                    word <= 16'd0;
+                else
+                    word <= omega_next;
+            end
+
+            assign omega[16*ow +: 16] = word;
+        end
+    endgenerate
     // strong positions: two sweeps over each window's power sums, one position a cycle
 
     wire out_idle = !c_valid && !s1_valid && !s2_valid && !f_valid && !s3_valid && !s4_valid
@@ -1720,6 +1800,12 @@ module jd_estimator (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pw_run    <= 1'b0;
+            pw_issued <= 1'b0;
+            pw_sweep  <= 1'b0;
+            pw_win    <= 5'd0;
+            pw_tap    <= 5'd0;
+            pw_start  <= 7'd0;
+            pw_pos    <= 7'd0;
             pw_req_r  <= 1'b0;
             pw_done_r <= 1'b0;
             pw_wait   <= 3'd0;
@@ -1768,15 +1854,6 @@ module jd_estimator (
         end
     end
 
-    always @(posedge clk) begin
-        rt1_sweep <= rq_sweep;
-        rt1_first <= rq_first;
-        rt1_pos   <= rq_pos;
-        rt2_sweep <= rt1_sweep;
-        rt2_first <= rt1_first;
-        rt2_pos   <= rt1_pos;
-    end
-
     // the request goes out one cycle after the position is chosen, so its tags lag by one
     reg        rq_sweep, rq_first;
     reg [6:0]  rq_pos;
@@ -1785,6 +1862,15 @@ module jd_estimator (
         rq_sweep <= pw_sweep;
         rq_first <= (pw_tap == 5'd0);
         rq_pos   <= pw_next;
+    end
+
+    always @(posedge clk) begin
+        rt1_sweep <= rq_sweep;
+        rt1_first <= rq_first;
+        rt1_pos   <= rq_pos;
+        rt2_sweep <= rt1_sweep;
+        rt2_first <= rt1_first;
+        rt2_pos   <= rt1_pos;
     end
 
     assign pw_req  = pw_req_r ? (4'b0001 << pw_pos[1:0]) : 4'b0000;
@@ -1801,16 +1887,24 @@ module jd_estimator (
             strong_pos[rt2_pos] <= ({pw_value, 3'b000} >= {3'b000, peak}) && (peak != 35'd0);
     end
 
-    always @(posedge clk) begin
-        if (rt2_valid && !rt2_sweep)
-            peak <= (rt2_first || pw_value > peak) ? pw_value : peak;
-    end
+    wire peak_clk;
+
+    jd_clock_gate u_peak_gate (
+        .clk       (clk),
+        .enable    (rt2_valid && !rt2_sweep && (rt2_first || pw_value > peak)),
+        .scan_en   (scan_en),
+        .gated_clk (peak_clk)
+    );
+
+    always @(posedge peak_clk)
+        peak <= pw_value;
 
     assign pow_done = pw_done_r;
 
     // bits that only some of the uses need
     wire unused_bits = ^{q_tap_wrap2[5], bias_grp[3], rd_late[5:4], rd_late[0], o1_re_hi[31:8], o1_im_hi[31:8],
-                         quad_pos[0], pq_pos[1:0], p2_pos[1:0], p2_win[4:2]};
+                         o1_re_n[31:26], o1_im_n[31:26], o2_win[4:2], cordic_win[4], quad_pos[0],
+                         pq_pos[1:0], p2_pos[1:0]};
 
     // the estimator is alone on the sample banks while it runs: the hold-off keeps the input
     // stage out and the sequencer starts the builder only after est_done
@@ -1822,6 +1916,6 @@ module jd_estimator (
     assign quiet = !c_valid && !s1_valid && !s2_valid && !s3_valid && !s4_valid && !c_event
                    && !s1_event && !s2_event && !ev_busy && !rd_busy && !o1_valid && !o2_valid
                    && !quad_ready && !wr_req && !bias_req && !p1_valid && !p2_valid
-                   && (emit_win == windows) && !cordic_start && !cordic_busy && !cordic_done;
+                   && !flushing && (emit_win == windows) && !cordic_start && !cordic_busy && !cordic_done;
 
 endmodule
