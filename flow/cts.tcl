@@ -153,8 +153,7 @@ proc port_behind {net} {
 }
 
 # in shift mode every tree runs on scan_clk and port budgets count from the mean over all registers,
-# so the other trees wait until they come within a gap of the core tree's mean; a longer wait
-# would eat the budget of the AHB-Lite inputs into the core domain in the functional mode
+# so the other trees wait until they come within a gap of the core tree's mean
 foreach mux [$block getInsts] {
     if {![string match $clock_mux_pattern [$mux getName]]} {
         continue

@@ -13,6 +13,15 @@ set_routing_layers -signal [join $signal_layers -]
 # a buffer at every port that switches, beside the pin, so that the outside sees one cell
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 
+# scan_clk is no clock in func, so repair would buffer its way to the root multiplexers like data
+# and skew the shift-mode trees against each other (2.5 ns of shift hold once seen)
+set scan_clock_nets [get_nets -of_objects [get_ports $scan_clock_port]]
+foreach pin [get_pins -of_objects $scan_clock_nets -filter "direction == input"] {
+    lappend scan_clock_nets [get_nets -of_objects \
+        [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
+}
+set_dont_touch $scan_clock_nets
+
 # one tie cell a load, beside it: a flop without a reset has its reset pin tied, and a tie shared
 # by hundreds of them switches nothing but breaks the slew limit
 repair_tie_fanout -separation 1.0

@@ -154,6 +154,7 @@ set scan_out_port scan_out
 set scan_port_buffer sg13g2_buf_2
 set clock_mux_pattern {*_clock_mux.*}
 set fabric_clock_port clk_fabric
+set scan_clock_port scan_clk
 # first and second stages of the jd_sync and jd_reset_sync synchronisers
 set synchroniser_pattern {*_sync.stage[12]*}
 set scan_enable_fanout 8
@@ -182,9 +183,11 @@ set cts_cluster_size 8
 set core_clock_port clk_core
 set bank_clock_pin A_CLK
 # the banks' clock leads the register tree's mean by this much at the slow corner, within the
-# tolerance, and the other trees come within a gap of the core tree's mean
+# tolerance, and the other trees come within a gap of the core tree's mean. In shift the fabric
+# registers launch into the core domain's data pins on the same scan_clk, so a fabric tree 1 ns
+# early left 1.2 ns of shift hold, whose repair delayed the bridge's functional paths
 set bank_lead 1.2
-set shift_tree_gap 1.0
+set shift_tree_gap 0.2
 set tree_delay_tolerance 0.05
 set tree_delay_cell sg13g2_buf_8
 set tree_delay_cells_max 30
