@@ -31,19 +31,22 @@ module jd_bank_arbiter #(
     assign gnt = req & ~higher;
     assign mem_enable = |req;
 
-    // read data goes from the wrapper straight to every client, valid two cycles after its grant
+    // Write, address, data and mask are those of the highest request, or of the last client when
+    // none is made: the macro ignores them while it is not enabled, so they need not wait for the
+    // grants. Read data goes from the wrapper straight to every client, two cycles after the grant.
     integer c;
     always @(*) begin
-        mem_write = 1'b0;
-        mem_addr  = {ADDR_WIDTH{1'b0}};
-        mem_wdata = {DATA_WIDTH{1'b0}};
-        mem_wmask = {DATA_WIDTH{1'b0}};
-        for (c = 0; c < CLIENTS; c = c + 1) begin
-            mem_write = mem_write | (gnt[c] & write[c]);
-            mem_addr  = mem_addr  | ({ADDR_WIDTH{gnt[c]}} & addr[c*ADDR_WIDTH +: ADDR_WIDTH]);
-            mem_wdata = mem_wdata | ({DATA_WIDTH{gnt[c]}} & wdata[c*DATA_WIDTH +: DATA_WIDTH]);
-            mem_wmask = mem_wmask | ({DATA_WIDTH{gnt[c]}} & wmask[c*DATA_WIDTH +: DATA_WIDTH]);
-        end
+        mem_write = write[CLIENTS-1];
+        mem_addr  = addr[(CLIENTS-1)*ADDR_WIDTH +: ADDR_WIDTH];
+        mem_wdata = wdata[(CLIENTS-1)*DATA_WIDTH +: DATA_WIDTH];
+        mem_wmask = wmask[(CLIENTS-1)*DATA_WIDTH +: DATA_WIDTH];
+        for (c = CLIENTS - 2; c >= 0; c = c - 1)
+            if (req[c]) begin
+                mem_write = write[c];
+                mem_addr  = addr[c*ADDR_WIDTH +: ADDR_WIDTH];
+                mem_wdata = wdata[c*DATA_WIDTH +: DATA_WIDTH];
+                mem_wmask = wmask[c*DATA_WIDTH +: DATA_WIDTH];
+            end
     end
 
 endmodule

@@ -92,11 +92,17 @@ module jd_builder (
     assign smp_wdata = 256'd0;
     assign smp_wmask = 256'd0;
 
+    // constant part-selects on the left, since Verilator reads the Yosys form of a variable one as zero
     reg [35:0] f_addr;
+    integer    f_target;
     always @(*) begin
         f_addr = 36'd0;
-        f_addr[9*f_bank_a +: 9] = f_word_a;
-        f_addr[9*f_bank_b +: 9] = f_word_b;
+        for (f_target = 0; f_target < 4; f_target = f_target + 1) begin
+            if (f_bank_a == f_target)
+                f_addr[9*f_target +: 9] = f_word_a;
+            if (f_bank_b == f_target)
+                f_addr[9*f_target +: 9] = f_word_b;
+        end
     end
     assign smp_addr = f_addr;
 
@@ -499,13 +505,16 @@ module jd_builder (
 
     reg [35:0]  w_addr;
     reg [255:0] w_data;
+    integer     w_target;
     always @(*) begin
         w_addr = z_addr;
         w_data = 256'd0;
-        if (c_write) begin
-            w_addr[9*c_bank +: 9]   = v3_word;
-            w_data[64*c_bank +: 64] = {rot_q[31:16], rot_i[31:16], rot_q[15:0], rot_i[15:0]};
-        end
+        if (c_write)
+            for (w_target = 0; w_target < 4; w_target = w_target + 1)
+                if (c_bank == w_target) begin
+                    w_addr[9*w_target +: 9]   = v3_word;
+                    w_data[64*w_target +: 64] = {rot_q[31:16], rot_i[31:16], rot_q[15:0], rot_i[15:0]};
+                end
     end
 
     wire [3:0] c_req = c_write ? (4'b0001 << c_bank) : 4'd0;

@@ -1398,9 +1398,11 @@ module jd_estimator (
     reg [255:0] wb_data;
     reg [7:0]   wb_halves;
     reg [1:0]   bk0, bk1, bk2;
+    integer     wb_target;
     reg [8:0]   wd_lo, wd_hi;
     integer     pb;
 
+    // constant part-selects on the left, since Verilator reads the Yosys form of a variable one as zero
     always @(*) begin
         wb_banks = 4'd0;
         wb_addr  = 36'd0;
@@ -1414,18 +1416,27 @@ module jd_estimator (
         if (quad_ready) begin
             wb_banks[bk0] = 1'b1;
             wb_banks[bk1] = 1'b1;
-            wb_addr[9*bk0 +: 9]   = wd_lo;
-            wb_addr[9*bk1 +: 9]   = wd_lo;
-            wb_data[64*bk0 +: 64] = {quad_im[2], quad_re[2], quad_im[3], quad_re[3]};
-            wb_data[64*bk1 +: 64] = {quad_im[0], quad_re[0], quad_im[1], quad_re[1]};
-            wb_halves[2*bk0 +: 2] = 2'b11;
-            wb_halves[2*bk1 +: 2] = 2'b11;
+            for (wb_target = 0; wb_target < 4; wb_target = wb_target + 1) begin
+                if (bk0 == wb_target) begin
+                    wb_addr[9*wb_target +: 9]   = wd_lo;
+                    wb_data[64*wb_target +: 64] = {quad_im[2], quad_re[2], quad_im[3], quad_re[3]};
+                    wb_halves[2*wb_target +: 2] = 2'b11;
+                end
+                if (bk1 == wb_target) begin
+                    wb_addr[9*wb_target +: 9]   = wd_lo;
+                    wb_data[64*wb_target +: 64] = {quad_im[0], quad_re[0], quad_im[1], quad_re[1]};
+                    wb_halves[2*wb_target +: 2] = 2'b11;
+                end
+            end
             if (quad_kind == EV_CONV) begin
                 wb_banks[bk2] = 1'b1;
-                wb_addr[9*bk2 +: 9]   = wd_hi;
-                wb_data[64*bk2 +: 64] = {quad_im_hi[0], quad_re_hi[0], quad_im_hi[1], quad_re_hi[1],
-                                         quad_im_hi[2], quad_re_hi[2], quad_im_hi[3], quad_re_hi[3]};
-                wb_halves[2*bk2 +: 2] = 2'b11;
+                for (wb_target = 0; wb_target < 4; wb_target = wb_target + 1)
+                    if (bk2 == wb_target) begin
+                        wb_addr[9*wb_target +: 9]   = wd_hi;
+                        wb_data[64*wb_target +: 64] = {quad_im_hi[0], quad_re_hi[0], quad_im_hi[1], quad_re_hi[1],
+                                                       quad_im_hi[2], quad_re_hi[2], quad_im_hi[3], quad_re_hi[3]};
+                        wb_halves[2*wb_target +: 2] = 2'b11;
+                    end
             end
         end else if (pq_ready) begin
             wb_banks = 4'hf;
@@ -1437,9 +1448,12 @@ module jd_estimator (
             end
         end else if (spec_write) begin
             wb_banks[o2_ant[2:1]] = 1'b1;
-            wb_addr[9*o2_ant[2:1] +: 9]   = ((o2_kind == EV_TAIL) ? TAIL_BASE : HEAD_BASE) + {5'd0, o2_lane};
-            wb_data[64*o2_ant[2:1] +: 64] = {o2_im, o2_re, o2_im, o2_re};
-            wb_halves[2*o2_ant[2:1] +: 2] = o2_ant[0] ? 2'b10 : 2'b01;
+            for (wb_target = 0; wb_target < 4; wb_target = wb_target + 1)
+                if (o2_ant[2:1] == wb_target) begin
+                    wb_addr[9*wb_target +: 9]   = ((o2_kind == EV_TAIL) ? TAIL_BASE : HEAD_BASE) + {5'd0, o2_lane};
+                    wb_data[64*wb_target +: 64] = {o2_im, o2_re, o2_im, o2_re};
+                    wb_halves[2*wb_target +: 2] = o2_ant[0] ? 2'b10 : 2'b01;
+                end
         end
     end
 

@@ -61,7 +61,9 @@ module jd_input_stage (
     reg [2:0]   ant;
     reg [1:0]   bank;
     integer     i;
+    integer     target;
 
+    // constant part-selects on the left, since Verilator reads the Yosys form of a variable one as zero
     always @(*) begin
         b_banks = 4'd0;
         b_addr  = 36'd0;
@@ -75,17 +77,23 @@ module jd_input_stage (
             for (i = 0; i < 4; i = i + 1) begin
                 ant  = {p_beat[0], i[1:0]};
                 bank = chip[2:1] + ant[1:0];
-                b_addr[9*bank +: 9]  = 9'd336 + {2'd0, ant, 4'd0} + {5'd0, ant, 1'b0} + {4'd0, chip[7:3]};
-                b_data[64*bank +: 64] = {2{p_data[32*i +: 32]}};
-                b_mask[64*bank +: 64] = chip[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+                for (target = 0; target < 4; target = target + 1)
+                    if (bank == target) begin
+                        b_addr[9*target +: 9]   = 9'd336 + {2'd0, ant, 4'd0} + {5'd0, ant, 1'b0} + {4'd0, chip[7:3]};
+                        b_data[64*target +: 64] = {2{p_data[32*i +: 32]}};
+                        b_mask[64*target +: 64] = chip[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+                    end
             end
         end else begin
             for (i = 0; i < 2; i = i + 1) begin
                 bank = {p_beat[0], i[0]};
-                b_banks[bank]         = 1'b1;
-                b_addr[9*bank +: 9]   = 9'd128 + chip;
-                b_data[64*bank +: 64] = p_data[64*i +: 64];
-                b_mask[64*bank +: 64] = {64{1'b1}};
+                b_banks[bank] = 1'b1;
+                for (target = 0; target < 4; target = target + 1)
+                    if (bank == target) begin
+                        b_addr[9*target +: 9]   = 9'd128 + chip;
+                        b_data[64*target +: 64] = p_data[64*i +: 64];
+                        b_mask[64*target +: 64] = {64{1'b1}};
+                    end
             end
         end
     end

@@ -11,26 +11,35 @@ module jd_pivot (
     output reg                singular
 );
 
+    // The pivot is registered at the start and normalised in the next cycle along with the seed
+    // look-up, which keeps the chain's issue logic off the normaliser at no cost in latency.
+    reg signed [39:0] taken;
+
+    always @(posedge clk) begin
+        if (start)
+            taken <= pivot;
+    end
+
     // leading one of a positive pivot
     reg [5:0] lead;
     integer bit_index;
     always @(*) begin
         lead = 6'd0;
         for (bit_index = 0; bit_index < 39; bit_index = bit_index + 1)
-            if (pivot[bit_index])
+            if (taken[bit_index])
                 lead = bit_index[5:0];
     end
 
     // even shift that puts the mantissa into [2^14, 2^16)
-    wire        positive   = !pivot[39] && (pivot != 40'sd0);
+    wire        positive   = !taken[39] && (taken != 40'sd0);
     wire [5:0]  lead_even  = {lead[5:1], 1'b0};
     wire [5:0]  right      = lead_even - 6'd14;
     wire [5:0]  left       = 6'd14 - lead_even;
     wire        shift_left = (lead_even < 6'd14);
-    wire [38:0] magnitude  = pivot[38:0];
+    wire [38:0] magnitude  = taken[38:0];
     wire [38:0] shifted    = shift_left ? (magnitude << left[3:0]) : (magnitude >> right[4:0]);
 
-    // stages: 1 mantissa, 2 seed, 2 to 4 y0^2, 4 to 6 m t, 7 w, 7 to 9 y0 w and rounding
+    // stages: 1 pivot, 2 mantissa and seed, 2 to 4 y0^2, 4 to 6 m t, 7 w, 7 to 9 y0 w and rounding
     reg [7:0] stage;
 
     always @(posedge clk or negedge rst_n) begin
@@ -48,7 +57,7 @@ module jd_pivot (
     reg [14:0] seed;
 
     always @(posedge clk) begin
-        if (start) begin
+        if (stage[0]) begin
             negative <= !positive;
             mantissa <= shifted[15:0];
             exponent <= shift_left ? (6'd0 - left) : right;
@@ -59,7 +68,7 @@ module jd_pivot (
     wire [14:0] seed_value;
 
     jd_seed_table u_seed (
-        .index (mantissa[15:8] - 8'd64),
+        .index (shifted[15:8] - 8'd64),
         .value (seed_value)
     );
 

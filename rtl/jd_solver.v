@@ -401,6 +401,8 @@ module jd_solver #(
         endcase
     end
 
+    // constant part-selects on the left, since Verilator reads the Yosys form of a variable one as zero
+    integer target;
     always @(*) begin
         fac_req   = 4'd0;
         fac_write = 4'd0;
@@ -411,9 +413,12 @@ module jd_solver #(
             PHASE_GRAM: begin
                 fac_req[s_fac_bank]   = s_fac_req;
                 fac_write[s_fac_bank] = 1'b1;
-                fac_addr[s_fac_bank*9 +: 9]    = s_fac_addr;
-                fac_wdata[s_fac_bank*64 +: 64] = s_fac_wdata;
-                fac_wmask[s_fac_bank*64 +: 64] = s_fac_wmask;
+                for (target = 0; target < 4; target = target + 1)
+                    if (s_fac_bank == target) begin
+                        fac_addr[target*9 +: 9]    = s_fac_addr;
+                        fac_wdata[target*64 +: 64] = s_fac_wdata;
+                        fac_wmask[target*64 +: 64] = s_fac_wmask;
+                    end
             end
             PHASE_FACTOR: begin
                 fac_req   = c_fac_req;

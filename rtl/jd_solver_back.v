@@ -131,7 +131,9 @@ module jd_solver_back #(
     wire       want_pivot    = extra_room && !extra_have[1];
 
     // the lanes' reads go first, then L[r + 1][r], then the pivot with z
+    // constant part-selects on the left, since Verilator reads the Yosys form of a variable one as zero
     reg next_go, pivot_go;
+    integer target;
     always @(*) begin
         fac_req  = 4'd0;
         fac_addr = 36'd0;
@@ -141,17 +143,23 @@ module jd_solver_back #(
             for (i = 0; i < TERMS; i = i + 1)
                 if (chunk_use[i]) begin
                     fac_req[chunk_bank[i]] = 1'b1;
-                    fac_addr[chunk_bank[i]*9 +: 9] = chunk_address[i];
+                    for (target = 0; target < 4; target = target + 1)
+                        if (chunk_bank[i] == target)
+                            fac_addr[target*9 +: 9] = chunk_address[i];
                 end
         if (want_next && !fac_req[next_bank]) begin
             next_go = 1'b1;
             fac_req[next_bank] = 1'b1;
-            fac_addr[next_bank*9 +: 9] = next_address;
+            for (target = 0; target < 4; target = target + 1)
+                if (next_bank == target)
+                    fac_addr[target*9 +: 9] = next_address;
         end
         if (want_pivot && !fac_req[pivot_bank]) begin
             pivot_go = 1'b1;
             fac_req[pivot_bank] = 1'b1;
-            fac_addr[pivot_bank*9 +: 9] = pivot_address;
+            for (target = 0; target < 4; target = target + 1)
+                if (pivot_bank == target)
+                    fac_addr[target*9 +: 9] = pivot_address;
         end
     end
 
@@ -192,7 +200,8 @@ module jd_solver_back #(
     // arrivals
     reg [1:0]       chunk_arrive, next_arrive, pivot_arrive;
     reg [TERMS-1:0] lane_use_d [0:1];
-    reg [1:0]       lane_bank_d [0:1][0:TERMS-1];
+    // a vector a stage rather than a second unpacked dimension, whose bits some readers number in reverse
+    reg [2*TERMS-1:0] lane_bank_d [0:1];
     reg [1:0]       pair_d [0:1];
     reg [4:0]       chunk_term_d [0:1];
     reg [1:0]       first_d, last_d;
@@ -230,8 +239,8 @@ module jd_solver_back #(
         pivot_bank_d[1] <= pivot_bank_d[0];
         extra_fill_d    <= {extra_fill_d[0], extra_fill};
         for (i = 0; i < TERMS; i = i + 1) begin
-            lane_bank_d[0][i] <= lane_bank[i];
-            lane_bank_d[1][i] <= lane_bank_d[0][i];
+            lane_bank_d[0][2*i +: 2] <= lane_bank[i];
+            lane_bank_d[1][2*i +: 2] <= lane_bank_d[0][2*i +: 2];
         end
     end
 
@@ -260,13 +269,13 @@ module jd_solver_back #(
         lane_column = 96'd0;
         for (i = 0; i < TERMS; i = i + 1) begin
             if (TERMS == 3)
-                word_bank = (lane_bank_d[1][i] == 2'd3) ? 2'd3 : i[1:0];
+                word_bank = (lane_bank_d[1][2*i +: 2] == 2'd3) ? 2'd3 : i[1:0];
             else
-                word_bank = lane_bank_d[1][i];
+                word_bank = lane_bank_d[1][2*i +: 2];
             chunk_word = fac_rdata[word_bank*64 +: 64];
             if (lane_use_d[1][i]) begin
                 lane_row[i*32 +: 32]    = half_d[1] ? chunk_word[63:32] : chunk_word[31:0];
-                lane_column[i*32 +: 32] = d_part[lane_bank_d[1][i] - pair_d[1]];
+                lane_column[i*32 +: 32] = d_part[lane_bank_d[1][2*i +: 2] - pair_d[1]];
             end
         end
     end

@@ -110,6 +110,7 @@ module jd_solver_chain (
     wire [1:0]  issued_count [0:31];
     wire [1:0]  issued_next [0:31];
     wire [1:0]  finished_count [0:31];
+    wire [1:0]  finished_next [0:31];
     reg  [31:0] update_ready;
     reg  [31:0] updates_done;
     reg  [31:0] final_ready;
@@ -162,6 +163,8 @@ module jd_solver_chain (
     reg        pivot_busy;
     reg        pivot_go, scale_go, update_go;
     reg [4:0]  pivot_entry, scale_entry, update_entry;
+    reg        scale_go_now;
+    reg [4:0]  scale_entry_now;
     reg [1:0]  update_column;
     integer    pr, pj;
 
@@ -172,9 +175,9 @@ module jd_solver_chain (
 
     always @(*) begin
         pivot_go           = 1'b0;
-        scale_go           = 1'b0;
+        scale_go_now       = 1'b0;
         pivot_entry        = 5'd0;
-        scale_entry        = 5'd0;
+        scale_entry_now    = 5'd0;
         update_go_next     = 1'b0;
         update_entry_next  = 5'd0;
         update_column_next = 2'd0;
@@ -188,8 +191,8 @@ module jd_solver_chain (
                             pivot_entry = pr[2:0] * 3'd5;
                         end
                     end else begin
-                        scale_go    = 1'b1;
-                        scale_entry = {pr[2:0], pj[1:0]};
+                        scale_go_now    = 1'b1;
+                        scale_entry_now = {pr[2:0], pj[1:0]};
                     end
                 end
                 if (update_ready[pr*4+pj]) begin
@@ -385,18 +388,11 @@ module jd_solver_chain (
     reg  [3:0] write_index;
     wire [6:0] c0          = {block, quarter, 2'd0};
     wire [6:0] pivot_word  = {1'b0, block, quarter, 1'b0};
-    reg  [6:0] write_row;
-    reg  [6:0] write_pair;
     reg  [2:0] write_local;
-    wire [1:0] l_bank;
-    wire [8:0] l_address;
-
-    jd_solver_address u_address (
-        .row     (write_row),
-        .pair    (write_pair),
-        .bank    (l_bank),
-        .address (l_address)
-    );
+    reg        write_odd;
+    reg  [1:0] write_bank_r;
+    reg  [8:0] write_addr_r;
+    reg        write_ready_r;
 
     function automatic [31:0] pivot_word_entry;
         input [14:0] value;
@@ -407,63 +403,127 @@ module jd_solver_chain (
     endfunction
 
     always @(*) begin
-        write_local = 3'd1;
-        write_pair  = {1'b0, c0[6:1]};
-        case (write_index)
-            4'd0: write_local = 3'd1;
-            4'd1: write_local = 3'd2;
-            4'd2: write_local = 3'd3;
-            4'd3: begin
-                write_local = 3'd3;
-                write_pair = {1'b0, c0[6:1]} + 7'd1;
-            end
-            4'd5, 4'd6, 4'd7, 4'd8: write_local = write_index[2:0] - 3'd1;
-            default: begin
-                write_local = write_index[2:0] + 3'd2;
-                write_pair  = {1'b0, c0[6:1]} + 7'd1;
-            end
-        endcase
-        write_row = c0 + {4'd0, write_local};
-        // rows of the next block, at a block's end, sit one block lower
-        if (write_local[2] && next_late)
-            write_row = {block + 3'd1, 2'd0, write_local[1:0]};
-    end
-
-    always @(*) begin
         write_req  = 1'b0;
-        write_bank = l_bank;
-        write_addr = l_address;
-        write_data = {factor[{write_local, write_pair[0], 1'b1}], factor[{write_local, write_pair[0], 1'b0}]};
+        write_bank = write_bank_r;
+        write_addr = write_addr_r;
+        write_data = {factor[{write_local, write_odd, 1'b1}], factor[{write_local, write_odd, 1'b0}]};
         write_mask = {64{1'b1}};
         case (write_index)
-            4'd0: begin
-                write_req  = factor_ready[4];
-                write_mask = {32'd0, 32'hFFFFFFFF};
-            end
-            4'd1:    write_req = factor_ready[8] && factor_ready[9];
-            4'd2:    write_req = factor_ready[12] && factor_ready[13];
-            4'd3: begin
-                write_req  = factor_ready[14];
-                write_mask = {32'd0, 32'hFFFFFFFF};
-            end
+            4'd0, 4'd3: write_mask = {32'd0, 32'hFFFFFFFF};
             4'd4, 4'd9: begin
-                write_req  = (write_index == 4'd4) ? (scale_ready[0] && scale_ready[1])
-                                                   : (scale_ready[2] && scale_ready[3]);
-                write_bank = pivot_word[1:0] + {1'b0, write_index == 4'd9};
-                write_addr = 9'd56 + {4'd0, pivot_word[6:2]};
                 write_data = (write_index == 4'd4) ?
                              {pivot_word_entry(scale[1], shift[1]), pivot_word_entry(scale[0], shift[0])} :
                              {pivot_word_entry(scale[3], shift[3]), pivot_word_entry(scale[2], shift[2])};
             end
-            default: write_req = factor_ready[{write_local, write_pair[0], 1'b0}] &&
-                                 factor_ready[{write_local, write_pair[0], 1'b1}];
+            default: ;
         endcase
-        write_req = write_req && active && (write_index != 4'd14);
+        write_req = write_ready_r && active && (write_index != 4'd14);
     end
 
     // the index runs 0 to 4 for a group without next rows, then skips to the end
     wire [3:0] write_after = (write_index == 4'd4 && !has_next) ? 4'd9 :
                              (write_index == 4'd9 && !has_next) ? 4'd14 : write_index + 4'd1;
+
+    // The readiness of the write is kept in a register, taken from the index and the ready bits
+    // of the next cycle, because the request leads the factor banks' arbitration.
+    function automatic write_ready;
+        input [3:0]  index;
+        input [31:0] factor_in;
+        input [3:0]  scale_in;
+        reg   [2:0]  local_row;
+        reg          pair_odd;
+        begin
+            local_row = (index >= 4'd5 && index <= 4'd8) ? index[2:0] - 3'd1 : index[2:0] + 3'd2;
+            pair_odd  = !(index >= 4'd5 && index <= 4'd8);
+            case (index)
+                4'd0:    write_ready = factor_in[4];
+                4'd1:    write_ready = factor_in[8] && factor_in[9];
+                4'd2:    write_ready = factor_in[12] && factor_in[13];
+                4'd3:    write_ready = factor_in[14];
+                4'd4:    write_ready = scale_in[0] && scale_in[1];
+                4'd9:    write_ready = scale_in[2] && scale_in[3];
+                default: write_ready = factor_in[{local_row, pair_odd, 1'b0}] && factor_in[{local_row, pair_odd, 1'b1}];
+            endcase
+        end
+    endfunction
+
+    // The row, pair and address of the write are kept in registers as well, for the index that
+    // stays and for the one after, picked by the grant. A new group sets them while the chain is
+    // not active.
+    function automatic [3:0] write_place;
+        input [3:0] index;
+        begin
+            case (index)
+                4'd0:                   write_place = {3'd1, 1'b0};
+                4'd1:                   write_place = {3'd2, 1'b0};
+                4'd2:                   write_place = {3'd3, 1'b0};
+                4'd3:                   write_place = {3'd3, 1'b1};
+                4'd5, 4'd6, 4'd7, 4'd8: write_place = {index[2:0] - 3'd1, 1'b0};
+                default:                write_place = {index[2:0] + 3'd2, 1'b1};
+            endcase
+        end
+    endfunction
+
+    // rows of the next block, at a block's end, sit one block lower
+    function automatic [6:0] write_row_of;
+        input [3:0] place;
+        begin
+            if (place[3] && next_late)
+                write_row_of = {block + 3'd1, 2'd0, place[2:1]};
+            else
+                write_row_of = c0 + {4'd0, place[3:1]};
+        end
+    endfunction
+
+    wire [3:0] write_stay     = clear_group ? 4'd0 : write_index;
+    wire [3:0] place_stay     = write_place(write_stay);
+    wire [3:0] place_after    = write_place(write_after);
+    wire [6:0] pair_stay      = {1'b0, c0[6:1]} + {6'd0, place_stay[0]};
+    wire [6:0] pair_after     = {1'b0, c0[6:1]} + {6'd0, place_after[0]};
+    wire [1:0] bank_stay, bank_after;
+    wire [8:0] address_stay, address_after;
+
+    jd_solver_address u_address_stay (
+        .row     (write_row_of(place_stay)),
+        .pair    (pair_stay),
+        .bank    (bank_stay),
+        .address (address_stay)
+    );
+
+    jd_solver_address u_address_after (
+        .row     (write_row_of(place_after)),
+        .pair    (pair_after),
+        .bank    (bank_after),
+        .address (address_after)
+    );
+
+    // pivot words of the group: pivots 0 and 1 at index 4, 2 and 3 at index 9
+    wire [1:0] pivot_bank    = pivot_word[1:0];
+    wire [8:0] pivot_address = 9'd56 + {4'd0, pivot_word[6:2]};
+    wire       write_taken   = write_req && write_gnt;
+    wire [3:0] write_next    = write_taken ? write_after : write_stay;
+
+    always @(posedge clk) begin
+        write_local  <= write_taken ? place_after[3:1] : place_stay[3:1];
+        write_odd    <= write_taken ? pair_after[0] : pair_stay[0];
+        if (write_next == 4'd4 || write_next == 4'd9) begin
+            write_bank_r <= pivot_bank + {1'b0, write_next == 4'd9};
+            write_addr_r <= pivot_address;
+        end else begin
+            write_bank_r <= write_taken ? bank_after : bank_stay;
+            write_addr_r <= write_taken ? address_after : address_stay;
+        end
+    end
+
+    wire [3:0] write_index_next = write_taken ? write_after : clear_group ? 4'd0 : write_index;
+    wire [3:0] scale_ready_next = (clear_group ? 4'd0 : scale_ready) | (pivot_done ? (4'd1 << pivot_column) : 4'd0);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            write_ready_r <= 1'b0;
+        else
+            write_ready_r <= write_ready(write_index_next, factor_ready_next, scale_ready_next);
+    end
 
     // group state
     wire diagonal_done = (scale_ready == 4'hF) && factor_ready[4] && factor_ready[8] && factor_ready[9] &&
@@ -479,6 +539,44 @@ module jd_solver_chain (
                 if (entry_valid(mask_row[2:0], mask_column[1:0], has_next))
                     loaded_mask[mask_row*4+mask_column] = 1'b1;
     end
+
+    // The scale issue is decided a cycle ahead as well, from the ready bits of the next cycle,
+    // so that it does not lead the operand selects of the scaler. Only off-diagonal entries take
+    // part, whose issued bits change with the scale issue alone.
+    wire        group_end         = active && published && all_finished;
+    wire        active_next       = !group_end && (clear_group || active);
+    wire [31:0] issued_scale_next = (clear_group ? 32'd0 : final_issued) | (scale_go ? (32'd1 << scale_entry) : 32'd0);
+    reg         scale_go_next;
+    reg  [4:0]  scale_entry_next;
+    reg         scale_candidate;
+
+    always @(*) begin
+        scale_go_next    = 1'b0;
+        scale_entry_next = 5'd0;
+        for (pr = 7; pr >= 0; pr = pr - 1)
+            for (pj = 3; pj >= 0; pj = pj - 1) begin
+                scale_candidate = (pr != pj) && entry_valid(pr[2:0], pj[1:0], has_next_next) && active_next &&
+                                  loaded_next[pr*4+pj] && !issued_scale_next[pr*4+pj] && scale_ready_next[pj] &&
+                                  (finished_next[pr*4+pj] == pj[1:0]);
+                if (scale_candidate) begin
+                    scale_go_next    = 1'b1;
+                    scale_entry_next = {pr[2:0], pj[1:0]};
+                end
+            end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scale_go    <= 1'b0;
+            scale_entry <= 5'd0;
+        end else begin
+            scale_go    <= scale_go_next;
+            scale_entry <= scale_entry_next;
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     scale_go == scale_go_now && (!scale_go || scale_entry == scale_entry_now));
 
     wire parity = group[0];
     assign publish_group = group;
@@ -589,7 +687,11 @@ module jd_solver_chain (
             if (publish_now) begin
                 published                <= 1'b1;
                 set_valid[parity]        <= 1'b1;
-                set_group[parity*6 +: 6] <= group;
+                // one half by parity, without a variable part-select on the left
+                if (parity)
+                    set_group[11:6] <= group;
+                else
+                    set_group[5:0] <= group;
             end
 
             // group end: on with the next group
@@ -632,10 +734,13 @@ module jd_solver_chain (
                 assign issued_count[u]   = issued;
                 assign issued_next[u]    = clear_group ? 2'd0 : issued + {1'b0, update_go && update_entry == u};
                 assign finished_count[u] = finished;
+                assign finished_next[u]  = clear_group ? 2'd0 :
+                                           finished + {1'b0, update_pipe_valid[2] && update_pipe_op[2][6:2] == u};
             end else begin : unused
                 assign issued_count[u]   = 2'd0;
                 assign issued_next[u]    = 2'd0;
                 assign finished_count[u] = 2'd0;
+                assign finished_next[u]  = 2'd0;
             end
         end
     endgenerate

@@ -172,6 +172,8 @@ module jd_solver_chol #(
     // the next cycle, so that the dispatch does not start with the queue's read mux
     reg  [TILE_BITS-1:0] head_tile;
     wire                 head_virtual = head_tile[TILE_BITS-1];
+    reg                  virtual_re, virtual_im;
+    reg                  read_re, read_im;
     wire [5:0]           head_group   = {1'b0, head_tile[4:0]};
 
     // dispatch: rows of the head tile in order, to the chain or to the row engine
@@ -220,11 +222,11 @@ module jd_solver_chol #(
     reg  [4*KEPT-1:0]    held_row_re, held_row_im;
     integer              c;
     always @(*) begin
-        held_row_re = held_re[held_read][dispatch_row*4*KEPT +: 4*KEPT];
-        held_row_im = held_im[held_read][dispatch_row*4*KEPT +: 4*KEPT];
+        held_row_re = held_re[read_re][dispatch_row*4*KEPT +: 4*KEPT];
+        held_row_im = held_im[read_im][dispatch_row*4*KEPT +: 4*KEPT];
         for (c = 0; c < 4; c = c + 1) begin
-            dispatch_re[c*40 +: 40] = head_virtual ? 40'd0 : {{(40-KEPT){held_row_re[c*KEPT+KEPT-1]}}, held_row_re[c*KEPT +: KEPT]};
-            dispatch_im[c*40 +: 40] = head_virtual ? 40'd0 : {{(40-KEPT){held_row_im[c*KEPT+KEPT-1]}}, held_row_im[c*KEPT +: KEPT]};
+            dispatch_re[c*40 +: 40] = virtual_re ? 40'd0 : {{(40-KEPT){held_row_re[c*KEPT+KEPT-1]}}, held_row_re[c*KEPT +: KEPT]};
+            dispatch_im[c*40 +: 40] = virtual_im ? 40'd0 : {{(40-KEPT){held_row_im[c*KEPT+KEPT-1]}}, held_row_im[c*KEPT +: KEPT]};
         end
     end
 
@@ -347,6 +349,24 @@ module jd_solver_chol #(
             head_tile_next = fifo[head_next];
         dispatch_code_next = head_tile_next[5 + dispatch_row_next*6 +: 6];
     end
+
+    // copies of held_read and of the head's virtual bit for the dispatched sums spread their load
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_re <= 1'b0;
+            read_im <= 1'b0;
+        end else begin
+            read_re <= !start && (read_re ^ tile_taken_held);
+            read_im <= !start && (read_im ^ tile_taken_held);
+        end
+    end
+
+    always @(posedge clk) begin
+        virtual_re <= head_tile_next[TILE_BITS-1];
+        virtual_im <= head_tile_next[TILE_BITS-1];
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) read_re == held_read && read_im == held_read);
 
     always @(posedge clk) begin
         head_tile      <= head_tile_next;
@@ -663,6 +683,7 @@ module jd_solver_chol #(
         end
     end
 
+    // constant part-selects on the left, since Verilator reads the Yosys form of a variable one as zero
     always @(*) begin
         fac_req   = 4'd0;
         fac_write = 4'd0;
@@ -680,18 +701,26 @@ module jd_solver_chol #(
         if (rows_write_pick) begin
             fac_req[rows_write_bank]   = 1'b1;
             fac_write[rows_write_bank] = 1'b1;
-            fac_addr[rows_write_bank*9 +: 9]    = rows_write_addr;
-            fac_wmask[rows_write_bank*64 +: 64] = {{32{rows_write_mask[32]}}, {32{rows_write_mask[0]}}};
+            for (bk = 0; bk < 4; bk = bk + 1)
+                if (rows_write_bank == bk) begin
+                    fac_addr[bk*9 +: 9]    = rows_write_addr;
+                    fac_wmask[bk*64 +: 64] = {{32{rows_write_mask[32]}}, {32{rows_write_mask[0]}}};
+                end
         end
         if (chain_write_pick) begin
             fac_req[chain_write_bank]   = 1'b1;
             fac_write[chain_write_bank] = 1'b1;
-            fac_addr[chain_write_bank*9 +: 9]    = chain_write_addr;
-            fac_wmask[chain_write_bank*64 +: 64] = {{32{chain_write_mask[32]}}, {32{chain_write_mask[0]}}};
+            for (bk = 0; bk < 4; bk = bk + 1)
+                if (chain_write_bank == bk) begin
+                    fac_addr[bk*9 +: 9]    = chain_write_addr;
+                    fac_wmask[bk*64 +: 64] = {{32{chain_write_mask[32]}}, {32{chain_write_mask[0]}}};
+                end
         end
         if (chain_read_pick) begin
             fac_req[chain_read_bank] = 1'b1;
-            fac_addr[chain_read_bank*9 +: 9] = chain_read_addr;
+            for (bk = 0; bk < 4; bk = bk + 1)
+                if (chain_read_bank == bk)
+                    fac_addr[bk*9 +: 9] = chain_read_addr;
         end
     end
 

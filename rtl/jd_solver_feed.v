@@ -346,10 +346,71 @@ module jd_solver_feed #(
             pair_ready = 1'b0;
     end
 
-    // beat requests; the last pair waits until the previous result has left the drains
-    wire beat_go_a = (state == FEED_BEAT) && pair_ready && !(pair == last_pair && {1'b0, owed} >= result_room);
-    assign beat_req = beat_go_a || (state == FEED_BEATB);
+    // Beat requests and addresses are formed a cycle ahead, so that they reach the banks from
+    // registers. The look-ahead takes the pair and tile that the feed will hold in its next beat
+    // state: the same in FEED_BEAT, the next pair after a pair's row beat, else the next tile.
+    // The scoreboard is taken with this cycle's rows written; a group cleared by a new tile is not
+    // one whose rows that tile reads.
+    wire             ahead_same = (state == FEED_BEAT);
+    wire             ahead_step = (state == FEED_BEATB) && (pair != last_pair);
+    wire [6:0]       ahead_pair    = ahead_same ? pair : ahead_step ? pair + 7'd1 : pair_begin;
+    wire [ROWS*6-1:0] ahead_rows   = (ahead_same || ahead_step) ? rows : tile_rows;
+    wire [2:0]       ahead_block   = (ahead_same || ahead_step) ? rows_block : tile_block;
+    wire [1:0]       ahead_quarter = (ahead_same || ahead_step) ? rows_quarter : tile_quarter;
+    wire [6:0]       ahead_column_row0 = {ahead_block, ahead_quarter, 2'd0};
 
+    reg  [127:0] rows_done_ahead, next_done_ahead;
+    reg  [7:0]   count_z_ahead;
+    always @(*) begin
+        for (i = 0; i < 8; i = i + 1) begin
+            rows_done_ahead[i*16 +: 16] = done_rows[i] |
+                ((done_chain && done_chain_group[2:0] == i[2:0]) ?
+                 ((16'hF << {done_chain_group[1:0], 2'd0}) |
+                  ((done_chain_next && !done_chain_late) ? (16'hF0 << {done_chain_group[1:0], 2'd0}) : 16'd0)) :
+                 16'd0) |
+                ((done_j && done_j_group[2:0] == i[2:0]) ? (16'd1 << done_j_row) : 16'd0);
+            next_done_ahead[i*16 +: 16] = done_next[i] |
+                ((done_chain && done_chain_group[2:0] == i[2:0] && done_chain_next && done_chain_late) ? 16'hF : 16'd0) |
+                ((done_b && done_b_group[2:0] == i[2:0]) ? (16'd1 << done_b_row) : 16'd0);
+        end
+        count_z_ahead = count_z;
+        if (done_z)
+            count_z_ahead[done_z_group[2:0]] = 1'b1;
+    end
+
+    reg  [6:0]      ahead_abs [0:ROWS-1];
+    reg  [ROWS-1:0] ahead_read;
+    reg             ahead_z;
+    reg             ahead_ready;
+    reg  [3:0]      ahead_local;
+    always @(*) begin
+        ahead_z     = 1'b0;
+        ahead_ready = 1'b1;
+        for (i = 0; i < ROWS; i = i + 1) begin
+            ahead_local   = ahead_rows[i*6 +: 4];
+            ahead_abs[i]  = {ahead_block, ahead_local};
+            ahead_read[i] = 1'b0;
+            case (ahead_rows[i*6+4 +: 2])
+                KIND_J:    ahead_read[i] = (ahead_local[3:2] != ahead_quarter);
+                KIND_NEXT: begin
+                    ahead_abs[i]  = {ahead_block + 3'd1, ahead_local};
+                    ahead_read[i] = (ahead_pair[6:3] == {1'b0, ahead_block});
+                end
+                KIND_Z:    ahead_z = 1'b1;
+                default:   ;
+            endcase
+        end
+        for (i = 0; i < 4; i = i + 1)
+            if (!row_ready(ahead_column_row0 + i[6:0], ahead_pair, rows_done_ahead, next_done_ahead))
+                ahead_ready = 1'b0;
+        for (i = 0; i < ROWS; i = i + 1)
+            if (ahead_read[i] && !row_ready(ahead_abs[i], ahead_pair, rows_done_ahead, next_done_ahead))
+                ahead_ready = 1'b0;
+        if (ahead_z && !count_z_ahead[ahead_pair[6:1] & 6'd7])
+            ahead_ready = 1'b0;
+    end
+
+    // column words of the pair ahead: rows c0 .. c0 + 3 lie in four different banks
     wire [1:0] column_bank [0:3];
     wire [8:0] column_address [0:3];
     wire [1:0] row_bank [0:ROWS-1];
@@ -359,8 +420,8 @@ module jd_solver_feed #(
     generate
         for (a = 0; a < 4; a = a + 1) begin : g_column_address
             jd_solver_address u_address (
-                .row     (column_row0 + a),
-                .pair    (pair),
+                .row     (ahead_column_row0 + a),
+                .pair    (ahead_pair),
                 .bank    (column_bank[a]),
                 .address (column_address[a])
             );
@@ -375,6 +436,56 @@ module jd_solver_feed #(
         end
     endgenerate
 
+    reg [35:0] column_addr_next;
+    reg [3:0]  row_req_next;
+    reg [35:0] row_addr_next;
+    integer    next_target;
+    // constant part-selects on the left, since Verilator reads the Yosys form of a variable one as zero
+    always @(*) begin
+        column_addr_next = 36'd0;
+        for (i = 0; i < 4; i = i + 1)
+            for (next_target = 0; next_target < 4; next_target = next_target + 1)
+                if (column_bank[i] == next_target)
+                    column_addr_next[next_target*9 +: 9] = column_address[i];
+        row_req_next  = 4'd0;
+        row_addr_next = 36'd0;
+        for (i = 0; i < ROWS; i = i + 1)
+            if (row_read[i]) begin
+                row_req_next[row_bank[i]] = 1'b1;
+                for (next_target = 0; next_target < 4; next_target = next_target + 1)
+                    if (row_bank[i] == next_target)
+                        row_addr_next[next_target*9 +: 9] = row_address[i];
+            end
+    end
+
+    // the row beat's set is taken in the column beat and held until the row beat is granted
+    reg        ready_r;
+    reg [3:0]  row_req_r;
+    reg [35:0] column_addr_r, row_addr_r;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ready_r   <= 1'b0;
+            row_req_r <= 4'd0;
+        end else begin
+            ready_r <= ahead_ready;
+            if (state == FEED_BEAT)
+                row_req_r <= row_req_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        column_addr_r <= column_addr_next;
+        if (state == FEED_BEAT)
+            row_addr_r <= row_addr_next;
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) (state == FEED_BEAT) |-> (ready_r == pair_ready));
+
+    // beat requests; the last pair waits until the previous result has left the drains
+    wire beat_go_a = (state == FEED_BEAT) && ready_r && !(pair == last_pair && {1'b0, owed} >= result_room);
+    assign beat_req = beat_go_a || (state == FEED_BEATB);
+
     // The column words of a group's own tiles are the same for all of them: the first tile
     // copies them to the response banks, the others read them from there, which leaves the
     // factor banks to the panel. Column word j of pair P sits in bank (j + P) mod 4 of both.
@@ -384,7 +495,9 @@ module jd_solver_feed #(
     wire [3:0] cache_offset = pair[3:0] - cache_base[3:0];
     reg        fill_now;
     reg [3:0]  fill_offset;
-    wire       use_cache = cache_tile && cache_valid[cache_offset] && !fill_now;
+
+    reg        use_cache;
+    reg [3:0]  cache_offset_r;
     assign beat_cached = beat_go_a && use_cache;
 
     always @(*) begin
@@ -397,7 +510,7 @@ module jd_solver_feed #(
             rsp_addr  = {4{9'd496 + {5'd0, fill_offset}}};
         end else if (beat_cached) begin
             rsp_req  = 4'hF;
-            rsp_addr = {4{9'd496 + {5'd0, cache_offset}}};
+            rsp_addr = {4{9'd496 + {5'd0, cache_offset_r}}};
         end
     end
     assign rsp_wdata = fac_rdata;
@@ -408,19 +521,14 @@ module jd_solver_feed #(
         vec_req  = 1'b0;
         vec_addr = {slot_r, pair[5:0], 1'b0};
         if (beat_go_a) begin
-            if (!use_cache)
-                for (i = 0; i < 4; i = i + 1) begin
-                    fac_req[column_bank[i]] = 1'b1;
-                    fac_addr[column_bank[i]*9 +: 9] = column_address[i];
-                end
+            if (!use_cache) begin
+                fac_req  = 4'hF;
+                fac_addr = column_addr_r;
+            end
             vec_req = any_z;
         end else if (state == FEED_BEATB) begin
-            for (i = 0; i < ROWS; i = i + 1) begin
-                if (row_read[i]) begin
-                    fac_req[row_bank[i]] = 1'b1;
-                    fac_addr[row_bank[i]*9 +: 9] = row_address[i];
-                end
-            end
+            fac_req  = row_req_r;
+            fac_addr = row_addr_r;
             vec_req  = any_z;
             vec_addr = {slot_r, pair[5:0], 1'b1};
         end
@@ -507,6 +615,30 @@ module jd_solver_feed #(
             arrive_fill   <= {arrive_fill[0], beat_a && !use_cache && cache_tile && !cache_valid[cache_offset]};
         end
     end
+
+    // whether the pair ahead reads its column words from the cache, kept like its addresses
+    wire        ahead_first       = !(ahead_same || ahead_step) && (order == ORDER_CHAIN) && (chunk == 5'd0);
+    wire        cache_tile_ahead  = (ahead_same || ahead_step) ? cache_tile : (order != ORDER_PREV);
+    wire [6:0]  cache_base_ahead  = !ahead_first ? cache_base : (block != 3'd0) ? {1'b0, block - 3'd1, 3'd0} : 7'd0;
+    wire [15:0] cache_valid_ahead = (ahead_first ? 16'd0 : cache_valid) |
+                                    ((fill_now && (rsp_gnt == 4'hF)) ? (16'd1 << fill_offset) : 16'd0);
+    wire [3:0]  offset_ahead      = ahead_pair[3:0] - cache_base_ahead[3:0];
+    wire        use_cache_ahead   = cache_tile_ahead && cache_valid_ahead[offset_ahead] &&
+                                    !(arrive_a[0] && arrive_fill[0]);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            use_cache <= 1'b0;
+        else
+            use_cache <= use_cache_ahead;
+    end
+
+    always @(posedge clk)
+        cache_offset_r <= offset_ahead;
+
+    assert property (@(posedge clk) disable iff (!rst_n) (state == FEED_BEAT) |->
+                     (use_cache == (cache_tile && cache_valid[cache_offset] && !fill_now)) &&
+                     (cache_offset_r == cache_offset));
 
     // a copy that the builder's writes crowd out is simply not made
     always @(*) begin

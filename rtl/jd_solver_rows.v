@@ -164,8 +164,9 @@ module jd_solver_rows (
 
     // reads in flight, per bank
     reg [3:0] flight [0:1];
-    reg [2:0] flight_slot [0:1][0:3];
-    reg       flight_word [0:1][0:3];
+    // a vector a stage rather than a second unpacked dimension, whose bits some readers number in reverse
+    reg [11:0] flight_slot [0:1];
+    reg [3:0]  flight_word [0:1];
 
     // y reads of z rows: the oldest z slot with reads left
     reg [SLOTS-1:0] y_asks;
@@ -419,7 +420,23 @@ module jd_solver_rows (
         x_for_re <= is_z(x_row_next) ? x_plus : x_less;
     end
 
-    wire [31:0]        x_a   = (phase == 2'd3) ? l0_keep[1] : scale_out;
+    // the operand selects of X and Y come from registers set a cycle ahead, off the load of phase
+    reg                x_keep, y_scaled, y_keep, y_real;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            x_keep   <= 1'b0;
+            y_scaled <= 1'b1;
+            y_keep   <= 1'b0;
+            y_real   <= 1'b1;
+        end else begin
+            x_keep   <= (phase == 2'd2);
+            y_scaled <= (phase == 2'd3);
+            y_keep   <= (phase == 2'd0);
+            y_real   <= phase[0];
+        end
+    end
+
+    wire [31:0]        x_a   = x_keep ? l0_keep[1] : scale_out;
     wire signed [16:0] x_sum = $signed(x_a[15:0]) + $signed(x_a[31:16]);
     wire signed [32:0] x_k1, x_k2, x_k3;
 
@@ -450,16 +467,8 @@ module jd_solver_rows (
         end
     end
 
-    reg [31:0] y_a;
-    always @(*) begin
-        case (phase)
-            2'd0:    y_a = scale_out;
-            2'd1:    y_a = l0_keep[1];
-            default: y_a = l1_keep;
-        endcase
-    end
+    wire [31:0] y_a = y_scaled ? scale_out : y_keep ? l0_keep[1] : l1_keep;
 
-    wire               y_real = !phase[0];
     wire signed [31:0] y_first, y_second;
     reg         [1:0]  y_real_d, y_conj_d;
     reg  signed [32:0] y_out;
@@ -601,20 +610,73 @@ module jd_solver_rows (
     wire       fw_push    = (e13 || e31) && !is_z(push_row);
     wire       vw_push    = (e13 || e31) && is_z(push_row);
 
-    wire [5:0] head_row   = fw_row[fw_head];
-    wire [4:0] head_group = fw_group[fw_head];
-    wire       head_last  = fw_last[fw_head];
-    wire [6:0] head_abs   = {head_group[4:2] + {2'd0, head_row[5:4] == KIND_NEXT}, head_row[3:0]};
+    // The head entry's row and address are kept in registers, taken for the entry that heads the
+    // queue in the next cycle (one pushed in this cycle included). Both the entry that stays and
+    // the one after are formed, so that the grant only picks between them.
+    wire [1:0]  stay_index  = fw_head;
+    wire [1:0]  step_index  = fw_head + 2'd1;
+    wire        stay_push   = fw_push && (fw_tail == stay_index);
+    wire        step_push   = fw_push && (fw_tail == step_index);
+    wire [5:0]  stay_row    = stay_push ? push_row : fw_row[stay_index];
+    wire [5:0]  step_row    = step_push ? push_row : fw_row[step_index];
+    wire [4:0]  stay_group  = stay_push ? push_group : fw_group[stay_index];
+    wire [4:0]  step_group  = step_push ? push_group : fw_group[step_index];
+    wire        stay_last   = stay_push ? e31 : fw_last[stay_index];
+    wire        step_last   = step_push ? e31 : fw_last[step_index];
+    wire [1:0]  stay_bank, step_bank;
+    wire [8:0]  stay_addr, step_addr;
 
-    jd_solver_address u_address (
-        .row     (head_abs),
-        .pair    ({1'b0, head_group, head_last}),
-        .bank    (write_bank),
-        .address (write_addr)
+    jd_solver_address u_address_stay (
+        .row     ({stay_group[4:2] + {2'd0, stay_row[5:4] == KIND_NEXT}, stay_row[3:0]}),
+        .pair    ({1'b0, stay_group, stay_last}),
+        .bank    (stay_bank),
+        .address (stay_addr)
     );
 
+    jd_solver_address u_address_step (
+        .row     ({step_group[4:2] + {2'd0, step_row[5:4] == KIND_NEXT}, step_row[3:0]}),
+        .pair    ({1'b0, step_group, step_last}),
+        .bank    (step_bank),
+        .address (step_addr)
+    );
+
+    reg [5:0]  head_row;
+    reg [4:0]  head_group;
+    reg        head_last;
+    reg [1:0]  head_bank;
+    reg [8:0]  head_addr;
+    wire       head_step = write_req && write_gnt;
+
+    always @(posedge clk) begin
+        head_row   <= head_step ? step_row : stay_row;
+        head_group <= head_step ? step_group : stay_group;
+        head_last  <= head_step ? step_last : stay_last;
+        head_bank  <= head_step ? step_bank : stay_bank;
+        head_addr  <= head_step ? step_addr : stay_addr;
+    end
+
+    assign write_bank = head_bank;
+    assign write_addr = head_addr;
+
+    assert property (@(posedge clk) disable iff (!rst_n) write_req |->
+                     head_row == fw_row[fw_head] && head_group == fw_group[fw_head] &&
+                     head_last == fw_last[fw_head]);
+
     assign write_req    = (fw_count != 3'd0);
-    assign write_urgent = (fw_count >= 3'd2) || (vw_count >= 3'd2);
+    // urgency is kept in a register from the queue counts of the next cycle, since it leads the
+    // factor banks' arbitration
+    wire [2:0] fw_count_next = fw_count + {2'd0, fw_push} - {2'd0, write_req && write_gnt};
+    wire [2:0] vw_count_next = vw_count + (vw_push ? 3'd2 : 3'd0) - {2'd0, z_write_pending && vec_gnt};
+    reg        urgent;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            urgent <= 1'b0;
+        else
+            urgent <= (fw_count_next >= 3'd2) || (vw_count_next >= 3'd2);
+    end
+
+    assign write_urgent = urgent;
     assign write_data   = fw_data[fw_head];
     assign write_mask   = {64{1'b1}};
 
@@ -710,8 +772,8 @@ module jd_solver_rows (
                 // words back: two halves to rotate; y values are final
                 for (q = 0; q < 4; q = q + 1)
                     if (flight[1][q]) begin
-                        state[flight_slot[1][q]*4 + {flight_word[1][q], 1'b0}] <= 2'd1;
-                        state[flight_slot[1][q]*4 + {flight_word[1][q], 1'b1}] <= 2'd1;
+                        state[flight_slot[1][3*q +: 3]*4 + {flight_word[1][q], 1'b0}] <= 2'd1;
+                        state[flight_slot[1][3*q +: 3]*4 + {flight_word[1][q], 1'b1}] <= 2'd1;
                     end
                 if (y_flight[1])
                     state[y_flight_slot[1]*4 + y_flight_index[1]] <= 2'd2;
@@ -755,7 +817,7 @@ module jd_solver_rows (
                     end
                 end
             end
-            fw_count <= fw_count + {2'd0, fw_push} - {2'd0, write_req && write_gnt};
+            fw_count <= fw_count_next;
 
             if (vw_push)
                 vw_tail <= vw_tail + 2'd2;
@@ -766,7 +828,7 @@ module jd_solver_rows (
                     done_z_group <= {1'b0, vw_group[vw_head]};
                 end
             end
-            vw_count <= vw_count + (vw_push ? 3'd2 : 3'd0) - {2'd0, z_write_pending && vec_gnt};
+            vw_count <= vw_count_next;
         end
     end
 
@@ -783,10 +845,10 @@ module jd_solver_rows (
     // data of the fetch
     always @(posedge clk) begin
         for (o = 0; o < 4; o = o + 1) begin
-            flight_slot[0][o] <= want_slot[o];
-            flight_word[0][o] <= want_word[o];
-            flight_slot[1][o] <= flight_slot[0][o];
-            flight_word[1][o] <= flight_word[0][o];
+            flight_slot[0][3*o +: 3] <= want_slot[o];
+            flight_word[0][o]        <= want_word[o];
+            flight_slot[1][3*o +: 3] <= flight_slot[0][3*o +: 3];
+            flight_word[1][o]        <= flight_word[0][o];
         end
         y_flight_slot[0]  <= y_slot;
         y_flight_index[0] <= y_index;
@@ -797,9 +859,9 @@ module jd_solver_rows (
                 value[o] <= rot_result;
             else if (y_flight[1] && y_flight_slot[1] == o / 4 && (y_flight_index[1] ^ {slot_row[o / 4][0], 1'b0}) == o % 4)
                 value[o] <= vec_rdata;
-            else if (flight[1][(o / 2) % 2] && flight_slot[1][(o / 2) % 2] == o / 4)
+            else if (flight[1][(o / 2) % 2] && flight_slot[1][3*((o / 2) % 2) +: 3] == o / 4)
                 value[o] <= fac_rdata[((o / 2) % 2)*64 + (o % 2)*32 +: 32];
-            else if (flight[1][(o / 2) % 2 + 2] && flight_slot[1][(o / 2) % 2 + 2] == o / 4)
+            else if (flight[1][(o / 2) % 2 + 2] && flight_slot[1][3*((o / 2) % 2 + 2) +: 3] == o / 4)
                 value[o] <= fac_rdata[((o / 2) % 2 + 2)*64 + (o % 2)*32 +: 32];
         end
     end

@@ -427,10 +427,11 @@ module jd_solver_stream #(
         end
     end
 
+    // the entry's code and second index step with post_index, so that the phase look-up starts
+    // from registers
+    reg  [4:0]  entry_code, entry_second;
     wire [2:0]  entry_row    = post_index / 5'd4;
     wire [1:0]  entry_column = post_index[1:0];
-    wire [4:0]  entry_code   = post_row + {2'd0, entry_row};
-    wire [4:0]  entry_second = {1'b0, post_column} + {3'd0, entry_column};
     wire        entry_used   = (entry_code < 5'd16) && (entry_row < row_step[2:0]) &&
                                (post_gram ? (post_late || entry_code <= entry_second)
                                           : (entry_second < {1'b0, symbols}));
@@ -574,6 +575,8 @@ module jd_solver_stream #(
             post_index  <= 5'd0;
             post_row    <= 5'd0;
             post_column <= 4'd0;
+            entry_code   <= 5'd0;
+            entry_second <= 5'd0;
             post_late   <= 1'b0;
             post_gram   <= 1'b0;
             post_slot   <= 1'b0;
@@ -602,6 +605,8 @@ module jd_solver_stream #(
                 post_index  <= 5'd0;
                 post_row    <= drain_row;
                 post_column <= drain_column;
+                entry_code   <= drain_row;
+                entry_second <= {1'b0, drain_column};
                 post_late   <= drain_late;
                 post_gram   <= gram;
                 post_slot   <= slot_r;
@@ -615,6 +620,12 @@ module jd_solver_stream #(
                         if (post_index == ENTRIES - 1)
                             post_busy <= 1'b0;
                         post_index <= post_index + 5'd1;
+                        if (post_index[1:0] == 2'd3) begin
+                            entry_code   <= entry_code + 5'd1;
+                            entry_second <= {1'b0, post_column};
+                        end else begin
+                            entry_second <= entry_second + 5'd1;
+                        end
                         take_im    <= 1'b0;
                     end else begin
                         take_im <= 1'b1;
@@ -632,6 +643,12 @@ module jd_solver_stream #(
                         if (post_index == ENTRIES - 1)
                             post_busy <= 1'b0;
                         post_index <= post_index + 5'd1;
+                        if (post_index[1:0] == 2'd3) begin
+                            entry_code   <= entry_code + 5'd1;
+                            entry_second <= {1'b0, post_column};
+                        end else begin
+                            entry_second <= entry_second + 5'd1;
+                        end
                     end
                 end
             end
@@ -646,6 +663,10 @@ module jd_solver_stream #(
             end
         end
     end
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     entry_code == post_row + {2'd0, entry_row} &&
+                     entry_second == {1'b0, post_column} + {3'd0, entry_column});
 
     // the Gram and the matched filter never write at once: one data register serves both
     always @(*) begin
