@@ -100,7 +100,7 @@ of the block lies on TopMetal2, which stays free for the chip's own routing.
 ================= ======================================================================
 item              value
 ================= ======================================================================
-outline           2,821.44 um x 2,256.66 um (6.37 mm2), core inset 18.24 um and 15.12 um
+outline           3,304.80 um x 2,649.78 um (8.757 mm2), core inset 18.24 um and 15.12 um
 supply pins       VDD and VSS, the block's TopMetal1 straps (4 um wide, 60 um pitch)
 sample stream     west edge, within the corridor between the macro rows
 soft symbols      east edge, within the corridor

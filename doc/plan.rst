@@ -963,13 +963,13 @@ scan_clk, and the one scan link between them is repaired for hold at both corner
 Floorplan
 ---------
 
-The die is 2,821.44 x 2,256.66 um (6.367 mm2, width to height 1.25) and the core 2,784.96 x
-2,226.42 um (6.200 mm2), inset 18.24 um in x and 15.12 um in y so that the core corner lies on the
-cells' 0.48 x 0.42 um grid. The 14 banks take 1.900 mm2, 30.6% of the core, so 66% utilization
-leaves 2.19 mm2 for standard cells.
+The die is 3,304.80 x 2,649.78 um (8.757 mm2, width to height 1.247) and the core 3,268.32 x
+2,619.54 um (8.561 mm2), inset 18.24 um in x and 15.12 um in y so that the core corner lies on the
+cells' 0.48 x 0.42 um grid. The 14 banks take 1.900 mm2, 22.2% of the core, and the placed standard
+cells 3.754 mm2, so that utilization is 66.0%.
 
 The twelve 512x64 banks stand upright in six columns, one bank flush with the north edge and one
-with the south edge, which leaves a corridor from y = 799.60 to 1,457.06 um across the core. A bank
+with the south edge, which leaves a corridor from y = 799.60 to 1,850.18 um across the core. A bank
 turned upright spans 191.34 um in x, so a Metal5 crossing of a bank is short, and its pins face a
 channel.
 
@@ -981,17 +981,17 @@ ch-S         209.58-409.44     199.86
 S2/S3        409.44-600.78     191.34    west
 back gap     600.78-620.64     19.86
 R0/R1        620.64-811.98     191.34    east
-lanes        811.98-1,812.00   1,000.02
-R2/R3        1,812.00-2,003.34 191.34    west
-back gap     2,003.34-2,023.20 19.86
-F0/F1        2,023.20-2,214.54 191.34    east
-ch-F         2,214.54-2,344.32 129.78
-F2/F3        2,344.32-2,535.66 191.34    west
-east strip   2,535.66-2,803.20 267.54
+lanes        811.98-2,252.16   1,440.18
+R2/R3        2,252.16-2,443.50 191.34    west
+back gap     2,443.50-2,463.36 19.86
+F0/F1        2,463.36-2,654.70 191.34    east
+ch-F         2,654.70-2,784.48 129.78
+F2/F3        2,784.48-2,975.82 191.34    west
+east strip   2,975.82-3,286.56 310.74
 ============ ================= ========= ==========
 
-The vector banks (pins west) stand against the east core edge beside the corridor, vector 0 from
-y = 1,457.06 to 1,873.70 um and vector 1 from 382.96 to 799.60 um. Keep-outs are 30 um at pin edges,
+The vector banks (pins west) stand against the east core edge at the ends of the corridor, vector 0
+from y = 1,850.18 to 2,266.82 um and vector 1 from 382.96 to 799.60 um. Keep-outs are 30 um at pin edges,
 20 um at back edges and 10 um at the ends towards the corridor. A further 20 um strip beyond each
 pin-edge keep-out is held to half density during global placement, to leave tracks for the pin
 escapes. The sample stream enters on the west edge and the soft symbols leave on the east edge,
@@ -1004,6 +1004,17 @@ banks. Once a bank is upright its Metal4 bars run east and west, and each is spl
 piece at the pin edge (VDD!) and an array piece (VDDARRAY!). The Metal5 straps join both pieces to
 the TopMetal1 straps that cross them. Nothing is drawn on TopMetal2.
 
-The outline is sized from the placed cell area when the RTL is frozen: a rectangle of 1.25:1 at 66%
+The outline is sized from the placed cell area of the frozen RTL: a rectangle of 1.25:1 at 66%
 utilization, where utilization is the standard-cell area without fill and tap cells plus the macro
-area, over the core area.
+area, over the core area. scripts/derive_outline.py takes the areas from the placement summary,
+solves for the die height, and rounds the core up to whole rows and sites. The macro columns keep
+their widths, so the east strip and the corridor take up any change. The result, 8.757 mm2, misses
+the 7 mm2 outline because the design has about 195,000 cells against the planned 105,000.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b665c6a, at LANES = 4 with 194,920 synthesized cells. The outline above
+is derived from that netlist. From the freeze on, an RTL change needs a reason from a report, a
+review finding or a failing test, and that reason goes into its commit message and, for a review
+finding, into the design review table.
