@@ -54,6 +54,7 @@ PY
 run_check model_selftest python3 model/selftest.py
 run_check vectors_current python3 model/gen_cases.py --check
 run_check function signoff_verdict "$log_dir/function" --only lock,design,bench,coverage
+run_check mutants signoff_verdict "$log_dir/mutants" --only mutants -j 6
 run_check reset_xcheck make xcheck
 run_check four_state_workload make bench-four-state
 run_check library make lib
