@@ -93,8 +93,8 @@
       "+test=resets +cases=km2 +seed=3",
       "+test=registers +seed=4",
       "+test=cases +cases=rewrite,codes1,codes16_km16,km2",
-      "+test=cases +cases=offset_pos,offset_neg,fullscale,zero,tail",
-      "+test=cases +cases=malformed"
+      "+test=cases +cases=offset_pos,offset_neg,fullscale,zero,tail +rotate_carriers",
+      "+test=cases +cases=malformed,clipped"
     ]
   },
   "spec": "doc/plan.rst",

@@ -902,17 +902,21 @@ malformed     4      8     16      within 1.5 kHz  10 dB  11, 8, 8, 0    14,819,
                                                                          13,943
 rewrite       2      8, 4  16, 10  within 1.5 kHz  10 dB  11, 8, 8, 0;   16,015, soft 6, none
                                                           11, 9, 8, 1    11,063
+clipped       1      8     16      within 1.5 kHz  3 dB   18, 22, 2, 0   265     tail 40, head 12, x 42,
+                                                                                 soft 177
 ============= ====== ===== ======= =============== ====== ============== ======= ======================
 
 In every case but fullscale the forward accumulator, z and the back accumulator stay unsaturated.
 The final shift of the forward substitution, 15 + sh_r / 2 - sol_shift, is 13 or 14 wherever the
-pivot is positive, so no vector takes the left-shift branch of shr there.
+pivot is positive (16 or 17 in clipped), so no vector takes the left-shift branch of shr there.
 
 SINGULAR is set only in case zero, where every pivot is zero. Inactive codes (codes1, rewrite) have
 zero pivots but do not set it. No case holds a conj operand with an imaginary part of -32768, so the
 saturating conj is covered by ``model/selftest.py``.
 
-Case fullscale runs at an rms sample level of 16,000, so its peaks clip at the input. Case tail has
+Case fullscale runs at an rms sample level of 16,000, so its peaks clip at the input. Case clipped
+runs at 32,000 and 3 dB, so that e exceeds 16 bits on up to five antennas and the estimator's
+high-part pass is taken. Its gram_shift is five above the rule, which keeps every pivot below 2^22. Case tail has
 paths at delays 0 (-6 dB) and 15 (0 dB) in every window. Case malformed sends, in this order, half 1
 with no carrier-timeslot in process, a midamble with s_axis_tlast on beat 100, a midamble of carrier 3,
 40 beats of field code 3, a midamble of carrier 1 without s_axis_tlast followed by 10 beats that end

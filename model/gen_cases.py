@@ -96,15 +96,16 @@ def solution_shift(config, slots, target):
     return min(levels, key=distance)
 
 
-def choose_shifts(config, slots, out_shift=0, mf_margin=0):
+def choose_shifts(config, slots, out_shift=0, mf_margin=0, gram_raise=0):
     """Shifts for one carrier set over the carrier-timeslots of a case.
 
     mf_shift and gram_shift follow range_shifts, and sol_shift brings the rms part of d nearest to
     64 * 2^out_shift. mf_margin lowers mf_shift below the rule afterwards, which drives y1, y, the
-    forward accumulator and the soft symbols into saturation.
+    forward accumulator and the soft symbols into saturation. gram_raise lifts gram_shift above
+    the rule before sol_shift is chosen, so that the pivots fall below 2^22.
     """
     mf_shift, gram_shift = range_shifts(config, slots)
-    config.mf_shift, config.gram_shift, config.out_shift = mf_shift, gram_shift, out_shift
+    config.mf_shift, config.gram_shift, config.out_shift = mf_shift, gram_shift + gram_raise, out_shift
     config.sol_shift = solution_shift(config, slots, SOFT_TARGET * 2 ** out_shift)
     config.mf_shift = max(0, mf_shift - mf_margin)
     return config
@@ -234,8 +235,8 @@ def rotated_midamble(shift):
     return tuple(sum(bits[32 * word + n] << n for n in range(32)) for word in range(4))
 
 
-def single_slot_case(name, config, scene, comment, carrier=0, out_shift=0, mf_margin=0):
-    choose_shifts(config, [scene.fields], out_shift, mf_margin)
+def single_slot_case(name, config, scene, comment, carrier=0, out_shift=0, mf_margin=0, gram_raise=0):
+    choose_shifts(config, [scene.fields], out_shift, mf_margin, gram_raise)
     soft, trace = jd.run_slot(config, scene.fields)
     writes = register_writes(carrier, config) + [(COMMIT, 1 << carrier)]
     write_case(name, writes, slot_stream(carrier, scene.fields), slot_expect(carrier, soft), comment)
@@ -296,6 +297,14 @@ def case_fullscale():
     return single_slot_case("fullscale", config, scene,
                             "samples near full scale, shifts below the rule to drive saturation",
                             mf_margin=2)
+
+
+def case_clipped():
+    config = full_config(8, 0x3B5D)
+    scene = scenario(config, 612, rms=32000.0, snr_db=3.0)
+    return single_slot_case("clipped", config, scene,
+                            "samples far past full scale, e above 16 bits, gram_shift five above the rule",
+                            gram_raise=5)
 
 
 def case_zero():
@@ -393,6 +402,7 @@ CASE_BUILDERS = {
     "offset_pos": lambda: case_offset("offset_pos", 1500.0, 501),
     "offset_neg": lambda: case_offset("offset_neg", -1500.0, 502),
     "fullscale": case_fullscale,
+    "clipped": case_clipped,
     "zero": case_zero,
     "tail": case_tail,
     "malformed": case_malformed,
