@@ -14,6 +14,8 @@ run                             stage reached     WNS   TNS    hold  overflow DR
 2026-12-24 setup repair         routed, GDS,      +0.34 0      +0.08 0        0     3.84 mm2
                                 slack and                                           placed
                                 electrical
+2026-12-25 RTL freeze, third   routed, GDS,      +0.39 0      +0.07 0        0     3.75 mm2
+           sign-off            whole sign-off                                      placed
 =============================== ================= ===== ====== ===== ======== ===== ===========
 
 The first row's WNS and TNS are the synthesis tool's; the second's the placement tool's at the slow
