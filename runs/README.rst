@@ -14,11 +14,12 @@ run                             stage reached     WNS   TNS    hold  overflow DR
 2026-12-24 setup repair         routed, GDS,      +0.34 0      +0.08 0        0     3.84 mm2
                                 slack and                                           placed
                                 electrical
-2026-12-25 RTL freeze, third   routed, GDS,      +0.39 0      +0.07 0        0     3.75 mm2
-           sign-off            whole sign-off                                      placed
+2026-12-25 freeze, 3rd sign-off routed, GDS,      +0.39 0      +0.07 0        0     3.75 mm2
+                                whole sign-off                                      placed
 =============================== ================= ===== ====== ===== ======== ===== ===========
 
 The first row's WNS and TNS are the synthesis tool's; the second's the placement tool's at the slow
-corner; the last row's come from sign-off (setup at the slow corner, hold at the fast one, on
-extracted parasitics), with the router's violation count.
+corner; the last three rows' come from sign-off (setup at the slow corner, hold at the fast one, on
+extracted parasitics; the setup repair row from the slack check alone), with the router's
+violation count.
 All times are in ns.
