@@ -1,6 +1,6 @@
-# gatesyn tools/synth.tcl files=LIST out=DIR lib=DIR sdc=FILE [threads=N] [lanes=N]
+# gatesyn tools/synth.tcl files=LIST out=DIR lib=DIR sdc=FILE [threads=N] [lanes=N] [keep=MODULES]
 
-set options [dict create threads 4 lanes 4 top polaris_jd]
+set options [dict create threads 4 lanes 4 top polaris_jd keep {}]
 foreach word $argv {
     if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} { error "synth.tcl: expected key=value, got '$word'" }
     dict set options $key $value
@@ -42,6 +42,10 @@ foreach line [split [read $channel] "\n"] {
     if {$line ne "" && [string index $line 0] ne "#"} { lappend sources $line }
 }
 close $channel
+# modules kept whole, for an area breakdown by unit
+set keep [split [dict get $options keep] ,]
+if {[llength $keep]} { set_keep_hierarchy {*}$keep }
+
 read_rtl -top $top -parameter LANES=[dict get $options lanes] {*}$sources
 
 # registers stay as written, so that the sign-off comparison with the RTL pairs them by name and

@@ -31,3 +31,6 @@ prove_layout_equal = $(EQUIV_RUN) --layout $(5) $(1) $(2) $(3) $(4) $(LANES) $(6
 # versions, for the content hashes of the stages
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
+
+# synthesis with some modules kept whole, for the area breakdown: $(call synthesize_kept,...,MODULES)
+synthesize_kept = $(call synthesize,$(1),$(2),$(3),$(4)) keep=$(5)
