@@ -62,6 +62,17 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(call synthesize,$(SYNTH_DIR)/files.f,$(FUNC_SDC),$(LIB_DIR),$(SYNTH_DIR)) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cell_counts.txt
 
+# area by unit: the same synthesis with the large modules kept whole
+BREAKDOWN_DIR := $(BUILD)/breakdown
+BREAKDOWN_MODULES := jd_estimator,jd_builder,jd_input_stage,jd_regs,jd_output_stage,jd_slot_seq,jd_solver,jd_solver_chol,jd_solver_chain,jd_solver_rows,jd_solver_feed,jd_solver_rot,jd_solver_back,jd_solver_stream,jd_lane_array,jd_lane,jd_ahb_slave,jd_bridge_core
+
+.PHONY: breakdown
+breakdown: $(SYNTH_NETLIST)
+	mkdir -p $(BREAKDOWN_DIR)
+	cp $(SYNTH_DIR)/files.f $(BREAKDOWN_DIR)/files.f
+	$(call synthesize_kept,$(BREAKDOWN_DIR)/files.f,$(FUNC_SDC),$(LIB_DIR),$(BREAKDOWN_DIR),$(BREAKDOWN_MODULES)) > $(BREAKDOWN_DIR)/synth.log 2>&1
+	python3 scripts/area_breakdown.py $(BREAKDOWN_DIR)/cell_usage.txt $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
+
 # netlist against the RTL
 equiv: $(SYNTH_NETLIST)
 	$(call prove_equal,$(BUILD)/equiv,$(SYNTH_DIR)/files.f,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS))
