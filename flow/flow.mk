@@ -63,7 +63,7 @@ ROUTE_ODB := $(BUILD)/route/$(TOP).odb
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 FINAL_GDS := $(BUILD)/final/$(TOP).gds
 VIEW_DIR := $(BUILD)/views
-VIEWS := $(addprefix $(VIEW_DIR)/$(TOP),.lef .v .sdc .spef _slow.lib _fast.lib)
+VIEWS := $(addprefix $(VIEW_DIR)/$(TOP),.lef .v _func.sdc _shift.sdc .spef _slow.lib _fast.lib)
 
 .PHONY: stitch cts route final views clock-report route-pictures
 
@@ -107,12 +107,25 @@ $(FINAL_GDS): $(BUILD)/final/inputs.sha
 
 # each corner's timing view comes from a session of its own
 $(VIEW_DIR)/inputs.sha: FORCE | $(ROUTE_ODB)
-	$(call stamp,$(ROUTE_ODB) $(FUNC_SDC) $(CORNER_LIBS) flow/settings.tcl flow/views.tcl,$(PNR_VERSION))
+	$(call stamp,$(ROUTE_ODB) $(FUNC_SDC) $(SHIFT_SDC) $(CORNER_LIBS) flow/settings.tcl flow/views.tcl,$(PNR_VERSION))
 
 $(VIEWS) &: $(VIEW_DIR)/inputs.sha
 	$(LAYOUT_ENV) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/views.log
 	$(LAYOUT_ENV) VIEW_CORNER=slow $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/views_slow.log
 	$(LAYOUT_ENV) VIEW_CORNER=fast $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/views_fast.log
+	$(LAYOUT_ENV) VIEW_MODE=shift $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/views_shift.log
+
+# each view read back as its user reads it: the abstract and timing views by the router and the
+# timing analyser, the netlist with its parasitics and each mode's constraints, the GDS by KLayout
+.PHONY: views-check
+views-check: $(VIEWS) $(FINAL_GDS)
+	VIEW_DIR=$(abspath $(VIEW_DIR)) LIB_DIR=$(abspath $(LIB_DIR)) VIEW_PART=abstract \
+		openroad -no_init -no_splash -exit scripts/views_readback.tcl 2>&1 | tee $(VIEW_DIR)/readback_abstract.log
+	VIEW_DIR=$(abspath $(VIEW_DIR)) LIB_DIR=$(abspath $(LIB_DIR)) VIEW_PART=netlist VIEW_MODE=func \
+		openroad -no_init -no_splash -exit scripts/views_readback.tcl 2>&1 | tee $(VIEW_DIR)/readback_func.log
+	VIEW_DIR=$(abspath $(VIEW_DIR)) LIB_DIR=$(abspath $(LIB_DIR)) VIEW_PART=netlist VIEW_MODE=shift \
+		openroad -no_init -no_splash -exit scripts/views_readback.tcl 2>&1 | tee $(VIEW_DIR)/readback_shift.log
+	$(GDS_PYTHON) scripts/views_gds.py $(FINAL_GDS) $(VIEW_DIR)/$(TOP).lef 2>&1 | tee $(VIEW_DIR)/readback_gds.log
 
 # skew, insertion delay and macro offset of the routed trees, one corner a session
 clock-report: $(ROUTE_ODB)

@@ -10,6 +10,14 @@ if {$view_corner ne "" && ![dict exists $corners $view_corner]} {
     error "no corner $view_corner; the corners are [dict keys $corners]"
 }
 
+# with the shift mode named, this session writes that mode's constraints alone
+set view_mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+if {$view_mode eq "shift"} {
+    set sdc_file $shift_sdc_file
+} elseif {$view_mode ne "func"} {
+    error "no mode $view_mode; the modes are func and shift"
+}
+
 read_db $build_dir/route/$design.odb
 read_corner_libraries [expr {$view_corner eq "" ? [lindex [dict keys $corners] 0] : $view_corner}]
 source $rc_file
@@ -33,13 +41,27 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 
-if {$view_corner ne ""} {
+# the written constraints hold every value, so they source nothing of a tool's installation;
+# write_sdc leaves out the derating, which is copied from the source
+proc write_mode_sdc {file lines} {
+    write_sdc $file
+    set stream [open $file a]
+    puts $stream "\n# on-chip variation"
+    foreach line [lsearch -all -inline -regexp $lines {^\s*set_timing_derate\M}] {
+        puts $stream [string trim $line]
+    }
+    close $stream
+}
+
+if {$view_mode eq "shift"} {
+    write_mode_sdc $stage_dir/${design}_shift.sdc $kept
+} elseif {$view_corner ne ""} {
     write_timing_model -scene $view_corner -library_name ${design}_$view_corner \
         $stage_dir/${design}_$view_corner.lib
 } else {
     write_abstract_lef -bloat_occupied_layers $stage_dir/$design.lef
     write_verilog -remove_cells [get_lib_cells {sg13g2_fill_*}] $stage_dir/$design.v
-    write_sdc $stage_dir/$design.sdc
+    write_mode_sdc $stage_dir/${design}_func.sdc $kept
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $stage_dir/$design.spef
 }

@@ -68,6 +68,7 @@ run_check early_place signoff_verdict "$log_dir/early_place" --early build/place
 run_check routing make route-check
 run_check gds make final
 run_check views make views
+run_check views_readback make views-check
 run_check final_audit make audit-final
 run_check equivalence make equiv-final
 run_check scan_shift make scan-shift
