@@ -90,9 +90,10 @@ audit-place: $(BUILD)/place/$(TOP).def $(LIB_DIR)/approved_cells.txt
 	tclsh scripts/cell_audit.tcl $(LIB_DIR)/approved_cells.txt $(BUILD)/place/$(TOP).def
 
 # the routed netlist and the GDS
-audit-final: $(BUILD)/views/$(TOP).v $(BUILD)/final/$(TOP).gds $(LIB_DIR)/approved_cells.txt
-	tclsh scripts/cell_audit.tcl $(LIB_DIR)/approved_cells.txt $(BUILD)/views/$(TOP).v
-	tclsh scripts/cell_audit.tcl $(LIB_DIR)/approved_cells.txt $(BUILD)/final/$(TOP).gds
+audit-final: $(BUILD)/views/$(TOP).v $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).def $(LIB_DIR)/approved_cells.txt
+	tclsh scripts/cell_audit.tcl $(LIB_DIR)/approved_cells.txt $(BUILD)/views/$(TOP).v | tee $(BUILD)/final/audit_netlist.log
+	tclsh scripts/cell_audit.tcl $(LIB_DIR)/approved_cells.txt $(BUILD)/final/$(TOP).def | tee $(BUILD)/final/audit_def.log
+	tclsh scripts/cell_audit.tcl $(LIB_DIR)/approved_cells.txt $(BUILD)/final/$(TOP).gds | tee $(BUILD)/final/audit_gds.log
 
 # router and antenna violations and slack of the routed design
 .PHONY: route-check

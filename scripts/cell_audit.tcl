@@ -166,7 +166,58 @@ foreach entry $instances {
     incr offending
 }
 
+# in a DEF, every output of a clock-tree-only cell must drive a net that the DEF marks as a clock
+set misplaced 0
+set clock_only_instances [dict create]
+foreach entry $instances {
+    lassign $entry instance cell
+    if {[dict exists $approved $cell] && [dict get $approved $cell] eq "clock_tree"} {
+        dict set clock_only_instances $instance $cell
+    }
+}
+if {[string match -nocase *.def $design_path] && [dict size $clock_only_instances]} {
+    set channel [open $design_path r]
+    set in_nets 0
+    set header ""
+    set checked 0
+    while {[gets $channel line] >= 0} {
+        if {!$in_nets} {
+            if {[regexp {^NETS\s} $line]} { set in_nets 1 }
+            continue
+        }
+        if {[regexp {^END NETS} $line]} break
+        if {[regexp {^\s*-\s} $line]} { set header "" }
+        if {$header eq "done"} continue
+        append header " " $line
+        if {[string first "+" $line] < 0 && [string first ";" $line] < 0} continue
+        set use [expr {[regexp {\+\s+USE\s+CLOCK} $header] ? "clock" : "other"}]
+        foreach {match instance pin} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} $header] {
+            if {[dict exists $clock_only_instances $instance] && $pin in {X Y}} {
+                incr checked
+                if {$use ne "clock"} {
+                    puts "not on a clock net: $instance [dict get $clock_only_instances $instance]"
+                    incr misplaced
+                }
+            }
+        }
+        set header done
+    }
+    close $channel
+    if {$checked != [dict size $clock_only_instances]} {
+        fail "found the outputs of $checked of [dict size $clock_only_instances] clock-tree-only cells in the NETS section"
+    }
+    puts "cell audit: $checked clock-tree-only cells checked for a clock net on their output"
+}
+
 puts "cell audit: [llength $instances] instances of [dict size $counts] cells in [file tail $design_path]"
+foreach cell [lsort [dict keys $counts]] {
+    puts [format "cell audit: %-36s %8d" $cell [dict get $counts $cell]]
+}
+if {$misplaced} {
+    puts "cell audit: $misplaced clock-tree-only cells off the clock tree"
+    puts "CELL AUDIT FAIL"
+    exit 1
+}
 if {$offending} {
     puts "cell audit: $offending instances off the approved list"
     puts "CELL AUDIT FAIL"
