@@ -55,10 +55,28 @@ proc place_bank {name x y pin_edge halos} {
     dict set macro_boxes $name [list $x $y [expr {$x + $width}] [expr {$y + $height}] $pin_edge $halos]
 }
 
+# the lane region's width
+set fixed_width $east_strip_width
+foreach column $macro_columns {
+    lassign $column space_name space north
+    set master [[dict get $banks $north] getMaster]
+    set fixed_width [expr {$fixed_width + [$master getHeight] / double($dbu)}]
+    if {$space ne "rest"} {
+        set fixed_width [expr {$fixed_width + $space}]
+    }
+}
+set rest_width [expr {$core_x1 - $core_x0 - $fixed_width}]
+if {$rest_width < 400.0} {
+    error [format "the lane region would be %.2f um wide" $rest_width]
+}
+
 set column_x $core_x0
 set spaces [dict create]
 foreach column $macro_columns {
     lassign $column space_name space north south pin_edge
+    if {$space eq "rest"} {
+        set space $rest_width
+    }
     set x [expr {$column_x + $space}]
     set x [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
     dict set spaces $space_name [list $column_x $x]

@@ -79,15 +79,17 @@ set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch {0.48 0.42}
 set supply_track {TopMetal1 3.28 1.64}
 
-# macro columns, west to east: the space before the column (name, width), north bank, south bank, pin edge
+# macro columns, west to east: the space before the column (name, width), north bank, south bank,
+# pin edge; the lane region takes what the other spaces and the east strip leave
 set macro_columns {
-    {west_edge  0    sample0   sample1   east}
-    {sample_ch  200  sample2   sample3   west}
-    {back_s     20   response0 response1 east}
-    {lanes      1440 response2 response3 west}
-    {back_f     20   factor0   factor1   east}
-    {factor_ch  130  factor2   factor3   west}
+    {west_edge  0     sample0   sample1   east}
+    {sample_ch  200   sample2   sample3   west}
+    {back_s     20    response0 response1 east}
+    {lanes      rest  response2 response3 west}
+    {back_f     20    factor0   factor1   east}
+    {factor_ch  130   factor2   factor3   west}
 }
+set east_strip_width 310.74
 # the vector banks stand against the east edge of the core, beside the corridor
 set vector_banks {
     {vector0 north west}
