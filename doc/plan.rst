@@ -615,8 +615,10 @@ The response banks are guarded in both directions: the builder writes the respon
 s + 1 only after the solver's responses_done for sub-block s (and, for the first refill, after the
 reference Gram), and the solver starts sub-block s + 1 only after the builder's done.
 
-The vector banks hold two sub-blocks. The solver writes the solution of sub-block s only after the
-output stage has sent sub-block s - 2 from the same slot. A long stall of the soft-symbol stream
+The vector banks hold two sub-blocks, in two stores chosen by bit 0 of the sub-block's number
+within its half, so that sub-block 2 of half 1 and sub-block 0 of half 2 share a store. The solver
+writes a solution into a store only after the output stage has sent the sub-block that the store
+held before. A long stall of the soft-symbol stream
 therefore stops the lanes and, through the rows above, the sample stream, and no result is lost.
 
 Schedule
