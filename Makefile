@@ -118,6 +118,22 @@ xcheck:
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 FOUR_STATE_DIR := $(BUILD)/four_state
 
+# the workload at 12 lanes, the count that the throughput targets name; the top's LANES default is
+# changed in a copy under build/
+LANES12_DIR := $(BUILD)/lanes12
+
+.PHONY: workload-12
+workload-12:
+	@mkdir -p $(LANES12_DIR)
+	sed 's/^\(    parameter LANES = \)[0-9]*$$/\112/' rtl/$(TOP).v > $(LANES12_DIR)/$(TOP).v
+	grep -qx '    parameter LANES = 12' $(LANES12_DIR)/$(TOP).v
+	printf '%s\n' $(abspath $(filter-out rtl/$(TOP).v,$(RTL_FILES))) $(abspath $(LANES12_DIR)/$(TOP).v) \
+		$(abspath $(BENCH_FILES)) > $(LANES12_DIR)/files.f
+	$(call simulate,$(LANES12_DIR)/files.f,$(SIM_MODELS),polaris_jd_tb,+test=workload +cases=workload +period_ns=7.692) \
+		2>&1 | tee $(LANES12_DIR)/workload.log
+	@grep -qx 'BENCH PASS' $(LANES12_DIR)/workload.log && ! grep -q 'BENCH FAIL\|ERROR' $(LANES12_DIR)/workload.log
+	@grep 'FIGURE' $(LANES12_DIR)/workload.log
+
 .PHONY: bench-four-state
 bench-four-state:
 	@mkdir -p $(FOUR_STATE_DIR)
