@@ -201,6 +201,7 @@ module jd_solver #(
     jd_solver_stream #(.ROWS(ROWS)) u_stream (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .start_filter    (start_stream_filter),
         .start_gram      (start_stream_gram),
         .half            (half),
@@ -315,9 +316,9 @@ module jd_solver #(
     wire [95:0]          b_lane_row, b_lane_column;
     wire [3:0]           b_fac_req;
     wire [35:0]          b_fac_addr;
-    wire                 b_z_req, b_d_req;
+    wire                 b_z_req, b_z_write, b_d_req;
     wire [7:0]           b_z_addr, b_d_addr;
-    wire [31:0]          b_d_wdata;
+    wire [31:0]          b_z_wdata, b_d_wdata;
     reg  [119:0]         b_drain_re, b_drain_im;
     integer              t;
 
@@ -344,7 +345,9 @@ module jd_solver #(
         .fac_gnt       (fac_gnt),
         .fac_rdata     (fac_rdata),
         .z_req         (b_z_req),
+        .z_write       (b_z_write),
         .z_addr        (b_z_addr),
+        .z_wdata       (b_z_wdata),
         .z_gnt         (vec_gnt[0]),
         .z_rdata       (vec_rdata[31:0]),
         .d_req         (b_d_req),
@@ -456,7 +459,9 @@ module jd_solver #(
             end
             PHASE_BACK: begin
                 vec_req[0]       = b_z_req;
+                vec_write[0]     = b_z_write;
                 vec_addr[7:0]    = b_z_addr;
+                vec_wdata[31:0]  = b_z_wdata;
                 vec_req[1]       = b_d_req;
                 vec_write[1]     = 1'b1;
                 vec_addr[15:8]   = b_d_addr;

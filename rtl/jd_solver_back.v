@@ -17,9 +17,11 @@ module jd_solver_back #(
     input  wire [3:0]          fac_gnt,
     input  wire [255:0]        fac_rdata,
 
-    // vector bank 0 (z) and 1 (d)
+    // vector bank 0 (z, and d in place of z with one term a cycle) and 1 (d)
     output wire                z_req,
+    output wire                z_write,
     output wire [7:0]          z_addr,
+    output wire [31:0]         z_wdata,
     input  wire                z_gnt,
     input  wire [31:0]         z_rdata,
     output wire                d_req,
@@ -46,7 +48,6 @@ module jd_solver_back #(
     reg        slot_r;
 
     // d values: rows known_row and above are known
-    wire [31:0] d_window [0:31];
     reg  [7:0]  known_row;
 
     function automatic term_known;
@@ -130,16 +131,29 @@ module jd_solver_back #(
     wire       want_next     = extra_room && extra_next_row && !extra_have[0];
     wire       want_pivot    = extra_room && !extra_have[1];
 
+    // with one term a cycle the lanes read d[m] from vector bank 0 beside L[m][r], since the post
+    // path writes d[r] over z[r] once the row's extras have read it. That port takes the d write
+    // first, then the z read, then the lanes, which still go ahead of the extras on the factor banks
+    localparam D_IN_BANK = (TERMS == 1);
+
+    reg  [6:0]  post_row;
+    wire        post_end;
+    wire [31:0] d_value;
+    wire        d_store = D_IN_BANK && post_end;
+
     // the lanes' reads go first, then L[r + 1][r], then the pivot with z
+    wire [3:0] lane_banks = chunk_go ? chunk_banks : 4'd0;
+    wire       next_go    = want_next && !lane_banks[next_bank];
+    wire       pivot_go   = want_pivot && !lane_banks[pivot_bank] && !(next_go && next_bank == pivot_bank) &&
+                            !d_store;
+    wire       chunk_read = chunk_go && !(D_IN_BANK && (d_store || pivot_go));
+
     // constant part-selects on the left, since Verilator reads the Yosys form of a variable one as zero
-    reg next_go, pivot_go;
     integer target;
     always @(*) begin
         fac_req  = 4'd0;
         fac_addr = 36'd0;
-        next_go  = 1'b0;
-        pivot_go = 1'b0;
-        if (chunk_go)
+        if (chunk_read)
             for (i = 0; i < TERMS; i = i + 1)
                 if (chunk_use[i]) begin
                     fac_req[chunk_bank[i]] = 1'b1;
@@ -147,15 +161,13 @@ module jd_solver_back #(
                         if (chunk_bank[i] == target)
                             fac_addr[target*9 +: 9] = chunk_address[i];
                 end
-        if (want_next && !fac_req[next_bank]) begin
-            next_go = 1'b1;
+        if (next_go) begin
             fac_req[next_bank] = 1'b1;
             for (target = 0; target < 4; target = target + 1)
                 if (next_bank == target)
                     fac_addr[target*9 +: 9] = next_address;
         end
-        if (want_pivot && !fac_req[pivot_bank]) begin
-            pivot_go = 1'b1;
+        if (pivot_go) begin
             fac_req[pivot_bank] = 1'b1;
             for (target = 0; target < 4; target = target + 1)
                 if (pivot_bank == target)
@@ -163,10 +175,14 @@ module jd_solver_back #(
         end
     end
 
-    assign z_req  = pivot_go;
-    assign z_addr = {slot_r, extra_row};
+    wire d_read = D_IN_BANK && chunk_read;
 
-    wire chunk_granted = chunk_go && ((chunk_banks & ~fac_gnt) == 4'd0);
+    assign z_req   = pivot_go || d_store || d_read;
+    assign z_write = d_store;
+    assign z_addr  = {slot_r, d_store ? post_row : d_read ? run_term : extra_row};
+    assign z_wdata = d_value;
+
+    wire chunk_granted = chunk_read && ((chunk_banks & ~fac_gnt) == 4'd0) && (!D_IN_BANK || z_gnt);
     wire next_granted  = next_go && fac_gnt[next_bank];
     wire pivot_granted = pivot_go && fac_gnt[pivot_bank] && z_gnt;
     wire extra_done    = (extra_have[0] || next_granted || !extra_next_row) &&
@@ -246,9 +262,10 @@ module jd_solver_back #(
 
     // d window in four interleaved parts (row mod 4), one read each: the terms of a chunk are
     // consecutive rows, so no two of them fall into the same part
-    reg [31:0] d_part [0:3];
-    reg [4:0]  part_row;
-    integer    k;
+    wire [31:0] d_window [0:31];
+    reg  [31:0] d_part [0:3];
+    reg  [4:0]  part_row;
+    integer     k;
 
     always @(*) begin
         for (k = 0; k < 4; k = k + 1) begin
@@ -275,7 +292,7 @@ module jd_solver_back #(
             chunk_word = fac_rdata[word_bank*64 +: 64];
             if (lane_use_d[1][i]) begin
                 lane_row[i*32 +: 32]    = half_d[1] ? chunk_word[63:32] : chunk_word[31:0];
-                lane_column[i*32 +: 32] = d_part[lane_bank_d[1][2*i +: 2] - pair_d[1]];
+                lane_column[i*32 +: 32] = D_IN_BANK ? z_rdata : d_part[lane_bank_d[1][2*i +: 2] - pair_d[1]];
             end
         end
     end
@@ -347,7 +364,6 @@ module jd_solver_back #(
     end
 
     // post path
-    reg [6:0]  post_row;
     reg        post_active;
     reg [3:0]  post_stage;
     reg [1:0]  take;
@@ -356,57 +372,86 @@ module jd_solver_back #(
     wire       post_has_last = ({1'b0, post_row} + 8'd1 < size);
 
     // a row may start in the cycle its predecessor ends, with that row's d taken on the way
-    wire       post_end    = (post_stage == 4'd8);
+    assign     post_end    = (post_stage == 4'd8);
     wire [1:0] next_take   = (take == 2'd2) ? 2'd0 : take + 2'd1;
     wire [1:0] start_take  = post_end ? next_take : take;
     wire       start_extra = post_end ? !take_extra : take_extra;
 
-    wire [31:0] d_value;
     reg  [31:0] d_last, d_older;
     wire [31:0] start_d = post_end ? d_value : d_last;
 
     // second to fourth cycle of a row, kept apart from post_stage for timing
     reg         second, third, fourth;
 
-    // L[r + 1][r] conj(d[r + 1]) on two multipliers over two cycles: real parts first
+    // L[r + 1][r] conj(d[r + 1]) on two multipliers over two cycles, real parts first. The same
+    // multipliers scale the row's result in its sixth cycle, when no product of the next row can
+    // be under way
     wire [31:0] next_l  = second ? row_next[take_extra] : row_next[start_extra];
     wire [31:0] next_d  = second ? d_last : start_d;
+    wire        scaling = (post_stage == 4'd5);
+    wire [14:0] scale   = row_pivot[take_extra][14:0];
+    wire signed [5:0]  shift = row_pivot[take_extra][20:15];
+    reg  signed [15:0] unit_re, unit_im;
     wire signed [31:0] product_a, product_b;
 
     jd_solver_mul #(.A_WIDTH(16), .B_WIDTH(16)) u_product_a (
         .clk     (clk),
-        .a       (second ? next_l[31:16] : next_l[15:0]),
-        .b       (next_d[15:0]),
+        .a       (scaling ? unit_re : second ? next_l[31:16] : next_l[15:0]),
+        .b       (scaling ? {1'b0, scale} : next_d[15:0]),
         .product (product_a)
     );
 
     jd_solver_mul #(.A_WIDTH(16), .B_WIDTH(16)) u_product_b (
         .clk     (clk),
-        .a       (second ? next_l[15:0] : next_l[31:16]),
-        .b       (next_d[31:16]),
+        .a       (scaling ? unit_im : second ? next_l[15:0] : next_l[31:16]),
+        .b       (scaling ? {1'b0, scale} : next_d[31:16]),
         .product (product_b)
     );
 
-    // 2^7 z - partial, then less the real part of the last term or plus its imaginary part
+    // 2^7 z - partial, then less the real part of the last term or plus its imaginary part. The
+    // sum also adds the rounding bit of rnd(acc, 7), in 41 bits, so that rnd is a plain shift. No
+    // accumulator comes near 2^39, so the wider sum never differs from the 40-bit one
     reg  signed [39:0] zp;
-    reg  signed [39:0] acc_re, acc_im;
-    wire signed [39:0] term_a    = {{8{product_a[31]}}, product_a};
-    wire signed [39:0] term_b    = {{8{product_b[31]}}, product_b};
-    wire signed [39:0] acc_value = zp + (fourth ? term_a : ~term_a) + ~term_b +
-                                   (fourth ? 40'sd1 : 40'sd2);
+    wire signed [40:0] term_a    = {{9{product_a[31]}}, product_a};
+    wire signed [40:0] term_b    = {{9{product_b[31]}}, product_b};
+    wire signed [40:0] acc_value = {zp[39], zp} + (fourth ? term_a : ~term_a) + ~term_b +
+                                   (fourth ? 41'sd65 : 41'sd66);
     wire [15:0]        z_part    = third ? row_z[take_extra][31:16] : row_z[take_extra][15:0];
     wire signed [39:0] z_scaled  = {{17{z_part[15]}}, z_part, 7'd0};
 
-    jd_solver_scale u_scale (
-        .clk      (clk),
-        .value_re (acc_re),
-        .value_im (acc_im),
-        .scale    (row_pivot[take_extra][14:0]),
-        .shift    (row_pivot[take_extra][20:15]),
-        .solution (1'b1),
-        .gain     (4'd0),
-        .result   (d_value)
-    );
+    // d = shr(sat16(rnd(acc, 7)) y, 15 + sh / 2), as the solution scaling of jd_solver_scale
+    wire signed [33:0] acc_rounded = acc_value[40:7];
+    wire        [15:0] acc_unit    = (acc_rounded > 34'sd32767) ? 16'h7FFF :
+                                     (acc_rounded < -34'sd32768) ? 16'h8000 : acc_rounded[15:0];
+
+    function automatic [15:0] shift_saturate;
+        input signed [31:0] value;
+        input signed [6:0]  amount_minus_one;
+        reg   signed [39:0] partial;
+        reg   signed [39:0] rounded;
+        begin
+            if (amount_minus_one >= 0) begin
+                partial = $signed({{8{value[31]}}, value}) >>> amount_minus_one[4:0];
+                rounded = (partial + 40'sd1) >>> 1;
+            end else begin
+                rounded = $signed({{8{value[31]}}, value}) <<< (~amount_minus_one[2:0]);
+            end
+            if (rounded > 40'sd32767)
+                shift_saturate = 16'h7FFF;
+            else if (rounded < -40'sd32768)
+                shift_saturate = 16'h8000;
+            else
+                shift_saturate = rounded[15:0];
+        end
+    endfunction
+
+    wire signed [6:0] amount = 7'sd14 + {{2{shift[5]}}, shift[5:1]};
+    reg         [31:0] result;
+
+    always @(posedge clk)
+        result <= {shift_saturate(product_b, amount), shift_saturate(product_a, amount)};
+
+    assign d_value = result;
 
     // d writes wait for the solution slot; the newest one or two values are pending
     reg [1:0] write_count;
@@ -575,7 +620,7 @@ module jd_solver_back #(
     endgenerate
 
     // post path registers
-    wire zp_clk, acc_re_clk, acc_im_clk;
+    wire zp_clk, unit_re_clk, unit_im_clk;
 
     jd_clock_gate u_zp_gate (
         .clk       (clk),
@@ -584,28 +629,28 @@ module jd_solver_back #(
         .gated_clk (zp_clk)
     );
 
-    jd_clock_gate u_acc_re_gate (
+    jd_clock_gate u_unit_re_gate (
         .clk       (clk),
         .enable    (third),
         .scan_en   (scan_en),
-        .gated_clk (acc_re_clk)
+        .gated_clk (unit_re_clk)
     );
 
-    jd_clock_gate u_acc_im_gate (
+    jd_clock_gate u_unit_im_gate (
         .clk       (clk),
         .enable    (fourth),
         .scan_en   (scan_en),
-        .gated_clk (acc_im_clk)
+        .gated_clk (unit_im_clk)
     );
 
     always @(posedge zp_clk)
         zp <= z_scaled - (third ? partial_im[take] : partial_re[take]);
 
-    always @(posedge acc_re_clk)
-        acc_re <= acc_value;
+    always @(posedge unit_re_clk)
+        unit_re <= acc_unit;
 
-    always @(posedge acc_im_clk)
-        acc_im <= acc_value;
+    always @(posedge unit_im_clk)
+        unit_im <= acc_unit;
 
     // newest d values
     wire last_clk, older_clk;
@@ -634,20 +679,24 @@ module jd_solver_back #(
     genvar w;
     generate
         for (w = 0; w < 32; w = w + 1) begin : g_window
-            wire       window_clk;
-            reg [31:0] value;
+            if (D_IN_BANK) begin : g_none
+                assign d_window[w] = 32'd0;
+            end else begin : g_kept
+                wire       window_clk;
+                reg [31:0] value;
 
-            jd_clock_gate u_gate (
-                .clk       (clk),
-                .enable    (post_end && (post_row[4:0] == w)),
-                .scan_en   (scan_en),
-                .gated_clk (window_clk)
-            );
+                jd_clock_gate u_gate (
+                    .clk       (clk),
+                    .enable    (post_end && (post_row[4:0] == w)),
+                    .scan_en   (scan_en),
+                    .gated_clk (window_clk)
+                );
 
-            always @(posedge window_clk)
-                value <= d_value;
+                always @(posedge window_clk)
+                    value <= d_value;
 
-            assign d_window[w] = value;
+                assign d_window[w] = value;
+            end
         end
     endgenerate
 

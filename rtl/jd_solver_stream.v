@@ -3,6 +3,7 @@ module jd_solver_stream #(
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
+    input  wire                   scan_en,
 
     input  wire                   start_filter,
     input  wire                   start_gram,
@@ -54,6 +55,9 @@ module jd_solver_stream #(
     // the reference Gram reads rows and columns from the response banks, at most seven words a
     // bank in a period of eight cycles, so it uses three lane rows at most
     localparam GRAM_ROWS = (ROWS > 3) ? 3 : ROWS;
+
+    // rows take the last of slots 0 to 2, so that their words wait the fewest cycles
+    localparam ROW_FIRST = (ROWS < 3) ? 3 - ROWS : 0;
 
     wire unused_half = half;
 
@@ -147,8 +151,8 @@ module jd_solver_stream #(
         end
     end
 
-    // reads: bank b reads slot x = count - 2b of the period it fills, rows in slots 0 to 2 and
-    // columns in slots 3 to 6, so that each word reaches the bank's line in a cycle of its own
+    // reads: bank b reads slot x = count - 2b of the period it fills, rows in slots ROW_FIRST to 2
+    // and columns in slots 3 to 6, so that each word reaches its register in a cycle of its own
     reg  [3:0]  rd_smp, rd_rsp;
     reg  [35:0] addr_smp, addr_rsp;
     integer     bank;
@@ -160,6 +164,7 @@ module jd_solver_stream #(
     reg  [3:0]  desc_column;
     reg         desc_late;
     reg  [9:0]  word;
+    reg  [2:0]  row_slot;
 
     always @(*) begin
         rd_smp   = 4'd0;
@@ -175,10 +180,11 @@ module jd_solver_stream #(
             desc_column = for_next ? next_column : cur_column;
             desc_late   = for_next ? next_late : cur_late;
             desc_tap    = for_next ? next_tap : cur_tap;
+            row_slot    = slot - ROW_FIRST[2:0];
             word        = 10'd0;
             if (desc_valid && started) begin
-                if (slot < row_step[2:0] && desc_row + {2'd0, slot} < 5'd16) begin
-                    word = ({5'd0, desc_row} + {7'd0, slot}) * 10'd31 + {5'd0, desc_tap}
+                if (slot >= ROW_FIRST[2:0] && row_slot < row_step[2:0] && desc_row + {2'd0, row_slot} < 5'd16) begin
+                    word = ({5'd0, desc_row} + {7'd0, row_slot}) * 10'd31 + {5'd0, desc_tap}
                            + ((gram && desc_late) ? 10'd16 : 10'd0);
                     rd_rsp[bank] = 1'b1;
                     addr_rsp[bank*9 +: 9] = word[8:0];
@@ -198,18 +204,26 @@ module jd_solver_stream #(
         end
     end
 
-    // a refused read restarts the tile; the refused request is held until granted
+    // a refused read restarts the tile; the refused request is held until granted. A bank reads a
+    // sample or a response word in a cycle, not both, so one held address a bank serves either
     wire refused = |((smp_req & ~smp_gnt) | (rsp_req & ~rsp_gnt));
     reg  holding;
     reg  [3:0]  hold_smp, hold_rsp;
-    reg  [35:0] hold_smp_addr, hold_rsp_addr;
+    reg  [35:0] hold_addr;
+    reg  [35:0] read_addr;
+    integer     port;
+
+    always @(*) begin
+        for (port = 0; port < 4; port = port + 1)
+            read_addr[port*9 +: 9] = rd_smp[port] ? addr_smp[port*9 +: 9] : addr_rsp[port*9 +: 9];
+    end
 
     always @(*) begin
         if (holding) begin
             smp_req  = hold_smp;
             rsp_req  = hold_rsp;
-            smp_addr = hold_smp_addr;
-            rsp_addr = hold_rsp_addr;
+            smp_addr = hold_addr;
+            rsp_addr = hold_addr;
         end else begin
             smp_req  = rd_smp;
             rsp_req  = rd_rsp;
@@ -226,12 +240,15 @@ module jd_solver_stream #(
         smp_arrive[1] <= smp_arrive[0];
     end
 
-    // each bank's words pass a line of seven registers; slot x is at place 6 - x when its low
-    // antenna is used and one place further for the high one. A word that was not read in its
-    // slot leaves the lanes running on a tile that is restarted, or on an entry left unused
-    reg  [63:0] line [0:3][1:7];
+    // a word waits in a register of its slot x from its arrival to the two cycles in which its bank
+    // b feeds the lanes (count 2b + 8 for the low antenna, 2b + 9 for the high one). A slot read
+    // early keeps a register a bank, and a slot read late shares one between banks whose stays do
+    // not overlap. The low antenna of slot 6 goes to the lanes as it arrives. A word that was not
+    // read in its slot leaves the lanes running on a tile that is restarted, or on an entry left
+    // unused
     reg  [63:0] line_in [0:3];
-    integer     b, place;
+    reg  [2:0]  arrive_count [0:1];
+    integer     b;
 
     always @(*) begin
         for (b = 0; b < 4; b = b + 1)
@@ -239,31 +256,79 @@ module jd_solver_stream #(
     end
 
     always @(posedge clk) begin
-        for (b = 0; b < 4; b = b + 1) begin
-            line[b][1] <= line_in[b];
-            for (place = 2; place < 8; place = place + 1)
-                line[b][place] <= line[b][place-1];
-        end
+        arrive_count[0] <= count;
+        arrive_count[1] <= arrive_count[0];
     end
 
-    // lane operands: antenna count of the current period
-    wire [1:0] antenna_bank = count[2:1];
+    // registers of slot x and half h at word 4 (2x + h) + j
+    wire [31:0] kept [0:55];
+
+    function automatic integer sharing;
+        input integer x;
+        input integer h;
+        integer banks_apart;
+        begin
+            banks_apart = (7 + h - x) / 2;
+            sharing = (banks_apart > 2) ? 4 : banks_apart;
+        end
+    endfunction
+
+    genvar x, h, j;
+    generate
+        for (x = 0; x < 7; x = x + 1) begin : g_slot
+            for (h = 0; h < 2; h = h + 1) begin : g_half
+                localparam SHARE = sharing(x, h);
+                wire [2:0] arrival = arrive_count[1] - x;
+                for (j = 0; j < 4; j = j + 1) begin : g_word
+                    if (j < SHARE && ((x >= ROW_FIRST && x < ROW_FIRST + ROWS) || x >= 3)) begin : g_kept
+                        wire [1:0] source = (SHARE == 4) ? j : arrival[2:1];
+                        wire       word_clk;
+                        reg [31:0] value;
+
+                        jd_clock_gate u_gate (
+                            .clk       (clk),
+                            .enable    (!arrival[0] && ((arrival[2:1] % SHARE) == j)),
+                            .scan_en   (scan_en),
+                            .gated_clk (word_clk)
+                        );
+
+                        always @(posedge word_clk)
+                            value <= line_in[source][h*32 +: 32];
+
+                        assign kept[(2*x + h)*4 + j] = value;
+                    end else begin : g_none
+                        assign kept[(2*x + h)*4 + j] = 32'd0;
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    // lane operands: bank and antenna of the current cycle
+    wire [1:0]  antenna_bank = count[2:1];
+    wire        antenna      = count[0];
+    wire [31:0] slot_word [0:6];
+
+    generate
+        for (x = 0; x < 7; x = x + 1) begin : g_operand
+            localparam LOW_MASK  = sharing(x, 0) - 1;
+            localparam HIGH_MASK = sharing(x, 1) - 1;
+            wire [31:0] high = kept[(2*x + 1)*4 + (antenna_bank & HIGH_MASK)];
+            if (x == 6) begin : g_forward
+                assign slot_word[x] = antenna ? high : line_in[antenna_bank][31:0];
+            end else begin : g_stored
+                assign slot_word[x] = antenna ? high : kept[2*x*4 + (antenna_bank & LOW_MASK)];
+            end
+        end
+    endgenerate
+
     genvar g;
     generate
         for (g = 0; g < ROWS; g = g + 1) begin : g_row_operand
-            wire [63:0] low  = line[antenna_bank][6-g];
-            wire [63:0] high = line[antenna_bank][7-g];
-            assign lane_row[g*32 +: 32] = count[0] ? high[63:32] : low[31:0];
+            assign lane_row[g*32 +: 32] = slot_word[ROW_FIRST + g];
         end
         for (g = 0; g < 4; g = g + 1) begin : g_column_operand
-            wire [63:0] low;
-            wire [63:0] high = line[antenna_bank][4-g];
-            if (g == 3) begin : g_forward
-                assign low = line_in[antenna_bank];
-            end else begin : g_stored
-                assign low = line[antenna_bank][3-g];
-            end
-            assign lane_column[g*32 +: 32] = count[0] ? high[63:32] : low[31:0];
+            assign lane_column[g*32 +: 32] = slot_word[3 + g];
         end
     endgenerate
 
@@ -317,8 +382,7 @@ module jd_solver_stream #(
             holding       <= 1'b0;
             hold_smp      <= 4'd0;
             hold_rsp      <= 4'd0;
-            hold_smp_addr <= 36'd0;
-            hold_rsp_addr <= 36'd0;
+            hold_addr     <= 36'd0;
             reads_done    <= 1'b0;
         end else begin
             reads_done <= 1'b0;
@@ -345,8 +409,7 @@ module jd_solver_stream #(
                     holding       <= 1'b1;
                     hold_smp      <= smp_req & ~smp_gnt;
                     hold_rsp      <= rsp_req & ~rsp_gnt;
-                    hold_smp_addr <= smp_addr;
-                    hold_rsp_addr <= rsp_addr;
+                    hold_addr     <= read_addr;
                     count         <= 3'd0;
                     cur_valid     <= 1'b0;
                     if (restart_current) begin
