@@ -56,9 +56,9 @@ module jd_rotator #(
         endcase
     end
 
-    // three products a value: c (I + Q), I (s - c) and Q (s + c)
+    // the table stage, then the products and the limit; z is taken a cycle after valid and phi
     reg               v1, v2;
-    reg signed [16:0] c1, d1, e1;
+    reg signed [15:0] c1, s1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -74,9 +74,8 @@ module jd_rotator #(
 
     always @(posedge clk) begin
         if (enable) begin
-            c1 <= {cosine[15], cosine};
-            d1 <= {sine[15], sine} - {cosine[15], cosine};
-            e1 <= {sine[15], sine} + {cosine[15], cosine};
+            c1 <= cosine;
+            s1 <= sine;
         end
     end
 
@@ -95,23 +94,12 @@ module jd_rotator #(
     genvar k;
     generate
         for (k = 0; k < COUNT; k = k + 1) begin : g_value
-            reg signed [15:0] i1, q1;
-            reg signed [16:0] sum1;
+            wire signed [15:0] i1 = z_i[16*k +: 16];
+            wire signed [15:0] q1 = z_q[16*k +: 16];
 
-            always @(posedge clk) begin
-                if (enable) begin
-                    i1   <= z_i[16*k +: 16];
-                    q1   <= z_q[16*k +: 16];
-                    sum1 <= {z_i[16*k+15], z_i[16*k +: 16]} + {z_q[16*k+15], z_q[16*k +: 16]};
-                end
-            end
-
-            // I' = k1 - k3 and Q' = k1 + k2, rounded by 2^15; only the bits above the rounding are kept
-            wire signed [33:0] k1 = sum1 * c1;
-            wire signed [33:0] k2 = i1 * d1;
-            wire signed [33:0] k3 = q1 * e1;
-            wire signed [33:0] re_sum = k1 - k3 + 34'sd16384;
-            wire signed [33:0] im_sum = k1 + k2 + 34'sd16384;
+            // I c - Q s and I s + Q c, rounded by 2^15; only the bits above the rounding are kept
+            wire signed [33:0] re_sum = i1 * c1 - q1 * s1 + 34'sd16384;
+            wire signed [33:0] im_sum = i1 * s1 + q1 * c1 + 34'sd16384;
             wire               unused_sum = ^{re_sum[14:0], im_sum[14:0]};
 
             reg signed [18:0] re2, im2;
