@@ -3,17 +3,17 @@ module jd_pivot (
     input  wire               rst_n,
 
     input  wire               start,
-    input  wire signed [39:0] pivot,
+    input  wire signed [37:0] pivot,
 
     output reg                done,
     output reg         [14:0] scale,
-    output reg  signed [5:0]  shift,
+    output wire signed [5:0]  shift,
     output reg                singular
 );
 
     // The pivot is registered at the start and normalised in the next cycle along with the seed
     // look-up, which keeps the chain's issue logic off the normaliser at no cost in latency.
-    reg signed [39:0] taken;
+    reg signed [37:0] taken;
 
     always @(posedge clk) begin
         if (start)
@@ -25,19 +25,19 @@ module jd_pivot (
     integer bit_index;
     always @(*) begin
         lead = 6'd0;
-        for (bit_index = 0; bit_index < 39; bit_index = bit_index + 1)
+        for (bit_index = 0; bit_index < 37; bit_index = bit_index + 1)
             if (taken[bit_index])
                 lead = bit_index[5:0];
     end
 
     // even shift that puts the mantissa into [2^14, 2^16)
-    wire        positive   = !taken[39] && (taken != 40'sd0);
+    wire        positive   = !taken[37] && (taken != 38'sd0);
     wire [5:0]  lead_even  = {lead[5:1], 1'b0};
     wire [5:0]  right      = lead_even - 6'd14;
     wire [5:0]  left       = 6'd14 - lead_even;
     wire        shift_left = (lead_even < 6'd14);
-    wire [38:0] magnitude  = taken[38:0];
-    wire [38:0] shifted    = shift_left ? (magnitude << left[3:0]) : (magnitude >> right[4:0]);
+    wire [36:0] magnitude  = taken[36:0];
+    wire [36:0] shifted    = shift_left ? (magnitude << left[3:0]) : (magnitude >> right[4:0]);
 
     // stages: 1 pivot, 2 mantissa and seed, 2 to 4 y0^2, 4 to 6 m t, 7 w, 7 to 9 y0 w and rounding
     reg [7:0] stage;
@@ -53,14 +53,15 @@ module jd_pivot (
     // single multiplier serves the three products in turn.
     reg        negative;
     reg [15:0] mantissa;
-    reg [5:0]  exponent;
+    // sh = lead_even - 14 on both sides of 2^14, and always even
+    reg [4:0]  exponent_half;
     reg [14:0] seed;
 
     always @(posedge clk) begin
         if (stage[0]) begin
-            negative <= !positive;
-            mantissa <= shifted[15:0];
-            exponent <= shift_left ? (6'd0 - left) : right;
+            negative      <= !positive;
+            mantissa      <= shifted[15:0];
+            exponent_half <= right[5:1];
         end
     end
 
@@ -112,23 +113,26 @@ module jd_pivot (
     end
 
     wire [32:0] rounded = product_sum + 33'd32768;
+    reg  [4:0]  shift_half;
+
+    assign shift = {shift_half, 1'b0};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             done     <= 1'b0;
             singular <= 1'b0;
-            scale    <= 15'd0;
-            shift    <= 6'sd0;
+            scale      <= 15'd0;
+            shift_half <= 5'd0;
         end else begin
             done <= stage[7];
             if (stage[7]) begin
                 singular <= negative;
                 if (negative) begin
-                    scale <= 15'd0;
-                    shift <= 6'sd0;
+                    scale      <= 15'd0;
+                    shift_half <= 5'd0;
                 end else begin
-                    scale <= (rounded[32:16] > 17'd32767) ? 15'd32767 : rounded[30:16];
-                    shift <= exponent;
+                    scale      <= (rounded[32:16] > 17'd32767) ? 15'd32767 : rounded[30:16];
+                    shift_half <= exponent_half;
                 end
             end
         end

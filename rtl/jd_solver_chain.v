@@ -226,8 +226,13 @@ module jd_solver_chain (
     always @(*)
         update_go = update_go_ahead && active;
 
+    // Entries are kept in 38 bits. A row's sum stays below 2^36 (37 bits from the panel), 2^14 A
+    // below 2^29 and three updates below 3 * 2^31, so no sum leaves the range and the 40-bit
+    // values come back by sign extension.
+    localparam KEPT = 38;
+
     // units
-    wire signed [39:0] pivot_value;
+    wire signed [KEPT-1:0] pivot_value;
     wire signed [39:0] scale_value_re, scale_value_im;
     reg  [1:0]        pivot_column;
     wire              pivot_done;
@@ -281,7 +286,6 @@ module jd_solver_chain (
         .clk        (clk),
         .a          (update_a),
         .b          (update_b),
-        .conj_b     (1'b1),
         .product_re (update_re),
         .product_im (update_im)
     );
@@ -772,7 +776,7 @@ module jd_solver_chain (
         for (q = 0; q < 4; q = q + 1) begin : g_pivot
             wire       pivot_clk;
             reg [14:0] scale_value;
-            reg [5:0]  shift_value;
+            reg [4:0]  shift_half;
 
             jd_clock_gate u_gate (
                 .clk       (clk),
@@ -783,11 +787,12 @@ module jd_solver_chain (
 
             always @(posedge pivot_clk) begin
                 scale_value <= pivot_scale;
-                shift_value <= pivot_shift;
+                shift_half  <= pivot_shift[5:1];
             end
 
+            // the shift is even
             assign scale[q] = scale_value;
-            assign shift[q] = shift_value;
+            assign shift[q] = {shift_half, 1'b0};
         end
     endgenerate
 
@@ -798,15 +803,29 @@ module jd_solver_chain (
     // combined when the entry is scaled.
     localparam [31:0] OFF_DIAGONAL = 32'hFFFF_7310;
 
-    wire signed [39:0] diagonal [0:3];
-    wire signed [39:0] sum_re [0:31];
-    wire signed [39:0] sum_im [0:31];
-    wire        [1:0]  carry [0:31];
+    wire signed [KEPT-1:0] diagonal [0:3];
+    wire signed [KEPT-1:0] sum_re [0:31];
+    wire signed [KEPT-1:0] sum_im [0:31];
+    wire        [1:0]      carry [0:31];
 
-    function automatic signed [39:0] rotated_part;
+    function automatic signed [KEPT-1:0] rotated_part;
         input [15:0] value;
         begin
-            rotated_part = {{10{value[15]}}, value, 14'd0};
+            rotated_part = {{(KEPT-30){value[15]}}, value, 14'd0};
+        end
+    endfunction
+
+    function automatic signed [KEPT-1:0] row_part;
+        input [39:0] value;
+        begin
+            row_part = value[KEPT-1:0];
+        end
+    endfunction
+
+    function automatic signed [KEPT-1:0] update_part;
+        input [32:0] value;
+        begin
+            update_part = {{(KEPT-33){value[32]}}, value};
         end
     endfunction
 
@@ -829,28 +848,41 @@ module jd_solver_chain (
     wire        update_diagonal  = update_back && (update_done_entry[4:2] == {1'b0, update_done_entry[1:0]});
     wire [1:0]  update_index     = update_done_entry[1:0];
 
-    wire signed [39:0] rot_diagonal_old = diagonal_touched[rot_index] ? diagonal[rot_index] : 40'sd0;
-    wire signed [39:0] rot_diagonal_new = rot_diagonal_old + rotated_part(rot_result[15:0]);
+    wire signed [KEPT-1:0] rot_diagonal_old = diagonal_touched[rot_index] ? diagonal[rot_index] : {KEPT{1'b0}};
+    wire signed [KEPT-1:0] rot_diagonal_new = rot_diagonal_old + rotated_part(rot_result[15:0]);
     // a rotation into the same entry in the same cycle enters as a third term of the row's sum
-    wire signed [39:0] row_diagonal_old = diagonal_touched[row_index] ? diagonal[row_index] : 40'sd0;
-    wire signed [39:0] row_rot_term     = (rot_diagonal && rot_index == row_index) ? rotated_part(rot_result[15:0]) :
-                                          40'sd0;
-    wire signed [39:0] row_diagonal_new = row_diagonal_old + row_rot_term - $signed(row_re[row_index*40 +: 40]);
-    wire signed [39:0] update_diagonal_new = diagonal[update_index] - {{7{update_re[32]}}, update_re};
+    wire signed [KEPT-1:0] row_diagonal_old = diagonal_touched[row_index] ? diagonal[row_index] : {KEPT{1'b0}};
+    wire signed [KEPT-1:0] row_rot_term     = (rot_diagonal && rot_index == row_index) ?
+                                              rotated_part(rot_result[15:0]) : {KEPT{1'b0}};
+    wire signed [KEPT-1:0] row_diagonal_new = row_diagonal_old + row_rot_term - row_part(row_re[row_index*40 +: 40]);
+    wire signed [KEPT-1:0] update_diagonal_new = diagonal[update_index] - update_part(update_re);
 
     assign pivot_value = diagonal[pivot_entry[1:0]];
 
-    // off-diagonal: one update adder
-    wire signed [39:0] update_sum_re = sum_re[update_done_entry] + {{7{update_re[32]}}, update_re};
-    wire signed [39:0] update_sum_im = sum_im[update_done_entry] + {{7{update_im[32]}}, update_im};
+    // off-diagonal: one update adder, which only the updated entries feed
+    reg signed [KEPT-1:0] update_old_re, update_old_im;
+    integer               updated;
+
+    always @(*) begin
+        update_old_re = {KEPT{1'b0}};
+        update_old_im = {KEPT{1'b0}};
+        for (updated = 0; updated < 32; updated = updated + 1)
+            if (UPDATED[updated] && OFF_DIAGONAL[updated] && update_done_entry == updated[4:0]) begin
+                update_old_re = sum_re[updated];
+                update_old_im = sum_im[updated];
+            end
+    end
+
+    wire signed [KEPT-1:0] update_sum_re = update_old_re + update_part(update_re);
+    wire signed [KEPT-1:0] update_sum_im = update_old_im + update_part(update_im);
 
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : diagonal_entry
             wire              row_hit = row_diagonal && row_index == g;
             wire              rot_hit = rot_diagonal && rot_index == g;
-            wire              diagonal_clk;
-            reg signed [39:0] value;
+            wire                  diagonal_clk;
+            reg signed [KEPT-1:0] value;
 
             jd_clock_gate u_gate (
                 .clk       (clk),
@@ -895,9 +927,9 @@ module jd_solver_chain (
 
                 // an entry without updates needs only the part above the rounding
                 if (UPDATED[g]) begin : full
-                    wire              sum_clk;
-                    reg signed [39:0] value_re, value_im;
-                    reg [1:0]         value_carry;
+                    wire                  sum_clk;
+                    reg signed [KEPT-1:0] value_re, value_im;
+                    reg [1:0]             value_carry;
 
                     jd_clock_gate u_sum_gate (
                         .clk       (clk),
@@ -908,8 +940,8 @@ module jd_solver_chain (
 
                     always @(posedge sum_clk) begin
                         if (row_hit) begin
-                            value_re    <= row_re[(g % 4)*40 +: 40];
-                            value_im    <= row_im[(g % 4)*40 +: 40];
+                            value_re    <= row_part(row_re[(g % 4)*40 +: 40]);
+                            value_im    <= row_part(row_im[(g % 4)*40 +: 40]);
                             value_carry <= {round_borrow(row_im[(g % 4)*40 +: 14]),
                                             round_borrow(row_re[(g % 4)*40 +: 14])};
                         end else begin
@@ -924,7 +956,7 @@ module jd_solver_chain (
                     assign carry[g]  = value_carry;
                 end else begin : high
                     wire       sum_clk;
-                    reg [25:0] value_re, value_im;
+                    reg [22:0] value_re, value_im;
                     reg [1:0]  value_carry;
 
                     jd_clock_gate u_sum_gate (
@@ -935,27 +967,21 @@ module jd_solver_chain (
                     );
 
                     always @(posedge sum_clk) begin
-                        value_re <= row_re[(g % 4)*40 + 14 +: 26];
-                        value_im <= row_im[(g % 4)*40 + 14 +: 26];
+                        value_re    <= row_re[(g % 4)*40 + 14 +: 23];
+                        value_im    <= row_im[(g % 4)*40 + 14 +: 23];
+                        value_carry <= {round_borrow(row_im[(g % 4)*40 +: 14]),
+                                        round_borrow(row_re[(g % 4)*40 +: 14])};
                     end
 
-                    always @(posedge clk) begin
-                        if (row_hit)
-                            value_carry <= {round_borrow(row_im[(g % 4)*40 +: 14]),
-                                            round_borrow(row_re[(g % 4)*40 +: 14])};
-                        else if (update_hit)
-                            value_carry <= {round_borrow(update_sum_im[13:0]), round_borrow(update_sum_re[13:0])};
-                    end
-
-                    assign sum_re[g] = {value_re, 14'd0};
-                    assign sum_im[g] = {value_im, 14'd0};
+                    assign sum_re[g] = {value_re[22], value_re, 14'd0};
+                    assign sum_im[g] = {value_im[22], value_im, 14'd0};
                     assign carry[g]  = value_carry;
                 end
             end else begin : unused
                 assign factor[g] = 32'd0;
                 assign carry[g]  = 2'd0;
-                assign sum_re[g] = 40'sd0;
-                assign sum_im[g] = 40'sd0;
+                assign sum_re[g] = {KEPT{1'b0}};
+                assign sum_im[g] = {KEPT{1'b0}};
             end
         end
     endgenerate
@@ -963,10 +989,12 @@ module jd_solver_chain (
     // scale input: rnd(2^14 A - sum, 14) = A - sum / 2^14 - borrow, in 26 bits as the full width
     // would give, and handed on as a multiple of 2^14 so that the scaler's own rounding keeps it
     wire [31:0] scale_a      = factor[scale_entry];
-    wire [25:0] scale_round_re = {{10{scale_a[15]}}, scale_a[15:0]} - sum_re[scale_entry][39:14] -
-                                 {25'd0, carry[scale_entry][0]};
-    wire [25:0] scale_round_im = {{10{scale_a[31]}}, scale_a[31:16]} - sum_im[scale_entry][39:14] -
-                                 {25'd0, carry[scale_entry][1]};
+    wire [KEPT-15:0] scale_sum_re   = sum_re[scale_entry][KEPT-1:14];
+    wire [KEPT-15:0] scale_sum_im   = sum_im[scale_entry][KEPT-1:14];
+    wire [25:0]      scale_round_re = {{10{scale_a[15]}}, scale_a[15:0]} - {{(40-KEPT){scale_sum_re[KEPT-15]}}, scale_sum_re} -
+                                      {25'd0, carry[scale_entry][0]};
+    wire [25:0]      scale_round_im = {{10{scale_a[31]}}, scale_a[31:16]} - {{(40-KEPT){scale_sum_im[KEPT-15]}}, scale_sum_im} -
+                                      {25'd0, carry[scale_entry][1]};
     assign scale_value_re = {scale_round_re, 14'd0};
     assign scale_value_im = {scale_round_im, 14'd0};
 
