@@ -220,8 +220,9 @@ module jd_solver_rows (
     // triangle pipeline
     // A row starts in phase 0 of a four-cycle grid and moves one stage on after every phase 3,
     // so stage k holds the row started k slots ago. The scaler takes w0 in cycle 0, w1 in 9,
-    // w2 in 18 and w3 in 27; X takes L0 t10 in 4, L0 t30 in 7, L1 t21 in 13 and L2 t32 in 22;
-    // Y spends two cycles on each product, L0 t20 in 4 and 5, L1 t31 in 14 and 15.
+    // w2 in 18 and w3 in 27; X takes L0 t10 in 6, L0 t30 in 9, L1 t21 in 15 and L2 t32 in 24;
+    // Y spends two cycles on each product, L0 t20 in 6 and 7, L1 t31 in 16 and 17. X and Y take
+    // L from the registers that keep it, never from the scaler's output.
     reg [1:0] phase;
     // step copies phase for the scaler's operands, which keeps the large load of phase off that path
     reg [1:0] step;
@@ -233,8 +234,7 @@ module jd_solver_rows (
     reg [2:0]         job_slot;
     reg               job_odd;
     reg signed [39:0] w1_re_0, w1_im_0, w2_re_0, w2_im_0, w3_re_0, w3_im_0;
-    reg signed [34:0] w1_re [1:2];
-    reg signed [34:0] w1_im [1:2];
+    reg signed [34:0] w1_re_1, w1_im_1;
     reg signed [34:0] w2_re [1:4];
     reg signed [34:0] w2_im [1:4];
     reg signed [34:0] w3_re [1:6];
@@ -242,6 +242,7 @@ module jd_solver_rows (
     reg [31:0]        l0_keep [1:3];
     reg [31:0]        l1_keep;
     reg [31:0]        l2_keep [5:7];
+    wire signed [34:0] x_new_re, x_new_im, y_new;
 
     function automatic signed [34:0] clamp;
         input signed [39:0] x;
@@ -279,36 +280,65 @@ module jd_solver_rows (
     // constants of the group's parity
 
     // w_j = 2^14 A_j - S_j, or 2^(7 + gain) y_j - S_j for z, column j in phase j. Column 0 goes
-    // straight to the scaler; S of the others waits in stage 0. A_j of the started slot is read
-    // after the start: a slot taken again gets its first data four cycles later at the earliest.
+    // straight to the scaler; S of the others waits in stage 0. A_2 and A_3 of the started slot are
+    // read after the start: a slot taken again gets its first data four cycles later at the earliest.
 
-    // A_0 of the head slot is kept a cycle ahead, with the value that lands in that cycle, already
-    // scaled by 2^(7 + shift): the scaler takes column 0 in the cycle of the start
-    reg  [31:0] head_value;
-    reg         head_z;
-    reg  signed [39:0] head_scaled_re, head_scaled_im;
+    // A_j is read and scaled by 2^(7 + shift) a cycle before it is used, in one path: A_0 of the
+    // head slot in phase 3 for the start in phase 0, A_1 of the head slot in phase 0, then A_2 and
+    // A_3 of the started slot in phases 1 and 2. A_0 is taken with the value that lands in that
+    // cycle; the others are final by the start.
+    reg  [2:0]  a_slot;
+    reg  [1:0]  a_position;
+    reg  [31:0] a_value;
+    reg         head_z, a_z;
+    // 2^(7 + shift) A has its low 7 bits clear and fits in 38 bits, so bits 37 to 7 are kept
+    reg  [30:0] a_scaled_re, a_scaled_im;
+    reg  signed [39:0] a_wide_re, a_wide_im;
 
     always @(*) begin
-        if (rot_done && rot_done_tag == {head, 2'd0})
-            head_value = rot_result;
-        else if (y_flight[1] && y_flight_slot[1] == head && y_flight_index[1] == 2'd0)
-            head_value = vec_rdata;
+        case (step)
+            2'd3: begin
+                a_slot     = head;
+                a_position = {slot_row[head][0], 1'b0};
+            end
+            2'd0: begin
+                a_slot     = head;
+                a_position = {slot_row[head][0], 1'b1};
+            end
+            2'd1: begin
+                a_slot     = job_slot;
+                a_position = {!job_odd, 1'b0};
+            end
+            default: begin
+                a_slot     = job_slot;
+                a_position = {!job_odd, 1'b1};
+            end
+        endcase
+        if (step == 2'd3 && rot_done && rot_done_tag == {head, 2'd0})
+            a_value = rot_result;
+        else if (step == 2'd3 && y_flight[1] && y_flight_slot[1] == head && y_flight_index[1] == 2'd0)
+            a_value = vec_rdata;
         else
-            head_value = value[head*4 + {slot_row[head][0], 1'b0}];
+            a_value = value[a_slot*4 + a_position];
         if (!start && ahead_valid && ahead_ready && fill == head)
             head_z = is_z(ahead_row);
         else
             head_z = is_z(slot_row[head]);
+        a_z = (step == 2'd1 || step == 2'd2) ? is_z(job_row[0]) : head_z;
+    end
+
+    always @(*) begin
+        a_wide_re = $signed({{17{a_value[15]}}, a_value[15:0], 7'd0}) <<< (a_z ? gain : 4'd7);
+        a_wide_im = $signed({{17{a_value[31]}}, a_value[31:16], 7'd0}) <<< (a_z ? gain : 4'd7);
     end
 
     always @(posedge clk) begin
-        head_scaled_re <= $signed({{17{head_value[15]}}, head_value[15:0], 7'd0}) <<< (head_z ? gain : 4'd7);
-        head_scaled_im <= $signed({{17{head_value[31]}}, head_value[31:16], 7'd0}) <<< (head_z ? gain : 4'd7);
+        a_scaled_re <= a_wide_re[37:7];
+        a_scaled_im <= a_wide_im[37:7];
     end
 
-    wire [31:0] w_value  = value[job_slot*4 + {step[1] ^ job_odd, step[0]}];
-    wire        w_z      = is_z(job_row[0]);
-    wire [3:0]  w_shift  = w_z ? gain : 4'd7;
+    wire signed [39:0] a_term_re = $signed({{2{a_scaled_re[30]}}, a_scaled_re, 7'd0});
+    wire signed [39:0] a_term_im = $signed({{2{a_scaled_im[30]}}, a_scaled_im, 7'd0});
     reg signed [39:0] w_sum_re, w_sum_im;
     always @(*) begin
         case (step)
@@ -326,23 +356,23 @@ module jd_solver_rows (
             end
         endcase
     end
-    wire signed [39:0] w_new_re = ($signed({{17{w_value[15]}}, w_value[15:0], 7'd0}) <<< w_shift) - w_sum_re;
-    wire signed [39:0] w_new_im = ($signed({{17{w_value[31]}}, w_value[31:16], 7'd0}) <<< w_shift) - w_sum_im;
+    wire signed [39:0] w_new_re = a_term_re - w_sum_re;
+    wire signed [39:0] w_new_im = a_term_im - w_sum_im;
     wire signed [34:0] w_clamp_re = clamp(w_new_re);
     wire signed [34:0] w_clamp_im = clamp(w_new_im);
-    wire signed [39:0] w0_new_re  = head_scaled_re - $signed(row_re[39:0]);
-    wire signed [39:0] w0_new_im  = head_scaled_im - $signed(row_im[39:0]);
+    wire signed [39:0] w0_new_re  = a_term_re - $signed(row_re[39:0]);
+    wire signed [39:0] w0_new_im  = a_term_im - $signed(row_im[39:0]);
 
     // scaler: column j in phase j, from stage 2j. The operands of columns 1 to 3 are final a cycle
     // ahead and wait in scale_next, so that only column 0 is formed in the cycle it is scaled.
+    // Column 1 is taken from its last update in phase 3 and waits through phase 0, whose scaler
+    // operand is column 0.
     reg signed [34:0] scale_next_re, scale_next_im;
     reg               scale_next_z;
     reg               scale_next_parity;
     always @(posedge clk) begin
         case (step)
             2'd0: begin
-                scale_next_re     <= w1_re[2];
-                scale_next_im     <= w1_im[2];
                 scale_next_z      <= is_z(job_row[2]);
                 scale_next_parity <= job_group[2][0];
             end
@@ -359,6 +389,8 @@ module jd_solver_rows (
                 scale_next_parity <= job_group[6][0];
             end
             default: begin
+                scale_next_re     <= x_new_re;
+                scale_next_im     <= x_new_im;
                 scale_next_z      <= head_z;
             end
         endcase
@@ -389,21 +421,21 @@ module jd_solver_rows (
     reg [5:0]  x_row_next;
     always @(*) begin
         case (phase)
-            2'd3: begin
-                x_t_next   = set_factor[job_group[0][0]*192 + 3'd0*32 +: 32];
-                x_row_next = job_row[0];
+            2'd1: begin
+                x_t_next   = set_factor[job_group[1][0]*192 + 3'd0*32 +: 32];
+                x_row_next = job_row[1];
             end
             2'd0: begin
+                x_t_next   = set_factor[job_group[2][0]*192 + 3'd2*32 +: 32];
+                x_row_next = job_row[2];
+            end
+            2'd2: begin
                 x_t_next   = set_factor[job_group[3][0]*192 + 3'd3*32 +: 32];
                 x_row_next = job_row[3];
             end
-            2'd1: begin
+            default: begin
                 x_t_next   = set_factor[job_group[5][0]*192 + 3'd5*32 +: 32];
                 x_row_next = job_row[5];
-            end
-            default: begin
-                x_t_next   = set_factor[job_group[1][0]*192 + 3'd2*32 +: 32];
-                x_row_next = job_row[1];
             end
         endcase
     end
@@ -420,74 +452,92 @@ module jd_solver_rows (
         x_for_re <= is_z(x_row_next) ? x_plus : x_less;
     end
 
-    // the operand selects of X and Y come from registers set a cycle ahead, off the load of phase
-    reg                x_keep, y_scaled, y_keep, y_real;
+    // a copy of phase for the operand selects of X and Y, off the load of phase
+    reg [1:0] product_phase;
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            x_keep   <= 1'b0;
-            y_scaled <= 1'b1;
-            y_keep   <= 1'b0;
-            y_real   <= 1'b1;
-        end else begin
-            x_keep   <= (phase == 2'd2);
-            y_scaled <= (phase == 2'd3);
-            y_keep   <= (phase == 2'd0);
-            y_real   <= phase[0];
-        end
+        if (!rst_n)
+            product_phase <= 2'd0;
+        else
+            product_phase <= phase + 2'd1;
     end
 
-    wire [31:0]        x_a   = x_keep ? l0_keep[1] : scale_out;
-    wire signed [16:0] x_sum = $signed(x_a[15:0]) + $signed(x_a[31:16]);
-    wire signed [32:0] x_k1, x_k2, x_k3;
+    reg [31:0] x_a;
+    always @(*) begin
+        case (product_phase)
+            2'd2:    x_a = l0_keep[1];
+            2'd1:    x_a = l0_keep[2];
+            2'd3:    x_a = l1_keep;
+            default: x_a = l2_keep[6];
+        endcase
+    end
 
-    jd_solver_mul #(.A_WIDTH(17), .B_WIDTH(16)) u_x_k1 (
-        .clk (clk), .a (x_sum), .b (x_c), .product (x_k1));
-    jd_solver_mul #(.A_WIDTH(17), .B_WIDTH(16)) u_x_k2 (
-        .clk (clk), .a (x_for_im), .b (x_a[15:0]), .product (x_k2));
-    jd_solver_mul #(.A_WIDTH(17), .B_WIDTH(16)) u_x_k3 (
-        .clk (clk), .a (x_for_re), .b (x_a[31:16]), .product (x_k3));
+    // a + b is formed a cycle ahead, from the register that holds L in that cycle
+    reg [31:0] x_a_ahead;
+    always @(*) begin
+        case (phase)
+            2'd1:    x_a_ahead = l0_keep[1];
+            2'd0:    x_a_ahead = l0_keep[2];
+            2'd2:    x_a_ahead = l1_keep;
+            default: x_a_ahead = l2_keep[5];
+        endcase
+    end
 
-    reg signed [32:0] x_re, x_im;
+    reg signed [16:0] x_sum;
+    always @(posedge clk)
+        x_sum <= $signed(x_a_ahead[15:0]) + $signed(x_a_ahead[31:16]);
+
+    reg signed [32:0] k1, k2, k3;
     always @(posedge clk) begin
-        x_re <= x_k1 - x_k3;
-        x_im <= x_k1 - x_k2;
+        k1 <= x_sum * x_c;
+        k2 <= x_for_im * $signed(x_a[15:0]);
+        k3 <= x_for_re * $signed(x_a[31:16]);
     end
 
     // Y: the real part in the first cycle, the imaginary part in the second
     reg [31:0] y_t;
     reg        y_conj;
     always @(posedge clk) begin
-        if (phase == 2'd3) begin
-            y_t    <= set_factor[job_group[0][0]*192 + 3'd1*32 +: 32];
-            y_conj <= !is_z(job_row[0]);
-        end
         if (phase == 2'd1) begin
+            y_t    <= set_factor[job_group[1][0]*192 + 3'd1*32 +: 32];
+            y_conj <= !is_z(job_row[1]);
+        end
+        if (phase == 2'd3) begin
             y_t    <= set_factor[job_group[3][0]*192 + 3'd4*32 +: 32];
             y_conj <= !is_z(job_row[3]);
         end
     end
 
-    wire [31:0] y_a = y_scaled ? scale_out : y_keep ? l0_keep[1] : l1_keep;
-
-    wire signed [31:0] y_first, y_second;
-    reg         [1:0]  y_real_d, y_conj_d;
-    reg  signed [32:0] y_out;
-
-    jd_solver_mul #(.A_WIDTH(16), .B_WIDTH(16)) u_y_first (
-        .clk (clk), .a (y_a[15:0]), .b (y_real ? y_t[15:0] : y_t[31:16]), .product (y_first));
-    jd_solver_mul #(.A_WIDTH(16), .B_WIDTH(16)) u_y_second (
-        .clk (clk), .a (y_a[31:16]), .b (y_real ? y_t[31:16] : y_t[15:0]), .product (y_second));
-
-    always @(posedge clk) begin
-        y_real_d <= {y_real_d[0], y_real};
-        y_conj_d <= {y_conj_d[0], y_conj};
-        case ({y_real_d[1], y_conj_d[1]})
-            2'b11:   y_out <= {y_first[31], y_first} + {y_second[31], y_second};
-            2'b10:   y_out <= {y_first[31], y_first} - {y_second[31], y_second};
-            2'b01:   y_out <= {y_second[31], y_second} - {y_first[31], y_first};
-            default: y_out <= {y_first[31], y_first} + {y_second[31], y_second};
-        endcase
+    reg y_real;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            y_real <= 1'b1;
+        else
+            y_real <= phase[0];
     end
+
+    wire [31:0] y_a      = product_phase[1] ? l0_keep[1] : l1_keep;
+    wire [15:0] y_first  = y_real ? y_t[15:0] : y_t[31:16];
+    wire [15:0] y_second = y_real ? y_t[31:16] : y_t[15:0];
+
+    reg  signed [31:0] y_first_product, y_second_product;
+    reg                y_real_d, y_conj_d;
+    always @(posedge clk) begin
+        y_first_product  <= $signed(y_a[15:0]) * $signed(y_first);
+        y_second_product <= $signed(y_a[31:16]) * $signed(y_second);
+        y_real_d         <= y_real;
+        y_conj_d         <= y_conj;
+    end
+
+    // y_new = y_old - y, with y = first + second except for the real part of a z row (first -
+    // second) and the imaginary part of an L row (second - first). A product added to y_old is
+    // taken as is, a subtracted one is inverted and its one goes in as a carry.
+    wire               y_add_first   = !y_real_d && y_conj_d;
+    wire               y_add_second  = y_real_d && !y_conj_d;
+    wire signed [34:0] y_first_wide  = {{3{y_first_product[31]}}, y_first_product};
+    wire signed [34:0] y_second_wide = {{3{y_second_product[31]}}, y_second_product};
+    wire signed [34:0] y_first_term  = y_add_first ? y_first_wide : ~y_first_wide;
+    wire signed [34:0] y_second_term = y_add_second ? y_second_wide : ~y_second_wide;
+    wire        [34:0] y_carry       = {33'd0, !y_add_first && !y_add_second, y_add_first ^ y_add_second};
 
     // updates: X results in 7 10 16 25 (phases 3 2 0 1), Y in 7 and 8 for w2, 17 and 18 for w3
     reg signed [34:0] x_old_re, x_old_im, y_old;
@@ -509,16 +559,16 @@ module jd_solver_rows (
                 y_old    = w3_im[4];
             end
             default: begin
-                x_old_re = w1_re[1];
-                x_old_im = w1_im[1];
+                x_old_re = w1_re_1;
+                x_old_im = w1_im_1;
                 y_old    = w2_re[1];
             end
         endcase
     end
 
-    wire signed [34:0] x_new_re = x_old_re - {{2{x_re[32]}}, x_re};
-    wire signed [34:0] x_new_im = x_old_im - {{2{x_im[32]}}, x_im};
-    wire signed [34:0] y_new    = y_old - {{2{y_out[32]}}, y_out};
+    assign x_new_re = x_old_re - {{2{k1[32]}}, k1} + {{2{k3[32]}}, k3};
+    assign x_new_im = x_old_im - {{2{k1[32]}}, k1} + {{2{k2[32]}}, k2};
+    assign y_new    = y_old + y_first_term + y_second_term + $signed(y_carry);
 
     integer k;
     always @(posedge clk) begin
@@ -566,10 +616,8 @@ module jd_solver_rows (
                 l0_keep[3] <= l0_keep[2];
                 l2_keep[6] <= l2_keep[5];
                 l2_keep[7] <= l2_keep[6];
-                w1_re[1] <= w1_re_0[34:0];
-                w1_im[1] <= w1_im_0[34:0];
-                w1_re[2] <= x_new_re;
-                w1_im[2] <= x_new_im;
+                w1_re_1 <= w1_re_0[34:0];
+                w1_im_1 <= w1_im_0[34:0];
                 w2_re[1] <= w2_re_0[34:0];
                 w2_im[1] <= w2_im_0[34:0];
                 w2_re[2] <= y_new;
@@ -598,10 +646,12 @@ module jd_solver_rows (
     reg [1:0]  fw_head, fw_tail;
     reg [2:0]  fw_count;
 
+    // a z push fills a pair of entries, columns 2 e31 and 2 e31 + 1
     reg [31:0] vw_data [0:3];
-    reg [4:0]  vw_group [0:3];
-    reg [1:0]  vw_column [0:3];
-    reg [1:0]  vw_head, vw_tail;
+    reg [4:0]  vw_group [0:1];
+    reg        vw_last [0:1];
+    reg [1:0]  vw_head;
+    reg        vw_tail;
     reg [2:0]  vw_count;
 
     wire [5:0] push_row   = e31 ? job_row[7] : job_row[3];
@@ -683,7 +733,7 @@ module jd_solver_rows (
     always @(*) begin
         vec_req   = z_write_pending || y_read;
         vec_write = z_write_pending;
-        vec_addr  = z_write_pending ? {slot, vw_group[vw_head], vw_column[vw_head]} : {slot, y_c0 + {5'd0, y_index}};
+        vec_addr  = z_write_pending ? {slot, vw_group[vw_head[1]], vw_last[vw_head[1]], vw_head[0]} : {slot, y_c0 + {5'd0, y_index}};
         vec_wdata = vw_data[vw_head];
     end
 
@@ -695,12 +745,10 @@ module jd_solver_rows (
             fw_last[fw_tail]  <= e31;
         end
         if (vw_push) begin
-            vw_data[vw_tail]          <= push_low;
-            vw_group[vw_tail]         <= push_group;
-            vw_column[vw_tail]        <= {e31, 1'b0};
-            vw_data[vw_tail + 2'd1]   <= scale_out;
-            vw_group[vw_tail + 2'd1]  <= push_group;
-            vw_column[vw_tail + 2'd1] <= {e31, 1'b1};
+            vw_data[{vw_tail, 1'b0}] <= push_low;
+            vw_data[{vw_tail, 1'b1}] <= scale_out;
+            vw_group[vw_tail]        <= push_group;
+            vw_last[vw_tail]         <= e31;
         end
     end
 
@@ -725,7 +773,7 @@ module jd_solver_rows (
             fw_tail      <= 2'd0;
             fw_count     <= 3'd0;
             vw_head      <= 2'd0;
-            vw_tail      <= 2'd0;
+            vw_tail      <= 1'b0;
             vw_count     <= 3'd0;
             done_j       <= 1'b0;
             done_b       <= 1'b0;
@@ -820,12 +868,12 @@ module jd_solver_rows (
             fw_count <= fw_count_next;
 
             if (vw_push)
-                vw_tail <= vw_tail + 2'd2;
+                vw_tail <= !vw_tail;
             if (z_write_pending && vec_gnt) begin
                 vw_head <= vw_head + 2'd1;
-                if (vw_column[vw_head] == 2'd3) begin
+                if (vw_last[vw_head[1]] && vw_head[0]) begin
                     done_z       <= 1'b1;
-                    done_z_group <= {1'b0, vw_group[vw_head]};
+                    done_z_group <= {1'b0, vw_group[vw_head[1]]};
                 end
             end
             vw_count <= vw_count_next;
@@ -842,6 +890,21 @@ module jd_solver_rows (
             running_now <= 1'b1;
     end
 
+    // Rotated values reach only slots of L rows and y values only slots of z rows, so each slot
+    // takes one of the two, by its kind.
+    reg [31:0]        late_data [0:SLOTS-1];
+    reg [SLOTS*4-1:0] late_hit;
+    always @(*)
+        for (o = 0; o < SLOTS*4; o = o + 1) begin
+            late_data[o / 4] = is_z(slot_row[o / 4]) ? vec_rdata : rot_result;
+            if (is_z(slot_row[o / 4]))
+                late_hit[o] = y_flight[1] && y_flight_slot[1] == o / 4 &&
+                              (y_flight_index[1] ^ {slot_row[o / 4][0], 1'b0}) == o % 4;
+            else
+                late_hit[o] = rot_done && rot_done_tag[4:2] == o / 4 &&
+                              (rot_done_tag[1:0] ^ {slot_row[o / 4][0], 1'b0}) == o % 4;
+        end
+
     // data of the fetch
     always @(posedge clk) begin
         for (o = 0; o < 4; o = o + 1) begin
@@ -855,10 +918,8 @@ module jd_solver_rows (
         y_flight_slot[1]  <= y_flight_slot[0];
         y_flight_index[1] <= y_flight_index[0];
         for (o = 0; o < SLOTS*4; o = o + 1) begin
-            if (rot_done && rot_done_tag[4:2] == o / 4 && (rot_done_tag[1:0] ^ {slot_row[o / 4][0], 1'b0}) == o % 4)
-                value[o] <= rot_result;
-            else if (y_flight[1] && y_flight_slot[1] == o / 4 && (y_flight_index[1] ^ {slot_row[o / 4][0], 1'b0}) == o % 4)
-                value[o] <= vec_rdata;
+            if (late_hit[o])
+                value[o] <= late_data[o / 4];
             else if (flight[1][(o / 2) % 2] && flight_slot[1][3*((o / 2) % 2) +: 3] == o / 4)
                 value[o] <= fac_rdata[((o / 2) % 2)*64 + (o % 2)*32 +: 32];
             else if (flight[1][(o / 2) % 2 + 2] && flight_slot[1][3*((o / 2) % 2 + 2) +: 3] == o / 4)
