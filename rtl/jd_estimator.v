@@ -112,13 +112,8 @@ module jd_estimator (
     reg [1:0]  c_pmode;
     reg [1:0]  c_lmode;
     reg [4:0]  c_t0;
-    reg [2:0]  c_ev_kind;
-    reg [2:0]  c_ev_ant;
-    reg [3:0]  c_ev_grp;
-    reg        c_ev_half;
-    reg [4:0]  c_ev_win;
-    reg [4:0]  c_ev_tap;
-    reg [35:0] c_addr;
+    reg [8:0]  c_word;
+    reg [3:0]  c_wrap;
     reg [7:0]  c_map;
 
     // block description for the current state of the loops
@@ -243,20 +238,22 @@ module jd_estimator (
         endcase
     end
 
-    // per-bank word addresses and slot map of the row read for the next command
-    wire [35:0] n_addr;
-    wire [7:0]  n_map;
+    // word and slot map of the row read for the next command; a bank whose slot wraps past
+    // bank 3 reads the next word
+    wire [8:0] n_word = n_hirow ? EHI_BASE + {3'd0, ant, 3'd0} + {4'd0, n_hirow_index}
+                                : n_region + ((n_stride == 5'd18) ? {2'd0, ant, 4'd0} + {5'd0, ant, 1'b0}
+                                                                  : {2'd0, ant, 4'd0})
+                                  + {4'd0, n_row[7:3]};
+    wire [3:0] n_wrap;
+    wire [7:0] n_map;
 
     genvar nb;
     generate
         for (nb = 0; nb < 4; nb = nb + 1) begin : g_next_bank
             wire [1:0] bank = nb;
-            wire [8:0] row_address = n_region + ((n_stride == 5'd18) ? {2'd0, ant, 4'd0} + {5'd0, ant, 1'b0}
-                                                                   : {2'd0, ant, 4'd0})
-                                     + {2'd0, ({n_row[7:1]} + {5'd0, (bank - n_row[2:1] - ant[1:0])}) >> 2};
-            assign n_addr[9*nb +: 9] = n_hirow ? EHI_BASE + {3'd0, ant, 3'd0} + {4'd0, n_hirow_index}
-                                               : row_address;
-            assign n_map[2*nb +: 2]  = n_hirow ? hi_bank(bank) + ant[1:0] : bank + n_row[2:1] + ant[1:0];
+            wire [1:0] slot = bank - n_row[2:1] - ant[1:0];
+            assign n_wrap[nb]       = !n_hirow && ({1'b0, n_row[2:1]} + {1'b0, slot} >= 3'd4);
+            assign n_map[2*nb +: 2] = n_hirow ? hi_bank(bank) + ant[1:0] : bank + n_row[2:1] + ant[1:0];
         end
     endgenerate
 
@@ -268,6 +265,7 @@ module jd_estimator (
 
     wire pend_spec = (pend_kind == EV_TAIL) || (pend_kind == EV_HEAD);
     wire pend_q    = (pend_kind == EV_Q) || (pend_kind == EV_QHI) || (pend_kind == EV_QHH);
+    wire pend_slow = ((pend_kind == EV_Q) || (pend_kind == EV_QHI)) && pend_half;
 
     // issue of the next block, flush or bubble
     reg        issue;
@@ -379,8 +377,8 @@ module jd_estimator (
                 pend_valid  <= 1'b0;
                 flush_due   <= 1'b0;
                 since_event <= 6'd0;
-                gap_need    <= pend_spec ? 6'd42 : pend_q ? 6'd16 : 6'd24;
-                drain_hold  <= pend_spec ? 6'd35 : 6'd16;
+                gap_need    <= pend_spec ? 6'd54 : pend_slow ? 6'd32 : pend_q ? 6'd16 : 6'd24;
+                drain_hold  <= pend_spec ? 6'd48 : pend_slow ? 6'd33 : 6'd17;
             end else if (flush_due && !pend_valid) begin
                 flush_due <= 1'b0;
             end else if (issue) begin
@@ -390,8 +388,8 @@ module jd_estimator (
                 c_event <= issue_event;
                 if (issue_event) begin
                     since_event <= 6'd0;
-                    gap_need    <= pend_spec ? 6'd42 : pend_q ? 6'd16 : 6'd24;
-                    drain_hold  <= pend_spec ? 6'd35 : 6'd16;
+                    gap_need    <= pend_spec ? 6'd54 : pend_slow ? 6'd32 : pend_q ? 6'd16 : 6'd24;
+                    drain_hold  <= pend_spec ? 6'd48 : pend_slow ? 6'd33 : 6'd17;
                 end
                 if (n_read) begin
                     row_valid <= 1'b1;
@@ -516,14 +514,9 @@ module jd_estimator (
         c_pmode   <= n_pmode;
         c_lmode   <= issue_flush ? 2'd0 : n_lmode;
         c_t0      <= tap0;
-        c_addr    <= n_addr;
+        c_word    <= n_word;
+        c_wrap    <= n_wrap;
         c_map     <= n_map;
-        c_ev_kind <= pend_kind;
-        c_ev_ant  <= pend_ant;
-        c_ev_grp  <= pend_grp;
-        c_ev_half <= pend_half;
-        c_ev_win  <= pend_win;
-        c_ev_tap  <= pend_tap;
     end
     // bank access: the stream reads on even cycles, the output unit on odd ones
 
@@ -534,6 +527,8 @@ module jd_estimator (
     wire [255:0] out_wmask;
 
     wire [3:0] stream_req = {4{c_read}};
+    wire [35:0] c_addr = {c_word + {8'd0, c_wrap[3]}, c_word + {8'd0, c_wrap[2]},
+                          c_word + {8'd0, c_wrap[1]}, c_word + {8'd0, c_wrap[0]}};
 
     wire [3:0]  pw_req;
     wire [35:0] pw_addr;
@@ -588,11 +583,6 @@ module jd_estimator (
     reg [6:0]  s2_base;
     reg [4:0]  s2_t0;
 
-    reg [2:0]  e1_kind, e2_kind;
-    reg [2:0]  e1_ant, e2_ant;
-    reg [3:0]  e1_grp, e2_grp;
-    reg        e1_half, e2_half;
-    reg [4:0]  e1_win, e2_win, e1_tap, e2_tap;
 
     reg [255:0] row;
     reg [7:0]   row_map;
@@ -639,18 +629,6 @@ module jd_estimator (
         s2_base  <= s1_base;
         s1_t0    <= c_t0;
         s2_t0    <= s1_t0;
-        e1_kind  <= c_ev_kind;
-        e2_kind  <= e1_kind;
-        e1_ant   <= c_ev_ant;
-        e2_ant   <= e1_ant;
-        e1_grp   <= c_ev_grp;
-        e2_grp   <= e1_grp;
-        e1_half  <= c_ev_half;
-        e2_half  <= e1_half;
-        e1_win   <= c_ev_win;
-        e2_win   <= e1_win;
-        e1_tap   <= c_ev_tap;
-        e2_tap   <= e1_tap;
     end
 
     wire row_clk;
@@ -698,7 +676,7 @@ module jd_estimator (
         f_t0    <= s2_t0;
     end
 
-    // stage 3: block values out of the row, masked, into the table inputs
+    // block values out of the row, masked, into the tables
     wire [255:0] line = row;
 
     reg [15:0] v_re [0:3];
@@ -725,14 +703,6 @@ module jd_estimator (
         end
     end
 
-    reg [15:0] tx0, tx1, tx2, tx3, ty0, ty1, ty2, ty3;
-    reg        s3_valid, s3_first;
-    reg [1:0]  s3_theta, s3_pmode, s3_lmode;
-    reg        s3_dir;
-    reg [4:0]  s3_t0;
-    reg [18:0] s3_window;
-
-
     // pattern window: bit k is midamble bit (base + k) mod 128
     wire [127:0] mb = cfg_midamble;
     wire [81:0]  bar6 = f_base[6] ? {mb[17:0], mb[127:64]} : mb[81:0];
@@ -743,47 +713,17 @@ module jd_estimator (
     wire [19:0]  bar1 = f_base[1] ? bar2[21:2]  : bar2[19:0];
     wire [18:0]  bar0 = f_base[0] ? bar1[19:1]  : bar1[18:0];
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            s3_valid <= 1'b0;
-        end else if (est_start) begin
-            s3_valid <= 1'b0;
-        end else begin
-            s3_valid <= f_valid;
-        end
-    end
+    // the Re table takes I of even angles and Q of odd ones
+    wire [15:0] tx0 = f_theta[0] ? v_im[0] : v_re[0];
+    wire [15:0] tx1 = f_theta[0] ? v_re[1] : v_im[1];
+    wire [15:0] tx2 = f_theta[0] ? v_im[2] : v_re[2];
+    wire [15:0] tx3 = f_theta[0] ? v_re[3] : v_im[3];
+    wire [15:0] ty0 = f_theta[0] ? v_re[0] : v_im[0];
+    wire [15:0] ty1 = f_theta[0] ? v_im[1] : v_re[1];
+    wire [15:0] ty2 = f_theta[0] ? v_re[2] : v_im[2];
+    wire [15:0] ty3 = f_theta[0] ? v_im[3] : v_re[3];
 
-    always @(posedge clk) begin
-        // the Re table takes I of even angles and Q of odd ones
-        if (!f_theta[0]) begin
-            tx0 <= v_re[0];
-            tx1 <= v_im[1];
-            tx2 <= v_re[2];
-            tx3 <= v_im[3];
-            ty0 <= v_im[0];
-            ty1 <= v_re[1];
-            ty2 <= v_im[2];
-            ty3 <= v_re[3];
-        end else begin
-            tx0 <= v_im[0];
-            tx1 <= v_re[1];
-            tx2 <= v_im[2];
-            tx3 <= v_re[3];
-            ty0 <= v_re[0];
-            ty1 <= v_im[1];
-            ty2 <= v_re[2];
-            ty3 <= v_im[3];
-        end
-        s3_first  <= f_first;
-        s3_theta  <= f_theta;
-        s3_dir    <= f_dir;
-        s3_pmode  <= f_pmode;
-        s3_lmode  <= f_lmode;
-        s3_t0     <= f_t0;
-        s3_window <= bar0;
-    end
-
-    // stage 4: tables and lane controls
+    // stage 3: tables and lane controls
     wire [101:0] table_x;
     wire [101:0] table_y;
 
@@ -813,7 +753,7 @@ module jd_estimator (
 
     always @(*) begin
         for (ai = 0; ai < 4; ai = ai + 1) begin
-            angle      = s3_dir ? s3_theta - ai[1:0] : s3_theta + ai[1:0];
+            angle      = f_dir ? f_theta - ai[1:0] : f_theta + ai[1:0];
             neg_re[ai] = angle[1];
             neg_im[ai] = angle[1] ^ angle[0];
         end
@@ -824,7 +764,7 @@ module jd_estimator (
     reg       ctl_re_neg   [0:LANES-1];
     reg       ctl_im_neg   [0:LANES-1];
     reg       s4_valid;
-    reg       lane_first [0:LANES-1];
+    reg       lane_first;
 
     function automatic [4:0] lane_control;
         input [3:0] pattern;
@@ -858,18 +798,18 @@ module jd_estimator (
 
     always @(*) begin
         for (lj = 0; lj < LANES; lj = lj + 1) begin
-            case (s3_pmode)
-                PM_CORR: pat = {s3_window[18 - lj], s3_window[17 - lj], s3_window[16 - lj], s3_window[15 - lj]};
-                PM_CONV: pat = {s3_window[lj], s3_window[lj + 1], s3_window[lj + 2], s3_window[lj + 3]};
-                default: pat = {s3_window[lj + 3], s3_window[lj + 2], s3_window[lj + 1], s3_window[lj]};
+            case (f_pmode)
+                PM_CORR: pat = {bar0[18 - lj], bar0[17 - lj], bar0[16 - lj], bar0[15 - lj]};
+                PM_CONV: pat = {bar0[lj], bar0[lj + 1], bar0[lj + 2], bar0[lj + 3]};
+                default: pat = {bar0[lj + 3], bar0[lj + 2], bar0[lj + 1], bar0[lj]};
             endcase
             len  = 3'd4;
             span = 6'd0;
-            if (s3_lmode == 2'd1) begin
-                span = {2'd0, lj[3:0]} + 6'd1 - {1'b0, s3_t0};
+            if (f_lmode == 2'd1) begin
+                span = {2'd0, lj[3:0]} + 6'd1 - {1'b0, f_t0};
                 len  = (lj == 15 || span[5]) ? 3'd0 : (span > 6'd4) ? 3'd4 : span[2:0];
-            end else if (s3_lmode == 2'd2) begin
-                span = {1'b0, s3_t0} + 6'd3 - {2'd0, lj[3:0]};
+            end else if (f_lmode == 2'd2) begin
+                span = {1'b0, f_t0} + 6'd3 - {2'd0, lj[3:0]};
                 len  = (lj == 15 || span[5]) ? 3'd0 : (span > 6'd4) ? 3'd4 : span[2:0];
             end
             if (lj[0]) begin
@@ -892,7 +832,7 @@ module jd_estimator (
         end else if (est_start) begin
             s4_valid <= 1'b0;
         end else begin
-            s4_valid <= s3_valid;
+            s4_valid <= f_valid;
         end
     end
 
@@ -900,16 +840,16 @@ module jd_estimator (
     integer lk;
 
     always @(posedge clk) begin
+        lane_first <= f_first && f_valid;
         for (lk = 0; lk < LANES; lk = lk + 1) begin
-            lane_first[lk]   <= s3_first && s3_valid;
-            ctl_re_index[lk] <= s3_valid ? next_re_index[lk] : 4'd15;
-            ctl_re_neg[lk]   <= s3_valid && next_re_neg[lk];
-            ctl_im_index[lk] <= s3_valid ? next_im_index[lk] : 4'd15;
-            ctl_im_neg[lk]   <= s3_valid && next_im_neg[lk];
+            ctl_re_index[lk] <= f_valid ? next_re_index[lk] : 4'd15;
+            ctl_re_neg[lk]   <= f_valid && next_re_neg[lk];
+            ctl_im_index[lk] <= f_valid ? next_im_index[lk] : 4'd15;
+            ctl_im_neg[lk]   <= f_valid && next_im_neg[lk];
         end
     end
 
-    // stage 5: lanes
+    // stage 4: lanes
     wire [23:0] drain_re [0:LANES-1];
     wire [23:0] drain_im [0:LANES-1];
 
@@ -917,7 +857,7 @@ module jd_estimator (
 
     jd_clock_gate u_drain_gate (
         .clk       (clk),
-        .enable    (lane_first[0]),
+        .enable    (lane_first),
         .scan_en   (scan_en),
         .gated_clk (drain_clk)
     );
@@ -928,7 +868,7 @@ module jd_estimator (
             jd_est_lane u_lane (
                 .clk       (clk),
                 .drain_clk (drain_clk),
-                .first     (lane_first[gl]),
+                .first     (lane_first),
                 .re_index  (ctl_re_index[gl]),
                 .re_negate (ctl_re_neg[gl]),
                 .im_index  (ctl_im_index[gl]),
@@ -942,8 +882,10 @@ module jd_estimator (
     endgenerate
     // output unit
 
-    // an event is seen at stage 2, three cycles before the lanes drain (tau = 0 there);
-    // a step 5 event may arrive while the previous one still reads its last lanes
+    // an event is seen at stage 2, two cycles before the lanes drain (tau = -1 there), and the
+    // reads start one cycle after the drain; a step 5 event may arrive while the previous one
+    // still reads its last lanes, and the description is taken at issue, when the previous
+    // event is at tau 10 or later and done with its own
     reg       ev_busy;
     reg [6:0] tau;
     reg [2:0] ev_kind;
@@ -954,7 +896,8 @@ module jd_estimator (
 
     wire ev_spec = (ev_kind == EV_TAIL) || (ev_kind == EV_HEAD);
     wire ev_isq  = (ev_kind == EV_Q) || (ev_kind == EV_QHI) || (ev_kind == EV_QHH);
-    wire [6:0] ev_end = ev_spec ? 7'd38 : ev_isq ? 7'd16 : 7'd20;
+    wire ev_slow = ((ev_kind == EV_Q) || (ev_kind == EV_QHI)) && ev_half;
+    wire [6:0] ev_end = ev_spec ? 7'd50 : ev_slow ? 7'd32 : ev_isq ? 7'd16 : 7'd20;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -976,17 +919,18 @@ module jd_estimator (
     end
 
     always @(posedge clk) begin
-        if (s2_event) begin
-            ev_kind <= e2_kind;
-            ev_ant  <= e2_ant;
-            ev_grp  <= e2_grp;
-            ev_half <= e2_half;
-            ev_win  <= e2_win;
-            ev_tap  <= e2_tap;
+        if (issue_event || issue_flush) begin
+            ev_kind <= pend_kind;
+            ev_ant  <= pend_ant;
+            ev_grp  <= pend_grp;
+            ev_half <= pend_half;
+            ev_win  <= pend_win;
+            ev_tap  <= pend_tap;
         end
     end
 
-    // bias rows: row 0 is read at tau = -2, row 1 at tau = 6 (20 for the special passes)
+    // bias values come four at a time, for lanes 4c to 4c + 3, from half-row reads at tau = -2
+    // and then every 4 cycles (8 for the q1 passes, 14 for the special passes)
     function automatic bias_kind;
         input [2:0] kind;
         begin
@@ -994,17 +938,33 @@ module jd_estimator (
         end
     endfunction
 
-    wire bias_first  = s2_event && bias_kind(e2_kind);
-    wire bias_second = !s2_event && ev_busy && bias_kind(ev_kind) && (tau == (ev_spec ? 7'd19 : 7'd5));
+    reg  [1:0] bias_chunk;
+    reg  [6:0] bias_due;
+    wire [6:0] bias_stride = ev_spec ? 7'd14 : ev_slow ? 7'd8 : 7'd4;
 
-    wire [2:0] bias_kind_sel = bias_first ? e2_kind : ev_kind;
-    wire [2:0] bias_ant      = bias_first ? e2_ant  : ev_ant;
-    wire [3:0] bias_grp      = bias_first ? e2_grp  : ev_grp;
+    wire bias_first = s2_event && bias_kind(ev_kind);
+    wire bias_more  = !s2_event && ev_busy && bias_kind(ev_kind) && (bias_chunk != 2'd3) && (tau == bias_due);
+    wire [1:0] bias_next = bias_first ? 2'd0 : bias_chunk + 2'd1;
+
+    always @(posedge clk) begin
+        if (bias_first) begin
+            bias_chunk <= 2'd0;
+            bias_due   <= bias_stride - 7'd3;
+        end else if (bias_more) begin
+            bias_chunk <= bias_next;
+            bias_due   <= bias_due + bias_stride;
+        end
+    end
+
+    wire [2:0] bias_kind_sel = ev_kind;
+    wire [2:0] bias_ant      = ev_ant;
+    wire [3:0] bias_grp      = ev_grp;
 
     reg [7:0]  bias_row;
     reg [8:0]  bias_region;
     reg        bias_wide;
-    reg [35:0] bias_addr_n;
+    reg [8:0]  bias_base_n;
+    reg [3:0]  bias_wrap_n;
     reg [7:0]  bias_map_n;
     integer    bb;
 
@@ -1026,19 +986,22 @@ module jd_estimator (
                 bias_row = {1'b0, bias_grp[2:0], 4'b0000};
             end
         endcase
-        if (!bias_first)
+        if (bias_next[1])
             bias_row = bias_row + 8'd8;
+        bias_base_n = bias_region + (bias_wide ? {2'd0, bias_ant, 4'd0} + {5'd0, bias_ant, 1'b0}
+                                               : {2'd0, bias_ant, 4'd0})
+                      + {4'd0, bias_row[7:3]};
         for (bb = 0; bb < 4; bb = bb + 1) begin
-            bias_addr_n[9*bb +: 9] = bias_region + (bias_wide ? {2'd0, bias_ant, 4'd0} + {5'd0, bias_ant, 1'b0}
-                                                              : {2'd0, bias_ant, 4'd0})
-                                     + {2'd0, (bias_row[7:1] + {5'd0, (bb[1:0] - bias_row[2:1] - bias_ant[1:0])}) >> 2};
-            bias_map_n[2*bb +: 2]  = bb[1:0] + bias_row[2:1] + bias_ant[1:0];
+            bias_wrap_n[bb]       = {1'b0, bias_row[2:1]} + {1'b0, bb[1:0] - bias_row[2:1] - bias_ant[1:0]} >= 3'd4;
+            bias_map_n[2*bb +: 2] = bb[1:0] + bias_row[2:1] + bias_ant[1:0];
         end
     end
 
     reg        bias_req;
-    reg [35:0] bias_addr;
+    reg [8:0]  bias_base;
+    reg [3:0]  bias_wrap;
     reg [7:0]  bias_map_r;
+    reg        bias_half_r;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -1046,20 +1009,33 @@ module jd_estimator (
         else if (est_start)
             bias_req <= 1'b0;
         else
-            bias_req <= bias_first || bias_second;
+            bias_req <= bias_first || bias_more;
     end
 
     always @(posedge clk) begin
-        bias_addr  <= bias_addr_n;
-        bias_map_r <= bias_map_n;
+        bias_base   <= bias_base_n;
+        bias_wrap   <= bias_wrap_n;
+        bias_map_r  <= bias_map_n;
+        bias_half_r <= bias_next[0];
     end
+
+    wire [35:0] bias_addr = {bias_base + {8'd0, bias_wrap[3]}, bias_base + {8'd0, bias_wrap[2]},
+                             bias_base + {8'd0, bias_wrap[1]}, bias_base + {8'd0, bias_wrap[0]}};
 
     assign bias_read = bias_req;
     assign bias_map  = bias_map_r;
 
-    reg [255:0] bias;
-    reg [7:0]   bias_slots;
+    // the four values of a half row lie in two adjacent banks, one even and one odd
+    reg         rd1_half, rd2_half;
+    reg [63:0]  bias_even, bias_odd;
+    reg         bias_first_odd;
+    wire [1:0]  bias_bank = rd2_map[4*rd2_half +: 2];
     wire        bias_clk;
+
+    always @(posedge clk) begin
+        rd1_half <= bias_half_r;
+        rd2_half <= rd1_half;
+    end
 
     jd_clock_gate u_bias_gate (
         .clk       (clk),
@@ -1069,12 +1045,14 @@ module jd_estimator (
     );
 
     always @(posedge bias_clk) begin
-        bias       <= slots;
-        bias_slots <= rd2_map;
+        bias_even      <= (bias_bank[1] ^ bias_bank[0]) ? slots[128 +: 64] : slots[0 +: 64];
+        bias_odd       <= bias_bank[1] ? slots[192 +: 64] : slots[64 +: 64];
+        bias_first_odd <= bias_bank[0];
     end
 
-    // lane reads start at tau = 1: one lane a cycle, or for the special passes every other
-    // cycle with a pause for their second bias row
+    // lane reads start at tau = 1: one lane a cycle, or every other cycle for the q1 passes, and
+    // for the special passes in four chunks 14 cycles apart, with a pause for the bias values
+    // of the next chunk after the last write of each
     reg       rd_busy;
     reg [5:0] rd_step;
     reg [2:0] rd_kind;
@@ -1084,9 +1062,11 @@ module jd_estimator (
     reg [4:0] rd_win, rd_tap;
 
     wire rd_spec     = (rd_kind == EV_TAIL) || (rd_kind == EV_HEAD);
+    wire rd_slow     = ((rd_kind == EV_Q) || (rd_kind == EV_QHI)) && rd_half;
     wire start_reads = ev_busy && (tau == 7'd0);
-    wire rd_last     = rd_spec ? (rd_step == 6'd35) : (rd_step == 6'd15);
-    wire [5:0] rd_late = rd_step - 6'd22;
+    wire rd_last     = rd_spec ? (rd_step == 6'd47) : rd_slow ? (rd_step == 6'd31) : (rd_step == 6'd15);
+    wire [1:0] rd_chunk  = (rd_step < 6'd14) ? 2'd0 : (rd_step < 6'd28) ? 2'd1 : (rd_step < 6'd42) ? 2'd2 : 2'd3;
+    wire [5:0] rd_offset = rd_step - {rd_chunk, 4'b0000} + {2'd0, rd_chunk, 1'b0};
 
     reg       rd_lane_valid;
     reg [3:0] rd_lane;
@@ -1095,15 +1075,15 @@ module jd_estimator (
         rd_lane_valid = 1'b0;
         rd_lane       = 4'd0;
         if (rd_busy) begin
-            if (!rd_spec) begin
+            if (rd_slow) begin
+                rd_lane_valid = ~rd_step[0];
+                rd_lane       = rd_step[4:1];
+            end else if (!rd_spec) begin
                 rd_lane_valid = 1'b1;
                 rd_lane       = rd_step[3:0];
-            end else if (rd_step < 6'd16) begin
-                rd_lane_valid = ~rd_step[0];
-                rd_lane       = {1'b0, rd_step[3:1]};
-            end else if (rd_step >= 6'd22) begin
-                rd_lane_valid = ~rd_step[0];
-                rd_lane       = 4'd8 + {1'b0, rd_late[3:1]};
+            end else begin
+                rd_lane       = {rd_chunk, rd_offset[2:1]};
+                rd_lane_valid = (rd_offset < 6'd8) && !rd_offset[0] && (rd_lane != 4'd15);
             end
         end
     end
@@ -1149,9 +1129,9 @@ module jd_estimator (
     // O1: lane value plus bias
     wire [23:0] sel_drain_re = drain_re[rd_lane];
     wire [23:0] sel_drain_im = drain_im[rd_lane];
-    wire [2:0]  bias_value   = {bias_slots[2*rd_lane[2:1] +: 2], rd_lane[0]};
-    wire [15:0] sel_bias_re  = bias[32*bias_value +: 16];
-    wire [15:0] sel_bias_im  = bias[32*bias_value + 16 +: 16];
+    wire [63:0] bias_word    = (bias_first_odd ^ rd_lane[1]) ? bias_odd : bias_even;
+    wire [15:0] sel_bias_re  = bias_word[32*rd_lane[0] +: 16];
+    wire [15:0] sel_bias_im  = bias_word[32*rd_lane[0] + 16 +: 16];
 
     // a split half-pass drains its high part first; the high sums wait in this line, clamped
     // to [-96, 96], until the low part's lanes are read in the same order (a larger high part
@@ -1345,11 +1325,11 @@ module jd_estimator (
     end
 
     // hc and e go out four lanes at a time; the quad is complete one cycle after its last
-    // lane, so the write lands on an odd cycle
-    reg [15:0] quad_re    [0:3];
-    reg [15:0] quad_im    [0:3];
-    reg [7:0]  quad_re_hi [0:3];
-    reg [7:0]  quad_im_hi [0:3];
+    // lane, and the write a cycle later lands on an odd cycle and takes entries 1 to 4
+    reg [15:0] quad_re    [0:4];
+    reg [15:0] quad_im    [0:4];
+    reg [7:0]  quad_re_hi [0:4];
+    reg [7:0]  quad_im_hi [0:4];
     reg        quad_ready;
     reg [2:0]  quad_kind;
     reg [2:0]  quad_ant;
@@ -1373,7 +1353,7 @@ module jd_estimator (
         quad_im[0]    <= o2_im;
         quad_re_hi[0] <= o2_re_hi;
         quad_im_hi[0] <= o2_im_hi;
-        for (qi = 1; qi < 4; qi = qi + 1) begin
+        for (qi = 1; qi < 5; qi = qi + 1) begin
             quad_re[qi]    <= quad_re[qi - 1];
             quad_im[qi]    <= quad_im[qi - 1];
             quad_re_hi[qi] <= quad_re_hi[qi - 1];
@@ -1389,42 +1369,45 @@ module jd_estimator (
     // the power sums of step 1 rotate through the first 16 entries of the q line, their top
     // bits through the high-part line; both lines are idle until step 5, and entry 0 holds the
     // newest sum
-    reg [1023:0] q_line;
+    reg [543:0] q_line;
     reg         pq_ready;
     reg [6:0]   pq_pos;
 
     reg [3:0]   wb_banks;
-    reg [35:0]  wb_addr;
-    reg [255:0] wb_data;
+    reg [8:0]   wb_word;
     reg [7:0]   wb_halves;
+    reg [7:0]   wb_source;
     reg [1:0]   bk0, bk1, bk2;
     integer     wb_target;
     reg [8:0]   wd_lo, wd_hi;
-    integer     pb;
+
+    // write sources per bank
+    localparam WS_LOW0 = 2'd0;
+    localparam WS_LOW1 = 2'd1;
+    localparam WS_HIGH = 2'd2;
+    localparam WS_LINE = 2'd3;
 
     // constant part-selects on the left, since Verilator reads the Yosys form of a variable one as zero
     always @(*) begin
-        wb_banks = 4'd0;
-        wb_addr  = 36'd0;
-        wb_data  = 256'd0;
+        wb_banks  = 4'd0;
         wb_halves = 8'd0;
-        bk0      = quad_pos[2:1] + quad_ant[1:0];
-        bk1      = bk0 + 2'd1;
-        bk2      = hi_bank(quad_pos[3:2]) + quad_ant[1:0];
-        wd_lo    = ((quad_kind == EV_HC) ? HC_BASE : ELO_BASE) + {2'd0, quad_ant, 4'd0} + {5'd0, quad_pos[6:3]};
-        wd_hi    = EHI_BASE + {3'd0, quad_ant, 3'd0} + {6'd0, quad_pos[6:4]};
+        wb_source = {4{WS_LINE}};
+        bk0       = quad_pos[2:1] + quad_ant[1:0];
+        bk1       = bk0 + 2'd1;
+        bk2       = hi_bank(quad_pos[3:2]) + quad_ant[1:0];
+        wd_lo     = ((quad_kind == EV_HC) ? HC_BASE : ELO_BASE) + {2'd0, quad_ant, 4'd0} + {5'd0, quad_pos[6:3]};
+        wd_hi     = EHI_BASE + {3'd0, quad_ant, 3'd0} + {6'd0, quad_pos[6:4]};
+        wb_word   = wd_lo;
         if (quad_ready) begin
             wb_banks[bk0] = 1'b1;
             wb_banks[bk1] = 1'b1;
             for (wb_target = 0; wb_target < 4; wb_target = wb_target + 1) begin
                 if (bk0 == wb_target) begin
-                    wb_addr[9*wb_target +: 9]   = wd_lo;
-                    wb_data[64*wb_target +: 64] = {quad_im[2], quad_re[2], quad_im[3], quad_re[3]};
+                    wb_source[2*wb_target +: 2] = WS_LOW0;
                     wb_halves[2*wb_target +: 2] = 2'b11;
                 end
                 if (bk1 == wb_target) begin
-                    wb_addr[9*wb_target +: 9]   = wd_lo;
-                    wb_data[64*wb_target +: 64] = {quad_im[0], quad_re[0], quad_im[1], quad_re[1]};
+                    wb_source[2*wb_target +: 2] = WS_LOW1;
                     wb_halves[2*wb_target +: 2] = 2'b11;
                 end
             end
@@ -1432,36 +1415,31 @@ module jd_estimator (
                 wb_banks[bk2] = 1'b1;
                 for (wb_target = 0; wb_target < 4; wb_target = wb_target + 1)
                     if (bk2 == wb_target) begin
-                        wb_addr[9*wb_target +: 9]   = wd_hi;
-                        wb_data[64*wb_target +: 64] = {quad_im_hi[0], quad_re_hi[0], quad_im_hi[1], quad_re_hi[1],
-                                                       quad_im_hi[2], quad_re_hi[2], quad_im_hi[3], quad_re_hi[3]};
+                        wb_source[2*wb_target +: 2] = WS_HIGH;
                         wb_halves[2*wb_target +: 2] = 2'b11;
                     end
             end
         end else if (pq_ready) begin
-            wb_banks = 4'hf;
-            for (pb = 0; pb < 4; pb = pb + 1) begin
-                wb_addr[9*pb +: 9]   = POW_BASE + {4'd0, pq_pos[6:2]};
-                wb_data[64*pb +: 64] = {29'd0, high_line[16*(3 - pb) +: 3],
-                                        q_line[32*(3 - pb) +: 32]};
-                wb_halves[2*pb +: 2] = 2'b11;
-            end
+            wb_banks  = 4'hf;
+            wb_word   = POW_BASE + {4'd0, pq_pos[6:2]};
+            wb_halves = 8'hff;
         end else if (spec_write) begin
             wb_banks[o2_ant[2:1]] = 1'b1;
+            wb_word               = ((o2_kind == EV_TAIL) ? TAIL_BASE : HEAD_BASE) + {5'd0, o2_lane};
             for (wb_target = 0; wb_target < 4; wb_target = wb_target + 1)
-                if (o2_ant[2:1] == wb_target) begin
-                    wb_addr[9*wb_target +: 9]   = ((o2_kind == EV_TAIL) ? TAIL_BASE : HEAD_BASE) + {5'd0, o2_lane};
-                    wb_data[64*wb_target +: 64] = {o2_im, o2_re, o2_im, o2_re};
+                if (o2_ant[2:1] == wb_target)
                     wb_halves[2*wb_target +: 2] = o2_ant[0] ? 2'b10 : 2'b01;
-                end
         end
     end
 
     reg         wr_req;
     reg [3:0]   wr_banks;
-    reg [35:0]  wr_addr;
-    reg [255:0] wr_data;
+    reg [8:0]   wr_word;
+    reg [8:0]   wr_high_word;
     reg [7:0]   wr_halves;
+    reg [7:0]   wr_source;
+    reg         wr_power;
+    reg         power_moved;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -1473,10 +1451,41 @@ module jd_estimator (
     end
 
     always @(posedge clk) begin
-        wr_banks <= wb_banks;
-        wr_addr  <= wb_addr;
-        wr_data  <= wb_data;
-        wr_halves <= wb_halves;
+        wr_banks    <= wb_banks;
+        wr_word      <= wb_word;
+        wr_high_word <= wd_hi;
+        wr_halves   <= wb_halves;
+        wr_source   <= wb_source;
+        wr_power    <= pq_ready;
+        power_moved <= power_step;
+    end
+
+    // write data is taken from where the values wait: the quad for hc and e, the q and high-part
+    // lines for the power sums (one entry further on if the next power sum has arrived), and
+    // entry 0 of the quad for a tail or head word
+    wire [63:0] write_low0 = {quad_im[3], quad_re[3], quad_im[4], quad_re[4]};
+    wire [63:0] write_low1 = {quad_im[1], quad_re[1], quad_im[2], quad_re[2]};
+    wire [63:0] write_high = {quad_im_hi[1], quad_re_hi[1], quad_im_hi[2], quad_re_hi[2],
+                              quad_im_hi[3], quad_re_hi[3], quad_im_hi[4], quad_re_hi[4]};
+    wire [63:0] write_spec = {quad_im[0], quad_re[0], quad_im[0], quad_re[0]};
+    wire [127:0] power_low  = power_moved ? q_line[32 +: 128] : q_line[0 +: 128];
+    wire [63:0]  power_high = power_moved ? high_line[16 +: 64] : high_line[0 +: 64];
+
+    reg [255:0] wr_data;
+    reg [35:0]  wr_addr;
+    integer     wd;
+
+    always @(*) begin
+        for (wd = 0; wd < 4; wd = wd + 1) begin
+            wr_addr[9*wd +: 9] = (wr_source[2*wd +: 2] == WS_HIGH) ? wr_high_word : wr_word;
+            case (wr_source[2*wd +: 2])
+                WS_LOW0: wr_data[64*wd +: 64] = write_low0;
+                WS_LOW1: wr_data[64*wd +: 64] = write_low1;
+                WS_HIGH: wr_data[64*wd +: 64] = write_high;
+                default: wr_data[64*wd +: 64] = wr_power ? {29'd0, power_high[16*(3 - wd) +: 3], power_low[32*(3 - wd) +: 32]}
+                                                         : write_spec;
+            endcase
+        end
     end
 
     assign out_req   = (bias_req ? 4'hf : 4'h0) | (wr_req ? wr_banks : 4'h0);
@@ -1491,73 +1500,66 @@ module jd_estimator (
     endgenerate
     // offset sums: conj(q0) q1 per window
 
-    // the q line holds the last 32 q values, and a pair meets there twice: q0 at entry 15 while
-    // q1 leaves the output unit, and 16 values later q1 at entry 15 with q0 at entry 31; the
-    // real part is taken at the first meeting and the imaginary part at the second, in the
-    // next half-0 burst or, after the last group, in 16 flush shifts
+    // q0 waits in the q line for its q1, which arrives every other cycle; the real part of
+    // conj(q0) q1 is taken when q1 leaves the output unit with q0 at entry 15, and the imaginary
+    // part in the next cycle with q1 at entry 0 and q0 at entry 16
     wire q_value = o2_valid && (o2_kind == EV_Q || o2_kind == EV_QHI);
     wire q_pop   = q_value && o2_half;
-    wire q_final = q_pop && o2_group_end && ({1'b0, o2_pos[6:4]} == groups - 4'd1);
 
-    reg  [4:0] flush_left;
-    reg        q_armed;
-    wire       flushing = (flush_left != 5'd0);
+    reg       q_imag;
+    reg       imag_strong;
+    reg       imag_end;
+    reg [1:0] imag_win;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            flush_left <= 5'd0;
-            q_armed    <= 1'b0;
-        end else if (est_start) begin
-            flush_left <= 5'd0;
-            q_armed    <= 1'b0;
-        end else begin
-            if (q_final)
-                flush_left <= 5'd16;
-            else if (flushing)
-                flush_left <= flush_left - 5'd1;
-            if (q_pop)
-                q_armed <= 1'b1;
-        end
+        if (!rst_n)
+            q_imag <= 1'b0;
+        else if (est_start)
+            q_imag <= 1'b0;
+        else
+            q_imag <= q_pop;
     end
 
-    reg  [63:0]   q_tag;
-    wire          q_clk;
+    always @(posedge clk) begin
+        imag_strong <= strong_pos[o2_pos];
+        imag_end    <= o2_group_end;
+        imag_win    <= o2_win[1:0];
+    end
 
-    // conj(q0) negates Q with saturation, so a Q of -32768 counts as -32767; entry 31 keeps
+    wire q_clk;
+
+    // conj(q0) negates Q with saturation, so a Q of -32768 counts as -32767; entry 16 keeps
     // that negated Q
-    wire [15:0] line30_im = q_line[30*32 + 16 +: 16];
-    wire [15:0] line30_neg_im = (line30_im == 16'h8000) ? 16'h7fff : 16'd0 - line30_im;
+    wire [15:0] line15_re = q_line[15*32 +: 16];
+    wire [15:0] line15_im = q_line[15*32 + 16 +: 16];
+    wire [15:0] line15_neg_im = (line15_im == 16'h8000) ? 16'h7fff : 16'd0 - line15_im;
 
     jd_clock_gate u_q_gate (
         .clk       (clk),
-        .enable    (q_value || flushing || power_step),
+        .enable    (q_value || power_step),
         .scan_en   (scan_en),
         .gated_clk (q_clk)
     );
 
-    // tag of a q1 entry: group end, strong, window mod 4
-    always @(posedge q_clk) begin
-        q_line <= {line30_neg_im, q_line[30*32 +: 16], q_line[0 +: 30*32],
+    always @(posedge q_clk)
+        q_line <= {line15_neg_im, line15_re, q_line[0 +: 15*32],
                    power_step ? power_sum[31:0] : {o2_im, o2_re}};
-        q_tag  <= {q_tag[0 +: 60], q_pop ? {o2_group_end, strong_pos[o2_pos], o2_win[1:0]} : 4'd0};
-    end
 
-    wire [15:0] line15_re = q_line[15*32 +: 16];
-    wire [15:0] line15_im = q_line[15*32 + 16 +: 16];
-    wire [15:0] line31_re = q_line[31*32 +: 16];
-    wire [15:0] line31_im = q_line[31*32 + 16 +: 16];
-    wire [3:0]  tag15     = q_tag[60 +: 4];
+    wire [15:0] line0_re  = q_line[0 +: 16];
+    wire [15:0] line0_im  = q_line[16 +: 16];
+    wire [15:0] line16_re = q_line[16*32 +: 16];
+    wire [15:0] line16_im = q_line[16*32 + 16 +: 16];
 
     // operands: hc squared for the power sums, the real part, or the imaginary part
     wire p_power   = o2_valid && (o2_kind == EV_HC);
-    wire p_imag    = (q_value && !o2_half) || flushing;
+    wire p_imag    = q_imag;
     wire p_direct  = p_power || q_pop;
 
-    wire signed [15:0] x1 = p_power ? o2_re : q_pop ? line15_re : line31_re;
+    wire signed [15:0] x1 = p_power ? o2_re : q_pop ? line15_re : line16_re;
     wire signed [15:0] x2 = p_power ? o2_im : q_pop ? ((line15_im == 16'h8000) ? 16'h8001 : line15_im)
-                                                    : line31_im;
-    wire signed [15:0] y1 = p_direct ? o2_re : line15_im;
-    wire signed [15:0] y2 = p_direct ? o2_im : line15_re;
+                                                    : line16_im;
+    wire signed [15:0] y1 = p_direct ? o2_re : line0_im;
+    wire signed [15:0] y2 = p_direct ? o2_im : line0_re;
     wire signed [8:0]  y1_high = y1[15:7];
     wire signed [8:0]  y2_high = y2[15:7];
     wire signed [8:0]  y1_low  = {2'b00, y1[6:0]};
@@ -1581,13 +1583,13 @@ module jd_estimator (
             p1_valid <= 1'b0;
             p1_end   <= 1'b0;
         end else begin
-            p1_valid <= p_power || (q_pop && strong_pos[o2_pos]) || (p_imag && q_armed && tag15[2]);
-            p1_end   <= p_imag && q_armed && tag15[3];
+            p1_valid <= p_power || (q_pop && strong_pos[o2_pos]) || (p_imag && imag_strong);
+            p1_end   <= p_imag && imag_end;
         end
     end
 
     always @(posedge clk) begin
-        p1_win   <= q_pop ? o2_win[1:0] : tag15[1:0];
+        p1_win   <= q_pop ? o2_win[1:0] : imag_win;
         p1_power <= p_power;
         p1_imag  <= p_imag;
         p1_ant   <= o2_ant;
@@ -1788,7 +1790,7 @@ module jd_estimator (
     endgenerate
     // strong positions: two sweeps over each window's power sums, one position a cycle
 
-    wire out_idle = !c_valid && !s1_valid && !s2_valid && !f_valid && !s3_valid && !s4_valid
+    wire out_idle = !c_valid && !s1_valid && !s2_valid && !f_valid && !s4_valid
                     && !c_event && !s1_event && !s2_event && !ev_busy && !rd_busy && !o1_valid
                     && !o2_valid && !quad_ready && !pq_ready && !wr_req && !bias_req && !p1_valid
                     && !p2_valid;
@@ -1916,7 +1918,7 @@ module jd_estimator (
     assign pow_done = pw_done_r;
 
     // bits that only some of the uses need
-    wire unused_bits = ^{q_tap_wrap2[5], bias_grp[3], rd_late[5:4], rd_late[0], o1_re_hi[31:8], o1_im_hi[31:8],
+    wire unused_bits = ^{q_tap_wrap2[5], bias_grp[3], o1_re_hi[31:8], o1_im_hi[31:8],
                          o1_re_n[31:26], o1_im_n[31:26], o2_win[4:2], cordic_win[4], quad_pos[0],
                          pq_pos[1:0], p2_pos[1:0]};
 
@@ -1927,9 +1929,9 @@ module jd_estimator (
             assert ((smp_req & ~smp_gnt) == 4'd0);
 
     // completion
-    assign quiet = !c_valid && !s1_valid && !s2_valid && !s3_valid && !s4_valid && !c_event
+    assign quiet = !c_valid && !s1_valid && !s2_valid && !f_valid && !s4_valid && !c_event
                    && !s1_event && !s2_event && !ev_busy && !rd_busy && !o1_valid && !o2_valid
                    && !quad_ready && !wr_req && !bias_req && !p1_valid && !p2_valid
-                   && !flushing && (emit_win == windows) && !cordic_start && !cordic_busy && !cordic_done;
+                   && !q_imag && (emit_win == windows) && !cordic_start && !cordic_busy && !cordic_done;
 
 endmodule
