@@ -89,10 +89,10 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +cases=workload",
-      "+test=stalls +cases=workload +seed=2",
+      "+test=stalls +cases=rewrite +seed=2",
       "+test=resets +cases=km2 +seed=3",
       "+test=registers +seed=4",
-      "+test=cases +cases=rewrite,codes1,codes16_km16,km2",
+      "+test=cases +cases=codes1,codes16_km16",
       "+test=cases +cases=offset_pos,offset_neg,fullscale,zero,tail +rotate_carriers",
       "+test=cases +cases=malformed,clipped"
     ]
