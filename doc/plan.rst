@@ -313,7 +313,8 @@ sample 0 to 3   input stage, estimator, builder, solver   samples, channel estim
 response 0 to 3 builder, solver                           rotated responses of one sub-block
 factor 0 to 3   solver                                    reference Gram, factor, pivots
 vector 0 and 1  solver, output stage                      matched filter and z (vector 0), solution d
-                                                          (vector 1)
+                                                          (vector 1), and d of the back substitution
+                                                          below 8 lanes (vector 0)
 =============== ========================================= ===========================================
 
 Front end
@@ -321,9 +322,8 @@ Front end
 
 The front end receives the sample stream, estimates channel and offsets from the midamble field
 and builds the rotated responses of each sub-block. It consists of the input stage, the midamble
-estimator and the response builder, and it provides the rotator that the solver may share. All
-three units use the sample banks, which hold more than the data half while a carrier-timeslot is
-estimated.
+estimator and the response builder. All three units use the sample banks, which hold more than
+the data half while a carrier-timeslot is estimated.
 
 Sample bank layout
 ~~~~~~~~~~~~~~~~~~
@@ -388,29 +388,35 @@ Midamble estimator
 jd_estimator computes the correlations and convolutions of steps 1, 4, 5 and of the tail and head
 words with 16 accumulating lanes. Every sum has the form sum over chips of x times a midamble chip,
 and each midamble chip is a sign and a power of j. The estimator turns the power of j of each
-input into a sign and a choice of I or Q, takes four consecutive inputs as a block and builds two
-tables of their 15 signed partial sums (all sign patterns of the four inputs, and of their first
-one, two and three inputs). Each lane then adds one table entry per cycle to each of its I and Q
-accumulators, the entry chosen by four midamble bits and the lane's own power of j. One block a
-cycle thus gives 64 chip products a cycle.
+input into a sign and a choice of I or Q and takes four consecutive inputs as a block. Two small
+tables (Re and Im parts) hold the sums and differences of the block's two input pairs and its first
+and third input, and from them a lane forms any signed sum of the four inputs or of their first
+one, two or three inputs. Each lane adds one such sum per cycle to each of its I and Q
+accumulators, chosen by four midamble bits and the lane's own power of j. One block a cycle thus
+gives 64 chip products a cycle.
 
 ================ ==================================================================================
 stage            function
 ================ ==================================================================================
 command          loops of the step, row reads of eight values on even cycles, pattern base
-row              read data of the four banks, rotated into chip order
-funnel           four values of the block, masked (strong positions, taps past W), into the tables
-tables           two tables of 15 entries of 18 bits (Re and Im parts), lane index and sign per lane
+row              read data of the four banks, kept with the bank of each slot
+funnel           four values of the block, masked (strong positions, taps past W), added into the
+                 two tables, lane index and sign per lane from the pattern window
+tables           two tables (Re and Im parts) of six 17-bit entries (pair sums and differences,
+                 first and third input), lane controls
 lanes            16 lanes, 24-bit I and Q accumulators and a drain register each
-output unit      bias (r, hc or x_mid) from a second row read, rounding, saturation, bank writes
-offset sums      conj(q_0) q_1 on two 16 x 9 multiplier pairs, one window adder, vectoring CORDIC
+output unit      bias (r, hc or x_mid) four values at a time, rounding, saturation, bank writes
+offset sums      conj(q_0) q_1 over two cycles on two pairs of 16 x 9 multipliers, one window adder,
+                 vectoring CORDIC
 ================ ==================================================================================
 
 The lanes hold 16 positions (steps 1 and 5) or 16 output chips (step 4 and the tail and head
 passes). At the first block of a pass each lane moves its sum to the drain register and restarts.
-The output unit reads the 16 drains one a cycle, adds the bias row, rounds and saturates, and
-writes its results four at a time. It uses the odd cycles of the banks and the command stream the
-even ones.
+The output unit reads the drains in lane order, adds the bias value, rounds and saturates, and
+writes hc and e four values at a time and the tail and head words one at a time. It uses the odd
+cycles of the banks and the command stream the even ones. The description of a pass (kind, antenna,
+group, half, window and tap) is handed to the output unit when the first block of the next pass is
+issued.
 
 ================ ========================= ====================================== ===============
 step             lanes over                blocks of the pass                     result
@@ -422,80 +428,112 @@ strong positions                           two sweeps of P over each window     
 tail and head    f = 0 to 14               window-aligned blocks of hc, prefixes  tail, head
 ================ ========================= ====================================== ===============
 
+The first lane read comes one cycle after the drain moves, and the next pass may drain only once
+the last lane has been read. The drain hold counts from the issue of an event to the next first
+block, and the event gap to the next event.
+
+======================== ======================================= ==========================
+pass                     lane reads                              drain hold, event gap
+======================== ======================================= ==========================
+steps 1 and 4            one lane a cycle, 16 cycles             17, 24
+step 5 half 0, high part one lane a cycle, 16 cycles             17, 16
+of a split half
+step 5 half 1 (q_1)      one lane every other cycle, 32 cycles   33, 32
+tail and head            lanes 4c to 4c + 3 every other cycle    48, 54
+                         from step 14 c (c = 0 to 3), 48 cycles
+======================== ======================================= ==========================
+
+Bias values come from reads of half a row (four values in two adjacent banks), one for each group
+of four lanes. The first read is presented three cycles before the first lane read, and the others
+follow 4, 8 or 14 cycles apart for the three paces above. In the tail pass each such read falls in
+the pause after the last write of the group before. A group of four hc or e values is written from
+the output unit's own five-entry line one cycle after the group is complete, so that the write
+lands on an odd cycle.
+
 Step 1 runs group by group over the eight antennas, so that the power sum P[s] of each position is
 complete after antenna 7 of its group. The multipliers of the offset sums square hc for P. A short
 pass then reads P twice per window, first for the window's largest value and then for the strong
 bits, one position a cycle.
 
-The tail and head words are the masked sums of the plan taken over window-aligned blocks: for tail
-word f only the taps t <= f count, for head word f only t > f. A block of four consecutive taps of
-one window then needs a prefix of its inputs (the head pass feeds the block in reverse order),
-which the three prefix kinds of the tables provide.
+The tail and head words are the masked sums given under Tail and head chips, taken over
+window-aligned blocks. Tail word f counts only the taps t <= f and head word f only the taps t > f,
+so a block of four consecutive taps of one window needs a prefix of its inputs. The three prefix
+kinds of the tables provide it, and the head pass feeds the block in reverse order.
 
 Step 5 runs before the tail and head passes, so that its last shifts and the final CORDIC run are
-hidden behind them; est_done still follows the last tail and head write. q_0 of the 16 positions
-goes into a 32-word line, and each product is taken in two meetings: the real part of
-conj(q_0) q_1 when q_1 arrives, the imaginary part 16 values later. conj(q_0) negates Q with
+hidden behind them. est_done still follows the last tail and head write. q_0 of the 16 positions
+goes into a 17-word line, and the q_1 values of half 1 leave the output unit every other cycle.
+The real part of conj(q_0) q_1 is taken as q_1 arrives, with q_0 at entry 15, and the imaginary
+part in the next cycle, with q_1 at entry 0 and q_0 at entry 16. conj(q_0) negates Q with
 saturation, so a Q of -32768 enters the product as -32767. One adder keeps the window sums of 40
 bits, with a flag for an empty sum instead of a clear. A window goes to the CORDIC once all antennas
-of the group holding its last position have been summed; omega is written as each window ends,
-windows K_m and above keep zero. The power sums of step 1 rotate through the first 16 words of the
+of the group holding its last position have been summed, and omega is written as each window ends.
+Windows K_m and above keep zero. The power sums of step 1 rotate through the first 16 words of the
 q line, which step 1 leaves idle.
 
 e needs up to 24 bits. It is stored as e mod 2^16 and e_hi, and an antenna whose high parts are not
 all zero is correlated in two passes per half. The high part is drained first, as an event of its
-own, and held in a 16-entry line clamped to plus or minus 96, which is exact because a larger value
-always saturates the result; the low pass then adds it shifted by 16. This happens only with samples
-near full scale, and it lengthens step 5 for that antenna.
+own, and held in a 16-entry line clamped to plus or minus 96. The clamp is exact because a larger
+value always saturates the result. The low pass then adds the high part shifted by 16. This happens
+only with samples near full scale, and it lengthens step 5 by 288 cycles for each antenna split.
 
-Cycle counts from est_start to est_done, measured in the unit's testbench with 16 lanes:
+Cycles from est_start to est_done, measured in the testbench's cases at 4 lanes of the lane array
+(the estimator always has 16):
 
 ============ ====== ====== ====== ============
 K_m (W)      step 1 strong total  with e above
                                   16 bits
 ============ ====== ====== ====== ============
-8 (16)       2,048  292    7,177  up to 9,225
-16 (8)       2,048  292    7,177  up to 9,225
-4 (16)                     4,465
-1 (16)       256    68     2,809
+8 (16)       2,048  292    8,651  up to 10,955
+16 (8)       2,048  292    8,651  up to 10,955
+4 (16)                     5,299
+2 (16)                     3,875
+1 (16)       256    68     3,163
 ============ ====== ====== ====== ============
 
-The estimator is the only client of the sample banks while it runs: the hold-off keeps the input
+The clipped case, with six antennas split, takes 10,379 cycles. The total for K_m = 1 is
+extrapolated from K_m = 2 and 4 (712 cycles a group of 16 positions), and the figure for eight split
+antennas from the clipped case.
+
+The estimator is the only client of the sample banks while it runs. The hold-off keeps the input
 stage out, and the builder starts after est_done. Its pipeline therefore assumes every request
 granted, and a concurrent assertion checks it.
 
 Response builder
 ~~~~~~~~~~~~~~~~
 
-jd_builder produces the two antennas of one response bank per cycle. It takes the banks in order
-and, within a bank, the active codes in order, and for each code the taps n = 0 to W + 14. A fetch
-unit reads hc of the two antennas, one word (two positions) per antenna and read, into a queue of
-two reads; it captures each word two cycles after its grant, so the input stage's priority in half 2
-only slows it down. Each antenna has a 16-tap line that shifts in hc[w_k W + n] (zero for n >= W),
-a 16-input sum of the taps with the code chips as signs and quarter turns (two stages), and the
-rounding b = sat16(rnd(conv, 2)). The line is empty again after the last tap of each code, since
-the taps past W are zero. The phase starts at 16 omega_w (31 hf + i_s - 27), which is
-omega_w (P(hf, i_s) - 432), and grows by omega_w a tap. One two-value rotator turns both antennas
-by the same phase, and the word goes to response word 31 k + n.
+jd_builder produces one antenna of one response word per cycle. It takes the banks in order, within
+a bank the antenna of bits 31:0 before the antenna of bits 63:32, and for each antenna all 16 codes
+in order with the taps n = 0 to 30. A fetch unit reads hc of the antenna for the active codes, one
+word (two positions) per read, into a queue of two reads. It captures each word two cycles after
+its grant, so the priority of the input stage in half 2 only slows it down. A 16-tap line shifts in
+hc[w_k W + n] for an active code and n < W, and zero otherwise. It feeds a 16-input sum of the taps
+with the code chips as signs and quarter turns (two stages) and the rounding
+b = sat16(rnd(conv, 2)). Because the taps past W are zero, the line is empty again after tap
+W + 14 of each code. Inactive codes and the taps W + 15 to 30 therefore give zero words and need no
+separate fill. The phase starts at 16 omega_w (31 hf + i_s - 27), which is
+omega_w (P(hf, i_s) - 432), and grows by omega_w a tap. A one-value rotator turns b by the phase,
+and the result is written to response word 31 k + n of the pair's bank under the write mask of the
+antenna's half.
 
-A zero filler writes the words of inactive codes and the taps W + 15 to 30 into every bank that
-the computed responses do not use in that cycle. The builder has the highest priority on the
-response banks, so computed words are always taken (a concurrent assertion checks it); zero
-words wait for their grant.
+The builder has the highest priority on the response banks, so its writes are always taken (a
+concurrent assertion checks it).
 
-The build takes 4 (W + 15) C + 11 cycles for C active codes, at least 498 cycles (the zero fill of
-a bank): 1,995 cycles for 16 codes and W = 16, 1,675 for 16 codes and W = 11. The fetch may stall while the
-input stage writes half 2, by up to 2 % in the unit's testbench.
+The build takes 8 x 16 x 31 + 10 = 3,978 cycles for every code set and window length. The fetch
+may stall while the input stage writes half 2. While a refill runs, the cached Cholesky beats of
+the solver, which need all four response banks in one cycle, wait for the builder's writes. At 12
+lanes this adds about 125 cycles to each sub-block whose factorisation overlaps the next refill.
 
 Rotator and tables
 ~~~~~~~~~~~~~~~~~~
 
 jd_rotator computes rot(z, phi) for COUNT values that share one phase. It looks up S[r] and
-S[512 - r] together in jd_sine_pair_table, which holds the first octant (257 entries of both values),
-and swaps or negates the pair by octant and quadrant. It forms I' and Q' from three products a
-value, c (I + Q), I (s - c) and Q (s + c), which give I c - Q s = c (I + Q) - Q (s + c) and
-I s + Q c = c (I + Q) + I (s - c) exactly. The products and sums take the second pipeline stage, and
-the latency is three cycles from valid to out_valid; enable holds the pipeline.
+S[512 - r] together in jd_sine_pair_table, which holds the first octant (257 entries of both
+values), and swaps or negates the pair by octant and quadrant into registered s and c. The second
+stage forms I c - Q s and I s + Q c from four products and rounds them by 15 bits, and the third
+saturates them to 16 bits. phi is taken with valid and z one cycle later, so that a caller can
+present z from its own output register. The latency is three cycles from valid to out_valid, and
+enable holds the pipeline.
 
 jd_sine_table (513 entries of the quarter-wave table, 16-bit output), jd_sine_pair_table and
 jd_seed_table (the 192 SEED entries, 15 bits) are case statements written by scripts/gen_tables.py.
@@ -519,15 +557,18 @@ phase            row operand (one a lane row)    column operand (one a column)  
 matched filter   response B[a][k][n], code k     sample x[a], chip 16 i + n      ROWS response, 4 sample words
 reference Gram   response word of code k         response word of code l (conj)  at most 3 + 4 response words
 Cholesky         L[r][m], L[r][m+1] of row r     conj(L[c][m]) of column c       1 factor word a row and column
-back             conj(L[m][r]), diagonal lanes   d[m]                            2 factor words a cycle at most
+back             conj(L[m][r]), diagonal lanes   d[m]                            2 factor words a cycle at most,
+                                                                                 or 1 factor and 1 vector 0 word
+                                                                                 below 8 lanes
 ================ =============================== =============================== ==============================
 
 Each period of 8 cycles covers the 8 antennas of one tap, one antenna a cycle, since a bank word
 holds an antenna pair. A matched-filter tile is ROWS codes by 4 symbols and loops over the 31 taps.
 The reference Gram computes T0[k][l] for k <= l and T1 with at most three lane rows, because its
 row and column operands come from the same response banks. The phase correction is applied to each
-rounded matched-filter output in the post path (jd_rotator). The Gram rotation is applied as an
-entry enters its Cholesky accumulator, by a rotator that can conjugate its input.
+rounded matched-filter output in the post path of the stream (jd_solver_stream), on one sine table
+and one multiplier. The Gram rotation is applied as an entry enters its Cholesky accumulator, by a
+rotator that can conjugate its input.
 
 Factor-bank layout
 ~~~~~~~~~~~~~~~~~~
@@ -546,9 +587,11 @@ L, block J     72 + 54 J + offset                        (row + pair) mod 4     
 A pivot entry is {10'b0, sh_c[5:0], 1'b0, y_c[14:0]}, two columns to a word. Inside a block of 16
 rows the 22 words of the block's own rows come first (slot k - 1 if p < 4, else 6 + k), then the 32
 words of the next block's rows (22 + 2 k + (p >= 4)). y and z use vector bank 0 and d vector bank 1,
-at word 128 slot + 16 i + k, where slot is bit 0 of the sub-block index. During the factorisation
-the Cholesky sequencer keeps copies of the current group's column words in the response banks at
-words 496 to 511, which hold no response.
+at word 128 slot + 16 i + k, where slot is bit 0 of the sub-block index. Below 8 lanes the back
+substitution also writes d[r] into vector bank 0 at the word of z[r], once the row's z has been
+read, and its lanes read d[m] from there. During the factorisation the Cholesky sequencer keeps
+copies of the current group's column words in the response banks at words 496 to 511, which hold
+no response.
 
 Factorisation schedule
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -558,8 +601,43 @@ next group's four. It updates them first, drains each pivot, computes (y_c, sh_c
 in 9 cycles (an assertion checks at most 10 cycles after the final update) and publishes the
 group's constants. The other rows of the band, and the z row of the forward substitution, are tiles
 of ROWS rows by 4 columns that run while the chain waits, and are scaled by a row engine with one
-shared scaling unit. The back substitution runs on the diagonal lanes with a post path of its own
-and writes d once the output stage has freed the solution slot.
+shared scaling unit.
+
+The chain holds rows c0 to c0 + 7 as entry 4 r + j (row c0 + r, column c0 + j). The 26 entries in
+use are the lower triangle of the diagonal rows, with their pivots, and all four columns of the next
+group's rows. Their sums are kept in 38 bits. A row's partial sum arrives in 37 bits (at most 28
+terms of magnitude 2^31), 2^14 A stays below 2^29 and the three updates of an entry below
+3 x 2^31, so every sum and every pivot fits, and the 40-bit values of the algorithm follow by sign
+extension. Entries of column 0 of a group take no updates and keep only the 23 bits of the partial
+sum above the rounding, with one borrow bit for each of I and Q.
+
+The row engine (jd_solver_rows) starts a row in phase 0 of a four-cycle grid, so rows can follow
+each other every four cycles. Its four columns pass the scaler 0, 9, 18 and 27 cycles after the
+start, and the products with the group's constants t are placed so that each unit takes one
+operand a cycle when rows follow each other at that rate:
+
+=============================== ================================ ==========================
+unit                            work of one row                  cycles after the start
+=============================== ================================ ==========================
+scaler (two real multipliers)   w0, w1, w2, w3                   0, 9, 18, 27
+X (three real multipliers)      L0 t10, L0 t30, L1 t21, L2 t32   6, 9, 15, 24
+Y (two real multipliers)        L0 t20, L1 t31, two cycles each  6 and 7, 16 and 17
+=============================== ================================ ==========================
+
+X and Y take L from the registers that hold it for the factor write, never from the scaler's
+output. Each product is formed whole in one stage, and the update of w in the next cycle subtracts
+it from the running value, in cycles 7, 10, 16 and 25 for X and 7, 8, 17 and 18 for Y. The two
+factor words of an L row, or the four vector words of a z row, enter write queues of four entries
+13 and 31 cycles after the start.
+
+The back substitution runs on the diagonal lanes with a post path of its own and writes d once the
+output stage has freed the solution slot. The post path forms L[r + 1][r] conj(d[r + 1]) on two
+multipliers in the first two cycles of a row and scales the row's result on the same two multipliers
+in its sixth cycle, so a row takes 8 cycles. With two or three terms a cycle (8 lanes or more) the d
+values of the band stay in a window of 32 registers. With one term a cycle the lanes read d[m] from
+vector bank 0 beside L[m][r]. That port then serves, in order of priority, the d write at the end of
+a row, the z read of a row two ahead and the d read of the lanes, so the lanes give up their read in
+the cycles of the d write and of the z read.
 
 Memories
 --------
@@ -580,7 +658,8 @@ banks                                                 k * 31 + n for code k and 
                                                       factor of one sub-block (at most 2,880 entries) and
                                                       its pivots (y_c, sh_c), two entries a word.
 2 vector banks  RM_IHPSG13_1P_256x32_c2_bm_bist       one complex value a word. Vector 0: y and then z of
-                                                      two sub-blocks (slot s mod 2, 128 words each).
+                                                      two sub-blocks (slot s mod 2, 128 words each), and
+                                                      below 8 lanes d over z during the back substitution.
                                                       Vector 1: d of two sub-blocks.
 =============== ===================================== =====================================================
 
@@ -680,27 +759,45 @@ substitution       one row per lane, z or d broadcast to every lane; the   facto
 
 Cycle counts for one data half (``model/measure.py --only 1``). The input column is the wait for the
 chips of sub-block 0, the output column the last sub-block's 28 beats. The carrier-timeslot adds the
-midamble's 288 beats, 6,000 cycles of estimation, 2,000 cycles of first refill, the reference Gram and
-two halves without overlap. The builder's later refills (about 2,000 cycles each) hide behind the
-Cholesky factor and substitution of the sub-block before.
+midamble's 288 beats, 8,651 cycles of estimation (K_m = 8), 3,978 cycles of first refill, the
+reference Gram and two halves without overlap. The builder's later refills, of 3,978 cycles each,
+run behind the Gram rotation, the Cholesky factor and the substitutions of the sub-block before.
+The count leaves out the short wait that they cause to the cached Cholesky beats (Response
+builder).
 
 ===== ====== ======= ======== ======== ======= ======= ====== ====== ============= ======= ========
 lanes input  matched Gram     Cholesky forward back    output half   half x L / 12 ref.    carrier-
              filter  rotation                                                      Gram    timeslot
 ===== ====== ======= ======== ======== ======= ======= ====== ====== ============= ======= ========
-6     289    17,877  1,392    16,884   4,033   4,033   31     44,539 22,270        12,463  109,829
-8     289    11,925  1,048    12,767   3,888   3,888   31     33,836 22,557        8,807   84,767
-10    289    11,925  1,607    11,018   3,533   3,533   31     31,936 26,613        8,311   80,471
-12    289    8,949   1,345    9,288    3,168   3,168   31     26,238 26,238        6,607   67,371
-16    289    5,973   1,345    9,288    3,168   3,168   31     23,262 31,016        4,407   59,219
+6     289    17,877  1,392    16,884   4,033   4,033   31     44,539 22,270        12,463  114,458
+8     289    11,925  1,048    12,767   3,888   3,888   31     33,836 22,557        8,807   89,396
+10    289    11,925  1,607    11,018   3,533   3,533   31     31,936 26,613        8,311   85,100
+12    289    8,949   1,345    9,288    3,168   3,168   31     26,238 26,238        6,607   72,000
+16    289    5,973   1,345    9,288    3,168   3,168   31     23,262 31,016        4,407   63,848
 ===== ====== ======= ======== ======== ======= ======= ====== ====== ============= ======= ========
 
-At 12 lanes a data half takes 26,238 cycles, within 28,000, and a carrier-timeslot 67,371 cycles,
+At 12 lanes a data half takes 26,238 cycles, within 28,000, and a carrier-timeslot 72,000 cycles,
 within 72,222. The Cholesky factor and the substitutions are bounded by the factor banks and by the
 pivot and substitution chains, so 16 lanes gain only in the matched filter and the reference Gram and
 miss the scaled figure (31,016). At 6 and 8 lanes a half meets the scaled figure but a
 carrier-timeslot exceeds 72,222 cycles. The strong positions change only the estimation, which the
-count takes as an allowance of 6,000 cycles, and sol_shift adds no cycles.
+count takes at its measured 8,651 cycles, and sol_shift adds no cycles.
+
+The RTL gives the following figures on the testbench's workload case (K_m = 8, 16 codes), at the
+4 lanes that the design is built with and at 12 lanes with the top parameter LANES overridden in the
+simulator.
+
+===== ========== ================
+lanes data half  carrier-timeslot
+===== ========== ================
+4     61,170     148,450
+12    26,142     70,695
+===== ========== ================
+
+At 12 lanes the RTL keeps a margin of 1,858 cycles to the budget of a half and of 1,527 cycles to
+that of a carrier-timeslot. Each antenna whose e exceeds 16 bits adds 288 cycles to the estimation
+(Midamble estimator), so with samples near full scale on six or more antennas a carrier-timeslot
+exceeds 72,222 cycles at 12 lanes.
 
 Sub-block edge loss
 ~~~~~~~~~~~~~~~~~~~
@@ -917,7 +1014,7 @@ zero pivots but do not set it. No case holds a conj operand with an imaginary pa
 saturating conj is covered by ``model/selftest.py``.
 
 Case fullscale runs at an rms sample level of 16,000, so its peaks clip at the input. Case clipped
-runs at 32,000 and 3 dB, so that e exceeds 16 bits on up to five antennas and the estimator's
+runs at 32,000 and 3 dB, so that e exceeds 16 bits on six antennas and the estimator's
 high-part pass is taken. Its gram_shift is five above the rule, which keeps every pivot below 2^22. Case tail has
 paths at delays 0 (-6 dB) and 15 (0 dB) in every window. Case malformed sends, in this order, half 1
 with no carrier-timeslot in process, a midamble with s_axis_tlast on beat 100, a midamble of carrier 3,
@@ -969,15 +1066,16 @@ scan_clk, and the one scan link between them is repaired for hold at both corner
 Floorplan
 ---------
 
-The die is 3,304.80 x 2,649.78 um (8.757 mm2, width to height 1.247) and the core 3,268.32 x
-2,619.54 um (8.561 mm2), inset 18.24 um in x and 15.12 um in y so that the core corner lies on the
-cells' 0.48 x 0.42 um grid. The 14 banks take 1.900 mm2, 22.2% of the core, and the placed standard
-cells 3.754 mm2, so that utilization is 66.0%.
+The die is 3,111.36 x 2,494.80 um (7.762 mm2, width to height 1.247) and the core 3,074.88 x
+2,464.56 um (7.578 mm2), inset 18.24 um in x and 15.12 um in y so that the core corner lies on the
+cells' 0.48 x 0.42 um grid. The 14 banks take 1.900 mm2, 25.1% of the core, and the placed standard
+cells 3.098 mm2, so that utilization is 66.0%.
 
 The twelve 512x64 banks stand upright in six columns, one bank flush with the north edge and one
-with the south edge, which leaves a corridor from y = 799.60 to 1,850.18 um across the core. A bank
+with the south edge, which leaves a corridor from y = 799.60 to 1,695.20 um across the core. A bank
 turned upright spans 191.34 um in x, so a Metal5 crossing of a bank is short, and its pins face a
-channel.
+channel. The lane region between the response columns takes the width that the other spaces and an
+east strip of 310.74 um leave (flow/settings.tcl, macro_columns).
 
 ============ ================= ========= ==========
 slice        x (um)            width     pin edge
@@ -987,17 +1085,17 @@ ch-S         209.58-409.44     199.86
 S2/S3        409.44-600.78     191.34    west
 back gap     600.78-620.64     19.86
 R0/R1        620.64-811.98     191.34    east
-lanes        811.98-2,252.16   1,440.18
-R2/R3        2,252.16-2,443.50 191.34    west
-back gap     2,443.50-2,463.36 19.86
-F0/F1        2,463.36-2,654.70 191.34    east
-ch-F         2,654.70-2,784.48 129.78
-F2/F3        2,784.48-2,975.82 191.34    west
-east strip   2,975.82-3,286.56 310.74
+lanes        811.98-2,058.24   1,246.26
+R2/R3        2,058.24-2,249.58 191.34    west
+back gap     2,249.58-2,269.44 19.86
+F0/F1        2,269.44-2,460.78 191.34    east
+ch-F         2,460.78-2,590.56 129.78
+F2/F3        2,590.56-2,781.90 191.34    west
+east strip   2,781.90-3,093.12 311.22
 ============ ================= ========= ==========
 
 The vector banks (pins west) stand against the east core edge at the ends of the corridor, vector 0
-from y = 1,850.18 to 2,266.82 um and vector 1 from 382.96 to 799.60 um. Keep-outs are 30 um at pin edges,
+from y = 1,695.20 to 2,111.84 um and vector 1 from 382.96 to 799.60 um. Keep-outs are 30 um at pin edges,
 20 um at back edges and 10 um at the ends towards the corridor. A further 20 um strip beyond each
 pin-edge keep-out is held to half density during global placement, to leave tracks for the pin
 escapes. The sample stream enters on the west edge and the soft symbols leave on the east edge,
@@ -1013,14 +1111,66 @@ the TopMetal1 straps that cross them. Nothing is drawn on TopMetal2.
 The outline is sized from the placed cell area of the frozen RTL: a rectangle of 1.25:1 at 66%
 utilization, where utilization is the standard-cell area without fill and tap cells plus the macro
 area, over the core area. scripts/derive_outline.py takes the areas from the placement summary,
-solves for the die height, and rounds the core up to whole rows and sites. The macro columns keep
-their widths, so the east strip and the corridor take up any change. The result, 8.757 mm2, misses
-the 7 mm2 outline because the design has about 195,000 cells against the planned 105,000.
+solves for the die height, and rounds the core up to whole rows and sites. The banks keep their
+columns and spaces, so the lane region and the corridor take up any change. The result, 7.762 mm2,
+misses the 7 mm2 outline (Area budget).
+
+Area budget
+-----------
+
+The outline goal is a die of 7 mm2 at 1.25:1, which is 2,958 x 2,366 um. With the core inset
+18.24 um in x and 15.12 um in y, as in the floorplan above, the core is 2,921.5 x 2,335.8 um
+(6.824 mm2), and at 66% utilization it holds 4.504 mm2 of cells. The banks take 1.900 mm2, which
+leaves 2.604 mm2 for placed standard cells, without fill and tap cells.
+
+The placed area is taken as a fixed multiple of the synthesized area. The netlist of the RTL freeze
+(LANES = 4) has 3,057,482 um2 of synthesized cells with 28,491 registers and places 3.754 mm2, or
+3.598 mm2 once tie cells are shared between neighbouring loads. With shared tie cells the placement
+adds 17.7% to the synthesized area, so the 2.604 mm2 allow 2.213 mm2 of synthesized cells.
+
+The table gives the synthesized area in um2 by unit, with the main modules kept whole, at
+LANES = 4 for the RTL freeze and for the design as it now is. The placed figure of the present
+design is estimated with the factor above. The budget holds every unit at its present figure but
+the estimator, the row engine and the chain, which share the remaining gap.
+
+====================== =========================================== ========== ========== ==========
+unit                   modules                                     RTL freeze present    budget
+====================== =========================================== ========== ========== ==========
+midamble estimator     jd_estimator                                562,413    511,017    350,800
+response builder       jd_builder                                  296,478    154,676    154,676
+row engine             jd_solver_rows                              482,287    435,084    298,600
+pivot chain            jd_solver_chain                             465,374    438,051    300,700
+back substitution      jd_solver_back                              205,200    109,831    109,831
+matched-filter stream  jd_solver_stream                            188,035    140,534    140,534
+lanes                  4 x jd_lane                                 307,250    307,250    307,250
+register block         jd_regs                                     141,432    141,432    141,432
+Cholesky feed          jd_solver_feed                              86,730     86,730     86,730
+Cholesky sequencer     jd_solver_chol                              81,788     81,788     81,788
+Gram rotation          jd_solver_rot                               71,306     71,306     71,306
+top level              polaris_jd                                  61,561     61,561     61,561
+input stage            jd_input_stage                              51,504     51,504     51,504
+other modules          jd_solver, jd_output_stage, jd_ahb_slave,   56,123     56,123     56,123
+                       jd_bridge_core, jd_slot_seq, jd_lane_array
+total                                                              3,057,482  2,646,887  2,212,835
+placed (mm2)           tie cells shared                            3.598      3.115      2.604
+====================== =========================================== ========== ========== ==========
+
+Placed at the derived outline, the present design takes 3.098 mm2 of standard cells (193,693 placed
+cells with scan flops, tie cells and repair buffers) at 66.0% utilization, and the outline comes to
+3,111.36 x 2,494.80 um, 7.762 mm2 (runs/2026-12-25-area-rework.rst).
+
+The placement is 0.494 mm2 over the 2.604 mm2, or about 7,800 scan flops at 63.5 um2 each. The
+remaining area sits mostly in registers. The estimator keeps 4,956 registers, of which 1,536 are the
+accumulators and drain registers of its 16 lanes. The chain keeps the sums of its entries in 38 bits
+and their factor words beside them, and the row engine keeps 3,332 registers in its pipelines and
+operand slots. To meet the budget these three units must each lose 31% of their present area.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit b665c6a, at LANES = 4 with 194,920 synthesized cells. The outline above
-is derived from that netlist. From the freeze on, an RTL change needs a reason from a report, a
+The RTL was first frozen at commit b665c6a, at LANES = 4 with 194,920 synthesized cells. The freeze
+was reopened for the area rework, whose reason is the floorplan target check and the outline goal,
+and the RTL is frozen again at commit e44ccc7, at LANES = 4 with 176,376 synthesized cells. The
+outline above is derived from that netlist. From the freeze on, an RTL change needs a reason from a report, a
 review finding or a failing test, and that reason goes into its commit message and, for a review
 finding, into the design review table.
