@@ -106,3 +106,12 @@ row engine (432,281 um2); each would have to lose about 31% (doc/plan.rst, Area 
 Not done: the estimator's steps 4 and 5 over the strong positions only, its lanes shared in time,
 and words of the estimator, chain and row engine moved into free bank words. Timing of the new
 logic was judged at placement and after routing only.
+
+The sign-off slack and electrical checks on this layout (``signoff run --only
+slack,electrical,clocks``) pass 42 of 42 slack items: setup +0.447 ns in func at the slow corner,
+hold +0.068 ns in func at the fast corner, and 19 of 19 electrical items.
+
+Before the rework, a whole sign-off run was made on the layout of the first freeze (b665c6a,
+8.757 mm2) with the limits that now hold the outline goal and with the pending list of that time. It
+ended SIGNOFF OPEN with 27 checks passed and only the outline goal open (rtl 8,020 s of its about
+135 minutes; setup +0.386 ns, hold +0.070 ns).

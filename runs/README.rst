@@ -16,10 +16,18 @@ run                             stage reached     WNS   TNS    hold  overflow DR
                                 electrical
 2026-12-25 freeze, 3rd sign-off routed, GDS,      +0.39 0      +0.07 0        0     3.75 mm2
                                 whole sign-off                                      placed
+2026-12-25 tie cells shared     placement         -0.04 -0.04  n/a   n/a      n/a   3.60 mm2
+                                                                                    placed
+2026-12-25 4th sign-off, frozen whole sign-off,   +0.39 0      +0.07 0        0     3.75 mm2
+layout of b665c6a               open on the                                         placed
+                                outline goal
+2026-12-25 area rework          routed, GDS,      +0.45 0      +0.07 0        0     3.10 mm2
+                                slack and                                           placed
+                                electrical
 =============================== ================= ===== ====== ===== ======== ===== ===========
 
-The first row's WNS and TNS are the synthesis tool's; the second's the placement tool's at the slow
-corner; the last three rows' come from sign-off (setup at the slow corner, hold at the fast one, on
-extracted parasitics; the setup repair row from the slack check alone), with the router's
-violation count.
+The first row's WNS and TNS are the synthesis tool's; the second's and the tie-cell row's the
+placement tool's at the slow corner; the other rows' come from sign-off (setup at the slow corner,
+hold at the fast one, on extracted parasitics; the setup repair and area rework rows from the slack
+check alone), with the router's violation count.
 All times are in ns.
