@@ -214,3 +214,112 @@ Found in later work
      - serious
      - Such functions take every signal they read as an argument.
      - workload run in the four-state simulator
+
+Review of the area rework
+-------------------------
+
+The plan as changed by the area rework was reviewed again in the same way, from the requirements and
+the plan alone. Each finding was checked against the RTL before the plan was changed. Where the
+finding does not hold, the fix column gives the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - At 12 lanes a refill writes a response bank in almost every cycle of the factorisation before
+       it, so a cached Cholesky beat, which needs all four response banks, would wait about 3,500
+       cycles in each sub-block of half 1 and bring the half to about 36,700 cycles.
+     - none in the RTL, plan text wrong
+     - No RTL change. A copy into words 496 to 511 is made only in a cycle with all four banks
+       granted, and a cached beat follows only a copy that was made (jd_solver_feed, fill_now and
+       use_cache), so under a refill the beats read the factor banks. A count of the cached beats in
+       a copy of the RTL over the workload at 12 lanes gave no waiting cycle, 1,209 to 1,214 copies
+       dropped in each factorisation under a refill, and 4,170 cycles for such a factorisation of
+       seven blocks against 3,920 without a refill. The plan now says this (Bank access, Response
+       builder, Factor-bank layout), including when copies are invalidated and that responses_done
+       is the last read of words 0 to 495.
+     - make workload-12 (FIGURE half_cycles 26,142 and slot_cycles 70,695); run workload
+   * - R3-2
+     - The pivot of column c0 was said to come from the 23 kept bits of its partial sum. A = 12,000
+       with a partial sum of 81,925,000 then gives y_c = 25,066 instead of 25,067, and 32.8% of
+       random pivots differ.
+     - none in the RTL, plan text wrong
+     - No RTL change. Only the seven off-diagonal entries of column 0 keep 23 bits (jd_solver_chain,
+       entries 4, 8, ..., 28, which take no update). The diagonal entries, the pivot of c0 among
+       them, are kept in 38 bits and are the only input of jd_pivot. Factorisation schedule
+       corrected.
+     - every bench run (soft symbols compared bit for bit with the model, so a different pivot
+       fails)
+   * - R3-3
+     - The RTL is frozen with an outline of 7.762 mm2 against the 7 mm2 requirement, and the budget
+       needs the estimator, row engine and chain to lose 31% each.
+     - serious, open
+     - No RTL change. The goal was missed after three attempts and stands in the pending list. The
+       RTL is frozen with the smallest outline reached, and the Area budget section says so.
+     - make check-floorplan; pending list (floorplan_targets, die area goal)
+   * - R3-4
+     - The model leaves 222 cycles to the carrier-timeslot budget at 12 lanes, so one antenna with e
+       above 16 bits (288 cycles) exceeds it.
+     - moderate, open
+     - No RTL change. The RTL measures 70,695 cycles with every wait included, a margin of 1,527.
+       With six antennas above 16 bits the estimate is 72,423 cycles, above 72,222. The plan's
+       Schedule section records this as an open weakness.
+     - make workload-12 (FIGURE slot_cycles); run with case clipped (six antennas split); no run at
+       12 lanes with split antennas
+   * - R3-5
+     - The model's table counts column pairs on 6 x 2 tiles and back substitution at 9 cycles a row,
+       which is not the RTL's Cholesky, and the Schedule section was empty.
+     - minor
+     - The model's count is called a planning estimate and its mapping is named. The budgets and
+       the measured RTL figures now stand in the Schedule section.
+     - make workload-12; model schedule count
+   * - R3-6
+     - 6 and 8 lanes were judged against the unscaled carrier-timeslot limit while the half was
+       judged scaled by L / 12.
+     - minor
+     - Scaled in the same way, the carrier-timeslot meets 72,222 at 6 and 8 lanes (57,229 and
+       59,597 cycles). The plan says so and that unscaled only 12 and 16 lanes meet it.
+     - model schedule count
+   * - R3-7
+     - The vector bank word 128 slot + 16 i + k gives 351 for i = 21 and k = 15 if i is the symbol
+       of the half.
+     - minor
+     - Word 128 slot + r with r = 16 (i - i_s) + k, the order in which the output stage reads a
+       store.
+     - run workload (three sub-blocks a half)
+   * - R3-8
+     - The derived die is 1.2471:1, not 1.25:1. Rounding the goal's core up to 6,087 sites and
+       5,562 rows of 0.42 um would give 7.00002 mm2.
+     - minor
+     - The plan now says that the core height is rounded up to whole rows of 3.78 um and the width
+       fitted to the area, which gives 1.247. The second case does not hold: by that rule the
+       goal's core is 618 rows by 6,086 sites and the die 2,957.76 x 2,366.28 um (6.999 mm2).
+     - make check-floorplan
+   * - R3-9
+     - The east strip is 310.74 um in the text and 311.22 um in the table. The RTL-freeze column
+       adds up to 3,057,481, not 3,057,482. The factor is given as at most 2,880 entries, which
+       counts the 128 diagonal entries that are not stored.
+     - minor
+     - The strip is set to 310.74 um and comes to 311.22 um with the columns on the site grid. The
+       column sum differs by the rounding of the unit figures. The factor holds at most 2,752
+       entries.
+     - make check-floorplan; none for the arithmetic
+   * - R3-10
+     - The power sums were said to be overwritten by e in step 3 (e is written in step 4), and the
+       first refill to wait for the reference Gram that reads it.
+     - minor
+     - Step 4. The refill of half 1's sub-block 1 waits for the end of the reference Gram.
+     - run workload
+   * - R3-11
+     - The 288 cycles of a split antenna were stated flat, but step 5 runs over the 16-position
+       groups in use.
+     - minor
+     - The cost is in proportion to the number of groups, 288 cycles with all eight groups in use
+       (K_m = 8 or 16).
+     - run with case clipped (K_m = 8, six antennas split, 10,379 cycles)

@@ -286,7 +286,8 @@ est_start                 jd_estimator         channel estimate, omega, tail and
 build_start (hf, s)       jd_builder           every response word of the sub-block written
 gram_start                jd_solver            T0 and T1 written to the factor banks
 solve_start (hf, s)       jd_solver            three events: samples_done (last sample bank read),
-                                               responses_done (last response bank read), and
+                                               responses_done (last read of response words 0
+                                               to 495), and
                                                solve_done (solution of the sub-block written)
 send_start (hf, s)        jd_output_stage      last beat of the sub-block accepted by the sink
 ========================= ==================== ===================================================
@@ -301,10 +302,13 @@ Bank access
 
 Each macro sits behind a wrapper with a registered read port: read data is valid two cycles after
 the cycle in which the read was presented, and it holds until the next read. Where a bank has more
-than one client, a fixed-priority arbiter (jd_bank_arbiter) grants one request a cycle; a client holds
-its request until it is granted. The sequencer keeps clients of a bank apart in time wherever the
-carrier-timeslot sequence allows, so the arbiter only settles the overlap between the input stage and
-the response builder in half 2.
+than one client, a fixed-priority arbiter (jd_bank_arbiter) grants one request a cycle, and a client
+holds its request until it is granted. The one exception is the solver's copy of a group's column
+words into the response banks (Factor-bank layout), which is made only in a cycle in which all four
+response banks are granted and is dropped otherwise. The sequencer keeps clients of a bank apart in
+time wherever the carrier-timeslot sequence allows, so the arbiter settles only two overlaps: the
+input stage against the response builder in half 2, and a refill against the solver's copies in the
+response banks.
 
 =============== ========================================= ===========================================
 banks           clients, by priority                      use
@@ -350,7 +354,7 @@ The high part of e is e_hi = (e + 2^15) >> 16 as 8-bit I and Q. Four chips share
 each of one word, chip p in bits 16 (p mod 4) + 15 to 16 (p mod 4), in bank
 (F[(p div 4) mod 4] + a) mod 4 with F = (2, 0, 3, 1), which keeps the three writes of four e
 values in three different banks. The power sums are written after step 1 and overwritten by e in
-step 3.
+step 4.
 
 Input stage
 ~~~~~~~~~~~
@@ -475,7 +479,9 @@ e needs up to 24 bits. It is stored as e mod 2^16 and e_hi, and an antenna whose
 all zero is correlated in two passes per half. The high part is drained first, as an event of its
 own, and held in a 16-entry line clamped to plus or minus 96. The clamp is exact because a larger
 value always saturates the result. The low pass then adds the high part shifted by 16. This happens
-only with samples near full scale, and it lengthens step 5 by 288 cycles for each antenna split.
+only with samples near full scale. Step 5 runs group by group over the 16-position groups in use,
+so each antenna split lengthens it in proportion to the number of groups, by 288 cycles when all
+eight groups are in use (K_m = 8 or 16).
 
 Cycles from est_start to est_done, measured in the testbench's cases at 4 lanes of the lane array
 (the estimator always has 16):
@@ -519,10 +525,17 @@ antenna's half.
 The builder has the highest priority on the response banks, so its writes are always taken (a
 concurrent assertion checks it).
 
-The build takes 8 x 16 x 31 + 10 = 3,978 cycles for every code set and window length. The fetch
-may stall while the input stage writes half 2. While a refill runs, the cached Cholesky beats of
-the solver, which need all four response banks in one cycle, wait for the builder's writes. At 12
-lanes this adds about 125 cycles to each sub-block whose factorisation overlaps the next refill.
+The build takes 8 x 16 x 31 + 10 = 3,978 cycles for every code set and window length, and it writes
+one response bank in each of 3,968 consecutive cycles unless the fetch stalls, which it may do while
+the input stage writes half 2. A refill starts two cycles after responses_done. At 12 lanes its
+writes begin about 20 cycles before the factorisation of the sub-block before it starts and end 219
+to 814 cycles before that factorisation ends. While they run, every copy of column words into the
+response banks is dropped (Factor-bank layout), so the factorisation reads its column words from the
+factor banks. A cached beat is issued only for a copy that was made, so it can meet a builder write
+only after a copy made in a gap of a refill. In the workload run the refills write without a gap,
+and no cached beat waits. The lost copies make a factorisation under a refill about 250 cycles
+longer than one without (4,170 against 3,920 cycles for a sub-block of seven blocks at 12 lanes),
+which the measured cycle counts include (Schedule).
 
 Rotator and tables
 ~~~~~~~~~~~~~~~~~~
@@ -587,11 +600,18 @@ L, block J     72 + 54 J + offset                        (row + pair) mod 4     
 A pivot entry is {10'b0, sh_c[5:0], 1'b0, y_c[14:0]}, two columns to a word. Inside a block of 16
 rows the 22 words of the block's own rows come first (slot k - 1 if p < 4, else 6 + k), then the 32
 words of the next block's rows (22 + 2 k + (p >= 4)). y and z use vector bank 0 and d vector bank 1,
-at word 128 slot + 16 i + k, where slot is bit 0 of the sub-block index. Below 8 lanes the back
-substitution also writes d[r] into vector bank 0 at the word of z[r], once the row's z has been
-read, and its lanes read d[m] from there. During the factorisation the Cholesky sequencer keeps
-copies of the current group's column words in the response banks at words 496 to 511, which hold
-no response.
+at word 128 slot + r for row r = 16 (i - i_s) + k of the sub-block, where slot is bit 0 of the
+sub-block index. Below 8 lanes the back substitution also writes d[r] into vector bank 0 at the
+word of z[r], once the row's z has been read, and its lanes read d[m] from there.
+
+During the factorisation the Cholesky sequencer keeps copies of the current group's column words in
+the response banks at words 496 to 511, which hold no response, with column word j of pair P in bank
+(j + P) mod 4 as in the factor banks. The first tile of a group writes each copy two cycles after
+its own read of the word, and the group's later tiles read the copies instead of the factor banks.
+A copy is written only in a cycle in which all four response banks are granted, and a word whose
+copy was not made is read from the factor banks. The copies are invalidated when the next group's
+first tile is taken, after the last beat of the group before, so a copy is never overwritten while
+a tile can still read it.
 
 Factorisation schedule
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -608,8 +628,11 @@ use are the lower triangle of the diagonal rows, with their pivots, and all four
 group's rows. Their sums are kept in 38 bits. A row's partial sum arrives in 37 bits (at most 28
 terms of magnitude 2^31), 2^14 A stays below 2^29 and the three updates of an entry below
 3 x 2^31, so every sum and every pivot fits, and the 40-bit values of the algorithm follow by sign
-extension. Entries of column 0 of a group take no updates and keep only the 23 bits of the partial
-sum above the rounding, with one borrow bit for each of I and Q.
+extension. The seven off-diagonal entries of column 0 (rows c0 + 1 to c0 + 7) take no updates and
+keep only the 23 bits of their partial sum above the rounding, with one borrow bit for each of I
+and Q, which is all that rnd(2^14 A - sum, 14) needs. The four diagonal entries, the pivot of
+column c0 among them, are kept apart as the real part of 2^14 A minus the partial sum and the
+updates in 38 bits, and the pivot unit reads only these.
 
 The row engine (jd_solver_rows) starts a row in phase 0 of a four-cycle grid, so rows can follow
 each other every four cycles. Its four columns pass the scaler 0, 9, 18 and 27 cycles after the
@@ -654,8 +677,10 @@ banks           macro                                 contents and layout
                                                       antenna by antenna (Front end, Sample bank layout).
 4 response      RM_IHPSG13_1P_512x64_c2_bm_bist       bank b holds antennas 2b and 2b + 1 as above, word
 banks                                                 k * 31 + n for code k and tap n (496 words).
+                                                      Words 496 to 511: copies of the column words of
+                                                      the group in factorisation.
 4 factor banks  RM_IHPSG13_1P_512x64_c2_bm_bist       the reference T0 (136 entries) and T1 (256), the
-                                                      factor of one sub-block (at most 2,880 entries) and
+                                                      factor of one sub-block (at most 2,752 entries) and
                                                       its pivots (y_c, sh_c), two entries a word.
 2 vector banks  RM_IHPSG13_1P_256x32_c2_bm_bist       one complex value a word. Vector 0: y and then z of
                                                       two sub-blocks (slot s mod 2, 128 words each), and
@@ -691,8 +716,9 @@ the 704 beats of a half. The third row also keeps the next midamble from replaci
 the code set while the last sub-block's factorisation still uses them.
 
 The response banks are guarded in both directions: the builder writes the responses of sub-block
-s + 1 only after the solver's responses_done for sub-block s (and, for the first refill, after the
-reference Gram), and the solver starts sub-block s + 1 only after the builder's done.
+s + 1 only after the solver's responses_done for sub-block s, and the solver starts sub-block s + 1
+only after the builder's done. The refill of half 1's sub-block 1 also waits for the end of the
+reference Gram, which reads the responses of the first refill.
 
 The vector banks hold two sub-blocks, in two stores chosen by bit 0 of the sub-block's number
 within its half, so that sub-block 2 of half 1 and sub-block 0 of half 2 share a store. The solver
@@ -703,8 +729,24 @@ therefore stops the lanes and, through the rows above, the sample stream, and no
 Schedule
 --------
 
-Budgets at 12 lanes for one data half with 16 codes, 8 antennas and W = 16, as counted by the
-reference model. The figures are filled in under Model results.
+At 12 lanes a data half must take at most 28,000 cycles from its first beat to its last soft symbol,
+and a carrier-timeslot at most 72,222 cycles. The design is built with 4 lanes. The testbench's
+workload case (K_m = 8, 16 codes, source always valid) measures both with every wait of the RTL
+included, at 4 lanes and at 12 lanes with the top parameter LANES overridden in the simulator
+(make workload-12):
+
+===== ========== ================
+lanes data half  carrier-timeslot
+===== ========== ================
+4     61,170     148,450
+12    26,142     70,695
+===== ========== ================
+
+At 12 lanes the RTL keeps a margin of 1,858 cycles to the budget of a half and of 1,527 cycles to
+that of a carrier-timeslot. Each antenna whose e exceeds 16 bits adds 288 cycles to the estimation
+at K_m = 8 (Midamble estimator), so with six such antennas a carrier-timeslot takes about 72,423
+cycles, 201 over the budget. This is an open weakness of the design: with samples near full scale on
+six or more antennas the carrier-timeslot budget is not met at 12 lanes.
 
 Model results
 -------------
@@ -728,10 +770,14 @@ power of the reference, over the active codes. Floating-point solutions are scal
 Schedule
 ~~~~~~~~
 
-``model/schedule.py`` counts one data half with 16 codes, 8 antennas and W = 16. The lanes form a
-grid of R rows and C columns with R + C <= 8, so that the row and column operands of one cycle come
-from the four banks of a kind at one read per bank per cycle. A lane runs one dot product at a time
-with one accumulator and a drain register.
+``model/schedule.py`` counts one data half with 16 codes, 8 antennas and W = 16. Its count is the
+planning estimate from which LANES = 12 was chosen for the throughput budget, and it models the
+Cholesky factor and the back substitution as first planned: column pairs on R by 2 tiles and 9
+cycles a row. The RTL takes groups of four columns on tiles of ROWS by 4 with the pivot chain, and
+8 cycles a row (Factorisation schedule), and its own figures are the measured ones under Schedule.
+In the model the lanes form a grid of R rows and C columns with R + C <= 8, so that the row and
+column operands of one cycle come from the four banks of a kind at one read per bank per cycle. A
+lane runs one dot product at a time with one accumulator and a drain register.
 
 ================== ======================================================= ==========================
 phase              mapping                                                 bank reads
@@ -762,8 +808,7 @@ chips of sub-block 0, the output column the last sub-block's 28 beats. The carri
 midamble's 288 beats, 8,651 cycles of estimation (K_m = 8), 3,978 cycles of first refill, the
 reference Gram and two halves without overlap. The builder's later refills, of 3,978 cycles each,
 run behind the Gram rotation, the Cholesky factor and the substitutions of the sub-block before.
-The count leaves out the short wait that they cause to the cached Cholesky beats (Response
-builder).
+The count leaves out the longer factorisation under a refill (Response builder).
 
 ===== ====== ======= ======== ======== ======= ======= ====== ====== ============= ======= ========
 lanes input  matched Gram     Cholesky forward back    output half   half x L / 12 ref.    carrier-
@@ -776,28 +821,13 @@ lanes input  matched Gram     Cholesky forward back    output half   half x L / 
 16    289    5,973   1,345    9,288    3,168   3,168   31     23,262 31,016        4,407   63,848
 ===== ====== ======= ======== ======== ======= ======= ====== ====== ============= ======= ========
 
-At 12 lanes a data half takes 26,238 cycles, within 28,000, and a carrier-timeslot 72,000 cycles,
-within 72,222. The Cholesky factor and the substitutions are bounded by the factor banks and by the
-pivot and substitution chains, so 16 lanes gain only in the matched filter and the reference Gram and
-miss the scaled figure (31,016). At 6 and 8 lanes a half meets the scaled figure but a
-carrier-timeslot exceeds 72,222 cycles. The strong positions change only the estimation, which the
-count takes at its measured 8,651 cycles, and sol_shift adds no cycles.
-
-The RTL gives the following figures on the testbench's workload case (K_m = 8, 16 codes), at the
-4 lanes that the design is built with and at 12 lanes with the top parameter LANES overridden in the
-simulator.
-
-===== ========== ================
-lanes data half  carrier-timeslot
-===== ========== ================
-4     61,170     148,450
-12    26,142     70,695
-===== ========== ================
-
-At 12 lanes the RTL keeps a margin of 1,858 cycles to the budget of a half and of 1,527 cycles to
-that of a carrier-timeslot. Each antenna whose e exceeds 16 bits adds 288 cycles to the estimation
-(Midamble estimator), so with samples near full scale on six or more antennas a carrier-timeslot
-exceeds 72,222 cycles at 12 lanes.
+At 12 lanes the model gives a data half 26,238 cycles, within 28,000, and a carrier-timeslot
+72,000 cycles, 222 within 72,222. The Cholesky factor and the substitutions are bounded by the factor
+banks and by the pivot and substitution chains, so 16 lanes gain only in the matched filter and the
+reference Gram and miss the scaled figure (31,016). At 6 and 8 lanes a half meets the scaled figure,
+and so does a carrier-timeslot scaled in the same way by L / 12 (57,229 and 59,597 cycles). Unscaled,
+only 12 and 16 lanes keep a carrier-timeslot within 72,222 cycles. The strong positions change only
+the estimation, which the count takes at its measured 8,651 cycles, and sol_shift adds no cycles.
 
 Sub-block edge loss
 ~~~~~~~~~~~~~~~~~~~
@@ -1075,7 +1105,8 @@ The twelve 512x64 banks stand upright in six columns, one bank flush with the no
 with the south edge, which leaves a corridor from y = 799.60 to 1,695.20 um across the core. A bank
 turned upright spans 191.34 um in x, so a Metal5 crossing of a bank is short, and its pins face a
 channel. The lane region between the response columns takes the width that the other spaces and an
-east strip of 310.74 um leave (flow/settings.tcl, macro_columns).
+east strip of 310.74 um leave (flow/settings.tcl, macro_columns and east_strip_width). The columns
+are placed on the 0.48 um site grid, so the east strip comes to 311.22 um.
 
 ============ ================= ========= ==========
 slice        x (um)            width     pin edge
@@ -1108,11 +1139,13 @@ banks. Once a bank is upright its Metal4 bars run east and west, and each is spl
 piece at the pin edge (VDD!) and an array piece (VDDARRAY!). The Metal5 straps join both pieces to
 the TopMetal1 straps that cross them. Nothing is drawn on TopMetal2.
 
-The outline is sized from the placed cell area of the frozen RTL: a rectangle of 1.25:1 at 66%
-utilization, where utilization is the standard-cell area without fill and tap cells plus the macro
-area, over the core area. scripts/derive_outline.py takes the areas from the placement summary,
-solves for the die height, and rounds the core up to whole rows and sites. The banks keep their
-columns and spaces, so the lane region and the corridor take up any change. The result, 7.762 mm2,
+The outline is sized from the placed cell area of the frozen RTL at 66% utilization, where
+utilization is the standard-cell area without fill and tap cells plus the macro area, over the core
+area. scripts/derive_outline.py takes the areas from the placement summary and solves for the die
+height of a 1.25:1 rectangle. It rounds the core height up to whole rows of 3.78 um and then takes
+the least whole number of 0.48 um sites that holds the core area, so the die comes out slightly
+narrower than 1.25:1 (1.247 here, for 652 rows against 651.2). The banks keep their columns and
+spaces, so the lane region and the corridor take up any change. The result, 7.762 mm2,
 misses the 7 mm2 outline (Area budget).
 
 Area budget
@@ -1121,7 +1154,14 @@ Area budget
 The outline goal is a die of 7 mm2 at 1.25:1, which is 2,958 x 2,366 um. With the core inset
 18.24 um in x and 15.12 um in y, as in the floorplan above, the core is 2,921.5 x 2,335.8 um
 (6.824 mm2), and at 66% utilization it holds 4.504 mm2 of cells. The banks take 1.900 mm2, which
-leaves 2.604 mm2 for placed standard cells, without fill and tap cells.
+leaves 2.604 mm2 for placed standard cells, without fill and tap cells. By the rounding rule of the
+outline derivation this core becomes 618 rows by 6,086 sites, and the die 2,957.76 x 2,366.28 um
+(6.999 mm2), so the rounding keeps the goal.
+
+The design misses this goal. Three attempts were made (the unit area pass, LANES = 4 with the
+estimator rewrite, and the area rework of six units), and the third gave the outline of 7.762 mm2
+above. The goal stands in the pending list with that figure, and the RTL is frozen with the
+smallest outline reached (RTL freeze).
 
 The placed area is taken as a fixed multiple of the synthesized area. The netlist of the RTL freeze
 (LANES = 4) has 3,057,482 um2 of synthesized cells with 28,491 registers and places 3.754 mm2, or
@@ -1129,9 +1169,11 @@ The placed area is taken as a fixed multiple of the synthesized area. The netlis
 adds 17.7% to the synthesized area, so the 2.604 mm2 allow 2.213 mm2 of synthesized cells.
 
 The table gives the synthesized area in um2 by unit, with the main modules kept whole, at
-LANES = 4 for the RTL freeze and for the design as it now is. The placed figure of the present
-design is estimated with the factor above. The budget holds every unit at its present figure but
-the estimator, the row engine and the chain, which share the remaining gap.
+LANES = 4 for the RTL freeze and for the design as it now is. The figures are rounded to whole um2
+from the synthesis report, so the RTL-freeze column adds up to 3,057,481 against the report's total
+of 3,057,482. The placed figure of the present design is estimated with the factor above. The
+budget holds every unit at its present figure but the estimator, the row engine and the chain,
+which share the remaining gap.
 
 ====================== =========================================== ========== ========== ==========
 unit                   modules                                     RTL freeze present    budget
@@ -1163,7 +1205,8 @@ The placement is 0.494 mm2 over the 2.604 mm2, or about 7,800 scan flops at 63.5
 remaining area sits mostly in registers. The estimator keeps 4,956 registers, of which 1,536 are the
 accumulators and drain registers of its 16 lanes. The chain keeps the sums of its entries in 38 bits
 and their factor words beside them, and the row engine keeps 3,332 registers in its pipelines and
-operand slots. To meet the budget these three units must each lose 31% of their present area.
+operand slots. To meet the budget these three units would each have to lose 31% of their present
+area, which the frozen RTL does not do.
 
 RTL freeze
 ----------
