@@ -21,10 +21,12 @@ run_check() {
     shift
     local started=$SECONDS
     echo "=== $name: $*"
-    if "$@" >"$log_dir/$name.log" 2>&1; then
+    "$@" >"$log_dir/$name.log" 2>&1
+    local status=$?
+    if [ $status -eq 0 ]; then
         passed=$((passed + 1))
         echo "--- $name passed ($((SECONDS - started)) s)"
-    elif listed_miss "$name"; then
+    elif [ $status -eq 3 ] || listed_miss "$name"; then
         listed=$((listed + 1))
         listed_names="$listed_names $name"
         echo "--- $name failed, a miss listed in signoff/pending ($((SECONDS - started)) s); last lines:"
@@ -37,7 +39,8 @@ run_check() {
     fi
 }
 
-# a verdict line other than PASS, PARTIAL or OPEN fails the check
+# a verdict line other than PASS, PARTIAL or OPEN fails the check; a check that failed but stands
+# in signoff/pending (status open) makes it a listed miss (exit 3)
 signoff_verdict() {
     local out=$1
     shift
@@ -45,9 +48,15 @@ signoff_verdict() {
     signoff run signoff/polaris_jd.toml --out "$out" "$@" || return 1
     python3 - "$out/report.json" <<'PY'
 import json, sys
-verdict = json.load(open(sys.argv[1]))["verdict"]
+report = json.load(open(sys.argv[1]))
+verdict = report["verdict"]
 print("verdict:", verdict)
-sys.exit(0 if verdict in ("PASS", "PARTIAL", "OPEN") else 1)
+if verdict not in ("PASS", "PARTIAL", "OPEN"):
+    sys.exit(1)
+listed = [name for name, check in report["checks"].items() if check.get("status") == "open"]
+if listed:
+    print("failed, listed in signoff/pending:", " ".join(listed))
+    sys.exit(3)
 PY
 }
 
