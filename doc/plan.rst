@@ -1033,20 +1033,26 @@ rewrite       2      8, 4  16, 10  within 1.5 kHz  10 dB  11, 8, 8, 0;   16,015,
                                                           11, 9, 8, 1    11,063
 clipped       1      8     16      within 1.5 kHz  3 dB   18, 22, 2, 0   265     tail 40, head 12, x 42,
                                                                                  soft 177
+matched       1      4     8       +2 kHz          10 dB  22, 21, 7, 0   12,654  tail 47, head 32, x 77,
+                                                                                 B 39, soft 27
 ============= ====== ===== ======= =============== ====== ============== ======= ======================
 
 In every case but fullscale the forward accumulator, z and the back accumulator stay unsaturated.
 The final shift of the forward substitution, 15 + sh_r / 2 - sol_shift, is 13 or 14 wherever the
-pivot is positive (16 or 17 in clipped), so no vector takes the left-shift branch of shr there.
+pivot is positive (16 or 17 in clipped; not tabulated for matched), so no vector takes the left-shift
+branch of shr there.
 
-SINGULAR is set only in case zero, where every pivot is zero. Inactive codes (codes1, rewrite) have
-zero pivots but do not set it. No case holds a conj operand with an imaginary part of -32768, so the
-saturating conj is covered by ``model/selftest.py``.
+SINGULAR is set only in case zero, where every pivot is zero. Inactive codes (codes1, rewrite,
+matched) have zero pivots but do not set it. Only case matched holds conj operands with an imaginary
+part of -32768 (12 of them), and ``model/selftest.py`` covers the saturating conj as well.
 
 Case fullscale runs at an rms sample level of 16,000, so its peaks clip at the input. Case clipped
 runs at 32,000 and 3 dB, so that e exceeds 16 bits on six antennas and the estimator's
 high-part pass is taken. Its gram_shift is five above the rule, which keeps every pivot below 2^22. Case tail has
-paths at delays 0 (-6 dB) and 15 (0 dB) in every window. Case malformed sends, in this order, half 1
+paths at delays 0 (-6 dB) and 15 (0 dB) in every window. Case matched clips hard (rms 100,000) through
+a channel that is code 0's chips reversed and conjugated, turned by 225 degrees, on every antenna,
+with scrambling code 0x2ABD, so that code 0's responses pass 32,768 in magnitude at about -135
+degrees and 27 rotated responses of the builder saturate negative in I (39 in all). Case malformed sends, in this order, half 1
 with no carrier-timeslot in process, a midamble with s_axis_tlast on beat 100, a midamble of carrier 3,
 40 beats of field code 3, a midamble of carrier 1 without s_axis_tlast followed by 10 beats that end
 with it, a midamble followed by half 2, a midamble and half 1 followed by half 2 with s_axis_tlast on

@@ -307,6 +307,55 @@ def case_clipped():
                             gram_raise=5)
 
 
+def matched_fields(config, code, seed, hz, rms, snr_db):
+    """Fields of window 0 on every antenna through a channel of 16 taps matched to one code."""
+    generator = np.random.default_rng(seed)
+    active = [k for k in range(jd.CODES) if config.active(k)]
+    signal = np.zeros(ch.TIMES, dtype=complex)
+    for k in active:
+        chips = jd.code_chips(config, k)
+        chips = chips[0] + 1j * chips[1]
+        for half in range(2):
+            parts = 1 - 2 * generator.integers(0, 2, (jd.SYMBOLS, 2))
+            start = jd.symbol_time(half, 0)
+            signal[start:start + jd.HALF_CHIPS] += np.outer(parts[:, 0] + 1j * parts[:, 1], chips).reshape(-1)
+    signal /= np.sqrt(len(active))
+    mc = jd.midamble_chips(config)
+    f = np.arange(jd.FIELD_CHIPS)
+    signal[jd.HALF_CHIPS:jd.HALF_CHIPS + jd.FIELD_CHIPS] = (mc[0] + 1j * mc[1])[(f - 16) % jd.PERIOD]
+
+    # taps of the code's chips reversed, conjugated and turned by 225 degrees put the clipped
+    # samples near the corners and b of the code at tap 15 above 32768 in magnitude
+    chips = jd.code_chips(config, code)
+    taps = np.exp(1.25j * np.pi) * np.conj(chips[0][::-1] + 1j * chips[1][::-1])
+    times = np.arange(ch.TIMES)
+    ramp = np.exp(2j * np.pi * ch.hz_to_omega(hz) * (times - jd.CENTRE) / 2 ** jd.PHASE_BITS)
+    received = np.convolve(signal, taps)[:ch.TIMES] * ramp
+    received = np.tile(received * rms / np.sqrt(np.mean(np.abs(received) ** 2)), (jd.ANTENNAS, 1))
+    sigma = rms * 10 ** (-snr_db / 20) / np.sqrt(2)
+    received += sigma * (generator.normal(size=received.shape) + 1j * generator.normal(size=received.shape))
+
+    re = jd.sat16(np.floor(received.real + 0.5).astype(np.int64))
+    im = jd.sat16(np.floor(received.imag + 0.5).astype(np.int64))
+    mid = slice(jd.HALF_CHIPS, jd.HALF_CHIPS + jd.FIELD_CHIPS)
+    second = slice(jd.HALF_CHIPS + jd.FIELD_CHIPS, ch.TIMES)
+    return ((re[:, mid], im[:, mid]), (re[:, :jd.HALF_CHIPS], im[:, :jd.HALF_CHIPS]),
+            (re[:, second], im[:, second]))
+
+
+def case_matched():
+    # scrambling code 0x2ABD gives code 0 the largest mean correlation with the midamble's
+    # 16-chip windows, and the offset turns its responses of half 1 past -32768 in I
+    config = ch.config_for(4, [(k, 0, (5 * k) % 16) for k in range(8)], 0x2ABD)
+    fields = matched_fields(config, 0, 1103, 2000.0, 100000.0, 10.0)
+    choose_shifts(config, [fields])
+    soft, trace = jd.run_slot(config, fields)
+    writes = register_writes(0, config) + [(COMMIT, 1)]
+    write_case("matched", writes, slot_stream(0, fields), slot_expect(0, soft),
+               "8 codes in window 0, K_m = 4, channel matched to code 0, samples far past full scale")
+    return trace
+
+
 def case_zero():
     config = full_config(8, 0x1357)
     scene = scenario(config, 701, zero=True)
@@ -403,6 +452,7 @@ CASE_BUILDERS = {
     "offset_neg": lambda: case_offset("offset_neg", -1500.0, 502),
     "fullscale": case_fullscale,
     "clipped": case_clipped,
+    "matched": case_matched,
     "zero": case_zero,
     "tail": case_tail,
     "malformed": case_malformed,
