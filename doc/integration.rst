@@ -5,7 +5,88 @@ Polaris-JD is delivered as one hard block, ``polaris_jd``, for IHP SG13G2. It ha
 clock domains, a core domain that holds the whole signal path and a fabric domain that holds the
 AHB-Lite front end, and a scan clock that replaces both in shift mode. The ports, registers and
 their behaviour are given in the Polaris-JD interface specification. This document collects what a
-chip team needs to place, connect and time the block.
+chip team needs to place, connect and time the block. Figures name the run that measured them.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the routed database, and ``make views-check`` reads
+each one back with the tool that would consume it.
+
+================================ ==================================================================
+view                             contents
+================================ ==================================================================
+build/final/polaris_jd.gds       the block with the SRAM layouts merged, one top cell
+build/views/polaris_jd.lef       abstract: signal pins on Metal2 and Metal3 at the die edge,
+                                 obstructions on Metal1 to Metal5 and TopMetal1, VDD and VSS pins
+                                 on the TopMetal1 straps, nothing on TopMetal2
+build/views/polaris_jd_slow.lib  timing view at the slow corner (1.08 V, 125 C)
+build/views/polaris_jd_fast.lib  timing view at the fast corner (1.32 V, -40 C)
+build/views/polaris_jd.v         routed netlist without fill cells
+build/views/polaris_jd.spef      parasitics of the routed netlist, nominal RC rules
+build/views/polaris_jd_func.sdc  constraints of the functional mode
+build/views/polaris_jd_shift.sdc constraints of the scan shift mode
+================================ ==================================================================
+
+Each timing view is written in a session that has only its own corner loaded, because with both
+corners loaded the fast view takes the slow corner's clock-to-output delays. The views' constraints
+leave out the driving cell of the ports, which the chip provides. The two SDC files hold every value
+written out and source no other file, and the 5% on-chip variation is appended to each.
+
+The read-back (make views-check) reads the LEF with the kit's technology and cell LEFs and checks
+pin layers, pins at the edge, obstruction layers and the supply layer. It reads both Liberty files
+and checks that each has the block's cell with every signal pin of the LEF. It links the netlist
+with the derived cell library and the SRAM Liberty, reads the SPEF and each mode's SDC, and times
+the block at the slow corner. It reads the GDS with KLayout and checks the top cell, the SRAM
+layouts and TopMetal2. It does not place the abstract in a chip, time the Liberty views against a
+chip netlist, or compare the GDS with the LEF beyond the outline. Its slack uses the views' nominal
+parasitics and is not the sign-off figure.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 3,111.36 x 2,494.80 um (7.762 mm2), with its core inset 18.24 um
+in x and 15.12 um in y. The sample stream enters on the west edge and the soft symbols leave on the
+east edge, both within the corridor between the bank rows. Clocks, resets and scan sit on the south
+edge under the lane region, and AHB-Lite and irq under the east strip. scripts/pin_map.py lists the
+pins by edge from the routed DEF (positions along the edge from the die's lower left corner):
+
+===== ============= ==== ====== ========= =======
+edge  port          pins layer  from (um) to (um)
+===== ============= ==== ====== ========= =======
+west  s_axis_tuser     4 Metal3    863.94 1121.82
+west  s_axis_tdata   128 Metal3   1418.34 1674.54
+west  s_axis_tlast     1 Metal3   1451.10 1451.10
+west  s_axis_tready    1 Metal3   1463.70 1463.70
+west  s_axis_tvalid    1 Metal3   1464.54 1464.54
+south scan_in         12 Metal2    832.80  843.36
+south scan_out        12 Metal2   1600.80 1625.76
+south scan_en          1 Metal2   1626.72 1626.72
+south rst_core_n       1 Metal2   1801.44 1801.44
+south test_mode        1 Metal2   1808.16 1808.16
+south clk_core         1 Metal2   1809.12 1809.12
+south scan_clk         1 Metal2   1811.04 1811.04
+south clk_fabric       1 Metal2   1812.96 1812.96
+south hwdata          32 Metal2   2802.72 2868.00
+south hrdata          32 Metal2   2807.52 2855.52
+south hresetn          1 Metal2   2825.76 2825.76
+south hreadyout        1 Metal2   2846.88 2846.88
+south hwrite           1 Metal2   2850.72 2850.72
+south hresp            1 Metal2   2857.44 2857.44
+south irq              1 Metal2   2861.28 2861.28
+south htrans           2 Metal2   2868.96 3072.48
+south hready           1 Metal2   2869.92 2869.92
+south hsel             1 Metal2   2870.88 2870.88
+south haddr           12 Metal2   2871.84 2882.40
+south hsize            3 Metal2   2883.36 2885.28
+south hburst           3 Metal2   3054.24 3056.16
+south hprot            4 Metal2   3057.12 3071.52
+east  m_axis_tdata    64 Metal3    820.26  873.18
+east  m_axis_tlast     1 Metal3    874.02  874.02
+east  m_axis_tready    1 Metal3    874.86  874.86
+east  m_axis_tuser     3 Metal3    875.70  877.38
+east  m_axis_tvalid    1 Metal3    878.22  878.22
+===== ============= ==== ====== ========= =======
 
 Clocks
 ------
@@ -24,6 +105,11 @@ enters through a multiplexer at its root (a kit mux2 cell) that selects scan_clk
 high, so the clock trees start behind these cells. Both functional clocks must run while a reset is
 held, because the reset synchronisers and the bridge between the domains are cleared by clock edges.
 
+The 14 bank clock pins are driven from an upper level of the clk_core tree, so that the banks' clock
+arrives ahead of the registers' clock (by 1.217 ns at the slow corner and 0.514 ns at the fast corner, make clock-report). The mean insertion delay of clk_core at the
+registers is 2.484 ns at the slow corner and 1.095 ns at the fast corner, with a skew of 0.243 and 0.082 ns, and the port budgets count from that mean arrival, so the chip's clock
+tree must deliver clk_core to the block pin with the latency that the chip's own timing assumes.
+
 Resets
 ------
 
@@ -35,10 +121,8 @@ and clears the bridge on both sides.
 
 Each reset must be held low for at least 8 clk_fabric cycles (80 ns). This covers the synchroniser
 in the other domain, the clearing of the bridge and the return of the bridge toggles. The two resets
-may be asserted and released in any order.
-
-In test mode (test_mode high) the synchronisers are bypassed and rst_core_n reaches the core
-registers directly.
+may be asserted and released in any order. In test mode (test_mode high) the synchronisers are
+bypassed and rst_core_n reaches the core registers directly.
 
 Clock-domain crossings
 ----------------------
@@ -69,7 +153,9 @@ Port timing
 
 The budgets are external delays at the block pins, counted from the mean arrival of the clock at
 the block's registers. Every input is assumed to be driven by a sg13g2_buf_4 and every output to see
-a load of 10 fF.
+a load of 10 fF. The outputs s_axis_tready, m_axis_*, hreadyout, hrdata, hresp and irq come straight
+from registers, through one port buffer each.
+rst_core_n is asynchronous and has no budget. test_mode is static.
 
 ========================== ========== =========== ============ ==========
 ports                      clock      input delay output delay mode
@@ -80,42 +166,57 @@ h* (AHB-Lite), irq         clk_fabric 5.0 ns      5.0 ns       functional
 scan_in, scan_out, scan_en scan_clk   10 ns       10 ns        shift
 ========================== ========== =========== ============ ==========
 
-rst_core_n is asynchronous and has no budget. test_mode is static. The outputs s_axis_tready,
-m_axis_*, hreadyout, hrdata, hresp and irq come straight from registers.
+The slack left inside the block at each interface, as the whole sign-off run at commit 02dc8e1 measured it with extracted
+parasitics and 5% on-chip variation (scripts/port_slack.py on its slack tables; setup at the slow
+corner, hold at the fast corner):
 
-Scan
-----
+============================= ========== ========= =========== ==========
+interface                     func setup func hold shift setup shift hold
+============================= ========== ========= =========== ==========
+s_axis_* inputs                    0.820     0.164      26.078      0.147
+s_axis_tready                      3.140     0.339      28.448      0.339
+m_axis_tready                      1.062     0.182      26.420      0.165
+m_axis_* outputs                   2.353     0.165      27.761      0.165
+AHB-Lite inputs                    2.512     0.118      27.373      0.139
+hrdata, hreadyout, hresp, irq      3.071     0.409      28.150      0.369
+scan_in, scan_en                   1.401     0.114      26.659      0.097
+scan_out                           1.204     0.291      26.512      0.275
+============================= ========== ========= =========== ==========
 
-The block is built for full scan with 12 chains. In shift mode test_mode and scan_en are held high
-and every register is clocked by scan_clk. Clock gates are the kit's scan-enabled gate
-sg13g2_slgcp_1 with their test enable on scan_en. Until the chains are stitched, scan_out is tied
-low and scan_in is not connected.
+All figures are in ns, setup at the slow corner and hold at the fast corner.
 
-Physical
---------
+Power
+-----
 
-The block is one flat level with 14 SRAM macros. Signals are routed on Metal1 to Metal5, and nothing
-of the block lies on TopMetal2, which stays free for the chip's own routing.
+The block has one supply, VDD at 1.2 V nominal, and its ground VSS. The grid has Metal1 rails and
+TopMetal1 straps 4 um wide that alternate VDD and VSS every 30 um, 60 um apart for each net, and
+run the full height of the core. These straps are the block's supply pins. Metal5 straps lie on the
+banks' supply bars and join them to the TopMetal1 straps. The chip grid connects to the TopMetal1
+straps from TopMetal2 or above. Nothing of the block lies on TopMetal2, which stays free for the
+chip's power.
 
-================= ======================================================================
-item              value
-================= ======================================================================
-outline           3,304.80 um x 2,649.78 um (8.757 mm2), core inset 18.24 um and 15.12 um
-supply pins       VDD and VSS, the block's TopMetal1 straps (4 um wide, 60 um pitch)
-sample stream     west edge, within the corridor between the macro rows
-soft symbols      east edge, within the corridor
-clocks and scan   south edge, below the lane region, with the resets and test_mode
-AHB-Lite, irq     south edge, below the east strip
-================= ======================================================================
+Static IR drop within the block, at the workload's average power (167.3 mW at the typical corner),
+is 0.076% on VDD (0.91 mV) and 0.138% on VSS (1.66 mV), against a limit of 3% for each rail. The
+sign-off command feeds the grid at its TopMetal1 straps, so the drop in the chip grid above the
+block comes on top of this figure.
 
-The chip grid connects to the TopMetal1 straps from TopMetal2 or above. The macros are supplied
-through the block's own grid.
+Scan and test
+-------------
+
+The block is built for full scan with 12 chains (scan_in[11:0] to scan_out[11:0]) of 1,929 or 1,930
+flops, at most 2,500 each. In shift mode test_mode and scan_en are held high and every register is
+clocked by scan_clk through the root multiplexers. Clock gates are the kit's scan-enabled gate
+sg13g2_slgcp_1 with their test enable on scan_en. No chain ends on a synchroniser's first stage.
+make scan-shift shifts a pseudo-random pattern through every chain of the routed netlist and
+compares it at the outputs.
 
 Macros
 ------
 
 Every macro is an IHP SG13G2 single-port SRAM behind a wrapper with a registered read port. A_DLY is
-tied high and the BIST inputs are tied inactive.
+tied high, as the datasheet asks. The BIST port is unused and tied inactive: A_BIST_EN, A_BIST_MEN,
+A_BIST_WEN, A_BIST_REN and A_BIST_CLK low, A_BIST_ADDR, A_BIST_DIN and A_BIST_BM zero. The banks
+cannot be tested through BIST from outside the block.
 
 ============================== ================================== ===========================
 instance                       macro                              use
@@ -129,3 +230,26 @@ u_factor_bank3/u_macro
 u_vector_bank0/u_macro,        RM_IHPSG13_1P_256x32_c2_bm_bist    matched filter and z, solution
 u_vector_bank1/u_macro
 ============================== ================================== ===========================
+
+The SRAM timing views come from the kit and are taken as they are. Figures that rest on them are as
+good as those views.
+
+What is not signed off
+----------------------
+
+The block is not signed off. The whole sign-off run on the final layout ended with two rows open,
+both listed in the block's pending list: the outline goal (the die is 7.762 mm2 against 7 mm2) and the
+mutant score over all modules (25 of 30 against 26; a later case raised it to 26). The chip team should plan for the larger
+outline given above.
+
+Figures that rest on models the block does not own:
+
+* the SRAMs are black boxes to DRC and LVS, and their timing comes from the kit's Liberty views;
+* the parasitics use the kit's nominal RC rules, scaled by 1.12 and 0.88 for the slow and fast
+  corners;
+* the IR drop assumes ideal supplies at the TopMetal1 straps, so the drop of the chip grid above
+  the block comes on top;
+* power uses activity from a simulation without cell delays, so glitch power is left out.
+
+Not checked by the block: the placement of the abstract in a chip, the chip-level timing of the
+Liberty views, and BIST of the SRAMs, whose ports are tied off.
