@@ -24,6 +24,9 @@ layout of b665c6a               open on the                                     
 2026-12-25 area rework          routed, GDS,      +0.45 0      +0.07 0        0     3.10 mm2
                                 slack and                                           placed
                                 electrical
+2026-12-25 whole sign-off,      whole sign-off,   +0.45 0      +0.07 0        0     3.10 mm2
+final layout                    open on outline                                     placed
+                                and mutants
 =============================== ================= ===== ====== ===== ======== ===== ===========
 
 The first row's WNS and TNS are the synthesis tool's; the second's and the tie-cell row's the
