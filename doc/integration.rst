@@ -35,7 +35,9 @@ written out and source no other file, and the 5% on-chip variation is appended t
 
 The read-back (make views-check) reads the LEF with the kit's technology and cell LEFs and checks
 pin layers, pins at the edge, obstruction layers and the supply layer. It reads both Liberty files
-and checks that each has the block's cell with every signal pin of the LEF. It links the netlist
+and checks that each has the block's cell with every signal pin of the LEF. It compares the two
+Liberty files arc by arc and requires every clock-to-output delay and clock tree path to be
+shorter in the fast view (476 arcs, fast at 0.42 to 0.46 of slow on the final layout). It links the netlist
 with the derived cell library and the SRAM Liberty, reads the SPEF and each mode's SDC, and times
 the block at the slow corner. It reads the GDS with KLayout and checks the top cell, the SRAM
 layouts and TopMetal2. It does not place the abstract in a chip, time the Liberty views against a

@@ -126,6 +126,7 @@ views-check: $(VIEWS) $(FINAL_GDS)
 	VIEW_DIR=$(abspath $(VIEW_DIR)) LIB_DIR=$(abspath $(LIB_DIR)) VIEW_PART=netlist VIEW_MODE=shift \
 		openroad -no_init -no_splash -exit scripts/views_readback.tcl 2>&1 | tee $(VIEW_DIR)/readback_shift.log
 	$(GDS_PYTHON) scripts/views_gds.py $(FINAL_GDS) $(VIEW_DIR)/$(TOP).lef 2>&1 | tee $(VIEW_DIR)/readback_gds.log
+	python3 scripts/views_corners.py $(VIEW_DIR)/$(TOP)_slow.lib $(VIEW_DIR)/$(TOP)_fast.lib 2>&1 | tee $(VIEW_DIR)/readback_corners.log
 
 # skew, insertion delay and macro offset of the routed trees, one corner a session
 clock-report: $(ROUTE_ODB)
