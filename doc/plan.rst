@@ -1016,7 +1016,7 @@ case          slots  K_m   codes   offsets         SNR    shifts (mf,    T0     
 ============= ====== ===== ======= =============== ====== ============== ======= ======================
 workload      2      8     16      within 1.5 kHz  10 dB  11, 8, 8, 0;   14,721, soft 11 and 3
                                                           10, 8, 7, 0    15,506
-codes1        1      4     1       +600 Hz         15 dB  13, 10, 8, 1   15,740  none
+codes1        1      13    1       +600 Hz         15 dB  13, 10, 8, 1   15,978  none
 codes16_km16  1      16    16      within 1.5 kHz  10 dB  10, 7, 8, 1    14,818  none
 km2           1      2     16      within 1.5 kHz  10 dB  11, 10, 7, 0   12,281  soft 33
 offset_pos    1      8     16      +1.5 kHz        15 dB  10, 8, 7, 0    13,184  soft 28
@@ -1048,7 +1048,9 @@ part of -32768 (12 of them), and ``model/selftest.py`` covers the saturating con
 
 Case fullscale runs at an rms sample level of 16,000, so its peaks clip at the input. Case clipped
 runs at 32,000 and 3 dB, so that e exceeds 16 bits on six antennas and the estimator's
-high-part pass is taken. Its gram_shift is five above the rule, which keeps every pivot below 2^22. Case tail has
+high-part pass is taken. Its gram_shift is five above the rule, which keeps every pivot below 2^22. Case codes1
+runs at K_m = 13, so W = 9 and the windows start at positions of every residue modulo 4. The head pass
+then takes its first chip phase from all four values, which W = 8 or 16 never gives. Case tail has
 paths at delays 0 (-6 dB) and 15 (0 dB) in every window. Case matched clips hard (rms 100,000) through
 a channel that is code 0's chips reversed and conjugated, turned by 225 degrees, on every antenna,
 with scrambling code 0x2ABD, so that code 0's responses pass 32,768 in magnitude at about -135

@@ -264,10 +264,11 @@ def case_workload():
 
 
 def case_codes1():
-    config = ch.config_for(4, [(5, 2, 9)], 0x3C96)
+    # W = 9 starts window 2 at position 18, off the 4-chip grid of the head pass
+    config = ch.config_for(13, [(5, 2, 9)], 0x3C96)
     scene = scenario(config, 201, offsets=[600.0] * jd.WINDOWS,
                      paths=[ch.Path(0, 0.0), ch.Path(5, -4.0)], snr_db=15.0)
-    return single_slot_case("codes1", config, scene, "one active code (code 5, window 2), K_m = 4",
+    return single_slot_case("codes1", config, scene, "one active code (code 5, window 2), K_m = 13, W = 9",
                             out_shift=1)
 
 
