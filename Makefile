@@ -119,8 +119,9 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 FOUR_STATE_DIR := $(BUILD)/four_state
 
 # the workload at 12 lanes, the count that the throughput targets name; the top's LANES default is
-# changed in a copy under build/
+# changed in a copy under build/ (WORKLOAD_CASE=clipped gives the figures of six split antennas)
 LANES12_DIR := $(BUILD)/lanes12
+WORKLOAD_CASE ?= workload
 
 .PHONY: workload-12
 workload-12:
@@ -129,10 +130,24 @@ workload-12:
 	grep -qx '    parameter LANES = 12' $(LANES12_DIR)/$(TOP).v
 	printf '%s\n' $(abspath $(filter-out rtl/$(TOP).v,$(RTL_FILES))) $(abspath $(LANES12_DIR)/$(TOP).v) \
 		$(abspath $(BENCH_FILES)) > $(LANES12_DIR)/files.f
-	$(call simulate,$(LANES12_DIR)/files.f,$(SIM_MODELS),polaris_jd_tb,+test=workload +cases=workload +period_ns=7.692) \
-		2>&1 | tee $(LANES12_DIR)/workload.log
-	@grep -qx 'BENCH PASS' $(LANES12_DIR)/workload.log && ! grep -q 'BENCH FAIL\|ERROR' $(LANES12_DIR)/workload.log
-	@grep 'FIGURE' $(LANES12_DIR)/workload.log
+	$(call simulate,$(LANES12_DIR)/files.f,$(SIM_MODELS),polaris_jd_tb,+test=workload +cases=$(WORKLOAD_CASE) +period_ns=7.692) \
+		2>&1 | tee $(LANES12_DIR)/$(WORKLOAD_CASE).log
+	@grep -qx 'BENCH PASS' $(LANES12_DIR)/$(WORKLOAD_CASE).log && ! grep -q 'BENCH FAIL\|ERROR' $(LANES12_DIR)/$(WORKLOAD_CASE).log
+	@grep 'FIGURE' $(LANES12_DIR)/$(WORKLOAD_CASE).log
+
+# the budgets of a data half and of a carrier-timeslot (nine in 5 ms at 130 MHz) at 12 lanes
+HALF_BUDGET_12 := 28000
+SLOT_BUDGET_12 := 72222
+
+.PHONY: throughput-12
+throughput-12: workload-12
+	@awk -v half=$(HALF_BUDGET_12) -v slot=$(SLOT_BUDGET_12) ' \
+		$$1 == "FIGURE" && $$2 == "half_cycles" { h = $$3 } \
+		$$1 == "FIGURE" && $$2 == "slot_cycles" { s = $$3 } \
+		END { \
+			if (h == "" || s == "") { print "throughput: no cycle figures"; exit 1 } \
+			printf "throughput: case $(WORKLOAD_CASE) at 12 lanes, half %d of %d, carrier-timeslot %d of %d cycles\n", h, half, s, slot; \
+			exit (h > half || s > slot) }' $(LANES12_DIR)/$(WORKLOAD_CASE).log
 
 .PHONY: bench-four-state
 bench-four-state:

@@ -268,10 +268,10 @@ finding does not hold, the fix column gives the reason.
        above 16 bits (288 cycles) exceeds it.
      - moderate, open
      - No RTL change. The RTL measures 70,695 cycles with every wait included, a margin of 1,527.
-       With six antennas above 16 bits the estimate is 72,423 cycles, above 72,222. The plan's
-       Schedule section records this as an open weakness.
-     - make workload-12 (FIGURE slot_cycles); run with case clipped (six antennas split); no run at
-       12 lanes with split antennas
+       With six antennas above 16 bits (case clipped) it measures 72,424 cycles, above 72,222.
+       The plan's Schedule section records this as an open weakness, and the check stands in the
+       pending list.
+     - make throughput-12, with the workload and with case clipped (six antennas split)
    * - R3-5
      - The model's table counts column pairs on 6 x 2 tiles and back substitution at 9 cycles a row,
        which is not the RTL's Cholesky, and the Schedule section was empty.

@@ -744,9 +744,10 @@ lanes data half  carrier-timeslot
 
 At 12 lanes the RTL keeps a margin of 1,858 cycles to the budget of a half and of 1,527 cycles to
 that of a carrier-timeslot. Each antenna whose e exceeds 16 bits adds 288 cycles to the estimation
-at K_m = 8 (Midamble estimator), so with six such antennas a carrier-timeslot takes about 72,423
-cycles, 201 over the budget. This is an open weakness of the design: with samples near full scale on
-six or more antennas the carrier-timeslot budget is not met at 12 lanes.
+at K_m = 8 (Midamble estimator). Case clipped has six such antennas, and at 12 lanes its
+carrier-timeslot takes 72,424 cycles, 202 over the budget, while its data half stays at 26,142
+(make throughput-12 WORKLOAD_CASE=clipped). This is an open weakness of the design: with samples
+near full scale on six or more antennas the carrier-timeslot budget is not met at 12 lanes.
 
 Model results
 -------------
