@@ -37,7 +37,7 @@ The read-back (make views-check) reads the LEF with the kit's technology and cel
 pin layers, pins at the edge, obstruction layers and the supply layer. It reads both Liberty files
 and checks that each has the block's cell with every signal pin of the LEF. It compares the two
 Liberty files arc by arc and requires every clock-to-output delay and clock tree path to be
-shorter in the fast view (476 arcs, fast at 0.42 to 0.46 of slow on the final layout). It links the netlist
+shorter in the fast view (476 arcs, fast at 0.42 to 0.46 of slow in the release run). It links the netlist
 with the derived cell library and the SRAM Liberty, reads the SPEF and each mode's SDC, and times
 the block at the slow corner. It reads the GDS with KLayout and checks the top cell, the SRAM
 layouts and TopMetal2. It does not place the abstract in a chip, time the Liberty views against a
@@ -108,7 +108,7 @@ high, so the clock trees start behind these cells. Both functional clocks must r
 held, because the reset synchronisers and the bridge between the domains are cleared by clock edges.
 
 The 14 bank clock pins are driven from an upper level of the clk_core tree, so that the banks' clock
-arrives ahead of the registers' clock (by 1.217 ns at the slow corner and 0.514 ns at the fast corner, make clock-report). The mean insertion delay of clk_core at the
+arrives ahead of the registers' clock (by 1.217 ns at the slow corner and 0.514 ns at the fast corner, make clock-report in the release run). The mean insertion delay of clk_core at the
 registers is 2.484 ns at the slow corner and 1.095 ns at the fast corner, with a skew of 0.243 and 0.082 ns, and the port budgets count from that mean arrival, so the chip's clock
 tree must deliver clk_core to the block pin with the latency that the chip's own timing assumes.
 
@@ -168,8 +168,8 @@ h* (AHB-Lite), irq         clk_fabric 5.0 ns      5.0 ns       functional
 scan_in, scan_out, scan_en scan_clk   10 ns       10 ns        shift
 ========================== ========== =========== ============ ==========
 
-The slack left inside the block at each interface, as the whole sign-off run at commit 02dc8e1 measured it with extracted
-parasitics and 5% on-chip variation (scripts/port_slack.py on its slack tables; setup at the slow
+The slack left inside the block at each interface, as the release run (make signoff at commit
+b178ce3, runs/2026-12-25-release-1.0.rst) measured it with extracted parasitics and 5% on-chip variation (scripts/port_slack.py on its slack tables; setup at the slow
 corner, hold at the fast corner):
 
 ============================= ========== ========= =========== ==========
@@ -198,7 +198,8 @@ straps from TopMetal2 or above. Nothing of the block lies on TopMetal2, which st
 chip's power.
 
 Static IR drop within the block, at the workload's average power (167.3 mW at the typical corner),
-is 0.076% on VDD (0.91 mV) and 0.138% on VSS (1.66 mV), against a limit of 3% for each rail. The
+is 0.076% on VDD (0.91 mV) and 0.138% on VSS (1.66 mV) in the release run, against a limit of 3%
+for each rail. The
 sign-off command feeds the grid at its TopMetal1 straps, so the drop in the chip grid above the
 block comes on top of this figure.
 
@@ -239,10 +240,15 @@ good as those views.
 What is not signed off
 ----------------------
 
-The block is not signed off. The whole sign-off run on the final layout ended with two rows open,
-both listed in the block's pending list: the outline goal (the die is 7.762 mm2 against 7 mm2) and the
-mutant score over all modules (25 of 30 against 26; a later case raised it to 26). The chip team should plan for the larger
-outline given above.
+The block is not signed off. The release run (make signoff at commit b178ce3) ended SIGNOFF OPEN
+with one row open, listed in the block's pending list: the outline goal, with the die at 7.762 mm2
+against 7 mm2. The chip team should plan for the larger outline given above.
+
+The block is built with 4 lanes, below the planned range of 6 to 16. A carrier-timeslot of the
+workload then takes 148,447 cycles (release run, bench), so the block as built does not carry nine
+carrier-timeslots in 5 ms. The throughput budgets are met at 12 lanes (make throughput-12), a lane
+count that does not fit the outline, except where samples are near full scale on six antennas: such
+a carrier-timeslot takes 72,424 cycles against the budget of 72,222, a miss in the pending list.
 
 Figures that rest on models the block does not own:
 

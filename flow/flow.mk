@@ -138,3 +138,9 @@ clock-report: $(ROUTE_ODB)
 route-pictures: $(FINAL_DEF)
 	$(LAYOUT_ENV) PICTURE_DEF=$(abspath $(FINAL_DEF)) PICTURE_DIR=$(abspath $(BUILD)/final/pictures) \
 		$(PICTURE_RUN) scripts/layout_picture.tcl 2>&1 | tee $(BUILD)/final/pictures.log
+
+# the README's small copies of the layout picture and the congestion map
+.PHONY: readme-pictures
+readme-pictures: route-pictures
+	convert $(BUILD)/final/pictures/placement.png -resize 480x -colors 256 PNG8:runs/pictures/routed.png
+	convert $(BUILD)/final/pictures/congestion.png -resize 480x -colors 256 PNG8:runs/pictures/routed_congestion.png

@@ -27,6 +27,10 @@ layout of b665c6a               open on the                                     
 2026-12-25 whole sign-off,      whole sign-off,   +0.45 0      +0.07 0        0     3.10 mm2
 final layout                    open on outline                                     placed
                                 and mutants
+2026-12-25 release 1.0,         fresh clone to    +0.45 0      +0.07 0        0     3.10 mm2
+make signoff at b178ce3         GDS, whole                                          placed
+                                sign-off, open on
+                                outline
 =============================== ================= ===== ====== ===== ======== ===== ===========
 
 The first row's WNS and TNS are the synthesis tool's; the second's and the tie-cell row's the
@@ -34,3 +38,9 @@ placement tool's at the slow corner; the other rows' come from sign-off (setup a
 hold at the fast one, on extracted parasitics; the setup repair and area rework rows from the slack
 check alone), with the router's violation count.
 All times are in ns.
+
+Each run that decided something has a record in this folder: first-synthesis, area-pass,
+first-route and setup-repair (2026-12-24), freeze-signoff, area-breakdown, area-rework,
+release-signoff (the whole run on the final layout), mutant-survivors and release-1.0 (2026-12-25).
+The pictures in pictures/ are those of the release run (make readme-pictures), and signoff.csv holds
+the figures that sign-off's record check compares with.
