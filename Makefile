@@ -187,3 +187,22 @@ signoff:
 .PHONY: ci
 ci:
 	bash scripts/ci_checks.sh
+
+# bank words and port use by phase, from a monitor bound into the testbench's workload run
+MAP_LANES ?= 12
+MAP_CASE ?= workload
+MAP_DIR := $(BUILD)/bank_map/lanes$(MAP_LANES)_$(MAP_CASE)
+
+.PHONY: bank-map
+bank-map:
+	@mkdir -p $(MAP_DIR)
+	sed 's/^\(    parameter LANES = \)[0-9]*$$/\1$(MAP_LANES)/' rtl/$(TOP).v > $(MAP_DIR)/$(TOP).v
+	grep -qx '    parameter LANES = $(MAP_LANES)' $(MAP_DIR)/$(TOP).v
+	printf '%s\n' $(abspath $(filter-out rtl/$(TOP).v,$(RTL_FILES))) $(abspath $(MAP_DIR)/$(TOP).v) \
+		$(abspath $(BENCH_FILES)) $(abspath scripts/bank_monitor.sv) > $(MAP_DIR)/files.f
+	$(call simulate,$(MAP_DIR)/files.f,$(SIM_MODELS),polaris_jd_tb,+test=workload +cases=$(MAP_CASE) +period_ns=7.692 +bank_trace=$(abspath $(MAP_DIR)/trace.txt)) \
+		> $(MAP_DIR)/run.log 2>&1
+	@grep -qx 'BENCH PASS' $(MAP_DIR)/run.log && ! grep -q 'BENCH FAIL\|ERROR' $(MAP_DIR)/run.log
+	@grep 'FIGURE\|BANK_MONITOR\|BANK_OUTSIDE' $(MAP_DIR)/run.log
+	@! grep -q 'BANK_OUTSIDE' $(MAP_DIR)/run.log
+	python3 scripts/bank_map.py $(MAP_DIR)/trace.txt --lanes $(MAP_LANES) --case $(MAP_CASE) | tee $(MAP_DIR)/bank_map.txt
