@@ -94,7 +94,8 @@
       "+test=registers +seed=4",
       "+test=cases +cases=codes1,codes16_km16",
       "+test=cases +cases=offset_pos,offset_neg,fullscale,zero,tail +rotate_carriers",
-      "+test=cases +cases=malformed,clipped,matched"
+      "+test=cases +cases=malformed,clipped,matched",
+      "+test=cases +cases=split_all"
     ]
   },
   "spec": "doc/plan.rst",

@@ -323,3 +323,104 @@ finding does not hold, the fix column gives the reason.
      - The cost is in proportion to the number of groups, 288 cycles with all eight groups in use
        (K_m = 8 or 16).
      - run with case clipped (K_m = 8, six antennas split, 10,379 cycles)
+
+Review of the area recovery
+---------------------------
+
+The plan as changed for the area recovery (storage in bank words, the estimator's split passes by
+half, skid entries removed, clock gates, the chain's shared multiplier, the lane count and the
+budget) was reviewed in the same way by a reviewer who had no part in the change, from the
+requirements and the changed plan alone. Each finding was checked against the RTL before the plan
+was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - With the high-part pass's last write and the low pass's first bias read placed by the plan's
+       parity rule at the shortest output latency, word 323 is written in the cycle in which the
+       first bias read uses its bank.
+     - none in the RTL, plan text incomplete
+     - The plan gives the cycles: word 320 + c is written 8 + 4c cycles after the high part's
+       event, and the bias reads come 18, 22, 26 and 30 cycles after it (18, 26, 34 and 42 for
+       half 1), none in the cycle of a write to its banks.
+     - estimator assertion that a bias read never meets a write of the output unit, in runs with
+       split halves (cases clipped, matched, split_all)
+   * - R4-2
+     - With both halves of all eight antennas split at K_m = 8 the carrier-timeslot at 12 lanes
+       exceeds 72,222 cycles, and case clipped keeps a thin margin.
+     - serious
+     - None in this recovery. A split half costs 160 cycles at K_m = 8 (288 for an antenna before).
+       Case split_all was added; at 12 lanes it takes 73,060 cycles, a miss that stands in the
+       pending list (throughput_12_split_all). Case clipped takes 71,588, within the budget by 634.
+     - make throughput-12 WORKLOAD_CASE=clipped and WORKLOAD_CASE=split_all
+   * - R4-3
+     - After a half 2 that ends in field_error, the next midamble's take_set could write the
+       factor banks while half 1's back substitution still reads them.
+     - none in the RTL, plan text incomplete
+     - The sequencer accepts a midamble only when no unit has work left (estimation, reference
+       Gram, builds, solves), after an error too. The hold-off table has a row for it.
+     - run cases (case malformed); assertion in the solver that the register block requests a
+       factor bank only in the solver's idle phase
+   * - R4-4
+     - The next midamble's set replaces out_shift while the last sub-block of the carrier-timeslot
+       before is still being sent, so its last beats would take the new shift.
+     - none in the RTL, plan text wrong
+     - The sequencer queues out_shift with each sub-block's send command. The plan says so and no
+       longer claims the set constant to the end of the carrier-timeslot.
+     - run stalls (case rewrite, sets with out_shift 0 and 1)
+   * - R4-5
+     - A shadow write landing between the two cycles of the take_set copy would store a mix of two
+       sets, and the banks hold no reset value for a carrier never committed.
+     - none in the RTL, plan text incomplete
+     - A pending carrier's shadow set refuses writes (interface specification), and a write that
+       finds it free is performed at the end of the cycle after take_set at the earliest. Three
+       stored flags, cleared by the core reset, select the reset set.
+     - run registers; run resets (case km2)
+   * - R4-6
+     - The recovered design needs more placed area than the 7 mm2 outline leaves, and the floorplan
+       section still gives the outline of release 1.0.
+     - serious
+     - The outline is derived again from the recovered netlist at 66% utilization (7.385 mm2), and
+       the goal stays in the pending list with that figure.
+     - make place and scripts/derive_outline.py; make check-floorplan
+   * - R4-7
+     - At 4 lanes the flat level has more cells than the about 150,000 that sign-off fits at 130 nm.
+     - none, the run completes
+     - The whole sign-off has run on the flat level at 176,376 cells (release 1.0's run), and the
+       requirements let the sizing parameter go below its range on this count, which is the reason
+       for LANES = 4.
+     - whole sign-off run
+   * - R4-8
+     - LANES = 6 builds the netlist of 4 lanes, the difference to 8 lanes named no 4-lane total,
+       and the plan gave no carrier-timeslots a subframe.
+     - minor
+     - Lane count section rewritten with the 4-lane total and four carrier-timeslots a subframe.
+     - none for the text
+   * - R4-9
+     - Cycle figures of the recovery were projections but read as measured.
+     - minor
+     - The figures are now those measured on the recovered RTL; the model section names the
+       estimation time it assumes.
+     - run workload (FIGURE half_cycles and slot_cycles), make throughput-12
+   * - R4-10
+     - On the chain's shared multiplier a scale can issue up to three cycles later than on a scaler
+       of its own, and the shift was not said to round.
+     - minor
+     - The plan gives the issue order on the shared multiplier, the pivot unit's claim two cycles
+       ahead and the group's bound by the pivot loop, and says that the shift rounds.
+     - make throughput-12 (group length at 12 lanes)
+   * - R4-11
+     - The recovered total was a sum of separate syntheses, and the top level's increase had no
+       cause.
+     - minor
+     - The budget table takes one synthesis of the recovered design. The register block's factor
+       requests now pass through the solver's factor port (jd_solver, 3,342 um2 more), and the top
+       level is unchanged.
+     - make breakdown

@@ -293,9 +293,18 @@ send_start (hf, s)        jd_output_stage      last beat of the sub-block accept
 ========================= ==================== ===================================================
 
 The active register set of the carrier in process (midamble, K_m, W, scrambling code, code map and
-shifts) is presented by jd_regs to all units and stays constant from a midamble's acceptance to the
-end of the carrier-timeslot. The estimator holds omega_w for all 16 windows until the next
-est_start.
+shifts) is presented by jd_regs to all units from a midamble's acceptance to the next one. The
+sequencer queues out_shift with each sub-block's send command, so the soft symbols of a sub-block
+that is still being sent when the next midamble is taken keep the shift of their own set. The active
+sets of the three carriers are kept in factor bank words 506 to 511 (Factor-bank layout). In the
+cycle of take_set and the next, jd_regs writes a pending shadow set there. While a carrier's commit
+is pending its shadow set refuses every write (interface specification), and a write that finds
+the set free is performed at the earliest at the end of the cycle after take_set, so the two
+words hold exactly the set at that edge. jd_regs then reads the carrier's set into its output
+registers, which hold it four to six cycles after take_set, long before the estimator starts. Three
+stored flags, cleared by the core reset, mark the carriers whose words have been written, and a
+carrier without the flag gets the reset set. The estimator holds omega_w for all 16 windows until
+the next est_start.
 
 Bank access
 ~~~~~~~~~~~
@@ -315,7 +324,8 @@ banks           clients, by priority                      use
 =============== ========================================= ===========================================
 sample 0 to 3   input stage, estimator, builder, solver   samples, channel estimate, tail and head
 response 0 to 3 builder, solver                           rotated responses of one sub-block
-factor 0 to 3   solver                                    reference Gram, factor, pivots
+factor 0 to 3   solver (the register block through the    reference Gram, factor, pivots, active
+                solver's port while the solver is idle)   register sets
 vector 0 and 1  solver, output stage                      matched filter and z (vector 0), solution d
                                                           (vector 1), and d of the back substitution
                                                           below 8 lanes (vector 0)
@@ -345,6 +355,8 @@ words       contents                        word of value x of antenna a
 128 to 255  e[a][p] mod 2^16 (estimation)   128 + 16 a + p div 8
 128 to 159  power sums P[s] (estimation)    128 + s div 4, bank s mod 4, bits 34:0
 256 to 319  high parts of e (estimation)    256 + 8 a + p div 16, see below
+320 to 323  high parts of the lanes of a    320 + c for lanes 4c to 4c + 3 (Midamble
+            split half-pass (estimation)    estimator)
 336 to 479  midamble field chip f           336 + 18 a + f div 8
 480 to 494  tail[a][f]                      native, as chip 352 + f of half 1
 495 to 509  head[a][f]                      native
@@ -368,8 +380,8 @@ cycle after its first beat.
 
 Each beat of an expected field is registered and written in the next cycle: a midamble beat as
 four half-word writes in the antenna-major layout, a data beat as two full words (banks 0 and 1
-for the even beat, 2 and 3 for the odd beat). A skid entry holds a beat whose write is refused,
-and s_axis_tready drops while it is occupied, so no beat is lost.
+for the even beat, 2 and 3 for the odd beat). The input stage has the highest priority on the
+sample banks, so every write is taken in its cycle, and an assertion checks it.
 
 ============================== ===================================================================
 event                          outcome
@@ -440,29 +452,45 @@ block, and the event gap to the next event.
 pass                     lane reads                              drain hold, event gap
 ======================== ======================================= ==========================
 steps 1 and 4            one lane a cycle, 16 cycles             17, 24
-step 5 half 0, high part one lane a cycle, 16 cycles             17, 16
-of a split half
-step 5 half 1 (q_1)      one lane every other cycle, 32 cycles   33, 32
-tail and head            lanes 4c to 4c + 3 every other cycle    48, 54
+step 5 half 0            one lane a cycle, 16 cycles             17, 16
+step 5 high part of a    one lane a cycle, 16 cycles             17, 20
+split half
+step 5 half 1 (q_1)      one lane every other cycle, 8k cycles   8k + 1, 8k
+                         for k strong chunks
+tail                     lanes 4c to 4c + 3 every other cycle    48, 48
                          from step 14 c (c = 0 to 3), 48 cycles
+head                     one lane every other cycle, 29 cycles   30, 36
 ======================== ======================================= ==========================
 
 Bias values come from reads of half a row (four values in two adjacent banks), one for each group
 of four lanes. The first read is presented three cycles before the first lane read, and the others
-follow 4, 8 or 14 cycles apart for the three paces above. In the tail pass each such read falls in
-the pause after the last write of the group before. A group of four hc or e values is written from
+follow 4, 8 or 14 cycles apart for the paces above. In the tail pass each such read falls in
+the pause after the last write of the group before. The head pass reads no bias, so its 15 lanes
+are read every other cycle without pauses, and its last write lands before the first bias read of
+the next tail pass. A tail pass is always followed by the head pass of its antenna, so its event
+gap equals its drain hold. A group of four hc or e values is written from
 the output unit's own five-entry line one cycle after the group is complete, so that the write
 lands on an odd cycle.
 
 Step 1 runs group by group over the eight antennas, so that the power sum P[s] of each position is
 complete after antenna 7 of its group. The multipliers of the offset sums square hc for P. A short
 pass then reads P twice per window, first for the window's largest value and then for the strong
-bits, one position a cycle.
+bits, one position a cycle. The largest value is kept in the real sum of window-sum slot 0, which
+is idle until the first offset product and marked empty until then.
 
 The tail and head words are the masked sums given under Tail and head chips, taken over
 window-aligned blocks. Tail word f counts only the taps t <= f and head word f only the taps t > f,
 so a block of four consecutive taps of one window needs a prefix of its inputs. The three prefix
 kinds of the tables provide it, and the head pass feeds the block in reverse order.
+
+Step 5 needs q_h only at strong positions, since the offset sums take no other. Lanes 4c to 4c + 3
+form chunk c of the group in process, and a chunk is strong when any of its four positions is. Every
+step 5 pass of a group takes its chunks in one order, the strong chunks in increasing c and then the
+others. The q_0 half-pass reads all four chunks, one lane a cycle, and the q_1 half-pass only the
+first k, the strong ones (at least one), one lane every other cycle. Both passes use the same
+order, so q_1 of a lane still meets its q_0 in the q line, and the bias reads and the high-part
+words follow it too. A group's window sums end with the last lane that antenna 7's q_1 half-pass
+reads. Step 5 of one antenna and group takes 34, 36, 44 or 52 cycles for one to four strong chunks.
 
 Step 5 runs before the tail and head passes, so that its last shifts and the final CORDIC run are
 hidden behind them. est_done still follows the last tail and head write. q_0 of the 16 positions
@@ -473,33 +501,53 @@ saturation, so a Q of -32768 enters the product as -32767. One adder keeps the w
 bits, with a flag for an empty sum instead of a clear. A window goes to the CORDIC once all antennas
 of the group holding its last position have been summed, and omega is written as each window ends.
 Windows K_m and above keep zero. The power sums of step 1 rotate through the first 16 words of the
-q line, which step 1 leaves idle.
+q line, which step 1 leaves idle, with bits 34 to 32 in a 48-bit line beside it.
 
-e needs up to 24 bits. It is stored as e mod 2^16 and e_hi, and an antenna whose high parts are not
-all zero is correlated in two passes per half. The high part is drained first, as an event of its
-own, and held in a 16-entry line clamped to plus or minus 96. The clamp is exact because a larger
-value always saturates the result. The low pass then adds the high part shifted by 16. This happens
-only with samples near full scale. Step 5 runs group by group over the 16-position groups in use,
-so each antenna split lengthens it in proportion to the number of groups, by 288 cycles when all
-eight groups are in use (K_m = 8 or 16).
+e needs up to 24 bits. It is stored as e mod 2^16 and e_hi. A flag for each antenna and half,
+set by the e values of chips 0 to 63 and 64 to 127, marks a half whose high parts are not all zero,
+and only such a half is correlated in two passes. A half whose e all fit 16 bits gives the same q
+from its low part alone, because e_hi is zero there and e mod 2^16 read as a signed value is e.
+The high part is drained first, as an event of its own, clamped to plus or minus 96 and written to
+sample bank words 320 to 323, four lanes a word (word 320 + c holds lanes 4c to 4c + 3, lane
+4c + k in bits 16k + 15 to 16k, Q in the upper byte). The clamp is exact because a larger value
+always saturates the result. The write of word 320 + c goes through the output unit's line one
+cycle after lanes 4c to 4c + 3 are complete. The low pass reads the word together with the bias
+values of the same lanes, since word 320 + c lies in the even bank that the bias read of chunk c
+does not use, and adds the high part shifted by 16. The high-part pass writes word 320 + c 8 + 4c
+cycles after its event, and the low pass's event follows 20 cycles after the high part's, so its bias
+reads fall 18, 22, 26 and 30 cycles after the high part's event (18, 26, 34 and 42 for half 1).
+Each reads a word after it was written, and no read falls in the cycle of a write to its banks. An
+assertion checks that a bias read never meets a write of the output unit. Words 320 to 323 hold chips 192 to 195 of a data
+half, which the input stage writes only after est_done, and nothing reads them after est_done.
+Splits happen only with samples near full scale. Step 5 runs group by group over the 16-position
+groups in use, so a split half lengthens it by 20 cycles a group, 160 cycles when all eight groups
+are in use (K_m = 8 or 16).
 
 Cycles from est_start to est_done, measured in the testbench's cases at 4 lanes of the lane array
 (the estimator always has 16):
 
-============ ====== ====== ====== ============
-K_m (W)      step 1 strong total  with e above
-                                  16 bits
-============ ====== ====== ====== ============
-8 (16)       2,048  292    8,651  up to 10,955
-16 (8)       2,048  292    8,651  up to 10,955
-4 (16)                     5,299
-2 (16)                     3,875
-1 (16)       256    68     3,163
-============ ====== ====== ====== ============
+================ ========= ================ =============
+case             K_m (W)   cycles           split halves
+================ ========= ================ =============
+workload         8 (16)    7,691 and 7,819
+offset_pos       8 (16)    7,883
+offset_neg       8 (16)    7,627
+fullscale        8 (16)    7,659
+zero             8 (16)    7,301
+tail             8 (16)    7,419
+malformed        8 (16)    7,675, 7,627 and
+                           7,627
+rewrite          8 and 4   7,755 and 4,723
+codes16_km16     16 (8)    8,395
+codes1           13 (9)    8,217
+km2              2 (16)    3,491
+clipped          8 (16)    9,259            7
+matched          4 (16)    6,307            15
+================ ========= ================ =============
 
-The clipped case, with six antennas split, takes 10,379 cycles. The total for K_m = 1 is
-extrapolated from K_m = 2 and 4 (712 cycles a group of 16 positions), and the figure for eight split
-antennas from the clipped case.
+Step 1 takes 2,048 cycles and the strong-position pass 292 at K_m = 8 or 16. The count depends on
+the strong chunks of each group and on the split halves. With every chunk strong and no split it
+is 8,459 cycles at K_m = 8, and with every half of the eight antennas split 11,019.
 
 The estimator is the only client of the sample banks while it runs. The hold-off keeps the input
 stage out, and the builder starts after est_done. Its pipeline therefore assumes every request
@@ -595,6 +643,9 @@ T0[l][k], l<=k pair p = l / 2: k if p < 4, else 8 + k    (k + p) mod 4          
 T1[l][k]       24 + 2 k + (p >= 4)                       (k + p) mod 4          24 to 55
 pivots         56 + c / 8                                (c / 2) mod 4          56 to 71
 L, block J     72 + 54 J + offset                        (row + pair) mod 4     54 a block
+active set c   506 + 2 c: midamble, windows and Walsh    0 to 3                 506 to 511
+               indices of the codes; 507 + 2 c: K_m, W,  0 for 507 + 2 c
+               scrambling code, active codes, shifts
 ============== ========================================= ====================== =================
 
 A pivot entry is {10'b0, sh_c[5:0], 1'b0, y_c[14:0]}, two columns to a word. Inside a block of 16
@@ -611,7 +662,9 @@ its own read of the word, and the group's later tiles read the copies instead of
 A copy is written only in a cycle in which all four response banks are granted, and a word whose
 copy was not made is read from the factor banks. The copies are invalidated when the next group's
 first tile is taken, after the last beat of the group before, so a copy is never overwritten while
-a tile can still read it.
+a tile can still read it. A copy of the last tile of a group can still land after the next group's
+first tile has cleared the copies. Each beat therefore carries the generation of the copies, and a
+copy of an older generation is written but not marked valid.
 
 Factorisation schedule
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -625,33 +678,55 @@ shared scaling unit.
 
 The chain holds rows c0 to c0 + 7 as entry 4 r + j (row c0 + r, column c0 + j). The 26 entries in
 use are the lower triangle of the diagonal rows, with their pivots, and all four columns of the next
-group's rows. Their sums are kept in 38 bits. A row's partial sum arrives in 37 bits (at most 28
-terms of magnitude 2^31), 2^14 A stays below 2^29 and the three updates of an entry below
-3 x 2^31, so every sum and every pivot fits, and the 40-bit values of the algorithm follow by sign
-extension. The seven off-diagonal entries of column 0 (rows c0 + 1 to c0 + 7) take no updates and
-keep only the 23 bits of their partial sum above the rounding, with one borrow bit for each of I
-and Q, which is all that rnd(2^14 A - sum, 14) needs. The four diagonal entries, the pivot of
-column c0 among them, are kept apart as the real part of 2^14 A minus the partial sum and the
-updates in 38 bits, and the pivot unit reads only these.
+group's rows. A row's partial sum arrives in 37 bits (at most 28 terms of magnitude 2^31). The 15
+entries that take updates keep 35 bits: a partial sum beyond 2^33 in magnitude is limited to that
+bound as it arrives, and since an update adds less than 2^31 and an entry takes at most three,
+such an entry still ends beyond 2^30, where its scale saturates with the same sign as without the
+limit. The seven off-diagonal entries of column 0 (rows c0 + 1 to c0 + 7) take no updates. Their
+scale input is sat16(A - x), with x the partial sum above the rounding plus its borrow, and since
+A has 16 bits every x beyond -2^16 to 2^16 - 1 gives the same result, so each keeps x limited to
+17 bits for I and Q, formed once as the row arrives. The four diagonal entries, the pivot of column c0 among
+them, are kept apart as the real part of 2^14 A minus the partial sum and the updates, and the pivot
+unit reads only these.
+
+The chain has one complex multiplier, in three stages, for its updates, its scaling and the pivot
+unit's three products. A factor entry is scaled as u conj(y_c), with u = sat16(A - sum / 2^14 -
+borrow) formed at the issue and y_c a real operand, and the product is rounded by 8 + sh_c / 2 (shr)
+and saturated to 16 bits. One operation issues a cycle, in this order: the updates of the diagonal
+entries and the last updates of the diagonal rows, the scales of the diagonal rows, the last updates
+of the next rows, their scales, then the other updates. The pivot unit claims the multiplier two
+cycles ahead, and nothing issues in those cycles. A scale can therefore issue a few cycles later
+than on a scaler of its own. A group at 12 lanes takes about 145 cycles and is bound by the pivot
+loop (pivot 9 cycles, scale 5, diagonal update 4, issue 1, for each of four columns), not by the
+multiplier's 56 operations. The pivot unit takes the pivot from the chain's diagonal register,
+which no update writes after the pivot is issued. The seven off-diagonal entries of column 0 keep
+17 bits, and the entries that take updates 35 bits, with a row sum beyond plus or minus 2^33 limited
+on arrival. Both are exact because a larger value saturates the entry's factor word, and an
+assertion checks that every updated sum fits 35 bits.
 
 The row engine (jd_solver_rows) starts a row in phase 0 of a four-cycle grid, so rows can follow
-each other every four cycles. Its four columns pass the scaler 0, 9, 18 and 27 cycles after the
-start, and the products with the group's constants t are placed so that each unit takes one
-operand a cycle when rows follow each other at that rate:
+each other every four cycles. Column j of a row passes the scaler 7 j cycles after the start, and
+the products with the group's constants t are placed so that each unit takes one operand a cycle
+when rows follow each other at that rate:
 
 =============================== ================================ ==========================
 unit                            work of one row                  cycles after the start
 =============================== ================================ ==========================
-scaler (two real multipliers)   w0, w1, w2, w3                   0, 9, 18, 27
-X (three real multipliers)      L0 t10, L0 t30, L1 t21, L2 t32   6, 9, 15, 24
-Y (two real multipliers)        L0 t20, L1 t31, two cycles each  6 and 7, 16 and 17
+scaler (two real multipliers)   w0, w1, w2, w3                   0, 7, 14, 21
+X (three real multipliers)      L0 t10, L0 t30, L1 t21, L2 t32   5, 6, 12, 19
+Y (two real multipliers)        L0 t20, L1 t31, two cycles each  6 and 7, 12 and 13
 =============================== ================================ ==========================
 
-X and Y take L from the registers that hold it for the factor write, never from the scaler's
-output. Each product is formed whole in one stage, and the update of w in the next cycle subtracts
-it from the running value, in cycles 7, 10, 16 and 25 for X and 7, 8, 17 and 18 for Y. The two
-factor words of an L row, or the four vector words of a z row, enter write queues of four entries
-13 and 31 cycles after the start.
+X takes the L of L0 t10, L1 t21 and L2 t32 from the scaler's result in the cycle in which it
+appears (4, 11 and 18), and L0 of L0 t30 from the register that keeps it. Each product is formed
+whole in one stage, and the update of w in the next cycle subtracts it from the running value, in
+cycles 6, 7, 13 and 20 for X and 7, 8, 13 and 14 for Y. A row leaves the pipeline after stage 6,
+and the two factor words of an L row, or the four vector words of a z row, enter write queues of
+four entries 11 and 25 cycles after the start. Rows ahead take one of four operand slots, which
+hold the reference Gram halves read from the factor banks and then 2^14 A from the rotator, or y
+from vector bank 0 for a z row. Each register group of the row engine that loads only in some
+phases of the grid or on an event runs on a clock gate whose enable is true exactly in its load
+cycles, so a register keeps no multiplexer to hold its value.
 
 The back substitution runs on the diagonal lanes with a post path of its own and writes d once the
 output stage has freed the solution slot. The post path forms L[r + 1][r] conj(d[r + 1]) on two
@@ -681,7 +756,8 @@ banks                                                 k * 31 + n for code k and 
                                                       the group in factorisation.
 4 factor banks  RM_IHPSG13_1P_512x64_c2_bm_bist       the reference T0 (136 entries) and T1 (256), the
                                                       factor of one sub-block (at most 2,752 entries) and
-                                                      its pivots (y_c, sh_c), two entries a word.
+                                                      its pivots (y_c, sh_c), two entries a word. Words
+                                                      506 to 511: the active register sets.
 2 vector banks  RM_IHPSG13_1P_256x32_c2_bm_bist       one complex value a word. Vector 0: y and then z of
                                                       two sub-blocks (slot s mod 2, 128 words each), and
                                                       below 8 lanes d over z during the back substitution.
@@ -707,6 +783,9 @@ half 1's last beat                  the last sample read of half 1's last sub-bl
                                     and that sub-block's back substitution has started
 half 2's last beat                  half 2's last sub-block has finished all its work on the
                                     lanes (its back substitution has written every solution)
+a field ending in field_error       no unit has work left: the estimation, the reference Gram,
+                                    every build and every solve of the accepted fields have
+                                    ended
 =================================== =========================================================
 
 The second row lets half 2 arrive while the lanes finish half 1's last sub-block, so that half 2's
@@ -731,23 +810,26 @@ Schedule
 
 At 12 lanes a data half must take at most 28,000 cycles from its first beat to its last soft symbol,
 and a carrier-timeslot at most 72,222 cycles. The design is built with 4 lanes. The testbench's
-workload case (K_m = 8, 16 codes, source always valid) measures both with every wait of the RTL
-included, at 4 lanes and at 12 lanes with the top parameter LANES overridden in the simulator
-(make workload-12):
+workload test (source always valid) measures both with every wait of the RTL included, at 4 lanes
+and at 12 lanes with the top parameter LANES overridden in the simulator (make throughput-12, with
+WORKLOAD_CASE naming the case; the workload case has K_m = 8 and 16 codes):
 
-===== ========== ================
-lanes data half  carrier-timeslot
-===== ========== ================
-4     61,170     148,450
-12    26,142     70,695
-===== ========== ================
+===== ========= ========== ================
+lanes case      data half  carrier-timeslot
+===== ========= ========== ================
+4     workload  61,242     147,803
+12    workload  26,350     70,143
+12    clipped   26,350     71,588
+12    split_all 26,350     73,060
+===== ========= ========== ================
 
-At 12 lanes the RTL keeps a margin of 1,858 cycles to the budget of a half and of 1,527 cycles to
-that of a carrier-timeslot. Each antenna whose e exceeds 16 bits adds 288 cycles to the estimation
-at K_m = 8 (Midamble estimator). Case clipped has six such antennas, and at 12 lanes its
-carrier-timeslot takes 72,424 cycles, 202 over the budget, while its data half stays at 26,142
-(make throughput-12 WORKLOAD_CASE=clipped). This is an open weakness of the design: with samples
-near full scale on six or more antennas the carrier-timeslot budget is not met at 12 lanes.
+At 12 lanes the workload keeps a margin of 1,650 cycles to the budget of a half and of 2,079 cycles
+to that of a carrier-timeslot. Each half of an antenna whose e exceeds 16 bits adds 160 cycles to
+the estimation at K_m = 8 (Midamble estimator). Case clipped, with seven such halves, meets the
+budget by 634 cycles. Case split_all has samples far past full scale on every antenna, and its
+carrier-timeslot takes 73,060 cycles, 838 over the budget, while its data half meets its own. This
+is an open weakness of the design: with e above 16 bits on most antennas the carrier-timeslot
+budget is not met at 12 lanes.
 
 Model results
 -------------
@@ -828,7 +910,8 @@ banks and by the pivot and substitution chains, so 16 lanes gain only in the mat
 reference Gram and miss the scaled figure (31,016). At 6 and 8 lanes a half meets the scaled figure,
 and so does a carrier-timeslot scaled in the same way by L / 12 (57,229 and 59,597 cycles). Unscaled,
 only 12 and 16 lanes keep a carrier-timeslot within 72,222 cycles. The strong positions change only
-the estimation, which the count takes at its measured 8,651 cycles, and sol_shift adds no cycles.
+the estimation, which the count takes at the 8,651 cycles measured before the area recovery (7,301
+to 8,395 in the testbench's cases since), and sol_shift adds no cycles.
 
 Sub-block edge loss
 ~~~~~~~~~~~~~~~~~~~
@@ -1105,13 +1188,13 @@ scan_clk, and the one scan link between them is repaired for hold at both corner
 Floorplan
 ---------
 
-The die is 3,111.36 x 2,494.80 um (7.762 mm2, width to height 1.247) and the core 3,074.88 x
-2,464.56 um (7.578 mm2), inset 18.24 um in x and 15.12 um in y so that the core corner lies on the
-cells' 0.48 x 0.42 um grid. The 14 banks take 1.900 mm2, 25.1% of the core, and the placed standard
-cells 3.098 mm2, so that utilization is 66.0%.
+The die is 3,038.40 x 2,430.54 um (7.385 mm2, width to height 1.250) and the core 3,001.92 x
+2,400.30 um (7.205 mm2), inset 18.24 um in x and 15.12 um in y so that the core corner lies on the
+cells' 0.48 x 0.42 um grid. The 14 banks take 1.900 mm2, 26.4% of the core, and the placed standard
+cells 2.868 mm2, so that utilization is 66.2%.
 
 The twelve 512x64 banks stand upright in six columns, one bank flush with the north edge and one
-with the south edge, which leaves a corridor from y = 799.60 to 1,695.20 um across the core. A bank
+with the south edge, which leaves a corridor from y = 799.60 to 1,630.94 um across the core. A bank
 turned upright spans 191.34 um in x, so a Metal5 crossing of a bank is short, and its pins face a
 channel. The lane region between the response columns takes the width that the other spaces and an
 east strip of 310.74 um leave (flow/settings.tcl, macro_columns and east_strip_width). The columns
@@ -1125,17 +1208,17 @@ ch-S         209.58-409.44     199.86
 S2/S3        409.44-600.78     191.34    west
 back gap     600.78-620.64     19.86
 R0/R1        620.64-811.98     191.34    east
-lanes        811.98-2,058.24   1,246.26
-R2/R3        2,058.24-2,249.58 191.34    west
-back gap     2,249.58-2,269.44 19.86
-F0/F1        2,269.44-2,460.78 191.34    east
-ch-F         2,460.78-2,590.56 129.78
-F2/F3        2,590.56-2,781.90 191.34    west
-east strip   2,781.90-3,093.12 311.22
+lanes        811.98-1,985.28   1,173.30
+R2/R3        1,985.28-2,176.62 191.34    west
+back gap     2,176.62-2,196.48 19.86
+F0/F1        2,196.48-2,387.82 191.34    east
+ch-F         2,387.82-2,517.60 129.78
+F2/F3        2,517.60-2,708.94 191.34    west
+east strip   2,708.94-3,020.16 311.22
 ============ ================= ========= ==========
 
 The vector banks (pins west) stand against the east core edge at the ends of the corridor, vector 0
-from y = 1,695.20 to 2,111.84 um and vector 1 from 382.96 to 799.60 um. Keep-outs are 30 um at pin edges,
+from y = 1,630.94 to 2,047.58 um and vector 1 from 382.96 to 799.60 um. Keep-outs are 30 um at pin edges,
 20 um at back edges and 10 um at the ends towards the corridor. A further 20 um strip beyond each
 pin-edge keep-out is held to half density during global placement, to leave tracks for the pin
 escapes. The sample stream enters on the west edge and the soft symbols leave on the east edge,
@@ -1148,14 +1231,15 @@ banks. Once a bank is upright its Metal4 bars run east and west, and each is spl
 piece at the pin edge (VDD!) and an array piece (VDDARRAY!). The Metal5 straps join both pieces to
 the TopMetal1 straps that cross them. Nothing is drawn on TopMetal2.
 
-The outline is sized from the placed cell area of the frozen RTL at 66% utilization, where
+The outline is sized from the placed cell area of the RTL at 66% utilization, where
 utilization is the standard-cell area without fill and tap cells plus the macro area, over the core
 area. scripts/derive_outline.py takes the areas from the placement summary and solves for the die
 height of a 1.25:1 rectangle. It rounds the core height up to whole rows of 3.78 um and then takes
 the least whole number of 0.48 um sites that holds the core area, so the die comes out slightly
-narrower than 1.25:1 (1.247 here, for 652 rows against 651.2). The banks keep their columns and
-spaces, so the lane region and the corridor take up any change. The result, 7.762 mm2,
-misses the 7 mm2 outline (Area budget).
+narrower or wider than 1.25:1 (1.250 here, with 635 rows). The banks keep their columns and
+spaces, so the lane region and the corridor take up any change. The outline of release 1.0 was
+7.762 mm2 (3,111.36 x 2,494.80 um). The area recovery gives 7.385 mm2, which still misses the 7 mm2
+outline (Area budget).
 
 Area budget
 -----------
@@ -1167,55 +1251,107 @@ leaves 2.604 mm2 for placed standard cells, without fill and tap cells. By the r
 outline derivation this core becomes 618 rows by 6,086 sites, and the die 2,957.76 x 2,366.28 um
 (6.999 mm2), so the rounding keeps the goal.
 
-The design misses this goal. Three attempts were made (the unit area pass, LANES = 4 with the
-estimator rewrite, and the area rework of six units), and the third gave the outline of 7.762 mm2
-above. The goal stands in the pending list with that figure, and the RTL is frozen with the
-smallest outline reached (RTL freeze).
+The placed area is taken as a fixed multiple of the synthesized area. The netlist of the first RTL
+freeze (LANES = 4) had 3,057,482 um2 of synthesized cells and placed 3.598 mm2 with tie cells
+shared between neighbouring loads, so the placement adds 17.7% to the synthesized area, and the
+2.604 mm2 allow 2.213 mm2 of synthesized cells.
 
-The placed area is taken as a fixed multiple of the synthesized area. The netlist of the RTL freeze
-(LANES = 4) has 3,057,482 um2 of synthesized cells with 28,491 registers and places 3.754 mm2, or
-3.598 mm2 once tie cells are shared between neighbouring loads. With shared tie cells the placement
-adds 17.7% to the synthesized area, so the 2.604 mm2 allow 2.213 mm2 of synthesized cells.
+Lane count
+~~~~~~~~~~
 
-The table gives the synthesized area in um2 by unit, with the main modules kept whole, at
-LANES = 4 for the RTL freeze and for the design as it now is. The figures are rounded to whole um2
-from the synthesis report, so the RTL-freeze column adds up to 3,057,481 against the report's total
-of 3,057,482. The placed figure of the present design is estimated with the factor above. The
-budget holds every unit at its present figure but the estimator, the row engine and the chain,
-which share the remaining gap.
+The lane array is built in rows of four lanes, one row below 8 lanes (Solver). LANES = 6 therefore
+gives the netlist of LANES = 4 with only the value of the LANES register changed, and the
+throughput of four lanes, and 8 is the first count of the range 6 to 16 that adds lanes. At
+LANES = 8 synthesis gives 207,662 cells and 3,135,715 um2 of standard cells, 470,777 um2 more than
+the same synthesis at 4 lanes (2,664,938 um2 of standard cells in the netlist of release 1.0, four
+lanes and the second row's share of the stream, the held copies and the back substitution). That
+needs about 3.69 mm2 placed against the 2.604 mm2 of the outline, so no count from 8 up fits it.
 
-====================== =========================================== ========== ========== ==========
-unit                   modules                                     RTL freeze present    budget
-====================== =========================================== ========== ========== ==========
-midamble estimator     jd_estimator                                562,413    511,017    350,800
-response builder       jd_builder                                  296,478    154,676    154,676
-row engine             jd_solver_rows                              482,287    435,084    298,600
-pivot chain            jd_solver_chain                             465,374    438,051    300,700
-back substitution      jd_solver_back                              205,200    109,831    109,831
-matched-filter stream  jd_solver_stream                            188,035    140,534    140,534
-lanes                  4 x jd_lane                                 307,250    307,250    307,250
-register block         jd_regs                                     141,432    141,432    141,432
-Cholesky feed          jd_solver_feed                              86,730     86,730     86,730
-Cholesky sequencer     jd_solver_chol                              81,788     81,788     81,788
-Gram rotation          jd_solver_rot                               71,306     71,306     71,306
-top level              polaris_jd                                  61,561     61,561     61,561
-input stage            jd_input_stage                              51,504     51,504     51,504
-other modules          jd_solver, jd_output_stage, jd_ahb_slave,   56,123     56,123     56,123
-                       jd_bridge_core, jd_slot_seq, jd_lane_array
-total                                                              3,057,482  2,646,887  2,212,835
-placed (mm2)           tie cells shared                            3.598      3.115      2.604
-====================== =========================================== ========== ========== ==========
+The requirements let the sizing parameter go below its range where trial synthesis gives more than
+about 150,000 cells at 130 nm, and the design has 176,376 synthesized cells at LANES = 4. The design
+therefore keeps one row and LANES = 4, at which the testbench also checks the first data field's
+time. At 4 lanes a data half takes about 61,000 cycles and a carrier-timeslot about 148,000
+(Schedule), so a 5 ms subframe of 650,000 cycles at 130 MHz holds four carrier-timeslots, against
+the nine that 12 lanes give.
 
-Placed at the derived outline, the present design takes 3.098 mm2 of standard cells (193,693 placed
-cells with scan flops, tie cells and repair buffers) at 66.0% utilization, and the outline comes to
-3,111.36 x 2,494.80 um, 7.762 mm2 (runs/2026-12-25-area-rework.rst).
+Storage in bank words
+~~~~~~~~~~~~~~~~~~~~~
 
-The placement is 0.494 mm2 over the 2.604 mm2, or about 7,800 scan flops at 63.5 um2 each. The
-remaining area sits mostly in registers. The estimator keeps 4,956 registers, of which 1,536 are the
-accumulators and drain registers of its 16 lanes. The chain keeps the sums of its entries in 38 bits
-and their factor words beside them, and the row engine keeps 3,332 registers in its pipelines and
-operand slots. To meet the budget these three units would each have to lose 31% of their present
-area, which the frozen RTL does not do.
+Registers are 43% of the synthesized area, and the scan flop is already the smallest on the
+approved list, so the recovery moves storage out of registers and removes copies. A register
+group can move into bank words only where the words are free for its whole life, a bank port has a
+cycle for each of its reads and writes, and no reader needs it combinationally. The groups that
+meet this, with the words they take:
+
+================== ============================ ======================= ===========================
+group              words                        written                 read
+================== ============================ ======================= ===========================
+high parts of a    sample banks, words 320 to   by the output unit, one by the low pass, with the
+split half-pass    323, one bank a word         cycle after each four   bias values of the same
+(estimator)                                     lanes are complete      lanes
+active register    factor banks, words 506 to   at take_set and in the  in the two cycles after;
+sets, carriers 0   511 (506 + 2 c in all four   next cycle, from the    cfg registers load four to
+to 2 (register     banks, 507 + 2 c in bank 0)  shadow set              six cycles after take_set
+block)
+================== ============================ ======================= ===========================
+
+Factor words 472 to 511 hold nothing at any sub-block size, since block 7 of the factor ends at
+word 471 and its next-block words are never written, and sample words 320 to 335 are written by the
+input stage only after est_done. The solver is idle from a midamble's first beat to the end of the
+estimation, so the register block's requests pass through the solver's factor port in its idle
+phase, and an assertion checks that the register block requests a factor bank only then. The input stage's skid entry goes, because it
+has the highest priority on the sample banks and every write is taken in its cycle. The output
+stage's skid entry goes too. It reserves at most two beats, and while a beat waits behind the
+output register no read of vector bank 1 is made, so the waiting beat is formed again from the
+three assembled symbols and the read register of vector bank 1, which no other client reads.
+
+The other long-lived groups cannot move without cycles at 12 lanes. The chain's sums are updated
+every few cycles on the path that sets the length of a group, the row engine's operand slots would
+add four factor-word accesses a row to ports that are busy 65% of the factorisation, the
+frequency offsets are read combinationally by three units, and the lanes' accumulators and drains
+are written every cycle. The row engine and the smaller units gain instead by clock gates on every
+group that loads only in some cycles, which removes the multiplexer that holds each of its
+registers, and the chain scales on its update multiplier in place of a scaler of its own.
+
+Budget
+~~~~~~
+
+The table gives the synthesized area in um2 by unit, with the main modules kept whole (make
+breakdown), at LANES = 4, for release 1.0 and for the recovered design, and the budget that adds up
+to the outline. The budget holds every unit at its recovered figure but the estimator, the row
+engine and the chain, which share the remaining gap in proportion to their area. The placed row uses
+the factor above.
+
+====================== =========================================== =========== ========== ==========
+unit                   modules                                     release 1.0 recovered  budget
+====================== =========================================== =========== ========== ==========
+midamble estimator     jd_estimator                                508,328     508,598    421,792
+pivot chain            jd_solver_chain                             441,496     382,962    317,600
+row engine             jd_solver_rows                              432,281     350,740    290,877
+lanes                  4 x jd_lane                                 306,951     306,601    306,601
+response builder       jd_builder                                  157,247     154,861    154,861
+register block         jd_regs                                     141,521     90,422     90,422
+matched-filter stream  jd_solver_stream                            139,698     132,326    132,326
+back substitution      jd_solver_back                              110,395     108,015    108,015
+Cholesky feed          jd_solver_feed                              87,527      87,403     87,403
+Cholesky sequencer     jd_solver_chol                              82,134      79,400     79,400
+Gram rotation          jd_solver_rot                               70,872      71,032     71,032
+top level              polaris_jd                                  63,593      63,680     63,680
+input stage            jd_input_stage                              51,736      34,644     34,644
+other modules          jd_solver, jd_output_stage,                 56,388      54,182     54,182
+                       jd_ahb_slave, jd_bridge_core,
+                       jd_slot_seq, jd_lane_array
+total                                                              2,650,167   2,424,866  2,212,835
+placed (mm2)           factor 1.177                                3.119       2.854      2.604
+====================== =========================================== =========== ========== ==========
+
+Placed at its derived outline, the recovered design takes 2.868 mm2 of standard cells (182,717
+placed cells) at 66.2% utilization, and the outline comes to 3,038.40 x 2,430.54 um, 7.385 mm2
+(runs, area recovery record). The placement is 0.264 mm2 over the 2.604 mm2 of the goal, about
+4,200 scan flops. The estimator, the row engine and the chain would each have to lose a further 17%
+of their recovered area. The estimator's area sits in its 16 lanes, which the cycle budget sizes,
+and the registers of the chain and the row engine lie on the critical loops of the factorisation,
+so the goal stays in the pending list with this figure.
 
 RTL freeze
 ----------

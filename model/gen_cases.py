@@ -308,6 +308,14 @@ def case_clipped():
                             gram_raise=5)
 
 
+def case_split_all():
+    config = full_config(8, 0x5C3B)
+    scene = scenario(config, 613, rms=100000.0, snr_db=3.0)
+    return single_slot_case("split_all", config, scene,
+                            "samples far past full scale on every antenna, e above 16 bits on every antenna",
+                            gram_raise=5)
+
+
 def matched_fields(config, code, seed, hz, rms, snr_db):
     """Fields of window 0 on every antenna through a channel of 16 taps matched to one code."""
     generator = np.random.default_rng(seed)
@@ -454,6 +462,7 @@ CASE_BUILDERS = {
     "fullscale": case_fullscale,
     "clipped": case_clipped,
     "matched": case_matched,
+    "split_all": case_split_all,
     "zero": case_zero,
     "tail": case_tail,
     "malformed": case_malformed,
