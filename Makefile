@@ -157,6 +157,26 @@ bench-four-state:
 		2>&1 | tee $(FOUR_STATE_DIR)/workload.log
 	@grep -qx 'BENCH PASS' $(FOUR_STATE_DIR)/workload.log && ! grep -q 'BENCH FAIL\|ERROR' $(FOUR_STATE_DIR)/workload.log
 
+# the testbench's case runs with gaps in the sample stream, which turn off its fixed first-data-field
+# time at 4 lanes: every case of those runs is compared with the model, also where that time check
+# ends the bench run early (signoff/pending)
+BENCH_CASES_DIR := $(BUILD)/bench_cases
+CASE_RUNS := $(shell python3 -c 'import json; [print(a.replace(" ", "@")) for a in json.load(open("design.json"))["bench"]["plusargs"] if a.startswith("+test=cases ")]')
+
+.PHONY: bench-cases
+bench-cases:
+	@mkdir -p $(BENCH_CASES_DIR)
+	printf '%s\n' $(abspath $(RTL_FILES)) $(abspath $(BENCH_FILES)) > $(BENCH_CASES_DIR)/files.f
+	@test -n "$(CASE_RUNS)" || { echo "bench-cases: no case runs in design.json"; exit 1; }
+	@set -e; for run in $(CASE_RUNS); do \
+		args=$$(echo $$run | tr @ " "); \
+		log=$(BENCH_CASES_DIR)/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
+		echo "=== $$args +gaps=1"; \
+		$(call simulate,$(BENCH_CASES_DIR)/files.f,$(SIM_MODELS),polaris_jd_tb,$$args +gaps=1 +period_ns=7.692) > $$log 2>&1 || true; \
+		grep '^case ' $$log || true; \
+		grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|ERROR' $$log || { tail -5 $$log; exit 1; }; \
+	done
+
 # shift through every scan chain of the routed netlist, with the chain lengths of the stitch report
 SCAN_DIR := $(BUILD)/scan_shift
 SCAN_NETLIST ?= $(BUILD)/views/$(TOP).v

@@ -49,6 +49,7 @@ module jd_estimator (
     localparam [8:0] POW_BASE  = 9'd128;
     localparam [8:0] TAIL_BASE = 9'd480;
     localparam [8:0] HEAD_BASE = 9'd495;
+    localparam [8:0] HIGH_BASE = 9'd320;
 
     // bank of quad m of an e_hi row, before the antenna skew
     function automatic [1:0] hi_bank;
@@ -60,6 +61,58 @@ module jd_estimator (
                 2'd2:    hi_bank = 2'd3;
                 default: hi_bank = 2'd1;
             endcase
+        end
+    endfunction
+
+    // bank of the high parts of chunk c of a split half-pass: the even bank that the chunk's
+    // bias read of hc leaves free
+    function automatic [1:0] high_bank;
+        input [1:0] chunk;
+        input [1:0] antenna;
+        reg   [1:0] first;
+        begin
+            first     = {chunk[0], 1'b0} + antenna;
+            high_bank = (first + {1'b0, first[0]}) ^ 2'b10;
+        end
+    endfunction
+
+    // the q1 half-passes read only the chunks of four lanes that hold a strong position, at
+    // least one, since the products need q_h at strong positions alone; every step 5 pass reads
+    // those chunks first, so that q0 and q1 of a lane meet at entry 15 of the q line
+    function automatic [3:0] read_chunks;
+        input [3:0] marked;
+        begin
+            read_chunks = (marked == 4'd0) ? 4'b0001 : marked;
+        end
+    endfunction
+
+    function automatic [2:0] chunk_count;
+        input [3:0] chunks;
+        begin
+            chunk_count = {2'd0, chunks[0]} + {2'd0, chunks[1]} + {2'd0, chunks[2]} + {2'd0, chunks[3]};
+        end
+    endfunction
+
+    function automatic [1:0] chunk_order;
+        input [3:0] chunks;
+        input [1:0] rank;
+        integer     k;
+        reg   [2:0] seen;
+        begin
+            chunk_order = 2'd0;
+            seen        = 3'd0;
+            for (k = 0; k < 4; k = k + 1)
+                if (chunks[k]) begin
+                    if (seen == {1'b0, rank})
+                        chunk_order = k[1:0];
+                    seen = seen + 3'd1;
+                end
+            for (k = 0; k < 4; k = k + 1)
+                if (!chunks[k]) begin
+                    if (seen == {1'b0, rank})
+                        chunk_order = k[1:0];
+                    seen = seen + 3'd1;
+                end
         end
     endfunction
 
@@ -90,16 +143,17 @@ module jd_estimator (
     reg [5:0] gap_need;
     reg [5:0] drain_hold;
     reg       flush_due;
-    reg [7:0] hi_flag;
-    reg [4:0] q_win;
+    reg [15:0] hi_flag;
+    reg [1:0] q_win;
     reg [4:0] q_tap;
 
     reg       pend_valid;
     reg [2:0] pend_kind;
     reg [2:0] pend_ant;
     reg [3:0] pend_grp;
+    reg [3:0] pend_mask;
     reg       pend_half;
-    reg [4:0] pend_win;
+    reg [1:0] pend_win;
     reg [4:0] pend_tap;
 
     // stage 0 command
@@ -148,7 +202,7 @@ module jd_estimator (
     wire       spec_last_tap = (tap0 + 5'd4 >= taps);
     wire       spec_last_win = (win == windows - 5'd1);
 
-    wire       q_hi = hi_flag[ant];
+    wire       q_hi = hi_flag[{ant, half}];
     wire [5:0] q_tap_wrap2 = {1'b0, q_tap} + 6'd16 - {taps, 1'b0};
 
     // strong positions, decided after step 2, before the reconstruction
@@ -247,6 +301,17 @@ module jd_estimator (
     wire [3:0] n_wrap;
     wire [7:0] n_map;
 
+    // bit 4 g + c: chunk c of group g holds a strong position
+    wire [31:0] chunk_strong;
+    wire [3:0]  grp_strong = chunk_strong[4*grp[2:0] +: 4];
+
+    genvar cs;
+    generate
+        for (cs = 0; cs < 32; cs = cs + 1) begin : g_chunk_strong
+            assign chunk_strong[cs] = |strong_pos[4*cs +: 4];
+        end
+    endgenerate
+
     genvar nb;
     generate
         for (nb = 0; nb < 4; nb = nb + 1) begin : g_next_bank
@@ -263,9 +328,21 @@ module jd_estimator (
     wire may_event = even && (since_next >= {1'b0, gap_need});
     wire may_first = (since_next >= {1'b0, drain_hold});
 
-    wire pend_spec = (pend_kind == EV_TAIL) || (pend_kind == EV_HEAD);
+    wire pend_tail = (pend_kind == EV_TAIL);
+    wire pend_head = (pend_kind == EV_HEAD);
+    wire pend_high = (pend_kind == EV_QHH);
     wire pend_q    = (pend_kind == EV_Q) || (pend_kind == EV_QHI) || (pend_kind == EV_QHH);
     wire pend_slow = ((pend_kind == EV_Q) || (pend_kind == EV_QHI)) && pend_half;
+
+    // a q1 half-pass reads 8 cycles a chunk; a tail pass is always followed by its antenna's
+    // head pass, which reads no bias values, so it needs no gap beyond its drain hold; a
+    // high-part pass keeps 20 cycles, so that its quad writes stay clear of the bias reads of
+    // the low part after it
+    wire [2:0] pend_chunks = chunk_count(pend_mask);
+    wire [5:0] slow_gap    = {pend_chunks, 3'b000};
+    wire [5:0] event_gap   = pend_tail ? 6'd48 : pend_head ? 6'd36 : pend_high ? 6'd20 : pend_slow ? slow_gap
+                           : pend_q ? 6'd16 : 6'd24;
+    wire [5:0] event_hold  = pend_tail ? 6'd48 : pend_head ? 6'd30 : pend_slow ? slow_gap + 6'd1 : 6'd17;
 
     // issue of the next block, flush or bubble
     reg        issue;
@@ -324,10 +401,11 @@ module jd_estimator (
             pend_kind   <= 3'd0;
             pend_ant    <= 3'd0;
             pend_grp    <= 4'd0;
+            pend_mask   <= 4'd0;
             pend_half   <= 1'b0;
-            pend_win    <= 5'd0;
+            pend_win    <= 2'd0;
             pend_tap    <= 5'd0;
-            q_win       <= 5'd0;
+            q_win       <= 2'd0;
             q_tap       <= 5'd0;
             c_valid     <= 1'b0;
             c_first     <= 1'b0;
@@ -353,7 +431,7 @@ module jd_estimator (
             drain_hold  <= 6'd0;
             flush_due   <= 1'b0;
             pend_valid  <= 1'b0;
-            q_win       <= 5'd0;
+            q_win       <= 2'd0;
             q_tap       <= 5'd0;
             c_valid     <= 1'b0;
             c_first     <= 1'b0;
@@ -377,8 +455,8 @@ module jd_estimator (
                 pend_valid  <= 1'b0;
                 flush_due   <= 1'b0;
                 since_event <= 6'd0;
-                gap_need    <= pend_spec ? 6'd54 : pend_slow ? 6'd32 : pend_q ? 6'd16 : 6'd24;
-                drain_hold  <= pend_spec ? 6'd48 : pend_slow ? 6'd33 : 6'd17;
+                gap_need    <= event_gap;
+                drain_hold  <= event_hold;
             end else if (flush_due && !pend_valid) begin
                 flush_due <= 1'b0;
             end else if (issue) begin
@@ -388,8 +466,8 @@ module jd_estimator (
                 c_event <= issue_event;
                 if (issue_event) begin
                     since_event <= 6'd0;
-                    gap_need    <= pend_spec ? 6'd54 : pend_slow ? 6'd32 : pend_q ? 6'd16 : 6'd24;
-                    drain_hold  <= pend_spec ? 6'd48 : pend_slow ? 6'd33 : 6'd17;
+                    gap_need    <= event_gap;
+                    drain_hold  <= event_hold;
                 end
                 if (n_read) begin
                     row_valid <= 1'b1;
@@ -400,6 +478,7 @@ module jd_estimator (
                     pend_kind  <= n_kind;
                     pend_ant   <= ant;
                     pend_grp   <= grp;
+                    pend_mask  <= read_chunks(grp_strong);
                     pend_half  <= half;
                     pend_win   <= q_win;
                     pend_tap   <= q_tap;
@@ -472,10 +551,10 @@ module jd_estimator (
                                         grp <= grp + 4'd1;
                                         if ({1'b0, q_tap} + 6'd16 >= {taps, 1'b0}) begin
                                             q_tap <= q_tap_wrap2[4:0];
-                                            q_win <= q_win + 5'd2;
+                                            q_win <= q_win + 2'd2;
                                         end else if (q_tap + 5'd16 >= taps) begin
                                             q_tap <= q_tap + 5'd16 - taps;
-                                            q_win <= q_win + 5'd1;
+                                            q_win <= q_win + 2'd1;
                                         end else begin
                                             q_tap <= q_tap + 5'd16;
                                         end
@@ -891,13 +970,17 @@ module jd_estimator (
     reg [2:0] ev_kind;
     reg [2:0] ev_ant;
     reg [3:0] ev_grp;
+    reg [3:0] ev_chunks;
     reg       ev_half;
-    reg [4:0] ev_win, ev_tap;
+    reg [1:0] ev_win;
+    reg [4:0] ev_tap;
 
-    wire ev_spec = (ev_kind == EV_TAIL) || (ev_kind == EV_HEAD);
+    wire ev_tail = (ev_kind == EV_TAIL);
     wire ev_isq  = (ev_kind == EV_Q) || (ev_kind == EV_QHI) || (ev_kind == EV_QHH);
     wire ev_slow = ((ev_kind == EV_Q) || (ev_kind == EV_QHI)) && ev_half;
-    wire [6:0] ev_end = ev_spec ? 7'd50 : ev_slow ? 7'd32 : ev_isq ? 7'd16 : 7'd20;
+    wire [2:0] ev_count  = chunk_count(ev_chunks);
+    wire [6:0] ev_end    = ev_tail ? 7'd50 : (ev_kind == EV_HEAD) ? 7'd32 : ev_slow ? {1'b0, ev_count, 3'b000}
+                         : ev_isq ? 7'd16 : 7'd20;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -923,6 +1006,7 @@ module jd_estimator (
             ev_kind <= pend_kind;
             ev_ant  <= pend_ant;
             ev_grp  <= pend_grp;
+            ev_chunks <= pend_mask;
             ev_half <= pend_half;
             ev_win  <= pend_win;
             ev_tap  <= pend_tap;
@@ -930,7 +1014,8 @@ module jd_estimator (
     end
 
     // bias values come four at a time, for lanes 4c to 4c + 3, from half-row reads at tau = -2
-    // and then every 4 cycles (8 for the q1 passes, 14 for the special passes)
+    // and then every 4 cycles (8 for the q1 passes, 14 for the tail passes), in step 5 in the
+    // order of chunk_order
     function automatic bias_kind;
         input [2:0] kind;
         begin
@@ -938,21 +1023,23 @@ module jd_estimator (
         end
     endfunction
 
-    reg  [1:0] bias_chunk;
+    reg  [1:0] bias_rank;
     reg  [6:0] bias_due;
-    wire [6:0] bias_stride = ev_spec ? 7'd14 : ev_slow ? 7'd8 : 7'd4;
+    wire [6:0] bias_stride = ev_tail ? 7'd14 : ev_slow ? 7'd8 : 7'd4;
+    wire [1:0] bias_last   = ev_slow ? ev_count[1:0] - 2'd1 : 2'd3;
 
     wire bias_first = s2_event && bias_kind(ev_kind);
-    wire bias_more  = !s2_event && ev_busy && bias_kind(ev_kind) && (bias_chunk != 2'd3) && (tau == bias_due);
-    wire [1:0] bias_next = bias_first ? 2'd0 : bias_chunk + 2'd1;
+    wire bias_more  = !s2_event && ev_busy && bias_kind(ev_kind) && (bias_rank != bias_last) && (tau == bias_due);
+    wire [1:0] bias_next_rank = bias_first ? 2'd0 : bias_rank + 2'd1;
+    wire [1:0] bias_next      = ev_isq ? chunk_order(ev_chunks, bias_next_rank) : bias_next_rank;
 
     always @(posedge clk) begin
         if (bias_first) begin
-            bias_chunk <= 2'd0;
-            bias_due   <= bias_stride - 7'd3;
+            bias_rank <= 2'd0;
+            bias_due  <= bias_stride - 7'd3;
         end else if (bias_more) begin
-            bias_chunk <= bias_next;
-            bias_due   <= bias_due + bias_stride;
+            bias_rank <= bias_next_rank;
+            bias_due  <= bias_due + bias_stride;
         end
     end
 
@@ -1002,6 +1089,9 @@ module jd_estimator (
     reg [3:0]  bias_wrap;
     reg [7:0]  bias_map_r;
     reg        bias_half_r;
+    reg        bias_high_on;
+    reg [1:0]  bias_high_bank;
+    reg [1:0]  bias_high_chunk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -1013,14 +1103,26 @@ module jd_estimator (
     end
 
     always @(posedge clk) begin
-        bias_base   <= bias_base_n;
-        bias_wrap   <= bias_wrap_n;
-        bias_map_r  <= bias_map_n;
-        bias_half_r <= bias_next[0];
+        bias_base       <= bias_base_n;
+        bias_wrap       <= bias_wrap_n;
+        bias_map_r      <= bias_map_n;
+        bias_half_r     <= bias_next[0];
+        bias_high_on    <= (bias_kind_sel == EV_QHI);
+        bias_high_bank  <= high_bank(bias_next, bias_ant[1:0]);
+        bias_high_chunk <= bias_next;
     end
 
-    wire [35:0] bias_addr = {bias_base + {8'd0, bias_wrap[3]}, bias_base + {8'd0, bias_wrap[2]},
-                             bias_base + {8'd0, bias_wrap[1]}, bias_base + {8'd0, bias_wrap[0]}};
+    // the low part of a split half-pass reads its high parts beside hc
+    wire [35:0] bias_addr;
+
+    genvar ba;
+    generate
+        for (ba = 0; ba < 4; ba = ba + 1) begin : g_bias_addr
+            assign bias_addr[9*ba +: 9] = (bias_high_on && bias_high_bank == ba)
+                                          ? HIGH_BASE + {7'd0, bias_high_chunk}
+                                          : bias_base + {8'd0, bias_wrap[ba]};
+        end
+    endgenerate
 
     assign bias_read = bias_req;
     assign bias_map  = bias_map_r;
@@ -1028,6 +1130,7 @@ module jd_estimator (
     // the four values of a half row lie in two adjacent banks, one even and one odd
     reg         rd1_half, rd2_half;
     reg [63:0]  bias_even, bias_odd;
+    reg [63:0]  high_word;
     reg         bias_first_odd;
     wire [1:0]  bias_bank = rd2_map[4*rd2_half +: 2];
     wire        bias_clk;
@@ -1047,26 +1150,46 @@ module jd_estimator (
     always @(posedge bias_clk) begin
         bias_even      <= (bias_bank[1] ^ bias_bank[0]) ? slots[128 +: 64] : slots[0 +: 64];
         bias_odd       <= bias_bank[1] ? slots[192 +: 64] : slots[64 +: 64];
+        high_word      <= (bias_bank[1] ^ bias_bank[0]) ? slots[0 +: 64] : slots[128 +: 64];
         bias_first_odd <= bias_bank[0];
     end
 
-    // lane reads start at tau = 1: one lane a cycle, or every other cycle for the q1 passes, and
-    // for the special passes in four chunks 14 cycles apart, with a pause for the bias values
-    // of the next chunk after the last write of each
+    // lane reads start at tau = 1: one lane a cycle, or every other cycle for the q1 and head
+    // passes, and for the tail passes in four chunks 14 cycles apart, with a pause for the bias
+    // values of the next chunk after the last write of each; step 5 takes its chunks in the order
+    // of chunk_order, and a q1 half-pass only the marked ones
     reg       rd_busy;
     reg [5:0] rd_step;
     reg [2:0] rd_kind;
     reg [2:0] rd_ant;
     reg       rd_half;
-    reg [6:0] rd_pos;
-    reg [4:0] rd_win, rd_tap;
+    reg [2:0] rd_grp;
+    reg [3:0] rd_chunks;
+    reg [1:0] rd_win0;
+    reg [4:0] rd_tap0;
 
-    wire rd_spec     = (rd_kind == EV_TAIL) || (rd_kind == EV_HEAD);
+    wire rd_tail     = (rd_kind == EV_TAIL);
+    wire rd_head     = (rd_kind == EV_HEAD);
     wire rd_slow     = ((rd_kind == EV_Q) || (rd_kind == EV_QHI)) && rd_half;
     wire start_reads = ev_busy && (tau == 7'd0);
-    wire rd_last     = rd_spec ? (rd_step == 6'd47) : rd_slow ? (rd_step == 6'd31) : (rd_step == 6'd15);
+    wire [2:0] rd_count  = chunk_count(rd_chunks);
+    wire       rd_isq    = (rd_kind == EV_Q) || (rd_kind == EV_QHI) || (rd_kind == EV_QHH);
+    wire [1:0] rd_rank   = rd_slow ? rd_step[4:3] : rd_step[3:2];
+    wire       rd_final  = (rd_rank == rd_count[1:0] - 2'd1) && (rd_step[2:1] == 2'd3);
+    wire rd_last     = rd_tail ? (rd_step == 6'd47) : rd_head ? (rd_step == 6'd28)
+                     : rd_slow ? (rd_step == {rd_count, 3'b000} - 6'd1) : (rd_step == 6'd15);
     wire [1:0] rd_chunk  = (rd_step < 6'd14) ? 2'd0 : (rd_step < 6'd28) ? 2'd1 : (rd_step < 6'd42) ? 2'd2 : 2'd3;
     wire [5:0] rd_offset = rd_step - {rd_chunk, 4'b0000} + {2'd0, rd_chunk, 1'b0};
+
+    // the chunk of the next lane read is chosen a cycle ahead, to keep the order out of the path
+    // through the drain selection
+    reg  [1:0] rd_part;
+    wire [5:0] part_step   = start_reads ? 6'd0 : rd_step + 6'd1;
+    wire       part_slow   = start_reads ? ev_slow : rd_slow;
+    wire [3:0] part_chunks = start_reads ? ev_chunks : rd_chunks;
+
+    always @(posedge clk)
+        rd_part <= chunk_order(part_chunks, part_slow ? part_step[4:3] : part_step[3:2]);
 
     reg       rd_lane_valid;
     reg [3:0] rd_lane;
@@ -1077,8 +1200,14 @@ module jd_estimator (
         if (rd_busy) begin
             if (rd_slow) begin
                 rd_lane_valid = ~rd_step[0];
+                rd_lane       = {rd_part, rd_step[2:1]};
+            end else if (rd_head) begin
+                rd_lane_valid = ~rd_step[0];
                 rd_lane       = rd_step[4:1];
-            end else if (!rd_spec) begin
+            end else if (rd_isq) begin
+                rd_lane_valid = 1'b1;
+                rd_lane       = {rd_part, rd_step[1:0]};
+            end else if (!rd_tail) begin
                 rd_lane_valid = 1'b1;
                 rd_lane       = rd_step[3:0];
             end else begin
@@ -1112,19 +1241,18 @@ module jd_estimator (
             rd_kind <= ev_kind;
             rd_ant  <= ev_ant;
             rd_half <= ev_half;
-            rd_pos  <= {ev_grp[2:0], 4'b0000};
-            rd_win  <= ev_win;
-            rd_tap  <= ev_tap;
-        end else if (rd_lane_valid) begin
-            rd_pos <= rd_pos + 7'd1;
-            if (rd_tap == taps - 5'd1) begin
-                rd_tap <= 5'd0;
-                rd_win <= rd_win + 5'd1;
-            end else begin
-                rd_tap <= rd_tap + 5'd1;
-            end
+            rd_grp  <= ev_grp[2:0];
+            rd_chunks <= ev_chunks;
+            rd_win0 <= ev_win;
+            rd_tap0 <= ev_tap;
         end
     end
+
+    // position of the lane read and its window mod 4, from the window and tap of the group's
+    // first position (a group spans at most three windows, since W >= 8)
+    wire [6:0] rd_pos   = {rd_grp, rd_lane};
+    wire [5:0] rd_reach = {1'b0, rd_tap0} + {2'd0, rd_lane};
+    wire [1:0] rd_win   = rd_win0 + {1'b0, rd_reach >= {1'b0, taps}} + {1'b0, rd_reach >= {taps, 1'b0}};
 
     // O1: lane value plus bias
     wire [23:0] sel_drain_re = drain_re[rd_lane];
@@ -1133,16 +1261,18 @@ module jd_estimator (
     wire [15:0] sel_bias_re  = bias_word[32*rd_lane[0] +: 16];
     wire [15:0] sel_bias_im  = bias_word[32*rd_lane[0] + 16 +: 16];
 
-    // a split half-pass drains its high part first; the high sums wait in this line, clamped
-    // to [-96, 96], until the low part's lanes are read in the same order (a larger high part
-    // saturates the result whatever the low part and hc)
-    wire high_step = rd_lane_valid && (rd_kind == EV_QHH || rd_kind == EV_QHI);
-    wire high_clk;
+    // a split half-pass drains its high part first; the high sums, clamped to [-96, 96], are
+    // written to the bank four lanes a word and come back with the low part's bias values (a
+    // larger high part saturates the result whatever the low part and hc)
+    wire       kind_high = (rd_kind == EV_QHH);
+    wire [7:0] high_re   = high_word[16*rd_lane[1:0] +: 8];
+    wire [7:0] high_im   = high_word[16*rd_lane[1:0] + 8 +: 8];
 
     // the power values of a pass arrive in lane order, so the current lane's sum is always
     // at entry 15 of the lines
     wire        power_step;
     wire [34:0] power_sum;
+    wire        power_clk;
 
     function automatic [7:0] clamp_high;
         input [23:0] value;
@@ -1156,21 +1286,18 @@ module jd_estimator (
         end
     endfunction
 
-    jd_clock_gate u_high_gate (
+    jd_clock_gate u_power_gate (
         .clk       (clk),
-        .enable    (high_step || power_step),
+        .enable    (power_step),
         .scan_en   (scan_en),
-        .gated_clk (high_clk)
+        .gated_clk (power_clk)
     );
 
-    reg [255:0] high_line;
+    // top bits of the power sums, beside the q line
+    reg [47:0] power_line;
 
-    always @(posedge high_clk)
-        high_line <= {high_line[0 +: 240], power_step ? {13'd0, power_sum[34:32]}
-                                                      : {clamp_high(sel_drain_im), clamp_high(sel_drain_re)}};
-
-    wire [7:0] high_re = high_line[240 +: 8];
-    wire [7:0] high_im = high_line[248 +: 8];
+    always @(posedge power_clk)
+        power_line <= {power_line[0 +: 45], power_sum[34:32]};
 
     // every kind as one three-input sum: hc d + 64, e and tail b - d, head d, q d + 64 b + 32,
     // and the low part of a split half-pass 2^16 h + d + 64 b + 32
@@ -1209,6 +1336,10 @@ module jd_estimator (
     wire signed [31:0] o1_im_n = out_sum(sel_drain_im, high_im, sel_bias_im, kind_split, kind_minus,
                                          kind_scale, kind_hc);
 
+    // the high part itself leaves as 2^16 h, so that the rounding of e_hi gives h
+    wire [7:0] clamp_re = clamp_high(sel_drain_re);
+    wire [7:0] clamp_im = clamp_high(sel_drain_im);
+
     reg               o1_valid;
     reg signed [25:0] o1_re, o1_im;
     reg [2:0]         o1_kind;
@@ -1216,7 +1347,7 @@ module jd_estimator (
     reg [3:0]         o1_lane;
     reg [6:0]         o1_pos;
     reg               o1_half;
-    reg [4:0]         o1_win;
+    reg [1:0]         o1_win;
     reg               o1_group_end;
 
     always @(posedge clk or negedge rst_n) begin
@@ -1229,8 +1360,8 @@ module jd_estimator (
     end
 
     always @(posedge clk) begin
-        o1_re        <= o1_re_n[25:0];
-        o1_im        <= o1_im_n[25:0];
+        o1_re        <= kind_high ? {{2{clamp_re[7]}}, clamp_re, 16'd0} : o1_re_n[25:0];
+        o1_im        <= kind_high ? {{2{clamp_im[7]}}, clamp_im, 16'd0} : o1_im_n[25:0];
         o1_kind      <= rd_kind;
         o1_ant       <= rd_ant;
         o1_lane      <= rd_lane;
@@ -1238,7 +1369,7 @@ module jd_estimator (
         o1_half      <= rd_half;
         o1_win       <= rd_win;
         o1_group_end <= (rd_kind == EV_Q || rd_kind == EV_QHI) && rd_half && (rd_ant == 3'd7)
-                        && (rd_lane == 4'd15);
+                        && rd_lane_valid && rd_final;
     end
 
     // O2: round, shift and saturate
@@ -1272,7 +1403,7 @@ module jd_estimator (
     reg [3:0]  o2_lane;
     reg [6:0]  o2_pos;
     reg        o2_half;
-    reg [4:0]  o2_win;
+    reg [1:0]  o2_win;
     reg        o2_group_end;
 
     always @(posedge clk or negedge rst_n) begin
@@ -1314,14 +1445,14 @@ module jd_estimator (
         o2_group_end <= o1_group_end;
     end
 
-    // a high part of e makes step 5 split that antenna's half-passes
+    // a high part of e makes step 5 split that antenna's half-pass over the half that holds it
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            hi_flag <= 8'd0;
+            hi_flag <= 16'd0;
         else if (est_start)
-            hi_flag <= 8'd0;
+            hi_flag <= 16'd0;
         else if (o2_valid && o2_kind == EV_CONV && (o2_re_hi != 8'd0 || o2_im_hi != 8'd0))
-            hi_flag[o2_ant] <= 1'b1;
+            hi_flag[{o2_ant, o2_pos[6]}] <= 1'b1;
     end
 
     // hc and e go out four lanes at a time; the quad is complete one cycle after its last
@@ -1336,7 +1467,7 @@ module jd_estimator (
     reg [6:0]  quad_pos;
     integer    qi;
 
-    wire quad_kind_ok = (o2_kind == EV_HC) || (o2_kind == EV_CONV);
+    wire quad_kind_ok = (o2_kind == EV_HC) || (o2_kind == EV_CONV) || (o2_kind == EV_QHH);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -1394,24 +1525,28 @@ module jd_estimator (
         wb_source = {4{WS_LINE}};
         bk0       = quad_pos[2:1] + quad_ant[1:0];
         bk1       = bk0 + 2'd1;
-        bk2       = hi_bank(quad_pos[3:2]) + quad_ant[1:0];
+        bk2       = (quad_kind == EV_QHH) ? high_bank(quad_pos[3:2], quad_ant[1:0])
+                                          : hi_bank(quad_pos[3:2]) + quad_ant[1:0];
         wd_lo     = ((quad_kind == EV_HC) ? HC_BASE : ELO_BASE) + {2'd0, quad_ant, 4'd0} + {5'd0, quad_pos[6:3]};
-        wd_hi     = EHI_BASE + {3'd0, quad_ant, 3'd0} + {6'd0, quad_pos[6:4]};
+        wd_hi     = (quad_kind == EV_QHH) ? HIGH_BASE + {7'd0, quad_pos[3:2]}
+                                          : EHI_BASE + {3'd0, quad_ant, 3'd0} + {6'd0, quad_pos[6:4]};
         wb_word   = wd_lo;
         if (quad_ready) begin
-            wb_banks[bk0] = 1'b1;
-            wb_banks[bk1] = 1'b1;
-            for (wb_target = 0; wb_target < 4; wb_target = wb_target + 1) begin
-                if (bk0 == wb_target) begin
-                    wb_source[2*wb_target +: 2] = WS_LOW0;
-                    wb_halves[2*wb_target +: 2] = 2'b11;
-                end
-                if (bk1 == wb_target) begin
-                    wb_source[2*wb_target +: 2] = WS_LOW1;
-                    wb_halves[2*wb_target +: 2] = 2'b11;
+            if (quad_kind != EV_QHH) begin
+                wb_banks[bk0] = 1'b1;
+                wb_banks[bk1] = 1'b1;
+                for (wb_target = 0; wb_target < 4; wb_target = wb_target + 1) begin
+                    if (bk0 == wb_target) begin
+                        wb_source[2*wb_target +: 2] = WS_LOW0;
+                        wb_halves[2*wb_target +: 2] = 2'b11;
+                    end
+                    if (bk1 == wb_target) begin
+                        wb_source[2*wb_target +: 2] = WS_LOW1;
+                        wb_halves[2*wb_target +: 2] = 2'b11;
+                    end
                 end
             end
-            if (quad_kind == EV_CONV) begin
+            if (quad_kind == EV_CONV || quad_kind == EV_QHH) begin
                 wb_banks[bk2] = 1'b1;
                 for (wb_target = 0; wb_target < 4; wb_target = wb_target + 1)
                     if (bk2 == wb_target) begin
@@ -1469,7 +1604,7 @@ module jd_estimator (
                               quad_im_hi[3], quad_re_hi[3], quad_im_hi[4], quad_re_hi[4]};
     wire [63:0] write_spec = {quad_im[0], quad_re[0], quad_im[0], quad_re[0]};
     wire [127:0] power_low  = power_moved ? q_line[32 +: 128] : q_line[0 +: 128];
-    wire [63:0]  power_high = power_moved ? high_line[16 +: 64] : high_line[0 +: 64];
+    wire [11:0]  power_high = power_moved ? power_line[3 +: 12] : power_line[0 +: 12];
 
     reg [255:0] wr_data;
     reg [35:0]  wr_addr;
@@ -1482,7 +1617,7 @@ module jd_estimator (
                 WS_LOW0: wr_data[64*wd +: 64] = write_low0;
                 WS_LOW1: wr_data[64*wd +: 64] = write_low1;
                 WS_HIGH: wr_data[64*wd +: 64] = write_high;
-                default: wr_data[64*wd +: 64] = wr_power ? {29'd0, power_high[16*(3 - wd) +: 3], power_low[32*(3 - wd) +: 32]}
+                default: wr_data[64*wd +: 64] = wr_power ? {29'd0, power_high[3*(3 - wd) +: 3], power_low[32*(3 - wd) +: 32]}
                                                          : write_spec;
             endcase
         end
@@ -1523,7 +1658,7 @@ module jd_estimator (
     always @(posedge clk) begin
         imag_strong <= strong_pos[o2_pos];
         imag_end    <= o2_group_end;
-        imag_win    <= o2_win[1:0];
+        imag_win    <= o2_win;
     end
 
     wire q_clk;
@@ -1589,7 +1724,7 @@ module jd_estimator (
     end
 
     always @(posedge clk) begin
-        p1_win   <= q_pop ? o2_win[1:0] : imag_win;
+        p1_win   <= q_pop ? o2_win : imag_win;
         p1_power <= p_power;
         p1_imag  <= p_imag;
         p1_ant   <= o2_ant;
@@ -1633,7 +1768,7 @@ module jd_estimator (
     end
 
     assign power_step = p2_valid && p2_power;
-    assign power_sum  = ((p2_ant == 3'd0) ? 35'd0 : {high_line[240 +: 3], q_line[15*32 +: 32]})
+    assign power_sum  = ((p2_ant == 3'd0) ? 35'd0 : {power_line[45 +: 3], q_line[15*32 +: 32]})
                         + p2_value[34:0];
 
 
@@ -1717,15 +1852,21 @@ module jd_estimator (
         end
     end
 
+    // the real sum of slot 0 also holds the window peak of the strong-position pass, which
+    // ends before the first product; the slot is marked empty until then
+    wire        peak_load;
+    wire [34:0] pw_value;
+
     genvar zw;
     generate
         for (zw = 0; zw < 4; zw = zw + 1) begin : g_window_sum
             wire              re_clk, im_clk;
+            wire              re_peak = (zw == 0) && peak_load;
             reg signed [39:0] sum_re, sum_im;
 
             jd_clock_gate u_re_gate (
                 .clk       (clk),
-                .enable    (add_valid && !p2_imag && (p2_win == zw)),
+                .enable    ((add_valid && !p2_imag && (p2_win == zw)) || re_peak),
                 .scan_en   (scan_en),
                 .gated_clk (re_clk)
             );
@@ -1738,7 +1879,7 @@ module jd_estimator (
             );
 
             always @(posedge re_clk)
-                sum_re <= add_sum;
+                sum_re <= re_peak ? {5'd0, pw_value} : add_sum;
 
             always @(posedge im_clk)
                 sum_im <= add_sum;
@@ -1811,7 +1952,7 @@ module jd_estimator (
 
     reg        rt1_valid, rt2_valid, rt1_sweep, rt2_sweep, rt1_first, rt2_first;
     reg [6:0]  rt1_pos, rt2_pos;
-    reg [34:0] peak;
+    wire [34:0] peak = z_re[0][34:0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1892,7 +2033,7 @@ module jd_estimator (
     assign pw_req  = pw_req_r ? (4'b0001 << pw_pos[1:0]) : 4'b0000;
     assign pw_addr = {4{POW_BASE + {4'd0, pw_pos[6:2]}}};
 
-    wire [34:0] pw_value = smp_rdata[64*rt2_pos[1:0] +: 35];
+    assign pw_value = smp_rdata[64*rt2_pos[1:0] +: 35];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -1903,23 +2044,13 @@ module jd_estimator (
             strong_pos[rt2_pos] <= ({pw_value, 3'b000} >= {3'b000, peak}) && (peak != 35'd0);
     end
 
-    wire peak_clk;
-
-    jd_clock_gate u_peak_gate (
-        .clk       (clk),
-        .enable    (rt2_valid && !rt2_sweep && (rt2_first || pw_value > peak)),
-        .scan_en   (scan_en),
-        .gated_clk (peak_clk)
-    );
-
-    always @(posedge peak_clk)
-        peak <= pw_value;
+    assign peak_load = rt2_valid && !rt2_sweep && (rt2_first || pw_value > peak);
 
     assign pow_done = pw_done_r;
 
     // bits that only some of the uses need
     wire unused_bits = ^{q_tap_wrap2[5], bias_grp[3], o1_re_hi[31:8], o1_im_hi[31:8],
-                         o1_re_n[31:26], o1_im_n[31:26], o2_win[4:2], cordic_win[4], quad_pos[0],
+                         o1_re_n[31:26], o1_im_n[31:26], cordic_win[4], quad_pos[0],
                          pq_pos[1:0], p2_pos[1:0]};
 
     // the estimator is alone on the sample banks while it runs: the hold-off keeps the input
@@ -1927,6 +2058,11 @@ module jd_estimator (
     always @(posedge clk)
         if (rst_n)
             assert ((smp_req & ~smp_gnt) == 4'd0);
+
+    // the output unit's reads and writes never meet, since its address is either one or the other
+    always @(posedge clk)
+        if (rst_n)
+            assert (!(bias_req && wr_req));
 
     // completion
     assign quiet = !c_valid && !s1_valid && !s2_valid && !f_valid && !s4_valid && !c_event
