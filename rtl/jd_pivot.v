@@ -5,20 +5,23 @@ module jd_pivot (
     input  wire               start,
     input  wire signed [37:0] pivot,
 
+    // the three products are formed on the chain's update multiplier
+    output wire               claim,
+    output wire               share,
+    output reg         [15:0] factor_a,
+    output reg         [16:0] factor_b,
+    input  wire        [23:0] share_low,
+    input  wire        [24:0] share_high,
+
     output reg                done,
     output reg         [14:0] scale,
     output wire signed [5:0]  shift,
     output reg                singular
 );
 
-    // The pivot is registered at the start and normalised in the next cycle along with the seed
-    // look-up, which keeps the chain's issue logic off the normaliser at no cost in latency.
-    reg signed [37:0] taken;
-
-    always @(posedge clk) begin
-        if (start)
-            taken <= pivot;
-    end
+    // The pivot is read in the cycle after the start, from the chain's diagonal entry, which no
+    // update writes once its pivot has issued. The chain's issue logic stays off the normaliser.
+    wire signed [37:0] taken = pivot;
 
     // leading one of a positive pivot
     reg [5:0] lead;
@@ -49,8 +52,9 @@ module jd_pivot (
             stage <= {stage[6:0], start};
     end
 
-    // One pivot runs at a time, so every value below stays put until the next start and a
-    // single multiplier serves the three products in turn.
+    // One pivot runs at a time, so every value below stays put until the next start. The three
+    // products take the update multiplier in the cycles of stage 1, 3 and 6; claim tells the
+    // chain two cycles ahead, so that no scale or update is in the multiplier then.
     reg        negative;
     reg [15:0] mantissa;
     // sh = lead_even - 14 on both sides of 2^14, and always even
@@ -79,8 +83,6 @@ module jd_pivot (
     end
 
     // Newton step: t = y0^2 >> 14, u = m t, w = max(0, 3 * 2^30 - u) >> 15, y = (y0 w + 2^15) >> 16
-    reg  [15:0] factor_a;
-    reg  [16:0] factor_b;
     reg  [23:0] part_low;
     reg  [24:0] part_high;
     reg  [32:0] product;
@@ -98,9 +100,12 @@ module jd_pivot (
         end
     end
 
+    assign claim = start || stage[1] || stage[4];
+    assign share = stage[1] || stage[3] || stage[6];
+
     always @(posedge clk) begin
-        part_low  <= factor_a * factor_b[7:0];
-        part_high <= factor_a * factor_b[16:8];
+        part_low  <= share_low;
+        part_high <= share_high;
         product   <= product_sum;
     end
 

@@ -201,25 +201,40 @@ module jd_solver_chain (
                     update_column_next = issued_next[pr*4+pj];
                 end
             end
+        // the last update of an entry goes before the others, since its scale waits for it
+        for (pr = 7; pr >= 0; pr = pr - 1)
+            for (pj = 3; pj >= 1; pj = pj - 1)
+                if (update_ready[pr*4+pj] && issued_next[pr*4+pj] == pj[1:0] - 2'd1) begin
+                    update_go_next     = 1'b1;
+                    update_entry_next  = {pr[2:0], pj[1:0]};
+                    update_column_next = issued_next[pr*4+pj];
+                end
     end
 
-    // the operands are picked by one-hot selects, kept with the decision
-    reg [31:0] update_a_select;
-    reg [15:0] update_b_select;
+    // Scales and updates share one complex multiplier, so one of them issues in a cycle. The order
+    // follows the pivot loop: updates of the diagonal entries and last updates of the diagonal
+    // rows, then scales of the diagonal rows, last updates of the next rows, their scales, and the
+    // other updates. The one held back stays ready and is picked again.
+    reg  scale_go_next;
+    wire update_last  = (update_column_next == update_entry_next[1:0] - 2'd1);
+    wire update_pivot = (update_entry_next[4:2] == {1'b0, update_entry_next[1:0]});
+    wire update_first = update_go_next && ((!update_entry_next[4] && (update_last || update_pivot)) ||
+                                           (update_last && scale_entry_next[4]));
+    wire scale_held   = scale_go_next && update_first;
+    wire update_held  = update_go_next && scale_go_next && !update_first;
+
+    // the pivot unit takes the multiplier two cycles after a claim
+    wire pivot_claim;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             update_go_ahead <= 1'b0;
             update_entry    <= 5'd0;
             update_column   <= 2'd0;
-            update_a_select <= 32'd0;
-            update_b_select <= 16'd0;
         end else begin
-            update_go_ahead <= update_go_next;
+            update_go_ahead <= update_go_next && !update_held && !pivot_claim;
             update_entry    <= update_entry_next;
             update_column   <= update_column_next;
-            update_a_select <= 32'd1 << {update_entry_next[4:2], update_column_next};
-            update_b_select <= 16'd1 << {update_entry_next[1:0], update_column_next};
         end
     end
 
@@ -233,62 +248,94 @@ module jd_solver_chain (
 
     // units
     wire signed [KEPT-1:0] pivot_value;
-    wire signed [39:0] scale_value_re, scale_value_im;
+    wire        [15:0] scale_low_re, scale_low_im;
     reg  [1:0]        pivot_column;
     wire              pivot_done;
     wire [14:0]       pivot_scale;
     wire signed [5:0] pivot_shift;
     wire              pivot_singular;
+    wire              pivot_share;
+    wire [15:0]       pivot_factor_a;
+    wire [16:0]       pivot_factor_b;
+    wire [23:0]       pivot_low;
+    wire [24:0]       pivot_high;
 
     jd_pivot u_pivot (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .start    (pivot_go),
-        .pivot    (pivot_value),
-        .done     (pivot_done),
-        .scale    (pivot_scale),
-        .shift    (pivot_shift),
-        .singular (pivot_singular)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .start      (pivot_go),
+        .pivot      (pivot_value),
+        .claim      (pivot_claim),
+        .share      (pivot_share),
+        .factor_a   (pivot_factor_a),
+        .factor_b   (pivot_factor_b),
+        .share_low  (pivot_low),
+        .share_high (pivot_high),
+        .done       (pivot_done),
+        .scale      (pivot_scale),
+        .shift      (pivot_shift),
+        .singular   (pivot_singular)
     );
 
     // column 4 g + j carries code {g[1:0], j}; inactive codes have zero pivots by design
     assign singular = pivot_done && pivot_singular && code_active[{group[1:0], pivot_column}];
 
-    wire [31:0] scale_result;
-
-    jd_solver_scale u_scale (
-        .clk      (clk),
-        .value_re (scale_value_re),
-        .value_im (scale_value_im),
-        .scale    (scale[scale_entry[1:0]]),
-        .shift    (shift[scale_entry[1:0]]),
-        .solution (1'b0),
-        .gain     (4'd0),
-        .result   (scale_result)
-    );
-
+    // A scale is rnd(v, 14) saturated to 16 bits, times y_c, then shr by 8 + sh_c / 2. The product
+    // is taken on the update multiplier as u conj(y_c + 0j), which gives u y_c in both parts.
     wire signed [32:0] update_re, update_im;
     reg  [31:0]        update_a, update_b;
-    integer            operand;
 
     always @(*) begin
-        update_a = 32'd0;
-        update_b = 32'd0;
-        for (operand = 0; operand < 32; operand = operand + 1)
-            if (update_a_select[operand])
-                update_a = update_a | factor[operand];
-        for (operand = 0; operand < 16; operand = operand + 1)
-            if (update_b_select[operand])
-                update_b = update_b | factor[operand];
+        update_a = factor[{update_entry[4:2], update_column}];
+        update_b = factor[{1'b0, update_entry[1:0], update_column}];
+        if (scale_go) begin
+            update_a = {scale_low_im, scale_low_re};
+            update_b = {17'd0, scale[scale_entry[1:0]]};
+        end
     end
 
     jd_solver_cmul u_update (
         .clk        (clk),
         .a          (update_a),
         .b          (update_b),
+        .share      (pivot_share),
+        .share_a    (pivot_factor_a),
+        .share_b    (pivot_factor_b),
+        .share_low  (pivot_low),
+        .share_high (pivot_high),
         .product_re (update_re),
         .product_im (update_im)
     );
+
+    // the shift of a factor entry is 7 + sh_c / 2 for the rounding below, 0 to 18
+    reg [4:0] scale_amount [0:2];
+
+    always @(posedge clk) begin
+        scale_amount[0] <= 5'd7 + shift[scale_entry[1:0]][5:1];
+        scale_amount[1] <= scale_amount[0];
+        scale_amount[2] <= scale_amount[1];
+    end
+
+    function automatic [15:0] shift_saturate;
+        input signed [31:0] value;
+        input        [4:0]  amount;
+        reg   signed [39:0] rounded;
+        begin
+            rounded = (($signed({{8{value[31]}}, value}) >>> amount) + 40'sd1) >>> 1;
+            if (rounded > 40'sd32767)
+                shift_saturate = 16'h7FFF;
+            else if (rounded < -40'sd32768)
+                shift_saturate = 16'h8000;
+            else
+                shift_saturate = rounded[15:0];
+        end
+    endfunction
+
+    reg [31:0] scale_result;
+
+    always @(posedge clk)
+        scale_result <= {shift_saturate(update_im[31:0], scale_amount[2]),
+                         shift_saturate(update_re[31:0], scale_amount[2])};
 
     reg [2:0] update_pipe_valid;
     reg [6:0] update_pipe_op [0:2];
@@ -550,7 +597,6 @@ module jd_solver_chain (
     wire        group_end         = active && published && all_finished;
     wire        active_next       = !group_end && (clear_group || active);
     wire [31:0] issued_scale_next = (clear_group ? 32'd0 : final_issued) | (scale_go ? (32'd1 << scale_entry) : 32'd0);
-    reg         scale_go_next;
     reg  [4:0]  scale_entry_next;
     reg         scale_candidate;
 
@@ -569,18 +615,24 @@ module jd_solver_chain (
             end
     end
 
+    reg scale_waits;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             scale_go    <= 1'b0;
             scale_entry <= 5'd0;
+            scale_waits <= 1'b0;
         end else begin
-            scale_go    <= scale_go_next;
+            scale_go    <= scale_go_next && !scale_held && !pivot_claim;
             scale_entry <= scale_entry_next;
+            scale_waits <= scale_held || (scale_go_next && pivot_claim);
         end
     end
 
     assert property (@(posedge clk) disable iff (!rst_n)
-                     scale_go == scale_go_now && (!scale_go || scale_entry == scale_entry_now));
+                     scale_go == (scale_go_now && !scale_waits) && (!scale_go || scale_entry == scale_entry_now));
+    assert property (@(posedge clk) disable iff (!rst_n) !(scale_go && update_go));
+    assert property (@(posedge clk) disable iff (!rst_n) pivot_share |-> !scale_pipe_valid[0] && !update_pipe_valid[0]);
 
     wire parity = group[0];
     assign publish_group = group;
@@ -773,7 +825,7 @@ module jd_solver_chain (
             assign queue_word[q] = word;
         end
 
-        for (q = 0; q < 4; q = q + 1) begin : g_pivot
+        for (q = 0; q < 3; q = q + 1) begin : g_pivot
             wire       pivot_clk;
             reg [14:0] scale_value;
             reg [4:0]  shift_half;
@@ -795,6 +847,10 @@ module jd_solver_chain (
             assign shift[q] = {shift_half, 1'b0};
         end
     endgenerate
+
+    // column 3 has the group's last pivot, which the pivot unit holds until the group ends
+    assign scale[3] = pivot_scale;
+    assign shift[3] = {pivot_shift[5:1], 1'b0};
 
     // entry storage
     // A diagonal entry keeps the real part of 2^14 A - partial sum - updates, and every source adds
@@ -837,6 +893,53 @@ module jd_solver_chain (
         end
     endfunction
 
+    // A column-0 entry takes no updates and keeps only x = (sum >> 14) + borrow, limited to
+    // [-2^16, 2^16 - 1]. A - x saturates alike for any x beyond, since A has 16 bits.
+    function automatic [16:0] column_zero;
+        input [39:0] value;
+        reg signed [23:0] high;
+        begin
+            high = $signed(value[36:14]) + $signed({23'd0, round_borrow(value[13:0])});
+            if (high > 24'sd65535)
+                column_zero = 17'h0FFFF;
+            else if (high < -24'sd65536)
+                column_zero = 17'h10000;
+            else
+                column_zero = high[16:0];
+        end
+    endfunction
+
+    wire [16:0] column_zero_re = column_zero(row_re[39:0]);
+    wire [16:0] column_zero_im = column_zero(row_im[39:0]);
+
+    // An entry with updates keeps its sum in 35 bits. A row's sum beyond 2^33 in magnitude is
+    // limited to it: with at most three updates below 2^31 each, the entry still ends beyond
+    // 2^30, where its scale saturates alike, and no later sum leaves the 35 bits.
+    localparam UPDATED_KEPT = 35;
+
+    function automatic [UPDATED_KEPT-1:0] limited;
+        input [39:0] value;
+        begin
+            if (value[36:33] == 4'h0 || value[36:33] == 4'hF)
+                limited = value[UPDATED_KEPT-1:0];
+            else if (!value[39])
+                limited = {2'b00, {33{1'b1}}};
+            else
+                limited = {2'b11, 33'd0};
+        end
+    endfunction
+
+    wire [UPDATED_KEPT-1:0] row_limited_re [1:3];
+    wire [UPDATED_KEPT-1:0] row_limited_im [1:3];
+
+    genvar c;
+    generate
+        for (c = 1; c < 4; c = c + 1) begin : g_limit
+            assign row_limited_re[c] = limited(row_re[c*40 +: 40]);
+            assign row_limited_im[c] = limited(row_im[c*40 +: 40]);
+        end
+    endgenerate
+
     // diagonal: rotation, row and update adders
     wire [31:0] touched          = a_loaded | s_loaded;
     wire [3:0]  diagonal_touched = {touched[15], touched[10], touched[5], touched[0]};
@@ -857,7 +960,7 @@ module jd_solver_chain (
     wire signed [KEPT-1:0] row_diagonal_new = row_diagonal_old + row_rot_term - row_part(row_re[row_index*40 +: 40]);
     wire signed [KEPT-1:0] update_diagonal_new = diagonal[update_index] - update_part(update_re);
 
-    assign pivot_value = diagonal[pivot_entry[1:0]];
+    assign pivot_value = diagonal[pivot_column];
 
     // off-diagonal: one update adder, which only the updated entries feed
     reg signed [KEPT-1:0] update_old_re, update_old_im;
@@ -875,6 +978,11 @@ module jd_solver_chain (
 
     wire signed [KEPT-1:0] update_sum_re = update_old_re + update_part(update_re);
     wire signed [KEPT-1:0] update_sum_im = update_old_im + update_part(update_im);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     update_back && !update_diagonal |->
+                     (update_sum_re[KEPT-1:UPDATED_KEPT-1] == {(KEPT-UPDATED_KEPT+1){update_sum_re[KEPT-1]}}) &&
+                     (update_sum_im[KEPT-1:UPDATED_KEPT-1] == {(KEPT-UPDATED_KEPT+1){update_sum_im[KEPT-1]}}));
 
     genvar g;
     generate
@@ -927,9 +1035,9 @@ module jd_solver_chain (
 
                 // an entry without updates needs only the part above the rounding
                 if (UPDATED[g]) begin : full
-                    wire                  sum_clk;
-                    reg signed [KEPT-1:0] value_re, value_im;
-                    reg [1:0]             value_carry;
+                    wire                          sum_clk;
+                    reg signed [UPDATED_KEPT-1:0] value_re, value_im;
+                    reg [1:0]                     value_carry;
 
                     jd_clock_gate u_sum_gate (
                         .clk       (clk),
@@ -940,24 +1048,23 @@ module jd_solver_chain (
 
                     always @(posedge sum_clk) begin
                         if (row_hit) begin
-                            value_re    <= row_part(row_re[(g % 4)*40 +: 40]);
-                            value_im    <= row_part(row_im[(g % 4)*40 +: 40]);
+                            value_re    <= row_limited_re[g % 4];
+                            value_im    <= row_limited_im[g % 4];
                             value_carry <= {round_borrow(row_im[(g % 4)*40 +: 14]),
                                             round_borrow(row_re[(g % 4)*40 +: 14])};
                         end else begin
-                            value_re    <= update_sum_re;
-                            value_im    <= update_sum_im;
+                            value_re    <= update_sum_re[UPDATED_KEPT-1:0];
+                            value_im    <= update_sum_im[UPDATED_KEPT-1:0];
                             value_carry <= {round_borrow(update_sum_im[13:0]), round_borrow(update_sum_re[13:0])};
                         end
                     end
 
-                    assign sum_re[g] = value_re;
-                    assign sum_im[g] = value_im;
+                    assign sum_re[g] = {{(KEPT-UPDATED_KEPT){value_re[UPDATED_KEPT-1]}}, value_re};
+                    assign sum_im[g] = {{(KEPT-UPDATED_KEPT){value_im[UPDATED_KEPT-1]}}, value_im};
                     assign carry[g]  = value_carry;
                 end else begin : high
                     wire       sum_clk;
-                    reg [22:0] value_re, value_im;
-                    reg [1:0]  value_carry;
+                    reg [16:0] value_re, value_im;
 
                     jd_clock_gate u_sum_gate (
                         .clk       (clk),
@@ -967,15 +1074,13 @@ module jd_solver_chain (
                     );
 
                     always @(posedge sum_clk) begin
-                        value_re    <= row_re[(g % 4)*40 + 14 +: 23];
-                        value_im    <= row_im[(g % 4)*40 + 14 +: 23];
-                        value_carry <= {round_borrow(row_im[(g % 4)*40 +: 14]),
-                                        round_borrow(row_re[(g % 4)*40 +: 14])};
+                        value_re <= column_zero_re;
+                        value_im <= column_zero_im;
                     end
 
-                    assign sum_re[g] = {value_re[22], value_re, 14'd0};
-                    assign sum_im[g] = {value_im[22], value_im, 14'd0};
-                    assign carry[g]  = value_carry;
+                    assign sum_re[g] = {{(KEPT-31){value_re[16]}}, value_re, 14'd0};
+                    assign sum_im[g] = {{(KEPT-31){value_im[16]}}, value_im, 14'd0};
+                    assign carry[g]  = 2'd0;
                 end
             end else begin : unused
                 assign factor[g] = 32'd0;
@@ -995,8 +1100,20 @@ module jd_solver_chain (
                                       {25'd0, carry[scale_entry][0]};
     wire [25:0]      scale_round_im = {{10{scale_a[31]}}, scale_a[31:16]} - {{(40-KEPT){scale_sum_im[KEPT-15]}}, scale_sum_im} -
                                       {25'd0, carry[scale_entry][1]};
-    assign scale_value_re = {scale_round_re, 14'd0};
-    assign scale_value_im = {scale_round_im, 14'd0};
+    function automatic [15:0] saturate;
+        input [25:0] value;
+        begin
+            if (!value[25] && value[24:15] != 10'd0)
+                saturate = 16'h7FFF;
+            else if (value[25] && value[24:15] != 10'h3FF)
+                saturate = 16'h8000;
+            else
+                saturate = value[15:0];
+        end
+    endfunction
+
+    assign scale_low_re = saturate(scale_round_re);
+    assign scale_low_im = saturate(scale_round_im);
 
     assert property (@(posedge clk) disable iff (!rst_n)
                      update_back |-> !(rot_done && rot_done_tag == update_done_entry) &&

@@ -4,6 +4,13 @@ module jd_solver_cmul (
     input  wire        [31:0] a,
     input  wire        [31:0] b,
 
+    // the pivot unit's unsigned product, on the multipliers of ar br in a cycle of share
+    input  wire               share,
+    input  wire        [15:0] share_a,
+    input  wire        [16:0] share_b,
+    output wire        [23:0] share_low,
+    output wire        [24:0] share_high,
+
     output reg  signed [32:0] product_re,
     output reg  signed [32:0] product_im
 );
@@ -22,8 +29,17 @@ module jd_solver_cmul (
     end
 
     // re = ar br + ai bi, im = ai br - ar bi
-    wire signed [24:0] rr_low  = a_re * $signed({1'b0, b_re[7:0]});
-    wire signed [23:0] rr_high = a_re * $signed(b_re[15:8]);
+    // The multipliers of ar br take 17 by 18 bits, so that they also hold the pivot's operands.
+    wire signed [16:0] first_a    = share ? {1'b0, share_a} : {a_re[15], a_re};
+    wire signed [17:0] first_b    = share ? {1'b0, share_b} : {{2{b_re[15]}}, b_re};
+    wire signed [25:0] first_low  = first_a * $signed({1'b0, first_b[7:0]});
+    wire signed [26:0] first_high = first_a * $signed(first_b[17:8]);
+    wire signed [24:0] rr_low     = first_low[24:0];
+    wire signed [23:0] rr_high    = first_high[23:0];
+
+    assign share_low  = first_low[23:0];
+    assign share_high = first_high[24:0];
+
     wire signed [24:0] ii_low  = a_im * $signed({1'b0, b_im[7:0]});
     wire signed [23:0] ii_high = a_im * $signed(b_im[15:8]);
     wire signed [24:0] ri_low  = a_re * $signed({1'b0, b_im[7:0]});

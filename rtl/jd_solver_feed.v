@@ -500,6 +500,13 @@ module jd_solver_feed #(
     reg [3:0]  cache_offset_r;
     assign beat_cached = beat_go_a && use_cache;
 
+    // A copy can still be in flight when the next group's first tile clears the cache. Each beat
+    // carries the cache's generation, and a copy of an older one is written but not marked valid.
+    wire       take_tile;
+    wire       cache_clear = take_tile && (order == ORDER_CHAIN) && (chunk == 5'd0);
+    reg        cache_generation;
+    reg [1:0]  arrive_generation;
+
     always @(*) begin
         rsp_req   = 4'd0;
         rsp_write = 1'b0;
@@ -602,9 +609,13 @@ module jd_solver_feed #(
     reg [1:0] arrive_fill;
     reg [3:0] offset_d [0:1];
     always @(posedge clk) begin
-        offset_d[0] <= cache_offset;
-        offset_d[1] <= offset_d[0];
+        offset_d[0]          <= cache_offset;
+        offset_d[1]          <= offset_d[0];
+        arrive_generation[0] <= cache_generation;
+        arrive_generation[1] <= arrive_generation[0];
     end
+
+    wire fill_current = (arrive_generation[1] == cache_generation) && !cache_clear;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -621,7 +632,7 @@ module jd_solver_feed #(
     wire        cache_tile_ahead  = (ahead_same || ahead_step) ? cache_tile : (order != ORDER_PREV);
     wire [6:0]  cache_base_ahead  = !ahead_first ? cache_base : (block != 3'd0) ? {1'b0, block - 3'd1, 3'd0} : 7'd0;
     wire [15:0] cache_valid_ahead = (ahead_first ? 16'd0 : cache_valid) |
-                                    ((fill_now && (rsp_gnt == 4'hF)) ? (16'd1 << fill_offset) : 16'd0);
+                                    ((fill_now && (rsp_gnt == 4'hF) && fill_current) ? (16'd1 << fill_offset) : 16'd0);
     wire [3:0]  offset_ahead      = ahead_pair[3:0] - cache_base_ahead[3:0];
     wire        use_cache_ahead   = cache_tile_ahead && cache_valid_ahead[offset_ahead] &&
                                     !(arrive_a[0] && arrive_fill[0]);
@@ -735,23 +746,25 @@ module jd_solver_feed #(
     end
 
     // tiles and beats; the next tile is taken with the last beat of the one before
-    wire take_tile = !gen_done && (!tile_valid || tile_ready) &&
-                     ((state == FEED_TILE) || (state == FEED_BEATB && beat_gnt && pair == last_pair));
+    assign take_tile = !gen_done && (!tile_valid || tile_ready) &&
+                       ((state == FEED_TILE) || (state == FEED_BEATB && beat_gnt && pair == last_pair));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cache_tile  <= 1'b0;
-            cache_valid <= 16'd0;
-            cache_base  <= 7'd0;
+            cache_tile       <= 1'b0;
+            cache_valid      <= 16'd0;
+            cache_base       <= 7'd0;
+            cache_generation <= 1'b0;
         end else begin
             if (take_tile) begin
                 cache_tile <= (order != ORDER_PREV);
-                if (order == ORDER_CHAIN && chunk == 5'd0) begin
-                    cache_valid <= 16'd0;
-                    cache_base  <= (block != 3'd0) ? {1'b0, block - 3'd1, 3'd0} : 7'd0;
+                if (cache_clear) begin
+                    cache_valid      <= 16'd0;
+                    cache_base       <= (block != 3'd0) ? {1'b0, block - 3'd1, 3'd0} : 7'd0;
+                    cache_generation <= !cache_generation;
                 end
             end
-            if (fill_now && (rsp_gnt == 4'hF))
+            if (fill_now && (rsp_gnt == 4'hF) && fill_current)
                 cache_valid[fill_offset] <= 1'b1;
         end
     end
