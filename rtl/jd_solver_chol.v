@@ -517,6 +517,7 @@ module jd_solver_chol #(
     jd_solver_rows u_rows (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .start            (start_d),
         .slot             (slot),
         .gain             (cfg_sol_shift),

@@ -1,6 +1,7 @@
 module jd_solver_rows (
     input  wire                clk,
     input  wire                rst_n,
+    input  wire                scan_en,
 
     input  wire                start,
     input  wire                slot,
@@ -73,17 +74,17 @@ module jd_solver_rows (
     localparam [1:0] KIND_Z    = 2'd2;
 
     // operand fetch
-    // Rows ahead take one of five slots. A slot holds four values for columns c0 .. c0 + 3:
+    // Rows ahead take one of four slots. A slot holds four values for columns c0 .. c0 + 3:
     // reference Gram halves to rotate, then 2^14 A, or y for z rows. Entry states: 0 empty,
     // 1 read back, 2 final, 3 in the rotator. The two words of a slot come from banks of
     // either parity, so a word is kept by the parity of its bank: value index 4 slot + 2 parity
     // + half, and entry n of a slot lies at n ^ 2 when its word 0 comes from an odd bank.
-    localparam SLOTS = 5;
+    localparam SLOTS = 4;
 
-    reg [31:0] value [0:SLOTS*4-1];
+    wire [31:0] value [0:SLOTS*4-1];
     reg [1:0]  state [0:SLOTS*4-1];
-    reg [4:0]  slot_group [0:SLOTS-1];
-    reg [5:0]  slot_row [0:SLOTS-1];
+    wire [4:0] slot_group [0:SLOTS-1];
+    wire [5:0] slot_row [0:SLOTS-1];
     reg [SLOTS-1:0] slot_used;
     reg [1:0]  slot_issued [0:SLOTS-1];
     reg [2:0]  y_count [0:SLOTS-1];
@@ -91,6 +92,31 @@ module jd_solver_rows (
     reg [2:0]  used;
 
     assign ahead_ready = (used != SLOTS);
+
+    // row of each slot
+    genvar f;
+    generate
+        for (f = 0; f < SLOTS; f = f + 1) begin : g_slot
+            wire      slot_clk;
+            reg [4:0] group;
+            reg [5:0] row;
+
+            jd_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (!start && ahead_valid && ahead_ready && fill == f),
+                .scan_en   (scan_en),
+                .gated_clk (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                group <= ahead_group[4:0];
+                row   <= ahead_row;
+            end
+
+            assign slot_group[f] = group;
+            assign slot_row[f]   = row;
+        end
+    endgenerate
 
     // word 0 of the slot comes from an odd bank
 
@@ -219,29 +245,33 @@ module jd_solver_rows (
 
     // triangle pipeline
     // A row starts in phase 0 of a four-cycle grid and moves one stage on after every phase 3,
-    // so stage k holds the row started k slots ago. The scaler takes w0 in cycle 0, w1 in 9,
-    // w2 in 18 and w3 in 27; X takes L0 t10 in 6, L0 t30 in 9, L1 t21 in 15 and L2 t32 in 24;
-    // Y spends two cycles on each product, L0 t20 in 6 and 7, L1 t31 in 16 and 17. X and Y take
-    // L from the registers that keep it, never from the scaler's output.
+    // so stage k holds the row started k slots ago. The scaler takes w0 in cycle 0, w1 in 7,
+    // w2 in 14 and w3 in 21, so column j passes it in phase -j. X takes L0 t10 in 5, L0 t30 in 6,
+    // L1 t21 in 12 and L2 t32 in 19, and forms a + b of all but L0 t30 from the scaler's result a
+    // cycle earlier. Y spends two cycles on each product, L0 t20 in 6 and 7, L1 t31 in 12 and 13.
     reg [1:0] phase;
     // step copies phase for the scaler's operands, which keeps the large load of phase off that path
     reg [1:0] step;
     reg       running_now;
-    reg [7:0] running;
+    reg [5:0] running;
 
-    reg [4:0]         job_group [0:7];
-    reg [5:0]         job_row [0:7];
+    reg [4:0]         started_group;
+    reg [5:0]         started_row;
+    reg [4:0]         group_line [1:6];
+    reg [5:0]         row_line [1:6];
+    wire [4:0]        job_group [0:6];
+    wire [5:0]        job_row [0:6];
     reg [2:0]         job_slot;
     reg               job_odd;
     reg signed [39:0] w1_re_0, w1_im_0, w2_re_0, w2_im_0, w3_re_0, w3_im_0;
     reg signed [34:0] w1_re_1, w1_im_1;
-    reg signed [34:0] w2_re [1:4];
-    reg signed [34:0] w2_im [1:4];
-    reg signed [34:0] w3_re [1:6];
-    reg signed [34:0] w3_im [1:6];
-    reg [31:0]        l0_keep [1:3];
+    reg signed [34:0] w2_re_1, w2_re_2, w2_re_3;
+    reg signed [34:0] w2_im_1, w2_im_2, w2_im_3;
+    reg signed [34:0] w3_re_1, w3_re_2, w3_re_3, w3_re_4, w3_re_5;
+    reg signed [34:0] w3_im_1, w3_im_2, w3_im_3, w3_im_4, w3_im_5;
+    reg [31:0]        l0_keep_1, l0_keep_2;
     reg [31:0]        l1_keep;
-    reg [31:0]        l2_keep [5:7];
+    reg [31:0]        l2_keep_1, l2_keep_2;
     wire signed [34:0] x_new_re, x_new_im, y_new;
 
     function automatic signed [34:0] clamp;
@@ -264,8 +294,8 @@ module jd_solver_rows (
     endfunction
 
     // events of the rows in their stages
-    wire e13 = (phase == 2'd1) && running[2];
-    wire e31 = (phase == 2'd3) && running[6];
+    wire e11 = (phase == 2'd3) && running[1];
+    wire e25 = (phase == 2'd1) && running[5];
 
     // start of a row: its values fetched, its group's constants published, phase 0
     wire [4:0] start_group  = slot_group[head];
@@ -363,37 +393,40 @@ module jd_solver_rows (
     wire signed [39:0] w0_new_re  = a_term_re - $signed(row_re[39:0]);
     wire signed [39:0] w0_new_im  = a_term_im - $signed(row_im[39:0]);
 
-    // scaler: column j in phase j, from stage 2j. The operands of columns 1 to 3 are final a cycle
-    // ahead and wait in scale_next, so that only column 0 is formed in the cycle it is scaled.
-    // Column 1 is taken from its last update in phase 3 and waits through phase 0, whose scaler
-    // operand is column 0.
+    // scaler: column j in phase -j. The operands of columns 1 to 3 are final a cycle ahead, as
+    // their last X update, and wait in scale_next, so that only column 0 is formed in the cycle it
+    // is scaled.
     reg signed [34:0] scale_next_re, scale_next_im;
     reg               scale_next_z;
     reg               scale_next_parity;
     always @(posedge clk) begin
         case (step)
             2'd0: begin
-                scale_next_z      <= is_z(job_row[2]);
-                scale_next_parity <= job_group[2][0];
+                scale_next_z      <= is_z(job_row[5]);
+                scale_next_parity <= job_group[5][0];
             end
             2'd1: begin
-                scale_next_re     <= w2_re[4];
-                scale_next_im     <= w2_im[4];
-                scale_next_z      <= is_z(job_row[4]);
-                scale_next_parity <= job_group[4][0];
+                scale_next_z      <= is_z(job_row[3]);
+                scale_next_parity <= job_group[3][0];
             end
             2'd2: begin
-                scale_next_re     <= w3_re[6];
-                scale_next_im     <= w3_im[6];
-                scale_next_z      <= is_z(job_row[6]);
-                scale_next_parity <= job_group[6][0];
+                scale_next_z      <= is_z(job_row[1]);
+                scale_next_parity <= job_group[1][0];
             end
             default: begin
-                scale_next_re     <= x_new_re;
-                scale_next_im     <= x_new_im;
                 scale_next_z      <= head_z;
             end
         endcase
+    end
+
+    wire scale_next_clk;
+
+    jd_clock_gate u_scale_next_gate (
+        .clk (clk), .enable (step != 2'd3), .scan_en (scan_en), .gated_clk (scale_next_clk));
+
+    always @(posedge scale_next_clk) begin
+        scale_next_re <= x_new_re;
+        scale_next_im <= x_new_im;
     end
 
     // the select is kept in three copies to spread its load
@@ -403,13 +436,14 @@ module jd_solver_rows (
     wire               scale_parity = step_zero ? start_group[0] : scale_next_parity;
 
     wire [31:0] scale_out;
+    wire [1:0]  scale_column = 2'd0 - phase;
 
     jd_solver_scale u_scale (
         .clk      (clk),
         .value_re (scale_re),
         .value_im (scale_im),
-        .scale    (set_scale[scale_parity*60 + phase*15 +: 15]),
-        .shift    (set_shift[scale_parity*24 + phase*6 +: 6]),
+        .scale    (set_scale[scale_parity*60 + scale_column*15 +: 15]),
+        .shift    (set_shift[scale_parity*24 + scale_column*6 +: 6]),
         .solution (scale_next_z),
         .gain     (gain),
         .result   (scale_out)
@@ -421,21 +455,21 @@ module jd_solver_rows (
     reg [5:0]  x_row_next;
     always @(*) begin
         case (phase)
-            2'd1: begin
+            2'd0: begin
                 x_t_next   = set_factor[job_group[1][0]*192 + 3'd0*32 +: 32];
                 x_row_next = job_row[1];
             end
-            2'd0: begin
-                x_t_next   = set_factor[job_group[2][0]*192 + 3'd2*32 +: 32];
+            2'd1: begin
+                x_t_next   = set_factor[job_group[1][0]*192 + 3'd2*32 +: 32];
+                x_row_next = job_row[1];
+            end
+            2'd3: begin
+                x_t_next   = set_factor[job_group[2][0]*192 + 3'd3*32 +: 32];
                 x_row_next = job_row[2];
             end
-            2'd2: begin
-                x_t_next   = set_factor[job_group[3][0]*192 + 3'd3*32 +: 32];
-                x_row_next = job_row[3];
-            end
             default: begin
-                x_t_next   = set_factor[job_group[5][0]*192 + 3'd5*32 +: 32];
-                x_row_next = job_row[5];
+                x_t_next   = set_factor[job_group[4][0]*192 + 3'd5*32 +: 32];
+                x_row_next = job_row[4];
             end
         endcase
     end
@@ -464,23 +498,16 @@ module jd_solver_rows (
     reg [31:0] x_a;
     always @(*) begin
         case (product_phase)
-            2'd2:    x_a = l0_keep[1];
-            2'd1:    x_a = l0_keep[2];
-            2'd3:    x_a = l1_keep;
-            default: x_a = l2_keep[6];
+            2'd1:    x_a = l0_keep_1;
+            2'd2:    x_a = l0_keep_1;
+            2'd0:    x_a = l1_keep;
+            default: x_a = l2_keep_1;
         endcase
     end
 
-    // a + b is formed a cycle ahead, from the register that holds L in that cycle
-    reg [31:0] x_a_ahead;
-    always @(*) begin
-        case (phase)
-            2'd1:    x_a_ahead = l0_keep[1];
-            2'd0:    x_a_ahead = l0_keep[2];
-            2'd2:    x_a_ahead = l1_keep;
-            default: x_a_ahead = l2_keep[5];
-        endcase
-    end
+    // a + b is formed a cycle ahead, from the scaler's result or, for L0 t30, from the register
+    // that keeps L0
+    wire [31:0] x_a_ahead = (phase == 2'd1) ? l0_keep_1 : scale_out;
 
     reg signed [16:0] x_sum;
     always @(posedge clk)
@@ -496,14 +523,18 @@ module jd_solver_rows (
     // Y: the real part in the first cycle, the imaginary part in the second
     reg [31:0] y_t;
     reg        y_conj;
-    always @(posedge clk) begin
-        if (phase == 2'd1) begin
+    wire       y_clk;
+
+    jd_clock_gate u_y_gate (
+        .clk (clk), .enable (phase[0]), .scan_en (scan_en), .gated_clk (y_clk));
+
+    always @(posedge y_clk) begin
+        if (phase[1]) begin
+            y_t    <= set_factor[job_group[2][0]*192 + 3'd4*32 +: 32];
+            y_conj <= !is_z(job_row[2]);
+        end else begin
             y_t    <= set_factor[job_group[1][0]*192 + 3'd1*32 +: 32];
             y_conj <= !is_z(job_row[1]);
-        end
-        if (phase == 2'd3) begin
-            y_t    <= set_factor[job_group[3][0]*192 + 3'd4*32 +: 32];
-            y_conj <= !is_z(job_row[3]);
         end
     end
 
@@ -515,7 +546,7 @@ module jd_solver_rows (
             y_real <= phase[0];
     end
 
-    wire [31:0] y_a      = product_phase[1] ? l0_keep[1] : l1_keep;
+    wire [31:0] y_a      = product_phase[1] ? l0_keep_1 : l1_keep;
     wire [15:0] y_first  = y_real ? y_t[15:0] : y_t[31:16];
     wire [15:0] y_second = y_real ? y_t[31:16] : y_t[15:0];
 
@@ -539,29 +570,29 @@ module jd_solver_rows (
     wire signed [34:0] y_second_term = y_add_second ? y_second_wide : ~y_second_wide;
     wire        [34:0] y_carry       = {33'd0, !y_add_first && !y_add_second, y_add_first ^ y_add_second};
 
-    // updates: X results in 7 10 16 25 (phases 3 2 0 1), Y in 7 and 8 for w2, 17 and 18 for w3
+    // updates: X results in 6 7 13 20 (phases 2 3 1 0), Y in 7 and 8 for w2, 13 and 14 for w3
     reg signed [34:0] x_old_re, x_old_im, y_old;
     always @(*) begin
         case (phase)
             2'd0: begin
-                x_old_re = w2_re[4];
-                x_old_im = w2_im[4];
-                y_old    = w2_im[2];
+                x_old_re = w3_re_5;
+                x_old_im = w3_im_5;
+                y_old    = w2_im_2;
             end
             2'd1: begin
-                x_old_re = w3_re[6];
-                x_old_im = w3_im[6];
-                y_old    = w3_re[4];
+                x_old_re = w2_re_3;
+                x_old_im = w2_im_3;
+                y_old    = w3_re_3;
             end
             2'd2: begin
-                x_old_re = w3_re[2];
-                x_old_im = w3_im[2];
-                y_old    = w3_im[4];
-            end
-            default: begin
                 x_old_re = w1_re_1;
                 x_old_im = w1_im_1;
-                y_old    = w2_re[1];
+                y_old    = w3_im_3;
+            end
+            default: begin
+                x_old_re = w3_re_1;
+                x_old_im = w3_im_1;
+                y_old    = w2_re_1;
             end
         endcase
     end
@@ -570,95 +601,156 @@ module jd_solver_rows (
     assign x_new_im = x_old_im - {{2{k1[32]}}, k1} + {{2{k2[32]}}, k2};
     assign y_new    = y_old + y_first_term + y_second_term + $signed(y_carry);
 
-    integer k;
-    always @(posedge clk) begin
-        if (start_go) begin
-            job_group[0] <= start_group;
-            job_row[0]   <= start_row;
-            job_slot     <= head;
-            job_odd      <= slot_row[head][0];
+    // pipeline clocks
+    // Each group of registers runs on a gated clock that ticks only in the phases in which the
+    // group loads, so that no register needs a hold path.
+    wire start_clk, w1_clk, w2_clk, shift_clk, keep0_clk, keep2_clk;
+    wire shift_or_0_clk, shift_or_1_clk, shift_or_2_clk;
+
+    jd_clock_gate u_start_gate (
+        .clk (clk), .enable (start_go), .scan_en (scan_en), .gated_clk (start_clk));
+    jd_clock_gate u_w1_gate (
+        .clk (clk), .enable (start_go || phase == 2'd1), .scan_en (scan_en), .gated_clk (w1_clk));
+    jd_clock_gate u_w2_gate (
+        .clk (clk), .enable (start_go || phase == 2'd2), .scan_en (scan_en), .gated_clk (w2_clk));
+    jd_clock_gate u_shift_gate (
+        .clk (clk), .enable (phase == 2'd3), .scan_en (scan_en), .gated_clk (shift_clk));
+    jd_clock_gate u_shift_or_0_gate (
+        .clk (clk), .enable (phase == 2'd3 || phase == 2'd0), .scan_en (scan_en), .gated_clk (shift_or_0_clk));
+    jd_clock_gate u_shift_or_1_gate (
+        .clk (clk), .enable (phase == 2'd3 || phase == 2'd1), .scan_en (scan_en), .gated_clk (shift_or_1_clk));
+    jd_clock_gate u_shift_or_2_gate (
+        .clk (clk), .enable (phase == 2'd3 || phase == 2'd2), .scan_en (scan_en), .gated_clk (shift_or_2_clk));
+    jd_clock_gate u_keep0_gate (
+        .clk (clk), .enable (phase == 2'd0), .scan_en (scan_en), .gated_clk (keep0_clk));
+    jd_clock_gate u_keep2_gate (
+        .clk (clk), .enable (phase == 2'd2), .scan_en (scan_en), .gated_clk (keep2_clk));
+
+    assign job_group[0] = started_group;
+    assign job_row[0]   = started_row;
+
+    genvar j;
+    generate
+        for (j = 1; j < 7; j = j + 1) begin : g_job
+            assign job_group[j] = group_line[j];
+            assign job_row[j]   = row_line[j];
+        end
+    endgenerate
+
+    // start of a row
+    always @(posedge start_clk) begin
+        started_group <= start_group;
+        started_row   <= start_row;
+        job_slot      <= head;
+        job_odd       <= slot_row[head][0];
+        w3_re_0       <= $signed(row_re[159:120]);
+        w3_im_0       <= $signed(row_im[159:120]);
+    end
+
+    // w1 and w2 are loaded at the start and take A in phases 1 and 2
+    always @(posedge w1_clk) begin
+        if (phase == 2'd1) begin
+            w1_re_0[34:0] <= w_clamp_re;
+            w1_im_0[34:0] <= w_clamp_im;
+        end else begin
             w1_re_0 <= $signed(row_re[79:40]);
             w1_im_0 <= $signed(row_im[79:40]);
+        end
+    end
+
+    always @(posedge w2_clk) begin
+        if (phase == 2'd2) begin
+            w2_re_0[34:0] <= w_clamp_re;
+            w2_im_0[34:0] <= w_clamp_im;
+        end else begin
             w2_re_0 <= $signed(row_re[119:80]);
             w2_im_0 <= $signed(row_im[119:80]);
-            w3_re_0 <= $signed(row_re[159:120]);
-            w3_im_0 <= $signed(row_im[159:120]);
         end
-        case (phase)
-            2'd0: begin
-                l0_keep[1] <= scale_out;
-                w2_re[4]   <= x_new_re;
-                w2_im[4]   <= x_new_im;
-                w2_im[2]   <= y_new;
-            end
-            2'd1: begin
-                l1_keep  <= scale_out;
-                w1_re_0[34:0]  <= w_clamp_re;
-                w1_im_0[34:0]  <= w_clamp_im;
-                w3_re[6] <= x_new_re;
-                w3_im[6] <= x_new_im;
-                w3_re[4] <= y_new;
-            end
-            2'd2: begin
-                l2_keep[5] <= scale_out;
-                w2_re_0[34:0]    <= w_clamp_re;
-                w2_im_0[34:0]    <= w_clamp_im;
-                w3_re[2]   <= x_new_re;
-                w3_im[2]   <= x_new_im;
-                w3_im[4]   <= y_new;
-            end
-            default: begin
-                for (k = 1; k < 8; k = k + 1) begin
-                    job_group[k] <= job_group[k-1];
-                    job_row[k]   <= job_row[k-1];
-                end
-                l0_keep[2] <= l0_keep[1];
-                l0_keep[3] <= l0_keep[2];
-                l2_keep[6] <= l2_keep[5];
-                l2_keep[7] <= l2_keep[6];
-                w1_re_1 <= w1_re_0[34:0];
-                w1_im_1 <= w1_im_0[34:0];
-                w2_re[1] <= w2_re_0[34:0];
-                w2_im[1] <= w2_im_0[34:0];
-                w2_re[2] <= y_new;
-                w2_im[2] <= w2_im[1];
-                w2_re[3] <= w2_re[2];
-                w2_im[3] <= w2_im[2];
-                w2_re[4] <= w2_re[3];
-                w2_im[4] <= w2_im[3];
-                w3_re[1] <= w_clamp_re;
-                w3_im[1] <= w_clamp_im;
-                for (k = 2; k < 7; k = k + 1) begin
-                    w3_re[k] <= w3_re[k-1];
-                    w3_im[k] <= w3_im[k-1];
-                end
-            end
-        endcase
+    end
+
+    // stages
+    // w3 takes A in stage 1 and its L0 t30 update on the way into stage 2.
+    integer k;
+    always @(posedge shift_clk) begin
+        group_line[1] <= started_group;
+        row_line[1]   <= started_row;
+        for (k = 2; k < 7; k = k + 1) begin
+            group_line[k] <= group_line[k-1];
+            row_line[k]   <= row_line[k-1];
+        end
+        l0_keep_2 <= l0_keep_1;
+        l1_keep   <= scale_out;
+        w1_re_1   <= w1_re_0[34:0];
+        w1_im_1   <= w1_im_0[34:0];
+        w2_re_1   <= w2_re_0[34:0];
+        w2_im_1   <= w2_im_0[34:0];
+        w2_re_2   <= y_new;
+        w2_re_3   <= w2_re_2;
+        w2_im_3   <= w2_im_2;
+        w3_re_1   <= w_clamp_re;
+        w3_im_1   <= w_clamp_im;
+        w3_re_2   <= x_new_re;
+        w3_im_2   <= x_new_im;
+        w3_re_4   <= w3_re_3;
+        w3_im_4   <= w3_im_3;
+        w3_re_5   <= w3_re_4;
+        w3_im_5   <= w3_im_4;
+    end
+
+    // stages that also take a Y update
+    always @(posedge shift_or_0_clk) begin
+        if (phase == 2'd0)
+            w2_im_2 <= y_new;
+        else
+            w2_im_2 <= w2_im_1;
+    end
+
+    always @(posedge shift_or_1_clk) begin
+        if (phase == 2'd1)
+            w3_re_3 <= y_new;
+        else
+            w3_re_3 <= w3_re_2;
+    end
+
+    always @(posedge shift_or_2_clk) begin
+        if (phase == 2'd2)
+            w3_im_3 <= y_new;
+        else
+            w3_im_3 <= w3_im_2;
+    end
+
+    // L0 and L2 from the scaler, L1 is kept with the stages
+    always @(posedge keep0_clk)
+        l0_keep_1 <= scale_out;
+
+    always @(posedge keep2_clk) begin
+        l2_keep_1 <= scale_out;
+        l2_keep_2 <= l2_keep_1;
     end
 
     // writes
-    // L rows write two factor words, in 13 and 31; z rows write four vector words. The queues
+    // L rows write two factor words, in 11 and 25; z rows write four vector words. The queues
     // keep the row and the pair; address and done bits follow at the head.
-    reg [63:0] fw_data [0:3];
-    reg [4:0]  fw_group [0:3];
-    reg [5:0]  fw_row [0:3];
-    reg        fw_last [0:3];
+    wire [63:0] fw_data [0:3];
+    wire [4:0]  fw_group [0:3];
+    wire [5:0]  fw_row [0:3];
+    wire        fw_last [0:3];
     reg [1:0]  fw_head, fw_tail;
     reg [2:0]  fw_count;
 
-    // a z push fills a pair of entries, columns 2 e31 and 2 e31 + 1
-    reg [31:0] vw_data [0:3];
-    reg [4:0]  vw_group [0:1];
-    reg        vw_last [0:1];
+    // a z push fills a pair of entries, columns 2 e25 and 2 e25 + 1
+    wire [31:0] vw_data [0:3];
+    wire [4:0]  vw_group [0:1];
+    wire        vw_last [0:1];
     reg [1:0]  vw_head;
     reg        vw_tail;
     reg [2:0]  vw_count;
 
-    wire [5:0] push_row   = e31 ? job_row[7] : job_row[3];
-    wire [4:0] push_group = e31 ? job_group[7] : job_group[3];
-    wire [31:0] push_low  = e31 ? l2_keep[7] : l0_keep[3];
-    wire       fw_push    = (e13 || e31) && !is_z(push_row);
-    wire       vw_push    = (e13 || e31) && is_z(push_row);
+    wire [5:0] push_row   = e25 ? job_row[6] : job_row[2];
+    wire [4:0] push_group = e25 ? job_group[6] : job_group[2];
+    wire [31:0] push_low  = e25 ? l2_keep_2 : l0_keep_2;
+    wire       fw_push    = (e11 || e25) && !is_z(push_row);
+    wire       vw_push    = (e11 || e25) && is_z(push_row);
 
     // The head entry's row and address are kept in registers, taken for the entry that heads the
     // queue in the next cycle (one pushed in this cycle included). Both the entry that stays and
@@ -671,8 +763,8 @@ module jd_solver_rows (
     wire [5:0]  step_row    = step_push ? push_row : fw_row[step_index];
     wire [4:0]  stay_group  = stay_push ? push_group : fw_group[stay_index];
     wire [4:0]  step_group  = step_push ? push_group : fw_group[step_index];
-    wire        stay_last   = stay_push ? e31 : fw_last[stay_index];
-    wire        step_last   = step_push ? e31 : fw_last[step_index];
+    wire        stay_last   = stay_push ? e25 : fw_last[stay_index];
+    wire        step_last   = step_push ? e25 : fw_last[step_index];
     wire [1:0]  stay_bank, step_bank;
     wire [8:0]  stay_addr, step_addr;
 
@@ -737,20 +829,62 @@ module jd_solver_rows (
         vec_wdata = vw_data[vw_head];
     end
 
-    always @(posedge clk) begin
-        if (fw_push) begin
-            fw_data[fw_tail]  <= {scale_out, push_low};
-            fw_group[fw_tail] <= push_group;
-            fw_row[fw_tail]   <= push_row;
-            fw_last[fw_tail]  <= e31;
+    // queue entries
+    genvar e;
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : g_factor_entry
+            wire       entry_clk;
+            reg [63:0] data;
+            reg [4:0]  group;
+            reg [5:0]  row;
+            reg        last;
+
+            jd_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (fw_push && fw_tail == e),
+                .scan_en   (scan_en),
+                .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                data  <= {scale_out, push_low};
+                group <= push_group;
+                row   <= push_row;
+                last  <= e25;
+            end
+
+            assign fw_data[e]  = data;
+            assign fw_group[e] = group;
+            assign fw_row[e]   = row;
+            assign fw_last[e]  = last;
         end
-        if (vw_push) begin
-            vw_data[{vw_tail, 1'b0}] <= push_low;
-            vw_data[{vw_tail, 1'b1}] <= scale_out;
-            vw_group[vw_tail]        <= push_group;
-            vw_last[vw_tail]         <= e31;
+
+        for (e = 0; e < 2; e = e + 1) begin : g_vector_entry
+            wire       entry_clk;
+            reg [31:0] low, high;
+            reg [4:0]  group;
+            reg        last;
+
+            jd_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (vw_push && vw_tail == e),
+                .scan_en   (scan_en),
+                .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                low   <= push_low;
+                high  <= scale_out;
+                group <= push_group;
+                last  <= e25;
+            end
+
+            assign vw_data[2*e]     = low;
+            assign vw_data[2*e + 1] = high;
+            assign vw_group[e]      = group;
+            assign vw_last[e]       = last;
         end
-    end
+    endgenerate
 
     // control
     integer q;
@@ -768,7 +902,7 @@ module jd_solver_rows (
             step_zero    <= 1'b1;
             step_zero_re <= 1'b1;
             step_zero_im <= 1'b1;
-            running      <= 8'd0;
+            running      <= 6'd0;
             fw_head      <= 2'd0;
             fw_tail      <= 2'd0;
             fw_count     <= 3'd0;
@@ -803,8 +937,6 @@ module jd_solver_rows (
             end else begin
                 // a row ahead takes the next slot
                 if (ahead_valid && ahead_ready) begin
-                    slot_group[fill]  <= ahead_group[4:0];
-                    slot_row[fill]    <= ahead_row;
                     slot_used[fill]   <= 1'b1;
                     slot_issued[fill] <= 2'd0;
                     y_count[fill]     <= 3'd0;
@@ -847,7 +979,7 @@ module jd_solver_rows (
             step_zero_re <= (step == 2'd3);
             step_zero_im <= (step == 2'd3);
             if (phase == 2'd3)
-                running <= {running[6:0], running_now};
+                running <= {running[4:0], running_now};
 
             // write queues
             if (fw_push)
@@ -917,15 +1049,37 @@ module jd_solver_rows (
         y_flight_index[0] <= y_index;
         y_flight_slot[1]  <= y_flight_slot[0];
         y_flight_index[1] <= y_flight_index[0];
-        for (o = 0; o < SLOTS*4; o = o + 1) begin
-            if (late_hit[o])
-                value[o] <= late_data[o / 4];
-            else if (flight[1][(o / 2) % 2] && flight_slot[1][3*((o / 2) % 2) +: 3] == o / 4)
-                value[o] <= fac_rdata[((o / 2) % 2)*64 + (o % 2)*32 +: 32];
-            else if (flight[1][(o / 2) % 2 + 2] && flight_slot[1][3*((o / 2) % 2 + 2) +: 3] == o / 4)
-                value[o] <= fac_rdata[((o / 2) % 2 + 2)*64 + (o % 2)*32 +: 32];
-        end
     end
+
+    // entries, each on its own gated clock
+    genvar u;
+    generate
+        for (u = 0; u < SLOTS*4; u = u + 1) begin : g_value
+            localparam BANK = (u / 2) % 2;
+            wire       value_clk;
+            wire       low_hit  = flight[1][BANK] && flight_slot[1][3*BANK +: 3] == u / 4;
+            wire       high_hit = flight[1][BANK + 2] && flight_slot[1][3*(BANK + 2) +: 3] == u / 4;
+            reg [31:0] word;
+
+            jd_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (late_hit[u] || low_hit || high_hit),
+                .scan_en   (scan_en),
+                .gated_clk (value_clk)
+            );
+
+            always @(posedge value_clk) begin
+                if (late_hit[u])
+                    word <= late_data[u / 4];
+                else if (low_hit)
+                    word <= fac_rdata[BANK*64 + (u % 2)*32 +: 32];
+                else
+                    word <= fac_rdata[(BANK + 2)*64 + (u % 2)*32 +: 32];
+            end
+
+            assign value[u] = word;
+        end
+    endgenerate
 
     // the chain may publish group g when no row of group g - 2, which shares its constants, is
     // waiting or in the pipeline
@@ -934,7 +1088,7 @@ module jd_solver_rows (
     integer    p;
     always @(*) begin
         publish_blocked = running_now && ({1'b0, job_group[0]} == blocked_group);
-        for (p = 0; p < 7; p = p + 1)
+        for (p = 0; p < 6; p = p + 1)
             if (running[p] && {1'b0, job_group[p+1]} == blocked_group)
                 publish_blocked = 1'b1;
         for (p = 0; p < SLOTS; p = p + 1)
@@ -943,7 +1097,7 @@ module jd_solver_rows (
     end
     assign publish_ok = !publish_blocked;
 
-    assign idle = (used == 3'd0) && (running == 8'd0) && !running_now &&
+    assign idle = (used == 3'd0) && (running == 6'd0) && !running_now &&
                   (fw_count == 3'd0) && (vw_count == 3'd0) && (flight[0] == 4'd0) &&
                   (flight[1] == 4'd0) && (y_flight == 2'd0);
 
