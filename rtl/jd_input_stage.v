@@ -1,6 +1,7 @@
 module jd_input_stage (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire [127:0] s_axis_tdata,
     input  wire         s_axis_tvalid,
     output reg          s_axis_tready,
@@ -45,11 +46,12 @@ module jd_input_stage (
                                                 : (in_field == expect_field && in_carrier == expect_carrier);
     wire [9:0] last_beat  = (state == IDLE ? in_field : kind) == MIDAMBLE ? 10'd287 : 10'd703;
 
-    // beat buffers: the presented write and a skid entry behind it
-    reg         p_valid, s_valid;
-    reg [127:0] p_data,  s_data;
-    reg [9:0]   p_beat,  s_beat;
-    reg [1:0]   p_kind,  s_kind;
+    // beat buffer: the presented write, always taken in its cycle, since the input stage has the
+    // highest priority on the sample banks
+    reg         p_valid;
+    reg [127:0] p_data;
+    reg [9:0]   p_beat;
+    reg [1:0]   p_kind;
 
     // write layout of a beat: chip c of a half at word 128 + c, antennas 0 to 3 in the even
     // beat; midamble chip f of antenna a at word 336 + 18 a + f / 8 of bank (f / 2 + a) mod 4
@@ -99,6 +101,9 @@ module jd_input_stage (
     end
 
     wire p_done = p_valid && ((b_banks & smp_gnt) == b_banks);
+
+    always @(posedge clk)
+        assert (!p_valid || p_done);
 
     // head subtraction of half 2, two banks at a time: read head[f], read chip f, write
     // sat16(chip - head) back; then zero word 480 + f in all four banks
@@ -152,7 +157,7 @@ module jd_input_stage (
                                        : (p_valid ? b_banks : 4'd0);
     assign smp_write = (state == HEAD) ? (h_write ? h_banks : 4'd0) : (p_valid ? b_banks : 4'd0);
     assign smp_addr  = (state == HEAD) ? {4{h_word}} : b_addr;
-    assign smp_wdata = (state == HEAD) ? ((h_step == H_ZERO) ? 256'd0 : {2{s_data}}) : b_data;
+    assign smp_wdata = (state == HEAD) ? ((h_step == H_ZERO) ? 256'd0 : {2{p_data}}) : b_data;
     assign smp_wmask = (state == HEAD) ? {256{1'b1}} : b_mask;
 
     // state after this cycle
@@ -177,8 +182,7 @@ module jd_input_stage (
                     next_state = GUARD;
             end
             DRAIN: begin
-                if (!s_valid && (!p_valid || p_done))
-                    next_state = (kind == HALF2) ? HEAD : GUARD;
+                next_state = (kind == HALF2) ? HEAD : GUARD;
             end
             HEAD: begin
                 if (h_step == H_ZERO && h_granted && h_chip == 4'd14)
@@ -187,9 +191,6 @@ module jd_input_stage (
             default: next_state = IDLE;
         endcase
     end
-
-    wire p_free       = !p_valid || p_done;
-    wire s_valid_next = p_free ? (s_valid && store) : (s_valid || store);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -203,7 +204,6 @@ module jd_input_stage (
             field_ok      <= 1'b0;
             field_error   <= 1'b0;
             p_valid       <= 1'b0;
-            s_valid       <= 1'b0;
             h_step        <= H_READ_HEAD;
             h_chip        <= 4'd0;
             h_pair        <= 1'b0;
@@ -224,14 +224,13 @@ module jd_input_stage (
                 beat <= beat + 10'd1;
             end
 
-            p_valid <= p_free ? (s_valid || store) : 1'b1;
-            s_valid <= s_valid_next;
+            p_valid <= store;
 
             // ready for the next beat; in the cycle after an end of field accept_enable
             // still shows the old rule, so the guard state keeps ready low
             case (next_state)
-                IDLE:           s_axis_tready <= accept_enable && (state == IDLE) && !s_valid_next;
-                FIELD, DISCARD: s_axis_tready <= !s_valid_next;
+                IDLE:           s_axis_tready <= accept_enable && (state == IDLE);
+                FIELD, DISCARD: s_axis_tready <= 1'b1;
                 default:        s_axis_tready <= 1'b0;
             endcase
 
@@ -269,31 +268,28 @@ module jd_input_stage (
         end
     end
 
-    // beat data; during the head subtraction the same registers hold head and result
+    // beat data; during the head subtraction the same register holds the head and then the result
+    wire data_clk;
+
+    jd_clock_gate u_data_gate (
+        .clk       (clk),
+        .enable    (state != HEAD || head_pipe[1] || chip_pipe[1]),
+        .scan_en   (scan_en),
+        .gated_clk (data_clk)
+    );
+
+    always @(posedge data_clk) begin
+        if (state != HEAD)
+            p_data <= s_axis_tdata;
+        else if (head_pipe[1])
+            p_data <= pair_data;
+        else
+            p_data <= difference;
+    end
+
     always @(posedge clk) begin
-        if (state == HEAD) begin
-            if (head_pipe[1])
-                p_data <= pair_data;
-            if (chip_pipe[1])
-                s_data <= difference;
-        end else begin
-            if (p_free) begin
-                if (s_valid) begin
-                    p_data <= s_data;
-                    p_beat <= s_beat;
-                    p_kind <= s_kind;
-                end else begin
-                    p_data <= s_axis_tdata;
-                    p_beat <= (state == IDLE) ? 10'd0 : beat;
-                    p_kind <= (state == IDLE) ? in_field : kind;
-                end
-            end
-            if (store && (!p_free || s_valid)) begin
-                s_data <= s_axis_tdata;
-                s_beat <= (state == IDLE) ? 10'd0 : beat;
-                s_kind <= (state == IDLE) ? in_field : kind;
-            end
-        end
+        p_beat <= (state == IDLE) ? 10'd0 : beat;
+        p_kind <= (state == IDLE) ? in_field : kind;
     end
 
 endmodule

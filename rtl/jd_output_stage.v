@@ -33,9 +33,8 @@ module jd_output_stage (
     reg  [47:0] assembly;
 
     reg         out_final;
-    reg         skid_valid;
-    reg  [63:0] skid_data;
-    reg         skid_final;
+    reg         held_valid;
+    reg         held_final;
 
     // word 4b + q of the slot is code 4j + q of beat b, so the slot is read in address order
     wire transfer   = m_axis_tvalid && m_axis_tready;
@@ -105,53 +104,50 @@ module jd_output_stage (
     wire        push   = returning[1] && (return_word == 2'd3);
     wire [63:0] beat   = {symbol, assembly};
 
+    // the last word of a beat stays in the bank's read register while the beat waits
     always @(posedge clk) begin
-        if (returning[1]) begin
+        if (returning[1] && return_word != 2'd3) begin
             assembly <= {symbol, assembly[47:16]};
         end
     end
 
-    // output register and one skid entry
+    // Output register, and one beat held behind it. A held beat is formed again from the assembly
+    // and vector bank 1's read register, which no other client reads: at most two beats are
+    // reserved, so no read is made while a beat is held.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             m_axis_tvalid <= 1'b0;
             m_axis_tlast  <= 1'b0;
             out_final     <= 1'b0;
-            skid_valid    <= 1'b0;
-            skid_final    <= 1'b0;
+            held_valid    <= 1'b0;
+            held_final    <= 1'b0;
             send_done     <= 1'b0;
         end else begin
             send_done <= transfer && out_final;
             if (!m_axis_tvalid || transfer) begin
-                if (skid_valid) begin
+                if (held_valid) begin
                     m_axis_tvalid <= 1'b1;
-                    m_axis_tlast  <= skid_final && last_sub;
-                    out_final     <= skid_final;
-                    skid_valid    <= push;
-                    skid_final    <= returning_final[1];
+                    m_axis_tlast  <= held_final && last_sub;
+                    out_final     <= held_final;
+                    held_valid    <= 1'b0;
                 end else begin
                     m_axis_tvalid <= push;
                     m_axis_tlast  <= push && returning_final[1] && last_sub;
                     out_final     <= returning_final[1];
                 end
             end else if (push) begin
-                skid_valid <= 1'b1;
-                skid_final <= returning_final[1];
+                held_valid <= 1'b1;
+                held_final <= returning_final[1];
             end
         end
     end
 
     always @(posedge clk) begin
-        if (!m_axis_tvalid || transfer) begin
-            if (skid_valid) begin
-                m_axis_tdata <= skid_data;
-            end else if (push) begin
-                m_axis_tdata <= beat;
-            end
-        end
-        if (push && m_axis_tvalid && !transfer || push && skid_valid) begin
-            skid_data <= beat;
+        if ((!m_axis_tvalid || transfer) && (held_valid || push)) begin
+            m_axis_tdata <= beat;
         end
     end
+
+    assert property (@(posedge clk) disable iff (!rst_n) held_valid |-> !granted && returning == 2'd0);
 
 endmodule

@@ -21,17 +21,25 @@ module jd_regs #(
     input  wire         singular,
     output reg          irq_level,
 
-    output reg  [127:0] cfg_midamble,
-    output reg  [4:0]   cfg_windows,
-    output reg  [4:0]   cfg_taps,
-    output reg  [15:0]  cfg_scramble,
-    output reg  [15:0]  cfg_code_active,
-    output reg  [63:0]  cfg_code_window,
-    output reg  [63:0]  cfg_code_walsh,
-    output reg  [4:0]   cfg_mf_shift,
-    output reg  [4:0]   cfg_gram_shift,
-    output reg  [3:0]   cfg_out_shift,
-    output reg  [3:0]   cfg_sol_shift
+    output wire [127:0] cfg_midamble,
+    output wire [4:0]   cfg_windows,
+    output wire [4:0]   cfg_taps,
+    output wire [15:0]  cfg_scramble,
+    output wire [15:0]  cfg_code_active,
+    output wire [63:0]  cfg_code_window,
+    output wire [63:0]  cfg_code_walsh,
+    output wire [4:0]   cfg_mf_shift,
+    output wire [4:0]   cfg_gram_shift,
+    output wire [3:0]   cfg_out_shift,
+    output wire [3:0]   cfg_sol_shift,
+
+    // active sets in factor bank words 506 to 511
+    output wire [3:0]   fac_req,
+    output wire         fac_write,
+    output wire [35:0]  fac_addr,
+    output wire [255:0] fac_wdata,
+    input  wire [3:0]   fac_gnt,
+    input  wire [255:0] fac_rdata
 );
 
     // control words
@@ -56,7 +64,7 @@ module jd_regs #(
     reg  [2:0]  irq_enable;
     reg  [15:0] half_count;
 
-    // shadow and active sets, carrier c in slice c
+    // shadow sets, carrier c in slice c
     wire [383:0] shadow_midamble;
     wire [14:0]  shadow_windows;
     wire [47:0]  shadow_scramble;
@@ -66,14 +74,6 @@ module jd_regs #(
     wire [11:0]  shadow_sol_shift;
     wire [431:0] shadow_code_map;
 
-    wire [383:0] active_midamble;
-    wire [14:0]  active_windows;
-    wire [47:0]  active_scramble;
-    wire [14:0]  active_mf_shift;
-    wire [14:0]  active_gram_shift;
-    wire [11:0]  active_out_shift;
-    wire [11:0]  active_sol_shift;
-    wire [431:0] active_code_map;
 
     // access checks
     wire [4:0] new_windows    = reg_wdata[4:0];
@@ -92,7 +92,7 @@ module jd_regs #(
     wire [2:0] take = {3{take_set}} & pending &
                       {take_carrier == 2'd2, take_carrier == 2'd1, take_carrier == 2'd0};
 
-    // shadow writes and commit copies
+    // shadow writes
     genvar c, k;
     generate
         for (c = 0; c < 3; c = c + 1) begin : g_carrier
@@ -107,28 +107,49 @@ module jd_regs #(
             reg  [3:0]   sol_shift;
             wire [143:0] code_map;
 
+            wire config_clk, scale_clk;
+
+            jd_clock_gate u_config_gate (
+                .clk       (clk),
+                .enable    (write_here && addr_word == W_SLOT_CONFIG),
+                .scan_en   (scan_en),
+                .gated_clk (config_clk)
+            );
+
+            jd_clock_gate u_scale_gate (
+                .clk       (clk),
+                .enable    (write_here && addr_word == W_SCALE),
+                .scan_en   (scan_en),
+                .gated_clk (scale_clk)
+            );
+
+            // windows resets to a value other than zero, so it stays on the free clock, where
+            // a simulator that sees no reset edge at time zero still applies the reset
             always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    windows <= 5'd16;
+                else if (write_here && addr_word == W_SLOT_CONFIG)
+                    windows <= reg_wdata[4:0];
+            end
+
+            always @(posedge config_clk or negedge rst_n) begin
+                if (!rst_n)
+                    scramble <= 16'd0;
+                else
+                    scramble <= reg_wdata[31:16];
+            end
+
+            always @(posedge scale_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    windows    <= 5'd16;
-                    scramble   <= 16'd0;
                     mf_shift   <= 5'd0;
                     gram_shift <= 5'd0;
                     out_shift  <= 4'd0;
                     sol_shift  <= 4'd0;
-                end else if (write_here) begin
-                    case (addr_word)
-                        W_SLOT_CONFIG: begin
-                            windows  <= reg_wdata[4:0];
-                            scramble <= reg_wdata[31:16];
-                        end
-                        W_SCALE: begin
-                            mf_shift   <= reg_wdata[4:0];
-                            gram_shift <= reg_wdata[12:8];
-                            out_shift  <= reg_wdata[19:16];
-                            sol_shift  <= reg_wdata[27:24];
-                        end
-                        default: ;
-                    endcase
+                end else begin
+                    mf_shift   <= reg_wdata[4:0];
+                    gram_shift <= reg_wdata[12:8];
+                    out_shift  <= reg_wdata[19:16];
+                    sol_shift  <= reg_wdata[27:24];
                 end
             end
 
@@ -156,15 +177,22 @@ module jd_regs #(
 
             // code 2k in the low nine bits of a pair, code 2k + 1 in the high nine
             for (k = 0; k < 8; k = k + 1) begin : g_code_pair
+                wire       pair_clk;
                 reg [17:0] pair;
 
-                always @(posedge clk or negedge rst_n) begin
-                    if (!rst_n) begin
+                jd_clock_gate u_gate (
+                    .clk       (clk),
+                    .enable    (write_here && addr_word == 4'd6 + k),
+                    .scan_en   (scan_en),
+                    .gated_clk (pair_clk)
+                );
+
+                always @(posedge pair_clk or negedge rst_n) begin
+                    if (!rst_n)
                         pair <= 18'd0;
-                    end else if (write_here && addr_word == 4'd6 + k) begin
+                    else
                         pair <= {reg_wdata[31], reg_wdata[27:24], reg_wdata[19:16],
                                  reg_wdata[15], reg_wdata[11:8], reg_wdata[3:0]};
-                    end
                 end
 
                 assign code_map[18*k +: 18] = pair;
@@ -178,32 +206,6 @@ module jd_regs #(
             assign shadow_out_shift[4*c +: 4]    = out_shift;
             assign shadow_sol_shift[4*c +: 4]    = sol_shift;
             assign shadow_code_map[144*c +: 144] = code_map;
-
-            wire        active_clk;
-            reg [310:0] active;
-
-            jd_clock_gate u_active_gate (
-                .clk       (clk),
-                .enable    (take[c]),
-                .scan_en   (scan_en),
-                .gated_clk (active_clk)
-            );
-
-            always @(posedge active_clk or negedge rst_n) begin
-                if (!rst_n)
-                    active <= {4'd0, 144'd0, 4'd0, 5'd0, 5'd0, 16'd0, 5'd16, 128'd0};
-                else
-                    active <= {sol_shift, code_map, out_shift, gram_shift, mf_shift, scramble, windows, midamble};
-            end
-
-            assign active_midamble[128*c +: 128] = active[127:0];
-            assign active_windows[5*c +: 5]      = active[132:128];
-            assign active_scramble[16*c +: 16]   = active[148:133];
-            assign active_mf_shift[5*c +: 5]     = active[153:149];
-            assign active_gram_shift[5*c +: 5]   = active[158:154];
-            assign active_out_shift[4*c +: 4]    = active[162:159];
-            assign active_code_map[144*c +: 144] = active[306:163];
-            assign active_sol_shift[4*c +: 4]    = active[310:307];
         end
     endgenerate
 
@@ -268,9 +270,30 @@ module jd_regs #(
         end
     end
 
-    // configuration of the carrier in process
-    wire [143:0] current_map = active_code_map[144*carrier +: 144];
-    wire [4:0]   current_windows = active_windows[5*carrier +: 5];
+    // Active sets. The set of the carrier in process is held in the cfg registers, and the set of
+    // every carrier in two words of the factor banks: word 506 + 2c of banks 0 to 3 holds the low
+    // 256 bits, word 507 + 2c of bank 0 the high 60. A pending set is copied in the cycle of
+    // take_set and the next, before any write that finds it free can be performed, and the
+    // carrier's set is then read into the cfg registers. The accesses take the solver's factor
+    // port in its idle phase, which lasts from a midamble's first beat to past its estimation.
+    localparam [1:0] SEQ_IDLE       = 2'd0;
+    localparam [1:0] SEQ_WRITE_HIGH = 2'd1;
+    localparam [1:0] SEQ_READ_LOW   = 2'd2;
+    localparam [1:0] SEQ_READ_HIGH  = 2'd3;
+
+    localparam [59:0] HIGH_RESET = {4'd0, 4'd0, 5'd0, 5'd0, 16'd0, 16'd0, 5'd8, 5'd16};
+
+    reg  [1:0] seq_step;
+    reg  [1:0] seq_carrier;
+    reg  [2:0] stored;
+    reg  [1:0] arrive_low, arrive_high;
+
+    wire       copy_start   = take != 3'd0;
+    wire [1:0] copy_carrier = take_set ? take_carrier : seq_carrier;
+
+    // set of the carrier being copied, in the layout of the words
+    wire [143:0] copy_map     = shadow_code_map[144*copy_carrier +: 144];
+    wire [4:0]   copy_windows = shadow_windows[5*copy_carrier +: 5];
 
     reg  [4:0]  taps;
     reg  [15:0] code_active;
@@ -279,7 +302,7 @@ module jd_regs #(
     integer n;
 
     always @(*) begin
-        case (current_windows)
+        case (copy_windows)
             5'd9:    taps = 5'd14;
             5'd10:   taps = 5'd12;
             5'd11:   taps = 5'd11;
@@ -291,38 +314,104 @@ module jd_regs #(
             default: taps = 5'd16;
         endcase
         for (n = 0; n < 16; n = n + 1) begin
-            code_window[4*n +: 4] = current_map[9*n + 7 -: 4];
-            code_walsh[4*n +: 4]  = current_map[9*n + 3 -: 4];
-            code_active[n]        = current_map[9*n + 8] && ({1'b0, current_map[9*n + 7 -: 4]} < current_windows);
+            code_window[4*n +: 4] = copy_map[9*n + 7 -: 4];
+            code_walsh[4*n +: 4]  = copy_map[9*n + 3 -: 4];
+            code_active[n]        = copy_map[9*n + 8] && ({1'b0, copy_map[9*n + 7 -: 4]} < copy_windows);
         end
     end
 
+    wire [255:0] copy_low  = {code_walsh, code_window, shadow_midamble[128*copy_carrier +: 128]};
+    wire [59:0]  copy_high = {shadow_sol_shift[4*copy_carrier +: 4], shadow_out_shift[4*copy_carrier +: 4],
+                              shadow_gram_shift[5*copy_carrier +: 5], shadow_mf_shift[5*copy_carrier +: 5],
+                              code_active, shadow_scramble[16*copy_carrier +: 16], taps, copy_windows};
+
+    // bank accesses: the low word of a copy, then the sequence
+    wire       seq_high  = !copy_start && (seq_step == SEQ_WRITE_HIGH || seq_step == SEQ_READ_HIGH);
+    wire       seq_write = copy_start || seq_step == SEQ_WRITE_HIGH;
+    wire [8:0] seq_word  = 9'd506 + {6'd0, copy_carrier, seq_high};
+
+    assign fac_req   = copy_start ? 4'b1111 : (seq_step == SEQ_IDLE) ? 4'd0 :
+                       seq_high ? 4'b0001 : 4'b1111;
+    assign fac_write = seq_write;
+    assign fac_addr  = {4{seq_word}};
+    assign fac_wdata = {copy_low[255:64], seq_high ? {4'd0, copy_high} : copy_low[63:0]};
+
+    wire seq_granted = (fac_req & ~fac_gnt) == 4'd0;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cfg_midamble    <= 128'd0;
-            cfg_windows     <= 5'd16;
-            cfg_taps        <= 5'd8;
-            cfg_scramble    <= 16'd0;
-            cfg_code_active <= 16'd0;
-            cfg_code_window <= 64'd0;
-            cfg_code_walsh  <= 64'd0;
-            cfg_mf_shift    <= 5'd0;
-            cfg_gram_shift  <= 5'd0;
-            cfg_out_shift   <= 4'd0;
-            cfg_sol_shift   <= 4'd0;
+            seq_step    <= SEQ_IDLE;
+            seq_carrier <= 2'd0;
+            stored      <= 3'd0;
+            arrive_low  <= 2'd0;
+            arrive_high <= 2'd0;
         end else begin
-            cfg_midamble    <= active_midamble[128*carrier +: 128];
-            cfg_windows     <= current_windows;
-            cfg_taps        <= taps;
-            cfg_scramble    <= active_scramble[16*carrier +: 16];
-            cfg_code_active <= code_active;
-            cfg_code_window <= code_window;
-            cfg_code_walsh  <= code_walsh;
-            cfg_mf_shift    <= active_mf_shift[5*carrier +: 5];
-            cfg_gram_shift  <= active_gram_shift[5*carrier +: 5];
-            cfg_out_shift   <= active_out_shift[4*carrier +: 4];
-            cfg_sol_shift   <= active_sol_shift[4*carrier +: 4];
+            if (take_set) begin
+                seq_carrier <= take_carrier;
+                seq_step    <= copy_start ? SEQ_WRITE_HIGH : SEQ_READ_LOW;
+            end else if (seq_step != SEQ_IDLE && seq_granted) begin
+                seq_step <= seq_step + 2'd1;
+            end
+            if (seq_step == SEQ_WRITE_HIGH && !take_set)
+                stored[seq_carrier] <= 1'b1;
+            arrive_low  <= {arrive_low[0], seq_step == SEQ_READ_LOW && !take_set && seq_granted};
+            arrive_high <= {arrive_high[0], seq_step == SEQ_READ_HIGH && !take_set && seq_granted};
         end
     end
+
+    // a carrier never committed keeps the reset set
+    wire carrier_stored = |(stored & {seq_carrier == 2'd2, seq_carrier == 2'd1, seq_carrier == 2'd0});
+
+    wire         low_clk, high_clk;
+    reg  [255:0] cfg_low;
+    reg  [59:0]  cfg_high;
+
+    jd_clock_gate u_low_gate (
+        .clk       (clk),
+        .enable    (arrive_low[1]),
+        .scan_en   (scan_en),
+        .gated_clk (low_clk)
+    );
+
+    jd_clock_gate u_high_gate (
+        .clk       (clk),
+        .enable    (arrive_high[1]),
+        .scan_en   (scan_en),
+        .gated_clk (high_clk)
+    );
+
+    always @(posedge low_clk or negedge rst_n) begin
+        if (!rst_n)
+            cfg_low <= 256'd0;
+        else
+            cfg_low <= fac_rdata & {256{carrier_stored}};
+    end
+
+    always @(posedge high_clk or negedge rst_n) begin
+        if (!rst_n)
+            cfg_high[59:10] <= HIGH_RESET[59:10];
+        else
+            cfg_high[59:10] <= carrier_stored ? fac_rdata[59:10] : HIGH_RESET[59:10];
+    end
+
+    // the window count and taps reset to values other than zero, so they stay on the free clock
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            cfg_high[9:0] <= HIGH_RESET[9:0];
+        else if (arrive_high[1])
+            cfg_high[9:0] <= carrier_stored ? fac_rdata[9:0] : HIGH_RESET[9:0];
+    end
+
+    assign cfg_midamble    = cfg_low[127:0];
+    assign cfg_code_window = cfg_low[191:128];
+    assign cfg_code_walsh  = cfg_low[255:192];
+    assign cfg_windows     = cfg_high[4:0];
+    assign cfg_taps        = cfg_high[9:5];
+    assign cfg_scramble    = cfg_high[25:10];
+    assign cfg_code_active = cfg_high[41:26];
+    assign cfg_mf_shift    = cfg_high[46:42];
+    assign cfg_gram_shift  = cfg_high[51:47];
+    assign cfg_out_shift   = cfg_high[55:52];
+    assign cfg_sol_shift   = cfg_high[59:56];
 
 endmodule

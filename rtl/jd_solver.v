@@ -50,6 +50,12 @@ module jd_solver #(
     input  wire [3:0]   fac_gnt,
     input  wire [255:0] fac_rdata,
 
+    // active register sets, copied and loaded while the solver is idle
+    input  wire [3:0]   set_req,
+    input  wire         set_write,
+    input  wire [35:0]  set_addr,
+    input  wire [255:0] set_wdata,
+
     output reg  [1:0]   vec_req,
     output reg  [1:0]   vec_write,
     output reg  [15:0]  vec_addr,
@@ -434,9 +440,19 @@ module jd_solver #(
                 fac_req  = b_fac_req;
                 fac_addr = b_fac_addr;
             end
+            PHASE_IDLE: begin
+                fac_req   = set_req;
+                fac_write = {4{set_write}};
+                fac_addr  = set_addr;
+                fac_wdata = set_wdata;
+                fac_wmask = {256{1'b1}};
+            end
             default: ;
         endcase
     end
+
+    // a set access outside the idle phase would be lost
+    assert property (@(posedge clk) disable iff (!rst_n) (set_req != 4'd0) |-> (phase == PHASE_IDLE));
 
     always @(*) begin
         vec_req   = 2'd0;

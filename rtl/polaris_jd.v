@@ -145,6 +145,13 @@ module polaris_jd #(
     wire       field_error;
     wire       singular;
 
+    wire [3:0]   set_req;
+    wire         set_write;
+    wire [35:0]  set_addr;
+    wire [255:0] set_wdata;
+    wire [3:0]   sol_fac_gnt;
+    wire [255:0] fac_rdata;
+
     jd_regs #(
         .LANES (LANES)
     ) u_regs (
@@ -175,7 +182,13 @@ module polaris_jd #(
         .cfg_mf_shift    (cfg_mf_shift),
         .cfg_gram_shift  (cfg_gram_shift),
         .cfg_out_shift   (cfg_out_shift),
-        .cfg_sol_shift   (cfg_sol_shift)
+        .cfg_sol_shift   (cfg_sol_shift),
+        .fac_req         (set_req),
+        .fac_write       (set_write),
+        .fac_addr        (set_addr),
+        .fac_wdata       (set_wdata),
+        .fac_gnt         (sol_fac_gnt),
+        .fac_rdata       (fac_rdata)
     );
 
     // carrier-timeslot sequence
@@ -274,8 +287,6 @@ module polaris_jd #(
     wire [35:0]  sol_fac_addr;
     wire [255:0] sol_fac_wdata;
     wire [255:0] sol_fac_wmask;
-    wire [3:0]   sol_fac_gnt;
-    wire [255:0] fac_rdata;
 
     wire [1:0]   sol_vec_req;
     wire [1:0]   sol_vec_write;
@@ -295,6 +306,7 @@ module polaris_jd #(
     jd_input_stage u_input_stage (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .scan_en             (scan_en),
         .s_axis_tdata        (s_axis_tdata),
         .s_axis_tvalid       (s_axis_tvalid),
         .s_axis_tready       (s_axis_tready),
@@ -414,6 +426,10 @@ module polaris_jd #(
         .fac_wmask       (sol_fac_wmask),
         .fac_gnt         (sol_fac_gnt),
         .fac_rdata       (fac_rdata),
+        .set_req         (set_req),
+        .set_write       (set_write),
+        .set_addr        (set_addr),
+        .set_wdata       (set_wdata),
         .vec_req         (sol_vec_req),
         .vec_write       (sol_vec_write),
         .vec_addr        (sol_vec_addr),
