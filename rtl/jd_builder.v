@@ -363,10 +363,15 @@ module jd_builder (
         endcase
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    wire offset_clk;
+
+    jd_clock_gate u_offset_gate (
+        .clk (clk), .enable (build_start), .scan_en (scan_en), .gated_clk (offset_clk));
+
+    always @(posedge offset_clk or negedge rst_n) begin
         if (!rst_n)
             offset <= 7'sd0;
-        else if (build_start)
+        else
             offset <= ref_offset;
     end
 
@@ -375,11 +380,13 @@ module jd_builder (
     wire               unused_scaled = ^t_scaled[22:18];
     reg  [21:0]        phase;
 
-    always @(posedge clk) begin
-        if (t_valid)
-            phase <= t_first ? {t_scaled[17:0], 4'b0000}
-                             : phase + {{6{t_omega[15]}}, t_omega};
-    end
+    wire phase_clk;
+
+    jd_clock_gate u_phase_gate (
+        .clk (clk), .enable (t_valid), .scan_en (scan_en), .gated_clk (phase_clk));
+
+    always @(posedge phase_clk)
+        phase <= t_first ? {t_scaled[17:0], 4'b0000} : phase + {{6{t_omega[15]}}, t_omega};
 
     // the rotator looks the phase up while the tree rounds, and takes b a cycle later
     wire        rot_valid;
@@ -407,21 +414,31 @@ module jd_builder (
     reg        w_side;
     reg [8:0]  w_word;
 
+    wire word_clk;
+
+    jd_clock_gate u_word_gate (
+        .clk (clk), .enable (build_start || rot_valid), .scan_en (scan_en), .gated_clk (word_clk));
+
+    always @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n)
+            w_word <= 9'd0;
+        else if (build_start || w_word == 9'd495)
+            w_word <= 9'd0;
+        else
+            w_word <= w_word + 9'd1;
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             w_run  <= 1'b0;
             w_pair <= 2'd0;
             w_side <= 1'b0;
-            w_word <= 9'd0;
         end else if (build_start) begin
             w_run  <= 1'b1;
             w_pair <= 2'd0;
             w_side <= 1'b0;
-            w_word <= 9'd0;
         end else if (rot_valid) begin
-            w_word <= w_word + 9'd1;
             if (w_word == 9'd495) begin
-                w_word <= 9'd0;
                 w_side <= ~w_side;
                 if (w_side) begin
                     w_pair <= w_pair + 2'd1;

@@ -72,13 +72,18 @@ module jd_solver_chol #(
     reg        slot;
     reg        running;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire job_clk;
+
+    jd_clock_gate u_job_gate (
+        .clk (clk), .enable (start), .scan_en (scan_en), .gated_clk (job_clk));
+
+    always @(posedge job_clk or negedge rst_n) begin
         if (!rst_n) begin
             half_r       <= 1'b0;
             first_symbol <= 5'd0;
             blocks       <= 4'd8;
             slot         <= 1'b0;
-        end else if (start) begin
+        end else begin
             half_r       <= half;
             first_symbol <= (sub == 2'd0) ? 5'd0 : (sub == 2'd1) ? 5'd8 : 5'd15;
             blocks       <= (sub == 2'd0) ? 4'd8 : 4'd7;
@@ -162,9 +167,9 @@ module jd_solver_chol #(
 
     // tiles
     localparam DEPTH = 6;
-    reg [TILE_BITS-1:0] fifo [0:DEPTH-1];
-    reg [2:0]           fifo_head, fifo_tail;
-    reg [2:0]           fifo_count;
+    wire [TILE_BITS-1:0] fifo [0:DEPTH-1];
+    reg  [2:0]           fifo_head, fifo_tail;
+    reg  [2:0]           fifo_count;
 
     assign tile_ready = (fifo_count < DEPTH);
 
@@ -321,10 +326,26 @@ module jd_solver_chol #(
         end
     end
 
-    always @(posedge clk) begin
-        if (tile_valid && tile_ready)
-            fifo[fifo_tail] <= tile_data;
-    end
+    // one gated clock an entry
+    genvar f;
+    generate
+        for (f = 0; f < DEPTH; f = f + 1) begin : g_fifo
+            wire                entry_clk;
+            reg [TILE_BITS-1:0] value;
+
+            jd_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (tile_valid && tile_ready && fifo_tail == f),
+                .scan_en   (scan_en),
+                .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk)
+                value <= tile_data;
+
+            assign fifo[f] = value;
+        end
+    endgenerate
 
     // head tile and dispatched row of the next cycle
     reg [2:0]           head_next, dispatch_row_next;

@@ -361,19 +361,59 @@ module jd_solver_stream #(
     // tile to restart after a refusal: the current one unless its last term goes out now
     wire restart_current = cur_valid && !(lane_last && lane_valid);
 
+    // job, current tile and held address on gated clocks
+    wire job_start = start_filter || start_gram;
+    wire stepping  = !job_start && !holding && started;
+    wire job_clk, current_clk, hold_clk;
+
+    jd_clock_gate u_job_gate (
+        .clk (clk), .enable (job_start), .scan_en (scan_en), .gated_clk (job_clk));
+    jd_clock_gate u_current_gate (
+        .clk (clk), .enable (stepping && !refused && period_end), .scan_en (scan_en),
+        .gated_clk (current_clk));
+    jd_clock_gate u_hold_gate (
+        .clk (clk), .enable (stepping && refused), .scan_en (scan_en), .gated_clk (hold_clk));
+
+    always @(posedge job_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gram         <= 1'b0;
+            slot_r       <= 1'b0;
+            first_symbol <= 5'd0;
+            symbols      <= 4'd8;
+        end else begin
+            gram         <= start_gram;
+            slot_r       <= sub[0];
+            first_symbol <= start_gram ? 5'd0 : sub_first;
+            symbols      <= start_gram ? 4'd8 : sub_symbols;
+        end
+    end
+
+    always @(posedge current_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cur_row    <= 5'd0;
+            cur_column <= 4'd0;
+            cur_late   <= 1'b0;
+            cur_tap    <= 5'd0;
+        end else begin
+            cur_row    <= next_row;
+            cur_column <= next_column;
+            cur_late   <= next_late;
+            cur_tap    <= next_tap;
+        end
+    end
+
+    always @(posedge hold_clk or negedge rst_n) begin
+        if (!rst_n)
+            hold_addr <= 36'd0;
+        else
+            hold_addr <= read_addr;
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            gram          <= 1'b0;
-            slot_r        <= 1'b0;
-            first_symbol  <= 5'd0;
-            symbols       <= 4'd8;
             started       <= 1'b0;
             cur_valid     <= 1'b0;
             next_valid    <= 1'b0;
-            cur_row       <= 5'd0;
-            cur_column    <= 4'd0;
-            cur_late      <= 1'b0;
-            cur_tap       <= 5'd0;
             next_row      <= 5'd0;
             next_column   <= 4'd0;
             next_late     <= 1'b0;
@@ -382,15 +422,10 @@ module jd_solver_stream #(
             holding       <= 1'b0;
             hold_smp      <= 4'd0;
             hold_rsp      <= 4'd0;
-            hold_addr     <= 36'd0;
             reads_done    <= 1'b0;
         end else begin
             reads_done <= 1'b0;
-            if (start_filter || start_gram) begin
-                gram         <= start_gram;
-                slot_r       <= sub[0];
-                first_symbol <= start_gram ? 5'd0 : sub_first;
-                symbols      <= start_gram ? 4'd8 : sub_symbols;
+            if (job_start) begin
                 started      <= 1'b1;
                 cur_valid    <= 1'b0;
                 next_valid   <= 1'b1;
@@ -409,7 +444,6 @@ module jd_solver_stream #(
                     holding       <= 1'b1;
                     hold_smp      <= smp_req & ~smp_gnt;
                     hold_rsp      <= rsp_req & ~rsp_gnt;
-                    hold_addr     <= read_addr;
                     count         <= 3'd0;
                     cur_valid     <= 1'b0;
                     if (restart_current) begin
@@ -423,10 +457,6 @@ module jd_solver_stream #(
                     count <= count + 3'd1;
                     if (period_end) begin
                         cur_valid   <= next_valid;
-                        cur_row     <= next_row;
-                        cur_column  <= next_column;
-                        cur_late    <= next_late;
-                        cur_tap     <= next_tap;
                         next_valid  <= succ_valid;
                         next_row    <= succ_row;
                         next_column <= succ_column;
@@ -482,12 +512,15 @@ module jd_solver_stream #(
     reg [3:0]  drain_column;
     reg        drain_late;
 
-    always @(posedge clk) begin
-        if (lane_valid && lane_last) begin
-            drain_row    <= cur_row;
-            drain_column <= cur_column;
-            drain_late   <= cur_late;
-        end
+    wire drain_tile_clk;
+
+    jd_clock_gate u_drain_tile_gate (
+        .clk (clk), .enable (lane_valid && lane_last), .scan_en (scan_en), .gated_clk (drain_tile_clk));
+
+    always @(posedge drain_tile_clk) begin
+        drain_row    <= cur_row;
+        drain_column <= cur_column;
+        drain_late   <= cur_late;
     end
 
     // the entry's code and second index step with post_index, so that the phase look-up starts
@@ -574,12 +607,42 @@ module jd_solver_stream #(
     reg signed [31:0] product;
     reg signed [32:0] sum_i, sum_q;
 
-    always @(posedge clk) begin
-        if (!stall) begin
-            product_low  <= factor_a * $signed({1'b0, factor_b[7:0]});
-            product_high <= factor_a * $signed(factor_b[15:8]);
-            product      <= $signed({product_high, 8'd0}) + $signed({{7{product_low[24]}}, product_low});
-        end
+    // one gated clock for each set of steps in which a register loads
+    wire rotate_clk, sum_i_clk, sum_q_clk, part_i_clk, part_q_clk, factor_a_clk, factor_b_clk;
+    wire entry_clk, product_address_clk;
+
+    jd_clock_gate u_rotate_gate (
+        .clk (clk), .enable (!stall), .scan_en (scan_en), .gated_clk (rotate_clk));
+    jd_clock_gate u_sum_i_gate (
+        .clk (clk), .enable (!stall && (step[3] || step[6])), .scan_en (scan_en), .gated_clk (sum_i_clk));
+    jd_clock_gate u_sum_q_gate (
+        .clk (clk), .enable (!stall && (step[4] || step[5])), .scan_en (scan_en), .gated_clk (sum_q_clk));
+    jd_clock_gate u_part_i_gate (
+        .clk (clk), .enable (!stall && (step[0] || (post_gram && !take_im))), .scan_en (scan_en),
+        .gated_clk (part_i_clk));
+    jd_clock_gate u_part_q_gate (
+        .clk (clk), .enable (!stall && step[1]), .scan_en (scan_en), .gated_clk (part_q_clk));
+    jd_clock_gate u_factor_a_gate (
+        .clk (clk), .enable (!stall && (step[0] || step[1] || step[2] || step[3])), .scan_en (scan_en),
+        .gated_clk (factor_a_clk));
+    jd_clock_gate u_factor_b_gate (
+        .clk (clk), .enable (!stall && (step[0] || step[2])), .scan_en (scan_en), .gated_clk (factor_b_clk));
+    jd_clock_gate u_entry_gate (
+        .clk (clk), .enable (mf_go), .scan_en (scan_en), .gated_clk (entry_clk));
+    jd_clock_gate u_product_address_gate (
+        .clk (clk), .enable (!stall && step[5]), .scan_en (scan_en), .gated_clk (product_address_clk));
+
+    always @(posedge rotate_clk or negedge rst_n) begin
+        if (!rst_n)
+            step <= 9'd0;
+        else
+            step <= {step[7:0], mf_go};
+    end
+
+    always @(posedge rotate_clk) begin
+        product_low  <= factor_a * $signed({1'b0, factor_b[7:0]});
+        product_high <= factor_a * $signed(factor_b[15:8]);
+        product      <= $signed({product_high, 8'd0}) + $signed({{7{product_low[24]}}, product_low});
     end
 
     function automatic [15:0] round_rotated;
@@ -598,83 +661,124 @@ module jd_solver_stream #(
         end
     endfunction
 
-    always @(posedge clk) begin
-        if (!stall) begin
-            if (mf_go) begin
-                angle         <= entry_phase[21:11];
-                entry_address <= {post_slot, entry_second[2:0], entry_code[3:0]};
-            end
-            if (step[0] || (post_gram && !take_im))
-                part_i <= rounded;
-            if (step[1])
-                part_q <= rounded;
-            if (step[0] || step[1])
-                factor_a <= rounded;
-            else if (step[2])
-                factor_a <= part_i;
-            else if (step[3])
-                factor_a <= part_q;
-            if (step[0] || step[2])
-                factor_b <= negative ? 16'd0 - table_value : table_value;
-            if (step[1])
-                middle_address <= entry_address;
-            if (step[5])
-                product_address <= middle_address;
-            // I c - Q s and I s + Q c
-            if (step[3])
-                sum_i <= {product[31], product};
-            if (step[4])
-                sum_q <= {product[31], product};
-            if (step[5])
-                sum_q <= sum_q + {product[31], product};
-            if (step[6])
-                sum_i <= sum_i - {product[31], product};
-        end
+    always @(posedge entry_clk) begin
+        angle         <= entry_phase[21:11];
+        entry_address <= {post_slot, entry_second[2:0], entry_code[3:0]};
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge part_i_clk)
+        part_i <= rounded;
+
+    always @(posedge part_q_clk) begin
+        part_q         <= rounded;
+        middle_address <= entry_address;
+    end
+
+    always @(posedge factor_a_clk) begin
+        if (step[0] || step[1])
+            factor_a <= rounded;
+        else if (step[2])
+            factor_a <= part_i;
+        else
+            factor_a <= part_q;
+    end
+
+    always @(posedge factor_b_clk)
+        factor_b <= negative ? 16'd0 - table_value : table_value;
+
+    always @(posedge product_address_clk)
+        product_address <= middle_address;
+
+    // I c - Q s and I s + Q c. Each sum's clock runs in its two steps only, so the later step alone
+    // picks the running sum over the first product
+    always @(posedge sum_i_clk)
+        sum_i <= step[6] ? sum_i - {product[31], product} : {product[31], product};
+
+    always @(posedge sum_q_clk)
+        sum_q <= step[5] ? sum_q + {product[31], product} : {product[31], product};
+
+    // writes: a Gram pair once its imaginary part is rounded, a rotated value in step 7
+    wire gram_write = !drain_valid && post_busy && !stall && post_gram && entry_used && take_im &&
+                      (!fac_req || fac_gnt);
+    wire vec_write  = step[7] && !stall;
+    wire post_tile_clk, write_clk, fac_write_clk, vec_write_clk;
+
+    jd_clock_gate u_post_tile_gate (
+        .clk (clk), .enable (drain_valid), .scan_en (scan_en), .gated_clk (post_tile_clk));
+    jd_clock_gate u_write_gate (
+        .clk (clk), .enable (gram_write || vec_write), .scan_en (scan_en), .gated_clk (write_clk));
+    jd_clock_gate u_fac_write_gate (
+        .clk (clk), .enable (gram_write), .scan_en (scan_en), .gated_clk (fac_write_clk));
+    jd_clock_gate u_vec_write_gate (
+        .clk (clk), .enable (vec_write), .scan_en (scan_en), .gated_clk (vec_write_clk));
+
+    always @(posedge post_tile_clk or negedge rst_n) begin
         if (!rst_n) begin
-            post_busy   <= 1'b0;
-            post_index  <= 5'd0;
             post_row    <= 5'd0;
             post_column <= 4'd0;
-            entry_code   <= 5'd0;
-            entry_second <= 5'd0;
             post_late   <= 1'b0;
             post_gram   <= 1'b0;
             post_slot   <= 1'b0;
             post_shift  <= 5'd0;
-            take_im     <= 1'b0;
-            step        <= 9'd0;
-            vec_req     <= 1'b0;
-            vec_addr    <= 8'd0;
-            fac_req     <= 1'b0;
-            fac_bank    <= 2'd0;
-            fac_addr    <= 9'd0;
-            write_data  <= 32'd0;
-            fac_high    <= 1'b0;
-            done        <= 1'b0;
+        end else begin
+            post_row    <= drain_row;
+            post_column <= drain_column;
+            post_late   <= drain_late;
+            post_gram   <= gram;
+            post_slot   <= slot_r;
+            post_shift  <= gram ? cfg_gram_shift : cfg_mf_shift;
+        end
+    end
+
+    always @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n)
+            write_data <= 32'd0;
+        else
+            write_data <= vec_write ? {round_rotated(sum_q), round_rotated(sum_i)} : {rounded, part_i};
+    end
+
+    always @(posedge fac_write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fac_bank <= 2'd0;
+            fac_addr <= 9'd0;
+            fac_high <= 1'b0;
+        end else begin
+            fac_bank <= t_bank;
+            fac_addr <= post_late ? t1_addr : t0_addr;
+            fac_high <= entry_code[0];
+        end
+    end
+
+    always @(posedge vec_write_clk or negedge rst_n) begin
+        if (!rst_n)
+            vec_addr <= 8'd0;
+        else
+            vec_addr <= product_address;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            post_busy    <= 1'b0;
+            post_index   <= 5'd0;
+            entry_code   <= 5'd0;
+            entry_second <= 5'd0;
+            take_im      <= 1'b0;
+            vec_req      <= 1'b0;
+            fac_req      <= 1'b0;
+            done         <= 1'b0;
         end else begin
             done <= 1'b0;
             if (vec_req && vec_gnt)
                 vec_req <= 1'b0;
             if (fac_req && fac_gnt)
                 fac_req <= 1'b0;
-            if (!stall)
-                step <= {step[7:0], mf_go};
 
             if (drain_valid) begin
                 post_busy   <= 1'b1;
-                post_index  <= 5'd0;
-                post_row    <= drain_row;
-                post_column <= drain_column;
+                post_index   <= 5'd0;
                 entry_code   <= drain_row;
                 entry_second <= {1'b0, drain_column};
-                post_late   <= drain_late;
-                post_gram   <= gram;
-                post_slot   <= slot_r;
-                post_shift  <= gram ? cfg_gram_shift : cfg_mf_shift;
-                take_im     <= 1'b0;
+                take_im      <= 1'b0;
             end else if (post_busy && !stall) begin
                 // the matched filter keeps an entry for its first two steps, the Gram takes a
                 // cycle a part and waits for its write
@@ -693,13 +797,8 @@ module jd_solver_stream #(
                     end else begin
                         take_im <= 1'b1;
                     end
-                    if (entry_used && take_im && (!fac_req || fac_gnt)) begin
-                        fac_req   <= 1'b1;
-                        fac_bank  <= t_bank;
-                        fac_addr  <= post_late ? t1_addr : t0_addr;
-                        write_data <= {rounded, part_i};
-                        fac_high  <= entry_code[0];
-                    end
+                    if (entry_used && take_im && (!fac_req || fac_gnt))
+                        fac_req <= 1'b1;
                 end else begin
                     take_im <= step[0];
                     if (step[1] || (!entry_used && !front)) begin
@@ -715,11 +814,8 @@ module jd_solver_stream #(
                     end
                 end
             end
-            if (step[7] && !stall) begin
-                vec_req   <= 1'b1;
-                vec_addr  <= product_address;
-                write_data <= {round_rotated(sum_q), round_rotated(sum_i)};
-            end
+            if (vec_write)
+                vec_req <= 1'b1;
             if (job_open && !done && !started && drains_owed == 2'd0 && !drain_valid && !post_busy &&
                 step == 9'd0 && !vec_req && !fac_req) begin
                 done <= 1'b1;
