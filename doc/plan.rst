@@ -1358,7 +1358,9 @@ RTL freeze
 
 The RTL was first frozen at commit b665c6a, at LANES = 4 with 194,920 synthesized cells. The freeze
 was reopened for the area rework, whose reason is the floorplan target check and the outline goal,
-and the RTL is frozen again at commit e44ccc7, at LANES = 4 with 176,376 synthesized cells. The
-outline above is derived from that netlist. From the freeze on, an RTL change needs a reason from a report, a
+and the RTL was frozen again at commit e44ccc7, at LANES = 4 with 176,376 synthesized cells, for
+release 1.0. The freeze was reopened for the area recovery, and the RTL of release 1.1 is frozen at
+commit d7c635c, at LANES = 4 with 164,591 synthesized cells. The outline above is derived from that
+netlist. From the freeze on, an RTL change needs a reason from a report, a
 review finding or a failing test, and that reason goes into its commit message and, for a review
 finding, into the design review table.
