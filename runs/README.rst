@@ -31,17 +31,22 @@ final layout                    open on outline                                 
 make signoff at b178ce3         GDS, whole                                          placed
                                 sign-off, open on
                                 outline
+2026-12-25 area recovery, old   routed            +0.44 0      +0.04 0        0     2.85 mm2
+outline (7.762 mm2)                                                                 placed
+2026-12-25 area recovery,       routed            +0.23 0      +0.05 0        0     2.87 mm2
+derived outline (7.385 mm2)                                                         placed
 =============================== ================= ===== ====== ===== ======== ===== ===========
 
 The first row's WNS and TNS are the synthesis tool's; the second's and the tie-cell row's the
 placement tool's at the slow corner; the other rows' come from sign-off (setup at the slow corner,
 hold at the fast one, on extracted parasitics; the setup repair and area rework rows from the slack
-check alone), with the router's violation count.
-All times are in ns.
+check alone), with the router's violation count. The two area recovery rows come from the router's
+own report at the slow corner (setup) and the fast corner (hold), before sign-off. All times are in
+ns.
 
 Each run that decided something has a record in this folder: first-synthesis, area-pass,
 first-route and setup-repair (2026-12-24), freeze-signoff, area-breakdown, area-rework,
-release-signoff (the whole run on the final layout), mutant-survivors, release-1.0 and
-register-inventory (registers by unit and the bank word map, 2026-12-25).
+release-signoff (the whole run on the final layout), mutant-survivors, release-1.0,
+register-inventory (registers by unit and the bank word map) and area-recovery (2026-12-25).
 The pictures in pictures/ are those of the release run (make readme-pictures), and signoff.csv holds
 the figures that sign-off's record check compares with.

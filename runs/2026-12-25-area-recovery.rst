@@ -1,0 +1,141 @@
+Area recovery
+=============
+
+Release 1.0 passed every sign-off check but the outline goal: a die of 7.762 mm2 against 7 mm2,
+with 3.098 mm2 of placed standard cells against the 2.604 mm2 that the goal leaves beside the banks.
+Registers were 43% of the synthesized area, so the recovery moved storage out of registers and took
+out hold multiplexers and copies, unit by unit, with every soft symbol and register read kept bit
+for bit. The register inventory and bank word map (runs/2026-12-25-register-inventory.rst) showed
+which groups could move into bank words, and the changed plan was reviewed before the change
+landed (design review, R4-1 to R4-11).
+
+Cause and fix
+-------------
+
+* Estimator: step 5's q_1 pass reads only the chunks of four lanes that hold a strong position, e is
+  split per antenna and half, the high parts of a split half-pass wait in sample words 320 to 323
+  instead of 256 registers, and the head pass reads its lanes without pauses. The area stays
+  (its 16 lanes are sized by cycles), but the carrier-timeslot at 12 lanes gets 832 to 1,120 cycles
+  shorter, which brings case clipped within its budget and pays for the other units' cycles.
+* Pivot chain: scaling and the pivot unit's products run on the update multiplier, and the entries
+  keep 35 bits (17 in column 0), exact by the saturation bound.
+* Row engine: clock gates on every group that loads only in some phases, columns 7 cycles apart
+  instead of 9, four operand slots.
+* Register block: the three active sets move into factor words 506 to 511, read back at take_set
+  through the solver's idle factor port. The input and output stages lose their skid entries.
+* Stream, Cholesky sequencer and builder: clock gates on 458 bits that held through multiplexers.
+* Cholesky feed: a copy of the last tile of a group could land after the next group had cleared
+  the copies and be marked valid with the old group's word. The changed chain timing met this race
+  at 12 lanes (workload, sub-block 1, group 26), and each copy now carries the generation of the
+  copies.
+
+No group of the chain or the row engine moved into bank words: their sums are updated on the
+critical loop of each group, and the factor ports are busy 65% of the factorisation (run record of
+the inventory).
+
+Results
+-------
+
+Each row is the state after that unit's commit: synthesis with the main units kept whole (make
+breakdown) and flat (make synth), and placement at the outline of release 1.0 (make place, cells
+without fill and tap cells).
+
+================ ======= ============ ======= ========= ============ ===========
+state            commit  units kept   flat    registers placed (um2) utilization
+                         whole (um2)  cells
+================ ======= ============ ======= ========= ============ ===========
+release 1.0      b178ce3 2,650,167    176,376 23,157    3,098,191    66.0%
+estimator        d735253 2,642,396    176,913 22,999    3,105,649    66.1%
+chain            2f7e02b 2,595,240    173,902 22,509    3,046,942    65.3%
+row engine       854a920 2,509,747    166,887 22,138    2,956,962    64.1%
+register block   5d95127 2,433,769    165,431 21,008    2,871,684    63.0%
+clock gates      d7c635c 2,424,866    164,591 21,009    2,854,795    62.7%
+================ ======= ============ ======= ========= ============ ===========
+
+Cycles of the same states: the bench's workload run at 4 lanes (signoff --only bench) and make
+throughput-12 at 12 lanes for cases workload, clipped and split_all (budgets 28,000 and 72,222).
+
+================ ================ ========= ========= ========= =========
+state            4 lanes: half,   12 lanes: workload  clipped   split_all
+                 carrier-timeslot half      slot      slot      slot
+================ ================ ========= ========= ========= =========
+release 1.0      61,170 / 148,447 26,142    70,695    72,424    73,000
+estimator        61,170 / 147,615 26,142    69,863    71,304    72,776
+chain            61,182 / 147,647 26,238    69,975    71,416    72,888
+row engine       61,242 / 147,803 26,350    70,143    71,588    73,060
+register block   61,242 / 147,803 26,350    70,143    71,588    73,060
+clock gates      61,242 / 147,803 26,350    70,143    71,588    73,060
+================ ================ ========= ========= ========= =========
+
+Every state passed make xcheck and make bench-four-state. The bench compared every soft symbol and
+register read with the model in its runs, and 9 of its 12 items passed from the estimator's commit
+on. The three case runs end at the testbench's fixed first-data-field time at 4 lanes, which
+follows the estimation time of release 1.0:
+
+.. code-block:: text
+
+   BENCH FAIL case codes16_km16: data field taken 30293 cycles after the midamble, expected 30549
+   BENCH FAIL case offset_pos: data field taken 29781 cycles after the midamble, expected 30549
+   BENCH FAIL case clipped: data field taken 31157 cycles after the midamble, expected 32277
+
+A run stops at its first failure, so the cases after these were not compared there. make
+bench-cases runs the same case lists with 1% gaps in the sample stream, which turns that time check
+off, and compared every case with the model on the final state. Sign-off's coverage and mutant
+checks need every bench run to pass and end in an error (signoff --only bench,coverage,mutants on
+the final RTL), so neither was measured after the estimator's change. All three stand in
+signoff/pending. Release 1.0 measured 97.48% lines, 95.73% branches and 26 of 30 mutants.
+
+Outline
+-------
+
+scripts/derive_outline.py on the placement of the final state gives a die of 3,038.40 x 2,430.54 um
+(7.385 mm2, 1.250), with a core of 3,001.92 x 2,400.30 um at 66% utilization. Placed at that outline
+the design takes 2,867,676 um2 of cells at 66.2% and routes cleanly:
+
+.. code-block:: text
+
+   placed: 182717 cells, 2867676 um2 of cells, 1900206 um2 of macros, utilization 66.2%
+   global route: setup 0.095 ns slow, hold 0.036 ns fast
+   router violations: 0
+   antenna violations: 0
+   routed: setup 0.227 ns slow, hold 0.050 ns fast, hold 0.213 ns slow
+   FAIL outline: 7.385 mm2, width to height 1.2501
+
+The lane region narrows from 1,246 to 1,173 um and the corridor from 896 to 831 um. make
+check-floorplan passes every target but the outline. At the old outline the same netlist routed
+with setup +0.435 ns and hold +0.043 ns.
+
+================================ ============ ============== ===================================
+figure                           release 1.0  area recovery  run
+================================ ============ ============== ===================================
+synthesized cells                176,376      164,591        make synth
+registers                        23,157       21,009         make synth
+units kept whole (um2)           2,650,167    2,424,866      make breakdown
+placed standard cells (mm2)      3.098        2.868          make place at the derived outline
+die (mm2)                        7.762        7.385          scripts/derive_outline.py
+carrier-timeslot, 12 lanes       70,695       70,143         make throughput-12
+case clipped, 12 lanes           72,424       71,588         make throughput-12 WORKLOAD_CASE=clipped
+================================ ============ ============== ===================================
+
+The outline still misses 7 mm2. The placement is 0.264 mm2 over the 2.604 mm2 that the goal leaves
+beside the banks, about 4,200 scan flops. This was the fourth attempt at the goal, and its figure
+stands in signoff/pending. The estimator, the chain and the row engine hold 1.242 mm2 of the
+synthesized area and would each have to lose a further 17% (design plan, Area budget).
+
+Not run or open
+---------------
+
+* Sign-off's slack, electrical and layout checks were not run on the new outline in this record.
+  The timing figures above are the router's own reports.
+* Case split_all takes 73,060 cycles at 12 lanes against 72,222 (listed in signoff/pending).
+* The bench never refuses the stream's bank requests, so the stream's hold path and the stall terms
+  of its new clock gates are not exercised by it. A probe that refused about one read in 1,024 and
+  half the write grants found no difference from the original stream (not committed).
+* No bench case drives an off-diagonal chain sum to 2^23, so the chain's limits at 2^33 and 2^16
+  are never taken there; their exactness rests on the bound in the design plan and on the
+  assertion on every update sum.
+* A probe at LANES = 16 gave a wrong first soft symbol in the workload, on release 1.0 as on the
+  recovered RTL. It was not investigated; the design is built and checked at 4 and 12 lanes.
+* In the row engine the sums x_new and y_new of the updates are not limited as the running sums are,
+  which could wrap where 2^14 A minus the sum nears 2^34 (by reasoning, not probed; unchanged from
+  release 1.0).

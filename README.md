@@ -11,76 +11,68 @@ doc/cell_audit.rst the cell-list audit and doc/design_review.rst the review find
 
 ![routed layout](runs/pictures/routed.png)
 
-The routed layout of release 1.0, drawn from the release run's build (make readme-pictures):
+The routed layout of release 1.0, drawn from its release run's build (make readme-pictures):
 twelve upright 512x64 banks in six columns, the vector banks on the east edge, the logic in the
 corridor between the bank rows.
 
+## Releases
+
 Release 1.0 is commit b178ce3, with the RTL frozen at e44ccc7. Its release run was `make signoff`
-in a fresh clone with an empty build folder, which rebuilt the design to GDS and the views, ran the
-landing checks and then the whole sign-off (runs/2026-12-25-release-1.0.rst). It ended SIGNOFF
-OPEN, so release 1.0 is not signed off: the outline misses its 7 mm2 goal, as the status below
-says. The figures below come from that run unless the run column names another.
+in a fresh clone with an empty build folder (runs/2026-12-25-release-1.0.rst). It ended SIGNOFF
+OPEN, open on the outline goal alone, so it is not signed off. It is rebuilt by
+`git checkout b178ce3 && make signoff`.
 
-## Targets and results
+Release 1.1 is the area recovery (runs/2026-12-25-area-recovery.rst). Its RTL is frozen at d7c635c
+and its outline is derived again, but its release run has not been made, so its figures below come
+from the runs that the run column names, on the layout of the present main.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock | 130 MHz at the slow corner, 5% OCV, hold at the fast corner | setup +0.447 ns, hold +0.068 ns, worst over func and shift at every corner | release run at b178ce3 (slack) |
-| data half at 12 lanes | 28,000 cycles at most | 26,142 cycles | make throughput-12 at 17e0985 (RTL of e44ccc7) |
-| carrier-timeslot at 12 lanes | nine in 5 ms (72,222 cycles) | 70,695 cycles in the workload; 72,424 with samples near full scale on six antennas (case clipped), a miss | make throughput-12 at 17e0985 (RTL of e44ccc7) |
-| lanes | 6 to 16 | 4, below the range (see below); data half 61,170 and carrier-timeslot 148,447 cycles at 4 lanes | release run at b178ce3 (bench) |
-| standard cells | about 105,000 | 176,362 synthesized cells at 4 lanes | release run at b178ce3 (size) |
-| outline | 7 mm2, 1.25:1, 66% | 3,111.36 x 2,494.80 um, 7,762,221 um2, 1.247; 66.0% at placement, 67.3% routed with the clock trees and repair buffers | release run at b178ce3 (goals, placement), make check-floorplan |
-| scan | full scan, at most 2,500 flops a chain | 12 chains of 1,929 or 1,930 flops, shift checked on the routed netlist | release run at b178ce3 (make scan-shift) |
-| routing | no DRC or antenna violation | 0 router violations, 0 antenna violations | release run at b178ce3 (routing, antenna) |
-| DRC and LVS | the kit's decks, no waiver | 0 DRC violations; LVS clean | release run at b178ce3 (drc, lvs) |
-| static IR drop | 3% a rail | 0.138% worst rail, grid fed at its TopMetal1 straps | release run at b178ce3 (ir) |
-| equivalence | routed netlist equal to the RTL | proven, through the synthesized netlist | release run at b178ce3 (equiv, rtl; make equiv-final) |
-| cell list | no off-list instance | none in the routed netlist, DEF and GDS; 296 drive-16 buffers, all on clock nets | release run at b178ce3 (make audit-final) |
-| hand-off views | GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC per mode | built and read back; 476 delay arcs, each faster in the fast view | release run at b178ce3 (make views, make views-check) |
-| bench | every run passes, 40 s in all | 12 of 12 runs, 50 s in all on a loaded machine (33 to 34 s in earlier runs with less load), a miss under load | release run at b178ce3 (bench) |
-| coverage | 90% of lines and branches | 97.48% lines, 95.73% branches; 97.49% and 95.79% with the later case change | release run at b178ce3 (coverage); signoff --only coverage at 17e0985 |
-| mutants | 26 of 30, 14 of 20 in control logic | 86.7% of all (26 of 30), 75% in control (15 of 20); 90% (27 of 30) with the later case change | release run at b178ce3 (mutants); signoff --only mutants at 17e0985 |
-| power | no target | 167.3 mW in the workload at the typical corner | release run at b178ce3 (power) |
-| sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 28 checks passed, open on the outline goal alone | release run at b178ce3, runs/2026-12-25-release-1.0.rst |
+| figure | specification | release 1.0 (release run at b178ce3) | release 1.1 so far | run for 1.1 |
+|---|---|---|---|---|
+| outline | 7 mm2, 1.25:1, 66% | 3,111.36 x 2,494.80 um, 7.762 mm2, 66.0% | 3,038.40 x 2,430.54 um, 7.385 mm2, 66.2% | make place, scripts/derive_outline.py |
+| standard cells | about 105,000 | 176,362 synthesized | 164,591 synthesized | make synth at d7c635c |
+| placed standard cells | 2.604 mm2 at 7 mm2 | 3.098 mm2 | 2.868 mm2 | make place |
+| lanes | 6 to 16 | 4 | 4 | |
+| data half, 12 lanes | 28,000 cycles | 26,142 | 26,350 | make throughput-12 |
+| carrier-timeslot, 12 lanes | 72,222 cycles | 70,695 workload, 72,424 clipped (miss) | 70,143 workload, 71,588 clipped, 73,060 split_all (miss) | make throughput-12 WORKLOAD_CASE=... |
+| carrier-timeslot, 4 lanes | | 148,447 | 147,803 | bench, workload run |
+| core clock, 130 MHz | slack >= 0 at 5% OCV | setup +0.447 ns, hold +0.068 ns (sign-off) | setup +0.227 ns, hold +0.050 ns (router's report, sign-off not run) | make route |
+| routing | no DRC or antenna violation | 0 and 0 | 0 and 0 (router) | make route-check |
+| bench | every run passes | 12 of 12 | 9 of 12: three case runs end at the fixed first-data-field time at 4 lanes | signoff --only bench |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 97.48% / 95.73%; 26 of 30, 15 of 20 | not measured: the checks need every bench run to pass | signoff --only coverage,mutants |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN | not run on this layout | |
+
+Release 1.0's other figures (IR drop 0.138%, 0 DRC, LVS clean, power 167.3 mW, equivalence proven,
+views read back) are in its run record. For release 1.1 these wait for its release run.
 
 ## Status
 
-Release 1.0 is not signed off. Its release run ended SIGNOFF OPEN: every check passed but the
-outline goal, which stands in signoff/pending. After three attempts (a unit area pass, 4 lanes with
-the estimator rewritten, and the area rework of six units, runs/2026-12-25-area-rework.rst) the die
-is 7.762 mm2 against 7 mm2. The placed standard cells take 3.098 mm2 against the 2.604 mm2 that a
-7 mm2 die leaves beside the banks, and the rest sits in the registers of the estimator, the Cholesky
-chain and the row engine (doc/plan.rst, Area budget). The project's floorplan target check fails on
-the outline alone.
+The design is not signed off. The area recovery moved storage out of registers and removed hold
+multiplexers and copies, unit by unit, with every soft symbol and register read kept bit for bit,
+and the outline went from 7.762 to 7.385 mm2. It still misses 7 mm2 after four attempts: the placed
+cells take 2.868 mm2 against the 2.604 mm2 that the goal leaves beside the banks, and the rest sits
+in the estimator's 16 lanes, which the cycle budget sizes, and in the registers of the Cholesky
+chain and the row engine, which lie on the critical loops of the factorisation (doc/plan.rst, Area
+budget). The outline goal and the floorplan target check stand in signoff/pending with that figure.
 
-LANES is 4, below the planned range of 6 to 16, because the design does not fit its outline even at
-4 lanes. At 4 lanes a carrier-timeslot takes 148,447 cycles, so the block as built does not carry
-nine carrier-timeslots in 5 ms. At 12 lanes (make throughput-12) the data half and the
-carrier-timeslot of the workload meet their budgets, but a carrier-timeslot with samples near full
-scale on six antennas takes 72,424 cycles against 72,222. That check fails and stands in
-signoff/pending as a listed miss, because each antenna whose midamble correlation exceeds 16 bits
-adds 288 cycles to the estimation. The cell count (176,376) is well above the requirement's
-estimate of about 105,000. The specification's locked cell limit of 210,000, under which the size
-check allows 315,000, is twice that estimate, so the size check passes although the estimate is
-missed.
+LANES is 4, below the planned range of 6 to 16. The array is built in rows of four lanes, so 6 and 7
+build the same four lanes, and 8 lanes need about 3.69 mm2 of placed cells. The requirements let
+the sizing parameter go below its range when synthesis gives more than about 150,000 cells, and the
+design has 164,591. At 4 lanes a carrier-timeslot takes 147,803 cycles, so the block carries four
+carrier-timeslots in 5 ms, not nine. At 12 lanes (make throughput-12) the workload and case clipped
+meet their budgets, but case split_all, with samples far past full scale on every antenna, takes
+73,060 cycles against 72,222, a listed miss.
 
-Closed: specification and design reviews, bit-exact reference model with its vectors, RTL of every
-unit, self-checking testbench, library derivation and cell-list audit, constraints for both modes,
-synthesis, floorplan, power grid, scan, placement, clock trees with the banks' early clock, routing,
-GDS, hand-off views with their read-back, timing at every corner and mode, DRC, LVS, IR drop, the
-equivalence of the routed netlist with the RTL, and the release run from a clean checkout.
+The estimator of the recovery is shorter, and its estimation time is no longer the fixed figure of
+release 1.0 that the locked testbench checks at 4 lanes. Three case runs therefore end at that
+check, and sign-off's coverage and mutant checks, which need every bench run to pass, end in an
+error. All of these stand in signoff/pending. make bench-cases runs the same cases with gaps in the
+sample stream, which turns that time check off, and compares every case with the model.
 
-Open besides the outline and the throughput miss above: the bench takes 33 to 34 s for its 12 runs
-on a lightly loaded machine and 43 to 50 s under load, against 40 s. One check compares a cycle
-count with a figure measured on the RTL rather than derived from the specification (the first data
-field after the midamble at 4 lanes, 30,549 cycles). Eight mutants survive (4, 22 and 23 over all
-modules, 92, 95, 96, 97 and 106 in control logic); none reaches the block's ports under legal
-stimulus, for the reasons in runs/2026-12-25-mutant-survivors.rst. Sign-off's rtl check rests 1,931
-of its 73,215 compare points on random cycles rather than a proof.
-
-Two commits after the release change only test cases, checks and documents (runs/2026-12-25-release-1.0.rst,
-After the release): case codes1 now catches mutant 3, and the throughput check at 12 lanes was added.
+Open besides these: the release run of 1.1 and the whole sign-off on its layout; the cell count
+(164,591 against the requirement's estimate of about 105,000; the specification's locked limit of
+210,000, under which the size check allows 315,000, is twice that estimate); the bench time (33 to
+50 s against 40 s, as in release 1.0); the weaknesses listed in the area recovery record (the
+stream's hold path unexercised by the bench, a wrong soft symbol at LANES = 16 in a probe).
 
 ## Test command
 
@@ -88,8 +80,8 @@ After the release): case codes1 now catches mutant 3, and the throughput check a
 
 It runs `make ci` (scripts/ci_checks.sh): the model's self-test, a regeneration check of the
 committed vectors, sign-off's lock, design, bench, coverage and mutant checks, the four-state reset
-check, the throughput check at 12 lanes for the workload and for case clipped, the four-state
-workload run, library derivation, synthesis, the cell-list audit, placement with its
+check, the throughput check at 12 lanes for the workload and for cases clipped and split_all, the
+case runs with gaps in the sample stream (make bench-cases), the four-state workload run, library derivation, synthesis, the cell-list audit, placement with its
 checks, the floorplan target check, sign-off's early checks, routing with its check, the GDS merge,
 the hand-off views and their read-back, the audit of the routed netlist, DEF and GDS, the
 equivalence of the routed netlist with the RTL, and the scan shift. A failure whose key stands in
@@ -100,7 +92,8 @@ and then the whole sign-off (`signoff run signoff/polaris_jd.toml`). `make final
 GDS and the hand-off views (LEF, Liberty at the slow and fast corner, netlist, SPEF, an SDC for each
 mode), `make views-check` reads them back, `make throughput-12` runs the workload at 12 lanes
 (WORKLOAD_CASE=clipped for case clipped) against the cycle budgets, `make readme-pictures` draws the
-layout pictures of this page, and `make breakdown` gives the synthesized area by unit.
+layout pictures of this page, `make breakdown` gives the synthesized area by unit, and `make bank-map`
+and scripts/register_inventory.py give the bank word map and the register inventory.
 
 ## Tools
 
