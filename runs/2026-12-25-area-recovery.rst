@@ -101,7 +101,10 @@ the design takes 2,867,676 um2 of cells at 66.2% and routes cleanly:
    routed: setup 0.227 ns slow, hold 0.050 ns fast, hold 0.213 ns slow
    FAIL outline: 7.385 mm2, width to height 1.2501
 
-The lane region narrows from 1,246 to 1,173 um and the corridor from 896 to 831 um. make
+The lane region narrows from 1,246 to 1,173 um and the corridor from 896 to 831 um. The global
+router's congestion report has 979 cells over capacity by one track, in the corridor and the lane
+region as the congestion picture shows, against 1,046 on the layout of release 1.0, and the
+detailed router clears them all. make
 check-floorplan passes every target but the outline. At the old outline the same netlist routed
 with setup +0.435 ns and hold +0.043 ns.
 
@@ -122,11 +125,43 @@ beside the banks, about 4,200 scan flops. This was the fourth attempt at the goa
 stands in signoff/pending. The estimator, the chain and the row engine hold 1.242 mm2 of the
 synthesized area and would each have to lose a further 17% (design plan, Area budget).
 
+Whole sign-off
+--------------
+
+`make signoff SIGNOFF_ARGS=--record` in a fresh clone of 7e9e52f with an empty build folder and an
+empty HOME (1 h 24 min) rebuilt the design to GDS and the views, ran the landing checks (21 passed,
+0 failed, 4 listed misses: function, mutants, throughput_12_split_all, floorplan_targets) and then
+the whole sign-off, which wrote its figures to runs/signoff.csv. Its route database is byte for byte
+the one of the outline runs above, and the pictures in runs/pictures are drawn from it.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 631 s
+   PASS  drc          3 of 3 items passed, 1770 s
+   PASS  lvs          11 of 11 items passed, 1723 s
+   PASS  ir           2 of 2 items passed, 2697 s
+   OPEN  gatesim      10 of 16 items passed, 3139 s
+   PASS  rtl          7 of 7 items passed, 3919 s
+   OPEN  goals        1 of 2 items passed, 0 s
+   figures: ... die_area_um2=7.385e+06 core_area_um2=7.2055e+06 cell_area_um2=2.9644e+06
+     power_mw=143.92 setup_slack_ns=0.47537 hold_slack_ns=0.03802 ...
+   SIGNOFF OPEN polaris_jd (not signed off): 23 passed; open: bench, coverage, mutants, gatesim,
+     goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup is +0.475 ns in func at the slow corner (a path inside the row engine's scaler) and hold
++0.038 ns at the fast corner, against +0.447 and +0.068 ns in release 1.0. The static IR drop is
+0.058% on VDD and 0.038% on VSS, the workload's power 143.9 mW at the typical corner (167.3 mW in
+release 1.0), and DRC, LVS, routing, antennas, equivalence (equiv and rtl) and every electrical and
+clock item pass. Everything open is on the pending list: the three case runs that end at the fixed
+first-data-field time (bench, and on the netlists gatesim, where the other 10 items pass), the
+coverage and mutant checks that need every run to pass, and the outline goal. The lock check is not
+applicable in a clone without the locked files; signoff lock in the working tree passes.
+
 Not run or open
 ---------------
 
-* Sign-off's slack, electrical and layout checks were not run on the new outline in this record.
-  The timing figures above are the router's own reports.
+* The release run of 1.1 (make signoff, then --release if nothing is open) was not made. With the
+  rows above open, --release cannot pass.
 * Case split_all takes 73,060 cycles at 12 lanes against 72,222 (listed in signoff/pending).
 * The bench never refuses the stream's bank requests, so the stream's hold path and the stall terms
   of its new clock gates are not exercised by it. A probe that refused about one read in 1,024 and

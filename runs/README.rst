@@ -35,6 +35,9 @@ make signoff at b178ce3         GDS, whole                                      
 outline (7.762 mm2)                                                                 placed
 2026-12-25 area recovery,       routed            +0.23 0      +0.05 0        0     2.87 mm2
 derived outline (7.385 mm2)                                                         placed
+2026-12-25 area recovery, make  fresh clone to    +0.48 0      +0.04 0        0     2.96 mm2
+signoff at 7e9e52f              GDS, whole                                          routed
+                                sign-off, open
 =============================== ================= ===== ====== ===== ======== ===== ===========
 
 The first row's WNS and TNS are the synthesis tool's; the second's and the tie-cell row's the

@@ -11,7 +11,8 @@ doc/cell_audit.rst the cell-list audit and doc/design_review.rst the review find
 
 ![routed layout](runs/pictures/routed.png)
 
-The routed layout of release 1.0, drawn from its release run's build (make readme-pictures):
+The routed layout of the present main (release 1.1's RTL and outline), drawn with make
+readme-pictures from a route database byte for byte equal to that of the whole sign-off run below:
 twelve upright 512x64 banks in six columns, the vector banks on the east edge, the logic in the
 corridor between the bank rows.
 
@@ -23,8 +24,10 @@ OPEN, open on the outline goal alone, so it is not signed off. It is rebuilt by
 `git checkout b178ce3 && make signoff`.
 
 Release 1.1 is the area recovery (runs/2026-12-25-area-recovery.rst). Its RTL is frozen at d7c635c
-and its outline is derived again, but its release run has not been made, so its figures below come
-from the runs that the run column names, on the layout of the present main.
+and its outline is derived again. Its release run has not been made. The figures below come from
+`make signoff SIGNOFF_ARGS=--record` in a fresh clone of 7e9e52f with an empty build folder (the
+whole sign-off on the layout of the present main, SIGNOFF OPEN) or from the run that the last column
+names.
 
 | figure | specification | release 1.0 (release run at b178ce3) | release 1.1 so far | run for 1.1 |
 |---|---|---|---|---|
@@ -35,14 +38,18 @@ from the runs that the run column names, on the layout of the present main.
 | data half, 12 lanes | 28,000 cycles | 26,142 | 26,350 | make throughput-12 |
 | carrier-timeslot, 12 lanes | 72,222 cycles | 70,695 workload, 72,424 clipped (miss) | 70,143 workload, 71,588 clipped, 73,060 split_all (miss) | make throughput-12 WORKLOAD_CASE=... |
 | carrier-timeslot, 4 lanes | | 148,447 | 147,803 | bench, workload run |
-| core clock, 130 MHz | slack >= 0 at 5% OCV | setup +0.447 ns, hold +0.068 ns (sign-off) | setup +0.227 ns, hold +0.050 ns (router's report, sign-off not run) | make route |
-| routing | no DRC or antenna violation | 0 and 0 | 0 and 0 (router) | make route-check |
+| core clock, 130 MHz | slack >= 0 at 5% OCV | setup +0.447 ns, hold +0.068 ns | setup +0.475 ns, hold +0.038 ns | sign-off (slack) |
+| routing | no DRC or antenna violation | 0 and 0 | 0 and 0 | sign-off (routing, antenna) |
+| DRC and LVS | the kit's decks, no waiver | 0 DRC, LVS clean | 0 DRC, LVS clean | sign-off (drc, lvs) |
+| static IR drop | 3% a rail | 0.138% | 0.058% | sign-off (ir) |
+| equivalence | routed netlist equal to the RTL | proven | proven | sign-off (equiv, rtl) |
+| power | no target | 167.3 mW | 143.9 mW | sign-off (power) |
 | bench | every run passes | 12 of 12 | 9 of 12: three case runs end at the fixed first-data-field time at 4 lanes | signoff --only bench |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 97.48% / 95.73%; 26 of 30, 15 of 20 | not measured: the checks need every bench run to pass | signoff --only coverage,mutants |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN | not run on this layout | |
+| gate-level runs | every run passes | all | 10 of 16: the same three case runs end at the time check | sign-off (gatesim) |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 97.48% / 95.73%; 26 of 30, 15 of 20 | not measured: the checks need every bench run to pass | sign-off (coverage, mutants) |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open on the outline | SIGNOFF OPEN, 23 passed, open on the outline, bench, gatesim, coverage and mutants, all listed in signoff/pending | sign-off |
 
-Release 1.0's other figures (IR drop 0.138%, 0 DRC, LVS clean, power 167.3 mW, equivalence proven,
-views read back) are in its run record. For release 1.1 these wait for its release run.
+Release 1.0's other figures are in its run record.
 
 ## Status
 
@@ -68,7 +75,7 @@ check, and sign-off's coverage and mutant checks, which need every bench run to 
 error. All of these stand in signoff/pending. make bench-cases runs the same cases with gaps in the
 sample stream, which turns that time check off, and compares every case with the model.
 
-Open besides these: the release run of 1.1 and the whole sign-off on its layout; the cell count
+Open besides these: the release run of 1.1; the cell count
 (164,591 against the requirement's estimate of about 105,000; the specification's locked limit of
 210,000, under which the size check allows 315,000, is twice that estimate); the bench time (33 to
 50 s against 40 s, as in release 1.0); the weaknesses listed in the area recovery record (the
