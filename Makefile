@@ -149,6 +149,29 @@ throughput-12: workload-12
 			printf "throughput: case $(WORKLOAD_CASE) at 12 lanes, half %d of %d, carrier-timeslot %d of %d cycles\n", h, half, s, slot; \
 			exit (h > half || s > slot) }' $(LANES12_DIR)/$(WORKLOAD_CASE).log
 
+# the workload at the other row counts of the lane array (8 lanes make two rows, 16 make four),
+# each compared with the model, with the top's LANES default changed in a copy under build/
+LANE_COUNTS ?= 8 16
+LANE_COUNTS_DIR := $(BUILD)/lane_counts
+
+.PHONY: lane-counts
+lane-counts:
+	@set -e; failed=""; for lanes in $(LANE_COUNTS); do \
+		dir=$(abspath $(LANE_COUNTS_DIR))/lanes$$lanes; \
+		mkdir -p $$dir; \
+		sed "s/^\(    parameter LANES = \)[0-9]*$$/\1$$lanes/" rtl/$(TOP).v > $$dir/$(TOP).v; \
+		grep -qx "    parameter LANES = $$lanes" $$dir/$(TOP).v; \
+		printf '%s\n' $(abspath $(filter-out rtl/$(TOP).v,$(RTL_FILES))) $$dir/$(TOP).v \
+			$(abspath $(BENCH_FILES)) > $$dir/files.f; \
+		echo "=== $$lanes lanes, case $(WORKLOAD_CASE)"; \
+		$(call simulate,$$dir/files.f,$(SIM_MODELS),polaris_jd_tb,+test=workload +cases=$(WORKLOAD_CASE) +period_ns=7.692) \
+			> $$dir/$(WORKLOAD_CASE).log 2>&1 || true; \
+		grep 'FIGURE\|BENCH FAIL' $$dir/$(WORKLOAD_CASE).log || true; \
+		grep -qx 'BENCH PASS' $$dir/$(WORKLOAD_CASE).log && ! grep -q 'BENCH FAIL\|ERROR' $$dir/$(WORKLOAD_CASE).log \
+			|| failed="$$failed $$lanes"; \
+	done; \
+	test -z "$$failed" || { echo "lane-counts: case $(WORKLOAD_CASE) fails at$$failed lanes"; exit 1; }
+
 .PHONY: bench-four-state
 bench-four-state:
 	@mkdir -p $(FOUR_STATE_DIR)

@@ -615,7 +615,8 @@ Lane mapping
 ================ =============================== =============================== ==============================
 phase            row operand (one a lane row)    column operand (one a column)   reads a bank in 8 cycles
 ================ =============================== =============================== ==============================
-matched filter   response B[a][k][n], code k     sample x[a], chip 16 i + n      ROWS response, 4 sample words
+matched filter   response B[a][k][n], code k     sample x[a], chip 16 i + n      3 response at most, 4 sample
+                                                                                 words
 reference Gram   response word of code k         response word of code l (conj)  at most 3 + 4 response words
 Cholesky         L[r][m], L[r][m+1] of row r     conj(L[c][m]) of column c       1 factor word a row and column
 back             conj(L[m][r]), diagonal lanes   d[m]                            2 factor words a cycle at most,
@@ -624,12 +625,15 @@ back             conj(L[m][r]), diagonal lanes   d[m]                           
 ================ =============================== =============================== ==============================
 
 Each period of 8 cycles covers the 8 antennas of one tap, one antenna a cycle, since a bank word
-holds an antenna pair. A matched-filter tile is ROWS codes by 4 symbols and loops over the 31 taps.
-The reference Gram computes T0[k][l] for k <= l and T1 with at most three lane rows, because its
-row and column operands come from the same response banks. The phase correction is applied to each
-rounded matched-filter output in the post path of the stream (jd_solver_stream), on one sine table
-and one multiplier. The Gram rotation is applied as an entry enters its Cholesky accumulator, by a
-rotator that can conjugate its input.
+holds an antenna pair. A matched-filter tile takes one code a lane row, three codes at most, by 4
+symbols and loops over the 31 taps. The reference Gram computes T0[k][l] for k <= l and T1 in tiles
+of the same shape. Bank b reads the row words of a period in cycles 2b to 2b + 2 and the column
+words in cycles 2b + 3 to 2b + 6 of the period before. A word read in cycle 2b + 7 would arrive a
+cycle after the lanes take its low antenna, so the fourth row of a 16-lane array idles in both
+phases and works only in the factorisation and the back substitution. The phase correction is
+applied to each rounded matched-filter output in the post path of the stream (jd_solver_stream), on
+one sine table and one multiplier. The Gram rotation is applied as an entry enters its Cholesky
+accumulator, by a rotator that can conjugate its input.
 
 Factor-bank layout
 ~~~~~~~~~~~~~~~~~~
@@ -812,15 +816,19 @@ At 12 lanes a data half must take at most 28,000 cycles from its first beat to i
 and a carrier-timeslot at most 72,222 cycles. The design is built with 4 lanes. The testbench's
 workload test (source always valid) measures both with every wait of the RTL included, at 4 lanes
 and at 12 lanes with the top parameter LANES overridden in the simulator (make throughput-12, with
-WORKLOAD_CASE naming the case; the workload case has K_m = 8 and 16 codes):
+WORKLOAD_CASE naming the case; the workload case has K_m = 8 and 16 codes). make lane-counts runs
+the workload in the same way at 8 and 16 lanes, the other row counts of the lane array, and compares
+every soft symbol with the model:
 
 ===== ========= ========== ================
 lanes case      data half  carrier-timeslot
 ===== ========= ========== ================
 4     workload  61,242     147,803
+8     workload  32,900     84,991
 12    workload  26,350     70,143
 12    clipped   26,350     71,588
 12    split_all 26,350     73,060
+16    workload  25,030     67,575
 ===== ========= ========== ================
 
 At 12 lanes the workload keeps a margin of 1,650 cycles to the budget of a half and of 2,079 cycles

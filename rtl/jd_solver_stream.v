@@ -52,9 +52,10 @@ module jd_solver_stream #(
     input  wire [ROWS*160-1:0]    drain_im
 );
 
-    // the reference Gram reads rows and columns from the response banks, at most seven words a
-    // bank in a period of eight cycles, so it uses three lane rows at most
-    localparam GRAM_ROWS = (ROWS > 3) ? 3 : ROWS;
+    // a bank reads rows in slots 0 to 2 and columns in slots 3 to 6 of a period, since a word of
+    // slot 7 would reach the lanes a cycle late, so both jobs use three lane rows at most and the
+    // fourth row of a 16-lane array idles here
+    localparam STREAM_ROWS = (ROWS > 3) ? 3 : ROWS;
 
     // rows take the last of slots 0 to 2, so that their words wait the fewest cycles
     localparam ROW_FIRST = (ROWS < 3) ? 3 - ROWS : 0;
@@ -76,7 +77,7 @@ module jd_solver_stream #(
     reg [2:0]  count;
     reg        started;
 
-    wire [4:0] row_step   = gram ? GRAM_ROWS[4:0] : ROWS[4:0];
+    wire [4:0] row_step   = STREAM_ROWS[4:0];
     wire [4:0] last_tap_n = next_late ? 5'd14 : 5'd30;
     wire [4:0] last_tap_c = cur_late ? 5'd14 : 5'd30;
 
@@ -280,7 +281,7 @@ module jd_solver_stream #(
                 localparam SHARE = sharing(x, h);
                 wire [2:0] arrival = arrive_count[1] - x;
                 for (j = 0; j < 4; j = j + 1) begin : g_word
-                    if (j < SHARE && ((x >= ROW_FIRST && x < ROW_FIRST + ROWS) || x >= 3)) begin : g_kept
+                    if (j < SHARE && ((x >= ROW_FIRST && x < ROW_FIRST + STREAM_ROWS) || x >= 3)) begin : g_kept
                         wire [1:0] source = (SHARE == 4) ? j : arrival[2:1];
                         wire       word_clk;
                         reg [31:0] value;
@@ -325,7 +326,11 @@ module jd_solver_stream #(
     genvar g;
     generate
         for (g = 0; g < ROWS; g = g + 1) begin : g_row_operand
-            assign lane_row[g*32 +: 32] = slot_word[ROW_FIRST + g];
+            if (g < STREAM_ROWS) begin : g_used
+                assign lane_row[g*32 +: 32] = slot_word[ROW_FIRST + g];
+            end else begin : g_idle
+                assign lane_row[g*32 +: 32] = 32'd0;
+            end
         end
         for (g = 0; g < 4; g = g + 1) begin : g_column_operand
             assign lane_column[g*32 +: 32] = slot_word[3 + g];

@@ -50,6 +50,7 @@ ns.
 Each run that decided something has a record in this folder: first-synthesis, area-pass,
 first-route and setup-repair (2026-12-24), freeze-signoff, area-breakdown, area-rework,
 release-signoff (the whole run on the final layout), mutant-survivors, release-1.0,
-register-inventory (registers by unit and the bank word map) and area-recovery (2026-12-25).
+register-inventory (registers by unit and the bank word map), area-recovery and lane-counts (the
+workload at 4 to 16 lanes, 2026-12-25).
 The pictures in pictures/ are those of the release run (make readme-pictures), and signoff.csv holds
 the figures that sign-off's record check compares with.

@@ -79,7 +79,9 @@ Open besides these: the release run of 1.1; the cell count
 (164,591 against the requirement's estimate of about 105,000; the specification's locked limit of
 210,000, under which the size check allows 315,000, is twice that estimate); the bench time (33 to
 50 s against 40 s, as in release 1.0); the weaknesses listed in the area recovery record (the
-stream's hold path unexercised by the bench, a wrong soft symbol at LANES = 16 in a probe).
+stream's hold path unexercised by the bench). The wrong soft symbols at LANES = 16 that a probe
+found there are mended (run record Lane counts), and `make lane-counts` runs the workload at 8 and
+16 lanes against the model.
 
 ## Test command
 
@@ -88,19 +90,21 @@ stream's hold path unexercised by the bench, a wrong soft symbol at LANES = 16 i
 It runs `make ci` (scripts/ci_checks.sh): the model's self-test, a regeneration check of the
 committed vectors, sign-off's lock, design, bench, coverage and mutant checks, the four-state reset
 check, the throughput check at 12 lanes for the workload and for cases clipped and split_all, the
-case runs with gaps in the sample stream (make bench-cases), the four-state workload run, library derivation, synthesis, the cell-list audit, placement with its
-checks, the floorplan target check, sign-off's early checks, routing with its check, the GDS merge,
-the hand-off views and their read-back, the audit of the routed netlist, DEF and GDS, the
-equivalence of the routed netlist with the RTL, and the scan shift. A failure whose key stands in
-signoff/pending counts as a listed miss; the last line gives the passed and failed counts.
+workload at 8 and 16 lanes (make lane-counts), the case runs with gaps in the sample stream (make
+bench-cases), the four-state workload run, library derivation, synthesis, the cell-list audit,
+placement with its checks, the floorplan target check, sign-off's early checks, routing with its
+check, the GDS merge, the hand-off views and their read-back, the audit of the routed netlist, DEF
+and GDS, the equivalence of the routed netlist with the RTL, and the scan shift. A failure whose key
+stands in signoff/pending counts as a listed miss; the last line gives the passed and failed counts.
 
 `make signoff` rebuilds everything from a clean checkout, runs these checks and the clock report,
 and then the whole sign-off (`signoff run signoff/polaris_jd.toml`). `make final views` builds the
 GDS and the hand-off views (LEF, Liberty at the slow and fast corner, netlist, SPEF, an SDC for each
 mode), `make views-check` reads them back, `make throughput-12` runs the workload at 12 lanes
-(WORKLOAD_CASE=clipped for case clipped) against the cycle budgets, `make readme-pictures` draws the
-layout pictures of this page, `make breakdown` gives the synthesized area by unit, and `make bank-map`
-and scripts/register_inventory.py give the bank word map and the register inventory.
+(WORKLOAD_CASE=clipped for case clipped) against the cycle budgets, `make lane-counts` runs it at
+8 and 16 lanes against the model, `make readme-pictures` draws the layout pictures of this page,
+`make breakdown` gives the synthesized area by unit, and `make bank-map` and
+scripts/register_inventory.py give the bank word map and the register inventory.
 
 ## Tools
 
