@@ -454,7 +454,7 @@ pass                     lane reads                              drain hold, eve
 steps 1 and 4            one lane a cycle, 16 cycles             17, 24
 step 5 half 0            one lane a cycle, 16 cycles             17, 16
 step 5 high part of a    one lane a cycle, 16 cycles             17, 20
-split half
+two-pass split half
 step 5 half 1 (q_1)      one lane every other cycle, 8k cycles   8k + 1, 8k
                          for k strong chunks
 tail                     lanes 4c to 4c + 3 every other cycle    48, 48
@@ -505,9 +505,22 @@ q line, which step 1 leaves idle, with bits 34 to 32 in a 48-bit line beside it.
 
 e needs up to 24 bits. It is stored as e mod 2^16 and e_hi. A flag for each antenna and half,
 set by the e values of chips 0 to 63 and 64 to 127, marks a half whose high parts are not all zero,
-and only such a half is correlated in two passes. A half whose e all fit 16 bits gives the same q
-from its low part alone, because e_hi is zero there and e mod 2^16 read as a signed value is e.
-The high part is drained first, as an event of its own, clamped to plus or minus 96 and written to
+and only such a split half is correlated from both parts. A half whose e all fit 16 bits gives the
+same q from its low part alone, because e_hi is zero there and e mod 2^16 read as a signed value
+is e.
+
+A split half whose high parts all lie in -1 to 1 is correlated in one pass of 32 blocks, the 16
+blocks of e_hi followed by the 16 of e mod 2^16. A second flag for each antenna and half, set by
+any high part outside -1 to 1, marks the halves that take two passes instead. At the first low
+block every lane moves its sum h up by 16 bits, so that the pass ends with 2^16 h + d, and the
+output unit takes it as a plain q pass. The lanes keep only the low byte of h for this. With such
+high parts |h| is at most 64, so the byte holds it and 2^16 h + d stays within 2^22 + 2^21 in
+magnitude, inside the 24-bit accumulators, and the result equals that of the two passes, whose
+clamp does not act there. An assertion in each lane checks the bound at the shift. Every split
+half of the testbench's cases is of this kind.
+
+A split half with a larger high part is correlated in two passes. Its high part is drained first,
+as an event of its own, clamped to plus or minus 96 and written to
 sample bank words 320 to 323, four lanes a word (word 320 + c holds lanes 4c to 4c + 3, lane
 4c + k in bits 16k + 15 to 16k, Q in the upper byte). The clamp is exact because a larger value
 always saturates the result. The write of word 320 + c goes through the output unit's line one
@@ -520,8 +533,11 @@ Each reads a word after it was written, and no read falls in the cycle of a writ
 assertion checks that a bias read never meets a write of the output unit. Words 320 to 323 hold chips 192 to 195 of a data
 half, which the input stage writes only after est_done, and nothing reads them after est_done.
 Splits happen only with samples near full scale. Step 5 runs group by group over the 16-position
-groups in use, so a split half lengthens it by 20 cycles a group, 160 cycles when all eight groups
-are in use (K_m = 8 or 16).
+groups in use. A one-pass split half lengthens a group by 14 cycles in half 1. In half 0 it
+lengthens it by 16, 14, 6 or 0 cycles for one to four strong chunks, because the pass of half 0
+waits for the q_1 reads of the antenna before, which take 8k cycles. At K_m = 8 or 16, with all
+eight groups in use, that is at most 128 cycles a half. A two-pass split half lengthens a group by
+20 cycles, 160 cycles a half with eight groups.
 
 Cycles from est_start to est_done, measured in the testbench's cases at 4 lanes of the lane array
 (the estimator always has 16):
@@ -541,13 +557,15 @@ rewrite          8 and 4   7,755 and 4,723
 codes16_km16     16 (8)    8,395
 codes1           13 (9)    8,217
 km2              2 (16)    3,491
-clipped          8 (16)    9,259            7
-matched          4 (16)    6,307            15
+clipped          8 (16)    8,603            7
+matched          4 (16)    5,571            15
+split_all        8 (16)    9,227            15
 ================ ========= ================ =============
 
 Step 1 takes 2,048 cycles and the strong-position pass 292 at K_m = 8 or 16. The count depends on
 the strong chunks of each group and on the split halves. With every chunk strong and no split it
-is 8,459 cycles at K_m = 8, and with every half of the eight antennas split 11,019.
+is 8,459 cycles at K_m = 8. With every half of the eight antennas split it is 9,371 cycles in one
+pass and 11,019 in two.
 
 The estimator is the only client of the sample banks while it runs. The hold-off keeps the input
 stage out, and the builder starts after est_done. Its pipeline therefore assumes every request
@@ -826,18 +844,20 @@ lanes case      data half  carrier-timeslot
 4     workload  61,242     147,803
 8     workload  32,900     84,991
 12    workload  26,350     70,143
-12    clipped   26,350     71,588
-12    split_all 26,350     73,060
+12    clipped   26,350     70,932
+12    split_all 26,350     71,556
 16    workload  25,030     67,575
 ===== ========= ========== ================
 
 At 12 lanes the workload keeps a margin of 1,650 cycles to the budget of a half and of 2,079 cycles
-to that of a carrier-timeslot. Each half of an antenna whose e exceeds 16 bits adds 160 cycles to
-the estimation at K_m = 8 (Midamble estimator). Case clipped, with seven such halves, meets the
-budget by 634 cycles. Case split_all has samples far past full scale on every antenna, and its
-carrier-timeslot takes 73,060 cycles, 838 over the budget, while its data half meets its own. This
-is an open weakness of the design: with e above 16 bits on most antennas the carrier-timeslot
-budget is not met at 12 lanes.
+to that of a carrier-timeslot. Each half of an antenna whose e exceeds 16 bits adds up to 128
+cycles to the estimation at K_m = 8 when its high parts lie in -1 to 1, and 160 cycles otherwise
+(Midamble estimator). Case clipped, with seven such halves, meets the budget by 1,290 cycles. Case
+split_all has samples far past full scale on every antenna and fifteen such halves, and it meets
+the budget by 666 cycles. With two passes for every half and every chunk strong the estimation
+takes 11,019 cycles, 1,792 more than in case split_all, so such a carrier-timeslot would come to
+about 73,350 cycles and miss the budget at 12 lanes. It needs high parts of e beyond -1 to 1,
+which no case of the testbench reaches.
 
 Model results
 -------------

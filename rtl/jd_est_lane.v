@@ -2,6 +2,7 @@ module jd_est_lane (
     input  wire         clk,
     input  wire         drain_clk,
     input  wire         first,
+    input  wire         shift,
     input  wire [3:0]   re_index,
     input  wire         re_negate,
     input  wire [3:0]   im_index,
@@ -41,8 +42,11 @@ module jd_est_lane (
     wire [35:0] re_ops = operands(re_index, re_negate, re_table);
     wire [35:0] im_ops = operands(im_index, im_negate, im_table);
 
-    wire [23:0] re_base = first ? 24'd0 : acc_re;
-    wire [23:0] im_base = first ? 24'd0 : acc_im;
+    // shift scales the high sum of a one-pass half by 2^16 before its low part is added, and keeps
+    // only the low byte of the sum, which holds it since every such sum lies within -64 to 64
+    wire        clear   = first || shift;
+    wire [23:0] re_base = {first ? 8'd0 : shift ? acc_re[7:0] : acc_re[23:16], clear ? 16'd0 : acc_re[15:0]};
+    wire [23:0] im_base = {first ? 8'd0 : shift ? acc_im[7:0] : acc_im[23:16], clear ? 16'd0 : acc_im[15:0]};
 
     // a negated part is its complement plus one, so zero parts may carry any sign
     wire [1:0] re_ones = {1'b0, re_ops[18]} + {1'b0, re_ops[0]};
@@ -52,6 +56,11 @@ module jd_est_lane (
         acc_re <= re_base + {{7{re_ops[35]}}, re_ops[35:19]} + {{7{re_ops[17]}}, re_ops[17:1]} + {22'd0, re_ones};
         acc_im <= im_base + {{7{im_ops[35]}}, im_ops[35:19]} + {{7{im_ops[17]}}, im_ops[17:1]} + {22'd0, im_ones};
     end
+
+    always @(posedge clk)
+        if (shift)
+            assert ($signed(acc_re) >= -24'sd64 && $signed(acc_re) <= 24'sd64
+                    && $signed(acc_im) >= -24'sd64 && $signed(acc_im) <= 24'sd64);
 
     // drain_clk ticks only with first
     always @(posedge drain_clk) begin

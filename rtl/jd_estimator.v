@@ -144,6 +144,7 @@ module jd_estimator (
     reg [5:0] drain_hold;
     reg       flush_due;
     reg [15:0] hi_flag;
+    reg [15:0] hi_wide;
     reg [1:0] q_win;
     reg [4:0] q_tap;
 
@@ -157,7 +158,7 @@ module jd_estimator (
     reg [4:0] pend_tap;
 
     // stage 0 command
-    reg        c_valid, c_first, c_read, c_hirow, c_rev, c_event;
+    reg        c_valid, c_first, c_shift, c_read, c_hirow, c_rev, c_event;
     reg [2:0]  c_off;
     reg [3:0]  c_mask;
     reg [1:0]  c_theta;
@@ -174,6 +175,7 @@ module jd_estimator (
     reg        n_ok;
     reg        n_read;
     reg        n_first;
+    reg        n_shift;
     reg        n_event_prev;
     reg        n_hirow;
     reg [2:0]  n_off;
@@ -202,7 +204,10 @@ module jd_estimator (
     wire       spec_last_tap = (tap0 + 5'd4 >= taps);
     wire       spec_last_win = (win == windows - 5'd1);
 
-    wire       q_hi = hi_flag[{ant, half}];
+    // a split half whose high parts all lie in -1 to 1 takes one pass, its high part first
+    wire       q_hi    = hi_flag[{ant, half}];
+    wire       q_split = q_hi && hi_wide[{ant, half}];
+    wire       q_merge = q_hi && !hi_wide[{ant, half}];
     wire [5:0] q_tap_wrap2 = {1'b0, q_tap} + 6'd16 - {taps, 1'b0};
 
     // strong positions, decided after step 2, before the reconstruction
@@ -212,6 +217,7 @@ module jd_estimator (
         n_ok         = 1'b0;
         n_read       = 1'b0;
         n_first      = 1'b0;
+        n_shift      = 1'b0;
         n_event_prev = 1'b0;
         n_hirow      = 1'b0;
         n_off        = 3'd0;
@@ -274,8 +280,9 @@ module jd_estimator (
             end
             ST_Q: begin
                 n_ok         = 1'b1;
-                n_hirow      = q_hi && !hisub;
+                n_hirow      = q_split ? !hisub : q_merge && !blk[4];
                 n_first      = (blk == 6'd0);
+                n_shift      = q_merge && (blk == 6'd16);
                 n_event_prev = (blk == 6'd0);
                 n_read       = n_hirow ? (blk[1:0] == 2'b00) : ~blk[0];
                 n_off        = n_hirow ? {1'b0, blk[1:0]} : {blk[0], 2'b00};
@@ -284,7 +291,7 @@ module jd_estimator (
                 n_hirow_index = {2'd0, half, 2'b00} + {3'd0, blk[3:2]};
                 n_region     = ELO_BASE;
                 n_stride     = 5'd16;
-                n_kind       = !q_hi ? EV_Q : hisub ? EV_QHI : EV_QHH;
+                n_kind       = !q_split ? EV_Q : hisub ? EV_QHI : EV_QHH;
             end
             default: begin
                 n_ok = 1'b0;
@@ -376,7 +383,7 @@ module jd_estimator (
     wire hc_last   = (blk == 6'd31);
     wire conv_last = (blk == conv_blocks - 6'd1);
     wire spec_last = spec_last_tap && spec_last_win;
-    wire q_last    = (blk == 6'd15);
+    wire q_last    = (blk == {1'b0, q_merge, 4'hf});
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -409,6 +416,7 @@ module jd_estimator (
             q_tap       <= 5'd0;
             c_valid     <= 1'b0;
             c_first     <= 1'b0;
+            c_shift     <= 1'b0;
             c_read      <= 1'b0;
             c_event     <= 1'b0;
             est_done    <= 1'b0;
@@ -435,6 +443,7 @@ module jd_estimator (
             q_tap       <= 5'd0;
             c_valid     <= 1'b0;
             c_first     <= 1'b0;
+            c_shift     <= 1'b0;
             c_read      <= 1'b0;
             c_event     <= 1'b0;
         end else begin
@@ -445,6 +454,7 @@ module jd_estimator (
 
             c_valid <= 1'b0;
             c_first <= 1'b0;
+            c_shift <= 1'b0;
             c_read  <= 1'b0;
             c_event <= 1'b0;
 
@@ -462,6 +472,7 @@ module jd_estimator (
             end else if (issue) begin
                 c_valid <= 1'b1;
                 c_first <= n_first;
+                c_shift <= n_shift;
                 c_read  <= n_read;
                 c_event <= issue_event;
                 if (issue_event) begin
@@ -540,7 +551,7 @@ module jd_estimator (
                         blk <= blk + 6'd1;
                         if (q_last) begin
                             blk <= 6'd0;
-                            if (q_hi && !hisub) begin
+                            if (q_split && !hisub) begin
                                 hisub <= 1'b1;
                             end else begin
                                 hisub <= 1'b0;
@@ -648,14 +659,14 @@ module jd_estimator (
     wire [255:0] slots = smp_rdata;
     // stream pipeline: stage 1 and 2 carry the command, stage 2 loads the row
 
-    reg        s1_valid, s1_first, s1_hirow, s1_rev, s1_dir, s1_event;
+    reg        s1_valid, s1_first, s1_shift, s1_hirow, s1_rev, s1_dir, s1_event;
     reg [2:0]  s1_off;
     reg [3:0]  s1_mask;
     reg [1:0]  s1_theta, s1_pmode, s1_lmode;
     reg [6:0]  s1_base;
     reg [4:0]  s1_t0;
 
-    reg        s2_valid, s2_first, s2_hirow, s2_rev, s2_dir, s2_event;
+    reg        s2_valid, s2_first, s2_shift, s2_hirow, s2_rev, s2_dir, s2_event;
     reg [2:0]  s2_off;
     reg [3:0]  s2_mask;
     reg [1:0]  s2_theta, s2_pmode, s2_lmode;
@@ -688,6 +699,8 @@ module jd_estimator (
     always @(posedge clk) begin
         s1_first <= c_first;
         s2_first <= s1_first;
+        s1_shift <= c_shift;
+        s2_shift <= s1_shift;
         s1_hirow <= c_hirow;
         s2_hirow <= s1_hirow;
         s1_rev   <= c_rev;
@@ -725,7 +738,7 @@ module jd_estimator (
     end
 
     // funnel stage: the row register holds the block's row from here on
-    reg        f_valid, f_first, f_hirow, f_rev, f_dir;
+    reg        f_valid, f_first, f_shift, f_hirow, f_rev, f_dir;
     reg [2:0]  f_off;
     reg [3:0]  f_mask;
     reg [1:0]  f_theta, f_pmode, f_lmode;
@@ -743,6 +756,7 @@ module jd_estimator (
 
     always @(posedge clk) begin
         f_first <= s2_first;
+        f_shift <= s2_shift;
         f_hirow <= s2_hirow;
         f_rev   <= s2_rev;
         f_dir   <= s2_dir;
@@ -844,6 +858,7 @@ module jd_estimator (
     reg       ctl_im_neg   [0:LANES-1];
     reg       s4_valid;
     reg       lane_first;
+    reg       lane_shift;
 
     function automatic [4:0] lane_control;
         input [3:0] pattern;
@@ -920,6 +935,7 @@ module jd_estimator (
 
     always @(posedge clk) begin
         lane_first <= f_first && f_valid;
+        lane_shift <= f_shift && f_valid;
         for (lk = 0; lk < LANES; lk = lk + 1) begin
             ctl_re_index[lk] <= f_valid ? next_re_index[lk] : 4'd15;
             ctl_re_neg[lk]   <= f_valid && next_re_neg[lk];
@@ -948,6 +964,7 @@ module jd_estimator (
                 .clk       (clk),
                 .drain_clk (drain_clk),
                 .first     (lane_first),
+                .shift     (lane_shift),
                 .re_index  (ctl_re_index[gl]),
                 .re_negate (ctl_re_neg[gl]),
                 .im_index  (ctl_im_index[gl]),
@@ -1453,6 +1470,24 @@ module jd_estimator (
             hi_flag <= 16'd0;
         else if (o2_valid && o2_kind == EV_CONV && (o2_re_hi != 8'd0 || o2_im_hi != 8'd0))
             hi_flag[{o2_ant, o2_pos[6]}] <= 1'b1;
+    end
+
+    // a half with a high part outside -1 to 1 keeps the two passes, because its high sums may
+    // leave the byte that the one-pass lanes keep and 2^16 h + d may leave 24 bits
+    function automatic small_high;
+        input [7:0] value;
+        begin
+            small_high = (value == 8'h00) || (value == 8'h01) || (value == 8'hff);
+        end
+    endfunction
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            hi_wide <= 16'd0;
+        else if (est_start)
+            hi_wide <= 16'd0;
+        else if (o2_valid && o2_kind == EV_CONV && !(small_high(o2_re_hi) && small_high(o2_im_hi)))
+            hi_wide[{o2_ant, o2_pos[6]}] <= 1'b1;
     end
 
     // hc and e go out four lanes at a time; the quad is complete one cycle after its last
