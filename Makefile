@@ -200,6 +200,20 @@ bench-cases:
 		grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|ERROR' $$log || { tail -5 $$log; exit 1; }; \
 	done
 
+# case chain_limits takes the Cholesky chain's sums to their limits, which only singular pivots
+# reach; every soft symbol is compared with the model, and the run ends at the testbench's
+# SINGULAR expectation, which holds for case zero alone (signoff/pending)
+CHAIN_LIMITS_DIR := $(BUILD)/chain_limits
+
+.PHONY: bench-chain-limits
+bench-chain-limits:
+	@mkdir -p $(CHAIN_LIMITS_DIR)
+	printf '%s\n' $(abspath $(RTL_FILES)) $(abspath $(BENCH_FILES)) > $(CHAIN_LIMITS_DIR)/files.f
+	$(call simulate,$(CHAIN_LIMITS_DIR)/files.f,$(SIM_MODELS),polaris_jd_tb,+test=cases +cases=chain_limits +gaps=1 +period_ns=7.692) \
+		> $(CHAIN_LIMITS_DIR)/chain_limits.log 2>&1 || true
+	@grep '^case \|BENCH FAIL' $(CHAIN_LIMITS_DIR)/chain_limits.log || true
+	@grep -qx 'BENCH PASS' $(CHAIN_LIMITS_DIR)/chain_limits.log && ! grep -q 'BENCH FAIL\|ERROR' $(CHAIN_LIMITS_DIR)/chain_limits.log
+
 # shift through every scan chain of the routed netlist, with the chain lengths of the stitch report
 SCAN_DIR := $(BUILD)/scan_shift
 SCAN_NETLIST ?= $(BUILD)/views/$(TOP).v

@@ -95,7 +95,8 @@
       "+test=cases +cases=codes1,codes16_km16",
       "+test=cases +cases=offset_pos,offset_neg,fullscale,zero,tail +rotate_carriers",
       "+test=cases +cases=malformed,clipped,matched",
-      "+test=cases +cases=split_all"
+      "+test=cases +cases=split_all",
+      "+test=cases +cases=solution_gain"
     ]
   },
   "spec": "doc/plan.rst",

@@ -750,6 +750,15 @@ from vector bank 0 for a z row. Each register group of the row engine that loads
 phases of the grid or on an event runs on a clock gate whose enable is true exactly in its load
 cycles, so a register keeps no multiplexer to hold its value.
 
+A row's running value (2^14 A, or 2^(7 + sol_shift) y for a z row, minus its partial sum) is kept
+in 35 bits and limited to plus or minus 2^33 as it enters the pipeline. Each of its three updates
+adds less than 2^31, so the update sums x_new and y_new never leave the 35 bits, and a limited value
+still ends beyond 2^31 with its true sign, where the rounded L or z saturates as it would without the
+limit. Without the limit (2^34 - 1 until release 1.1's freeze) a z row wrapped at sol_shift 15 and
+gave wrong soft symbols (case solution_gain). An assertion checks that every update sum of a row in
+flight fits 35 bits. Only singular pivots take the chain's sums to their own limits (case
+chain_limits, SINGULAR set).
+
 The back substitution runs on the diagonal lanes with a post path of its own and writes d once the
 output stage has freed the solution slot. The post path forms L[r + 1][r] conj(d[r + 1]) on two
 multipliers in the first two cycles of a row and scales the row's result on the same two multipliers

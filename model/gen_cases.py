@@ -316,6 +316,33 @@ def case_split_all():
                             gram_raise=5)
 
 
+def case_chain_limits():
+    # gram_shift four below the rule saturates T0 and leaves singular pivots. The L columns
+    # before them saturate and take partial sums of the factor past 2^30 and 2^33.
+    config = full_config(4, 0x3C5A)
+    scene = scenario(config, 1509)
+    choose_shifts(config, [scene.fields])
+    config.gram_shift -= 4
+    soft, trace = jd.run_slot(config, scene.fields)
+    writes = register_writes(0, config) + [(COMMIT, 1)]
+    write_case("chain_limits", writes, slot_stream(0, scene.fields), slot_expect(0, soft),
+               "16 codes, K_m = 4, gram_shift four below the rule, singular pivots")
+    return trace
+
+
+def case_solution_gain():
+    # sol_shift 15 with y by the rule takes 2^22 y past 2^34 in the forward accumulator
+    config = full_config(8, 0x71C5)
+    scene = scenario(config, 1401)
+    choose_shifts(config, [scene.fields])
+    config.sol_shift = SOL_LIMIT
+    soft, trace = jd.run_slot(config, scene.fields)
+    writes = register_writes(0, config) + [(COMMIT, 1)]
+    write_case("solution_gain", writes, slot_stream(0, scene.fields), slot_expect(0, soft),
+               "16 codes, K_m = 8, sol_shift 15 with the other shifts by the rule")
+    return trace
+
+
 def matched_fields(config, code, seed, hz, rms, snr_db):
     """Fields of window 0 on every antenna through a channel of 16 taps matched to one code."""
     generator = np.random.default_rng(seed)
@@ -463,6 +490,8 @@ CASE_BUILDERS = {
     "clipped": case_clipped,
     "matched": case_matched,
     "split_all": case_split_all,
+    "chain_limits": case_chain_limits,
+    "solution_gain": case_solution_gain,
     "zero": case_zero,
     "tail": case_tail,
     "malformed": case_malformed,

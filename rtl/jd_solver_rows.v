@@ -274,15 +274,18 @@ module jd_solver_rows (
     reg [31:0]        l2_keep_1, l2_keep_2;
     wire signed [34:0] x_new_re, x_new_im, y_new;
 
+    // A running sum is limited to 2^33 in magnitude, so that its three updates of less than 2^31
+    // each never leave the 35 bits of x_new and y_new. A limited sum still ends beyond 2^31 with its
+    // true sign, where the rounded L or z saturates alike.
     function automatic signed [34:0] clamp;
         input signed [39:0] x;
         begin
-            if (x > 40'sd17179869183)
-                clamp = 35'sd17179869183;
-            else if (x < -40'sd17179869183)
-                clamp = -35'sd17179869183;
-            else
+            if (x[39:33] == 7'h00 || x[39:33] == 7'h7F)
                 clamp = x[34:0];
+            else if (!x[39])
+                clamp = {2'b00, {33{1'b1}}};
+            else
+                clamp = {2'b11, 33'd0};
         end
     endfunction
 
@@ -600,6 +603,23 @@ module jd_solver_rows (
     assign x_new_re = x_old_re - {{2{k1[32]}}, k1} + {{2{k3[32]}}, k3};
     assign x_new_im = x_old_im - {{2{k1[32]}}, k1} + {{2{k2[32]}}, k2};
     assign y_new    = y_old + y_first_term + y_second_term + $signed(y_carry);
+
+    // update sums of rows in flight fit 35 bits
+    wire signed [36:0] x_full_re = {{2{x_old_re[34]}}, x_old_re} - {{4{k1[32]}}, k1} + {{4{k3[32]}}, k3};
+    wire signed [36:0] x_full_im = {{2{x_old_im[34]}}, x_old_im} - {{4{k1[32]}}, k1} + {{4{k2[32]}}, k2};
+    wire signed [36:0] y_full    = {{2{y_old[34]}}, y_old}
+                                   + (y_add_first ? {{5{y_first_product[31]}}, y_first_product}
+                                                  : -{{5{y_first_product[31]}}, y_first_product})
+                                   + (y_add_second ? {{5{y_second_product[31]}}, y_second_product}
+                                                   : -{{5{y_second_product[31]}}, y_second_product});
+    wire x_live = (phase == 2'd0) ? running[4] : (phase == 2'd1) ? running[2] : running[0];
+    wire y_live = (phase == 2'd0) ? running[1] : (phase == 2'd3) ? running[0] : running[2];
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     x_live |-> x_full_re == {{2{x_new_re[34]}}, x_new_re} &&
+                                x_full_im == {{2{x_new_im[34]}}, x_new_im});
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     y_live |-> y_full == {{2{y_new[34]}}, y_new});
 
     // pipeline clocks
     // Each group of registers runs on a gated clock that ticks only in the phases in which the
