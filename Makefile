@@ -214,6 +214,45 @@ bench-chain-limits:
 	@grep '^case \|BENCH FAIL' $(CHAIN_LIMITS_DIR)/chain_limits.log || true
 	@grep -qx 'BENCH PASS' $(CHAIN_LIMITS_DIR)/chain_limits.log && ! grep -q 'BENCH FAIL\|ERROR' $(CHAIN_LIMITS_DIR)/chain_limits.log
 
+# testbench runs with bank requests refused in a seeded pattern wherever an arbiter can refuse them,
+# from a module bound into the testbench. Every soft symbol is compared with the model, and the hold
+# paths that the refusals reached are counted over all runs
+STALL_LANES ?= 4
+STALL_SEEDS ?= 1 2 3
+STALL_ARGS ?=
+STALL_DIR := $(BUILD)/bench_stall/lanes$(STALL_LANES)
+STALL_RUNS := +test=workload@+cases=workload \
+	+test=cases@+cases=codes16_km16,codes1,km2@+gaps=1@+ready=80 \
+	+test=cases@+cases=malformed,clipped,matched@+gaps=1 \
+	+test=stalls@+cases=rewrite@+seed=2
+STALL_REACHED := stream_holds stream_holds_sample stream_holds_response stream_restarts_current \
+	stream_restarts_next stream_holds_period_end stream_long_holds stream_partial_releases \
+	builder_fetch_waits fills_dropped cached_beat_waits output_waits
+
+.PHONY: bench-stall
+bench-stall:
+	@mkdir -p $(STALL_DIR)
+	@rm -f $(STALL_DIR)/*.log
+	sed 's/^\(    parameter LANES = \)[0-9]*$$/\1$(STALL_LANES)/' rtl/$(TOP).v > $(STALL_DIR)/$(TOP).v
+	grep -qx '    parameter LANES = $(STALL_LANES)' $(STALL_DIR)/$(TOP).v
+	printf '%s\n' $(abspath $(filter-out rtl/$(TOP).v,$(RTL_FILES))) $(abspath $(STALL_DIR)/$(TOP).v) \
+		$(abspath $(BENCH_FILES)) $(abspath scripts/bank_stall.sv) > $(STALL_DIR)/files.f
+	@set -e; for seed in $(STALL_SEEDS); do for run in $(STALL_RUNS); do \
+		args=$$(echo $$run | tr @ " "); \
+		log=$(STALL_DIR)/seed$${seed}$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
+		echo "=== $$args +stall_seed=$$seed $(STALL_ARGS)"; \
+		$(call simulate,$(STALL_DIR)/files.f,$(SIM_MODELS),polaris_jd_tb,$$args +period_ns=7.692 +stall_seed=$$seed $(STALL_ARGS)) > $$log 2>&1 || true; \
+		grep '^case \|^FIGURE\|^BANK_STALL refused\|^BANK_STALL FAIL' $$log || true; \
+		grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|BANK_STALL FAIL\|ERROR' $$log || { tail -5 $$log; exit 1; }; \
+	done; done
+	@awk -v names='$(STALL_REACHED)' ' \
+		$$1 == "BANK_STALL" && $$2 == "reached" { split($$3, pair, "="); total[pair[1]] += pair[2] } \
+		END { \
+			count = split(names, wanted, " "); missed = 0; \
+			for (name in total) printf "reached %s %d\n", name, total[name]; \
+			for (i = 1; i <= count; i++) if (total[wanted[i]] == 0) { print "bench-stall: never reached " wanted[i]; missed = 1 } \
+			exit missed }' $(STALL_DIR)/*.log
+
 # shift through every scan chain of the routed netlist, with the chain lengths of the stitch report
 SCAN_DIR := $(BUILD)/scan_shift
 SCAN_NETLIST ?= $(BUILD)/views/$(TOP).v

@@ -71,6 +71,7 @@ run_check throughput_12_split_all make throughput-12 WORKLOAD_CASE=split_all
 run_check lane_counts make lane-counts
 run_check bench_cases make bench-cases
 run_check chain_limits make bench-chain-limits
+run_check bench_stall make bench-stall STALL_SEEDS="1 2"
 run_check four_state_workload make bench-four-state
 run_check library make lib
 run_check synthesis make synth

@@ -105,6 +105,11 @@ mode), `make views-check` reads them back, `make throughput-12` runs the workloa
 8 and 16 lanes against the model, `make readme-pictures` draws the layout pictures of this page,
 `make breakdown` gives the synthesized area by unit, and `make bank-map` and
 scripts/register_inventory.py give the bank word map and the register inventory.
+`make bench-stall` runs the workload, two case runs and the stall run of case rewrite with bank
+requests refused in a seeded pattern wherever an arbiter can refuse them (STALL_SEEDS, STALL_LANES).
+It compares every soft symbol with the model, checks that every refused read is asked for again,
+and counts the hold paths that the refusals reached. `make bench-chain-limits` runs case
+chain_limits, whose singular pivots take the Cholesky chain's sums to their limits.
 
 ## Tools
 
