@@ -96,7 +96,8 @@
       "+test=cases +cases=offset_pos,offset_neg,fullscale,zero,tail +rotate_carriers",
       "+test=cases +cases=malformed,clipped,matched",
       "+test=cases +cases=split_all",
-      "+test=cases +cases=solution_gain"
+      "+test=cases +cases=solution_gain",
+      "+test=cases +cases=split_wide"
     ]
   },
   "spec": "doc/plan.rst",

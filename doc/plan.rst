@@ -517,7 +517,21 @@ output unit takes it as a plain q pass. The lanes keep only the low byte of h fo
 high parts |h| is at most 64, so the byte holds it and 2^16 h + d stays within 2^22 + 2^21 in
 magnitude, inside the 24-bit accumulators, and the result equals that of the two passes, whose
 clamp does not act there. An assertion in each lane checks the bound at the shift. Every split
-half of the testbench's cases is of this kind.
+half of the testbench's cases but those of case split_wide is of this kind.
+
+The number formats bound the high parts. The I part of hc[a][s] mc[(p - s) mod 128] is plus or minus
+one part of hc, at most 2^15 in magnitude, and at most K_m W <= 128 positions are strong, so the
+reconstruction lies within plus or minus 2^22 and e within 2^22 + 2^15. e_hi therefore lies in -64
+to 64. The midamble decides how much of this a legal input reaches. With every position strong,
+e[a][p] is r[a][p] less 1/128 of the sum over q of R(p - q) r[a][q], up to the rounding of hc, where
+R(d) is the periodic autocorrelation of mc. R(0) = 128 cancels r[a][p], so the magnitude of e is at
+most 2^8 times the sum of the magnitudes of R(d) for d = 1 to 127, plus 64 for the rounding. For the
+midamble of the testbench's cases that sum is 416, so e lies within plus or minus 106,560 and e_hi
+lies in -2 to 2. Full-scale samples with the signs of R(d) reach 106,495 to 106,497 in both halves
+of every antenna (case split_wide), so every half can take two passes. With fewer strong positions
+the kernel becomes a partial correlation and the bound grows. A midamble with large sidelobes goes
+much further. The reset value of the MIDAMBLE registers gives mc[n] = j^n, and samples r[a][p] =
+32767 j^p give e = -127 x 32767 j^p, with high parts of plus or minus 63.
 
 A split half with a larger high part is correlated in two passes. Its high part is drained first,
 as an event of its own, clamped to plus or minus 96 and written to
@@ -560,12 +574,13 @@ km2              2 (16)    3,491
 clipped          8 (16)    8,603            7
 matched          4 (16)    5,571            15
 split_all        8 (16)    9,227            15
+split_wide       8 (16)    11,019           16
 ================ ========= ================ =============
 
 Step 1 takes 2,048 cycles and the strong-position pass 292 at K_m = 8 or 16. The count depends on
 the strong chunks of each group and on the split halves. With every chunk strong and no split it
 is 8,459 cycles at K_m = 8. With every half of the eight antennas split it is 9,371 cycles in one
-pass and 11,019 in two.
+pass and 11,019 in two (case split_wide).
 
 The estimator is the only client of the sample banks while it runs. The hold-off keeps the input
 stage out, and the builder starts after est_done. Its pipeline therefore assumes every request
@@ -847,26 +862,29 @@ WORKLOAD_CASE naming the case; the workload case has K_m = 8 and 16 codes). make
 the workload in the same way at 8 and 16 lanes, the other row counts of the lane array, and compares
 every soft symbol with the model:
 
-===== ========= ========== ================
-lanes case      data half  carrier-timeslot
-===== ========= ========== ================
-4     workload  61,242     147,803
-8     workload  32,900     84,991
-12    workload  26,350     70,143
-12    clipped   26,350     70,932
-12    split_all 26,350     71,556
-16    workload  25,030     67,575
-===== ========= ========== ================
+===== ========== ========== ================
+lanes case       data half  carrier-timeslot
+===== ========== ========== ================
+4     workload   61,242     147,803
+8     workload   32,900     84,991
+12    workload   26,350     70,143
+12    clipped    26,350     70,932
+12    split_all  26,350     71,556
+12    split_wide 26,350     73,348
+16    workload   25,030     67,575
+===== ========== ========== ================
 
 At 12 lanes the workload keeps a margin of 1,650 cycles to the budget of a half and of 2,079 cycles
 to that of a carrier-timeslot. Each half of an antenna whose e exceeds 16 bits adds up to 128
 cycles to the estimation at K_m = 8 when its high parts lie in -1 to 1, and 160 cycles otherwise
 (Midamble estimator). Case clipped, with seven such halves, meets the budget by 1,290 cycles. Case
 split_all has samples far past full scale on every antenna and fifteen such halves, and it meets
-the budget by 666 cycles. With two passes for every half and every chunk strong the estimation
-takes 11,019 cycles, 1,792 more than in case split_all, so such a carrier-timeslot would come to
-about 73,350 cycles and miss the budget at 12 lanes. It needs high parts of e beyond -1 to 1,
-which no case of the testbench reaches.
+the budget by 666 cycles. Case split_wide has midamble samples with high parts of e beyond -1 to 1
+in all sixteen halves and every chunk strong, so every half takes two passes. Its estimation takes
+11,019 cycles, 1,792 more than in case split_all, and its carrier-timeslot 73,348 cycles, 1,126 over
+the budget. This is an open weakness of the design at 12 lanes. In one pass, every half split with
+every chunk strong would take 9,371 cycles of estimation and about 71,700 a carrier-timeslot, but high
+parts of plus or minus 2 need lane sums of 26 bits, two more than the 16 lanes keep.
 
 Model results
 -------------

@@ -316,6 +316,68 @@ def case_split_all():
                             gram_raise=5)
 
 
+def residual_highs(config, midamble_field):
+    """High parts (e + 2^15) >> 16 of the reconstruction residual e, as (I, Q) by antenna and chip."""
+    estimate = jd.estimate(config, midamble_field)
+    positions = config.windows * config.taps
+    mc = jd.midamble_chips(config)
+    p = np.arange(jd.PERIOD)[:, None]
+    s = np.arange(positions)[None, :]
+    strong = estimate["strong"]
+    kept = tuple(np.where(strong, part, 0) for part in estimate["hc"])
+    rebuilt = jd.cmatmul(kept, (mc[0][(p - s) % jd.PERIOD].T, mc[1][(p - s) % jd.PERIOD].T))
+    r = tuple(part[:, 16:16 + jd.PERIOD].astype(np.int64) for part in midamble_field)
+    return tuple((r[i] - rebuilt[i] + (1 << 15)) >> 16 for i in range(2)), strong
+
+
+def wide_midamble(config, seed):
+    """Midamble field with a high part of e of 2 in magnitude in both halves of every antenna.
+
+    With every position strong, e[p] is -(1/128) times the sum over d != 0 of R(d) r[p - d], R being
+    the periodic autocorrelation of mc, so full-scale samples with the signs of R take |e| to 256
+    times the sum of |R(d)|. The I part of e[p] takes the I parts of the samples at even distance
+    from p and the Q parts at odd distance, so two chips an odd distance apart are set independently.
+    """
+    generator = np.random.default_rng(seed)
+    mc = jd.midamble_chips(config)
+    mc = mc[0] + 1j * mc[1]
+    lags = np.arange(jd.PERIOD)
+    autocorrelation = np.array([np.sum(mc[(lags + d) % jd.PERIOD] * np.conj(mc)) for d in lags])
+    re = np.zeros((jd.ANTENNAS, jd.PERIOD), dtype=np.int64)
+    im = np.zeros((jd.ANTENNAS, jd.PERIOD), dtype=np.int64)
+    for a in range(jd.ANTENNAS):
+        signs = np.zeros((2, jd.PERIOD))
+        first = int(generator.integers(0, 63))
+        for chip, sign in ((first, 1 - 2 * (a & 1)), (first + 65, 1 - 2 * ((a >> 1) & 1))):
+            for d in range(1, jd.PERIOD):
+                value = autocorrelation[d]
+                signs[0, (chip - d) % jd.PERIOD] -= sign * np.sign(np.round(value.real))
+                signs[1, (chip - d) % jd.PERIOD] += sign * np.sign(np.round(value.imag))
+        signs = np.where(signs == 0, generator.choice([-1, 1], signs.shape), signs)
+        re[a] = np.where(signs[0] > 0, 32767, -32768)
+        im[a] = np.where(signs[1] > 0, 32767, -32768)
+    prefix = slice(jd.PERIOD - 16, jd.PERIOD)
+    return (np.concatenate([re[:, prefix], re], axis=1), np.concatenate([im[:, prefix], im], axis=1))
+
+
+def case_split_wide():
+    # a high part outside -1 to 1 in both halves of every antenna takes the estimator's two-pass
+    # path in all 16 halves, with every chunk strong
+    config = full_config(8, 0x6B29)
+    scene = scenario(config, 1601, rms=8000.0, snr_db=10.0)
+    fields = (wide_midamble(config, 1602),) + tuple(scene.fields[1:])
+    highs, strong = residual_highs(config, fields[0])
+    wide = [max(np.abs(part[a, 64 * h:64 * h + 64]).max() for part in highs) > 1
+            for a in range(jd.ANTENNAS) for h in range(2)]
+    assert all(wide) and strong.all(), (wide, int(strong.sum()))
+    choose_shifts(config, [fields])
+    soft, trace = jd.run_slot(config, fields)
+    writes = register_writes(0, config) + [(COMMIT, 1)]
+    write_case("split_wide", writes, slot_stream(0, fields), slot_expect(0, soft),
+               "16 codes, K_m = 8, midamble samples with high parts of e outside -1 to 1 in every half")
+    return trace
+
+
 def case_chain_limits():
     # gram_shift four below the rule saturates T0 and leaves singular pivots. The L columns
     # before them saturate and take partial sums of the factor past 2^30 and 2^33.
@@ -490,6 +552,7 @@ CASE_BUILDERS = {
     "clipped": case_clipped,
     "matched": case_matched,
     "split_all": case_split_all,
+    "split_wide": case_split_wide,
     "chain_limits": case_chain_limits,
     "solution_gain": case_solution_gain,
     "zero": case_zero,
