@@ -420,7 +420,7 @@ funnel           four values of the block, masked (strong positions, taps past W
                  two tables, lane index and sign per lane from the pattern window
 tables           two tables (Re and Im parts) of six 17-bit entries (pair sums and differences,
                  first and third input), lane controls
-lanes            16 lanes, 24-bit I and Q accumulators and a drain register each
+lanes            16 lanes, 25-bit I and Q accumulators and a drain register each
 output unit      bias (r, hc or x_mid) four values at a time, rounding, saturation, bank writes
 offset sums      conj(q_0) q_1 over two cycles on two pairs of 16 x 9 multipliers, one window adder,
                  vectoring CORDIC
@@ -509,15 +509,16 @@ and only such a split half is correlated from both parts. A half whose e all fit
 same q from its low part alone, because e_hi is zero there and e mod 2^16 read as a signed value
 is e.
 
-A split half whose high parts all lie in -1 to 1 is correlated in one pass of 32 blocks, the 16
+A split half whose high parts all lie in -2 to 2 is correlated in one pass of 32 blocks, the 16
 blocks of e_hi followed by the 16 of e mod 2^16. A second flag for each antenna and half, set by
-any high part outside -1 to 1, marks the halves that take two passes instead. At the first low
+any high part outside -2 to 2, marks the halves that take two passes instead. At the first low
 block every lane moves its sum h up by 16 bits, so that the pass ends with 2^16 h + d, and the
-output unit takes it as a plain q pass. The lanes keep only the low byte of h for this. With such
-high parts |h| is at most 64, so the byte holds it and 2^16 h + d stays within 2^22 + 2^21 in
-magnitude, inside the 24-bit accumulators, and the result equals that of the two passes, whose
-clamp does not act there. An assertion in each lane checks the bound at the shift. Every split
-half of the testbench's cases but those of case split_wide is of this kind.
+output unit takes it as a plain q pass. The lanes keep only the low nine bits of h for this. With
+such high parts |h| is at most 128, so nine bits hold it and 2^16 h + d stays within 2^23 + 2^21
+in magnitude, inside the 25-bit accumulators and drains. The one pass thus gives the exact sum
+that is rounded and saturated, and it equals the result of the two passes also where their clamp
+acts, since the clamp acts only where the result saturates. An assertion in each lane checks the
+bound at the shift. Every split half of the testbench's cases is of this kind.
 
 The number formats bound the high parts. The I part of hc[a][s] mc[(p - s) mod 128] is plus or minus
 one part of hc, at most 2^15 in magnitude, and at most K_m W <= 128 positions are strong, so the
@@ -528,7 +529,7 @@ R(d) is the periodic autocorrelation of mc. R(0) = 128 cancels r[a][p], so the m
 most 2^8 times the sum of the magnitudes of R(d) for d = 1 to 127, plus 64 for the rounding. For the
 midamble of the testbench's cases that sum is 416, so e lies within plus or minus 106,560 and e_hi
 lies in -2 to 2. Full-scale samples with the signs of R(d) reach 106,495 to 106,497 in both halves
-of every antenna (case split_wide), so every half can take two passes. With fewer strong positions
+of every antenna (case split_wide), with high parts of plus or minus 2. With fewer strong positions
 the kernel becomes a partial correlation and the bound grows. A midamble with large sidelobes goes
 much further. The reset value of the MIDAMBLE registers gives mc[n] = j^n, and samples r[a][p] =
 32767 j^p give e = -127 x 32767 j^p, with high parts of plus or minus 63.
@@ -537,10 +538,12 @@ A split half with a larger high part is correlated in two passes. Its high part 
 as an event of its own, clamped to plus or minus 96 and written to
 sample bank words 320 to 323, four lanes a word (word 320 + c holds lanes 4c to 4c + 3, lane
 4c + k in bits 16k + 15 to 16k, Q in the upper byte). The clamp is exact because a larger value
-always saturates the result. The write of word 320 + c goes through the output unit's line one
-cycle after lanes 4c to 4c + 3 are complete. The low pass reads the word together with the bias
-values of the same lanes, since word 320 + c lies in the even bank that the bias read of chunk c
-does not use, and adds the high part shifted by 16. The high-part pass writes word 320 + c 8 + 4c
+always saturates the result. d and 64 b each lie within 2^21 in magnitude, so at h = 96 the sum
+2^16 h + d + 64 b + 32 is at least 2^21 + 32 and q saturates at 32,767, and at h = -96 it is below
+-2^21 and q saturates at -32,768. At h = 95, q can still be 31,744. The write of word 320 + c goes
+through the output unit's line one cycle after lanes 4c to 4c + 3 are complete. The low pass
+reads the word together with the bias values of the same lanes, since word 320 + c lies in the even
+bank that the bias read of chunk c does not use, and adds the high part shifted by 16. The high-part pass writes word 320 + c 8 + 4c
 cycles after its event, and the low pass's event follows 20 cycles after the high part's, so its bias
 reads fall 18, 22, 26 and 30 cycles after the high part's event (18, 26, 34 and 42 for half 1).
 Each reads a word after it was written, and no read falls in the cycle of a write to its banks. An
@@ -574,13 +577,14 @@ km2              2 (16)    3,491
 clipped          8 (16)    8,603            7
 matched          4 (16)    5,571            15
 split_all        8 (16)    9,227            15
-split_wide       8 (16)    11,019           16
+split_wide       8 (16)    9,371            16
 ================ ========= ================ =============
 
 Step 1 takes 2,048 cycles and the strong-position pass 292 at K_m = 8 or 16. The count depends on
 the strong chunks of each group and on the split halves. With every chunk strong and no split it
 is 8,459 cycles at K_m = 8. With every half of the eight antennas split it is 9,371 cycles in one
-pass and 11,019 in two (case split_wide).
+pass (case split_wide) and 11,019 in two, which case split_wide took while the one pass was limited
+to high parts in -1 to 1.
 
 The estimator is the only client of the sample banks while it runs. The hold-off keeps the input
 stage out, and the builder starts after est_done. Its pipeline therefore assumes every request
@@ -870,21 +874,21 @@ lanes case       data half  carrier-timeslot
 12    workload   26,350     70,143
 12    clipped    26,350     70,932
 12    split_all  26,350     71,556
-12    split_wide 26,350     73,348
+12    split_wide 26,350     71,700
 16    workload   25,030     67,575
 ===== ========== ========== ================
 
 At 12 lanes the workload keeps a margin of 1,650 cycles to the budget of a half and of 2,079 cycles
 to that of a carrier-timeslot. Each half of an antenna whose e exceeds 16 bits adds up to 128
-cycles to the estimation at K_m = 8 when its high parts lie in -1 to 1, and 160 cycles otherwise
+cycles to the estimation at K_m = 8 when its high parts lie in -2 to 2, and 160 cycles otherwise
 (Midamble estimator). Case clipped, with seven such halves, meets the budget by 1,290 cycles. Case
 split_all has samples far past full scale on every antenna and fifteen such halves, and it meets
-the budget by 666 cycles. Case split_wide has midamble samples with high parts of e beyond -1 to 1
-in all sixteen halves and every chunk strong, so every half takes two passes. Its estimation takes
-11,019 cycles, 1,792 more than in case split_all, and its carrier-timeslot 73,348 cycles, 1,126 over
-the budget. This is an open weakness of the design at 12 lanes. In one pass, every half split with
-every chunk strong would take 9,371 cycles of estimation and about 71,700 a carrier-timeslot, but high
-parts of plus or minus 2 need lane sums of 26 bits, two more than the 16 lanes keep.
+the budget by 666 cycles. Case split_wide has midamble samples with high parts of e of plus or
+minus 2 in all sixteen halves and every chunk strong, the limit of the testbench's midamble with
+every position strong. Its estimation takes 9,371 cycles and its carrier-timeslot 71,700 cycles,
+which meets the budget by 522 cycles. The same halves in two passes took 11,019 and 73,348 cycles.
+Only high parts beyond -2 to 2 still take two passes, and the testbench's midamble gives them only
+with fewer strong positions.
 
 Model results
 -------------
@@ -1419,6 +1423,8 @@ LANES = 4 with 164,591 synthesized cells, from which the outline above is derive
 tests then changed it: the workload at 16 lanes (the stream's rows), case split_all at 12 lanes (the
 estimator's one-pass split halves) and case solution_gain (the row engine's limit). The RTL of release
 1.1 is frozen at commit 5e4a368, at LANES = 4 with 165,827 synthesized cells, which place at 66.1%
-in the same outline. From the freeze on, an RTL change needs a reason from a report, a
-review finding or a failing test, and that reason goes into its commit message and, for a review
-finding, into the design review table.
+in the same outline. Case split_wide at 12 lanes, a failing test, then widened the estimator's
+lanes and drains by one bit, so that halves with high parts of plus or minus 2 take one pass, with
+165,439 synthesized cells, not yet placed. From the freeze on, an RTL change needs a reason from a
+report, a review finding or a failing test, and that reason goes into its commit message and, for a
+review finding, into the design review table.

@@ -361,8 +361,8 @@ def wide_midamble(config, seed):
 
 
 def case_split_wide():
-    # a high part outside -1 to 1 in both halves of every antenna takes the estimator's two-pass
-    # path in all 16 halves, with every chunk strong
+    # high parts of plus or minus 2 in both halves of every antenna, with every chunk strong, the
+    # widest that the estimator's one pass takes
     config = full_config(8, 0x6B29)
     scene = scenario(config, 1601, rms=8000.0, snr_db=10.0)
     fields = (wide_midamble(config, 1602),) + tuple(scene.fields[1:])

@@ -9,8 +9,8 @@ module jd_est_lane (
     input  wire         im_negate,
     input  wire [101:0] re_table,
     input  wire [101:0] im_table,
-    output reg  [23:0]  drain_re,
-    output reg  [23:0]  drain_im
+    output reg  [24:0]  drain_re,
+    output reg  [24:0]  drain_im
 );
 
     // the index names a signed sum of the block's first one to four inputs (15 is zero); it is
@@ -36,31 +36,31 @@ module jd_est_lane (
         end
     endfunction
 
-    reg  [23:0] acc_re;
-    reg  [23:0] acc_im;
+    reg  [24:0] acc_re;
+    reg  [24:0] acc_im;
 
     wire [35:0] re_ops = operands(re_index, re_negate, re_table);
     wire [35:0] im_ops = operands(im_index, im_negate, im_table);
 
     // shift scales the high sum of a one-pass half by 2^16 before its low part is added, and keeps
-    // only the low byte of the sum, which holds it since every such sum lies within -64 to 64
+    // only the low nine bits of the sum, which hold it since every such sum lies within -128 to 128
     wire        clear   = first || shift;
-    wire [23:0] re_base = {first ? 8'd0 : shift ? acc_re[7:0] : acc_re[23:16], clear ? 16'd0 : acc_re[15:0]};
-    wire [23:0] im_base = {first ? 8'd0 : shift ? acc_im[7:0] : acc_im[23:16], clear ? 16'd0 : acc_im[15:0]};
+    wire [24:0] re_base = {first ? 9'd0 : shift ? acc_re[8:0] : acc_re[24:16], clear ? 16'd0 : acc_re[15:0]};
+    wire [24:0] im_base = {first ? 9'd0 : shift ? acc_im[8:0] : acc_im[24:16], clear ? 16'd0 : acc_im[15:0]};
 
     // a negated part is its complement plus one, so zero parts may carry any sign
     wire [1:0] re_ones = {1'b0, re_ops[18]} + {1'b0, re_ops[0]};
     wire [1:0] im_ones = {1'b0, im_ops[18]} + {1'b0, im_ops[0]};
 
     always @(posedge clk) begin
-        acc_re <= re_base + {{7{re_ops[35]}}, re_ops[35:19]} + {{7{re_ops[17]}}, re_ops[17:1]} + {22'd0, re_ones};
-        acc_im <= im_base + {{7{im_ops[35]}}, im_ops[35:19]} + {{7{im_ops[17]}}, im_ops[17:1]} + {22'd0, im_ones};
+        acc_re <= re_base + {{8{re_ops[35]}}, re_ops[35:19]} + {{8{re_ops[17]}}, re_ops[17:1]} + {23'd0, re_ones};
+        acc_im <= im_base + {{8{im_ops[35]}}, im_ops[35:19]} + {{8{im_ops[17]}}, im_ops[17:1]} + {23'd0, im_ones};
     end
 
     always @(posedge clk)
         if (shift)
-            assert ($signed(acc_re) >= -24'sd64 && $signed(acc_re) <= 24'sd64
-                    && $signed(acc_im) >= -24'sd64 && $signed(acc_im) <= 24'sd64);
+            assert ($signed(acc_re) >= -25'sd128 && $signed(acc_re) <= 25'sd128
+                    && $signed(acc_im) >= -25'sd128 && $signed(acc_im) <= 25'sd128);
 
     // drain_clk ticks only with first
     always @(posedge drain_clk) begin

@@ -204,7 +204,7 @@ module jd_estimator (
     wire       spec_last_tap = (tap0 + 5'd4 >= taps);
     wire       spec_last_win = (win == windows - 5'd1);
 
-    // a split half whose high parts all lie in -1 to 1 takes one pass, its high part first
+    // a split half whose high parts all lie in -2 to 2 takes one pass, its high part first
     wire       q_hi    = hi_flag[{ant, half}];
     wire       q_split = q_hi && hi_wide[{ant, half}];
     wire       q_merge = q_hi && !hi_wide[{ant, half}];
@@ -945,8 +945,8 @@ module jd_estimator (
     end
 
     // stage 4: lanes
-    wire [23:0] drain_re [0:LANES-1];
-    wire [23:0] drain_im [0:LANES-1];
+    wire [24:0] drain_re [0:LANES-1];
+    wire [24:0] drain_im [0:LANES-1];
 
     wire drain_clk;
 
@@ -1272,8 +1272,8 @@ module jd_estimator (
     wire [1:0] rd_win   = rd_win0 + {1'b0, rd_reach >= {1'b0, taps}} + {1'b0, rd_reach >= {taps, 1'b0}};
 
     // O1: lane value plus bias
-    wire [23:0] sel_drain_re = drain_re[rd_lane];
-    wire [23:0] sel_drain_im = drain_im[rd_lane];
+    wire [24:0] sel_drain_re = drain_re[rd_lane];
+    wire [24:0] sel_drain_im = drain_im[rd_lane];
     wire [63:0] bias_word    = (bias_first_odd ^ rd_lane[1]) ? bias_odd : bias_even;
     wire [15:0] sel_bias_re  = bias_word[32*rd_lane[0] +: 16];
     wire [15:0] sel_bias_im  = bias_word[32*rd_lane[0] + 16 +: 16];
@@ -1292,11 +1292,11 @@ module jd_estimator (
     wire        power_clk;
 
     function automatic [7:0] clamp_high;
-        input [23:0] value;
+        input [24:0] value;
         begin
-            if (!value[23] && value[22:0] > 23'd96)
+            if (!value[24] && value[23:0] > 24'd96)
                 clamp_high = 8'd96;
-            else if (value[23] && value[22:0] < 23'h7fffa0)
+            else if (value[24] && value[23:0] < 24'hffffa0)
                 clamp_high = 8'ha0;
             else
                 clamp_high = value[7:0];
@@ -1324,7 +1324,7 @@ module jd_estimator (
     wire kind_hc    = (rd_kind == EV_HC);
 
     function automatic [31:0] out_sum;
-        input [23:0] drain;
+        input [24:0] drain;
         input [7:0]  high;
         input [15:0] base;
         input        split;
@@ -1333,7 +1333,7 @@ module jd_estimator (
         input        round_hc;
         reg   [31:0] lead, second, third;
         begin
-            lead = {{8{drain[23]}}, drain} ^ {32{minus}};
+            lead = {{7{drain[24]}}, drain} ^ {32{minus}};
             if (split)
                 second = {{8{high[7]}}, high, 16'd0};
             else
@@ -1472,12 +1472,13 @@ module jd_estimator (
             hi_flag[{o2_ant, o2_pos[6]}] <= 1'b1;
     end
 
-    // a half with a high part outside -1 to 1 keeps the two passes, because its high sums may
-    // leave the byte that the one-pass lanes keep and 2^16 h + d may leave 24 bits
+    // a half with a high part outside -2 to 2 keeps the two passes, because its high sums may
+    // leave the nine bits that the one-pass lanes keep and 2^16 h + d may leave 25 bits
     function automatic small_high;
         input [7:0] value;
         begin
-            small_high = (value == 8'h00) || (value == 8'h01) || (value == 8'hff);
+            small_high = (value == 8'h00) || (value == 8'h01) || (value == 8'h02)
+                         || (value == 8'hff) || (value == 8'hfe);
         end
     endfunction
 
