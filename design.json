@@ -97,7 +97,8 @@
       "+test=cases +cases=malformed,clipped,matched",
       "+test=cases +cases=split_all",
       "+test=cases +cases=solution_gain",
-      "+test=cases +cases=split_wide"
+      "+test=cases +cases=split_wide",
+      "+test=cases +cases=split_clamp"
     ]
   },
   "spec": "doc/plan.rst",

@@ -514,11 +514,16 @@ blocks of e_hi followed by the 16 of e mod 2^16. A second flag for each antenna 
 any high part outside -2 to 2, marks the halves that take two passes instead. At the first low
 block every lane moves its sum h up by 16 bits, so that the pass ends with 2^16 h + d, and the
 output unit takes it as a plain q pass. The lanes keep only the low nine bits of h for this. With
-such high parts |h| is at most 128, so nine bits hold it and 2^16 h + d stays within 2^23 + 2^21
-in magnitude, inside the 25-bit accumulators and drains. The one pass thus gives the exact sum
+such high parts the magnitude of h is at most 128, so nine bits hold it and 2^16 h + d stays
+within 2^23 + 2^21 in magnitude, inside the 25-bit accumulators and drains. The one pass thus gives the exact sum
 that is rounded and saturated, and it equals the result of the two passes also where their clamp
 acts, since the clamp acts only where the result saturates. An assertion in each lane checks the
-bound at the shift. Every split half of the testbench's cases is of this kind.
+bound at the shift. Every split half of the testbench's cases is of this kind but three of case
+split_clamp. On its carrier 0 that case keeps the reset value of the MIDAMBLE registers (mc[n] =
+j^n), and antenna 0 has e = -127 x 32252 in both halves, so every high sum is clamped, and a low
+part of 32,764 leaves q saturated at a clamp of 96 but not at 95. On its carrier 1 a midamble with
+large sidelobes gives half 0 of antenna 0 high parts of 4 with high sums of at most 22, inside the
+clamp.
 
 The number formats bound the high parts. The I part of hc[a][s] mc[(p - s) mod 128] is plus or minus
 one part of hc, at most 2^15 in magnitude, and at most K_m W <= 128 positions are strong, so the
@@ -578,6 +583,7 @@ clipped          8 (16)    8,603            7
 matched          4 (16)    5,571            15
 split_all        8 (16)    9,227            15
 split_wide       8 (16)    9,371            16
+split_clamp      8 (16)    8,779 and 8,731  2 and 2
 ================ ========= ================ =============
 
 Step 1 takes 2,048 cycles and the strong-position pass 292 at K_m = 8 or 16. The count depends on
@@ -866,17 +872,18 @@ WORKLOAD_CASE naming the case; the workload case has K_m = 8 and 16 codes). make
 the workload in the same way at 8 and 16 lanes, the other row counts of the lane array, and compares
 every soft symbol with the model:
 
-===== ========== ========== ================
-lanes case       data half  carrier-timeslot
-===== ========== ========== ================
-4     workload   61,242     147,803
-8     workload   32,900     84,991
-12    workload   26,350     70,143
-12    clipped    26,350     70,932
-12    split_all  26,350     71,556
-12    split_wide 26,350     71,700
-16    workload   25,030     67,575
-===== ========== ========== ================
+===== =========== ========== ================
+lanes case        data half  carrier-timeslot
+===== =========== ========== ================
+4     workload    61,242     147,803
+8     workload    32,900     84,991
+12    workload    26,350     70,143
+12    clipped     26,350     70,932
+12    split_all   26,350     71,556
+12    split_wide  26,350     71,700
+12    split_clamp 26,350     71,103
+16    workload    25,030     67,575
+===== =========== ========== ================
 
 At 12 lanes the workload keeps a margin of 1,650 cycles to the budget of a half and of 2,079 cycles
 to that of a carrier-timeslot. Each half of an antenna whose e exceeds 16 bits adds up to 128
@@ -888,7 +895,8 @@ minus 2 in all sixteen halves and every chunk strong, the limit of the testbench
 every position strong. Its estimation takes 9,371 cycles and its carrier-timeslot 71,700 cycles,
 which meets the budget by 522 cycles. The same halves in two passes took 11,019 and 73,348 cycles.
 Only high parts beyond -2 to 2 still take two passes, and the testbench's midamble gives them only
-with fewer strong positions.
+with fewer strong positions. Case split_clamp takes three halves through the two passes, on other
+midambles, and meets the budget by 1,119 cycles.
 
 Model results
 -------------

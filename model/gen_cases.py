@@ -378,6 +378,85 @@ def case_split_wide():
     return trace
 
 
+def high_sums(config, midamble_field):
+    """Largest |e_hi| and largest |h| at a strong position by antenna and half, h being the sum of
+    the half's high parts correlated with the midamble, which the two-pass path clamps to 96."""
+    highs, strong = residual_highs(config, midamble_field)
+    mc = jd.midamble_chips(config)
+    p = np.arange(jd.PERIOD)[:, None]
+    s = np.arange(config.windows * config.taps)[None, :]
+    shifted = (mc[0][(p - s) % jd.PERIOD], mc[1][(p - s) % jd.PERIOD])
+    wide = np.zeros((jd.ANTENNAS, 2), dtype=np.int64)
+    sums = np.zeros((jd.ANTENNAS, 2), dtype=np.int64)
+    for half in range(2):
+        rows = slice(64 * half, 64 * half + 64)
+        h = jd.cmatmul((highs[0][:, rows], highs[1][:, rows]), jd.conj((shifted[0][rows], shifted[1][rows])))
+        wide[:, half] = np.maximum(np.abs(highs[0][:, rows]).max(axis=1), np.abs(highs[1][:, rows]).max(axis=1))
+        sums[:, half] = np.maximum(np.abs(h[0][:, strong]).max(axis=1), np.abs(h[1][:, strong]).max(axis=1))
+    return wide, sums
+
+
+def sidelobe_samples(config, chip, generator):
+    """Full-scale samples of one antenna with the signs of the midamble's sidelobes as seen from chip."""
+    mc = jd.midamble_chips(config)
+    mc = mc[0] + 1j * mc[1]
+    lags = np.arange(jd.PERIOD)
+    signs = np.zeros((2, jd.PERIOD))
+    for d in range(1, jd.PERIOD):
+        value = np.sum(mc[(lags + d) % jd.PERIOD] * np.conj(mc))
+        signs[0, (chip - d) % jd.PERIOD] = -np.sign(np.round(value.real))
+        signs[1, (chip - d) % jd.PERIOD] = np.sign(np.round(value.imag))
+    signs = np.where(signs == 0, generator.choice([-1, 1], signs.shape), signs)
+    samples = np.where(signs > 0, 32767, -32768)
+    return np.concatenate([samples[:, jd.PERIOD - 16:], samples], axis=1)
+
+
+def case_split_clamp():
+    # carrier 0 keeps the reset value of MIDAMBLE (mc[n] = j^n), and antenna 0 gets
+    # (32252 + 20000 j) j^p in half 0 and (32252 - 20000 j) j^p in half 1. Both halves take two
+    # passes with every high sum clamped. Their q differ in angle, so a wrong clamp reaches omega,
+    # and e = -127 x 32252 has a low part of 32764, so q saturates at a clamp of 96 but not of 95.
+    # Carrier 1 has a midamble with large sidelobes, and antenna 0 follows them at chip 20, so its
+    # half 0 takes two passes with high sums inside the clamp.
+    generator = np.random.default_rng(1801)
+    sidelobes = tuple(int(word) for word in generator.integers(0, 1 << 32, 4, dtype=np.uint64))
+
+    reset = full_config(8, 0x2C71, midamble=(0, 0, 0, 0))
+    scene = scenario(full_config(8, 0x2C71), 1701)
+    chips = np.arange(-16, jd.PERIOD) % jd.PERIOD
+    samples = 1j ** (chips % 4) * (32252 + 20000j * np.where(chips < 64, 1, -1))
+    re, im = (part.copy() for part in scene.fields[0])
+    re[0] = np.round(samples.real)
+    im[0] = np.round(samples.imag)
+    first = ((re, im),) + tuple(scene.fields[1:])
+
+    wide = full_config(8, 0x4E17, midamble=sidelobes)
+    scene = scenario(wide, 1702)
+    re, im = (part.copy() for part in scene.fields[0])
+    re[0], im[0] = sidelobe_samples(wide, 20, generator)
+    second = ((re, im),) + tuple(scene.fields[1:])
+
+    highs, sums = high_sums(reset, first[0])
+    assert (highs[0] > 2).all() and (sums[0] > 96).all() and (highs[1:] == 0).all(), (highs, sums)
+    highs, sums = high_sums(wide, second[0])
+    assert highs[0, 0] > 2 and sums[0, 0] <= 96, (highs, sums)
+    assert highs[0, 1] <= 2 and (highs[1:] <= 2).all(), highs
+
+    writes, stream, expect, traces = [], [], [], []
+    for carrier, config, fields in ((0, reset, first), (1, wide, second)):
+        choose_shifts(config, [fields])
+        soft, trace = jd.run_slot(config, fields)
+        writes += register_writes(carrier, config)
+        stream += slot_stream(carrier, fields)
+        expect += slot_expect(carrier, soft)
+        traces.append(trace)
+    writes.append((COMMIT, 0b011))
+    write_case("split_clamp", writes, stream, expect,
+               "carrier 0 with the reset midamble and the high sums of antenna 0 clamped, carrier 1 with"
+               " a midamble of large sidelobes and a two-pass half within the clamp")
+    return traces
+
+
 def case_chain_limits():
     # gram_shift four below the rule saturates T0 and leaves singular pivots. The L columns
     # before them saturate and take partial sums of the factor past 2^30 and 2^33.
@@ -553,6 +632,7 @@ CASE_BUILDERS = {
     "matched": case_matched,
     "split_all": case_split_all,
     "split_wide": case_split_wide,
+    "split_clamp": case_split_clamp,
     "chain_limits": case_chain_limits,
     "solution_gain": case_solution_gain,
     "zero": case_zero,
