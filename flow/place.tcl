@@ -13,6 +13,20 @@ set_routing_layers -signal [join $signal_layers -]
 # a buffer at every port that switches, beside the pin, so that the outside sees one cell
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 
+# setup repair removes buffers that it finds on no critical path, port buffers among them (three
+# AHB inputs once met logic straight from the pin), so these stay as inserted
+set port_buffers {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] eq "sg13g2_buf_2"} {
+            lappend port_buffers $cell
+        }
+    }
+}
+puts "port buffers kept: [llength $port_buffers]"
+set_dont_touch $port_buffers
+
 # scan_clk is no clock in func, so repair would buffer its way to the root multiplexers like data
 # and skew the shift-mode trees against each other (2.5 ns of shift hold once seen)
 set scan_clock_nets [get_nets -of_objects [get_ports $scan_clock_port]]

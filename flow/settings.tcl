@@ -198,7 +198,9 @@ set tree_delay_cells_max 30
 set setup_margin 0.0
 set hold_margin 0.1
 set shift_sdc_file [expr {[info exists ::env(SHIFT_SDC_FILE)] ? $::env(SHIFT_SDC_FILE) : "$flow_root/constraints/shift.sdc"}]
-set shift_hold_margin 0.1
+# the crossings between the core and fabric trees in shift mode lose about 0.1 ns of hold from
+# placement to the routed, extracted layout
+set shift_hold_margin 0.15
 
 # routing; a crowded Metal2 slows the detailed router most
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
