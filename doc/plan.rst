@@ -1426,13 +1426,11 @@ RTL freeze
 The RTL was first frozen at commit b665c6a, at LANES = 4 with 194,920 synthesized cells. The freeze
 was reopened for the area rework, whose reason is the floorplan target check and the outline goal,
 and the RTL was frozen again at commit e44ccc7, at LANES = 4 with 176,376 synthesized cells, for
-release 1.0. The freeze was reopened for the area recovery, and the RTL was frozen at commit d7c635c, at
-LANES = 4 with 164,591 synthesized cells, from which the outline above is derived. Three failing
-tests then changed it: the workload at 16 lanes (the stream's rows), case split_all at 12 lanes (the
-estimator's one-pass split halves) and case solution_gain (the row engine's limit). The RTL of release
-1.1 is frozen at commit 5e4a368, at LANES = 4 with 165,827 synthesized cells, which place at 66.1%
-in the same outline. Case split_wide at 12 lanes, a failing test, then widened the estimator's
-lanes and drains by one bit, so that halves with high parts of plus or minus 2 take one pass, with
-165,439 synthesized cells, not yet placed. From the freeze on, an RTL change needs a reason from a
-report, a review finding or a failing test, and that reason goes into its commit message and, for a
-review finding, into the design review table.
+release 1.0. The freeze was reopened for the area recovery, and the RTL was frozen at commit
+d7c635c, at LANES = 4 with 164,591 synthesized cells, from which the outline above is derived. Four
+failing tests then changed it: the workload at 16 lanes (the stream's rows), cases split_all and
+split_wide at 12 lanes (the estimator's one-pass split halves and its 25-bit lane sums) and case
+solution_gain (the row engine's limit). The RTL of release 1.1 is frozen at commit dbe8d19, at
+LANES = 4 with 165,439 synthesized cells, which place at 66.3% in the same outline. From the freeze on, an
+RTL change needs a reason from a report, a review finding or a failing test, and that reason goes
+into its commit message and, for a review finding, into the design review table.
