@@ -98,7 +98,8 @@
       "+test=cases +cases=split_all",
       "+test=cases +cases=solution_gain",
       "+test=cases +cases=split_wide",
-      "+test=cases +cases=split_clamp"
+      "+test=cases +cases=split_clamp",
+      "+test=cases +cases=inactive_windows"
     ]
   },
   "spec": "doc/plan.rst",

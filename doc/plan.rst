@@ -1160,33 +1160,35 @@ y1, y, the forward accumulator and the soft symbols into saturation. Case zero h
 table gives the shifts, the largest T0 diagonal and the saturated values of each solved
 carrier-timeslot, as ``model/gen_cases.py`` prints them.
 
-============= ====== ===== ======= =============== ====== ============== ======= ======================
-case          slots  K_m   codes   offsets         SNR    shifts (mf,    T0      saturated values
-                                                          gram, sol,     peak
-                                                          out)
-============= ====== ===== ======= =============== ====== ============== ======= ======================
-workload      2      8     16      within 1.5 kHz  10 dB  11, 8, 8, 0;   14,721, soft 11 and 3
-                                                          10, 8, 7, 0    15,506
-codes1        1      13    1       +600 Hz         15 dB  13, 10, 8, 1   15,978  none
-codes16_km16  1      16    16      within 1.5 kHz  10 dB  10, 7, 8, 1    14,818  none
-km2           1      2     16      within 1.5 kHz  10 dB  11, 10, 7, 0   12,281  soft 33
-offset_pos    1      8     16      +1.5 kHz        15 dB  10, 8, 7, 0    13,184  soft 28
-offset_neg    1      8     16      -1.5 kHz        15 dB  11, 8, 8, 0    14,702  soft 33
-fullscale     1      8     16      within 1.5 kHz  20 dB  14, 14, 7, 0   12,634  y1 243, y 90, forward
-                                                                                 accumulator 56, z 448,
-                                                                                 back accumulator 261,
-                                                                                 soft 1,373
-zero          1      8     16      none            none   10, 12, 6, 0   0       none
-tail          1      8     16      within 1.5 kHz  20 dB  11, 8, 8, 0    14,762  soft 4
-malformed     4      8     16      within 1.5 kHz  10 dB  11, 8, 8, 0    14,819, soft 7 and 4
-                                                                         13,943
-rewrite       2      8, 4  16, 10  within 1.5 kHz  10 dB  11, 8, 8, 0;   16,015, soft 6, none
-                                                          11, 9, 8, 1    11,063
-clipped       1      8     16      within 1.5 kHz  3 dB   18, 22, 2, 0   265     tail 40, head 12, x 42,
-                                                                                 soft 177
-matched       1      4     8       +2 kHz          10 dB  22, 21, 7, 0   12,654  tail 47, head 32, x 77,
-                                                                                 B 39, soft 27
-============= ====== ===== ======= =============== ====== ============== ======= ======================
+================ ====== ===== ======= =============== ====== ============== ======= ======================
+case             slots  K_m   codes   offsets         SNR    shifts (mf,    T0      saturated values
+                                                             gram, sol,     peak
+                                                             out)
+================ ====== ===== ======= =============== ====== ============== ======= ======================
+workload         2      8     16      within 1.5 kHz  10 dB  11, 8, 8, 0;   14,721, soft 11 and 3
+                                                             10, 8, 7, 0    15,506
+codes1           1      13    1       +600 Hz         15 dB  13, 10, 8, 1   15,978  none
+codes16_km16     1      16    16      within 1.5 kHz  10 dB  10, 7, 8, 1    14,818  none
+km2              1      2     16      within 1.5 kHz  10 dB  11, 10, 7, 0   12,281  soft 33
+offset_pos       1      8     16      +1.5 kHz        15 dB  10, 8, 7, 0    13,184  soft 28
+offset_neg       1      8     16      -1.5 kHz        15 dB  11, 8, 8, 0    14,702  soft 33
+fullscale        1      8     16      within 1.5 kHz  20 dB  14, 14, 7, 0   12,634  y1 243, y 90, forward
+                                                                                    accumulator 56, z 448,
+                                                                                    back accumulator 261,
+                                                                                    soft 1,373
+zero             1      8     16      none            none   10, 12, 6, 0   0       none
+tail             1      8     16      within 1.5 kHz  20 dB  11, 8, 8, 0    14,762  soft 4
+malformed        4      8     16      within 1.5 kHz  10 dB  11, 8, 8, 0    14,819, soft 7 and 4
+                                                                            13,943
+rewrite          2      8, 4  16, 10  within 1.5 kHz  10 dB  11, 8, 8, 0;   16,015, soft 6, none
+                                                             11, 9, 8, 1    11,063
+clipped          1      8     16      within 1.5 kHz  3 dB   18, 22, 2, 0   265     tail 40, head 12, x 42,
+                                                                                    soft 177
+matched          1      4     8       +2 kHz          10 dB  22, 21, 7, 0   12,654  tail 47, head 32, x 77,
+                                                                                    B 39, soft 27
+inactive_windows 2      4, 8  8, 8    within 1.5 kHz  10 dB  11, 9, 7, 0;   12,322, soft 1, none
+                                                             11, 9, 6, 0    8,489
+================ ====== ===== ======= =============== ====== ============== ======= ======================
 
 In every case but fullscale the forward accumulator, z and the back accumulator stay unsaturated.
 The final shift of the forward substitution, 15 + sh_r / 2 - sol_shift, is 13 or 14 wherever the
@@ -1194,15 +1196,19 @@ pivot is positive (16 or 17 in clipped; not tabulated for matched), so no vector
 branch of shr there.
 
 SINGULAR is set only in case zero, where every pivot is zero. Inactive codes (codes1, rewrite,
-matched) have zero pivots but do not set it. Only case matched holds conj operands with an imaginary
-part of -32768 (12 of them), and ``model/selftest.py`` covers the saturating conj as well.
+matched, inactive_windows) have zero pivots but do not set it. Only case matched holds conj
+operands with an imaginary part of -32768 (12 of them), and ``model/selftest.py`` covers the
+saturating conj as well.
 
 Case fullscale runs at an rms sample level of 16,000, so its peaks clip at the input. Case clipped
 runs at 32,000 and 3 dB, so that e exceeds 16 bits on six antennas and the estimator's
 high-part pass is taken. Its gram_shift is five above the rule, which keeps every pivot below 2^22. Case codes1
 runs at K_m = 13, so W = 9 and the windows start at positions of every residue modulo 4. The head pass
 then takes its first chip phase from all four values, which W = 8 or 16 never gives. Case tail has
-paths at delays 0 (-6 dB) and 15 (0 dB) in every window. Case matched clips hard (rms 100,000) through
+paths at delays 0 (-6 dB) and 15 (0 dB) in every window. Case inactive_windows sets the active bit of
+every code in two carrier sets, at K_m = 4 and 8, and gives half of the codes windows from K_m to
+15 (codes 8 to 15 in carrier 0, codes 0 to 7 in carrier 1). Those codes are inactive, so their soft
+symbols are zero and the other codes are solved without them. Case matched clips hard (rms 100,000) through
 a channel that is code 0's chips reversed and conjugated, turned by 225 degrees, on every antenna,
 with scrambling code 0x2ABD, so that code 0's responses pass 32,768 in magnitude at about -135
 degrees and 27 rotated responses of the builder saturate negative in I (39 in all). Case malformed sends, in this order, half 1

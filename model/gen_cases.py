@@ -533,6 +533,32 @@ def case_matched():
     return trace
 
 
+def case_inactive_windows():
+    # Every code has its active bit set in both carrier sets, and half of them have windows at or
+    # above K_m, which leaves them inactive: codes 8 to 15 in carrier 0, codes 0 to 7 in carrier 1.
+    sets = ((0, 4, 0x8D4B, 1701, range(8), range(8, 16)),
+            (1, 8, 0x36E5, 1702, range(8, 16), range(8)))
+    traces = []
+    writes = []
+    stream = []
+    expect = []
+    for carrier, windows, scramble, seed, used, beyond in sets:
+        entries = [(k, index * windows // 8, k) for index, k in enumerate(used)]
+        entries += [(k, windows + index * (15 - windows) // 7, k) for index, k in enumerate(beyond)]
+        config = ch.config_for(windows, entries, scramble)
+        scene = scenario(config, seed)
+        choose_shifts(config, [scene.fields])
+        soft, trace = jd.run_slot(config, scene.fields)
+        writes += register_writes(carrier, config)
+        stream += slot_stream(carrier, scene.fields)
+        expect += slot_expect(carrier, soft)
+        traces.append(trace)
+    writes.append((COMMIT, 0b011))
+    write_case("inactive_windows", writes, stream, expect,
+               "two carrier-timeslots, K_m = 4 and 8, eight codes in each set with windows at or above K_m")
+    return traces
+
+
 def case_zero():
     config = full_config(8, 0x1357)
     scene = scenario(config, 701, zero=True)
@@ -635,6 +661,7 @@ CASE_BUILDERS = {
     "split_clamp": case_split_clamp,
     "chain_limits": case_chain_limits,
     "solution_gain": case_solution_gain,
+    "inactive_windows": case_inactive_windows,
     "zero": case_zero,
     "tail": case_tail,
     "malformed": case_malformed,
