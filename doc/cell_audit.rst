@@ -54,16 +54,16 @@ clkbuf_0__000869_ sg13g2_buf_16``).
 Result
 ------
 
-``make audit-final`` on the routed layout of the frozen RTL (commit e44ccc7, outline 3,111.36 x
-2,494.80 um) found no off-list instance in any of the three files:
+``make audit-final`` in the release run of release 1.1 (commit 1239b7f, RTL frozen at dbe8d19,
+outline 3,038.40 x 2,430.54 um) found no off-list instance in any of the three files:
 
 ============================== ========= ===== ======================================================
 file                           instances cells result
 ============================== ========= ===== ======================================================
-routed netlist (polaris_jd.v)  199,960   50    CELL AUDIT PASS
-routed DEF                     442,127   54    CELL AUDIT PASS, 296 clock-tree-only cells, each on a
+routed netlist (polaris_jd.v)  193,402   50    CELL AUDIT PASS
+routed DEF                     407,568   54    CELL AUDIT PASS, 369 clock-tree-only cells, each on a
                                                clock net
-GDS, top structure             2,190,008 82    CELL AUDIT PASS (the 32 cells beyond the netlist's are
+GDS, top structure             2,006,745 81    CELL AUDIT PASS (the 31 cells beyond the netlist's are
                                                fill cells and the router's via structures)
 ============================== ========= ===== ======================================================
 
@@ -71,57 +71,57 @@ The DEF holds the fill cells that the netlist leaves out. The drive-16 cells are
 sg13g2_buf_16 of the clock trees (clkbuf_* and the banks' early clock root), and no inv_16 is used.
 The cells of the routed netlist by type (scripts/audit_table.py from the audit's log):
 
-=============================== ============ =========
-cell                            kind         instances
-=============================== ============ =========
-RM_IHPSG13_1P_256x32_c2_bm_bist macro                2
-RM_IHPSG13_1P_512x64_c2_bm_bist macro               12
-sg13g2_a21o_1                   logic            3,282
-sg13g2_a21o_2                   logic              354
-sg13g2_a21oi_1                  logic           14,407
-sg13g2_a21oi_2                  logic              603
-sg13g2_a221oi_1                 logic           11,460
-sg13g2_and2_1                   logic            7,334
-sg13g2_and2_2                   logic              222
-sg13g2_and3_1                   logic              451
-sg13g2_and3_2                   logic              274
-sg13g2_antennanp                antenna             49
-sg13g2_buf_1                    logic           12,141
-sg13g2_buf_16                   clock_tree         296
-sg13g2_buf_2                    logic            5,926
-sg13g2_buf_4                    logic            1,302
-sg13g2_buf_8                    logic              962
-sg13g2_dlygate4sd1_1            logic               49
-sg13g2_dlygate4sd2_1            logic               19
-sg13g2_dlygate4sd3_1            logic              102
-sg13g2_inv_1                    logic           16,241
-sg13g2_inv_2                    logic            2,508
-sg13g2_inv_4                    logic              644
-sg13g2_inv_8                    logic              190
-sg13g2_mux2_1                   logic            7,952
-sg13g2_mux2_2                   logic              203
-sg13g2_nand2_1                  logic           17,420
-sg13g2_nand2_2                  logic              498
-sg13g2_nand2b_1                 logic            7,368
-sg13g2_nand2b_2                 logic              136
-sg13g2_nand3_1                  logic            3,610
-sg13g2_nand3b_1                 logic              292
-sg13g2_nor2_1                   logic           16,338
-sg13g2_nor2_2                   logic              199
-sg13g2_nor2b_1                  logic            7,807
-sg13g2_nor2b_2                  logic              133
-sg13g2_nor3_1                   logic            1,490
-sg13g2_nor3_2                   logic               32
-sg13g2_o21ai_1                  logic           12,666
-sg13g2_or2_1                    logic            2,162
-sg13g2_or2_2                    logic              137
-sg13g2_or3_1                    logic              193
-sg13g2_or3_2                    logic               40
-sg13g2_sdfrbpq_1                register        22,257
-sg13g2_sdfrbpq_2                register           900
-sg13g2_slgcp_1                  clock_gate         141
-sg13g2_tiehi                    tie              2,790
-sg13g2_tielo                    tie              1,865
-sg13g2_xnor2_1                  logic            8,295
-sg13g2_xor2_1                   logic            6,206
-=============================== ============ =========
+================================== ============ =========
+cell                               kind         instances
+================================== ============ =========
+RM_IHPSG13_1P_256x32_c2_bm_bist    macro                2
+RM_IHPSG13_1P_512x64_c2_bm_bist    macro               12
+sg13g2_a21o_1                      logic            3,328
+sg13g2_a21o_2                      logic              444
+sg13g2_a21oi_1                     logic           14,177
+sg13g2_a21oi_2                     logic              694
+sg13g2_a221oi_1                    logic           10,605
+sg13g2_and2_1                      logic            7,308
+sg13g2_and2_2                      logic              238
+sg13g2_and3_1                      logic              530
+sg13g2_and3_2                      logic              274
+sg13g2_antennanp                   antenna             39
+sg13g2_buf_1                       logic           14,596
+sg13g2_buf_16                      clock_tree         369
+sg13g2_buf_2                       logic            3,310
+sg13g2_buf_4                       logic            2,756
+sg13g2_buf_8                       logic            1,157
+sg13g2_dlygate4sd1_1               logic              353
+sg13g2_dlygate4sd2_1               logic              244
+sg13g2_dlygate4sd3_1               logic              309
+sg13g2_inv_1                       logic           16,497
+sg13g2_inv_2                       logic            2,753
+sg13g2_inv_4                       logic              839
+sg13g2_inv_8                       logic              185
+sg13g2_mux2_1                      logic            5,281
+sg13g2_mux2_2                      logic              158
+sg13g2_nand2_1                     logic           15,013
+sg13g2_nand2_2                     logic              582
+sg13g2_nand2b_1                    logic            7,126
+sg13g2_nand2b_2                    logic              228
+sg13g2_nand3_1                     logic            3,767
+sg13g2_nand3b_1                    logic              296
+sg13g2_nor2_1                      logic           15,867
+sg13g2_nor2_2                      logic              253
+sg13g2_nor2b_1                     logic            7,755
+sg13g2_nor2b_2                     logic              164
+sg13g2_nor3_1                      logic            1,551
+sg13g2_nor3_2                      logic               34
+sg13g2_o21ai_1                     logic           11,639
+sg13g2_or2_1                       logic            2,230
+sg13g2_or2_2                       logic              148
+sg13g2_or3_1                       logic              188
+sg13g2_or3_2                       logic               24
+sg13g2_sdfrbpq_1                   register        20,205
+sg13g2_sdfrbpq_2                   register           891
+sg13g2_slgcp_1                     clock_gate         233
+sg13g2_tiehi                       tie              2,608
+sg13g2_tielo                       tie              1,869
+sg13g2_xnor2_1                     logic            8,523
+sg13g2_xor2_1                      logic            5,750
+================================== ============ =========

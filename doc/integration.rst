@@ -5,7 +5,9 @@ Polaris-JD is delivered as one hard block, ``polaris_jd``, for IHP SG13G2. It ha
 clock domains, a core domain that holds the whole signal path and a fabric domain that holds the
 AHB-Lite front end, and a scan clock that replaces both in shift mode. The ports, registers and
 their behaviour are given in the Polaris-JD interface specification. This document collects what a
-chip team needs to place, connect and time the block. Figures name the run that measured them.
+chip team needs to place, connect and time the block. Figures name the run that measured them,
+and the release run is that of release 1.1 (make signoff at commit 1239b7f,
+runs/2026-12-25-release-1.1.rst).
 
 Views
 -----
@@ -47,7 +49,7 @@ parasitics and is not the sign-off figure.
 Outline and pins
 ----------------
 
-The block is a rectangle of 3,111.36 x 2,494.80 um (7.762 mm2), with its core inset 18.24 um
+The block is a rectangle of 3,038.40 x 2,430.54 um (7.385 mm2), with its core inset 18.24 um
 in x and 15.12 um in y. The sample stream enters on the west edge and the soft symbols leave on the
 east edge, both within the corridor between the bank rows. Clocks, resets and scan sit on the south
 edge under the lane region, and AHB-Lite and irq under the east strip. scripts/pin_map.py lists the
@@ -56,38 +58,38 @@ pins by edge from the routed DEF (positions along the edge from the die's lower 
 ===== ============= ==== ====== ========= =======
 edge  port          pins layer  from (um) to (um)
 ===== ============= ==== ====== ========= =======
-west  s_axis_tuser     4 Metal3    863.94 1121.82
-west  s_axis_tdata   128 Metal3   1418.34 1674.54
-west  s_axis_tlast     1 Metal3   1451.10 1451.10
-west  s_axis_tready    1 Metal3   1463.70 1463.70
-west  s_axis_tvalid    1 Metal3   1464.54 1464.54
-south scan_in         12 Metal2    832.80  843.36
-south scan_out        12 Metal2   1600.80 1625.76
-south scan_en          1 Metal2   1626.72 1626.72
-south rst_core_n       1 Metal2   1801.44 1801.44
-south test_mode        1 Metal2   1808.16 1808.16
-south clk_core         1 Metal2   1809.12 1809.12
-south scan_clk         1 Metal2   1811.04 1811.04
-south clk_fabric       1 Metal2   1812.96 1812.96
-south hwdata          32 Metal2   2802.72 2868.00
-south hrdata          32 Metal2   2807.52 2855.52
-south hresetn          1 Metal2   2825.76 2825.76
-south hreadyout        1 Metal2   2846.88 2846.88
-south hwrite           1 Metal2   2850.72 2850.72
-south hresp            1 Metal2   2857.44 2857.44
-south irq              1 Metal2   2861.28 2861.28
-south htrans           2 Metal2   2868.96 3072.48
-south hready           1 Metal2   2869.92 2869.92
-south hsel             1 Metal2   2870.88 2870.88
-south haddr           12 Metal2   2871.84 2882.40
-south hsize            3 Metal2   2883.36 2885.28
-south hburst           3 Metal2   3054.24 3056.16
-south hprot            4 Metal2   3057.12 3071.52
-east  m_axis_tdata    64 Metal3    820.26  873.18
-east  m_axis_tlast     1 Metal3    874.02  874.02
-east  m_axis_tready    1 Metal3    874.86  874.86
-east  m_axis_tuser     3 Metal3    875.70  877.38
-east  m_axis_tvalid    1 Metal3    878.22  878.22
+west  s_axis_tuser     4 Metal3    820.26  822.78
+west  s_axis_tready    1 Metal3    823.62  823.62
+west  s_axis_tvalid    1 Metal3    824.46  824.46
+west  s_axis_tlast     1 Metal3    825.30  825.30
+west  s_axis_tdata   128 Metal3   1105.02 1346.94
+south scan_in         12 Metal2    832.80 1945.44
+south scan_out        12 Metal2   1504.80 1526.88
+south scan_en          1 Metal2   1860.96 1860.96
+south rst_core_n       1 Metal2   1943.52 1943.52
+south test_mode        1 Metal2   1958.88 1958.88
+south clk_core         1 Metal2   1962.72 1962.72
+south scan_clk         1 Metal2   1963.68 1963.68
+south clk_fabric       1 Metal2   1964.64 1964.64
+south hburst           3 Metal2   2729.76 2982.24
+south hwdata          32 Metal2   2730.72 2809.44
+south hrdata          32 Metal2   2756.64 2845.92
+south hwrite           1 Metal2   2782.56 2782.56
+south haddr           12 Metal2   2790.24 2812.32
+south hresetn          1 Metal2   2800.80 2800.80
+south hsel             1 Metal2   2802.72 2802.72
+south hready           1 Metal2   2803.68 2803.68
+south htrans           2 Metal2   2804.64 2999.52
+south hreadyout        1 Metal2   2813.28 2813.28
+south hresp            1 Metal2   2814.24 2814.24
+south hsize            3 Metal2   2815.20 2818.08
+south irq              1 Metal2   2843.04 2843.04
+south hprot            4 Metal2   2983.20 2998.56
+east  m_axis_tuser     3 Metal3    820.26  822.78
+east  m_axis_tlast     1 Metal3    821.10  821.10
+east  m_axis_tready    1 Metal3    823.62  823.62
+east  m_axis_tvalid    1 Metal3    824.46  824.46
+east  m_axis_tdata    64 Metal3    825.30 1016.82
 ===== ============= ==== ====== ========= =======
 
 Clocks
@@ -108,8 +110,10 @@ high, so the clock trees start behind these cells. Both functional clocks must r
 held, because the reset synchronisers and the bridge between the domains are cleared by clock edges.
 
 The 14 bank clock pins are driven from an upper level of the clk_core tree, so that the banks' clock
-arrives ahead of the registers' clock (by 1.217 ns at the slow corner and 0.514 ns at the fast corner, make clock-report in the release run). The mean insertion delay of clk_core at the
-registers is 2.484 ns at the slow corner and 1.095 ns at the fast corner, with a skew of 0.243 and 0.082 ns, and the port budgets count from that mean arrival, so the chip's clock
+arrives ahead of the registers' clock, by 1.170 to 1.229 ns at the slow corner and 0.512 to 0.529 ns
+at the fast corner (make clock-report in the release run). The mean insertion delay of clk_core at
+the registers is 2.487 ns at the slow corner and 1.113 ns at the fast corner, with a skew of 0.244
+and 0.095 ns, and the port budgets count from that mean arrival, so the chip's clock
 tree must deliver clk_core to the block pin with the latency that the chip's own timing assumes.
 
 Resets
@@ -168,21 +172,21 @@ h* (AHB-Lite), irq         clk_fabric 5.0 ns      5.0 ns       functional
 scan_in, scan_out, scan_en scan_clk   10 ns       10 ns        shift
 ========================== ========== =========== ============ ==========
 
-The slack left inside the block at each interface, as the release run (make signoff at commit
-b178ce3, runs/2026-12-25-release-1.0.rst) measured it with extracted parasitics and 5% on-chip variation (scripts/port_slack.py on its slack tables; setup at the slow
+The slack left inside the block at each interface, as the release run measured it with extracted
+parasitics and 5% on-chip variation (scripts/port_slack.py on its slack tables; setup at the slow
 corner, hold at the fast corner):
 
 ============================= ========== ========= =========== ==========
 interface                     func setup func hold shift setup shift hold
 ============================= ========== ========= =========== ==========
-s_axis_* inputs                    0.820     0.164      26.078      0.147
-s_axis_tready                      3.140     0.339      28.448      0.339
-m_axis_tready                      1.062     0.182      26.420      0.165
-m_axis_* outputs                   2.353     0.165      27.761      0.165
-AHB-Lite inputs                    2.512     0.118      27.373      0.139
-hrdata, hreadyout, hresp, irq      3.071     0.409      28.150      0.369
-scan_in, scan_en                   1.401     0.114      26.659      0.097
-scan_out                           1.204     0.291      26.512      0.275
+s_axis_* inputs                    1.051     0.187      26.267      0.164
+s_axis_tready                      3.079     0.401      28.387      0.401
+m_axis_tready                      1.471     0.175      26.787      0.152
+m_axis_* outputs                   2.471     0.224      27.878      0.224
+AHB-Lite inputs                    1.837     0.215      26.547      0.204
+hrdata, hreadyout, hresp, irq      2.979     0.279      28.181      0.263
+scan_in, scan_en                   1.722     0.100      26.938      0.077
+scan_out                           1.943     0.311      27.250      0.311
 ============================= ========== ========= =========== ==========
 
 All figures are in ns, setup at the slow corner and hold at the fast corner.
@@ -197,8 +201,8 @@ banks' supply bars and join them to the TopMetal1 straps. The chip grid connects
 straps from TopMetal2 or above. Nothing of the block lies on TopMetal2, which stays free for the
 chip's power.
 
-Static IR drop within the block, at the workload's average power (167.3 mW at the typical corner),
-is 0.076% on VDD (0.91 mV) and 0.138% on VSS (1.66 mV) in the release run, against a limit of 3%
+Static IR drop within the block, at the workload's average power (143.1 mW at the typical corner),
+is 0.051% on VDD (0.62 mV) and 0.056% on VSS (0.67 mV) in the release run, against a limit of 3%
 for each rail. The
 sign-off command feeds the grid at its TopMetal1 straps, so the drop in the chip grid above the
 block comes on top of this figure.
@@ -206,8 +210,8 @@ block comes on top of this figure.
 Scan and test
 -------------
 
-The block is built for full scan with 12 chains (scan_in[11:0] to scan_out[11:0]) of 1,929 or 1,930
-flops, at most 2,500 each. In shift mode test_mode and scan_en are held high and every register is
+The block is built for full scan with 12 chains (scan_in[11:0] to scan_out[11:0]) of 1,758 flops
+each, at most 2,500 each. In shift mode test_mode and scan_en are held high and every register is
 clocked by scan_clk through the root multiplexers. Clock gates are the kit's scan-enabled gate
 sg13g2_slgcp_1 with their test enable on scan_en. No chain ends on a synchroniser's first stage.
 make scan-shift shifts a pseudo-random pattern through every chain of the routed netlist and
@@ -240,15 +244,17 @@ good as those views.
 What is not signed off
 ----------------------
 
-The block is not signed off. The release run (make signoff at commit b178ce3) ended SIGNOFF OPEN
-with one row open, listed in the block's pending list: the outline goal, with the die at 7.762 mm2
-against 7 mm2. The chip team should plan for the larger outline given above.
+The block is not signed off. The release run (make signoff at commit 1239b7f) ended SIGNOFF OPEN,
+and every open item stands in the block's pending list. The outline goal is missed, with the die at
+7.385 mm2 against 7 mm2, and the chip team should plan for the outline given above. The other open
+items are the testbench's fixed first-data-field time at 4 lanes, which three case runs of the RTL
+and of both netlists no longer meet because the estimation got shorter, and the coverage and mutant
+checks, which stop at those runs.
 
 The block is built with 4 lanes, below the planned range of 6 to 16. A carrier-timeslot of the
-workload then takes 148,447 cycles (release run, bench), so the block as built does not carry nine
-carrier-timeslots in 5 ms. The throughput budgets are met at 12 lanes (make throughput-12), a lane
-count that does not fit the outline, except where samples are near full scale on six antennas: such
-a carrier-timeslot takes 72,424 cycles against the budget of 72,222, a miss in the pending list.
+workload then takes 147,803 cycles (release run, bench), so the block as built does not carry nine
+carrier-timeslots in 5 ms. The throughput budgets are met at 12 lanes (make throughput-12) in every
+case of the testbench, a lane count that does not fit the outline.
 
 Figures that rest on models the block does not own:
 

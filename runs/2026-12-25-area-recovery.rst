@@ -174,3 +174,8 @@ Not run or open
 * In the row engine the sums x_new and y_new of the updates are not limited as the running sums are,
   which could wrap where 2^14 A minus the sum nears 2^34 (by reasoning, not probed; unchanged from
   release 1.0).
+
+After this record, the release 1.1 record (runs/2026-12-25-release-1.1.rst) gives what became of
+these items: case split_all meets its budget, make bench-stall takes the stream's hold path, case
+chain_limits reaches the chain's limits, the fault at 16 lanes is mended, and the row engine's
+update sums are limited, after case solution_gain showed them wrap.

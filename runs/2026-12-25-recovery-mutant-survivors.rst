@@ -64,22 +64,30 @@ mutant  change                                      why no port shows it
                                                     four terms never differ. A probe counted 3,640
                                                     group ends and no cycle of a published group
                                                     at index 14 with another term clear.
+98      ``issued`` of chain entry 26 never reset    The counter is cleared in the cycle after
+        (rtl/jd_solver_chain.v, line 775)           ``start``, when ``starting`` is set and
+                                                    ``start`` is low (``clear_group``), and that
+                                                    cycle comes before every group, the first after
+                                                    reset too. Its value is read only through
+                                                    ``issued_next``, which is zero in that cycle, so
+                                                    the reset value is never used. Not probed.
 ======= =========================================== ================================================
 
 Figures
 -------
 
-``signoff run --only bench,coverage,mutants -j 3`` in the scratch clone, with the first form of the
-case as an eleventh run:
+``signoff run --only bench,coverage,mutants -j 3`` in the scratch clone of commit bc36c54, with the
+final RTL (frozen at dbe8d19) and the twelve bench runs, case inactive_windows among them. The draw
+follows the RTL, so mutant 98 is drawn in place of 110:
 
 =============================== ================================================================
 figure                          value
 =============================== ================================================================
-mutants over all modules        26 of 30 (survivors 3, 5, 21, 22)
-mutants in control logic        15 of 20 (survivors 91, 93, 94, 96, 110)
-bench runs under Verilator      57 s in all, against 40 s that the check asks for
+mutants over all modules        27 of 30 (survivors 3, 21, 22)
+mutants in control logic        15 of 20 (survivors 91, 93, 94, 96, 98)
+line and branch coverage        98.43% and 97.82%
+bench runs under Verilator      69 s in all, against 40 s that the check asks for
 =============================== ================================================================
 
-The check was not run again with the final form of the case, which catches mutant 5 in its own
-bench above, so the figure over all modules is expected to be 27 of 30 but is not measured. Its
-runs already took 54 s without the case, and the case adds 6.7 s.
+Before case inactive_windows, on the RTL frozen at 5e4a368, the same measurement gave 26 of 30 and
+15 of 20, with mutant 5 among the survivors, and 97.51% of lines and 95.93% of branches.

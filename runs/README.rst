@@ -38,6 +38,9 @@ derived outline (7.385 mm2)                                                     
 2026-12-25 area recovery, make  fresh clone to    +0.48 0      +0.04 0        0     2.96 mm2
 signoff at 7e9e52f              GDS, whole                                          routed
                                 sign-off, open
+2026-12-25 release 1.1, make    fresh clone to    +0.40 0      +0.08 0        0     3.02 mm2
+signoff at 1239b7f              GDS, whole                                          routed
+                                sign-off, open
 =============================== ================= ===== ====== ===== ======== ===== ===========
 
 The first row's WNS and TNS are the synthesis tool's; the second's and the tie-cell row's the
@@ -50,7 +53,7 @@ ns.
 Each run that decided something has a record in this folder: first-synthesis, area-pass,
 first-route and setup-repair (2026-12-24), freeze-signoff, area-breakdown, area-rework,
 release-signoff (the whole run on the final layout), mutant-survivors, release-1.0,
-register-inventory (registers by unit and the bank word map), area-recovery and lane-counts (the
-workload at 4 to 16 lanes, 2026-12-25).
-The pictures in pictures/ are those of the release run (make readme-pictures), and signoff.csv holds
+register-inventory (registers by unit and the bank word map), area-recovery, lane-counts (the
+workload at 4 to 16 lanes), recovery-mutant-survivors and release-1.1 (2026-12-25).
+The pictures in pictures/ are those of the release run of release 1.1 (make readme-pictures), and signoff.csv holds
 the figures that sign-off's record check compares with.
