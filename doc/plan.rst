@@ -584,6 +584,9 @@ matched          4 (16)    5,571            15
 split_all        8 (16)    9,227            15
 split_wide       8 (16)    9,371            16
 split_clamp      8 (16)    8,779 and 8,731  2 and 2
+chain_limits     4 (16)    4,723
+solution_gain    8 (16)    7,819
+inactive_windows 4 and 8   4,787 and 7,563
 ================ ========= ================ =============
 
 Step 1 takes 2,048 cycles and the strong-position pass 292 at K_m = 8 or 16. The count depends on
@@ -591,6 +594,64 @@ the strong chunks of each group and on the split halves. With every chunk strong
 is 8,459 cycles at K_m = 8. With every half of the eight antennas split it is 9,371 cycles in one
 pass (case split_wide) and 11,019 in two, which case split_wide took while the one pass was limited
 to high parts in -1 to 1.
+
+Estimation time
+^^^^^^^^^^^^^^^
+
+The estimation time, from the edge that takes est_start to est_done, follows from the case's settings
+by one rule: N = K_m W positions in G = ceil(N / 16) groups, the number k_g of strong chunks of each
+group (taken as one where none is strong), and for each antenna and half whether it is split and, if
+so, whether it takes one pass or two. The passes are issued in this order:
+
+================ =========================================== ===================================
+step             passes                                      blocks of a pass, row reads
+================ =========================================== ===================================
+1                groups g < G, antennas 0 to 7 in each       32, a read on each even block
+strong positions (no blocks)                                 step 4 starts 2 N + 36 cycles after
+                                                             the last block of step 1
+4                antennas 0 to 7, groups 0 to 7 in each      2 ceil(N / 8), a read on each even
+                                                             block
+5                groups g < G, antennas 0 to 7, halves 0     16, a read on each even block; a
+                 and 1                                       one-pass split half 32, a read on
+                                                             every fourth of the first 16 and on
+                                                             each even one after them; a two-pass
+                                                             split half a high-part pass of 16
+                                                             (a read on every fourth) and a low
+                                                             pass of 16
+tail and head    antennas 0 to 7, a tail pass and then a     ceil(W / 4) for each of the K_m
+                 head pass                                   windows, four taps each; a block
+                                                             reads a row unless its values lie in
+                                                             the row read last
+================ =========================================== ===================================
+
+A row holds eight values from the even position at or below the first value of the block that reads
+it, and the first block of every pass reads. Cycles count from 1 after the edge that takes est_start.
+One block issues a cycle. A block that reads, and the first block of a pass, issue only on even
+cycles. The first block of a pass issues only once the drain hold of the last event has passed, and
+when a pass of the same step before it has not been drained yet, it is an event and also waits for
+the last event's event gap. An event takes the drain hold and the event gap of the pass that it
+drains from the pass table above, with k = k_g for the q_1 half-passes (including the low pass of a
+split half 1); step 1 and step 4 passes have a drain hold of 17 and an event gap of 24. The last pass
+of each step is drained by a flush event on the first even cycle that these waits allow, so the
+first pass of the next step is no event. est_done comes 38 cycles after the cycle that follows the
+flush of the last head pass.
+
+The rule gives each of the 25 estimation times of the table above, measured in the testbench's
+cases, and those of eight further settings measured once (K_m = 1, 5, 9, 10, 11,
+12, 13 and 14, with code 0 active in a window whose first position is odd, and with one-pass split
+halves at W = 12 and 14). ``model/timing.py`` implements it from the model's estimate (the strong
+positions and the high parts of e). A change of the estimator's schedule changes this rule and the
+model, and the case generator then writes new times for the testbench.
+
+The field after an accepted midamble is taken 288 + 1 + E + B + R + 3 cycles after the midamble's
+first beat, with no gaps in the sample stream: 288 beats of the midamble field to field_ok, est_start
+one cycle later, the estimation time E, the first build B, the reference Gram R and three cycles from
+gram_done to the first beat. B is 3,979 cycles from est_done when code 0 is active and 3,976 when it
+is not (Response builder). R does not depend on the case: 17,627, 8,835, 6,634 and 6,638 cycles at 4,
+8, 12 and 16 lanes, as measured in every case run at 4 lanes and in the case runs at 8, 12 and 16
+lanes. The case generator writes these times at the four lane counts into each case's
+data_start.memh, and the testbench's case runs without gaps compare every field after an accepted
+midamble with them at the lane count that LANES reads.
 
 The estimator is the only client of the sample banks while it runs. The hold-off keeps the input
 stage out, and the builder starts after est_done. Its pipeline therefore assumes every request
@@ -616,7 +677,9 @@ antenna's half.
 The builder has the highest priority on the response banks, so its writes are always taken (a
 concurrent assertion checks it).
 
-The build takes 8 x 16 x 31 + 10 = 3,978 cycles for every code set and window length, and it writes
+The build takes 8 x 16 x 31 + 10 = 3,978 cycles from build_start when code 0 is active, since the
+tap line then waits three cycles for the first hc word; when code 0 is inactive the line runs ahead
+of the fetch and the build takes 3,975 (Estimation time). It writes
 one response bank in each of 3,968 consecutive cycles unless the fetch stalls, which it may do while
 the input stage writes half 2. A refill starts two cycles after responses_done. At 12 lanes its
 writes begin about 20 cycles before the factorisation of the sub-block before it starts and end 219
@@ -1195,8 +1258,12 @@ The final shift of the forward substitution, 15 + sh_r / 2 - sol_shift, is 13 or
 pivot is positive (16 or 17 in clipped; not tabulated for matched), so no vector takes the left-shift
 branch of shr there.
 
-SINGULAR is set only in case zero, where every pivot is zero. Inactive codes (codes1, rewrite,
-matched, inactive_windows) have zero pivots but do not set it. Only case matched holds conj
+SINGULAR is set in case zero, where every pivot is zero, and in case chain_limits, whose singular
+pivots take the Cholesky chain's sums to their limits. Inactive codes (codes1, rewrite, matched,
+inactive_windows) have zero pivots but do not set it. The model gives each case's IRQ_STATUS after
+the case (HALF_DONE where a half is sent, FIELD_ERROR where the field rules of the interface
+specification discard a field, SINGULAR where an active pivot of an accepted half is not positive),
+and the case generator writes it into the case's irq.memh. Only case matched holds conj
 operands with an imaginary part of -32768 (12 of them), and ``model/selftest.py`` covers the
 saturating conj as well.
 
@@ -1342,8 +1409,7 @@ needs about 3.69 mm2 placed against the 2.604 mm2 of the outline, so no count fr
 
 The requirements let the sizing parameter go below its range where trial synthesis gives more than
 about 150,000 cells at 130 nm, and the design has 176,376 synthesized cells at LANES = 4. The design
-therefore keeps one row and LANES = 4, at which the testbench also checks the first data field's
-time. At 4 lanes a data half takes about 61,000 cycles and a carrier-timeslot about 148,000
+therefore keeps one row and LANES = 4. At 4 lanes a data half takes about 61,000 cycles and a carrier-timeslot about 148,000
 (Schedule), so a 5 ms subframe of 650,000 cycles at 130 MHz holds four carrier-timeslots, against
 the nine that 12 lanes give.
 

@@ -15,6 +15,7 @@ import numpy as np
 
 import channel as ch
 import jd_model as jd
+import timing
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -31,6 +32,14 @@ SOFT_TARGET = 64
 MIDAMBLE = 0
 HALF1 = 1
 HALF2 = 2
+# beats of each field: two a chip, 16 + 128 chips of a midamble field and 352 of a data half
+FIELD_BEATS = {MIDAMBLE: 2 * (16 + jd.PERIOD), HALF1: 2 * jd.HALF_CHIPS, HALF2: 2 * jd.HALF_CHIPS}
+LANE_COUNTS = (4, 8, 12, 16)
+
+# carrier-timeslots of the case in process, in the order of their midambles in the stream: the
+# estimation and build times, and whether an active pivot of an accepted half was not positive
+slots = []
+modelled = {}
 
 
 # shift rule
@@ -169,6 +178,60 @@ def write_lines(path, lines, digits, comment):
             handle.write(f"{value:0{digits}x}\n")
 
 
+def field_outcomes(stream):
+    """Fields of the stream as the source delimits them (through each beat with tlast), with the
+    outcome that the interface specification gives (Expected fields and malformed input): a list of
+    (field code, carrier, accepted)."""
+    outcomes = []
+    expected = MIDAMBLE
+    carrier = None
+    index = 0
+    while index < len(stream):
+        user = (stream[index] >> 128) & 0xF
+        code, field_carrier = user & 3, user >> 2
+        end = index
+        while end < len(stream) - 1 and not (stream[end] >> 132) & 1:
+            end += 1
+        beats = end - index + 1
+        if expected == MIDAMBLE:
+            is_expected = code == MIDAMBLE and field_carrier <= 2
+        else:
+            is_expected = code == expected and field_carrier == carrier
+        accepted = is_expected and beats == FIELD_BEATS[code] and (stream[end] >> 132) & 1
+        outcomes.append((code, field_carrier, bool(accepted)))
+        if not accepted:
+            # a discarded field leaves the block waiting for a midamble or ends the carrier-timeslot
+            expected = MIDAMBLE
+        elif code == MIDAMBLE:
+            expected, carrier = HALF1, field_carrier
+        elif code == HALF1:
+            expected = HALF2
+        else:
+            expected = MIDAMBLE
+        index = end + 1
+    return outcomes
+
+
+def model_checks(stream, expect):
+    """IRQ_STATUS after the case (HALF_DONE, FIELD_ERROR, SINGULAR) and, for the field after each
+    accepted midamble, the cycles from the midamble's first beat to its first beat at each lane
+    count, as lines of irq.memh and data_start.memh."""
+    outcomes = field_outcomes(stream)
+    midambles = [index for index, (code, _carrier, accepted) in enumerate(outcomes)
+                 if code == MIDAMBLE and accepted]
+    assert len(midambles) == len(slots), (len(midambles), len(slots))
+    half_done = len(expect) > 0
+    field_error = not all(accepted for _code, _carrier, accepted in outcomes)
+    singular = any(slot["singular"] for slot in slots)
+    irq = int(half_done) | int(field_error) << 1 | int(singular) << 2
+    records = []
+    for field, slot in zip(midambles, slots):
+        if field + 1 < len(outcomes):
+            for lanes in LANE_COUNTS:
+                records.append((lanes << 48) | ((field + 1) << 32) | timing.first_data_cycles(slot, lanes))
+    return irq, records
+
+
 def write_case(name, writes, stream, expect, comment, second_writes=None):
     folder = os.path.join(output_root, name)
     os.makedirs(folder, exist_ok=True)
@@ -178,6 +241,13 @@ def write_case(name, writes, stream, expect, comment, second_writes=None):
     write_lines(os.path.join(folder, "expect.memh"), expect, 18, comment)
     write_lines(os.path.join(folder, "counts.memh"), [len(regs), len(stream), len(expect)], 8,
                 "lines in regs.memh, stream.memh, expect.memh")
+    irq, records = model_checks(stream, expect)
+    write_lines(os.path.join(folder, "irq.memh"), [irq], 1,
+                "IRQ_STATUS after the case: HALF_DONE, FIELD_ERROR, SINGULAR in bits 0 to 2")
+    write_lines(os.path.join(folder, "data_start.memh"), [len(records)] + records, 14,
+                "record count, then {lanes[7:0], field[15:0], cycles[31:0]}: cycles from the first beat of"
+                " the accepted midamble in field - 1 to the first beat of field, fields counted from 0 in"
+                " stream.memh (model/timing.py)")
     if second_writes is not None:
         assert len(second_writes) == len(writes)
         regs2 = [(address << 32) | data for address, data in second_writes]
@@ -192,7 +262,23 @@ def slot_stream(carrier, fields):
     return stream
 
 
+def model_slot(config, fields):
+    """The model's soft symbols and trace of one carrier-timeslot, kept for slot_expect."""
+    soft, trace = jd.run_slot(config, fields)
+    modelled[id(soft)] = (timing.slot_cycles(config, trace["estimate"]), trace)
+    return soft, trace
+
+
+def note_midamble(config, midamble_field):
+    """A carrier-timeslot whose midamble is accepted and whose data halves are not."""
+    slots.append(dict(timing.slot_cycles(config, jd.estimate(config, midamble_field)), singular=False))
+
+
 def slot_expect(carrier, soft, halves=(0, 1)):
+    """Expected beats of the accepted halves; the slot's times and SINGULAR are noted in order."""
+    cycles, trace = modelled[id(soft)]
+    singular = any(half in halves for half, _first in trace["singular_blocks"])
+    slots.append(dict(cycles, singular=singular))
     expect = []
     for half in halves:
         expect += expect_beats(carrier, half, soft[half])
@@ -237,7 +323,7 @@ def rotated_midamble(shift):
 
 def single_slot_case(name, config, scene, comment, carrier=0, out_shift=0, mf_margin=0, gram_raise=0):
     choose_shifts(config, [scene.fields], out_shift, mf_margin, gram_raise)
-    soft, trace = jd.run_slot(config, scene.fields)
+    soft, trace = model_slot(config, scene.fields)
     writes = register_writes(carrier, config) + [(COMMIT, 1 << carrier)]
     write_case(name, writes, slot_stream(carrier, scene.fields), slot_expect(carrier, soft), comment)
     return trace
@@ -252,7 +338,7 @@ def case_workload():
         config = full_config(8, scramble)
         scene = scenario(config, seed)
         choose_shifts(config, [scene.fields])
-        soft, trace = jd.run_slot(config, scene.fields)
+        soft, trace = model_slot(config, scene.fields)
         writes += register_writes(carrier, config)
         stream += slot_stream(carrier, scene.fields)
         expect += slot_expect(carrier, soft)
@@ -371,7 +457,7 @@ def case_split_wide():
             for a in range(jd.ANTENNAS) for h in range(2)]
     assert all(wide) and strong.all(), (wide, int(strong.sum()))
     choose_shifts(config, [fields])
-    soft, trace = jd.run_slot(config, fields)
+    soft, trace = model_slot(config, fields)
     writes = register_writes(0, config) + [(COMMIT, 1)]
     write_case("split_wide", writes, slot_stream(0, fields), slot_expect(0, soft),
                "16 codes, K_m = 8, midamble samples with high parts of e outside -1 to 1 in every half")
@@ -445,7 +531,7 @@ def case_split_clamp():
     writes, stream, expect, traces = [], [], [], []
     for carrier, config, fields in ((0, reset, first), (1, wide, second)):
         choose_shifts(config, [fields])
-        soft, trace = jd.run_slot(config, fields)
+        soft, trace = model_slot(config, fields)
         writes += register_writes(carrier, config)
         stream += slot_stream(carrier, fields)
         expect += slot_expect(carrier, soft)
@@ -464,7 +550,7 @@ def case_chain_limits():
     scene = scenario(config, 1509)
     choose_shifts(config, [scene.fields])
     config.gram_shift -= 4
-    soft, trace = jd.run_slot(config, scene.fields)
+    soft, trace = model_slot(config, scene.fields)
     writes = register_writes(0, config) + [(COMMIT, 1)]
     write_case("chain_limits", writes, slot_stream(0, scene.fields), slot_expect(0, soft),
                "16 codes, K_m = 4, gram_shift four below the rule, singular pivots")
@@ -477,7 +563,7 @@ def case_solution_gain():
     scene = scenario(config, 1401)
     choose_shifts(config, [scene.fields])
     config.sol_shift = SOL_LIMIT
-    soft, trace = jd.run_slot(config, scene.fields)
+    soft, trace = model_slot(config, scene.fields)
     writes = register_writes(0, config) + [(COMMIT, 1)]
     write_case("solution_gain", writes, slot_stream(0, scene.fields), slot_expect(0, soft),
                "16 codes, K_m = 8, sol_shift 15 with the other shifts by the rule")
@@ -526,7 +612,7 @@ def case_matched():
     config = ch.config_for(4, [(k, 0, (5 * k) % 16) for k in range(8)], 0x2ABD)
     fields = matched_fields(config, 0, 1103, 2000.0, 100000.0, 10.0)
     choose_shifts(config, [fields])
-    soft, trace = jd.run_slot(config, fields)
+    soft, trace = model_slot(config, fields)
     writes = register_writes(0, config) + [(COMMIT, 1)]
     write_case("matched", writes, slot_stream(0, fields), slot_expect(0, soft),
                "8 codes in window 0, K_m = 4, channel matched to code 0, samples far past full scale")
@@ -548,7 +634,7 @@ def case_inactive_windows():
         config = ch.config_for(windows, entries, scramble)
         scene = scenario(config, seed)
         choose_shifts(config, [scene.fields])
-        soft, trace = jd.run_slot(config, scene.fields)
+        soft, trace = model_slot(config, scene.fields)
         writes += register_writes(carrier, config)
         stream += slot_stream(carrier, scene.fields)
         expect += slot_expect(carrier, soft)
@@ -563,7 +649,7 @@ def case_zero():
     config = full_config(8, 0x1357)
     scene = scenario(config, 701, zero=True)
     config.mf_shift, config.gram_shift, config.sol_shift, config.out_shift = 10, 12, 6, 0
-    soft, trace = jd.run_slot(config, scene.fields)
+    soft, trace = model_slot(config, scene.fields)
     writes = register_writes(0, config) + [(COMMIT, 1)]
     write_case("zero", writes, slot_stream(0, scene.fields), slot_expect(0, soft),
                "all-zero samples, 16 codes configured")
@@ -581,12 +667,12 @@ def case_rewrite():
     first = full_config(8, 0x5A3C)
     first_scene = scenario(first, 901)
     choose_shifts(first, [first_scene.fields])
-    soft1, trace1 = jd.run_slot(first, first_scene.fields)
+    soft1, trace1 = model_slot(first, first_scene.fields)
 
     second = ch.config_for(4, [(k, k % 4, (3 * k + 1) % 16) for k in range(10)], 0xB4E1, rotated_midamble(37))
     second_scene = scenario(second, 902)
     choose_shifts(second, [second_scene.fields], out_shift=1)
-    soft2, trace2 = jd.run_slot(second, second_scene.fields)
+    soft2, trace2 = model_slot(second, second_scene.fields)
 
     writes = register_writes(0, first) + [(COMMIT, 1)]
     second_writes = register_writes(0, second) + [(COMMIT, 1)]
@@ -629,14 +715,15 @@ def case_malformed():
 
     sixth = scenes[1].fields
     stream += stream_beats(0, MIDAMBLE, sixth[0]) + stream_beats(0, HALF2, sixth[2])
+    note_midamble(config, sixth[0])
 
     seventh = scenes[2].fields
-    soft7, trace7 = jd.run_slot(config, seventh)
+    soft7, trace7 = model_slot(config, seventh)
     stream += stream_beats(0, MIDAMBLE, seventh[0]) + stream_beats(0, HALF1, seventh[1])
     stream += stream_beats(0, HALF2, seventh[2], tlast=300)
 
     eighth = scenes[3].fields
-    soft8, trace8 = jd.run_slot(config, eighth)
+    soft8, trace8 = model_slot(config, eighth)
     stream += slot_stream(0, eighth)
 
     expect = slot_expect(0, soft7, halves=(0,)) + slot_expect(0, soft8)
@@ -682,6 +769,8 @@ def summary(name, traces):
 
 def build(names):
     for name in names:
+        slots.clear()
+        modelled.clear()
         traces = CASE_BUILDERS[name]()
         traces = traces if isinstance(traces, list) else [traces]
         for line in summary(name, traces):

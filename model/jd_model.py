@@ -242,6 +242,7 @@ def estimate(config, midamble_field, correction="strong", saturation=None):
     hc = (limit("hc", rnd(g[0][0] + g[1][0], 7)), limit("hc", rnd(g[0][1] + g[1][1], 7)))
     strong = strong_positions(config, hc)
 
+    e = None
     if correction == "none":
         used = np.ones(positions, dtype=bool)
         q = [(limit("q", rnd(g[h][0], 6)), limit("q", rnd(g[h][1], 6))) for h in range(2)]
@@ -262,7 +263,7 @@ def estimate(config, midamble_field, correction="strong", saturation=None):
         z = cmul((q[0][0][:, taps], q[0][1][:, taps]), (q[1][0][:, taps], q[1][1][:, taps]), conj_a=True)
         sums[w] = z[0].sum(), z[1].sum()
         omega[w] = cordic_angle(*sums[w])
-    return {"hc": hc, "q": q, "omega": omega, "g": g, "strong": strong, "z": sums}
+    return {"hc": hc, "q": q, "omega": omega, "g": g, "strong": strong, "z": sums, "e": e}
 
 
 def tail_and_head(config, midamble_field, hc, saturation=None):
@@ -519,7 +520,7 @@ def run_slot(config, fields, correction="strong", tail_correction="plan", keep=F
     upper = np.triu(np.ones((CODES, CODES), dtype=bool), 1)
     trace = {"shifts": (config.mf_shift, config.gram_shift, config.sol_shift, config.out_shift),
              "hc": hc, "omega": omega, "strong": strong, "tail": tail, "head": head, "b": b,
-             "t0": t0, "t1": t1, "raw_t0": raw0, "y0": [], "y": [], "z": [], "singular": 0,
+             "t0": t0, "t1": t1, "raw_t0": raw0, "estimate": est, "y0": [], "y": [], "z": [], "singular": 0,
              "singular_inactive": 0, "singular_blocks": [], "x": [], "blocks": [],
              "conj": negative_full_scale(q0, reference, (t0[0][upper], t0[1][upper]), t1)}
     for half in range(2):
