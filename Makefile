@@ -180,9 +180,9 @@ bench-four-state:
 		2>&1 | tee $(FOUR_STATE_DIR)/workload.log
 	@grep -qx 'BENCH PASS' $(FOUR_STATE_DIR)/workload.log && ! grep -q 'BENCH FAIL\|ERROR' $(FOUR_STATE_DIR)/workload.log
 
-# the testbench's case runs with gaps in the sample stream, which turn off its fixed first-data-field
-# time at 4 lanes: every case of those runs is compared with the model, also where that time check
-# ends the bench run early (signoff/pending)
+# the testbench's case runs with gaps in the sample stream, a second stimulus for every case: each
+# soft symbol is compared with the model, and the first-data-field times, which gaps move, are not
+# checked
 BENCH_CASES_DIR := $(BUILD)/bench_cases
 CASE_RUNS := $(shell python3 -c 'import json; [print(a.replace(" ", "@")) for a in json.load(open("design.json"))["bench"]["plusargs"] if a.startswith("+test=cases ")]')
 
@@ -201,8 +201,8 @@ bench-cases:
 	done
 
 # case chain_limits takes the Cholesky chain's sums to their limits, which only singular pivots
-# reach; every soft symbol is compared with the model, and the run ends at the testbench's
-# SINGULAR expectation, which holds for case zero alone (signoff/pending)
+# reach, with gaps in the sample stream; every soft symbol and IRQ_STATUS (SINGULAR set) are compared
+# with the model (the bench runs it without gaps)
 CHAIN_LIMITS_DIR := $(BUILD)/chain_limits
 
 .PHONY: bench-chain-limits

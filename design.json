@@ -96,7 +96,7 @@
       "+test=cases +cases=offset_pos,offset_neg,fullscale,zero,tail +rotate_carriers",
       "+test=cases +cases=malformed,clipped,matched",
       "+test=cases +cases=split_all",
-      "+test=cases +cases=solution_gain",
+      "+test=cases +cases=solution_gain,chain_limits",
       "+test=cases +cases=split_wide",
       "+test=cases +cases=split_clamp",
       "+test=cases +cases=inactive_windows"
