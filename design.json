@@ -97,7 +97,7 @@
       "+test=cases +cases=malformed,clipped,matched",
       "+test=cases +cases=split_all",
       "+test=cases +cases=solution_gain,chain_limits",
-      "+test=cases +cases=split_wide",
+      "+test=cases +cases=split_wide,split_sidelobes",
       "+test=cases +cases=split_clamp",
       "+test=cases +cases=inactive_windows"
     ]

@@ -584,6 +584,7 @@ matched          4 (16)    5,571            15
 split_all        8 (16)    9,227            15
 split_wide       8 (16)    9,371            16
 split_clamp      8 (16)    8,779 and 8,731  2 and 2
+split_sidelobes  8 (16)    11,019           16 (two passes)
 chain_limits     4 (16)    4,723
 solution_gain    8 (16)    7,819
 inactive_windows 4 and 8   4,787 and 7,563
@@ -636,7 +637,7 @@ of each step is drained by a flush event on the first even cycle that these wait
 first pass of the next step is no event. est_done comes 38 cycles after the cycle that follows the
 flush of the last head pass.
 
-The rule gives each of the 25 estimation times of the table above, measured in the testbench's
+The rule gives each of the 26 estimation times of the table above, measured in the testbench's
 cases, and those of eight further settings measured once (K_m = 1, 5, 9, 10, 11,
 12, 13 and 14, with code 0 active in a window whose first position is odd, and with one-pass split
 halves at W = 12 and 14). ``model/timing.py`` implements it from the model's estimate (the strong
@@ -945,6 +946,8 @@ lanes case        data half  carrier-timeslot
 12    split_all   26,350     71,556
 12    split_wide  26,350     71,700
 12    split_clamp 26,350     71,103
+12    split_      26,350     73,348
+      sidelobes
 16    workload    25,030     67,575
 ===== =========== ========== ================
 
@@ -959,7 +962,12 @@ every position strong. Its estimation takes 9,371 cycles and its carrier-timeslo
 which meets the budget by 522 cycles. The same halves in two passes took 11,019 and 73,348 cycles.
 Only high parts beyond -2 to 2 still take two passes, and the testbench's midamble gives them only
 with fewer strong positions. Case split_clamp takes three halves through the two passes, on other
-midambles, and meets the budget by 1,119 cycles.
+midambles, and meets the budget by 1,119 cycles. Case split_sidelobes has a midamble with large
+sidelobes and samples that follow them on every antenna, so all sixteen halves have high parts of 5
+and take two passes, with every position strong. Its estimation takes 11,019 cycles at 4 lanes and
+its carrier-timeslot 73,348 cycles at 12 lanes, which misses the budget by 1,126 cycles
+(signoff/pending). Two passes of every half cost 1,648 cycles of estimation against one, and the
+one pass covers only high parts in -2 to 2.
 
 Model results
 -------------

@@ -543,6 +543,27 @@ def case_split_clamp():
     return traces
 
 
+def case_split_sidelobes():
+    # a midamble with large sidelobes, and samples of every antenna that follow them at two chips
+    # 65 apart: high parts of e of plus or minus 5 in both halves of every antenna, every position
+    # strong, and high sums within the clamp, so all 16 halves take the estimator's two passes
+    generator = np.random.default_rng(1901)
+    sidelobes = tuple(int(word) for word in generator.integers(0, 1 << 32, 4, dtype=np.uint64))
+    config = full_config(8, 0x3A6D, midamble=sidelobes)
+    scene = scenario(config, 1903)
+    fields = (wide_midamble(config, 1902),) + tuple(scene.fields[1:])
+    highs, sums = high_sums(config, fields[0])
+    strong = jd.estimate(config, fields[0])["strong"]
+    assert (highs > 2).all() and (sums <= 96).all() and strong.all(), (highs, sums, int(strong.sum()))
+    choose_shifts(config, [fields])
+    soft, trace = model_slot(config, fields)
+    writes = register_writes(0, config) + [(COMMIT, 1)]
+    write_case("split_sidelobes", writes, slot_stream(0, fields), slot_expect(0, soft),
+               "16 codes, K_m = 8, a midamble with large sidelobes and high parts of e of 5 in every half,"
+               " so that every half takes two passes")
+    return trace
+
+
 def case_chain_limits():
     # gram_shift four below the rule saturates T0 and leaves singular pivots. The L columns
     # before them saturate and take partial sums of the factor past 2^30 and 2^33.
@@ -746,6 +767,7 @@ CASE_BUILDERS = {
     "split_all": case_split_all,
     "split_wide": case_split_wide,
     "split_clamp": case_split_clamp,
+    "split_sidelobes": case_split_sidelobes,
     "chain_limits": case_chain_limits,
     "solution_gain": case_solution_gain,
     "inactive_windows": case_inactive_windows,
