@@ -7,7 +7,9 @@ AHB-Lite front end, and a scan clock that replaces both in shift mode. The ports
 their behaviour are given in the Polaris-JD interface specification. This document collects what a
 chip team needs to place, connect and time the block. Figures name the run that measured them,
 and the release run is that of release 1.1 (make signoff at commit 1239b7f,
-runs/2026-12-25-release-1.1.rst).
+runs/2026-12-25-release-1.1.rst). The release run of release 1.1.1 (commit 0cfd8cb,
+runs/2026-12-26-release-1.1.1.rst) rebuilt the same routed DEF byte for byte, and the 17 figures
+that both runs recorded are equal.
 
 Views
 -----
@@ -244,17 +246,17 @@ good as those views.
 What is not signed off
 ----------------------
 
-The block is not signed off. The release run (make signoff at commit 1239b7f) ended SIGNOFF OPEN,
-and every open item stands in the block's pending list. The outline goal is missed, with the die at
-7.385 mm2 against 7 mm2, and the chip team should plan for the outline given above. The other open
-items are the testbench's fixed first-data-field time at 4 lanes, which three case runs of the RTL
-and of both netlists no longer meet because the estimation got shorter, and the coverage and mutant
-checks, which stop at those runs.
+The block is not signed off. The release run (make signoff at commit 0cfd8cb) ended SIGNOFF OPEN
+on the outline goal alone, which stands in the block's pending list: the die is 7.385 mm2 against
+7 mm2, and the chip team should plan for the outline given above. Every bench run passes on the RTL
+and on both netlists, and the coverage and mutant checks pass.
 
 The block is built with 4 lanes, below the planned range of 6 to 16. A carrier-timeslot of the
 workload then takes 147,803 cycles (release run, bench), so the block as built does not carry nine
 carrier-timeslots in 5 ms. The throughput budgets are met at 12 lanes (make throughput-12) in every
-case of the testbench, a lane count that does not fit the outline.
+case of the testbench but split_sidelobes, a lane count that does not fit the outline. In that case
+a midamble with large sidelobes makes all 16 halves take the estimator's two passes, and a
+carrier-timeslot takes 73,348 cycles against 72,222.
 
 Figures that rest on models the block does not own:
 

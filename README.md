@@ -11,46 +11,53 @@ doc/cell_audit.rst the cell-list audit and doc/design_review.rst the review find
 
 ![routed layout](runs/pictures/routed.png)
 
-The routed layout of release 1.1, drawn with make readme-pictures from the route database of its
-release run: twelve upright 512x64 banks in six columns, the vector banks on the east edge, the
+The routed layout of releases 1.1 and 1.1.1, drawn with make readme-pictures from the route database
+of release 1.1's run (the run of release 1.1.1 rebuilt the same DEF, byte for byte): twelve upright 512x64 banks in six columns, the vector banks on the east edge, the
 logic in the corridor between the bank rows.
 
 ## Releases
 
-Release 1.1 is commit 1239b7f, with the RTL frozen at dbe8d19 and the outline derived after the area
-recovery (runs/2026-12-25-area-recovery.rst). Its release run was `make signoff
+Release 1.1.1 is commit 0cfd8cb. Its RTL and layout are those of release 1.1 (commit 1239b7f, RTL
+frozen at dbe8d19); what changed is the testbench (commit 0cafffc), whose IRQ_STATUS and
+first-data-field expectations now come from the model's files of each case instead of constants
+by case name (runs/2026-12-26-testbench-expectations.rst). Its release run was `make signoff
 SIGNOFF_ARGS=--record` in a fresh clone with an empty build folder and an empty HOME
-(runs/2026-12-25-release-1.1.rst). It ended SIGNOFF OPEN with 23 checks passed and the outline goal,
-bench, coverage, mutant and gate-level checks open, so it is not signed off, and everything open
-stands in signoff/pending. It is rebuilt by `git checkout 1239b7f && make signoff`.
+(runs/2026-12-26-release-1.1.1.rst). It ended SIGNOFF OPEN with 27 checks passed, open on the outline goal alone, which stands in
+signoff/pending, so it is not signed off. It is rebuilt by `git checkout 0cfd8cb &&
+make signoff`.
+
+Release 1.1 is commit 1239b7f, with the RTL frozen at dbe8d19 and the outline derived after the area
+recovery (runs/2026-12-25-area-recovery.rst). Its release run (runs/2026-12-25-release-1.1.rst)
+ended SIGNOFF OPEN with 23 checks passed and the outline goal, bench, coverage, mutant and
+gate-level checks open. It is rebuilt by `git checkout 1239b7f && make signoff`.
 
 Release 1.0 is commit b178ce3, with the RTL frozen at e44ccc7. Its release run was `make signoff`
 in a fresh clone with an empty build folder (runs/2026-12-25-release-1.0.rst). It ended SIGNOFF
 OPEN, open on the outline goal alone. It is rebuilt by `git checkout b178ce3 && make signoff`.
 
-| figure | specification | release 1.0 (release run at b178ce3) | release 1.1 (release run at 1239b7f) |
-|---|---|---|---|
-| outline | 7 mm2, 1.25:1, 66% | 3,111.36 x 2,494.80 um, 7.762 mm2, 66.0% | 3,038.40 x 2,430.54 um, 7.385 mm2, 66.3% (make place) |
-| standard cells | about 105,000 | 176,362 synthesized | 165,425 synthesized |
-| placed standard cells | 2.604 mm2 at 7 mm2 | 3.098 mm2 | 2.875 mm2 (make place) |
-| lanes | 6 to 16 | 4 | 4 |
-| data half, 12 lanes | 28,000 cycles | 26,142 | 26,350 (make throughput-12) |
-| carrier-timeslot, 12 lanes | 72,222 cycles | 70,695 workload, 72,424 clipped (miss) | 70,143 workload; cases clipped 70,932, split_all 71,556, split_wide 71,700, split_clamp 71,103 |
-| carrier-timeslot, 4 lanes | | 148,447 | 147,803 |
-| core clock, 130 MHz | slack >= 0 at 5% OCV | setup +0.447 ns, hold +0.068 ns | setup +0.398 ns, hold +0.077 ns |
-| routing | no DRC or antenna violation | 0 and 0 | 0 and 0 |
-| DRC and LVS | the kit's decks, no waiver | 0 DRC, LVS clean | 0 DRC, LVS clean |
-| static IR drop | 3% a rail | 0.138% | 0.056% (VSS), 0.051% (VDD) |
-| equivalence | routed netlist equal to the RTL | proven | proven |
-| power | no target | 167.3 mW | 143.1 mW |
-| bench | every run passes | 12 of 12 | 8 of 11 runs: three case runs end at the fixed first-data-field time at 4 lanes |
-| gate-level runs | every run passes | all | 16 of 22 items: the same three case runs on both netlists |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 97.48% / 95.73%; 26 of 30, 15 of 20 | not measured by sign-off (it needs every bench run to pass); 98.43% / 97.82%, 27 of 30, 15 of 20 in a scratch run with the time check off |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open on the outline | SIGNOFF OPEN, 23 passed, open on the outline, bench, gatesim, coverage and mutants, all in signoff/pending |
+| figure | specification | release 1.0 (release run at b178ce3) | release 1.1 (release run at 1239b7f) | release 1.1.1 (release run at 0cfd8cb) |
+|---|---|---|---|---|
+| outline | 7 mm2, 1.25:1, 66% | 3,111.36 x 2,494.80 um, 7.762 mm2, 66.0% | 3,038.40 x 2,430.54 um, 7.385 mm2, 66.3% (make place) | the same layout as 1.1 |
+| standard cells | about 105,000 | 176,362 synthesized | 165,425 synthesized | 165,425 synthesized |
+| placed standard cells | 2.604 mm2 at 7 mm2 | 3.098 mm2 | 2.875 mm2 (make place) | 2.875 mm2 |
+| lanes | 6 to 16 | 4 | 4 | 4 |
+| data half, 12 lanes | 28,000 cycles | 26,142 | 26,350 (make throughput-12) | 26,350 |
+| carrier-timeslot, 12 lanes | 72,222 cycles | 70,695 workload, 72,424 clipped (miss) | 70,143 workload; cases clipped 70,932, split_all 71,556, split_wide 71,700, split_clamp 71,103 | as 1.1; case split_sidelobes 73,348 (miss) |
+| carrier-timeslot, 4 lanes | | 148,447 | 147,803 | 147,803 |
+| core clock, 130 MHz | slack >= 0 at 5% OCV | setup +0.447 ns, hold +0.068 ns | setup +0.398 ns, hold +0.077 ns | setup +0.398 ns, hold +0.077 ns |
+| routing | no DRC or antenna violation | 0 and 0 | 0 and 0 | 0 and 0 |
+| DRC and LVS | the kit's decks, no waiver | 0 DRC, LVS clean | 0 DRC, LVS clean | 0 DRC, LVS clean |
+| static IR drop | 3% a rail | 0.138% | 0.056% (VSS), 0.051% (VDD) | 0.056% (VSS), 0.051% (VDD) |
+| equivalence | routed netlist equal to the RTL | proven | proven | proven |
+| power | no target | 167.3 mW | 143.1 mW | 143.1 mW |
+| bench | every run passes | 12 of 12 | 8 of 11 runs: three case runs end at the fixed first-data-field time at 4 lanes | 12 of 12 runs, cases chain_limits and split_sidelobes among them |
+| gate-level runs | every run passes | all | 16 of 22 items: the same three case runs on both netlists | 24 of 24 items |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 97.48% / 95.73%; 26 of 30, 15 of 20 | not measured by sign-off (it needs every bench run to pass); 98.43% / 97.82%, 27 of 30, 15 of 20 in a scratch run with the time check off | 98.80% / 98.28%; 27 of 30, 15 of 20 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open on the outline | SIGNOFF OPEN, 23 passed, open on the outline, bench, gatesim, coverage and mutants, all in signoff/pending | SIGNOFF OPEN, 27 passed, open on the outline |
 
 The cycle figures come from the testbench (make throughput-12 at 12 lanes, the bench's workload run
-at 4 lanes), the others from the release run. The scratch coverage and mutant figures are
-explained in runs/2026-12-25-recovery-mutant-survivors.rst.
+at 4 lanes), the others from the release runs. Release 1.1's scratch coverage and mutant figures
+are explained in runs/2026-12-25-recovery-mutant-survivors.rst.
 
 ## Status
 
@@ -66,24 +73,24 @@ LANES is 4, below the planned range of 6 to 16. The array is built in rows of fo
 build the same four lanes, and 8 lanes need about 3.69 mm2 of placed cells. The requirements let
 the sizing parameter go below its range when synthesis gives more than about 150,000 cells, and the
 design has 165,425. At 4 lanes a carrier-timeslot takes 147,803 cycles, so the block carries four
-carrier-timeslots in 5 ms, not nine. At 12 lanes (make throughput-12) every case meets both
-budgets, among them the cases whose samples lie far past full scale (split_all, split_wide) and the
-two-pass case split_clamp. make lane-counts runs the workload at 8 and 16 lanes against the model.
+carrier-timeslots in 5 ms, not nine. make lane-counts runs the workload at 8 and 16 lanes against
+the model.
 
-The estimator of the recovery is shorter, and its estimation time is no longer the fixed figure of
-release 1.0 that the locked testbench checks at 4 lanes. Three case runs therefore end at that
-check, and sign-off's coverage, mutant and gate-level checks, which need every run to pass, stop
-there too. All of these stand in signoff/pending. make bench-cases runs the same cases with gaps in
-the sample stream, which turns that time check off, and compares every case with the model.
+At 12 lanes (make throughput-12) every case meets both budgets but case split_sidelobes: a midamble
+with large sidelobes gives all 16 halves high parts of e of 5, each takes the estimator's two
+passes, and the carrier-timeslot takes 73,348 cycles against 72,222. The estimator's one pass covers
+high parts in -2 to 2 only. The miss stands in signoff/pending; the RTL of release 1.1 is kept.
 
-Case chain_limits, whose singular pivots take the Cholesky chain's sums to their limits, matches the
-model in every soft symbol but ends at the testbench's SINGULAR expectation, which holds for case
-zero alone, so it is a listed miss of the landing checks and stays off the bench. Open besides
-these: the cell count (165,425 against the requirement's estimate of about 105,000; the
-specification's locked limit of 210,000, under which the size check allows 315,000, is twice that
-estimate); the bench time (50 s in the release run against 40 s); and the weaknesses listed in the release 1.1
-record (the post-path stall terms of the stream, which no legal refusal reaches, and two-pass
-halves on midambles with large sidelobes).
+The testbench takes IRQ_STATUS and the time from each accepted midamble to the next field from the
+model's files of each case (irq.memh, data_start.memh), and the plan states the estimation time as
+one rule in the case's settings (doc/plan.rst, Midamble estimator, Estimation time). Case
+chain_limits, whose singular pivots take the Cholesky chain's sums to their limits, is on the bench.
+Open besides these: the cell count (165,425 against the requirement's estimate of about 105,000;
+the specification's locked limit of 210,000, under which the size check allows 315,000, is twice
+that estimate); the bench time (75 s in the release run against 40 s); and the weaknesses
+listed in the release 1.1 record (the post-path stall terms of the stream, which no legal refusal
+reaches). The estimation-time rule was measured at the settings that the run record lists; where a
+setting was not measured, the testbench's time check is as good as the rule.
 
 ## Test command
 
@@ -92,8 +99,9 @@ halves on midambles with large sidelobes).
 It runs `make ci` (scripts/ci_checks.sh): the model's self-test, a regeneration check of the
 committed vectors, sign-off's lock, design, bench, coverage and mutant checks, the four-state reset
 check, the throughput check at 12 lanes for the workload and for cases clipped, split_all,
-split_wide and split_clamp, the workload at 8 and 16 lanes (make lane-counts), the case runs with
-gaps in the sample stream (make bench-cases), case chain_limits (make bench-chain-limits), the runs
+split_wide, split_clamp and split_sidelobes, the workload at 8 and 16 lanes (make lane-counts), the
+case runs with gaps in the sample stream (make bench-cases), case chain_limits with gaps (make
+bench-chain-limits), the runs
 with refused bank requests (make bench-stall), the four-state workload run, library derivation,
 synthesis, the cell-list audit, placement with its checks, the floorplan target check, sign-off's
 early checks, routing with its check, the GDS merge, the hand-off views and their read-back, the
@@ -113,7 +121,9 @@ scripts/register_inventory.py give the bank word map and the register inventory.
 requests refused in a seeded pattern wherever an arbiter can refuse them (STALL_SEEDS, STALL_LANES).
 It compares every soft symbol with the model, checks that every refused read is asked for again,
 and counts the hold paths that the refusals reached. `make bench-chain-limits` runs case
-chain_limits, whose singular pivots take the Cholesky chain's sums to their limits.
+chain_limits, whose singular pivots take the Cholesky chain's sums to their limits, with gaps in
+the sample stream. `python3 model/gen_cases.py` writes the case folders under tests/cases, the
+model's IRQ_STATUS and first-data-field times (model/timing.py) among them.
 
 ## Tools
 
