@@ -73,6 +73,17 @@ breakdown: $(SYNTH_NETLIST)
 	$(call synthesize_kept,$(BREAKDOWN_DIR)/files.f,$(FUNC_SDC),$(LIB_DIR),$(BREAKDOWN_DIR),$(BREAKDOWN_MODULES)) > $(BREAKDOWN_DIR)/synth.log 2>&1
 	python3 scripts/area_breakdown.py $(BREAKDOWN_DIR)/cell_usage.txt $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 
+# placed and routed cell area by class against the synthesized netlist, with the hold buffers of
+# each mode by the pins they serve
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+.PHONY: placed-area
+placed-area: $(BUILD)/final/$(TOP).def
+	python3 scripts/placed_area.py --netlist $(SYNTH_NETLIST) --lef $(CELL_LEF) \
+		--stage place=$(BUILD)/place/$(TOP).def --stage cts=$(BUILD)/cts/$(TOP).def \
+		--stage route=$(BUILD)/final/$(TOP).def \
+		--hold func=$(BUILD)/cts/$(TOP).def --hold shift=$(BUILD)/shift/$(TOP).def
+
 # netlist against the RTL
 equiv: $(SYNTH_NETLIST)
 	$(call prove_equal,$(BUILD)/equiv,$(SYNTH_DIR)/files.f,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS))
