@@ -118,7 +118,45 @@ proc serpentine {items} {
     }
     lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}
 }
-set path [serpentine $core_flops]
+
+# the same walk over the box of a few items, for the flops of one clock net
+proc local_serpentine {items} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set height [expr {max(1.0, $y1 - [tcl::mathfunc::min {*}$ys])}]
+    set width [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+    set band_height [expr {max(1.0, sqrt(3.0 * $width * $height / max(1, [llength $items])))}]
+    set band_count [expr {int(ceil($height / $band_height))}]
+    set keyed {}
+    foreach item $items {
+        lassign $item object x y
+        set band [expr {max(0, min($band_count - 1, int(($y1 - $y) / $band_height)))}]
+        set key [expr {$band % 2 == 0 ? $x : -$x}]
+        lappend keyed [list $band $key $item]
+    }
+    lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}
+}
+
+# core flops in runs by clock net (a clock gate's output or the root), so that a link of the chain
+# crosses between gated branches only at the end of a run; a walk across branches gave each link
+# the skew between them, and shift-mode hold repair put about 4,500 buffers on those links
+set clock_groups [dict create]
+foreach item $core_flops {
+    dict lappend clock_groups [[[lindex $item 0] findITerm CLK] getNet] $item
+}
+set group_centers {}
+dict for {net items} $clock_groups {
+    set count [llength $items]
+    set x [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]]] / $count}]
+    set y [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]]] / $count}]
+    lappend group_centers [list $net $x $y]
+}
+set path {}
+foreach center [serpentine $group_centers] {
+    lappend path {*}[local_serpentine [dict get $clock_groups [lindex $center 0]]]
+}
+puts "stitch: [dict size $clock_groups] clock nets among the core-domain flops"
 
 # chain sizes: the flops shared evenly, the fabric-domain flops counted in the last chain
 set sizes {}
