@@ -1399,10 +1399,9 @@ leaves 2.604 mm2 for placed standard cells, without fill and tap cells. By the r
 outline derivation this core becomes 618 rows by 6,086 sites, and the die 2,957.76 x 2,366.28 um
 (6.999 mm2), so the rounding keeps the goal.
 
-The placed area is taken as a fixed multiple of the synthesized area. The netlist of the first RTL
-freeze (LANES = 4) had 3,057,482 um2 of synthesized cells and placed 3.598 mm2 with tie cells
-shared between neighbouring loads, so the placement adds 17.7% to the synthesized area, and the
-2.604 mm2 allow 2.213 mm2 of synthesized cells.
+The placement adds scan flops, tie cells, port buffers and the buffering for the electrical limits
+to the synthesized area, 18.3% at release 1.1.1, and the Budget subsection below splits the 2.604
+mm2 by unit and by these classes.
 
 Lane count
 ~~~~~~~~~~
@@ -1463,42 +1462,67 @@ registers, and the chain scales on its update multiplier in place of a scaler of
 Budget
 ~~~~~~
 
-The table gives the synthesized area in um2 by unit, with the main modules kept whole (make
-breakdown), at LANES = 4, for release 1.0 and for the recovered design, and the budget that adds up
-to the outline. The budget holds every unit at its recovered figure but the estimator, the row
-engine and the chain, which share the remaining gap in proportion to their area. The placed row uses
-the factor above.
+The placed area of a layout is its synthesized area (main units kept whole, make breakdown) plus
+what the layout steps add before the outline is derived (make placed-area, runs, placed area by
+class). For release 1.1.1 these are:
 
-====================== =========================================== =========== ========== ==========
-unit                   modules                                     release 1.0 recovered  budget
-====================== =========================================== =========== ========== ==========
-midamble estimator     jd_estimator                                508,328     508,598    421,792
-pivot chain            jd_solver_chain                             441,496     382,962    317,600
-row engine             jd_solver_rows                              432,281     350,740    290,877
-lanes                  4 x jd_lane                                 306,951     306,601    306,601
-response builder       jd_builder                                  157,247     154,861    154,861
-register block         jd_regs                                     141,521     90,422     90,422
-matched-filter stream  jd_solver_stream                            139,698     132,326    132,326
-back substitution      jd_solver_back                              110,395     108,015    108,015
-Cholesky feed          jd_solver_feed                              87,527      87,403     87,403
-Cholesky sequencer     jd_solver_chol                              82,134      79,400     79,400
-Gram rotation          jd_solver_rot                               70,872      71,032     71,032
-top level              polaris_jd                                  63,593      63,680     63,680
-input stage            jd_input_stage                              51,736      34,644     34,644
-other modules          jd_solver, jd_output_stage,                 56,388      54,182     54,182
-                       jd_ahb_slave, jd_bridge_core,
-                       jd_slot_seq, jd_lane_array
-total                                                              2,650,167   2,424,866  2,212,835
-placed (mm2)           factor 1.177                                3.119       2.854      2.604
-====================== =========================================== =========== ========== ==========
+=============================== =========== ======================================================
+placement class                 um2         basis
+=============================== =========== ======================================================
+synthesized, units kept whole   2,431,121   make breakdown (sum of the units)
+scan swap                       306,409     14.52 um2 for each of 21,096 registers
+tie cells                       32,558      13,818 at the banks' test inputs, one a pin, and
+                                            18,725 at reset pins of flops without a reset
+port buffers                    2,667       one sg13g2_buf_2 at each of 294 ports
+buffering and sizing            102,227     placement's buffers for the fanout, slew and
+                                            capacitance limits, less the synthesized buffers it
+                                            removes, 4.2% of the synthesized area
+placed                          2,874,982
+=============================== =========== ======================================================
 
-Placed at its derived outline, the recovered design takes 2.868 mm2 of standard cells (182,717
-placed cells) at 66.2% utilization, and the outline comes to 3,038.40 x 2,430.54 um, 7.385 mm2
-(runs, area recovery record). The placement is 0.264 mm2 over the 2.604 mm2 of the goal, about
-4,200 scan flops. The estimator, the row engine and the chain would each have to lose a further 17%
-of their recovered area. The estimator's area sits in its 16 lanes, which the cycle budget sizes,
-and the registers of the chain and the row engine lie on the critical loops of the factorisation,
-so the goal stays in the pending list with this figure.
+The budget keeps the classes at these rates and takes the rest from the units that the lane count
+sizes. Below 8 lanes the estimator keeps 8 accumulating lanes instead of 16, the row engine starts
+a row every 8 cycles on half its multipliers, and the pivot chain keeps only what one lane row can
+feed, each within the 4-lane cycle budget (Schedule). Every other unit keeps its release 1.1.1
+figure.
+
+====================== ========================= ============= ==========
+unit                   modules                   release 1.1.1 budget
+====================== ========================= ============= ==========
+midamble estimator     jd_estimator              518,182       410,000
+pivot chain            jd_solver_chain           384,206       342,000
+row engine             jd_solver_rows            351,105       255,000
+lanes                  4 x jd_lane               305,794       305,794
+response builder       jd_builder                153,025       153,025
+matched-filter stream  jd_solver_stream          130,858       130,858
+back substitution      jd_solver_back            108,893       108,893
+register block         jd_regs                   90,286        90,286
+Cholesky feed          jd_solver_feed            87,273        87,273
+Cholesky sequencer     jd_solver_chol            79,923        79,923
+Gram rotation          jd_solver_rot             69,176        69,176
+top level              polaris_jd                63,526        63,526
+input stage            jd_input_stage            35,169        35,169
+other modules          jd_solver, jd_output_     53,705        53,705
+                       stage, jd_ahb_slave,
+                       jd_slot_seq, jd_bridge_
+                       core, jd_lane_array
+synthesized                                      2,431,121     2,184,628
+scan swap              (registers x 14.52)       306,409       290,000
+tie cells                                        32,558        31,000
+port buffers                                     2,667         2,700
+buffering and sizing   (4.2% of synthesized)     102,227       91,754
+placed                                           2,874,982     2,600,082
+====================== ========================= ============= ==========
+
+The budget of scan swap allows 19,970 registers, 1,126 fewer than release 1.1.1, which the three
+units' narrower datapaths give up. The cells that the clock tree, the scan stitch and hold repair
+add after placement (about 107,000 um2 at release 1.1.1 with the stitch in runs by clock net) fit
+in the core beside the placed cells and do not enter the outline.
+
+The outline of release 1.1.1 came from the recovered design of commit d7c635c: 2,424,866 um2
+synthesized with the units kept whole, 2.868 mm2 of standard cells placed (182,717 placed cells)
+at 66.2% utilization, and a die of 3,038.40 x 2,430.54 um (7.385 mm2), 0.264 mm2 over the 2.604
+mm2 of the goal (runs, area recovery record).
 
 RTL freeze
 ----------
