@@ -355,8 +355,6 @@ words       contents                        word of value x of antenna a
 128 to 255  e[a][p] mod 2^16 (estimation)   128 + 16 a + p div 8
 128 to 159  power sums P[s] (estimation)    128 + s div 4, bank s mod 4, bits 34:0
 256 to 319  high parts of e (estimation)    256 + 8 a + p div 16, see below
-320 to 323  high parts of the lanes of a    320 + c for lanes 4c to 4c + 3 (Midamble
-            split half-pass (estimation)    estimator)
 336 to 479  midamble field chip f           336 + 18 a + f div 8
 480 to 494  tail[a][f]                      native, as chip 352 + f of half 1
 495 to 509  head[a][f]                      native
@@ -453,8 +451,6 @@ pass                     lane reads                              drain hold, eve
 ======================== ======================================= ==========================
 steps 1 and 4            one lane a cycle, 16 cycles             17, 24
 step 5 half 0            one lane a cycle, 16 cycles             17, 16
-step 5 high part of a    one lane a cycle, 16 cycles             17, 20
-two-pass split half
 step 5 half 1 (q_1)      one lane every other cycle, 8k cycles   8k + 1, 8k
                          for k strong chunks
 tail                     lanes 4c to 4c + 3 every other cycle    48, 48
@@ -467,10 +463,11 @@ of four lanes. The first read is presented three cycles before the first lane re
 follow 4, 8 or 14 cycles apart for the paces above. In the tail pass each such read falls in
 the pause after the last write of the group before. The head pass reads no bias, so its 15 lanes
 are read every other cycle without pauses, and its last write lands before the first bias read of
-the next tail pass. A tail pass is always followed by the head pass of its antenna, so its event
-gap equals its drain hold. A group of four hc or e values is written from
-the output unit's own five-entry line one cycle after the group is complete, so that the write
-lands on an odd cycle.
+the next tail pass. The output unit's reads and writes share one address, and an assertion checks
+that a bias read never meets a write. A tail pass is always followed by the head pass of its
+antenna, so its event gap equals its drain hold. A group of four hc or e values is written from the
+output unit's own five-entry line one cycle after the group is complete, so that the write lands on
+an odd cycle.
 
 Step 1 runs group by group over the eight antennas, so that the power sum P[s] of each position is
 complete after antenna 7 of its group. The multipliers of the offset sums square hc for P. A short
@@ -488,9 +485,9 @@ form chunk c of the group in process, and a chunk is strong when any of its four
 step 5 pass of a group takes its chunks in one order, the strong chunks in increasing c and then the
 others. The q_0 half-pass reads all four chunks, one lane a cycle, and the q_1 half-pass only the
 first k, the strong ones (at least one), one lane every other cycle. Both passes use the same
-order, so q_1 of a lane still meets its q_0 in the q line, and the bias reads and the high-part
-words follow it too. A group's window sums end with the last lane that antenna 7's q_1 half-pass
-reads. Step 5 of one antenna and group takes 34, 36, 44 or 52 cycles for one to four strong chunks.
+order, so q_1 of a lane still meets its q_0 in the q line, and the bias reads follow it too. A
+group's window sums end with the last lane that antenna 7's q_1 half-pass reads. Step 5 of one
+antenna and group takes 34, 36, 44 or 52 cycles for one to four strong chunks.
 
 Step 5 runs before the tail and head passes, so that its last shifts and the final CORDIC run are
 hidden behind them. est_done still follows the last tail and head write. q_0 of the 16 positions
@@ -509,57 +506,45 @@ and only such a split half is correlated from both parts. A half whose e all fit
 same q from its low part alone, because e_hi is zero there and e mod 2^16 read as a signed value
 is e.
 
-A split half whose high parts all lie in -2 to 2 is correlated in one pass of 32 blocks, the 16
-blocks of e_hi followed by the 16 of e mod 2^16. A second flag for each antenna and half, set by
-any high part outside -2 to 2, marks the halves that take two passes instead. At the first low
-block every lane moves its sum h up by 16 bits, so that the pass ends with 2^16 h + d, and the
-output unit takes it as a plain q pass. The lanes keep only the low nine bits of h for this. With
-such high parts the magnitude of h is at most 128, so nine bits hold it and 2^16 h + d stays
-within 2^23 + 2^21 in magnitude, inside the 25-bit accumulators and drains. The one pass thus gives the exact sum
-that is rounded and saturated, and it equals the result of the two passes also where their clamp
-acts, since the clamp acts only where the result saturates. An assertion in each lane checks the
-bound at the shift. Every split half of the testbench's cases is of this kind but three of case
-split_clamp. On its carrier 0 that case keeps the reset value of the MIDAMBLE registers (mc[n] =
-j^n), and antenna 0 has e = -127 x 32252 in both halves, so every high sum is clamped, and a low
-part of 32,764 leaves q saturated at a clamp of 96 but not at 95. On its carrier 1 a midamble with
-large sidelobes gives half 0 of antenna 0 high parts of 4 with high sums of at most 22, inside the
-clamp.
+A split half is correlated in one pass of 32 blocks, the 16 blocks of e_hi followed by the 16 of
+e mod 2^16. At the first low block every lane clamps its high sum h to -96 to 96 and moves it up by
+16 bits, so that the pass ends with 2^16 clamp(h) + d, and the output unit takes it as a plain q
+pass. d and 64 b each lie within 2^21 in magnitude, so the lane sum stays within
+96 x 2^16 + 2^21 < 2^24, inside the 25-bit accumulators and drains. The clamp never changes q. At
+h >= 96 the exact sum 2^16 h + d + 64 b + 32 is at least 2^21 + 32, and q saturates at 32,767 with
+h and with 96 alike. At h <= -96 it is below -2^21, and q saturates at -32,768. At h = 95, q can
+still be 31,744. An assertion in each lane checks at the shift that h lies within -4,096 to 4,096,
+the range that the bound on e_hi below gives for a sum of 64 high parts.
 
-The number formats bound the high parts. The I part of hc[a][s] mc[(p - s) mod 128] is plus or minus
-one part of hc, at most 2^15 in magnitude, and at most K_m W <= 128 positions are strong, so the
-reconstruction lies within plus or minus 2^22 and e within 2^22 + 2^15. e_hi therefore lies in -64
-to 64. The midamble decides how much of this a legal input reaches. With every position strong,
-e[a][p] is r[a][p] less 1/128 of the sum over q of R(p - q) r[a][q], up to the rounding of hc, where
-R(d) is the periodic autocorrelation of mc. R(0) = 128 cancels r[a][p], so the magnitude of e is at
-most 2^8 times the sum of the magnitudes of R(d) for d = 1 to 127, plus 64 for the rounding. For the
-midamble of the testbench's cases that sum is 416, so e lies within plus or minus 106,560 and e_hi
-lies in -2 to 2. Full-scale samples with the signs of R(d) reach 106,495 to 106,497 in both halves
-of every antenna (case split_wide), with high parts of plus or minus 2. With fewer strong positions
-the kernel becomes a partial correlation and the bound grows. A midamble with large sidelobes goes
-much further. The reset value of the MIDAMBLE registers gives mc[n] = j^n, and samples r[a][p] =
-32767 j^p give e = -127 x 32767 j^p, with high parts of plus or minus 63.
+Case split_clamp tests the clamp at its edge. On its carrier 0 it keeps the reset value of the
+MIDAMBLE registers (mc[n] = j^n), and antenna 0 has e = -127 x 32252 in both halves, so every high
+sum is clamped, and a low part of 32,764 leaves q saturated at a clamp of 96 but not at 95. On its
+carrier 1 a midamble with large sidelobes gives half 0 of antenna 0 high parts of 4 with high sums
+of at most 22, inside the clamp.
 
-A split half with a larger high part is correlated in two passes. Its high part is drained first,
-as an event of its own, clamped to plus or minus 96 and written to
-sample bank words 320 to 323, four lanes a word (word 320 + c holds lanes 4c to 4c + 3, lane
-4c + k in bits 16k + 15 to 16k, Q in the upper byte). The clamp is exact because a larger value
-always saturates the result. d and 64 b each lie within 2^21 in magnitude, so at h = 96 the sum
-2^16 h + d + 64 b + 32 is at least 2^21 + 32 and q saturates at 32,767, and at h = -96 it is below
--2^21 and q saturates at -32,768. At h = 95, q can still be 31,744. The write of word 320 + c goes
-through the output unit's line one cycle after lanes 4c to 4c + 3 are complete. The low pass
-reads the word together with the bias values of the same lanes, since word 320 + c lies in the even
-bank that the bias read of chunk c does not use, and adds the high part shifted by 16. The high-part pass writes word 320 + c 8 + 4c
-cycles after its event, and the low pass's event follows 20 cycles after the high part's, so its bias
-reads fall 18, 22, 26 and 30 cycles after the high part's event (18, 26, 34 and 42 for half 1).
-Each reads a word after it was written, and no read falls in the cycle of a write to its banks. An
-assertion checks that a bias read never meets a write of the output unit. Words 320 to 323 hold chips 192 to 195 of a data
-half, which the input stage writes only after est_done, and nothing reads them after est_done.
+The number formats bound the high parts over every legal input, that is 16-bit samples, any value of
+the MIDAMBLE registers and every K_m and W. The I part of hc[a][s] mc[(p - s) mod 128] is plus or
+minus one part of hc, at most 2^15 in magnitude, and at most K_m W <= 128 positions are strong, so
+the reconstruction lies within plus or minus 2^22 and e within 2^22 + 2^15. e_hi therefore lies in
+-64 to 64, and h within plus or minus 64 x 64 = 4,096. The midamble decides how much of this a
+legal input reaches. With every position strong, e[a][p] is r[a][p] less 1/128 of the sum over q of
+R(p - q) r[a][q], up to the rounding of hc, where R(d) is the periodic autocorrelation of mc.
+R(0) = 128 cancels r[a][p], so the magnitude of e is at most 2^8 times the sum of the magnitudes of
+R(d) for d = 1 to 127, plus 64 for the rounding. For the midamble of the testbench's cases that sum
+is 416, so e lies within plus or minus 106,560 and e_hi lies in -2 to 2. Full-scale samples with the
+signs of R(d) reach 106,495 to 106,497 in both halves of every antenna (case split_wide), with high
+parts of plus or minus 2. With fewer strong positions the kernel becomes a partial correlation and
+the bound grows. A midamble with large sidelobes goes much further. The reset value of the MIDAMBLE
+registers gives mc[n] = j^n, and samples r[a][p] = 32767 j^(p + a) with N strong positions give
+e = -(N - 1) x 32767 j^(p + a). That is a high part of plus or minus 63 and high sums of 4,032 in
+magnitude at N = 128, and 62 and 3,968 at N = 126 (case split_bound). Since every split half takes
+the same pass, the size of its high parts does not change the estimation time.
+
 Splits happen only with samples near full scale. Step 5 runs group by group over the 16-position
-groups in use. A one-pass split half lengthens a group by 14 cycles in half 1. In half 0 it
-lengthens it by 16, 14, 6 or 0 cycles for one to four strong chunks, because the pass of half 0
-waits for the q_1 reads of the antenna before, which take 8k cycles. At K_m = 8 or 16, with all
-eight groups in use, that is at most 128 cycles a half. A two-pass split half lengthens a group by
-20 cycles, 160 cycles a half with eight groups.
+groups in use. A split half lengthens a group by 14 cycles in half 1. In half 0 it lengthens it by
+16, 14, 6 or 0 cycles for one to four strong chunks, because the pass of half 0 waits for the q_1
+reads of the antenna before, which take 8k cycles. With all eight groups in use that is at most 128
+cycles a half.
 
 Cycles from est_start to est_done, measured in the testbench's cases at 4 lanes of the lane array
 (the estimator always has 16):
@@ -583,8 +568,9 @@ clipped          8 (16)    8,603            7
 matched          4 (16)    5,571            15
 split_all        8 (16)    9,227            15
 split_wide       8 (16)    9,371            16
-split_clamp      8 (16)    8,779 and 8,731  2 and 2
-split_sidelobes  8 (16)    11,019           16 (two passes)
+split_clamp      8 (16)    8,587 and 8,587  2 and 2
+split_sidelobes  8 (16)    9,371            16
+split_bound      14 (9)    9,419            16
 chain_limits     4 (16)    4,723
 solution_gain    8 (16)    7,819
 inactive_windows 4 and 8   4,787 and 7,563
@@ -592,17 +578,19 @@ inactive_windows 4 and 8   4,787 and 7,563
 
 Step 1 takes 2,048 cycles and the strong-position pass 292 at K_m = 8 or 16. The count depends on
 the strong chunks of each group and on the split halves. With every chunk strong and no split it
-is 8,459 cycles at K_m = 8. With every half of the eight antennas split it is 9,371 cycles in one
-pass (case split_wide) and 11,019 in two, which case split_wide took while the one pass was limited
-to high parts in -1 to 1.
+is 8,459 cycles at K_m = 8, and with every half of the eight antennas split it is 9,371 cycles
+(cases split_wide and split_sidelobes). The rule below gives the longest estimation over every
+K_m with every position strong and every half split at K_m = 14 (W = 9), 9,419 cycles, which case
+split_bound measures. Its last group holds 14 positions in four strong chunks, and its tail and
+head passes take three blocks a window, 42 a pass against 32 at K_m = 8 or 16.
 
 Estimation time
 ^^^^^^^^^^^^^^^
 
 The estimation time, from the edge that takes est_start to est_done, follows from the case's settings
 by one rule: N = K_m W positions in G = ceil(N / 16) groups, the number k_g of strong chunks of each
-group (taken as one where none is strong), and for each antenna and half whether it is split and, if
-so, whether it takes one pass or two. The passes are issued in this order:
+group (taken as one where none is strong), and for each antenna and half whether it is split. The
+passes are issued in this order:
 
 ================ =========================================== ===================================
 step             passes                                      blocks of a pass, row reads
@@ -613,12 +601,9 @@ strong positions (no blocks)                                 step 4 starts 2 N +
 4                antennas 0 to 7, groups 0 to 7 in each      2 ceil(N / 8), a read on each even
                                                              block
 5                groups g < G, antennas 0 to 7, halves 0     16, a read on each even block; a
-                 and 1                                       one-pass split half 32, a read on
-                                                             every fourth of the first 16 and on
-                                                             each even one after them; a two-pass
-                                                             split half a high-part pass of 16
-                                                             (a read on every fourth) and a low
-                                                             pass of 16
+                 and 1                                       split half 32, a read on every
+                                                             fourth of the first 16 and on each
+                                                             even one after them
 tail and head    antennas 0 to 7, a tail pass and then a     ceil(W / 4) for each of the K_m
                  head pass                                   windows, four taps each; a block
                                                              reads a row unless its values lie in
@@ -631,16 +616,16 @@ One block issues a cycle. A block that reads, and the first block of a pass, iss
 cycles. The first block of a pass issues only once the drain hold of the last event has passed, and
 when a pass of the same step before it has not been drained yet, it is an event and also waits for
 the last event's event gap. An event takes the drain hold and the event gap of the pass that it
-drains from the pass table above, with k = k_g for the q_1 half-passes (including the low pass of a
-split half 1); step 1 and step 4 passes have a drain hold of 17 and an event gap of 24. The last pass
-of each step is drained by a flush event on the first even cycle that these waits allow, so the
-first pass of the next step is no event. est_done comes 38 cycles after the cycle that follows the
+drains from the pass table above, with k = k_g for the q_1 half-passes; step 1 and step 4 passes
+have a drain hold of 17 and an event gap of 24. The last pass of each step is drained by a flush
+event on the first even cycle that these waits allow, so the first pass of the next step is no
+event. est_done comes 38 cycles after the cycle that follows the
 flush of the last head pass.
 
-The rule gives each of the 26 estimation times of the table above, measured in the testbench's
+The rule gives each of the 27 estimation times of the table above, measured in the testbench's
 cases, and those of eight further settings measured once (K_m = 1, 5, 9, 10, 11,
-12, 13 and 14, with code 0 active in a window whose first position is odd, and with one-pass split
-halves at W = 12 and 14). ``model/timing.py`` implements it from the model's estimate (the strong
+12, 13 and 14, with code 0 active in a window whose first position is odd, and with split halves at
+W = 12 and 14). ``model/timing.py`` implements it from the model's estimate (the strong
 positions and the high parts of e). A change of the estimator's schedule changes this rule and the
 model, and the case generator then writes new times for the testbench.
 
@@ -936,38 +921,40 @@ WORKLOAD_CASE naming the case; the workload case has K_m = 8 and 16 codes). make
 the workload in the same way at 8 and 16 lanes, the other row counts of the lane array, and compares
 every soft symbol with the model:
 
-===== =========== ========== ================
-lanes case        data half  carrier-timeslot
-===== =========== ========== ================
-4     workload    61,242     147,803
-8     workload    32,900     84,991
-12    workload    26,350     70,143
-12    clipped     26,350     70,932
-12    split_all   26,350     71,556
-12    split_wide  26,350     71,700
-12    split_clamp 26,350     71,103
-12    split_      26,350     73,348
-      sidelobes
-16    workload    25,030     67,575
-===== =========== ========== ================
+===== =============== ========== ================
+lanes case            data half  carrier-timeslot
+===== =============== ========== ================
+4     workload        61,242     147,803
+8     workload        32,900     84,991
+12    workload        26,350     70,143
+12    clipped         26,350     70,932
+12    split_all       26,350     71,556
+12    split_wide      26,350     71,700
+12    split_clamp     26,350     70,911
+12    split_sidelobes 26,350     71,700
+12    split_bound     26,350     71,748
+16    workload        25,030     67,575
+===== =============== ========== ================
 
 At 12 lanes the workload keeps a margin of 1,650 cycles to the budget of a half and of 2,079 cycles
 to that of a carrier-timeslot. Each half of an antenna whose e exceeds 16 bits adds up to 128
-cycles to the estimation at K_m = 8 when its high parts lie in -2 to 2, and 160 cycles otherwise
-(Midamble estimator). Case clipped, with seven such halves, meets the budget by 1,290 cycles. Case
-split_all has samples far past full scale on every antenna and fifteen such halves, and it meets
-the budget by 666 cycles. Case split_wide has midamble samples with high parts of e of plus or
-minus 2 in all sixteen halves and every chunk strong, the limit of the testbench's midamble with
-every position strong. Its estimation takes 9,371 cycles and its carrier-timeslot 71,700 cycles,
-which meets the budget by 522 cycles. The same halves in two passes took 11,019 and 73,348 cycles.
-Only high parts beyond -2 to 2 still take two passes, and the testbench's midamble gives them only
-with fewer strong positions. Case split_clamp takes three halves through the two passes, on other
-midambles, and meets the budget by 1,119 cycles. Case split_sidelobes has a midamble with large
-sidelobes and samples that follow them on every antenna, so all sixteen halves have high parts of 5
-and take two passes, with every position strong. Its estimation takes 11,019 cycles at 4 lanes and
-its carrier-timeslot 73,348 cycles at 12 lanes, which misses the budget by 1,126 cycles
-(signoff/pending). Two passes of every half cost 1,648 cycles of estimation against one, and the
-one pass covers only high parts in -2 to 2.
+cycles to the estimation at K_m = 8 (Midamble estimator). Case clipped, with seven such halves,
+meets the budget by 1,290 cycles. Case split_all has samples far past full scale on every antenna
+and fifteen such halves, and it meets the budget by 666 cycles. Case split_wide has midamble
+samples with high parts of e of plus or minus 2 in all sixteen halves and every chunk strong, the
+limit of the testbench's midamble with every position strong. Its estimation takes 9,371 cycles and
+its carrier-timeslot 71,700 cycles, which meets the budget by 522 cycles. Case split_sidelobes has a
+midamble with large sidelobes and samples that follow them on every antenna, so all sixteen halves
+have high parts of 5, with every position strong. It takes the same 9,371 and 71,700 cycles as
+split_wide, where a second pass for its halves took 11,019 and 73,348 cycles. Case split_clamp
+meets the budget by 1,311 cycles.
+
+The cycles outside the estimation change little with e, and the longest estimation that any e gives
+is 9,419 cycles, at K_m = 14 with every position strong and every half split (Midamble estimator).
+That is 1,600 cycles more than the workload's 7,819, so the workload with such an estimation would
+take 71,743 cycles a carrier-timeslot, 479 within the budget. Case split_bound has these settings,
+with high parts of 62 in every half, and takes 71,748 cycles, 474 within the budget. Of these,
+62,329 lie outside the estimation, against 62,324 in the workload.
 
 Model results
 -------------
@@ -1276,8 +1263,8 @@ operands with an imaginary part of -32768 (12 of them), and ``model/selftest.py`
 saturating conj as well.
 
 Case fullscale runs at an rms sample level of 16,000, so its peaks clip at the input. Case clipped
-runs at 32,000 and 3 dB, so that e exceeds 16 bits on six antennas and the estimator's
-high-part pass is taken. Its gram_shift is five above the rule, which keeps every pivot below 2^22. Case codes1
+runs at 32,000 and 3 dB, so that e exceeds 16 bits on six antennas and seven halves are
+split. Its gram_shift is five above the rule, which keeps every pivot below 2^22. Case codes1
 runs at K_m = 13, so W = 9 and the windows start at positions of every residue modulo 4. The head pass
 then takes its first chip phase from all four values, which W = 8 or 16 never gives. Case tail has
 paths at delays 0 (-6 dB) and 15 (0 dB) in every window. Case inactive_windows sets the active bit of
@@ -1426,15 +1413,12 @@ Storage in bank words
 Registers are 43% of the synthesized area, and the scan flop is already the smallest on the
 approved list, so the recovery moves storage out of registers and removes copies. A register
 group can move into bank words only where the words are free for its whole life, a bank port has a
-cycle for each of its reads and writes, and no reader needs it combinationally. The groups that
-meet this, with the words they take:
+cycle for each of its reads and writes, and no reader needs it combinationally. The group that
+meets this, with the words it takes:
 
 ================== ============================ ======================= ===========================
 group              words                        written                 read
 ================== ============================ ======================= ===========================
-high parts of a    sample banks, words 320 to   by the output unit, one by the low pass, with the
-split half-pass    323, one bank a word         cycle after each four   bias values of the same
-(estimator)                                     lanes are complete      lanes
 active register    factor banks, words 506 to   at take_set and in the  in the two cycles after;
 sets, carriers 0   511 (506 + 2 c in all four   next cycle, from the    cfg registers load four to
 to 2 (register     banks, 507 + 2 c in bank 0)  shadow set              six cycles after take_set
@@ -1442,9 +1426,8 @@ block)
 ================== ============================ ======================= ===========================
 
 Factor words 472 to 511 hold nothing at any sub-block size, since block 7 of the factor ends at
-word 471 and its next-block words are never written, and sample words 320 to 335 are written by the
-input stage only after est_done. The solver is idle from a midamble's first beat to the end of the
-estimation, so the register block's requests pass through the solver's factor port in its idle
+word 471 and its next-block words are never written. The solver is idle from a midamble's first
+beat to the end of the estimation, so the register block's requests pass through the solver's factor port in its idle
 phase, and an assertion checks that the register block requests a factor bank only then. The input stage's skid entry goes, because it
 has the highest priority on the sample banks and every write is taken in its cycle. The output
 stage's skid entry goes too. It reserves at most two beats, and while a beat waits behind the

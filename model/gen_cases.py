@@ -448,7 +448,7 @@ def wide_midamble(config, seed):
 
 def case_split_wide():
     # high parts of plus or minus 2 in both halves of every antenna, with every chunk strong, the
-    # widest that the estimator's one pass takes
+    # widest that the midamble of the other cases gives
     config = full_config(8, 0x6B29)
     scene = scenario(config, 1601, rms=8000.0, snr_db=10.0)
     fields = (wide_midamble(config, 1602),) + tuple(scene.fields[1:])
@@ -466,7 +466,7 @@ def case_split_wide():
 
 def high_sums(config, midamble_field):
     """Largest |e_hi| and largest |h| at a strong position by antenna and half, h being the sum of
-    the half's high parts correlated with the midamble, which the two-pass path clamps to 96."""
+    the half's high parts correlated with the midamble, which the lanes clamp to 96."""
     highs, strong = residual_highs(config, midamble_field)
     mc = jd.midamble_chips(config)
     p = np.arange(jd.PERIOD)[:, None]
@@ -499,11 +499,11 @@ def sidelobe_samples(config, chip, generator):
 
 def case_split_clamp():
     # carrier 0 keeps the reset value of MIDAMBLE (mc[n] = j^n), and antenna 0 gets
-    # (32252 + 20000 j) j^p in half 0 and (32252 - 20000 j) j^p in half 1. Both halves take two
-    # passes with every high sum clamped. Their q differ in angle, so a wrong clamp reaches omega,
-    # and e = -127 x 32252 has a low part of 32764, so q saturates at a clamp of 96 but not of 95.
-    # Carrier 1 has a midamble with large sidelobes, and antenna 0 follows them at chip 20, so its
-    # half 0 takes two passes with high sums inside the clamp.
+    # (32252 + 20000 j) j^p in half 0 and (32252 - 20000 j) j^p in half 1, so every high sum of
+    # both halves is clamped. Their q differ in angle, so a wrong clamp reaches omega, and
+    # e = -127 x 32252 has a low part of 32764, so q saturates at a clamp of 96 but not of 95.
+    # Carrier 1 has a midamble with large sidelobes, and antenna 0 follows them at chip 20, which
+    # gives its half 0 high parts above 2 with high sums inside the clamp.
     generator = np.random.default_rng(1801)
     sidelobes = tuple(int(word) for word in generator.integers(0, 1 << 32, 4, dtype=np.uint64))
 
@@ -546,7 +546,7 @@ def case_split_clamp():
 def case_split_sidelobes():
     # a midamble with large sidelobes, and samples of every antenna that follow them at two chips
     # 65 apart: high parts of e of plus or minus 5 in both halves of every antenna, every position
-    # strong, and high sums within the clamp, so all 16 halves take the estimator's two passes
+    # strong, and high sums within the clamp
     generator = np.random.default_rng(1901)
     sidelobes = tuple(int(word) for word in generator.integers(0, 1 << 32, 4, dtype=np.uint64))
     config = full_config(8, 0x3A6D, midamble=sidelobes)
@@ -561,6 +561,32 @@ def case_split_sidelobes():
     write_case("split_sidelobes", writes, slot_stream(0, fields), slot_expect(0, soft),
                "16 codes, K_m = 8, a midamble with large sidelobes and high parts of e of 5 in every half,"
                " so that every half takes two passes")
+    return trace
+
+
+def case_split_bound():
+    # K_m = 14 and W = 9 give the longest estimation with every half split. The reset midamble
+    # (mc[n] = j^n) and samples 32767 j^(p + a) on antenna a make every position strong and give
+    # e = -125 x 32767 j^(p + a), high parts of plus or minus 62 (63 is the most that 126 strong
+    # positions allow) and high sums of 3968, far past the clamp
+    config = full_config(14, 0x5D27, midamble=(0, 0, 0, 0))
+    scene = scenario(config, 2001)
+    chips = np.arange(-16, jd.PERIOD) % jd.PERIOD
+    re, im = (part.copy() for part in scene.fields[0])
+    for antenna in range(jd.ANTENNAS):
+        samples = 32767 * 1j ** ((chips + antenna) % 4)
+        re[antenna] = np.round(samples.real)
+        im[antenna] = np.round(samples.imag)
+    fields = ((re, im),) + tuple(scene.fields[1:])
+    highs, sums = high_sums(config, fields[0])
+    strong = jd.estimate(config, fields[0])["strong"]
+    assert (highs >= 62).all() and (sums > 96).all() and strong.all(), (highs, sums, int(strong.sum()))
+    choose_shifts(config, [fields])
+    soft, trace = model_slot(config, fields)
+    writes = register_writes(0, config) + [(COMMIT, 1)]
+    write_case("split_bound", writes, slot_stream(0, fields), slot_expect(0, soft),
+               "16 codes, K_m = 14, W = 9, the reset midamble and high parts of e of 62 in every half,"
+               " every position strong")
     return trace
 
 
@@ -768,6 +794,7 @@ CASE_BUILDERS = {
     "split_wide": case_split_wide,
     "split_clamp": case_split_clamp,
     "split_sidelobes": case_split_sidelobes,
+    "split_bound": case_split_bound,
     "chain_limits": case_chain_limits,
     "solution_gain": case_solution_gain,
     "inactive_windows": case_inactive_windows,

@@ -9,7 +9,7 @@ edge; the first block of a pass waits until the event gap and the drain hold of 
 passed, and it is itself an event when a pass before it in the same step still has to be drained.
 At the end of each step a flush event drains the last pass under the same waits. The passes of each
 step, their blocks, reads, event gaps and drain holds follow from K_m, W, the strong chunks of each
-group and the split halves with their passes.
+group and the split halves.
 """
 
 import numpy as np
@@ -44,17 +44,15 @@ def _gap_hold(kind, half, chunks):
         return 48, 48
     if kind == "head":
         return 36, 30
-    if kind == "high":
-        return 20, 17
-    if kind in ("q", "low"):
+    if kind == "q":
         return (8 * chunks, 8 * chunks + 1) if half else (16, 17)
     return 24, 17
 
 
-def _steps(windows, taps, chunks, split, two_pass):
+def _steps(windows, taps, chunks, split):
     """Blocks (reads a row, first of a pass, pass kind) of steps 1, 4, 5 and the tail and head
-    passes. chunks[g] is the number of strong chunks of group g; split[a][h] and two_pass[a][h]
-    mark the split halves and those of them that take two passes."""
+    passes. chunks[g] is the number of strong chunks of group g, and split[a][h] marks the split
+    halves."""
     positions = windows * taps
     groups = (positions + 15) // 16
     conv_blocks = 2 * ((positions + 7) // 8)
@@ -76,13 +74,7 @@ def _steps(windows, taps, chunks, split, two_pass):
             k = max(1, chunks[group])
             for antenna in range(ANTENNAS):
                 for half in range(2):
-                    if split[antenna][half] and two_pass[antenna][half]:
-                        # high part (a row of high parts every fourth block), then the low part
-                        for block in range(16):
-                            yield block % 4 == 0, block == 0, ("high", half, k)
-                        for block in range(16):
-                            yield block % 2 == 0, block == 0, ("low", half, k)
-                    elif split[antenna][half]:
+                    if split[antenna][half]:
                         # one pass: 16 blocks of high parts, then 16 of low parts
                         for block in range(32):
                             yield (block % 4 == 0) if block < 16 else (block % 2 == 0), block == 0, ("q", half, k)
@@ -108,9 +100,9 @@ def _steps(windows, taps, chunks, split, two_pass):
     return positions, [step1, step4, step5, tail_head]
 
 
-def estimation_cycles(windows, taps, chunks, split, two_pass):
+def estimation_cycles(windows, taps, chunks, split):
     """Cycles from est_start to est_done."""
-    positions, steps = _steps(windows, taps, chunks, split, two_pass)
+    positions, steps = _steps(windows, taps, chunks, split)
     cycle = START
     last_event = -(1 << 20)
     gap = hold = 0
@@ -145,28 +137,25 @@ def estimation_cycles(windows, taps, chunks, split, two_pass):
 
 
 def estimation_settings(config, estimate):
-    """Strong chunks by group and split halves with their passes, from the model's estimate."""
+    """Strong chunks by group and split halves, from the model's estimate."""
     strong = np.zeros(PERIOD, dtype=bool)
     strong[:len(estimate["strong"])] = estimate["strong"]
     chunks = [int(sum(strong[16 * g + 4 * c:16 * g + 4 * c + 4].any() for c in range(4))) for g in range(8)]
     highs = [(part + (1 << 15)) >> 16 for part in estimate["e"]]
     split = [[False, False] for _ in range(ANTENNAS)]
-    two_pass = [[False, False] for _ in range(ANTENNAS)]
     for antenna in range(ANTENNAS):
         for half in range(2):
             rows = slice(64 * half, 64 * half + 64)
-            largest = max(int(np.abs(part[antenna, rows]).max()) for part in highs)
-            split[antenna][half] = largest > 0
-            two_pass[antenna][half] = largest > 2
-    return chunks, split, two_pass
+            split[antenna][half] = any(bool(part[antenna, rows].any()) for part in highs)
+    return chunks, split
 
 
 def slot_cycles(config, estimate):
     """Estimation cycles of one carrier-timeslot, with the build time's dependence on code 0."""
-    chunks, split, two_pass = estimation_settings(config, estimate)
-    return {"estimation": estimation_cycles(config.windows, config.taps, chunks, split, two_pass),
+    chunks, split = estimation_settings(config, estimate)
+    return {"estimation": estimation_cycles(config.windows, config.taps, chunks, split),
             "build": BUILD_CODE0_ACTIVE if config.active(0) else BUILD_CODE0_INACTIVE,
-            "split": sum(map(sum, split)), "two_pass": sum(map(sum, two_pass))}
+            "split": sum(map(sum, split))}
 
 
 def first_data_cycles(slot, lanes):

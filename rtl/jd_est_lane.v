@@ -42,11 +42,24 @@ module jd_est_lane (
     wire [35:0] re_ops = operands(re_index, re_negate, re_table);
     wire [35:0] im_ops = operands(im_index, im_negate, im_table);
 
-    // shift scales the high sum of a one-pass half by 2^16 before its low part is added, and keeps
-    // only the low nine bits of the sum, which hold it since every such sum lies within -128 to 128
+    // shift moves the high sum of a split half up by 16 bits before its low part is added. The sum
+    // is clamped to -96 to 96 there, because 96 or more in magnitude saturates q whatever the low
+    // part and the bias, and the clamped sum keeps 2^16 h + d within 25 bits
+    function automatic [8:0] clamp_high;
+        input [24:0] sum;
+        begin
+            if (!sum[24] && sum[23:0] > 24'd96)
+                clamp_high = 9'd96;
+            else if (sum[24] && sum[23:0] < 24'hffffa0)
+                clamp_high = 9'h1a0;
+            else
+                clamp_high = sum[8:0];
+        end
+    endfunction
+
     wire        clear   = first || shift;
-    wire [24:0] re_base = {first ? 9'd0 : shift ? acc_re[8:0] : acc_re[24:16], clear ? 16'd0 : acc_re[15:0]};
-    wire [24:0] im_base = {first ? 9'd0 : shift ? acc_im[8:0] : acc_im[24:16], clear ? 16'd0 : acc_im[15:0]};
+    wire [24:0] re_base = {first ? 9'd0 : shift ? clamp_high(acc_re) : acc_re[24:16], clear ? 16'd0 : acc_re[15:0]};
+    wire [24:0] im_base = {first ? 9'd0 : shift ? clamp_high(acc_im) : acc_im[24:16], clear ? 16'd0 : acc_im[15:0]};
 
     // a negated part is its complement plus one, so zero parts may carry any sign
     wire [1:0] re_ones = {1'b0, re_ops[18]} + {1'b0, re_ops[0]};
@@ -57,10 +70,11 @@ module jd_est_lane (
         acc_im <= im_base + {{8{im_ops[35]}}, im_ops[35:19]} + {{8{im_ops[17]}}, im_ops[17:1]} + {23'd0, im_ones};
     end
 
+    // a high sum takes 64 high parts, each within -64 to 64
     always @(posedge clk)
         if (shift)
-            assert ($signed(acc_re) >= -25'sd128 && $signed(acc_re) <= 25'sd128
-                    && $signed(acc_im) >= -25'sd128 && $signed(acc_im) <= 25'sd128);
+            assert ($signed(acc_re) >= -25'sd4096 && $signed(acc_re) <= 25'sd4096
+                    && $signed(acc_im) >= -25'sd4096 && $signed(acc_im) <= 25'sd4096);
 
     // drain_clk ticks only with first
     always @(posedge drain_clk) begin

@@ -33,8 +33,6 @@ module jd_estimator (
     localparam EV_TAIL = 3'd2;
     localparam EV_HEAD = 3'd3;
     localparam EV_Q    = 3'd4;
-    localparam EV_QHI  = 3'd5;
-    localparam EV_QHH  = 3'd6;
 
     // pattern orders
     localparam PM_CORR = 2'd0;
@@ -49,7 +47,6 @@ module jd_estimator (
     localparam [8:0] POW_BASE  = 9'd128;
     localparam [8:0] TAIL_BASE = 9'd480;
     localparam [8:0] HEAD_BASE = 9'd495;
-    localparam [8:0] HIGH_BASE = 9'd320;
 
     // bank of quad m of an e_hi row, before the antenna skew
     function automatic [1:0] hi_bank;
@@ -61,18 +58,6 @@ module jd_estimator (
                 2'd2:    hi_bank = 2'd3;
                 default: hi_bank = 2'd1;
             endcase
-        end
-    endfunction
-
-    // bank of the high parts of chunk c of a split half-pass: the even bank that the chunk's
-    // bias read of hc leaves free
-    function automatic [1:0] high_bank;
-        input [1:0] chunk;
-        input [1:0] antenna;
-        reg   [1:0] first;
-        begin
-            first     = {chunk[0], 1'b0} + antenna;
-            high_bank = (first + {1'b0, first[0]}) ^ 2'b10;
         end
     endfunction
 
@@ -132,7 +117,6 @@ module jd_estimator (
     reg [3:0] grp;
     reg [5:0] blk;
     reg       half;
-    reg       hisub;
     reg       sub;
     reg [4:0] win;
     reg [4:0] tap0;
@@ -144,7 +128,6 @@ module jd_estimator (
     reg [5:0] drain_hold;
     reg       flush_due;
     reg [15:0] hi_flag;
-    reg [15:0] hi_wide;
     reg [1:0] q_win;
     reg [4:0] q_tap;
 
@@ -204,10 +187,8 @@ module jd_estimator (
     wire       spec_last_tap = (tap0 + 5'd4 >= taps);
     wire       spec_last_win = (win == windows - 5'd1);
 
-    // a split half whose high parts all lie in -2 to 2 takes one pass, its high part first
+    // a split half takes one pass, its high part first
     wire       q_hi    = hi_flag[{ant, half}];
-    wire       q_split = q_hi && hi_wide[{ant, half}];
-    wire       q_merge = q_hi && !hi_wide[{ant, half}];
     wire [5:0] q_tap_wrap2 = {1'b0, q_tap} + 6'd16 - {taps, 1'b0};
 
     // strong positions, decided after step 2, before the reconstruction
@@ -280,9 +261,9 @@ module jd_estimator (
             end
             ST_Q: begin
                 n_ok         = 1'b1;
-                n_hirow      = q_split ? !hisub : q_merge && !blk[4];
+                n_hirow      = q_hi && !blk[4];
                 n_first      = (blk == 6'd0);
-                n_shift      = q_merge && (blk == 6'd16);
+                n_shift      = q_hi && (blk == 6'd16);
                 n_event_prev = (blk == 6'd0);
                 n_read       = n_hirow ? (blk[1:0] == 2'b00) : ~blk[0];
                 n_off        = n_hirow ? {1'b0, blk[1:0]} : {blk[0], 2'b00};
@@ -291,7 +272,7 @@ module jd_estimator (
                 n_hirow_index = {2'd0, half, 2'b00} + {3'd0, blk[3:2]};
                 n_region     = ELO_BASE;
                 n_stride     = 5'd16;
-                n_kind       = !q_split ? EV_Q : hisub ? EV_QHI : EV_QHH;
+                n_kind       = EV_Q;
             end
             default: begin
                 n_ok = 1'b0;
@@ -337,17 +318,14 @@ module jd_estimator (
 
     wire pend_tail = (pend_kind == EV_TAIL);
     wire pend_head = (pend_kind == EV_HEAD);
-    wire pend_high = (pend_kind == EV_QHH);
-    wire pend_q    = (pend_kind == EV_Q) || (pend_kind == EV_QHI) || (pend_kind == EV_QHH);
-    wire pend_slow = ((pend_kind == EV_Q) || (pend_kind == EV_QHI)) && pend_half;
+    wire pend_q    = (pend_kind == EV_Q);
+    wire pend_slow = pend_q && pend_half;
 
     // a q1 half-pass reads 8 cycles a chunk; a tail pass is always followed by its antenna's
-    // head pass, which reads no bias values, so it needs no gap beyond its drain hold; a
-    // high-part pass keeps 20 cycles, so that its quad writes stay clear of the bias reads of
-    // the low part after it
+    // head pass, which reads no bias values, so it needs no gap beyond its drain hold
     wire [2:0] pend_chunks = chunk_count(pend_mask);
     wire [5:0] slow_gap    = {pend_chunks, 3'b000};
-    wire [5:0] event_gap   = pend_tail ? 6'd48 : pend_head ? 6'd36 : pend_high ? 6'd20 : pend_slow ? slow_gap
+    wire [5:0] event_gap   = pend_tail ? 6'd48 : pend_head ? 6'd36 : pend_slow ? slow_gap
                            : pend_q ? 6'd16 : 6'd24;
     wire [5:0] event_hold  = pend_tail ? 6'd48 : pend_head ? 6'd30 : pend_slow ? slow_gap + 6'd1 : 6'd17;
 
@@ -383,7 +361,7 @@ module jd_estimator (
     wire hc_last   = (blk == 6'd31);
     wire conv_last = (blk == conv_blocks - 6'd1);
     wire spec_last = spec_last_tap && spec_last_win;
-    wire q_last    = (blk == {1'b0, q_merge, 4'hf});
+    wire q_last    = (blk == {1'b0, q_hi, 4'hf});
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -392,7 +370,6 @@ module jd_estimator (
             grp         <= 4'd0;
             blk         <= 6'd0;
             half        <= 1'b0;
-            hisub       <= 1'b0;
             sub         <= 1'b0;
             win         <= 5'd0;
             win_base    <= 7'd0;
@@ -427,7 +404,6 @@ module jd_estimator (
             grp         <= 4'd0;
             blk         <= 6'd0;
             half        <= 1'b0;
-            hisub       <= 1'b0;
             sub         <= 1'b0;
             win         <= 5'd0;
             win_base    <= 7'd0;
@@ -550,29 +526,24 @@ module jd_estimator (
                     ST_Q: begin
                         blk <= blk + 6'd1;
                         if (q_last) begin
-                            blk <= 6'd0;
-                            if (q_split && !hisub) begin
-                                hisub <= 1'b1;
-                            end else begin
-                                hisub <= 1'b0;
-                                half <= ~half;
-                                if (half) begin
-                                    ant <= ant + 3'd1;
-                                    if (ant == 3'd7) begin
-                                        grp <= grp + 4'd1;
-                                        if ({1'b0, q_tap} + 6'd16 >= {taps, 1'b0}) begin
-                                            q_tap <= q_tap_wrap2[4:0];
-                                            q_win <= q_win + 2'd2;
-                                        end else if (q_tap + 5'd16 >= taps) begin
-                                            q_tap <= q_tap + 5'd16 - taps;
-                                            q_win <= q_win + 2'd1;
-                                        end else begin
-                                            q_tap <= q_tap + 5'd16;
-                                        end
-                                        if (grp == groups - 4'd1) begin
-                                            step      <= ST_SPEC;
-                                            flush_due <= 1'b1;
-                                        end
+                            blk  <= 6'd0;
+                            half <= ~half;
+                            if (half) begin
+                                ant <= ant + 3'd1;
+                                if (ant == 3'd7) begin
+                                    grp <= grp + 4'd1;
+                                    if ({1'b0, q_tap} + 6'd16 >= {taps, 1'b0}) begin
+                                        q_tap <= q_tap_wrap2[4:0];
+                                        q_win <= q_win + 2'd2;
+                                    end else if (q_tap + 5'd16 >= taps) begin
+                                        q_tap <= q_tap + 5'd16 - taps;
+                                        q_win <= q_win + 2'd1;
+                                    end else begin
+                                        q_tap <= q_tap + 5'd16;
+                                    end
+                                    if (grp == groups - 4'd1) begin
+                                        step      <= ST_SPEC;
+                                        flush_due <= 1'b1;
                                     end
                                 end
                             end
@@ -993,8 +964,8 @@ module jd_estimator (
     reg [4:0] ev_tap;
 
     wire ev_tail = (ev_kind == EV_TAIL);
-    wire ev_isq  = (ev_kind == EV_Q) || (ev_kind == EV_QHI) || (ev_kind == EV_QHH);
-    wire ev_slow = ((ev_kind == EV_Q) || (ev_kind == EV_QHI)) && ev_half;
+    wire ev_isq  = (ev_kind == EV_Q);
+    wire ev_slow = ev_isq && ev_half;
     wire [2:0] ev_count  = chunk_count(ev_chunks);
     wire [6:0] ev_end    = ev_tail ? 7'd50 : (ev_kind == EV_HEAD) ? 7'd32 : ev_slow ? {1'b0, ev_count, 3'b000}
                          : ev_isq ? 7'd16 : 7'd20;
@@ -1036,7 +1007,7 @@ module jd_estimator (
     function automatic bias_kind;
         input [2:0] kind;
         begin
-            bias_kind = (kind == EV_CONV) || (kind == EV_TAIL) || (kind == EV_Q) || (kind == EV_QHI);
+            bias_kind = (kind == EV_CONV) || (kind == EV_TAIL) || (kind == EV_Q);
         end
     endfunction
 
@@ -1106,9 +1077,6 @@ module jd_estimator (
     reg [3:0]  bias_wrap;
     reg [7:0]  bias_map_r;
     reg        bias_half_r;
-    reg        bias_high_on;
-    reg [1:0]  bias_high_bank;
-    reg [1:0]  bias_high_chunk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -1120,26 +1088,14 @@ module jd_estimator (
     end
 
     always @(posedge clk) begin
-        bias_base       <= bias_base_n;
-        bias_wrap       <= bias_wrap_n;
-        bias_map_r      <= bias_map_n;
-        bias_half_r     <= bias_next[0];
-        bias_high_on    <= (bias_kind_sel == EV_QHI);
-        bias_high_bank  <= high_bank(bias_next, bias_ant[1:0]);
-        bias_high_chunk <= bias_next;
+        bias_base   <= bias_base_n;
+        bias_wrap   <= bias_wrap_n;
+        bias_map_r  <= bias_map_n;
+        bias_half_r <= bias_next[0];
     end
 
-    // the low part of a split half-pass reads its high parts beside hc
-    wire [35:0] bias_addr;
-
-    genvar ba;
-    generate
-        for (ba = 0; ba < 4; ba = ba + 1) begin : g_bias_addr
-            assign bias_addr[9*ba +: 9] = (bias_high_on && bias_high_bank == ba)
-                                          ? HIGH_BASE + {7'd0, bias_high_chunk}
-                                          : bias_base + {8'd0, bias_wrap[ba]};
-        end
-    endgenerate
+    wire [35:0] bias_addr = {bias_base + {8'd0, bias_wrap[3]}, bias_base + {8'd0, bias_wrap[2]},
+                             bias_base + {8'd0, bias_wrap[1]}, bias_base + {8'd0, bias_wrap[0]}};
 
     assign bias_read = bias_req;
     assign bias_map  = bias_map_r;
@@ -1147,7 +1103,6 @@ module jd_estimator (
     // the four values of a half row lie in two adjacent banks, one even and one odd
     reg         rd1_half, rd2_half;
     reg [63:0]  bias_even, bias_odd;
-    reg [63:0]  high_word;
     reg         bias_first_odd;
     wire [1:0]  bias_bank = rd2_map[4*rd2_half +: 2];
     wire        bias_clk;
@@ -1167,7 +1122,6 @@ module jd_estimator (
     always @(posedge bias_clk) begin
         bias_even      <= (bias_bank[1] ^ bias_bank[0]) ? slots[128 +: 64] : slots[0 +: 64];
         bias_odd       <= bias_bank[1] ? slots[192 +: 64] : slots[64 +: 64];
-        high_word      <= (bias_bank[1] ^ bias_bank[0]) ? slots[0 +: 64] : slots[128 +: 64];
         bias_first_odd <= bias_bank[0];
     end
 
@@ -1187,10 +1141,10 @@ module jd_estimator (
 
     wire rd_tail     = (rd_kind == EV_TAIL);
     wire rd_head     = (rd_kind == EV_HEAD);
-    wire rd_slow     = ((rd_kind == EV_Q) || (rd_kind == EV_QHI)) && rd_half;
+    wire rd_slow     = (rd_kind == EV_Q) && rd_half;
     wire start_reads = ev_busy && (tau == 7'd0);
     wire [2:0] rd_count  = chunk_count(rd_chunks);
-    wire       rd_isq    = (rd_kind == EV_Q) || (rd_kind == EV_QHI) || (rd_kind == EV_QHH);
+    wire       rd_isq    = (rd_kind == EV_Q);
     wire [1:0] rd_rank   = rd_slow ? rd_step[4:3] : rd_step[3:2];
     wire       rd_final  = (rd_rank == rd_count[1:0] - 2'd1) && (rd_step[2:1] == 2'd3);
     wire rd_last     = rd_tail ? (rd_step == 6'd47) : rd_head ? (rd_step == 6'd28)
@@ -1278,30 +1232,11 @@ module jd_estimator (
     wire [15:0] sel_bias_re  = bias_word[32*rd_lane[0] +: 16];
     wire [15:0] sel_bias_im  = bias_word[32*rd_lane[0] + 16 +: 16];
 
-    // a split half-pass drains its high part first; the high sums, clamped to [-96, 96], are
-    // written to the bank four lanes a word and come back with the low part's bias values (a
-    // larger high part saturates the result whatever the low part and hc)
-    wire       kind_high = (rd_kind == EV_QHH);
-    wire [7:0] high_re   = high_word[16*rd_lane[1:0] +: 8];
-    wire [7:0] high_im   = high_word[16*rd_lane[1:0] + 8 +: 8];
-
     // the power values of a pass arrive in lane order, so the current lane's sum is always
     // at entry 15 of the lines
     wire        power_step;
     wire [34:0] power_sum;
     wire        power_clk;
-
-    function automatic [7:0] clamp_high;
-        input [24:0] value;
-        begin
-            if (!value[24] && value[23:0] > 24'd96)
-                clamp_high = 8'd96;
-            else if (value[24] && value[23:0] < 24'hffffa0)
-                clamp_high = 8'ha0;
-            else
-                clamp_high = value[7:0];
-        end
-    endfunction
 
     jd_clock_gate u_power_gate (
         .clk       (clk),
@@ -1316,28 +1251,21 @@ module jd_estimator (
     always @(posedge power_clk)
         power_line <= {power_line[0 +: 45], power_sum[34:32]};
 
-    // every kind as one three-input sum: hc d + 64, e and tail b - d, head d, q d + 64 b + 32,
-    // and the low part of a split half-pass 2^16 h + d + 64 b + 32
-    wire kind_split = (rd_kind == EV_QHI);
+    // every kind as one three-input sum: hc d + 64, e and tail b - d, head d, q d + 64 b + 32
     wire kind_minus = (rd_kind == EV_CONV) || (rd_kind == EV_TAIL);
-    wire kind_scale = (rd_kind == EV_Q) || kind_split;
+    wire kind_scale = (rd_kind == EV_Q);
     wire kind_hc    = (rd_kind == EV_HC);
 
     function automatic [31:0] out_sum;
         input [24:0] drain;
-        input [7:0]  high;
         input [15:0] base;
-        input        split;
         input        minus;
         input        scale;
         input        round_hc;
         reg   [31:0] lead, second, third;
         begin
-            lead = {{7{drain[24]}}, drain} ^ {32{minus}};
-            if (split)
-                second = {{8{high[7]}}, high, 16'd0};
-            else
-                second = {31'd0, minus};
+            lead   = {{7{drain[24]}}, drain} ^ {32{minus}};
+            second = {31'd0, minus};
             if (scale)
                 third = {{10{base[15]}}, base, 6'b100000};
             else if (minus)
@@ -1348,14 +1276,8 @@ module jd_estimator (
         end
     endfunction
 
-    wire signed [31:0] o1_re_n = out_sum(sel_drain_re, high_re, sel_bias_re, kind_split, kind_minus,
-                                         kind_scale, kind_hc);
-    wire signed [31:0] o1_im_n = out_sum(sel_drain_im, high_im, sel_bias_im, kind_split, kind_minus,
-                                         kind_scale, kind_hc);
-
-    // the high part itself leaves as 2^16 h, so that the rounding of e_hi gives h
-    wire [7:0] clamp_re = clamp_high(sel_drain_re);
-    wire [7:0] clamp_im = clamp_high(sel_drain_im);
+    wire signed [31:0] o1_re_n = out_sum(sel_drain_re, sel_bias_re, kind_minus, kind_scale, kind_hc);
+    wire signed [31:0] o1_im_n = out_sum(sel_drain_im, sel_bias_im, kind_minus, kind_scale, kind_hc);
 
     reg               o1_valid;
     reg signed [25:0] o1_re, o1_im;
@@ -1377,15 +1299,15 @@ module jd_estimator (
     end
 
     always @(posedge clk) begin
-        o1_re        <= kind_high ? {{2{clamp_re[7]}}, clamp_re, 16'd0} : o1_re_n[25:0];
-        o1_im        <= kind_high ? {{2{clamp_im[7]}}, clamp_im, 16'd0} : o1_im_n[25:0];
+        o1_re        <= o1_re_n[25:0];
+        o1_im        <= o1_im_n[25:0];
         o1_kind      <= rd_kind;
         o1_ant       <= rd_ant;
         o1_lane      <= rd_lane;
         o1_pos       <= rd_pos;
         o1_half      <= rd_half;
         o1_win       <= rd_win;
-        o1_group_end <= (rd_kind == EV_Q || rd_kind == EV_QHI) && rd_half && (rd_ant == 3'd7)
+        o1_group_end <= (rd_kind == EV_Q) && rd_half && (rd_ant == 3'd7)
                         && rd_lane_valid && rd_final;
     end
 
@@ -1472,25 +1394,6 @@ module jd_estimator (
             hi_flag[{o2_ant, o2_pos[6]}] <= 1'b1;
     end
 
-    // a half with a high part outside -2 to 2 keeps the two passes, because its high sums may
-    // leave the nine bits that the one-pass lanes keep and 2^16 h + d may leave 25 bits
-    function automatic small_high;
-        input [7:0] value;
-        begin
-            small_high = (value == 8'h00) || (value == 8'h01) || (value == 8'h02)
-                         || (value == 8'hff) || (value == 8'hfe);
-        end
-    endfunction
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            hi_wide <= 16'd0;
-        else if (est_start)
-            hi_wide <= 16'd0;
-        else if (o2_valid && o2_kind == EV_CONV && !(small_high(o2_re_hi) && small_high(o2_im_hi)))
-            hi_wide[{o2_ant, o2_pos[6]}] <= 1'b1;
-    end
-
     // hc and e go out four lanes at a time; the quad is complete one cycle after its last
     // lane, and the write a cycle later lands on an odd cycle and takes entries 1 to 4
     reg [15:0] quad_re    [0:4];
@@ -1503,7 +1406,7 @@ module jd_estimator (
     reg [6:0]  quad_pos;
     integer    qi;
 
-    wire quad_kind_ok = (o2_kind == EV_HC) || (o2_kind == EV_CONV) || (o2_kind == EV_QHH);
+    wire quad_kind_ok = (o2_kind == EV_HC) || (o2_kind == EV_CONV);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -1561,28 +1464,24 @@ module jd_estimator (
         wb_source = {4{WS_LINE}};
         bk0       = quad_pos[2:1] + quad_ant[1:0];
         bk1       = bk0 + 2'd1;
-        bk2       = (quad_kind == EV_QHH) ? high_bank(quad_pos[3:2], quad_ant[1:0])
-                                          : hi_bank(quad_pos[3:2]) + quad_ant[1:0];
+        bk2       = hi_bank(quad_pos[3:2]) + quad_ant[1:0];
         wd_lo     = ((quad_kind == EV_HC) ? HC_BASE : ELO_BASE) + {2'd0, quad_ant, 4'd0} + {5'd0, quad_pos[6:3]};
-        wd_hi     = (quad_kind == EV_QHH) ? HIGH_BASE + {7'd0, quad_pos[3:2]}
-                                          : EHI_BASE + {3'd0, quad_ant, 3'd0} + {6'd0, quad_pos[6:4]};
+        wd_hi     = EHI_BASE + {3'd0, quad_ant, 3'd0} + {6'd0, quad_pos[6:4]};
         wb_word   = wd_lo;
         if (quad_ready) begin
-            if (quad_kind != EV_QHH) begin
-                wb_banks[bk0] = 1'b1;
-                wb_banks[bk1] = 1'b1;
-                for (wb_target = 0; wb_target < 4; wb_target = wb_target + 1) begin
-                    if (bk0 == wb_target) begin
-                        wb_source[2*wb_target +: 2] = WS_LOW0;
-                        wb_halves[2*wb_target +: 2] = 2'b11;
-                    end
-                    if (bk1 == wb_target) begin
-                        wb_source[2*wb_target +: 2] = WS_LOW1;
-                        wb_halves[2*wb_target +: 2] = 2'b11;
-                    end
+            wb_banks[bk0] = 1'b1;
+            wb_banks[bk1] = 1'b1;
+            for (wb_target = 0; wb_target < 4; wb_target = wb_target + 1) begin
+                if (bk0 == wb_target) begin
+                    wb_source[2*wb_target +: 2] = WS_LOW0;
+                    wb_halves[2*wb_target +: 2] = 2'b11;
+                end
+                if (bk1 == wb_target) begin
+                    wb_source[2*wb_target +: 2] = WS_LOW1;
+                    wb_halves[2*wb_target +: 2] = 2'b11;
                 end
             end
-            if (quad_kind == EV_CONV || quad_kind == EV_QHH) begin
+            if (quad_kind == EV_CONV) begin
                 wb_banks[bk2] = 1'b1;
                 for (wb_target = 0; wb_target < 4; wb_target = wb_target + 1)
                     if (bk2 == wb_target) begin
@@ -1674,7 +1573,7 @@ module jd_estimator (
     // q0 waits in the q line for its q1, which arrives every other cycle; the real part of
     // conj(q0) q1 is taken when q1 leaves the output unit with q0 at entry 15, and the imaginary
     // part in the next cycle with q1 at entry 0 and q0 at entry 16
-    wire q_value = o2_valid && (o2_kind == EV_Q || o2_kind == EV_QHI);
+    wire q_value = o2_valid && (o2_kind == EV_Q);
     wire q_pop   = q_value && o2_half;
 
     reg       q_imag;

@@ -71,6 +71,7 @@ run_check throughput_12_split_all make throughput-12 WORKLOAD_CASE=split_all
 run_check throughput_12_split_wide make throughput-12 WORKLOAD_CASE=split_wide
 run_check throughput_12_split_clamp make throughput-12 WORKLOAD_CASE=split_clamp
 run_check throughput_12_split_sidelobes make throughput-12 WORKLOAD_CASE=split_sidelobes
+run_check throughput_12_split_bound make throughput-12 WORKLOAD_CASE=split_bound
 run_check lane_counts make lane-counts
 run_check bench_cases make bench-cases
 run_check chain_limits make bench-chain-limits
