@@ -765,12 +765,12 @@ copy of an older generation is written but not marked valid.
 Factorisation schedule
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Columns are taken in groups of four. The pivot chain handles the diagonal group's four rows and the
-next group's four. It updates them first, drains each pivot, computes (y_c, sh_c) in the pivot unit
-in 9 cycles (an assertion checks at most 10 cycles after the final update) and publishes the
-group's constants. The other rows of the band, and the z row of the forward substitution, are tiles
-of ROWS rows by 4 columns that run while the chain waits, and are scaled by a row engine with one
-shared scaling unit.
+Columns are taken in groups of four. The pivot chain handles the diagonal group's four rows and, at
+two lane rows or more, the next group's four. It updates them first, drains each pivot, computes
+(y_c, sh_c) in the pivot unit in 9 cycles (an assertion checks at most 10 cycles after the final
+update) and publishes the group's constants. The other rows of the band, and the z row of the
+forward substitution, are tiles of ROWS rows by 4 columns that run while the chain waits, and are
+scaled by a row engine with one shared scaling unit.
 
 The chain holds rows c0 to c0 + 7 as entry 4 r + j (row c0 + r, column c0 + j). The 26 entries in
 use are the lower triangle of the diagonal rows, with their pivots, and all four columns of the next
@@ -799,6 +799,41 @@ which no update writes after the pivot is issued. The seven off-diagonal entries
 17 bits, and the entries that take updates 35 bits, with a row sum beyond plus or minus 2^33 limited
 on arrival. Both are exact because a larger value saturates the entry's factor word, and an
 assertion checks that every updated sum fits 35 bits.
+
+With one lane row (4 lanes) a tile carries a single row, so the chain's rows arrive far apart and a
+group waits for them much longer than its pivot loop takes. jd_solver then builds the chain without
+the next group's rows (parameter NEXT_ROWS = 0 at ROWS = 1). Rows c0 + 4 to c0 + 7 go to the row
+engine as ordinary rows of the group, at the head of its other rows, and the next group's chain
+tiles wait for them in the feed's scoreboard like any other row. The chain keeps only the ten
+entries of the diagonal rows, fetches six reference Gram words a group and holds one fetched word at
+a time. Its 16 operations a group leave the multiplier mostly idle, so it runs at half rate on two
+of the four real multipliers. The first cycle forms ar br and ai bi, the second ai br and ar bi on
+the same multipliers, and the product leaves four cycles after the issue, where it left after three.
+An operation keeps the next cycle's issue out. Because the pivot unit's products share the first
+multiplier, no operation issues while the pivot unit runs or in the cycle of its start, which is
+foreseen a cycle ahead from the registers' next values. Assertions check the foresight and that no
+shared product meets an operation in its second cycle. At two lane rows or more the chain, the feed
+and the multiplier are built as before, and every cycle count there is unchanged.
+
+Measured in the testbench's workload at 4 lanes, with the cycle means over its 352 groups, and the
+area from make breakdown at LANES = 4:
+
+========================================= ============= ================
+figure                                    next rows     diagonal rows
+                                          in the chain  only
+========================================= ============= ================
+group, from its start to its end          302           304
+publication after the last diagonal row   40            55
+operations on the multiplier, workload    19,232        5,632
+data half (at most 79,800)                61,242        61,450
+carrier-timeslot (at most 205,833)        147,803       148,191
+jd_solver_chain, synthesized (um2)        384,206       209,719
+jd_solver_chain, registers                3,765         1,971
+========================================= ============= ================
+
+A group's length stays set by the lanes' tiles. Of the 208 cycles added to a half, 60 come from the
+next rows' move to the row engine, 8 from the single place for a fetched word and 140 from the
+multiplier's half rate (88, 0 and 300 of the 388 added to a carrier-timeslot).
 
 The row engine (jd_solver_rows) starts a row in phase 0 of a four-cycle grid, so rows can follow
 each other every four cycles. Column j of a row passes the scaler 7 j cycles after the start, and

@@ -68,6 +68,8 @@ module jd_solver #(
     // lanes in a grid of four columns; counts that are not a multiple of four leave the rest out
     localparam ROWS  = (LANES >= 8) ? LANES / 4 : 1;
     localparam TERMS = (ROWS > 3) ? 3 : ROWS;
+    // with one lane row the pivot chain holds the diagonal rows alone, and the row engine the rest
+    localparam NEXT_ROWS = (ROWS >= 2) ? 1 : 0;
 
     // phases
     localparam [2:0] PHASE_IDLE   = 3'd0;
@@ -274,7 +276,7 @@ module jd_solver #(
     wire [7:0]           c_vec_addr;
     wire [31:0]          c_vec_wdata;
 
-    jd_solver_chol #(.ROWS(ROWS)) u_chol (
+    jd_solver_chol #(.ROWS(ROWS), .NEXT_ROWS(NEXT_ROWS)) u_chol (
         .clk              (clk),
         .rst_n            (rst_n),
         .scan_en          (scan_en),

@@ -1,4 +1,6 @@
-module jd_solver_chain (
+module jd_solver_chain #(
+    parameter NEXT_ROWS = 1
+) (
     input  wire                clk,
     input  wire                rst_n,
     input  wire                scan_en,
@@ -65,10 +67,13 @@ module jd_solver_chain (
 
     // Entry e = 4 r + j is row c0 + r, column c0 + j. Rows 0 to 3 are the group's diagonal rows,
     // whose entries j <= r exist (j = r is the pivot); rows 4 to 7 are the next group's
-    // diagonal rows, with all four columns.
-    reg [31:0]  a_loaded, s_loaded;
-    reg [31:0]  factor_ready;
-    reg [31:0]  final_issued;
+    // diagonal rows, with all four columns. Without NEXT_ROWS the row engine takes those rows
+    // as ordinary tiles, and only entries 0 to 15 exist.
+    localparam ENTRIES = NEXT_ROWS ? 32 : 16;
+
+    reg [ENTRIES-1:0] a_loaded, s_loaded;
+    reg [ENTRIES-1:0] factor_ready;
+    reg [ENTRIES-1:0] final_issued;
     wire [14:0] scale [0:3];
     wire [5:0]  shift [0:3];
     reg [3:0]   scale_ready;
@@ -83,6 +88,7 @@ module jd_solver_chain (
     // has_next is (group + 1 < group_count), kept in a register that is written with the group, since
     // the comparison otherwise leads every issue decision
     reg        has_next;
+    wire       next_held  = NEXT_ROWS ? has_next : 1'b0;
     wire       next_late  = (quarter == 2'd3);
     reg        published;
 
@@ -98,14 +104,19 @@ module jd_solver_chain (
     wire [31:0] loaded   = a_loaded & s_loaded;
     wire [31:0] factor [0:31];
     wire        row_take = row_valid && active && (row_group == group);
-    reg  [3:0]  scale_pipe_valid;
-    reg  [4:0]  scale_pipe_entry [0:3];
+
+    // Without next rows a group has 16 operations instead of 56, which a multiplier at half rate
+    // serves. An operation then takes four cycles from its issue to the product instead of three.
+    localparam LATENCY = NEXT_ROWS ? 3 : 4;
+
+    reg  [LATENCY:0] scale_pipe_valid;
+    reg  [4:0]       scale_pipe_entry [0:LATENCY];
 
     // readiness
     // update (r, j, j'): w[r][j] -= L[r][j'] conj(L[j][j']), for j' < j. The updates of an entry
     // become ready in the order of j' and the issue takes the lowest j' first, so a count of those
     // issued and of those finished stands for the set.
-    localparam [31:0] UPDATED = 32'hEEEE_E620;
+    localparam [31:0] UPDATED = NEXT_ROWS ? 32'hEEEE_E620 : 32'h0000_E620;
 
     wire [1:0]  issued_count [0:31];
     wire [1:0]  issued_next [0:31];
@@ -122,6 +133,7 @@ module jd_solver_chain (
     // the operand select of the multipliers. Only active is applied in the cycle of the issue.
     wire        clear_group   = !start && starting;
     wire        has_next_next = start ? (6'd1 < groups) : has_next;
+    wire        next_held_next = NEXT_ROWS ? has_next_next : 1'b0;
     reg  [31:0] a_loaded_next, s_loaded_next, factor_ready_next;
     wire [31:0] loaded_next   = a_loaded_next & s_loaded_next;
     integer     n;
@@ -134,10 +146,10 @@ module jd_solver_chain (
             a_loaded_next[rot_done_tag] = 1'b1;
         if (row_take)
             for (n = 0; n < 4; n = n + 1)
-                if (entry_valid(row_local, n[1:0], has_next))
+                if (entry_valid(row_local, n[1:0], next_held))
                     s_loaded_next[{row_local, n[1:0]}] = 1'b1;
-        if (scale_pipe_valid[3])
-            factor_ready_next[scale_pipe_entry[3]] = 1'b1;
+        if (scale_pipe_valid[LATENCY])
+            factor_ready_next[scale_pipe_entry[LATENCY]] = 1'b1;
     end
 
     always @(*) begin
@@ -146,12 +158,12 @@ module jd_solver_chain (
         final_ready  = 32'd0;
         for (r = 0; r < 8; r = r + 1)
             for (j = 0; j < 4; j = j + 1) begin
-                if (entry_valid(r[2:0], j[1:0], has_next)) begin
+                if (entry_valid(r[2:0], j[1:0], next_held)) begin
                     updates_done[r*4+j] = (finished_count[r*4+j] == j[1:0]);
                     final_ready[r*4+j] = active && loaded[r*4+j] && !final_issued[r*4+j] &&
                                          ((r == j) || scale_ready[j]);
                 end
-                if (entry_valid(r[2:0], j[1:0], has_next_next) && j != 0)
+                if (entry_valid(r[2:0], j[1:0], next_held_next) && j != 0)
                     update_ready[r*4+j] = loaded_next[r*4+j] && (issued_next[r*4+j] != j[1:0]) &&
                                           factor_ready_next[{r[2:0], issued_next[r*4+j]}] &&
                                           factor_ready_next[{1'b0, j[1:0], issued_next[r*4+j]}];
@@ -225,6 +237,7 @@ module jd_solver_chain (
 
     // the pivot unit takes the multiplier two cycles after a claim
     wire pivot_claim;
+    wire multiplier_held;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -232,7 +245,7 @@ module jd_solver_chain (
             update_entry    <= 5'd0;
             update_column   <= 2'd0;
         end else begin
-            update_go_ahead <= update_go_next && !update_held && !pivot_claim;
+            update_go_ahead <= update_go_next && !update_held && !multiplier_held;
             update_entry    <= update_entry_next;
             update_column   <= update_column_next;
         end
@@ -294,8 +307,10 @@ module jd_solver_chain (
         end
     end
 
-    jd_solver_cmul u_update (
+    jd_solver_cmul #(.HALF_RATE(NEXT_ROWS ? 0 : 1)) u_update (
         .clk        (clk),
+        .scan_en    (scan_en),
+        .take       (update_go || scale_go),
         .a          (update_a),
         .b          (update_b),
         .share      (pivot_share),
@@ -308,12 +323,13 @@ module jd_solver_chain (
     );
 
     // the shift of a factor entry is 7 + sh_c / 2 for the rounding below, 0 to 18
-    reg [4:0] scale_amount [0:2];
+    reg [4:0] scale_amount [0:LATENCY-1];
+    integer   k;
 
     always @(posedge clk) begin
         scale_amount[0] <= 5'd7 + shift[scale_entry[1:0]][5:1];
-        scale_amount[1] <= scale_amount[0];
-        scale_amount[2] <= scale_amount[1];
+        for (k = 1; k < LATENCY; k = k + 1)
+            scale_amount[k] <= scale_amount[k-1];
     end
 
     function automatic [15:0] shift_saturate;
@@ -334,31 +350,34 @@ module jd_solver_chain (
     reg [31:0] scale_result;
 
     always @(posedge clk)
-        scale_result <= {shift_saturate(update_im[31:0], scale_amount[2]),
-                         shift_saturate(update_re[31:0], scale_amount[2])};
+        scale_result <= {shift_saturate(update_im[31:0], scale_amount[LATENCY-1]),
+                         shift_saturate(update_re[31:0], scale_amount[LATENCY-1])};
 
-    reg [2:0] update_pipe_valid;
-    reg [6:0] update_pipe_op [0:2];
-    integer   k;
+    reg [LATENCY-1:0] update_pipe_valid;
+    reg [6:0]         update_pipe_op [0:LATENCY-1];
 
     always @(posedge clk) begin
         scale_pipe_entry[0] <= scale_entry;
         update_pipe_op[0]   <= {update_entry, update_column};
-        for (k = 1; k < 4; k = k + 1)
+        for (k = 1; k <= LATENCY; k = k + 1)
             scale_pipe_entry[k] <= scale_pipe_entry[k-1];
-        for (k = 1; k < 3; k = k + 1)
+        for (k = 1; k < LATENCY; k = k + 1)
             update_pipe_op[k] <= update_pipe_op[k-1];
     end
 
-    wire [4:0] update_done_entry = update_pipe_op[2][6:2];
+    wire [4:0] update_done_entry = update_pipe_op[LATENCY-1][6:2];
 
     // reference Gram fetch
     // fourteen words, two entries each: six for the diagonal rows, two for each next row
+    // Without next rows the rows come long after the six words, so one place takes the queue's
+    // three, and a word is asked for once the one before has been rotated.
+    localparam PLACES = NEXT_ROWS ? 3 : 1;
+
     reg [3:0]  fetch_index;
     reg [1:0]  fetch_flight;
     reg [2:0]  queue_count;
-    wire [63:0] queue_data [0:2];
-    wire [3:0]  queue_word [0:2];
+    wire [63:0] queue_data [0:PLACES-1];
+    wire [3:0]  queue_word [0:PLACES-1];
     reg [1:0]  queue_head, queue_tail;
     reg        queue_half;
     reg [3:0]  flight_word [0:1];
@@ -396,10 +415,10 @@ module jd_solver_chain (
     wire        fetch_j1    = fetch_next && next_late;
     wire [3:0]  fetch_k     = fetch_j1 ? {2'd0, fetch_row[1:0]} : first_code + {1'b0, fetch_row};
     wire [2:0]  fetch_q     = {quarter, fetch_pair};
-    wire [3:0]  fetch_words = has_next ? 4'd14 : 4'd6;
+    wire [3:0]  fetch_words = next_held ? 4'd14 : 4'd6;
     wire        fetch_more  = active && (fetch_index < fetch_words);
 
-    assign read_req  = fetch_more && ({1'b0, queue_count} + {2'd0, fetch_flight[0]} + {2'd0, fetch_flight[1]} < 4'd3);
+    assign read_req  = fetch_more && ({1'b0, queue_count} + {2'd0, fetch_flight[0]} + {2'd0, fetch_flight[1]} < PLACES);
     assign read_bank = fetch_k[1:0] + fetch_q[1:0];
     assign read_addr = fetch_j1 ? (9'd24 + {4'd0, fetch_k, 1'b0} + {8'd0, fetch_q[2]})
                                 : (fetch_q[2] ? (9'd8 + {5'd0, fetch_k}) : {5'd0, fetch_k});
@@ -413,10 +432,11 @@ module jd_solver_chain (
     end
 
     // rotation of the queue head's halves
-    wire [16:0] head_info  = word_info(queue_word[queue_head]);
+    wire [1:0]  head_place = (PLACES > 1) ? queue_head : 2'd0;
+    wire [16:0] head_info  = word_info(queue_word[head_place]);
     wire [5:0]  head_slot  = queue_half ? head_info[6:1] : head_info[12:7];
     wire [4:0]  head_entry = head_slot[4:0];
-    wire [63:0] head_data  = queue_data[queue_head];
+    wire [63:0] head_data  = queue_data[head_place];
     wire        head_j1    = head_info[0] && next_late;
 
     assign rot_req          = (queue_count != 3'd0) && !head_slot[5];
@@ -431,8 +451,8 @@ module jd_solver_chain (
 
     wire queue_step = (queue_count != 3'd0) && (rot_gnt || head_slot[5]);
 
-    // at most two words wait or fly when one is asked for, so three places hold them all
-    assert property (@(posedge clk) disable iff (!rst_n) queue_count <= 3'd3);
+    // a word is asked for only while fewer than PLACES wait or fly, so the places hold them all
+    assert property (@(posedge clk) disable iff (!rst_n) queue_count <= PLACES);
 
     // writes
     // diagonal rows, pivots 0 and 1, next rows' first words, pivots 2 and 3, next rows' second words
@@ -472,8 +492,8 @@ module jd_solver_chain (
     end
 
     // the index runs 0 to 4 for a group without next rows, then skips to the end
-    wire [3:0] write_after = (write_index == 4'd4 && !has_next) ? 4'd9 :
-                             (write_index == 4'd9 && !has_next) ? 4'd14 : write_index + 4'd1;
+    wire [3:0] write_after = (write_index == 4'd4 && !next_held) ? 4'd9 :
+                             (write_index == 4'd9 && !next_held) ? 4'd14 : write_index + 4'd1;
 
     // The readiness of the write is kept in a register, taken from the index and the ready bits
     // of the next cycle, because the request leads the factor banks' arbitration.
@@ -579,15 +599,15 @@ module jd_solver_chain (
     // group state
     wire diagonal_done = (scale_ready == 4'hF) && factor_ready[4] && factor_ready[8] && factor_ready[9] &&
                          factor_ready[12] && factor_ready[13] && factor_ready[14];
-    wire all_finished  = (final_issued == loaded_mask) && (scale_pipe_valid == 4'd0) &&
-                         (update_pipe_valid == 3'd0) && !pivot_busy && (write_index == 4'd14);
+    wire all_finished  = (final_issued == loaded_mask) && (scale_pipe_valid == 0) &&
+                         (update_pipe_valid == 0) && !pivot_busy && (write_index == 4'd14);
 
     reg [31:0] loaded_mask;
     always @(*) begin
         loaded_mask = 32'd0;
         for (mask_row = 0; mask_row < 8; mask_row = mask_row + 1)
             for (mask_column = 0; mask_column < 4; mask_column = mask_column + 1)
-                if (entry_valid(mask_row[2:0], mask_column[1:0], has_next))
+                if (entry_valid(mask_row[2:0], mask_column[1:0], next_held))
                     loaded_mask[mask_row*4+mask_column] = 1'b1;
     end
 
@@ -605,7 +625,7 @@ module jd_solver_chain (
         scale_entry_next = 5'd0;
         for (pr = 7; pr >= 0; pr = pr - 1)
             for (pj = 3; pj >= 0; pj = pj - 1) begin
-                scale_candidate = (pr != pj) && entry_valid(pr[2:0], pj[1:0], has_next_next) && active_next &&
+                scale_candidate = (pr != pj) && entry_valid(pr[2:0], pj[1:0], next_held_next) && active_next &&
                                   loaded_next[pr*4+pj] && !issued_scale_next[pr*4+pj] && scale_ready_next[pj] &&
                                   (finished_next[pr*4+pj] == pj[1:0]);
                 if (scale_candidate) begin
@@ -623,9 +643,9 @@ module jd_solver_chain (
             scale_entry <= 5'd0;
             scale_waits <= 1'b0;
         end else begin
-            scale_go    <= scale_go_next && !scale_held && !pivot_claim;
+            scale_go    <= scale_go_next && !scale_held && !multiplier_held;
             scale_entry <= scale_entry_next;
-            scale_waits <= scale_held || (scale_go_next && pivot_claim);
+            scale_waits <= scale_held || (scale_go_next && multiplier_held);
         end
     end
 
@@ -633,6 +653,32 @@ module jd_solver_chain (
                      scale_go == (scale_go_now && !scale_waits) && (!scale_go || scale_entry == scale_entry_now));
     assert property (@(posedge clk) disable iff (!rst_n) !(scale_go && update_go));
     assert property (@(posedge clk) disable iff (!rst_n) pivot_share |-> !scale_pipe_valid[0] && !update_pipe_valid[0]);
+
+    // At half rate an operation keeps the next cycle's issue out, and no operation issues beside
+    // a pivot, whose start is foreseen from the registers' next values like the other issues.
+    wire [31:0] issued_pivot_next = issued_scale_next | (pivot_go ? (32'd1 << pivot_entry) : 32'd0);
+    wire        pivot_busy_next   = (pivot_busy && !pivot_done) || pivot_go;
+    reg         pivot_soon;
+    integer     soon;
+
+    always @(*) begin
+        pivot_soon = 1'b0;
+        for (soon = 0; soon < 4; soon = soon + 1)
+            if (active_next && loaded_next[soon*5] && !issued_pivot_next[soon*5] &&
+                finished_next[soon*5] == soon[1:0])
+                pivot_soon = 1'b1;
+        pivot_soon = pivot_soon && !pivot_busy_next;
+    end
+
+    assign multiplier_held = NEXT_ROWS ? pivot_claim : (update_go || scale_go || pivot_busy_next || pivot_soon);
+
+    generate
+        if (!NEXT_ROWS) begin : g_half_rate
+            assert property (@(posedge clk) disable iff (!rst_n) pivot_go == $past(pivot_soon));
+            assert property (@(posedge clk) disable iff (!rst_n)
+                             pivot_share |-> !scale_pipe_valid[1] && !update_pipe_valid[1]);
+        end
+    endgenerate
 
     wire parity = group[0];
     assign publish_group = group;
@@ -656,8 +702,8 @@ module jd_solver_chain (
             scale_ready       <= 4'd0;
             pivot_busy        <= 1'b0;
             pivot_column      <= 2'd0;
-            scale_pipe_valid  <= 4'd0;
-            update_pipe_valid <= 3'd0;
+            scale_pipe_valid  <= 0;
+            update_pipe_valid <= 0;
             fetch_index       <= 4'd0;
             fetch_flight      <= 2'd0;
             queue_count       <= 3'd0;
@@ -702,11 +748,11 @@ module jd_solver_chain (
             if (read_req && read_gnt)
                 fetch_index <= fetch_index + 4'd1;
             if (fetch_flight[1])
-                queue_tail <= (queue_tail == 2'd2) ? 2'd0 : queue_tail + 2'd1;
+                queue_tail <= (queue_tail == PLACES - 1) ? 2'd0 : queue_tail + 2'd1;
             if (queue_step) begin
                 queue_half <= !queue_half;
                 if (queue_half)
-                    queue_head <= (queue_head == 2'd2) ? 2'd0 : queue_head + 2'd1;
+                    queue_head <= (queue_head == PLACES - 1) ? 2'd0 : queue_head + 2'd1;
             end
             if (!starting)
                 queue_count <= queue_count + {2'd0, fetch_flight[1]} - {2'd0, queue_step && queue_half};
@@ -719,20 +765,20 @@ module jd_solver_chain (
             end
             if (scale_go)
                 final_issued[scale_entry] <= 1'b1;
-            scale_pipe_valid  <= {scale_pipe_valid[2:0], scale_go};
-            update_pipe_valid <= {update_pipe_valid[1:0], update_go};
+            scale_pipe_valid  <= {scale_pipe_valid[LATENCY-1:0], scale_go};
+            update_pipe_valid <= {update_pipe_valid[LATENCY-2:0], update_go};
 
             // results
             if (pivot_done) begin
                 pivot_busy                <= 1'b0;
                 scale_ready[pivot_column] <= 1'b1;
             end
-            if (scale_pipe_valid[3])
-                factor_ready[scale_pipe_entry[3]] <= 1'b1;
+            if (scale_pipe_valid[LATENCY])
+                factor_ready[scale_pipe_entry[LATENCY]] <= 1'b1;
 
             if (row_take)
                 for (take_column = 0; take_column < 4; take_column = take_column + 1)
-                    if (entry_valid(row_local, take_column[1:0], has_next))
+                    if (entry_valid(row_local, take_column[1:0], next_held))
                         s_loaded[{row_local, take_column[1:0]}] <= 1'b1;
             if (rot_done)
                 a_loaded[rot_done_tag] <= 1'b1;
@@ -755,7 +801,7 @@ module jd_solver_chain (
                 active           <= 1'b0;
                 done_group       <= 1'b1;
                 done_group_index <= group;
-                done_next        <= has_next;
+                done_next        <= next_held;
                 done_next_late   <= next_late;
                 if (has_next) begin
                     group    <= group + 6'd1;
@@ -782,7 +828,7 @@ module jd_solver_chain (
                     end else begin
                         if (update_go && update_entry == u)
                             issued <= issued + 2'd1;
-                        if (update_pipe_valid[2] && update_pipe_op[2][6:2] == u)
+                        if (update_pipe_valid[LATENCY-1] && update_done_entry == u)
                             finished <= finished + 2'd1;
                     end
                 end
@@ -791,7 +837,7 @@ module jd_solver_chain (
                 assign issued_next[u]    = clear_group ? 2'd0 : issued + {1'b0, update_go && update_entry == u};
                 assign finished_count[u] = finished;
                 assign finished_next[u]  = clear_group ? 2'd0 :
-                                           finished + {1'b0, update_pipe_valid[2] && update_pipe_op[2][6:2] == u};
+                                           finished + {1'b0, update_pipe_valid[LATENCY-1] && update_done_entry == u};
             end else begin : unused
                 assign issued_count[u]   = 2'd0;
                 assign issued_next[u]    = 2'd0;
@@ -804,7 +850,7 @@ module jd_solver_chain (
     // queue places and pivot results
     genvar q;
     generate
-        for (q = 0; q < 3; q = q + 1) begin : g_queue
+        for (q = 0; q < PLACES; q = q + 1) begin : g_queue
             wire       queue_clk;
             reg [63:0] data;
             reg [3:0]  word;
@@ -857,7 +903,7 @@ module jd_solver_chain (
     // into it. An off-diagonal entry keeps A, later its factor, in one word and the partial sum plus
     // updates in another, so that neither the rotator nor the lanes need to read it; the two are
     // combined when the entry is scaled.
-    localparam [31:0] OFF_DIAGONAL = 32'hFFFF_7310;
+    localparam [31:0] OFF_DIAGONAL = NEXT_ROWS ? 32'hFFFF_7310 : 32'h0000_7310;
 
     wire signed [KEPT-1:0] diagonal [0:3];
     wire signed [KEPT-1:0] sum_re [0:31];
@@ -947,7 +993,7 @@ module jd_solver_chain (
     wire [1:0]  rot_index        = rot_done_tag[1:0];
     wire        row_diagonal     = row_take && !row_local[2];
     wire [1:0]  row_index        = row_local[1:0];
-    wire        update_back      = update_pipe_valid[2];
+    wire        update_back      = update_pipe_valid[LATENCY-1];
     wire        update_diagonal  = update_back && (update_done_entry[4:2] == {1'b0, update_done_entry[1:0]});
     wire [1:0]  update_index     = update_done_entry[1:0];
 
@@ -1023,7 +1069,7 @@ module jd_solver_chain (
 
                 jd_clock_gate u_factor_gate (
                     .clk       (clk),
-                    .enable    (rot_hit || (scale_pipe_valid[3] && scale_pipe_entry[3] == INDEX)),
+                    .enable    (rot_hit || (scale_pipe_valid[LATENCY] && scale_pipe_entry[LATENCY] == INDEX)),
                     .scan_en   (scan_en),
                     .gated_clk (factor_clk)
                 );

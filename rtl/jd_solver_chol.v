@@ -1,5 +1,6 @@
 module jd_solver_chol #(
-    parameter ROWS = 3
+    parameter ROWS      = 3,
+    parameter NEXT_ROWS = 1
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
@@ -117,7 +118,7 @@ module jd_solver_chol #(
     wire [7:0]           beat_vec_addr;
     reg                  beat_gnt;
 
-    jd_solver_feed #(.ROWS(ROWS)) u_feed (
+    jd_solver_feed #(.ROWS(ROWS), .NEXT_ROWS(NEXT_ROWS)) u_feed (
         .clk              (clk),
         .rst_n            (rst_n),
         .scan_en          (scan_en),
@@ -192,7 +193,7 @@ module jd_solver_chol #(
     reg  [5:0]  dispatch_code;
     wire        dispatch_none = (dispatch_code[5:4] == KIND_NONE);
     // rows c0 .. c0 + 7 of a group go to the chain: its own four, and the next group's four,
-    // which at a block's end are the first rows of the next block
+    // which at a block's end are the first rows of the next block (without NEXT_ROWS its own alone)
     function automatic chain_row;
         input [5:0] code;
         input [1:0] quarter_in;
@@ -200,9 +201,9 @@ module jd_solver_chol #(
         begin
             offset = {1'b0, code[3:0]} - {1'b0, quarter_in, 2'd0};
             if (code[5:4] == KIND_J)
-                chain_row = !offset[4] && (offset < 5'd8);
+                chain_row = !offset[4] && (offset < (NEXT_ROWS ? 5'd8 : 5'd4));
             else if (code[5:4] == KIND_NEXT)
-                chain_row = (quarter_in == 2'd3) && (code[3:2] == 2'd0);
+                chain_row = NEXT_ROWS && (quarter_in == 2'd3) && (code[3:2] == 2'd0);
             else
                 chain_row = 1'b0;
         end
@@ -483,7 +484,7 @@ module jd_solver_chol #(
     wire        chain_rot_gnt = take_chain;
     wire        rows_rot_gnt  = rows_rot_req && !take_chain;
 
-    jd_solver_chain u_chain (
+    jd_solver_chain #(.NEXT_ROWS(NEXT_ROWS)) u_chain (
         .clk              (clk),
         .rst_n            (rst_n),
         .scan_en          (scan_en),

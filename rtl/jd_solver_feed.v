@@ -1,5 +1,6 @@
 module jd_solver_feed #(
-    parameter ROWS = 3
+    parameter ROWS      = 3,
+    parameter NEXT_ROWS = 1
 ) (
     input  wire                clk,
     input  wire                rst_n,
@@ -86,6 +87,8 @@ module jd_solver_feed #(
     // chain's constants. In the first group of a block, the next group's rows 4 to 7 need rows of
     // the previous block's last group, and in the last group they are the next block's rows 0 to 3,
     // which need the rows of the next block for group g - 1: there they follow those rows.
+    // Without NEXT_ROWS the chain takes the diagonal rows alone, and the next group's rows lead
+    // the group's other rows.
     localparam [1:0] ORDER_CHAIN = 2'd0;
     localparam [1:0] ORDER_PREV  = 2'd1;
     localparam [1:0] ORDER_NEXT  = 2'd2;
@@ -93,7 +96,7 @@ module jd_solver_feed #(
 
     wire       split        = (quarter == 2'd0) || (quarter == 2'd3);
     wire       next_wanted  = split && ((quarter == 2'd0) || has_next);
-    wire [4:0] chain_length = split ? 5'd4 : 5'd8;
+    wire [4:0] chain_length = (split || !NEXT_ROWS) ? 5'd4 : 5'd8;
     wire [4:0] chunks_chain = (chain_length + ROWS[4:0] - 5'd1) / ROWS[4:0];
     // the next rows' tiles are filled up with the rows after them
     wire [4:0] chunks_next  = (5'd4 + ROWS[4:0] - 5'd1) / ROWS[4:0];
@@ -102,7 +105,7 @@ module jd_solver_feed #(
     wire [4:0] prev_skip    = (quarter == 2'd0) ? next_length : 5'd0;
     wire [4:0] prev_length  = 5'd16 - prev_skip;
     wire [4:0] chunks_prev  = (prev_length + ROWS[4:0] - 5'd1) / ROWS[4:0];
-    wire [4:0] rest_first   = (quarter == 2'd0) ? 5'd4 + next_length : first_column + 5'd8;
+    wire [4:0] rest_first   = (quarter == 2'd0) ? 5'd4 + next_length : first_column + (NEXT_ROWS ? 5'd8 : 5'd4);
     wire [4:0] rest_length  = ((rest_first < 5'd16) ? 5'd16 - rest_first : 5'd0) + 5'd1;
     wire [4:0] chunks_rest  = (rest_length + ROWS[4:0] - 5'd1) / ROWS[4:0];
 
