@@ -815,7 +815,7 @@ foreseen a cycle ahead from the registers' next values. Assertions check the for
 shared product meets an operation in its second cycle. At two lane rows or more the chain, the feed
 and the multiplier are built as before, and every cycle count there is unchanged.
 
-Measured in the testbench's workload at 4 lanes, with the cycle means over its 352 groups, and the
+Measured in the testbench's workload at 4 lanes with the four-cycle row engine, with the cycle means over its 352 groups, and the
 area from make breakdown at LANES = 4:
 
 ========================================= ============= ================
@@ -867,6 +867,32 @@ limit. Without the limit (2^34 - 1 until release 1.1's freeze) a z row wrapped a
 gave wrong soft symbols (case solution_gain). An assertion checks that every update sum of a row in
 flight fits 35 bits. Only singular pivots take the chain's sums to their own limits (case
 chain_limits, SINGULAR set).
+
+Below 8 lanes (ROWS = 1) the row engine is built for a row every eight cycles. With one lane row
+the four-cycle engine started 5,968 rows in the 4-lane workload, 2,128 of them four cycles after the
+row before, 1,492 eight cycles after it and the rest twelve or more. The wait for the slower
+engine adds about 1,300 cycles to a data half, and with the next group's rows on the row engine as
+well (pivot chain, one lane row above) the 4-lane workload takes 62,878 cycles a data half
+(Schedule). The engine starts a row in phase 0 of an
+eight-cycle grid. The scaler keeps the cycles of the four-cycle engine, and X also takes the two
+products of Y, which is not built, so the engine has five real multipliers instead of seven:
+
+=============================== ======================================== ==========================
+unit                            work of one row                          cycles after the start
+=============================== ======================================== ==========================
+scaler (two real multipliers)   w0, w1, w2, w3                           0, 7, 14, 21
+X (three real multipliers)      L0 t10, L0 t20, L0 t30, L1 t21, L1 t31,  5, 6, 7, 12, 16, 19
+                                L2 t32
+=============================== ======================================== ==========================
+
+The six products fall in distinct phases of the grid, and each update subtracts its product in the
+next cycle (6, 7, 8, 13, 17 and 20), so the running values share one update path. A row moves one
+stage on after every phase 7 and stays four stages in the pipeline. w1, w2 and w3 take six
+registers a part instead of twelve, and L0, L1 and L2 one register each. The write times, the write
+queues, the running value's limit and every rounding are those of the four-cycle engine. Two operand
+slots are kept instead of four, which costs the 4-lane workload 104 cycles a data half. At
+LANES = 4 the row engine synthesizes to 250,899 um2, against 351,105 um2 for the four-cycle engine
+(make breakdown).
 
 The back substitution runs on the diagonal lanes with a post path of its own and writes d once the
 output stage has freed the solution slot. The post path forms L[r + 1][r] conj(d[r + 1]) on two
@@ -959,7 +985,7 @@ every soft symbol with the model:
 ===== =============== ========== ================
 lanes case            data half  carrier-timeslot
 ===== =============== ========== ================
-4     workload        61,242     147,803
+4     workload        62,878     151,059
 8     workload        32,900     84,991
 12    workload        26,350     70,143
 12    clipped         26,350     70,932

@@ -536,7 +536,7 @@ module jd_solver_chol #(
         .singular         (singular)
     );
 
-    jd_solver_rows u_rows (
+    jd_solver_rows #(.ROWS(ROWS)) u_rows (
         .clk              (clk),
         .rst_n            (rst_n),
         .scan_en          (scan_en),

@@ -1,4 +1,6 @@
-module jd_solver_rows (
+module jd_solver_rows #(
+    parameter ROWS = 3
+) (
     input  wire                clk,
     input  wire                rst_n,
     input  wire                scan_en,
@@ -74,12 +76,12 @@ module jd_solver_rows (
     localparam [1:0] KIND_Z    = 2'd2;
 
     // operand fetch
-    // Rows ahead take one of four slots. A slot holds four values for columns c0 .. c0 + 3:
-    // reference Gram halves to rotate, then 2^14 A, or y for z rows. Entry states: 0 empty,
-    // 1 read back, 2 final, 3 in the rotator. The two words of a slot come from banks of
-    // either parity, so a word is kept by the parity of its bank: value index 4 slot + 2 parity
-    // + half, and entry n of a slot lies at n ^ 2 when its word 0 comes from an odd bank.
-    localparam SLOTS = 4;
+    // Rows ahead take one of four slots, or two for the slow engine. A slot holds four values for
+    // columns c0 .. c0 + 3: reference Gram halves to rotate, then 2^14 A, or y for z rows. Entry
+    // states: 0 empty, 1 read back, 2 final, 3 in the rotator. The two words of a slot come from
+    // banks of either parity, so a word is kept by the parity of its bank: value index 4 slot +
+    // 2 parity + half, and entry n of a slot lies at n ^ 2 when its word 0 comes from an odd bank.
+    localparam SLOTS = (ROWS >= 2) ? 4 : 2;
 
     wire [31:0] value [0:SLOTS*4-1];
     reg [1:0]  state [0:SLOTS*4-1];
@@ -243,37 +245,6 @@ module jd_solver_rows (
         rot_tag          = {r_slot, r_entry};
     end
 
-    // triangle pipeline
-    // A row starts in phase 0 of a four-cycle grid and moves one stage on after every phase 3,
-    // so stage k holds the row started k slots ago. The scaler takes w0 in cycle 0, w1 in 7,
-    // w2 in 14 and w3 in 21, so column j passes it in phase -j. X takes L0 t10 in 5, L0 t30 in 6,
-    // L1 t21 in 12 and L2 t32 in 19, and forms a + b of all but L0 t30 from the scaler's result a
-    // cycle earlier. Y spends two cycles on each product, L0 t20 in 6 and 7, L1 t31 in 12 and 13.
-    reg [1:0] phase;
-    // step copies phase for the scaler's operands, which keeps the large load of phase off that path
-    reg [1:0] step;
-    reg       running_now;
-    reg [5:0] running;
-
-    reg [4:0]         started_group;
-    reg [5:0]         started_row;
-    reg [4:0]         group_line [1:6];
-    reg [5:0]         row_line [1:6];
-    wire [4:0]        job_group [0:6];
-    wire [5:0]        job_row [0:6];
-    reg [2:0]         job_slot;
-    reg               job_odd;
-    reg signed [39:0] w1_re_0, w1_im_0, w2_re_0, w2_im_0, w3_re_0, w3_im_0;
-    reg signed [34:0] w1_re_1, w1_im_1;
-    reg signed [34:0] w2_re_1, w2_re_2, w2_re_3;
-    reg signed [34:0] w2_im_1, w2_im_2, w2_im_3;
-    reg signed [34:0] w3_re_1, w3_re_2, w3_re_3, w3_re_4, w3_re_5;
-    reg signed [34:0] w3_im_1, w3_im_2, w3_im_3, w3_im_4, w3_im_5;
-    reg [31:0]        l0_keep_1, l0_keep_2;
-    reg [31:0]        l1_keep;
-    reg [31:0]        l2_keep_1, l2_keep_2;
-    wire signed [34:0] x_new_re, x_new_im, y_new;
-
     // A running sum is limited to 2^33 in magnitude, so that its three updates of less than 2^31
     // each never leave the 35 bits of x_new and y_new. A limited sum still ends beyond 2^31 with its
     // true sign, where the rounded L or z saturates alike.
@@ -296,9 +267,17 @@ module jd_solver_rows (
         end
     endfunction
 
-    // events of the rows in their stages
-    wire e11 = (phase == 2'd3) && running[1];
-    wire e25 = (phase == 2'd1) && running[5];
+    // triangle pipeline
+    // The fast engine starts a row every four cycles. Below 8 lanes a tile has one row, so the
+    // slow engine starts a row every eight cycles with X taking the products of Y.
+    wire        grid_start;
+    wire        e11, e25;
+    wire [5:0]  early_row, late_row;
+    wire [4:0]  early_group, late_group;
+    wire [31:0] early_low, late_low;
+    wire [31:0] scale_out;
+    wire        pipe_busy, pipe_blocked;
+    wire [5:0]  blocked_group = publish_group - 6'd2;
 
     // start of a row: its values fetched, its group's constants published, phase 0
     wire [4:0] start_group  = slot_group[head];
@@ -307,446 +286,956 @@ module jd_solver_rows (
     wire       constants_ok = set_valid[start_parity] && (set_group[start_parity*6 +: 6] == {1'b0, start_group});
     wire       head_final   = (state[head*4] == 2'd2) && (state[head*4+1] == 2'd2) &&
                               (state[head*4+2] == 2'd2) && (state[head*4+3] == 2'd2);
-    wire       start_go     = row_valid && (used != 3'd0) && head_final && constants_ok && (phase == 2'd0);
+    wire       start_go     = row_valid && (used != 3'd0) && head_final && constants_ok && grid_start;
     assign row_ready = start_go;
 
-    // constants of the group's parity
-
-    // w_j = 2^14 A_j - S_j, or 2^(7 + gain) y_j - S_j for z, column j in phase j. Column 0 goes
-    // straight to the scaler; S of the others waits in stage 0. A_2 and A_3 of the started slot are
-    // read after the start: a slot taken again gets its first data four cycles later at the earliest.
-
-    // A_j is read and scaled by 2^(7 + shift) a cycle before it is used, in one path: A_0 of the
-    // head slot in phase 3 for the start in phase 0, A_1 of the head slot in phase 0, then A_2 and
-    // A_3 of the started slot in phases 1 and 2. A_0 is taken with the value that lands in that
-    // cycle; the others are final by the start.
-    reg  [2:0]  a_slot;
-    reg  [1:0]  a_position;
-    reg  [31:0] a_value;
-    reg         head_z, a_z;
-    // 2^(7 + shift) A has its low 7 bits clear and fits in 38 bits, so bits 37 to 7 are kept
-    reg  [30:0] a_scaled_re, a_scaled_im;
-    reg  signed [39:0] a_wide_re, a_wide_im;
-
-    always @(*) begin
-        case (step)
-            2'd3: begin
-                a_slot     = head;
-                a_position = {slot_row[head][0], 1'b0};
-            end
-            2'd0: begin
-                a_slot     = head;
-                a_position = {slot_row[head][0], 1'b1};
-            end
-            2'd1: begin
-                a_slot     = job_slot;
-                a_position = {!job_odd, 1'b0};
-            end
-            default: begin
-                a_slot     = job_slot;
-                a_position = {!job_odd, 1'b1};
-            end
-        endcase
-        if (step == 2'd3 && rot_done && rot_done_tag == {head, 2'd0})
-            a_value = rot_result;
-        else if (step == 2'd3 && y_flight[1] && y_flight_slot[1] == head && y_flight_index[1] == 2'd0)
-            a_value = vec_rdata;
-        else
-            a_value = value[a_slot*4 + a_position];
-        if (!start && ahead_valid && ahead_ready && fill == head)
-            head_z = is_z(ahead_row);
-        else
-            head_z = is_z(slot_row[head]);
-        a_z = (step == 2'd1 || step == 2'd2) ? is_z(job_row[0]) : head_z;
-    end
-
-    always @(*) begin
-        a_wide_re = $signed({{17{a_value[15]}}, a_value[15:0], 7'd0}) <<< (a_z ? gain : 4'd7);
-        a_wide_im = $signed({{17{a_value[31]}}, a_value[31:16], 7'd0}) <<< (a_z ? gain : 4'd7);
-    end
-
-    always @(posedge clk) begin
-        a_scaled_re <= a_wide_re[37:7];
-        a_scaled_im <= a_wide_im[37:7];
-    end
-
-    wire signed [39:0] a_term_re = $signed({{2{a_scaled_re[30]}}, a_scaled_re, 7'd0});
-    wire signed [39:0] a_term_im = $signed({{2{a_scaled_im[30]}}, a_scaled_im, 7'd0});
-    reg signed [39:0] w_sum_re, w_sum_im;
-    always @(*) begin
-        case (step)
-            2'd1: begin
-                w_sum_re = w1_re_0;
-                w_sum_im = w1_im_0;
-            end
-            2'd2: begin
-                w_sum_re = w2_re_0;
-                w_sum_im = w2_im_0;
-            end
-            default: begin
-                w_sum_re = w3_re_0;
-                w_sum_im = w3_im_0;
-            end
-        endcase
-    end
-    wire signed [39:0] w_new_re = a_term_re - w_sum_re;
-    wire signed [39:0] w_new_im = a_term_im - w_sum_im;
-    wire signed [34:0] w_clamp_re = clamp(w_new_re);
-    wire signed [34:0] w_clamp_im = clamp(w_new_im);
-    wire signed [39:0] w0_new_re  = a_term_re - $signed(row_re[39:0]);
-    wire signed [39:0] w0_new_im  = a_term_im - $signed(row_im[39:0]);
-
-    // scaler: column j in phase -j. The operands of columns 1 to 3 are final a cycle ahead, as
-    // their last X update, and wait in scale_next, so that only column 0 is formed in the cycle it
-    // is scaled.
-    reg signed [34:0] scale_next_re, scale_next_im;
-    reg               scale_next_z;
-    reg               scale_next_parity;
-    always @(posedge clk) begin
-        case (step)
-            2'd0: begin
-                scale_next_z      <= is_z(job_row[5]);
-                scale_next_parity <= job_group[5][0];
-            end
-            2'd1: begin
-                scale_next_z      <= is_z(job_row[3]);
-                scale_next_parity <= job_group[3][0];
-            end
-            2'd2: begin
-                scale_next_z      <= is_z(job_row[1]);
-                scale_next_parity <= job_group[1][0];
-            end
-            default: begin
-                scale_next_z      <= head_z;
-            end
-        endcase
-    end
-
-    wire scale_next_clk;
-
-    jd_clock_gate u_scale_next_gate (
-        .clk (clk), .enable (step != 2'd3), .scan_en (scan_en), .gated_clk (scale_next_clk));
-
-    always @(posedge scale_next_clk) begin
-        scale_next_re <= x_new_re;
-        scale_next_im <= x_new_im;
-    end
-
-    // the select is kept in three copies to spread its load
-    reg  step_zero, step_zero_re, step_zero_im;
-    wire signed [39:0] scale_re     = step_zero_re ? w0_new_re : {{5{scale_next_re[34]}}, scale_next_re};
-    wire signed [39:0] scale_im     = step_zero_im ? w0_new_im : {{5{scale_next_im[34]}}, scale_next_im};
-    wire               scale_parity = step_zero ? start_group[0] : scale_next_parity;
-
-    wire [31:0] scale_out;
-    wire [1:0]  scale_column = 2'd0 - phase;
-
-    jd_solver_scale u_scale (
-        .clk      (clk),
-        .value_re (scale_re),
-        .value_im (scale_im),
-        .scale    (set_scale[scale_parity*60 + scale_column*15 +: 15]),
-        .shift    (set_shift[scale_parity*24 + scale_column*6 +: 6]),
-        .solution (scale_next_z),
-        .gain     (gain),
-        .result   (scale_out)
-    );
-
-    // X: one product a cycle, t are L[c0 + j][c0 + j'] with j' < j: L10 L20 L30 L21 L31 L32 at 0 to 5.
-    // The t of the next cycle are taken one cycle ahead, from the stage its row will be in.
-    reg [31:0] x_t_next;
-    reg [5:0]  x_row_next;
-    always @(*) begin
-        case (phase)
-            2'd0: begin
-                x_t_next   = set_factor[job_group[1][0]*192 + 3'd0*32 +: 32];
-                x_row_next = job_row[1];
-            end
-            2'd1: begin
-                x_t_next   = set_factor[job_group[1][0]*192 + 3'd2*32 +: 32];
-                x_row_next = job_row[1];
-            end
-            2'd3: begin
-                x_t_next   = set_factor[job_group[2][0]*192 + 3'd3*32 +: 32];
-                x_row_next = job_row[2];
-            end
-            default: begin
-                x_t_next   = set_factor[job_group[4][0]*192 + 3'd5*32 +: 32];
-                x_row_next = job_row[4];
-            end
-        endcase
-    end
-
-    // three products: (a + ib) conj(c + id) = c (a + b) - b (c - d) + i (c (a + b) - a (c + d)),
-    // and d changes sign for the plain product of z rows
-    wire signed [16:0] x_plus = $signed(x_t_next[15:0]) + $signed(x_t_next[31:16]);
-    wire signed [16:0] x_less = $signed(x_t_next[15:0]) - $signed(x_t_next[31:16]);
-    reg  signed [15:0] x_c;
-    reg  signed [16:0] x_for_re, x_for_im;
-    always @(posedge clk) begin
-        x_c      <= x_t_next[15:0];
-        x_for_im <= is_z(x_row_next) ? x_less : x_plus;
-        x_for_re <= is_z(x_row_next) ? x_plus : x_less;
-    end
-
-    // a copy of phase for the operand selects of X and Y, off the load of phase
-    reg [1:0] product_phase;
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            product_phase <= 2'd0;
-        else
-            product_phase <= phase + 2'd1;
-    end
-
-    reg [31:0] x_a;
-    always @(*) begin
-        case (product_phase)
-            2'd1:    x_a = l0_keep_1;
-            2'd2:    x_a = l0_keep_1;
-            2'd0:    x_a = l1_keep;
-            default: x_a = l2_keep_1;
-        endcase
-    end
-
-    // a + b is formed a cycle ahead, from the scaler's result or, for L0 t30, from the register
-    // that keeps L0
-    wire [31:0] x_a_ahead = (phase == 2'd1) ? l0_keep_1 : scale_out;
-
-    reg signed [16:0] x_sum;
-    always @(posedge clk)
-        x_sum <= $signed(x_a_ahead[15:0]) + $signed(x_a_ahead[31:16]);
-
-    reg signed [32:0] k1, k2, k3;
-    always @(posedge clk) begin
-        k1 <= x_sum * x_c;
-        k2 <= x_for_im * $signed(x_a[15:0]);
-        k3 <= x_for_re * $signed(x_a[31:16]);
-    end
-
-    // Y: the real part in the first cycle, the imaginary part in the second
-    reg [31:0] y_t;
-    reg        y_conj;
-    wire       y_clk;
-
-    jd_clock_gate u_y_gate (
-        .clk (clk), .enable (phase[0]), .scan_en (scan_en), .gated_clk (y_clk));
-
-    always @(posedge y_clk) begin
-        if (phase[1]) begin
-            y_t    <= set_factor[job_group[2][0]*192 + 3'd4*32 +: 32];
-            y_conj <= !is_z(job_row[2]);
-        end else begin
-            y_t    <= set_factor[job_group[1][0]*192 + 3'd1*32 +: 32];
-            y_conj <= !is_z(job_row[1]);
-        end
-    end
-
-    reg y_real;
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            y_real <= 1'b1;
-        else
-            y_real <= phase[0];
-    end
-
-    wire [31:0] y_a      = product_phase[1] ? l0_keep_1 : l1_keep;
-    wire [15:0] y_first  = y_real ? y_t[15:0] : y_t[31:16];
-    wire [15:0] y_second = y_real ? y_t[31:16] : y_t[15:0];
-
-    reg  signed [31:0] y_first_product, y_second_product;
-    reg                y_real_d, y_conj_d;
-    always @(posedge clk) begin
-        y_first_product  <= $signed(y_a[15:0]) * $signed(y_first);
-        y_second_product <= $signed(y_a[31:16]) * $signed(y_second);
-        y_real_d         <= y_real;
-        y_conj_d         <= y_conj;
-    end
-
-    // y_new = y_old - y, with y = first + second except for the real part of a z row (first -
-    // second) and the imaginary part of an L row (second - first). A product added to y_old is
-    // taken as is, a subtracted one is inverted and its one goes in as a carry.
-    wire               y_add_first   = !y_real_d && y_conj_d;
-    wire               y_add_second  = y_real_d && !y_conj_d;
-    wire signed [34:0] y_first_wide  = {{3{y_first_product[31]}}, y_first_product};
-    wire signed [34:0] y_second_wide = {{3{y_second_product[31]}}, y_second_product};
-    wire signed [34:0] y_first_term  = y_add_first ? y_first_wide : ~y_first_wide;
-    wire signed [34:0] y_second_term = y_add_second ? y_second_wide : ~y_second_wide;
-    wire        [34:0] y_carry       = {33'd0, !y_add_first && !y_add_second, y_add_first ^ y_add_second};
-
-    // updates: X results in 6 7 13 20 (phases 2 3 1 0), Y in 7 and 8 for w2, 13 and 14 for w3
-    reg signed [34:0] x_old_re, x_old_im, y_old;
-    always @(*) begin
-        case (phase)
-            2'd0: begin
-                x_old_re = w3_re_5;
-                x_old_im = w3_im_5;
-                y_old    = w2_im_2;
-            end
-            2'd1: begin
-                x_old_re = w2_re_3;
-                x_old_im = w2_im_3;
-                y_old    = w3_re_3;
-            end
-            2'd2: begin
-                x_old_re = w1_re_1;
-                x_old_im = w1_im_1;
-                y_old    = w3_im_3;
-            end
-            default: begin
-                x_old_re = w3_re_1;
-                x_old_im = w3_im_1;
-                y_old    = w2_re_1;
-            end
-        endcase
-    end
-
-    assign x_new_re = x_old_re - {{2{k1[32]}}, k1} + {{2{k3[32]}}, k3};
-    assign x_new_im = x_old_im - {{2{k1[32]}}, k1} + {{2{k2[32]}}, k2};
-    assign y_new    = y_old + y_first_term + y_second_term + $signed(y_carry);
-
-    // update sums of rows in flight fit 35 bits
-    wire signed [36:0] x_full_re = {{2{x_old_re[34]}}, x_old_re} - {{4{k1[32]}}, k1} + {{4{k3[32]}}, k3};
-    wire signed [36:0] x_full_im = {{2{x_old_im[34]}}, x_old_im} - {{4{k1[32]}}, k1} + {{4{k2[32]}}, k2};
-    wire signed [36:0] y_full    = {{2{y_old[34]}}, y_old}
-                                   + (y_add_first ? {{5{y_first_product[31]}}, y_first_product}
-                                                  : -{{5{y_first_product[31]}}, y_first_product})
-                                   + (y_add_second ? {{5{y_second_product[31]}}, y_second_product}
-                                                   : -{{5{y_second_product[31]}}, y_second_product});
-    wire x_live = (phase == 2'd0) ? running[4] : (phase == 2'd1) ? running[2] : running[0];
-    wire y_live = (phase == 2'd0) ? running[1] : (phase == 2'd3) ? running[0] : running[2];
-
-    assert property (@(posedge clk) disable iff (!rst_n)
-                     x_live |-> x_full_re == {{2{x_new_re[34]}}, x_new_re} &&
-                                x_full_im == {{2{x_new_im[34]}}, x_new_im});
-    assert property (@(posedge clk) disable iff (!rst_n)
-                     y_live |-> y_full == {{2{y_new[34]}}, y_new});
-
-    // pipeline clocks
-    // Each group of registers runs on a gated clock that ticks only in the phases in which the
-    // group loads, so that no register needs a hold path.
-    wire start_clk, w1_clk, w2_clk, shift_clk, keep0_clk, keep2_clk;
-    wire shift_or_0_clk, shift_or_1_clk, shift_or_2_clk;
-
-    jd_clock_gate u_start_gate (
-        .clk (clk), .enable (start_go), .scan_en (scan_en), .gated_clk (start_clk));
-    jd_clock_gate u_w1_gate (
-        .clk (clk), .enable (start_go || phase == 2'd1), .scan_en (scan_en), .gated_clk (w1_clk));
-    jd_clock_gate u_w2_gate (
-        .clk (clk), .enable (start_go || phase == 2'd2), .scan_en (scan_en), .gated_clk (w2_clk));
-    jd_clock_gate u_shift_gate (
-        .clk (clk), .enable (phase == 2'd3), .scan_en (scan_en), .gated_clk (shift_clk));
-    jd_clock_gate u_shift_or_0_gate (
-        .clk (clk), .enable (phase == 2'd3 || phase == 2'd0), .scan_en (scan_en), .gated_clk (shift_or_0_clk));
-    jd_clock_gate u_shift_or_1_gate (
-        .clk (clk), .enable (phase == 2'd3 || phase == 2'd1), .scan_en (scan_en), .gated_clk (shift_or_1_clk));
-    jd_clock_gate u_shift_or_2_gate (
-        .clk (clk), .enable (phase == 2'd3 || phase == 2'd2), .scan_en (scan_en), .gated_clk (shift_or_2_clk));
-    jd_clock_gate u_keep0_gate (
-        .clk (clk), .enable (phase == 2'd0), .scan_en (scan_en), .gated_clk (keep0_clk));
-    jd_clock_gate u_keep2_gate (
-        .clk (clk), .enable (phase == 2'd2), .scan_en (scan_en), .gated_clk (keep2_clk));
-
-    assign job_group[0] = started_group;
-    assign job_row[0]   = started_row;
-
-    genvar j;
     generate
-        for (j = 1; j < 7; j = j + 1) begin : g_job
-            assign job_group[j] = group_line[j];
-            assign job_row[j]   = row_line[j];
+        if (ROWS >= 2) begin : g_fast
+            // A row starts in phase 0 of a four-cycle grid and moves one stage on after every phase 3,
+            // so stage k holds the row started k slots ago. The scaler takes w0 in cycle 0, w1 in 7,
+            // w2 in 14 and w3 in 21, so column j passes it in phase -j. X takes L0 t10 in 5, L0 t30 in 6,
+            // L1 t21 in 12 and L2 t32 in 19, and forms a + b of all but L0 t30 from the scaler's result a
+            // cycle earlier. Y spends two cycles on each product, L0 t20 in 6 and 7, L1 t31 in 12 and 13.
+            reg [1:0] phase;
+            // step copies phase for the scaler's operands, which keeps the large load of phase off that path
+            reg [1:0] step;
+            reg       running_now;
+            reg [5:0] running;
+
+            reg [4:0]         started_group;
+            reg [5:0]         started_row;
+            reg [4:0]         group_line [1:6];
+            reg [5:0]         row_line [1:6];
+            wire [4:0]        job_group [0:6];
+            wire [5:0]        job_row [0:6];
+            reg [2:0]         job_slot;
+            reg               job_odd;
+            reg signed [39:0] w1_re_0, w1_im_0, w2_re_0, w2_im_0, w3_re_0, w3_im_0;
+            reg signed [34:0] w1_re_1, w1_im_1;
+            reg signed [34:0] w2_re_1, w2_re_2, w2_re_3;
+            reg signed [34:0] w2_im_1, w2_im_2, w2_im_3;
+            reg signed [34:0] w3_re_1, w3_re_2, w3_re_3, w3_re_4, w3_re_5;
+            reg signed [34:0] w3_im_1, w3_im_2, w3_im_3, w3_im_4, w3_im_5;
+            reg [31:0]        l0_keep_1, l0_keep_2;
+            reg [31:0]        l1_keep;
+            reg [31:0]        l2_keep_1, l2_keep_2;
+            wire signed [34:0] x_new_re, x_new_im, y_new;
+
+            assign grid_start  = (phase == 2'd0);
+            assign e11         = (phase == 2'd3) && running[1];
+            assign e25         = (phase == 2'd1) && running[5];
+            assign early_row   = job_row[2];
+            assign early_group = job_group[2];
+            assign early_low   = l0_keep_2;
+            assign late_row    = job_row[6];
+            assign late_group  = job_group[6];
+            assign late_low    = l2_keep_2;
+
+            // constants of the group's parity
+
+            // w_j = 2^14 A_j - S_j, or 2^(7 + gain) y_j - S_j for z, column j in phase j. Column 0 goes
+            // straight to the scaler; S of the others waits in stage 0. A_2 and A_3 of the started slot are
+            // read after the start: a slot taken again gets its first data four cycles later at the earliest.
+
+            // A_j is read and scaled by 2^(7 + shift) a cycle before it is used, in one path: A_0 of the
+            // head slot in phase 3 for the start in phase 0, A_1 of the head slot in phase 0, then A_2 and
+            // A_3 of the started slot in phases 1 and 2. A_0 is taken with the value that lands in that
+            // cycle; the others are final by the start.
+            reg  [2:0]  a_slot;
+            reg  [1:0]  a_position;
+            reg  [31:0] a_value;
+            reg         head_z, a_z;
+            // 2^(7 + shift) A has its low 7 bits clear and fits in 38 bits, so bits 37 to 7 are kept
+            reg  [30:0] a_scaled_re, a_scaled_im;
+            reg  signed [39:0] a_wide_re, a_wide_im;
+
+            always @(*) begin
+                case (step)
+                    2'd3: begin
+                        a_slot     = head;
+                        a_position = {slot_row[head][0], 1'b0};
+                    end
+                    2'd0: begin
+                        a_slot     = head;
+                        a_position = {slot_row[head][0], 1'b1};
+                    end
+                    2'd1: begin
+                        a_slot     = job_slot;
+                        a_position = {!job_odd, 1'b0};
+                    end
+                    default: begin
+                        a_slot     = job_slot;
+                        a_position = {!job_odd, 1'b1};
+                    end
+                endcase
+                if (step == 2'd3 && rot_done && rot_done_tag == {head, 2'd0})
+                    a_value = rot_result;
+                else if (step == 2'd3 && y_flight[1] && y_flight_slot[1] == head && y_flight_index[1] == 2'd0)
+                    a_value = vec_rdata;
+                else
+                    a_value = value[a_slot*4 + a_position];
+                if (!start && ahead_valid && ahead_ready && fill == head)
+                    head_z = is_z(ahead_row);
+                else
+                    head_z = is_z(slot_row[head]);
+                a_z = (step == 2'd1 || step == 2'd2) ? is_z(job_row[0]) : head_z;
+            end
+
+            always @(*) begin
+                a_wide_re = $signed({{17{a_value[15]}}, a_value[15:0], 7'd0}) <<< (a_z ? gain : 4'd7);
+                a_wide_im = $signed({{17{a_value[31]}}, a_value[31:16], 7'd0}) <<< (a_z ? gain : 4'd7);
+            end
+
+            always @(posedge clk) begin
+                a_scaled_re <= a_wide_re[37:7];
+                a_scaled_im <= a_wide_im[37:7];
+            end
+
+            wire signed [39:0] a_term_re = $signed({{2{a_scaled_re[30]}}, a_scaled_re, 7'd0});
+            wire signed [39:0] a_term_im = $signed({{2{a_scaled_im[30]}}, a_scaled_im, 7'd0});
+            reg signed [39:0] w_sum_re, w_sum_im;
+            always @(*) begin
+                case (step)
+                    2'd1: begin
+                        w_sum_re = w1_re_0;
+                        w_sum_im = w1_im_0;
+                    end
+                    2'd2: begin
+                        w_sum_re = w2_re_0;
+                        w_sum_im = w2_im_0;
+                    end
+                    default: begin
+                        w_sum_re = w3_re_0;
+                        w_sum_im = w3_im_0;
+                    end
+                endcase
+            end
+            wire signed [39:0] w_new_re = a_term_re - w_sum_re;
+            wire signed [39:0] w_new_im = a_term_im - w_sum_im;
+            wire signed [34:0] w_clamp_re = clamp(w_new_re);
+            wire signed [34:0] w_clamp_im = clamp(w_new_im);
+            wire signed [39:0] w0_new_re  = a_term_re - $signed(row_re[39:0]);
+            wire signed [39:0] w0_new_im  = a_term_im - $signed(row_im[39:0]);
+
+            // scaler: column j in phase -j. The operands of columns 1 to 3 are final a cycle ahead, as
+            // their last X update, and wait in scale_next, so that only column 0 is formed in the cycle it
+            // is scaled.
+            reg signed [34:0] scale_next_re, scale_next_im;
+            reg               scale_next_z;
+            reg               scale_next_parity;
+            always @(posedge clk) begin
+                case (step)
+                    2'd0: begin
+                        scale_next_z      <= is_z(job_row[5]);
+                        scale_next_parity <= job_group[5][0];
+                    end
+                    2'd1: begin
+                        scale_next_z      <= is_z(job_row[3]);
+                        scale_next_parity <= job_group[3][0];
+                    end
+                    2'd2: begin
+                        scale_next_z      <= is_z(job_row[1]);
+                        scale_next_parity <= job_group[1][0];
+                    end
+                    default: begin
+                        scale_next_z      <= head_z;
+                    end
+                endcase
+            end
+
+            wire scale_next_clk;
+
+            jd_clock_gate u_scale_next_gate (
+                .clk (clk), .enable (step != 2'd3), .scan_en (scan_en), .gated_clk (scale_next_clk));
+
+            always @(posedge scale_next_clk) begin
+                scale_next_re <= x_new_re;
+                scale_next_im <= x_new_im;
+            end
+
+            // the select is kept in three copies to spread its load
+            reg  step_zero, step_zero_re, step_zero_im;
+            wire signed [39:0] scale_re     = step_zero_re ? w0_new_re : {{5{scale_next_re[34]}}, scale_next_re};
+            wire signed [39:0] scale_im     = step_zero_im ? w0_new_im : {{5{scale_next_im[34]}}, scale_next_im};
+            wire               scale_parity = step_zero ? start_group[0] : scale_next_parity;
+
+            wire [1:0]  scale_column = 2'd0 - phase;
+
+            jd_solver_scale u_scale (
+                .clk      (clk),
+                .value_re (scale_re),
+                .value_im (scale_im),
+                .scale    (set_scale[scale_parity*60 + scale_column*15 +: 15]),
+                .shift    (set_shift[scale_parity*24 + scale_column*6 +: 6]),
+                .solution (scale_next_z),
+                .gain     (gain),
+                .result   (scale_out)
+            );
+
+            // X: one product a cycle, t are L[c0 + j][c0 + j'] with j' < j: L10 L20 L30 L21 L31 L32 at 0 to 5.
+            // The t of the next cycle are taken one cycle ahead, from the stage its row will be in.
+            reg [31:0] x_t_next;
+            reg [5:0]  x_row_next;
+            always @(*) begin
+                case (phase)
+                    2'd0: begin
+                        x_t_next   = set_factor[job_group[1][0]*192 + 3'd0*32 +: 32];
+                        x_row_next = job_row[1];
+                    end
+                    2'd1: begin
+                        x_t_next   = set_factor[job_group[1][0]*192 + 3'd2*32 +: 32];
+                        x_row_next = job_row[1];
+                    end
+                    2'd3: begin
+                        x_t_next   = set_factor[job_group[2][0]*192 + 3'd3*32 +: 32];
+                        x_row_next = job_row[2];
+                    end
+                    default: begin
+                        x_t_next   = set_factor[job_group[4][0]*192 + 3'd5*32 +: 32];
+                        x_row_next = job_row[4];
+                    end
+                endcase
+            end
+
+            // three products: (a + ib) conj(c + id) = c (a + b) - b (c - d) + i (c (a + b) - a (c + d)),
+            // and d changes sign for the plain product of z rows
+            wire signed [16:0] x_plus = $signed(x_t_next[15:0]) + $signed(x_t_next[31:16]);
+            wire signed [16:0] x_less = $signed(x_t_next[15:0]) - $signed(x_t_next[31:16]);
+            reg  signed [15:0] x_c;
+            reg  signed [16:0] x_for_re, x_for_im;
+            always @(posedge clk) begin
+                x_c      <= x_t_next[15:0];
+                x_for_im <= is_z(x_row_next) ? x_less : x_plus;
+                x_for_re <= is_z(x_row_next) ? x_plus : x_less;
+            end
+
+            // a copy of phase for the operand selects of X and Y, off the load of phase
+            reg [1:0] product_phase;
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    product_phase <= 2'd0;
+                else
+                    product_phase <= phase + 2'd1;
+            end
+
+            reg [31:0] x_a;
+            always @(*) begin
+                case (product_phase)
+                    2'd1:    x_a = l0_keep_1;
+                    2'd2:    x_a = l0_keep_1;
+                    2'd0:    x_a = l1_keep;
+                    default: x_a = l2_keep_1;
+                endcase
+            end
+
+            // a + b is formed a cycle ahead, from the scaler's result or, for L0 t30, from the register
+            // that keeps L0
+            wire [31:0] x_a_ahead = (phase == 2'd1) ? l0_keep_1 : scale_out;
+
+            reg signed [16:0] x_sum;
+            always @(posedge clk)
+                x_sum <= $signed(x_a_ahead[15:0]) + $signed(x_a_ahead[31:16]);
+
+            reg signed [32:0] k1, k2, k3;
+            always @(posedge clk) begin
+                k1 <= x_sum * x_c;
+                k2 <= x_for_im * $signed(x_a[15:0]);
+                k3 <= x_for_re * $signed(x_a[31:16]);
+            end
+
+            // Y: the real part in the first cycle, the imaginary part in the second
+            reg [31:0] y_t;
+            reg        y_conj;
+            wire       y_clk;
+
+            jd_clock_gate u_y_gate (
+                .clk (clk), .enable (phase[0]), .scan_en (scan_en), .gated_clk (y_clk));
+
+            always @(posedge y_clk) begin
+                if (phase[1]) begin
+                    y_t    <= set_factor[job_group[2][0]*192 + 3'd4*32 +: 32];
+                    y_conj <= !is_z(job_row[2]);
+                end else begin
+                    y_t    <= set_factor[job_group[1][0]*192 + 3'd1*32 +: 32];
+                    y_conj <= !is_z(job_row[1]);
+                end
+            end
+
+            reg y_real;
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    y_real <= 1'b1;
+                else
+                    y_real <= phase[0];
+            end
+
+            wire [31:0] y_a      = product_phase[1] ? l0_keep_1 : l1_keep;
+            wire [15:0] y_first  = y_real ? y_t[15:0] : y_t[31:16];
+            wire [15:0] y_second = y_real ? y_t[31:16] : y_t[15:0];
+
+            reg  signed [31:0] y_first_product, y_second_product;
+            reg                y_real_d, y_conj_d;
+            always @(posedge clk) begin
+                y_first_product  <= $signed(y_a[15:0]) * $signed(y_first);
+                y_second_product <= $signed(y_a[31:16]) * $signed(y_second);
+                y_real_d         <= y_real;
+                y_conj_d         <= y_conj;
+            end
+
+            // y_new = y_old - y, with y = first + second except for the real part of a z row (first -
+            // second) and the imaginary part of an L row (second - first). A product added to y_old is
+            // taken as is, a subtracted one is inverted and its one goes in as a carry.
+            wire               y_add_first   = !y_real_d && y_conj_d;
+            wire               y_add_second  = y_real_d && !y_conj_d;
+            wire signed [34:0] y_first_wide  = {{3{y_first_product[31]}}, y_first_product};
+            wire signed [34:0] y_second_wide = {{3{y_second_product[31]}}, y_second_product};
+            wire signed [34:0] y_first_term  = y_add_first ? y_first_wide : ~y_first_wide;
+            wire signed [34:0] y_second_term = y_add_second ? y_second_wide : ~y_second_wide;
+            wire        [34:0] y_carry       = {33'd0, !y_add_first && !y_add_second, y_add_first ^ y_add_second};
+
+            // updates: X results in 6 7 13 20 (phases 2 3 1 0), Y in 7 and 8 for w2, 13 and 14 for w3
+            reg signed [34:0] x_old_re, x_old_im, y_old;
+            always @(*) begin
+                case (phase)
+                    2'd0: begin
+                        x_old_re = w3_re_5;
+                        x_old_im = w3_im_5;
+                        y_old    = w2_im_2;
+                    end
+                    2'd1: begin
+                        x_old_re = w2_re_3;
+                        x_old_im = w2_im_3;
+                        y_old    = w3_re_3;
+                    end
+                    2'd2: begin
+                        x_old_re = w1_re_1;
+                        x_old_im = w1_im_1;
+                        y_old    = w3_im_3;
+                    end
+                    default: begin
+                        x_old_re = w3_re_1;
+                        x_old_im = w3_im_1;
+                        y_old    = w2_re_1;
+                    end
+                endcase
+            end
+
+            assign x_new_re = x_old_re - {{2{k1[32]}}, k1} + {{2{k3[32]}}, k3};
+            assign x_new_im = x_old_im - {{2{k1[32]}}, k1} + {{2{k2[32]}}, k2};
+            assign y_new    = y_old + y_first_term + y_second_term + $signed(y_carry);
+
+            // update sums of rows in flight fit 35 bits
+            wire signed [36:0] x_full_re = {{2{x_old_re[34]}}, x_old_re} - {{4{k1[32]}}, k1} + {{4{k3[32]}}, k3};
+            wire signed [36:0] x_full_im = {{2{x_old_im[34]}}, x_old_im} - {{4{k1[32]}}, k1} + {{4{k2[32]}}, k2};
+            wire signed [36:0] y_full    = {{2{y_old[34]}}, y_old}
+                                           + (y_add_first ? {{5{y_first_product[31]}}, y_first_product}
+                                                          : -{{5{y_first_product[31]}}, y_first_product})
+                                           + (y_add_second ? {{5{y_second_product[31]}}, y_second_product}
+                                                           : -{{5{y_second_product[31]}}, y_second_product});
+            wire x_live = (phase == 2'd0) ? running[4] : (phase == 2'd1) ? running[2] : running[0];
+            wire y_live = (phase == 2'd0) ? running[1] : (phase == 2'd3) ? running[0] : running[2];
+
+            assert property (@(posedge clk) disable iff (!rst_n)
+                             x_live |-> x_full_re == {{2{x_new_re[34]}}, x_new_re} &&
+                                        x_full_im == {{2{x_new_im[34]}}, x_new_im});
+            assert property (@(posedge clk) disable iff (!rst_n)
+                             y_live |-> y_full == {{2{y_new[34]}}, y_new});
+
+            // pipeline clocks
+            // Each group of registers runs on a gated clock that ticks only in the phases in which the
+            // group loads, so that no register needs a hold path.
+            wire start_clk, w1_clk, w2_clk, shift_clk, keep0_clk, keep2_clk;
+            wire shift_or_0_clk, shift_or_1_clk, shift_or_2_clk;
+
+            jd_clock_gate u_start_gate (
+                .clk (clk), .enable (start_go), .scan_en (scan_en), .gated_clk (start_clk));
+            jd_clock_gate u_w1_gate (
+                .clk (clk), .enable (start_go || phase == 2'd1), .scan_en (scan_en), .gated_clk (w1_clk));
+            jd_clock_gate u_w2_gate (
+                .clk (clk), .enable (start_go || phase == 2'd2), .scan_en (scan_en), .gated_clk (w2_clk));
+            jd_clock_gate u_shift_gate (
+                .clk (clk), .enable (phase == 2'd3), .scan_en (scan_en), .gated_clk (shift_clk));
+            jd_clock_gate u_shift_or_0_gate (
+                .clk (clk), .enable (phase == 2'd3 || phase == 2'd0), .scan_en (scan_en), .gated_clk (shift_or_0_clk));
+            jd_clock_gate u_shift_or_1_gate (
+                .clk (clk), .enable (phase == 2'd3 || phase == 2'd1), .scan_en (scan_en), .gated_clk (shift_or_1_clk));
+            jd_clock_gate u_shift_or_2_gate (
+                .clk (clk), .enable (phase == 2'd3 || phase == 2'd2), .scan_en (scan_en), .gated_clk (shift_or_2_clk));
+            jd_clock_gate u_keep0_gate (
+                .clk (clk), .enable (phase == 2'd0), .scan_en (scan_en), .gated_clk (keep0_clk));
+            jd_clock_gate u_keep2_gate (
+                .clk (clk), .enable (phase == 2'd2), .scan_en (scan_en), .gated_clk (keep2_clk));
+
+            assign job_group[0] = started_group;
+            assign job_row[0]   = started_row;
+
+            genvar j;
+            for (j = 1; j < 7; j = j + 1) begin : g_job
+                assign job_group[j] = group_line[j];
+                assign job_row[j]   = row_line[j];
+            end
+
+            // start of a row
+            always @(posedge start_clk) begin
+                started_group <= start_group;
+                started_row   <= start_row;
+                job_slot      <= head;
+                job_odd       <= slot_row[head][0];
+                w3_re_0       <= $signed(row_re[159:120]);
+                w3_im_0       <= $signed(row_im[159:120]);
+            end
+
+            // w1 and w2 are loaded at the start and take A in phases 1 and 2
+            always @(posedge w1_clk) begin
+                if (phase == 2'd1) begin
+                    w1_re_0[34:0] <= w_clamp_re;
+                    w1_im_0[34:0] <= w_clamp_im;
+                end else begin
+                    w1_re_0 <= $signed(row_re[79:40]);
+                    w1_im_0 <= $signed(row_im[79:40]);
+                end
+            end
+
+            always @(posedge w2_clk) begin
+                if (phase == 2'd2) begin
+                    w2_re_0[34:0] <= w_clamp_re;
+                    w2_im_0[34:0] <= w_clamp_im;
+                end else begin
+                    w2_re_0 <= $signed(row_re[119:80]);
+                    w2_im_0 <= $signed(row_im[119:80]);
+                end
+            end
+
+            // stages
+            // w3 takes A in stage 1 and its L0 t30 update on the way into stage 2.
+            integer k;
+            always @(posedge shift_clk) begin
+                group_line[1] <= started_group;
+                row_line[1]   <= started_row;
+                for (k = 2; k < 7; k = k + 1) begin
+                    group_line[k] <= group_line[k-1];
+                    row_line[k]   <= row_line[k-1];
+                end
+                l0_keep_2 <= l0_keep_1;
+                l1_keep   <= scale_out;
+                w1_re_1   <= w1_re_0[34:0];
+                w1_im_1   <= w1_im_0[34:0];
+                w2_re_1   <= w2_re_0[34:0];
+                w2_im_1   <= w2_im_0[34:0];
+                w2_re_2   <= y_new;
+                w2_re_3   <= w2_re_2;
+                w2_im_3   <= w2_im_2;
+                w3_re_1   <= w_clamp_re;
+                w3_im_1   <= w_clamp_im;
+                w3_re_2   <= x_new_re;
+                w3_im_2   <= x_new_im;
+                w3_re_4   <= w3_re_3;
+                w3_im_4   <= w3_im_3;
+                w3_re_5   <= w3_re_4;
+                w3_im_5   <= w3_im_4;
+            end
+
+            // stages that also take a Y update
+            always @(posedge shift_or_0_clk) begin
+                if (phase == 2'd0)
+                    w2_im_2 <= y_new;
+                else
+                    w2_im_2 <= w2_im_1;
+            end
+
+            always @(posedge shift_or_1_clk) begin
+                if (phase == 2'd1)
+                    w3_re_3 <= y_new;
+                else
+                    w3_re_3 <= w3_re_2;
+            end
+
+            always @(posedge shift_or_2_clk) begin
+                if (phase == 2'd2)
+                    w3_im_3 <= y_new;
+                else
+                    w3_im_3 <= w3_im_2;
+            end
+
+            // L0 and L2 from the scaler, L1 is kept with the stages
+            always @(posedge keep0_clk)
+                l0_keep_1 <= scale_out;
+
+            always @(posedge keep2_clk) begin
+                l2_keep_1 <= scale_out;
+                l2_keep_2 <= l2_keep_1;
+            end
+
+            // four-cycle grid
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    phase        <= 2'd0;
+                    step         <= 2'd0;
+                    step_zero    <= 1'b1;
+                    step_zero_re <= 1'b1;
+                    step_zero_im <= 1'b1;
+                    running      <= 6'd0;
+                end else begin
+                    phase        <= phase + 2'd1;
+                    step         <= step + 2'd1;
+                    step_zero    <= (step == 2'd3);
+                    step_zero_re <= (step == 2'd3);
+                    step_zero_im <= (step == 2'd3);
+                    if (phase == 2'd3)
+                        running <= {running[4:0], running_now};
+                end
+            end
+
+            // a job started in this slot
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    running_now <= 1'b0;
+                else if (phase == 2'd3)
+                    running_now <= 1'b0;
+                else if (start_go)
+                    running_now <= 1'b1;
+            end
+
+            assign pipe_busy = (running != 6'd0) || running_now;
+
+            reg blocked;
+            integer p;
+            always @(*) begin
+                blocked = running_now && ({1'b0, job_group[0]} == blocked_group);
+                for (p = 0; p < 6; p = p + 1)
+                    if (running[p] && {1'b0, job_group[p+1]} == blocked_group)
+                        blocked = 1'b1;
+            end
+            assign pipe_blocked = blocked;
+        end else begin : g_slow
+            // A row starts in phase 0 of an eight-cycle grid and moves one stage on after every
+            // phase 7. The scaler keeps the cycles of the fast engine (0, 7, 14 and 21), so L_j is
+            // out in 4 + 7 j. X takes all six products, one a cycle: L0 t10 in 5, L0 t20 in 6, L0 t30
+            // in 7, L1 t21 in 12, L1 t31 in 16 and L2 t32 in 19, which fall in distinct phases, and
+            // each update follows its product a cycle later.
+            reg [2:0] phase;
+            reg [2:0] step;
+            reg       step_zero, step_zero_re, step_zero_im;
+            reg       running_now;
+            reg [2:0] running;
+
+            reg [4:0]         started_group;
+            reg [5:0]         started_row;
+            reg [4:0]         group_line [1:3];
+            reg [5:0]         row_line [1:3];
+            wire [4:0]        job_group [0:3];
+            wire [5:0]        job_row [0:3];
+            reg [2:0]         job_slot;
+            reg               job_odd;
+            reg signed [39:0] w1_re_0, w1_im_0, w2_re_0, w2_im_0, w3_re_0, w3_im_0;
+            reg signed [34:0] w2_re_1, w2_im_1;
+            reg signed [34:0] w3_re_1, w3_im_1, w3_re_2, w3_im_2;
+            reg [31:0]        l0_keep, l1_keep, l2_keep;
+            wire signed [34:0] x_new_re, x_new_im;
+
+            assign grid_start  = (phase == 3'd0);
+            assign e11         = (phase == 3'd3) && running[0];
+            assign e25         = (phase == 3'd1) && running[2];
+            assign early_row   = job_row[1];
+            assign early_group = job_group[1];
+            assign early_low   = l0_keep;
+            assign late_row    = job_row[3];
+            assign late_group  = job_group[3];
+            assign late_low    = l2_keep;
+
+            // A_j scaled a cycle ahead: A_0 and A_1 of the head slot in phases 7 and 0, A_2 and A_3
+            // of the started slot in phases 1 and 2
+            reg  [2:0]  a_slot;
+            reg  [1:0]  a_position;
+            reg  [31:0] a_value;
+            reg         head_z, a_z;
+            reg  [30:0] a_scaled_re, a_scaled_im;
+            reg  signed [39:0] a_wide_re, a_wide_im;
+
+            always @(*) begin
+                case (step)
+                    3'd7: begin
+                        a_slot     = head;
+                        a_position = {slot_row[head][0], 1'b0};
+                    end
+                    3'd0: begin
+                        a_slot     = head;
+                        a_position = {slot_row[head][0], 1'b1};
+                    end
+                    3'd1: begin
+                        a_slot     = job_slot;
+                        a_position = {!job_odd, 1'b0};
+                    end
+                    default: begin
+                        a_slot     = job_slot;
+                        a_position = {!job_odd, 1'b1};
+                    end
+                endcase
+                if (step == 3'd7 && rot_done && rot_done_tag == {head, 2'd0})
+                    a_value = rot_result;
+                else if (step == 3'd7 && y_flight[1] && y_flight_slot[1] == head && y_flight_index[1] == 2'd0)
+                    a_value = vec_rdata;
+                else
+                    a_value = value[a_slot*4 + a_position];
+                if (!start && ahead_valid && ahead_ready && fill == head)
+                    head_z = is_z(ahead_row);
+                else
+                    head_z = is_z(slot_row[head]);
+                a_z = (step == 3'd1 || step == 3'd2) ? is_z(job_row[0]) : head_z;
+            end
+
+            always @(*) begin
+                a_wide_re = $signed({{17{a_value[15]}}, a_value[15:0], 7'd0}) <<< (a_z ? gain : 4'd7);
+                a_wide_im = $signed({{17{a_value[31]}}, a_value[31:16], 7'd0}) <<< (a_z ? gain : 4'd7);
+            end
+
+            always @(posedge clk) begin
+                a_scaled_re <= a_wide_re[37:7];
+                a_scaled_im <= a_wide_im[37:7];
+            end
+
+            wire signed [39:0] a_term_re = $signed({{2{a_scaled_re[30]}}, a_scaled_re, 7'd0});
+            wire signed [39:0] a_term_im = $signed({{2{a_scaled_im[30]}}, a_scaled_im, 7'd0});
+            reg signed [39:0] w_sum_re, w_sum_im;
+            always @(*) begin
+                case (step)
+                    3'd1: begin
+                        w_sum_re = w1_re_0;
+                        w_sum_im = w1_im_0;
+                    end
+                    3'd2: begin
+                        w_sum_re = w2_re_0;
+                        w_sum_im = w2_im_0;
+                    end
+                    default: begin
+                        w_sum_re = w3_re_0;
+                        w_sum_im = w3_im_0;
+                    end
+                endcase
+            end
+            wire signed [39:0] w_new_re   = a_term_re - w_sum_re;
+            wire signed [39:0] w_new_im   = a_term_im - w_sum_im;
+            wire signed [34:0] w_clamp_re = clamp(w_new_re);
+            wire signed [34:0] w_clamp_im = clamp(w_new_im);
+            wire signed [39:0] w0_new_re  = a_term_re - $signed(row_re[39:0]);
+            wire signed [39:0] w0_new_im  = a_term_im - $signed(row_im[39:0]);
+
+            // scaler: column j in phase -j, columns 1 to 3 from scale_next
+            reg signed [34:0] scale_next_re, scale_next_im;
+            reg               scale_next_z;
+            reg               scale_next_parity;
+            always @(posedge clk) begin
+                case (step)
+                    3'd6: begin
+                        scale_next_z      <= is_z(job_row[0]);
+                        scale_next_parity <= job_group[0][0];
+                    end
+                    3'd5: begin
+                        scale_next_z      <= is_z(job_row[1]);
+                        scale_next_parity <= job_group[1][0];
+                    end
+                    3'd4: begin
+                        scale_next_z      <= is_z(job_row[2]);
+                        scale_next_parity <= job_group[2][0];
+                    end
+                    default: begin
+                        scale_next_z      <= head_z;
+                    end
+                endcase
+            end
+
+            wire scale_next_clk;
+
+            jd_clock_gate u_scale_next_gate (
+                .clk (clk), .enable (step[2] && step != 3'd7), .scan_en (scan_en), .gated_clk (scale_next_clk));
+
+            always @(posedge scale_next_clk) begin
+                scale_next_re <= x_new_re;
+                scale_next_im <= x_new_im;
+            end
+
+            wire signed [39:0] scale_re     = step_zero_re ? w0_new_re : {{5{scale_next_re[34]}}, scale_next_re};
+            wire signed [39:0] scale_im     = step_zero_im ? w0_new_im : {{5{scale_next_im[34]}}, scale_next_im};
+            wire               scale_parity = step_zero ? start_group[0] : scale_next_parity;
+            wire [2:0]         scale_column = 3'd0 - phase;
+
+            jd_solver_scale u_scale (
+                .clk      (clk),
+                .value_re (scale_re),
+                .value_im (scale_im),
+                .scale    (set_scale[scale_parity*60 + scale_column[1:0]*15 +: 15]),
+                .shift    (set_shift[scale_parity*24 + scale_column[1:0]*6 +: 6]),
+                .solution (scale_next_z),
+                .gain     (gain),
+                .result   (scale_out)
+            );
+
+            // X: t of the next cycle, from the stage its row is in
+            reg [31:0] x_t_next;
+            reg [5:0]  x_row_next;
+            always @(*) begin
+                case (phase)
+                    3'd4: begin
+                        x_t_next   = set_factor[job_group[0][0]*192 + 3'd0*32 +: 32];
+                        x_row_next = job_row[0];
+                    end
+                    3'd5: begin
+                        x_t_next   = set_factor[job_group[0][0]*192 + 3'd1*32 +: 32];
+                        x_row_next = job_row[0];
+                    end
+                    3'd6: begin
+                        x_t_next   = set_factor[job_group[0][0]*192 + 3'd2*32 +: 32];
+                        x_row_next = job_row[0];
+                    end
+                    3'd3: begin
+                        x_t_next   = set_factor[job_group[1][0]*192 + 3'd3*32 +: 32];
+                        x_row_next = job_row[1];
+                    end
+                    3'd7: begin
+                        x_t_next   = set_factor[job_group[1][0]*192 + 3'd4*32 +: 32];
+                        x_row_next = job_row[1];
+                    end
+                    default: begin
+                        x_t_next   = set_factor[job_group[2][0]*192 + 3'd5*32 +: 32];
+                        x_row_next = job_row[2];
+                    end
+                endcase
+            end
+
+            wire signed [16:0] x_plus = $signed(x_t_next[15:0]) + $signed(x_t_next[31:16]);
+            wire signed [16:0] x_less = $signed(x_t_next[15:0]) - $signed(x_t_next[31:16]);
+            reg  signed [15:0] x_c;
+            reg  signed [16:0] x_for_re, x_for_im;
+            always @(posedge clk) begin
+                x_c      <= x_t_next[15:0];
+                x_for_im <= is_z(x_row_next) ? x_less : x_plus;
+                x_for_re <= is_z(x_row_next) ? x_plus : x_less;
+            end
+
+            reg [2:0] product_phase;
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    product_phase <= 3'd0;
+                else
+                    product_phase <= phase + 3'd1;
+            end
+
+            reg [31:0] x_a;
+            always @(*) begin
+                case (product_phase)
+                    3'd5, 3'd6, 3'd7: x_a = l0_keep;
+                    3'd0, 3'd4:       x_a = l1_keep;
+                    default:          x_a = l2_keep;
+                endcase
+            end
+
+            wire [31:0] x_a_ahead = (phase == 3'd5 || phase == 3'd6) ? l0_keep :
+                                    (phase == 3'd7) ? l1_keep : scale_out;
+
+            reg signed [16:0] x_sum;
+            always @(posedge clk)
+                x_sum <= $signed(x_a_ahead[15:0]) + $signed(x_a_ahead[31:16]);
+
+            reg signed [32:0] k1, k2, k3;
+            always @(posedge clk) begin
+                k1 <= x_sum * x_c;
+                k2 <= x_for_im * $signed(x_a[15:0]);
+                k3 <= x_for_re * $signed(x_a[31:16]);
+            end
+
+            // updates in 6 7 8 13 17 20 (phases 6 7 0 5 1 4)
+            reg signed [34:0] x_old_re, x_old_im;
+            always @(*) begin
+                case (phase)
+                    3'd6: begin
+                        x_old_re = w1_re_0[34:0];
+                        x_old_im = w1_im_0[34:0];
+                    end
+                    3'd7: begin
+                        x_old_re = w2_re_0[34:0];
+                        x_old_im = w2_im_0[34:0];
+                    end
+                    3'd0: begin
+                        x_old_re = w3_re_0[34:0];
+                        x_old_im = w3_im_0[34:0];
+                    end
+                    3'd5: begin
+                        x_old_re = w2_re_1;
+                        x_old_im = w2_im_1;
+                    end
+                    default: begin
+                        x_old_re = w3_re_2;
+                        x_old_im = w3_im_2;
+                    end
+                endcase
+            end
+
+            assign x_new_re = x_old_re - {{2{k1[32]}}, k1} + {{2{k3[32]}}, k3};
+            assign x_new_im = x_old_im - {{2{k1[32]}}, k1} + {{2{k2[32]}}, k2};
+
+            // update sums of rows in flight fit 35 bits
+            wire signed [36:0] x_full_re = {{2{x_old_re[34]}}, x_old_re} - {{4{k1[32]}}, k1} + {{4{k3[32]}}, k3};
+            wire signed [36:0] x_full_im = {{2{x_old_im[34]}}, x_old_im} - {{4{k1[32]}}, k1} + {{4{k2[32]}}, k2};
+            wire x_live = (phase == 3'd6 || phase == 3'd7) ? running_now :
+                          (phase == 3'd0 || phase == 3'd5) ? running[0] :
+                          (phase == 3'd1 || phase == 3'd4) ? running[1] : 1'b0;
+
+            assert property (@(posedge clk) disable iff (!rst_n)
+                             x_live |-> x_full_re == {{2{x_new_re[34]}}, x_new_re} &&
+                                        x_full_im == {{2{x_new_im[34]}}, x_new_im});
+
+            // pipeline clocks
+            wire start_clk, w1_clk, w2_clk, w3_clk, shift_clk, update_clk, shift_or_1_clk;
+            wire keep0_clk, keep1_clk, keep2_clk;
+
+            jd_clock_gate u_start_gate (
+                .clk (clk), .enable (start_go), .scan_en (scan_en), .gated_clk (start_clk));
+            jd_clock_gate u_w1_gate (
+                .clk (clk), .enable (start_go || phase == 3'd1), .scan_en (scan_en), .gated_clk (w1_clk));
+            jd_clock_gate u_w2_gate (
+                .clk (clk), .enable (start_go || phase == 3'd2), .scan_en (scan_en), .gated_clk (w2_clk));
+            jd_clock_gate u_w3_gate (
+                .clk (clk), .enable (start_go || phase == 3'd3), .scan_en (scan_en), .gated_clk (w3_clk));
+            jd_clock_gate u_shift_gate (
+                .clk (clk), .enable (phase == 3'd7), .scan_en (scan_en), .gated_clk (shift_clk));
+            jd_clock_gate u_update_gate (
+                .clk (clk), .enable (phase == 3'd0), .scan_en (scan_en), .gated_clk (update_clk));
+            jd_clock_gate u_shift_or_1_gate (
+                .clk (clk), .enable (phase == 3'd0 || phase == 3'd1), .scan_en (scan_en), .gated_clk (shift_or_1_clk));
+            jd_clock_gate u_keep0_gate (
+                .clk (clk), .enable (phase == 3'd4), .scan_en (scan_en), .gated_clk (keep0_clk));
+            jd_clock_gate u_keep1_gate (
+                .clk (clk), .enable (phase == 3'd3), .scan_en (scan_en), .gated_clk (keep1_clk));
+            jd_clock_gate u_keep2_gate (
+                .clk (clk), .enable (phase == 3'd2), .scan_en (scan_en), .gated_clk (keep2_clk));
+
+            assign job_group[0] = started_group;
+            assign job_row[0]   = started_row;
+
+            genvar j;
+            for (j = 1; j < 4; j = j + 1) begin : g_job
+                assign job_group[j] = group_line[j];
+                assign job_row[j]   = row_line[j];
+            end
+
+            // start of a row
+            always @(posedge start_clk) begin
+                started_group <= start_group;
+                started_row   <= start_row;
+                job_slot      <= head;
+                job_odd       <= slot_row[head][0];
+            end
+
+            // w1, w2 and w3 are loaded at the start and take A in phases 1, 2 and 3
+            always @(posedge w1_clk) begin
+                if (phase == 3'd1) begin
+                    w1_re_0[34:0] <= w_clamp_re;
+                    w1_im_0[34:0] <= w_clamp_im;
+                end else begin
+                    w1_re_0 <= $signed(row_re[79:40]);
+                    w1_im_0 <= $signed(row_im[79:40]);
+                end
+            end
+
+            always @(posedge w2_clk) begin
+                if (phase == 3'd2) begin
+                    w2_re_0[34:0] <= w_clamp_re;
+                    w2_im_0[34:0] <= w_clamp_im;
+                end else begin
+                    w2_re_0 <= $signed(row_re[119:80]);
+                    w2_im_0 <= $signed(row_im[119:80]);
+                end
+            end
+
+            always @(posedge w3_clk) begin
+                if (phase == 3'd3) begin
+                    w3_re_0[34:0] <= w_clamp_re;
+                    w3_im_0[34:0] <= w_clamp_im;
+                end else begin
+                    w3_re_0 <= $signed(row_re[159:120]);
+                    w3_im_0 <= $signed(row_im[159:120]);
+                end
+            end
+
+            // stages; w2 takes its L0 t20 update and w3 its L0 t30 update on the way into stage 1
+            integer k;
+            always @(posedge shift_clk) begin
+                group_line[1] <= started_group;
+                row_line[1]   <= started_row;
+                for (k = 2; k < 4; k = k + 1) begin
+                    group_line[k] <= group_line[k-1];
+                    row_line[k]   <= row_line[k-1];
+                end
+                w2_re_1 <= x_new_re;
+                w2_im_1 <= x_new_im;
+            end
+
+            always @(posedge update_clk) begin
+                w3_re_1 <= x_new_re;
+                w3_im_1 <= x_new_im;
+            end
+
+            always @(posedge shift_or_1_clk) begin
+                if (phase == 3'd1) begin
+                    w3_re_2 <= x_new_re;
+                    w3_im_2 <= x_new_im;
+                end else begin
+                    w3_re_2 <= w3_re_1;
+                    w3_im_2 <= w3_im_1;
+                end
+            end
+
+            always @(posedge keep0_clk)
+                l0_keep <= scale_out;
+
+            always @(posedge keep1_clk)
+                l1_keep <= scale_out;
+
+            always @(posedge keep2_clk)
+                l2_keep <= scale_out;
+
+            // eight-cycle grid
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    phase        <= 3'd0;
+                    step         <= 3'd0;
+                    step_zero    <= 1'b1;
+                    step_zero_re <= 1'b1;
+                    step_zero_im <= 1'b1;
+                    running      <= 3'd0;
+                end else begin
+                    phase        <= phase + 3'd1;
+                    step         <= step + 3'd1;
+                    step_zero    <= (step == 3'd7);
+                    step_zero_re <= (step == 3'd7);
+                    step_zero_im <= (step == 3'd7);
+                    if (phase == 3'd7)
+                        running <= {running[1:0], running_now};
+                end
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    running_now <= 1'b0;
+                else if (phase == 3'd7)
+                    running_now <= 1'b0;
+                else if (start_go)
+                    running_now <= 1'b1;
+            end
+
+            assign pipe_busy = (running != 3'd0) || running_now;
+
+            reg blocked;
+            integer p;
+            always @(*) begin
+                blocked = running_now && ({1'b0, job_group[0]} == blocked_group);
+                for (p = 0; p < 3; p = p + 1)
+                    if (running[p] && {1'b0, job_group[p+1]} == blocked_group)
+                        blocked = 1'b1;
+            end
+            assign pipe_blocked = blocked;
         end
     endgenerate
-
-    // start of a row
-    always @(posedge start_clk) begin
-        started_group <= start_group;
-        started_row   <= start_row;
-        job_slot      <= head;
-        job_odd       <= slot_row[head][0];
-        w3_re_0       <= $signed(row_re[159:120]);
-        w3_im_0       <= $signed(row_im[159:120]);
-    end
-
-    // w1 and w2 are loaded at the start and take A in phases 1 and 2
-    always @(posedge w1_clk) begin
-        if (phase == 2'd1) begin
-            w1_re_0[34:0] <= w_clamp_re;
-            w1_im_0[34:0] <= w_clamp_im;
-        end else begin
-            w1_re_0 <= $signed(row_re[79:40]);
-            w1_im_0 <= $signed(row_im[79:40]);
-        end
-    end
-
-    always @(posedge w2_clk) begin
-        if (phase == 2'd2) begin
-            w2_re_0[34:0] <= w_clamp_re;
-            w2_im_0[34:0] <= w_clamp_im;
-        end else begin
-            w2_re_0 <= $signed(row_re[119:80]);
-            w2_im_0 <= $signed(row_im[119:80]);
-        end
-    end
-
-    // stages
-    // w3 takes A in stage 1 and its L0 t30 update on the way into stage 2.
-    integer k;
-    always @(posedge shift_clk) begin
-        group_line[1] <= started_group;
-        row_line[1]   <= started_row;
-        for (k = 2; k < 7; k = k + 1) begin
-            group_line[k] <= group_line[k-1];
-            row_line[k]   <= row_line[k-1];
-        end
-        l0_keep_2 <= l0_keep_1;
-        l1_keep   <= scale_out;
-        w1_re_1   <= w1_re_0[34:0];
-        w1_im_1   <= w1_im_0[34:0];
-        w2_re_1   <= w2_re_0[34:0];
-        w2_im_1   <= w2_im_0[34:0];
-        w2_re_2   <= y_new;
-        w2_re_3   <= w2_re_2;
-        w2_im_3   <= w2_im_2;
-        w3_re_1   <= w_clamp_re;
-        w3_im_1   <= w_clamp_im;
-        w3_re_2   <= x_new_re;
-        w3_im_2   <= x_new_im;
-        w3_re_4   <= w3_re_3;
-        w3_im_4   <= w3_im_3;
-        w3_re_5   <= w3_re_4;
-        w3_im_5   <= w3_im_4;
-    end
-
-    // stages that also take a Y update
-    always @(posedge shift_or_0_clk) begin
-        if (phase == 2'd0)
-            w2_im_2 <= y_new;
-        else
-            w2_im_2 <= w2_im_1;
-    end
-
-    always @(posedge shift_or_1_clk) begin
-        if (phase == 2'd1)
-            w3_re_3 <= y_new;
-        else
-            w3_re_3 <= w3_re_2;
-    end
-
-    always @(posedge shift_or_2_clk) begin
-        if (phase == 2'd2)
-            w3_im_3 <= y_new;
-        else
-            w3_im_3 <= w3_im_2;
-    end
-
-    // L0 and L2 from the scaler, L1 is kept with the stages
-    always @(posedge keep0_clk)
-        l0_keep_1 <= scale_out;
-
-    always @(posedge keep2_clk) begin
-        l2_keep_1 <= scale_out;
-        l2_keep_2 <= l2_keep_1;
-    end
 
     // writes
     // L rows write two factor words, in 11 and 25; z rows write four vector words. The queues
@@ -766,9 +1255,9 @@ module jd_solver_rows (
     reg        vw_tail;
     reg [2:0]  vw_count;
 
-    wire [5:0] push_row   = e25 ? job_row[6] : job_row[2];
-    wire [4:0] push_group = e25 ? job_group[6] : job_group[2];
-    wire [31:0] push_low  = e25 ? l2_keep_2 : l0_keep_2;
+    wire [5:0] push_row   = e25 ? late_row : early_row;
+    wire [4:0] push_group = e25 ? late_group : early_group;
+    wire [31:0] push_low  = e25 ? late_low : early_low;
     wire       fw_push    = (e11 || e25) && !is_z(push_row);
     wire       vw_push    = (e11 || e25) && is_z(push_row);
 
@@ -917,12 +1406,6 @@ module jd_solver_rows (
             flight[0]    <= 4'd0;
             flight[1]    <= 4'd0;
             y_flight     <= 2'd0;
-            phase        <= 2'd0;
-            step         <= 2'd0;
-            step_zero    <= 1'b1;
-            step_zero_re <= 1'b1;
-            step_zero_im <= 1'b1;
-            running      <= 6'd0;
             fw_head      <= 2'd0;
             fw_tail      <= 2'd0;
             fw_count     <= 3'd0;
@@ -992,15 +1475,6 @@ module jd_solver_rows (
             flight[1] <= flight[0];
             y_flight  <= {y_flight[0], y_read && vec_gnt};
 
-            // four-cycle grid
-            phase <= phase + 2'd1;
-            step  <= step + 2'd1;
-            step_zero    <= (step == 2'd3);
-            step_zero_re <= (step == 2'd3);
-            step_zero_im <= (step == 2'd3);
-            if (phase == 2'd3)
-                running <= {running[4:0], running_now};
-
             // write queues
             if (fw_push)
                 fw_tail <= fw_tail + 2'd1;
@@ -1031,17 +1505,6 @@ module jd_solver_rows (
             vw_count <= vw_count_next;
         end
     end
-
-    // a job started in this slot
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            running_now <= 1'b0;
-        else if (phase == 2'd3)
-            running_now <= 1'b0;
-        else if (start_go)
-            running_now <= 1'b1;
-    end
-
     // Rotated values reach only slots of L rows and y values only slots of z rows, so each slot
     // takes one of the two, by its kind.
     reg [31:0]        late_data [0:SLOTS-1];
@@ -1103,21 +1566,17 @@ module jd_solver_rows (
 
     // the chain may publish group g when no row of group g - 2, which shares its constants, is
     // waiting or in the pipeline
-    wire [5:0] blocked_group = publish_group - 6'd2;
     reg        publish_blocked;
     integer    p;
     always @(*) begin
-        publish_blocked = running_now && ({1'b0, job_group[0]} == blocked_group);
-        for (p = 0; p < 6; p = p + 1)
-            if (running[p] && {1'b0, job_group[p+1]} == blocked_group)
-                publish_blocked = 1'b1;
+        publish_blocked = pipe_blocked;
         for (p = 0; p < SLOTS; p = p + 1)
             if (slot_used[p] && {1'b0, slot_group[p]} == blocked_group)
                 publish_blocked = 1'b1;
     end
     assign publish_ok = !publish_blocked;
 
-    assign idle = (used == 3'd0) && (running == 6'd0) && !running_now &&
+    assign idle = (used == 3'd0) && !pipe_busy &&
                   (fw_count == 3'd0) && (vw_count == 3'd0) && (flight[0] == 4'd0) &&
                   (flight[1] == 4'd0) && (y_flight == 2'd0);
 
