@@ -815,8 +815,8 @@ foreseen a cycle ahead from the registers' next values. Assertions check the for
 shared product meets an operation in its second cycle. At two lane rows or more the chain, the feed
 and the multiplier are built as before, and every cycle count there is unchanged.
 
-Measured in the testbench's workload at 4 lanes with the four-cycle row engine, with the cycle means over its 352 groups, and the
-area from make breakdown at LANES = 4:
+Measured in the testbench's workload at 4 lanes with the four-cycle row engine, with the cycle
+means over its 352 groups, and the area from make breakdown at LANES = 4:
 
 ========================================= ============= ================
 figure                                    next rows     diagonal rows
