@@ -400,7 +400,8 @@ Midamble estimator
 ~~~~~~~~~~~~~~~~~~
 
 jd_estimator computes the correlations and convolutions of steps 1, 4, 5 and of the tail and head
-words with 16 accumulating lanes. Every sum has the form sum over chips of x times a midamble chip,
+words with 16 accumulating lanes, or with 8 below 8 lanes of the lane array (Estimator of the 4-lane
+build). Every sum has the form sum over chips of x times a midamble chip,
 and each midamble chip is a sign and a power of j. The estimator turns the power of j of each
 input into a sign and a choice of I or Q and takes four consecutive inputs as a block. Two small
 tables (Re and Im parts) hold the sums and differences of the block's two input pairs and its first
@@ -546,43 +547,78 @@ groups in use. A split half lengthens a group by 14 cycles in half 1. In half 0 
 reads of the antenna before, which take 8k cycles. With all eight groups in use that is at most 128
 cycles a half.
 
-Cycles from est_start to est_done, measured in the testbench's cases at 4 lanes of the lane array
-(the estimator always has 16):
+Cycles from est_start to est_done in the testbench's cases, by the rule below, with 16 and with 8
+accumulating lanes (Estimator of the 4-lane build):
 
-================ ========= ================ =============
-case             K_m (W)   cycles           split halves
-================ ========= ================ =============
-workload         8 (16)    7,691 and 7,819
-offset_pos       8 (16)    7,883
-offset_neg       8 (16)    7,627
-fullscale        8 (16)    7,659
-zero             8 (16)    7,301
-tail             8 (16)    7,419
-malformed        8 (16)    7,675, 7,627 and
-                           7,627
-rewrite          8 and 4   7,755 and 4,723
-codes16_km16     16 (8)    8,395
-codes1           13 (9)    8,217
-km2              2 (16)    3,491
-clipped          8 (16)    8,603            7
-matched          4 (16)    5,571            15
-split_all        8 (16)    9,227            15
-split_wide       8 (16)    9,371            16
-split_clamp      8 (16)    8,587 and 8,587  2 and 2
-split_sidelobes  8 (16)    9,371            16
-split_bound      14 (9)    9,419            16
-chain_limits     4 (16)    4,723
-solution_gain    8 (16)    7,819
-inactive_windows 4 and 8   4,787 and 7,563
-================ ========= ================ =============
+================ ========= ================= ======================== =============
+case             K_m (W)   16 lanes          8 lanes                  split halves
+================ ========= ================= ======================== =============
+workload         8 (16)    7,691 and 7,819   14,323 and 14,355
+offset_pos       8 (16)    7,883             14,361
+offset_neg       8 (16)    7,627             14,307
+fullscale        8 (16)    7,659             14,313
+zero             8 (16)    7,301             14,243
+tail             8 (16)    7,419             14,243
+malformed        8 (16)    7,675, 7,627 and  14,355, 14,307 and
+                           7,627             14,291
+rewrite          8 and 4   7,755 and 4,723   14,323 and 8,897
+codes16_km16     16 (8)    8,395             14,489
+codes1           13 (9)    8,217             13,751
+km2              2 (16)    3,491             6,689
+clipped          8 (16)    8,603             16,033                   7
+matched          4 (16)    5,571             10,659                   15
+split_all        8 (16)    9,227             17,867                   15
+split_wide       8 (16)    9,371             18,091                   16
+split_clamp      8 (16)    8,587 and 8,587   14,955 and 14,955        2 and 2
+split_sidelobes  8 (16)    9,371             18,091                   16
+split_bound      14 (9)    9,419             18,187                   16
+chain_limits     4 (16)    4,723             8,875
+solution_gain    8 (16)    7,819             14,355
+inactive_windows 4 and 8   4,787 and 7,563   8,913 and 14,307
+================ ========= ================= ======================== =============
 
-Step 1 takes 2,048 cycles and the strong-position pass 292 at K_m = 8 or 16. The count depends on
-the strong chunks of each group and on the split halves. With every chunk strong and no split it
-is 8,459 cycles at K_m = 8, and with every half of the eight antennas split it is 9,371 cycles
-(cases split_wide and split_sidelobes). The rule below gives the longest estimation over every
-K_m with every position strong and every half split at K_m = 14 (W = 9), 9,419 cycles, which case
-split_bound measures. Its last group holds 14 positions in four strong chunks, and its tail and
+The 16-lane times are measured in the case runs at 8 and 16 lanes, and the 8-lane times in those at
+4 lanes. Step 1 takes 2,048 cycles with 16 lanes and 4,096 with 8, and the strong-position pass 292
+at K_m = 8 or 16. The count depends on the strong chunks of each group and on the split halves. With
+every chunk strong and no split it is 8,459 cycles at K_m = 8 with 16 lanes and 14,505 with 8, and
+with every half of the eight antennas split it is 9,371 and 18,091 cycles (cases split_wide and
+split_sidelobes). The rule below gives the longest estimation over every K_m with every position
+strong and every half split at K_m = 14 (W = 9), 9,419 cycles with 16 lanes and 18,187 with 8, which
+case split_bound measures. Its last group holds 14 positions in four strong chunks, and its tail and
 head passes take three blocks a window, 42 a pass against 32 at K_m = 8 or 16.
+
+Estimator of the 4-lane build
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Below 8 lanes of the lane array (top parameter LANES) the estimator is generated with 8
+accumulating lanes, which brings it within its area budget (Area budget, Budget). The blocks of
+every pass are those of the 16-lane estimator, and the lanes hold half as many positions or chips,
+so the passes of steps 1, 4 and 5 are twice as many and each antenna takes two tail and two head
+passes:
+
+================ ============================ ==============================================
+step             lanes over                   passes
+================ ============================ ==============================================
+1                positions 8 G to 8 G + 7     groups G < ceil(N / 8), antennas 0 to 7 in each
+4                chips 8 P to 8 P + 7         antennas 0 to 7, P = 0 to 15 in each
+5                positions 8 G to 8 G + 7     groups G < ceil(N / 8), antennas 0 to 7, halves
+                                              0 and 1
+tail and head    f = 0 to 7, then f = 8 to 14 antennas 0 to 7, in each the tail and head
+                                              passes of f = 0 to 7 and then of f = 8 to 14
+================ ============================ ==============================================
+
+A group of 8 positions holds two chunks, so a q_1 half-pass reads one or two. The q line holds nine
+words, with q_0 met at entry 7 and its negated Q kept at entry 8, and the power sums of step 1
+rotate through its first eight words with their top bits in a 24-bit line. A tail pass reads its two
+chunks 14 cycles apart in 22 steps, and a head pass reads its 8 lanes every other cycle. Lane 7 of
+the passes of f = 8 to 14 would give word 15 and is not read. Every pass keeps the drain hold and
+event gap of the 16-lane pass table. The reads and writes of 8 lanes end earlier within them, so
+bias reads and writes stay apart as before. The passes, the order of the chunks and the output
+unit's paces are otherwise unchanged, and every result is the same bit for bit. From 8 lanes of the
+lane array up the estimator keeps 16 lanes and every cycle given above.
+
+With 8 lanes a split half lengthens a group by 14 cycles in half 1, and by 16 or 14 cycles in half 0
+for one or two strong chunks. With all sixteen groups in use that is at most 256 cycles a half.
 
 Estimation time
 ^^^^^^^^^^^^^^^
@@ -622,12 +658,20 @@ event on the first even cycle that these waits allow, so the first pass of the n
 event. est_done comes 38 cycles after the cycle that follows the
 flush of the last head pass.
 
-The rule gives each of the 27 estimation times of the table above, measured in the testbench's
-cases, and those of eight further settings measured once (K_m = 1, 5, 9, 10, 11,
-12, 13 and 14, with code 0 active in a window whose first position is odd, and with split halves at
-W = 12 and 14). ``model/timing.py`` implements it from the model's estimate (the strong
-positions and the high parts of e). A change of the estimator's schedule changes this rule and the
-model, and the case generator then writes new times for the testbench.
+With 8 accumulating lanes the rule takes groups of 8: G = ceil(N / 8) groups in steps 1 and 5, with
+k_g counted over the two chunks of each group, groups 0 to 15 in step 4, and for each antenna the
+tail and head passes of words 0 to 7 followed by those of words 8 to 14. Drain holds, event gaps and
+the 38 cycles to est_done are unchanged. Step 4 starts 2 N + 34 cycles after the last block of
+step 1, two cycles sooner than with 16 lanes, since the output unit is idle sooner after the last
+hc pass.
+
+The rule gives each of the 27 estimation times of the table above, measured in the testbench's cases
+with 16 and with 8 lanes, and with 16 lanes those of eight further settings measured once (K_m = 1,
+5, 9, 10, 11, 12, 13 and 14, with code 0 active in a window whose first position is odd, and with
+split halves at W = 12 and 14). These eight settings have not been measured with 8 lanes.
+``model/timing.py`` implements it from the model's estimate (the strong positions and the high parts
+of e). A change of the estimator's schedule changes this rule and the model, and the case generator
+then writes new times for the testbench.
 
 The field after an accepted midamble is taken 288 + 1 + E + B + R + 3 cycles after the midamble's
 first beat, with no gaps in the sample stream: 288 beats of the midamble field to field_ok, est_start
@@ -985,7 +1029,9 @@ every soft symbol with the model:
 ===== =============== ========== ================
 lanes case            data half  carrier-timeslot
 ===== =============== ========== ================
-4     workload        62,878     151,059
+4     workload        62,878     157,595
+4     split_wide      62,878     161,324
+4     split_bound     62,878     161,420
 8     workload        32,900     84,991
 12    workload        26,350     70,143
 12    clipped         26,350     70,932
@@ -1016,6 +1062,16 @@ That is 1,600 cycles more than the workload's 7,819, so the workload with such a
 take 71,743 cycles a carrier-timeslot, 479 within the budget. Case split_bound has these settings,
 with high parts of 62 in every half, and takes 71,748 cycles, 474 within the budget. Of these,
 62,329 lie outside the estimation, against 62,324 in the workload.
+
+At 4 lanes the budgets scale inversely with the lane count to 84,000 cycles a data half and
+216,666 a carrier-timeslot. The workload keeps 5% of each as margin (79,800 and 205,833 cycles), so
+that settings that take longer than the workload, such as the longest estimation, stay within the
+budget. The 4-lane figures above include the estimator's 8 accumulating lanes (Midamble estimator),
+the pivot chain without the next group's rows and the eight-cycle row engine (Factorisation
+schedule). The workload's 62,878 and 157,595 cycles lie 16,922 and 48,238 cycles within these
+limits, and case split_bound, with the longest estimation, takes 161,420 cycles, 44,413 within the
+limit of a carrier-timeslot. A 5 ms subframe of 650,000 cycles therefore holds four carrier-timeslots
+of any setting at 4 lanes (162,500 cycles each).
 
 Model results
 -------------
@@ -1384,17 +1440,23 @@ scan_clk, and the one scan link between them is repaired for hold at both corner
 Floorplan
 ---------
 
-The die is 3,038.40 x 2,430.54 um (7.385 mm2, width to height 1.250) and the core 3,001.92 x
-2,400.30 um (7.205 mm2), inset 18.24 um in x and 15.12 um in y so that the core corner lies on the
-cells' 0.48 x 0.42 um grid. The 14 banks take 1.900 mm2, 26.4% of the core, and the placed standard
-cells 2.868 mm2, so that utilization is 66.2%.
+The die is 2,924.64 x 2,343.60 um (6.854 mm2, width to height 1.248) and the core 2,888.16 x
+2,313.36 um (6.681 mm2), inset 18.24 um in x and 15.12 um in y so that the core corner lies on the
+cells' 0.48 x 0.42 um grid. The 14 banks take 1.900 mm2, 28.4% of the core, and the placed standard
+cells about 2.51 mm2, so that utilization is 66%.
 
 The twelve 512x64 banks stand upright in six columns, one bank flush with the north edge and one
-with the south edge, which leaves a corridor from y = 799.60 to 1,630.94 um across the core. A bank
+with the south edge, which leaves a corridor from y = 799.60 to 1,544.00 um across the core. A bank
 turned upright spans 191.34 um in x, so a Metal5 crossing of a bank is short, and its pins face a
-channel. The lane region between the response columns takes the width that the other spaces and an
-east strip of 310.74 um leave (flow/settings.tcl, macro_columns and east_strip_width). The columns
-are placed on the 0.48 um site grid, so the east strip comes to 311.22 um.
+channel. The columns follow the data flow from west to east: the sample banks beside the stream's
+input pins and the estimator, the response banks on either side of the lane region that reads them
+every cycle, and the factor banks beside the Cholesky units, with the register block, the bridge
+and the output stage in an east strip of 310.74 um beside the AHB-Lite and soft-symbol pins. The
+lane region between the response columns takes the width that the other spaces and the east strip
+leave (flow/settings.tcl, macro_columns and east_strip_width). Each slice holds its cells at about
+the same density, 0.49 to 0.61 after placement (make check-floorplan), so the smaller outline of
+release 1.2 keeps the columns and spaces and takes the change out of the lane region and the
+corridor. The columns are placed on the 0.48 um site grid, so the east strip comes to 311.22 um.
 
 ============ ================= ========= ==========
 slice        x (um)            width     pin edge
@@ -1404,17 +1466,17 @@ ch-S         209.58-409.44     199.86
 S2/S3        409.44-600.78     191.34    west
 back gap     600.78-620.64     19.86
 R0/R1        620.64-811.98     191.34    east
-lanes        811.98-1,985.28   1,173.30
-R2/R3        1,985.28-2,176.62 191.34    west
-back gap     2,176.62-2,196.48 19.86
-F0/F1        2,196.48-2,387.82 191.34    east
-ch-F         2,387.82-2,517.60 129.78
-F2/F3        2,517.60-2,708.94 191.34    west
-east strip   2,708.94-3,020.16 311.22
+lanes        811.98-1,871.52   1,059.54
+R2/R3        1,871.52-2,062.86 191.34    west
+back gap     2,062.86-2,082.72 19.86
+F0/F1        2,082.72-2,274.06 191.34    east
+ch-F         2,274.06-2,403.84 129.78
+F2/F3        2,403.84-2,595.18 191.34    west
+east strip   2,595.18-2,906.40 311.22
 ============ ================= ========= ==========
 
 The vector banks (pins west) stand against the east core edge at the ends of the corridor, vector 0
-from y = 1,630.94 to 2,047.58 um and vector 1 from 382.96 to 799.60 um. Keep-outs are 30 um at pin edges,
+from y = 1,544.00 to 1,960.64 um and vector 1 from 382.96 to 799.60 um. Keep-outs are 30 um at pin edges,
 20 um at back edges and 10 um at the ends towards the corridor. A further 20 um strip beyond each
 pin-edge keep-out is held to half density during global placement, to leave tracks for the pin
 escapes. The sample stream enters on the west edge and the soft symbols leave on the east edge,
@@ -1432,10 +1494,13 @@ utilization is the standard-cell area without fill and tap cells plus the macro 
 area. scripts/derive_outline.py takes the areas from the placement summary and solves for the die
 height of a 1.25:1 rectangle. It rounds the core height up to whole rows of 3.78 um and then takes
 the least whole number of 0.48 um sites that holds the core area, so the die comes out slightly
-narrower or wider than 1.25:1 (1.250 here, with 635 rows). The banks keep their columns and
+narrower or wider than 1.25:1 (1.248 here, with 612 rows). The banks keep their columns and
 spaces, so the lane region and the corridor take up any change. The outline of release 1.0 was
-7.762 mm2 (3,111.36 x 2,494.80 um). The area recovery gives 7.385 mm2, which still misses the 7 mm2
-outline (Area budget).
+7.762 mm2 (3,111.36 x 2,494.80 um) and that of releases 1.1 and 1.1.1 7.385 mm2. For release 1.2
+the RTL freeze placed 2,501,570 um2 of cells in the outline of release 1.1, from which the rule
+gives 6.843 mm2. Placed in that outline the cells took 2,508,892 um2, and the rule gave the
+outline above, in which they take 2,525,140 um2 (66.2%). The placement moves by some 10,000 um2
+from one outline to the next, so the rule is applied twice and not iterated further.
 
 Area budget
 -----------
@@ -1464,7 +1529,7 @@ needs about 3.69 mm2 placed against the 2.604 mm2 of the outline, so no count fr
 
 The requirements let the sizing parameter go below its range where trial synthesis gives more than
 about 150,000 cells at 130 nm, and the design has 176,376 synthesized cells at LANES = 4. The design
-therefore keeps one row and LANES = 4. At 4 lanes a data half takes about 61,000 cycles and a carrier-timeslot about 148,000
+therefore keeps one row and LANES = 4. At 4 lanes a data half takes about 61,000 cycles and a carrier-timeslot about 154,000
 (Schedule), so a 5 ms subframe of 650,000 cycles at 130 MHz holds four carrier-timeslots, against
 the nine that 12 lanes give.
 
@@ -1514,9 +1579,12 @@ class). For release 1.1.1 these are:
 placement class                 um2         basis
 =============================== =========== ======================================================
 synthesized, units kept whole   2,431,121   make breakdown (sum of the units)
-scan swap                       306,409     14.52 um2 for each of 21,096 registers
-tie cells                       32,558      13,818 at the banks' test inputs, one a pin, and
-                                            18,725 at reset pins of flops without a reset
+scan swap                       306,409     about 14.5 um2 for each of 21,096 registers
+                                            (14.52 for sg13g2_dfrbpq_1, more for the 357
+                                            registers of drive 2)
+tie cells                       32,558      13,818 at the banks' test inputs, one a pin,
+                                            18,725 at reset pins of flops without a reset and
+                                            15 at other loads
 port buffers                    2,667       one sg13g2_buf_2 at each of 294 ports
 buffering and sizing            102,227     placement's buffers for the fanout, slew and
                                             capacitance limits, less the synthesized buffers it
@@ -1526,42 +1594,52 @@ placed                          2,874,982
 
 The budget keeps the classes at these rates and takes the rest from the units that the lane count
 sizes. Below 8 lanes the estimator keeps 8 accumulating lanes instead of 16, the row engine starts
-a row every 8 cycles on half its multipliers, and the pivot chain keeps only what one lane row can
+a row every 8 cycles on five of its seven multipliers, and the pivot chain keeps only what one lane row can
 feed, each within the 4-lane cycle budget (Schedule). Every other unit keeps its release 1.1.1
-figure.
+figure. With 8 accumulating lanes the estimator takes 388,989 um2 and 3,650 registers synthesized
+(make breakdown), against 518,704 um2 and 4,799 registers with 16.
 
-====================== ========================= ============= ==========
-unit                   modules                   release 1.1.1 budget
-====================== ========================= ============= ==========
-midamble estimator     jd_estimator              518,182       410,000
-pivot chain            jd_solver_chain           384,206       342,000
-row engine             jd_solver_rows            351,105       255,000
-lanes                  4 x jd_lane               305,794       305,794
-response builder       jd_builder                153,025       153,025
-matched-filter stream  jd_solver_stream          130,858       130,858
-back substitution      jd_solver_back            108,893       108,893
-register block         jd_regs                   90,286        90,286
-Cholesky feed          jd_solver_feed            87,273        87,273
-Cholesky sequencer     jd_solver_chol            79,923        79,923
-Gram rotation          jd_solver_rot             69,176        69,176
-top level              polaris_jd                63,526        63,526
-input stage            jd_input_stage            35,169        35,169
-other modules          jd_solver, jd_output_     53,705        53,705
+====================== ========================= ============= ========== ==========
+unit                   modules                   release 1.1.1 budget     release 1.2
+====================== ========================= ============= ========== ==========
+midamble estimator     jd_estimator              518,182       410,000    512,283
+pivot chain            jd_solver_chain           384,206       342,000    203,547
+row engine             jd_solver_rows            351,105       255,000    250,899
+lanes                  4 x jd_lane               305,794       305,794    302,529
+response builder       jd_builder                153,025       153,025    151,087
+matched-filter stream  jd_solver_stream          130,858       130,858    127,010
+back substitution      jd_solver_back            108,893       108,893    105,437
+register block         jd_regs                   90,286        90,286     90,359
+Cholesky feed          jd_solver_feed            87,273        87,273     85,674
+Cholesky sequencer     jd_solver_chol            79,923        79,923     77,809
+Gram rotation          jd_solver_rot             69,176        69,176     66,688
+top level              polaris_jd                63,526        63,526     63,533
+input stage            jd_input_stage            35,169        35,169     32,126
+other modules          jd_solver, jd_output_     53,705        53,705     52,057
                        stage, jd_ahb_slave,
                        jd_slot_seq, jd_bridge_
                        core, jd_lane_array
-synthesized                                      2,431,121     2,184,628
-scan swap              (registers x 14.52)       306,409       290,000
-tie cells                                        32,558        31,000
-port buffers                                     2,667         2,700
-buffering and sizing   (4.2% of synthesized)     102,227       91,754
-placed                                           2,874,982     2,600,082
-====================== ========================= ============= ==========
+synthesized                                      2,431,121     2,184,628  2,121,038
+scan swap              (registers x 14.5)        306,409       290,000    266,138
+tie cells                                        32,558        31,000     29,988
+port buffers                                     2,667         2,700      2,667
+buffering and sizing   (4.2% of synthesized)     102,227       91,754     105,309
+placed                                           2,874,982     2,600,082  2,525,140
+====================== ========================= ============= ========== ==========
 
-The budget of scan swap allows 19,970 registers, 1,126 fewer than release 1.1.1, which the three
-units' narrower datapaths give up. The cells that the clock tree, the scan stitch and hold repair
-add after placement (about 107,000 um2 at release 1.1.1 with the stitch in runs by clock net) fit
-in the core beside the placed cells and do not enter the outline.
+The budget of scan swap allows about 19,970 registers, 1,126 fewer than release 1.1.1, which the three
+units' narrower datapaths give up. Utilization, and with it the outline, is taken from the
+placement, before the clock tree. The cells that the clock tree, the scan stitch and hold repair add
+after placement (about 107,000 um2 at release 1.1.1 with the stitch in runs by clock net) fit in the
+core beside the placed cells and do not enter the outline. Because the rounding rule of the outline
+adds whole sites, the exact limit of a 7 mm2 die is 2,603,820 um2 of placed cells (6,086 sites of
+the 618 rows at 66%), and the budget keeps 3,738 um2 below it.
+
+The release 1.2 column is make breakdown and make placed-area on the RTL freeze of release 1.2,
+placed at its own outline (Floorplan). All four changes are in it: the estimator of the 4-lane
+build, the pivot chain and the row engine for one lane row, and synthesis at high effort, which
+takes about 2% from every unit (tools/README.rst). The placement keeps 78,680 um2 under the limit,
+and the outline comes to 6.854 mm2.
 
 The outline of release 1.1.1 came from the recovered design of commit d7c635c: 2,424,866 um2
 synthesized with the units kept whole, 2.868 mm2 of standard cells placed (182,717 placed cells)

@@ -9,7 +9,8 @@ edge; the first block of a pass waits until the event gap and the drain hold of 
 passed, and it is itself an event when a pass before it in the same step still has to be drained.
 At the end of each step a flush event drains the last pass under the same waits. The passes of each
 step, their blocks, reads, event gaps and drain holds follow from K_m, W, the strong chunks of each
-group and the split halves.
+group and the split halves. Below 8 lanes of the lane array the estimator has 8 accumulating lanes,
+so its groups hold 8 positions or chips, and each antenna takes two tail and head passes.
 """
 
 import numpy as np
@@ -17,8 +18,15 @@ import numpy as np
 ANTENNAS = 8
 PERIOD = 128
 
-# the strong-position pass: 2 N + 36 cycles from the end of step 1
-STRONG_PASS_EXTRA = 36
+def sum_lanes(lanes):
+    """Accumulating lanes of the estimator at a lane count of the lane array."""
+    return 16 if lanes >= 8 else 8
+
+
+# the strong-position pass: 2 N + 36 cycles from the end of step 1. With 8 lanes it is 2 N + 34,
+# since the output unit is then idle when the last hc event ends, two cycles before the last power
+# write of 16 lanes
+STRONG_PASS_EXTRA = {16: 36, 8: 34}
 # est_done follows the cycle after the flush of the last head pass by 38 cycles (the head drain and
 # the output unit)
 END_AFTER_FLUSH = 38
@@ -49,12 +57,12 @@ def _gap_hold(kind, half, chunks):
     return 24, 17
 
 
-def _steps(windows, taps, chunks, split):
+def _steps(windows, taps, chunks, split, width):
     """Blocks (reads a row, first of a pass, pass kind) of steps 1, 4, 5 and the tail and head
-    passes. chunks[g] is the number of strong chunks of group g, and split[a][h] marks the split
-    halves."""
+    passes with groups of width lanes. chunks[g] is the number of strong chunks of group g, and
+    split[a][h] marks the split halves."""
     positions = windows * taps
-    groups = (positions + 15) // 16
+    groups = (positions + width - 1) // width
     conv_blocks = 2 * ((positions + 7) // 8)
 
     def step1():
@@ -65,7 +73,7 @@ def _steps(windows, taps, chunks, split):
 
     def step4():
         for _antenna in range(ANTENNAS):
-            for _group in range(8):
+            for _group in range(PERIOD // width):
                 for block in range(conv_blocks):
                     yield block % 2 == 0, block == 0, ("conv", 0, 1)
 
@@ -85,7 +93,7 @@ def _steps(windows, taps, chunks, split):
     def tail_head():
         row = None
         for _antenna in range(ANTENNAS):
-            for kind in ("tail", "head"):
+            for kind in ("tail", "head") * (16 // width):
                 for window in range(windows):
                     for tap in range(0, taps, 4):
                         first_value = window * taps + tap
@@ -100,9 +108,9 @@ def _steps(windows, taps, chunks, split):
     return positions, [step1, step4, step5, tail_head]
 
 
-def estimation_cycles(windows, taps, chunks, split):
-    """Cycles from est_start to est_done."""
-    positions, steps = _steps(windows, taps, chunks, split)
+def estimation_cycles(windows, taps, chunks, split, width=16):
+    """Cycles from est_start to est_done with width accumulating lanes."""
+    positions, steps = _steps(windows, taps, chunks, split, width)
     cycle = START
     last_event = -(1 << 20)
     gap = hold = 0
@@ -132,15 +140,16 @@ def estimation_cycles(windows, taps, chunks, split):
         pending = None
         cycle += 1
         if index == 0:
-            cycle = max(cycle, step_end + 2 * positions + STRONG_PASS_EXTRA)
+            cycle = max(cycle, step_end + 2 * positions + STRONG_PASS_EXTRA[width])
     return cycle + END_AFTER_FLUSH
 
 
-def estimation_settings(config, estimate):
-    """Strong chunks by group and split halves, from the model's estimate."""
+def estimation_settings(config, estimate, width=16):
+    """Strong chunks by group of width positions and split halves, from the model's estimate."""
     strong = np.zeros(PERIOD, dtype=bool)
     strong[:len(estimate["strong"])] = estimate["strong"]
-    chunks = [int(sum(strong[16 * g + 4 * c:16 * g + 4 * c + 4].any() for c in range(4))) for g in range(8)]
+    chunks = [int(sum(strong[width * g + 4 * c:width * g + 4 * c + 4].any() for c in range(width // 4)))
+              for g in range(PERIOD // width)]
     highs = [(part + (1 << 15)) >> 16 for part in estimate["e"]]
     split = [[False, False] for _ in range(ANTENNAS)]
     for antenna in range(ANTENNAS):
@@ -151,13 +160,18 @@ def estimation_settings(config, estimate):
 
 
 def slot_cycles(config, estimate):
-    """Estimation cycles of one carrier-timeslot, with the build time's dependence on code 0."""
-    chunks, split = estimation_settings(config, estimate)
-    return {"estimation": estimation_cycles(config.windows, config.taps, chunks, split),
+    """Estimation cycles of one carrier-timeslot with 16 and with 8 accumulating lanes, with the
+    build time's dependence on code 0."""
+    estimation = {}
+    for width in (16, 8):
+        chunks, split = estimation_settings(config, estimate, width)
+        estimation[width] = estimation_cycles(config.windows, config.taps, chunks, split, width)
+    return {"estimation": estimation,
             "build": BUILD_CODE0_ACTIVE if config.active(0) else BUILD_CODE0_INACTIVE,
             "split": sum(map(sum, split))}
 
 
 def first_data_cycles(slot, lanes):
     """Cycles from a midamble's first beat to the first beat of the field after it."""
-    return MIDAMBLE_BEATS + TO_EST_START + slot["estimation"] + slot["build"] + GRAM[lanes] + AFTER_GRAM
+    return MIDAMBLE_BEATS + TO_EST_START + slot["estimation"][sum_lanes(lanes)] + slot["build"] \
+        + GRAM[lanes] + AFTER_GRAM

@@ -1,4 +1,6 @@
-module jd_estimator (
+module jd_estimator #(
+    parameter LANES = 4
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
@@ -17,7 +19,14 @@ module jd_estimator (
     input  wire [255:0] smp_rdata
 );
 
-    localparam LANES = 16;
+    // below 8 lanes of the lane array the estimator keeps 8 accumulating lanes, so its groups
+    // hold 8 positions or chips and each antenna takes two tail and head passes
+    localparam SUM_LANES = (LANES >= 8) ? 16 : 8;
+    localparam CHUNKS    = SUM_LANES / 4;
+    localparam LANE_BITS = (SUM_LANES == 16) ? 4 : 3;
+    localparam GROUP_BITS = 7 - LANE_BITS;
+    localparam [3:0] LAST_CONV_GROUP = 128 / SUM_LANES - 1;
+    localparam [4:0] GROUP_STEP      = SUM_LANES;
 
     localparam ST_IDLE = 3'd0;
     localparam ST_HC   = 3'd1;
@@ -63,7 +72,7 @@ module jd_estimator (
 
     // the q1 half-passes read only the chunks of four lanes that hold a strong position, at
     // least one, since the products need q_h at strong positions alone; every step 5 pass reads
-    // those chunks first, so that q0 and q1 of a lane meet at entry 15 of the q line
+    // those chunks first, so that q0 and q1 of a lane meet at the q line's entry SUM_LANES - 1
     function automatic [3:0] read_chunks;
         input [3:0] marked;
         begin
@@ -109,6 +118,7 @@ module jd_estimator (
     wire [4:0] taps    = cfg_taps;
     wire [7:0] positions = windows * taps;
     wire [3:0] groups    = positions[7:4] + {3'd0, |positions[3:0]};
+    wire [4:0] groups_of_8 = positions[7:3] + {4'd0, |positions[2:0]};
     wire [5:0] conv_blocks = {positions[7:3] + {4'd0, |positions[2:0]}, 1'b0};
     // command generator
 
@@ -118,6 +128,11 @@ module jd_estimator (
     reg [5:0] blk;
     reg       half;
     reg       sub;
+    // tail and head passes of words 8 to 14, with 8 lanes
+    wire      upper;
+    wire      f_upper;
+    wire      ev_upper;
+    wire      rd_upper;
     reg [4:0] win;
     reg [4:0] tap0;
     reg       row_valid;
@@ -187,9 +202,17 @@ module jd_estimator (
     wire       spec_last_tap = (tap0 + 5'd4 >= taps);
     wire       spec_last_win = (win == windows - 5'd1);
 
+    // first position (steps 1 and 5) or chip (step 4) of the group, and first tail or head word
+    wire [6:0] grp_first   = (SUM_LANES == 16) ? {grp[2:0], 4'b0000} : {grp[3:0], 3'b000};
+    wire [6:0] upper_first = {3'd0, upper, 3'b000};
+    wire [6:0] lane_span   = SUM_LANES - 1;
+
     // a split half takes one pass, its high part first
     wire       q_hi    = hi_flag[{ant, half}];
-    wire [5:0] q_tap_wrap2 = {1'b0, q_tap} + 6'd16 - {taps, 1'b0};
+    wire [5:0] q_tap_wrap2 = {1'b0, q_tap} + {1'b0, GROUP_STEP} - {taps, 1'b0};
+
+    // last group of steps 1 and 5
+    wire last_grp = (SUM_LANES == 16) ? (grp == groups - 4'd1) : ({1'b0, grp} == groups_of_8 - 5'd1);
 
     // strong positions, decided after step 2, before the reconstruction
     reg [127:0] strong_pos;
@@ -221,7 +244,7 @@ module jd_estimator (
                 n_first      = (blk == 6'd0);
                 n_event_prev = n_first;
                 n_off        = {blk[0], 2'b00};
-                n_base       = {blk[4:0], 2'b00} - {grp[2:0], 4'b0000} - 7'd15;
+                n_base       = {blk[4:0], 2'b00} - grp_first - lane_span;
                 n_row        = 8'd16 + {1'b0, blk[4:1], 3'b000};
                 n_region     = MID_BASE;
                 n_stride     = 5'd18;
@@ -235,7 +258,7 @@ module jd_estimator (
                 n_off        = {blk[0], 2'b00};
                 n_pmode      = PM_CONV;
                 n_mask       = strong_pos[{blk[4:0], 2'b00} +: 4];
-                n_base       = {grp[2:0], 4'b0000} - {blk[4:0], 2'b00} - 7'd3;
+                n_base       = grp_first - {blk[4:0], 2'b00} - 7'd3;
                 n_row        = {1'b0, blk[4:1], 3'b000};
                 n_region     = HC_BASE;
                 n_stride     = 5'd16;
@@ -251,7 +274,7 @@ module jd_estimator (
                 n_rev        = sub;
                 n_mask       = sub ? spec_mask_rev : spec_mask_fwd;
                 n_pmode      = sub ? PM_HEAD : PM_CONV;
-                n_base       = sub ? 7'd125 - spec_s : 7'd109 - spec_s;
+                n_base       = (sub ? 7'd125 - spec_s : 7'd109 - spec_s) + upper_first;
                 n_theta      = sub ? spec_s[1:0] + 2'd3 : spec_s[1:0];
                 n_dir        = sub;
                 n_lmode      = sub ? 2'd2 : 2'd1;
@@ -267,7 +290,7 @@ module jd_estimator (
                 n_event_prev = (blk == 6'd0);
                 n_read       = n_hirow ? (blk[1:0] == 2'b00) : ~blk[0];
                 n_off        = n_hirow ? {1'b0, blk[1:0]} : {blk[0], 2'b00};
-                n_base       = {half, blk[3:0], 2'b00} - {grp[2:0], 4'b0000} - 7'd15;
+                n_base       = {half, blk[3:0], 2'b00} - grp_first - lane_span;
                 n_row        = {1'b0, half, blk[3:1], 3'b000};
                 n_hirow_index = {2'd0, half, 2'b00} + {3'd0, blk[3:2]};
                 n_region     = ELO_BASE;
@@ -289,9 +312,10 @@ module jd_estimator (
     wire [3:0] n_wrap;
     wire [7:0] n_map;
 
-    // bit 4 g + c: chunk c of group g holds a strong position
+    // bit c: positions 4 c to 4 c + 3 hold a strong position
     wire [31:0] chunk_strong;
-    wire [3:0]  grp_strong = chunk_strong[4*grp[2:0] +: 4];
+    wire [3:0]  grp_strong = (SUM_LANES == 16) ? chunk_strong[4*grp[2:0] +: 4]
+                                               : {2'b00, chunk_strong[2*grp[3:0] +: 2]};
 
     genvar cs;
     generate
@@ -479,7 +503,7 @@ module jd_estimator (
                             ant <= ant + 3'd1;
                             if (ant == 3'd7) begin
                                 grp <= grp + 4'd1;
-                                if (grp == groups - 4'd1) begin
+                                if (last_grp) begin
                                     grp       <= 4'd0;
                                     step      <= ST_POW;
                                     flush_due <= 1'b1;
@@ -492,7 +516,7 @@ module jd_estimator (
                         if (conv_last) begin
                             blk <= 6'd0;
                             grp <= grp + 4'd1;
-                            if (grp == 4'd7) begin
+                            if (grp == LAST_CONV_GROUP) begin
                                 grp <= 4'd0;
                                 ant <= ant + 3'd1;
                                 if (ant == 3'd7) begin
@@ -514,7 +538,7 @@ module jd_estimator (
                             win      <= 5'd0;
                             win_base <= 7'd0;
                             sub      <= ~sub;
-                            if (sub) begin
+                            if (sub && (SUM_LANES == 16 || upper)) begin
                                 ant <= ant + 3'd1;
                                 if (ant == 3'd7) begin
                                     step      <= ST_END;
@@ -532,16 +556,16 @@ module jd_estimator (
                                 ant <= ant + 3'd1;
                                 if (ant == 3'd7) begin
                                     grp <= grp + 4'd1;
-                                    if ({1'b0, q_tap} + 6'd16 >= {taps, 1'b0}) begin
+                                    if ({1'b0, q_tap} + {1'b0, GROUP_STEP} >= {taps, 1'b0}) begin
                                         q_tap <= q_tap_wrap2[4:0];
                                         q_win <= q_win + 2'd2;
-                                    end else if (q_tap + 5'd16 >= taps) begin
-                                        q_tap <= q_tap + 5'd16 - taps;
+                                    end else if (q_tap + GROUP_STEP >= taps) begin
+                                        q_tap <= q_tap + GROUP_STEP - taps;
                                         q_win <= q_win + 2'd1;
                                     end else begin
-                                        q_tap <= q_tap + 5'd16;
+                                        q_tap <= q_tap + GROUP_STEP;
                                     end
-                                    if (grp == groups - 4'd1) begin
+                                    if (last_grp) begin
                                         step      <= ST_SPEC;
                                         flush_due <= 1'b1;
                                     end
@@ -823,10 +847,10 @@ module jd_estimator (
         end
     end
 
-    reg [3:0] ctl_re_index [0:LANES-1];
-    reg [3:0] ctl_im_index [0:LANES-1];
-    reg       ctl_re_neg   [0:LANES-1];
-    reg       ctl_im_neg   [0:LANES-1];
+    reg [3:0] ctl_re_index [0:SUM_LANES-1];
+    reg [3:0] ctl_im_index [0:SUM_LANES-1];
+    reg       ctl_re_neg   [0:SUM_LANES-1];
+    reg       ctl_im_neg   [0:SUM_LANES-1];
     reg       s4_valid;
     reg       lane_first;
     reg       lane_shift;
@@ -855,27 +879,30 @@ module jd_estimator (
     reg [3:0] pat;
     reg [2:0] len;
     reg [5:0] span;
+    reg [3:0] lane_word;
     reg [4:0] ctl_re, ctl_im;
-    reg [3:0] next_re_index [0:LANES-1];
-    reg [3:0] next_im_index [0:LANES-1];
-    reg       next_re_neg   [0:LANES-1];
-    reg       next_im_neg   [0:LANES-1];
+    reg [3:0] next_re_index [0:SUM_LANES-1];
+    reg [3:0] next_im_index [0:SUM_LANES-1];
+    reg       next_re_neg   [0:SUM_LANES-1];
+    reg       next_im_neg   [0:SUM_LANES-1];
 
+    // lane_word is the tail or head word f of the lane
     always @(*) begin
-        for (lj = 0; lj < LANES; lj = lj + 1) begin
+        for (lj = 0; lj < SUM_LANES; lj = lj + 1) begin
+            lane_word = lj[3:0] + {f_upper, 3'b000};
             case (f_pmode)
-                PM_CORR: pat = {bar0[18 - lj], bar0[17 - lj], bar0[16 - lj], bar0[15 - lj]};
+                PM_CORR: pat = {bar0[SUM_LANES + 2 - lj], bar0[SUM_LANES + 1 - lj], bar0[SUM_LANES - lj], bar0[SUM_LANES - 1 - lj]};
                 PM_CONV: pat = {bar0[lj], bar0[lj + 1], bar0[lj + 2], bar0[lj + 3]};
                 default: pat = {bar0[lj + 3], bar0[lj + 2], bar0[lj + 1], bar0[lj]};
             endcase
             len  = 3'd4;
             span = 6'd0;
             if (f_lmode == 2'd1) begin
-                span = {2'd0, lj[3:0]} + 6'd1 - {1'b0, f_t0};
-                len  = (lj == 15 || span[5]) ? 3'd0 : (span > 6'd4) ? 3'd4 : span[2:0];
+                span = {2'd0, lane_word} + 6'd1 - {1'b0, f_t0};
+                len  = (lane_word == 4'd15 || span[5]) ? 3'd0 : (span > 6'd4) ? 3'd4 : span[2:0];
             end else if (f_lmode == 2'd2) begin
-                span = {1'b0, f_t0} + 6'd3 - {2'd0, lj[3:0]};
-                len  = (lj == 15 || span[5]) ? 3'd0 : (span > 6'd4) ? 3'd4 : span[2:0];
+                span = {1'b0, f_t0} + 6'd3 - {2'd0, lane_word};
+                len  = (lane_word == 4'd15 || span[5]) ? 3'd0 : (span > 6'd4) ? 3'd4 : span[2:0];
             end
             if (lj[0]) begin
                 ctl_re = lane_control(pat, neg_im, lj[1:0] == 2'd1, len);
@@ -907,7 +934,7 @@ module jd_estimator (
     always @(posedge clk) begin
         lane_first <= f_first && f_valid;
         lane_shift <= f_shift && f_valid;
-        for (lk = 0; lk < LANES; lk = lk + 1) begin
+        for (lk = 0; lk < SUM_LANES; lk = lk + 1) begin
             ctl_re_index[lk] <= f_valid ? next_re_index[lk] : 4'd15;
             ctl_re_neg[lk]   <= f_valid && next_re_neg[lk];
             ctl_im_index[lk] <= f_valid ? next_im_index[lk] : 4'd15;
@@ -916,8 +943,8 @@ module jd_estimator (
     end
 
     // stage 4: lanes
-    wire [24:0] drain_re [0:LANES-1];
-    wire [24:0] drain_im [0:LANES-1];
+    wire [24:0] drain_re [0:SUM_LANES-1];
+    wire [24:0] drain_im [0:SUM_LANES-1];
 
     wire drain_clk;
 
@@ -930,7 +957,7 @@ module jd_estimator (
 
     genvar gl;
     generate
-        for (gl = 0; gl < LANES; gl = gl + 1) begin : g_lane
+        for (gl = 0; gl < SUM_LANES; gl = gl + 1) begin : g_lane
             jd_est_lane u_lane (
                 .clk       (clk),
                 .drain_clk (drain_clk),
@@ -1014,7 +1041,7 @@ module jd_estimator (
     reg  [1:0] bias_rank;
     reg  [6:0] bias_due;
     wire [6:0] bias_stride = ev_tail ? 7'd14 : ev_slow ? 7'd8 : 7'd4;
-    wire [1:0] bias_last   = ev_slow ? ev_count[1:0] - 2'd1 : 2'd3;
+    wire [1:0] bias_last   = ev_slow ? ev_count[1:0] - 2'd1 : CHUNKS - 1;
 
     wire bias_first = s2_event && bias_kind(ev_kind);
     wire bias_more  = !s2_event && ev_busy && bias_kind(ev_kind) && (bias_rank != bias_last) && (tau == bias_due);
@@ -1034,6 +1061,7 @@ module jd_estimator (
     wire [2:0] bias_kind_sel = ev_kind;
     wire [2:0] bias_ant      = ev_ant;
     wire [3:0] bias_grp      = ev_grp;
+    wire [7:0] bias_grp_row  = (SUM_LANES == 16) ? {1'b0, bias_grp[2:0], 4'b0000} : {1'b0, bias_grp, 3'b000};
 
     reg [7:0]  bias_row;
     reg [8:0]  bias_region;
@@ -1048,17 +1076,17 @@ module jd_estimator (
             EV_CONV: begin
                 bias_region = MID_BASE;
                 bias_wide = 1'b1;
-                bias_row = 8'd16 + {1'b0, bias_grp[2:0], 4'b0000};
+                bias_row = 8'd16 + bias_grp_row;
             end
             EV_TAIL: begin
                 bias_region = MID_BASE;
                 bias_wide = 1'b1;
-                bias_row = 8'd0;
+                bias_row = {4'd0, ev_upper, 3'b000};
             end
             default: begin
                 bias_region = HC_BASE;
                 bias_wide = 1'b0;
-                bias_row = {1'b0, bias_grp[2:0], 4'b0000};
+                bias_row = bias_grp_row;
             end
         endcase
         if (bias_next[1])
@@ -1126,7 +1154,7 @@ module jd_estimator (
     end
 
     // lane reads start at tau = 1: one lane a cycle, or every other cycle for the q1 and head
-    // passes, and for the tail passes in four chunks 14 cycles apart, with a pause for the bias
+    // passes, and for the tail passes in chunks 14 cycles apart, with a pause for the bias
     // values of the next chunk after the last write of each; step 5 takes its chunks in the order
     // of chunk_order, and a q1 half-pass only the marked ones
     reg       rd_busy;
@@ -1134,7 +1162,7 @@ module jd_estimator (
     reg [2:0] rd_kind;
     reg [2:0] rd_ant;
     reg       rd_half;
-    reg [2:0] rd_grp;
+    reg [GROUP_BITS-1:0] rd_grp;
     reg [3:0] rd_chunks;
     reg [1:0] rd_win0;
     reg [4:0] rd_tap0;
@@ -1147,8 +1175,10 @@ module jd_estimator (
     wire       rd_isq    = (rd_kind == EV_Q);
     wire [1:0] rd_rank   = rd_slow ? rd_step[4:3] : rd_step[3:2];
     wire       rd_final  = (rd_rank == rd_count[1:0] - 2'd1) && (rd_step[2:1] == 2'd3);
-    wire rd_last     = rd_tail ? (rd_step == 6'd47) : rd_head ? (rd_step == 6'd28)
-                     : rd_slow ? (rd_step == {rd_count, 3'b000} - 6'd1) : (rd_step == 6'd15);
+    wire [5:0] tail_end = (SUM_LANES == 16) ? 6'd47 : 6'd21;
+    wire [5:0] head_end = (SUM_LANES == 16) ? 6'd28 : 6'd14;
+    wire rd_last     = rd_tail ? (rd_step == tail_end) : rd_head ? (rd_step == head_end)
+                     : rd_slow ? (rd_step == {rd_count, 3'b000} - 6'd1) : (rd_step == SUM_LANES - 1);
     wire [1:0] rd_chunk  = (rd_step < 6'd14) ? 2'd0 : (rd_step < 6'd28) ? 2'd1 : (rd_step < 6'd42) ? 2'd2 : 2'd3;
     wire [5:0] rd_offset = rd_step - {rd_chunk, 4'b0000} + {2'd0, rd_chunk, 1'b0};
 
@@ -1165,6 +1195,9 @@ module jd_estimator (
     reg       rd_lane_valid;
     reg [3:0] rd_lane;
 
+    // tail or head word of the lane read
+    wire [3:0] rd_word = rd_lane + {rd_upper, 3'b000};
+
     always @(*) begin
         rd_lane_valid = 1'b0;
         rd_lane       = 4'd0;
@@ -1173,7 +1206,7 @@ module jd_estimator (
                 rd_lane_valid = ~rd_step[0];
                 rd_lane       = {rd_part, rd_step[2:1]};
             end else if (rd_head) begin
-                rd_lane_valid = ~rd_step[0];
+                rd_lane_valid = ~rd_step[0] && (SUM_LANES == 16 || rd_word != 4'd15);
                 rd_lane       = rd_step[4:1];
             end else if (rd_isq) begin
                 rd_lane_valid = 1'b1;
@@ -1183,7 +1216,7 @@ module jd_estimator (
                 rd_lane       = rd_step[3:0];
             end else begin
                 rd_lane       = {rd_chunk, rd_offset[2:1]};
-                rd_lane_valid = (rd_offset < 6'd8) && !rd_offset[0] && (rd_lane != 4'd15);
+                rd_lane_valid = (rd_offset < 6'd8) && !rd_offset[0] && (rd_word != 4'd15);
             end
         end
     end
@@ -1207,12 +1240,50 @@ module jd_estimator (
         end
     end
 
+    generate
+        if (SUM_LANES == 16) begin : g_one_part
+            assign upper    = 1'b0;
+            assign f_upper  = 1'b0;
+            assign ev_upper = 1'b0;
+            assign rd_upper = 1'b0;
+        end else begin : g_two_parts
+            reg upper_now, pend_upper, c_upper, s1_upper, s2_upper, f_upper_now, ev_upper_now, rd_upper_now;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    upper_now <= 1'b0;
+                else if (est_start)
+                    upper_now <= 1'b0;
+                else if (issue && step == ST_SPEC && spec_last && sub)
+                    upper_now <= ~upper_now;
+            end
+
+            always @(posedge clk) begin
+                if (issue && n_first)
+                    pend_upper <= upper_now;
+                c_upper     <= upper_now;
+                s1_upper    <= c_upper;
+                s2_upper    <= s1_upper;
+                f_upper_now <= s2_upper;
+                if (issue_event || issue_flush)
+                    ev_upper_now <= pend_upper;
+                if (start_reads)
+                    rd_upper_now <= ev_upper_now;
+            end
+
+            assign upper    = upper_now;
+            assign f_upper  = f_upper_now;
+            assign ev_upper = ev_upper_now;
+            assign rd_upper = rd_upper_now;
+        end
+    endgenerate
+
     always @(posedge clk) begin
         if (start_reads) begin
             rd_kind <= ev_kind;
             rd_ant  <= ev_ant;
             rd_half <= ev_half;
-            rd_grp  <= ev_grp[2:0];
+            rd_grp  <= ev_grp[GROUP_BITS-1:0];
             rd_chunks <= ev_chunks;
             rd_win0 <= ev_win;
             rd_tap0 <= ev_tap;
@@ -1221,19 +1292,19 @@ module jd_estimator (
 
     // position of the lane read and its window mod 4, from the window and tap of the group's
     // first position (a group spans at most three windows, since W >= 8)
-    wire [6:0] rd_pos   = {rd_grp, rd_lane};
+    wire [6:0] rd_pos   = ({3'd0, rd_grp} << LANE_BITS) | {3'd0, rd_lane};
     wire [5:0] rd_reach = {1'b0, rd_tap0} + {2'd0, rd_lane};
     wire [1:0] rd_win   = rd_win0 + {1'b0, rd_reach >= {1'b0, taps}} + {1'b0, rd_reach >= {taps, 1'b0}};
 
     // O1: lane value plus bias
-    wire [24:0] sel_drain_re = drain_re[rd_lane];
-    wire [24:0] sel_drain_im = drain_im[rd_lane];
+    wire [24:0] sel_drain_re = drain_re[rd_lane[LANE_BITS-1:0]];
+    wire [24:0] sel_drain_im = drain_im[rd_lane[LANE_BITS-1:0]];
     wire [63:0] bias_word    = (bias_first_odd ^ rd_lane[1]) ? bias_odd : bias_even;
     wire [15:0] sel_bias_re  = bias_word[32*rd_lane[0] +: 16];
     wire [15:0] sel_bias_im  = bias_word[32*rd_lane[0] + 16 +: 16];
 
     // the power values of a pass arrive in lane order, so the current lane's sum is always
-    // at entry 15 of the lines
+    // at entry SUM_LANES - 1 of the lines
     wire        power_step;
     wire [34:0] power_sum;
     wire        power_clk;
@@ -1246,10 +1317,10 @@ module jd_estimator (
     );
 
     // top bits of the power sums, beside the q line
-    reg [47:0] power_line;
+    reg [3*SUM_LANES-1:0] power_line;
 
     always @(posedge power_clk)
-        power_line <= {power_line[0 +: 45], power_sum[34:32]};
+        power_line <= {power_line[0 +: 3*SUM_LANES-3], power_sum[34:32]};
 
     // every kind as one three-input sum: hc d + 64, e and tail b - d, head d, q d + 64 b + 32
     wire kind_minus = (rd_kind == EV_CONV) || (rd_kind == EV_TAIL);
@@ -1303,7 +1374,7 @@ module jd_estimator (
         o1_im        <= o1_im_n[25:0];
         o1_kind      <= rd_kind;
         o1_ant       <= rd_ant;
-        o1_lane      <= rd_lane;
+        o1_lane      <= (rd_tail || rd_head) ? rd_word : rd_lane;
         o1_pos       <= rd_pos;
         o1_half      <= rd_half;
         o1_win       <= rd_win;
@@ -1436,10 +1507,10 @@ module jd_estimator (
 
     wire spec_write = o2_valid && (o2_kind == EV_TAIL || o2_kind == EV_HEAD) && (o2_lane != 4'd15);
 
-    // the power sums of step 1 rotate through the first 16 entries of the q line, their top
+    // the power sums of step 1 rotate through the first SUM_LANES entries of the q line, their top
     // bits through the high-part line; both lines are idle until step 5, and entry 0 holds the
     // newest sum
-    reg [543:0] q_line;
+    reg [32*SUM_LANES+31:0] q_line;
     reg         pq_ready;
     reg [6:0]   pq_pos;
 
@@ -1571,8 +1642,8 @@ module jd_estimator (
     // offset sums: conj(q0) q1 per window
 
     // q0 waits in the q line for its q1, which arrives every other cycle; the real part of
-    // conj(q0) q1 is taken when q1 leaves the output unit with q0 at entry 15, and the imaginary
-    // part in the next cycle with q1 at entry 0 and q0 at entry 16
+    // conj(q0) q1 is taken when q1 leaves the output unit with q0 at entry SUM_LANES - 1, and the
+    // imaginary part in the next cycle with q1 at entry 0 and q0 at entry SUM_LANES
     wire q_value = o2_valid && (o2_kind == EV_Q);
     wire q_pop   = q_value && o2_half;
 
@@ -1598,11 +1669,11 @@ module jd_estimator (
 
     wire q_clk;
 
-    // conj(q0) negates Q with saturation, so a Q of -32768 counts as -32767; entry 16 keeps
+    // conj(q0) negates Q with saturation, so a Q of -32768 counts as -32767; entry SUM_LANES keeps
     // that negated Q
-    wire [15:0] line15_re = q_line[15*32 +: 16];
-    wire [15:0] line15_im = q_line[15*32 + 16 +: 16];
-    wire [15:0] line15_neg_im = (line15_im == 16'h8000) ? 16'h7fff : 16'd0 - line15_im;
+    wire [15:0] line_meet_re = q_line[32*(SUM_LANES-1) +: 16];
+    wire [15:0] line_meet_im = q_line[32*(SUM_LANES-1) + 16 +: 16];
+    wire [15:0] line_meet_neg_im = (line_meet_im == 16'h8000) ? 16'h7fff : 16'd0 - line_meet_im;
 
     jd_clock_gate u_q_gate (
         .clk       (clk),
@@ -1612,22 +1683,22 @@ module jd_estimator (
     );
 
     always @(posedge q_clk)
-        q_line <= {line15_neg_im, line15_re, q_line[0 +: 15*32],
+        q_line <= {line_meet_neg_im, line_meet_re, q_line[0 +: 32*(SUM_LANES-1)],
                    power_step ? power_sum[31:0] : {o2_im, o2_re}};
 
     wire [15:0] line0_re  = q_line[0 +: 16];
     wire [15:0] line0_im  = q_line[16 +: 16];
-    wire [15:0] line16_re = q_line[16*32 +: 16];
-    wire [15:0] line16_im = q_line[16*32 + 16 +: 16];
+    wire [15:0] line_held_re = q_line[32*SUM_LANES +: 16];
+    wire [15:0] line_held_im = q_line[32*SUM_LANES + 16 +: 16];
 
     // operands: hc squared for the power sums, the real part, or the imaginary part
     wire p_power   = o2_valid && (o2_kind == EV_HC);
     wire p_imag    = q_imag;
     wire p_direct  = p_power || q_pop;
 
-    wire signed [15:0] x1 = p_power ? o2_re : q_pop ? line15_re : line16_re;
-    wire signed [15:0] x2 = p_power ? o2_im : q_pop ? ((line15_im == 16'h8000) ? 16'h8001 : line15_im)
-                                                    : line16_im;
+    wire signed [15:0] x1 = p_power ? o2_re : q_pop ? line_meet_re : line_held_re;
+    wire signed [15:0] x2 = p_power ? o2_im : q_pop ? ((line_meet_im == 16'h8000) ? 16'h8001 : line_meet_im)
+                                                    : line_held_im;
     wire signed [15:0] y1 = p_direct ? o2_re : line0_im;
     wire signed [15:0] y2 = p_direct ? o2_im : line0_re;
     wire signed [8:0]  y1_high = y1[15:7];
@@ -1703,7 +1774,7 @@ module jd_estimator (
     end
 
     assign power_step = p2_valid && p2_power;
-    assign power_sum  = ((p2_ant == 3'd0) ? 35'd0 : {power_line[45 +: 3], q_line[15*32 +: 32]})
+    assign power_sum  = ((p2_ant == 3'd0) ? 35'd0 : {power_line[3*SUM_LANES-3 +: 3], q_line[32*(SUM_LANES-1) +: 32]})
                         + p2_value[34:0];
 
 
@@ -1750,7 +1821,7 @@ module jd_estimator (
         end else begin
             cordic_start <= 1'b0;
             if (p2_end)
-                done_pos <= done_pos + 8'd16;
+                done_pos <= done_pos + SUM_LANES;
             if (emit_ready) begin
                 cordic_start <= 1'b1;
                 cordic_win   <= emit_win;

@@ -330,7 +330,9 @@ module polaris_jd #(
         .smp_rdata           (smp_rdata)
     );
 
-    jd_estimator u_estimator (
+    jd_estimator #(
+        .LANES (LANES)
+    ) u_estimator (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
