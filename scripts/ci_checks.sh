@@ -63,7 +63,7 @@ PY
 run_check model_selftest python3 model/selftest.py
 run_check vectors_current python3 model/gen_cases.py --check
 run_check function signoff_verdict "$log_dir/function" --only lock,design,bench,coverage
-run_check mutants signoff_verdict "$log_dir/mutants" --only mutants -j 6
+run_check mutants signoff_verdict "$log_dir/mutants" --only mutants -j 12
 run_check reset_xcheck make xcheck
 run_check throughput_12_lanes make throughput-12
 run_check throughput_12_split make throughput-12 WORKLOAD_CASE=clipped
