@@ -424,3 +424,104 @@ was changed.
        requests now pass through the solver's factor port (jd_solver, 3,342 um2 more), and the top
        level is unchanged.
      - make breakdown
+
+Review of release 1.2
+---------------------
+
+The plan as changed for release 1.2 (the estimator's split halves in one pass with the high sum
+clamped, the bound of the high parts and the longest estimation, the pivot chain and the row engine
+for one lane row, and the area budget by unit and placement class) was reviewed by a reviewer who
+had no part in the change, from the requirements and the plan alone, by recomputing its bounds,
+cycle counts and sums. The reviewer recomputed and found correct the clamp at h = 95, 96, 97 and
+-95, -96, -97 against the extreme low parts and bias (96 is the least clamp that never changes q,
+checked over every h from -4,096 to 4,096), the 25-bit range of the lane sum, the bounds on e and
+e_hi, the high parts of the reset-midamble cases, the longest estimation at K_m = 14, the chain's
+operation counts and the eight-cycle engine's phases, and the budget's column sums. The review
+was taken while the estimator of the 4-lane build was still being written, which finding R5-1
+records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R5-1
+     - The budget took 108,182 um2 from an estimator with 8 lanes below 8 lanes of the array, which
+       no section described: every section assumed 16 lanes, and with 8 lanes the estimation about
+       doubles, which leaves some 400 cycles of the 162,500 that four carrier-timeslots in 5 ms allow.
+     - serious
+     - The estimator of the 4-lane build is described (Midamble estimator, Estimator of the 4-lane
+       build) and its rule given by lane count (Estimation time). Measured at 4 lanes: case
+       split_bound, the longest estimation, takes 161,420 cycles a carrier-timeslot, 1,080 within
+       162,500 (Schedule).
+     - the bench's 4-lane case runs (every first-field time against data_start.memh), the workload
+       run (FIGURE slot_cycles), make throughput-12
+   * - R5-2
+     - The chain's budget of 342,000 um2 lay 132,281 um2 above its measured 209,719 um2, and the
+       feed and the Cholesky sequencer, which take the chain's next rows, were not measured after
+       the change.
+     - moderate
+     - The budget table has a release 1.2 column from one make breakdown of the RTL freeze with
+       every change in it (chain 203,547, feed 85,544, sequencer 77,148 um2).
+     - make breakdown, make placed-area
+   * - R5-3
+     - The budget kept 3,738 um2 under the exact limit of 2,603,820 um2 that the outline rounding
+       allows, less than the placement moves between outlines, and the plan did not say at which
+       step utilization is taken.
+     - moderate
+     - The plan gives the exact limit and takes utilization from the placement, before the clock
+       tree. The RTL freeze places far below the limit (Budget).
+     - make check-floorplan (outline and utilization band), landing check floorplan_targets
+   * - R5-4
+     - The reason for building below the lane range cited the 176,376 cells of release 1.0, while
+       the changed 4-lane build would fall below 150,000 cells, and LANES = 6 builds the 4-lane
+       netlist, which misses the 6-lane budgets of 56,000 and 144,444 cycles.
+     - moderate
+     - The Lane count section rests the reason on trial synthesis at LANES = 8, the first count
+       that adds lanes (188,968 cells on the RTL of release 1.2), gives the 4-lane count (134,593)
+       and says why LANES stays 4 rather than 6.
+     - make synth LANES=8 (trial synthesis, runs, release 1.2 record)
+   * - R5-5
+     - The Lane count section kept cycle figures and a placement factor from before the change.
+     - minor
+     - Figures updated to the measured 62,878 and 157,595 cycles and the 4-lane build's placement
+       rate.
+     - none for the text
+   * - R5-6
+     - The 4-lane limits of 79,800 and 205,833 cycles had no stated source.
+     - minor
+     - Schedule states the inverse scaling of the budgets and the 5% that the workload keeps.
+     - the bench's workload run (FIGURE half_cycles and slot_cycles)
+   * - R5-7
+     - The placement-class table did not add up: 14.52 x 21,096 is 306,314, not 306,409, and the
+       tie cells summed to 32,543, not 32,558.
+     - minor
+     - Scan swap is the measured sum, which includes 357 flops of drive 2, and the tie cells
+       include 15 um2 at other loads; the table says so.
+     - make placed-area
+   * - R5-8
+     - The budget gave the eight-cycle row engine half its multipliers, the row engine section five
+       of seven.
+     - minor
+     - The budget says five of seven.
+     - none for the text
+   * - R5-9
+     - The RTL freeze section did not record that the freeze was reopened for this change, nor its
+       reason.
+     - minor
+     - The RTL freeze section records the reopening, its reason (the outline goal) and the freeze
+       of release 1.2.
+     - none for the text
+   * - R5-10
+     - Claims that a verifier cannot check: the row-start count of 1,492 equals the row count of
+       one half, split_bound is missing from the test vectors, and the budget's rows do not map
+       onto the Units table.
+     - minor
+     - The row-start histogram comes from one monitor run bound into the 4-lane workload, which the
+       repository does not keep, and was not run again. Test vectors describe case split_bound. The
+       budget's rows are make breakdown's kept modules, which the table names.
+     - none for the text; make breakdown

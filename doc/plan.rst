@@ -1398,6 +1398,11 @@ beat 300, and one good carrier-timeslot. Its expected output is half 1 of the se
 both halves of the last. Case rewrite has ``regs2.memh`` with the second shadow set and COMMIT, with as
 many lines as ``regs.memh``, to be written after the first midamble is accepted.
 
+Case split_bound keeps the reset value of the MIDAMBLE registers at K_m = 14 (W = 9) with samples
+32767 j^(p + a), so that every half of every antenna has high parts of e of 62 with every position
+strong, the settings of the longest estimation (Midamble estimator). Its shifts are 22, 23, 8 and 0,
+and q saturates 2,016 times.
+
 Clocks, resets and modes
 ------------------------
 
@@ -1440,13 +1445,13 @@ scan_clk, and the one scan link between them is repaired for hold at both corner
 Floorplan
 ---------
 
-The die is 2,924.64 x 2,343.60 um (6.854 mm2, width to height 1.248) and the core 2,888.16 x
-2,313.36 um (6.681 mm2), inset 18.24 um in x and 15.12 um in y so that the core corner lies on the
-cells' 0.48 x 0.42 um grid. The 14 banks take 1.900 mm2, 28.4% of the core, and the placed standard
-cells about 2.51 mm2, so that utilization is 66%.
+The die is 2,870.88 x 2,302.02 um (6.609 mm2, width to height 1.247) and the core 2,834.40 x
+2,271.78 um (6.439 mm2), inset 18.24 um in x and 15.12 um in y so that the core corner lies on the
+cells' 0.48 x 0.42 um grid. The 14 banks take 1.900 mm2, 29.5% of the core, and the placed standard
+cells 2.375 mm2, so that utilization is 66.4%.
 
 The twelve 512x64 banks stand upright in six columns, one bank flush with the north edge and one
-with the south edge, which leaves a corridor from y = 799.60 to 1,544.00 um across the core. A bank
+with the south edge, which leaves a corridor from y = 799.60 to 1,502.42 um across the core. A bank
 turned upright spans 191.34 um in x, so a Metal5 crossing of a bank is short, and its pins face a
 channel. The columns follow the data flow from west to east: the sample banks beside the stream's
 input pins and the estimator, the response banks on either side of the lane region that reads them
@@ -1454,9 +1459,9 @@ every cycle, and the factor banks beside the Cholesky units, with the register b
 and the output stage in an east strip of 310.74 um beside the AHB-Lite and soft-symbol pins. The
 lane region between the response columns takes the width that the other spaces and the east strip
 leave (flow/settings.tcl, macro_columns and east_strip_width). Each slice holds its cells at about
-the same density, 0.49 to 0.61 after placement (make check-floorplan), so the smaller outline of
+the same density, 0.49 to 0.60 after placement (make check-floorplan), so the smaller outline of
 release 1.2 keeps the columns and spaces and takes the change out of the lane region and the
-corridor. The columns are placed on the 0.48 um site grid, so the east strip comes to 311.22 um.
+corridor, whose cells shrank most. The columns are placed on the 0.48 um site grid, so the east strip comes to 311.22 um.
 
 ============ ================= ========= ==========
 slice        x (um)            width     pin edge
@@ -1466,17 +1471,17 @@ ch-S         209.58-409.44     199.86
 S2/S3        409.44-600.78     191.34    west
 back gap     600.78-620.64     19.86
 R0/R1        620.64-811.98     191.34    east
-lanes        811.98-1,871.52   1,059.54
-R2/R3        1,871.52-2,062.86 191.34    west
-back gap     2,062.86-2,082.72 19.86
-F0/F1        2,082.72-2,274.06 191.34    east
-ch-F         2,274.06-2,403.84 129.78
-F2/F3        2,403.84-2,595.18 191.34    west
-east strip   2,595.18-2,906.40 311.22
+lanes        811.98-1,817.76   1,005.78
+R2/R3        1,817.76-2,009.10 191.34    west
+back gap     2,009.10-2,028.96 19.86
+F0/F1        2,028.96-2,220.30 191.34    east
+ch-F         2,220.30-2,350.08 129.78
+F2/F3        2,350.08-2,541.42 191.34    west
+east strip   2,541.42-2,852.64 311.22
 ============ ================= ========= ==========
 
 The vector banks (pins west) stand against the east core edge at the ends of the corridor, vector 0
-from y = 1,544.00 to 1,960.64 um and vector 1 from 382.96 to 799.60 um. Keep-outs are 30 um at pin edges,
+from y = 1,502.42 to 1,919.06 um and vector 1 from 382.96 to 799.60 um. Keep-outs are 30 um at pin edges,
 20 um at back edges and 10 um at the ends towards the corridor. A further 20 um strip beyond each
 pin-edge keep-out is held to half density during global placement, to leave tracks for the pin
 escapes. The sample stream enters on the west edge and the soft symbols leave on the east edge,
@@ -1494,12 +1499,12 @@ utilization is the standard-cell area without fill and tap cells plus the macro 
 area. scripts/derive_outline.py takes the areas from the placement summary and solves for the die
 height of a 1.25:1 rectangle. It rounds the core height up to whole rows of 3.78 um and then takes
 the least whole number of 0.48 um sites that holds the core area, so the die comes out slightly
-narrower or wider than 1.25:1 (1.248 here, with 612 rows). The banks keep their columns and
+narrower or wider than 1.25:1 (1.247 here, with 601 rows). The banks keep their columns and
 spaces, so the lane region and the corridor take up any change. The outline of release 1.0 was
 7.762 mm2 (3,111.36 x 2,494.80 um) and that of releases 1.1 and 1.1.1 7.385 mm2. For release 1.2
-the RTL freeze placed 2,501,570 um2 of cells in the outline of release 1.1, from which the rule
-gives 6.843 mm2. Placed in that outline the cells took 2,508,892 um2, and the rule gave the
-outline above, in which they take 2,525,140 um2 (66.2%). The placement moves by some 10,000 um2
+the RTL freeze placed 2,351,542 um2 of cells in an outline of 6.854 mm2, from which the rule gives
+6.612 mm2. Placed in that outline the cells took 2,349,220 um2, and the rule gave the outline
+above, in which they take 2,375,429 um2 (66.4%). The placement moves by some 10,000 um2
 from one outline to the next, so the rule is applied twice and not iterated further.
 
 Area budget
@@ -1521,17 +1526,19 @@ Lane count
 
 The lane array is built in rows of four lanes, one row below 8 lanes (Solver). LANES = 6 therefore
 gives the netlist of LANES = 4 with only the value of the LANES register changed, and the
-throughput of four lanes, and 8 is the first count of the range 6 to 16 that adds lanes. At
-LANES = 8 synthesis gives 207,662 cells and 3,135,715 um2 of standard cells, 470,777 um2 more than
-the same synthesis at 4 lanes (2,664,938 um2 of standard cells in the netlist of release 1.0, four
-lanes and the second row's share of the stream, the held copies and the back substitution). That
-needs about 3.69 mm2 placed against the 2.604 mm2 of the outline, so no count from 8 up fits it.
+throughput of four lanes, and 8 is the first count of the range 6 to 16 that adds lanes. Trial
+synthesis of the RTL of release 1.2 at LANES = 8, where the estimator, the pivot chain and the row
+engine take their full size, gives 188,968 cells and 2,857,876 um2 of standard cells, which place
+about 3.36 mm2 at the rate of the 4-lane build against the 2.604 mm2 of the outline, so no count
+from 8 up fits it.
 
 The requirements let the sizing parameter go below its range where trial synthesis gives more than
-about 150,000 cells at 130 nm, and the design has 176,376 synthesized cells at LANES = 4. The design
-therefore keeps one row and LANES = 4. At 4 lanes a data half takes about 61,000 cycles and a carrier-timeslot about 154,000
-(Schedule), so a 5 ms subframe of 650,000 cycles at 130 MHz holds four carrier-timeslots, against
-the nine that 12 lanes give.
+about 150,000 cells at 130 nm, which the count at LANES = 8 does. The design therefore keeps one
+row, and LANES = 4 names the throughput that the one row gives: at LANES = 6 the same netlist would
+miss the 6-lane budgets of 56,000 cycles a data half and 144,444 a carrier-timeslot. At 4 lanes the
+design has 134,593 synthesized cells, a data half takes 62,878 cycles and a carrier-timeslot
+157,595 (Schedule), so a 5 ms subframe of 650,000 cycles at 130 MHz holds four carrier-timeslots,
+against the nine that 12 lanes give.
 
 Storage in bank words
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1602,29 +1609,29 @@ figure. With 8 accumulating lanes the estimator takes 388,989 um2 and 3,650 regi
 ====================== ========================= ============= ========== ==========
 unit                   modules                   release 1.1.1 budget     release 1.2
 ====================== ========================= ============= ========== ==========
-midamble estimator     jd_estimator              518,182       410,000    512,283
-pivot chain            jd_solver_chain           384,206       342,000    203,547
-row engine             jd_solver_rows            351,105       255,000    250,899
-lanes                  4 x jd_lane               305,794       305,794    302,529
-response builder       jd_builder                153,025       153,025    151,087
-matched-filter stream  jd_solver_stream          130,858       130,858    127,010
-back substitution      jd_solver_back            108,893       108,893    105,437
-register block         jd_regs                   90,286        90,286     90,359
-Cholesky feed          jd_solver_feed            87,273        87,273     85,674
-Cholesky sequencer     jd_solver_chol            79,923        79,923     77,809
-Gram rotation          jd_solver_rot             69,176        69,176     66,688
-top level              polaris_jd                63,526        63,526     63,533
-input stage            jd_input_stage            35,169        35,169     32,126
-other modules          jd_solver, jd_output_     53,705        53,705     52,057
+midamble estimator     jd_estimator              518,182       410,000    383,439
+pivot chain            jd_solver_chain           384,206       342,000    203,548
+row engine             jd_solver_rows            351,105       255,000    249,681
+lanes                  4 x jd_lane               305,794       305,794    301,827
+response builder       jd_builder                153,025       153,025    151,069
+matched-filter stream  jd_solver_stream          130,858       130,858    127,794
+back substitution      jd_solver_back            108,893       108,893    105,337
+register block         jd_regs                   90,286        90,286     90,205
+Cholesky feed          jd_solver_feed            87,273        87,273     85,544
+Cholesky sequencer     jd_solver_chol            79,923        79,923     77,148
+Gram rotation          jd_solver_rot             69,176        69,176     68,374
+top level              polaris_jd                63,526        63,526     63,798
+input stage            jd_input_stage            35,169        35,169     34,983
+other modules          jd_solver, jd_output_     53,705        53,705     51,939
                        stage, jd_ahb_slave,
                        jd_slot_seq, jd_bridge_
                        core, jd_lane_array
-synthesized                                      2,431,121     2,184,628  2,121,038
-scan swap              (registers x 14.5)        306,409       290,000    266,138
-tie cells                                        32,558        31,000     29,988
+synthesized                                      2,431,121     2,184,628  1,994,686
+scan swap              (registers x 14.5)        306,409       290,000    249,348
+tie cells                                        32,558        31,000     28,624
 port buffers                                     2,667         2,700      2,667
-buffering and sizing   (4.2% of synthesized)     102,227       91,754     105,309
-placed                                           2,874,982     2,600,082  2,525,140
+buffering and sizing   (4.2% of synthesized)     102,227       91,754     100,104
+placed                                           2,874,982     2,600,082  2,375,429
 ====================== ========================= ============= ========== ==========
 
 The budget of scan swap allows about 19,970 registers, 1,126 fewer than release 1.1.1, which the three
@@ -1638,8 +1645,8 @@ the 618 rows at 66%), and the budget keeps 3,738 um2 below it.
 The release 1.2 column is make breakdown and make placed-area on the RTL freeze of release 1.2,
 placed at its own outline (Floorplan). All four changes are in it: the estimator of the 4-lane
 build, the pivot chain and the row engine for one lane row, and synthesis at high effort, which
-takes about 2% from every unit (tools/README.rst). The placement keeps 78,680 um2 under the limit,
-and the outline comes to 6.854 mm2.
+takes about 2% from every unit (tools/README.rst). The placement keeps 228,391 um2 under the
+limit, and the outline comes to 6.609 mm2 (Floorplan).
 
 The outline of release 1.1.1 came from the recovered design of commit d7c635c: 2,424,866 um2
 synthesized with the units kept whole, 2.868 mm2 of standard cells placed (182,717 placed cells)
@@ -1653,10 +1660,17 @@ The RTL was first frozen at commit b665c6a, at LANES = 4 with 194,920 synthesize
 was reopened for the area rework, whose reason is the floorplan target check and the outline goal,
 and the RTL was frozen again at commit e44ccc7, at LANES = 4 with 176,376 synthesized cells, for
 release 1.0. The freeze was reopened for the area recovery, and the RTL was frozen at commit
-d7c635c, at LANES = 4 with 164,591 synthesized cells, from which the outline above is derived. Four
+d7c635c, at LANES = 4 with 164,591 synthesized cells, from which the outline of releases 1.1 and 1.1.1
+was derived. Four
 failing tests then changed it: the workload at 16 lanes (the stream's rows), cases split_all and
 split_wide at 12 lanes (the estimator's one-pass split halves and its 25-bit lane sums) and case
 solution_gain (the row engine's limit). The RTL of release 1.1 is frozen at commit dbe8d19, at
-LANES = 4 with 165,439 synthesized cells, which place at 66.3% in the same outline. From the freeze on, an
+LANES = 4 with 165,439 synthesized cells, which place at 66.3% in the same outline. The freeze
+was reopened for release 1.2, whose reasons are the outline goal and the floorplan target check,
+both listed misses, and case split_sidelobes, which missed the carrier-timeslot budget at 12 lanes
+(landing check throughput_12_split_sidelobes). The estimator's split halves, the pivot chain, the
+row engine and the estimator of the 4-lane build changed in that order, and the RTL of release 1.2
+is frozen at commit 08e85c5, at LANES = 4 with 134,593 synthesized cells, from which the outline of
+6.609 mm2 is derived. From the freeze on, an
 RTL change needs a reason from a report, a review finding or a failing test, and that reason goes
 into its commit message and, for a review finding, into the design review table.

@@ -66,8 +66,8 @@ set dont_use_cells {sg13g2_buf_16 sg13g2_inv_16 sg13g2_decap_* sg13g2_fill_* sg1
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
-set die_area {0 0 3038.40 2430.54}
-set core_area {18.24 15.12 3020.16 2415.42}
+set die_area {0 0 2870.88 2302.02}
+set core_area {18.24 15.12 2852.64 2286.90}
 set outline_max_mm2 7.0
 set outline_ratio 1.25
 set utilization_target_pct 66.0
