@@ -164,6 +164,9 @@ throughput-12: workload-12
 # each compared with the model, with the top's LANES default changed in a copy under build/
 LANE_COUNTS ?= 8 16
 LANE_COUNTS_DIR := $(BUILD)/lane_counts
+# the workload's cycles at each count (data half, carrier-timeslot), as the plan's Schedule table
+# gives them; the bench's own time checks end before the factorisation, whose scheduling these catch
+LANE_CYCLES ?= 8:32900:84991 16:25030:67575
 
 .PHONY: lane-counts
 lane-counts:
@@ -180,6 +183,11 @@ lane-counts:
 		grep 'FIGURE\|BENCH FAIL' $$dir/$(WORKLOAD_CASE).log || true; \
 		grep -qx 'BENCH PASS' $$dir/$(WORKLOAD_CASE).log && ! grep -q 'BENCH FAIL\|ERROR' $$dir/$(WORKLOAD_CASE).log \
 			|| failed="$$failed $$lanes"; \
+		expected=$$(echo "$(LANE_CYCLES)" | tr ' ' '\n' | grep "^$$lanes:" || true); \
+		if [ "$(WORKLOAD_CASE)" = workload ] && [ -n "$$expected" ]; then \
+			measured="$$lanes:$$(awk '$$1 == "FIGURE" && $$2 == "half_cycles" { h = $$3 } $$1 == "FIGURE" && $$2 == "slot_cycles" { s = $$3 } END { print h ":" s }' $$dir/$(WORKLOAD_CASE).log)"; \
+			test "$$measured" = "$$expected" || { echo "lane-counts: $$lanes lanes took $$measured, expected $$expected"; failed="$$failed $$lanes"; }; \
+		fi; \
 	done; \
 	test -z "$$failed" || { echo "lane-counts: case $(WORKLOAD_CASE) fails at$$failed lanes"; exit 1; }
 
