@@ -54,16 +54,16 @@ clkbuf_0__000869_ sg13g2_buf_16``).
 Result
 ------
 
-``make audit-final`` in the release run of release 1.1 (commit 1239b7f, RTL frozen at dbe8d19,
-outline 3,038.40 x 2,430.54 um) found no off-list instance in any of the three files:
+``make audit-final`` in the release run of release 1.2 (commit fd2358b, RTL frozen at 08e85c5,
+outline 2,870.88 x 2,302.02 um) found no off-list instance in any of the three files:
 
 ============================== ========= ===== ======================================================
 file                           instances cells result
 ============================== ========= ===== ======================================================
-routed netlist (polaris_jd.v)  193,402   50    CELL AUDIT PASS
-routed DEF                     407,568   54    CELL AUDIT PASS, 369 clock-tree-only cells, each on a
+routed netlist (polaris_jd.v)  156,074   50    CELL AUDIT PASS
+routed DEF                     346,761   54    CELL AUDIT PASS, 357 clock-tree-only cells, each on a
                                                clock net
-GDS, top structure             2,006,745 81    CELL AUDIT PASS (the 31 cells beyond the netlist's are
+GDS, top structure             1,710,277 85    CELL AUDIT PASS (the 35 cells beyond the netlist's are
                                                fill cells and the router's via structures)
 ============================== ========= ===== ======================================================
 
@@ -71,57 +71,57 @@ The DEF holds the fill cells that the netlist leaves out. The drive-16 cells are
 sg13g2_buf_16 of the clock trees (clkbuf_* and the banks' early clock root), and no inv_16 is used.
 The cells of the routed netlist by type (scripts/audit_table.py from the audit's log):
 
-================================== ============ =========
-cell                               kind         instances
-================================== ============ =========
-RM_IHPSG13_1P_256x32_c2_bm_bist    macro                2
-RM_IHPSG13_1P_512x64_c2_bm_bist    macro               12
-sg13g2_a21o_1                      logic            3,328
-sg13g2_a21o_2                      logic              444
-sg13g2_a21oi_1                     logic           14,177
-sg13g2_a21oi_2                     logic              694
-sg13g2_a221oi_1                    logic           10,605
-sg13g2_and2_1                      logic            7,308
-sg13g2_and2_2                      logic              238
-sg13g2_and3_1                      logic              530
-sg13g2_and3_2                      logic              274
-sg13g2_antennanp                   antenna             39
-sg13g2_buf_1                       logic           14,596
-sg13g2_buf_16                      clock_tree         369
-sg13g2_buf_2                       logic            3,310
-sg13g2_buf_4                       logic            2,756
-sg13g2_buf_8                       logic            1,157
-sg13g2_dlygate4sd1_1               logic              353
-sg13g2_dlygate4sd2_1               logic              244
-sg13g2_dlygate4sd3_1               logic              309
-sg13g2_inv_1                       logic           16,497
-sg13g2_inv_2                       logic            2,753
-sg13g2_inv_4                       logic              839
-sg13g2_inv_8                       logic              185
-sg13g2_mux2_1                      logic            5,281
-sg13g2_mux2_2                      logic              158
-sg13g2_nand2_1                     logic           15,013
-sg13g2_nand2_2                     logic              582
-sg13g2_nand2b_1                    logic            7,126
-sg13g2_nand2b_2                    logic              228
-sg13g2_nand3_1                     logic            3,767
-sg13g2_nand3b_1                    logic              296
-sg13g2_nor2_1                      logic           15,867
-sg13g2_nor2_2                      logic              253
-sg13g2_nor2b_1                     logic            7,755
-sg13g2_nor2b_2                     logic              164
-sg13g2_nor3_1                      logic            1,551
-sg13g2_nor3_2                      logic               34
-sg13g2_o21ai_1                     logic           11,639
-sg13g2_or2_1                       logic            2,230
-sg13g2_or2_2                       logic              148
-sg13g2_or3_1                       logic              188
-sg13g2_or3_2                       logic               24
-sg13g2_sdfrbpq_1                   register        20,205
-sg13g2_sdfrbpq_2                   register           891
-sg13g2_slgcp_1                     clock_gate         233
-sg13g2_tiehi                       tie              2,608
-sg13g2_tielo                       tie              1,869
-sg13g2_xnor2_1                     logic            8,523
-sg13g2_xor2_1                      logic            5,750
-================================== ============ =========
+=============================== ============ =========
+cell                            kind         instances
+=============================== ============ =========
+RM_IHPSG13_1P_256x32_c2_bm_bist macro                2
+RM_IHPSG13_1P_512x64_c2_bm_bist macro               12
+sg13g2_a21o_1                   logic            2,585
+sg13g2_a21o_2                   logic              397
+sg13g2_a21oi_1                  logic           13,248
+sg13g2_a21oi_2                  logic              629
+sg13g2_a221oi_1                 logic            9,351
+sg13g2_and2_1                   logic            5,390
+sg13g2_and2_2                   logic              260
+sg13g2_and3_1                   logic              532
+sg13g2_and3_2                   logic              292
+sg13g2_antennanp                antenna             51
+sg13g2_buf_1                    logic            8,394
+sg13g2_buf_16                   clock_tree         357
+sg13g2_buf_2                    logic            2,416
+sg13g2_buf_4                    logic            2,184
+sg13g2_buf_8                    logic            1,052
+sg13g2_dlygate4sd1_1            logic               56
+sg13g2_dlygate4sd2_1            logic              120
+sg13g2_dlygate4sd3_1            logic              157
+sg13g2_inv_1                    logic           12,473
+sg13g2_inv_2                    logic            2,555
+sg13g2_inv_4                    logic              735
+sg13g2_inv_8                    logic              264
+sg13g2_mux2_1                   logic            4,447
+sg13g2_mux2_2                   logic              202
+sg13g2_nand2_1                  logic           12,237
+sg13g2_nand2_2                  logic              704
+sg13g2_nand2b_1                 logic            3,748
+sg13g2_nand2b_2                 logic              125
+sg13g2_nand3_1                  logic            2,887
+sg13g2_nand3b_1                 logic              199
+sg13g2_nor2_1                   logic           14,373
+sg13g2_nor2_2                   logic              312
+sg13g2_nor2b_1                  logic            6,293
+sg13g2_nor2b_2                  logic              160
+sg13g2_nor3_1                   logic            1,583
+sg13g2_nor3_2                   logic               47
+sg13g2_o21ai_1                  logic           10,329
+sg13g2_or2_1                    logic            1,692
+sg13g2_or2_2                    logic              152
+sg13g2_or3_1                    logic              230
+sg13g2_or3_2                    logic               36
+sg13g2_sdfrbpq_1                register        16,148
+sg13g2_sdfrbpq_2                register           988
+sg13g2_slgcp_1                  clock_gate         191
+sg13g2_tiehi                    tie              2,066
+sg13g2_tielo                    tie              1,871
+sg13g2_xnor2_1                  logic            7,606
+sg13g2_xor2_1                   logic            3,936
+=============================== ============ =========

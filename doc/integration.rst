@@ -6,10 +6,8 @@ clock domains, a core domain that holds the whole signal path and a fabric domai
 AHB-Lite front end, and a scan clock that replaces both in shift mode. The ports, registers and
 their behaviour are given in the Polaris-JD interface specification. This document collects what a
 chip team needs to place, connect and time the block. Figures name the run that measured them,
-and the release run is that of release 1.1 (make signoff at commit 1239b7f,
-runs/2026-12-25-release-1.1.rst). The release run of release 1.1.1 (commit 0cfd8cb,
-runs/2026-12-26-release-1.1.1.rst) rebuilt the same routed DEF byte for byte, and the 17 figures
-that both runs recorded are equal.
+and the release run is that of release 1.2 (make signoff at commit fd2358b,
+runs/2026-12-26-release-1.2.rst).
 
 Views
 -----
@@ -51,7 +49,7 @@ parasitics and is not the sign-off figure.
 Outline and pins
 ----------------
 
-The block is a rectangle of 3,038.40 x 2,430.54 um (7.385 mm2), with its core inset 18.24 um
+The block is a rectangle of 2,870.88 x 2,302.02 um (6.609 mm2), with its core inset 18.24 um
 in x and 15.12 um in y. The sample stream enters on the west edge and the soft symbols leave on the
 east edge, both within the corridor between the bank rows. Clocks, resets and scan sit on the south
 edge under the lane region, and AHB-Lite and irq under the east strip. scripts/pin_map.py lists the
@@ -61,37 +59,37 @@ pins by edge from the routed DEF (positions along the edge from the die's lower 
 edge  port          pins layer  from (um) to (um)
 ===== ============= ==== ====== ========= =======
 west  s_axis_tuser     4 Metal3    820.26  822.78
-west  s_axis_tready    1 Metal3    823.62  823.62
-west  s_axis_tvalid    1 Metal3    824.46  824.46
-west  s_axis_tlast     1 Metal3    825.30  825.30
-west  s_axis_tdata   128 Metal3   1105.02 1346.94
-south scan_in         12 Metal2    832.80 1945.44
-south scan_out        12 Metal2   1504.80 1526.88
-south scan_en          1 Metal2   1860.96 1860.96
-south rst_core_n       1 Metal2   1943.52 1943.52
-south test_mode        1 Metal2   1958.88 1958.88
-south clk_core         1 Metal2   1962.72 1962.72
-south scan_clk         1 Metal2   1963.68 1963.68
-south clk_fabric       1 Metal2   1964.64 1964.64
-south hburst           3 Metal2   2729.76 2982.24
-south hwdata          32 Metal2   2730.72 2809.44
-south hrdata          32 Metal2   2756.64 2845.92
-south hwrite           1 Metal2   2782.56 2782.56
-south haddr           12 Metal2   2790.24 2812.32
-south hresetn          1 Metal2   2800.80 2800.80
-south hsel             1 Metal2   2802.72 2802.72
-south hready           1 Metal2   2803.68 2803.68
-south htrans           2 Metal2   2804.64 2999.52
-south hreadyout        1 Metal2   2813.28 2813.28
-south hresp            1 Metal2   2814.24 2814.24
-south hsize            3 Metal2   2815.20 2818.08
-south irq              1 Metal2   2843.04 2843.04
-south hprot            4 Metal2   2983.20 2998.56
-east  m_axis_tuser     3 Metal3    820.26  822.78
-east  m_axis_tlast     1 Metal3    821.10  821.10
-east  m_axis_tready    1 Metal3    823.62  823.62
-east  m_axis_tvalid    1 Metal3    824.46  824.46
-east  m_axis_tdata    64 Metal3    825.30 1016.82
+west  s_axis_tlast     1 Metal3    829.50  829.50
+west  s_axis_tready    1 Metal3    833.70  833.70
+west  s_axis_tvalid    1 Metal3    836.22  836.22
+west  s_axis_tdata   128 Metal3    979.02 1085.70
+south scan_in         12 Metal2    832.80 1790.88
+south scan_out        12 Metal2   1419.36 1441.44
+south rst_core_n       1 Metal2   1778.40 1778.40
+south test_mode        1 Metal2   1792.80 1792.80
+south scan_en          1 Metal2   1794.72 1794.72
+south clk_core         1 Metal2   1795.68 1795.68
+south scan_clk         1 Metal2   1796.64 1796.64
+south clk_fabric       1 Metal2   1797.60 1797.60
+south hburst           3 Metal2   2561.76 2563.68
+south hwdata          32 Metal2   2564.64 2604.96
+south hrdata          32 Metal2   2609.76 2678.88
+south haddr           12 Metal2   2622.24 2669.28
+south hwrite           1 Metal2   2630.88 2630.88
+south hresetn          1 Metal2   2638.56 2638.56
+south hready           1 Metal2   2654.88 2654.88
+south htrans           2 Metal2   2655.84 2832.48
+south hsel             1 Metal2   2656.80 2656.80
+south hreadyout        1 Metal2   2657.76 2657.76
+south hresp            1 Metal2   2661.60 2661.60
+south hsize            3 Metal2   2676.00 2683.68
+south irq              1 Metal2   2682.72 2682.72
+south hprot            4 Metal2   2827.68 2831.52
+east  m_axis_tdata    64 Metal3    820.26  911.82
+east  m_axis_tlast     1 Metal3    846.30  846.30
+east  m_axis_tuser     3 Metal3    847.14  849.66
+east  m_axis_tready    1 Metal3    852.18  852.18
+east  m_axis_tvalid    1 Metal3    853.02  853.02
 ===== ============= ==== ====== ========= =======
 
 Clocks
@@ -112,10 +110,10 @@ high, so the clock trees start behind these cells. Both functional clocks must r
 held, because the reset synchronisers and the bridge between the domains are cleared by clock edges.
 
 The 14 bank clock pins are driven from an upper level of the clk_core tree, so that the banks' clock
-arrives ahead of the registers' clock, by 1.170 to 1.229 ns at the slow corner and 0.512 to 0.529 ns
+arrives ahead of the registers' clock, by 1.157 to 1.243 ns at the slow corner and 0.491 to 0.526 ns
 at the fast corner (make clock-report in the release run). The mean insertion delay of clk_core at
-the registers is 2.487 ns at the slow corner and 1.113 ns at the fast corner, with a skew of 0.244
-and 0.095 ns, and the port budgets count from that mean arrival, so the chip's clock
+the registers is 2.566 ns at the slow corner and 1.127 ns at the fast corner, with a skew of 0.259
+and 0.101 ns, and the port budgets count from that mean arrival, so the chip's clock
 tree must deliver clk_core to the block pin with the latency that the chip's own timing assumes.
 
 Resets
@@ -181,14 +179,14 @@ corner, hold at the fast corner):
 ============================= ========== ========= =========== ==========
 interface                     func setup func hold shift setup shift hold
 ============================= ========== ========= =========== ==========
-s_axis_* inputs                    1.051     0.187      26.267      0.164
-s_axis_tready                      3.079     0.401      28.387      0.401
-m_axis_tready                      1.471     0.175      26.787      0.152
-m_axis_* outputs                   2.471     0.224      27.878      0.224
-AHB-Lite inputs                    1.837     0.215      26.547      0.204
-hrdata, hreadyout, hresp, irq      2.979     0.279      28.181      0.263
-scan_in, scan_en                   1.722     0.100      26.938      0.077
-scan_out                           1.943     0.311      27.250      0.311
+s_axis_* inputs                    1.060     0.196      26.279      0.167
+s_axis_tready                      3.225     0.336      28.532      0.336
+m_axis_tready                      1.308     0.231      26.627      0.202
+m_axis_* outputs                   3.084     0.211      28.492      0.211
+AHB-Lite inputs                    2.438     0.113      27.209      0.153
+hrdata, hreadyout, hresp, irq      2.929     0.488      28.064      0.421
+scan_in, scan_en                   1.580     0.058      26.799      0.029
+scan_out                           2.148     0.321      27.455      0.256
 ============================= ========== ========= =========== ==========
 
 All figures are in ns, setup at the slow corner and hold at the fast corner.
@@ -203,8 +201,8 @@ banks' supply bars and join them to the TopMetal1 straps. The chip grid connects
 straps from TopMetal2 or above. Nothing of the block lies on TopMetal2, which stays free for the
 chip's power.
 
-Static IR drop within the block, at the workload's average power (143.1 mW at the typical corner),
-is 0.051% on VDD (0.62 mV) and 0.056% on VSS (0.67 mV) in the release run, against a limit of 3%
+Static IR drop within the block, at the workload's average power (125.8 mW at the typical corner),
+is 0.051% on VDD (0.61 mV) and 0.124% on VSS (1.48 mV) in the release run, against a limit of 3%
 for each rail. The
 sign-off command feeds the grid at its TopMetal1 straps, so the drop in the chip grid above the
 block comes on top of this figure.
@@ -212,8 +210,9 @@ block comes on top of this figure.
 Scan and test
 -------------
 
-The block is built for full scan with 12 chains (scan_in[11:0] to scan_out[11:0]) of 1,758 flops
-each, at most 2,500 each. In shift mode test_mode and scan_en are held high and every register is
+The block is built for full scan with 12 chains (scan_in[11:0] to scan_out[11:0]) of 1,428 flops
+each, at most 2,500 each. Each chain takes the flops of one clock gate, or of the clock root, as a
+run before the next, so that a link crosses between gated branches only at the end of a run. In shift mode test_mode and scan_en are held high and every register is
 clocked by scan_clk through the root multiplexers. Clock gates are the kit's scan-enabled gate
 sg13g2_slgcp_1 with their test enable on scan_en. No chain ends on a synchroniser's first stage.
 make scan-shift shifts a pseudo-random pattern through every chain of the routed netlist and
@@ -243,20 +242,19 @@ u_vector_bank1/u_macro
 The SRAM timing views come from the kit and are taken as they are. Figures that rest on them are as
 good as those views.
 
-What is not signed off
-----------------------
+What sign-off leaves open
+------------------------
 
-The block is not signed off. The release run (make signoff at commit 0cfd8cb) ended SIGNOFF OPEN
-on the outline goal alone, which stands in the block's pending list: the die is 7.385 mm2 against
-7 mm2, and the chip team should plan for the outline given above. Every bench run passes on the RTL
-and on both netlists, and the coverage and mutant checks pass.
+The release run (make signoff at commit fd2358b) ended SIGNOFF PASS with no check open, so the
+block is signed off against its specification; every bench run passes on the RTL and on both
+netlists, and the coverage and mutant checks pass. What follows is what that sign-off rests on or
+leaves to the chip.
 
 The block is built with 4 lanes, below the planned range of 6 to 16. A carrier-timeslot of the
-workload then takes 147,803 cycles (release run, bench), so the block as built does not carry nine
-carrier-timeslots in 5 ms. The throughput budgets are met at 12 lanes (make throughput-12) in every
-case of the testbench but split_sidelobes, a lane count that does not fit the outline. In that case
-a midamble with large sidelobes makes all 16 halves take the estimator's two passes, and a
-carrier-timeslot takes 73,348 cycles against 72,222.
+workload then takes 157,595 cycles, and 161,420 at the longest estimation (release run, bench, and
+case split_bound at 4 lanes), so the block as built carries four carrier-timeslots in 5 ms, not
+nine. The throughput budgets are met at 12 lanes (make throughput-12) in every case of the
+testbench, a lane count that does not fit the outline.
 
 Figures that rest on models the block does not own:
 

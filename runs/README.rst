@@ -41,6 +41,13 @@ signoff at 7e9e52f              GDS, whole                                      
 2026-12-25 release 1.1, make    fresh clone to    +0.40 0      +0.08 0        0     3.02 mm2
 signoff at 1239b7f              GDS, whole                                          routed
                                 sign-off, open
+2026-12-26 scan stitch by clock routed            +0.35 0      +0.06 0        0     2.98 mm2
+net, on release 1.1.1's                                                             routed
+placement
+2026-12-26 pivot chain for one  routed            +0.32 0      +0.06 0        0     2.61 mm2
+lane row, outline of 1.1                                                            placed
+2026-12-26 RTL freeze of 1.2,   routed            +0.43 0      +0.03 0        0     2.38 mm2
+outline 6.609 mm2                                                                   placed
 =============================== ================= ===== ====== ===== ======== ===== ===========
 
 The first row's WNS and TNS are the synthesis tool's; the second's and the tie-cell row's the
@@ -54,6 +61,9 @@ Each run that decided something has a record in this folder: first-synthesis, ar
 first-route and setup-repair (2026-12-24), freeze-signoff, area-breakdown, area-rework,
 release-signoff (the whole run on the final layout), mutant-survivors, release-1.0,
 register-inventory (registers by unit and the bank word map), area-recovery, lane-counts (the
-workload at 4 to 16 lanes), recovery-mutant-survivors and release-1.1 (2026-12-25).
-The pictures in pictures/ are those of the release run of release 1.1 (make readme-pictures), and signoff.csv holds
+workload at 4 to 16 lanes), recovery-mutant-survivors and release-1.1 (2026-12-25),
+testbench-expectations, release-1.1.1, placed-area (the placed area by class and the scan chain
+order) and lane-count-sizing (the units sized by the lane count and the outline of release 1.2)
+(2026-12-26). The pictures in pictures/ are those of the RTL freeze of release 1.2 (make
+readme-pictures), and signoff.csv holds
 the figures that sign-off's record check compares with.

@@ -11,11 +11,20 @@ doc/cell_audit.rst the cell-list audit and doc/design_review.rst the review find
 
 ![routed layout](runs/pictures/routed.png)
 
-The routed layout of releases 1.1 and 1.1.1, drawn with make readme-pictures from the route database
-of release 1.1's run (the run of release 1.1.1 rebuilt the same DEF, byte for byte): twelve upright 512x64 banks in six columns, the vector banks on the east edge, the
-logic in the corridor between the bank rows.
+The routed layout of release 1.2, drawn with make readme-pictures from the route database of its
+RTL freeze (the release run rebuilt the same DEF, byte for byte): twelve upright 512x64 banks in six
+columns, the vector banks on the east edge, the logic in the corridor between the bank rows.
 
 ## Releases
+
+Release 1.2 is commit fd2358b, with the RTL frozen at 08e85c5 and the outline of 6.609 mm2 derived
+from it. The estimator takes every split half in one pass, and the estimator, the pivot chain and
+the row engine are built smaller when the lane array has one row of lanes, with every cycle at 8
+lanes and up kept (runs/2026-12-26-lane-count-sizing.rst); the placed area by class and the scan
+chain order are in runs/2026-12-26-placed-area.rst. Its release run was `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone with an empty build folder and an empty HOME
+(runs/2026-12-26-release-1.2.rst). It ended SIGNOFF PASS with 28 checks passed and none open, and its figures stand in runs/signoff.csv. It is rebuilt by `git checkout fd2358b &&
+make signoff`.
 
 Release 1.1.1 is commit 0cfd8cb. Its RTL and layout are those of release 1.1 (commit 1239b7f, RTL
 frozen at dbe8d19); what changed is the testbench (commit 0cafffc), whose IRQ_STATUS and
@@ -35,25 +44,26 @@ Release 1.0 is commit b178ce3, with the RTL frozen at e44ccc7. Its release run w
 in a fresh clone with an empty build folder (runs/2026-12-25-release-1.0.rst). It ended SIGNOFF
 OPEN, open on the outline goal alone. It is rebuilt by `git checkout b178ce3 && make signoff`.
 
-| figure | specification | release 1.0 (release run at b178ce3) | release 1.1 (release run at 1239b7f) | release 1.1.1 (release run at 0cfd8cb) |
-|---|---|---|---|---|
-| outline | 7 mm2, 1.25:1, 66% | 3,111.36 x 2,494.80 um, 7.762 mm2, 66.0% | 3,038.40 x 2,430.54 um, 7.385 mm2, 66.3% (make place) | the same layout as 1.1 |
-| standard cells | about 105,000 | 176,362 synthesized | 165,425 synthesized | 165,425 synthesized |
-| placed standard cells | 2.604 mm2 at 7 mm2 | 3.098 mm2 | 2.875 mm2 (make place) | 2.875 mm2 |
-| lanes | 6 to 16 | 4 | 4 | 4 |
-| data half, 12 lanes | 28,000 cycles | 26,142 | 26,350 (make throughput-12) | 26,350 |
-| carrier-timeslot, 12 lanes | 72,222 cycles | 70,695 workload, 72,424 clipped (miss) | 70,143 workload; cases clipped 70,932, split_all 71,556, split_wide 71,700, split_clamp 71,103 | as 1.1; case split_sidelobes 73,348 (miss) |
-| carrier-timeslot, 4 lanes | | 148,447 | 147,803 | 147,803 |
-| core clock, 130 MHz | slack >= 0 at 5% OCV | setup +0.447 ns, hold +0.068 ns | setup +0.398 ns, hold +0.077 ns | setup +0.398 ns, hold +0.077 ns |
-| routing | no DRC or antenna violation | 0 and 0 | 0 and 0 | 0 and 0 |
-| DRC and LVS | the kit's decks, no waiver | 0 DRC, LVS clean | 0 DRC, LVS clean | 0 DRC, LVS clean |
-| static IR drop | 3% a rail | 0.138% | 0.056% (VSS), 0.051% (VDD) | 0.056% (VSS), 0.051% (VDD) |
-| equivalence | routed netlist equal to the RTL | proven | proven | proven |
-| power | no target | 167.3 mW | 143.1 mW | 143.1 mW |
-| bench | every run passes | 12 of 12 | 8 of 11 runs: three case runs end at the fixed first-data-field time at 4 lanes | 12 of 12 runs, cases chain_limits and split_sidelobes among them |
-| gate-level runs | every run passes | all | 16 of 22 items: the same three case runs on both netlists | 24 of 24 items |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 97.48% / 95.73%; 26 of 30, 15 of 20 | not measured by sign-off (it needs every bench run to pass); 98.43% / 97.82%, 27 of 30, 15 of 20 in a scratch run with the time check off | 98.80% / 98.28%; 27 of 30, 15 of 20 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open on the outline | SIGNOFF OPEN, 23 passed, open on the outline, bench, gatesim, coverage and mutants, all in signoff/pending | SIGNOFF OPEN, 27 passed, open on the outline |
+| figure | specification | release 1.0 (release run at b178ce3) | release 1.1 (release run at 1239b7f) | release 1.1.1 (release run at 0cfd8cb) | release 1.2 (release run at fd2358b) |
+|---|---|---|---|---|---|
+| outline | 7 mm2, 1.25:1, 66% | 3,111.36 x 2,494.80 um, 7.762 mm2, 66.0% | 3,038.40 x 2,430.54 um, 7.385 mm2, 66.3% (make place) | the same layout as 1.1 | 2,870.88 x 2,302.02 um, 6.609 mm2, 66.4% (make place) |
+| standard cells | about 105,000 | 176,362 synthesized | 165,425 synthesized | 165,425 synthesized | 134,593 synthesized |
+| placed standard cells | 2.604 mm2 at 7 mm2 | 3.098 mm2 | 2.875 mm2 (make place) | 2.875 mm2 | 2.375 mm2 (make place) |
+| placed area by class, mm2 (make placed-area) | | | | 2.463 synthesized, 0.306 scan swap, 0.070 buffering and sizing, 0.033 tie cells, 0.003 port buffers | 2.001 synthesized, 0.249 scan swap, 0.094 buffering and sizing, 0.029 tie cells, 0.003 port buffers |
+| lanes | 6 to 16 | 4 | 4 | 4 | 4 |
+| data half, 12 lanes | 28,000 cycles | 26,142 | 26,350 (make throughput-12) | 26,350 | 26,350 |
+| carrier-timeslot, 12 lanes | 72,222 cycles | 70,695 workload, 72,424 clipped (miss) | 70,143 workload; cases clipped 70,932, split_all 71,556, split_wide 71,700, split_clamp 71,103 | as 1.1; case split_sidelobes 73,348 (miss) | 70,143 workload; cases clipped 70,932, split_all 71,556, split_wide 71,700, split_clamp 70,911, split_sidelobes 71,700, split_bound 71,748 |
+| carrier-timeslot, 4 lanes | | 148,447 | 147,803 | 147,803 | 157,595 (data half 62,878; case split_bound 161,420) |
+| core clock, 130 MHz | slack >= 0 at 5% OCV | setup +0.447 ns, hold +0.068 ns | setup +0.398 ns, hold +0.077 ns | setup +0.398 ns, hold +0.077 ns | setup +0.428 ns, hold +0.029 ns |
+| routing | no DRC or antenna violation | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| DRC and LVS | the kit's decks, no waiver | 0 DRC, LVS clean | 0 DRC, LVS clean | 0 DRC, LVS clean | 0 DRC, LVS clean |
+| static IR drop | 3% a rail | 0.138% | 0.056% (VSS), 0.051% (VDD) | 0.056% (VSS), 0.051% (VDD) | 0.124% (VSS), 0.051% (VDD) |
+| equivalence | routed netlist equal to the RTL | proven | proven | proven | proven |
+| power | no target | 167.3 mW | 143.1 mW | 143.1 mW | 125.8 mW |
+| bench | every run passes | 12 of 12 | 8 of 11 runs: three case runs end at the fixed first-data-field time at 4 lanes | 12 of 12 runs, cases chain_limits and split_sidelobes among them | 12 of 12 runs (17 items), case split_bound beside them in make bench-cases and throughput-12 |
+| gate-level runs | every run passes | all | 16 of 22 items: the same three case runs on both netlists | 24 of 24 items | 24 of 24 items |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 97.48% / 95.73%; 26 of 30, 15 of 20 | not measured by sign-off (it needs every bench run to pass); 98.43% / 97.82%, 27 of 30, 15 of 20 in a scratch run with the time check off | 98.80% / 98.28%; 27 of 30, 15 of 20 | 98.84% / 98.07%; 26 of 30, 15 of 20 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open on the outline | SIGNOFF OPEN, 23 passed, open on the outline, bench, gatesim, coverage and mutants, all in signoff/pending | SIGNOFF OPEN, 27 passed, open on the outline | SIGNOFF PASS, 28 passed |
 
 The cycle figures come from the testbench (make throughput-12 at 12 lanes, the bench's workload run
 at 4 lanes), the others from the release runs. Release 1.1's scratch coverage and mutant figures
@@ -61,36 +71,32 @@ are explained in runs/2026-12-25-recovery-mutant-survivors.rst.
 
 ## Status
 
-The design is not signed off. The area recovery moved storage out of registers and removed hold
-multiplexers and copies, unit by unit, with every soft symbol and register read kept bit for bit,
-and the outline went from 7.762 to 7.385 mm2. It still misses 7 mm2 after four attempts: the placed
-cells take 2.875 mm2 against the 2.604 mm2 that the goal leaves beside the banks, and the rest sits
-in the estimator's 16 lanes, which the cycle budget sizes, and in the registers of the Cholesky
-chain and the row engine, which lie on the critical loops of the factorisation (doc/plan.rst, Area
-budget). The outline goal and the floorplan target check stand in signoff/pending with that figure.
+Release 1.2 is signed off: its release run ended SIGNOFF PASS with no check open and an empty
+pending list (runs/2026-12-26-release-1.2.rst).
+
+The outline is 6.609 mm2 against 7 mm2. The 4-lane build keeps 8 accumulating lanes in the
+estimator, a row engine that starts a row every eight cycles and a pivot chain without the next
+group's rows, since one row of lanes needs no more; builds of 8 lanes and up keep the full units and
+every cycle. Synthesis runs at high effort, and the scan chains run by clock net, which took the
+hold buffers from 5,783 to 728. The placed cells take 2.375 mm2 against the 2.604 mm2 that the goal
+leaves beside the banks (doc/plan.rst, Area budget).
 
 LANES is 4, below the planned range of 6 to 16. The array is built in rows of four lanes, so 6 and 7
-build the same four lanes, and 8 lanes need about 3.69 mm2 of placed cells. The requirements let
-the sizing parameter go below its range when synthesis gives more than about 150,000 cells, and the
-design has 165,425. At 4 lanes a carrier-timeslot takes 147,803 cycles, so the block carries four
-carrier-timeslots in 5 ms, not nine. make lane-counts runs the workload at 8 and 16 lanes against
-the model.
+build the same four lanes, and trial synthesis at 8 lanes gives 188,968 cells, over the 150,000 at
+which the requirements let the sizing parameter go below its range. At 4 lanes a carrier-timeslot
+takes 157,595 cycles (161,420 at the longest estimation), so the block carries four
+carrier-timeslots in 5 ms, not nine. At 12 lanes (make throughput-12) every case meets both budgets,
+case split_bound, at the bound of the high parts of e and the longest estimation, by 474 cycles;
+make lane-counts runs the workload at 8 and 16 lanes against the model and the plan's cycle table.
 
-At 12 lanes (make throughput-12) every case meets both budgets but case split_sidelobes: a midamble
-with large sidelobes gives all 16 halves high parts of e of 5, each takes the estimator's two
-passes, and the carrier-timeslot takes 73,348 cycles against 72,222. The estimator's one pass covers
-high parts in -2 to 2 only. The miss stands in signoff/pending; the RTL of release 1.1 is kept.
-
-The testbench takes IRQ_STATUS and the time from each accepted midamble to the next field from the
-model's files of each case (irq.memh, data_start.memh), and the plan states the estimation time as
-one rule in the case's settings (doc/plan.rst, Midamble estimator, Estimation time). Case
-chain_limits, whose singular pivots take the Cholesky chain's sums to their limits, is on the bench.
-Open besides these: the cell count (165,425 against the requirement's estimate of about 105,000;
-the specification's locked limit of 210,000, under which the size check allows 315,000, is twice
-that estimate); the bench time (75 s in the release run against 40 s); and the weaknesses
-listed in the release 1.1 record (the post-path stall terms of the stream, which no legal refusal
-reaches). The estimation-time rule was measured at the settings that the run record lists; where a
-setting was not measured, the testbench's time check is as good as the rule.
+Open besides these: the cell count (134,593 against the requirement's estimate of about 105,000;
+the specification's locked limit of 210,000 is twice that estimate); the bench time (68 s in
+the release run against 40 s); and the weaknesses listed in the run records (the post-path stall
+terms of the stream, which no legal refusal reaches; the estimation-time rule, measured at the
+settings that the records list, at 8 and 16 estimator lanes; monitor measurements behind the row
+engine's rate that the repository does not keep). The eight surviving mutants of the sign-off draw
+that no port shows, and a ninth that only moves the factorisation's cycles, are traced in the
+release record.
 
 ## Test command
 
@@ -99,7 +105,8 @@ setting was not measured, the testbench's time check is as good as the rule.
 It runs `make ci` (scripts/ci_checks.sh): the model's self-test, a regeneration check of the
 committed vectors, sign-off's lock, design, bench, coverage and mutant checks, the four-state reset
 check, the throughput check at 12 lanes for the workload and for cases clipped, split_all,
-split_wide, split_clamp and split_sidelobes, the workload at 8 and 16 lanes (make lane-counts), the
+split_wide, split_clamp, split_sidelobes and split_bound, the workload at 8 and 16 lanes against the
+model and the plan's cycle table (make lane-counts), the
 case runs with gaps in the sample stream (make bench-cases), case chain_limits with gaps (make
 bench-chain-limits), the runs
 with refused bank requests (make bench-stall), the four-state workload run, library derivation,
@@ -115,7 +122,8 @@ GDS and the hand-off views (LEF, Liberty at the slow and fast corner, netlist, S
 mode), `make views-check` reads them back, `make throughput-12` runs the workload at 12 lanes
 (WORKLOAD_CASE=clipped for case clipped) against the cycle budgets, `make lane-counts` runs it at
 8 and 16 lanes against the model, `make readme-pictures` draws the layout pictures of this page,
-`make breakdown` gives the synthesized area by unit, and `make bank-map` and
+`make breakdown` gives the synthesized area by unit, `make placed-area` the placed and routed area
+by class, and `make bank-map` and
 scripts/register_inventory.py give the bank word map and the register inventory.
 `make bench-stall` runs the workload, two case runs and the stall run of case rewrite with bank
 requests refused in a seeded pattern wherever an arbiter can refuse them (STALL_SEEDS, STALL_LANES).
