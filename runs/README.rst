@@ -48,6 +48,9 @@ placement
 lane row, outline of 1.1                                                            placed
 2026-12-26 RTL freeze of 1.2,   routed            +0.43 0      +0.03 0        0     2.38 mm2
 outline 6.609 mm2                                                                   placed
+2026-12-26 release 1.2, make    fresh clone to    +0.43 0      +0.03 0        0     2.46 mm2
+signoff at fd2358b              GDS, whole                                          routed
+                                sign-off, PASS
 =============================== ================= ===== ====== ===== ======== ===== ===========
 
 The first row's WNS and TNS are the synthesis tool's; the second's and the tie-cell row's the
@@ -63,7 +66,7 @@ release-signoff (the whole run on the final layout), mutant-survivors, release-1
 register-inventory (registers by unit and the bank word map), area-recovery, lane-counts (the
 workload at 4 to 16 lanes), recovery-mutant-survivors and release-1.1 (2026-12-25),
 testbench-expectations, release-1.1.1, placed-area (the placed area by class and the scan chain
-order) and lane-count-sizing (the units sized by the lane count and the outline of release 1.2)
-(2026-12-26). The pictures in pictures/ are those of the RTL freeze of release 1.2 (make
+order), lane-count-sizing (the units sized by the lane count and the outline of release 1.2)
+and release-1.2 (2026-12-26). The pictures in pictures/ are those of the RTL freeze of release 1.2 (make
 readme-pictures), and signoff.csv holds
 the figures that sign-off's record check compares with.
