@@ -77,6 +77,14 @@ Release 1.2 has 728 hold buffers after both modes' repair, against 5,783 at rele
 the scan chain runs by clock net. Followed to the pins they serve, 343 pad register data inputs
 (which shift mode times as well), 198 scan data inputs, 129 output ports and 32 bank inputs.
 
+The one pass for every split half costs no area that synthesis can tell apart: the estimator came
+to 518,704 um2 against 518,182 um2 (make breakdown at default effort), within the 3,700 um2 by which
+unchanged units moved between the two syntheses. The testbench's time check was seen to fail on
+bad expectations at 4 lanes: with one cycle added to a 4-lane record of case split_bound's
+data_start.memh (field 1 taken 31,317 cycles after the midamble, 31,318 expected), and with the
+first draft of the 8-lane estimation rule, which put step 4 two cycles late (cases split_bound and
+codes1).
+
 Trials not taken
 ----------------
 
