@@ -141,6 +141,51 @@ Mutant 94 survives the sign-off draw because the bench's time checks end before 
 The landing check lane_counts compares the workload's cycles at 8 and 16 lanes with the plan's
 table and fails on it (commit 61d4ecc); the sign-off bench is locked, so its own figure stays.
 
+Release bars
+------------
+
+The run passed, so ``signoff run signoff/polaris_jd.toml --release -j 8`` ran once on commit
+4522fbb, which holds the figures of the run in runs/signoff.csv, from a clone beside the lock folder,
+with the release run's build folder (same RTL, layout and views), from 09:56 to 11:24 UTC:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 27 s
+   PASS  placement    3 of 3 items passed, 63 s
+   PASS  structure    7 of 7 items passed, 89 s
+   PASS  antenna      1 of 1 items passed, 141 s
+   PASS  crossings    8 of 8 items passed, 199 s
+   PASS  grid         7 of 7 items passed, 252 s
+   PASS  equiv        6 of 6 items passed, 324 s
+   PASS  bench        17 of 17 items passed, 328 s
+   PASS  parasitics   3 of 3 items passed, 459 s
+   PASS  electrical   19 of 19 items passed, 460 s
+   PASS  corners      12 of 12 items passed, 462 s
+   PASS  slack        42 of 42 items passed, 464 s
+   PASS  macros       11 of 11 items passed, 529 s
+   PASS  coverage     3 of 3 items passed, 600 s
+   PASS  exceptions   3 of 3 items passed, 868 s
+   PASS  constrained  19 of 19 items passed, 868 s
+   PASS  clocks       13 of 13 items passed, 868 s
+   PASS  sdc          22 of 22 items passed, 868 s
+   PASS  lvs          11 of 11 items passed, 1677 s
+   PASS  power        4 of 4 items passed, 1742 s
+   PASS  drc          3 of 3 items passed, 2254 s
+   PASS  ir           2 of 2 items passed, 2337 s
+   PASS  routing      6 of 6 items passed, 2898 s
+   PASS  gatesim      24 of 24 items passed, 3832 s
+   PASS  mutants      2 of 2 items passed, 4131 s
+   PASS  rtl          7 of 7 items passed, 5261 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS polaris_jd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Not run, or not checked
 -----------------------
 

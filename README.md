@@ -72,7 +72,8 @@ are explained in runs/2026-12-25-recovery-mutant-survivors.rst.
 ## Status
 
 Release 1.2 is signed off: its release run ended SIGNOFF PASS with no check open and an empty
-pending list (runs/2026-12-26-release-1.2.rst).
+pending list (runs/2026-12-26-release-1.2.rst). The run with the release bars (signoff run
+--release, with the lock compared) ended SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults.
 
 The outline is 6.609 mm2 against 7 mm2. The 4-lane build keeps 8 accumulating lanes in the
 estimator, a row engine that starts a row every eight cycles and a pivot chain without the next
