@@ -34,3 +34,6 @@ PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
 
 # synthesis with some modules kept whole, for the area breakdown: $(call synthesize_kept,...,MODULES)
 synthesize_kept = $(call synthesize,$(1),$(2),$(3),$(4)) keep=$(5)
+
+# the ECO's small module: $(call synthesize_delta,VERILOG,TOP,SDC,LIB_DIR,OUT_DIR)
+synthesize_delta = $(SYNTH) tools/synth_delta.tcl file=$(1) top=$(2) sdc=$(3) lib=$(4) out=$(5) threads=$(THREADS)
