@@ -287,6 +287,7 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 # layout stages: floorplan, place
 -include flow/flow.mk
+-include eco/eco.mk
 
 # everything from a clean checkout: the landing checks build the layout to GDS and views and run
 # the project's own scripts, then the sign-off command judges the whole result

@@ -5,7 +5,9 @@ Polaris-JD receives carrier-timeslots on a 128-bit AXI4-Stream slave and sends s
 64-bit AXI4-Stream master, both on the core clock clk_core. It is configured through a 32-bit
 AHB-Lite slave on the fabric clock clk_fabric, which is asynchronous to clk_core. The two domains
 meet in a request and acknowledge bridge, and each has its own reset. This document gives what is
-seen at the ports and registers. The arithmetic that turns samples into soft symbols is given in
+seen at the ports and registers of release 1.3. Release 1.3 is release 1.2 with one register added,
+SAT_COUNT, and a new ID value; the two differences are marked where they stand, and release 1.2 is
+otherwise described here as well. The arithmetic that turns samples into soft symbols is given in
 the Polaris-JD design plan, section Algorithm.
 
 Timing rules for the core domain are counted in rising edges of clk_core from the edge at which the
@@ -195,8 +197,8 @@ Registers
 ---------
 
 The registers are 32 bits wide. Only word transfers are taken (hsize = 2 and haddr[1:0] = 0). The
-mapped addresses are 0x000 to 0x01C and, for each carrier c from 0 to 2, 0x100 + 0x40c to
-0x134 + 0x40c. A transfer of another size, to an unaligned address or to an unmapped address ends
+mapped addresses are 0x000 to 0x020 (in release 1.2, 0x000 to 0x01C) and, for each carrier c from
+0 to 2, 0x100 + 0x40c to 0x134 + 0x40c. A transfer of another size, to an unaligned address or to an unmapped address ends
 with ERROR and has no effect. IDLE and BUSY transfers, and cycles with hsel or hready low, get a
 zero-wait OKAY. Reserved bits read 0 and ignore writes. A write to a read-only register ends with
 OKAY and has no effect. No register changes when it is read.
@@ -222,8 +224,10 @@ Control registers
      - ID
      - 31:0
      - RO
-     - 0x4A440100
-     - fixed identification
+     - 0x4A440103
+     - fixed identification. Bits 31:16 hold 0x4A44, bits 15:8 the major number 1 and bits 7:0
+       the register map's revision, which is 3 in release 1.3 and 0 in releases 1.0 to 1.2
+       (ID 0x4A440100)
      - none
    * - 0x004
      - LANES
@@ -303,6 +307,15 @@ Control registers
      - core state
      - CORE_READY, the core is out of reset
      - none, not reset by hresetn
+   * - 0x020
+     - SAT_COUNT
+     - 9:0
+     - RO
+     - 0
+     - soft-symbol parts of the last completed data half that the 8-bit saturation clipped, 0 to
+       704 (Saturation count). Release 1.3 only. In release 1.2 the address is unmapped and an
+       access ends with ERROR.
+     - none
 
 Shadow sets
 ~~~~~~~~~~~
@@ -429,11 +442,39 @@ SINGULAR        during the factorisation of a sub-block,  by a write of 1
                 before its first soft-symbol beat
 HALF_COUNT      incremented at the same edge as           only by a core reset, and it wraps from
                 HALF_DONE                                 0xFFFF to 0
+SAT_COUNT       set at the same edge as HALF_DONE to the  by a core reset, and replaced at the end
+                count of the half that has ended          of every half
 CORE_READY      within 5 clk_fabric cycles of the first   within 3 clk_fabric cycles after
                 clk_fabric edge after rst_core_n rises    rst_core_n falls
 =============== ========================================= =========================================
 
 No bit is cleared by a read.
+
+Saturation count
+~~~~~~~~~~~~~~~~
+
+Each soft symbol is sat8(rnd(v, out_shift)) of a 16-bit part v of the back substitution's result
+d, for I and for Q, with the out_shift of the active set that solved the sub-block (Polaris-JD
+design plan, section Algorithm). A part is clipped when rnd(v, out_shift) lies outside -128 to 127,
+so that the saturation gives 127 or -128 in its place. A rounded value of exactly 127 or -128 is
+not clipped. SAT_COUNT gives the number of clipped I and Q parts of the last data half whose beat
+with m_axis_tlast has been transferred, from one edge after that transfer. The count covers all
+three sub-blocks of the half, 352 words of two parts, so it lies between 0 and 704 and needs ten
+bits.
+
+- Each part is counted once, when its word is read from the solution store. A beat that waits
+  behind the output register while the sink holds m_axis_tready low is formed again from the
+  assembled words and the store's read register, and is not counted again. Stalls therefore never
+  change the count.
+- The count of a half starts from zero after the edge that ends the half before it, and every word
+  of the next half is read after that edge, so halves sent back to back are counted apart.
+- The count is taken into SAT_COUNT at the edge that sets HALF_DONE and increments HALF_COUNT, and
+  SAT_COUNT keeps it until the next half ends. A half that a core reset cuts short sets neither
+  and is not counted. The reset clears SAT_COUNT and the count in progress, so SAT_COUNT reads 0
+  from the reset until the first half after it has ended. A half whose last beat is transferred at
+  the last edge before the reset is lost in the same way, as it is for HALF_COUNT.
+- A data half that is discarded (FIELD_ERROR) sends no soft symbols and leaves SAT_COUNT unchanged.
+- Inactive codes give zero soft symbols, which are never clipped.
 
 Commit
 ~~~~~~
@@ -518,8 +559,19 @@ write of IRQ_ENABLE and an event      irq is formed from the new IRQ_STATUS and 
 read of a register at the edge where  The read returns the value before the change, and the change is
 the core changes it                   kept. IRQ_STATUS bits are sticky and no bit is cleared by a read,
                                       and a read cannot lose an event.
-write to LANES, STATUS or HALF_COUNT  The write has no effect, and the core's change is made.
-as the core changes it
+read of SAT_COUNT or HALF_COUNT and   A read performed at the edge that sets HALF_DONE returns the
+the end of a data half                count of the half before, and a read performed later that of the
+                                      half that has ended. At the ports, a read whose address phase
+                                      comes at or after the edge where the beat with m_axis_tlast is
+                                      transferred returns the new values, one whose data phase ends
+                                      before that edge returns the old ones, and between these the
+                                      order is free. SAT_COUNT and HALF_COUNT change at the same edge.
+                                      Software that reads HALF_COUNT, SAT_COUNT and HALF_COUNT again
+                                      and finds both HALF_COUNT values equal holds the count of the
+                                      half that HALF_COUNT names, because no half ended between the
+                                      edges at which the core performed the three reads.
+write to LANES, STATUS, HALF_COUNT    The write has no effect, and the core's change is made.
+or SAT_COUNT as the core changes it
 two bus accesses                      Performed one at a time in the order of their address phases,
                                       with hreadyout low until each is done.
 ===================================== =================================================================
@@ -564,8 +616,8 @@ event                            outcome
 ================================ ==================================================================
 rst_core_n falls                 The core domain is reset at once. s_axis_tready and m_axis_tvalid
                                  fall, a field being received or a half being sent is lost, the
-                                 shadow and active sets, STATUS, IRQ_STATUS, IRQ_ENABLE and
-                                 HALF_COUNT take their reset values, and the block waits for a
+                                 shadow and active sets, STATUS, IRQ_STATUS, IRQ_ENABLE,
+                                 HALF_COUNT and SAT_COUNT take their reset values, and the block waits for a
                                  midamble. CORE_READY and irq fall within 3 clk_fabric cycles.
                                  The fabric domain keeps running.
 rst_core_n rises                 The core leaves reset two edges later. s_axis_tready rises at the

@@ -1,0 +1,88 @@
+# Release 1.3: a functional change made as an ECO on release 1.2's routed database.
+# Release 1.2's sources stay as they are; the changed RTL, model, case files and testbench stand as
+# patches in eco/, applied here to a copy of the tree under build/eco/src.
+
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/model.patch eco/cases.patch eco/tb.patch)
+ECO_TREE := Makefile design.json constraints flow model rtl scripts tb tests tools
+
+.PHONY: eco-src
+eco-src:
+	@mkdir -p $(ECO_SRC)
+	rsync -a --delete --exclude __pycache__ --exclude build $(ECO_TREE) $(ECO_SRC)/
+	@set -e; for patch in $(ECO_PATCHES); do \
+		echo "applying $$patch"; \
+		patch -p1 --no-backup-if-mismatch --forward -d $(ECO_SRC) < $$patch; \
+	done
+
+# the patched RTL's synthesis, by the copy's own make, which equivalence compares the ECO with
+ECO_WORK := $(abspath $(ECO_DIR)/work)
+ECO_SYNTH := $(ECO_WORK)/synth/$(TOP).v
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)
+
+$(ECO_SYNTH): eco-src
+	$(MAKE) -C $(ECO_SRC) synth BUILD=$(ECO_WORK)
+
+# the delta: synthesized alone, then listed as cells for the layout script
+ECO_DELTA_DIR := $(ECO_DIR)/delta
+ECO_DELTA := $(ECO_DELTA_DIR)/delta.tcl
+
+$(ECO_DELTA_DIR)/inputs.sha: FORCE | $(LIB_OUTPUTS)
+	$(call stamp,eco/jd_eco_delta.v eco/jd_eco_delta.sdc eco/delta_netlist.py tools/synth_delta.tcl $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(LIB_DIR)/dont_use.txt,$(SYNTH_VERSION))
+
+$(ECO_DELTA): $(ECO_DELTA_DIR)/inputs.sha $(ECO_SYNTH)
+	$(call synthesize_delta,eco/jd_eco_delta.v,jd_eco_delta,eco/jd_eco_delta.sdc,$(LIB_DIR),$(ECO_DELTA_DIR)) 2>&1 | tee $(ECO_DELTA_DIR)/synth.log
+	python3 eco/delta_netlist.py $(ECO_DELTA_DIR)/jd_eco_delta.v $(ECO_SYNTH) $@
+
+# the ECO on release 1.2's routed database: edit, place, clock, scan and incremental route
+ECO_OUT := $(ECO_DIR)/layout
+ECO_ROUTE_ODB := $(ECO_OUT)/route/$(TOP).odb
+ECO_DEF := $(ECO_OUT)/final/$(TOP).def
+
+.PHONY: eco
+eco: $(ECO_DEF)
+
+$(ECO_OUT)/inputs.sha: FORCE | $(ROUTE_ODB) $(ECO_DELTA)
+	@mkdir -p $(ECO_OUT)
+	$(call stamp,$(FINAL_DEF) $(ECO_DELTA) eco/eco_layout.tcl eco/eco_settings.tcl flow/settings.tcl $(CORNER_LIBS),$(PNR_VERSION))
+
+$(ECO_ROUTE_ODB) $(ECO_DEF) &: $(ECO_OUT)/inputs.sha
+	$(LAYOUT_ENV) ECO_OUT=$(abspath $(ECO_OUT)) ECO_START_DB=$(abspath $(ROUTE_ODB)) ECO_DELTA=$(abspath $(ECO_DELTA)) \
+		$(PNR_RUN) eco/eco_layout.tcl 2>&1 | tee $(ECO_OUT)/eco.log
+
+# GDS, hand-off views and clock report of the ECO's layout, by the flow's own scripts on its folder
+ECO_GDS := $(ECO_OUT)/final/$(TOP).gds
+ECO_VIEW_DIR := $(ECO_OUT)/views
+ECO_VIEWS := $(addprefix $(ECO_VIEW_DIR)/$(TOP),.lef .v _func.sdc _shift.sdc .spef _slow.lib _fast.lib)
+ECO_LAYOUT_ENV = BUILD_DIR=$(abspath $(ECO_OUT)) NETLIST=$(ECO_SYNTH) SDC_FILE=$(abspath $(FUNC_SDC)) LIB_DIR=$(abspath $(LIB_DIR))
+
+.PHONY: eco-final eco-views eco-clock-report
+eco-final: $(ECO_GDS)
+eco-views: $(ECO_VIEWS)
+
+$(ECO_GDS): $(ECO_DEF)
+	$(GDS_PYTHON) scripts/merge_gds.py --def $(ECO_DEF) --out $@ --top $(TOP) --macros $(SRAM_MACROS) \
+		2>&1 | tee $(ECO_OUT)/final/merge_gds.log
+
+$(ECO_VIEWS) &: $(ECO_ROUTE_ODB)
+	@mkdir -p $(ECO_VIEW_DIR)
+	$(ECO_LAYOUT_ENV) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(ECO_VIEW_DIR)/views.log
+	$(ECO_LAYOUT_ENV) VIEW_CORNER=slow $(PNR_RUN) flow/views.tcl 2>&1 | tee $(ECO_VIEW_DIR)/views_slow.log
+	$(ECO_LAYOUT_ENV) VIEW_CORNER=fast $(PNR_RUN) flow/views.tcl 2>&1 | tee $(ECO_VIEW_DIR)/views_fast.log
+	$(ECO_LAYOUT_ENV) VIEW_MODE=shift $(PNR_RUN) flow/views.tcl 2>&1 | tee $(ECO_VIEW_DIR)/views_shift.log
+
+eco-clock-report: $(ECO_ROUTE_ODB)
+	$(ECO_LAYOUT_ENV) CLOCK_DB=$(abspath $(ECO_ROUTE_ODB)) CLOCK_CORNER=slow $(PNR_RUN) scripts/clock_report.tcl \
+		2>&1 | tee $(ECO_OUT)/route/clock_report_slow.log
+	$(ECO_LAYOUT_ENV) CLOCK_DB=$(abspath $(ECO_ROUTE_ODB)) CLOCK_CORNER=fast $(PNR_RUN) scripts/clock_report.tcl \
+		2>&1 | tee $(ECO_OUT)/route/clock_report_fast.log
+
+# design description of the patched copy, for its sign-off configuration
+ECO_DESIGN := $(ECO_DIR)/design.json
+
+.PHONY: eco-design
+eco-design: eco-src
+	python3 eco/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_DESIGN)
