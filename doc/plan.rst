@@ -268,8 +268,8 @@ lane array         jd_solver, jd_lane_array,     matched filter, reference Gram,
                    jd_lane                       Cholesky updates, substitution
 sub-block Cholesky jd_pivot                      pivot normalisation, seed, Newton step
 output and control jd_output_stage, jd_slot_seq, soft-symbol stream, carrier-timeslot sequence,
-                   jd_regs, jd_ahb_slave,        AHB-Lite slave, bridge, registers, clocks and
-                   jd_bridge_core,               resets
+                   jd_regs, jd_ahb_slave,        AHB-Lite slave, bridge, registers, saturation
+                   jd_bridge_core,               count (release 1.3), clocks and resets
                    jd_clock_reset, polaris_jd
 ================== ============================= ================================================
 
@@ -1622,9 +1622,9 @@ Cholesky sequencer     jd_solver_chol            79,923        79,923     77,148
 Gram rotation          jd_solver_rot             69,176        69,176     68,374
 top level              polaris_jd                63,526        63,526     63,798
 input stage            jd_input_stage            35,169        35,169     34,983
-other modules          jd_solver, jd_output_     53,705        53,705     51,939
+other modules          jd_solver, jd_output\_    53,705        53,705     51,939
                        stage, jd_ahb_slave,
-                       jd_slot_seq, jd_bridge_
+                       jd_slot_seq, jd_bridge\_
                        core, jd_lane_array
 synthesized                                      2,431,121     2,184,628  1,994,686
 scan swap              (registers x 14.5)        306,409       290,000    249,348
@@ -1674,3 +1674,38 @@ is frozen at commit 08e85c5, at LANES = 4 with 134,593 synthesized cells, from w
 6.609 mm2 is derived. From the freeze on, an
 RTL change needs a reason from a report, a review finding or a failing test, and that reason goes
 into its commit message and, for a review finding, into the design review table.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the saturation count SAT_COUNT at 0x020 and changes ID to 0x4A440103 (interface
+specification, Registers and Saturation count). The reason is the scale settings, which software
+chooses (Scaling): without a count of clipped soft-symbol parts a gain loop above the block cannot
+be closed. The change is made as an ECO on release 1.2's routed database, so release 1.2's RTL,
+testbench, constraints and flow scripts stay as they are, and make rebuilds that database from
+them. The RTL, model, case and testbench changes stand as patches in eco/, which make applies to a
+copy of the tree under build/eco/src.
+
+================== ==================================================================================
+module             change
+================== ==================================================================================
+jd_output_stage    registers clipped[1:0], the saturation flags of the I and Q part of the word that
+                   returned from vector bank 1 in the cycle before, and gives them to jd_regs
+jd_regs            counts the flags of the half being sent in sat_total[9:0], takes the count into
+                   sat_count[9:0] at half_done, and returns sat_count on control word 0
+jd_ahb_slave       maps word 8 (0x020) as a core control register, and answers ID 0x4A440103
+================== ==================================================================================
+
+The flags are taken from the bank's read register, one cycle after the word returns, so the new
+logic adds no stage to the read path, and a beat that is formed again from the read register
+while the sink stalls is not counted again. The last word of a sub-block returns at least two
+cycles before its send ends, so the count of a half is complete when half_done takes it. The core
+sees control word 0 only as 0x020, since the fabric side answers ID itself.
+
+The netlist change is written by hand as a delta module (eco/jd_eco_delta.v) over the registers and
+ports of release 1.2, synthesized alone, and spliced into the routed database by a script
+(eco/eco_layout.tcl). It adds 22 registers and about 214 gates, about 3,000 um2, 0.1% of the
+placed area. The 22 registers join the scan chains ahead of the nearest register of their clock
+leaf. The sign-off configuration polaris_jd_eco holds the ECO to release 1.2's ports, cell places,
+pins and outline ([frozen]) and to its own goals for cells added, removed, moved and resized and
+nets rerouted.

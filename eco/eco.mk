@@ -86,3 +86,32 @@ ECO_DESIGN := $(ECO_DIR)/design.json
 .PHONY: eco-design
 eco-design: eco-src
 	python3 eco/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_DESIGN)
+
+# the project's own checks on the patched copy, each by the copy's make in a build folder of its
+# own (make eco-check-throughput-12 WORKLOAD_CASE=clipped, for example)
+.PHONY: eco-check-%
+eco-check-%: eco-src
+	$(MAKE) -C $(ECO_SRC) $* BUILD=$(ECO_WORK)
+
+# the ECO's routed netlist against the patched RTL, through the patched RTL's synthesis
+.PHONY: eco-equiv
+eco-equiv: $(ECO_VIEWS) $(ECO_SYNTH)
+	$(call prove_layout_equal,$(ECO_DIR)/equiv,$(ECO_WORK)/synth/files.f,$(ECO_SYNTH),$(ECO_WORK)/synth/stages,$(ECO_VIEW_DIR)/$(TOP).v,$(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS))
+
+# shift through every chain of the ECO's routed netlist, with the lengths that its trace gives
+.PHONY: eco-scan-shift
+eco-scan-shift: $(ECO_VIEWS)
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_VIEW_DIR)/$(TOP).v SCAN_CHAINS=$(ECO_OUT)/stitch/chains.txt \
+		SCAN_DIR=$(ECO_DIR)/scan_shift
+
+# the cell list on the ECO's netlist, DEF and GDS
+.PHONY: eco-audit
+eco-audit: $(ECO_VIEWS) $(ECO_GDS) $(LIB_DIR)/approved_cells.txt
+	tclsh scripts/cell_audit.tcl $(LIB_DIR)/approved_cells.txt $(ECO_VIEW_DIR)/$(TOP).v | tee $(ECO_OUT)/final/audit_netlist.log
+	tclsh scripts/cell_audit.tcl $(LIB_DIR)/approved_cells.txt $(ECO_DEF) | tee $(ECO_OUT)/final/audit_def.log
+	tclsh scripts/cell_audit.tcl $(LIB_DIR)/approved_cells.txt $(ECO_GDS) | tee $(ECO_OUT)/final/audit_gds.log
+
+# the patched model's self-test, and the patched case files against what it writes
+.PHONY: eco-model
+eco-model: eco-src
+	cd $(ECO_SRC) && python3 model/selftest.py && python3 model/gen_cases.py --check

@@ -394,9 +394,31 @@ foreach inst [$block getInsts] {
             dict set leaves $net [center_of [$driver getInst]]
         }
     }
-    set reset [$inst findITerm RESET_B]
-    if {$reset ne "NULL" && [lindex [split [$inst getName] .] 0] in $core_reset_modules} {
-        dict set reset_nets [$reset getNet] [center_of $inst]
+}
+
+# the core reset tree: up from a register of the core reset through its repeaters to the root,
+# then every net of the tree below; a register without a reset has its pin on a tie cell instead
+set reset_net [[[register $reset_reference] findITerm RESET_B] getNet]
+while 1 {
+    set driver [driver_of $reset_net]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+        break
+    }
+    set reset_net [[[$driver getInst] findITerm A] getNet]
+}
+set queue [list $reset_net]
+while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [lsearch -exact $new_insts $inst] >= 0} {
+            continue
+        }
+        if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            lappend queue [[output_of $inst] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
+            dict set reset_nets $net [center_of $inst]
+        }
     }
 }
 note "edit: [dict size $leaves] leaves of the free core tree, [dict size $reset_nets] core reset nets at registers"

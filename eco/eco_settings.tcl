@@ -30,5 +30,5 @@ set delta_sources {
 # the kit's fanout limit, and the buffer that serves a net at it
 set max_fanout 8
 set delta_buffer sg13g2_buf_2
-# registers whose reset is the core reset
-set core_reset_modules {u_output_stage u_regs u_slot_seq u_bridge_core}
+# a register on the core reset, whose tree the new registers join
+set reset_reference u_output_stage.returning[1]
