@@ -126,12 +126,20 @@ for source, name in zip(jobs[0::2], jobs[1::2]):
     open(f"{folder}/{name}", "w").write(head + ports + body)
 PY
 
+# EQUIV_LAYOUT_REGISTERS=free pairs the registers by behaviour (mode settled), for a layout whose
+# netlist came from another synthesis than the one compared, which may have kept or removed other
+# redundant registers
+if [ "${EQUIV_LAYOUT_REGISTERS:-paired}" = free ]; then
+    register_rule="mode: settled"
+else
+    register_rule="registers: paired"
+fi
 cat > "$work/layout/job.yaml" <<EOF
 input_paths: ['in/synth.v', 'in/layout.v']
 verilog_design1_top: 'polaris_jd'
 verilog_design2_top: 'polaris_jd'
 liberty_files: [$lib_list]
-registers: paired
+$register_rule
 clock: ['clk_core', 'clk_fabric', 'scan_clk']
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
