@@ -93,10 +93,13 @@ eco-design: eco-src
 eco-check-%: eco-src
 	$(MAKE) -C $(ECO_SRC) $* BUILD=$(ECO_WORK)
 
-# the ECO's routed netlist against the patched RTL, through the patched RTL's synthesis
+# the ECO's routed netlist against the patched RTL, through the patched RTL's synthesis. The ECO's
+# netlist is release 1.2's synthesis with the delta, and the patched RTL's synthesis keeps one
+# redundant register (u_solver.u_chol.u_rows.g_slow.scale_next_im[4]) that release 1.2's removed,
+# so the second step pairs registers by behaviour
 .PHONY: eco-equiv
 eco-equiv: $(ECO_VIEWS) $(ECO_SYNTH)
-	$(call prove_layout_equal,$(ECO_DIR)/equiv,$(ECO_WORK)/synth/files.f,$(ECO_SYNTH),$(ECO_WORK)/synth/stages,$(ECO_VIEW_DIR)/$(TOP).v,$(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS))
+	EQUIV_LAYOUT_REGISTERS=free $(call prove_layout_equal,$(ECO_DIR)/equiv,$(ECO_WORK)/synth/files.f,$(ECO_SYNTH),$(ECO_WORK)/synth/stages,$(ECO_VIEW_DIR)/$(TOP).v,$(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS))
 
 # shift through every chain of the ECO's routed netlist, with the lengths that its trace gives
 .PHONY: eco-scan-shift
