@@ -525,3 +525,92 @@ records.
        repository does not keep, and was not run again. Test vectors describe case split_bound. The
        budget's rows are make breakdown's kept modules, which the table names.
      - none for the text; make breakdown
+
+Review of release 1.3
+---------------------
+
+The change of release 1.3 (SAT_COUNT at 0x020 and the new ID, in the interface specification and
+as the RTL patch eco/rtl.patch) was reviewed from the requirements, the plan and the change alone,
+by working the cases below through the RTL and with small scratch simulations of the patched output
+stage, register block, AHB-Lite slave and bridge: saturates() against rnd and sat8 for every 16-bit
+value and out_shift, 2,700 halves with random sink stalls and refused bank grants, and 800 reads of
+0x020 at four clock phases against a half end 0 to 19 core cycles after the address phase. The model,
+the case generator and the testbench were not part of the review, and polaris_jd.v was read only
+where the patch changes it. Findings without a fault are listed with the case that was worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R6-1
+     - Held beat: a beat formed again from the assembly and the read register while the sink stalls.
+       Each word is counted once, as it returns from the bank, and the output stage's assertion
+       rules out a return while a beat is held. No fault.
+     - none
+     - none
+     - SAT_COUNT against sat.memh after every half in every bench run; a held beat counted twice
+       fails the runs of cases fullscale and solution_gain, where almost every part clips, and
+       passes the others
+   * - R6-2
+     - Back-to-back halves: the last word's flags enter the count two cycles before the half ends,
+       and the next half's first word reaches it six edges after. No fault.
+     - none
+     - none
+     - SAT_COUNT after every half of every case (workload runs send halves back to back)
+   * - R6-3
+     - The assertion half_done -> clipped == 0 passed trivially where no part saturates.
+     - minor
+     - The output stage asserts that no word returns in the cycle of send_done or the one before,
+       whatever the data.
+     - the assertion in every bench run
+   * - R6-4
+     - The claim that two reads agree when no half ends between them named edges that cannot be
+       seen at the ports.
+     - minor
+     - The interface specification gives the read order HALF_COUNT, SAT_COUNT, HALF_COUNT and the
+       outcome at the ports.
+     - none for the text
+   * - R6-5
+     - The specification did not name v as the back substitution's d with the out_shift of the
+       solving set, nor what a discarded half does, nor the half that ends at the edge before a
+       core reset.
+     - minor
+     - Section Saturation count names them: a discarded half leaves SAT_COUNT unchanged, and a half
+       ending at the last edge before the reset is lost as it is for HALF_COUNT.
+     - the malformed case (discarded halves), the resets run (a core reset clears a count of 17)
+   * - R6-6
+     - No expected count per half, and no test of the register, existed with the change.
+     - serious
+     - The model writes sat.memh for every case, and the testbench reads SAT_COUNT after every half,
+       the response at 0x020 and the new ID (eco/model.patch, cases.patch, tb.patch). Where every
+       half of a case is sent, the counts add up to the saturated soft values of the plan's Test
+       vectors table (workload 11 and 3, km2 33, fullscale 1,373, clipped 177).
+     - every bench run on the patched copy
+   * - R6-7
+     - The plan had no entry for the change, its reason or its size.
+     - minor
+     - Plan section Release 1.3, and the output and control unit's function.
+     - none for the text
+   * - R6-8
+     - "Bits 7:0 the revision" read as a release number that releases 1.0 to 1.2 do not carry.
+     - minor
+     - ID's bits 7:0 are the register map's revision, 0 up to release 1.2 and 3 from release 1.3.
+     - the registers run (ID read)
+   * - R6-9
+     - Timing of the new logic at 130 MHz: it hangs off the bank's read register, not the macro's
+       read path, and adds no stage. No fault.
+     - none
+     - none
+     - sign-off slack of the ECO's layout
+   * - R6-10
+     - Wording: values against parts, the status table's "cleared only by a core reset" for a
+       register that every half replaces, and the edge from which SAT_COUNT holds the count.
+     - minor
+     - Parts throughout, the clearing column names both, and the count holds from one edge after
+       the last beat's transfer.
+     - none for the text
