@@ -294,10 +294,21 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 SIGNOFF_JOBS ?= 6
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)-eco
+
+# release 1.2's sign-off, then release 1.3's on the ECO; the second runs whatever the first ends in
 signoff:
 	bash scripts/ci_checks.sh
-	$(MAKE) clock-report
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	$(MAKE) clock-report eco-clock-report
+	status=0; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+# the kit's extra DRC rules on the ECO's GDS, which sign-off leaves out at a release of this size
+.PHONY: eco-extra-drc
+eco-extra-drc: $(ECO_GDS)
+	signoff run signoff/$(TOP)_eco_drc.toml --only drc -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)-eco-drc
 
 # landing checks, as .ci/run calls them
 .PHONY: ci
