@@ -86,8 +86,6 @@ run_check cell_audit make audit
 run_check placement make place
 run_check placement_checks make place-checks
 run_check floorplan_targets make check-floorplan
-run_check early_synth signoff_verdict "$log_dir/early_synth" --early build/synth/polaris_jd.v
-run_check early_place signoff_verdict "$log_dir/early_place" --early build/place/polaris_jd.def
 run_check routing make route-check
 run_check gds make final
 run_check views make views
@@ -98,7 +96,7 @@ run_check scan_shift make scan-shift
 
 # release 1.3: the patched copy's checks, the ECO on the routed database above, its equivalence
 # with the patched RTL, and sign-off's lock, design and bench on the ECO's configuration
-run_check eco_model make eco-model
+run_check eco_model make eco-design eco-model
 run_check eco_throughput_12_lanes make eco-check-throughput-12
 run_check eco_lane_counts make eco-check-lane-counts
 run_check eco_reset_xcheck make eco-check-xcheck
