@@ -118,3 +118,24 @@ eco-audit: $(ECO_VIEWS) $(ECO_GDS) $(LIB_DIR)/approved_cells.txt
 .PHONY: eco-model
 eco-model: eco-src
 	cd $(ECO_SRC) && python3 model/selftest.py && python3 model/gen_cases.py --check
+
+# each of the ECO's views read back as its user reads it, by the same scripts as release 1.2's
+.PHONY: eco-views-check
+eco-views-check: $(ECO_VIEWS) $(ECO_GDS)
+	VIEW_DIR=$(abspath $(ECO_VIEW_DIR)) LIB_DIR=$(abspath $(LIB_DIR)) VIEW_PART=abstract \
+		openroad -no_init -no_splash -exit scripts/views_readback.tcl 2>&1 | tee $(ECO_VIEW_DIR)/readback_abstract.log
+	VIEW_DIR=$(abspath $(ECO_VIEW_DIR)) LIB_DIR=$(abspath $(LIB_DIR)) VIEW_PART=netlist VIEW_MODE=func \
+		openroad -no_init -no_splash -exit scripts/views_readback.tcl 2>&1 | tee $(ECO_VIEW_DIR)/readback_func.log
+	VIEW_DIR=$(abspath $(ECO_VIEW_DIR)) LIB_DIR=$(abspath $(LIB_DIR)) VIEW_PART=netlist VIEW_MODE=shift \
+		openroad -no_init -no_splash -exit scripts/views_readback.tcl 2>&1 | tee $(ECO_VIEW_DIR)/readback_shift.log
+	$(GDS_PYTHON) scripts/views_gds.py $(ECO_GDS) $(ECO_VIEW_DIR)/$(TOP).lef 2>&1 | tee $(ECO_VIEW_DIR)/readback_gds.log
+	python3 scripts/views_corners.py $(ECO_VIEW_DIR)/$(TOP)_slow.lib $(ECO_VIEW_DIR)/$(TOP)_fast.lib 2>&1 | tee $(ECO_VIEW_DIR)/readback_corners.log
+
+# the ECO's cells, highlighted over the part of the east strip where they stand, and the copy that
+# the README shows
+.PHONY: eco-picture
+eco-picture: $(ECO_DEF)
+	PICTURE_DEF=$(abspath $(ECO_DEF)) PICTURE_DIR=$(abspath $(ECO_DIR)/pictures) \
+		PICTURE_CELLS=$(abspath $(ECO_OUT)/edit/new_cells.txt) $(PICTURE_RUN) eco/eco_picture.tcl \
+		2>&1 | tee $(ECO_DIR)/pictures.log
+	convert $(ECO_DIR)/pictures/eco_cells.png -resize 360x -colors 256 PNG8:runs/pictures/eco_cells.png
