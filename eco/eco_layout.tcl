@@ -406,18 +406,20 @@ while 1 {
     }
     set reset_net [[[$driver getInst] findITerm A] getNet]
 }
-set queue [list $reset_net]
+set reset_depths [dict create]
+set queue [list $reset_net 0]
 while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
+    set queue [lassign $queue net depth]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isOutputSignal] || [lsearch -exact $new_insts $inst] >= 0} {
             continue
         }
         if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-            lappend queue [[output_of $inst] getNet]
+            lappend queue [[output_of $inst] getNet] [expr {$depth + 1}]
         } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
             dict set reset_nets $net [center_of $inst]
+            dict set reset_depths $net $depth
         }
     }
 }
@@ -450,9 +452,41 @@ foreach iterm $clock_pins {
     lappend clock_distances $distance
     note [format "clock: %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$net getName] $distance]
 }
+proc key_less {a b} {
+    foreach x $a y $b {
+        if {$x < $y} {
+            return 1
+        }
+        if {$x > $y} {
+            return 0
+        }
+    }
+    return 0
+}
+
+# the reset tree is long where placement repair chained its buffers, so a new register takes the
+# shallowest net with room within reach: the nearest net ended a chain of 25 buffers, 0.25 ns of
+# recovery slack at the slow corner
 foreach iterm $reset_pins {
-    lassign [nearest_with_room $reset_nets [iterm_center $iterm] $max_fanout] net distance
-    $iterm connect $net
+    lassign [iterm_center $iterm] x y
+    set best NULL
+    set best_key {}
+    dict for {net place} $reset_nets {
+        if {[load_count $net] >= $max_fanout} {
+            continue
+        }
+        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        set key [list [expr {$distance > $reset_reach}] [dict get $reset_depths $net] $distance]
+        if {$best eq "NULL" || [key_less $key $best_key]} {
+            set best $net
+            set best_key $key
+        }
+    }
+    if {$best eq "NULL"} {
+        error "no core reset net with room for [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+    note [format "reset: %s on %s, depth %d, %.1f um" [[$iterm getInst] getName] [$best getName] {*}[lrange $best_key 1 2]]
 }
 
 # scan: each new register is stitched in ahead of the nearest start register of the core domain

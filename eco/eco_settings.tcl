@@ -30,5 +30,7 @@ set delta_sources {
 # the kit's fanout limit, and the buffer that serves a net at it
 set max_fanout 8
 set delta_buffer sg13g2_buf_2
-# a register on the core reset, whose tree the new registers join
+# a register on the core reset, whose tree the new registers join, and how far a new register
+# reaches for a shallow net of that tree
 set reset_reference u_output_stage.returning[1]
+set reset_reach 150.0
