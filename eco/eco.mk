@@ -139,3 +139,34 @@ eco-picture: $(ECO_DEF)
 		PICTURE_CELLS=$(abspath $(ECO_OUT)/edit/new_cells.txt) $(PICTURE_RUN) eco/eco_picture.tcl \
 		2>&1 | tee $(ECO_DIR)/pictures.log
 	convert $(ECO_DIR)/pictures/eco_cells.png -resize 360x -colors 256 PNG8:runs/pictures/eco_cells.png
+
+# The patched RTL at 12 lanes under release 1.2's testbench, with only its ID and its first
+# unmapped address changed, against release 1.2's figures of each case (data half, carrier-timeslot).
+# The patched testbench's SAT_COUNT reads delay its register writes for the next carrier-timeslot,
+# which moves the split cases' figures by a few cycles, so the design's cycles are compared here
+# under the stimulus of release 1.2.
+ECO_CYCLES_DIR := $(ECO_DIR)/cycles12
+ECO_CYCLES_12 ?= workload:26350:70143 clipped:26350:70932 split_all:26350:71556 split_wide:26350:71700 \
+	split_clamp:26350:70911 split_sidelobes:26350:71700 split_bound:26350:71748
+
+.PHONY: eco-cycles-12
+eco-cycles-12: eco-src
+	@mkdir -p $(ECO_CYCLES_DIR)
+	sed 's/^\(    parameter LANES = \)[0-9]*$$/\112/' $(ECO_SRC)/rtl/$(TOP).v > $(ECO_CYCLES_DIR)/$(TOP).v
+	grep -qx '    parameter LANES = 12' $(ECO_CYCLES_DIR)/$(TOP).v
+	sed -e "s/32'h4A440100;/32'h4A440103;/" -e "s/unmapped\[0\] = 12'h020;/unmapped[0] = 12'h028;/" \
+		tb/polaris_jd_tb.sv > $(ECO_CYCLES_DIR)/polaris_jd_tb.sv
+	test $$(diff tb/polaris_jd_tb.sv $(ECO_CYCLES_DIR)/polaris_jd_tb.sv | grep -c '^>') -eq 2
+	printf '%s\n' $(abspath $(filter-out $(ECO_SRC)/rtl/$(TOP).v,$(addprefix $(ECO_SRC)/,$(RTL_FILES)))) \
+		$(abspath $(ECO_CYCLES_DIR)/$(TOP).v) $(abspath $(filter-out tb/polaris_jd_tb.sv,$(BENCH_FILES))) \
+		$(abspath $(ECO_CYCLES_DIR)/polaris_jd_tb.sv) > $(ECO_CYCLES_DIR)/files.f
+	@set -e; failed=""; for entry in $(ECO_CYCLES_12); do \
+		name=$${entry%%:*}; expected=$${entry#*:}; \
+		$(call simulate,$(ECO_CYCLES_DIR)/files.f,$(SIM_MODELS),polaris_jd_tb,+test=workload +cases=$$name +period_ns=7.692) \
+			> $(ECO_CYCLES_DIR)/$$name.log 2>&1 || true; \
+		measured=$$(awk '$$1 == "FIGURE" && $$2 == "half_cycles" { h = $$3 } $$1 == "FIGURE" && $$2 == "slot_cycles" { s = $$3 } END { print h ":" s }' $(ECO_CYCLES_DIR)/$$name.log); \
+		echo "eco-cycles-12: case $$name took $$measured, release 1.2 $$expected"; \
+		grep -qx 'BENCH PASS' $(ECO_CYCLES_DIR)/$$name.log && ! grep -q 'BENCH FAIL\|ERROR' $(ECO_CYCLES_DIR)/$$name.log \
+			&& test "$$measured" = "$$expected" || failed="$$failed $$name"; \
+	done; \
+	test -z "$$failed" || { echo "eco-cycles-12: cases$$failed differ from release 1.2"; exit 1; }
