@@ -99,6 +99,7 @@ run_check scan_shift make scan-shift
 run_check eco_model make eco-design eco-model
 run_check eco_throughput_12_lanes make eco-check-throughput-12
 run_check eco_lane_counts make eco-check-lane-counts
+run_check eco_cycles_12 make eco-cycles-12
 run_check eco_reset_xcheck make eco-check-xcheck
 run_check eco_layout make eco
 run_check eco_views make eco-views eco-final
