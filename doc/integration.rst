@@ -12,8 +12,11 @@ runs/2026-12-26-release-1.2.rst).
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database, and ``make views-check`` reads
-each one back with the tool that would consume it.
+The views handed off are those of release 1.3, the ECO on release 1.2's routed database. ``make
+eco-views eco-final`` builds them under build/eco/layout from the ECO's database, and ``make
+eco-views-check`` reads each one back with the tool that would consume it. Release 1.2's views, of
+the same form, come from ``make views final`` under build/views and build/final, and ``make
+views-check`` reads them back. The table names release 1.2's paths.
 
 ================================ ==================================================================
 view                             contents
@@ -211,7 +214,8 @@ Scan and test
 -------------
 
 The block is built for full scan with 12 chains (scan_in[11:0] to scan_out[11:0]) of 1,428 flops
-each, at most 2,500 each. Each chain takes the flops of one clock gate, or of the clock root, as a
+each, at most 2,500 each. In release 1.3 chain 7 holds 1,450 flops, with the ECO's 22 registers each
+stitched in ahead of the nearest register of its clock leaf. Each chain takes the flops of one clock gate, or of the clock root, as a
 run before the next, so that a link crosses between gated branches only at the end of a run. In shift mode test_mode and scan_en are held high and every register is
 clocked by scan_clk through the root multiplexers. Clock gates are the kit's scan-enabled gate
 sg13g2_slgcp_1 with their test enable on scan_en. No chain ends on a synchroniser's first stage.
@@ -242,8 +246,18 @@ u_vector_bank1/u_macro
 The SRAM timing views come from the kit and are taken as they are. Figures that rest on them are as
 good as those views.
 
+Release 1.3
+-----------
+
+Release 1.3 differs from release 1.2 at the registers alone. SAT_COUNT at 0x020 counts the clipped
+soft-symbol parts of the last data half, and ID reads 0x4A440103 where release 1.2 reads
+0x4A440100, so that software can tell the two apart (interface specification, Registers and
+Saturation count). In release 1.2, 0x020 is unmapped and an access ends with ERROR. Ports, pins,
+outline, macro places and the power grid are those of release 1.2, which the ECO's sign-off
+configuration holds unchanged ([frozen]).
+
 What sign-off leaves open
-------------------------
+-------------------------
 
 The release run (make signoff at commit fd2358b) ended SIGNOFF PASS with no check open, so the
 block is signed off against its specification; every bench run passes on the RTL and on both
