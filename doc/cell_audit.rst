@@ -67,6 +67,24 @@ GDS, top structure             1,710,277 85    CELL AUDIT PASS (the 35 cells bey
                                                fill cells and the router's via structures)
 ============================== ========= ===== ======================================================
 
+The ECO of release 1.3 (commit e52ca95) was audited the same way in its release run (``make
+eco-audit`` on the ECO's routed netlist, DEF and GDS):
+
+============================== ========= ===== ======================================================
+file                           instances cells result
+============================== ========= ===== ======================================================
+routed netlist (polaris_jd.v)  156,316   50    CELL AUDIT PASS
+routed DEF                     346,781   54    CELL AUDIT PASS, 357 clock-tree-only cells, each on a
+                                               clock net
+GDS, top structure             1,713,825 85    CELL AUDIT PASS
+============================== ========= ===== ======================================================
+
+Its 242 added instances are all of cell types that release 1.2 already uses: 22 sg13g2_sdfrbpq_1,
+30 nand2_1, 22 o21ai_1, 21 a21oi_1, 21 nor2_1, 20 inv_1, 17 nand3_1, 17 nor3_1, 12 a21o_1, 10
+a221oi_1, 10 nor2b_1, 8 and2_1, 8 buf_2, 6 mux2_1, 4 nand2b_1, 4 or2_1, 4 xnor2_1, 2 nand3b_1, 2
+xor2_1, 1 buf_1 and 1 or3_1. In the DEF, 399 fill cells under the new cells gave way to 177 new
+ones in the gaps that were left.
+
 The DEF holds the fill cells that the netlist leaves out. The drive-16 cells are all
 sg13g2_buf_16 of the clock trees (clkbuf_* and the banks' early clock root), and no inv_16 is used.
 The cells of the routed netlist by type (scripts/audit_table.py from the audit's log):
