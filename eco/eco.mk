@@ -142,8 +142,8 @@ eco-picture: $(ECO_DEF)
 
 # The patched RTL at 12 lanes under release 1.2's testbench, with only its ID and its first
 # unmapped address changed, against release 1.2's figures of each case (data half, carrier-timeslot).
-# The patched testbench's SAT_COUNT reads delay its register writes for the next carrier-timeslot,
-# which moves the split cases' figures by a few cycles, so the design's cycles are compared here
+# The patched testbench's SAT_COUNT reads move its other bus accesses and the stimulus after them,
+# and with them the split cases' figures by a few cycles, so the design's cycles are compared here
 # under the stimulus of release 1.2.
 ECO_CYCLES_DIR := $(ECO_DIR)/cycles12
 ECO_CYCLES_12 ?= workload:26350:70143 clipped:26350:70932 split_all:26350:71556 split_wide:26350:71700 \
