@@ -51,6 +51,9 @@ outline 6.609 mm2                                                               
 2026-12-26 release 1.2, make    fresh clone to    +0.43 0      +0.03 0        0     2.46 mm2
 signoff at fd2358b              GDS, whole                                          routed
                                 sign-off, PASS
+2026-12-26 release 1.3, ECO on  fresh clone to    +0.34 0      +0.03 0        0     2.46 mm2
+1.2, make signoff at e52ca95    GDS, ECO, both                                      routed
+                                sign-offs, PASS
 =============================== ================= ===== ====== ===== ======== ===== ===========
 
 The first row's WNS and TNS are the synthesis tool's; the second's and the tie-cell row's the
@@ -67,6 +70,8 @@ register-inventory (registers by unit and the bank word map), area-recovery, lan
 workload at 4 to 16 lanes), recovery-mutant-survivors and release-1.1 (2026-12-25),
 testbench-expectations, release-1.1.1, placed-area (the placed area by class and the scan chain
 order), lane-count-sizing (the units sized by the lane count and the outline of release 1.2)
-and release-1.2 (2026-12-26). The pictures in pictures/ are those of the RTL freeze of release 1.2 (make
-readme-pictures), and signoff.csv holds
-the figures that sign-off's record check compares with.
+release-1.2 and release-1.3 (the ECO on release 1.2, 2026-12-26). The pictures routed.png and
+routed_congestion.png in pictures/ are those of the RTL freeze of release 1.2 (make
+readme-pictures), and eco_cells.png shows the ECO's cells (make eco-picture). signoff.csv holds the
+figures that sign-off's record check compares with, for release 1.2 (polaris_jd) and release 1.3
+(polaris_jd-eco).

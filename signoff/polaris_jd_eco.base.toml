@@ -94,7 +94,7 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 
 # the ECO's own targets: the delta's 236 cells and 6 buffers that keep its inputs within the fanout
 # limit, with room for hold buffers on the new paths; no start cell is removed, moved or resized;
-# the 358 nets whose pins changed and the neighbours that the router moves to make way for them
+# the 364 nets whose pins changed and the neighbours that the router moves to make way for them
 [[goal]]
 figure = "cells_added"
 max = 260
