@@ -120,7 +120,8 @@ lane-count and reset checks, the ECO stage to detailed routing, its views, audit
 scan shift, and sign-off's lock, design and bench on the ECO's configuration) took 7.2 minutes
 of them. The mutant check (9 minutes) and the two early sign-off runs (3 minutes) left CI for
 them; both run in make signoff's whole sign-off. make eco-cycles-12 joined the landing checks
-after this run.
+after this run. The landing checks of commit 545eb67 (this record), run by .ci/run in a fresh clone
+with an empty HOME beside no other run, passed 40 of 40 in 24.2 minutes.
 
 Sign-off
 --------
