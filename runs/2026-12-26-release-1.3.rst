@@ -132,7 +132,6 @@ release run (setup +0.428 ns, hold +0.029 ns, 125.78 mW). Release 1.3's:
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 3 s
    PASS  size         2 of 2 items passed, 28 s
