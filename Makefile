@@ -125,8 +125,25 @@ xcheck:
 		2>&1 | tee $(XCHECK_DIR)/xcheck.log
 	@grep -qx 'XCHECK PASS' $(XCHECK_DIR)/xcheck.log && ! grep -q 'XCHECK FAIL\|ERROR' $(XCHECK_DIR)/xcheck.log
 
-# the testbench's workload run in the four-state simulator
+# the project's testbench: the specification's testbench in tb/ with the project's changes,
+# tb/bench.patch, applied to a copy in build/bench (the folder that design.json names)
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_SRC := build/bench
+LOCKED_TB := $(sort $(wildcard tb/*.sv))
+
+.PHONY: bench-src
+bench-src: $(BENCH_FILES)
+
+$(BENCH_SRC)/inputs.sha: FORCE
+	$(call stamp,$(LOCKED_TB) tb/bench.patch,)
+
+$(BENCH_FILES) &: $(BENCH_SRC)/inputs.sha
+	rm -rf $(BENCH_SRC)/tb
+	mkdir -p $(BENCH_SRC)/tb
+	cp $(LOCKED_TB) $(BENCH_SRC)/tb/
+	patch -p1 --no-backup-if-mismatch --forward -d $(BENCH_SRC) < tb/bench.patch
+
+# the testbench's workload run in the four-state simulator
 FOUR_STATE_DIR := $(BUILD)/four_state
 
 # the workload at 12 lanes, the count that the throughput targets name; the top's LANES default is
@@ -135,7 +152,7 @@ LANES12_DIR := $(BUILD)/lanes12
 WORKLOAD_CASE ?= workload
 
 .PHONY: workload-12
-workload-12:
+workload-12: $(BENCH_FILES)
 	@mkdir -p $(LANES12_DIR)
 	sed 's/^\(    parameter LANES = \)[0-9]*$$/\112/' rtl/$(TOP).v > $(LANES12_DIR)/$(TOP).v
 	grep -qx '    parameter LANES = 12' $(LANES12_DIR)/$(TOP).v
@@ -169,7 +186,7 @@ LANE_COUNTS_DIR := $(BUILD)/lane_counts
 LANE_CYCLES ?= 8:32900:84991 16:25030:67575
 
 .PHONY: lane-counts
-lane-counts:
+lane-counts: $(BENCH_FILES)
 	@set -e; failed=""; for lanes in $(LANE_COUNTS); do \
 		dir=$(abspath $(LANE_COUNTS_DIR))/lanes$$lanes; \
 		mkdir -p $$dir; \
@@ -192,7 +209,7 @@ lane-counts:
 	test -z "$$failed" || { echo "lane-counts: case $(WORKLOAD_CASE) fails at$$failed lanes"; exit 1; }
 
 .PHONY: bench-four-state
-bench-four-state:
+bench-four-state: $(BENCH_FILES)
 	@mkdir -p $(FOUR_STATE_DIR)
 	printf '%s\n' $(abspath $(RTL_FILES)) $(abspath $(BENCH_FILES)) > $(FOUR_STATE_DIR)/files.f
 	$(call simulate,$(FOUR_STATE_DIR)/files.f,$(SIM_MODELS),polaris_jd_tb,+test=workload +cases=workload +period_ns=7.692) \
@@ -206,7 +223,7 @@ BENCH_CASES_DIR := $(BUILD)/bench_cases
 CASE_RUNS := $(shell python3 -c 'import json; [print(a.replace(" ", "@")) for a in json.load(open("design.json"))["bench"]["plusargs"] if a.startswith("+test=cases ")]')
 
 .PHONY: bench-cases
-bench-cases:
+bench-cases: $(BENCH_FILES)
 	@mkdir -p $(BENCH_CASES_DIR)
 	printf '%s\n' $(abspath $(RTL_FILES)) $(abspath $(BENCH_FILES)) > $(BENCH_CASES_DIR)/files.f
 	@test -n "$(CASE_RUNS)" || { echo "bench-cases: no case runs in design.json"; exit 1; }
@@ -225,7 +242,7 @@ bench-cases:
 CHAIN_LIMITS_DIR := $(BUILD)/chain_limits
 
 .PHONY: bench-chain-limits
-bench-chain-limits:
+bench-chain-limits: $(BENCH_FILES)
 	@mkdir -p $(CHAIN_LIMITS_DIR)
 	printf '%s\n' $(abspath $(RTL_FILES)) $(abspath $(BENCH_FILES)) > $(CHAIN_LIMITS_DIR)/files.f
 	$(call simulate,$(CHAIN_LIMITS_DIR)/files.f,$(SIM_MODELS),polaris_jd_tb,+test=cases +cases=chain_limits +gaps=1 +period_ns=7.692) \
@@ -249,7 +266,7 @@ STALL_REACHED := stream_holds stream_holds_sample stream_holds_response stream_r
 	builder_fetch_waits fills_dropped cached_beat_waits output_waits
 
 .PHONY: bench-stall
-bench-stall:
+bench-stall: $(BENCH_FILES)
 	@mkdir -p $(STALL_DIR)
 	@rm -f $(STALL_DIR)/*.log
 	sed 's/^\(    parameter LANES = \)[0-9]*$$/\1$(STALL_LANES)/' rtl/$(TOP).v > $(STALL_DIR)/$(TOP).v
@@ -287,28 +304,16 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 # layout stages: floorplan, place
 -include flow/flow.mk
--include eco/eco.mk
 
 # everything from a clean checkout: the landing checks build the layout to GDS and views and run
 # the project's own scripts, then the sign-off command judges the whole result
 SIGNOFF_JOBS ?= 6
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 
-ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)-eco
-
-# release 1.2's sign-off, then release 1.3's on the ECO; the second runs whatever the first ends in
 signoff:
 	bash scripts/ci_checks.sh
-	$(MAKE) clock-report eco-clock-report
-	status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	exit $$status
-
-# the kit's extra DRC rules on the ECO's GDS, which sign-off leaves out at a release of this size
-.PHONY: eco-extra-drc
-eco-extra-drc: $(ECO_GDS)
-	signoff run signoff/$(TOP)_eco_drc.toml --only drc -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)-eco-drc
+	$(MAKE) clock-report
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # landing checks, as .ci/run calls them
 .PHONY: ci
@@ -321,7 +326,7 @@ MAP_CASE ?= workload
 MAP_DIR := $(BUILD)/bank_map/lanes$(MAP_LANES)_$(MAP_CASE)
 
 .PHONY: bank-map
-bank-map:
+bank-map: $(BENCH_FILES)
 	@mkdir -p $(MAP_DIR)
 	sed 's/^\(    parameter LANES = \)[0-9]*$$/\1$(MAP_LANES)/' rtl/$(TOP).v > $(MAP_DIR)/$(TOP).v
 	grep -qx '    parameter LANES = $(MAP_LANES)' $(MAP_DIR)/$(TOP).v

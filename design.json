@@ -75,11 +75,11 @@
   "bench": {
     "top": "polaris_jd_tb",
     "files": [
-      "tb/polaris_jd_tb_ahb.sv",
-      "tb/polaris_jd_tb_source.sv",
-      "tb/polaris_jd_tb_sink.sv",
-      "tb/polaris_jd_tb_checks.sv",
-      "tb/polaris_jd_tb.sv"
+      "build/bench/tb/polaris_jd_tb_ahb.sv",
+      "build/bench/tb/polaris_jd_tb_source.sv",
+      "build/bench/tb/polaris_jd_tb_sink.sv",
+      "build/bench/tb/polaris_jd_tb_checks.sv",
+      "build/bench/tb/polaris_jd_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -41,6 +41,9 @@ LANE_COUNTS = (4, 8, 12, 16)
 slots = []
 modelled = {}
 
+# SAT_COUNT of each accepted data half, in the order the halves end
+half_clipped = []
+
 
 # shift rule
 
@@ -241,6 +244,9 @@ def write_case(name, writes, stream, expect, comment, second_writes=None):
     write_lines(os.path.join(folder, "expect.memh"), expect, 18, comment)
     write_lines(os.path.join(folder, "counts.memh"), [len(regs), len(stream), len(expect)], 8,
                 "lines in regs.memh, stream.memh, expect.memh")
+    assert len(expect) == len(half_clipped) * 4 * jd.SYMBOLS, (len(expect), len(half_clipped))
+    write_lines(os.path.join(folder, "sat.memh"), half_clipped, 3,
+                "SAT_COUNT after each data half, in the order the halves end (I and Q parts clipped by sat8)")
     irq, records = model_checks(stream, expect)
     write_lines(os.path.join(folder, "irq.memh"), [irq], 1,
                 "IRQ_STATUS after the case: HALF_DONE, FIELD_ERROR, SINGULAR in bits 0 to 2")
@@ -282,6 +288,7 @@ def slot_expect(carrier, soft, halves=(0, 1)):
     expect = []
     for half in halves:
         expect += expect_beats(carrier, half, soft[half])
+        half_clipped.append(trace["clipped"][half])
     return expect
 
 
@@ -820,6 +827,7 @@ def build(names):
     for name in names:
         slots.clear()
         modelled.clear()
+        half_clipped.clear()
         traces = CASE_BUILDERS[name]()
         traces = traces if isinstance(traces, list) else [traces]
         for line in summary(name, traces):

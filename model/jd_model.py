@@ -63,6 +63,12 @@ def sat8(value):
     return sat(value, 8)
 
 
+def clipped_parts(value, shift):
+    """Parts whose rounded value lies outside the 8-bit range, so that sat8 changes them."""
+    rounded = rnd(value, shift)
+    return int(np.count_nonzero(sat8(rounded) != rounded))
+
+
 def shr(value, shift):
     if shift >= 1:
         return rnd(value, shift)
@@ -521,7 +527,7 @@ def run_slot(config, fields, correction="strong", tail_correction="plan", keep=F
     trace = {"shifts": (config.mf_shift, config.gram_shift, config.sol_shift, config.out_shift),
              "hc": hc, "omega": omega, "strong": strong, "tail": tail, "head": head, "b": b,
              "t0": t0, "t1": t1, "raw_t0": raw0, "estimate": est, "y0": [], "y": [], "z": [], "singular": 0,
-             "singular_inactive": 0, "singular_blocks": [], "x": [], "blocks": [],
+             "singular_inactive": 0, "singular_blocks": [], "x": [], "blocks": [], "clipped": [0, 0],
              "conj": negative_full_scale(q0, reference, (t0[0][upper], t0[1][upper]), t1)}
     for half in range(2):
         x = half_chips(half, fields, tail, head, saturation)
@@ -536,6 +542,7 @@ def run_slot(config, fields, correction="strong", tail_correction="plan", keep=F
             d = np.stack([d[0].reshape(count, CODES), d[1].reshape(count, CODES)], axis=-1)
             d_all[half, first:first + count] = d
             soft[half, first:first + count] = saturation("soft", rnd(d, config.out_shift), 8)
+            trace["clipped"][half] += clipped_parts(d, config.out_shift)
             trace["y0"].append(y0)
             trace["y"].append(y)
             column_active = np.tile(active, count)

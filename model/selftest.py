@@ -12,7 +12,9 @@ import jd_model as jd
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = ("workload", "codes1", "codes16_km16", "km2", "offset_pos", "offset_neg", "fullscale",
          "zero", "tail", "malformed", "rewrite")
-WIDTHS = {"regs.memh": 12, "stream.memh": 34, "expect.memh": 18, "counts.memh": 8}
+WIDTHS = {"regs.memh": 12, "stream.memh": 34, "expect.memh": 18, "counts.memh": 8, "sat.memh": 3}
+BEATS_PER_HALF = 4 * jd.SYMBOLS
+HALF_PARTS = 2 * jd.CODES * jd.SYMBOLS
 
 failures = []
 counted = [0]
@@ -42,6 +44,10 @@ def operators():
     check("shr(5, 1)", jd.shr(5, 1), 3)
     check("shr(3, -2)", jd.shr(3, -2), 12)
     check("shr(20000, -1)", jd.shr(20000, -1), 32767)
+
+    # 254 and -257 round to 127 and -128, which sat8 keeps
+    check("clipped_parts(out_shift 1)", jd.clipped_parts([255, 254, -256, -257, -258], 1), 2)
+    check("clipped_parts(out_shift 0)", jd.clipped_parts([127, 128, -128, -129], 0), 2)
 
 
 def tables():
@@ -292,6 +298,14 @@ def formulas():
     check("soft of symbol 11, code 4", soft[half, first + 3, k],
           [jd.sat8(jd.rnd(value, config.out_shift)) for value in expected])
 
+    # SAT_COUNT of each half
+    clipped = [0, 0]
+    for h in range(2):
+        for value in trace["d"][h].ravel():
+            rounded = int(jd.rnd(int(value), config.out_shift))
+            clipped[h] += int(rounded < -128 or rounded > 127)
+    check("clipped parts of each half", trace["clipped"], clipped)
+
 
 def estimation_loops(config, field, trace):
     """Steps 3 to 6 of the midamble estimation for window 1, as plain loops over integers."""
@@ -359,6 +373,12 @@ def vectors():
             actual = [len(lines[name]) for name in ("regs.memh", "stream.memh", "expect.memh")]
             if counts != actual:
                 failures.append(f"{case}: counts {counts} but files have {actual} lines")
+            halves = len(lines["expect.memh"]) // BEATS_PER_HALF
+            if len(lines["sat.memh"]) != halves:
+                failures.append(f"{case}: sat.memh has {len(lines['sat.memh'])} lines for {halves} halves")
+            high = [row for row in lines["sat.memh"] if int(row, 16) > HALF_PARTS]
+            if high:
+                failures.append(f"{case}/sat.memh: count {high[0]} above {HALF_PARTS}")
 
 
 def inject(fault):

@@ -26,7 +26,7 @@ module jd_ahb_slave (
     input  wire        ack_error
 );
 
-    localparam [31:0] ID_VALUE = 32'h4A44_0100;
+    localparam [31:0] ID_VALUE = 32'h4A44_0103;
 
     localparam [2:0] IDLE  = 3'd0;
     localparam [2:0] LOCAL = 3'd1;
@@ -60,7 +60,7 @@ module jd_ahb_slave (
     wire       addr_phase = hsel && hready && htrans[1];
     wire       word_size  = (hsize == 3'b010) && (haddr[1:0] == 2'b00);
     wire       is_local   = (word == 10'd0) || (word == 10'd7);
-    wire       is_control = (word >= 10'd1) && (word <= 10'd6);
+    wire       is_control = ((word >= 10'd1) && (word <= 10'd6)) || (word == 10'd8);
     wire       is_shadow  = (haddr[11:8] == 4'h1) && (haddr[7:6] != 2'b11) && (haddr[5:2] <= 4'd13);
     wire       mapped     = is_local || is_control || is_shadow;
 

@@ -18,7 +18,9 @@ module jd_output_stage (
     output reg         m_axis_tvalid,
     input  wire        m_axis_tready,
     output reg         m_axis_tlast,
-    output reg  [2:0]  m_axis_tuser
+    output reg  [2:0]  m_axis_tuser,
+
+    output reg  [1:0]  clipped
 );
 
     reg  [7:0]  read_addr;
@@ -100,6 +102,21 @@ module jd_output_stage (
         end
     endfunction
 
+    // a value saturates when its rounded form lies outside -128 to 127 and quantise clips it
+    function automatic saturates;
+        input [15:0] value;
+        input [3:0]  amount;
+        reg   [15:0] shifted;
+        reg          round;
+        reg   [15:0] scaled;
+        begin
+            shifted   = $signed(value) >>> amount;
+            round     = (amount == 4'd0) ? 1'b0 : value[amount - 4'd1];
+            scaled    = shifted + {15'd0, round};
+            saturates = scaled[15] ? (scaled[14:7] != 8'hFF) : (scaled[14:7] != 8'd0);
+        end
+    endfunction
+
     wire [15:0] symbol = {quantise(vec_rdata[31:16], shift), quantise(vec_rdata[15:0], shift)};
     wire        push   = returning[1] && (return_word == 2'd3);
     wire [63:0] beat   = {symbol, assembly};
@@ -142,6 +159,19 @@ module jd_output_stage (
         end
     end
 
+    // Saturation flags of the word that returned in the cycle before, I in bit 1 and Q in bit 0.
+    // Each word returns from the bank once, so a held beat, formed again from the read register,
+    // is not counted again.
+    wire [1:0] saturated = {saturates(vec_rdata[31:16], shift), saturates(vec_rdata[15:0], shift)};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clipped <= 2'd0;
+        end else begin
+            clipped <= saturated & {2{returning[1]}};
+        end
+    end
+
     always @(posedge clk) begin
         if ((!m_axis_tvalid || transfer) && (held_valid || push)) begin
             m_axis_tdata <= beat;
@@ -149,5 +179,8 @@ module jd_output_stage (
     end
 
     assert property (@(posedge clk) disable iff (!rst_n) held_valid |-> !granted && returning == 2'd0);
+
+    // the flags of a sub-block's last word are counted before its send ends
+    assert property (@(posedge clk) disable iff (!rst_n) send_done |-> returning == 2'd0 && !$past(returning[1]));
 
 endmodule

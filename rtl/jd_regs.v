@@ -19,6 +19,7 @@ module jd_regs #(
     input  wire         half_done,
     input  wire         field_error,
     input  wire         singular,
+    input  wire [1:0]   clipped,
     output reg          irq_level,
 
     output wire [127:0] cfg_midamble,
@@ -43,6 +44,7 @@ module jd_regs #(
 );
 
     // control words
+    localparam [2:0] W_SAT_COUNT  = 3'd0;
     localparam [2:0] W_LANES      = 3'd1;
     localparam [2:0] W_STATUS     = 3'd2;
     localparam [2:0] W_IRQ_STATUS = 3'd3;
@@ -233,6 +235,25 @@ module jd_regs #(
         end
     end
 
+    // Saturated soft-symbol values of the half being sent, counted one cycle after their word
+    // returns from the bank, and taken into SAT_COUNT at the edge that sets HALF_DONE. A half has
+    // 352 words of two values, so ten bits hold every count.
+    reg  [9:0] sat_total;
+    reg  [9:0] sat_count;
+    wire [9:0] sat_next = sat_total + {9'd0, clipped[1]} + {9'd0, clipped[0]};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sat_total <= 10'd0;
+            sat_count <= 10'd0;
+        end else if (half_done) begin
+            sat_total <= 10'd0;
+            sat_count <= sat_next;
+        end else begin
+            sat_total <= sat_next;
+        end
+    end
+
     // register reads
     wire [127:0] read_midamble = shadow_midamble[128*addr_carrier +: 128];
     wire [143:0] read_code_map = shadow_code_map[144*addr_carrier +: 144];
@@ -259,7 +280,10 @@ module jd_regs #(
                 endcase
             end
         end else begin
+            // control word 0 reaches the core only as SAT_COUNT (0x020): the fabric side answers
+            // ID (0x000) itself
             case (control_word)
+                W_SAT_COUNT:  reg_rdata = {22'd0, sat_count};
                 W_LANES:      reg_rdata = LANES;
                 W_STATUS:     reg_rdata = {26'd0, carrier, pending, busy};
                 W_IRQ_STATUS: reg_rdata = {29'd0, irq_status};

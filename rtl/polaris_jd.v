@@ -144,6 +144,7 @@ module polaris_jd #(
     wire       half_done;
     wire       field_error;
     wire       singular;
+    wire [1:0] clipped;
 
     wire [3:0]   set_req;
     wire         set_write;
@@ -171,6 +172,7 @@ module polaris_jd #(
         .half_done       (half_done),
         .field_error     (field_error),
         .singular        (singular),
+        .clipped         (clipped),
         .irq_level       (irq_level),
         .cfg_midamble    (cfg_midamble),
         .cfg_windows     (cfg_windows),
@@ -458,7 +460,8 @@ module polaris_jd #(
         .m_axis_tvalid (m_axis_tvalid),
         .m_axis_tready (m_axis_tready),
         .m_axis_tlast  (m_axis_tlast),
-        .m_axis_tuser  (m_axis_tuser)
+        .m_axis_tuser  (m_axis_tuser),
+        .clipped       (clipped)
     );
 
     // bank arbitration

@@ -60,12 +60,9 @@ if listed:
 PY
 }
 
-eco_signoff_verdict() {
-    SIGNOFF_CONFIG=signoff/polaris_jd_eco.toml signoff_verdict "$@"
-}
-
 run_check model_selftest python3 model/selftest.py
 run_check vectors_current python3 model/gen_cases.py --check
+run_check bench_source make bench-src
 run_check function signoff_verdict "$log_dir/function" --only lock,design,bench,coverage
 run_check reset_xcheck make xcheck
 run_check throughput_12_lanes make throughput-12
@@ -93,20 +90,6 @@ run_check views_readback make views-check
 run_check final_audit make audit-final
 run_check equivalence make equiv-final
 run_check scan_shift make scan-shift
-
-# release 1.3: the patched copy's checks, the ECO on the routed database above, its equivalence
-# with the patched RTL, and sign-off's lock, design and bench on the ECO's configuration
-run_check eco_model make eco-design eco-model
-run_check eco_throughput_12_lanes make eco-check-throughput-12
-run_check eco_lane_counts make eco-check-lane-counts
-run_check eco_cycles_12 make eco-cycles-12
-run_check eco_reset_xcheck make eco-check-xcheck
-run_check eco_layout make eco
-run_check eco_views make eco-views eco-final
-run_check eco_audit make eco-audit
-run_check eco_equivalence make eco-equiv
-run_check eco_scan_shift make eco-scan-shift
-run_check eco_function eco_signoff_verdict "$log_dir/eco_function" --only lock,design,bench
 
 echo "listed misses:${listed_names:- none}"
 echo "failed:${failed_names:- none}"
