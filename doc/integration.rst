@@ -164,16 +164,18 @@ The budgets are external delays at the block pins, counted from the mean arrival
 the block's registers. Every input is assumed to be driven by a sg13g2_buf_4 and every output to see
 a load of 10 fF. The outputs s_axis_tready, m_axis_*, hreadyout, hrdata, hresp and irq come straight
 from registers, through one port buffer each.
-rst_core_n is asynchronous and has no budget. test_mode is static.
+rst_core_n is asynchronous and has no budget. test_mode is static. scan_en is static in each mode
+(0 in functional operation, 1 in shift) and has no budget, so no path from it is timed. It must
+settle before the first capture edge after a shift and before the first shift edge after a capture.
 
-========================== ========== =========== ============ ==========
-ports                      clock      input delay output delay mode
-========================== ========== =========== ============ ==========
-s_axis_*                   clk_core   3.0 ns      3.0 ns       functional
-m_axis_*                   clk_core   3.1 ns      3.1 ns       functional
-h* (AHB-Lite), irq         clk_fabric 5.0 ns      5.0 ns       functional
-scan_in, scan_out, scan_en scan_clk   10 ns       10 ns        shift
-========================== ========== =========== ============ ==========
+================== ========== =========== ============ ==========
+ports              clock      input delay output delay mode
+================== ========== =========== ============ ==========
+s_axis_*           clk_core   3.0 ns      3.0 ns       functional
+m_axis_*           clk_core   3.1 ns      3.1 ns       functional
+h* (AHB-Lite), irq clk_fabric 5.0 ns      5.0 ns       functional
+scan_in, scan_out  scan_clk   10 ns       10 ns        shift
+================== ========== =========== ============ ==========
 
 The slack left inside the block at each interface, as the release run measured it with extracted
 parasitics and 5% on-chip variation (scripts/port_slack.py on its slack tables; setup at the slow
@@ -188,7 +190,7 @@ m_axis_tready                      1.308     0.231      26.627      0.202
 m_axis_* outputs                   3.084     0.211      28.492      0.211
 AHB-Lite inputs                    2.438     0.113      27.209      0.153
 hrdata, hreadyout, hresp, irq      2.929     0.488      28.064      0.421
-scan_in, scan_en                   1.580     0.058      26.799      0.029
+scan_in                            1.580     0.058      26.799      0.029
 scan_out                           2.148     0.321      27.455      0.256
 ============================= ========== ========= =========== ==========
 

@@ -93,7 +93,7 @@ Test
 port           dir   width  clock       reset  meaning
 ============== ===== ====== =========== ====== ===============================================
 test_mode      in    1      static             scan test mode, 0 in functional operation
-scan_en        in    1      scan_clk           scan shift enable, 0 in functional operation
+scan_en        in    1      static             scan shift enable, 0 in functional operation
 scan_in        in    12     scan_clk           scan chain inputs, not connected until the
                                                chains are stitched
 scan_out       out   12     scan_clk    0      scan chain outputs, tied low until the chains
@@ -125,9 +125,9 @@ Flow control
 A beat is transferred at a clk_core edge at which s_axis_tvalid and s_axis_tready are both high.
 Once a field's first beat has been taken, s_axis_tready stays high up to the beat with
 s_axis_tlast, and the source sets the rate within a field. Between fields s_axis_tready is low until
-the hold-off rule below is met. It is also low for at least three cycles after a well-formed field
+the hold-off rule below is met. It is also low for at least three cycles after an accepted field
 and for at least two cycles after a discarded one. The next first beat is therefore transferred at
-the fourth edge after a well-formed field's last beat at the earliest. After half 2 the head
+the fourth edge after an accepted field's last beat at the earliest. After half 2 the head
 subtraction keeps s_axis_tready low for about 195 cycles more, which the midamble rule covers in
 any case.
 
@@ -427,8 +427,8 @@ Every bit below is cleared by a core reset, except CORE_READY.
 bit             set or changed                            cleared
 =============== ========================================= =========================================
 BUSY            two edges after the first beat of an      two edges after the carrier-timeslot has
-                expected midamble                         no field, computation or soft-symbol beat
-                                                          left, normally after its last beat
+                expected midamble. A midamble discarded   no field, computation or soft-symbol beat
+                at its first beat does not set BUSY.      left, normally after its last beat
 COMMIT_PENDING  at the edge where a COMMIT write with     one edge after the first beat of an
                 bit c set takes effect                    expected midamble of carrier c, unless a
                                                           commit of c takes effect at that edge
@@ -621,7 +621,7 @@ rst_core_n falls                 The core domain is reset at once. s_axis_tready
                                  midamble. CORE_READY and irq fall within 3 clk_fabric cycles.
                                  The fabric domain keeps running.
 rst_core_n rises                 The core leaves reset two edges later. s_axis_tready rises at the
-                                 third edge, or the fourth when the release falls close to an edge.
+                                 third or the fourth edge after the release.
                                  CORE_READY rises within 5 clk_fabric cycles of the first
                                  clk_fabric edge after the release.
 hresetn falls                    The AHB-Lite front end and the fabric side of the bridge are reset
@@ -648,9 +648,12 @@ access                                before the fabric side saw the reset, othe
 core reset during an access to ID or  Served as usual. FABRIC_STATUS shows CORE_READY as sampled in its
 FABRIC_STATUS                         data phase.
 core reset during a sample field      The field is lost. Beats of it that the source still sends after
-                                      the release are taken as a new field, which is malformed and is
-                                      discarded with FIELD_ERROR. The source should therefore restart at
-                                      a field boundary.
+                                      the release are taken as a new field under the rules of Expected
+                                      fields and malformed input, so it is normally discarded with
+                                      FIELD_ERROR. A beat held on the port through the reset is taken
+                                      after the release as the first beat of a field. The source may
+                                      instead withdraw a beat that the block did not take because of
+                                      the reset, and can then restart at a field boundary.
 core reset during a soft-symbol half  The rest of the half is lost, and no beat with m_axis_tlast is
                                       sent for it.
 fabric reset during a core register   The transfer is abandoned. The core performs the access or not,
@@ -665,4 +668,5 @@ rst_core_n rises                      ERROR, since CORE_READY is still low. Core
 ===================================== =================================================================
 
 In test mode (test_mode high) both domains run on scan_clk and rst_core_n resets the core
-registers directly, without the synchroniser.
+registers directly, without the synchroniser. With scan_en low in test mode, the behaviour at the
+ports is free except for this reset.

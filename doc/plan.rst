@@ -189,7 +189,7 @@ and for all k, l:
 
 * T1[k][l] = sat16(rnd(sum over a and n = 0 to 14 of conj(B[a][k][n + 16]) * B[a][l][n], gram_shift))
 
-T0[k][l] for k > l is conj(T0[l][k]). The imaginary part of T0[k][k] is zero.
+T0[k][l] for k > l is conj(T0[l][k]). T0[k][k] has its imaginary part set to zero.
 
 Sub-block matrix
 ~~~~~~~~~~~~~~~~
@@ -210,10 +210,10 @@ are taken in order c = 0 to M - 1. For every row r >= c in the band:
 * v[r][c] = 2^14 * A[r][c] - sum over m < c of L[r][m] * conj(L[c][m]), the sum running over the m for
   which both L[r][m] and L[c][m] lie in the band.
 
-The pivot is v[c][c], which is real. If it is not positive the column is singular: y_c = 0 and
+The pivot is the real part of v[c][c]. If it is not positive the column is singular: y_c = 0 and
 sh_c = 0, and every L[r][c] is zero. Otherwise:
 
-1. sh_c is the even integer (possibly negative) for which m = v[c][c] * 2^(-sh_c) lies in
+1. sh_c is the even integer (possibly negative) for which m = Re(v[c][c]) * 2^(-sh_c) lies in
    [2^14, 2^16); m is taken with floor for sh_c > 0.
 2. Seed: y0 = SEED[(m >> 8) - 64] with SEED[j] = min(32767, round(2^22 / sqrt(256 * (j + 64) + 128)))
    for j = 0 to 191.
@@ -1019,12 +1019,13 @@ Schedule
 --------
 
 At 12 lanes a data half must take at most 28,000 cycles from its first beat to its last soft symbol,
-and a carrier-timeslot at most 72,222 cycles. The design is built with 4 lanes. The testbench's
-workload test (source always valid) measures both with every wait of the RTL included, at 4 lanes
-and at 12 lanes with the top parameter LANES overridden in the simulator (make throughput-12, with
-WORKLOAD_CASE naming the case; the workload case has K_m = 8 and 16 codes). make lane-counts runs
-the workload in the same way at 8 and 16 lanes, the other row counts of the lane array, and compares
-every soft symbol with the model:
+and a carrier-timeslot at most 72,222 cycles, counted from the midamble's first beat to the last soft
+symbol of half 2, with the source always valid and the sink always ready. The design is built with 4
+lanes. The testbench's workload test measures both in this way, with every wait of the RTL included,
+at 4 lanes and at 12 lanes with the top parameter LANES overridden in the simulator
+(make throughput-12, with WORKLOAD_CASE naming the case; the workload case has K_m = 8 and 16
+codes). make lane-counts runs the workload in the same way at 8 and 16 lanes, the other row counts
+of the lane array, and compares every soft symbol with the model:
 
 ===== =============== ========== ================
 lanes case            data half  carrier-timeslot
