@@ -236,6 +236,17 @@ bench-cases: $(BENCH_FILES)
 		grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|ERROR' $$log || { tail -5 $$log; exit 1; }; \
 	done
 
+# the conjugate at the rotation unit, a lane and the Cholesky chain's multipliers against
+# conj(z) = (I, sat16(-Q)), with an imaginary part of -32768 in every fourth operand part
+CONJ_DIR := $(BUILD)/conj_units
+
+.PHONY: bench-conj
+bench-conj:
+	@mkdir -p $(CONJ_DIR)
+	printf '%s\n' $(abspath $(RTL_FILES)) $(abspath tb/jd_conj_tb.sv) > $(CONJ_DIR)/files.f
+	$(call simulate,$(CONJ_DIR)/files.f,$(SIM_MODELS),jd_conj_tb,+seed=1) 2>&1 | tee $(CONJ_DIR)/conj.log
+	@grep -qx 'CONJ PASS' $(CONJ_DIR)/conj.log && ! grep -q 'CONJ FAIL\|ERROR' $(CONJ_DIR)/conj.log
+
 # case chain_limits takes the Cholesky chain's sums to their limits, which only singular pivots
 # reach, with gaps in the sample stream; every soft symbol and IRQ_STATUS (SINGULAR set) are compared
 # with the model (the bench runs it without gaps)

@@ -54,16 +54,19 @@ module jd_lane (
     //   k1 = b_re (a_re + a_im'), k2 = a_re (b_re - b_im'), k3 = a_im (b_re + b_im')
     //   re = k1 - k3 (k1 + k3 under conj_row), im = k1 - k2
     // the signs stay in the final sums, so that every factor fits 17 bits
+    // a conjugated operand takes an imaginary part of -32768 as -32767, since conj saturates
     wire        conj_a = conj_a_pipe[0];
-    wire [15:0] a_im_x = a_im_0 ^ {16{conj_a}};
-    wire [15:0] b_im_x = b_im_0 ^ {16{conj_b_0}};
+    wire [15:0] a_im_c = {a_im_0[15:1], a_im_0[0] | (conj_a && a_im_0 == 16'h8000)};
+    wire [15:0] b_im_c = {b_im_0[15:1], b_im_0[0] | (conj_b_0 && b_im_0 == 16'h8000)};
+    wire [15:0] a_im_x = a_im_c ^ {16{conj_a}};
+    wire [15:0] b_im_x = b_im_c ^ {16{conj_b_0}};
 
     reg  [15:0] a_re_1, a_im_1, b_re_1;
     reg  [16:0] sum_a_1, sum_b_1, diff_b_1;
 
     always @(posedge clk) begin
         a_re_1   <= a_re_0;
-        a_im_1   <= a_im_0;
+        a_im_1   <= a_im_c;
         b_re_1   <= b_re_0;
         sum_a_1  <= $signed(a_re_0) + $signed(a_im_x) + $signed({16'd0, conj_a});
         sum_b_1  <= $signed(b_re_0) + $signed(b_im_x) + $signed({16'd0, conj_b_0});

@@ -383,10 +383,12 @@ module jd_solver_back #(
     // second to fourth cycle of a row, kept apart from post_stage for timing
     reg         second, third, fourth;
 
-    // L[r + 1][r] conj(d[r + 1]) on two multipliers over two cycles, real parts first. The same
+    // conj(L[r + 1][r]) d[r + 1] on two multipliers over two cycles, real parts first, with an
+    // imaginary part of L of -32768 taken as -32767, since conj saturates. The same
     // multipliers scale the row's result in its sixth cycle, when no product of the next row can
     // be under way
     wire [31:0] next_l  = second ? row_next[take_extra] : row_next[start_extra];
+    wire [15:0] l_im    = {next_l[31:17], next_l[16] | (next_l[31:16] == 16'h8000)};
     wire [31:0] next_d  = second ? d_last : start_d;
     wire        scaling = (post_stage == 4'd5);
     wire [14:0] scale   = row_pivot[take_extra][14:0];
@@ -396,14 +398,14 @@ module jd_solver_back #(
 
     jd_solver_mul #(.A_WIDTH(16), .B_WIDTH(16)) u_product_a (
         .clk     (clk),
-        .a       (scaling ? unit_re : second ? next_l[31:16] : next_l[15:0]),
+        .a       (scaling ? unit_re : second ? l_im : next_l[15:0]),
         .b       (scaling ? {1'b0, scale} : next_d[15:0]),
         .product (product_a)
     );
 
     jd_solver_mul #(.A_WIDTH(16), .B_WIDTH(16)) u_product_b (
         .clk     (clk),
-        .a       (scaling ? unit_im : second ? next_l[15:0] : next_l[31:16]),
+        .a       (scaling ? unit_im : second ? next_l[15:0] : l_im),
         .b       (scaling ? {1'b0, scale} : next_d[31:16]),
         .product (product_b)
     );

@@ -61,8 +61,10 @@ module jd_solver_cmul #(
             assign share_low  = first_low[23:0];
             assign share_high = first_high[24:0];
 
-            wire signed [24:0] bi_low  = bi_operand * $signed({1'b0, b_im[7:0]});
-            wire signed [23:0] bi_high = bi_operand * $signed(b_im[15:8]);
+            // conj(b) takes an imaginary part of -32768 as -32767, since conj saturates
+            wire        [15:0] b_im_c  = {b_im[15:1], b_im[0] | (b_im == 16'h8000)};
+            wire signed [24:0] bi_low  = bi_operand * $signed({1'b0, b_im_c[7:0]});
+            wire signed [23:0] bi_high = bi_operand * $signed(b_im_c[15:8]);
 
             // ar br + ai bi in the first cycle, ai br - ar bi in the second
             reg signed [25:0] part_low;
@@ -111,10 +113,12 @@ module jd_solver_cmul #(
             assign share_low  = first_low[23:0];
             assign share_high = first_high[24:0];
 
-            wire signed [24:0] ii_low  = a_im * $signed({1'b0, b_im[7:0]});
-            wire signed [23:0] ii_high = a_im * $signed(b_im[15:8]);
-            wire signed [24:0] ri_low  = a_re * $signed({1'b0, b_im[7:0]});
-            wire signed [23:0] ri_high = a_re * $signed(b_im[15:8]);
+            // conj(b) takes an imaginary part of -32768 as -32767, since conj saturates
+            wire        [15:0] b_im_c  = {b_im[15:1], b_im[0] | (b_im == 16'h8000)};
+            wire signed [24:0] ii_low  = a_im * $signed({1'b0, b_im_c[7:0]});
+            wire signed [23:0] ii_high = a_im * $signed(b_im_c[15:8]);
+            wire signed [24:0] ri_low  = a_re * $signed({1'b0, b_im_c[7:0]});
+            wire signed [23:0] ri_high = a_re * $signed(b_im_c[15:8]);
             wire signed [24:0] ir_low  = a_im * $signed({1'b0, b_re[7:0]});
             wire signed [23:0] ir_high = a_im * $signed(b_re[15:8]);
 

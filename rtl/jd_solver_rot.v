@@ -59,9 +59,11 @@ module jd_solver_rot (
                                            : (step[8] ? table_a[14:0] : table_b[14:0]);
 
     // The quadrant turns z by a multiple of 90 degrees before the products, which then take the
-    // table values without sign: I' = x H - y L and Q' = x L + y H. A conjugate enters as -Q.
+    // table values without sign: I' = x H - y L and Q' = x L + y H. A conjugate enters as -Q, with
+    // a Q of -32768 taken as -32767 first, so that conj(z) = (I, sat16(-Q)) before the turn.
+    wire        [15:0] conj_q   = {s1_value[31:17], s1_value[16] | (s1_conj && s1_value[31:16] == 16'h8000)};
     wire signed [16:0] value_re = {s1_value[15], s1_value[15:0]};
-    wire signed [16:0] value_im = {s1_value[31], s1_value[31:16]};
+    wire signed [16:0] value_im = {conj_q[15], conj_q};
     wire signed [16:0] pick_x   = quadrant[0] ? value_im : value_re;
     wire signed [16:0] pick_y   = quadrant[0] ? value_re : value_im;
     wire               negate_x = quadrant[0] ? !(quadrant[1] ^ s1_conj) : quadrant[1];

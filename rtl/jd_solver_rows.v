@@ -498,9 +498,11 @@ module jd_solver_rows #(
             end
 
             // three products: (a + ib) conj(c + id) = c (a + b) - b (c - d) + i (c (a + b) - a (c + d)),
-            // and d changes sign for the plain product of z rows
-            wire signed [16:0] x_plus = $signed(x_t_next[15:0]) + $signed(x_t_next[31:16]);
-            wire signed [16:0] x_less = $signed(x_t_next[15:0]) - $signed(x_t_next[31:16]);
+            // and d changes sign for the plain product of z rows. The conjugate takes a d of -32768
+            // as -32767, since conj saturates
+            wire        [15:0] x_d    = {x_t_next[31:17], x_t_next[16] | (!is_z(x_row_next) && x_t_next[31:16] == 16'h8000)};
+            wire signed [16:0] x_plus = $signed(x_t_next[15:0]) + $signed(x_d);
+            wire signed [16:0] x_less = $signed(x_t_next[15:0]) - $signed(x_d);
             reg  signed [15:0] x_c;
             reg  signed [16:0] x_for_re, x_for_im;
             always @(posedge clk) begin
@@ -570,8 +572,9 @@ module jd_solver_rows #(
             end
 
             wire [31:0] y_a      = product_phase[1] ? l0_keep_1 : l1_keep;
-            wire [15:0] y_first  = y_real ? y_t[15:0] : y_t[31:16];
-            wire [15:0] y_second = y_real ? y_t[31:16] : y_t[15:0];
+            wire [15:0] y_d      = {y_t[31:17], y_t[16] | (y_conj && y_t[31:16] == 16'h8000)};
+            wire [15:0] y_first  = y_real ? y_t[15:0] : y_d;
+            wire [15:0] y_second = y_real ? y_d : y_t[15:0];
 
             reg  signed [31:0] y_first_product, y_second_product;
             reg                y_real_d, y_conj_d;
@@ -1002,8 +1005,9 @@ module jd_solver_rows #(
                 endcase
             end
 
-            wire signed [16:0] x_plus = $signed(x_t_next[15:0]) + $signed(x_t_next[31:16]);
-            wire signed [16:0] x_less = $signed(x_t_next[15:0]) - $signed(x_t_next[31:16]);
+            wire        [15:0] x_d    = {x_t_next[31:17], x_t_next[16] | (!is_z(x_row_next) && x_t_next[31:16] == 16'h8000)};
+            wire signed [16:0] x_plus = $signed(x_t_next[15:0]) + $signed(x_d);
+            wire signed [16:0] x_less = $signed(x_t_next[15:0]) - $signed(x_d);
             reg  signed [15:0] x_c;
             reg  signed [16:0] x_for_re, x_for_im;
             always @(posedge clk) begin

@@ -74,6 +74,7 @@ run_check throughput_12_split_sidelobes make throughput-12 WORKLOAD_CASE=split_s
 run_check throughput_12_split_bound make throughput-12 WORKLOAD_CASE=split_bound
 run_check lane_counts make lane-counts
 run_check bench_cases make bench-cases
+run_check conj_units make bench-conj
 run_check chain_limits make bench-chain-limits
 run_check bench_stall make bench-stall STALL_SEEDS="1 2"
 run_check four_state_workload make bench-four-state
