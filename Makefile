@@ -261,6 +261,20 @@ bench-chain-limits: $(BENCH_FILES)
 	@grep '^case \|BENCH FAIL' $(CHAIN_LIMITS_DIR)/chain_limits.log || true
 	@grep -qx 'BENCH PASS' $(CHAIN_LIMITS_DIR)/chain_limits.log && ! grep -q 'BENCH FAIL\|ERROR' $(CHAIN_LIMITS_DIR)/chain_limits.log
 
+# scan shift from power-up with capture cycles between the shifts, in which no assertion of the RTL
+# may fail. It runs in four states, because the unguarded assertions held through shift in the
+# sign-off's two-state run, which starts from zeros.
+SHIFT_DIR := $(BUILD)/bench_shift
+
+.PHONY: bench-shift
+bench-shift: $(BENCH_FILES)
+	@mkdir -p $(SHIFT_DIR)
+	printf '%s\n' $(abspath $(RTL_FILES)) $(abspath $(BENCH_FILES)) > $(SHIFT_DIR)/files.f
+	$(call simulate,$(SHIFT_DIR)/files.f,$(SIM_MODELS),polaris_jd_tb,+test=shift +seed=5) \
+		> $(SHIFT_DIR)/shift.log 2>&1 || true
+	@grep '^shift: \|BENCH FAIL\|ERROR' $(SHIFT_DIR)/shift.log || true
+	@grep -qx 'BENCH PASS' $(SHIFT_DIR)/shift.log && ! grep -q 'BENCH FAIL\|ERROR' $(SHIFT_DIR)/shift.log
+
 # testbench runs with bank requests refused in a seeded pattern wherever an arbiter can refuse them,
 # from a module bound into the testbench. Every soft symbol is compared with the model, and the hold
 # paths that the refusals reached are counted over all runs

@@ -56,7 +56,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -92,13 +92,13 @@
       "+test=stalls +cases=rewrite +seed=2",
       "+test=resets +cases=km2 +seed=3",
       "+test=registers +seed=4",
+      "+test=shift +seed=5",
       "+test=cases +cases=codes1,codes16_km16",
       "+test=cases +cases=offset_pos,offset_neg,fullscale,zero,tail +rotate_carriers",
       "+test=cases +cases=malformed,clipped,matched",
-      "+test=cases +cases=split_all",
+      "+test=cases +cases=split_all,split_clamp",
       "+test=cases +cases=solution_gain,chain_limits",
       "+test=cases +cases=split_wide,split_sidelobes",
-      "+test=cases +cases=split_clamp",
       "+test=cases +cases=inactive_windows"
     ]
   },

@@ -1,6 +1,7 @@
 module jd_builder (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire         scan_en,
     input  wire         build_start,
     input  wire         build_half,
@@ -461,7 +462,8 @@ module jd_builder (
 
     // the builder has the highest priority on the response banks, so its writes are always taken
     always @(posedge clk)
-        assert ((c_req & ~rsp_gnt) == 4'd0);
+        if (!test_mode)
+            assert ((c_req & ~rsp_gnt) == 4'd0);
 
     // completion
     wire idle = !c_run && !w_run && !f_run && (q_count == 2'd0) && !r1_valid && !r2_valid;

@@ -1,6 +1,7 @@
 module jd_est_lane (
     input  wire         clk,
     input  wire         drain_clk,
+    input  wire         test_mode,
     input  wire         first,
     input  wire         shift,
     input  wire [3:0]   re_index,
@@ -72,7 +73,7 @@ module jd_est_lane (
 
     // a high sum takes 64 high parts, each within -64 to 64
     always @(posedge clk)
-        if (shift)
+        if (shift && !test_mode)
             assert ($signed(acc_re) >= -25'sd4096 && $signed(acc_re) <= 25'sd4096
                     && $signed(acc_im) >= -25'sd4096 && $signed(acc_im) <= 25'sd4096);
 

@@ -3,6 +3,7 @@ module jd_estimator #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire         scan_en,
     input  wire         est_start,
     output reg          est_done,
@@ -961,6 +962,7 @@ module jd_estimator #(
             jd_est_lane u_lane (
                 .clk       (clk),
                 .drain_clk (drain_clk),
+                .test_mode (test_mode),
                 .first     (lane_first),
                 .shift     (lane_shift),
                 .re_index  (ctl_re_index[gl]),
@@ -2062,12 +2064,12 @@ module jd_estimator #(
     // the estimator is alone on the sample banks while it runs: the hold-off keeps the input
     // stage out and the sequencer starts the builder only after est_done
     always @(posedge clk)
-        if (rst_n)
+        if (rst_n && !test_mode)
             assert ((smp_req & ~smp_gnt) == 4'd0);
 
     // the output unit's reads and writes never meet, since its address is either one or the other
     always @(posedge clk)
-        if (rst_n)
+        if (rst_n && !test_mode)
             assert (!(bias_req && wr_req));
 
     // completion

@@ -1,6 +1,7 @@
 module jd_input_stage (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire         scan_en,
     input  wire [127:0] s_axis_tdata,
     input  wire         s_axis_tvalid,
@@ -103,7 +104,8 @@ module jd_input_stage (
     wire p_done = p_valid && ((b_banks & smp_gnt) == b_banks);
 
     always @(posedge clk)
-        assert (!p_valid || p_done);
+        if (!test_mode)
+            assert (!p_valid || p_done);
 
     // head subtraction of half 2, two banks at a time: read head[f], read chip f, write
     // sat16(chip - head) back; then zero word 480 + f in all four banks

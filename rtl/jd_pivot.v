@@ -1,6 +1,7 @@
 module jd_pivot (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               test_mode,
 
     input  wire               start,
     input  wire signed [37:0] pivot,
@@ -145,7 +146,7 @@ module jd_pivot (
 
     // the reciprocal square root is ready at most ten cycles after the pivot's last update,
     // which is registered one cycle before start
-    assert property (@(posedge clk) disable iff (!rst_n) $past(start, 9) |-> done);
-    assert property (@(posedge clk) disable iff (!rst_n) start |-> !(|stage[7:1]));
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode) $past(start, 9) |-> done);
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode) start |-> !(|stage[7:1]));
 
 endmodule

@@ -3,6 +3,7 @@ module jd_solver #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire         scan_en,
 
     input  wire         gram_start,
@@ -209,6 +210,7 @@ module jd_solver #(
     jd_solver_stream #(.ROWS(ROWS)) u_stream (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .scan_en         (scan_en),
         .start_filter    (start_stream_filter),
         .start_gram      (start_stream_gram),
@@ -279,6 +281,7 @@ module jd_solver #(
     jd_solver_chol #(.ROWS(ROWS), .NEXT_ROWS(NEXT_ROWS)) u_chol (
         .clk              (clk),
         .rst_n            (rst_n),
+        .test_mode        (test_mode),
         .scan_en          (scan_en),
         .start            (start_chol),
         .half             (half),
@@ -454,7 +457,7 @@ module jd_solver #(
     end
 
     // a set access outside the idle phase would be lost
-    assert property (@(posedge clk) disable iff (!rst_n) (set_req != 4'd0) |-> (phase == PHASE_IDLE));
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode) (set_req != 4'd0) |-> (phase == PHASE_IDLE));
 
     always @(*) begin
         vec_req   = 2'd0;

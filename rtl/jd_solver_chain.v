@@ -3,6 +3,7 @@ module jd_solver_chain #(
 ) (
     input  wire                clk,
     input  wire                rst_n,
+    input  wire                test_mode,
     input  wire                scan_en,
 
     input  wire                start,
@@ -276,6 +277,7 @@ module jd_solver_chain #(
     jd_pivot u_pivot (
         .clk        (clk),
         .rst_n      (rst_n),
+        .test_mode  (test_mode),
         .start      (pivot_go),
         .pivot      (pivot_value),
         .claim      (pivot_claim),
@@ -452,7 +454,7 @@ module jd_solver_chain #(
     wire queue_step = (queue_count != 3'd0) && (rot_gnt || head_slot[5]);
 
     // a word is asked for only while fewer than PLACES wait or fly, so the places hold them all
-    assert property (@(posedge clk) disable iff (!rst_n) queue_count <= PLACES);
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode) queue_count <= PLACES);
 
     // writes
     // diagonal rows, pivots 0 and 1, next rows' first words, pivots 2 and 3, next rows' second words
@@ -649,10 +651,11 @@ module jd_solver_chain #(
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode)
                      scale_go == (scale_go_now && !scale_waits) && (!scale_go || scale_entry == scale_entry_now));
-    assert property (@(posedge clk) disable iff (!rst_n) !(scale_go && update_go));
-    assert property (@(posedge clk) disable iff (!rst_n) pivot_share |-> !scale_pipe_valid[0] && !update_pipe_valid[0]);
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(scale_go && update_go));
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+                     pivot_share |-> !scale_pipe_valid[0] && !update_pipe_valid[0]);
 
     // At half rate an operation keeps the next cycle's issue out, and no operation issues beside
     // a pivot, whose start is foreseen from the registers' next values like the other issues.
@@ -674,8 +677,8 @@ module jd_solver_chain #(
 
     generate
         if (!NEXT_ROWS) begin : g_half_rate
-            assert property (@(posedge clk) disable iff (!rst_n) pivot_go == $past(pivot_soon));
-            assert property (@(posedge clk) disable iff (!rst_n)
+            assert property (@(posedge clk) disable iff (!rst_n || test_mode) pivot_go == $past(pivot_soon));
+            assert property (@(posedge clk) disable iff (!rst_n || test_mode)
                              pivot_share |-> !scale_pipe_valid[1] && !update_pipe_valid[1]);
         end
     endgenerate
@@ -1025,7 +1028,7 @@ module jd_solver_chain #(
     wire signed [KEPT-1:0] update_sum_re = update_old_re + update_part(update_re);
     wire signed [KEPT-1:0] update_sum_im = update_old_im + update_part(update_im);
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode)
                      update_back && !update_diagonal |->
                      (update_sum_re[KEPT-1:UPDATED_KEPT-1] == {(KEPT-UPDATED_KEPT+1){update_sum_re[KEPT-1]}}) &&
                      (update_sum_im[KEPT-1:UPDATED_KEPT-1] == {(KEPT-UPDATED_KEPT+1){update_sum_im[KEPT-1]}}));
@@ -1161,7 +1164,7 @@ module jd_solver_chain #(
     assign scale_low_re = saturate(scale_round_re);
     assign scale_low_im = saturate(scale_round_im);
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode)
                      update_back |-> !(rot_done && rot_done_tag == update_done_entry) &&
                                      !(row_take && row_local == update_done_entry[4:2]));
 
@@ -1195,8 +1198,8 @@ module jd_solver_chain #(
     // A pivot issues in the cycle after its last update, since its operation becomes ready then,
     // and the pivot unit answers nine cycles later: the reciprocal square root is ready at most
     // ten cycles after the pivot's final update.
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode)
                      (|(final_ready & 32'h8421)) && !pivot_busy |-> pivot_go);
-    assert property (@(posedge clk) disable iff (!rst_n) $past(pivot_go, 9) |-> pivot_done);
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode) $past(pivot_go, 9) |-> pivot_done);
 
 endmodule

@@ -4,6 +4,7 @@ module jd_solver_chol #(
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
+    input  wire                   test_mode,
     input  wire                   scan_en,
 
     input  wire                   start,
@@ -121,6 +122,7 @@ module jd_solver_chol #(
     jd_solver_feed #(.ROWS(ROWS), .NEXT_ROWS(NEXT_ROWS)) u_feed (
         .clk              (clk),
         .rst_n            (rst_n),
+        .test_mode        (test_mode),
         .scan_en          (scan_en),
         .start            (start_d),
         .blocks           (blocks),
@@ -388,7 +390,7 @@ module jd_solver_chol #(
         virtual_im <= head_tile_next[TILE_BITS-1];
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) read_re == held_read && read_im == held_read);
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode) read_re == held_read && read_im == held_read);
 
     always @(posedge clk) begin
         head_tile      <= head_tile_next;
@@ -434,7 +436,7 @@ module jd_solver_chol #(
     genvar n;
     generate
         for (n = 0; n < ROWS * 4; n = n + 1) begin : g_range
-            assert property (@(posedge clk) disable iff (!rst_n)
+            assert property (@(posedge clk) disable iff (!rst_n || test_mode)
                              drain_valid |-> ((drain_re[n*40+KEPT-1 +: 41-KEPT] == {(41-KEPT){1'b0}}) ||
                                               (drain_re[n*40+KEPT-1 +: 41-KEPT] == {(41-KEPT){1'b1}})) &&
                                              ((drain_im[n*40+KEPT-1 +: 41-KEPT] == {(41-KEPT){1'b0}}) ||
@@ -487,6 +489,7 @@ module jd_solver_chol #(
     jd_solver_chain #(.NEXT_ROWS(NEXT_ROWS)) u_chain (
         .clk              (clk),
         .rst_n            (rst_n),
+        .test_mode        (test_mode),
         .scan_en          (scan_en),
         .start            (start_d),
         .groups           ({blocks, 2'd0}),
@@ -539,6 +542,7 @@ module jd_solver_chol #(
     jd_solver_rows #(.ROWS(ROWS)) u_rows (
         .clk              (clk),
         .rst_n            (rst_n),
+        .test_mode        (test_mode),
         .scan_en          (scan_en),
         .start            (start_d),
         .slot             (slot),
@@ -758,9 +762,9 @@ module jd_solver_chol #(
     endgenerate
 
     // both writers mask whole halves of a word
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode)
                      chain_write_req |-> (chain_write_mask == {{32{chain_write_mask[32]}}, {32{chain_write_mask[0]}}}));
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode)
                      rows_write_req |-> (rows_write_mask == {{32{rows_write_mask[32]}}, {32{rows_write_mask[0]}}}));
 
     always @(*) begin

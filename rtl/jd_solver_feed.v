@@ -4,6 +4,7 @@ module jd_solver_feed #(
 ) (
     input  wire                clk,
     input  wire                rst_n,
+    input  wire                test_mode,
     input  wire                scan_en,
 
     input  wire                start,
@@ -483,7 +484,7 @@ module jd_solver_feed #(
             row_addr_r <= row_addr_next;
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) (state == FEED_BEAT) |-> (ready_r == pair_ready));
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode) (state == FEED_BEAT) |-> (ready_r == pair_ready));
 
     // beat requests; the last pair waits until the previous result has left the drains
     wire beat_go_a = (state == FEED_BEAT) && ready_r && !(pair == last_pair && {1'b0, owed} >= result_room);
@@ -650,7 +651,7 @@ module jd_solver_feed #(
     always @(posedge clk)
         cache_offset_r <= offset_ahead;
 
-    assert property (@(posedge clk) disable iff (!rst_n) (state == FEED_BEAT) |->
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode) (state == FEED_BEAT) |->
                      (use_cache == (cache_tile && cache_valid[cache_offset] && !fill_now)) &&
                      (cache_offset_r == cache_offset));
 

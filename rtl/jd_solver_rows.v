@@ -3,6 +3,7 @@ module jd_solver_rows #(
 ) (
     input  wire                clk,
     input  wire                rst_n,
+    input  wire                test_mode,
     input  wire                scan_en,
 
     input  wire                start,
@@ -638,10 +639,10 @@ module jd_solver_rows #(
             wire x_live = (phase == 2'd0) ? running[4] : (phase == 2'd1) ? running[2] : running[0];
             wire y_live = (phase == 2'd0) ? running[1] : (phase == 2'd3) ? running[0] : running[2];
 
-            assert property (@(posedge clk) disable iff (!rst_n)
+            assert property (@(posedge clk) disable iff (!rst_n || test_mode)
                              x_live |-> x_full_re == {{2{x_new_re[34]}}, x_new_re} &&
                                         x_full_im == {{2{x_new_im[34]}}, x_new_im});
-            assert property (@(posedge clk) disable iff (!rst_n)
+            assert property (@(posedge clk) disable iff (!rst_n || test_mode)
                              y_live |-> y_full == {{2{y_new[34]}}, y_new});
 
             // pipeline clocks
@@ -1084,7 +1085,7 @@ module jd_solver_rows #(
                           (phase == 3'd0 || phase == 3'd5) ? running[0] :
                           (phase == 3'd1 || phase == 3'd4) ? running[1] : 1'b0;
 
-            assert property (@(posedge clk) disable iff (!rst_n)
+            assert property (@(posedge clk) disable iff (!rst_n || test_mode)
                              x_live |-> x_full_re == {{2{x_new_re[34]}}, x_new_re} &&
                                         x_full_im == {{2{x_new_im[34]}}, x_new_im});
 
@@ -1313,7 +1314,7 @@ module jd_solver_rows #(
     assign write_bank = head_bank;
     assign write_addr = head_addr;
 
-    assert property (@(posedge clk) disable iff (!rst_n) write_req |->
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode) write_req |->
                      head_row == fw_row[fw_head] && head_group == fw_group[fw_head] &&
                      head_last == fw_last[fw_head]);
 

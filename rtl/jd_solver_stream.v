@@ -3,6 +3,7 @@ module jd_solver_stream #(
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
+    input  wire                   test_mode,
     input  wire                   scan_en,
 
     input  wire                   start_filter,
@@ -828,7 +829,7 @@ module jd_solver_stream #(
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode)
                      entry_code == post_row + {2'd0, entry_row} &&
                      entry_second == {1'b0, post_column} + {3'd0, entry_column});
 

@@ -308,6 +308,7 @@ module polaris_jd #(
     jd_input_stage u_input_stage (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .test_mode           (test_mode),
         .scan_en             (scan_en),
         .s_axis_tdata        (s_axis_tdata),
         .s_axis_tvalid       (s_axis_tvalid),
@@ -337,6 +338,7 @@ module polaris_jd #(
     ) u_estimator (
         .clk          (clk),
         .rst_n        (rst_n),
+        .test_mode    (test_mode),
         .scan_en      (scan_en),
         .est_start    (est_start),
         .est_done     (est_done),
@@ -356,6 +358,7 @@ module polaris_jd #(
     jd_builder u_builder (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .scan_en         (scan_en),
         .build_start     (build_start),
         .build_half      (build_half),
@@ -389,6 +392,7 @@ module polaris_jd #(
     ) u_solver (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .scan_en         (scan_en),
         .gram_start      (gram_start),
         .gram_done       (gram_done),
@@ -446,6 +450,7 @@ module polaris_jd #(
     jd_output_stage u_output_stage (
         .clk           (clk),
         .rst_n         (rst_n),
+        .test_mode     (test_mode),
         .send_start    (send_start),
         .send_half     (send_half),
         .send_sub      (send_sub),

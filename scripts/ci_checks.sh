@@ -64,6 +64,7 @@ run_check model_selftest python3 model/selftest.py
 run_check vectors_current python3 model/gen_cases.py --check
 run_check bench_source make bench-src
 run_check function signoff_verdict "$log_dir/function" --only lock,design,bench,coverage
+run_check mutants signoff_verdict "$log_dir/mutants" --only mutants -j 12
 run_check reset_xcheck make xcheck
 run_check throughput_12_lanes make throughput-12
 run_check throughput_12_split make throughput-12 WORKLOAD_CASE=clipped
@@ -75,6 +76,7 @@ run_check throughput_12_split_bound make throughput-12 WORKLOAD_CASE=split_bound
 run_check lane_counts make lane-counts
 run_check bench_cases make bench-cases
 run_check conj_units make bench-conj
+run_check bench_shift make bench-shift
 run_check chain_limits make bench-chain-limits
 run_check bench_stall make bench-stall STALL_SEEDS="1 2"
 run_check four_state_workload make bench-four-state
@@ -84,6 +86,8 @@ run_check cell_audit make audit
 run_check placement make place
 run_check placement_checks make place-checks
 run_check floorplan_targets make check-floorplan
+run_check early_synth signoff_verdict "$log_dir/early_synth" --early build/synth/polaris_jd.v
+run_check early_place signoff_verdict "$log_dir/early_place" --early build/place/polaris_jd.def
 run_check routing make route-check
 run_check gds make final
 run_check views make views
