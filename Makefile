@@ -106,11 +106,6 @@ audit-final: $(BUILD)/views/$(TOP).v $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(
 	tclsh scripts/cell_audit.tcl $(LIB_DIR)/approved_cells.txt $(BUILD)/final/$(TOP).def | tee $(BUILD)/final/audit_def.log
 	tclsh scripts/cell_audit.tcl $(LIB_DIR)/approved_cells.txt $(BUILD)/final/$(TOP).gds | tee $(BUILD)/final/audit_gds.log
 
-# router and antenna violations and slack of the routed design
-.PHONY: route-check
-route-check: $(BUILD)/final/$(TOP).def
-	python3 scripts/route_check.py $(BUILD)/route/route.log
-
 # four-state check that no control output is unknown after reset
 SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \

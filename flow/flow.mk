@@ -47,8 +47,11 @@ check-floorplan: $(PLACE_DEF)
 	$(LAYOUT_ENV) CHECK_DEF=$(abspath $(PLACE_DEF)) $(PNR_RUN) scripts/check_floorplan.tcl \
 		2>&1 | tee $(BUILD)/place/check_floorplan.log
 
+# each mode's constraints in a session of their own
 place-checks: $(PLACE_DEF)
-	$(LAYOUT_ENV) $(PNR_RUN) flow/place_checks.tcl 2>&1 | tee $(BUILD)/place/place_checks.log
+	$(LAYOUT_ENV) CHECK_MODE=func $(PNR_RUN) flow/place_checks.tcl 2>&1 | tee $(BUILD)/place/place_checks.log
+	$(LAYOUT_ENV) CHECK_MODE=shift SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC)) $(PNR_RUN) flow/place_checks.tcl 2>&1 \
+		| tee $(BUILD)/place/place_checks_shift.log
 
 # stages after placement: scan stitch, clock trees (the functional mode, then shift-mode hold),
 # routing, GDS and the hand-off views
@@ -97,6 +100,26 @@ $(BUILD)/route/inputs.sha: FORCE | $(SHIFT_ODB)
 
 $(ROUTE_ODB) $(FINAL_DEF) &: $(BUILD)/route/inputs.sha
 	$(LAYOUT_ENV) $(PNR_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/route/route.log
+
+# the routed layout timed in each mode at each corner, one session apiece
+ROUTE_TIMING_DIR := $(BUILD)/route/timing
+ROUTE_TIMING_LOGS := $(foreach mode,func shift,$(foreach corner,slow fast,$(ROUTE_TIMING_DIR)/$(mode)_$(corner).log))
+
+$(ROUTE_TIMING_DIR)/inputs.sha: FORCE | $(ROUTE_ODB)
+	$(call stamp,$(ROUTE_ODB) $(FUNC_SDC) $(SHIFT_SDC) $(CORNER_LIBS) flow/settings.tcl flow/constraint_checks.tcl flow/route_timing.tcl,$(PNR_VERSION))
+
+$(ROUTE_TIMING_DIR)/%.log: $(ROUTE_TIMING_DIR)/inputs.sha
+	$(LAYOUT_ENV) SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC)) TIMING_MODE=$(firstword $(subst _, ,$*)) \
+		TIMING_CORNER=$(lastword $(subst _, ,$*)) $(PNR_RUN) flow/route_timing.tcl 2>&1 | tee $@
+
+# router and antenna violations of the routed layout and its timing in both modes; ROUTE_JUDGE
+# narrows the verdict to one group (layout, func or shift), so that signoff/pending can list a miss
+# of one group without hiding the others
+ROUTE_JUDGE ?= all
+
+.PHONY: route-check
+route-check: $(FINAL_DEF) $(ROUTE_TIMING_LOGS)
+	python3 scripts/route_check.py --judge $(ROUTE_JUDGE) $(BUILD)/route/route.log $(ROUTE_TIMING_LOGS)
 
 $(BUILD)/final/inputs.sha: FORCE | $(FINAL_DEF)
 	$(call stamp,$(FINAL_DEF) scripts/merge_gds.py,$(SRAM_MACROS))

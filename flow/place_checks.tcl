@@ -1,40 +1,21 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] constraint_checks.tcl]
 set_thread_count $thread_count
 set stage_dir $build_dir/place
+
+# one mode's constraints a session, since constraints once read cannot be unread
+set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
+set mode_sdcs [dict create func $sdc_file shift $shift_sdc_file]
+if {![dict exists $mode_sdcs $mode]} {
+    error "no mode $mode; the modes are [dict keys $mode_sdcs]"
+}
 
 read_db $build_dir/place/$design.odb
 read_slow_libraries
 set failures 0
 
-# constraints that match nothing
-set sdc_log $stage_dir/sdc_read.log
-set stream [open $sdc_log w]
-close $stream
-sta::redirect_file_begin $sdc_log
-read_sdc $sdc_file
-sta::redirect_file_end
-set stream [open $sdc_log]
-set sdc_text [read $stream]
-close $stream
-foreach line [split $sdc_text "\n"] {
-    if {[regexp {not found|matches no|no such|cannot find} $line]} {
-        puts "unmatched constraint: $line"
-        incr failures
-    }
-}
-
-# unconstrained endpoints and other setup faults
-set setup_log $stage_dir/check_setup.log
-sta::redirect_file_begin $setup_log
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
-sta::redirect_file_end
-set stream [open $setup_log]
-set setup_text [string trim [read $stream]]
-close $stream
-if {$setup_text ne ""} {
-    puts "check_setup:\n$setup_text"
-    incr failures
-}
+# constraints that match nothing, unconstrained endpoints and other setup faults
+incr failures [llength [read_mode_constraints [dict get $mode_sdcs $mode] $stage_dir/$mode]]
 
 # macros inside the core, on the grid, not overlapping
 set block [ord::get_db_block]
@@ -89,7 +70,7 @@ if {$open_supply > 0} {
 }
 
 if {$failures > 0} {
-    puts "placement checks: $failures faults"
+    puts "placement checks, $mode constraints: $failures faults"
     exit 1
 }
-puts "placement checks: clean"
+puts "placement checks, $mode constraints: clean"

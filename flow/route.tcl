@@ -32,7 +32,13 @@ puts $stream "antenna violations on the global routes after repair: $antenna_cou
 # detailed route
 detailed_route -output_drc $stage_dir/drc_route.rpt -verbose 1
 
-# a fresh check of the routed wires; the report lists one violation to a line that names its type
+# fill cells, no decap
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# a fresh check of the layout as it is written, fill included; the report lists one violation to
+# a line that names its type
 set drc_report $stage_dir/drc.rpt
 file delete $drc_report
 detailed_route -check_only -output_drc $drc_report
@@ -45,11 +51,6 @@ close $stream_drc
 puts $stream "router violations: $drc_count"
 set antenna_count [check_antennas -report_file $stage_dir/antenna.rpt]
 puts $stream "antenna violations: $antenna_count"
-
-# fill cells, no decap
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
 
 write_db $stage_dir/$design.odb
 write_def $final_dir/$design.def

@@ -88,7 +88,9 @@ run_check placement_checks make place-checks
 run_check floorplan_targets make check-floorplan
 run_check early_synth signoff_verdict "$log_dir/early_synth" --early build/synth/polaris_jd.v
 run_check early_place signoff_verdict "$log_dir/early_place" --early build/place/polaris_jd.def
-run_check routing make route-check
+run_check routing make route-check ROUTE_JUDGE=layout
+run_check routed_timing_func make route-check ROUTE_JUDGE=func
+run_check routed_timing_shift make route-check ROUTE_JUDGE=shift
 run_check gds make final
 run_check views make views
 run_check views_readback make views-check
