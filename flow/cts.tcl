@@ -188,7 +188,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 set_opt_config -area_per_period $repair_area_per_period -close_reachable 1
 repair_timing -setup -skip_pin_swap -remap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -47,7 +47,7 @@ global_placement -timing_driven -routability_driven -density $place_density \
 
 # electrical repair; scan_en and test_mode sit under case analysis, and are buffered all the same
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length -case_ports
 
 # setup repair at the slow corner; registers stay as synthesized
 set_opt_config -area_per_period $repair_area_per_period -close_reachable 1

@@ -144,6 +144,9 @@ set place_density 0.62
 set place_seed 1
 set slew_margin 10
 set cap_margin 10
+# a weak gate on a long net reads met at placement and misses by half a nanosecond once routed
+# (the pivot chain's group index into the feed's ready, 146 fF on a nand2_1), so long nets get buffers
+set max_wire_length 400
 # setup repair rebuilds cones of logic and may spend area on slack: the repair that only sized and
 # buffered was taken back whole at placement, as timed in full it ended worse than it began
 set repair_area_per_period 20

@@ -377,7 +377,7 @@ puts "stitch: scan_en tree of $level levels replaces [llength $old_repeaters] re
 
 # buffers for the new links and ports, and sizes for the scan_en tree; scan_en sits under case analysis
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length -case_ports
 detailed_placement
 check_placement -verbose
 
