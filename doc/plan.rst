@@ -1672,23 +1672,24 @@ both listed misses, and case split_sidelobes, which missed the carrier-timeslot 
 (landing check throughput_12_split_sidelobes). The estimator's split halves, the pivot chain, the
 row engine and the estimator of the 4-lane build changed in that order, and the RTL of release 1.2
 is frozen at commit 08e85c5, at LANES = 4 with 134,593 synthesized cells, from which the outline of
-6.609 mm2 is derived. From the freeze on, an
-RTL change needs a reason from a report, a review finding or a failing test, and that reason goes
-into its commit message and, for a review finding, into the design review table.
+6.609 mm2 is derived. The freeze was reopened for release 1.3, whose reason is the saturation count
+below, and for release 1.4, whose reasons are two failing tests: a conjugated Gram entry with an
+imaginary part of -32768 (make bench-conj), and an assertion that stopped a legal scan shift (make
+bench-shift). The RTL of release 1.4 is frozen at commit e8257de, at LANES = 4 with 134,455
+synthesized cells, laid out in the outline of release 1.2. From the freeze on, an RTL change needs a
+reason from a report, a review finding or a failing test, and that reason goes into its commit
+message and, for a review finding, into the design review table.
 
-Release 1.3
------------
+Saturation count
+----------------
 
-Release 1.3 adds the saturation count SAT_COUNT at 0x020 and changes ID to 0x4A440103 (interface
-specification, Registers and Saturation count). The reason is the scale settings, which software
-chooses (Scaling): without a count of clipped soft-symbol parts a gain loop above the block cannot
-be closed. The change is made as an ECO on release 1.2's routed database, so release 1.2's RTL,
-testbench, constraints and flow scripts stay as they are, and make rebuilds that database from
-them. The RTL, model, case and testbench changes stand as patches in eco/, which make applies to a
-copy of the tree under build/eco/src.
+SAT_COUNT at 0x020 counts the clipped soft-symbol parts of the last data half, and ID reads
+0x4A440103 (interface specification, Registers and Saturation count). The reason is the scale
+settings, which software chooses (Scaling): without a count of clipped soft-symbol parts a gain loop
+above the block cannot be closed.
 
 ================== ==================================================================================
-module             change
+module             function
 ================== ==================================================================================
 jd_output_stage    registers clipped[1:0], the saturation flags of the I and Q part of the word that
                    returned from vector bank 1 in the cycle before, and gives them to jd_regs
@@ -1697,16 +1698,8 @@ jd_regs            counts the flags of the half being sent in sat_total[9:0], ta
 jd_ahb_slave       maps word 8 (0x020) as a core control register, and answers ID 0x4A440103
 ================== ==================================================================================
 
-The flags are taken from the bank's read register, one cycle after the word returns, so the new
-logic adds no stage to the read path, and a beat that is formed again from the read register
-while the sink stalls is not counted again. The last word of a sub-block returns at least two
-cycles before its send ends, so the count of a half is complete when half_done takes it. The core
-sees control word 0 only as 0x020, since the fabric side answers ID itself.
-
-The netlist change is written by hand as a delta module (eco/jd_eco_delta.v) over the registers and
-ports of release 1.2, synthesized alone, and spliced into the routed database by a script
-(eco/eco_layout.tcl). It adds 22 registers and about 214 gates, about 3,000 um2, 0.1% of the
-placed area. The 22 registers join the scan chains ahead of the nearest register of their clock
-leaf. The sign-off configuration polaris_jd_eco holds the ECO to release 1.2's ports, cell places,
-pins and outline ([frozen]) and to its own goals for cells added, removed, moved and resized and
-nets rerouted.
+The flags are taken from the bank's read register, one cycle after the word returns, so the count
+adds no stage to the read path, and a beat that is formed again from the read register while the
+sink stalls is not counted again. The last word of a sub-block returns at least two cycles before
+its send ends, so the count of a half is complete when half_done takes it. The core sees control
+word 0 only as 0x020, since the fabric side answers ID itself.
