@@ -54,36 +54,18 @@ clkbuf_0__000869_ sg13g2_buf_16``).
 Result
 ------
 
-``make audit-final`` in the release run of release 1.2 (commit fd2358b, RTL frozen at 08e85c5,
+``make audit-final`` in the release run of release 1.4 (commit 4d707c2, RTL frozen at e8257de,
 outline 2,870.88 x 2,302.02 um) found no off-list instance in any of the three files:
 
 ============================== ========= ===== ======================================================
 file                           instances cells result
 ============================== ========= ===== ======================================================
-routed netlist (polaris_jd.v)  156,074   50    CELL AUDIT PASS
-routed DEF                     346,761   54    CELL AUDIT PASS, 357 clock-tree-only cells, each on a
+routed netlist (polaris_jd.v)  156,459   50    CELL AUDIT PASS
+routed DEF                     345,279   54    CELL AUDIT PASS, 312 clock-tree-only cells, each on a
                                                clock net
-GDS, top structure             1,710,277 85    CELL AUDIT PASS (the 35 cells beyond the netlist's are
+GDS, top structure             1,741,999 84    CELL AUDIT PASS (the 34 cells beyond the netlist's are
                                                fill cells and the router's via structures)
 ============================== ========= ===== ======================================================
-
-The ECO of release 1.3 (commit e52ca95) was audited the same way in its release run (``make
-eco-audit`` on the ECO's routed netlist, DEF and GDS):
-
-============================== ========= ===== ======================================================
-file                           instances cells result
-============================== ========= ===== ======================================================
-routed netlist (polaris_jd.v)  156,316   50    CELL AUDIT PASS
-routed DEF                     346,781   54    CELL AUDIT PASS, 357 clock-tree-only cells, each on a
-                                               clock net
-GDS, top structure             1,713,825 85    CELL AUDIT PASS
-============================== ========= ===== ======================================================
-
-Its 242 added instances are all of cell types that release 1.2 already uses: 22 sg13g2_sdfrbpq_1,
-30 nand2_1, 22 o21ai_1, 21 a21oi_1, 21 nor2_1, 20 inv_1, 17 nand3_1, 17 nor3_1, 12 a21o_1, 10
-a221oi_1, 10 nor2b_1, 8 and2_1, 8 buf_2, 6 mux2_1, 4 nand2b_1, 4 or2_1, 4 xnor2_1, 2 nand3b_1, 2
-xor2_1, 1 buf_1 and 1 or3_1. In the DEF, 399 fill cells under the new cells gave way to 177 new
-ones in the gaps that were left.
 
 The DEF holds the fill cells that the netlist leaves out. The drive-16 cells are all
 sg13g2_buf_16 of the clock trees (clkbuf_* and the banks' early clock root), and no inv_16 is used.
@@ -94,52 +76,52 @@ cell                            kind         instances
 =============================== ============ =========
 RM_IHPSG13_1P_256x32_c2_bm_bist macro                2
 RM_IHPSG13_1P_512x64_c2_bm_bist macro               12
-sg13g2_a21o_1                   logic            2,585
-sg13g2_a21o_2                   logic              397
-sg13g2_a21oi_1                  logic           13,248
-sg13g2_a21oi_2                  logic              629
-sg13g2_a221oi_1                 logic            9,351
-sg13g2_and2_1                   logic            5,390
-sg13g2_and2_2                   logic              260
-sg13g2_and3_1                   logic              532
-sg13g2_and3_2                   logic              292
-sg13g2_antennanp                antenna             51
-sg13g2_buf_1                    logic            8,394
-sg13g2_buf_16                   clock_tree         357
-sg13g2_buf_2                    logic            2,416
-sg13g2_buf_4                    logic            2,184
-sg13g2_buf_8                    logic            1,052
-sg13g2_dlygate4sd1_1            logic               56
-sg13g2_dlygate4sd2_1            logic              120
-sg13g2_dlygate4sd3_1            logic              157
-sg13g2_inv_1                    logic           12,473
-sg13g2_inv_2                    logic            2,555
-sg13g2_inv_4                    logic              735
-sg13g2_inv_8                    logic              264
-sg13g2_mux2_1                   logic            4,447
-sg13g2_mux2_2                   logic              202
-sg13g2_nand2_1                  logic           12,237
-sg13g2_nand2_2                  logic              704
-sg13g2_nand2b_1                 logic            3,748
-sg13g2_nand2b_2                 logic              125
-sg13g2_nand3_1                  logic            2,887
-sg13g2_nand3b_1                 logic              199
-sg13g2_nor2_1                   logic           14,373
-sg13g2_nor2_2                   logic              312
-sg13g2_nor2b_1                  logic            6,293
-sg13g2_nor2b_2                  logic              160
-sg13g2_nor3_1                   logic            1,583
-sg13g2_nor3_2                   logic               47
-sg13g2_o21ai_1                  logic           10,329
-sg13g2_or2_1                    logic            1,692
-sg13g2_or2_2                    logic              152
-sg13g2_or3_1                    logic              230
-sg13g2_or3_2                    logic               36
-sg13g2_sdfrbpq_1                register        16,148
-sg13g2_sdfrbpq_2                register           988
+sg13g2_a21o_1                   logic            2,678
+sg13g2_a21o_2                   logic              437
+sg13g2_a21oi_1                  logic           12,603
+sg13g2_a21oi_2                  logic              745
+sg13g2_a221oi_1                 logic            9,426
+sg13g2_and2_1                   logic            5,125
+sg13g2_and2_2                   logic              327
+sg13g2_and3_1                   logic              572
+sg13g2_and3_2                   logic              221
+sg13g2_antennanp                antenna             14
+sg13g2_buf_1                    logic            9,571
+sg13g2_buf_16                   clock_tree         312
+sg13g2_buf_2                    logic            2,754
+sg13g2_buf_4                    logic            2,256
+sg13g2_buf_8                    logic            1,162
+sg13g2_dlygate4sd1_1            logic               50
+sg13g2_dlygate4sd2_1            logic              133
+sg13g2_dlygate4sd3_1            logic              142
+sg13g2_inv_1                    logic           12,357
+sg13g2_inv_2                    logic            2,344
+sg13g2_inv_4                    logic              718
+sg13g2_inv_8                    logic              136
+sg13g2_mux2_1                   logic            4,229
+sg13g2_mux2_2                   logic              242
+sg13g2_nand2_1                  logic           11,595
+sg13g2_nand2_2                  logic              796
+sg13g2_nand2b_1                 logic            3,740
+sg13g2_nand2b_2                 logic              149
+sg13g2_nand3_1                  logic            2,779
+sg13g2_nand3b_1                 logic              200
+sg13g2_nor2_1                   logic           14,187
+sg13g2_nor2_2                   logic              356
+sg13g2_nor2b_1                  logic            6,486
+sg13g2_nor2b_2                  logic              166
+sg13g2_nor3_1                   logic            1,620
+sg13g2_nor3_2                   logic               69
+sg13g2_o21ai_1                  logic           10,762
+sg13g2_or2_1                    logic            1,584
+sg13g2_or2_2                    logic              187
+sg13g2_or3_1                    logic              229
+sg13g2_or3_2                    logic               32
+sg13g2_sdfrbpq_1                register        16,104
+sg13g2_sdfrbpq_2                register         1,055
 sg13g2_slgcp_1                  clock_gate         191
-sg13g2_tiehi                    tie              2,066
-sg13g2_tielo                    tie              1,871
-sg13g2_xnor2_1                  logic            7,606
-sg13g2_xor2_1                   logic            3,936
+sg13g2_tiehi                    tie              2,094
+sg13g2_tielo                    tie              1,875
+sg13g2_xnor2_1                  logic            7,817
+sg13g2_xor2_1                   logic            3,818
 =============================== ============ =========

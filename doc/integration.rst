@@ -6,17 +6,14 @@ clock domains, a core domain that holds the whole signal path and a fabric domai
 AHB-Lite front end, and a scan clock that replaces both in shift mode. The ports, registers and
 their behaviour are given in the Polaris-JD interface specification. This document collects what a
 chip team needs to place, connect and time the block. Figures name the run that measured them,
-and the release run is that of release 1.2 (make signoff at commit fd2358b,
-runs/2026-12-26-release-1.2.rst).
+and the release run is that of release 1.4 (make signoff at commit 4d707c2,
+runs/2026-12-27-release-1.4.rst).
 
 Views
 -----
 
-The views handed off are those of release 1.3, the ECO on release 1.2's routed database. ``make
-eco-views eco-final`` builds them under build/eco/layout from the ECO's database, and ``make
-eco-views-check`` reads each one back with the tool that would consume it. Release 1.2's views, of
-the same form, come from ``make views final`` under build/views and build/final, and ``make
-views-check`` reads them back. The table names release 1.2's paths.
+The views handed off are those of release 1.4. ``make final views`` builds them under build/final
+and build/views, and ``make views-check`` reads each one back with the tool that would consume it.
 
 ================================ ==================================================================
 view                             contents
@@ -113,10 +110,10 @@ high, so the clock trees start behind these cells. Both functional clocks must r
 held, because the reset synchronisers and the bridge between the domains are cleared by clock edges.
 
 The 14 bank clock pins are driven from an upper level of the clk_core tree, so that the banks' clock
-arrives ahead of the registers' clock, by 1.157 to 1.243 ns at the slow corner and 0.491 to 0.526 ns
+arrives ahead of the registers' clock, by 1.169 to 1.255 ns at the slow corner and 0.505 to 0.535 ns
 at the fast corner (make clock-report in the release run). The mean insertion delay of clk_core at
-the registers is 2.566 ns at the slow corner and 1.127 ns at the fast corner, with a skew of 0.259
-and 0.101 ns, and the port budgets count from that mean arrival, so the chip's clock
+the registers is 2.625 ns at the slow corner and 1.163 ns at the fast corner, with a skew of 0.193
+and 0.090 ns, and the port budgets count from that mean arrival, so the chip's clock
 tree must deliver clk_core to the block pin with the latency that the chip's own timing assumes.
 
 Resets
@@ -184,14 +181,14 @@ corner, hold at the fast corner):
 ============================= ========== ========= =========== ==========
 interface                     func setup func hold shift setup shift hold
 ============================= ========== ========= =========== ==========
-s_axis_* inputs                    1.060     0.196      26.279      0.167
-s_axis_tready                      3.225     0.336      28.532      0.336
-m_axis_tready                      1.308     0.231      26.627      0.202
-m_axis_* outputs                   3.084     0.211      28.492      0.211
-AHB-Lite inputs                    2.438     0.113      27.209      0.153
-hrdata, hreadyout, hresp, irq      2.929     0.488      28.064      0.421
-scan_in                            1.580     0.058      26.799      0.029
-scan_out                           2.148     0.321      27.455      0.256
+s_axis_* inputs                    0.812     0.168      26.005      0.131
+s_axis_tready                      2.655     0.494      27.962      0.494
+m_axis_tready                      1.236     0.276      26.529      0.238
+m_axis_* outputs                   3.391     0.279      28.798      0.280
+AHB-Lite inputs                    2.328     0.114      27.046      0.169
+hrdata, hreadyout, hresp, irq      2.718     0.497      27.888      0.409
+scan_in                            1.556     0.228      26.750      0.191
+scan_out                           0.981     0.323      26.288      0.323
 ============================= ========== ========= =========== ==========
 
 All figures are in ns, setup at the slow corner and hold at the fast corner.
@@ -206,8 +203,8 @@ banks' supply bars and join them to the TopMetal1 straps. The chip grid connects
 straps from TopMetal2 or above. Nothing of the block lies on TopMetal2, which stays free for the
 chip's power.
 
-Static IR drop within the block, at the workload's average power (125.8 mW at the typical corner),
-is 0.051% on VDD (0.61 mV) and 0.124% on VSS (1.48 mV) in the release run, against a limit of 3%
+Static IR drop within the block, at the workload's average power (126.3 mW at the typical corner),
+is 0.060% on VDD (0.72 mV) and 0.088% on VSS (1.05 mV) in the release run, against a limit of 3%
 for each rail. The
 sign-off command feeds the grid at its TopMetal1 straps, so the drop in the chip grid above the
 block comes on top of this figure.
@@ -216,8 +213,7 @@ Scan and test
 -------------
 
 The block is built for full scan with 12 chains (scan_in[11:0] to scan_out[11:0]) of 1,428 flops
-each, at most 2,500 each. In release 1.3 chain 7 holds 1,450 flops, with the ECO's 22 registers each
-stitched in ahead of the nearest register of its clock leaf. Each chain takes the flops of one clock gate, or of the clock root, as a
+each, at most 2,500 each (1,430 in eleven chains and 1,429 in the last in release 1.4). Each chain takes the flops of one clock gate, or of the clock root, as a
 run before the next, so that a link crosses between gated branches only at the end of a run. In shift mode test_mode and scan_en are held high and every register is
 clocked by scan_clk through the root multiplexers. Clock gates are the kit's scan-enabled gate
 sg13g2_slgcp_1 with their test enable on scan_en. No chain ends on a synchroniser's first stage.
@@ -248,26 +244,33 @@ u_vector_bank1/u_macro
 The SRAM timing views come from the kit and are taken as they are. Figures that rest on them are as
 good as those views.
 
-Release 1.3
------------
+Register map
+------------
 
-Release 1.3 differs from release 1.2 at the registers alone. SAT_COUNT at 0x020 counts the clipped
-soft-symbol parts of the last data half, and ID reads 0x4A440103 where release 1.2 reads
-0x4A440100, so that software can tell the two apart (interface specification, Registers and
-Saturation count). In release 1.2, 0x020 is unmapped and an access ends with ERROR. Ports, pins,
-outline, macro places and the power grid are those of release 1.2, which the ECO's sign-off
-configuration holds unchanged ([frozen]).
+Releases 1.3 and 1.4 differ from release 1.2 in the register map. SAT_COUNT at 0x020 counts the
+clipped soft-symbol parts of the last data half, and ID reads 0x4A440103 where release 1.2 reads
+0x4A440100, so that software can tell them apart (interface specification, Registers and
+Saturation count). In release 1.2, 0x020 is unmapped and an access ends with ERROR. Releases 1.2
+and 1.3 also differ from the specification, and from release 1.4, in soft symbols that depend on a
+conjugated value with an imaginary part of -32768, which only gram_shift values below the plan's
+shift rule produce. Release 1.4 keeps the outline, pins, macro places and power grid of release
+1.2; its cells are placed anew.
 
 What sign-off leaves open
 -------------------------
 
-The release run (make signoff at commit fd2358b) ended SIGNOFF PASS with no check open, so the
+The release run (make signoff at commit 4d707c2) ended SIGNOFF PASS with no check open, so the
 block is signed off against its specification; every bench run passes on the RTL and on both
 netlists, and the coverage and mutant checks pass. What follows is what that sign-off rests on or
 leaves to the chip.
 
+The setup slack inside the block is 15 ps at the slow corner, on the path from the pivot chain's
+group index (u_solver.u_chol.u_chain.done_group_index) into the feed's ready register, and the hold
+slack 109 ps at the fast corner in both modes. Neither path touches a port, so the port budgets
+above are not affected.
+
 The block is built with 4 lanes, below the planned range of 6 to 16. A carrier-timeslot of the
-workload then takes 157,595 cycles, and 161,420 at the longest estimation (release run, bench, and
+workload then takes 157,595 cycles, and 161,423 at the longest estimation (release run, bench, and
 case split_bound at 4 lanes), so the block as built carries four carrier-timeslots in 5 ms, not
 nine. The throughput budgets are met at 12 lanes (make throughput-12) in every case of the
 testbench, a lane count that does not fit the outline.

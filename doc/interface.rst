@@ -5,9 +5,9 @@ Polaris-JD receives carrier-timeslots on a 128-bit AXI4-Stream slave and sends s
 64-bit AXI4-Stream master, both on the core clock clk_core. It is configured through a 32-bit
 AHB-Lite slave on the fabric clock clk_fabric, which is asynchronous to clk_core. The two domains
 meet in a request and acknowledge bridge, and each has its own reset. This document gives what is
-seen at the ports and registers of release 1.3. Release 1.3 is release 1.2 with one register added,
-SAT_COUNT, and a new ID value; the two differences are marked where they stand, and release 1.2 is
-otherwise described here as well. The arithmetic that turns samples into soft symbols is given in
+seen at the ports and registers of release 1.4, whose register map is that of release 1.3: release
+1.2's with one register added, SAT_COUNT, and a new ID value. The two differences are marked where
+they stand, and release 1.2 is otherwise described here as well. The arithmetic that turns samples into soft symbols is given in
 the Polaris-JD design plan, section Algorithm.
 
 Timing rules for the core domain are counted in rising edges of clk_core from the edge at which the
@@ -226,7 +226,7 @@ Control registers
      - RO
      - 0x4A440103
      - fixed identification. Bits 31:16 hold 0x4A44, bits 15:8 the major number 1 and bits 7:0
-       the register map's revision, which is 3 in release 1.3 and 0 in releases 1.0 to 1.2
+       the register map's revision, which is 3 from release 1.3 and 0 in releases 1.0 to 1.2
        (ID 0x4A440100)
      - none
    * - 0x004
@@ -313,7 +313,7 @@ Control registers
      - RO
      - 0
      - soft-symbol parts of the last completed data half that the 8-bit saturation clipped, 0 to
-       704 (Saturation count). Release 1.3 only. In release 1.2 the address is unmapped and an
+       704 (Saturation count). From release 1.3. In release 1.2 the address is unmapped and an
        access ends with ERROR.
      - none
 

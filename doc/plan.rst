@@ -1031,38 +1031,37 @@ of the lane array, and compares every soft symbol with the model:
 lanes case            data half  carrier-timeslot
 ===== =============== ========== ================
 4     workload        62,878     157,595
-4     split_wide      62,878     161,324
-4     split_bound     62,878     161,420
+4     split_wide      62,878     161,327
+4     split_bound     62,878     161,423
 8     workload        32,900     84,991
 12    workload        26,350     70,143
-12    clipped         26,350     70,932
-12    split_all       26,350     71,556
-12    split_wide      26,350     71,700
-12    split_clamp     26,350     70,911
-12    split_sidelobes 26,350     71,700
-12    split_bound     26,350     71,748
+12    clipped         26,350     70,927
+12    split_all       26,350     71,551
+12    split_wide      26,350     71,695
+12    split_clamp     26,350     70,914
+12    split_sidelobes 26,350     71,695
+12    split_bound     26,350     71,743
 16    workload        25,030     67,575
 ===== =============== ========== ================
 
 At 12 lanes the workload keeps a margin of 1,650 cycles to the budget of a half and of 2,079 cycles
 to that of a carrier-timeslot. Each half of an antenna whose e exceeds 16 bits adds up to 128
 cycles to the estimation at K_m = 8 (Midamble estimator). Case clipped, with seven such halves,
-meets the budget by 1,290 cycles. Case split_all has samples far past full scale on every antenna
-and fifteen such halves, and it meets the budget by 666 cycles. Case split_wide has midamble
+meets the budget by 1,295 cycles. Case split_all has samples far past full scale on every antenna
+and fifteen such halves, and it meets the budget by 671 cycles. Case split_wide has midamble
 samples with high parts of e of plus or minus 2 in all sixteen halves and every chunk strong, the
 limit of the testbench's midamble with every position strong. Its estimation takes 9,371 cycles and
-its carrier-timeslot 71,700 cycles, which meets the budget by 522 cycles. Case split_sidelobes has a
+its carrier-timeslot 71,695 cycles, which meets the budget by 527 cycles. Case split_sidelobes has a
 midamble with large sidelobes and samples that follow them on every antenna, so all sixteen halves
-have high parts of 5, with every position strong. It takes the same 9,371 and 71,700 cycles as
+have high parts of 5, with every position strong. It takes the same 9,371 and 71,695 cycles as
 split_wide, where a second pass for its halves took 11,019 and 73,348 cycles. Case split_clamp
-meets the budget by 1,311 cycles.
+meets the budget by 1,308 cycles.
 
 The cycles outside the estimation change little with e, and the longest estimation that any e gives
 is 9,419 cycles, at K_m = 14 with every position strong and every half split (Midamble estimator).
 That is 1,600 cycles more than the workload's 7,819, so the workload with such an estimation would
 take 71,743 cycles a carrier-timeslot, 479 within the budget. Case split_bound has these settings,
-with high parts of 62 in every half, and takes 71,748 cycles, 474 within the budget. Of these,
-62,329 lie outside the estimation, against 62,324 in the workload.
+with high parts of 62 in every half, and takes 71,743 cycles, as that sum gives.
 
 At 4 lanes the budgets scale inversely with the lane count to 84,000 cycles a data half and
 216,666 a carrier-timeslot. The workload keeps 5% of each as margin (79,800 and 205,833 cycles), so
@@ -1070,7 +1069,7 @@ that settings that take longer than the workload, such as the longest estimation
 budget. The 4-lane figures above include the estimator's 8 accumulating lanes (Midamble estimator),
 the pivot chain without the next group's rows and the eight-cycle row engine (Factorisation
 schedule). The workload's 62,878 and 157,595 cycles lie 16,922 and 48,238 cycles within these
-limits, and case split_bound, with the longest estimation, takes 161,420 cycles, 44,413 within the
+limits, and case split_bound, with the longest estimation, takes 161,423 cycles, 44,410 within the
 limit of a carrier-timeslot. A 5 ms subframe of 650,000 cycles therefore holds four carrier-timeslots
 of any setting at 4 lanes (162,500 cycles each).
 
@@ -1449,7 +1448,7 @@ Floorplan
 The die is 2,870.88 x 2,302.02 um (6.609 mm2, width to height 1.247) and the core 2,834.40 x
 2,271.78 um (6.439 mm2), inset 18.24 um in x and 15.12 um in y so that the core corner lies on the
 cells' 0.48 x 0.42 um grid. The 14 banks take 1.900 mm2, 29.5% of the core, and the placed standard
-cells 2.375 mm2, so that utilization is 66.4%.
+cells 2.388 mm2 (release 1.4, make place), so that utilization is 66.6%.
 
 The twelve 512x64 banks stand upright in six columns, one bank flush with the north edge and one
 with the south edge, which leaves a corridor from y = 799.60 to 1,502.42 um across the core. A bank
@@ -1537,7 +1536,7 @@ The requirements let the sizing parameter go below its range where trial synthes
 about 150,000 cells at 130 nm, which the count at LANES = 8 does. The design therefore keeps one
 row, and LANES = 4 names the throughput that the one row gives: at LANES = 6 the same netlist would
 miss the 6-lane budgets of 56,000 cycles a data half and 144,444 a carrier-timeslot. At 4 lanes the
-design has 134,593 synthesized cells, a data half takes 62,878 cycles and a carrier-timeslot
+design has 134,455 synthesized cells, a data half takes 62,878 cycles and a carrier-timeslot
 157,595 (Schedule), so a 5 ms subframe of 650,000 cycles at 130 MHz holds four carrier-timeslots,
 against the nine that 12 lanes give.
 

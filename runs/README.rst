@@ -54,6 +54,14 @@ signoff at fd2358b              GDS, whole                                      
 2026-12-26 release 1.3, ECO on  fresh clone to    +0.34 0      +0.03 0        0     2.46 mm2
 1.2, make signoff at e52ca95    GDS, ECO, both                                      routed
                                 sign-offs, PASS
+2026-12-27 saturating conj,     routed, GDS,      -0.55 -0.60  n/a   0        0     not kept
+first layout of 1.4's RTL       slack and
+                                electrical
+2026-12-27 nets over 400 um     routed, GDS,      +0.02 0      +0.11 0        0     2.39 mm2
+buffered                        timing checks                                       placed
+2026-12-27 release 1.4, make    fresh clone to    +0.02 0      +0.11 0        0     2.47 mm2
+signoff at 4d707c2              GDS, whole                                          routed
+                                sign-off, PASS
 =============================== ================= ===== ====== ===== ======== ===== ===========
 
 The first row's WNS and TNS are the synthesis tool's; the second's and the tie-cell row's the
@@ -70,8 +78,9 @@ register-inventory (registers by unit and the bank word map), area-recovery, lan
 workload at 4 to 16 lanes), recovery-mutant-survivors and release-1.1 (2026-12-25),
 testbench-expectations, release-1.1.1, placed-area (the placed area by class and the scan chain
 order), lane-count-sizing (the units sized by the lane count and the outline of release 1.2)
-release-1.2 and release-1.3 (the ECO on release 1.2, 2026-12-26). The pictures routed.png and
-routed_congestion.png in pictures/ are those of the RTL freeze of release 1.2 (make
-readme-pictures), and eco_cells.png shows the ECO's cells (make eco-picture). signoff.csv holds the
-figures that sign-off's record check compares with, for release 1.2 (polaris_jd) and release 1.3
-(polaris_jd-eco).
+release-1.2 and release-1.3 (the ECO on release 1.2, 2026-12-26), and release-1.4 (2026-12-27). The
+pictures routed.png and routed_congestion.png in pictures/ are those of release 1.4 (make
+readme-pictures on the work tree's build, whose DEF the release run rebuilt byte for byte), and
+eco_cells.png shows release 1.3's ECO cells (make eco-picture at commit e52ca95). signoff.csv holds
+the figures that sign-off's record check compares with, for release 1.4 (polaris_jd) and release
+1.3 (polaris_jd-eco).

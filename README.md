@@ -11,14 +11,30 @@ doc/cell_audit.rst the cell-list audit and doc/design_review.rst the review find
 
 ![routed layout](runs/pictures/routed.png)
 
-The routed layout of release 1.2, whose cell places release 1.3 keeps, drawn with make
-readme-pictures from the route database of its RTL freeze (the release run rebuilt the same DEF, byte for byte): twelve upright 512x64 banks in six
-columns, the vector banks on the east edge, the logic in the corridor between the bank rows.
+The routed layout of release 1.4, drawn with make readme-pictures from its route database (the
+release run rebuilt the same DEF, byte for byte): twelve upright 512x64 banks in six columns, the
+vector banks on the east edge, the logic in the corridor between the bank rows.
 
 ## Releases
 
+Release 1.4 is commit 4d707c2, with the RTL frozen at e8257de. It is laid out from its RTL,
+which holds release 1.3's saturation count (SAT_COUNT at 0x020, ID 0x4A440103) and two mends: conj
+saturates wherever the datapath forms it, as the plan defines conj(z) = (I, sat16(-Q)), and the
+RTL's assertions are off in test mode, where a legal scan shift had stopped a simulation. make
+bench-conj and the testbench's shift run (make bench-shift) fail on the RTL before the mends. The
+layout keeps release 1.2's outline, pins, macro places and power grid, and buffers nets longer than
+400 um. Its release run was `make signoff SIGNOFF_ARGS=--record` in a fresh clone beside the
+specification's locked files, with an empty build folder and an empty HOME
+(runs/2026-12-27-release-1.4.rst). It ended SIGNOFF PASS with 29 checks passed, the lock check among them, and none open. It is rebuilt by `git checkout 4d707c2 &&
+make signoff`, and `make final views` builds the views that are handed off.
+
+Release 1.3's ECO, the patches, delta module and layout script in eco/ with the configurations
+signoff/polaris_jd_eco*.toml, is no longer built or checked. It runs at commit e52ca95, where make
+applies the patches to a copy of release 1.2's tree and places the delta in release 1.2's routed
+database.
+
 Release 1.3 is commit e52ca95. It adds the saturation count SAT_COUNT at 0x020 and changes ID to
-0x4A440103, as a functional ECO on release 1.2's routed database (doc/plan.rst, Release 1.3).
+0x4A440103, as a functional ECO on release 1.2's routed database (doc/plan.rst, Saturation count).
 Release 1.2's sources are unchanged, so make rebuilds its database; the RTL, model, case and
 testbench changes stand as patches in eco/, and make applies them to a copy under build/eco/src.
 The netlist change is the hand-written module eco/jd_eco_delta.v, synthesized alone and spliced in
@@ -29,8 +45,8 @@ release run was `make signoff SIGNOFF_ARGS=--record` in a fresh clone with an em
 and an empty HOME, which rebuilt release 1.2's database (its DEF equal, byte for byte, to that of
 release 1.2's release run), the ECO and both sign-offs (runs/2026-12-26-release-1.3.rst). Release
 1.2's sign-off ended SIGNOFF PASS with 28 checks passed, and release 1.3's SIGNOFF PASS with 29 checks passed, [frozen] among them. It is
-rebuilt by `git checkout e52ca95 && make signoff`; the views handed off are release 1.3's (make
-eco-views eco-final).
+rebuilt by `git checkout e52ca95 && make signoff`, which also builds its views (make eco-views
+eco-final).
 
 Release 1.2 is commit fd2358b, with the RTL frozen at 08e85c5 and the outline of 6.609 mm2 derived
 from it. The estimator takes every split half in one pass, and the estimator, the pivot chain and
@@ -59,26 +75,26 @@ Release 1.0 is commit b178ce3, with the RTL frozen at e44ccc7. Its release run w
 in a fresh clone with an empty build folder (runs/2026-12-25-release-1.0.rst). It ended SIGNOFF
 OPEN, open on the outline goal alone. It is rebuilt by `git checkout b178ce3 && make signoff`.
 
-| figure | specification | release 1.0 (release run at b178ce3) | release 1.1 (release run at 1239b7f) | release 1.1.1 (release run at 0cfd8cb) | release 1.2 (release run at fd2358b) | release 1.3, ECO on 1.2 (release run at e52ca95) |
-|---|---|---|---|---|---|---|
-| outline | 7 mm2, 1.25:1, 66% | 3,111.36 x 2,494.80 um, 7.762 mm2, 66.0% | 3,038.40 x 2,430.54 um, 7.385 mm2, 66.3% (make place) | the same layout as 1.1 | 2,870.88 x 2,302.02 um, 6.609 mm2, 66.4% (make place) | the same layout as 1.2 (frozen) |
-| standard cells | about 105,000 | 176,362 synthesized | 165,425 synthesized | 165,425 synthesized | 134,593 synthesized | 134,593 synthesized, and 242 cells of the ECO (the patched RTL synthesizes to 134,574) |
-| placed standard cells | 2.604 mm2 at 7 mm2 | 3.098 mm2 | 2.875 mm2 (make place) | 2.875 mm2 | 2.375 mm2 (make place) | 2.375 mm2 and the ECO's 3,422 um2 |
-| placed area by class, mm2 (make placed-area) | | | | 2.463 synthesized, 0.306 scan swap, 0.070 buffering and sizing, 0.033 tie cells, 0.003 port buffers | 2.001 synthesized, 0.249 scan swap, 0.094 buffering and sizing, 0.029 tie cells, 0.003 port buffers | as 1.2, and the ECO's 242 cells |
-| lanes | 6 to 16 | 4 | 4 | 4 | 4 | 4 |
-| data half, 12 lanes | 28,000 cycles | 26,142 | 26,350 (make throughput-12) | 26,350 | 26,350 | 26,350 (make eco-cycles-12) |
-| carrier-timeslot, 12 lanes | 72,222 cycles | 70,695 workload, 72,424 clipped (miss) | 70,143 workload; cases clipped 70,932, split_all 71,556, split_wide 71,700, split_clamp 71,103 | as 1.1; case split_sidelobes 73,348 (miss) | 70,143 workload; cases clipped 70,932, split_all 71,556, split_wide 71,700, split_clamp 70,911, split_sidelobes 71,700, split_bound 71,748 | as 1.2 in all seven cases under 1.2's stimulus (make eco-cycles-12) |
-| carrier-timeslot, 4 lanes | | 148,447 | 147,803 | 147,803 | 157,595 (data half 62,878; case split_bound 161,420) | 157,595 (data half 62,878) |
-| core clock, 130 MHz | slack >= 0 at 5% OCV | setup +0.447 ns, hold +0.068 ns | setup +0.398 ns, hold +0.077 ns | setup +0.398 ns, hold +0.077 ns | setup +0.428 ns, hold +0.029 ns | setup +0.339 ns, hold +0.029 ns |
-| routing | no DRC or antenna violation | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| DRC and LVS | the kit's decks, no waiver | 0 DRC, LVS clean | 0 DRC, LVS clean | 0 DRC, LVS clean | 0 DRC, LVS clean | 0 DRC, also with the kit's extra rules; LVS clean |
-| static IR drop | 3% a rail | 0.138% | 0.056% (VSS), 0.051% (VDD) | 0.056% (VSS), 0.051% (VDD) | 0.124% (VSS), 0.051% (VDD) | 0.124% (VSS), 0.051% (VDD) |
-| equivalence | routed netlist equal to the RTL | proven | proven | proven | proven | proven, against the patched RTL |
-| power | no target | 167.3 mW | 143.1 mW | 143.1 mW | 125.8 mW | 125.9 mW |
-| bench | every run passes | 12 of 12 | 8 of 11 runs: three case runs end at the fixed first-data-field time at 4 lanes | 12 of 12 runs, cases chain_limits and split_sidelobes among them | 12 of 12 runs (17 items), case split_bound beside them in make bench-cases and throughput-12 | 12 of 12 runs (17 items), SAT_COUNT checked after every half of every case |
-| gate-level runs | every run passes | all | 16 of 22 items: the same three case runs on both netlists | 24 of 24 items | 24 of 24 items | 24 of 24 items |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 97.48% / 95.73%; 26 of 30, 15 of 20 | not measured by sign-off (it needs every bench run to pass); 98.43% / 97.82%, 27 of 30, 15 of 20 in a scratch run with the time check off | 98.80% / 98.28%; 27 of 30, 15 of 20 | 98.84% / 98.07%; 26 of 30, 15 of 20 | 98.84% / 98.08%; 26 of 30, 15 of 20 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open on the outline | SIGNOFF OPEN, 23 passed, open on the outline, bench, gatesim, coverage and mutants, all in signoff/pending | SIGNOFF OPEN, 27 passed, open on the outline | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| figure | specification | release 1.0 (release run at b178ce3) | release 1.1 (release run at 1239b7f) | release 1.1.1 (release run at 0cfd8cb) | release 1.2 (release run at fd2358b) | release 1.3, ECO on 1.2 (release run at e52ca95) | release 1.4 (release run at 4d707c2) |
+|---|---|---|---|---|---|---|---|
+| outline | 7 mm2, 1.25:1, 66% | 3,111.36 x 2,494.80 um, 7.762 mm2, 66.0% | 3,038.40 x 2,430.54 um, 7.385 mm2, 66.3% (make place) | the same layout as 1.1 | 2,870.88 x 2,302.02 um, 6.609 mm2, 66.4% (make place) | the same layout as 1.2 (frozen) | the same outline as 1.2, 66.6% (make place) |
+| standard cells | about 105,000 | 176,362 synthesized | 165,425 synthesized | 165,425 synthesized | 134,593 synthesized | 134,593 synthesized, and 242 cells of the ECO (the patched RTL synthesizes to 134,574) | 134,455 synthesized |
+| placed standard cells | 2.604 mm2 at 7 mm2 | 3.098 mm2 | 2.875 mm2 (make place) | 2.875 mm2 | 2.375 mm2 (make place) | 2.375 mm2 and the ECO's 3,422 um2 | 2.388 mm2 (make place) |
+| placed area by class, mm2 (make placed-area) | | | | 2.463 synthesized, 0.306 scan swap, 0.070 buffering and sizing, 0.033 tie cells, 0.003 port buffers | 2.001 synthesized, 0.249 scan swap, 0.094 buffering and sizing, 0.029 tie cells, 0.003 port buffers | as 1.2, and the ECO's 242 cells | 2.000 synthesized, 0.249 scan swap, 0.107 buffering and sizing, 0.029 tie cells, 0.003 port buffers |
+| lanes | 6 to 16 | 4 | 4 | 4 | 4 | 4 | 4 |
+| data half, 12 lanes | 28,000 cycles | 26,142 | 26,350 (make throughput-12) | 26,350 | 26,350 | 26,350 (make eco-cycles-12) | 26,350 (make throughput-12) |
+| carrier-timeslot, 12 lanes | 72,222 cycles | 70,695 workload, 72,424 clipped (miss) | 70,143 workload; cases clipped 70,932, split_all 71,556, split_wide 71,700, split_clamp 71,103 | as 1.1; case split_sidelobes 73,348 (miss) | 70,143 workload; cases clipped 70,932, split_all 71,556, split_wide 71,700, split_clamp 70,911, split_sidelobes 71,700, split_bound 71,748 | as 1.2 in all seven cases under 1.2's stimulus (make eco-cycles-12) | 70,143 workload; cases clipped 70,927, split_all 71,551, split_wide 71,695, split_clamp 70,914, split_sidelobes 71,695, split_bound 71,743 |
+| carrier-timeslot, 4 lanes | | 148,447 | 147,803 | 147,803 | 157,595 (data half 62,878; case split_bound 161,420) | 157,595 (data half 62,878) | 157,595 (data half 62,878; case split_bound 161,423) |
+| core clock, 130 MHz | slack >= 0 at 5% OCV | setup +0.447 ns, hold +0.068 ns | setup +0.398 ns, hold +0.077 ns | setup +0.398 ns, hold +0.077 ns | setup +0.428 ns, hold +0.029 ns | setup +0.339 ns, hold +0.029 ns | setup +0.015 ns, hold +0.109 ns |
+| routing | no DRC or antenna violation | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| DRC and LVS | the kit's decks, no waiver | 0 DRC, LVS clean | 0 DRC, LVS clean | 0 DRC, LVS clean | 0 DRC, LVS clean | 0 DRC, also with the kit's extra rules; LVS clean | 0 DRC, LVS clean |
+| static IR drop | 3% a rail | 0.138% | 0.056% (VSS), 0.051% (VDD) | 0.056% (VSS), 0.051% (VDD) | 0.124% (VSS), 0.051% (VDD) | 0.124% (VSS), 0.051% (VDD) | 0.088% (VSS), 0.060% (VDD) |
+| equivalence | routed netlist equal to the RTL | proven | proven | proven | proven | proven, against the patched RTL | proven |
+| power | no target | 167.3 mW | 143.1 mW | 143.1 mW | 125.8 mW | 125.9 mW | 126.3 mW |
+| bench | every run passes | 12 of 12 | 8 of 11 runs: three case runs end at the fixed first-data-field time at 4 lanes | 12 of 12 runs, cases chain_limits and split_sidelobes among them | 12 of 12 runs (17 items), case split_bound beside them in make bench-cases and throughput-12 | 12 of 12 runs (17 items), SAT_COUNT checked after every half of every case | 12 of 12 runs (17 items), the shift run among them |
+| gate-level runs | every run passes | all | 16 of 22 items: the same three case runs on both netlists | 24 of 24 items | 24 of 24 items | 24 of 24 items | 24 of 24 items |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 97.48% / 95.73%; 26 of 30, 15 of 20 | not measured by sign-off (it needs every bench run to pass); 98.43% / 97.82%, 27 of 30, 15 of 20 in a scratch run with the time check off | 98.80% / 98.28%; 27 of 30, 15 of 20 | 98.84% / 98.07%; 26 of 30, 15 of 20 | 98.84% / 98.08%; 26 of 30, 15 of 20 | 98.86% / 98.11%; 26 of 30, 15 of 20 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open on the outline | SIGNOFF OPEN, 23 passed, open on the outline, bench, gatesim, coverage and mutants, all in signoff/pending | SIGNOFF OPEN, 27 passed, open on the outline | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed |
 
 The cycle figures come from the testbench (make throughput-12 at 12 lanes, the bench's workload run
 at 4 lanes), the others from the release runs. Release 1.1's scratch coverage and mutant figures
@@ -86,72 +102,69 @@ are explained in runs/2026-12-25-recovery-mutant-survivors.rst.
 
 ## Status
 
-Release 1.3 is signed off: in its release run both configurations ended SIGNOFF PASS, release 1.2's
-with 28 checks passed and release 1.3's with 29, and signoff/pending is empty
-(runs/2026-12-26-release-1.3.rst). The ECO added 242 cells and moved, removed or resized none of
-release 1.2's; the kit's extra DRC rules found no marker on its GDS. It costs setup slack (0.339 ns
-against 0.428 ns, on the register read that gained a gate), recovery slack (0.551 against 0.996 ns,
-from the load on the reset tree) and clock slew (115.5 against 61.3 ps, where the new registers
-hang on leaves up to 76 um away); all pass. `signoff run --release` has not been run on either
-configuration of release 1.3.
-
-Release 1.2 is signed off: its release run ended SIGNOFF PASS with no check open and an empty
-pending list (runs/2026-12-26-release-1.2.rst). The run with the release bars (signoff run
---release, with the lock compared) ended SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults.
+Release 1.4 is signed off: its release run ended SIGNOFF PASS with 29 checks passed and none open, and signoff/pending is empty
+(runs/2026-12-27-release-1.4.rst). Setup slack is +0.015 ns, on the path from the pivot chain's
+group index into the feed's ready, whose long nets sign-off's maximum RC reads slower than the
+flow's own extraction (+0.254 ns); hold slack is +0.109 ns. The run with the release bars (`signoff run --release`, with the lock
+compared) was started on the release run's tree; its result is in the run record.
 
 The outline is 6.609 mm2 against 7 mm2. The 4-lane build keeps 8 accumulating lanes in the
 estimator, a row engine that starts a row every eight cycles and a pivot chain without the next
 group's rows, since one row of lanes needs no more; builds of 8 lanes and up keep the full units and
 every cycle. Synthesis runs at high effort, and the scan chains run by clock net, which took the
-hold buffers from 5,783 to 728. The placed cells take 2.375 mm2 against the 2.604 mm2 that the goal
+hold buffers from 5,783 to 728. The placed cells take 2.388 mm2 against the 2.604 mm2 that the goal
 leaves beside the banks (doc/plan.rst, Area budget).
 
 LANES is 4, below the planned range of 6 to 16. The array is built in rows of four lanes, so 6 and 7
 build the same four lanes, and trial synthesis at 8 lanes gives 188,968 cells, over the 150,000 at
 which the requirements let the sizing parameter go below its range. At 4 lanes a carrier-timeslot
-takes 157,595 cycles (161,420 at the longest estimation), so the block carries four
+takes 157,595 cycles (161,423 at the longest estimation), so the block carries four
 carrier-timeslots in 5 ms, not nine. At 12 lanes (make throughput-12) every case meets both budgets,
-case split_bound, at the bound of the high parts of e and the longest estimation, by 474 cycles;
+case split_bound, at the bound of the high parts of e and the longest estimation, by 479 cycles;
 make lane-counts runs the workload at 8 and 16 lanes against the model and the plan's cycle table.
 
-Open besides these: the cell count (134,593 against the requirement's estimate of about 105,000;
-the specification's locked limit of 210,000 is twice that estimate); the bench time (80 s in
-release 1.3's release run against 40 s); and the weaknesses listed in the run records (the post-path stall
-terms of the stream, which no legal refusal reaches; the estimation-time rule, measured at the
-settings that the records list, at 8 and 16 estimator lanes; monitor measurements behind the row
-engine's rate that the repository does not keep). The eight surviving mutants of the sign-off draw
-that no port shows, and a ninth that only moves the factorisation's cycles, are traced in the
-release record.
+Open besides these: the cell count (134,455 against the requirement's estimate of about 105,000;
+the specification's locked limit of 210,000 is twice that estimate); the bench time (66 s in
+release 1.4's release run against 40 s); no case at the ports shows the difference that the
+saturating conj makes, so the mend is checked at the rotation unit, a lane and the chain's
+multipliers (make bench-conj) and at the row engines and the back substitution by no test of its
+own; sign-off's two-state bench passes the shift run on the RTL before the assertion mend, which
+only the four-state make bench-shift catches; and the weaknesses listed in the run records (the
+post-path stall terms of the stream, which no legal refusal reaches; the estimation-time rule,
+measured at the settings that the records list, at 8 and 16 estimator lanes; monitor measurements
+behind the row engine's rate that the repository does not keep). The nine surviving mutants of the
+sign-off draw, which no port shows or which only move the factorisation's cycles, are traced in
+release 1.2's record.
 
 ## Test command
 
     bash .ci/run
 
 It runs `make ci` (scripts/ci_checks.sh): the model's self-test, a regeneration check of the
-committed vectors, sign-off's lock, design, bench and coverage checks, the four-state reset
-check, the throughput check at 12 lanes for the workload and for cases clipped, split_all,
-split_wide, split_clamp, split_sidelobes and split_bound, the workload at 8 and 16 lanes against the
-model and the plan's cycle table (make lane-counts), the
-case runs with gaps in the sample stream (make bench-cases), case chain_limits with gaps (make
-bench-chain-limits), the runs
-with refused bank requests (make bench-stall), the four-state workload run, library derivation,
-synthesis, the cell-list audit, placement with its checks, the floorplan target check, routing with
-its check, the GDS merge, the hand-off views and their read-back, the
-audit of the routed netlist, DEF and GDS, the equivalence of the routed netlist with the RTL, and
-the scan shift, and then release 1.3's: the patched copy's model, workload at 12 lanes, lane counts
-and reset check, its 12-lane cycles against release 1.2's (make eco-cycles-12), the ECO on the
-routed database through detailed routing (make eco), its views, GDS, cell audit, equivalence with
-the patched RTL and scan shift, and sign-off's lock, design and bench on the ECO's configuration. A
+committed vectors, the testbench's copy (make bench-src), sign-off's lock, design, bench and
+coverage checks and its mutant check, the four-state reset check, the throughput check at 12 lanes
+for the workload and for cases clipped, split_all, split_wide, split_clamp, split_sidelobes and
+split_bound, the workload at 8 and 16 lanes against the model and the plan's cycle table (make
+lane-counts), the case runs with gaps in the sample stream (make bench-cases), the conjugate at the
+units that form it (make bench-conj), the scan shift with the RTL's assertions on (make
+bench-shift), case chain_limits with gaps (make bench-chain-limits), the runs with refused bank
+requests (make bench-stall), the four-state workload run, library derivation, synthesis, the
+cell-list audit, placement with its checks in both modes, the floorplan target check, sign-off's
+early checks on the synthesized netlist and the placed DEF, routing with its checks (router and
+antenna violations of the layout as written, then setup, hold and constraint faults of the routed
+layout in the functional and the shift mode at both corners, each mode a check of its own), the
+GDS merge, the hand-off views and their read-back, the audit of the routed netlist, DEF and GDS,
+the equivalence of the routed netlist with the RTL, and the scan shift of the routed netlist. A
 failure whose key stands in signoff/pending counts as a listed miss; the last line gives the passed
-and failed counts. The mutant check (9 minutes) and sign-off's two early checks (3 minutes) left
-CI to make room for the ECO's checks, so that it stays at about 30 minutes; make signoff runs all
-three in the whole sign-off.
+and failed counts.
+
+The testbench that these checks and sign-off run is the specification's testbench in tb/ with the
+project's changes in tb/bench.patch (release 1.3's register map, with SAT_COUNT checked after every
+half, and the shift run), which make bench-src applies to a copy in build/bench, the folder that
+design.json names. tb/jd_conj_tb.sv is the unit testbench of make bench-conj.
 
 `make signoff` rebuilds everything from a clean checkout, runs these checks and the clock reports,
-and then the whole sign-off of release 1.2 (`signoff run signoff/polaris_jd.toml`) and of release
-1.3 (`signoff run signoff/polaris_jd_eco.toml`). `make eco-extra-drc` runs the kit's extra DRC rules
-on the ECO's GDS, `make eco-picture` draws the ECO's cells, and `make eco-views-check` reads the
-ECO's views back. `make final views` builds the
+and then the whole sign-off (`signoff run signoff/polaris_jd.toml`). `make final views` builds the
 GDS and the hand-off views (LEF, Liberty at the slow and fast corner, netlist, SPEF, an SDC for each
 mode), `make views-check` reads them back, `make throughput-12` runs the workload at 12 lanes
 (WORKLOAD_CASE=clipped for case clipped) against the cycle budgets, `make lane-counts` runs it at
