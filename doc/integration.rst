@@ -59,37 +59,37 @@ pins by edge from the routed DEF (positions along the edge from the die's lower 
 edge  port          pins layer  from (um) to (um)
 ===== ============= ==== ====== ========= =======
 west  s_axis_tuser     4 Metal3    820.26  822.78
-west  s_axis_tlast     1 Metal3    829.50  829.50
-west  s_axis_tready    1 Metal3    833.70  833.70
-west  s_axis_tvalid    1 Metal3    836.22  836.22
-west  s_axis_tdata   128 Metal3    979.02 1085.70
-south scan_in         12 Metal2    832.80 1790.88
+west  s_axis_tvalid    1 Metal3    863.10  863.10
+west  s_axis_tready    1 Metal3    863.94  863.94
+west  s_axis_tdata   128 Metal3    867.30 1099.14
+west  s_axis_tlast     1 Metal3    874.86  874.86
+south scan_in         12 Metal2    832.80 1791.84
 south scan_out        12 Metal2   1419.36 1441.44
-south rst_core_n       1 Metal2   1778.40 1778.40
+south scan_en          1 Metal2   1739.04 1739.04
+south rst_core_n       1 Metal2   1779.36 1779.36
 south test_mode        1 Metal2   1792.80 1792.80
-south scan_en          1 Metal2   1794.72 1794.72
 south clk_core         1 Metal2   1795.68 1795.68
 south scan_clk         1 Metal2   1796.64 1796.64
 south clk_fabric       1 Metal2   1797.60 1797.60
 south hburst           3 Metal2   2561.76 2563.68
-south hwdata          32 Metal2   2564.64 2604.96
-south hrdata          32 Metal2   2609.76 2678.88
-south haddr           12 Metal2   2622.24 2669.28
-south hwrite           1 Metal2   2630.88 2630.88
-south hresetn          1 Metal2   2638.56 2638.56
-south hready           1 Metal2   2654.88 2654.88
-south htrans           2 Metal2   2655.84 2832.48
-south hsel             1 Metal2   2656.80 2656.80
-south hreadyout        1 Metal2   2657.76 2657.76
-south hresp            1 Metal2   2661.60 2661.60
-south hsize            3 Metal2   2676.00 2683.68
-south irq              1 Metal2   2682.72 2682.72
-south hprot            4 Metal2   2827.68 2831.52
-east  m_axis_tdata    64 Metal3    820.26  911.82
-east  m_axis_tlast     1 Metal3    846.30  846.30
-east  m_axis_tuser     3 Metal3    847.14  849.66
-east  m_axis_tready    1 Metal3    852.18  852.18
-east  m_axis_tvalid    1 Metal3    853.02  853.02
+south hprot            4 Metal2   2564.64 2831.52
+south hwdata          32 Metal2   2567.52 2624.16
+south hsel             1 Metal2   2599.20 2599.20
+south haddr           12 Metal2   2600.16 2619.36
+south hsize            3 Metal2   2605.92 2612.64
+south hwrite           1 Metal2   2608.80 2608.80
+south hready           1 Metal2   2609.76 2609.76
+south htrans           2 Metal2   2610.72 2832.48
+south hresp            1 Metal2   2611.68 2611.68
+south hrdata          32 Metal2   2620.32 2666.40
+south hreadyout        1 Metal2   2622.24 2622.24
+south hresetn          1 Metal2   2628.96 2628.96
+south irq              1 Metal2   2657.76 2657.76
+east  m_axis_tlast     1 Metal3    820.26  820.26
+east  m_axis_tuser     3 Metal3    821.10  822.78
+east  m_axis_tready    1 Metal3    823.62  823.62
+east  m_axis_tvalid    1 Metal3    824.46  824.46
+east  m_axis_tdata    64 Metal3    825.30 1001.70
 ===== ============= ==== ====== ========= =======
 
 Clocks
@@ -212,9 +212,10 @@ block comes on top of this figure.
 Scan and test
 -------------
 
-The block is built for full scan with 12 chains (scan_in[11:0] to scan_out[11:0]) of 1,428 flops
-each, at most 2,500 each (1,430 in eleven chains and 1,429 in the last in release 1.4). Each chain takes the flops of one clock gate, or of the clock root, as a
-run before the next, so that a link crosses between gated branches only at the end of a run. In shift mode test_mode and scan_en are held high and every register is
+The block is built for full scan with 12 chains (scan_in[11:0] to scan_out[11:0]) of at most 2,500
+flops each, 1,430 in eleven chains and 1,429 in the last. Each chain takes the flops of one clock
+gate, or of the clock root, as a run before the next, so that a link crosses between gated branches
+only at the end of a run. In shift mode test_mode and scan_en are held high and every register is
 clocked by scan_clk through the root multiplexers. Clock gates are the kit's scan-enabled gate
 sg13g2_slgcp_1 with their test enable on scan_en. No chain ends on a synchroniser's first stage.
 make scan-shift shifts a pseudo-random pattern through every chain of the routed netlist and
@@ -253,8 +254,8 @@ clipped soft-symbol parts of the last data half, and ID reads 0x4A440103 where r
 Saturation count). In release 1.2, 0x020 is unmapped and an access ends with ERROR. Releases 1.2
 and 1.3 also differ from the specification, and from release 1.4, in soft symbols that depend on a
 conjugated value with an imaginary part of -32768, which only gram_shift values below the plan's
-shift rule produce. Release 1.4 keeps the outline, pins, macro places and power grid of release
-1.2; its cells are placed anew.
+shift rule produce. Release 1.4 keeps the outline, the pins' edges and layers, the macro places and
+the power grid of release 1.2; its cells are placed anew, and the pins along each edge follow them.
 
 What sign-off leaves open
 -------------------------

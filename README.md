@@ -22,7 +22,7 @@ which holds release 1.3's saturation count (SAT_COUNT at 0x020, ID 0x4A440103) a
 saturates wherever the datapath forms it, as the plan defines conj(z) = (I, sat16(-Q)), and the
 RTL's assertions are off in test mode, where a legal scan shift had stopped a simulation. make
 bench-conj and the testbench's shift run (make bench-shift) fail on the RTL before the mends. The
-layout keeps release 1.2's outline, pins, macro places and power grid, and buffers nets longer than
+layout keeps release 1.2's outline, pin edges and layers, macro places and power grid, and buffers nets longer than
 400 um. Its release run was `make signoff SIGNOFF_ARGS=--record` in a fresh clone beside the
 specification's locked files, with an empty build folder and an empty HOME
 (runs/2026-12-27-release-1.4.rst). It ended SIGNOFF PASS with 29 checks passed, the lock check among them, and none open. It is rebuilt by `git checkout 4d707c2 &&
