@@ -173,6 +173,12 @@ tables of the integration notes and the cell audit were taken. Whole sign-off::
 
 The lock check compared the specification's locked files beside the clone (3 of 3 items). The
 record wrote 17 figures to runs/signoff.csv, which replace release 1.2's row polaris_jd.
+Then ``signoff run signoff/polaris_jd.toml --release`` ran on the release run's tree and build, with
+the lock compared and the figures checked against that record, from 07:23 to 09:08 UTC::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS polaris_jd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 The mutant draw leaves the nine survivors of release 1.2 (3, 20, 21, 24, 91, 93, 94, 96, 107),
 traced in its record; none lies in the changed logic.
 

@@ -17,16 +17,17 @@ vector banks on the east edge, the logic in the corridor between the bank rows.
 
 ## Releases
 
-Release 1.4 is commit 4d707c2, with the RTL frozen at e8257de. It is laid out from its RTL,
-which holds release 1.3's saturation count (SAT_COUNT at 0x020, ID 0x4A440103) and two mends: conj
+Release 1.4 is commit 4d707c2, with the RTL frozen at e8257de. It is laid out from its RTL, which
+holds release 1.3's saturation count (SAT_COUNT at 0x020, ID 0x4A440103) and two mends: conj
 saturates wherever the datapath forms it, as the plan defines conj(z) = (I, sat16(-Q)), and the
 RTL's assertions are off in test mode, where a legal scan shift had stopped a simulation. make
 bench-conj and the testbench's shift run (make bench-shift) fail on the RTL before the mends. The
-layout keeps release 1.2's outline, pin edges and layers, macro places and power grid, and buffers nets longer than
-400 um. Its release run was `make signoff SIGNOFF_ARGS=--record` in a fresh clone beside the
-specification's locked files, with an empty build folder and an empty HOME
-(runs/2026-12-27-release-1.4.rst). It ended SIGNOFF PASS with 29 checks passed, the lock check among them, and none open. It is rebuilt by `git checkout 4d707c2 &&
-make signoff`, and `make final views` builds the views that are handed off.
+layout keeps release 1.2's outline, pin edges and layers, macro places and power grid, and buffers
+nets longer than 400 um. Its release run was `make signoff SIGNOFF_ARGS=--record` in a fresh clone
+beside the specification's locked files, with an empty build folder and an empty HOME
+(runs/2026-12-27-release-1.4.rst). It ended SIGNOFF PASS with 29 checks passed, the lock check among
+them, and none open. It is rebuilt by `git checkout 4d707c2 && make signoff`, and `make final views`
+builds the views that are handed off.
 
 Release 1.3's ECO, the patches, delta module and layout script in eco/ with the configurations
 signoff/polaris_jd_eco*.toml, is no longer built or checked. It runs at commit e52ca95, where make
@@ -102,11 +103,12 @@ are explained in runs/2026-12-25-recovery-mutant-survivors.rst.
 
 ## Status
 
-Release 1.4 is signed off: its release run ended SIGNOFF PASS with 29 checks passed and none open, and signoff/pending is empty
-(runs/2026-12-27-release-1.4.rst). Setup slack is +0.015 ns, on the path from the pivot chain's
-group index into the feed's ready, whose long nets sign-off's maximum RC reads slower than the
-flow's own extraction (+0.254 ns); hold slack is +0.109 ns. The run with the release bars (`signoff run --release`, with the lock
-compared) was started on the release run's tree; its result is in the run record.
+Release 1.4 is signed off: its release run ended SIGNOFF PASS with 29 checks passed and none open,
+and signoff/pending is empty (runs/2026-12-27-release-1.4.rst). The run with the release bars
+(`signoff run --release`) on the release run's tree, with the lock compared and the figures checked
+against the record, ended SIGNOFF PASS with 30 checks passed. Setup slack is +0.015 ns, on the path
+from the pivot chain's group index into the feed's ready, whose long nets sign-off's maximum RC
+reads slower than the flow's own extraction (+0.254 ns); hold slack is +0.109 ns.
 
 The outline is 6.609 mm2 against 7 mm2. The 4-lane build keeps 8 accumulating lanes in the
 estimator, a row engine that starts a row every eight cycles and a pivot chain without the next
